@@ -1,0 +1,231 @@
+Crossbeam-STAB specification
+============================
+
+Crossbeam-STAB measures the weave of each scanned film frame and removes it.
+It taps the green plane of the analysis stream, box-decimates a perforation
+band and a picture window into one 64x64 complex tile, and finds the
+frame-to-frame shift of both by phase correlation. The measured path is
+smoothed, the integer part of the correction goes to the frame-store reader on
+``m_corr``, and a separable bicubic warp applies the fractional part to all
+three planes as the frame store reads them back.
+
+The block is flat, on IHP SG13G2. The core clock ``clk`` runs at 117.5 MHz
+(8.51 ns) and the AXI4-Lite clock ``axil_clk`` at half that rate, divided
+outside the block with rising edges aligned. It holds 16 SRAM macros and about
+32,000 standard cells.
+
+What is seen at the ports and registers is specified in the interface
+document. This document gives the internal structure, the number formats and
+the budgets.
+
+Units
+-----
+
+Every module name starts with ``cbs_`` under the top ``crossbeam_stab``, and
+every module sits in a file of its own under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``crossbeam_stab``
+     - port registers, tile bank port multiplexers, memory wrappers, clock
+       gates, reset synchronisers
+   * - ``cbs_capture``
+     - green-plane tap, box sums of the two regions, raised-cosine window
+   * - ``cbs_transform``
+     - issue counter, bank map, hazard check, crossbars, twiddle table, block
+       floating point
+   * - ``cbs_butterfly``
+     - radix-2 datapath, ``BUTTERFLIES`` instances
+   * - ``cbs_cross_power``
+     - spectrum separation, unit phase, product with the stored previous phase
+   * - ``cbs_peak``
+     - surface maxima, neighbour reads, parabolic fit, weighted estimate
+   * - ``cbs_smoother``
+     - TR-BDF2 step per axis, correction split
+   * - ``cbs_warp``
+     - separable bicubic warp over strips of at most 512 pixels
+   * - ``cbs_axil``
+     - AXI4-Lite slave, register file, interrupt
+   * - ``cbs_sequencer``
+     - frame control, tile bank ownership, latency counter
+   * - ``cbs_tile_bank``, ``cbs_phase_bank``, ``cbs_line_bank``
+     - SRAM wrappers with input and output registers
+   * - ``cbs_clock_gate``, ``cbs_reset_sync``
+     - clock gate on ``sg13g2_slgcp_1``, two-stage reset synchroniser
+
+Shared widths and latencies are parameters of the package ``cbs_pkg``.
+
+Frame sequence
+--------------
+
+The sequencer owns the tile banks and hands them to one unit at a time.
+
+#. Capture. When ``CTRL.ENABLE`` is set and the engine is idle, a frame start
+   on ``s_ana`` arms the capture. It clears the tile, accumulates the box sums
+   of both regions and windows each tile row once its last line is summed.
+#. Forward transform, 12 radix-2 passes, stage-major.
+#. Cross-power, 2,048 bin slots.
+#. Inverse transform, 12 passes. The peak unit watches the write stream of
+   the last pass.
+#. Peak fit and weighted estimate.
+#. Smoother step and correction output.
+
+A frame start that arrives while any step is running is skipped, and
+``IRQ_STATUS.OVERRUN`` is set. The next phase starts at least four cycles after
+the previous one reports done, and a unit reports done only when its last
+write has left its own pipeline, so no write is in flight across a hand-over.
+
+Tile bank interface
+-------------------
+
+The eight tile banks are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros behind
+``cbs_tile_bank``. Every client drives the same request bundle for each bank,
+and the top multiplexes the bundles by the owner that the sequencer selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``a_ren``
+     - 1
+     - read on port A
+   * - ``a_addr``
+     - 9
+     - port A address
+   * - ``a_rdata``
+     - 32
+     - port A read data, ``TILE_READ_LATENCY`` cycles after ``a_ren``
+   * - ``b_ren``, ``b_wen``
+     - 1, 1
+     - read or write on port B, never both
+   * - ``b_addr``
+     - 9
+     - port B address
+   * - ``b_wdata``, ``b_mask``
+     - 32, 32
+     - write data and bit mask (1 writes the bit)
+   * - ``b_rdata``
+     - 32
+     - port B read data, ``TILE_READ_LATENCY`` cycles after ``b_ren``
+
+Request signals leave the client from registers. The wrapper registers them
+beside the macro (bank input register), the macro reads or writes on the next
+edge, and ``DOUT`` is registered beside the macro, so ``TILE_READ_LATENCY`` is
+3 cycles from the client's request register to its use of the data. A tile
+word holds the real part in bits 31:16 and the imaginary part in bits 15:0,
+both two's complement.
+
+Tile bank map
+-------------
+
+Point (x, y) of the tile, with x the column and y the row, each 6 bits, lies
+in bank
+
+   b(x, y) = x[2:0] ^ x[5:3] ^ y[2:0] ^ y[5:3]
+
+at address a(x, y) = {y[5:0], x[5:3]}. The map is a bijection, because x[2:0]
+follows from b and a. A radix-2 butterfly pairs two points that differ in one
+index bit j of x or of y, and every such unit vector maps to the nonzero bank
+value 1 << (j mod 3), so the two operands always lie in different banks. With
+two butterflies, the pair of stage bit j is joined by the pair of bit
+(j + 1) mod 6 of the same axis, whose bank value differs, so the four operands
+lie in four banks. ``model/bank_map.py`` checks both statements by enumeration
+over all twelve passes.
+
+Storage order: the capture writes point (x, y) of each region's 64x64 box
+grid at position (x, y). The forward transform takes natural order in and
+leaves bit-reversed order in both axes, so position (x, y) then holds bin
+(rev6(x), rev6(y)). The inverse transform takes that order in and leaves
+natural order.
+
+Phase and line banks
+--------------------
+
+``cbs_phase_bank`` wraps ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+``cbs_line_bank`` wraps ``RM_IHPSG13_1P_256x32_c2_bm_bist``, each with one
+port (enable, write enable, address, write data, bit mask, read data), input
+and output registers and a read latency of 3 cycles. The cross-power unit owns
+the three phase banks and the warp owns the five line banks. Every wrapper
+ties the BIST inputs off and ``A_DLY`` (and ``B_DLY``) to 1.
+
+Unit hand-offs
+--------------
+
+Each processing unit has a one-cycle ``start`` input from the sequencer and a
+one-cycle ``done`` output. Other signals between units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - sequencer
+     - capture
+     - ``arm`` (level, capture may accept a frame start), region settings
+       latched by the capture at frame start
+   * - capture
+     - sequencer
+     - ``frame_accepted`` (pulse with the splice bit ``frame_splice``),
+       ``last_pixel`` (pulse on the last pixel inside either region), ``done``
+   * - sequencer
+     - transform
+     - ``start``, ``inverse`` (direction, held during the run)
+   * - transform
+     - sequencer, peak
+     - ``done``, ``exponent`` (block exponent of the run, 5 bits)
+   * - transform
+     - peak
+     - ``track_valid``, ``track_x``, ``track_y``, ``track_data`` for every
+       word written in the last pass of an inverse run (2 x BUTTERFLIES lanes)
+   * - sequencer
+     - cross-power
+     - ``start``, ``have_previous`` (0 for the first frame after reset or
+       after ``CTRL.ENABLE`` was cleared), ``splice_zero`` (held 0 in the base
+       revision)
+   * - peak
+     - smoother
+     - ``estimate_valid`` (pulse), ``estimate_x``, ``estimate_y`` (signed
+       shift in 1/64 pixel), ``no_estimate``
+   * - smoother
+     - top
+     - ``corr_valid`` (pulse), ``corr_x``, ``corr_y`` (signed integer
+       pixels), ``frac_x``, ``frac_y`` (1/64 pixel, 0 to 63)
+   * - top
+     - warp
+     - ``frac_x``, ``frac_y`` of the latest correction, latched by the warp at
+       its start of frame
+
+Reference model
+---------------
+
+``model/`` is a Python package that is bit-true to the formats below. Each
+unit's module exposes plain functions on integer lists, and
+``model/crossbeam_stab.py`` chains them frame by frame. A tile is a list of
+4,096 ``(re, im)`` integer pairs indexed by storage position ``y * 64 + x``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Functions
+   * - ``bank_map``
+     - ``bank(x, y)``, ``address(x, y)``, ``check()``
+   * - ``capture``
+     - ``capture_tile(lines, config) -> tile``
+   * - ``transform``
+     - ``forward(tile) -> (tile, exponent)``, ``inverse(tile) -> (tile, exponent)``
+   * - ``cross_power``
+     - ``cross_power(tile, previous, splice_zero) -> (tile, phases)``, with
+       ``previous`` the phases of the last frame or ``None``
+   * - ``peak``
+     - ``estimate(tile, exponent, config) -> dict``
+   * - ``smoother``
+     - class ``Smoother`` with ``reset()`` and ``step(estimate) -> dict``
+   * - ``warp``
+     - ``warp_frame(strips, frac_x, frac_y, line_width) -> beats``
