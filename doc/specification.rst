@@ -186,8 +186,11 @@ one-cycle ``done`` output. Other signals between units:
    * - sequencer
      - cross-power
      - ``start``, ``have_previous`` (0 for the first frame after reset or
-       after ``CTRL.ENABLE`` was cleared), ``splice_zero`` (held 0 in the base
-       revision)
+       after ``CTRL.ENABLE`` was cleared)
+   * - sequencer
+     - peak
+     - ``start``, ``have_previous`` (when 0 the estimate is marked
+       ``no_estimate``)
    * - peak
      - smoother
      - ``estimate_valid`` (pulse), ``estimate_x``, ``estimate_y`` (signed
@@ -221,11 +224,23 @@ unit's module exposes plain functions on integer lists, and
    * - ``transform``
      - ``forward(tile) -> (tile, exponent)``, ``inverse(tile) -> (tile, exponent)``
    * - ``cross_power``
-     - ``cross_power(tile, previous, splice_zero) -> (tile, phases)``, with
-       ``previous`` the phases of the last frame or ``None``
+     - ``cross_power(tile, previous, splice_zero=False) -> (tile, phases)``,
+       with ``previous`` the phases of the last frame or ``None``
+       (``splice_zero`` serves the splice revision only)
    * - ``peak``
      - ``estimate(tile, exponent, config) -> dict``
    * - ``smoother``
      - class ``Smoother`` with ``reset()`` and ``step(estimate) -> dict``
    * - ``warp``
      - ``warp_frame(strips, frac_x, frac_y, line_width) -> beats``
+
+Unit sections
+-------------
+
+.. include:: spec/capture.rst
+.. include:: spec/transform.rst
+.. include:: spec/cross_power.rst
+.. include:: spec/peak.rst
+.. include:: spec/smoother.rst
+.. include:: spec/warp.rst
+.. include:: spec/control.rst
