@@ -153,6 +153,62 @@ and output registers and a read latency of 3 cycles. The cross-power unit owns
 the three phase banks and the warp owns the five line banks. Every wrapper
 ties the BIST inputs off and ``A_DLY`` (and ``B_DLY``) to 1.
 
+Latency budget
+--------------
+
+The frame-store controller starts the warp 0.5 ms after the analysis band,
+which is 58,750 cycles at 117.5 MHz. The specification's limit is 56,000
+cycles from the last analysis pixel to a valid correction, which leaves the
+controller 2,750 cycles. With one butterfly the steps add up as follows (D is
+the butterfly pipeline depth, at most 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - window pass of the last tile row
+     - 128
+   * - forward transform, 12 passes of 2,048 butterflies
+     - 24,576
+   * - pass-boundary drains, 24 x D
+     - 384
+   * - hazard stalls where a transform starts after a write phase, 2 x 2D
+     - 64
+   * - cross-power, 2,048 slots and pipeline
+     - 2,150
+   * - inverse transform
+     - 24,576
+   * - peak neighbour reads and divisions
+     - 128
+   * - smoother step and output register
+     - 128
+   * - total
+     - 52,134
+
+The margin is 3,866 cycles (6.9%). Two butterflies halve both transforms, and
+the total falls to about 27,700 cycles. Stage-major order is what makes the
+budget hold. Line-by-line order would stall up to D cycles at each of the
+1,536 line stages (about 18,000 cycles).
+
+SRAM timing
+-----------
+
+The SRAM read path binds. Clock to ``DOUT`` at the slow corner is 6.56 ns
+(tile banks), 6.42 ns (phase banks) and 5.13 ns (line banks). For a tile bank
+the register beside the macro sees
+
+   8.51 - 6.56 x 1.05 - 0.255 (setup uncertainty) - 0.15 (register setup)
+   = 1.21 ns
+
+before clock skew and wire, so every ``DOUT`` bit goes straight into a
+register with no logic between. The macros' clock pins are taken from an
+earlier point of the tree than the registers (about 0.4 ns), which adds that
+much to the read path and takes it from the input paths. Those have room,
+because ``ADDR`` needs no setup time at the slow corner and ``DIN`` and ``BM``
+need none either. The same shift helps hold, which at the slow corner is up
+to 1.03 ns on ``DIN`` and ``BM`` (0.40 ns at the fast corner).
+
 Unit hand-offs
 --------------
 

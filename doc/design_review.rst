@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second set of cases
+came later from a reading of the plan and the requirements. Every finding
+below changed the plan or the specification, and each has the test or run
+that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``m_corr_tready`` held high by the receiver. With a registered
+       ready, ``m_corr_tvalid`` stays high one edge too long and the same
+       correction transfers twice. ``s_axil_bready`` and ``s_axil_rready``
+       repeat B and R beats the same way.
+     - high
+     - These three ready inputs enable their output registers through one
+       gate. ``s_warp_tready`` stays registered with a two-entry skid buffer.
+     - bench run ``axil`` (ready held high on B, R and ``m_corr``); run
+       ``frames`` (``s_warp`` backpressure)
+   * - R2
+     - A 4,096-pixel line in strips of 512 pixels and 509 outputs needs nine
+       strips, so fixed-width strips cost 4,608 cycles a line, which is 889
+       pixels per 1,000 cycles against the goal of 950.
+     - high
+     - Strips are at most 512 pixels wide and the last ends at
+       ``s_warp_tlast`` (27 pixels at 4,096).
+     - bench run ``workload`` (``FIGURE warp_pixels_per_kcycle``)
+   * - R3
+     - A 48 x 36 box of 16-bit pixels sums to 27 bits, so every in-place tile
+       half wraps.
+     - high
+     - The run along one line is summed in a register and shifted right by
+       ceil(log2(area)) + 1 with rounding before it is added in place.
+     - bench run ``frames`` (full-scale pixels, 64 x 64 boxes); capture unit
+       test
+   * - R4
+     - ``axil_rst_n`` clears flops read by the ``clk`` domain at any point of
+       a ``clk`` cycle. During ``rst_n`` alone the AXI4-Lite slave keeps
+       answering for logic held in reset.
+     - high
+     - Registers whose outputs cross domains take a synchronous reset from
+       their own synchronised reset. AWREADY and ARREADY stay low while the
+       ``clk`` domain is in reset.
+     - bench run ``resets``
+   * - R5
+     - A phase bank address read at cycle 4a and written at 4a + 4 collides
+       with the read of the next address on the single-port macros.
+     - medium
+     - The write moves to 4a + 6.
+     - bench run ``frames`` (two consecutive frames against the model);
+       cross-power unit test
+   * - R6
+     - A one-cycle ``clk`` event can fall between two ``axil_clk`` edges, and
+       a two-cycle ``axil_clk`` strobe fires a ``clk`` action twice.
+     - medium
+     - ``clk`` events are sticky until software clears them, and ``axil_clk``
+       strobes are cut to one ``clk`` cycle.
+     - bench runs ``axil`` and ``resets`` (events on both ``clk`` phases)
+   * - R7
+     - A 40 um channel carries about 117 routes, and a tile pair brings about
+       176 nets.
+     - medium
+     - Pin-facing channels at least 80 um wide, open at both ends.
+     - trial placement and global route, congestion map in ``runs/``
+   * - R8
+     - Leaves of 8 sinks meet the fanout limit, so the splice revision's new
+       flops cannot join them. A control bit written between the cross-power
+       pass and the smoother step zeroes the picture without the reload.
+     - medium
+     - Leaves of at most 7 sinks in the splice revision's areas. The
+       revision latches (control AND splice) at frame start.
+     - clock tree report; the splice revision's bench
+   * - R9
+     - With D = 11 the hazard check compares 22 write keys with 2 read keys
+       (44 compares), and 176 with two butterflies.
+     - medium
+     - The plan states 4 x B^2 x D compares and sizes the OR tree and the
+       stall fanout for two butterflies.
+     - ``runs/issue_loop.rst``, slack of the loop in every round

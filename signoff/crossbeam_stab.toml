@@ -1,0 +1,46 @@
+include = "signoff/crossbeam_stab.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-stage synchronisers"

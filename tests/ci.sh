@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of $log_dir/$name.log)"
+    tail -n 40 "$log_dir/$name.log"
+    failed=$((failed + 1))
+  fi
+  grep -E "^SIGNOFF|FIGURE" "$log_dir/$name.log" || true
+}
+
+# FUNCTION CHECKS, BESIDE THE FLOW
+signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
+  >"$log_dir/function.log" 2>&1 &
+function_pid=$!
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step place make place
+step floorplan_check make check-floorplan
+step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_3_place_gp.odb
+
+# COLLECT
+echo "=== function"
+if wait $function_pid; then
+  echo "PASS function"
+  passed=$((passed + 1))
+else
+  echo "FAIL function"
+  tail -n 60 "$log_dir/function.log"
+  failed=$((failed + 1))
+fi
+grep -E "^SIGNOFF|FIGURE|FAIL|OPEN" "$log_dir/function.log" | tail -n 40 || true
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
