@@ -1,97 +1,640 @@
 Crossbeam-STAB interface
 ========================
 
-Registers
----------
+Crossbeam-STAB is a single block, ``crossbeam_stab``, with two clocks, four
+AXI4-Stream channels, an AXI4-Lite register slave and an interrupt. This
+document gives what is seen at those ports and registers. We write it so that
+a testbench can be built from it without reading the RTL.
 
-The AXI4-Lite slave decodes a 12-bit byte address. Every register is 32 bits
-wide and word aligned. Reserved bits read as 0 and ignore writes.
+Every port is registered beside its pin with no logic between the pin and the
+flip-flop. The three exceptions are ``m_corr_tready``, ``s_axil_bready`` and
+``s_axil_rready``, each of which enables its own channel's output register
+through one gate. A registered ready would make a receiver that holds ready
+high take each beat twice.
+
+Parameter
+---------
 
 .. list-table::
    :header-rows: 1
 
+   * - Name
+     - Values
+     - Default
+     - Meaning
+   * - ``BUTTERFLIES``
+     - 1, 2
+     - 1
+     - butterfly units in the transform engine
+
+The parameter changes the latency of a frame, but nothing else that is seen
+at the ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, asserted asynchronously
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by 2 outside the block, rising edges
+       aligned with ``clk``
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - ``axil_clk``
+     - register reset, active low, asserted asynchronously
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronisers (scan shift and capture)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs (0 in the RTL, chains are stitched in layout)
+   * - ``s_ana_tdata``
+     - in
+     - 16
+     - ``clk``
+     - green-plane pixel, unsigned
+   * - ``s_ana_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - pixel valid
+   * - ``s_ana_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a line
+   * - ``s_ana_tuser``
+     - in
+     - 2
+     - ``clk``
+     - [0] first pixel of a frame, [1] splice (read with [0])
+   * - ``s_warp_tdata``
+     - in
+     - 32
+     - ``clk``
+     - two pixels, the first in bits 15:0
+   * - ``s_warp_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``s_warp_tready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when high with ``s_warp_tvalid``
+   * - ``s_warp_tlast``
+     - in
+     - 1
+     - ``clk``
+     - end of a line, as given in the warp section
+   * - ``s_warp_tuser``
+     - in
+     - 2
+     - ``clk``
+     - frame and plane marks, as given in the warp section
+   * - ``m_warp_tdata``
+     - out
+     - 16
+     - ``clk``
+     - warped pixel
+   * - ``m_warp_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - pixel valid
+   * - ``m_warp_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last pixel of an output line
+   * - ``m_warp_tuser``
+     - out
+     - 2
+     - ``clk``
+     - frame and plane marks, as given in the warp section
+   * - ``m_corr_tdata``
+     - out
+     - 32
+     - ``clk``
+     - [15:0] dx, [31:16] dy, signed integer pixels
+   * - ``m_corr_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - correction valid
+   * - ``m_corr_tready``
+     - in
+     - 1
+     - ``clk``
+     - correction taken when high with ``m_corr_tvalid``
+   * - ``m_corr_tuser``
+     - out
+     - 2
+     - ``clk``
+     - [0] no estimate, [1] splice
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``axil_clk``
+     - write byte address
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``axil_clk``
+     - write address valid
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``axil_clk``
+     - write address ready
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``axil_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``axil_clk``
+     - byte strobes, bit n for bits 8n+7:8n
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``axil_clk``
+     - write data valid
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``axil_clk``
+     - write data ready
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``axil_clk``
+     - write response valid
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``axil_clk``
+     - write response ready
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``axil_clk``
+     - read byte address
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``axil_clk``
+     - read address valid
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``axil_clk``
+     - read address ready
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``axil_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - read response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``axil_clk``
+     - read data valid
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``axil_clk``
+     - read data ready
+   * - ``irq``
+     - out
+     - 1
+     - ``axil_clk``
+     - interrupt, active high level
+
+The AXI4-Lite slave has no ``AWPROT`` or ``ARPROT`` inputs. A master's
+protection bits are left unconnected, since the block grants every access
+alike.
+
+Clocks
+------
+
+Both clocks come from one source and are timed as synchronous. Every rising
+edge of ``axil_clk`` falls on a rising edge of ``clk``. We call a ``clk``
+cycle that starts on such an edge an even cycle and the one between an odd
+cycle. Events can arise in either, and nothing at the ports depends on the
+parity except the exact cycle counts given under resets. Both clocks must run
+whenever either reset is asserted.
+
+Stream protocols
+----------------
+
+Analysis input (``s_ana``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream has no ready. A pixel is taken in every ``clk`` cycle in which
+``s_ana_tvalid`` is high. ``s_ana_tuser[0]`` marks the first pixel of a frame,
+and ``s_ana_tuser[1]`` on that same beat marks the frame as a splice. Bit 1 is
+ignored on other beats. ``s_ana_tlast`` ends each line. Pixels are counted
+from the frame start in raster order to find the perforation band and the
+picture window.
+
+A frame start is accepted when ``CTRL.ENABLE`` is 1 and the engine is idle
+(``STATUS.BUSY`` is 0). The engine is then busy until its correction has been
+taken on ``m_corr``. A frame start that arrives while ``CTRL.ENABLE`` is 1 and
+the engine is busy is skipped. It sets ``IRQ_STATUS.OVERRUN`` and counts in
+``FRAME_COUNT.SKIPPED``. A frame start while ``CTRL.ENABLE`` is 0 is ignored
+and counted nowhere.
+
+Correction output (``m_corr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted frame gives exactly one beat. ``m_corr_tdata`` carries the
+integer correction, dx in bits 15:0 and dy in bits 31:16, two's complement.
+``m_corr_tuser[0]`` is 1 when the frame had no estimate. That is the first
+frame after reset or after ``CTRL.ENABLE`` was 0, and the cases that the peak
+section lists. ``m_corr_tuser[1]`` repeats the splice bit of the frame start.
+
+``m_corr_tvalid`` rises when the smoother's step ends and stays high with data
+and user bits unchanged until the edge at which ``m_corr_tready`` is high. A receiver that holds ``m_corr_tready`` high takes the beat at the first
+edge, and ``m_corr_tvalid`` is low in the next cycle.
+
+A new correction can never meet a waiting one. The engine stays busy until the
+beat is taken, so a frame start in that time is skipped with
+``IRQ_STATUS.OVERRUN`` set. A receiver that keeps ``m_corr_tready`` low
+therefore stalls the measurement but loses no correction.
+
+Warp input and output (``s_warp``, ``m_warp``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_warp`` follows AXI4-Stream. ``s_warp_tready`` is driven from a register,
+and up to two beats presented after it falls are still taken. ``m_warp`` has
+no ready and gives one pixel per ``clk`` cycle while a line is being output.
+The beat order, the strip format and the ``tuser`` bits of both channels are
+given in the warp section of the specification. The warp applies the fraction
+of the latest correction (``FRAC_LAST``) from its next start of frame.
+
+AXI4-Lite protocol
+------------------
+
+Handshakes
+~~~~~~~~~~
+
+The slave handles one write and one read at a time, independently of each
+other. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are each
+high for single cycles, never two in a row, while the slave can take that
+beat. The address and data beats of a write may come in either order or
+together. A write is performed once both have transferred, and its response
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Timing (``axil_clk`` edges)
+   * - write
+     - the register is written at edge t + 1, where t is the edge at which the
+       later of the address and data beats transferred, and ``s_axil_bvalid``
+       is high from edge t + 1
+   * - read
+     - ``s_axil_rdata`` and ``s_axil_rvalid`` are set at edge t + 1, where t is
+       the edge at which the address transferred
+   * - ready held high
+     - one B or R beat per response, and ``s_axil_bvalid`` or
+       ``s_axil_rvalid`` low in the cycle after the beat
+   * - next write
+     - not before the B beat of the previous write has transferred, so at
+       most one write every second ``axil_clk`` cycle
+
+Read and write to one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read whose address transfers at the same edge as the later beat of a write
+returns the value from before the write. A read whose address transfers at any
+later edge returns the value after the write. This holds for every register,
+including ``IRQ_STATUS``, whose clear reaches the ``clk`` domain one ``clk``
+cycle after edge t + 1. The order is otherwise free, and the slave does not
+hold a read back for a write to the same address.
+
+Strobes, errors and unmapped addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Address bits 1:0 are ignored. Only the bytes whose ``s_axil_wstrb`` bit is 1
+are written, and the others keep their value. For ``IRQ_STATUS`` only the
+strobed bytes can clear bits. A write with no strobe bit set changes nothing
+and answers OKAY.
+
+A read or write of an address that is not in the register table answers
+SLVERR. The write changes nothing and the read returns 0. A write to a
+read-only register answers OKAY and changes nothing.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is a level, registered on ``axil_clk``. It is the OR of the bits of
+``IRQ_STATUS`` whose ``IRQ_ENABLE`` bit is set. It rises at the first
+``axil_clk`` edge after the event sets its status bit, and it falls at the
+``axil_clk`` edge after the clearing write is performed, which is no later
+than the edge at which that write's B beat can transfer.
+
+A status bit is set by a one-cycle event in the ``clk`` domain and held until
+software writes 1 to it. An event in the same ``clk`` cycle as the clear wins,
+and the bit stays set. Events on even and odd ``clk`` cycles are all seen.
+
+Registers
+---------
+
+Every register is 32 bits wide and word aligned. Reserved bits read as 0 and
+ignore writes. Reset values apply after ``axil_rst_n`` for the read-write
+registers and after ``rst_n`` for the status and read-only registers (see
+resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 6 12 54
+
    * - Address
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x000
      - ``ID``
      - RO
      - 0x43425301
+     - block identifier
    * - 0x004
      - ``CTRL``
      - RW
+     - 0x00000000
      - [0] ``ENABLE``, [1] ``SPLICE_ZERO`` (reserved in the base revision)
    * - 0x008
      - ``STATUS``
      - RO
+     - 0x00000000
      - [0] ``BUSY``, [1] ``NO_ESTIMATE`` (last correction), [2] ``SPLICE``
        (last accepted frame), [3] ``HAVE_PREVIOUS``
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
+     - 0x00000000
      - [0] ``CORRECTION``, [1] ``OVERRUN``
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
+     - 0x00000000
      - [0] ``CORRECTION``, [1] ``OVERRUN``
    * - 0x020
      - ``PERF_ORIGIN``
      - RW
+     - 0x00000000
      - [12:0] ``X``, [28:16] ``Y`` of the perforation band's first pixel
    * - 0x024
      - ``PERF_BOX``
      - RW
+     - 0x00000101
      - [6:0] ``WIDTH``, [14:8] ``HEIGHT`` of one box, 1 to 64
    * - 0x028
      - ``PIC_ORIGIN``
      - RW
+     - 0x00000000
      - as ``PERF_ORIGIN``, for the picture window
    * - 0x02C
      - ``PIC_BOX``
      - RW
+     - 0x00000101
      - as ``PERF_BOX``, for the picture window
    * - 0x030
      - ``PEAK_THRESHOLD``
      - RW
+     - peak section
      - [23:0] least peak height that a surface needs to count
    * - 0x040 to 0x05C
      - ``SMOOTH_COEF0`` to ``SMOOTH_COEF7``
      - RW
+     - smoother section
      - smoother constants, in the formats of the smoother section
    * - 0x060
      - ``WARP_WIDTH``
      - RW
-     - [12:0] output line width in pixels
+     - 0x00001000
+     - [12:0] output line width in pixels (4,096)
    * - 0x070
      - ``CORR_LAST``
      - RO
+     - 0x00000000
      - [15:0] ``X``, [31:16] ``Y``, integer correction
    * - 0x074
      - ``FRAC_LAST``
      - RO
+     - 0x00000000
      - [5:0] ``X``, [13:8] ``Y``, fraction in 1/64 pixel
    * - 0x078
      - ``ESTIMATE_X``
      - RO
+     - 0x00000000
      - signed frame-to-frame shift in 1/64 pixel
    * - 0x07C
      - ``ESTIMATE_Y``
      - RO
+     - 0x00000000
      - as ``ESTIMATE_X``
    * - 0x080
      - ``LATENCY``
      - RO
+     - 0x00000000
      - cycles from the last analysis pixel to ``m_corr_tvalid``, last frame
    * - 0x084
      - ``FRAME_COUNT``
      - RO
-     - [15:0] frames processed, [31:16] frames skipped
+     - 0x00000000
+     - [15:0] ``PROCESSED``, [31:16] ``SKIPPED``
    * - 0x088
      - ``EXPONENT``
      - RO
+     - 0x00000000
      - [4:0] forward, [12:8] inverse block exponent of the last frame
    * - 0x08C
      - ``PEAK_HEIGHT``
      - RO
+     - 0x00000000
      - [15:0] perforation, [31:16] picture, raw peak values of the last frame
+
+Field rules
+~~~~~~~~~~~
+
+- ``CTRL.ENABLE`` lets the engine accept frame starts. Clearing it stops new
+  frames only. A frame already accepted runs to its correction. While it is 0,
+  ``STATUS.HAVE_PREVIOUS`` is held at 0.
+- ``CTRL.SPLICE_ZERO`` reads as 0 and ignores writes in the base revision.
+- ``STATUS.BUSY`` is 1 from the accepted frame start until the frame's
+  correction is taken on ``m_corr``.
+- ``STATUS.HAVE_PREVIOUS`` is set when a frame's cross-power pass ends while
+  ``CTRL.ENABLE`` is 1. The flag is latched for each frame at its start, so a
+  frame accepted while it is 0 gives no estimate.
+- ``STATUS.NO_ESTIMATE``, ``CORR_LAST`` and ``FRAC_LAST`` change in the cycle
+  in which ``m_corr_tvalid`` rises, and ``STATUS.SPLICE`` when a frame start is
+  accepted.
+- ``IRQ_STATUS.CORRECTION`` is set when ``m_corr_tvalid`` rises, and
+  ``IRQ_STATUS.OVERRUN`` when a frame start is skipped.
+- ``PERF_BOX`` and ``PIC_BOX`` fields must be 1 to 64. The capture latches
+  both regions at each accepted frame start, so a write during a frame takes
+  effect from the next one.
+- ``LATENCY`` counts ``clk`` cycles from the edge that samples the last pixel
+  of either region at the ``s_ana`` pins to the edge after which
+  ``m_corr_tvalid`` is 1. It saturates at 0xFFFFF.
+- ``FRAME_COUNT.PROCESSED`` counts corrections and ``FRAME_COUNT.SKIPPED``
+  skipped frame starts. Both wrap at 16 bits.
+- ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT`` and ``PEAK_HEIGHT`` hold the
+  values of the last frame that reached that step.
+
+Resets
+------
+
+Both resets assert asynchronously and release through two-stage synchronisers
+on their own clock. While a domain is in reset its ports accept nothing. Its
+output valids and readies are low from the moment its reset falls.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+   * - ``axil_rst_n``
+     - 2 ``axil_clk`` cycles (4 ``clk`` cycles)
+
+Every register clears when its reset pin falls. Registers that other domains
+read clear on the next edge of their own clock instead, and the synchroniser
+holds the reset for two more edges of that clock after the pin rises, so they
+see at least two reset edges. The stall of the AXI4-Lite slave during
+``rst_n`` lasts from the first ``clk`` edge of the reset to the third after
+it, which spans at least one ``axil_clk`` edge. No pipeline or handshake needs
+more. The minimum adds one cycle of margin, so that a pulse spans a whole
+cycle of its clock at any phase. Shorter pulses are not supported.
+
+Release timing
+~~~~~~~~~~~~~~
+
+Counts start from the first rising edge of the named clock after the reset
+pin rises, which is edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - What
+     - When
+   * - ``rst_n`` rises
+     - first ``s_ana`` beat that counts
+     - the beat sampled at ``clk`` edge 3. Earlier beats are ignored, and a
+       frame start among them is neither accepted nor skipped.
+   * - ``rst_n`` rises
+     - ``s_warp_tready``
+     - low up to ``clk`` edge 3 at least
+   * - ``rst_n`` rises
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` may rise
+     - at the first ``axil_clk`` edge after ``clk`` edge 3
+   * - ``axil_rst_n`` rises
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` may rise
+     - at ``axil_clk`` edge 3, so a beat held valid since the first cycle
+       transfers at ``axil_clk`` edge 4
+
+An access in the first cycle after either reset ends is therefore held until
+the ready rises, and then completes normally with the values given below.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Its own domain
+     - The other domain
+   * - ``rst_n`` alone
+     - The engine, warp and streams return to idle. A frame in flight is
+       dropped, and so are a waiting ``m_corr`` beat and the warp's frame.
+       ``STATUS``, ``IRQ_STATUS`` and every read-only register return to 0.
+       ``HAVE_PREVIOUS`` is 0, so the next frame gives no estimate.
+     - The read-write registers keep their values, so the engine arms again
+       if ``CTRL.ENABLE`` is 1. ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` are low after the first ``axil_clk`` edge that
+       follows the first ``clk`` edge of the reset, until the release above.
+       A beat can still transfer at that edge, and an access already accepted
+       completes. A read returns the value from
+       the ``clk`` domain at that edge, and a clear of ``IRQ_STATUS`` has no
+       effect. ``irq`` falls because ``IRQ_STATUS`` is 0.
+   * - ``axil_rst_n`` alone
+     - The slave drops any access in flight, and the master must be reset
+       with it. The read-write registers return to their reset values at
+       the first ``axil_clk`` edge of the reset. ``irq`` is low.
+     - ``CTRL.ENABLE`` reads 0, so no new frame is accepted, and
+       ``HAVE_PREVIOUS`` falls. A frame in flight runs to its correction,
+       and units that read a setting after the reset see its reset value.
+       ``IRQ_STATUS``, ``STATUS`` and the read-only registers keep their
+       values, and ``irq`` stays low until ``IRQ_ENABLE`` is written.
+
+Both together
+~~~~~~~~~~~~~
+
+When both resets are low for at least their minimum lengths, every register of
+the block takes its reset value and the engine is idle with no previous frame.
+The two may rise in either order. The ``clk`` domain's ports follow the
+``rst_n`` timing above, and the AXI4-Lite readies rise at the later of the two
+release points.
+
+In ``test_mode`` the synchronisers are bypassed, so the reset pins act
+directly on every register. This serves scan only.
