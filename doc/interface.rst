@@ -122,12 +122,12 @@ Ports
      - in
      - 1
      - ``clk``
-     - end of a line, as given in the warp section
+     - last beat of a strip line
    * - ``s_warp_tuser``
      - in
      - 2
      - ``clk``
-     - frame and plane marks, as given in the warp section
+     - [0] first beat of a frame, [1] first beat of a strip
    * - ``m_warp_tdata``
      - out
      - 16
@@ -142,12 +142,12 @@ Ports
      - out
      - 1
      - ``clk``
-     - last pixel of an output line
+     - last pixel of an output strip line
    * - ``m_warp_tuser``
      - out
      - 2
      - ``clk``
-     - frame and plane marks, as given in the warp section
+     - [0] first pixel of a frame, [1] first pixel of a strip
    * - ``m_corr_tdata``
      - out
      - 32
@@ -317,9 +317,10 @@ Warp input and output (``s_warp``, ``m_warp``)
 ``s_warp`` follows AXI4-Stream. ``s_warp_tready`` is driven from a register,
 and up to two beats presented after it falls are still taken. ``m_warp`` has
 no ready and gives one pixel per ``clk`` cycle while a line is being output.
-The beat order, the strip format and the ``tuser`` bits of both channels are
-given in the warp section of the specification. The warp applies the fraction
-of the latest correction (``FRAC_LAST``) from its next start of frame.
+The beat order, the strip layout and the filter are given in the warp section
+of the specification. The warp latches the fraction of the latest correction
+(``FRAC_LAST``) and ``WARP_WIDTH`` when it accepts a beat with
+``s_warp_tuser[0]``, and uses them for all three planes of that frame.
 
 AXI4-Lite protocol
 ------------------
