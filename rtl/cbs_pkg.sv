@@ -48,4 +48,17 @@ package cbs_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h43425301;
 
+  // REGISTER RESET VALUES
+  localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h400000;
+  localparam int SMOOTH_COEFS = 6;
+  localparam int SMOOTH_COEF_WIDTH = 18;
+  localparam logic [SMOOTH_COEFS-1:0][SMOOTH_COEF_WIDTH-1:0] SMOOTH_COEF_RESET = {
+    18'h3CAFB,                      // SMOOTH_COEF5, -b
+    18'h13505,                      // SMOOTH_COEF4, a
+    18'h0FFAE,                      // SMOOTH_COEF3, M11
+    18'h3FEE9,                      // SMOOTH_COEF2, M10
+    18'h045C7,                      // SMOOTH_COEF1, M01
+    18'h0EE3C                       // SMOOTH_COEF0, M00
+  };
+
 endpackage
