@@ -329,11 +329,12 @@ Handshakes
 ~~~~~~~~~~
 
 The slave handles one write and one read at a time, independently of each
-other. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are each
-high for single cycles, never two in a row, while the slave can take that
-beat. The address and data beats of a write may come in either order or
-together. A write is performed once both have transferred, and its response
-follows.
+other. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high
+in alternate ``axil_clk`` cycles only, all three in the same cycles, whenever
+the slave can take that beat. The rhythm restarts when the ``clk`` domain
+leaves reset. The address and data beats of a write may come in either order
+or together. A write is performed once both have transferred, and its
+response follows.
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +342,28 @@ follows.
    * - Access
      - Timing (``axil_clk`` edges)
    * - write
-     - the register is written at edge t + 1, where t is the edge at which the
-       later of the address and data beats transferred, and ``s_axil_bvalid``
-       is high from edge t + 1
+     - the register is written at edge P = t + 1, where t is the edge at which
+       the later of the address and data beats transferred, and
+       ``s_axil_bvalid`` is high from edge P. While the previous write's B
+       beat still waits, P moves to the edge after that beat.
    * - read
-     - ``s_axil_rdata`` and ``s_axil_rvalid`` are set at edge t + 1, where t is
-       the edge at which the address transferred
+     - the read data are taken and ``s_axil_rvalid`` set at edge Q = t + 1,
+       where t is the edge at which the address transferred. While the
+       previous R beat still waits, Q moves to the edge after that beat.
    * - ready held high
      - one B or R beat per response, and ``s_axil_bvalid`` or
        ``s_axil_rvalid`` low in the cycle after the beat
-   * - next write
-     - not before the B beat of the previous write has transferred, so at
-       most one write every second ``axil_clk`` cycle
 
 Read and write to one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read whose address transfers at the same edge as the later beat of a write
-returns the value from before the write. A read whose address transfers at any
-later edge returns the value after the write. This holds for every register,
-including ``IRQ_STATUS``, whose clear reaches the ``clk`` domain one ``clk``
-cycle after edge t + 1. The order is otherwise free, and the slave does not
-hold a read back for a write to the same address.
+A read returns the value after a write to the same register when Q > P, and
+the value from before the write when Q <= P. So a read whose address
+transfers at the same edge as the later beat of a write returns the old value,
+and one whose address transfers at a later edge returns the new value. This
+holds for every register, including ``IRQ_STATUS``, whose clear reaches the
+``clk`` domain one ``clk`` cycle after edge P. The slave does not hold a read
+back for a write to the same address.
 
 Strobes, errors and unmapped addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,13 +456,43 @@ resets).
    * - 0x030
      - ``PEAK_THRESHOLD``
      - RW
-     - peak section
+     - 0x00400000
      - [23:0] least peak height that a surface needs to count
-   * - 0x040 to 0x05C
-     - ``SMOOTH_COEF0`` to ``SMOOTH_COEF7``
+   * - 0x040
+     - ``SMOOTH_COEF0``
      - RW
-     - smoother section
-     - smoother constants, in the formats of the smoother section
+     - 0x0000EE3C
+     - [17:0] M00, two's complement, 16 fraction bits
+   * - 0x044
+     - ``SMOOTH_COEF1``
+     - RW
+     - 0x000045C7
+     - [17:0] M01, as ``SMOOTH_COEF0``
+   * - 0x048
+     - ``SMOOTH_COEF2``
+     - RW
+     - 0x0003FEE9
+     - [17:0] M10, as ``SMOOTH_COEF0``
+   * - 0x04C
+     - ``SMOOTH_COEF3``
+     - RW
+     - 0x0000FFAE
+     - [17:0] M11, as ``SMOOTH_COEF0``
+   * - 0x050
+     - ``SMOOTH_COEF4``
+     - RW
+     - 0x00013505
+     - [17:0] a, as ``SMOOTH_COEF0``
+   * - 0x054
+     - ``SMOOTH_COEF5``
+     - RW
+     - 0x0003CAFB
+     - [17:0] -b, as ``SMOOTH_COEF0``
+   * - 0x058, 0x05C
+     - ``SMOOTH_COEF6``, ``SMOOTH_COEF7``
+     - RW
+     - 0x00000000
+     - reserved, read as 0
    * - 0x060
      - ``WARP_WIDTH``
      - RW
@@ -525,9 +556,12 @@ Field rules
   accepted.
 - ``IRQ_STATUS.CORRECTION`` is set when ``m_corr_tvalid`` rises, and
   ``IRQ_STATUS.OVERRUN`` when a frame start is skipped.
-- ``PERF_BOX`` and ``PIC_BOX`` fields must be 1 to 64. The capture latches
-  both regions at each accepted frame start, so a write during a frame takes
-  effect from the next one.
+- ``PERF_BOX`` and ``PIC_BOX`` fields must be 1 to 64. Both regions and both
+  box sizes are latched at each accepted frame start, for the capture and for
+  the peak step, so a write during a frame takes effect from the next one.
+- ``PEAK_THRESHOLD`` and ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` are read when
+  the peak and smoother steps run. The smoother coefficients are those of the
+  smoother section for its default natural frequency.
 - ``LATENCY`` counts ``clk`` cycles from the edge that samples the last pixel
   of either region at the ``s_ana`` pins to the edge after which
   ``m_corr_tvalid`` is 1. It saturates at 0xFFFFF.
