@@ -75,8 +75,8 @@ module cbs_sequencer
   logic   started;
 
   // ARMING
-  // arm follows the enable one cycle late, so the capture clock is already
-  // running when arm rises.
+  // arm takes the enable through a register, as the capture clock enable
+  // does, so the capture is clocked at every edge at which it is armed.
   assign arm = enable_seen & (phase == PHASE_IDLE);
   assign accept = frame_start & arm;
 

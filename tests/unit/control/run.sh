@@ -66,5 +66,17 @@ resets reset_both
 resets stall
 LIST
 
+# SEQUENCER
+build tb_sequencer "$rtl/cbs_pkg.sv" "$rtl/cbs_sequencer.sv" tests/unit/control/tb_sequencer.sv \
+  || { echo "build of tb_sequencer failed"; exit 1; }
+for seed in 1 2 3; do
+  run tb_sequencer pass +verilator+seed+$seed
+done
+for broken in reset_enables disabled arm_order arm_clock accept splice owner clock_enable clock_tail latency \
+              busy_output idle order gap overrun accepts previous frame_previous previous_clear \
+              idle_clocks reset_idle; do
+  run tb_sequencer fail +break=$broken
+done
+
 echo "$failures wrong"
 [ "$failures" -eq 0 ]
