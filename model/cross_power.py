@@ -70,12 +70,7 @@ def unit_phase(re, im, force_zero=False):
     negate = re < 0
     x = -re if negate else re
     y = -im if negate else im
-    if zero:
-        c = 0
-    elif negate:
-        c = -CORDIC_GAIN_INVERSE
-    else:
-        c = CORDIC_GAIN_INVERSE
+    c = CORDIC_GAIN_INVERSE
     s = 0
 
     for i in range(CORDIC_ITERATIONS):
@@ -86,10 +81,14 @@ def unit_phase(re, im, force_zero=False):
             x, y = x - (y >> i), y + (x >> i)
             c, s = c + (s >> i), s - (c >> i)
         x = _wrap(x, 19)
-        y = _wrap(y, 19)
+        y = _wrap(y, 19 if i == 0 else 19 - i)
         c = _wrap(c, 16)
         s = _wrap(s, 16)
 
+    if zero:
+        return 0, 0
+    if negate:
+        c, s = -c, -s
     return _wrap((c + 8) >> 4, PHASE_WIDTH), _wrap((s + 8) >> 4, PHASE_WIDTH)
 
 

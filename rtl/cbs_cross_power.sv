@@ -113,15 +113,15 @@ module cbs_cross_power
   logic        reading;
   logic [2:0]  read_bank_k;
   logic [8:0]  read_addr_k;
-  logic [2:0]  read_bank_m;
-  logic [8:0]  read_addr_m;
+  logic [2:0]  read_bank_mirror;
+  logic [8:0]  read_addr_mirror;
   logic        read_shared;
   logic        read_self;
 
   assign reading = active && count < 12'(SLOTS);
   assign {read_bank_k, read_addr_k} = slot_location(count[10:0], 1'b0);
-  assign {read_bank_m, read_addr_m} = slot_location(count[10:0], 1'b1);
-  assign read_shared = read_bank_k == read_bank_m;
+  assign {read_bank_mirror, read_addr_mirror} = slot_location(count[10:0], 1'b1);
+  assign read_shared = read_bank_k == read_bank_mirror;
   assign read_self = count[10:6] == 5'd0 && count[4:0] == 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,7 +129,7 @@ module cbs_cross_power
       tile_a_ren <= '0;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_a_ren[b] <= reading && (read_bank_k == 3'(b) || read_bank_m == 3'(b));
+        tile_a_ren[b] <= reading && (read_bank_k == 3'(b) || read_bank_mirror == 3'(b));
       end
     end
   end
@@ -139,7 +139,7 @@ module cbs_cross_power
       if (read_bank_k == 3'(b)) begin
         tile_a_addr[b] <= read_addr_k;
       end else begin
-        tile_a_addr[b] <= read_addr_m;
+        tile_a_addr[b] <= read_addr_mirror;
       end
     end
   end
@@ -147,18 +147,18 @@ module cbs_cross_power
   // READ RETURN
   // Bank selects travel with the request and meet the data three cycles on.
   logic [2:0] select_bank_k [TILE_READ_LATENCY+1];
-  logic [2:0] select_bank_m [TILE_READ_LATENCY+1];
+  logic [2:0] select_bank_mirror [TILE_READ_LATENCY+1];
   logic       select_shared [TILE_READ_LATENCY+1];
   logic       select_self [TILE_READ_LATENCY+3];
 
   always_ff @(posedge clk) begin
     select_bank_k[0] <= read_bank_k;
-    select_bank_m[0] <= read_bank_m;
+    select_bank_mirror[0] <= read_bank_mirror;
     select_shared[0] <= read_shared;
     select_self[0] <= read_self;
     for (int i = 1; i <= TILE_READ_LATENCY; i++) begin
       select_bank_k[i] <= select_bank_k[i-1];
-      select_bank_m[i] <= select_bank_m[i-1];
+      select_bank_mirror[i] <= select_bank_mirror[i-1];
       select_shared[i] <= select_shared[i-1];
     end
     for (int i = 1; i < TILE_READ_LATENCY + 3; i++) begin
@@ -167,19 +167,19 @@ module cbs_cross_power
   end
 
   logic [2:0]  return_bank_k;
-  logic [2:0]  return_bank_m;
+  logic [2:0]  return_bank_mirror;
   logic [31:0] word_k;
-  logic [31:0] word_m;
+  logic [31:0] word_mirror;
 
   assign return_bank_k = select_bank_k[TILE_READ_LATENCY];
-  assign return_bank_m = select_bank_m[TILE_READ_LATENCY];
+  assign return_bank_mirror = select_bank_mirror[TILE_READ_LATENCY];
 
   always_ff @(posedge clk) begin
     word_k <= tile_a_rdata[return_bank_k];
     if (select_shared[TILE_READ_LATENCY]) begin
-      word_m <= tile_b_rdata[return_bank_k];
+      word_mirror <= tile_b_rdata[return_bank_k];
     end else begin
-      word_m <= tile_a_rdata[return_bank_m];
+      word_mirror <= tile_a_rdata[return_bank_mirror];
     end
   end
 
@@ -187,13 +187,13 @@ module cbs_cross_power
   // Both spectra are kept at twice their value, which leaves the phase alone.
   logic signed [15:0] k_re;
   logic signed [15:0] k_im;
-  logic signed [15:0] m_re;
-  logic signed [15:0] m_im;
+  logic signed [15:0] mirror_re;
+  logic signed [15:0] mirror_im;
 
   assign k_re = word_k[31:16];
   assign k_im = word_k[15:0];
-  assign m_re = word_m[31:16];
-  assign m_im = word_m[15:0];
+  assign mirror_re = word_mirror[31:16];
+  assign mirror_im = word_mirror[15:0];
 
   logic signed [16:0] perforation_re;
   logic signed [16:0] perforation_im;
@@ -201,10 +201,10 @@ module cbs_cross_power
   logic signed [16:0] picture_im;
 
   always_ff @(posedge clk) begin
-    perforation_re <= k_re + m_re;
-    perforation_im <= k_im - m_im;
-    picture_re <= k_im + m_im;
-    picture_im <= m_re - k_re;
+    perforation_re <= k_re + mirror_re;
+    perforation_im <= k_im - mirror_im;
+    picture_re <= k_im + mirror_im;
+    picture_im <= mirror_re - k_re;
   end
 
   // UNIT PHASES
@@ -345,17 +345,17 @@ module cbs_cross_power
   // PACKED SPECTRUM
   logic signed [15:0] packed_k_re;
   logic signed [15:0] packed_k_im;
-  logic signed [15:0] packed_m_re;
-  logic signed [15:0] packed_m_im;
-  logic [31:0]        word_write_k;
-  logic [31:0]        word_write_m;
+  logic signed [15:0] packed_mirror_re;
+  logic signed [15:0] packed_mirror_im;
+  logic [31:0]        write_word_k;
+  logic [31:0]        write_word_mirror;
 
   assign packed_k_re = c1_re - c2_im;
   assign packed_k_im = c1_im + c2_re;
-  assign packed_m_re = c1_re + c2_im;
-  assign packed_m_im = c2_re - c1_im;
-  assign word_write_k = {packed_k_re, packed_k_im};
-  assign word_write_m = {packed_m_re, packed_m_im};
+  assign packed_mirror_re = c1_re + c2_im;
+  assign packed_mirror_im = c2_re - c1_im;
+  assign write_word_k = {packed_k_re, packed_k_im};
+  assign write_word_mirror = {packed_mirror_re, packed_mirror_im};
 
   // WRITE ARBITRATION
   // Port B takes the read of a shared-bank slot first, then the held write,
@@ -365,35 +365,35 @@ module cbs_cross_power
   logic [10:0] write_slot;
   logic [2:0]  write_bank_k;
   logic [8:0]  write_addr_k;
-  logic [2:0]  write_bank_m;
-  logic [8:0]  write_addr_m;
+  logic [2:0]  write_bank_mirror;
+  logic [8:0]  write_addr_mirror;
   logic        read_busy;
   logic [2:0]  hold_bank;
   logic [8:0]  hold_addr;
   logic [31:0] hold_data;
   logic        hold_go;
   logic        k_go;
-  logic        m_go;
+  logic        mirror_go;
   logic        k_waits;
-  logic        m_waits;
+  logic        mirror_waits;
 
   assign writing = active && count >= 12'(WRITE_DELAY) && count <= 12'(LAST_WRITE_CYCLE);
   assign write_slot = 11'(count - 12'(WRITE_DELAY));
   assign {write_bank_k, write_addr_k} = slot_location(write_slot, 1'b0);
-  assign {write_bank_m, write_addr_m} = slot_location(write_slot, 1'b1);
+  assign {write_bank_mirror, write_addr_mirror} = slot_location(write_slot, 1'b1);
   assign read_busy = reading && read_shared;
 
   assign hold_go = hold_valid && !(read_busy && read_bank_k == hold_bank);
   assign k_go = writing && !(read_busy && read_bank_k == write_bank_k) && !(hold_valid && hold_bank == write_bank_k);
-  assign m_go = writing && !(read_busy && read_bank_k == write_bank_m) && !(hold_valid && hold_bank == write_bank_m) && write_bank_m != write_bank_k;
+  assign mirror_go = writing && !(read_busy && read_bank_k == write_bank_mirror) && !(hold_valid && hold_bank == write_bank_mirror) && write_bank_mirror != write_bank_k;
   assign k_waits = writing && !k_go;
-  assign m_waits = writing && !m_go;
+  assign mirror_waits = writing && !mirror_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid && !hold_go) || k_waits || m_waits;
+      hold_valid <= (hold_valid && !hold_go) || k_waits || mirror_waits;
     end
   end
 
@@ -401,17 +401,17 @@ module cbs_cross_power
     if (k_waits) begin
       hold_bank <= write_bank_k;
       hold_addr <= write_addr_k;
-      hold_data <= word_write_k;
-    end else if (m_waits) begin
-      hold_bank <= write_bank_m;
-      hold_addr <= write_addr_m;
-      hold_data <= word_write_m;
+      hold_data <= write_word_k;
+    end else if (mirror_waits) begin
+      hold_bank <= write_bank_mirror;
+      hold_addr <= write_addr_mirror;
+      hold_data <= write_word_mirror;
     end
   end
 
   always_ff @(posedge clk) begin
     if (active) begin
-      assert (32'(hold_valid && !hold_go) + 32'(k_waits) + 32'(m_waits) <= 1);
+      assert (32'(hold_valid && !hold_go) + 32'(k_waits) + 32'(mirror_waits) <= 1);
     end
   end
 
@@ -419,14 +419,14 @@ module cbs_cross_power
   logic [TILE_BANKS-1:0] port_b_read;
   logic [TILE_BANKS-1:0] port_b_hold;
   logic [TILE_BANKS-1:0] port_b_k;
-  logic [TILE_BANKS-1:0] port_b_m;
+  logic [TILE_BANKS-1:0] port_b_mirror;
 
   always_comb begin
     for (int b = 0; b < TILE_BANKS; b++) begin
       port_b_read[b] = read_busy && read_bank_k == 3'(b);
       port_b_hold[b] = hold_go && hold_bank == 3'(b);
       port_b_k[b] = k_go && write_bank_k == 3'(b);
-      port_b_m[b] = m_go && write_bank_m == 3'(b);
+      port_b_mirror[b] = mirror_go && write_bank_mirror == 3'(b);
     end
   end
 
@@ -436,27 +436,27 @@ module cbs_cross_power
       tile_b_wen <= '0;
     end else begin
       tile_b_ren <= port_b_read;
-      tile_b_wen <= port_b_hold | port_b_k | port_b_m;
+      tile_b_wen <= port_b_hold | port_b_k | port_b_mirror;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < TILE_BANKS; b++) begin
       if (port_b_read[b]) begin
-        tile_b_addr[b] <= read_addr_m;
+        tile_b_addr[b] <= read_addr_mirror;
       end else if (port_b_hold[b]) begin
         tile_b_addr[b] <= hold_addr;
       end else if (port_b_k[b]) begin
         tile_b_addr[b] <= write_addr_k;
       end else begin
-        tile_b_addr[b] <= write_addr_m;
+        tile_b_addr[b] <= write_addr_mirror;
       end
       if (port_b_hold[b]) begin
         tile_b_wdata[b] <= hold_data;
       end else if (port_b_k[b]) begin
-        tile_b_wdata[b] <= word_write_k;
+        tile_b_wdata[b] <= write_word_k;
       end else begin
-        tile_b_wdata[b] <= word_write_m;
+        tile_b_wdata[b] <= write_word_mirror;
       end
     end
   end

@@ -11,7 +11,7 @@ RTL := $(ROOT)/rtl/cbs_pkg.sv \
 PASSING := random edges reset
 SEED ?= 1
 
-.PHONY: all model bench clean
+.PHONY: all model bench size clean
 
 all: model bench
 
@@ -47,6 +47,13 @@ bench: $(BUILD)/sim/Vcross_power_tb $(foreach case,$(PASSING) broken,$(BUILD)/ca
 	  echo "broken: FAIL (a corrupted expectation was not caught)"; failed=1; \
 	fi; \
 	exit $$failed
+
+size:
+	mkdir -p $(BUILD)/size
+	cd $(BUILD)/size && for top in cbs_cordic cbs_cross_power_multiply cbs_cross_power; do \
+	  TMPDIR=/tmp yosys -q -c $(HERE)/size.tcl -- $$top > /dev/null || exit 1; \
+	  echo "$$top: $$(grep -E 'cells$$' size_$$top.txt | tail -1)"; \
+	done
 
 clean:
 	rm -rf $(BUILD)
