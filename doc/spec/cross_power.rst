@@ -169,13 +169,14 @@ second rotation is needed.
    and 0 with the zero flag.
 
 x is kept in 19 bits and c and s in 16 bits. After step i (i >= 1) y is kept
-in 19 - i bits. This holds because |x| <= 92,682 x 1.64676 = 152,630 < 2^18
+in 19 - i bits. This holds because x <= 92,682 x 1.64676 = 152,630 < 2^18
 and the angle left after step i is below the sum of atan(2^-j) for j > i,
 which is less than 2^-i. The output parts stay within +-1,025, so C stays
 below 8,208 and P below 16,416.
 
-The model's tests find an angle error below 3.5 mrad for |X'| of 1,000 and
-more, growing as about 3/|X'| rad below that, and a length of 1,024 +- 3.
+The model's tests find an angle error below 3.5 mrad where the magnitude of
+X' is 1,000 or more, growing as about 3 rad divided by the magnitude below
+that, and a length of 1,024 +- 3.
 
 Schedule
 ~~~~~~~~
@@ -357,7 +358,7 @@ at 8.51 ns before wires.
      - 20,854
      - 2,654
 
-This is well above the 8,000 cells that the floorplan assumed for the unit,
-and the cell area is about 0.33 mm2. Most of it is the two twelve-step CORDIC
-pipelines and the two complex products (four 12 x 12 multipliers each) that
-one slot per cycle needs.
+The cell area is about 0.33 mm2, far more than this unit's share of the
+block's estimate of 32,000 cells, so the elbow of the floorplan must make room
+for it. Most of it is the two twelve-step CORDIC pipelines and the two complex
+products (four 12 x 12 multipliers each) that one slot per cycle needs.
