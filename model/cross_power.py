@@ -188,12 +188,14 @@ def write_schedule(delay=WRITE_DELAY):
 
     The bank sequence depends only on the slot index, so this replay covers
     every pass. Returns the largest number of writes left waiting at the end
-    of a cycle, the number of cycles with a write waiting, and the cycle of
-    the last write request (0 is the first tile read request).
+    of a cycle, the number of cycles with a write waiting, the number of
+    cycles in which a waiting write meets a port B read, and the cycle in
+    which the last write is decided (the first tile read is decided in 0).
     """
     pending = []
     largest = 0
     waiting_cycles = 0
+    held_against_read = 0
     last_write = 0
     cycle = 0
     while cycle < SLOTS or cycle - delay < SLOTS or pending:
@@ -201,6 +203,7 @@ def write_schedule(delay=WRITE_DELAY):
         if cycle < SLOTS and shares_bank(cycle):
             (kx, ky), _ = slot_positions(cycle)
             busy.add(tile_bank(kx, ky))
+        held_against_read += sum(1 for bank in pending if bank in busy)
 
         candidates = list(pending)
         if 0 <= cycle - delay < SLOTS:
@@ -217,4 +220,4 @@ def write_schedule(delay=WRITE_DELAY):
         largest = max(largest, len(pending))
         waiting_cycles += 1 if pending else 0
         cycle += 1
-    return largest, waiting_cycles, last_write
+    return largest, waiting_cycles, held_against_read, last_write

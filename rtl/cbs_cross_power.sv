@@ -359,8 +359,10 @@ module cbs_cross_power
 
   // WRITE ARBITRATION
   // Port B takes the read of a shared-bank slot first, then the held write,
-  // then the two new writes in order. What cannot go waits in the hold
-  // register, and the schedule never leaves more than one write waiting.
+  // then the two new writes in order. A write that cannot go waits in the
+  // hold register. The bank sequence is fixed, and its replay shows that at
+  // most one write waits and that a held write never meets a port B read,
+  // so the held write always goes in the next cycle. Both are asserted.
   logic        writing;
   logic [10:0] write_slot;
   logic [2:0]  write_bank_k;
@@ -371,7 +373,6 @@ module cbs_cross_power
   logic [2:0]  hold_bank;
   logic [8:0]  hold_addr;
   logic [31:0] hold_data;
-  logic        hold_go;
   logic        k_go;
   logic        mirror_go;
   logic        k_waits;
@@ -383,7 +384,6 @@ module cbs_cross_power
   assign {write_bank_mirror, write_addr_mirror} = slot_location(write_slot, 1'b1);
   assign read_busy = reading && read_shared;
 
-  assign hold_go = hold_valid && !(read_busy && read_bank_k == hold_bank);
   assign k_go = writing && !(read_busy && read_bank_k == write_bank_k) && !(hold_valid && hold_bank == write_bank_k);
   assign mirror_go = writing && !(read_busy && read_bank_k == write_bank_mirror) && !(hold_valid && hold_bank == write_bank_mirror) && write_bank_mirror != write_bank_k;
   assign k_waits = writing && !k_go;
@@ -393,7 +393,7 @@ module cbs_cross_power
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid && !hold_go) || k_waits || mirror_waits;
+      hold_valid <= k_waits || mirror_waits;
     end
   end
 
@@ -411,7 +411,8 @@ module cbs_cross_power
 
   always_ff @(posedge clk) begin
     if (active) begin
-      assert (32'(hold_valid && !hold_go) + 32'(k_waits) + 32'(mirror_waits) <= 1);
+      assert (!(k_waits && mirror_waits));
+      assert (!(hold_valid && read_busy && read_bank_k == hold_bank));
     end
   end
 
@@ -424,7 +425,7 @@ module cbs_cross_power
   always_comb begin
     for (int b = 0; b < TILE_BANKS; b++) begin
       port_b_read[b] = read_busy && read_bank_k == 3'(b);
-      port_b_hold[b] = hold_go && hold_bank == 3'(b);
+      port_b_hold[b] = hold_valid && hold_bank == 3'(b);
       port_b_k[b] = k_go && write_bank_k == 3'(b);
       port_b_mirror[b] = mirror_go && write_bank_mirror == 3'(b);
     end

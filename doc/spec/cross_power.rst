@@ -266,12 +266,20 @@ A write that cannot go waits in the one-entry hold register. Banks, reads and
 writes follow from the slot index alone, independent of the data and of
 ``have_previous``, so one replay of the schedule covers every pass. The
 model's ``write_schedule()`` replays all cycles of a pass with this priority
-and finds at most one write waiting at the end of any cycle, 752 cycles with
-the hold register in use, and the last write decided in counter cycle 2,072.
-The RTL asserts that no more than one write is ever left over, and the unit
-testbench counts the same 752 cycles. Note that the depth holds for the write
-delay of 24 cycles only. With 25 the replay finds two writes waiting, so any
-change to the pipeline length needs a new replay.
+and finds the following.
+
+- At most one write waits at the end of any cycle.
+- A waiting write never meets a port B read in the next cycle, so it always
+  goes then, and the hold register needs no second entry.
+- The hold register is in use in 752 cycles of the pass. Of these, 682 come
+  from the two writes of a shared-bank slot and 70 from a new write that
+  meets the held write or a port B read.
+- The last write is decided in counter cycle 2,072.
+
+The RTL asserts the first two points, and the unit testbench counts the same
+752 cycles. Note that this holds for the write delay of 24 cycles only. With
+25 the replay finds two writes waiting, and the assertion fires in the
+testbench, so any change to the pipeline length needs a new replay.
 
 No read can see a stale word. Each position is read once, by its own slot in
 cycle s, and written only by the same slot, no earlier than cycle s + 24 (both as decided). For

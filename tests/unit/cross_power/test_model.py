@@ -146,9 +146,10 @@ class WholePass(unittest.TestCase):
 class WriteSchedule(unittest.TestCase):
 
     def test_hold_depth(self):
-        largest, waiting, last = cp.write_schedule()
+        largest, waiting, held_against_read, last = cp.write_schedule()
         self.assertEqual(largest, cp.HOLD_ENTRIES)
-        self.assertGreater(waiting, 0)
+        self.assertEqual(waiting, 752)
+        self.assertEqual(held_against_read, 0)
         self.assertEqual(last, cp.SLOTS + cp.WRITE_DELAY)
 
     def test_other_delays_need_more(self):
