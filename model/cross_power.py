@@ -1,6 +1,3 @@
-from .bank_map import address as tile_address
-from .bank_map import bank as tile_bank
-
 SIZE = 64
 SLOTS = 2048
 PHASE_WIDTH = 12
@@ -16,6 +13,14 @@ HOLD_ENTRIES = 1
 
 def rev6(value):
     return int(f"{value:06b}"[::-1], 2)
+
+
+def tile_bank(x, y):
+    return (x & 7) ^ (x >> 3) ^ (y & 7) ^ (y >> 3)
+
+
+def tile_address(x, y):
+    return (y << 3) | (x >> 3)
 
 
 def slot_bins(slot):
