@@ -1,25 +1,21 @@
 STRIP_PIXELS = 512
 STRIP_STEP = 509
 PIXEL_MAX = 65535
-ONE = 16384
+ONE = 1 << 19
 
 
-def coefficients(fraction):
-    """Signed Q1.14 coefficients of taps -1, 0, 1 and 2 for a fraction in 1/64 pixel."""
+def weights(fraction):
+    """Exact cubic-convolution weights (a = -0.5) of taps -1, 0, 1 and 2 in units of 2^-19."""
     if not 0 <= fraction <= 63:
         raise ValueError("fraction out of range: %r" % fraction)
     f = fraction
     g = 64 - f
-    outer_left = (f * g * g + 16) >> 5
-    inner_right = (3 * g ** 3 - 320 * g * g + 524288 + 16) >> 5
-    outer_right = (f * f * g + 16) >> 5
-    inner_left = ONE + outer_left + outer_right - inner_right
-    return (-outer_left, inner_left, inner_right, -outer_right)
+    return (-f * g * g, 3 * f ** 3 - 320 * f * f + ONE, 3 * g ** 3 - 320 * g * g + ONE, -f * f * g)
 
 
-def filter_taps(values, coefs):
-    total = sum(c * v for c, v in zip(coefs, values))
-    return (total + ONE // 2) >> 14
+def filter_taps(values, tap_weights):
+    total = sum(w * v for w, v in zip(tap_weights, values))
+    return (total + ONE // 2) >> 19
 
 
 def clamp(value):
@@ -106,8 +102,8 @@ def warp_frame(strips, frac_x, frac_y, line_width):
     """
     if not 1 <= line_width <= 8191:
         raise ValueError("line width out of range: %r" % line_width)
-    coefs_x = coefficients(frac_x)
-    coefs_y = coefficients(frac_y)
+    coefs_x = weights(frac_x)
+    coefs_y = weights(frac_y)
     output = []
     started = False
     left = 0
@@ -154,8 +150,8 @@ def warp_plane(plane, frac_x, frac_y, line_width):
     This follows the filter definition without strips, and serves to check
     warp_frame.
     """
-    coefs_x = coefficients(frac_x)
-    coefs_y = coefficients(frac_y)
+    coefs_x = weights(frac_x)
+    coefs_y = weights(frac_y)
     result = []
     for y in range(len(plane) - 3):
         rows = plane[y:y + 4]

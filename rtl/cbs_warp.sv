@@ -33,6 +33,7 @@ module cbs_warp
 );
 
   localparam logic [12:0] STRIP_STEP = 13'd509;
+  localparam int FILTER_LATENCY = 4;
 
   typedef struct packed {
     logic       valid;
@@ -142,24 +143,13 @@ module cbs_warp
   assign write = take & !discard;
 
   // LINE END
-  logic [2:0]  row_now;
-  logic        creates_job;
-  logic [8:0]  line_count;
-  logic [8:0]  job_count_new;
+  logic [2:0] row_now;
+  logic       creates_job;
+  logic [8:0] remaining_limited;
 
   assign row_now = starts_strip ? 3'd0 : strip_row;
   assign creates_job = write & head_last & (row_now >= 3'd3);
-  assign line_count = {word, 1'b0} - 9'd1;
-
-  always_comb begin
-    if (word == 8'd0) begin
-      job_count_new = 9'd0;
-    end else if (strip_remaining < {4'b0, line_count}) begin
-      job_count_new = strip_remaining[8:0];
-    end else begin
-      job_count_new = line_count;
-    end
-  end
+  assign remaining_limited = (strip_remaining > 13'd511) ? 9'd511 : strip_remaining[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,43 +193,15 @@ module cbs_warp
     end
   end
 
-  // COEFFICIENTS
-  logic [10:0] next_x_outer_left;
-  logic [14:0] next_x_inner_left;
-  logic [14:0] next_x_inner_right;
-  logic [10:0] next_x_outer_right;
-  logic [10:0] next_y_outer_left;
-  logic [14:0] next_y_inner_left;
-  logic [14:0] next_y_inner_right;
-  logic [10:0] next_y_outer_right;
-
-  cbs_warp_coef u_coef_x (
-    .clk         (clk),
-    .fraction    (frame_fraction_x),
-    .outer_left  (next_x_outer_left),
-    .inner_left  (next_x_inner_left),
-    .inner_right (next_x_inner_right),
-    .outer_right (next_x_outer_right)
-  );
-
-  cbs_warp_coef u_coef_y (
-    .clk         (clk),
-    .fraction    (frame_fraction_y),
-    .outer_left  (next_y_outer_left),
-    .inner_left  (next_y_inner_left),
-    .inner_right (next_y_inner_right),
-    .outer_right (next_y_outer_right)
-  );
-
   // JOB QUEUE
   logic [2:0] job_bank;              // bank of the newest line
   logic [7:0] job_last_word;
-  logic [8:0] job_count;
+  logic [8:0] job_remaining;         // output columns left in the line, at most 511
   logic       job_strip_first;
   logic       job_frame_first;
   logic [2:0] pending_bank;
   logic [7:0] pending_last_word;
-  logic [8:0] pending_count;
+  logic [8:0] pending_remaining;
   logic       pending_strip_first;
   logic       pending_frame_first;
 
@@ -268,24 +230,29 @@ module cbs_warp
     if (creates_job) begin
       pending_bank <= write_bank;
       pending_last_word <= word;
-      pending_count <= job_count_new;
+      pending_remaining <= remaining_limited;
       pending_strip_first <= row_now == 3'd3;
       pending_frame_first <= frame_pending;
     end
     if (!job_active || job_done) begin
       job_bank <= pending_bank;
       job_last_word <= pending_last_word;
-      job_count <= pending_count;
+      job_remaining <= pending_remaining;
       job_strip_first <= pending_strip_first;
       job_frame_first <= pending_frame_first;
     end
   end
 
   // COLUMN CONTROL
-  column_t issue;
-  logic    read;
+  // Output j of a line comes with column j + 3. It is dropped from the
+  // column where the strip passes WARP_WIDTH, which also drops the padded
+  // pixel of an odd last strip.
+  column_t    issue;
+  logic       read;
+  logic [8:0] output_column;
 
   assign read = job_active & !column[0];
+  assign output_column = column - 9'd3;
 
   always_comb begin
     issue = '0;
@@ -293,8 +260,8 @@ module cbs_warp
       issue.valid = 1'b1;
       issue.odd = column[0];
       issue.load = job_frame_first & (column == 9'd0);
-      issue.out = (column >= 9'd3) & ({1'b0, column} < {1'b0, job_count} + 10'd3);
-      issue.last = column == job_count + 9'd2;
+      issue.out = (column >= 9'd3) & (output_column < job_remaining);
+      issue.last = (column == {job_last_word, 1'b1}) | (output_column + 9'd1 == job_remaining);
       issue.frame_first = job_frame_first & (column == 9'd3);
       issue.strip_first = job_strip_first & (column == 9'd3);
       issue.bank = next_bank(next_bank(job_bank));
@@ -391,49 +358,46 @@ module cbs_warp
     end
   end
 
-  // VERTICAL COEFFICIENTS
-  logic [10:0] y_outer_left;
-  logic [14:0] y_inner_left;
-  logic [14:0] y_inner_right;
-  logic [10:0] y_outer_right;
+  // VERTICAL PASS
+  // The fraction of a new frame takes over with the first column of its
+  // first job, while columns of the previous frame may still be in the
+  // pipeline behind it.
+  logic [5:0]         fraction_y;
+  logic signed [17:0] vertical_value;
+  column_t            vertical_delay [FILTER_LATENCY];
+  column_t            vertical_column;
 
   always_ff @(posedge clk) begin
     if (data_column.load) begin
-      y_outer_left <= next_y_outer_left;
-      y_inner_left <= next_y_inner_left;
-      y_inner_right <= next_y_inner_right;
-      y_outer_right <= next_y_outer_right;
+      fraction_y <= frame_fraction_y;
     end
   end
-
-  // VERTICAL PASS
-  logic signed [17:0] vertical_value;
-  column_t            product_column;
-  column_t            vertical_column;
 
   cbs_warp_filter #(
     .SAMPLE_WIDTH (17)
   ) u_vertical (
-    .clk         (clk),
-    .samples     (vertical_samples),
-    .outer_left  (y_outer_left),
-    .inner_left  (y_inner_left),
-    .inner_right (y_inner_right),
-    .outer_right (y_outer_right),
-    .result      (vertical_value)
+    .clk      (clk),
+    .samples  (vertical_samples),
+    .fraction (fraction_y),
+    .result   (vertical_value)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_column <= '0;
-      product_column <= '0;
-      vertical_column <= '0;
+      for (int stage = 0; stage < FILTER_LATENCY; stage++) begin
+        vertical_delay[stage] <= '0;
+      end
     end else begin
       sample_column <= data_column;
-      product_column <= sample_column;
-      vertical_column <= product_column;
+      vertical_delay[0] <= sample_column;
+      for (int stage = 1; stage < FILTER_LATENCY; stage++) begin
+        vertical_delay[stage] <= vertical_delay[stage - 1];
+      end
     end
   end
+
+  assign vertical_column = vertical_delay[FILTER_LATENCY - 1];
 
   // COLUMN WINDOW
   logic [3:0][17:0] window;
@@ -445,49 +409,43 @@ module cbs_warp
     end
   end
 
-  // HORIZONTAL COEFFICIENTS
-  logic [10:0] x_outer_left;
-  logic [14:0] x_inner_left;
-  logic [14:0] x_inner_right;
-  logic [10:0] x_outer_right;
+  // HORIZONTAL PASS
+  logic [5:0]         fraction_x;
+  logic signed [17:0] horizontal_value;
+  column_t            horizontal_delay [FILTER_LATENCY];
+  column_t            horizontal_column;
 
   always_ff @(posedge clk) begin
     if (vertical_column.load) begin
-      x_outer_left <= next_x_outer_left;
-      x_inner_left <= next_x_inner_left;
-      x_inner_right <= next_x_inner_right;
-      x_outer_right <= next_x_outer_right;
+      fraction_x <= frame_fraction_x;
     end
   end
-
-  // HORIZONTAL PASS
-  logic signed [17:0] horizontal_value;
-  column_t            horizontal_product_column;
-  column_t            horizontal_column;
 
   cbs_warp_filter #(
     .SAMPLE_WIDTH (18)
   ) u_horizontal (
-    .clk         (clk),
-    .samples     (window),
-    .outer_left  (x_outer_left),
-    .inner_left  (x_inner_left),
-    .inner_right (x_inner_right),
-    .outer_right (x_outer_right),
-    .result      (horizontal_value)
+    .clk      (clk),
+    .samples  (window),
+    .fraction (fraction_x),
+    .result   (horizontal_value)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_column <= '0;
-      horizontal_product_column <= '0;
-      horizontal_column <= '0;
+      for (int stage = 0; stage < FILTER_LATENCY; stage++) begin
+        horizontal_delay[stage] <= '0;
+      end
     end else begin
       window_column <= vertical_column.valid ? vertical_column : '0;
-      horizontal_product_column <= window_column;
-      horizontal_column <= horizontal_product_column;
+      horizontal_delay[0] <= window_column;
+      for (int stage = 1; stage < FILTER_LATENCY; stage++) begin
+        horizontal_delay[stage] <= horizontal_delay[stage - 1];
+      end
     end
   end
+
+  assign horizontal_column = horizontal_delay[FILTER_LATENCY - 1];
 
   // OUTPUT AND CLAMP
   always_ff @(posedge clk or negedge rst_n) begin

@@ -39,14 +39,33 @@ def expected_frame(planes, frac_x, frac_y, width):
     return beats
 
 
-# COEFFICIENTS
+def horner(samples, fraction):
+    left, centre, right, far = samples
+    cubic = 3 * (centre - right) + far - left
+    quadratic = 2 * left - 5 * centre + 4 * right - far
+    first = cubic * fraction + (quadratic << 6)
+    second = first * fraction + ((right - left) << 12)
+    return (second * fraction + (centre << 19) + (1 << 18)) >> 19
+
+
+# WEIGHTS
 for fraction in range(64):
-    coefs = warp.coefficients(fraction)
-    check("coefficient sum %d" % fraction, sum(coefs) == warp.ONE)
-    check("outer taps %d" % fraction, -1213 <= coefs[0] <= 0 and -1213 <= coefs[3] <= 0)
-    check("inner taps %d" % fraction, 0 <= coefs[1] <= 16384 and 0 <= coefs[2] <= 16384)
-check("fraction 0", warp.coefficients(0) == (0, 16384, 0, 0))
-check("fraction 32 symmetric", warp.coefficients(32) == (-1024, 9216, 9216, -1024))
+    tap_weights = warp.weights(fraction)
+    check("weight sum %d" % fraction, sum(tap_weights) == warp.ONE)
+    check("outer taps %d" % fraction, tap_weights[0] <= 0 and tap_weights[3] <= 0)
+    check("inner taps %d" % fraction, tap_weights[1] >= 0 and tap_weights[2] >= 0)
+check("fraction 0", warp.weights(0) == (0, 1 << 19, 0, 0))
+check("fraction 32 symmetric", warp.weights(32) == (-32768, 294912, 294912, -32768))
+
+# HORNER FORM OF THE RTL AGAINST THE WEIGHTS
+generator = random.Random(11)
+mismatches = 0
+for _ in range(20000):
+    fraction = generator.randrange(64)
+    samples = [generator.choice((generator.randrange(-8192, 73728), -8192, 73727)) for _ in range(4)]
+    if horner(samples, fraction) != warp.filter_taps(samples, warp.weights(fraction)):
+        mismatches += 1
+check("horner form", mismatches == 0)
 
 # STREAM MODEL AGAINST DIRECT 2-D WARP
 generator = random.Random(7)

@@ -132,10 +132,12 @@ module warp_tb;
   end
 
   // SOURCE
-  // Settings follow the frame start beat onto the pins and stay until the
-  // first output of that frame, then they are scrambled, since the warp
-  // must have latched them by then.
+  // Settings go onto the pins with the frame start beat. Four transfers
+  // later the warp has taken that beat from its skid buffer, so from then on
+  // the settings are scrambled on every transfer.
   int  next_beat = 0;
+  int  transfers = 0;
+  int  scramble_after = 1 << 30;
   int  frame_sent = 0;
   longint cycle = 0;
   longint first_transfer = -1;
@@ -152,6 +154,7 @@ module warp_tb;
       frac_x <= 6'(frame_fraction_x[frame_sent]);
       frac_y <= 6'(frame_fraction_y[frame_sent]);
       frame_sent++;
+      scramble_after = transfers + 5;
     end
   endtask
 
@@ -177,7 +180,13 @@ module warp_tb;
           first_transfer = cycle;
         end
         next_beat++;
+        transfers++;
         holding = 1'b0;
+        if (transfers >= scramble_after) begin
+          frac_x <= 6'($urandom);
+          frac_y <= 6'($urandom);
+          warp_width <= 13'($urandom);
+        end
       end
       if (!holding) begin
         if (next_beat < beat_count && ($urandom % 100) >= gap_percent) begin
@@ -214,11 +223,6 @@ module warp_tb;
                    received, m_tdata, m_tlast, m_tuser, expected[received][15:0],
                    expected[received][16], expected[received][18:17]);
         end
-      end
-      if (m_tuser[0]) begin
-        frac_x <= 6'($urandom);
-        frac_y <= 6'($urandom);
-        warp_width <= 13'($urandom);
       end
       received++;
       compared++;
