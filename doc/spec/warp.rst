@@ -71,17 +71,21 @@ Flow control
 
 A beat transfers on every clock edge where ``s_warp_tvalid`` and
 ``s_warp_tready`` are both high. The reader may drop ``tvalid`` between any two
-beats. ``s_warp_tready`` leaves the warp from a register. It is high on every
-cycle while no output line is being computed, and on at most every other cycle
-while one is, because an output line of 509 pixels takes as many cycles as the
-256 beats of the next input line take at half rate. The warp also holds
-``tready`` low while the next input line would overwrite a line bank that is
-still being read.
+beats. ``s_warp_tready`` is high on every cycle while no output line is being
+computed, and on at most every other cycle while one is, because an output line
+of 509 pixels takes as many cycles as the 256 beats of the next input line take
+at half rate. The warp also holds ``tready`` low while the next input line
+would overwrite a line bank that is still being read.
 
-A registered ``tready`` falls one edge after the warp decides to stop, and the
-beat registered at the port arrives one cycle after it transfers. Up to two
-beats can therefore arrive after the decision, and a two-entry skid buffer
-takes them. ``tready`` rises again only when the skid buffer is empty.
+``s_warp_tready`` leaves ``cbs_warp`` from a register and must reach the pin
+with no further register. The port registers of the top sample ``tdata``,
+``tvalid``, ``tlast`` and ``tuser`` on every edge, and the warp counts a
+registered beat only if its own ``tready`` was high at the edge that sampled
+it. A beat therefore reaches the warp one cycle after it transfers, and a
+decision to lower ``tready`` takes effect one edge later. Up to two beats can
+arrive after the decision, and a two-entry skid buffer takes them. ``tready``
+rises again only when the skid buffer is empty. No beat transfers while
+``tready`` is low.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -107,8 +111,8 @@ Output line y of a strip is computed once input line y + 3 of that strip has
 arrived, and it leaves while the next input line streams in. The first three
 input lines of every strip only fill the line banks.
 
-Input columns at or beyond W + 3 give no output. The padded pixel of an odd
-last strip is one of them, so at W = 4,096 the last strip gives 24 pixels a
+Output columns at W and beyond are dropped. The padded pixel of an odd last
+strip would give one of them, so at W = 4,096 the last strip gives 24 pixels a
 line and never a line of 4,097.
 
 Filter
@@ -124,12 +128,15 @@ show frame position (x + a, y + b) at output (x, y), where a has the integer
 part ia and the fraction fx / 64, the reader starts every plane at frame column
 ia - 1 and row ib - 1.
 
-The warp latches ``frac_x``, ``frac_y`` and ``WARP_WIDTH`` when it accepts the
-beat with ``tuser[0]``, and the values hold for all three planes of that frame.
+The warp latches ``frac_x``, ``frac_y`` and ``WARP_WIDTH`` when it takes the
+beat with ``tuser[0]`` from its skid buffer, and the values hold for all three
+planes of that frame. That can be some cycles after the beat transfers, so a
+setting that changes in between is taken either old or new. The top must
+therefore change ``frac_x`` and ``frac_y`` in the same cycle.
 
 The weights are those of cubic convolution with a = -0.5. For a fraction f
-(0 to 63) and g = 64 - f, the exact weights of the four taps, in units of
-2^-19, are
+(0 to 63) and g = 64 - f, the four weights are exact integers in units of
+2^-19 and add up to 2^19.
 
 .. list-table::
    :header-rows: 1
@@ -150,35 +157,191 @@ The weights are those of cubic convolution with a = -0.5. For a fraction f
      - x + 3 or y + 3
      - -f^2 g
 
-and they add up to 2^19. The coefficients are these weights rounded to units
-of 2^-14 (Q1.14). We round the magnitudes of taps -1, 1 and 2 half up,
-m = floor((M + 16) / 32), and take tap 0 as the remainder, so the four
-coefficients add up to exactly 16,384 and a flat plane passes unchanged:
+The vertical pass gives one value v for every input column of the strip from
+rows y to y + 3 with the weights wy of ``frac_y``. The horizontal pass takes
+four neighbouring values of v with the weights wx of ``frac_x``:
 
-   c(-1) = -floor((f g^2 + 16) / 32)
+   v = floor((sum over k of wy(k) p(k) + 2^18) / 2^19)
 
-   c(1) = floor((3 g^3 - 320 g^2 + 524,288 + 16) / 32)
+   h = floor((sum over k of wx(k) v(k) + 2^18) / 2^19)
 
-   c(2) = -floor((f^2 g + 16) / 32)
+Each pass is rounded once, half up, and v is neither clamped nor rounded
+further. It is a signed 18-bit value (-8,192 to 73,727). The output pixel is h
+clamped to 0 to 65,535. ``model/warp.py`` gives the same arithmetic, and the
+unit testbench compares the RTL with it bit for bit.
 
-   c(0) = 16,384 - c(-1) - c(1) - c(2)
+We evaluate each pass in Horner form, which gives the same exact sum with
+three multiplications by the 6-bit fraction instead of four by 16-bit weights.
+With samples p(-1) to p(2),
 
-Taps -1 and 2 are never positive and at most 1,213 in magnitude (11 bits).
-Taps 0 and 1 lie in 0 to 16,384 (15 bits). The hardware keeps the magnitudes
-and subtracts the outer taps.
+   A = -p(-1) + 3 p(0) - 3 p(1) + p(2)
 
-The vertical pass gives one value per input column of the strip from the four
-lines, with py the pixels of rows y to y + 3 and cy the coefficients of
-``frac_y``:
+   B = 2 p(-1) - 5 p(0) + 4 p(1) - p(2)
 
-   v = floor((sum over k of cy(k) py(k) + 8,192) / 16,384)
+   C = p(1) - p(-1)
 
-v is a signed 18-bit integer (-8,192 to 73,727) and is neither clamped nor
-rounded further. The horizontal pass takes four neighbouring values of v with
-the coefficients of ``frac_x``:
+   sum = ((A f + 64 B) f + 4,096 C) f + 2^19 p(0)
 
-   h = floor((sum over k of cx(k) v(k) + 8,192) / 16,384)
+The filter has a stage for A, B and C and one for each multiplication, so each
+pass takes four cycles. In trial synthesis the warp took 15,200 cells with
+15-bit coefficients fixed once per frame and four multipliers a pass, and
+9,700 cells in this form.
 
-and the output pixel is h clamped to 0 to 65,535. Every sum fits 32 bits
-signed. ``model/warp.py`` gives the same arithmetic, and the unit testbench
-compares the RTL with it bit for bit.
+Line banks
+~~~~~~~~~~
+
+Each strip line goes into one of the five line banks, two pixels a word at
+word address 0 to 255, and the banks are used in rotation. The bank written by
+input line n of the stream is n mod 5, counting every line written since
+reset. Once
+line r (r >= 3) of a strip has arrived, a job reads the four banks that hold
+lines r - 3 to r at the same address, one word every other cycle, and makes
+output line r - 3. Meanwhile line r + 1 is written into the fifth bank. The
+bit mask is always all ones.
+
+Line r + 2 goes into the bank of line r - 3, so its first beat waits until the
+job of line r has issued its last read. Reads and writes of one bank never fall
+in the same cycle. A job spends two cycles on every word, which is w(s) cycles
+a line, and the half-rate input gives the next line the same time. Jobs and
+lines therefore follow each other without stalls inside a strip.
+
+The read data reach the warp three cycles after the request register, as
+specified for the wrappers. The right pixel of every word is kept for one cycle
+because the bank output holds its data for one cycle only.
+
+Throughput
+~~~~~~~~~~
+
+For W = 4,096 a line of the plane is eight strip lines of 256 beats and one of
+14 beats. At half rate these take 8 x 512 + 28 = 4,124 cycles and give 4,096
+output pixels. The three priming lines of every strip have no output line to
+wait for and run at full rate, which costs 3 x (8 x 256 + 14) = 6,186 cycles a
+plane. Strip changes and the pipeline add 269 cycles a plane. A plane of H
+output lines takes
+
+   cycles = 4,124 H + 6,455
+
+and the workload figure is 1,000 x 4,096 H / (4,124 H + 6,455) pixels per 1,000
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H
+     - Pixels per 1,000 cycles
+   * - 34
+     - 949
+   * - 35
+     - 950
+   * - 64
+     - 969
+   * - 3,112
+     - 992
+
+The goal of 950 therefore holds for planes of 35 output lines and more. For a
+frame of three 64-line planes the unit testbench measures 811,173 cycles, as
+the formula gives. It assumes that the reader never drops
+``tvalid``. A frame of 4,096 x 3,112 pixels takes 3 x 12.84 million cycles,
+about 0.33 s, which gives three RGB frames a second.
+
+Reset
+~~~~~
+
+``rst_n`` clears the skid buffer, the line writer, the job queue and every
+valid and flag of the pipeline, and ``s_warp_tready`` and ``m_warp_tvalid``
+fall at once. Other data registers (pixels, filter stages, settings) have no
+reset, because no output uses them before they are loaded.
+``s_warp_tready`` rises at the first edge after ``rst_n`` is released. The
+warp then accepts and drops beats until one carries ``tuser[0]``, so a frame
+cut by the reset gives no further output.
+
+Ports
+~~~~~
+
+``cbs_warp`` works on ``clk`` alone. The bank arrays are indexed by bank, and
+the top connects element b to line bank Lb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, asynchronous reset (active low)
+   * - ``s_warp_tdata``, ``s_warp_tvalid``, ``s_warp_tlast``, ``s_warp_tuser``
+     - in
+     - 32, 1, 1, 2
+     - ``s_warp`` beat from the port registers of the top
+   * - ``s_warp_tready``
+     - out
+     - 1
+     - ready register, wired to the pin
+   * - ``frac_x``, ``frac_y``
+     - in
+     - 6, 6
+     - fraction of the latest correction
+   * - ``warp_width``
+     - in
+     - 13
+     - ``WARP_WIDTH``
+   * - ``line_en``, ``line_wen``
+     - out
+     - 5 x 1, 5 x 1
+     - bank enable and write enable
+   * - ``line_addr``
+     - out
+     - 5 x 8
+     - word address
+   * - ``line_wdata``, ``line_mask``
+     - out
+     - 5 x 32, 5 x 32
+     - write data, bit mask (all ones)
+   * - ``line_rdata``
+     - in
+     - 5 x 32
+     - read data, 3 cycles after the request
+   * - ``m_warp_tdata``, ``m_warp_tvalid``, ``m_warp_tlast``, ``m_warp_tuser``
+     - out
+     - 16, 1, 1, 2
+     - output pixel, to the port registers of the top
+
+Every output leaves from a register. The first output pixel of a line leaves
+about 20 cycles after the last beat of its input line has been taken.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tests/unit/warp`` builds ``cbs_warp`` with behavioural line banks, whose
+output changes to random data on every cycle without a read, and with the
+port registers of the top. Every run compares each output pixel and its flags
+with ``model/warp.py``. After the frame start beat has been taken, the
+testbench scrambles ``frac_x``, ``frac_y`` and ``warp_width`` on every beat, so
+only the latched values can give the right output. ``make`` in that folder
+exits non-zero if any run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - one frame of three planes, W = 4,096, H = 64
+   * - ``narrow``
+     - six frames with W = 1, 2, 100, 510, 511 and 512
+   * - ``odd``
+     - W = 701 and W = 4,096, both with a padded last strip
+   * - ``fractions``
+     - fractions 0 and 63 in both axes, with pixels at 0 and 65,535 to
+       exercise the clamp
+   * - ``gaps``
+     - 40% random gaps in ``tvalid`` (the ``narrow`` frames also run with
+       25%)
+   * - ``reset``
+     - ``rst_n`` in mid-frame, then junk lines without a frame start, then a
+       new frame
+   * - broken expectation
+     - one expected bit inverted, which must fail
