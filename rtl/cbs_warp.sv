@@ -338,18 +338,14 @@ module cbs_warp
   logic [3:0][16:0]            vertical_samples;
   column_t                     sample_column;
 
-  always_ff @(posedge clk) begin
-    if (data_column.valid && !data_column.odd) begin
-      for (int bank = 0; bank < LINE_BANKS; bank++) begin
+  for (genvar bank = 0; bank < LINE_BANKS; bank++) begin : g_pixels
+    always_ff @(posedge clk) begin
+      if (data_column.valid && !data_column.odd) begin
         right_pixels[bank] <= line_rdata[bank][31:16];
       end
     end
-  end
 
-  always_comb begin
-    for (int bank = 0; bank < LINE_BANKS; bank++) begin
-      source[bank] = data_column.odd ? right_pixels[bank] : line_rdata[bank][15:0];
-    end
+    assign source[bank] = data_column.odd ? right_pixels[bank] : line_rdata[bank][15:0];
   end
 
   always_ff @(posedge clk) begin
