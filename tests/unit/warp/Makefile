@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/warp
 PYTHON ?= python3
 CASES := workload narrow odd fractions gaps reset
-RTL := $(ROOT)/rtl/cbs_pkg.sv $(ROOT)/rtl/cbs_warp_coef.sv $(ROOT)/rtl/cbs_warp_filter.sv $(ROOT)/rtl/cbs_warp.sv
+RTL := $(ROOT)/rtl/cbs_pkg.sv $(ROOT)/rtl/cbs_warp_filter.sv $(ROOT)/rtl/cbs_warp.sv
 BENCH := line_bank_model.sv warp_tb.sv
 SIM := $(BUILD)/obj/Vwarp_tb
 
