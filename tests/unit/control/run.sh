@@ -78,5 +78,16 @@ for broken in reset_enables disabled arm_order arm_clock accept splice owner clo
   run tb_sequencer fail +break=$broken
 done
 
+# TOP
+build tb_top "$rtl/cbs_pkg.sv" $(ls $rtl/*.sv | grep -v cbs_pkg) \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  tests/unit/control/tb_top.sv || { echo "build of tb_top failed"; exit 1; }
+run tb_top pass
+for broken in first_no_estimate latency estimate_x estimate_y frame_count overrun warp_gated warp_output; do
+  run tb_top fail +break=$broken
+done
+
 echo "$failures wrong"
 [ "$failures" -eq 0 ]
