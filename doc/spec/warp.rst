@@ -239,8 +239,8 @@ cycles.
      - 992
 
 The goal of 950 therefore holds for planes of 35 output lines and more. For a
-frame of three 64-line planes the unit testbench measures 811,173 cycles, as
-the formula gives. It assumes that the reader never drops
+frame of three 64-line planes the unit testbench measures 811,172 cycles,
+within one cycle of the formula. It assumes that the reader never drops
 ``tvalid``. A frame of 4,096 x 3,112 pixels takes 3 x 12.84 million cycles,
 about 0.33 s, which gives three RGB frames a second.
 
@@ -309,8 +309,9 @@ the top connects element b to line bank Lb.
      - 16, 1, 1, 2
      - output pixel, to the port registers of the top
 
-Every output leaves from a register. The first output pixel of a line leaves
-about 20 cycles after the last beat of its input line has been taken.
+Every output leaves from a register. When no earlier job is waiting, the
+first pixel of an output line leaves ``cbs_warp`` 20 cycles after the last
+beat of its input line transfers on ``s_warp``.
 
 Unit testbench
 ~~~~~~~~~~~~~~
