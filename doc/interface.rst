@@ -590,10 +590,10 @@ Minimum length
    * - ``axil_rst_n``
      - 2 ``axil_clk`` cycles (4 ``clk`` cycles)
 
-Every register clears when its reset pin falls. Registers that other domains
-read clear on the next edge of their own clock instead, and the synchroniser
-holds the reset for two more edges of that clock after the pin rises, so they
-see at least two reset edges. The stall of the AXI4-Lite slave during
+Every control register clears when its reset pin falls. Registers that the
+other domain reads clear on the next edge of their own clock instead, and the
+synchroniser holds the reset for two more edges of that clock after the pin
+rises, so they see at least two reset edges. The stall of the AXI4-Lite slave during
 ``rst_n`` lasts from the first ``clk`` edge of the reset to the third after
 it, which spans at least one ``axil_clk`` edge. No pipeline or handshake needs
 more. The minimum adds one cycle of margin, so that a pulse spans a whole
