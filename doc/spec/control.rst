@@ -281,4 +281,5 @@ and that run must fail.
    * - ``tb_top``
      - two frames through every unit, with ``LATENCY`` checked against the
        port timing, the estimate of a known shift, an overrun, the warp
-       clock stopping when idle, and warp output line counts
+       clock stopping when idle, warp output line counts, and the first
+       ``s_ana`` beat that counts after ``rst_n``

@@ -85,7 +85,8 @@ build tb_top "$rtl/cbs_pkg.sv" $(ls $rtl/*.sv | grep -v cbs_pkg) \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   tests/unit/control/tb_top.sv || { echo "build of tb_top failed"; exit 1; }
 run tb_top pass
-for broken in first_no_estimate latency estimate_x estimate_y frame_count overrun warp_gated warp_output; do
+for broken in first_no_estimate latency estimate_x estimate_y frame_count overrun warp_gated warp_output \
+              first_beat; do
   run tb_top fail +break=$broken
 done
 

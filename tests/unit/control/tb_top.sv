@@ -354,6 +354,34 @@ module tb_top;
     check("warp_output", warp_pixels == 2 * 509 + 2 * (600 - 509), $sformatf("%0d warp pixels", warp_pixels));
     check("warp_output", warp_lines == 4, $sformatf("%0d warp lines", warp_lines));
 
+    // FIRST BEAT AFTER RST_N
+    // A frame start sampled at clk edge 2 after rst_n rises is ignored, one
+    // sampled at edge 3 is accepted, with CTRL.ENABLE kept at 1.
+    for (int edge_number = 2; edge_number <= 3; edge_number++) begin
+      @(posedge clk);
+      #1ns;
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #1ns;
+      rst_n = 1'b1;
+      repeat (edge_number - 1) @(posedge clk);
+      #1ns;
+      s_ana_tvalid = 1'b1;
+      s_ana_tuser = 2'b01;
+      @(posedge clk);
+      #1ns;
+      s_ana_tvalid = 1'b0;
+      s_ana_tuser = 2'b00;
+      repeat (4) @(posedge clk);
+      #1ns;
+      check("first_beat", u_dut.busy === (edge_number == 3),
+            $sformatf("frame start at edge %0d after rst_n: busy %b", edge_number, u_dut.busy));
+    end
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1ns;
+    rst_n = 1'b1;
+
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("PASS top");
