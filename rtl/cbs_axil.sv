@@ -294,7 +294,7 @@ module cbs_axil
 
     always_ff @(posedge axil_clk) begin
       if (!axil_reset_n) begin
-        smooth_coef[i] <= SMOOTH_COEF_RESET[i];
+        smooth_coef[i] <= SMOOTH_COEF_RESET[i*SMOOTH_COEF_WIDTH +: SMOOTH_COEF_WIDTH];
       end else if (write_fire && write_word == REG_SMOOTH_COEF0 + 12'(4 * i)) begin
         smooth_coef[i] <= coef_next[SMOOTH_COEF_WIDTH-1:0];
       end

@@ -52,7 +52,7 @@ package cbs_pkg;
   localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h400000;
   localparam int SMOOTH_COEFS = 6;
   localparam int SMOOTH_COEF_WIDTH = 18;
-  localparam logic [SMOOTH_COEFS-1:0][SMOOTH_COEF_WIDTH-1:0] SMOOTH_COEF_RESET = {
+  localparam logic [SMOOTH_COEFS*SMOOTH_COEF_WIDTH-1:0] SMOOTH_COEF_RESET = {
     18'h3CAFB,                      // SMOOTH_COEF5, -b
     18'h13505,                      // SMOOTH_COEF4, a
     18'h0FFAE,                      // SMOOTH_COEF3, M11

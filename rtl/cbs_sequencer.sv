@@ -183,7 +183,14 @@ module cbs_sequencer
   phase_t phase_left;
   logic   in_gap;
 
-  assign phase_left = (phase_next != phase) ? phase : phase_before;
+  always_comb begin
+    if (phase_next != phase) begin
+      phase_left = phase;
+    end else begin
+      phase_left = phase_before;
+    end
+  end
+
   assign in_gap = (phase_next != phase) | (gap != 2'd0);
 
   function automatic logic capture_phase(input phase_t value);

@@ -428,7 +428,7 @@ module tb_registers;
     rw_registers.push_back('{REG_PEAK_THRESHOLD, {8'd0, PEAK_THRESHOLD_RESET}, 32'h00FF_FFFF});
     for (int i = 0; i < 8; i++) begin
       if (i < SMOOTH_COEFS) begin
-        rw_registers.push_back('{REG_SMOOTH_COEF0 + 12'(4 * i), 32'(SMOOTH_COEF_RESET[i]), 32'h0003_FFFF});
+        rw_registers.push_back('{REG_SMOOTH_COEF0 + 12'(4 * i), 32'(SMOOTH_COEF_RESET[i*SMOOTH_COEF_WIDTH +: SMOOTH_COEF_WIDTH]), 32'h0003_FFFF});
       end else begin
         rw_registers.push_back('{REG_SMOOTH_COEF0 + 12'(4 * i), 32'h0, 32'h0});
       end
