@@ -1,0 +1,508 @@
+// Capture unit: box sums of the perforation band and the picture window, windowed in the tile banks.
+module cbs_capture
+  import cbs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // ANALYSIS STREAM
+  input  logic [15:0] ana_tdata,
+  input  logic        ana_tvalid,
+  input  logic        ana_tlast,
+  input  logic [1:0]  ana_tuser,
+
+  // REGION SETTINGS
+  input  logic [12:0] perf_x,
+  input  logic [12:0] perf_y,
+  input  logic [6:0]  perf_width,
+  input  logic [6:0]  perf_height,
+  input  logic [12:0] pic_x,
+  input  logic [12:0] pic_y,
+  input  logic [6:0]  pic_width,
+  input  logic [6:0]  pic_height,
+
+  // SEQUENCER
+  input  logic        arm,
+  output logic        frame_accepted,
+  output logic        frame_splice,
+  output logic        last_pixel,
+  output logic        done,
+
+  // TILE BANKS
+  output logic [TILE_BANKS-1:0]                      tile_a_ren,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_a_addr,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_a_rdata,
+  output logic [TILE_BANKS-1:0]                      tile_b_ren,
+  output logic [TILE_BANKS-1:0]                      tile_b_wen,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_b_addr,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_wdata,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_mask,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_rdata
+);
+
+  localparam int STAGES = 8;
+  localparam logic [6:0] ROWS = 7'd64;
+
+  typedef struct packed {
+    logic       valid;
+    logic       half;                      // 0 perforation band (real), 1 picture window (imaginary)
+    logic       first;                     // first line of its box row, written without a read
+    logic       last;                      // last line of its box row, windowed before the write
+    logic [2:0] bank;
+    logic [5:0] row;
+    logic [5:0] column;
+  } slot_t;
+
+  function automatic logic [2:0] bank_of(input logic [5:0] row, input logic [5:0] column);
+    return column[2:0] ^ column[5:3] ^ row[2:0] ^ row[5:3];
+  endfunction
+
+  // FRAME CONTROL
+  logic busy;
+  logic settled;
+  logic settled_next;
+  logic frame_start;
+  logic accept;
+  logic end_frame;
+
+  assign frame_start = ana_tvalid && ana_tuser[0];
+  assign accept = frame_start && arm && !busy;
+  assign end_frame = frame_start && busy && !settled;
+
+  // INPUT REGISTER
+  logic        in_valid;
+  logic        in_last;
+  logic        in_end;                     // frame start that ends an incomplete frame
+  logic [15:0] in_data;
+  logic [12:0] column_position;
+  logic [12:0] line_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_end <= 1'b0;
+      in_data <= '0;
+      column_position <= '0;
+      line_position <= '0;
+    end else begin
+      in_valid <= ana_tvalid && (accept || (busy && !settled && !frame_start));
+      in_last <= ana_tlast;
+      in_end <= end_frame;
+      in_data <= ana_tdata;
+
+      if (accept) begin
+        column_position <= '0;
+        line_position <= '0;
+      end else if (in_valid && in_last) begin
+        column_position <= '0;
+        line_position <= line_position + 13'd1;
+      end else if (in_valid) begin
+        column_position <= column_position + 13'd1;
+      end
+    end
+  end
+
+  // REGIONS
+  logic        perf_row_active;
+  logic        perf_settled;
+  logic        perf_settling;
+  logic        perf_stop;
+  logic        perf_drop;
+  logic [12:0] perf_column_start;
+  logic [13:0] perf_column_end;
+  logic [3:0]  perf_shift;
+  logic        perf_complete;
+  logic [21:0] perf_sum;
+  logic [5:0]  perf_column;
+  logic [5:0]  perf_row;
+  logic        perf_first;
+  logic        perf_last;
+  logic        perf_row_end;
+
+  logic        pic_row_active;
+  logic        pic_settled;
+  logic        pic_settling;
+  logic        pic_stop;
+  logic        pic_drop;
+  logic [12:0] pic_column_start;
+  logic [13:0] pic_column_end;
+  logic [3:0]  pic_shift;
+  logic        pic_complete;
+  logic [21:0] pic_sum;
+  logic [5:0]  pic_column;
+  logic [5:0]  pic_row;
+  logic        pic_first;
+  logic        pic_last;
+  logic        pic_row_end;
+
+  logic columns_overlap;
+  logic shared_line;
+
+  // A line that both regions would cover with overlapping columns stops the
+  // picture window before it counts a pixel, so no pixel is summed twice.
+  assign columns_overlap = {1'b0, perf_column_start} < pic_column_end
+                           && {1'b0, pic_column_start} < perf_column_end;
+  assign shared_line = in_valid && perf_row_active && pic_row_active && columns_overlap;
+
+  cbs_capture_region u_perf (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .load            (accept),
+    .origin_x        (perf_x),
+    .origin_y        (perf_y),
+    .box_width       (perf_width),
+    .box_height      (perf_height),
+    .pixel_valid     (in_valid),
+    .pixel_last      (in_last),
+    .pixel_data      (in_data),
+    .column_position (column_position),
+    .line_position   (line_position),
+    .stop_request    (in_end),
+    .row_active      (perf_row_active),
+    .settled         (perf_settled),
+    .settling        (perf_settling),
+    .stop            (perf_stop),
+    .column_start    (perf_column_start),
+    .column_end      (perf_column_end),
+    .shift           (perf_shift),
+    .complete        (perf_complete),
+    .run_sum         (perf_sum),
+    .box_column      (perf_column),
+    .box_row         (perf_row),
+    .first_line      (perf_first),
+    .last_line       (perf_last),
+    .row_end         (perf_row_end),
+    .drop            (perf_drop)
+  );
+
+  cbs_capture_region u_pic (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .load            (accept),
+    .origin_x        (pic_x),
+    .origin_y        (pic_y),
+    .box_width       (pic_width),
+    .box_height      (pic_height),
+    .pixel_valid     (in_valid),
+    .pixel_last      (in_last),
+    .pixel_data      (in_data),
+    .column_position (column_position),
+    .line_position   (line_position),
+    .stop_request    (in_end || shared_line),
+    .row_active      (pic_row_active),
+    .settled         (pic_settled),
+    .settling        (pic_settling),
+    .stop            (pic_stop),
+    .column_start    (pic_column_start),
+    .column_end      (pic_column_end),
+    .shift           (pic_shift),
+    .complete        (pic_complete),
+    .run_sum         (pic_sum),
+    .box_column      (pic_column),
+    .box_row         (pic_row),
+    .first_line      (pic_first),
+    .last_line       (pic_last),
+    .row_end         (pic_row_end),
+    .drop            (pic_drop)
+  );
+
+  assign settled = perf_settled && pic_settled;
+  assign settled_next = (perf_settled || perf_settling) && (pic_settled || pic_settling);
+
+  // RUN REGISTER
+  // The regions never count the same pixel, so at most one run ends per cycle.
+  slot_t       run;
+  logic        run_row_end;
+  logic [21:0] run_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= '0;
+      run_row_end <= 1'b0;
+      run_sum <= '0;
+    end else begin
+      run.valid <= (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
+      run.half <= pic_complete;
+      run.first <= pic_complete ? pic_first : perf_first;
+      run.last <= pic_complete ? pic_last : perf_last;
+      run.bank <= pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
+      run.row <= pic_complete ? pic_row : perf_row;
+      run.column <= pic_complete ? pic_column : perf_column;
+      run_row_end <= pic_complete ? pic_row_end : perf_row_end;
+      run_sum <= pic_complete ? pic_sum : perf_sum;
+    end
+  end
+
+  // DROPPED RUNS
+  // A stopped region's unfinished box row is zeroed later, so its runs still
+  // in flight are dropped. This also keeps their writes from meeting a read of
+  // the same word by the other region.
+  function automatic logic dropped(input slot_t slot);
+    return slot.half ? pic_drop && slot.row == pic_row : perf_drop && slot.row == perf_row;
+  endfunction
+
+  // SLOT PIPELINE
+  // Stage 0 holds the read request, stage 6 the last one before the write
+  // request and stage 7 the write request itself.
+  slot_t      stage [STAGES];
+  logic       issue;
+  logic       drained;
+  logic [6:0] perf_rows;                   // box rows whose last run has been issued
+  logic [6:0] pic_rows;
+
+  assign issue = run.valid && !dropped(run);
+
+  always_comb begin
+    drained = !run.valid;
+    for (int i = 0; i < STAGES; i++) begin
+      drained = drained && !stage[i].valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= run;
+      stage[0].valid <= issue;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i - 1];
+        stage[i].valid <= stage[i - 1].valid && !dropped(stage[i - 1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_rows <= '0;
+      pic_rows <= '0;
+    end else if (accept) begin
+      perf_rows <= '0;
+      pic_rows <= '0;
+    end else if (issue && run_row_end) begin
+      if (run.half) begin
+        pic_rows <= pic_rows + 7'd1;
+      end else begin
+        perf_rows <= perf_rows + 7'd1;
+      end
+    end
+  end
+
+  // READ REQUEST
+  logic [TILE_ADDR_WIDTH-1:0] read_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_a_ren <= '0;
+      read_address <= '0;
+    end else begin
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        tile_a_ren[b] <= issue && !run.first && run.bank == 3'(b);
+      end
+      read_address <= {run.row, run.column[5:3]};
+    end
+  end
+
+  // RUN CONTRIBUTION
+  // Shift right by s with rounding, as ((sum >> (s - 1)) + 1) >> 1.
+  logic [21:0] slot_sum;
+  logic [3:0]  slot_shift;
+  logic [21:0] shifted;
+  logic [16:0] rounded;
+  logic [15:0] contribution [1:4];
+
+  assign slot_shift = stage[0].half ? pic_shift : perf_shift;
+  assign shifted = slot_sum >> (slot_shift - 4'd1);
+  assign rounded = shifted[16:0] + 17'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_sum <= '0;
+      for (int i = 1; i <= 4; i++) begin
+        contribution[i] <= '0;
+      end
+    end else begin
+      slot_sum <= run_sum;
+      contribution[1] <= rounded[16:1];
+      for (int i = 2; i <= 4; i++) begin
+        contribution[i] <= contribution[i - 1];
+      end
+    end
+  end
+
+  // WINDOW COEFFICIENT
+  logic [9:0] column_weight;
+  logic [9:0] row_weight;
+  logic [9:0] column_weight_q;
+  logic [9:0] row_weight_q;
+  logic [9:0] window_product;
+  logic [9:0] coefficient;
+
+  cbs_capture_window_table u_column_table (
+    .index  (stage[2].column),
+    .weight (column_weight)
+  );
+
+  cbs_capture_window_table u_row_table (
+    .index  (stage[2].row),
+    .weight (row_weight)
+  );
+
+  cbs_capture_multiplier #(
+    .VALUE_WIDTH    (10),
+    .FRACTION_WIDTH (10)
+  ) u_coefficient (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .value    (column_weight_q),
+    .fraction (row_weight_q),
+    .product  (window_product)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_weight_q <= '0;
+      row_weight_q <= '0;
+      coefficient <= '0;
+    end else begin
+      column_weight_q <= column_weight;
+      row_weight_q <= row_weight;
+      coefficient <= window_product;
+    end
+  end
+
+  // BOX SUM
+  // Tile halves hold 0 to 32,767 while the capture runs, so bit 15 is not read.
+  logic [14:0] read_half;
+  logic [14:0] previous_sum;
+  logic [16:0] total;
+  logic [14:0] box_sum;
+  logic [14:0] box_sum_q;
+
+  assign previous_sum = stage[4].first ? 15'd0 : read_half;
+  assign total = 17'(previous_sum) + 17'(contribution[4]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_half <= '0;
+      box_sum <= '0;
+      box_sum_q <= '0;
+    end else begin
+      read_half <= stage[3].half ? tile_a_rdata[stage[3].bank][14:0] : tile_a_rdata[stage[3].bank][30:16];
+      box_sum <= total > 17'd32767 ? 15'd32767 : total[14:0];
+      box_sum_q <= box_sum;
+    end
+  end
+
+  // WINDOW
+  logic [14:0] windowed_sum;
+  logic [14:0] write_value;
+
+  cbs_capture_multiplier #(
+    .VALUE_WIDTH    (15),
+    .FRACTION_WIDTH (10)
+  ) u_window (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .value    (box_sum),
+    .fraction (coefficient),
+    .product  (windowed_sum)
+  );
+
+  assign write_value = stage[6].last ? windowed_sum : box_sum_q;
+
+  // ZERO PASS
+  // Once both regions have settled and the pipeline is empty, the box rows
+  // that a stopped region left unfinished are cleared, eight words a cycle.
+  logic       zeroing;
+  logic       zero_write;
+  logic [6:0] zero_row;
+  logic [2:0] zero_group;
+
+  assign zero_write = zeroing && zero_row != ROWS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeroing <= 1'b0;
+      zero_row <= '0;
+      zero_group <= '0;
+    end else if (busy && settled && drained && !zeroing) begin
+      zeroing <= 1'b1;
+      zero_row <= perf_rows < pic_rows ? perf_rows : pic_rows;
+      zero_group <= '0;
+    end else if (zero_write) begin
+      zero_group <= zero_group + 3'd1;
+      if (zero_group == 3'd7) begin
+        zero_row <= zero_row + 7'd1;
+      end
+    end else begin
+      zeroing <= 1'b0;
+    end
+  end
+
+  // WRITE REQUEST
+  logic [TILE_ADDR_WIDTH-1:0] write_address;
+  logic [TILE_DATA_WIDTH-1:0] write_data;
+  logic                       write_real;
+  logic                       write_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_b_wen <= '0;
+      write_address <= '0;
+      write_data <= '0;
+      write_real <= 1'b0;
+      write_imag <= 1'b0;
+    end else if (zero_write) begin
+      tile_b_wen <= '1;
+      write_address <= {zero_row[5:0], zero_group};
+      write_data <= '0;
+      write_real <= zero_row >= perf_rows;
+      write_imag <= zero_row >= pic_rows;
+    end else begin
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        tile_b_wen[b] <= stage[6].valid && !dropped(stage[6]) && stage[6].bank == 3'(b);
+      end
+      write_address <= {stage[6].row, stage[6].column[5:3]};
+      write_data <= {1'b0, write_value, 1'b0, write_value};
+      write_real <= !stage[6].half;
+      write_imag <= stage[6].half;
+    end
+  end
+
+  // HAND-OFF
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_splice <= 1'b0;
+      last_pixel <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      frame_accepted <= accept;
+      if (accept) begin
+        frame_splice <= ana_tuser[1];
+      end
+      last_pixel <= busy && !settled && settled_next;
+      done <= zeroing && zero_row == ROWS;
+      if (accept) begin
+        busy <= 1'b1;
+      end else if (zeroing && zero_row == ROWS) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // BANK PORTS
+  for (genvar b = 0; b < TILE_BANKS; b++) begin : g_bank
+    assign tile_a_addr[b] = read_address;
+    assign tile_b_ren[b] = 1'b0;
+    assign tile_b_addr[b] = write_address;
+    assign tile_b_wdata[b] = write_data;
+    assign tile_b_mask[b] = {{16{write_real}}, {16{write_imag}}};
+  end
+
+endmodule
