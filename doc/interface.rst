@@ -593,11 +593,12 @@ Minimum length
 Every control register clears when its reset pin falls. Registers that the
 other domain reads clear on the next edge of their own clock instead, and the
 synchroniser holds the reset for two more edges of that clock after the pin
-rises, so they see at least two reset edges. The stall of the AXI4-Lite slave during
-``rst_n`` lasts from the first ``clk`` edge of the reset to the third after
-it, which spans at least one ``axil_clk`` edge. No pipeline or handshake needs
-more. The minimum adds one cycle of margin, so that a pulse spans a whole
-cycle of its clock at any phase. Shorter pulses are not supported.
+rises, so they see at least two reset edges. The stall of the AXI4-Lite slave
+during ``rst_n`` lasts from the first ``clk`` edge of the reset to the third
+``clk`` edge after ``rst_n`` rises, which spans at least one ``axil_clk``
+edge. No pipeline or handshake needs more. The minimum adds one cycle of
+margin, so that a pulse spans a whole cycle of its clock at any phase.
+Shorter pulses are not supported.
 
 Release timing
 ~~~~~~~~~~~~~~
