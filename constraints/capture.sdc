@@ -1,0 +1,2 @@
+set mode capture
+source [file join [file dirname [info script]] crossbeam_stab.sdc]

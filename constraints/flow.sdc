@@ -1,0 +1,2 @@
+set mode flow
+source $::env(CONSTRAINTS_DIR)/crossbeam_stab.sdc

@@ -1,0 +1,58 @@
+export DESIGN_NAME = crossbeam_stab
+export DESIGN_NICKNAME = crossbeam_stab
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
+
+# LIBRARIES AND CORNERS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+
+# SYNTHESIS
+# The file list is the one that sign-off reads.
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join("$(PROJECT_DIR)/" + f for f in json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+BUTTERFLIES ?= 1
+export VERILOG_TOP_PARAMS = BUTTERFLIES $(BUTTERFLIES)
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The L: a 2,790 x 2,150 um box with the northeast 1,116 x 967 um cut out, and a 10 um
+# margin inside it. The outline is a rectilinear die, so no row, cell or strap can
+# enter the notch.
+export DIE_AREA = 0 0 2790 0 2790 1183 1674 1183 1674 2150 0 2150
+export CORE_AREA = 10 10 2780 10 2780 1173 1664 1173 1664 2140 10 2140
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/lookup.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# SUPPLIES
+# Cells added by repair join the grid here, and every supply pin must then be on it.
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  utl::error FLW 950 "$floating supply pins on no net after placement"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/grid_placed_$net.rpt
+}
+
+# CONSTRAINTS
+# An endpoint without a check means a constraint is missing, so the flow stops.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+  > $reports/check_setup_placed.rpt
+set unconstrained 0
+set file [open $reports/check_setup_placed.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Warning: There (is|are) ([0-9]+) unconstrained endpoint} $line -> verb count]} {
+    set unconstrained $count
+  }
+}
+close $file
+if {$unconstrained} {
+  utl::error FLW 951 "$unconstrained unconstrained endpoints, see check_setup_placed.rpt"
+}
+
+# TIMING
+# Slow corner with scan flops, clock gates, derates and uncertainty in, ideal clocks.
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/timing_placed_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 \
+  > $reports/hold_placed_fast.rpt
+set summary [open $reports/timing_placed.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+  set total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+  puts $summary [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $corner $setup $total $hold]
+}
+close $summary
