@@ -44,3 +44,9 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through two-stage synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronisers, so the reset ports reach every register directly and the tester holds them steady"
