@@ -183,9 +183,10 @@ With samples p(-1) to p(2),
    sum = ((A f + 64 B) f + 4,096 C) f + 2^19 p(0)
 
 The filter has a stage for A, B and C and one for each multiplication, so each
-pass takes four cycles. In trial synthesis the warp took 15,200 cells with
-15-bit coefficients fixed once per frame and four multipliers a pass, and
-9,700 cells in this form.
+pass takes four cycles. Every stage adds at most seven terms, which a
+carry-save tree reduces to two before the single carry chain. In trial
+synthesis the warp took 15,200 cells with 15-bit coefficients fixed once per
+frame and four multipliers a pass, and 9,900 cells in this form.
 
 Line banks
 ~~~~~~~~~~
