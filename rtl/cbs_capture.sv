@@ -43,16 +43,6 @@ module cbs_capture
   localparam int STAGES = 8;
   localparam logic [6:0] ROWS = 7'd64;
 
-  typedef struct packed {
-    logic       valid;
-    logic       half;                      // 0 perforation band (real), 1 picture window (imaginary)
-    logic       first;                     // first line of its box row, written without a read
-    logic       last;                      // last line of its box row, windowed before the write
-    logic [2:0] bank;
-    logic [5:0] row;
-    logic [5:0] column;
-  } slot_t;
-
   function automatic logic [2:0] bank_of(input logic [5:0] row, input logic [5:0] column);
     return column[2:0] ^ column[5:3] ^ row[2:0] ^ row[5:3];
   endfunction
@@ -109,8 +99,6 @@ module cbs_capture
   logic        perf_settling;
   logic        perf_stop;
   logic        perf_drop;
-  logic [12:0] perf_column_start;
-  logic [13:0] perf_column_end;
   logic [3:0]  perf_shift;
   logic        perf_complete;
   logic [21:0] perf_sum;
@@ -125,8 +113,6 @@ module cbs_capture
   logic        pic_settling;
   logic        pic_stop;
   logic        pic_drop;
-  logic [12:0] pic_column_start;
-  logic [13:0] pic_column_end;
   logic [3:0]  pic_shift;
   logic        pic_complete;
   logic [21:0] pic_sum;
@@ -140,9 +126,23 @@ module cbs_capture
   logic shared_line;
 
   // A line that both regions would cover with overlapping columns stops the
-  // picture window before it counts a pixel, so no pixel is summed twice.
-  assign columns_overlap = {1'b0, perf_column_start} < pic_column_end
-                           && {1'b0, pic_column_start} < perf_column_end;
+  // picture window before it counts a pixel, so no pixel is summed twice. The
+  // overlap is found from the settings as they are latched.
+  function automatic logic [13:0] column_end(input logic [12:0] origin, input logic [6:0] width);
+    logic [6:0] size;
+    size = width[5:0] == 6'd0 ? 7'd64 : {1'b0, width[5:0]};
+    return {1'b0, origin} + {1'b0, size, 6'd0};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      columns_overlap <= 1'b0;
+    end else if (accept) begin
+      columns_overlap <= {1'b0, perf_x} < column_end(pic_x, pic_width)
+                         && {1'b0, pic_x} < column_end(perf_x, perf_width);
+    end
+  end
+
   assign shared_line = in_valid && perf_row_active && pic_row_active && columns_overlap;
 
   cbs_capture_region u_perf (
@@ -163,8 +163,6 @@ module cbs_capture
     .settled         (perf_settled),
     .settling        (perf_settling),
     .stop            (perf_stop),
-    .column_start    (perf_column_start),
-    .column_end      (perf_column_end),
     .shift           (perf_shift),
     .complete        (perf_complete),
     .run_sum         (perf_sum),
@@ -194,8 +192,6 @@ module cbs_capture
     .settled         (pic_settled),
     .settling        (pic_settling),
     .stop            (pic_stop),
-    .column_start    (pic_column_start),
-    .column_end      (pic_column_end),
     .shift           (pic_shift),
     .complete        (pic_complete),
     .run_sum         (pic_sum),
@@ -212,65 +208,98 @@ module cbs_capture
 
   // RUN REGISTER
   // The regions never count the same pixel, so at most one run ends per cycle.
-  slot_t       run;
-  logic        run_row_end;
+  logic        run_valid;
+  logic        run_half;                   // 0 perforation band (real), 1 picture window (imaginary)
+  logic        run_first;                  // first line of its box row, written without a read
+  logic        run_last;                   // last line of its box row, windowed before the write
+  logic        run_row_end;                // last run of its box row
+  logic [2:0]  run_bank;
+  logic [5:0]  run_row;
+  logic [5:0]  run_column;
   logic [21:0] run_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run <= '0;
+      run_valid <= 1'b0;
+      run_half <= 1'b0;
+      run_first <= 1'b0;
+      run_last <= 1'b0;
       run_row_end <= 1'b0;
+      run_bank <= '0;
+      run_row <= '0;
+      run_column <= '0;
       run_sum <= '0;
     end else begin
-      run.valid <= (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
-      run.half <= pic_complete;
-      run.first <= pic_complete ? pic_first : perf_first;
-      run.last <= pic_complete ? pic_last : perf_last;
-      run.bank <= pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
-      run.row <= pic_complete ? pic_row : perf_row;
-      run.column <= pic_complete ? pic_column : perf_column;
+      run_valid <= (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
+      run_half <= pic_complete;
+      run_first <= pic_complete ? pic_first : perf_first;
+      run_last <= pic_complete ? pic_last : perf_last;
       run_row_end <= pic_complete ? pic_row_end : perf_row_end;
+      run_bank <= pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
+      run_row <= pic_complete ? pic_row : perf_row;
+      run_column <= pic_complete ? pic_column : perf_column;
       run_sum <= pic_complete ? pic_sum : perf_sum;
     end
   end
 
   // DROPPED RUNS
-  // A stopped region's unfinished box row is zeroed later, so its runs still
-  // in flight are dropped. This also keeps their writes from meeting a read of
-  // the same word by the other region.
-  function automatic logic dropped(input slot_t slot);
-    return slot.half ? pic_drop && slot.row == pic_row : perf_drop && slot.row == perf_row;
+  // A stopped region's unfinished box row is zeroed later. Its runs that are
+  // three or more cycles from their write request are dropped, because after
+  // a short line their writes could meet the other region's reads of the same
+  // words on the next line. Later runs write before any such read. The last
+  // run of a box row finishes it and is never dropped, so the row counts below
+  // need not wait for the drop.
+  function automatic logic dropped(input logic half, input logic [5:0] row);
+    return half ? pic_drop && row == pic_row : perf_drop && row == perf_row;
   endfunction
 
   // SLOT PIPELINE
-  // Stage 0 holds the read request, stage 6 the last one before the write
-  // request and stage 7 the write request itself.
-  slot_t      stage [STAGES];
-  logic       issue;
-  logic       drained;
-  logic [6:0] perf_rows;                   // box rows whose last run has been issued
-  logic [6:0] pic_rows;
+  // Slot 0 holds the read request, slot 6 the last step before the write
+  // request and slot 7 the write request itself.
+  localparam int LAST_DROP = 4;
+  logic [STAGES-1:0] slot_valid;
+  logic [STAGES-1:0] slot_half;
+  logic [STAGES-1:0] slot_first;
+  logic [STAGES-1:0] slot_last;
+  logic [2:0]        slot_bank [STAGES];
+  logic [5:0]        slot_row [STAGES];
+  logic [5:0]        slot_column [STAGES];
+  logic              issue;
+  logic              drained;
+  logic [6:0]        perf_rows;            // box rows whose last run has ended
+  logic [6:0]        pic_rows;
 
-  assign issue = run.valid && !dropped(run);
-
-  always_comb begin
-    drained = !run.valid;
-    for (int i = 0; i < STAGES; i++) begin
-      drained = drained && !stage[i].valid;
-    end
-  end
+  assign issue = run_valid && !dropped(run_half, run_row);
+  assign drained = !run_valid && slot_valid == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_valid <= '0;
+      slot_half <= '0;
+      slot_first <= '0;
+      slot_last <= '0;
       for (int i = 0; i < STAGES; i++) begin
-        stage[i] <= '0;
+        slot_bank[i] <= '0;
+        slot_row[i] <= '0;
+        slot_column[i] <= '0;
       end
     end else begin
-      stage[0] <= run;
-      stage[0].valid <= issue;
+      slot_valid[0] <= issue;
+      slot_half[0] <= run_half;
+      slot_first[0] <= run_first;
+      slot_last[0] <= run_last;
+      slot_bank[0] <= run_bank;
+      slot_row[0] <= run_row;
+      slot_column[0] <= run_column;
       for (int i = 1; i < STAGES; i++) begin
-        stage[i] <= stage[i - 1];
-        stage[i].valid <= stage[i - 1].valid && !dropped(stage[i - 1]);
+        slot_valid[i] <= slot_valid[i - 1]
+                         && !(i - 1 <= LAST_DROP && dropped(slot_half[i - 1], slot_row[i - 1]));
+        slot_half[i] <= slot_half[i - 1];
+        slot_first[i] <= slot_first[i - 1];
+        slot_last[i] <= slot_last[i - 1];
+        slot_bank[i] <= slot_bank[i - 1];
+        slot_row[i] <= slot_row[i - 1];
+        slot_column[i] <= slot_column[i - 1];
       end
     end
   end
@@ -282,8 +311,8 @@ module cbs_capture
     end else if (accept) begin
       perf_rows <= '0;
       pic_rows <= '0;
-    end else if (issue && run_row_end) begin
-      if (run.half) begin
+    end else if (run_valid && run_row_end) begin
+      if (run_half) begin
         pic_rows <= pic_rows + 7'd1;
       end else begin
         perf_rows <= perf_rows + 7'd1;
@@ -300,9 +329,9 @@ module cbs_capture
       read_address <= '0;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_a_ren[b] <= issue && !run.first && run.bank == 3'(b);
+        tile_a_ren[b] <= issue && !run_first && run_bank == 3'(b);
       end
-      read_address <= {run.row, run.column[5:3]};
+      read_address <= {run_row, run_column[5:3]};
     end
   end
 
@@ -314,7 +343,7 @@ module cbs_capture
   logic [16:0] rounded;
   logic [15:0] contribution [1:4];
 
-  assign slot_shift = stage[0].half ? pic_shift : perf_shift;
+  assign slot_shift = slot_half[0] ? pic_shift : perf_shift;
   assign shifted = slot_sum >> (slot_shift - 4'd1);
   assign rounded = shifted[16:0] + 17'd1;
 
@@ -342,12 +371,12 @@ module cbs_capture
   logic [9:0] coefficient;
 
   cbs_capture_window_table u_column_table (
-    .index  (stage[2].column),
+    .index  (slot_column[2]),
     .weight (column_weight)
   );
 
   cbs_capture_window_table u_row_table (
-    .index  (stage[2].row),
+    .index  (slot_row[2]),
     .weight (row_weight)
   );
 
@@ -376,13 +405,15 @@ module cbs_capture
 
   // BOX SUM
   // Tile halves hold 0 to 32,767 while the capture runs, so bit 15 is not read.
+  logic [31:0] read_word;
   logic [14:0] read_half;
   logic [14:0] previous_sum;
   logic [16:0] total;
   logic [14:0] box_sum;
   logic [14:0] box_sum_q;
 
-  assign previous_sum = stage[4].first ? 15'd0 : read_half;
+  assign read_word = tile_a_rdata[slot_bank[3]];
+  assign previous_sum = slot_first[4] ? 15'd0 : read_half;
   assign total = 17'(previous_sum) + 17'(contribution[4]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,7 +422,7 @@ module cbs_capture
       box_sum <= '0;
       box_sum_q <= '0;
     end else begin
-      read_half <= stage[3].half ? tile_a_rdata[stage[3].bank][14:0] : tile_a_rdata[stage[3].bank][30:16];
+      read_half <= slot_half[3] ? read_word[14:0] : read_word[30:16];
       box_sum <= total > 17'd32767 ? 15'd32767 : total[14:0];
       box_sum_q <= box_sum;
     end
@@ -412,7 +443,7 @@ module cbs_capture
     .product  (windowed_sum)
   );
 
-  assign write_value = stage[6].last ? windowed_sum : box_sum_q;
+  assign write_value = slot_last[6] ? windowed_sum : box_sum_q;
 
   // ZERO PASS
   // Once both regions have settled and the pipeline is empty, the box rows
@@ -464,12 +495,12 @@ module cbs_capture
       write_imag <= zero_row >= pic_rows;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_b_wen[b] <= stage[6].valid && !dropped(stage[6]) && stage[6].bank == 3'(b);
+        tile_b_wen[b] <= slot_valid[6] && slot_bank[6] == 3'(b);
       end
-      write_address <= {stage[6].row, stage[6].column[5:3]};
+      write_address <= {slot_row[6], slot_column[6][5:3]};
       write_data <= {1'b0, write_value, 1'b0, write_value};
-      write_real <= !stage[6].half;
-      write_imag <= stage[6].half;
+      write_real <= !slot_half[6];
+      write_imag <= slot_half[6];
     end
   end
 

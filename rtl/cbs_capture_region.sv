@@ -23,8 +23,6 @@ module cbs_capture_region (
   output logic        settled,
   output logic        settling,
   output logic        stop,
-  output logic [12:0] column_start,
-  output logic [13:0] column_end,
   output logic [3:0]  shift,
 
   // BOX RUN
@@ -46,10 +44,10 @@ module cbs_capture_region (
   } state_t;
 
   state_t      state;
+  logic [12:0] first_column;
   logic [12:0] first_line_position;
   logic [5:0]  width_less_one;
   logic [5:0]  height_less_one;
-  logic [6:0]  width_in_pixels;
   logic        line_entered;
   logic        line_complete;
   logic [5:0]  pixel_in_box;
@@ -65,7 +63,7 @@ module cbs_capture_region (
 
   // POSITION
   assign row_active = state == ACTIVE || (state == WAITING && line_position == first_line_position);
-  assign column_active = line_entered ? !line_complete : column_position == column_start;
+  assign column_active = line_entered ? !line_complete : column_position == first_column;
   assign counting = pixel_valid && row_active && column_active && !stop_request;
   assign box_end = pixel_in_box == width_less_one;
 
@@ -88,13 +86,10 @@ module cbs_capture_region (
   // whose last run has already ended on this line is finished and kept.
   assign drop = stop && !(line_complete && last_line);
 
-  assign width_in_pixels = {1'b0, box_width[5:0] - 6'd1} + 7'd1;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAITING;
-      column_start <= '0;
-      column_end <= '0;
+      first_column <= '0;
       first_line_position <= '0;
       width_less_one <= '0;
       height_less_one <= '0;
@@ -107,8 +102,7 @@ module cbs_capture_region (
       accumulator <= '0;
     end else if (load) begin
       state <= WAITING;
-      column_start <= origin_x;
-      column_end <= {1'b0, origin_x} + {1'b0, width_in_pixels, 6'd0};
+      first_column <= origin_x;
       first_line_position <= origin_y;
       width_less_one <= box_width[5:0] - 6'd1;
       height_less_one <= box_height[5:0] - 6'd1;

@@ -182,10 +182,12 @@ not arbitrate. The reasons are these.
   index. Their columns do not overlap on a line that both cover, so at least
   64 pixels lie between those accesses too. The masks keep each region's half
   apart.
-- When a region stops, its runs of the unfinished box row that are still in
-  the pipeline are dropped. Their writes are not needed, and without them a
-  region that stops on a short line cannot write a word in the cycle that the
-  other region reads it on the next line.
+- When a region stops, its runs of the unfinished box row that are three or
+  more cycles from their write request are dropped. Their writes are not
+  needed, and without them a region that stops on a short line cannot write a
+  word in the cycle that the other region reads it on the next line. The
+  earliest such read is requested three cycles after the stop, so the writes
+  of later runs reach the macro before it.
 - The zero pass (below) starts only when no run is in flight.
 
 Frame control
