@@ -10,7 +10,7 @@ RTL := $(ROOT)/rtl/cbs_pkg.sv \
        $(ROOT)/rtl/cbs_capture_region.sv \
        $(ROOT)/rtl/cbs_capture.sv
 
-CASES := random random_wide narrow shapes stops reset full_scale
+CASES := random random_wide random_stops narrow shapes stops reset full_scale
 SIM := $(BUILD)/sim/Vcapture_tb
 
 .PHONY: all model lint bench broken checks clean

@@ -93,6 +93,39 @@ def case_random(rng, max_box):
     return {"gap": 20 if max_box == 3 else 0, "blank": (0, 6), "frames": frames}
 
 
+def case_random_stops(rng):
+    """Fitting frames, each broken by a short line, shared columns or an early end."""
+    frames = []
+    for kind in ("short", "overlap", "early", "short", "overlap", "early"):
+        frame = fitting_frame(rng, 2, rng.getrandbits(32) | 1)
+        config = frame.config
+        lines, length = frame.segments[0]
+        if kind == "short":
+            cut = rng.randint(0, lines - 1)
+            frame.segments = [(cut, length), (1, rng.randint(1, length - 1)), (lines - cut - 1, length)]
+        elif kind == "overlap":
+            config["pic_x"] = config["perf_x"] + rng.randint(0, SIZE * box_width(config, "perf") - 1)
+            config["pic_y"] = config["perf_y"] + rng.randint(-8, 40)
+            config["pic_y"] = max(config["pic_y"], 0)
+            width = max(config[n + "_x"] + SIZE * box_width(config, n) for n in ("perf", "pic"))
+            height = max(config[n + "_y"] + SIZE * box_height(config, n) for n in ("perf", "pic"))
+            frame.segments = [(height, width)]
+        else:
+            frame.segments = [(rng.randint(1, lines - 1), length)]
+        frames.append(frame)
+        if kind == "early":
+            frames.append(Frame([(1, 5)], config, seed=1, wait=0, accepted=False))
+    return {"gap": 10, "blank": (0, 4), "frames": frames}
+
+
+def box_width(config, name):
+    return capture.box_size(config[name + "_width"])
+
+
+def box_height(config, name):
+    return capture.box_size(config[name + "_height"])
+
+
 def case_full_scale(rng):
     config = dict(perf_x=0, perf_y=0, perf_width=64, perf_height=64,
                   pic_x=4096, pic_y=0, pic_width=4, pic_height=16)
@@ -184,6 +217,7 @@ def case_reset(rng):
 CASES = {
     "random": lambda rng: case_random(rng, 3),
     "random_wide": lambda rng: case_random(rng, 4),
+    "random_stops": case_random_stops,
     "full_scale": case_full_scale,
     "narrow": case_narrow,
     "shapes": case_shapes,
