@@ -70,23 +70,11 @@ module cbs_peak
   localparam int MEAN_LOAD_Y = MEAN_LOAD_X + MEAN_WIDTH + 1;
   localparam int FINISH = MEAN_LOAD_Y + MEAN_WIDTH + 1;
 
-  typedef struct packed {
-    logic valid;
-    logic signed [15:0] value;
-    logic [11:0] index;             // y * 64 + x
-  } candidate_t;
-
-  // One unsigned compare ranks valid first, then value, then the smaller index
-  function automatic logic [28:0] rank(candidate_t candidate);
-    rank = {candidate.valid, !candidate.value[15], candidate.value[14:0], ~candidate.index};
-  endfunction
-
-  function automatic logic beats(candidate_t challenger, candidate_t holder);
-    beats = rank(challenger) > rank(holder);
-  endfunction
-
-  function automatic candidate_t pick(candidate_t first, candidate_t second);
-    pick = beats(second, first) ? second : first;
+  // A candidate travels as its rank: valid, the value with its sign bit
+  // inverted and the inverted index, so one unsigned compare ranks valid
+  // first, then value, then the smaller y * 64 + x.
+  function automatic logic [28:0] rank_of(logic valid, logic [15:0] value, logic [5:0] y, logic [5:0] x);
+    rank_of = {valid, !value[15], value[14:0], ~y, ~x};
   endfunction
 
   function automatic logic [11:0] neighbour(logic [11:0] centre, logic vertical, logic side);
@@ -120,24 +108,26 @@ module cbs_peak
   endfunction
 
   // TRACKER
-  candidate_t leaf [2][LANES];
-  candidate_t node [2][NODES];
+  localparam logic [27:0] REARMED = {16'h0000, 12'hFFF};  // -32768 at (0, 0)
+
+  logic [1:0][LANES-1:0][28:0] leaf;
+  logic [1:0][NODES-1:0][28:0] node;
+  logic [1:0][27:0] best;
   logic signed [15:0] best_value [2];
   logic [11:0] best_index [2];
+  logic [NODES-1:0] node_valid;
   logic tracker_busy;
   logic finish;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      leaf[0][lane] = {track_valid[lane], track_data[lane][31:16], track_y[lane], track_x[lane]};
-      leaf[1][lane] = {track_valid[lane], track_data[lane][15:0], track_y[lane], track_x[lane]};
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    assign leaf[0][lane] = rank_of(track_valid[lane], track_data[lane][31:16], track_y[lane], track_x[lane]);
+    assign leaf[1][lane] = rank_of(track_valid[lane], track_data[lane][15:0], track_y[lane], track_x[lane]);
   end
 
   for (genvar surface = 0; surface < 2; surface++) begin : gen_surface
     for (genvar index = 0; index < NODES; index++) begin : gen_node
-      candidate_t first;
-      candidate_t second;
+      logic [28:0] first;
+      logic [28:0] second;
 
       if (2 * index + 1 >= NODES) begin : gen_from_leaves
         assign first = leaf[surface][2 * index + 1 - NODES];
@@ -151,7 +141,7 @@ module cbs_peak
         if (!rst_n) begin
           node[surface][index] <= '0;
         end else begin
-          node[surface][index] <= pick(first, second);
+          node[surface][index] <= second > first ? second : first;
         end
       end
     end
@@ -161,24 +151,23 @@ module cbs_peak
     // that is all -32768 still resolves to (0, 0).
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        best_value[surface] <= 16'sh8000;
-        best_index[surface] <= '0;
+        best[surface] <= REARMED;
       end else if (finish) begin
-        best_value[surface] <= 16'sh8000;
-        best_index[surface] <= '0;
-      end else if (beats(node[surface][0], {1'b1, best_value[surface], best_index[surface]})) begin
-        best_value[surface] <= node[surface][0].value;
-        best_index[surface] <= node[surface][0].index;
+        best[surface] <= REARMED;
+      end else if (node[surface][0] > {1'b1, best[surface]}) begin
+        best[surface] <= node[surface][0][27:0];
       end
     end
+
+    assign best_value[surface] = {!best[surface][27], best[surface][26:12]};
+    assign best_index[surface] = ~best[surface][11:0];
   end
 
-  always_comb begin
-    tracker_busy = 1'b0;
-    for (int index = 0; index < NODES; index++) begin
-      tracker_busy = tracker_busy | node[0][index].valid;
-    end
+  for (genvar index = 0; index < NODES; index++) begin : gen_busy
+    assign node_valid[index] = node[0][index][28];
   end
+
+  assign tracker_busy = |node_valid;
 
   // STEP COUNTER
   assign finish = running && count == 7'(FINISH);

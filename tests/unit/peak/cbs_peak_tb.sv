@@ -83,6 +83,8 @@ module cbs_peak_tb;
   // TILE BANKS
   // Request registers in the unit, then the wrapper's input register, the
   // macro read and the DOUT register, as the tile bank interface states.
+  // Without a read the output turns to random data, so only a sample in the
+  // right cycle gives the expected result.
   logic [31:0] bank_memory [TILE_BANKS][512];
   logic [TILE_BANKS-1:0] bank_ren;
   logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] bank_addr;
@@ -92,9 +94,7 @@ module cbs_peak_tb;
     for (int bank = 0; bank < TILE_BANKS; bank++) begin
       bank_ren[bank] <= tile_a_ren[bank];
       bank_addr[bank] <= tile_a_addr[bank];
-      if (bank_ren[bank]) begin
-        bank_dout[bank] <= bank_memory[bank][bank_addr[bank]];
-      end
+      bank_dout[bank] <= bank_ren[bank] ? bank_memory[bank][bank_addr[bank]] : $urandom;
       tile_a_rdata[bank] <= bank_dout[bank];
     end
   end

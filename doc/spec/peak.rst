@@ -1,0 +1,300 @@
+Peak
+----
+
+The peak unit turns the two correlation surfaces of the inverse transform into
+one frame-to-frame shift. It finds each surface's maximum while the last
+inverse pass writes the tile, reads the four neighbours of both maxima back
+from the tile banks, fits a parabola through each maximum and its neighbours
+in x and in y, and averages the two surfaces' shifts weighted by their peak
+heights. A surface whose peak is too low to be a real correlation is left out.
+
+Surfaces
+~~~~~~~~
+
+After the inverse transform the tile is in natural order. The real half of the
+word at (x, y) is the perforation surface and the imaginary half the picture
+surface. Position (x, y) stands for a shift of (x, y) boxes, where a
+coordinate of 32 or more means that coordinate minus 64. The shift is that of
+the current frame's content against the previous frame's, positive towards
+larger x and y.
+
+Maxima
+~~~~~~
+
+``cbs_transform`` presents every word written in the last pass of an inverse
+run on the track lanes (``track_valid``, ``track_x``, ``track_y``,
+``track_data``), ``LANES`` = 2 x ``BUTTERFLIES`` words a cycle at most. Lanes
+without ``track_valid`` are ignored. The unit keeps the largest value of each
+surface and its position.
+
+Among equal values, the position with the smallest y x 64 + x wins. This tie
+rule does not depend on the order of the words or on the lane that carries
+them.
+
+A register tree of log2(``LANES``) levels picks the winner of each cycle's
+lanes, and the result is compared with the best so far. Every candidate is
+carried as one unsigned key (valid bit, value with its sign bit inverted,
+inverted index), so a single compare applies the tie rule. After each step the
+best value is reset to -32,768 at (0, 0). That stands for a word of position
+(0, 0), so a surface that holds -32,768 everywhere also resolves to (0, 0).
+
+``start`` may come as early as the cycle of the last track word. The step
+waits until the tree holds no valid candidate before it uses the maxima.
+
+Neighbour reads
+~~~~~~~~~~~~~~~
+
+For each maximum the unit reads (x - 1, y), (x + 1, y), (x, y - 1) and
+(x, y + 1), with both coordinates taken modulo 64, so a peak on an edge of the
+tile takes its neighbours from the opposite edge. Every read uses port A of
+bank b(x, y) at address a(x, y) of the tile bank map, one read per cycle. Port
+B is never used and its requests are held at 0. The data are taken exactly
+``TILE_READ_LATENCY`` cycles after the request register, so the unit does not
+rely on the bank output holding its value.
+
+Parabolic fit
+~~~~~~~~~~~~~
+
+With the centre value c (the maximum) and the neighbours l and r on one axis,
+
+   slope N = r - l
+
+   curvature D = 2 c - l - r
+
+The vertex lies at N / (2 D) pixels. The unit gives it in 1/64 pixel, rounded
+half away from zero:
+
+   abs(delta) = min(32, floor((64 abs(N) + D) / (2 D)))
+
+with the sign of N. When D <= 0 the offset is 0. Because c is the surface
+maximum, abs(N) <= D and the offset is at most 32 (half a pixel) without the
+limit. The limit only acts when the banks were changed after the last inverse
+pass. The unit then compares abs(N) with D and gives 32 directly.
+
+The division runs on ``cbs_divider``, a restoring divider that brings down one
+numerator bit per cycle. It takes a 23-bit numerator and an 18-bit
+denominator and gives 6 quotient bits in 6 cycles. It is exact whenever the
+quotient is below 64, which abs(N) <= D guarantees.
+
+The offset of a surface on one axis, in 1/64 pixel, is
+
+   offset = 64 p + delta
+
+where p is the peak coordinate as a signed 6-bit number (-32 to 31). Its range
+is -2,080 to 2,016.
+
+Estimate
+~~~~~~~~
+
+A surface's shift in frame pixels is its offset times its own box size: the
+perforation surface uses ``PERF_BOX.WIDTH`` for x and ``PERF_BOX.HEIGHT`` for
+y, and the picture surface uses ``PIC_BOX``. The box inputs are 7 bits wide and
+are used as given, so the shift is at most 2,080 x 127 = 264,160 in 1/64 pixel.
+
+The frame's estimate on each axis is the mean of the two shifts weighted by the
+peak heights h (the raw 16-bit maxima), rounded half away from zero:
+
+   S = w_perf x shift_perf + w_pic x shift_pic
+
+   W = w_perf + w_pic
+
+   abs(estimate) = floor((2 abs(S) + W) / (2 W))
+
+with the sign of S. The weight w of a surface is its height when the surface
+counts and 0 when it does not. With one surface left out, the estimate is the
+other surface's shift exactly.
+
+A surface counts when its height is positive and
+
+   h x 2^exponent >= ``PEAK_THRESHOLD``
+
+where ``exponent`` is the block exponent of the inverse run. The inverse's
+output is its exact sum divided by 2^exponent, so the left side is the peak
+height in the units of the cross-power output. The unit compares h with
+ceil(``PEAK_THRESHOLD`` / 2^exponent), which is the same test without a wide
+shifter.
+
+``no_estimate`` is 1 when ``have_previous`` is 0 or when neither surface
+counts. ``estimate_x`` and ``estimate_y`` are then 0.
+
+Peak threshold
+~~~~~~~~~~~~~~
+
+The cross-power unit writes unit-phase products with 1.0 = 8,192. For a frame
+that matches the previous one up to a shift, all 4,092 bins that are not
+self-conjugate add up in phase at the shift, and the peak height is
+4,092 x 8,192 = 33,521,664. For an uncorrelated frame (new picture content, or
+grain only) the surface is noise, and its largest value is about 230 x 8,192,
+about 1.9 million. Such a noise peak lies at a random position and can move
+an unweighted estimate by tens of pixels.
+
+We set the reset value of ``PEAK_THRESHOLD`` to 512 x 8,192 = 4,194,304
+(0x400000). That is about twice the noise peak and an eighth of a perfect
+peak, so a real correlation that has lost most of its energy to grain or
+change still counts. The 24-bit register cannot hold a perfect peak, which
+does not matter for a threshold.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - surface values, heights
+     - 16-bit two's complement, raw tile halves
+   * - offset
+     - 13-bit signed, 1/64 pixel
+   * - shift of one surface
+     - 20-bit signed, 1/64 pixel
+   * - weighted sum S
+     - 36-bit signed
+   * - ``estimate_x``, ``estimate_y``
+     - 24-bit signed, 1/64 pixel (values up to +-264,160)
+
+Sequence
+~~~~~~~~
+
+The four fits run in the order perforation x, picture x, perforation y,
+picture y, one every 7 cycles. A fit issues its two reads, takes the data,
+forms N and D, runs the divider and forms the offset. One multiplier then
+takes the offset times the box size and that shift times the weight in two
+8-bit slices, and an accumulator adds the two surfaces of an axis. The x sum
+is complete after the picture x fit and goes into a second ``cbs_divider``
+(36-bit numerator, 17-bit denominator, 19 quotient bits) while the y fits run.
+The y sum follows when the divider is free.
+
+``estimate_valid`` rises 71 cycles after ``start`` when the tracker is empty
+at ``start``, and at most two cycles later when ``start`` comes with the last
+track word. It is a one-cycle pulse, and ``done`` is the same signal. The
+outputs change only with that pulse and hold until the next one. The schedule
+is fixed, so the step length does not depend on the data.
+
+``start`` is ignored while a step runs. Every register has an asynchronous
+reset on ``rst_n``. The clock must run during the inverse transform, while the
+tracker watches the lanes, and during the step.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, asynchronous reset (active low)
+   * - ``track_valid``
+     - in
+     - ``LANES``
+     - lane holds a word of the last inverse pass
+   * - ``track_x``, ``track_y``
+     - in
+     - 6 x ``LANES`` each
+     - position of the word
+   * - ``track_data``
+     - in
+     - 32 x ``LANES``
+     - the word, perforation in bits 31:16, picture in bits 15:0
+   * - ``start``
+     - in
+     - 1
+     - one-cycle step start from the sequencer
+   * - ``have_previous``
+     - in
+     - 1
+     - the frame has a previous frame
+   * - ``exponent``
+     - in
+     - 5
+     - block exponent of the inverse run
+   * - ``perf_box_width``, ``perf_box_height``, ``pic_box_width``,
+       ``pic_box_height``
+     - in
+     - 7 each
+     - box sizes of the frame
+   * - ``peak_threshold``
+     - in
+     - 24
+     - ``PEAK_THRESHOLD``
+   * - ``done``, ``estimate_valid``
+     - out
+     - 1, 1
+     - one-cycle pulse when the estimate is ready
+   * - ``estimate_x``, ``estimate_y``
+     - out
+     - 24, 24
+     - frame-to-frame shift, signed, 1/64 pixel
+   * - ``no_estimate``
+     - out
+     - 1
+     - the frame gives no estimate
+   * - ``height_perf``, ``height_pic``
+     - out
+     - 16, 16
+     - raw peak values, for ``PEAK_HEIGHT``
+   * - ``tile_a_ren``, ``tile_a_addr``
+     - out
+     - 8, 9 x 8
+     - port A read requests, one bundle per bank
+   * - ``tile_a_rdata``
+     - in
+     - 32 x 8
+     - port A read data
+   * - ``tile_b_ren``, ``tile_b_wen``, ``tile_b_addr``, ``tile_b_wdata``,
+       ``tile_b_mask``
+     - out
+     - 8, 8, 9 x 8, 32 x 8, 32 x 8
+     - port B requests, always 0
+
+The settings inputs must be stable from ``start`` to ``estimate_valid``.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tests/unit/peak/run.sh`` builds ``cbs_peak`` with 2 and 4 lanes and
+behavioural tile banks whose output turns to random data in every cycle
+without a read. ``make_cases.py`` writes the cases and the results of
+``model/peak.py``, and the testbench compares the five outputs bit for bit. It
+streams each tile in a shuffled order with random gaps and random data on idle
+lanes, and varies the delay from the last word to ``start``. It also checks
+that port B stays idle, that at most one bank is read per cycle, that the
+pulse lasts one cycle, that the outputs hold, and that no step takes more than
+128 cycles. A second run with one expected value off by one LSB must fail, and
+the script exits non-zero otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Content
+   * - whole-pixel peaks
+     - positive and negative shifts, different box sizes, equal shifts
+   * - sub-pixel peaks
+     - paraboloids at fractional centres, checked against the centre to
+       1/64 pixel
+   * - ties
+     - the winner arriving last and with ``start``, and tied words in one
+       beat
+   * - wrap-around
+     - peaks at the four corners of the tile
+   * - noise
+     - a noise picture surface left out, and noise on both (no estimate)
+   * - no previous frame
+     - ``have_previous`` = 0
+   * - flat and one-sided tops
+     - D = 0 by wrap-around, and a neighbour equal to the centre
+   * - changed banks
+     - a neighbour above the centre (limit of 32, and D < 0)
+   * - threshold
+     - met exactly with even and odd heights, remainder below the shift,
+       exponent 30, zero threshold on a negative surface
+   * - extremes
+     - surfaces at -32,768 and 32,767, box size 127
+   * - random
+     - six random surfaces, boxes, exponents and thresholds
