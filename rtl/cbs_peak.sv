@@ -45,6 +45,7 @@ module cbs_peak
 
   localparam int NODES = LANES - 1;
   localparam int ACCUMULATOR_WIDTH = 36;
+  localparam int FIT_WIDTH = 6;
   localparam int MEAN_WIDTH = 19;
 
   // SCHEDULE
@@ -59,7 +60,7 @@ module cbs_peak
   localparam int TAKE_RIGHT = ISSUE_RIGHT + TILE_READ_LATENCY + 1;
   localparam int FIT_TERMS = TAKE_RIGHT + 1;
   localparam int FIT_LOAD = FIT_TERMS + 1;
-  localparam int FIT_RESULT = FIT_LOAD + 7;
+  localparam int FIT_RESULT = FIT_LOAD + FIT_WIDTH + 1;
   localparam int WEIGHT_LOW = FIT_RESULT + 2;
   localparam int WEIGHT_HIGH = WEIGHT_LOW + 1;
   localparam int ADD_LOW = WEIGHT_HIGH + 1;
@@ -292,7 +293,7 @@ module cbs_peak
   logic fit_negative;
   logic fit_flat;
   logic fit_steep;
-  logic [5:0] fit_quotient;
+  logic [FIT_WIDTH-1:0] fit_quotient;
   logic [5:0] fit_magnitude;
   logic signed [6:0] delta;
   logic [11:0] peak_index;
@@ -327,7 +328,7 @@ module cbs_peak
   cbs_divider #(
     .NUMERATOR_WIDTH(23),
     .DENOMINATOR_WIDTH(18),
-    .QUOTIENT_WIDTH(6)
+    .QUOTIENT_WIDTH(FIT_WIDTH)
   ) u_fit_divider (
     .clk,
     .rst_n,

@@ -175,6 +175,13 @@ is fixed, so the step length does not depend on the data.
 reset on ``rst_n``. The clock must run during the inverse transform, while the
 tracker watches the lanes, and during the step.
 
+In a trial run of the unit alone through clock-tree synthesis (slow corner,
+8.51 ns, 2.0 ns budgets at the ports) the unit took 7,007 cells, 538 of them
+flip-flops, and the worst setup slack was +0.93 ns. About 1,060 of the cells
+are buffers on the constant port-B outputs and the eight copies of the read
+address, which do not survive in the top. The multiplier (about 900 cells)
+and the two dividers (about 600) are the largest blocks of logic.
+
 Ports
 ~~~~~
 

@@ -195,6 +195,12 @@ runs. ``estimate_x``, ``estimate_y``, ``no_estimate`` and the coefficients are
 read during the step and must be stable from ``start`` to ``corr_valid``. The
 peak unit's outputs hold between its pulses, which covers that.
 
+In a trial run of the unit alone through clock-tree synthesis (slow corner,
+8.51 ns, 2.0 ns budgets at the ports) the unit took 4,355 cells, 338 of them
+flip-flops, and the worst setup slack was +1.26 ns. Slices of 5 bits keep the
+multiplier at about 950 cells, against about 1,700 for slices of 9 bits, at the
+cost of 48 more cycles.
+
 Reset
 ~~~~~
 
