@@ -14,14 +14,6 @@ DEFAULT_CONFIG = {
 }
 
 
-def tile_bank(x, y):
-    return (x & 7) ^ (x >> 3) ^ (y & 7) ^ (y >> 3)
-
-
-def tile_address(x, y):
-    return (y << 3) | (x >> 3)
-
-
 def signed6(value):
     return value - SIZE if value >= SIZE // 2 else value
 

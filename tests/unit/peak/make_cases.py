@@ -15,8 +15,6 @@ from model import peak  # noqa: E402
 
 SIZE = 64
 POINTS = SIZE * SIZE
-SETTING_WORDS = 8
-EXPECTED_WORDS = 8
 
 
 def clip(value):

@@ -12,8 +12,6 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 from model import smoother  # noqa: E402
 
-STEP_WORDS = 10
-EXPECTED_WORDS = 8
 LARGEST = (1 << 23) - 1
 
 
