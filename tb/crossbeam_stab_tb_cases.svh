@@ -1,0 +1,181 @@
+    // CASE FILES
+    // model/make_cases.py writes the frame descriptions and the model's
+    // results. The pixels are not stored, because both sides compute them
+    // from the same hash.
+    localparam int CASE_WORDS = 128;
+    localparam int FRAME_WORDS = 24;
+    localparam int MAX_FRAMES = 48;
+    localparam int WARP_WORDS = 8;
+    localparam int MAX_WARP_FRAMES = 8;
+    localparam int MAX_WARP_LINES = 8192;
+
+    // frame description words
+    localparam int F_FLAGS = 0;
+    localparam int F_WIDTH = 1;
+    localparam int F_LINES = 2;
+    localparam int F_PERF_SEED = 3;
+    localparam int F_PERF_SHIFT = 4;
+    localparam int F_PIC_SEED = 5;
+    localparam int F_PIC_SHIFT = 6;
+    localparam int F_BACKGROUND_SEED = 7;
+    localparam int F_PERF_ORIGIN = 8;
+    localparam int F_PERF_BOX = 9;
+    localparam int F_PIC_ORIGIN = 10;
+    localparam int F_PIC_BOX = 11;
+    localparam int F_LAST_INDEX = 12;
+    localparam int F_CORR_DATA = 13;
+    localparam int F_CORR_USER = 14;
+    localparam int F_FRAC = 15;
+    localparam int F_ESTIMATE_X = 16;
+    localparam int F_ESTIMATE_Y = 17;
+    localparam int F_EXPONENT = 18;
+    localparam int F_PEAK_HEIGHT = 19;
+    localparam int F_STATUS = 20;
+    localparam int F_EVENT = 21;
+
+    localparam logic [31:0] FLAG_SPLICE = 32'h1;
+    localparam logic [31:0] FLAG_FULL_SCALE = 32'h2;
+    localparam logic [31:0] FLAG_OVERRUN = 32'h4;         // starts skipped while the correction waits
+    localparam logic [31:0] FLAG_GAPS = 32'h8;            // idle cycles between the pixels
+
+    // events that the model applied before a frame
+    localparam int EVENT_NONE = 0;
+    localparam int EVENT_CORE_RESET = 1;
+    localparam int EVENT_REGISTER_RESET = 2;
+    localparam int EVENT_BOTH_RESETS = 3;
+    localparam int EVENT_DISABLE = 4;
+    localparam int EVENT_CORE_RESET_BEFORE = 5;
+    localparam int EVENT_REGISTER_RESET_AT_CORRECTION = 6;
+
+    // warp frame description words
+    localparam int W_WIDTH = 0;
+    localparam int W_LINES = 1;
+    localparam int W_PLANES = 2;
+    localparam int W_SEED = 3;
+    localparam int W_FRAC = 4;
+    localparam int W_AFTER = 5;
+    localparam int W_FIRST_LINE = 6;
+    localparam int W_LINE_COUNT = 7;
+    localparam logic [31:0] WARP_AT_ONCE = 32'hFFFF_FFFF;
+
+    static logic [31:0] case_words [CASE_WORDS];
+    static logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
+    static logic [31:0] warp_words [MAX_WARP_FRAMES * WARP_WORDS + 2 * MAX_WARP_LINES];
+    static int frame_count;
+    static int warp_frame_count;
+
+    static task load_case(input string name);
+      for (int index = 0; index < CASE_WORDS; index++) begin
+        case_words[index] = 32'h0;
+      end
+      $readmemh({"tests/cases/", name, ".case.hex"}, case_words);
+      frame_count = int'(case_words[0]);
+      warp_frame_count = int'(case_words[1]);
+      peak_threshold_reset = case_words[4];
+      for (int index = 0; index < 8; index++) begin
+        smooth_coef_reset[index] = case_words[8 + index];
+        smooth_coef_mask[index] = case_words[16 + index];
+      end
+      if (frame_count > MAX_FRAMES || warp_frame_count > MAX_WARP_FRAMES || frame_count + warp_frame_count == 0) begin
+        fail($sformatf("case %s is missing or too large (%0d frames, %0d warp frames)", name, frame_count,
+                       warp_frame_count));
+        finish_run();
+      end
+      if (frame_count > 0) begin
+        $readmemh({"tests/cases/", name, ".frames.hex"}, frame_words, 0, frame_count * FRAME_WORDS - 1);
+      end
+      if (warp_frame_count > 0) begin
+        $readmemh({"tests/cases/", name, ".warp.hex"}, warp_words);
+      end
+      $display("case %s: %0d analysis frames, %0d warp frames", name, frame_count, warp_frame_count);
+    endtask
+
+    static function logic [31:0] frame_word(input int frame, input int word);
+      return frame_words[frame * FRAME_WORDS + word];
+    endfunction
+
+    static function logic [31:0] warp_word(input int frame, input int word);
+      return warp_words[frame * WARP_WORDS + word];
+    endfunction
+
+    static function logic [31:0] warp_line_word(input int line, input int word);
+      return warp_words[MAX_WARP_FRAMES * WARP_WORDS + 2 * line + word];
+    endfunction
+
+    // Settings written before the first frame and after a register reset
+    static task apply_case_settings();
+      int count;
+      count = int'(case_words[31]);
+      for (int index = 0; index < count; index++) begin
+        reg_write(case_words[32 + 2 * index][11:0], case_words[33 + 2 * index]);
+      end
+    endtask
+
+    // PIXEL SOURCE
+    static function logic [31:0] mix(input logic [31:0] value);
+      logic [31:0] v;
+      v = value;
+      v = v ^ (v >> 16);
+      v = v * 32'h7FEB352D;
+      v = v ^ (v >> 15);
+      v = v * 32'h846CA68B;
+      v = v ^ (v >> 16);
+      return v;
+    endfunction
+
+    static function logic [15:0] texture(input logic [31:0] texture_seed, input int x, input int y);
+      logic [12:0] column;
+      logic [12:0] row;
+      logic [31:0] hash;
+      column = 13'(x);
+      row = 13'(y);
+      hash = mix(mix(texture_seed) ^ {6'b0, row, column});
+      return hash[31:16];
+    endfunction
+
+    static function bit inside_region(input logic [31:0] origin, input logic [31:0] box, input int x, input int y);
+      int left;
+      int top;
+      int width;
+      int height;
+      left = int'(origin[12:0]);
+      top = int'(origin[28:16]);
+      width = 64 * int'(box[6:0]);
+      height = 64 * int'(box[14:8]);
+      return x >= left && x < left + width && y >= top && y < top + height;
+    endfunction
+
+    // The perforation band takes precedence where the two regions overlap.
+    static function logic [15:0] analysis_pixel(input int frame, input int x, input int y);
+      logic [31:0] shift;
+      if ((frame_word(frame, F_FLAGS) & FLAG_FULL_SCALE) != 0) begin
+        return 16'hFFFF;
+      end
+      if (inside_region(frame_word(frame, F_PERF_ORIGIN), frame_word(frame, F_PERF_BOX), x, y)) begin
+        shift = frame_word(frame, F_PERF_SHIFT);
+        return texture(frame_word(frame, F_PERF_SEED), x - int'($signed(shift[15:0])), y - int'($signed(shift[31:16])));
+      end
+      if (inside_region(frame_word(frame, F_PIC_ORIGIN), frame_word(frame, F_PIC_BOX), x, y)) begin
+        shift = frame_word(frame, F_PIC_SHIFT);
+        return texture(frame_word(frame, F_PIC_SEED), x - int'($signed(shift[15:0])), y - int'($signed(shift[31:16])));
+      end
+      return texture(frame_word(frame, F_BACKGROUND_SEED), x, y);
+    endfunction
+
+    // Warp planes are noise with about one pixel in eight at 0 or full scale,
+    // so the output clamps at both ends.
+    static function logic [15:0] warp_pixel(input logic [31:0] warp_seed, input int plane, input int x, input int y);
+      logic [31:0] hash;
+      hash = mix(mix(warp_seed + 32'(plane)) ^ {6'b0, 13'(y), 13'(x)});
+      case (hash[3:0])
+        4'h0: return 16'h0000;
+        4'h1: return 16'hFFFF;
+        default: return hash[31:16];
+      endcase
+    endfunction
+
+    static function logic [31:0] checksum_step(input logic [31:0] sum, input logic [15:0] pixel);
+      return (sum ^ {16'h0, pixel}) * 32'h0100_0193;
+    endfunction
+
+    localparam logic [31:0] CHECKSUM_START = 32'h811C_9DC5;

@@ -1,0 +1,866 @@
+    // FRAME BOOKKEEPING
+    static int  processed_expected = 0;          // FRAME_COUNT.PROCESSED since the last core reset
+    static int  skipped_expected = 0;
+    static int  frame_gap_cycles = 16;           // idle cycles between a taken correction and the next frame
+    static bit  irq_checks = 1'b1;
+    static logic [31:0] irq_enable_value = IRQ_CORRECTION | IRQ_OVERRUN;
+    static logic [31:0] irq_pending = 32'h0;     // IRQ_STATUS bits set since the last clear
+
+    static function bit frame_dropped(input int frame);
+      int event_kind;
+      event_kind = int'(frame_word(frame, F_EVENT));
+      return event_kind == EVENT_CORE_RESET || event_kind == EVENT_BOTH_RESETS;
+    endfunction
+
+    // Bookkeeping after a core reset: the block forgets every frame.
+    static function void core_reset_done();
+      processed_expected = 0;
+      skipped_expected = 0;
+      latest_correction = -1;
+      irq_pending = 32'h0;
+      corr_expected.delete();
+      warp_expected_lines.delete();
+    endfunction
+
+    static task write_if_changed(input logic [11:0] address, input logic [31:0] value);
+      if (shadow[address[11:2]] != value) begin
+        reg_write(address, value);
+      end
+    endtask
+
+    static task enable_engine();
+      apply_case_settings();
+      reg_write(REG_IRQ_ENABLE, irq_enable_value);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+    endtask
+
+    static task prepare_frame(input int frame);
+      logic [31:0] status;
+      if (int'(frame_word(frame, F_EVENT)) == EVENT_DISABLE) begin
+        reg_write(REG_CTRL, 32'h0);
+        reg_read(REG_STATUS, status);
+        check((status & (STATUS_HAVE_PREVIOUS | STATUS_BUSY)) == 0,
+              $sformatf("STATUS is 0x%08h with CTRL.ENABLE at 0", status));
+        reg_write(REG_CTRL, CTRL_ENABLE);
+      end
+      write_if_changed(REG_PERF_ORIGIN, frame_word(frame, F_PERF_ORIGIN));
+      write_if_changed(REG_PERF_BOX, frame_word(frame, F_PERF_BOX));
+      write_if_changed(REG_PIC_ORIGIN, frame_word(frame, F_PIC_ORIGIN));
+      write_if_changed(REG_PIC_BOX, frame_word(frame, F_PIC_BOX));
+    endtask
+
+    // Reads every result register of a frame whose correction was taken.
+    static task check_frame_results(input int frame, input bit registers_reset);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      processed_expected++;
+      irq_pending |= IRQ_CORRECTION;
+      reg_check(REG_STATUS, frame_word(frame, F_STATUS));
+      reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
+      reg_check(REG_FRAC_LAST, frame_word(frame, F_FRAC));
+      reg_check(REG_ESTIMATE_X, frame_word(frame, F_ESTIMATE_X));
+      reg_check(REG_ESTIMATE_Y, frame_word(frame, F_ESTIMATE_Y));
+      reg_check(REG_EXPONENT, frame_word(frame, F_EXPONENT));
+      reg_check(REG_PEAK_HEIGHT, frame_word(frame, F_PEAK_HEIGHT));
+      reg_check(REG_LATENCY, 32'(corr_latency));
+      reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+      if (irq_checks) begin
+        check(irq == (!registers_reset && (irq_pending & irq_enable_value) != 0),
+              $sformatf("irq is %0d after the correction of frame %0d", irq, frame));
+        reg_check(REG_IRQ_STATUS, irq_pending);
+        reg_write(REG_IRQ_STATUS, irq_pending);
+        irq_pending = 32'h0;
+        axil_cycles(1);
+        check(!irq, "irq still high after IRQ_STATUS was cleared");
+      end
+    endtask
+
+    // Sends one frame and waits for its correction, checking the outcome
+    // against the model. A reset that the case places in or before the
+    // frame is applied here.
+    static task play_frame(input int frame);
+      int event_kind;
+      int beats;
+      bit taken;
+      bit registers_reset;
+      event_kind = int'(frame_word(frame, F_EVENT));
+      registers_reset = event_kind == EVENT_REGISTER_RESET || event_kind == EVENT_REGISTER_RESET_AT_CORRECTION;
+      prepare_frame(frame);
+      beats = corr_beats + 1;
+      if (!frame_dropped(frame) && event_kind != EVENT_CORE_RESET_BEFORE) begin
+        corr_expected.push_back(frame);
+      end
+      case (event_kind)
+        EVENT_CORE_RESET, EVENT_REGISTER_RESET, EVENT_BOTH_RESETS: begin
+          fork
+            send_analysis_frame(frame, 1'b1);
+            reset_in_frame(frame, reset_kind_t'(event_kind));
+          join
+        end
+        EVENT_CORE_RESET_BEFORE: core_reset_before_frame(frame);
+        EVENT_REGISTER_RESET_AT_CORRECTION: begin
+          fork
+            send_analysis_frame(frame, 1'b1);
+            register_reset_at_correction(frame);
+          join
+        end
+        default: send_analysis_frame(frame, 1'b1);
+      endcase
+      if (frame_dropped(frame)) begin
+        enable_engine();
+        return;
+      end
+      wait_corrections(beats, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      check_frame_results(frame, registers_reset);
+      if (registers_reset) begin
+        enable_engine();
+      end
+    endtask
+
+    // A pulse in a random cycle at a random phase, away from the edges
+    static task random_reset_pulse(input reset_kind_t kind);
+      wait_phase(1'($urandom), (1 + 2 * ($urandom % 4)) / 8.0);
+      $display("%s pulse at clk edge %0d", kind.name(), clk_edge);
+      if (kind[0]) begin
+        warp_stop = 1'b1;
+      end
+      reset_pulse(kind, 1'($urandom));
+      after_reset(kind);
+    endtask
+
+    static function void after_reset(input reset_kind_t kind);
+      if (kind[0]) begin
+        core_reset_done();
+      end
+      if (kind[1]) begin
+        shadow_reset();
+      end
+    endfunction
+
+    // A core reset drops the frame and the warp frame in flight; a register
+    // reset lets the frame run to its correction.
+    static task reset_in_frame(input int frame, input reset_kind_t kind);
+      longint delay;
+      int pixels;
+      pixels = int'(frame_word(frame, F_WIDTH)) * int'(frame_word(frame, F_LINES));
+      if ($urandom % 2 == 0) begin
+        delay = 4 + longint'($urandom % pixels);
+      end else begin
+        delay = pixels + 64 + longint'($urandom % 30000);
+      end
+      clk_cycles(delay);
+      random_reset_pulse(kind);
+      first_access_after_reset(kind);
+    endtask
+
+    // An access presented in the first axil_clk cycle after a reset ends is
+    // held until the readies rise and then completes normally. After
+    // axil_rst_n alone its beats transfer at axil_clk edge 4.
+    static task first_access_after_reset(input reset_kind_t kind);
+      bit write_done;
+      bit read_done;
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] value;
+      longint write_edge;
+      longint read_edge;
+      longint earliest;
+      longint core_point;
+      axil_drive();
+      earliest = 0;
+      if (kind[1]) begin
+        earliest = register_release_edge + 3;
+      end
+      if (kind[0]) begin
+        core_point = (core_release_edge + 4) / 2;
+        if (even_cycle(core_release_edge + 2)) begin
+          core_point = (core_release_edge + 3) / 2 + 1;
+        end
+        if (core_point + 1 > earliest) begin
+          earliest = core_point + 1;
+        end
+      end
+      fork
+        axil_write_timed(REG_PEAK_THRESHOLD, shadow[REG_PEAK_THRESHOLD[11:2]], 4'hF, 0, 0, write_done, write_response,
+                         write_edge);
+        axil_read_timed(REG_ID, 0, read_done, value, read_response, read_edge);
+      join
+      check(write_done && read_done, "the first access after a reset did not complete");
+      check_value("BRESP of the first write after a reset", 32'(write_response), 32'(RESP_OKAY));
+      check_value("ID read first after a reset", value, ID_VALUE);
+      check(write_edge >= earliest && read_edge >= earliest,
+            $sformatf("first access after %s taken at axil_clk edges %0d and %0d, before edge %0d", kind.name(),
+                      write_edge, read_edge, earliest));
+      if (kind == RESET_REGISTERS) begin
+        check_value("axil_clk edge of the first write after axil_rst_n", 32'(write_edge), 32'(earliest));
+        check_value("axil_clk edge of the first read after axil_rst_n", 32'(read_edge), 32'(earliest));
+      end
+    endtask
+
+    // rst_n between frames, its first clk edge at or after the edge where a
+    // write to CTRL is performed. The write completes, the engine arms again,
+    // and of two frame starts after the release only the one sampled at clk
+    // edge 3 counts.
+    static task core_reset_before_frame(input int frame);
+      bit even;
+      bit early_start_at_edge_1;
+      longint write_edge;
+      longint beat_edge;
+      bit done;
+      logic [1:0] response;
+      reg_write(REG_CTRL, 32'h0);
+      even = 1'($urandom);
+      early_start_at_edge_1 = 1'($urandom);
+      fork
+        axil_write_timed(REG_CTRL, CTRL_ENABLE, 4'hF, 0, 0, done, response, write_edge);
+        begin
+          // The monitor knows edge t one sample point ahead. axil_clk edge t
+          // is clk edge 2t - 1, and the write is performed at clk edge 2t + 1.
+          while (write_later_edge == 0) begin
+            clk_drive();
+          end
+          beat_edge = write_later_edge;
+          wait_edge_phase(2 * beat_edge - 1 + (even ? 1 : 0), 0.625);
+          $display("RESET_CORE pulse at clk edge %0d, write to CTRL at axil_clk edge %0d", clk_edge, beat_edge);
+          reset_pulse(RESET_CORE, 1'b0);
+          after_reset(RESET_CORE);
+          corr_expected.push_back(frame);
+
+          // frame starts sampled at edge 1 or 2, and at edge 3
+          fork
+            first_access_after_reset(RESET_CORE);
+            begin
+              if (early_start_at_edge_1) begin
+                send_frame_start(1'b0);
+                clk_drive();
+              end else begin
+                clk_drive();
+                send_frame_start(1'b0);
+              end
+              check_value("clk edge of the frame start", 32'(clk_edge), 32'(core_release_edge + 1));
+              send_analysis_frame(frame, 1'b1);
+              check_value("clk edge of the counted frame start", 32'(frame_start_edge), 32'(core_release_edge + 2));
+            end
+          join
+        end
+      join
+      check(done, "a write to CTRL taken before rst_n did not complete");
+      check_value("BRESP of a write to CTRL taken before rst_n", 32'(response), 32'(RESP_OKAY));
+      shadow_write(REG_CTRL, CTRL_ENABLE, 4'hF);
+      reg_check(REG_CTRL, CTRL_ENABLE);
+    endtask
+
+    // axil_rst_n next to the clk edge at which the correction sets
+    // IRQ_STATUS.CORRECTION. The bit stays set, and irq stays low until
+    // IRQ_ENABLE is written.
+    static task register_reset_at_correction(input int frame);
+      longint predicted;
+      int offset;
+      offset = int'(seed % 4) - 2;
+      clk_drive();
+      while (last_region_edge < frame_start_edge) begin
+        clk_drive();
+      end
+      predicted = last_region_edge + corr_latency;
+      wait_edge_phase(predicted + offset - 1, 0.375);
+      $display("RESET_REGISTERS pulse in the clk cycle after edge %0d, correction predicted after edge %0d", clk_edge,
+               predicted);
+      reset_pulse(RESET_REGISTERS, 1'b0);
+      after_reset(RESET_REGISTERS);
+      first_access_after_reset(RESET_REGISTERS);
+      clk_cycles(8);
+      check(!irq, "irq high after axil_rst_n before IRQ_ENABLE was written");
+      reg_check(REG_IRQ_STATUS, irq_pending | IRQ_CORRECTION);
+    endtask
+
+    // WARP PLAYER
+    // A warp frame starts once the correction whose fraction it needs has
+    // risen, and its start beat must be taken before the next one rises.
+    static task play_warp_frames();
+      int needed_correction;
+      int core_resets_before;
+      for (int warp_frame = 0; warp_frame < warp_frame_count; warp_frame++) begin
+        needed_correction = int'($signed(warp_word(warp_frame, W_AFTER)));
+        while (latest_correction < needed_correction) begin
+          clk_drive();
+        end
+        warp_stop = 1'b0;
+        core_resets_before = core_resets;
+        expect_warp_frame(warp_frame);
+        $display("warp frame %0d starts at clk edge %0d", warp_frame, clk_edge);
+        send_warp_frame(warp_frame);
+        $display("warp frame %0d: %0d beats sent by clk edge %0d, %0d output pixels so far", warp_frame,
+                 warp_beats_sent, clk_edge, warp_pixels);
+        if (core_resets == core_resets_before && warp_start_correction != needed_correction) begin
+          fail($sformatf("warp frame %0d started after the correction of frame %0d, not %0d", warp_frame,
+                         warp_start_correction, needed_correction));
+        end
+      end
+    endtask
+
+    // Waits until every expected output line of the warp has left.
+    static task drain_warp(input longint limit);
+      longint start;
+      start = clk_edge;
+      while ((warp_expected_lines.size() > 0 || warp_sending) && clk_edge - start < limit) begin
+        clk_drive();
+      end
+      check(warp_expected_lines.size() == 0,
+            $sformatf("%0d expected m_warp lines never came", warp_expected_lines.size()));
+    endtask
+
+    static task monitors_on();
+      axil_monitor_on = 1'b1;
+      corr_monitor_on = 1'b1;
+      warp_monitor_on = 1'b1;
+    endtask
+
+    // WORKLOAD
+    // Analysis frames back to back while the warp runs its planes at full
+    // rate; every beat is checked and the two figures are printed.
+    static task run_workload();
+      longint rate;
+      longint cycles;
+      longint warp_frame_pixels;
+      watchdog_cycles = 3000000;
+      load_case(case_name);
+      power_on_reset();
+      monitors_on();
+      enable_engine();
+      corr_ready_mode = READY_HIGH;
+      fork
+        for (int frame = 0; frame < frame_count; frame++) begin
+          play_frame(frame);
+          clk_cycles(frame_gap_cycles);
+        end
+        play_warp_frames();
+      join
+      drain_warp(200000);
+
+      // throughput of the last warp frame, from its first beat to its last pixel
+      cycles = warp_last_edge - warp_first_edge;
+      warp_frame_pixels = warp_pixels - warp_pixels_at_start;
+      rate = (1000 * warp_frame_pixels) / cycles;
+      $display("last warp frame: %0d pixels from clk edge %0d to %0d", warp_frame_pixels, warp_first_edge,
+               warp_last_edge);
+      $display("FIGURE warp_pixels_per_kcycle %0d", rate);
+      $display("FIGURE correction_latency_cycles %0d", corr_latency_max);
+      check(rate >= 950, $sformatf("warp throughput %0d pixels per 1,000 cycles is below 950", rate));
+      check(corr_latency_max <= 56000, $sformatf("latency %0d cycles is above 56,000", corr_latency_max));
+    endtask
+
+    // IRQ EDGES
+    static longint irq_rise_edge = 0;            // axil_clk edge after which irq rose, latest
+    static longint irq_fall_edge = 0;
+    static logic   irq_last = 1'b0;
+
+    static function void irq_tick();
+      if (axil_rst_n && irq && !irq_last) begin
+        irq_rise_edge = axil_edge;
+      end
+      if (axil_rst_n && !irq && irq_last) begin
+        irq_fall_edge = axil_edge;
+      end
+      irq_last = irq && axil_rst_n;
+    endfunction
+
+    // AXI4-LITE RUN
+    static int write_latency [2] = '{1, 1};       // edges from a write's presentation to its beats, by edge parity
+
+    static task restore_reset_values();
+      logic [11:0] registers[$];
+      mapped_registers(registers);
+      foreach (registers[index]) begin
+        if (register_access(registers[index]) == ACCESS_RW) begin
+          reg_write(registers[index], register_reset(registers[index]));
+        end
+      end
+    endtask
+
+    static task check_reset_values();
+      logic [11:0] registers[$];
+      mapped_registers(registers);
+      foreach (registers[index]) begin
+        reg_check(registers[index], register_reset(registers[index]));
+      end
+      check(!irq, "irq high after reset");
+    endtask
+
+    static function logic [31:0] legal_value(input logic [11:0] address);
+      logic [31:0] value;
+      value = $urandom & register_mask(address);
+      case (address)
+        REG_PERF_BOX, REG_PIC_BOX: value = {17'h0, 7'(1 + $urandom % 64), 1'b0, 7'(1 + $urandom % 64)};
+        REG_WARP_WIDTH: value = 32'(1 + $urandom % 8191);
+        default: ;
+      endcase
+      return value;
+    endfunction
+
+    static task check_read_write_registers();
+      logic [11:0] registers[$];
+      bit done;
+      logic [1:0] response;
+      longint beat_edge;
+      longint presented;
+      mapped_registers(registers);
+
+      // every read-write register, random legal values
+      for (int round = 0; round < 3; round++) begin
+        foreach (registers[index]) begin
+          if (register_access(registers[index]) == ACCESS_RW && registers[index] != REG_CTRL) begin
+            reg_write(registers[index], legal_value(registers[index]));
+          end
+        end
+        foreach (registers[index]) begin
+          if (register_access(registers[index]) == ACCESS_RW) begin
+            reg_check_shadow(registers[index]);
+          end
+        end
+      end
+
+      // CTRL, reserved SPLICE_ZERO bit
+      reg_write(REG_CTRL, 32'hFFFF_FFFE);
+      reg_check(REG_CTRL, 32'h0);
+
+      // latency of a write to an idle slave from either edge parity, for
+      // aimed writes later
+      for (int round = 0; round < 4; round++) begin
+        axil_cycles(1 + round % 2);
+        presented = axil_edge;
+        axil_write_timed(REG_PEAK_THRESHOLD, 32'(round), 4'hF, 0, 0, done, response, beat_edge);
+        shadow_write(REG_PEAK_THRESHOLD, 32'(round), 4'hF);
+        write_latency[presented % 2] = int'(beat_edge - presented);
+        $display("a write presented after axil_clk edge %0d transfers at edge %0d", presented, beat_edge);
+      end
+
+      // byte strobes, including none
+      for (int round = 0; round < 16; round++) begin
+        logic [11:0] address;
+        address = (round % 2 == 0) ? REG_PEAK_THRESHOLD : REG_PERF_ORIGIN;
+        reg_write_strobed(address, $urandom, 4'(round));
+        reg_check_shadow(address);
+      end
+
+      // address bits 1:0 are ignored
+      reg_write(REG_PIC_ORIGIN | 12'h3, 32'h0ABC_0123);
+      reg_check(REG_PIC_ORIGIN | 12'h1, 32'h0ABC_0123);
+      reg_check(REG_PIC_ORIGIN, shadow[REG_PIC_ORIGIN[11:2]]);
+    endtask
+
+    static task check_read_only_registers();
+      logic [11:0] registers[$];
+      logic [31:0] initial_values [1024];
+      logic [31:0] value;
+      mapped_registers(registers);
+      foreach (registers[index]) begin
+        if (register_access(registers[index]) == ACCESS_RO) begin
+          reg_read(registers[index], initial_values[registers[index][11:2]]);
+        end
+      end
+      foreach (registers[index]) begin
+        if (register_access(registers[index]) != ACCESS_RW) begin
+          reg_write(registers[index], $urandom & ~register_mask(registers[index]));
+        end
+      end
+      foreach (registers[index]) begin
+        if (register_access(registers[index]) == ACCESS_RO) begin
+          reg_check(registers[index], initial_values[registers[index][11:2]]);
+        end
+      end
+      reg_check(REG_IRQ_STATUS, 32'h0);
+    endtask
+
+    static task check_unmapped();
+      logic [11:0] addresses[$];
+      logic [11:0] registers[$];
+      logic [31:0] value;
+      addresses = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h064, 12'h068, 12'h06C,
+                    12'h090, 12'h094, 12'h0FC, 12'h100, 12'h104, 12'h400, 12'h7FC, 12'h800, 12'hFFC, 12'hFFF};
+      for (int round = 0; round < 12; round++) begin
+        logic [11:0] address;
+        do begin
+          address = 12'($urandom);
+        end while (register_access(address) != ACCESS_NONE);
+        addresses.push_back(address);
+      end
+      foreach (addresses[index]) begin
+        reg_write(addresses[index], $urandom);
+        reg_read(addresses[index], value);
+        check_value($sformatf("read data of unmapped 0x%03h", addresses[index]), value, 32'h0);
+      end
+      mapped_registers(registers);
+      foreach (registers[index]) begin
+        if (register_access(registers[index]) == ACCESS_RW) begin
+          reg_check_shadow(registers[index]);
+        end
+      end
+    endtask
+
+    // B and R ready held high: writes and reads back to back on both channels
+    // at once, each response taken exactly once.
+    static task check_ready_held_high();
+      longint writes_before;
+      longint reads_before;
+      int accesses;
+      accesses = 40;
+      axil_hold_bready = 1'b1;
+      axil_hold_rready = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      writes_before = b_beats;
+      reads_before = r_beats;
+      fork
+        for (int index = 0; index < accesses; index++) begin
+          reg_write(REG_SMOOTH_COEF0 + 12'(4 * (index % 8)), legal_value(REG_SMOOTH_COEF0 + 12'(4 * (index % 8))));
+        end
+        for (int index = 0; index < accesses; index++) begin
+          reg_check(index % 2 == 0 ? REG_ID : REG_WARP_WIDTH, index % 2 == 0 ? ID_VALUE : shadow[REG_WARP_WIDTH[11:2]]);
+        end
+      join
+      axil_cycles(4);
+      check(b_beats - writes_before == accesses, $sformatf("%0d B beats for %0d writes", b_beats - writes_before, accesses));
+      check(r_beats - reads_before == accesses, $sformatf("%0d R beats for %0d reads", r_beats - reads_before, accesses));
+      for (int index = 0; index < 8; index++) begin
+        reg_check_shadow(REG_SMOOTH_COEF0 + 12'(4 * index));
+      end
+      axil_hold_bready = 1'b0;
+      axil_hold_rready = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+    endtask
+
+    // A read at the edge of a write's later beat sees the old value, a read at
+    // any later edge the new one.
+    static bit read_write_order_seen [3];
+
+    static task read_during_write(input logic [11:0] address, input logic [31:0] data, input int address_delay,
+                                     input int data_delay, input int read_delay, input logic [31:0] old_value,
+                                     input logic [31:0] new_value);
+      bit write_done;
+      bit read_done;
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] value;
+      longint write_edge;
+      longint read_edge;
+      axil_drive();
+      fork
+        axil_write_timed(address, data, 4'hF, address_delay, data_delay, write_done, write_response, write_edge);
+        axil_read_timed(address, read_delay, read_done, value, read_response, read_edge);
+      join
+      if (!write_done || !read_done) begin
+        fail("read during write did not complete");
+        return;
+      end
+      if (read_edge <= write_edge) begin
+        check_value($sformatf("read of 0x%03h at edge %0d, write at %0d", address, read_edge, write_edge), value, old_value);
+      end else begin
+        check_value($sformatf("read of 0x%03h at edge %0d, write at %0d", address, read_edge, write_edge), value, new_value);
+      end
+      read_write_order_seen[read_edge < write_edge ? 0 : (read_edge == write_edge ? 1 : 2)] = 1'b1;
+    endtask
+
+    static task check_read_during_write();
+      logic [31:0] old_value;
+      logic [31:0] data;
+      for (int round = 0; round < 24; round++) begin
+        old_value = shadow[REG_PEAK_THRESHOLD[11:2]];
+        data = legal_value(REG_PEAK_THRESHOLD);
+        read_during_write(REG_PEAK_THRESHOLD, data, round % 2, (round / 2) % 2, (round / 4) % 4, old_value,
+                          data & register_mask(REG_PEAK_THRESHOLD));
+        shadow_write(REG_PEAK_THRESHOLD, data, 4'hF);
+      end
+      check(read_write_order_seen[0] && read_write_order_seen[1] && read_write_order_seen[2],
+            "reads before, at and after a write's edge were not all reached");
+    endtask
+
+    // Frame starts on even and odd cycles while the engine is busy, each
+    // counted once, then cleared by strobed and simultaneous accesses.
+    static task check_overrun_events();
+      logic [31:0] value;
+      int starts;
+      bit done;
+      logic [1:0] response;
+      longint write_edge;
+      starts = 0;
+
+      // even, the odd one right after, and a lone odd one
+      wait_phase(1'b1, 0.25);
+      send_frame_start(1'b0);
+      send_frame_start(1'b0);
+      starts += 2;
+      clk_cycles(5);
+      wait_phase(1'b0, 0.25);
+      send_frame_start(1'b1);
+      starts++;
+      skipped_expected += starts;
+      irq_pending |= IRQ_OVERRUN;
+      clk_cycles(12);
+      reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+      reg_check(REG_IRQ_STATUS, IRQ_OVERRUN);
+      check(irq, "irq low with IRQ_STATUS.OVERRUN set and enabled");
+      check(irq_rise_edge != 0, "irq never rose for OVERRUN");
+
+      // a clear with no strobe on byte 0 clears nothing
+      reg_write_strobed(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1110);
+      reg_check(REG_IRQ_STATUS, IRQ_OVERRUN);
+
+      // a plain clear, irq falling at the edge after it is performed
+      axil_drive();
+      axil_write_timed(REG_IRQ_STATUS, IRQ_OVERRUN, 4'hF, 0, 0, done, response, write_edge);
+      check(!irq, "irq high when the clearing write's B beat was taken");
+      axil_cycles(1);
+      check_value("axil_clk edge at which irq fell", 32'(irq_fall_edge), 32'(write_edge + 2));
+
+      // clears with a simultaneous read, the read before, at and after the
+      // write's edge
+      for (int read_delay = 0; read_delay < 3; read_delay++) begin
+        send_frame_start(1'b0);
+        skipped_expected++;
+        clk_cycles(12);
+        reg_check(REG_IRQ_STATUS, IRQ_OVERRUN);
+        read_during_write(REG_IRQ_STATUS, IRQ_OVERRUN, 1, 1, read_delay, IRQ_OVERRUN, 32'h0);
+        check(!irq, "irq high when the clearing write's B beat was taken");
+      end
+      irq_pending &= ~IRQ_OVERRUN;
+      reg_check(REG_IRQ_STATUS, 32'h0);
+      reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+    endtask
+
+    // A clear of IRQ_STATUS.CORRECTION aimed at the edge where the next
+    // correction rises. The clear acts one clk edge after the write's edge
+    // t + 1, and an event at that same edge wins, so the bit must read 1
+    // exactly when the correction rose at or after that clk edge.
+    static bit clear_offset_seen [3];
+
+    static task aimed_clear_frame(input int frame, input int offset);
+      longint predicted;
+      longint clear_edge;
+      longint target_axil;
+      longint write_edge;
+      bit done;
+      bit taken;
+      logic [1:0] response;
+      logic [31:0] value;
+      int last_index;
+      int beats;
+      int actual;
+
+      // the bit is still set from the previous correction
+      reg_check(REG_IRQ_STATUS, IRQ_CORRECTION);
+      prepare_frame(frame);
+      corr_expected.push_back(frame);
+      beats = corr_beats + 1;
+
+      // Delay the frame start until some write can be performed so that
+      // its clear meets the predicted correction at the offset. The slave
+      // takes beats at a fixed rhythm, so not every edge can be reached.
+      last_index = int'(frame_word(frame, F_LAST_INDEX));
+      clk_drive();
+      target_axil = -1;
+      for (int delay = 0; delay < 8 && target_axil < 0; delay++) begin
+        predicted = clk_edge + 1 + delay + last_index + corr_latency;
+        clear_edge = predicted + offset;
+        for (longint presented = clear_edge / 2 - 3; presented < clear_edge / 2 - 1; presented++) begin
+          if (clear_edge % 2 == 0 && presented + write_latency[presented % 2] == clear_edge / 2 - 1) begin
+            target_axil = presented;
+          end
+        end
+        if (target_axil >= 0) begin
+          clk_cycles(delay);
+        end
+      end
+      fork
+        send_analysis_frame(frame, 1'b1);
+        begin
+          while (axil_edge < target_axil) begin
+            axil_drive();
+          end
+          axil_write_timed(REG_IRQ_STATUS, IRQ_CORRECTION, 4'hF, 0, 0, done, response, write_edge);
+        end
+      join
+      wait_corrections(beats, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      clear_edge = 2 * (write_edge + 1);
+      actual = int'(clear_edge - corr_rise_edge);
+      $display("frame %0d: correction rose after clk edge %0d (predicted %0d), clear acted at clk edge %0d", frame,
+               corr_rise_edge, predicted, clear_edge);
+      reg_read(REG_IRQ_STATUS, value);
+      check_value($sformatf("IRQ_STATUS after a clear %0d clk edges from the correction", actual), value,
+                  corr_rise_edge >= clear_edge ? IRQ_CORRECTION : 32'h0);
+      if (actual >= -1 && actual <= 1) begin
+        clear_offset_seen[actual + 1] = 1'b1;
+      end
+      irq_pending = value;
+      processed_expected++;
+      reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
+      reg_check(REG_FRAC_LAST, frame_word(frame, F_FRAC));
+      reg_check(REG_LATENCY, 32'(corr_latency));
+      reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+    endtask
+
+    // irq rises at the first axil_clk edge after the correction sets its bit.
+    // The bit is left set for the aimed clears that follow.
+    static task check_irq_rise(input int frame);
+      bit taken;
+      longint expected_rise;
+      prepare_frame(frame);
+      corr_expected.push_back(frame);
+      send_analysis_frame(frame, 1'b1);
+      wait_corrections(corr_beats + 1, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      axil_cycles(2);
+      expected_rise = (corr_rise_edge + 2) / 2;
+      if (even_cycle(corr_rise_edge)) begin
+        expected_rise = (corr_rise_edge + 1) / 2 + 1;
+      end
+      check(irq, "irq low after a correction with IRQ_ENABLE.CORRECTION set");
+      check_value("axil_clk edge at which irq rose", 32'(irq_rise_edge), 32'(expected_rise));
+      processed_expected++;
+      reg_check(REG_STATUS, frame_word(frame, F_STATUS));
+      reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
+      reg_check(REG_LATENCY, 32'(corr_latency));
+    endtask
+
+    static task run_axil();
+      bit taken;
+      watchdog_cycles = 1500000;
+      load_case(case_name);
+      power_on_reset();
+      monitors_on();
+      check_reset_values();
+      check_read_write_registers();
+      check_read_only_registers();
+      check_unmapped();
+      check_ready_held_high();
+      check_read_during_write();
+
+      // frames with m_corr_tready held high
+      restore_reset_values();
+      enable_engine();
+      corr_ready_mode = READY_HIGH;
+      prepare_frame(0);
+      corr_expected.push_back(0);
+      send_analysis_frame(0, 1'b1);
+      check_overrun_events();
+      wait_corrections(1, 400000, taken);
+      check(taken, "no correction for frame 0");
+      check_frame_results(0, 1'b0);
+      check_irq_rise(1);
+      aimed_clear_frame(2, 0);
+      aimed_clear_frame(3, -1);
+      aimed_clear_frame(4, 1);
+      check(clear_offset_seen[0] && clear_offset_seen[1] && clear_offset_seen[2],
+            "the aimed clears did not meet the corrections at -1, 0 and +1 clk edges");
+      check(corr_rise_parity_seen[0] && corr_rise_parity_seen[1], "corrections did not rise on both clk phases");
+    endtask
+
+    // FRAMES RUN
+    // The engine is busy until its correction is taken, so frame starts
+    // while m_corr_tready is held low are skipped: a whole frame during the
+    // computation and a lone start while the beat waits.
+    static task play_overrun_frame(input int frame);
+      int beats;
+      bit taken;
+      logic [31:0] status;
+      longint start;
+      corr_ready_mode = READY_LOW;
+      prepare_frame(frame);
+      beats = corr_beats + 1;
+      corr_expected.push_back(frame);
+      send_analysis_frame(frame, 1'b1);
+      clk_cycles(1000);
+      send_analysis_frame(frame, 1'b0);
+      skipped_expected++;
+      irq_pending |= IRQ_OVERRUN;
+      start = clk_edge;
+      while (!m_corr_tvalid && clk_edge - start < 200000) begin
+        clk_drive();
+      end
+      check(m_corr_tvalid, $sformatf("no correction for frame %0d", frame));
+      reg_read(REG_STATUS, status);
+      check((status & STATUS_BUSY) != 0, "STATUS.BUSY low while the correction waits");
+      clk_cycles(64);
+      send_frame_start(1'b0);
+      skipped_expected++;
+      clk_cycles(400);
+      corr_ready_mode = READY_RANDOM;
+      wait_corrections(beats, 1000, taken);
+      check(taken, $sformatf("the correction of frame %0d was not taken", frame));
+      check_frame_results(frame, 1'b0);
+    endtask
+
+    static task run_frames();
+      watchdog_cycles = 2500000;
+      load_case(case_name);
+      power_on_reset();
+      monitors_on();
+      enable_engine();
+      corr_ready_mode = READY_RANDOM;
+      corr_ready_percent = 30;
+      warp_gap_percent = 10;
+      fork
+        for (int frame = 0; frame < frame_count; frame++) begin
+          analysis_gap_percent = (frame_word(frame, F_FLAGS) & FLAG_GAPS) != 0 ? 20 : 0;
+          if ((frame_word(frame, F_FLAGS) & FLAG_OVERRUN) != 0) begin
+            play_overrun_frame(frame);
+          end else begin
+            play_frame(frame);
+          end
+          clk_cycles(frame_gap_cycles);
+        end
+        play_warp_frames();
+      join
+      drain_warp(200000);
+      check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
+    endtask
+
+    // RESETS RUN
+    static task run_resets();
+      watchdog_cycles = 3000000;
+      load_case(case_name);
+
+      // random traffic with no reset, then both resets at their minimum
+      // length from that state
+      rst_n = 1'b1;
+      axil_rst_n = 1'b1;
+      random_traffic(100 + int'($urandom % 1500));
+      idle_inputs();
+      core_reset_watch = 1'b1;
+      wait_phase(1'($urandom), (1 + 2 * ($urandom % 4)) / 8.0);
+      fork
+        reset_pulse(RESET_BOTH, 1'($urandom));
+        begin
+          #(quarter_ns / 2.0);
+          monitors_on();
+        end
+      join
+      after_reset(RESET_BOTH);
+      first_access_after_reset(RESET_BOTH);
+      check_reset_values();
+
+      // each reset alone and both in mid-traffic, as the case places them
+      enable_engine();
+      corr_ready_mode = READY_RANDOM;
+      corr_ready_percent = 50;
+      fork
+        for (int frame = 0; frame < frame_count; frame++) begin
+          play_frame(frame);
+          clk_cycles(frame_gap_cycles);
+        end
+        play_warp_frames();
+      join
+      drain_warp(200000);
+      check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
+    endtask
