@@ -302,9 +302,12 @@
     static longint b_beats;
     static longint ar_beats;
     static longint r_beats;
-    static longint write_later_edge;             // edge t of the write in progress, 0 when none
-    static longint read_address_edge;            // edge t of the read in progress, 0 when none
-    static bit     axil_monitor_ready_seen;
+    static longint write_later_edge;             // edge t of the latest write until its B beat, else 0
+    static longint write_edges[$];               // edge t of every write waiting for its B beat
+    static longint read_edges[$];                // edge t of every read waiting for its R beat
+    static longint last_b_edge;
+    static longint last_r_edge;
+    static int     ready_parity;                 // axil_clk edge parity of the ready rhythm, -1 before it
     static logic   last_awready;
     static logic   last_wready;
     static logic   last_arready;
@@ -324,7 +327,11 @@
       ar_beats = 0;
       r_beats = 0;
       write_later_edge = 0;
-      read_address_edge = 0;
+      write_edges.delete();
+      read_edges.delete();
+      last_b_edge = 0;
+      last_r_edge = 0;
+      ready_parity = -1;
       last_awready = 1'b0;
       last_wready = 1'b0;
       last_arready = 1'b0;
@@ -335,6 +342,9 @@
     endfunction
 
     static function void axil_monitor_tick();
+      if (!rst_n) begin
+        ready_parity = -1;
+      end
       if (!axil_rst_n) begin
         if (axil_monitor_on) begin
           check(!s_axil_awready && !s_axil_wready && !s_axil_arready,
@@ -354,12 +364,19 @@
     // coming edge, axil_edge + 1.
     static function void axil_monitor_step();
       longint coming;
+      longint perform_edge;
       coming = axil_edge + 1;
 
-      // single-cycle readies
+      // readies in alternate cycles, all in one rhythm
       check(!(s_axil_awready && last_awready), "AWREADY high in two cycles in a row");
       check(!(s_axil_wready && last_wready), "WREADY high in two cycles in a row");
       check(!(s_axil_arready && last_arready), "ARREADY high in two cycles in a row");
+      if (rst_n && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        if (ready_parity < 0) begin
+          ready_parity = int'(axil_edge % 2);
+        end
+        check(int'(axil_edge % 2) == ready_parity, "AXI4-Lite readies left their alternate-cycle rhythm");
+      end
 
       // responses hold until taken
       if (last_bvalid && !last_bready) begin
@@ -371,12 +388,27 @@
         check(s_axil_rresp == last_rresp && s_axil_rdata == last_rdata, "R beat changed while RVALID waited");
       end
 
-      // response timing: BVALID and RVALID from edge t + 1
-      if (write_later_edge != 0 && axil_edge == write_later_edge + 1) begin
-        check(s_axil_bvalid, $sformatf("BVALID not high at edge t + 1 after the write beats at edge %0d", write_later_edge));
+      // BVALID from edge P and RVALID from edge Q, one edge after the beats or
+      // after the previous response's beat
+      if (write_edges.size() > 0) begin
+        perform_edge = write_edges[0] + 1;
+        if (last_b_edge + 1 > perform_edge) begin
+          perform_edge = last_b_edge + 1;
+        end
+        if (axil_edge >= perform_edge) begin
+          check(s_axil_bvalid, $sformatf("BVALID low after edge %0d, the write's beats were at edge %0d",
+                                         perform_edge, write_edges[0]));
+        end
       end
-      if (read_address_edge != 0 && axil_edge == read_address_edge + 1) begin
-        check(s_axil_rvalid, $sformatf("RVALID not high at edge t + 1 after the read address at edge %0d", read_address_edge));
+      if (read_edges.size() > 0) begin
+        perform_edge = read_edges[0] + 1;
+        if (last_r_edge + 1 > perform_edge) begin
+          perform_edge = last_r_edge + 1;
+        end
+        if (axil_edge >= perform_edge) begin
+          check(s_axil_rvalid, $sformatf("RVALID low after edge %0d, the read address was at edge %0d",
+                                         perform_edge, read_edges[0]));
+        end
       end
 
       // beats at the coming edge
@@ -387,26 +419,34 @@
         w_beats++;
       end
       if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)) begin
-        if (aw_beats == w_beats && aw_beats == b_beats + 1) begin
+        if (aw_beats == w_beats && aw_beats > b_beats + write_edges.size()) begin
+          write_edges.push_back(coming);
           write_later_edge = coming;
         end
       end
       if (s_axil_bvalid && s_axil_bready) begin
         b_beats++;
+        last_b_edge = coming;
         write_later_edge = 0;
-        check(b_beats <= aw_beats && b_beats <= w_beats, "a B beat without a write");
+        check(write_edges.size() > 0, "a B beat without a write");
+        if (write_edges.size() > 0) begin
+          void'(write_edges.pop_front());
+        end
       end
       if (s_axil_arvalid && s_axil_arready) begin
         ar_beats++;
-        read_address_edge = coming;
-        check(ar_beats <= r_beats + 1, "a second read address taken before the first read's R beat");
+        read_edges.push_back(coming);
       end
       if (s_axil_rvalid && s_axil_rready) begin
         r_beats++;
-        read_address_edge = 0;
-        check(r_beats <= ar_beats, "an R beat without a read address");
+        last_r_edge = coming;
+        check(read_edges.size() > 0, "an R beat without a read address");
+        if (read_edges.size() > 0) begin
+          void'(read_edges.pop_front());
+        end
       end
-      check(aw_beats <= b_beats + 1 && w_beats <= b_beats + 1, "a second write taken before the first write's B beat");
+      check(aw_beats <= b_beats + 2 && w_beats <= b_beats + 2, "a third write taken before the first write's B beat");
+      check(ar_beats <= r_beats + 2, "a third read address taken before the first read's R beat");
 
       last_awready = s_axil_awready;
       last_wready = s_axil_wready;

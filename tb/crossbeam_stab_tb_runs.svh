@@ -155,6 +155,27 @@
       clk_cycles(delay);
       random_reset_pulse(kind);
       first_access_after_reset(kind);
+      check_reset_outcome(kind);
+    endtask
+
+    // After rst_n alone the read-write registers keep their values and the
+    // rest reads 0. After axil_rst_n alone the read-write registers are back
+    // at reset and irq is low, while the frame in flight goes on. After both,
+    // every register is at reset.
+    static task check_reset_outcome(input reset_kind_t kind);
+      logic [11:0] registers[$];
+      mapped_registers(registers);
+      foreach (registers[index]) begin
+        case (register_access(registers[index]))
+          ACCESS_RW: reg_check_shadow(registers[index]);
+          default: begin
+            if (kind != RESET_REGISTERS) begin
+              reg_check(registers[index], register_reset(registers[index]));
+            end
+          end
+        endcase
+      end
+      check(!irq, $sformatf("irq high after %s", kind.name()));
     endtask
 
     // An access presented in the first axil_clk cycle after a reset ends is
@@ -213,7 +234,7 @@
       bit done;
       logic [1:0] response;
       reg_write(REG_CTRL, 32'h0);
-      even = 1'($urandom);
+      even = seed % 2 == 1;
       early_start_at_edge_1 = 1'($urandom);
       fork
         axil_write_timed(REG_CTRL, CTRL_ENABLE, 4'hF, 0, 0, done, response, write_edge);
