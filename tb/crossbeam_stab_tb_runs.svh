@@ -49,12 +49,9 @@
       write_if_changed(REG_PIC_BOX, frame_word(frame, F_PIC_BOX));
     endtask
 
-    // Reads every result register of a frame whose correction was taken.
-    static task check_frame_results(input int frame, input bit registers_reset);
-      logic [31:0] status;
-      logic [31:0] irq_status;
+    // The result registers of a frame whose correction was taken
+    static task check_frame_registers(input int frame);
       processed_expected++;
-      irq_pending |= IRQ_CORRECTION;
       reg_check(REG_STATUS, frame_word(frame, F_STATUS));
       reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
       reg_check(REG_FRAC_LAST, frame_word(frame, F_FRAC));
@@ -64,6 +61,14 @@
       reg_check(REG_PEAK_HEIGHT, frame_word(frame, F_PEAK_HEIGHT));
       reg_check(REG_LATENCY, 32'(corr_latency));
       reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+    endtask
+
+    // Reads every result register of a frame whose correction was taken.
+    static task check_frame_results(input int frame, input bit registers_reset);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      irq_pending |= IRQ_CORRECTION;
+      check_frame_registers(frame);
       if (irq_checks) begin
         check(irq == (!registers_reset && (irq_pending & irq_enable_value) != 0),
               $sformatf("irq is %0d after the correction of frame %0d", irq, frame));
@@ -721,11 +726,7 @@
         clear_offset_seen[actual + 1] = 1'b1;
       end
       irq_pending = value;
-      processed_expected++;
-      reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
-      reg_check(REG_FRAC_LAST, frame_word(frame, F_FRAC));
-      reg_check(REG_LATENCY, 32'(corr_latency));
-      reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
+      check_frame_registers(frame);
     endtask
 
     // irq rises at the first axil_clk edge after the correction sets its bit.
@@ -748,10 +749,7 @@
       end
       check(irq, "irq low after a correction with IRQ_ENABLE.CORRECTION set");
       check_value("axil_clk edge at which irq rose", 32'(irq_rise_edge), 32'(expected_rise));
-      processed_expected++;
-      reg_check(REG_STATUS, frame_word(frame, F_STATUS));
-      reg_check(REG_CORR_LAST, frame_word(frame, F_CORR_DATA));
-      reg_check(REG_LATENCY, 32'(corr_latency));
+      check_frame_registers(frame);
     endtask
 
     static task run_axil();
