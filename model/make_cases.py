@@ -280,6 +280,14 @@ class Case:
                 frame.after & MASK32, first, len(lines) - first]
             print("%s warp frame %d: width %d, %d lines, %d planes, fraction (%d, %d), %d output pixels" % (
                 self.name, number, frame.width, frame.lines, frame.planes, frac_x, frac_y, len(outputs)))
+        covered = [0, 0]
+        for frame in self.warp_frames:
+            frac_x, frac_y = self.fractions[frame.after]
+            covered[0] |= frac_x | (~frac_y & 0x3F) << 6
+            covered[1] |= frac_y | (~frac_x & 0x3F) << 6
+        if self.warp_frames:
+            print("%s warp fraction bits: x set 0x%02x clear 0x%02x, y set 0x%02x clear 0x%02x" % (
+                self.name, covered[0] & 0x3F, covered[1] >> 6 & 0x3F, covered[1] & 0x3F, covered[0] >> 6 & 0x3F))
         if len(lines) > MAX_WARP_LINES:
             raise ValueError("case %s has too many warp lines" % self.name)
         words = descriptions + [word for record in lines for word in record]
@@ -347,7 +355,7 @@ def case_workload():
         perf = walk(case, perf, 4)
         pic = (pic[0] + 1, pic[1] + case.random.randint(-2, 2))
         case.frames.append(Frame(
-            width=296, lines=130, perf_origin=origin(8, 1), perf_box=box(1, 2), pic_origin=origin(96, 1),
+            width=344, lines=130, perf_origin=origin(8, 1), perf_box=box(2, 2), pic_origin=origin(144, 1),
             pic_box=box(3, 2), perf_seed=perf_seed, perf_offset=perf, pic_seed=pic_seed, pic_offset=pic,
             background_seed=case.seed()))
     case.warp_frames.append(WarpFrame(4096, 2, 1, case.seed(), -1))
@@ -362,7 +370,7 @@ def case_axil():
 
 
 def case_frames():
-    case = Case("frames", 303)
+    case = Case("frames", 304)
     small_frames(case, 8, events={6: EVENT_DISABLE}, flags={5: OVERRUN, 7: GAPS})
     frames = case.frames
 
@@ -376,16 +384,24 @@ def case_frames():
     frames[4].pic_seed = case.seed()
     frames[5].pic_seed = case.seed()
 
-    # frames 6 and 7: taller perforation boxes, wider picture boxes
+    # frames 6 and 7: boxes of more than one pixel both ways
     for frame in frames[6:]:
-        frame.perf_box = box(1, 2)
-        frame.pic_box = box(2, 1)
-        frame.width = 70 + 128 + 2
+        frame.perf_box = box(2, 2)
+        frame.pic_origin = origin(140, 1)
+        frame.pic_box = box(3, 1)
+        frame.width = 140 + 192 + 2
         frame.lines = 130
 
-    case.settings.append(("WARP_WIDTH", 1020))
+    # settings other than the reset values
+    for index, value in enumerate(smoother.coefficients(0.25)):
+        case.settings.append(("SMOOTH_COEF%d" % index, value & ((1 << smoother.COEFFICIENT_WIDTH) - 1)))
+    case.settings.append(("PEAK_THRESHOLD", 0x300000))
+
+    # Warp frames after most corrections, so that every fraction bit is seen
+    # at 0 and 1, at widths whose last strips are odd and even
     case.warp_frames.append(WarpFrame(1020, 3, 3, case.seed(), 1))
-    case.warp_frames.append(WarpFrame(1020, 2, 2, case.seed(), 4))
+    for after, width in ((2, 700), (3, 1020), (4, 1529), (5, 1020), (7, 40)):
+        case.warp_frames.append(WarpFrame(width, 2, 1, case.seed(), after))
     return case
 
 

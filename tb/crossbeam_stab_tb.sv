@@ -172,6 +172,7 @@ module crossbeam_stab_tb;
     endfunction
 
     static function void finish_run();
+      $display("run %s ends after %0d clk cycles", test_name, clk_edge);
       if (errors > 40) begin
         $display("%0d errors in all, the first 40 shown", errors);
       end

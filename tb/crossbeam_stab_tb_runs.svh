@@ -2,7 +2,6 @@
     static int  processed_expected = 0;          // FRAME_COUNT.PROCESSED since the last core reset
     static int  skipped_expected = 0;
     static int  frame_gap_cycles = 16;           // idle cycles between a taken correction and the next frame
-    static bit  irq_checks = 1'b1;
     static logic [31:0] irq_enable_value = IRQ_CORRECTION | IRQ_OVERRUN;
     static logic [31:0] irq_pending = 32'h0;     // IRQ_STATUS bits set since the last clear
 
@@ -43,6 +42,10 @@
               $sformatf("STATUS is 0x%08h with CTRL.ENABLE at 0", status));
         reg_write(REG_CTRL, CTRL_ENABLE);
       end
+      write_regions(frame);
+    endtask
+
+    static task write_regions(input int frame);
       write_if_changed(REG_PERF_ORIGIN, frame_word(frame, F_PERF_ORIGIN));
       write_if_changed(REG_PERF_BOX, frame_word(frame, F_PERF_BOX));
       write_if_changed(REG_PIC_ORIGIN, frame_word(frame, F_PIC_ORIGIN));
@@ -63,21 +66,18 @@
       reg_check(REG_FRAME_COUNT, {16'(skipped_expected), 16'(processed_expected)});
     endtask
 
-    // Reads every result register of a frame whose correction was taken.
+    // Result registers, interrupt and its clear after a correction. After a
+    // register reset IRQ_ENABLE is 0, so irq stays low.
     static task check_frame_results(input int frame, input bit registers_reset);
-      logic [31:0] status;
-      logic [31:0] irq_status;
       irq_pending |= IRQ_CORRECTION;
       check_frame_registers(frame);
-      if (irq_checks) begin
-        check(irq == (!registers_reset && (irq_pending & irq_enable_value) != 0),
-              $sformatf("irq is %0d after the correction of frame %0d", irq, frame));
-        reg_check(REG_IRQ_STATUS, irq_pending);
-        reg_write(REG_IRQ_STATUS, irq_pending);
-        irq_pending = 32'h0;
-        axil_cycles(1);
-        check(!irq, "irq still high after IRQ_STATUS was cleared");
-      end
+      check(irq == (!registers_reset && (irq_pending & irq_enable_value) != 0),
+            $sformatf("irq is %0d after the correction of frame %0d", irq, frame));
+      reg_check(REG_IRQ_STATUS, irq_pending);
+      reg_write(REG_IRQ_STATUS, irq_pending);
+      irq_pending = 32'h0;
+      axil_cycles(1);
+      check(!irq, "irq still high after IRQ_STATUS was cleared");
     endtask
 
     // Sends one frame and waits for its correction, checking the outcome
@@ -111,6 +111,12 @@
         end
         default: send_analysis_frame(frame, 1'b1);
       endcase
+
+      // the regions are latched at the frame start, so the next frame's can
+      // be written now
+      if (frame + 1 < frame_count) begin
+        write_regions(frame + 1);
+      end
       if (frame_dropped(frame)) begin
         enable_engine();
         return;
@@ -130,9 +136,6 @@
     static task random_reset_pulse(input reset_kind_t kind);
       wait_phase(1'($urandom), (1 + 2 * ($urandom % 4)) / 8.0);
       $display("%s pulse at clk edge %0d", kind.name(), clk_edge);
-      if (kind[0]) begin
-        warp_stop = 1'b1;
-      end
       reset_pulse(kind, 1'($urandom));
       after_reset(kind);
     endtask
@@ -305,23 +308,36 @@
 
     // WARP PLAYER
     // A warp frame starts once the correction whose fraction it needs has
-    // risen, and its start beat must be taken before the next one rises.
+    // risen, and its start beat must be taken before the next one rises. The
+    // next frame's WARP_WIDTH is written while a frame runs, which must not
+    // change that frame. After rst_n the reader goes on sending the cut
+    // frame, which the warp must drop.
     static task play_warp_frames();
       int needed_correction;
-      int core_resets_before;
+      int core_resets_earlier;
+      longint start_edge;
       for (int warp_frame = 0; warp_frame < warp_frame_count; warp_frame++) begin
         needed_correction = int'($signed(warp_word(warp_frame, W_AFTER)));
         while (latest_correction < needed_correction) begin
           clk_drive();
         end
-        warp_stop = 1'b0;
-        core_resets_before = core_resets;
+        write_if_changed(REG_WARP_WIDTH, warp_word(warp_frame, W_WIDTH));
+        core_resets_earlier = core_resets;
+        start_edge = warp_first_edge;
         expect_warp_frame(warp_frame);
         $display("warp frame %0d starts at clk edge %0d", warp_frame, clk_edge);
-        send_warp_frame(warp_frame);
-        $display("warp frame %0d: %0d beats sent by clk edge %0d, %0d output pixels so far", warp_frame,
-                 warp_beats_sent, clk_edge, warp_pixels);
-        if (core_resets == core_resets_before && warp_start_correction != needed_correction) begin
+        fork
+          send_warp_frame(warp_frame);
+          begin
+            while (warp_first_edge == start_edge && core_resets == core_resets_earlier) begin
+              clk_drive();
+            end
+            if (warp_frame + 1 < warp_frame_count && core_resets == core_resets_earlier) begin
+              write_if_changed(REG_WARP_WIDTH, warp_word(warp_frame + 1, W_WIDTH));
+            end
+          end
+        join
+        if (core_resets == core_resets_earlier && warp_start_correction != needed_correction) begin
           fail($sformatf("warp frame %0d started after the correction of frame %0d, not %0d", warp_frame,
                          warp_start_correction, needed_correction));
         end
@@ -825,6 +841,7 @@
       load_case(case_name);
       power_on_reset();
       monitors_on();
+      irq_enable_value = IRQ_OVERRUN;
       enable_engine();
       corr_ready_mode = READY_RANDOM;
       corr_ready_percent = 30;

@@ -182,7 +182,6 @@
     static int     warp_start_correction;        // latest correction when the warp frame started
     static longint warp_beats_sent = 0;
     static bit     warp_sending = 1'b0;
-    static bit     warp_stop = 1'b0;             // abandons the frame, as the reader does on a reset
 
     static task warp_beat(input logic [31:0] data, input bit last, input logic [1:0] user);
       bit taken;
@@ -198,7 +197,7 @@
       s_warp_tuser = user;
       s_warp_tvalid = 1'b1;
       taken = 1'b0;
-      while (!taken && !warp_stop) begin
+      while (!taken) begin
         clk_sample();
         taken = s_warp_tready && rst_n;
         if (taken && user[0]) begin
@@ -232,13 +231,13 @@
       warp_seed = warp_word(warp_frame, W_SEED);
       strips = (width + 508) / 509;
       warp_sending = 1'b1;
-      for (int plane = 0; plane < planes && !warp_stop; plane++) begin
-        for (int strip = 0; strip < strips && !warp_stop; strip++) begin
+      for (int plane = 0; plane < planes; plane++) begin
+        for (int strip = 0; strip < strips; strip++) begin
           left = 509 * strip;
           strip_width = (width + 3 - left < 512) ? width + 3 - left : 512;
           beats = (strip_width + 1) / 2;
-          for (int row = 0; row < lines + 3 && !warp_stop; row++) begin
-            for (int beat = 0; beat < beats && !warp_stop; beat++) begin
+          for (int row = 0; row < lines + 3; row++) begin
+            for (int beat = 0; beat < beats; beat++) begin
               first = warp_pixel(warp_seed, plane, left + 2 * beat, row);
               // the pad pixel of an odd strip is any value
               second = warp_pixel(warp_seed, plane, left + 2 * beat + 1, row);
