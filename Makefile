@@ -1,4 +1,3 @@
-PYTHON ?= python3
 NUM_CORES ?= 8
 VARIANT ?= base
 WORK_HOME := $(CURDIR)/build/flow
@@ -10,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place check-floorplan clean-flow
+.PHONY: synth floorplan place check-floorplan pictures clean-flow
 
 # FLOW
 synth:
@@ -26,6 +25,14 @@ place:
 check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py \
 	  $(RESULTS)/3_place.odb flow/config.mk
+
+# Layout and congestion pictures of the placed block, reduced to 64 colours for runs/.
+PICTURES := $(WORK_HOME)/pictures/$(VARIANT)
+pictures:
+	mkdir -p $(PICTURES)
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PREFIX=$(PICTURES)/placed QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture.tcl
+	for picture in $(PICTURES)/placed_*.png; do convert $$picture -colors 64 $$picture; done
 
 clean-flow:
 	$(ORFS) clean_all

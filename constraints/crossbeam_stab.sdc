@@ -75,7 +75,8 @@ set_timing_derate -late 1.05 -net_delay
 # Budgets count from the mean clock arrival at the registers, which at_mean_arrival
 # takes from the built tree once ::clock_tree_built is set. In shift and capture every
 # port has 10 ns. In func the scan ports keep the shift budget scaled to clk (2.13 ns)
-# so that they stay constrained. The flow times scan_en and test_mode the same way.
+# so that they stay constrained. The flow times scan_en the same way and gives
+# test_mode no delay, because it holds still in every mode and times nothing.
 if {$mode in {func flow}} {
   array set budget {tap 3.4 stream 3.0 warp 4.3 axil 8.5}
   set budget(test) [expr {$clk_period * 10.0 / 40.0}]
@@ -121,8 +122,6 @@ set_output_delay {*}$core -min 0.0 [ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max $budget(test) [ports scan_en]
   set_input_delay {*}$core -min 0.0 [ports scan_en]
-  set_input_delay {*}$core -max $budget(test) [ports test_mode]
-  set_input_delay {*}$core -min 0.0 [ports test_mode]
 }
 
 # RESETS

@@ -127,12 +127,14 @@ def main():
           f"{um(die_box.yMax() - notch_y):.1f} um")
 
     # UTILISATION
-    # Starting utilisation is the synthesised netlist's cells and the macros over the L's core.
+    # Starting utilisation is the synthesised netlist's cells and the macros over the L's
+    # core. ABC's buffers are left out, because the floorplan step removes them.
     core_area = polygon_area(core) / unit**2
-    synthesised = db.create()
+    synthesised = odb.dbDatabase.create()
     odb.read_db(synthesised, str(placed.parent / "1_synth.odb"))
     start_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                     for inst in synthesised.getChip().getBlock().getInsts()) / unit**2
+                     for inst in synthesised.getChip().getBlock().getInsts()
+                     if not inst.getMaster().getName().startswith("sg13g2_buf_")) / unit**2
     placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                       for inst in block.getInsts()
                       if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))) / unit**2
@@ -259,11 +261,13 @@ def main():
     # SCAN CHAINS
     # Each chain runs from scan_in[k] to scan_out[k] through SCD pins, crosses domains only
     # through a lockup latch, and never ends on a synchroniser's first stage.
+    drivers = {}
+
     def driver(net):
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                return iterm
-        return None
+        name = net.getName()
+        if name not in drivers:
+            drivers[name] = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        return drivers[name]
 
     def through_buffers(net, forward):
         while net is not None:

@@ -23,7 +23,12 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 
 # SYNTHESIS
 # The file list is the one that sign-off reads.
-VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join("$(PROJECT_DIR)/" + f for f in json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+ifeq ($(origin VERILOG_FILES),undefined)
+  ifeq ($(wildcard $(PROJECT_DIR)/design.json),)
+    $(error design.json is missing, and with it the list of RTL files)
+  endif
+  VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join("$(PROJECT_DIR)/" + f for f in json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+endif
 export VERILOG_FILES
 export SYNTH_HDL_FRONTEND = slang
 BUTTERFLIES ?= 1
@@ -34,11 +39,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# The L: a 2,790 x 2,150 um box with the northeast 1,116 x 967 um cut out, and a 10 um
+# The L: a 2,990 x 2,300 um box with the northeast 1,196 x 1,035 um cut out, and a 10 um
 # margin inside it. The outline is a rectilinear die, so no row, cell or strap can
-# enter the notch.
-export DIE_AREA = 0 0 2790 0 2790 1183 1674 1183 1674 2150 0 2150
-export CORE_AREA = 10 10 2780 10 2780 1173 1664 1173 1664 2140 10 2140
+# enter the notch. Macros and synthesised cells (1.903 and 1.026 mm2) fill 53% of the
+# L's core.
+export DIE_AREA = 0 0 2990 0 2990 1265 1794 1265 1794 2300 0 2300
+export CORE_AREA = 10 10 2980 10 2980 1255 1784 1255 1784 2290 10 2290
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

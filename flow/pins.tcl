@@ -19,19 +19,20 @@ proc place_group {names edge centre} {
     utl::error FLW 921 "a pin group on the $edge edge is empty"
   }
   set start [expr {$centre - ($count - 1) * $pitch / 2.0}]
+  # Pins are 1 um long and lie inside the die against their edge.
   switch $edge {
-    north { set layer Metal2; set track 0.48; set fixed $height }
-    south { set layer Metal2; set track 0.48; set fixed 0.0 }
-    notch_south { set layer Metal2; set track 0.48; set fixed $notch_y }
-    west { set layer Metal3; set track 0.42; set fixed 0.0 }
-    notch_west { set layer Metal3; set track 0.42; set fixed $notch_x }
+    north { set layer Metal2; set track 0.48; set fixed [expr {$height - 0.5}] }
+    south { set layer Metal2; set track 0.48; set fixed 0.5 }
+    notch_south { set layer Metal2; set track 0.48; set fixed [expr {$notch_y - 0.5}] }
+    west { set layer Metal3; set track 0.42; set fixed 0.5 }
+    notch_west { set layer Metal3; set track 0.42; set fixed [expr {$notch_x - 0.5}] }
   }
   foreach name $names {
     set along [expr {round($start / $track) * $track}]
     if {$layer eq "Metal2"} {
-      place_pin -pin_name $name -layer $layer -location [list $along $fixed] -pin_size {0.2 1.0} -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list $along $fixed] -pin_size {0.2 1.0}
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $fixed $along] -pin_size {1.0 0.2} -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list $fixed $along] -pin_size {1.0 0.2}
     }
     set start [expr {$start + $pitch}]
   }

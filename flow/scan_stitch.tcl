@@ -1,4 +1,4 @@
-global chain_count band
+global chain_count band drivers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -12,13 +12,20 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
+# Drivers are looked up once per net, because reset and clock nets reach every flop.
 proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+  global drivers
+  set name [$net getName]
+  if {![info exists drivers($name)]} {
+    set drivers($name) NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set drivers($name) $iterm
+        break
+      }
     }
   }
-  return NULL
+  return $drivers($name)
 }
 
 # The port behind a net, through buffers only, or "" if logic comes first.
