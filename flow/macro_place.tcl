@@ -145,6 +145,11 @@ set checks [list \
   "L0 to L2 back edges" [gap [lindex $line 0] [lindex $line 2] y] $back_gap \
   "south edge channel" [expr {[lindex [box [lindex $line 0]] 1] - $y0}] $channel \
   "southeast arm east end" [expr {$x1 - [lindex [box [lindex $tile 7]] 2]}] $end_gap]
+foreach {name width least} $checks {
+  if {$width < $least - 1e-6} {
+    lappend problems "$name is [format %.2f $width] um, less than $least"
+  }
+}
 if {[llength $problems]} {
   utl::error FLW 911 "illegal macro placement: [join $problems {; }]"
 }

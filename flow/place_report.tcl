@@ -2,6 +2,31 @@ source $::env(FLOW_DIR)/lookup.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
+# CONSTRAINTS
+# An endpoint or an output without a check means a constraint is missing, so the flow
+# stops. Of the inputs, only the resets (bounded by set_max_delay) and test_mode (still
+# in every mode) go without an input delay.
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+  -multiple_clock -loops > $reports/check_setup_placed.rpt
+set problems {}
+set section ""
+set file [open $reports/check_setup_placed.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> message]} {
+    set section $message
+    if {![string match "*input ports missing set_input_delay*" $message]
+        && ![string match "*input port missing set_input_delay*" $message]} {
+      lappend problems $message
+    }
+  } elseif {[string match "*set_input_delay*" $section] && [string trim $line] ni {"" rst_n axil_rst_n test_mode}} {
+    lappend problems "input [string trim $line] has no input delay"
+  }
+}
+close $file
+if {[llength $problems]} {
+  utl::error FLW 951 "constraints incomplete: [join $problems {; }]"
+}
+
 # SUPPLIES
 # Cells added by repair join the grid here, and every supply pin must then be on it.
 global_connect
@@ -18,22 +43,6 @@ if {$floating} {
 }
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports/grid_placed_$net.rpt
-}
-
-# CONSTRAINTS
-# An endpoint without a check means a constraint is missing, so the flow stops.
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
-  > $reports/check_setup_placed.rpt
-set unconstrained 0
-set file [open $reports/check_setup_placed.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^Warning: There (is|are) ([0-9]+) unconstrained endpoint} $line -> verb count]} {
-    set unconstrained $count
-  }
-}
-close $file
-if {$unconstrained} {
-  utl::error FLW 951 "$unconstrained unconstrained endpoints, see check_setup_placed.rpt"
 }
 
 # TIMING
