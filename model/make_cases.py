@@ -198,6 +198,7 @@ class Case:
         self.frames = []
         self.warp_frames = []
         self.settings = []
+        self.every_fraction_bit = False
 
     def seed(self):
         return self.random.randrange(1, 1 << 32)
@@ -288,6 +289,8 @@ class Case:
         if self.warp_frames:
             print("%s warp fraction bits: x set 0x%02x clear 0x%02x, y set 0x%02x clear 0x%02x" % (
                 self.name, covered[0] & 0x3F, covered[1] >> 6 & 0x3F, covered[1] & 0x3F, covered[0] >> 6 & 0x3F))
+        if self.every_fraction_bit and covered != [0xFFF, 0xFFF]:
+            raise ValueError("case %s does not see every fraction bit at 0 and 1" % self.name)
         if len(lines) > MAX_WARP_LINES:
             raise ValueError("case %s has too many warp lines" % self.name)
         words = descriptions + [word for record in lines for word in record]
@@ -370,9 +373,12 @@ def case_axil():
 
 
 def case_frames():
-    case = Case("frames", 304)
+    case = Case("frames", 305)
     small_frames(case, 8, events={6: EVENT_DISABLE}, flags={5: OVERRUN, 7: GAPS})
     frames = case.frames
+
+    # the picture moves in x from frame 1 to 2, so its box width counts
+    frames[2].pic_offset = (frames[1].pic_offset[0] - 2, frames[1].pic_offset[1] + 1)
 
     # splice at frame 3: a new scene in the picture window from then on
     scene = case.seed()
@@ -384,8 +390,15 @@ def case_frames():
     frames[4].pic_seed = case.seed()
     frames[5].pic_seed = case.seed()
 
-    # frames 6 and 7: boxes of more than one pixel both ways
+    # The picture window moves and widens from frame 3 and both regions
+    # change again from frame 6. The bench writes each frame's regions while
+    # the one before is captured, and frames 2 and 5 must still use their own.
+    for frame in frames[3:6]:
+        frame.pic_origin = origin(70, 2)
+        frame.pic_box = box(2, 1)
+        frame.width = 70 + 128 + 2
     for frame in frames[6:]:
+        frame.perf_origin = origin(4, 1)
         frame.perf_box = box(2, 2)
         frame.pic_origin = origin(140, 1)
         frame.pic_box = box(3, 1)
@@ -399,6 +412,7 @@ def case_frames():
 
     # Warp frames after most corrections, so that every fraction bit is seen
     # at 0 and 1, at widths whose last strips are odd and even
+    case.every_fraction_bit = True
     case.warp_frames.append(WarpFrame(1020, 3, 3, case.seed(), 1))
     for after, width in ((2, 700), (3, 1020), (4, 1529), (5, 1020), (7, 40)):
         case.warp_frames.append(WarpFrame(width, 2, 1, case.seed(), after))

@@ -88,6 +88,7 @@
       int beats;
       bit taken;
       bit registers_reset;
+      longint start_edge;
       event_kind = int'(frame_word(frame, F_EVENT));
       registers_reset = event_kind == EVENT_REGISTER_RESET || event_kind == EVENT_REGISTER_RESET_AT_CORRECTION;
       prepare_frame(frame);
@@ -95,28 +96,36 @@
       if (!frame_dropped(frame) && event_kind != EVENT_CORE_RESET_BEFORE) begin
         corr_expected.push_back(frame);
       end
-      case (event_kind)
-        EVENT_CORE_RESET, EVENT_REGISTER_RESET, EVENT_BOTH_RESETS: begin
-          fork
-            send_analysis_frame(frame, 1'b1);
-            reset_in_frame(frame, reset_kind_t'(event_kind));
-          join
-        end
-        EVENT_CORE_RESET_BEFORE: core_reset_before_frame(frame);
-        EVENT_REGISTER_RESET_AT_CORRECTION: begin
-          fork
-            send_analysis_frame(frame, 1'b1);
-            register_reset_at_correction(frame);
-          join
-        end
-        default: send_analysis_frame(frame, 1'b1);
-      endcase
+      start_edge = frame_start_edge;
+      fork
+        case (event_kind)
+          EVENT_CORE_RESET, EVENT_REGISTER_RESET, EVENT_BOTH_RESETS: begin
+            fork
+              send_analysis_frame(frame, 1'b1);
+              reset_in_frame(frame, reset_kind_t'(event_kind));
+            join
+          end
+          EVENT_CORE_RESET_BEFORE: core_reset_before_frame(frame);
+          EVENT_REGISTER_RESET_AT_CORRECTION: begin
+            fork
+              send_analysis_frame(frame, 1'b1);
+              register_reset_at_correction(frame);
+            join
+          end
+          default: send_analysis_frame(frame, 1'b1);
+        endcase
 
-      // the regions are latched at the frame start, so the next frame's can
-      // be written now
-      if (frame + 1 < frame_count) begin
-        write_regions(frame + 1);
-      end
+        // The regions are latched at the frame start, so the next frame's are
+        // written while this one is captured.
+        if (event_kind != EVENT_CORE_RESET_BEFORE && frame + 1 < frame_count) begin
+          while (frame_start_edge == start_edge) begin
+            clk_drive();
+          end
+          clk_cycles(8);
+          write_regions(frame + 1);
+        end
+      join
+
       if (frame_dropped(frame)) begin
         enable_engine();
         return;
