@@ -851,6 +851,7 @@
       power_on_reset();
       monitors_on();
       irq_enable_value = IRQ_OVERRUN;
+      axil_random_delays = 1'b1;
       enable_engine();
       corr_ready_mode = READY_RANDOM;
       corr_ready_percent = 30;
@@ -896,6 +897,7 @@
       check_reset_values();
 
       // each reset alone and both in mid-traffic, as the case places them
+      axil_random_delays = 1'b1;
       enable_engine();
       corr_ready_mode = READY_RANDOM;
       corr_ready_percent = 50;

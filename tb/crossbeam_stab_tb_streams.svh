@@ -23,7 +23,6 @@
     static int     analysis_gap_percent = 0;     // chance of an idle cycle before a pixel
     static longint last_region_edge;             // edge that sampled the last region pixel of the latest frame
     static longint frame_start_edge;             // edge that sampled the latest frame start
-    static bit     analysis_busy = 1'b0;
 
     static task analysis_beat(input logic [15:0] data, input bit last, input logic [1:0] user, input bit gaps);
       while (gaps && int'($urandom % 100) < analysis_gap_percent) begin
@@ -55,7 +54,6 @@
       lines = int'(frame_word(frame, F_LINES));
       last_index = int'(frame_word(frame, F_LAST_INDEX));
       index = 0;
-      analysis_busy = 1'b1;
       for (int y = 0; y < lines; y++) begin
         for (int x = 0; x < width; x++) begin
           user = 2'b00;
@@ -72,7 +70,6 @@
           index++;
         end
       end
-      analysis_busy = 1'b0;
     endtask
 
     // A lone frame start, for starts that must be skipped or ignored
@@ -105,7 +102,6 @@
     static int     latest_correction = -1;       // frame whose correction rose last since the core reset
     static int     corr_beats = 0;
     static longint corr_rise_edge = 0;           // edge after which m_corr_tvalid rose, latest beat
-    static longint corr_take_edge = 0;           // edge at which the latest beat was taken
     static longint corr_latency = 0;
     static longint corr_latency_max = 0;
     static bit     corr_rise_parity_seen [2];
@@ -149,7 +145,6 @@
       end
       if (m_corr_tvalid && m_corr_tready) begin
         corr_beats++;
-        corr_take_edge = clk_edge + 1;
         if (corr_expected.size() == 0) begin
           fail($sformatf("unexpected m_corr beat 0x%08h user %0d", m_corr_tdata, m_corr_tuser));
         end else begin
@@ -180,7 +175,6 @@
     static longint warp_first_edge = 0;          // edge of the first beat of the latest warp frame
     static longint warp_pixels_at_start = 0;     // m_warp pixels before the latest warp frame
     static int     warp_start_correction;        // latest correction when the warp frame started
-    static longint warp_beats_sent = 0;
     static bit     warp_sending = 1'b0;
 
     static task warp_beat(input logic [31:0] data, input bit last, input logic [1:0] user);
@@ -207,7 +201,6 @@
         end
         clk_drive();
       end
-      warp_beats_sent++;
       s_warp_tvalid = 1'b0;
       s_warp_tlast = 1'b0;
       s_warp_tuser = 2'b00;
@@ -260,7 +253,6 @@
     static int     warp_pixel_in_line = 0;
     static logic [31:0] warp_sum;
     static longint warp_pixels = 0;
-    static longint warp_lines_done = 0;
     static longint warp_last_edge = 0;           // edge at which the latest m_warp pixel was taken
     static bit     warp_monitor_on = 1'b0;
 
@@ -309,7 +301,6 @@
       if (warp_pixel_in_line == count || m_warp_tlast) begin
         check_value($sformatf("checksum of output line %0d", line), warp_sum, warp_line_word(line, 1));
         void'(warp_expected_lines.pop_front());
-        warp_lines_done++;
         warp_monitor_clear();
       end
     endfunction
