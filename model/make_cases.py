@@ -431,12 +431,14 @@ def case_full_scale():
 
 def case_resets():
     case = Case("resets", 505)
-    small_frames(case, 11, events={
+    small_frames(case, 13, events={
         2: EVENT_CORE_RESET,
         5: EVENT_REGISTER_RESET,
         7: EVENT_BOTH_RESETS,
         9: EVENT_CORE_RESET_BEFORE,
         10: EVENT_REGISTER_RESET_AT_CORRECTION,
+        11: EVENT_CORE_RESET_BEFORE,
+        12: EVENT_REGISTER_RESET_AT_CORRECTION,
     })
     case.warp_frames.append(WarpFrame(4096, 2, 1, case.seed(), -1))
     case.warp_frames.append(WarpFrame(4096, 10, 3, case.seed(), 1))

@@ -243,6 +243,9 @@
     // write to CTRL is performed. The write completes, the engine arms again,
     // and of two frame starts after the release only the one sampled at clk
     // edge 3 counts.
+    static int core_resets_before_frames = 0;
+    static int register_resets_at_corrections = 0;
+
     static task core_reset_before_frame(input int frame);
       bit even;
       bit early_start_at_edge_1;
@@ -251,7 +254,8 @@
       bit done;
       logic [1:0] response;
       reg_write(REG_CTRL, 32'h0);
-      even = seed % 2 == 1;
+      even = (seed + core_resets_before_frames) % 2 == 1;
+      core_resets_before_frames++;
       early_start_at_edge_1 = 1'($urandom);
       fork
         axil_write_timed(REG_CTRL, CTRL_ENABLE, 4'hF, 0, 0, done, response, write_edge);
@@ -298,7 +302,10 @@
     static task register_reset_at_correction(input int frame);
       longint predicted;
       int offset;
-      offset = int'(seed % 4) - 2;
+      // seed 1 meets the correction one edge early and at its edge, seed 2
+      // two edges early and one late
+      offset = (seed % 2 == 1) ? register_resets_at_corrections - 1 : 3 * register_resets_at_corrections - 2;
+      register_resets_at_corrections++;
       clk_drive();
       while (last_region_edge < frame_start_edge) begin
         clk_drive();
