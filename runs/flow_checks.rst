@@ -1,0 +1,56 @@
+Flow checks seen to fail
+========================
+
+Each check that the flow and ``flow/check_floorplan.py`` make was run once on a
+bad input, taken from the database of the first placement.
+
+Floorplan check
+---------------
+
+We turned T0 to MX, moved T6 30 um up into its channel, and gave the check a copy
+of the settings with ``MAX_ROUTING_LAYER = TopMetal1``. It exited with 1:
+
+::
+
+   FAIL MAX_ROUTING_LAYER is TopMetal1, not Metal5
+   FAIL u_tile_bank_0.u_macro is not fixed (PLACED)
+   FAIL u_tile_bank_0.u_macro blocks the pin channel of u_tile_bank_1.u_macro
+   FAIL u_tile_bank_6.u_macro is not fixed (PLACED)
+   FAIL u_tile_bank_7.u_macro blocks the pin channel of u_tile_bank_6.u_macro
+   FAIL u_tile_bank_6.u_macro blocks the pin channel of u_tile_bank_7.u_macro
+   FAIL u_tile_bank_0.u_macro overlaps u_tile_bank_1.u_macro
+   FLOORPLAN CHECK FAIL (7)
+
+On the placement of the development netlist, whose pins still sat half outside
+the die, it failed every pin for its edge and for lying in the notch, and the
+utilisation for being 49.5%.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What stopped the flow
+   * - an outline of 2,700 x 2,100 um
+     - ``[ERROR FLW-0911] illegal macro placement: north arm east end is 67.55
+       um, less than 80.0; P1 to L0 is 35.84 um, less than 80.0``
+   * - an outline of 2,600 x 2,100 um
+     - ``[ERROR MPL-0041] Couldn't place u_line_bank_2.u_macro. Found overlap
+       with other macros: u_tile_bank_4.u_macro.``
+   * - ``VDDARRAY!`` of T5 disconnected after the grid
+     - ``[ERROR FLW-0930] 1 supply pins on no net: u_tile_bank_5.u_macro/VDDARRAY!``
+   * - the placed SDC without ``irq``'s output delay
+     - ``[ERROR FLW-0951] constraints incomplete: There is 1 output port missing
+       set_output_delay.; There is 1 unconstrained endpoint.``
+   * - ``constraints/func.sdc`` on a netlist without ``test_mode``
+     - ``Error: func.sdc, 2 constraint names no port: test_mode``
+
+The 2,700 x 2,100 um outline first passed, which showed that an edit had dropped
+the loop over the gap checks from ``flow/macro_place.tcl``. With the loop back it
+failed as above, and the real outline still passes.
+
+An unconstrained output was also not caught at first. OpenSTA counts an output
+without ``set_output_delay`` as missing a delay rather than as an unconstrained
+endpoint, so the flow now stops on both.

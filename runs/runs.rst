@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run of the flow on the full design, newest last. Setup figures are at the
+slow corner, hold at the fast corner, both with ideal clocks until a clock tree
+exists. Area is macros and cells, with utilisation over the L's core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 12 10 10 8 24
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - First synthesis, ``BUTTERFLIES = 1``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,988 logic cells, 1.026 mm2 of logic
+   * - First synthesis, ``BUTTERFLIES = 2``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 84,754 logic cells, 1.204 mm2 of logic
+   * - Placement 1, ``test_mode`` timed
+     - detailed placement
+     - -6.562
+     - -10,402.7
+     - -0.286
+     - not routed
+     - not routed
+     - 3.194 mm2, 57.8%
+   * - Placement 1, ``test_mode`` untimed
+     - detailed placement
+     - -6.562
+     - -4,756.6
+     - -0.286
+     - not routed
+     - not routed
+     - 3.194 mm2, 57.8%
+
+The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
