@@ -113,10 +113,12 @@ models in the order that the sequencer runs them and applies resets and
      - 2 frames of 4,160 x 64 pixels, all 65,535, with perforation boxes of
        64 x 1 and picture boxes of 1 x 1
    * - ``resets``
-     - 11 frames with ``rst_n`` alone in frame 2, ``axil_rst_n`` alone in
-       frame 5, both in frame 7, ``rst_n`` just before frame 9 and
-       ``axil_rst_n`` at the correction of frame 10. Three warp frames at
-       4,096 pixels, the second cut by the reset of frame 2
+     - 13 frames with ``rst_n`` alone in frame 2, ``axil_rst_n`` alone in
+       frame 5, both in frame 7, ``rst_n`` just before frames 9 and 11 and
+       ``axil_rst_n`` at the corrections of frames 10 and 12. The settings
+       stay at their reset values, because a frame in flight reads them after
+       a register reset. Three warp frames at 4,096 pixels, the second cut by
+       the reset of frame 2
 
 The generator prints each frame's texture offsets next to the model's
 estimate. For example frame 4 of ``frames`` moves the perforations by (1, 3)
@@ -141,13 +143,14 @@ Runs
    * - ``+test=resets +seed=1``, ``+seed=2``
      - random traffic with no reset, then both resets at their minimum length;
        each reset alone and both in mid-traffic at a random cycle and phase;
-       ``rst_n`` with its first edge at or one edge after a ``CTRL`` write is
-       performed (seed 1 and seed 2); ``axil_rst_n`` one edge before or at the
-       correction (seed 1 and seed 2); an access in the first cycle after
-       every reset; frame starts at ``clk`` edges 1 or 2 and 3 after
-       ``rst_n``; register values after each kind of reset. After ``rst_n``
-       the bench goes on sending the cut warp frame, and the warp must drop
-       it
+       ``rst_n`` whose first edge is the ``clk`` edge at which a ``CTRL``
+       write is performed, and the odd edge before it; ``axil_rst_n`` whose
+       first edge is one edge before and at the edge where a correction rises
+       (seed 1), two before and one after (seed 2); an access in the first
+       cycle after every reset; frame starts at ``clk`` edges 1 or 2 and 3
+       after ``rst_n``; register values after each kind of reset. After
+       ``rst_n`` the bench goes on sending the cut warp frame, and the warp
+       must drop it
      - R4, R6
    * - ``+test=axil``
      - every register's reset value, read-write values and strobes, writes to
@@ -227,36 +230,60 @@ Verilator 5.046 on one core, as the sign-off command builds the bench.
      - Seconds
    * - ``+test=workload``
      - pass
-     - 359,000
-     - 4.2
+     - 384,321
+     - 3.1
    * - ``+test=resets +seed=1``
      - pass
-     - 599,000
-     - 4.9
+     - 706,717
+     - 5.3
    * - ``+test=resets +seed=2``
      - pass
-     - 574,000
-     - 5.3
+     - 712,199
+     - 4.3
    * - ``+test=axil``
      - pass
-     - 305,000
-     - 2.1
+     - 305,627
+     - 1.9
    * - ``+test=frames``
      - pass
-     - 525,000
-     - 3.8
+     - 577,026
+     - 3.3
    * - ``+test=frames +case=full_scale``
      - pass
-     - 636,000
-     - 3.5
+     - 635,981
+     - 4.8
 
-The six runs take 23.6 s together.
+The six runs take 22.7 s together.
 
 Every check was seen to fail once. We ran the axil and frames runs on copies of
 their cases with one expected value changed (a correction, a fraction, a
 coefficient reset value, a warp line checksum, the splice bit of
 ``m_corr_tuser``) and each run failed at that value. The fraction was not
 read back in the AXI4-Lite run until then, which that test found.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check first left 6 of 30 mutants over all
+modules and 5 of 20 in control logic alive. We answered those that a port can
+show with better tests:
+
+- a fraction bit stuck in the warp's vertical filter, since no warp frame had
+  bit 1 of ``frac_y`` set. The ``frames`` case now sees every fraction bit at 0
+  and 1, and the generator stops if it does not;
+- region and box settings latched at the wrong time, since no setting changed
+  during a frame. The bench now writes the next frame's regions while the
+  frame before is captured, and the picture moves in x just before its boxes
+  change;
+- the warp's frame flag not reset, since the bench stopped sending the cut
+  warp frame at ``rst_n``. It now goes on, and the warp must drop it.
+
+The check then catches 25 of 30 over all modules, one short of its bar, and
+passes in control logic. The five survivors only hold a bank read enable at 1
+for reads that nothing uses, disable the issue-loop hazard compare that the
+stage-major schedule never needs, or widen the smoother's accumulate window
+past its last product. No run shows them at a port, and ``tb/pending`` lists
+them.
 
 Not covered
 -----------
@@ -266,8 +293,8 @@ Not covered
   widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes. Runs of
   64 lines per box are left to the capture unit's bench.
 - A warp line checksum locates a fault to the output line, not to the pixel.
-- Each reset run reaches one phase of each aimed reset. The two seeds
-  together reach both.
+- The offsets of ``axil_rst_n`` from a correction differ by seed, so one run
+  reaches two of the four.
 - ``BUTTERFLIES`` = 2 is not run, since the bench may not override
   parameters. Only latency would change at the ports.
 - ``CTRL.SPLICE_ZERO`` belongs to the splice revision, whose bench is its own.
