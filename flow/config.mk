@@ -6,6 +6,9 @@ export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_DIR := $(PROJECT_DIR)/flow
 export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
 
+# The stock metrics reports took more than three minutes of each placement step.
+export SKIP_REPORT_METRICS = 1
+
 # LIBRARIES AND CORNERS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist

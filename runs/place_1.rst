@@ -155,6 +155,12 @@ By endpoints the cross-power unit has 1,292 failing (-3,045 ns), the smoother 25
 99. The rest are reset recovery paths in the flow's own buffering and the
 scan-enable tree, which the repair after the clock tree takes up.
 
+To see how much of this is buffering, we ran ``repair_timing -setup`` on a copy
+of the placed database, aimed at the worst path only, and legalised again. In
+231 s it inserted 169 buffers, resized 213 cells and took the WNS from -6.56 to
+-2.47 ns and the TNS from -4,757 to -1,630 ns. The cross-power products and the
+smoother's velocity stay worst, so repair alone will not close them.
+
 The issue loop has room at this stage: ``after_points[2]`` to
 ``u_hazard.stall_copy[1]`` has 2.45 ns of slack.
 
