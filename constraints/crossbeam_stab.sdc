@@ -1,4 +1,3 @@
-# Mode figures come from the file that sources this one: func, shift, capture or flow.
 source /opt/signoff/sdc.tcl
 
 proc ports {pattern {direction ""}} {

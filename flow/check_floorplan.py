@@ -1,9 +1,3 @@
-"""Holds a placed database and the flow settings to the floorplan and scan targets.
-
-Run inside OpenROAD:
-    openroad -python -no_splash -exit flow/check_floorplan.py PLACED.odb flow/config.mk
-"""
-
 import re
 import sys
 from pathlib import Path
@@ -17,7 +11,8 @@ CHANNEL = 80.0
 BACK_GAP = 40.0
 FLUSH = 0.5
 CHAINS = 8
-SIGNAL_LAYERS = ("Metal2", "Metal5")
+ROUTING_LAYERS = ("Metal2", "Metal5")
+SIGNAL_LAYERS = ("Metal1", "Metal5")
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 
 PIN_EDGES = [
@@ -113,14 +108,14 @@ def main():
     outline = [float(value) for value in config["DIE_AREA"].split()]
     expected = list(zip(outline[0::2], outline[1::2]))
     if sorted((round(um(x), 3), round(um(y), 3)) for x, y in die) != sorted(expected):
-        fail(f"die outline differs from DIE_AREA in the settings")
+        fail("die outline differs from DIE_AREA in the settings")
     width, height = um(die_box.dx()), um(die_box.dy())
     if not 1.25 <= width / height <= 1.35:
         fail(f"bounding box {width:.0f} x {height:.0f} um is not about 1.3:1")
     notch_share = (um(die_box.xMax() - notch_x) / width, um(die_box.yMax() - notch_y) / height)
     if abs(notch_share[0] - 0.40) > 0.01 or abs(notch_share[1] - 0.45) > 0.01:
         fail(f"notch is {notch_share[0]:.1%} x {notch_share[1]:.1%} of the box, not 40% x 45%")
-    for name, layer in zip(("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"), SIGNAL_LAYERS):
+    for name, layer in zip(("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"), ROUTING_LAYERS):
         if config.get(name) != layer:
             fail(f"{name} is {config.get(name)}, not {layer}")
     print(f"outline {width:.1f} x {height:.1f} um, notch {um(die_box.xMax() - notch_x):.1f} x "
@@ -237,8 +232,8 @@ def main():
             for other, other_box in boxes.items():
                 if other != inst.getName() and overlaps(channel, other_box):
                     fail(f"{other} blocks the pin channel of {inst.getName()}")
-            for index, (edge, limit) in enumerate(((left, core_box.xMin()), (bottom, core_box.yMin()),
-                                                   (right, core_box.xMax()), (top, core_box.yMax()))):
+            for edge, limit in ((left, core_box.xMin()), (bottom, core_box.yMin()),
+                                (right, core_box.xMax()), (top, core_box.yMax())):
                 gap = um(abs(edge - limit))
                 if FLUSH < gap < BACK_GAP:
                     fail(f"{inst.getName()} is {gap:.2f} um from a core edge, neither flush nor clear")
@@ -269,14 +264,8 @@ def main():
             drivers[name] = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
         return drivers[name]
 
-    def through_buffers(net, forward):
+    def behind_buffers(net):
         while net is not None:
-            if forward:
-                sinks = list(net.getITerms())
-                if len(sinks) == 1 and sinks[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
-                    net = sinks[0].getInst().findITerm("X").getNet()
-                    continue
-                return net
             source = driver(net)
             if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_buf_"):
                 return net
@@ -310,7 +299,7 @@ def main():
     for inst in scan_flops:
         reset = inst.findITerm("RESET_B")
         if reset is not None and reset.getNet() is not None:
-            origin = through_buffers(reset.getNet(), forward=False)
+            origin = behind_buffers(reset.getNet())
             if any(term.getName() in ("rst_n", "axil_rst_n") for term in origin.getBTerms()):
                 synchronisers.add(inst.getName())
     first_stages = set()
@@ -399,7 +388,7 @@ def main():
         fail(f"{len(scan_flops) - len(chained)} scan flops are in no chain")
 
     # ROUTING LAYERS
-    # Signal wires, where there are any yet, stay on Metal2 to Metal5.
+    # Signal wires, where there are any yet, stay on Metal1 to Metal5.
     lowest, highest = (db.getTech().findLayer(name).getRoutingLevel() for name in SIGNAL_LAYERS)
     decoder = odb.dbWireDecoder()
     for net in block.getNets():

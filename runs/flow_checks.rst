@@ -21,6 +21,10 @@ of the settings with ``MAX_ROUTING_LAYER = TopMetal1``. It exited with 1:
    FAIL u_tile_bank_0.u_macro overlaps u_tile_bank_1.u_macro
    FLOORPLAN CHECK FAIL (7)
 
+Nothing is routed at placement, so we also gave ``irq`` a 200 um wire on TopMetal1
+in a copy of the database. The check exited with 1 on
+``FAIL net irq is routed on TopMetal1``.
+
 On the placement of the development netlist, whose pins still sat half outside
 the die, it failed every pin for its edge and for lying in the notch, and the
 utilisation for being 49.5%.
