@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/trace/compare_ports.sh REVISION
+# Usage: [TRACE_NAME=folder] tests/trace/compare_ports.sh REVISION
 # Runs every testbench run on REVISION and on the working tree, and compares the
 # output-port digests edge by edge. Exits non-zero on any difference or failure.
 set -uo pipefail
@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 revision=${1:?revision}
 root=$PWD
-work=$root/build/trace
+work=$root/build/trace/${TRACE_NAME:-default}
 old_tree=$work/tree_$(git rev-parse --short "$revision")
 mkdir -p "$work"
 
