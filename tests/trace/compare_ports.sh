@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: [TRACE_NAME=folder] tests/trace/compare_ports.sh REVISION
-# Runs every testbench run on REVISION and on the working tree, and compares the
+# Runs every testbench run on the RTL of REVISION and on the working tree, and compares the
 # output-port digests edge by edge. Exits non-zero on any difference or failure.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -11,9 +11,12 @@ work=$root/build/trace/${TRACE_NAME:-default}
 old_tree=$work/tree_$(git rev-parse --short "$revision")
 mkdir -p "$work"
 
+# the old tree is the working tree with the RTL of REVISION, so both runs share one bench
 rm -rf "$old_tree"
-git worktree prune
-git worktree add --detach "$old_tree" "$revision" >/dev/null || exit 1
+mkdir -p "$old_tree"
+tar -C "$root" --exclude=./build --exclude=./.git -cf - . | tar -C "$old_tree" -xf -
+rm -rf "$old_tree/rtl"
+git archive "$revision" rtl | tar -C "$old_tree" -xf - || exit 1
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -49,7 +52,7 @@ trace() {
 
 trace "$old_tree" old || exit 1
 trace "$root" new || exit 1
-git worktree remove --force "$old_tree"
+rm -rf "$old_tree"
 
 runs=$(python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))")
 if [ "$(grep -c 'BENCH PASS' "$work/old.digests")" -ne "$runs" ] || [ "$(grep -c 'BENCH PASS' "$work/new.digests")" -ne "$runs" ]; then
