@@ -314,8 +314,11 @@ therefore stalls the measurement but loses no correction.
 Warp input and output (``s_warp``, ``m_warp``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_warp`` follows AXI4-Stream. ``s_warp_tready`` is driven from a register,
-and up to two beats presented after it falls are still taken. ``m_warp`` has
+``s_warp`` follows AXI4-Stream, and a beat transfers only at an edge where
+both ``s_warp_tvalid`` and ``s_warp_tready`` are high. ``s_warp_tready`` is
+driven from a register, so the warp's decision to lower it reaches the pin one
+edge late. A two-entry skid buffer holds the beats that transferred in that
+time. ``m_warp`` has
 no ready and gives one pixel per ``clk`` cycle while a line is being output.
 The beat order, the strip layout and the filter are given in the warp section
 of the specification. The warp latches the fraction of the latest correction
