@@ -6,7 +6,7 @@ This is the first run of the whole RTL through synthesis, floorplan and placemen
 the floorplan check, and it misses the placement target for setup by 6.1 ns,
 because of logic depth in the RTL.
 
-We ran it twice on the same netlist. In the first pass the flow SDC timed
+We ran it three times on the same netlist. In the first pass the flow SDC timed
 ``test_mode`` as an input with the scaled scan budget, which put 3.7 ns of false
 violation on the reset bypass into every register's recovery check. ``test_mode``
 holds still in every mode, so the flow now gives it no delay. The placement was
@@ -184,23 +184,34 @@ pull it towards the AXI4-Lite slave. Neither has a placement region yet.
 Run times
 ---------
 
+The third pass skipped the stock metrics reports (``SKIP_REPORT_METRICS``), which
+had taken more than three minutes of each placement step. Its results were the
+same.
+
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Time
+     - With metrics
+     - Without
    * - Synthesis (Yosys)
      - 3 min 38 s
+     - 3 min 10 s
    * - Floorplan, macros, rows, grid
      - 2 min 26 s
+     - 0 min 59 s
    * - Global placement with scan stitching
      - 5 min 20 s
+     - 3 min 29 s
    * - Repair of slew, load and fanout
      - 6 min 1 s
+     - 1 min 59 s
    * - Detailed placement with the placement checks
      - 7 min 40 s
+     - 5 min 52 s
    * - Whole run
      - 25 min 55 s
+     - 16 min 14 s
 
 Checks
 ------

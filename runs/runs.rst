@@ -49,5 +49,13 @@ exists. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - not routed
      - 3.194 mm2, 57.8%
+   * - Placement 1, metrics reports skipped
+     - detailed placement
+     - -6.562
+     - -4,756.6
+     - -0.286
+     - not routed
+     - not routed
+     - 3.194 mm2, 57.8%
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
