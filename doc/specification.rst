@@ -64,8 +64,9 @@ Frame sequence
 The sequencer owns the tile banks and hands them to one unit at a time.
 
 #. Capture. When ``CTRL.ENABLE`` is set and the engine is idle, a frame start
-   on ``s_ana`` arms the capture. It clears the tile, accumulates the box sums
-   of both regions and windows each tile row once its last line is summed.
+   on ``s_ana`` is accepted. The capture writes the first line of each box row
+   and adds the later lines in place, so no clearing pass is needed, and it
+   applies the window in the write of each box row's last line.
 #. Forward transform, 12 radix-2 passes, stage-major.
 #. Cross-power, 2,048 bin slots.
 #. Inverse transform, 12 passes. The peak unit watches the write stream of
@@ -159,37 +160,52 @@ Latency budget
 The frame-store controller starts the warp 0.5 ms after the analysis band,
 which is 58,750 cycles at 117.5 MHz. The specification's limit is 56,000
 cycles from the last analysis pixel to a valid correction, which leaves the
-controller 2,750 cycles. With one butterfly the steps add up as follows (D is
-the butterfly pipeline depth, at most 16).
+controller 2,750 cycles. The plan's budget and the cycle counts of the built
+units, with one butterfly, are below. Each unit's own section derives its
+count.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - window pass of the last tile row
+     - Planned cycles
+     - Built
+   * - window of the last tile row (capture ``done`` after the last pixel)
      - 128
+     - 13
    * - forward transform, 12 passes of 2,048 butterflies
      - 24,576
+     - 24,645 (with the pass gaps)
    * - pass-boundary drains, 24 x D
      - 384
-   * - hazard stalls where a transform starts after a write phase, 2 x 2D
+     - in the line above
+   * - hazard stalls after a write phase, 2 x 2D
      - 64
+     - 0 (see the transform section)
    * - cross-power, 2,048 slots and pipeline
      - 2,150
+     - 2,075
    * - inverse transform
      - 24,576
+     - 24,645
    * - peak neighbour reads and divisions
      - 128
+     - 73
    * - smoother step and output register
      - 128
+     - 117
+   * - hand-over gaps and port registers
+     - 0
+     - about 20
    * - total
      - 52,134
+     - about 51,600
 
-The margin is 3,866 cycles (6.9%). Two butterflies halve both transforms, and
-the total falls to about 27,700 cycles. Stage-major order is what makes the
-budget hold. Line-by-line order would stall up to D cycles at each of the
-1,536 line stages (about 18,000 cycles).
+The testbench measures 51,592 cycles at the ports in its workload run
+(``FIGURE correction_latency_cycles``), a margin of 4,408 cycles (7.9%). Two
+butterflies halve both transforms, and the total falls to about 27,000 cycles.
+Stage-major order is what makes the budget hold. Line-by-line order would
+stall up to D cycles at each of the 1,536 line stages (about 15,000 cycles).
 
 SRAM timing
 -----------
@@ -224,11 +240,12 @@ one-cycle ``done`` output. Other signals between units:
    * - sequencer
      - capture
      - ``arm`` (level, capture may accept a frame start), region settings
-       latched by the capture at frame start
+       latched by the capture at frame start. The sequencer decides the
+       acceptance itself from the same port register and ``arm``, so
+       acceptance and overrun are exact opposites.
    * - capture
      - sequencer
-     - ``frame_accepted`` (pulse with the splice bit ``frame_splice``),
-       ``last_pixel`` (pulse on the last pixel inside either region), ``done``
+     - ``last_pixel`` (pulse on the last pixel inside either region), ``done``
    * - sequencer
      - transform
      - ``start``, ``inverse`` (direction, held during the run)
@@ -249,12 +266,16 @@ one-cycle ``done`` output. Other signals between units:
        ``no_estimate``)
    * - peak
      - smoother
-     - ``estimate_valid`` (pulse), ``estimate_x``, ``estimate_y`` (signed
-       shift in 1/64 pixel), ``no_estimate``
+     - ``estimate_valid`` (pulse), ``estimate_x``, ``estimate_y`` (24-bit
+       signed shift in 1/64 pixel), ``no_estimate``, held until the next step
+   * - peak
+     - top
+     - ``height_perf``, ``height_pic`` (raw peak values for ``PEAK_HEIGHT``)
    * - smoother
      - top
      - ``corr_valid`` (pulse), ``corr_x``, ``corr_y`` (signed integer
-       pixels), ``frac_x``, ``frac_y`` (1/64 pixel, 0 to 63)
+       pixels), ``frac_x``, ``frac_y`` (1/64 pixel, 0 to 63),
+       ``corr_no_estimate``
    * - top
      - warp
      - ``frac_x``, ``frac_y`` of the latest correction, latched by the warp at
