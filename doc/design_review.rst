@@ -87,3 +87,77 @@ that covers it. No requirement was eased.
      - The plan states 4 x B^2 x D compares and sizes the OR tree and the
        stall fanout for two butterflies.
      - ``runs/issue_loop.rst``, slack of the loop in every round
+   * - S1
+     - A 64 x 64 box of pixels at 65,535 (an open perforation) has shift 13.
+       Each line rounds to 512, and 64 lines give 32,768, which a signed
+       16-bit half stores as -32,768. Any box with a power-of-two area does
+       the same.
+     - high
+     - Every addition into a tile half saturates at 32,767, in the RTL and in
+       the model.
+     - capture unit test ``full_scale`` (64 x 64 and 4 x 16 boxes at 65,535);
+       bench case ``full_scale``
+   * - S2
+     - Steady film with a flat, grainy or changed picture. The picture surface
+       is noise with a maximum of about 230 at a random place against 4,092
+       for the perforations, and its 5% weight moves the estimate by tens of
+       pixels.
+     - high
+     - A surface whose peak, corrected for the block exponent, is below
+       ``PEAK_THRESHOLD`` is left out of the mean. With both below it the
+       frame has no estimate.
+     - peak unit test (noise surface below the threshold); bench case
+       ``frames`` (two frames with noise in the picture window)
+   * - S3
+     - ``axil_clk`` is divided outside the block and arrives on its own pin.
+       If it arrives 200 ps after ``clk``, a ``clk`` to ``axil_clk`` transfer
+       repaired to zero hold slack fails by 150 ps, and the block signs off
+       clean with no skew figure for the integrator.
+     - medium
+     - The integration notes bound the skew between the two clock pins to
+       0.2 ns, and the constraints add it to the setup and hold uncertainty
+       of every transfer between the clocks, in both directions.
+     - sign-off timing in every mode and corner (the constraints as read)
+   * - S4
+     - The last strip of a 4,096-pixel line is 27 pixels, 13.5 beats. Without
+       TKEEP the warp sees 28 pixels and gives a line of 4,097.
+     - medium
+     - The reader pads an odd last strip to a full beat, and the warp drops
+       every output pixel at or beyond ``WARP_WIDTH``.
+     - warp unit test ``odd``; bench case ``frames`` (widths 700 and 1,529)
+   * - S5
+     - Found while the warp was written. With N = ceil((W - 3) / 509) strips a
+       plane, a width W with W mod 509 from 1 to 3 (510 to 512, say) loses
+       its last output pixels.
+     - medium
+     - N = ceil(W / 509).
+     - warp unit test ``narrow`` (widths 510, 511 and 512)
+   * - S6
+     - Found at the first synthesis. The plan sized the outline for 32,000
+       cells, and the RTL synthesises to 69,988 logic cells with one
+       butterfly (84,754 with two), so the L at 53% must be larger.
+     - medium
+     - ``BUTTERFLIES`` is 1, the nearer to the plan, and the outline is
+       derived from the measured area (2,990 x 2,300 um). No function was
+       cut.
+     - ``runs/first_synthesis.rst``; placement record ``runs/place_1.rst``
+
+Changes to the plan made during implementation
+----------------------------------------------
+
+These changed the architecture after the review. Each is stated in the unit's
+section of the specification and covered by its tests, but none has had a
+review of its own yet.
+
+- The capture applies the window in the write of each box row's last line
+  instead of a second read-modify-write pass, and writes the first line of a
+  box row instead of clearing the tile.
+- The sequencer decides frame acceptance from the port register itself, so the
+  capture's acceptance outputs are not used.
+- The warp computes the cubic-convolution weights in Horner form per pass
+  instead of holding per-frame coefficients.
+- The smoother keeps the difference between smoothed and measured position,
+  so the running sum of estimates is never formed and cannot wrap.
+- The transform's first pass always shifts by 2, because the input maximum is
+  not known before the first pass, and the issue counter leaves 5 idle cycles
+  between passes instead of a full drain.
