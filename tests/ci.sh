@@ -30,7 +30,7 @@ function_pid=$!
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
 step floorplan_check make check-floorplan
-step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_3_place_gp.odb
+step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_place.odb
 
 # COLLECT
 echo "=== function"
