@@ -146,8 +146,13 @@ Changes to the plan made during implementation
 ----------------------------------------------
 
 These changed the architecture after the review. Each is stated in the unit's
-section of the specification and covered by its tests, but none has had a
-review of its own yet.
+section of the specification and covered by its tests. They were reviewed in
+the same way as the plan, by a reviewer who read only the requirements, the
+plan and the changed sections of the specification (not the RTL or the
+testbench). The findings are the rows I1 to I4 below. The capture change held
+under every case tried (1 x 1, 4 x 16 and 64 x 64 boxes at full scale, boxes
+one line high, regions side by side at width 1, a region stopping on a short
+line, frame starts on both sides of the last pixel).
 
 - The capture applies the window in the write of each box row's last line
   instead of a second read-modify-write pass, and writes the first line of a
@@ -161,3 +166,50 @@ review of its own yet.
 - The transform's first pass always shifts by 2, because the input maximum is
   not known before the first pass, and the issue counter leaves 5 idle cycles
   between passes instead of a full drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Warp frames back to back. The next frame's first beat transfers while
+       the last output line of the previous frame is still in the filter, and
+       the new fraction and width are latched under it. Its last 24 pixels use
+       the new fraction, and with a new width of 4,000 strip 8 gets no pixel
+       count. A fraction that changes between the Horner stages can mix two
+       fractions in one pixel and overflow the 18-bit vertical sum.
+     - medium
+     - Open. Each output line job is to take its own copy of the fraction
+       and width when it starts, piped with the data.
+     - to come: a warp unit test with back-to-back frames of different
+       fractions and widths
+   * - I2
+     - ``PERF_BOX`` WIDTH written as 0. The capture uses 64-pixel boxes, but
+       the top latched the raw field for the peak unit, which multiplies the
+       perforation offset by 0.
+     - low
+     - Open. The top is to latch the mapped size ((field - 1) mod 64) + 1.
+     - to come: control unit test and a bench frame with box fields 0 and 65
+   * - I3
+     - A single estimate of -11/64 pixel and then still frames. The smoother
+       settles with a residue of -0.0247 pixel, so the output stays at -1
+       and 62/64, against the stated bound of 0.02 pixel.
+     - low
+     - The specification states the bound found by the search (0.025 pixel,
+       up to 2/64 at the output). The state keeps its width.
+     - smoother section of the specification
+   * - I4
+     - A dark tile (halves at most 30). The fixed first-pass shift of 2 gives
+       8.3% RMS spectrum error against 1.1% with no shift, and 73% for halves
+       at most 3. This matters only when the perforation half is dark too,
+       because bright perforations need the shift anyway.
+     - low
+     - None yet. The capture could pass the tile's maximum so that the first
+       pass takes the same rule as the others. It is listed as a weakness,
+       since film perforations are bright by construction.
+     - none

@@ -161,8 +161,11 @@ r(x) = floor((x + 2^15) / 2^16):
 #. e = sat(r(M00 q0 + M01 q1)), v = sat(r(M10 q0 + M11 q1))
 
 Every product sum is rounded once, half up, and every result saturates, so
-no state wraps. The six fraction bits below 1/64 pixel keep the rounding
-residue of a settled filter under 0.02 pixel in the model.
+no state wraps. A settled filter can keep a rounding residue of up to
+0.025 pixel, which shows as up to 2/64 pixel at the output. That bound comes
+from a search in the model over steps of up to 3,000/64 pixel and pans of up
+to 40 frames, and a single estimate of -11/64 pixel followed by still frames
+reaches it.
 
 The correction is e rounded half up to 1/64 pixel and saturated at
 2^21 - 1 (32,767 + 63/64 pixels). It is split with floor, so ``corr_x`` is the
@@ -173,7 +176,8 @@ Frames without estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When ``no_estimate`` is 1 the measured position holds (d = 0) and the filter
-still steps, so p keeps moving towards m and the learnt velocity decays.
+still steps, so p moves towards m and the learnt velocity decays until the
+rounding residue above is reached.
 ``corr_no_estimate`` repeats ``no_estimate`` with the correction.
 
 Sequence
