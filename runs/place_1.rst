@@ -226,7 +226,10 @@ Checks
 - ``signoff run --early`` on the first pass's database: lock, constrained (26 of
   26) and exceptions (3 of 3) passed. ``sdc`` failed 28 of 30, because the func
   mode gives ``scan_in`` and ``scan_out`` a delay and no ``[[timing.port]]`` gives
-  them a budget in func.
+  them a budget in func. The same run on the third pass gave the same verdict.
+  With the delays taken out of func in a trial copy of the SDC, ``sdc`` passed 30
+  of 30 and ``constrained`` failed instead (8 inputs and 8 outputs without a
+  delay), so the scan ports need a func entry in the sign-off configuration.
 
 Not done or not checked
 -----------------------
