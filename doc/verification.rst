@@ -298,3 +298,7 @@ Not covered
 - ``BUTTERFLIES`` = 2 is not run, since the bench may not override
   parameters. Only latency would change at the ports.
 - ``CTRL.SPLICE_ZERO`` belongs to the splice revision, whose bench is its own.
+- Gate-level runs are not recorded here. The routed netlist does not exist
+  yet, and a local build with the kit's Verilog cell models printed nothing in
+  20 minutes of the axil run, which says nothing about the sign-off command's
+  own cell models.
