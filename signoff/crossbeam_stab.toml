@@ -21,6 +21,16 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# SCAN PORTS IN FUNC
+# The locked budgets name the scan ports only in the test modes. In func mode
+# scan_out still carries the last flop of each chain, so it gets a quarter of
+# the clk period, the shift budget's share of its 40 ns period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
