@@ -225,6 +225,83 @@ because ``ADDR`` needs no setup time at the slow corner and ``DIN`` and ``BM``
 need none either. The same shift helps hold, which at the slow corner is up
 to 1.03 ns on ``DIN`` and ``BM`` (0.40 ns at the fast corner).
 
+Floorplan
+---------
+
+The outline follows from the first synthesis (``runs/first_synthesis.rst``):
+1.903 mm2 of macros and 1.026 mm2 of cells at the starting utilisation of 53%
+need 5.53 mm2 of core. The L is a 2,990 x 2,300 um box (1.30:1) with the
+northeast 1,196 x 1,035 um (40% x 45%) notched out for the frame-store
+controller. The die is drawn as the L itself, so no row, cell, wire or strap
+lies in the notch, and the pins of the notch's two inner edges sit on the
+die's own boundary.
+
+The three regions meet at the notch's inner corner (1,794, 1,265). Their
+densities after the first placement (``runs/place_1.rst``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Core (mm2)
+     - Macros
+     - Macro area (mm2)
+     - Cell area (mm2)
+     - Density
+   * - north arm
+     - 1.823
+     - T0 to T3
+     - 0.603
+     - 0.455
+     - 58.0%
+   * - elbow
+     - 2.236
+     - T4, T5, P0 to P2
+     - 0.752
+     - 0.581
+     - 59.6%
+   * - southeast arm
+     - 1.487
+     - T6, T7, L0 to L4
+     - 0.549
+     - 0.255
+     - 54.1%
+
+Every SRAM has its pins on its bottom edge, so the macros go in pairs whose
+pin edges face a shared channel of logic. A tile pair brings about 176 nets to
+its channel after the bank registers, plus the scan flops and hold buffers
+that sit there. A 40 um mouth gives about 117 usable tracks at the flow's
+routing adjustments, so the pin channels are at least 80 um wide (about 234
+tracks) and open at both ends. Back edges are 40 um apart, and macros are
+flush with the core edge where they touch it. The transform logic sits near
+the notch's inner corner, at about the centroid of the eight tile banks' pins,
+so that the three tile groups are at similar distances.
+
+Pins are placed by edge: ``s_ana_*`` on the north edge, ``s_warp_*`` on the
+notch's south edge, ``m_corr_*`` on the notch's west edge, ``m_warp_*`` on the
+south edge, and the AXI4-Lite port, ``irq``, clocks, resets and test ports on
+the west edge.
+
+The grid has Metal1 rails, horizontal Metal5 straps of 1.4 um midway between
+the rails and over every SRAM (crossing its Metal4 supply pins), and vertical
+TopMetal1 straps of 5 um, each net every 50 um, which are the block's supply
+pins. TopMetal2 stays empty. The strap pitch is set by the channels beside the
+SRAMs, which need both nets, not by the drop. At 0.2 W (30 mA/mm2) a TopMetal1
+strap fed at both ends over 2,280 um drops 4.1 mV (0.34% of 1.2 V), so the 3%
+budget would allow straps about 440 um apart.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at the elbow. Its tree has leaves of at most
+8 sinks, the fanout limit of the cell library, and at most 7 in the areas kept
+for the splice revision (the cross-power unit's write data to the tile banks,
+the smoother's state and the register file), so that a new flop can join a
+leaf there. The SRAMs' clock pins hang on an earlier branch than the registers
+(about 0.4 ns, see "SRAM timing"). ``axil_clk`` is balanced to the mean
+register arrival of ``clk``. Clock gates sit at their leaves. Resets, clock
+gates, modes and crossings are in the control section.
+
 Unit hand-offs
 --------------
 
