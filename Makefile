@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place check-floorplan pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds check-floorplan clock-check pictures clean-flow
 
 # FLOW
 synth:
@@ -21,10 +21,42 @@ floorplan:
 place:
 	$(ORFS) place
 
+# From the clock tree on, each stage starts from the saved database of the one before
+# through ORFS's do- targets, which do not look back at the RTL. Other work edits the RTL
+# in the same checkout, and make would otherwise synthesise that again.
+cts:
+	$(ORFS) do-cts
+
+grt:
+	$(ORFS) do-grt
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(ORFS) do-finish
+
+gds:
+	$(ORFS) do-gds
+
 # CHECKS
 check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py \
 	  $(RESULTS)/3_place.odb flow/config.mk
+
+# Tree figures of a stage's database at every mode and corner, one session each. The
+# routed layout is read with its extracted parasitics.
+CLOCK_STAGE ?= 6_final
+CLOCK_REPORTS := $(WORK_HOME)/clock/$(VARIANT)
+clock-check:
+	mkdir -p $(CLOCK_REPORTS)
+	status=0; for mode in func shift capture; do for corner in slow typ fast; do \
+	  CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode CORNER=$$corner \
+	  $(if $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef),CLOCK_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef) \
+	  REPORT=$(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.rpt \
+	  openroad -no_splash -exit flow/clock_check.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # Layout and congestion pictures of the placed block, reduced to 64 colours for runs/.
 PICTURES := $(WORK_HOME)/pictures/$(VARIANT)

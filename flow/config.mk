@@ -65,3 +65,22 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. Leaves take at most 7 sinks, so that
+# the splice revision can add a register to any leaf in its areas without a new buffer.
+export CTS_CLUSTER_SIZE = 7
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# Repair runs in POST_CTS_TCL, after the SDC has been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+# Repair at global route is slow while setup misses by several ns. Hold and the design
+# rules are repaired after the tree, with a margin for the global-route estimate.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Decap cells break M1.b on this kit.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,39 @@
+# Run as: openroad -exit flow/clock_check.tcl, with CLOCK_ODB, MODE, CORNER and REPORT set,
+# and CLOCK_SPEF for a routed layout.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner $::env(CORNER)
+array set stdcell_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+read_db $::env(CLOCK_ODB)
+read_liberty $platform/lib/sg13g2_stdcell_$stdcell_lib($corner).lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $sram_dir/${sram}_$sram_lib($corner).lib
+}
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints $::env(MODE).sdc]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set ::env(FLOW_DIR) [file dirname [info script]]
+source $::env(FLOW_DIR)/clock_tree.tcl
+set file [open $::env(REPORT) w]
+puts $file "mode $::env(MODE), corner $corner"
+set over [report_clock_trees $file]
+puts $file ""
+report_sram_clocks $file
+puts $file ""
+report_clock_slew $file
+close $file
+if {$over} {
+  puts "CLOCK CHECK FAIL: $over leaves over their fanout limit"
+  exit 1
+}
+puts "CLOCK CHECK PASS"

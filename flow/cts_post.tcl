@@ -1,0 +1,189 @@
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/lookup.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# The bare tree is kept, so that this hook can be run again on it alone.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# DUMMY LOADS
+# The tree builder balances light leaves with dummy loads, which count against the
+# fanout. Where they take the last slot of a splice-area leaf they are removed.
+set removed 0
+foreach root [clock_roots] {
+  foreach net [tree_nets $root] {
+    set sinks [sinks_of $net]
+    if {[llength $sinks] <= 7} continue
+    set splice 0
+    set dummies {}
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {[is_tree_cell $inst]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && ([$output getNet] eq "NULL" || ![llength [sinks_of [$output getNet]]])} { lappend dummies $inst }
+      } elseif {[in_splice_area [$inst getName] [$root getName]]} {
+        set splice 1
+      }
+    }
+    if {!$splice} continue
+    foreach dummy [lrange $dummies 0 [expr {[llength $sinks] - 8}]] {
+      odb::dbInst_destroy $dummy
+      incr removed
+    }
+  }
+}
+utl::info FLW 966 "$removed dummy loads removed from splice-area leaves"
+
+# SRAM CLOCK PINS
+# Each bank gets its own buffer at its clock pins. The buffer joins the branch of the
+# bank's own tree within 300 um whose arrival, plus 0.12 ns for the buffer, is closest
+# to 0.4 ns before the tree's mean register arrival. Only nets with fewer than 7 sinks
+# qualify, so that no net goes over the leaves' limit.
+set sram_lead 0.4e-9
+set buffer_delay 0.12e-9
+set reach [expr {300 * [$block getDbUnitsPerMicron]}]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  dict lappend by_root $root_name [list $inst_name $pin_name]
+}
+dict for {root_name pins} $by_root {
+  set nets [tree_nets [$block findNet $root_name]]
+  set times {}
+  foreach net $nets {
+    foreach sink [leaf_sinks $net] {
+      if {[$sink isClocked] && ![is_clock_gate [$sink getInst]] && ![[[$sink getInst] getMaster] isBlock]} {
+        set arrival [rise_arrival $sink]
+        if {[dict exists $arrival slow]} { lappend times [dict get $arrival slow] }
+      }
+    }
+  }
+  set target [expr {[mean $times] - $sram_lead - $buffer_delay}]
+  set candidates {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set arrival [rise_arrival $driver]
+    if {![dict exists $arrival slow]} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net [dict get $arrival slow] $x $y]
+  }
+  set banks {}
+  foreach pin $pins {
+    dict lappend banks [lindex $pin 0] [lindex $pin 1]
+  }
+  dict for {inst_name pin_names} $banks {
+    set inst [$block findInst $inst_name]
+    set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set macro_box [$inst getBBox]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set pin_y [expr {[$macro_box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+    } else {
+      set pin_y [expr {[$macro_box yMax] + 10 * [$block getDbUnitsPerMicron]}]
+    }
+    set best ""
+    set best_error 1.0
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      if {[llength [sinks_of $net]] >= 7} continue
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 967 "no branch of $root_name within reach of $inst_name"
+    }
+    set buffer_name [string map {.u_macro {}} $inst_name]_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $buffer_net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $buffer_net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [$best getName], [format %.3f [expr {$best_error * 1e9}]] ns from the target"
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# AXIL_CLK BALANCE
+# axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
+# One buffer measures the step, the rest follow at once, because each measurement times
+# the whole block.
+set balance_cell sg13g2_buf_4
+set port_box [[lindex [[$block findBTerm axil_clk] getBPins] 0] getBBox]
+set port_x [microns [$port_box xMax]]
+set port_y [microns [$port_box yMin]]
+proc axil_lag {} {
+  set clk_mean [mean_clock_arrival clk slow]
+  set axil_mean [mean_clock_arrival axil_clk slow]
+  utl::info FLW 963 "mean arrival at slow: clk [format %.3f $clk_mean] ns, axil_clk [format %.3f $axil_mean] ns"
+  return [expr {$clk_mean - $axil_mean}]
+}
+set lag [axil_lag]
+set added 0
+if {$lag > 0.06} {
+  insert_buffer -net axil_clk -buffer_cell $balance_cell -buffer_name axil_clk_balance_0 \
+    -location [list [expr {$port_x + 20.0}] $port_y]
+  incr added
+  estimate_parasitics -placement
+  set step [expr {$lag - [set lag [axil_lag]]}]
+  set more [expr {int(round($lag / $step))}]
+  for {set i 0} {$i < $more} {incr i} {
+    insert_buffer -net axil_clk -buffer_cell $balance_cell -buffer_name axil_clk_balance_$added \
+      -location [list [expr {$port_x + 20.0 + 5.0 * $added}] $port_y]
+    incr added
+  }
+  estimate_parasitics -placement
+  set lag [axil_lag]
+}
+utl::info FLW 965 "$added buffers at the axil_clk root, clk later by [format %.3f $lag] ns at slow"
+
+# CONSTRAINTS
+# The port budgets count from the built tree's mean arrival, so the SDC is read again.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# Setup cannot close on this RTL, so only the worst path gets a short pass. Hold is
+# repaired with a margin for the global-route estimate.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set file [open $reports/clock_tree.rpt w]
+set over [report_clock_trees $file]
+puts $file ""
+report_sram_clocks $file
+puts $file ""
+report_clock_slew $file
+close $file
+report_tns
+report_wns
+report_worst_slack -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -digits 3 -fields {slew cap fanout} > $reports/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -digits 3 -fields {slew cap fanout} > $reports/cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+if {$over} {
+  utl::error FLW 964 "$over clock leaves over their fanout limit, see $reports/clock_tree.rpt"
+}
