@@ -316,18 +316,18 @@ path is covered by the hazard testbench alone.
 Restructuring check
 ~~~~~~~~~~~~~~~~~~~
 
-A restructured engine must give the same port trace as the version it
-replaces. ``tests/formal/reference/`` holds the replaced version, copied from
-a commit by ``tests/formal/snapshot.py`` with the suffix ``_reference`` on
-every module name. ``make -C tests/formal`` runs EQY on the reference (gold)
-and ``rtl/`` (gate) for both values of ``BUTTERFLIES``. EQY pairs the
-registers by name and proves each partition between them with SBY
+A restructured engine must give the same port trace as the version it replaces.
+``tests/formal/transform/reference/`` holds the replaced version, copied from a
+commit by ``tests/formal/transform/snapshot.py`` with the suffix ``_reference``
+on every module name. ``make -C tests/formal/transform`` runs EQY on the
+reference (gold) and ``rtl/`` (gate) for both values of ``BUTTERFLIES``. EQY
+pairs the registers by name and proves each partition between them with SBY
 (k-induction of depth 10 on smtbmc with Yices), so a register that is moved or
-split needs its partition to close within that depth. A reference copy with
-the product rounding constant changed from 16,384 to 16,383 must fail, and it
-fails on the two partitions of the product registers. On the first version
-against itself, EQY proved 986 partitions with one butterfly and 1,597 with
-two, and the whole target took about 35 minutes with two jobs.
+split needs its partition to close within that depth. A reference copy with the
+product rounding constant changed from 16,384 to 16,383 must fail, and it fails
+on the two partitions of the product registers. On the first version against
+itself, EQY proved 986 partitions with one butterfly and 1,597 with two, and
+the whole target took about 35 minutes with two jobs.
 
 EQY's ``sat`` strategy proved that changed copy equal, so the check uses the
 ``sby`` strategy alone.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the transform RTL of one commit to tests/formal/reference/.
+"""Copy the transform RTL of one commit to tests/formal/transform/reference/.
 
 Every module gets the suffix _reference, so that the copy and rtl/ can be
 elaborated side by side in the equivalence miter.
@@ -9,7 +9,7 @@ import pathlib
 import re
 import subprocess
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
+ROOT = pathlib.Path(__file__).resolve().parents[3]
 FILES = ["cbs_twiddle.sv", "cbs_butterfly.sv", "cbs_transform_hazard.sv", "cbs_transform.sv"]
 MODULES = [name[:-3] for name in FILES]
 
@@ -21,14 +21,14 @@ def main():
 
     commit = subprocess.run(["git", "rev-parse", "--short", arguments.commit], cwd=ROOT,
                             check=True, capture_output=True, text=True).stdout.strip()
-    folder = ROOT / "tests" / "formal" / "reference"
+    folder = ROOT / "tests" / "formal" / "transform" / "reference"
     folder.mkdir(exist_ok=True)
     pattern = re.compile(r"\b(" + "|".join(MODULES) + r")\b")
     for name in FILES:
         text = subprocess.run(["git", "show", f"{commit}:rtl/{name}"], cwd=ROOT, check=True,
                               capture_output=True, text=True).stdout
         text = pattern.sub(lambda match: match.group(1) + "_reference", text)
-        note = f"// Made by tests/formal/snapshot.py from rtl/{name} of commit {commit}.\n"
+        note = f"// Made by tests/formal/transform/snapshot.py from rtl/{name} of commit {commit}.\n"
         (folder / name.replace(".sv", "_reference.sv")).write_text(note + text)
 
 

@@ -1,5 +1,5 @@
-ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-HERE := $(ROOT)/tests/formal
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+HERE := $(ROOT)/tests/formal/transform
 BUILD ?= $(ROOT)/build/transform/formal
 JOBS ?= 2
 
