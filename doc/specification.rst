@@ -204,8 +204,9 @@ count.
 The testbench measures 51,592 cycles at the ports in its workload run
 (``FIGURE correction_latency_cycles``), a margin of 4,408 cycles (7.9%). Two
 butterflies halve both transforms, and the total falls to about 27,000 cycles.
-Stage-major order is what makes the budget hold. Line-by-line order would
-stall up to D cycles at each of the 1,536 line stages (about 15,000 cycles).
+Stage-major order keeps every read of a pass far from the writes of the pass
+before it, so the hazard check never stalls a run (see the transform
+section).
 
 SRAM timing
 -----------

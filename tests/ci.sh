@@ -23,9 +23,13 @@ step() {
 }
 
 # FUNCTION CHECKS, BESIDE THE FLOW
-signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
+signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function \
   >"$log_dir/function.log" 2>&1 &
 function_pid=$!
+
+# UNIT BENCHES, BESIDE THE FLOW
+bash tests/unit/run_all.sh >"$log_dir/unit.log" 2>&1 &
+unit_pid=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
@@ -33,6 +37,16 @@ step floorplan_check make check-floorplan
 step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_place.odb
 
 # COLLECT
+echo "=== unit"
+if wait $unit_pid; then
+  echo "PASS unit"
+  passed=$((passed + 1))
+else
+  echo "FAIL unit"
+  failed=$((failed + 1))
+fi
+grep -E "^(PASS|FAIL) unit" "$log_dir/unit.log" || true
+
 echo "=== function"
 if wait $function_pid; then
   echo "PASS function"
