@@ -1,0 +1,468 @@
+// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cross_power.sv of commit a8a0b46.
+// Cross-power pass: spectrum separation, unit phases and packed write-back.
+module cbs_cross_power_reference
+  import cbs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // SEQUENCER
+  input  logic start,
+  input  logic have_previous,
+  output logic done,
+
+  // TILE BANKS
+  output logic [TILE_BANKS-1:0]                      tile_a_ren,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_a_addr,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_a_rdata,
+  output logic [TILE_BANKS-1:0]                      tile_b_ren,
+  output logic [TILE_BANKS-1:0]                      tile_b_wen,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_b_addr,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_wdata,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_mask,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_rdata,
+
+  // PHASE BANKS
+  output logic [PHASE_BANKS-1:0]                       phase_en,
+  output logic [PHASE_BANKS-1:0]                       phase_we,
+  output logic [PHASE_BANKS-1:0][PHASE_ADDR_WIDTH-1:0] phase_addr,
+  output logic [PHASE_BANKS-1:0][PHASE_DATA_WIDTH-1:0] phase_wdata,
+  output logic [PHASE_BANKS-1:0][PHASE_DATA_WIDTH-1:0] phase_mask,
+  input  logic [PHASE_BANKS-1:0][PHASE_DATA_WIDTH-1:0] phase_rdata
+);
+
+  localparam int SLOTS = 2048;
+
+  // Cycles of the pass counter at which each step acts on slot or address 0.
+  // The write delay of 24 is the one for which the port B schedule never
+  // leaves more than one write waiting.
+  localparam int WRITE_DELAY = 24;
+  localparam int PHASE_READ_CYCLE = 17;
+  localparam int PREVIOUS_LOAD_CYCLE = PHASE_READ_CYCLE + BANK_READ_LATENCY + 1;
+  localparam int COLLECT_CYCLE = 20;
+  localparam int PHASE_WRITE_CYCLE = PHASE_READ_CYCLE + 6;
+  localparam int MULTIPLY_CYCLE = 22;
+  localparam int LAST_WRITE_CYCLE = SLOTS - 1 + WRITE_DELAY;
+
+  // PASS CONTROL
+  logic        active;
+  logic [11:0] count;
+  logic        previous_valid;             // have_previous of this pass
+  logic        hold_valid;
+  logic        finished;
+
+  assign finished = active && count > 12'(LAST_WRITE_CYCLE) && !hold_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      count <= '0;
+      previous_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= finished;
+      if (start && !active) begin
+        active <= 1'b1;
+        count <= '0;
+        previous_valid <= have_previous;
+      end else if (finished) begin
+        active <= 1'b0;
+      end else if (active) begin
+        count <= count + 12'd1;
+      end
+    end
+  end
+
+  // SLOT TO BANK AND ADDRESS
+  // Slot s covers bin k = (s[5:0], s[10:6]) and its mirror -k. Slot row 0
+  // instead covers bin rows 0 and 32, and its two self-conjugate slots pair
+  // (0, v) with (32, v), so every bin is read and written exactly once.
+  function automatic logic [5:0] reverse6(input logic [5:0] value);
+    for (int i = 0; i < 6; i++) begin
+      reverse6[i] = value[5-i];
+    end
+  endfunction
+
+  function automatic logic [11:0] slot_location(input logic [10:0] slot, input logic mirror);
+    logic [5:0] u;
+    logic [5:0] v;
+    logic [5:0] x;
+    logic [5:0] y;
+    logic [2:0] bank;
+    if (slot[10:6] != 5'd0) begin
+      u = slot[5:0];
+      v = {1'b0, slot[10:6]};
+    end else begin
+      u = {1'b0, slot[4:0]};
+      v = {slot[5], 5'd0};
+    end
+    if (mirror) begin
+      if (slot[10:6] == 5'd0 && slot[4:0] == 5'd0) begin
+        u = 6'd32;
+      end else begin
+        u = -u;
+      end
+      v = -v;
+    end
+    x = reverse6(u);
+    y = reverse6(v);
+    bank = x[2:0] ^ x[5:3] ^ y[2:0] ^ y[5:3];
+    slot_location = {bank, y, x[5:3]};
+  endfunction
+
+  // READ ISSUE
+  logic        reading;
+  logic [2:0]  read_bank_k;
+  logic [8:0]  read_addr_k;
+  logic [2:0]  read_bank_mirror;
+  logic [8:0]  read_addr_mirror;
+  logic        read_shared;
+  logic        read_self;
+
+  assign reading = active && count < 12'(SLOTS);
+  assign {read_bank_k, read_addr_k} = slot_location(count[10:0], 1'b0);
+  assign {read_bank_mirror, read_addr_mirror} = slot_location(count[10:0], 1'b1);
+  assign read_shared = read_bank_k == read_bank_mirror;
+  assign read_self = count[10:6] == 5'd0 && count[4:0] == 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_a_ren <= '0;
+    end else begin
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        tile_a_ren[b] <= reading && (read_bank_k == 3'(b) || read_bank_mirror == 3'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < TILE_BANKS; b++) begin
+      if (read_bank_k == 3'(b)) begin
+        tile_a_addr[b] <= read_addr_k;
+      end else begin
+        tile_a_addr[b] <= read_addr_mirror;
+      end
+    end
+  end
+
+  // READ RETURN
+  // Bank selects travel with the request and meet the data three cycles on.
+  logic [2:0] select_bank_k [TILE_READ_LATENCY+1];
+  logic [2:0] select_bank_mirror [TILE_READ_LATENCY+1];
+  logic       select_shared [TILE_READ_LATENCY+1];
+  logic       select_self [TILE_READ_LATENCY+3];
+
+  always_ff @(posedge clk) begin
+    select_bank_k[0] <= read_bank_k;
+    select_bank_mirror[0] <= read_bank_mirror;
+    select_shared[0] <= read_shared;
+    select_self[0] <= read_self;
+    for (int i = 1; i <= TILE_READ_LATENCY; i++) begin
+      select_bank_k[i] <= select_bank_k[i-1];
+      select_bank_mirror[i] <= select_bank_mirror[i-1];
+      select_shared[i] <= select_shared[i-1];
+    end
+    for (int i = 1; i < TILE_READ_LATENCY + 3; i++) begin
+      select_self[i] <= select_self[i-1];
+    end
+  end
+
+  logic [2:0]  return_bank_k;
+  logic [2:0]  return_bank_mirror;
+  logic [31:0] word_k;
+  logic [31:0] word_mirror;
+
+  assign return_bank_k = select_bank_k[TILE_READ_LATENCY];
+  assign return_bank_mirror = select_bank_mirror[TILE_READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    word_k <= tile_a_rdata[return_bank_k];
+    if (select_shared[TILE_READ_LATENCY]) begin
+      word_mirror <= tile_b_rdata[return_bank_k];
+    end else begin
+      word_mirror <= tile_a_rdata[return_bank_mirror];
+    end
+  end
+
+  // SEPARATION
+  // Both spectra are kept at twice their value, which leaves the phase alone.
+  logic signed [15:0] k_re;
+  logic signed [15:0] k_im;
+  logic signed [15:0] mirror_re;
+  logic signed [15:0] mirror_im;
+
+  assign k_re = word_k[31:16];
+  assign k_im = word_k[15:0];
+  assign mirror_re = word_mirror[31:16];
+  assign mirror_im = word_mirror[15:0];
+
+  logic signed [16:0] perforation_re;
+  logic signed [16:0] perforation_im;
+  logic signed [16:0] picture_re;
+  logic signed [16:0] picture_im;
+
+  always_ff @(posedge clk) begin
+    perforation_re <= k_re + mirror_re;
+    perforation_im <= k_im - mirror_im;
+    picture_re <= k_im + mirror_im;
+    picture_im <= mirror_re - k_re;
+  end
+
+  // UNIT PHASES
+  logic        force_zero;
+  logic [11:0] perforation_phase_re;
+  logic [11:0] perforation_phase_im;
+  logic [11:0] picture_phase_re;
+  logic [11:0] picture_phase_im;
+
+  assign force_zero = select_self[TILE_READ_LATENCY+2];
+
+  cbs_cordic_reference u_perforation_phase (
+    .clk        (clk),
+    .vector_re  (perforation_re),
+    .vector_im  (perforation_im),
+    .force_zero (force_zero),
+    .phase_re   (perforation_phase_re),
+    .phase_im   (perforation_phase_im)
+  );
+
+  cbs_cordic_reference u_picture_phase (
+    .clk        (clk),
+    .vector_re  (picture_re),
+    .vector_im  (picture_im),
+    .force_zero (force_zero),
+    .phase_re   (picture_phase_re),
+    .phase_im   (picture_phase_im)
+  );
+
+  // PHASE BANK SCHEDULE
+  // Address a is read at cycle 4a + 17 and written at 4a + 23 of the pass
+  // counter, so reads fall on count[1:0] = 1 and writes on count[1:0] = 3.
+  logic       phase_reading;
+  logic       phase_writing;
+  logic       previous_loading;
+  logic       collecting;
+  logic [8:0] phase_read_addr;
+  logic [8:0] phase_write_addr;
+  logic [1:0] multiply_lane;
+
+  assign phase_reading = active && previous_valid && count >= 12'(PHASE_READ_CYCLE) && count < 12'(PHASE_READ_CYCLE + SLOTS) && count[1:0] == 2'(PHASE_READ_CYCLE);
+  assign phase_writing = active && count >= 12'(PHASE_WRITE_CYCLE) && count < 12'(PHASE_WRITE_CYCLE + SLOTS) && count[1:0] == 2'(PHASE_WRITE_CYCLE);
+  assign previous_loading = active && previous_valid && count >= 12'(PREVIOUS_LOAD_CYCLE) && count < 12'(PREVIOUS_LOAD_CYCLE + SLOTS) && count[1:0] == 2'(PREVIOUS_LOAD_CYCLE);
+  assign collecting = active && count >= 12'(COLLECT_CYCLE) && count < 12'(COLLECT_CYCLE + SLOTS);
+  assign phase_read_addr = 9'((count - 12'(PHASE_READ_CYCLE)) >> 2);
+  assign phase_write_addr = 9'((count - 12'(PHASE_WRITE_CYCLE)) >> 2);
+  assign multiply_lane = count[1:0] - 2'(MULTIPLY_CYCLE);
+
+  logic       phase_en_q;
+  logic       phase_we_q;
+  logic [8:0] phase_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_en_q <= 1'b0;
+      phase_we_q <= 1'b0;
+    end else begin
+      phase_en_q <= phase_reading || phase_writing;
+      phase_we_q <= phase_writing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_writing) begin
+      phase_addr_q <= phase_write_addr;
+    end else begin
+      phase_addr_q <= phase_read_addr;
+    end
+  end
+
+  // NEW PHASES
+  // Lane j of the collect register holds slot 4a + j from cycle 4a + j + 21
+  // to 4a + j + 24. It feeds the multiplier at 4a + j + 22 and the whole
+  // register is the phase write data at 4a + 24.
+  logic [3:0][47:0] collect;
+  logic [191:0]     collect_word;
+
+  assign collect_word = collect;
+
+  always_ff @(posedge clk) begin
+    if (collecting) begin
+      collect[count[1:0]] <= {picture_phase_im, picture_phase_re, perforation_phase_im, perforation_phase_re};
+    end
+  end
+
+  // PREVIOUS PHASES
+  logic [3:0][47:0] previous;
+
+  always_ff @(posedge clk) begin
+    if (previous_loading) begin
+      previous <= phase_rdata;
+    end
+  end
+
+  for (genvar p = 0; p < PHASE_BANKS; p++) begin : g_phase_port
+    assign phase_en[p] = phase_en_q;
+    assign phase_we[p] = phase_we_q;
+    assign phase_addr[p] = phase_addr_q;
+    assign phase_wdata[p] = collect_word[64*p +: 64];
+    assign phase_mask[p] = '1;
+  end
+
+  // CROSS-POWER PRODUCTS
+  logic [47:0]        current_lane;
+  logic [47:0]        previous_lane;
+  logic signed [14:0] c1_re;
+  logic signed [14:0] c1_im;
+  logic signed [14:0] c2_re;
+  logic signed [14:0] c2_im;
+
+  assign current_lane = collect[multiply_lane];
+  assign previous_lane = previous[multiply_lane];
+
+  cbs_cross_power_multiply_reference u_perforation_product (
+    .clk         (clk),
+    .current_re  (current_lane[11:0]),
+    .current_im  (current_lane[23:12]),
+    .previous_re (previous_lane[11:0]),
+    .previous_im (previous_lane[23:12]),
+    .clear       (!previous_valid),
+    .product_re  (c1_re),
+    .product_im  (c1_im)
+  );
+
+  // The product register of the picture surface is the last stage before
+  // the packed write data, and its clear input is the place to zero C2.
+  cbs_cross_power_multiply_reference u_picture_product (
+    .clk         (clk),
+    .current_re  (current_lane[35:24]),
+    .current_im  (current_lane[47:36]),
+    .previous_re (previous_lane[35:24]),
+    .previous_im (previous_lane[47:36]),
+    .clear       (!previous_valid),
+    .product_re  (c2_re),
+    .product_im  (c2_im)
+  );
+
+  // PACKED SPECTRUM
+  logic signed [15:0] packed_k_re;
+  logic signed [15:0] packed_k_im;
+  logic signed [15:0] packed_mirror_re;
+  logic signed [15:0] packed_mirror_im;
+  logic [31:0]        write_word_k;
+  logic [31:0]        write_word_mirror;
+
+  assign packed_k_re = c1_re - c2_im;
+  assign packed_k_im = c1_im + c2_re;
+  assign packed_mirror_re = c1_re + c2_im;
+  assign packed_mirror_im = c2_re - c1_im;
+  assign write_word_k = {packed_k_re, packed_k_im};
+  assign write_word_mirror = {packed_mirror_re, packed_mirror_im};
+
+  // WRITE ARBITRATION
+  // Port B takes the read of a shared-bank slot first, then the held write,
+  // then the two new writes in order. A write that cannot go waits in the
+  // hold register. The bank sequence is fixed, and its replay shows that at
+  // most one write waits and that a held write never meets a port B read,
+  // so the held write always goes in the next cycle. Both are asserted.
+  logic        writing;
+  logic [10:0] write_slot;
+  logic [2:0]  write_bank_k;
+  logic [8:0]  write_addr_k;
+  logic [2:0]  write_bank_mirror;
+  logic [8:0]  write_addr_mirror;
+  logic        read_busy;
+  logic [2:0]  hold_bank;
+  logic [8:0]  hold_addr;
+  logic [31:0] hold_data;
+  logic        k_go;
+  logic        mirror_go;
+  logic        k_waits;
+  logic        mirror_waits;
+
+  assign writing = active && count >= 12'(WRITE_DELAY) && count <= 12'(LAST_WRITE_CYCLE);
+  assign write_slot = 11'(count - 12'(WRITE_DELAY));
+  assign {write_bank_k, write_addr_k} = slot_location(write_slot, 1'b0);
+  assign {write_bank_mirror, write_addr_mirror} = slot_location(write_slot, 1'b1);
+  assign read_busy = reading && read_shared;
+
+  assign k_go = writing && !(read_busy && read_bank_k == write_bank_k) && !(hold_valid && hold_bank == write_bank_k);
+  assign mirror_go = writing && !(read_busy && read_bank_k == write_bank_mirror) && !(hold_valid && hold_bank == write_bank_mirror) && write_bank_mirror != write_bank_k;
+  assign k_waits = writing && !k_go;
+  assign mirror_waits = writing && !mirror_go;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= k_waits || mirror_waits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k_waits) begin
+      hold_bank <= write_bank_k;
+      hold_addr <= write_addr_k;
+      hold_data <= write_word_k;
+    end else if (mirror_waits) begin
+      hold_bank <= write_bank_mirror;
+      hold_addr <= write_addr_mirror;
+      hold_data <= write_word_mirror;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      assert (!(k_waits && mirror_waits));
+      assert (!(hold_valid && read_busy && read_bank_k == hold_bank));
+    end
+  end
+
+  // PORT B REQUESTS
+  logic [TILE_BANKS-1:0] port_b_read;
+  logic [TILE_BANKS-1:0] port_b_hold;
+  logic [TILE_BANKS-1:0] port_b_k;
+  logic [TILE_BANKS-1:0] port_b_mirror;
+
+  always_comb begin
+    for (int b = 0; b < TILE_BANKS; b++) begin
+      port_b_read[b] = read_busy && read_bank_k == 3'(b);
+      port_b_hold[b] = hold_valid && hold_bank == 3'(b);
+      port_b_k[b] = k_go && write_bank_k == 3'(b);
+      port_b_mirror[b] = mirror_go && write_bank_mirror == 3'(b);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_b_ren <= '0;
+      tile_b_wen <= '0;
+    end else begin
+      tile_b_ren <= port_b_read;
+      tile_b_wen <= port_b_hold | port_b_k | port_b_mirror;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < TILE_BANKS; b++) begin
+      if (port_b_read[b]) begin
+        tile_b_addr[b] <= read_addr_mirror;
+      end else if (port_b_hold[b]) begin
+        tile_b_addr[b] <= hold_addr;
+      end else if (port_b_k[b]) begin
+        tile_b_addr[b] <= write_addr_k;
+      end else begin
+        tile_b_addr[b] <= write_addr_mirror;
+      end
+      if (port_b_hold[b]) begin
+        tile_b_wdata[b] <= hold_data;
+      end else if (port_b_k[b]) begin
+        tile_b_wdata[b] <= write_word_k;
+      end else begin
+        tile_b_wdata[b] <= write_word_mirror;
+      end
+    end
+  end
+
+  assign tile_b_mask = '1;
+
+endmodule
