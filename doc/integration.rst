@@ -80,6 +80,26 @@ Port budgets count from the mean clock arrival at the block's registers. The
 timing views carry that latency, so the chip balances its tree against the views
 and not against the clock pins.
 
+Clock trees
+-----------
+
+Every clock tree of the block starts at its pin, and the timing views carry its
+latency. At the slow corner the mean register arrival is 3.22 ns for ``clk`` and
+3.33 ns for ``axil_clk``, and at the fast corner 1.71 ns and 1.56 ns, measured
+after the tree with estimated wires.
+
+- Leaves drive at most 7 sinks. Liberty's fanout limit is 8, and the free slot
+  lets the splice revision add a register to any leaf beside the cross-power
+  write data, the smoother's state and the AXI4-Lite register file.
+- Each of the six clock gates is placed at the centre of its registers and
+  starts a subtree of its own.
+- Each SRAM has a clock buffer of its own beside its clock pins, fed from a
+  branch that arrives earlier than the leaves. The aim is 0.4 ns ahead of the
+  tree's mean register arrival, because the read takes most of the cycle.
+- ``axil_clk`` is held back by a chain of buffers at its root, so that its
+  registers are clocked with those of ``clk``. The 0.2 ns pin skew that the chip
+  guarantees then covers the whole transfer.
+
 Resets and test
 ---------------
 
