@@ -26,6 +26,10 @@ exists.
      - +2.45 ns, ``after_points[2]`` to ``u_hazard.stall_copy[1]``, 15 cells
      - +3.02 ns, ``u_hazard.stall`` to ``index[10]``, 22 cells
      - +6.94 ns, ``u_hazard.stall_copy[0]`` to ``tile_a_ren[0]``, 4 cells
+   * - Route 1, after the clock tree, estimated wires
+     - +2.27 ns, ``after_points[2]`` to ``u_hazard.stall_copy[0]``
+     - +2.82 ns, ``u_hazard.stall`` to ``index[10]``
+     - +6.71 ns, ``u_hazard.stall_copy[0]`` to ``tile_a_ren[0]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

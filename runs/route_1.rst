@@ -1,7 +1,7 @@
 Route 1: clock trees, routing and the first sign-off run
 ========================================================
 
-This pass takes placement 1 (the trial RTL, commit a5d1fd4 and earlier) through
+This pass takes placement 1 (the trial RTL as committed in 150ad83) through
 the clock trees, global and detailed routing and the GDS. Setup cannot close on
 this RTL, so the aim is a routed layout on which every remaining miss is known.
 Setup repair is limited to the worst path. Hold and the design rules are
