@@ -1,0 +1,540 @@
+// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture.sv of commit 2e4913c.
+// Capture unit: box sums of the perforation band and the picture window, windowed in the tile banks.
+module cbs_capture_reference
+  import cbs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // ANALYSIS STREAM
+  input  logic [15:0] ana_tdata,
+  input  logic        ana_tvalid,
+  input  logic        ana_tlast,
+  input  logic [1:0]  ana_tuser,
+
+  // REGION SETTINGS
+  input  logic [12:0] perf_x,
+  input  logic [12:0] perf_y,
+  input  logic [6:0]  perf_width,
+  input  logic [6:0]  perf_height,
+  input  logic [12:0] pic_x,
+  input  logic [12:0] pic_y,
+  input  logic [6:0]  pic_width,
+  input  logic [6:0]  pic_height,
+
+  // SEQUENCER
+  input  logic        arm,
+  output logic        frame_accepted,
+  output logic        frame_splice,
+  output logic        last_pixel,
+  output logic        done,
+
+  // TILE BANKS
+  output logic [TILE_BANKS-1:0]                      tile_a_ren,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_a_addr,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_a_rdata,
+  output logic [TILE_BANKS-1:0]                      tile_b_ren,
+  output logic [TILE_BANKS-1:0]                      tile_b_wen,
+  output logic [TILE_BANKS-1:0][TILE_ADDR_WIDTH-1:0] tile_b_addr,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_wdata,
+  output logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_mask,
+  input  logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_rdata
+);
+
+  localparam int STAGES = 8;
+  localparam logic [6:0] ROWS = 7'd64;
+
+  function automatic logic [2:0] bank_of(input logic [5:0] row, input logic [5:0] column);
+    return column[2:0] ^ column[5:3] ^ row[2:0] ^ row[5:3];
+  endfunction
+
+  // FRAME CONTROL
+  logic busy;
+  logic settled;
+  logic settled_next;
+  logic frame_start;
+  logic accept;
+  logic end_frame;
+
+  assign frame_start = ana_tvalid && ana_tuser[0];
+  assign accept = frame_start && arm && !busy;
+  assign end_frame = frame_start && busy && !settled;
+
+  // INPUT REGISTER
+  logic        in_valid;
+  logic        in_last;
+  logic        in_end;                     // frame start that ends an incomplete frame
+  logic [15:0] in_data;
+  logic [12:0] column_position;
+  logic [12:0] line_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_end <= 1'b0;
+      in_data <= '0;
+      column_position <= '0;
+      line_position <= '0;
+    end else begin
+      in_valid <= ana_tvalid && (accept || (busy && !settled && !frame_start));
+      in_last <= ana_tlast;
+      in_end <= end_frame;
+      in_data <= ana_tdata;
+
+      if (accept) begin
+        column_position <= '0;
+        line_position <= '0;
+      end else if (in_valid && in_last) begin
+        column_position <= '0;
+        line_position <= line_position + 13'd1;
+      end else if (in_valid) begin
+        column_position <= column_position + 13'd1;
+      end
+    end
+  end
+
+  // REGIONS
+  logic        perf_row_active;
+  logic        perf_settled;
+  logic        perf_settling;
+  logic        perf_stop;
+  logic        perf_drop;
+  logic [3:0]  perf_shift;
+  logic        perf_complete;
+  logic [21:0] perf_sum;
+  logic [5:0]  perf_column;
+  logic [5:0]  perf_row;
+  logic        perf_first;
+  logic        perf_last;
+  logic        perf_row_end;
+
+  logic        pic_row_active;
+  logic        pic_settled;
+  logic        pic_settling;
+  logic        pic_stop;
+  logic        pic_drop;
+  logic [3:0]  pic_shift;
+  logic        pic_complete;
+  logic [21:0] pic_sum;
+  logic [5:0]  pic_column;
+  logic [5:0]  pic_row;
+  logic        pic_first;
+  logic        pic_last;
+  logic        pic_row_end;
+
+  logic columns_overlap;
+  logic shared_line;
+
+  // A line that both regions would cover with overlapping columns stops the
+  // picture window before it counts a pixel, so no pixel is summed twice. The
+  // overlap is found from the settings as they are latched.
+  function automatic logic [13:0] column_end(input logic [12:0] origin, input logic [6:0] width);
+    logic [6:0] size;
+    size = width[5:0] == 6'd0 ? 7'd64 : {1'b0, width[5:0]};
+    return {1'b0, origin} + {1'b0, size, 6'd0};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      columns_overlap <= 1'b0;
+    end else if (accept) begin
+      columns_overlap <= {1'b0, perf_x} < column_end(pic_x, pic_width)
+                         && {1'b0, pic_x} < column_end(perf_x, perf_width);
+    end
+  end
+
+  assign shared_line = in_valid && perf_row_active && pic_row_active && columns_overlap;
+
+  cbs_capture_region_reference u_perf (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .load            (accept),
+    .origin_x        (perf_x),
+    .origin_y        (perf_y),
+    .box_width       (perf_width),
+    .box_height      (perf_height),
+    .pixel_valid     (in_valid),
+    .pixel_last      (in_last),
+    .pixel_data      (in_data),
+    .column_position (column_position),
+    .line_position   (line_position),
+    .stop_request    (in_end),
+    .row_active      (perf_row_active),
+    .settled         (perf_settled),
+    .settling        (perf_settling),
+    .stop            (perf_stop),
+    .shift           (perf_shift),
+    .complete        (perf_complete),
+    .run_sum         (perf_sum),
+    .box_column      (perf_column),
+    .box_row         (perf_row),
+    .first_line      (perf_first),
+    .last_line       (perf_last),
+    .row_end         (perf_row_end),
+    .drop            (perf_drop)
+  );
+
+  cbs_capture_region_reference u_pic (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .load            (accept),
+    .origin_x        (pic_x),
+    .origin_y        (pic_y),
+    .box_width       (pic_width),
+    .box_height      (pic_height),
+    .pixel_valid     (in_valid),
+    .pixel_last      (in_last),
+    .pixel_data      (in_data),
+    .column_position (column_position),
+    .line_position   (line_position),
+    .stop_request    (in_end || shared_line),
+    .row_active      (pic_row_active),
+    .settled         (pic_settled),
+    .settling        (pic_settling),
+    .stop            (pic_stop),
+    .shift           (pic_shift),
+    .complete        (pic_complete),
+    .run_sum         (pic_sum),
+    .box_column      (pic_column),
+    .box_row         (pic_row),
+    .first_line      (pic_first),
+    .last_line       (pic_last),
+    .row_end         (pic_row_end),
+    .drop            (pic_drop)
+  );
+
+  assign settled = perf_settled && pic_settled;
+  assign settled_next = (perf_settled || perf_settling) && (pic_settled || pic_settling);
+
+  // RUN REGISTER
+  // The regions never count the same pixel, so at most one run ends per cycle.
+  logic        run_valid;
+  logic        run_half;                   // 0 perforation band (real), 1 picture window (imaginary)
+  logic        run_first;                  // first line of its box row, written without a read
+  logic        run_last;                   // last line of its box row, windowed before the write
+  logic        run_row_end;                // last run of its box row
+  logic [2:0]  run_bank;
+  logic [5:0]  run_row;
+  logic [5:0]  run_column;
+  logic [21:0] run_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_half <= 1'b0;
+      run_first <= 1'b0;
+      run_last <= 1'b0;
+      run_row_end <= 1'b0;
+      run_bank <= '0;
+      run_row <= '0;
+      run_column <= '0;
+      run_sum <= '0;
+    end else begin
+      run_valid <= (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
+      run_half <= pic_complete;
+      run_first <= pic_complete ? pic_first : perf_first;
+      run_last <= pic_complete ? pic_last : perf_last;
+      run_row_end <= pic_complete ? pic_row_end : perf_row_end;
+      run_bank <= pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
+      run_row <= pic_complete ? pic_row : perf_row;
+      run_column <= pic_complete ? pic_column : perf_column;
+      run_sum <= pic_complete ? pic_sum : perf_sum;
+    end
+  end
+
+  // DROPPED RUNS
+  // A stopped region's unfinished box row is zeroed later. Its runs that are
+  // three or more cycles from their write request are dropped, because after
+  // a short line their writes could meet the other region's reads of the same
+  // words on the next line. Later runs write before any such read. The last
+  // run of a box row finishes it and is never dropped, so the row counts below
+  // need not wait for the drop.
+  function automatic logic dropped(input logic half, input logic [5:0] row);
+    return half ? pic_drop && row == pic_row : perf_drop && row == perf_row;
+  endfunction
+
+  // SLOT PIPELINE
+  // Slot 0 holds the read request, slot 6 the last step before the write
+  // request and slot 7 the write request itself.
+  localparam int LAST_DROP = 4;
+  logic [STAGES-1:0] slot_valid;
+  logic [STAGES-1:0] slot_half;
+  logic [STAGES-1:0] slot_first;
+  logic [STAGES-1:0] slot_last;
+  logic [2:0]        slot_bank [STAGES];
+  logic [5:0]        slot_row [STAGES];
+  logic [5:0]        slot_column [STAGES];
+  logic              issue;
+  logic              drained;
+  logic [6:0]        perf_rows;            // box rows whose last run has ended
+  logic [6:0]        pic_rows;
+
+  assign issue = run_valid && !dropped(run_half, run_row);
+  assign drained = !run_valid && slot_valid == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_half <= '0;
+      slot_first <= '0;
+      slot_last <= '0;
+      for (int i = 0; i < STAGES; i++) begin
+        slot_bank[i] <= '0;
+        slot_row[i] <= '0;
+        slot_column[i] <= '0;
+      end
+    end else begin
+      slot_valid[0] <= issue;
+      slot_half[0] <= run_half;
+      slot_first[0] <= run_first;
+      slot_last[0] <= run_last;
+      slot_bank[0] <= run_bank;
+      slot_row[0] <= run_row;
+      slot_column[0] <= run_column;
+      for (int i = 1; i < STAGES; i++) begin
+        slot_valid[i] <= slot_valid[i - 1]
+                         && !(i - 1 <= LAST_DROP && dropped(slot_half[i - 1], slot_row[i - 1]));
+        slot_half[i] <= slot_half[i - 1];
+        slot_first[i] <= slot_first[i - 1];
+        slot_last[i] <= slot_last[i - 1];
+        slot_bank[i] <= slot_bank[i - 1];
+        slot_row[i] <= slot_row[i - 1];
+        slot_column[i] <= slot_column[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_rows <= '0;
+      pic_rows <= '0;
+    end else if (accept) begin
+      perf_rows <= '0;
+      pic_rows <= '0;
+    end else if (run_valid && run_row_end) begin
+      if (run_half) begin
+        pic_rows <= pic_rows + 7'd1;
+      end else begin
+        perf_rows <= perf_rows + 7'd1;
+      end
+    end
+  end
+
+  // READ REQUEST
+  logic [TILE_ADDR_WIDTH-1:0] read_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_a_ren <= '0;
+      read_address <= '0;
+    end else begin
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        tile_a_ren[b] <= issue && !run_first && run_bank == 3'(b);
+      end
+      read_address <= {run_row, run_column[5:3]};
+    end
+  end
+
+  // RUN CONTRIBUTION
+  // Shift right by s with rounding, as ((sum >> (s - 1)) + 1) >> 1.
+  logic [21:0] slot_sum;
+  logic [3:0]  slot_shift;
+  logic [21:0] shifted;
+  logic [16:0] rounded;
+  logic [15:0] contribution [1:4];
+
+  assign slot_shift = slot_half[0] ? pic_shift : perf_shift;
+  assign shifted = slot_sum >> (slot_shift - 4'd1);
+  assign rounded = shifted[16:0] + 17'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_sum <= '0;
+      for (int i = 1; i <= 4; i++) begin
+        contribution[i] <= '0;
+      end
+    end else begin
+      slot_sum <= run_sum;
+      contribution[1] <= rounded[16:1];
+      for (int i = 2; i <= 4; i++) begin
+        contribution[i] <= contribution[i - 1];
+      end
+    end
+  end
+
+  // WINDOW COEFFICIENT
+  logic [9:0] column_weight;
+  logic [9:0] row_weight;
+  logic [9:0] column_weight_q;
+  logic [9:0] row_weight_q;
+  logic [9:0] window_product;
+  logic [9:0] coefficient;
+
+  cbs_capture_window_table_reference u_column_table (
+    .index  (slot_column[2]),
+    .weight (column_weight)
+  );
+
+  cbs_capture_window_table_reference u_row_table (
+    .index  (slot_row[2]),
+    .weight (row_weight)
+  );
+
+  cbs_capture_multiplier_reference #(
+    .VALUE_WIDTH    (10),
+    .FRACTION_WIDTH (10)
+  ) u_coefficient (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .value    (column_weight_q),
+    .fraction (row_weight_q),
+    .product  (window_product)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_weight_q <= '0;
+      row_weight_q <= '0;
+      coefficient <= '0;
+    end else begin
+      column_weight_q <= column_weight;
+      row_weight_q <= row_weight;
+      coefficient <= window_product;
+    end
+  end
+
+  // BOX SUM
+  // Tile halves hold 0 to 32,767 while the capture runs, so bit 15 is not read.
+  logic [31:0] read_word;
+  logic [14:0] read_half;
+  logic [14:0] previous_sum;
+  logic [16:0] total;
+  logic [14:0] box_sum;
+  logic [14:0] box_sum_q;
+
+  assign read_word = tile_a_rdata[slot_bank[3]];
+  assign previous_sum = slot_first[4] ? 15'd0 : read_half;
+  assign total = 17'(previous_sum) + 17'(contribution[4]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_half <= '0;
+      box_sum <= '0;
+      box_sum_q <= '0;
+    end else begin
+      read_half <= slot_half[3] ? read_word[14:0] : read_word[30:16];
+      box_sum <= total > 17'd32767 ? 15'd32767 : total[14:0];
+      box_sum_q <= box_sum;
+    end
+  end
+
+  // WINDOW
+  logic [14:0] windowed_sum;
+  logic [14:0] write_value;
+
+  cbs_capture_multiplier_reference #(
+    .VALUE_WIDTH    (15),
+    .FRACTION_WIDTH (10)
+  ) u_window (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .value    (box_sum),
+    .fraction (coefficient),
+    .product  (windowed_sum)
+  );
+
+  assign write_value = slot_last[6] ? windowed_sum : box_sum_q;
+
+  // ZERO PASS
+  // Once both regions have settled and the pipeline is empty, the box rows
+  // that a stopped region left unfinished are cleared, eight words a cycle.
+  logic       zeroing;
+  logic       zero_write;
+  logic [6:0] zero_row;
+  logic [2:0] zero_group;
+
+  assign zero_write = zeroing && zero_row != ROWS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeroing <= 1'b0;
+      zero_row <= '0;
+      zero_group <= '0;
+    end else if (busy && settled && drained && !zeroing) begin
+      zeroing <= 1'b1;
+      zero_row <= perf_rows < pic_rows ? perf_rows : pic_rows;
+      zero_group <= '0;
+    end else if (zero_write) begin
+      zero_group <= zero_group + 3'd1;
+      if (zero_group == 3'd7) begin
+        zero_row <= zero_row + 7'd1;
+      end
+    end else begin
+      zeroing <= 1'b0;
+    end
+  end
+
+  // WRITE REQUEST
+  logic [TILE_ADDR_WIDTH-1:0] write_address;
+  logic [TILE_DATA_WIDTH-1:0] write_data;
+  logic                       write_real;
+  logic                       write_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_b_wen <= '0;
+      write_address <= '0;
+      write_data <= '0;
+      write_real <= 1'b0;
+      write_imag <= 1'b0;
+    end else if (zero_write) begin
+      tile_b_wen <= '1;
+      write_address <= {zero_row[5:0], zero_group};
+      write_data <= '0;
+      write_real <= zero_row >= perf_rows;
+      write_imag <= zero_row >= pic_rows;
+    end else begin
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        tile_b_wen[b] <= slot_valid[6] && slot_bank[6] == 3'(b);
+      end
+      write_address <= {slot_row[6], slot_column[6][5:3]};
+      write_data <= {1'b0, write_value, 1'b0, write_value};
+      write_real <= !slot_half[6];
+      write_imag <= slot_half[6];
+    end
+  end
+
+  // HAND-OFF
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_splice <= 1'b0;
+      last_pixel <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      frame_accepted <= accept;
+      if (accept) begin
+        frame_splice <= ana_tuser[1];
+      end
+      last_pixel <= busy && !settled && settled_next;
+      done <= zeroing && zero_row == ROWS;
+      if (accept) begin
+        busy <= 1'b1;
+      end else if (zeroing && zero_row == ROWS) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // BANK PORTS
+  for (genvar b = 0; b < TILE_BANKS; b++) begin : g_bank
+    assign tile_a_addr[b] = read_address;
+    assign tile_b_ren[b] = 1'b0;
+    assign tile_b_addr[b] = write_address;
+    assign tile_b_wdata[b] = write_data;
+    assign tile_b_mask[b] = {{16{write_real}}, {16{write_imag}}};
+  end
+
+endmodule
