@@ -82,8 +82,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Repair at global route is slow while setup misses by several ns. Hold and the design
 # rules are repaired after the tree, with a margin for the global-route estimate.
 export SKIP_INCREMENTAL_REPAIR = 1
-# A few overflowing cells are left to the detailed router rather than stop the stage.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # Each round of antenna repair after detailed routing reruns the router's first passes,
 # so two rounds at most. A router that has not converged by its 30th pass leaves its
 # violations for the routed ECO.

@@ -146,9 +146,11 @@ The overflow sat at the east end of the channel between T2 and T3, near
 fallen from 6,061 after 5 of the 30 rip-up passes to 44 after 15 and 15 after
 20. We meant to give Metal5 an adjustment of 0.05 instead of 0.15 in the second
 pass, but the flow reads ``FASTROUTE_TCL`` only at the floorplan and keeps the
-adjustments in the database, so the second pass routed with the same ones. It
-was run with ``-allow_congestion`` and left the overflow to the detailed router.
-A change at this stage needs ``PRE_GLOBAL_ROUTE_TCL``.
+adjustments in the database, so the second pass routed with the same ones and
+ended with the same overflow. It was run with ``-allow_congestion``, which got
+it past the main route, but the incremental route after the power recovery
+stopped on the same overflow (GRT-0116). The third pass sets the adjustment in
+``PRE_GLOBAL_ROUTE_TCL``.
 
 Supply drop budget
 ------------------
