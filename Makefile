@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan clock-check pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds check-floorplan clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -58,6 +58,12 @@ clock-check:
 	  tail -1 $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+issue-loop:
+	LOOP_ODB=$(RESULTS)/$(CLOCK_STAGE).odb REPORT=$(CLOCK_REPORTS)/$(CLOCK_STAGE)_issue_loop.rpt \
+	  $(if $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef),LOOP_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef) \
+	  openroad -no_splash -exit flow/issue_loop.tcl
+	cat $(CLOCK_REPORTS)/$(CLOCK_STAGE)_issue_loop.rpt
+
 # Layout and congestion pictures of the placed block, reduced to 64 colours for runs/.
 PICTURES := $(WORK_HOME)/pictures/$(VARIANT)
 pictures:
@@ -65,6 +71,13 @@ pictures:
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PREFIX=$(PICTURES)/placed QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/picture.tcl
 	for picture in $(PICTURES)/placed_*.png; do convert $$picture -colors 64 $$picture; done
+
+routed-pictures:
+	mkdir -p $(PICTURES)
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PREFIX=$(PICTURES)/routed PICTURE_CONGESTION=1 \
+	  FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture_routed.tcl
+	for picture in $(PICTURES)/routed_*.png; do convert $$picture -colors 64 $$picture; done
 
 clean-flow:
 	$(ORFS) clean_all

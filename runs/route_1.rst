@@ -152,6 +152,21 @@ it past the main route, but the incremental route after the power recovery
 stopped on the same overflow (GRT-0116). The third pass sets the adjustment in
 ``PRE_GLOBAL_ROUTE_TCL``.
 
+The third pass routed without overflow in 10.5 minutes, 6.5 of them in pin
+access:
+
+::
+
+   Metal2          279448        138734           49.65%             0 /  0 /  0
+   Metal3          577926        263045           45.52%             0 /  0 /  0
+   Metal4          703023        188045           26.75%             0 /  0 /  0
+   Metal5         1068868        221029           20.68%             0 /  0 /  0
+   Total          2629265        810853           30.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7502277 um
+
+Antenna repair then found 358 violations and cleared them with 274 diodes in
+three rounds.
+
 Supply drop budget
 ------------------
 

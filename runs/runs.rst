@@ -3,7 +3,8 @@ Runs
 
 Every run of the flow on the full design, newest last. Setup figures are at the
 slow corner, hold at the fast corner, both with ideal clocks until a clock tree
-exists. Area is macros and cells, with utilisation over the L's core.
+exists. From the clock tree on, the figures are the flow's own, at both corners in
+one session. Area is macros and cells, with utilisation over the L's core.
 
 .. list-table::
    :header-rows: 1
@@ -57,5 +58,37 @@ exists. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - not routed
      - 3.194 mm2, 57.8%
+   * - Route 1, clock tree with SRAM clocks hung on branches
+     - clock tree, hold repair
+     - -2.62
+     - -2,653.7
+     - +0.09
+     - not routed
+     - not routed
+     - 
+   * - Route 1, clock tree with SRAM clock buffers
+     - clock tree, hold repair
+     - -2.62
+     - -2,436.5
+     - +0.09
+     - not routed
+     - not routed
+     - 3.377 mm2, 61.1%
+   * - Route 1, global route with Metal5 at 0.15
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 1 (Metal5)
+     - not routed
+     - 
+   * - Route 1, global route with Metal5 at 0.05
+     - global route, antenna repair
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
