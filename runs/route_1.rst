@@ -167,6 +167,14 @@ access:
 Antenna repair then found 358 violations and cleared them with 274 diodes in
 three rounds.
 
+The map shows where the router overflowed after its first 5 rip-up passes
+(5,383 gcells, red), drawn by ``flow/congestion_map.tcl`` from the router's
+report. Nearly all lie over T1 and T3 in the north arm and over T4, T5 and P2
+in the south, where only Metal5 crosses a bank and nets that run north to south
+must find a way round. They had fallen to 152 after 10 passes and 7 after 15.
+
+.. image:: route_1_congestion.png
+
 Supply drop budget
 ------------------
 
