@@ -44,14 +44,19 @@ module cbs_peak
 );
 
   localparam int NODES = LANES - 1;
-  localparam int ACCUMULATOR_WIDTH = 36;
+  localparam int SUM_WIDTH = 36;
   localparam int FIT_WIDTH = 6;
   localparam int MEAN_WIDTH = 19;
+  localparam int SPLIT = 18;
+  localparam int LOW_NUMERATOR = 17;
 
   // SCHEDULE
   // Fit k is perforation x, picture x, perforation y and picture y for k = 0
   // to 3, so bit 0 names the surface and bit 1 the axis. Each fit runs its
-  // stages at count READ_START + FIT_PERIOD * k + offset.
+  // stages at count READ_START + FIT_PERIOD * k + offset. The reads, the
+  // sampled settings and the weights keep their counts. The weighted sums
+  // are added in halves a cycle apart, and each axis has its own mean
+  // divider. The x division starts a cycle after MEAN_LOAD_X.
   localparam int READ_START = 1;
   localparam int FIT_PERIOD = 7;
   localparam int ISSUE_LEFT = 0;
@@ -97,8 +102,10 @@ module cbs_peak
 
   logic running;
   logic [6:0] count;
+  logic running_next;
+  logic [6:0] count_next;
 
-  // Hit flag and fit index of a per-fit stage in this cycle
+  // Hit flag and fit index of a per-fit stage at the next count
   function automatic logic [2:0] stage(logic active, logic [6:0] now, int offset);
     stage = 3'b000;
     for (int fit = 0; fit < 4; fit++) begin
@@ -114,8 +121,10 @@ module cbs_peak
   logic [1:0][LANES-1:0][28:0] leaf;
   logic [1:0][NODES-1:0][28:0] node;
   logic [1:0][27:0] best;
+  logic [1:0] best_update;
   logic signed [15:0] best_value [2];
   logic [11:0] best_index [2];
+  logic [11:0] node_index [2];
   logic [NODES-1:0] node_valid;
   logic tracker_busy;
   logic finish;
@@ -150,18 +159,21 @@ module cbs_peak
     // The best position is re-armed with the lowest value at index 0 after
     // each step. It stands for position (0, 0) in the tie rule, so a surface
     // that is all -32768 still resolves to (0, 0).
+    assign best_update[surface] = node[surface][0] > {1'b1, best[surface]};
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         best[surface] <= REARMED;
       end else if (finish) begin
         best[surface] <= REARMED;
-      end else if (node[surface][0] > {1'b1, best[surface]}) begin
+      end else if (best_update[surface]) begin
         best[surface] <= node[surface][0][27:0];
       end
     end
 
     assign best_value[surface] = {!best[surface][27], best[surface][26:12]};
     assign best_index[surface] = ~best[surface][11:0];
+    assign node_index[surface] = ~node[surface][0][11:0];
   end
 
   for (genvar index = 0; index < NODES; index++) begin : gen_busy
@@ -171,19 +183,86 @@ module cbs_peak
   assign tracker_busy = |node_valid;
 
   // STEP COUNTER
-  assign finish = running && count == 7'(FINISH);
+  // Every stage flag is decoded from the next count and registered, so that
+  // no stage compares the count in its own cycle.
+  logic [2:0] at_issue_left;
+  logic [2:0] at_issue_right;
+  logic [2:0] at_terms;
+  logic [2:0] at_fit_load;
+  logic [2:0] at_fit_result;
+  logic [2:0] at_weight_low;
+  logic [2:0] at_weight_high;
+  logic at_add;
+  logic at_add_high;
+  logic at_add_keep;
+  logic at_read_start;
+  logic at_increment_y;
+  logic at_increment;
+  logic at_mean_load_x;
+  logic at_mean_start_x;
+  logic at_mean_start_y;
+  logic at_low_numerator;
+  logic at_low_numerator_y;
+
+  always_comb begin
+    running_next = running;
+    count_next = count;
+    if (start && !running) begin
+      running_next = 1'b1;
+      count_next = '0;
+    end else if (finish) begin
+      running_next = 1'b0;
+    end else if (running && (count != 0 || !tracker_busy)) begin
+      count_next = count + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       count <= '0;
-    end else if (start && !running) begin
-      running <= 1'b1;
-      count <= '0;
-    end else if (finish) begin
-      running <= 1'b0;
-    end else if (running && (count != 0 || !tracker_busy)) begin
-      count <= count + 7'd1;
+      finish <= 1'b0;
+      at_issue_left <= '0;
+      at_issue_right <= '0;
+      at_terms <= '0;
+      at_fit_load <= '0;
+      at_fit_result <= '0;
+      at_weight_low <= '0;
+      at_weight_high <= '0;
+      at_add <= 1'b0;
+      at_add_high <= 1'b0;
+      at_add_keep <= 1'b0;
+      at_read_start <= 1'b0;
+      at_increment_y <= 1'b0;
+      at_increment <= 1'b0;
+      at_mean_load_x <= 1'b0;
+      at_mean_start_x <= 1'b0;
+      at_mean_start_y <= 1'b0;
+      at_low_numerator <= 1'b0;
+      at_low_numerator_y <= 1'b0;
+    end else begin
+      running <= running_next;
+      count <= count_next;
+      finish <= running_next && count_next == 7'(FINISH);
+      at_issue_left <= stage(running_next, count_next, ISSUE_LEFT);
+      at_issue_right <= stage(running_next, count_next, ISSUE_RIGHT);
+      at_terms <= stage(running_next, count_next, FIT_TERMS);
+      at_fit_load <= stage(running_next, count_next, FIT_LOAD);
+      at_fit_result <= stage(running_next, count_next, FIT_RESULT);
+      at_weight_low <= stage(running_next, count_next, WEIGHT_LOW);
+      at_weight_high <= stage(running_next, count_next, WEIGHT_HIGH);
+      at_add <= stage(running_next, count_next, ADD_LOW) != 3'b000 || stage(running_next, count_next, ADD_HIGH) != 3'b000;
+      at_add_high <= stage(running_next, count_next, ADD_HIGH) != 3'b000;
+      at_add_keep <= stage(running_next, count_next, ADD_HIGH) != 3'b000 || stage(running_next, count_next, ADD_LOW) == 3'b101
+          || stage(running_next, count_next, ADD_LOW) == 3'b111;
+      at_read_start <= running_next && count_next == 7'(READ_START);
+      at_increment_y <= running_next && count_next == 7'(MAGNITUDE_Y + 1);
+      at_increment <= running_next && (count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MAGNITUDE_Y + 1));
+      at_mean_load_x <= running_next && count_next == 7'(MEAN_LOAD_X);
+      at_mean_start_x <= running_next && count_next == 7'(MEAN_LOAD_X + 1);
+      at_mean_start_y <= running_next && count_next == 7'(MEAN_LOAD_Y);
+      at_low_numerator <= running_next && (count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1));
+      at_low_numerator_y <= running_next && count_next == 7'(MEAN_LOAD_Y - 1);
     end
   end
 
@@ -218,7 +297,7 @@ module cbs_peak
     end else begin
       limit <= threshold_limit;
       weight_sum <= 16'(weight[0]) + 16'(weight[1]);
-      if (running && count == 7'(READ_START)) begin
+      if (at_read_start) begin
         for (int surface = 0; surface < 2; surface++) begin
           counts[surface] <= best_value[surface] > 0 && 24'(best_value[surface][14:0]) >= limit;
         end
@@ -227,34 +306,40 @@ module cbs_peak
   end
 
   // NEIGHBOUR READS
-  logic [2:0] at_issue_left;
-  logic [2:0] at_issue_right;
-  logic [2:0] at_take_left;
-  logic [2:0] at_take_right;
+  // A read is taken TILE_READ_LATENCY + 1 cycles after its issue, from the
+  // bank of the neighbour of the best position in the take cycle. The bank
+  // is picked a cycle early for both the current best and the tracker's
+  // candidate, and the best's update decides between them.
   logic issue;
   logic [1:0] issue_fit;
+  logic issue_side;
   logic [11:0] issue_position;
-  logic [1:0] take_fit;
-  logic [11:0] take_position;
+  logic [TILE_READ_LATENCY-1:0][3:0] issued;   // valid, surface, vertical, side
+  logic [3:0] take_next;
+  logic [TILE_BANKS-1:0] take_bank;
+  logic take_half;
+  logic [2:0] bank_kept;
+  logic [2:0] bank_moved;
   logic [TILE_DATA_WIDTH-1:0] take_word;
-  logic signed [15:0] take_value;
   logic [TILE_ADDR_WIDTH-1:0] read_address;
   logic signed [15:0] left;
   logic signed [15:0] right;
 
-  assign at_issue_left = stage(running, count, ISSUE_LEFT);
-  assign at_issue_right = stage(running, count, ISSUE_RIGHT);
-  assign at_take_left = stage(running, count, TAKE_LEFT);
-  assign at_take_right = stage(running, count, TAKE_RIGHT);
-
   assign issue = at_issue_left[2] || at_issue_right[2];
   assign issue_fit = at_issue_left[2] ? at_issue_left[1:0] : at_issue_right[1:0];
-  assign issue_position = neighbour(best_index[issue_fit[0]], issue_fit[1], at_issue_right[2]);
+  assign issue_side = at_issue_right[2];
+  assign issue_position = neighbour(best_index[issue_fit[0]], issue_fit[1], issue_side);
 
-  assign take_fit = at_take_left[2] ? at_take_left[1:0] : at_take_right[1:0];
-  assign take_position = neighbour(best_index[take_fit[0]], take_fit[1], at_take_right[2]);
-  assign take_word = tile_a_rdata[bank_of(take_position)];
-  assign take_value = take_fit[0] ? take_word[15:0] : take_word[31:16];
+  assign take_next = issued[TILE_READ_LATENCY-1];
+  assign bank_kept = bank_of(neighbour(best_index[take_next[2]], take_next[1], take_next[0]));
+  assign bank_moved = bank_of(neighbour(node_index[take_next[2]], take_next[1], take_next[0]));
+
+  always_comb begin
+    take_word = '0;
+    for (int bank = 0; bank < TILE_BANKS; bank++) begin
+      take_word = take_word | (take_bank[bank] ? tile_a_rdata[bank] : '0);
+    end
+  end
 
   // The left value arrives one cycle before the right one, so a two-stage
   // shift holds both at FIT_TERMS.
@@ -262,13 +347,22 @@ module cbs_peak
     if (!rst_n) begin
       tile_a_ren <= '0;
       read_address <= '0;
+      issued <= '0;
+      take_bank <= '0;
+      take_half <= 1'b0;
       left <= '0;
       right <= '0;
     end else begin
       tile_a_ren <= issue ? TILE_BANKS'(1) << bank_of(issue_position) : '0;
       read_address <= {issue_position[11:6], issue_position[5:3]};
+      issued <= {issued[TILE_READ_LATENCY-2:0], issue, issue_fit[0], issue_fit[1], issue_side};
+      take_bank <= '0;
+      if (take_next[3]) begin
+        take_bank <= TILE_BANKS'(1) << (best_update[take_next[2]] && !finish ? bank_moved : bank_kept);
+      end
+      take_half <= take_next[2];
       left <= right;
-      right <= take_value;
+      right <= take_half ? take_word[15:0] : take_word[31:16];
     end
   end
 
@@ -283,9 +377,6 @@ module cbs_peak
   assign tile_b_mask = '0;
 
   // PARABOLIC FIT
-  logic [2:0] at_terms;
-  logic [2:0] at_fit_load;
-  logic [2:0] at_fit_result;
   logic signed [15:0] centre;
   logic slope_negative;
   logic [15:0] slope_magnitude;
@@ -300,9 +391,6 @@ module cbs_peak
   logic [5:0] peak_position;
   logic signed [12:0] offset;
 
-  assign at_terms = stage(running, count, FIT_TERMS);
-  assign at_fit_load = stage(running, count, FIT_LOAD);
-  assign at_fit_result = stage(running, count, FIT_RESULT);
   assign centre = best_value[at_terms[0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -360,22 +448,10 @@ module cbs_peak
   // SCALING AND WEIGHTING
   // One multiplier takes the offset times the box size, then that shift
   // times the weight in two slices of eight bits.
-  logic [2:0] at_weight_low;
-  logic [2:0] at_weight_high;
-  logic [2:0] at_add_low;
-  logic [2:0] at_add_high;
   logic signed [19:0] operand;
   logic [7:0] factor;
   logic signed [28:0] product;
   logic [6:0] box;
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulate_base;
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulate_addend;
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
-
-  assign at_weight_low = stage(running, count, WEIGHT_LOW);
-  assign at_weight_high = stage(running, count, WEIGHT_HIGH);
-  assign at_add_low = stage(running, count, ADD_LOW);
-  assign at_add_high = stage(running, count, ADD_HIGH);
 
   always_comb begin
     case (at_fit_result[1:0])
@@ -407,65 +483,126 @@ module cbs_peak
     end
   end
 
-  // The perforation fit of an axis starts its sum, the picture fit adds to it
-  assign accumulate_base = at_add_low[2] && !at_add_low[0] ? '0 : accumulator;
-  assign accumulate_addend = at_add_high[2] ? ACCUMULATOR_WIDTH'(product) <<< 8 : ACCUMULATOR_WIDTH'(product);
+  // The sum is added in two halves of 18 bits. The upper half follows a
+  // cycle later with the carry of the lower one, so the sum of an axis is
+  // complete one cycle after its last slice. The perforation fit of an axis
+  // starts the sum, the picture fit adds to it.
+  logic [SUM_WIDTH-1:0] addend;
+  logic [SPLIT-1:0] sum_low;
+  logic [SUM_WIDTH-SPLIT-1:0] sum_high;
+  logic [SUM_WIDTH-SPLIT-1:0] upper_addend;
+  logic low_carry;
+  logic upper_add;
+  logic upper_keep;
+  logic signed [SUM_WIDTH-1:0] total;
 
-  // WEIGHTED MEAN
-  logic at_magnitude;
-  logic mean_start;
-  logic mean_start_y;
-  logic [1:0] mean_negative;
-  logic [MEAN_WIDTH-1:0] mean_quotient;
-  logic signed [MEAN_WIDTH:0] mean_signed;
-  logic signed [MEAN_WIDTH:0] mean_hold;
-  logic signed [MEAN_WIDTH:0] mean_x;
-  logic signed [MEAN_WIDTH:0] mean_y;
-  logic no_estimate_next;
+  assign addend = at_add_high ? SUM_WIDTH'(product) <<< 8 : SUM_WIDTH'(product);
+  assign total = {sum_high, sum_low};
 
-  assign at_magnitude = running && (count == 7'(MAGNITUDE_X) || count == 7'(MAGNITUDE_Y));
-  assign mean_start_y = running && count == 7'(MEAN_LOAD_Y);
-  assign mean_start = mean_start_y || (running && count == 7'(MEAN_LOAD_X));
-
-  // The y sum starts after the x sum has been loaded into the divider, so
-  // one accumulator serves both axes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
+      sum_low <= '0;
+      sum_high <= '0;
+      upper_addend <= '0;
+      low_carry <= 1'b0;
+      upper_add <= 1'b0;
+      upper_keep <= 1'b0;
+    end else begin
+      upper_add <= at_add;
+      if (at_add) begin
+        {low_carry, sum_low} <= (SPLIT + 1)'(at_add_keep ? sum_low : '0) + (SPLIT + 1)'(addend[SPLIT-1:0]);
+        upper_addend <= addend[SUM_WIDTH-1:SPLIT];
+        upper_keep <= at_add_keep;
+      end
+      if (upper_add) begin
+        sum_high <= (upper_keep ? sum_high : '0) + upper_addend + (SUM_WIDTH - SPLIT)'(low_carry);
+      end
+    end
+  end
+
+  // WEIGHTED MEAN
+  // The numerator 2 |S| + W is T + W + n, with n the sign of the sum S and
+  // T = 2 S inverted when n is set. Its upper part is T's with the carry of
+  // the low seventeen bits, so both upper values are ready early and the
+  // divider start only selects. The y weights are taken a cycle before the
+  // y start, which is the weight sum that the start cycle reads.
+  logic [SUM_WIDTH-1:0] doubled;
+  logic [SUM_WIDTH-LOW_NUMERATOR-1:0] upper_plus_one;
+  logic [15:0] weight_sum_x;
+  logic [15:0] addend_first;
+  logic [15:0] addend_second;
+  logic [LOW_NUMERATOR:0] numerator_low;
+  logic [SUM_WIDTH-1:0] numerator;
+  logic [1:0] mean_negative;
+  logic [MEAN_WIDTH-1:0] mean_quotient_x;
+  logic [MEAN_WIDTH-1:0] mean_quotient_y;
+  logic signed [MEAN_WIDTH:0] mean_signed_x;
+  logic signed [MEAN_WIDTH:0] mean_signed_y;
+  logic no_estimate_next;
+
+  assign doubled = {total[SUM_WIDTH-2:0], 1'b0} ^ {SUM_WIDTH{total[SUM_WIDTH-1]}};
+  assign addend_first = at_low_numerator_y ? 16'(weight[0]) : weight_sum;
+  assign addend_second = at_low_numerator_y ? 16'(weight[1]) : 16'd0;
+  assign numerator = {numerator_low[LOW_NUMERATOR] ? upper_plus_one : doubled[SUM_WIDTH-1:LOW_NUMERATOR],
+      numerator_low[LOW_NUMERATOR-1:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_plus_one <= '0;
+      weight_sum_x <= '0;
+      numerator_low <= '0;
       mean_negative <= '0;
     end else begin
-      if (at_add_low[2] || at_add_high[2]) begin
-        accumulator <= accumulate_base + accumulate_addend;
+      if (at_increment) begin
+        upper_plus_one <= doubled[SUM_WIDTH-1:LOW_NUMERATOR] + 1'b1;
+        mean_negative[at_increment_y] <= total[SUM_WIDTH-1];
       end
-      if (at_magnitude) begin
-        mean_negative[count == 7'(MAGNITUDE_Y)] <= accumulator < 0;
-        if (accumulator < 0) begin
-          accumulator <= -accumulator;
-        end
+      if (at_mean_load_x) begin
+        weight_sum_x <= weight_sum;
+      end
+      if (at_low_numerator) begin
+        numerator_low <= (LOW_NUMERATOR + 1)'(doubled[LOW_NUMERATOR-1:0]) + (LOW_NUMERATOR + 1)'(addend_first)
+            + (LOW_NUMERATOR + 1)'(addend_second) + (LOW_NUMERATOR + 1)'(total[SUM_WIDTH-1]);
       end
     end
   end
 
   cbs_divider #(
-    .NUMERATOR_WIDTH(ACCUMULATOR_WIDTH),
+    .NUMERATOR_WIDTH(SUM_WIDTH),
     .DENOMINATOR_WIDTH(17),
     .QUOTIENT_WIDTH(MEAN_WIDTH)
-  ) u_mean_divider (
+  ) u_mean_x_divider (
     .clk,
     .rst_n,
-    .start(mean_start),
-    .numerator({accumulator[ACCUMULATOR_WIDTH-2:0], 1'b0} + ACCUMULATOR_WIDTH'(weight_sum)),
-    .denominator({weight_sum, 1'b0}),
-    .quotient(mean_quotient)
+    .start(at_mean_start_x),
+    .numerator(numerator),
+    .denominator({weight_sum_x, 1'b0}),
+    .quotient(mean_quotient_x)
   );
 
-  assign mean_signed = mean_negative[finish] ? -(MEAN_WIDTH + 1)'(mean_quotient) : (MEAN_WIDTH + 1)'(mean_quotient);
+  cbs_divider #(
+    .NUMERATOR_WIDTH(SUM_WIDTH),
+    .DENOMINATOR_WIDTH(17),
+    .QUOTIENT_WIDTH(MEAN_WIDTH)
+  ) u_mean_y_divider (
+    .clk,
+    .rst_n,
+    .start(at_mean_start_y),
+    .numerator(numerator),
+    .denominator({weight_sum, 1'b0}),
+    .quotient(mean_quotient_y)
+  );
+
+  assign mean_signed_x = mean_negative[0] ? -(MEAN_WIDTH + 1)'(mean_quotient_x) : (MEAN_WIDTH + 1)'(mean_quotient_x);
+  assign mean_signed_y = mean_negative[1] ? -(MEAN_WIDTH + 1)'(mean_quotient_y) : (MEAN_WIDTH + 1)'(mean_quotient_y);
   assign no_estimate_next = !have_previous || counts == 2'b00;
 
   // OUTPUTS
+  logic signed [MEAN_WIDTH:0] mean_x;
+  logic signed [MEAN_WIDTH:0] mean_y;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mean_hold <= '0;
       mean_x <= '0;
       mean_y <= '0;
       estimate_valid <= 1'b0;
@@ -474,12 +611,9 @@ module cbs_peak
       height_pic <= '0;
     end else begin
       estimate_valid <= finish;
-      if (mean_start_y) begin
-        mean_hold <= mean_signed;
-      end
       if (finish) begin
-        mean_x <= no_estimate_next ? '0 : mean_hold;
-        mean_y <= no_estimate_next ? '0 : mean_signed;
+        mean_x <= no_estimate_next ? '0 : mean_signed_x;
+        mean_y <= no_estimate_next ? '0 : mean_signed_y;
         no_estimate <= no_estimate_next;
         height_perf <= best_value[0];
         height_pic <= best_value[1];

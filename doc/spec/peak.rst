@@ -160,10 +160,11 @@ The four fits run in the order perforation x, picture x, perforation y,
 picture y, one every 7 cycles. A fit issues its two reads, takes the data,
 forms N and D, runs the divider and forms the offset. One multiplier then
 takes the offset times the box size and that shift times the weight in two
-8-bit slices, and an accumulator adds the two surfaces of an axis. The x sum
-is complete after the picture x fit and goes into a second ``cbs_divider``
-(36-bit numerator, 17-bit denominator, 19 quotient bits) while the y fits run.
-The y sum follows when the divider is free.
+8-bit slices, and an accumulator adds the two surfaces of an axis. Each axis
+has its own ``cbs_divider`` (36-bit numerator, 17-bit denominator, 19 quotient
+bits) for the mean. The x sum is complete after the picture x fit and divides
+while the y fits run. The y sum divides on the other divider, which finishes
+in the cycle before ``estimate_valid``.
 
 ``estimate_valid`` rises 71 cycles after ``start`` when the tracker is empty
 at ``start``, and at most two cycles later when ``start`` comes with the last
@@ -181,6 +182,17 @@ flip-flops, and the worst setup slack was +0.93 ns. About 1,060 of the cells
 are buffers on the constant port-B outputs and the eight copies of the read
 address, which do not survive in the top. The multiplier (about 900 cells)
 and the two dividers (about 600) are the largest blocks of logic.
+
+After the first placement of the block we shortened the longest paths without
+moving any port event by a cycle. Every stage flag is decoded from the next
+count and registered. The bank of each take is picked a cycle early, for the
+best position and for the tracker's candidate, and the best's update decides
+between them. The weighted sum is added in two halves of 18 bits, the upper
+one a cycle later. The upper part of the numerator 2 |S| + W is prepared for
+both carries of its lower 17 bits, so the divider start only selects. A
+synthesis of the unit alone (slow corner, no wires) puts the worst path, the
+multiplier, at +1.84 ns against -3.34 ns before, with 5,513 cells against
+4,773.
 
 Ports
 ~~~~~
