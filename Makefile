@@ -54,14 +54,14 @@ clock-check:
 	  CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode CORNER=$$corner \
 	  $(if $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef),CLOCK_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef) \
 	  REPORT=$(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.rpt \
-	  openroad -no_splash -exit flow/clock_check.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log 2>&1 || status=1; \
+	  openroad -threads 2 -no_splash -exit flow/clock_check.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 issue-loop:
 	LOOP_ODB=$(RESULTS)/$(CLOCK_STAGE).odb REPORT=$(CLOCK_REPORTS)/$(CLOCK_STAGE)_issue_loop.rpt \
 	  $(if $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef),LOOP_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef) \
-	  openroad -no_splash -exit flow/issue_loop.tcl
+	  openroad -threads 2 -no_splash -exit flow/issue_loop.tcl
 	cat $(CLOCK_REPORTS)/$(CLOCK_STAGE)_issue_loop.rpt
 
 # Layout and congestion pictures of the placed block, reduced to 64 colours for runs/.

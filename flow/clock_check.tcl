@@ -32,6 +32,13 @@ report_sram_clocks $file
 puts $file ""
 report_clock_slew $file
 close $file
+
+# WORST PATHS
+report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $::env(REPORT).setup
+report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $::env(REPORT).hold
+report_worst_slack -max -digits 3 >> $::env(REPORT).setup
+report_worst_slack -min -digits 3 >> $::env(REPORT).hold
+
 if {$over} {
   puts "CLOCK CHECK FAIL: $over leaves over their fanout limit"
   exit 1

@@ -131,6 +131,77 @@ took 2,150 buffers. The worst setup path after the tree is a reset recovery,
 through the reset buffering that placement built before the clock had any
 latency.
 
+Worst paths after the tree
+--------------------------
+
+``make clock-check CLOCK_STAGE=4_cts`` times each mode and corner in a session of
+its own, with the committed SDC and estimated wires. The worst path of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Worst setup path
+     - Hold (ns)
+     - Worst hold path
+   * - func
+     - slow
+     - -2.615
+     - ``u_cross_power.count[0]`` to ``u_perforation_product.re_re_low[6]``
+     - +0.108
+     - ``u_tile_bank_7.b_wdata_q[20]`` to T7
+   * - func
+     - typ
+     - +1.226
+     - the same
+     - +0.110
+     - ``u_tile_bank_4.b_addr_q[5]`` to T4
+   * - func
+     - fast
+     - +3.306
+     - ``m_warp_tdata[7]`` to its port
+     - +0.092
+     - ``s_axil_wdata[15]`` to ``u_axil.wdata_q[15]``
+   * - shift, capture
+     - slow
+     - -0.966
+     - ``rst_n`` to ``u_warp.horizontal_delay[15]`` (8.51 ns bound)
+     - +0.108
+     - as in func
+   * - shift, capture
+     - typ
+     - +2.494
+     - the same
+     - +0.110
+     - as in func
+   * - shift, capture
+     - fast
+     - +4.543
+     - the same
+     - +0.092
+     - as in func
+
+In func the reset recovery from ``u_clk_reset_sync.stage_2`` to
+``u_warp.horizontal_delay[14]`` fails by 2.07 ns as well. Both reset misses come
+from the reset buffering that placement built. It is a chain of
+``sg13g2_buf_1`` with up to 8 loads each and 1 to 1.7 ns of slew, and the test
+modes time it from the pin against the 8.51 ns bound:
+
+::
+
+   fanout11481/X      6    0.348    1.091    1.118    3.961 ^ (sg13g2_buf_2)
+   fanout11318/X      5    0.269    1.687    1.767    5.728 ^ (sg13g2_buf_1)
+   fanout11305/X      8    0.121    0.766    1.082    6.810 ^ (sg13g2_buf_1)
+   ...
+   u_warp.horizontal_delay[15]$_DFF_PN0_/RESET_B                9.131 ^
+   max_delay 8.510
+
+The light setup repair does not reach these paths. The next pass should
+rebuild the reset trees of both clocks with strong buffers after the clock
+tree, ahead of hold repair.
+
 Global route
 ------------
 
@@ -169,7 +240,7 @@ three rounds.
 
 The map shows where the router overflowed after its first 5 rip-up passes
 (5,383 gcells, red), drawn by ``flow/congestion_map.tcl`` from the router's
-report. Nearly all lie over T1 and T3 in the north arm and over T4, T5 and P2
+report. Nearly all lie over T1 and T3 in the north arm and over P2 and T4
 in the south, where only Metal5 crosses a bank and nets that run north to south
 must find a way round. They had fallen to 152 after 10 passes and 7 after 15.
 
