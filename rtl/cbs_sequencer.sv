@@ -33,7 +33,7 @@ module cbs_sequencer
   input  logic        corr_waiting,     // m_corr_tvalid
 
   // BANKS AND CLOCKS
-  output owner_t      owner,
+  output owner_t      owner_next,       // bank owner from the next edge on
   output logic        capture_clock_enable,
   output logic        transform_clock_enable,
   output logic        cross_power_clock_enable,
@@ -75,9 +75,17 @@ module cbs_sequencer
   logic   started;
 
   // ARMING
-  // arm takes the enable through a register, as the capture clock enable
-  // does, so the capture is clocked at every edge at which it is armed.
-  assign arm = enable_seen & (phase == PHASE_IDLE);
+  // arm is a register of its own, loaded with the next idle step and the enable
+  // as the capture clock enable is, so the capture is clocked at every edge at
+  // which it is armed. It reaches the capture without the step decode in front.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      arm <= 1'b0;
+    end else begin
+      arm <= ctrl_enable & (phase_next == PHASE_IDLE);
+    end
+  end
+
   assign accept = frame_start & arm;
 
   // PHASE ORDER
@@ -176,7 +184,22 @@ module cbs_sequencer
     end
   end
 
-  // OWNER AND CLOCK ENABLES
+  // OWNER SELECT
+  // The top keeps a copy of the owner beside every tile bank, so owner_next
+  // crosses the die. It is decoded from the step and the done inputs only, to
+  // keep the frame start path off those wires.
+  always_comb begin
+    case (phase)
+      PHASE_CAPTURE: owner_next = capture_done ? OWNER_TRANSFORM : OWNER_CAPTURE;
+      PHASE_FORWARD: owner_next = (started && unit_done) ? OWNER_CROSS_POWER : OWNER_TRANSFORM;
+      PHASE_CROSS_POWER: owner_next = (started && unit_done) ? OWNER_TRANSFORM : OWNER_CROSS_POWER;
+      PHASE_INVERSE: owner_next = (started && unit_done) ? OWNER_PEAK : OWNER_TRANSFORM;
+      PHASE_PEAK: owner_next = (started && unit_done) ? OWNER_CAPTURE : OWNER_PEAK;
+      default: owner_next = OWNER_CAPTURE;
+    endcase
+  end
+
+  // CLOCK ENABLES
   // A unit keeps its clock through the start gap after its own phase ends,
   // so that its last requests reach the bank wrappers on its gated clock.
   // The enables reset to 1 so that every unit is clocked while in reset.
@@ -216,7 +239,6 @@ module cbs_sequencer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       phase_before <= PHASE_IDLE;
-      owner <= OWNER_CAPTURE;
       transform_inverse <= 1'b0;
       capture_clock_enable <= 1'b1;
       transform_clock_enable <= 1'b1;
@@ -225,13 +247,6 @@ module cbs_sequencer
       smoother_clock_enable <= 1'b1;
     end else begin
       phase_before <= phase_left;
-      case (phase_next)
-        PHASE_FORWARD: owner <= OWNER_TRANSFORM;
-        PHASE_INVERSE: owner <= OWNER_TRANSFORM;
-        PHASE_CROSS_POWER: owner <= OWNER_CROSS_POWER;
-        PHASE_PEAK: owner <= OWNER_PEAK;
-        default: owner <= OWNER_CAPTURE;
-      endcase
       transform_inverse <= phase_next == PHASE_INVERSE;
       capture_clock_enable <= (ctrl_enable & (phase_next == PHASE_IDLE)) | capture_phase(phase_next)
                               | (capture_phase(phase_left) & in_gap);

@@ -190,7 +190,7 @@ module crossbeam_stab
   );
 
   // SEQUENCER
-  owner_t      owner;
+  owner_t      owner_next;
   logic        arm;
   logic        capture_last_pixel;
   logic        capture_done;
@@ -237,7 +237,7 @@ module crossbeam_stab
     .smoother_start           (smoother_start),
     .corr_valid               (corr_valid),
     .corr_waiting             (m_corr_tvalid),
-    .owner                    (owner),
+    .owner_next               (owner_next),
     .capture_clock_enable     (capture_clock_enable),
     .transform_clock_enable   (transform_clock_enable),
     .cross_power_clock_enable (cross_power_clock_enable),
@@ -364,45 +364,61 @@ module crossbeam_stab
   bank_data_t tile_b_rdata;
 
   // BANK PORT MULTIPLEXERS
-  always_comb begin
-    case (owner)
-      OWNER_TRANSFORM: begin
-        tile_a_ren = transform_a_ren;
-        tile_a_addr = transform_a_addr;
-        tile_b_ren = transform_b_ren;
-        tile_b_wen = transform_b_wen;
-        tile_b_addr = transform_b_addr;
-        tile_b_wdata = transform_b_wdata;
-        tile_b_mask = transform_b_mask;
+  // Each bank has its own registered copy of the owner, placed beside it, so
+  // the select reaches no more than one bank's multiplexers. keep stops
+  // synthesis from merging the eight copies back into one register.
+  owner_t [TILE_BANKS-1:0] bank_owner;
+
+  for (genvar bank = 0; bank < TILE_BANKS; bank++) begin : g_bank_select
+    (* keep *)
+    always_ff @(posedge clk or negedge clk_reset_n) begin
+      if (!clk_reset_n) begin
+        bank_owner[bank] <= OWNER_CAPTURE;
+      end else begin
+        bank_owner[bank] <= owner_next;
       end
-      OWNER_CROSS_POWER: begin
-        tile_a_ren = cross_power_a_ren;
-        tile_a_addr = cross_power_a_addr;
-        tile_b_ren = cross_power_b_ren;
-        tile_b_wen = cross_power_b_wen;
-        tile_b_addr = cross_power_b_addr;
-        tile_b_wdata = cross_power_b_wdata;
-        tile_b_mask = cross_power_b_mask;
-      end
-      OWNER_PEAK: begin
-        tile_a_ren = peak_a_ren;
-        tile_a_addr = peak_a_addr;
-        tile_b_ren = peak_b_ren;
-        tile_b_wen = peak_b_wen;
-        tile_b_addr = peak_b_addr;
-        tile_b_wdata = peak_b_wdata;
-        tile_b_mask = peak_b_mask;
-      end
-      default: begin
-        tile_a_ren = capture_a_ren;
-        tile_a_addr = capture_a_addr;
-        tile_b_ren = capture_b_ren;
-        tile_b_wen = capture_b_wen;
-        tile_b_addr = capture_b_addr;
-        tile_b_wdata = capture_b_wdata;
-        tile_b_mask = capture_b_mask;
-      end
-    endcase
+    end
+
+    always_comb begin
+      case (bank_owner[bank])
+        OWNER_TRANSFORM: begin
+          tile_a_ren[bank] = transform_a_ren[bank];
+          tile_a_addr[bank] = transform_a_addr[bank];
+          tile_b_ren[bank] = transform_b_ren[bank];
+          tile_b_wen[bank] = transform_b_wen[bank];
+          tile_b_addr[bank] = transform_b_addr[bank];
+          tile_b_wdata[bank] = transform_b_wdata[bank];
+          tile_b_mask[bank] = transform_b_mask[bank];
+        end
+        OWNER_CROSS_POWER: begin
+          tile_a_ren[bank] = cross_power_a_ren[bank];
+          tile_a_addr[bank] = cross_power_a_addr[bank];
+          tile_b_ren[bank] = cross_power_b_ren[bank];
+          tile_b_wen[bank] = cross_power_b_wen[bank];
+          tile_b_addr[bank] = cross_power_b_addr[bank];
+          tile_b_wdata[bank] = cross_power_b_wdata[bank];
+          tile_b_mask[bank] = cross_power_b_mask[bank];
+        end
+        OWNER_PEAK: begin
+          tile_a_ren[bank] = peak_a_ren[bank];
+          tile_a_addr[bank] = peak_a_addr[bank];
+          tile_b_ren[bank] = peak_b_ren[bank];
+          tile_b_wen[bank] = peak_b_wen[bank];
+          tile_b_addr[bank] = peak_b_addr[bank];
+          tile_b_wdata[bank] = peak_b_wdata[bank];
+          tile_b_mask[bank] = peak_b_mask[bank];
+        end
+        default: begin
+          tile_a_ren[bank] = capture_a_ren[bank];
+          tile_a_addr[bank] = capture_a_addr[bank];
+          tile_b_ren[bank] = capture_b_ren[bank];
+          tile_b_wen[bank] = capture_b_wen[bank];
+          tile_b_addr[bank] = capture_b_addr[bank];
+          tile_b_wdata[bank] = capture_b_wdata[bank];
+          tile_b_mask[bank] = capture_b_mask[bank];
+        end
+      endcase
+    end
   end
 
   // TILE BANKS

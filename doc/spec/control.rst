@@ -175,7 +175,9 @@ cycles after the previous unit's ``done``.
      - ``m_corr_tvalid`` low, that is, the beat was taken
 
 ``arm`` is 1 in the idle step while the registered copy of ``CTRL.ENABLE`` is
-1. The sequencer decides acceptance itself from the same port register and
+1. It is a flip-flop of its own, loaded from ``CTRL.ENABLE`` and the next
+step, so it reaches the capture's acceptance logic with no gate in front. The
+sequencer decides acceptance itself from the same port register and
 ``arm`` that the capture uses, so a frame start is either accepted by both or
 skipped (``IRQ_STATUS.OVERRUN``) and never both. The capture's
 ``frame_accepted`` and ``frame_splice`` outputs are therefore not read.
@@ -200,16 +202,28 @@ which reads them long after the capture has latched its own copy.
 Tile bank ownership
 ~~~~~~~~~~~~~~~~~~~
 
-Every client drives a full request bundle for all eight banks, and
-``owner`` (a ``cbs_pkg::owner_t`` register in the sequencer) selects one
-bundle in a 4-to-1 multiplexer per bank. The multiplexer sits between the
-client's request register and the wrapper's input register, so it adds two
-gate levels and no cycle. Read data of both ports go from each wrapper's
-output register to every client. ``owner`` changes on the edge after a
-``done``, and ``done`` comes only once the last request of the step has left
-the client's register, so the last write reaches the wrapper under the old
-owner. The five-cycle start gap puts the next client's first read after that
-write has reached the macro.
+Every client drives a full request bundle for all eight banks, and a 4-to-1
+multiplexer per bank selects one bundle by the bank owner
+(``cbs_pkg::owner_t``). The multiplexer sits between the client's request
+register and the wrapper's input register, so it adds two gate levels and no
+cycle. Read data of both ports go from each wrapper's output register to every
+client.
+
+The sequencer gives ``owner_next``, the owner from the next edge on, and the
+top registers it once per bank (``bank_owner[0]`` to ``bank_owner[7]``). Each
+copy is placed beside its bank and drives only that bank's multiplexers. The
+first placement had a single owner register driving the multiplexers of all
+eight banks across the die, which left that path at -0.35 ns. The copies carry
+``keep``, since synthesis would otherwise merge registers with the same input.
+``owner_next`` is decoded from the step register, ``started`` and the units'
+``done`` inputs, and not from the frame start, so the wires to the copies start
+at registers near the sequencer.
+
+Every copy holds the same value in every cycle. The owner changes on the edge
+after a ``done``, and ``done`` comes only once the last request of the step
+has left the client's register, so the last write reaches the wrapper under
+the old owner. The five-cycle start gap puts the next client's first read
+after that write has reached the macro.
 
 Memories
 ~~~~~~~~
@@ -283,3 +297,33 @@ and that run must fail.
        port timing, the estimate of a known shift, an overrun, the warp
        clock stopping when idle, warp output line counts, and the first
        ``s_ana`` beat that counts after ``rst_n``
+
+``tests/formal/control/run.sh`` checks the top's own logic against a reference
+copy of the control RTL (``snapshot.py`` makes it from a commit, with the
+suffix ``_reference`` on every module). The units, the SRAM macros and the
+clock gate cell are replaced by stand-ins with ports only, so both copies get
+the same free outputs from them, and every top output and every stand-in input
+is compared in every cycle. It is a bounded check from reset with free inputs
+(SBY, ``abc bmc3``, 30 cycles), and the same script runs it on a copy whose
+bank 7 keeps the transform through the peak step, which must fail. With
+multiclock off, ``axil_clk`` is tied to ``clk`` in the miter, so registers of
+both domains step on every cycle of the check. The restructure touched no
+``axil_clk`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Change against the reference
+     - Check
+     - Result
+   * - owner copies per bank, ``owner_next``, registered ``arm``
+     - ``equal``, 30 cycles
+     - pass, 35 min
+   * - same, bank 7 broken
+     - ``broken``
+     - fails at step 24, on a stand-in input
+   * - owner copies per bank, ``owner_next``, registered ``arm``
+     - ``tests/trace/compare_ports.sh`` against the version before
+     - port traces identical in all 6 testbench runs
+

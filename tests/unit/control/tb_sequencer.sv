@@ -32,7 +32,7 @@ module tb_sequencer;
   logic        smoother_start;
   logic        corr_valid = 1'b0;
   logic        corr_waiting = 1'b0;
-  owner_t      owner;
+  owner_t      owner_next;
   logic        capture_clock_enable;
   logic        transform_clock_enable;
   logic        cross_power_clock_enable;
@@ -67,7 +67,7 @@ module tb_sequencer;
     .smoother_start           (smoother_start),
     .corr_valid               (corr_valid),
     .corr_waiting             (corr_waiting),
-    .owner                    (owner),
+    .owner_next               (owner_next),
     .capture_clock_enable     (capture_clock_enable),
     .transform_clock_enable   (transform_clock_enable),
     .cross_power_clock_enable (cross_power_clock_enable),
@@ -80,6 +80,19 @@ module tb_sequencer;
     .frame_is_splice          (frame_is_splice),
     .latency                  (latency)
   );
+
+  // OWNER COPY
+  // The top registers owner_next beside each tile bank. The bench keeps one
+  // such copy and checks it.
+  owner_t owner;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      owner <= OWNER_CAPTURE;
+    end else begin
+      owner <= owner_next;
+    end
+  end
 
   // CHECKS
   string broken;
