@@ -72,12 +72,15 @@ pictures:
 	  openroad -gui -no_splash -exit flow/picture.tcl
 	for picture in $(PICTURES)/placed_*.png; do convert $$picture -colors 64 $$picture; done
 
+# The routed layout, and the global router's overflow after its fifth rip-up pass.
 routed-pictures:
 	mkdir -p $(PICTURES)
-	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PREFIX=$(PICTURES)/routed PICTURE_CONGESTION=1 \
-	  FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PREFIX=$(PICTURES)/routed QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/picture_routed.tcl
-	for picture in $(PICTURES)/routed_*.png; do convert $$picture -colors 64 $$picture; done
+	convert $(PICTURES)/routed_layout.png -colors 64 $(PICTURES)/routed_layout.png
+	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb PICTURE=$(PICTURES)/grt_overflow_pass5.png \
+	  CONGESTION_REPORT=$(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)/congestion-5.rpt \
+	  openroad -no_splash -exit flow/congestion_map.tcl
 
 clean-flow:
 	$(ORFS) clean_all

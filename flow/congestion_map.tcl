@@ -1,5 +1,6 @@
 # Overflowing gcells of one global-route report drawn over the outline and the macros,
 # as an ImageMagick draw file for PICTURE (a PNG). Scale: 4 um a pixel.
+read_db $::env(CONGESTION_ODB)
 set block [ord::get_db_block]
 set scale 4.0
 set die [$block getDieArea]

@@ -16,17 +16,3 @@ gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width 700 ${prefix}_layout.png
-
-# CONGESTION
-# The global router's usage needs its guides, which the database does not keep, so the
-# nets are routed again here without changing the database on disk.
-if {[info exists ::env(PICTURE_CONGESTION)]} {
-  source $::env(FLOW_DIR)/fastroute.tcl
-  global_route -allow_congestion
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Instances/Macro" visible true
-  gui::set_heatmap Routing ShowLegend 1
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -area $area -width 700 ${prefix}_congestion.png
-}

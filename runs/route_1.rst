@@ -266,5 +266,16 @@ finer than the drop needs. sign-off's drop analysis has not run yet.
 Not done or not checked
 -----------------------
 
-- Setup is missed by 2.62 ns after the tree, in the cross-power products and
-  the reset recovery paths.
+- Setup is missed by 2.62 ns after the tree, in the cross-power products, and
+  the reset trees miss by 0.97 ns (test modes) and 2.07 ns (func recovery).
+- Eight of the sixteen SRAMs are clocked less than 0.3 ns ahead of their
+  registers, six of them late.
+- 15 clock pins have more than 150 ps of slew at the typical corner.
+- A routed ECO stage is not written yet. It would read the routed database and
+  sign-off's parasitics for each corner, remove the fill, open an incremental
+  global route, make its edits (reset buffers, repair_design, hold buffers by
+  ``insert_buffer -load_pins``), legalise with the unchanged cells locked,
+  destroy the wires of every net whose pins changed or moved, close the
+  incremental route, run the detailed router and antenna repair again, fill
+  and ``global_connect``, and write the result as ``6_1_fill.odb`` of a new
+  ``FLOW_VARIANT`` for ``make do-6_report do-gds``.
