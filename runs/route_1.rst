@@ -246,6 +246,25 @@ must find a way round. They had fallen to 152 after 10 passes and 7 after 15.
 
 .. image:: route_1_congestion.png
 
+Detailed route
+--------------
+
+The detailed router runs its own pin access first (4.8 minutes on eight
+threads). Its violations by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min)
+   * - 0
+     - 26,220
+     - 10
+   * - 1
+     - 7,184
+     - 9.5
+
 Supply drop budget
 ------------------
 
