@@ -282,7 +282,7 @@ The check then catches 25 of 30 over all modules, one short of its bar, and
 passes in control logic. The five survivors only hold a bank read enable at 1
 for reads that nothing uses, disable the issue-loop hazard compare that the
 stage-major schedule never needs, or widen the smoother's accumulate window
-past its last product. No run shows them at a port, and ``tb/pending`` lists
+past its last product. No run shows them at a port, and ``signoff/pending`` lists
 them.
 
 Not covered

@@ -33,7 +33,7 @@ the placed design does not yet meet the clock.
   every RTL unit, top-level testbench with six runs passing on the RTL, the
   L floorplan, macro placement, pins, grid, scan stitching and placement.
 - Open: setup timing at placement, the clock tree, routing, GDS and the full
-  sign-off. Every miss stands in `signoff/pending` and `tb/pending` with its
+  sign-off. Every miss stands in `signoff/pending` with its
   figure and cause.
 
 ## Tests
