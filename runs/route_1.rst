@@ -264,7 +264,25 @@ threads). Its violations by pass:
    * - 1
      - 7,184
      - 9.5
+   * - 2
+     - 6,448
+     - 8
+   * - 3
+     - 208
+     - 
+   * - 4
+     - 3
+     - 
+   * - 5, 6 (guide and stubborn tiles)
+     - 3, then 0
+     - 
 
+The first route took 32 minutes and ended clean. ``check_antennas`` then found
+25 violations. The first round of antenna repair added 30 diodes and routed
+again to 290, 27, 19 and 0 violations in about 10 minutes, and left one
+antenna, which the second round took with one more diode. The session ended
+during the second round's route, so there is no routed database, GDS or
+sign-off run from this pass.
 Supply drop budget
 ------------------
 
@@ -290,6 +308,8 @@ Not done or not checked
 - Eight of the sixteen SRAMs are clocked less than 0.3 ns ahead of their
   registers, six of them late.
 - 15 clock pins have more than 150 ps of slew at the typical corner.
+- The second antenna round, fill, the final report, the GDS and the sign-off
+  run are not reached. ``make route final gds`` restarts from the global route.
 - A routed ECO stage is not written yet. It would read the routed database and
   sign-off's parasitics for each corner, remove the fill, open an incremental
   global route, make its edits (reset buffers, repair_design, hold buffers by

@@ -90,5 +90,13 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 0
      - not routed
      - 
+   * - Route 1, detailed route
+     - detailed route, second antenna round not finished
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers before the last diode
+     - 
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
