@@ -445,7 +445,8 @@ resets).
      - ``PERF_BOX``
      - RW
      - 0x00000101
-     - [6:0] ``WIDTH``, [14:8] ``HEIGHT`` of one box, 1 to 64
+     - [6:0] ``WIDTH``, [14:8] ``HEIGHT`` of one box, taken as
+       ((field - 1) mod 64) + 1 pixels
    * - 0x028
      - ``PIC_ORIGIN``
      - RW
@@ -559,9 +560,12 @@ Field rules
   accepted.
 - ``IRQ_STATUS.CORRECTION`` is set when ``m_corr_tvalid`` rises, and
   ``IRQ_STATUS.OVERRUN`` when a frame start is skipped.
-- ``PERF_BOX`` and ``PIC_BOX`` fields must be 1 to 64. Both regions and both
-  box sizes are latched at each accepted frame start, for the capture and for
-  the peak step, so a write during a frame takes effect from the next one.
+- A ``PERF_BOX`` or ``PIC_BOX`` field gives a box of ((field - 1) mod 64) + 1
+  pixels. Only bits 5:0 count, so 1 to 64 are taken as they are, 0 gives 64
+  and 65 gives 1. The capture and the peak step use the same size, and the
+  fields read back as written. Both regions and both box sizes are latched at
+  each accepted frame start, for the capture and for the peak step, so a
+  write during a frame takes effect from the next one.
 - ``PEAK_THRESHOLD`` and ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` are read when
   the peak and smoother steps run. The smoother coefficients are those of the
   smoother section for its default natural frequency.

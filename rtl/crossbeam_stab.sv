@@ -305,10 +305,16 @@ module crossbeam_stab
   // FRAME SETTINGS
   // The peak step reads the box sizes long after the capture took them, so
   // they are held from the accepted frame start as the capture holds its own.
+  // They are held as the sizes that the capture uses, ((field - 1) mod 64) + 1,
+  // so a field of 0 gives 64 and one of 65 gives 1.
   logic [6:0] frame_perf_box_width;
   logic [6:0] frame_perf_box_height;
   logic [6:0] frame_pic_box_width;
   logic [6:0] frame_pic_box_height;
+
+  function automatic logic [6:0] box_size(input logic [6:0] field);
+    return (field[5:0] == 6'd0) ? 7'd64 : {1'b0, field[5:0]};
+  endfunction
 
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
@@ -317,10 +323,10 @@ module crossbeam_stab
       frame_pic_box_width <= 7'd1;
       frame_pic_box_height <= 7'd1;
     end else if (accept_event) begin
-      frame_perf_box_width <= perf_box_width;
-      frame_perf_box_height <= perf_box_height;
-      frame_pic_box_width <= pic_box_width;
-      frame_pic_box_height <= pic_box_height;
+      frame_perf_box_width <= box_size(perf_box_width);
+      frame_perf_box_height <= box_size(perf_box_height);
+      frame_pic_box_width <= box_size(pic_box_width);
+      frame_pic_box_height <= box_size(pic_box_height);
     end
   end
 

@@ -197,7 +197,10 @@ with 4 one edge later, and its value at ``corr_valid`` is the number of cycles
 from the pin sample to ``m_corr_tvalid``. It has 20 bits and saturates.
 
 The top also latches the two box sizes at acceptance for the peak unit,
-which reads them long after the capture has latched its own copy.
+which reads them long after the capture has latched its own copy. It latches
+the sizes that the capture uses, ((field - 1) mod 64) + 1, so the peak scales
+each offset by the same box as the capture summed. A field of 0 therefore
+gives 64 in both units, not 0 in the peak.
 
 Tile bank ownership
 ~~~~~~~~~~~~~~~~~~~
@@ -305,7 +308,8 @@ clock gate cell are replaced by stand-ins with ports only, so both copies get
 the same free outputs from them, and every top output and every stand-in input
 is compared in every cycle. It is a bounded check from reset with free inputs
 (SBY, ``abc bmc3``, 30 cycles), and the same script runs it on a copy whose
-bank 7 keeps the transform through the peak step, which must fail. With
+bank 7 keeps the transform through the peak step, and on a copy that latches
+the raw box fields for the peak, and both must fail. With
 multiclock off, ``axil_clk`` is tied to ``clk`` in the miter, so registers of
 both domains step on every cycle of the check. The restructure touched no
 ``axil_clk`` register.
@@ -326,4 +330,10 @@ both domains step on every cycle of the check. The restructure touched no
    * - owner copies per bank, ``owner_next``, registered ``arm``
      - ``tests/trace/compare_ports.sh`` against the version before
      - port traces identical in all 6 testbench runs
+   * - box sizes latched for the peak as ((field - 1) mod 64) + 1
+     - ``equal``, with the reference's fields mapped at the peak inputs
+     - pass, 35 min
+   * - same, the raw fields latched again
+     - ``raw_box``
+     - fails at step 9, on the box sizes
 

@@ -241,10 +241,25 @@ module control_miter
     side.u_warp_clock_gate.u_cell.inputs \
   }
 
+  // PEAK BOX SIZES
+  // The reference latches the raw PERF_BOX and PIC_BOX fields for the peak.
+  // The current top latches the sizes that the capture uses, so the
+  // reference's fields are mapped the same way before the compare.
+  function automatic logic [6:0] box_size(input logic [6:0] field);
+    return (field[5:0] == 6'd0) ? 7'd64 : {1'b0, field[5:0]};
+  endfunction
+
+  logic [3:0][6:0] reference_box_sizes;
+
+  for (genvar i = 0; i < 4; i++) begin : g_box_size
+    assign reference_box_sizes[i] = box_size(u_reference.u_peak.box_sizes[i]);
+  end
+
   always_comb begin
     if (!first_cycle) begin
       assert (current_ports == reference_ports);
       assert (`CONTROL_MITER_INPUTS(u_current) == `CONTROL_MITER_INPUTS(u_reference));
+      assert (u_current.u_peak.box_sizes == reference_box_sizes);
     end
   end
 

@@ -27,7 +27,7 @@ package control_stub_pkg;
   endfunction
 
   function automatic int peak_input_width(input int lanes);
-    return 2 + lanes * (1 + 6 + 6 + TILE_DATA_WIDTH) + 2 + 5 + 4 * 7 + 24 + TILE_BANKS * TILE_DATA_WIDTH;
+    return 2 + lanes * (1 + 6 + 6 + TILE_DATA_WIDTH) + 2 + 5 + 24 + TILE_BANKS * TILE_DATA_WIDTH;
   endfunction
 endpackage
 
@@ -184,10 +184,12 @@ module cbs_peak
 );
 
   logic [peak_input_width(LANES)-1:0] inputs;
-  logic [PEAK_OUTPUTS-1:0]       outputs;
+  logic [3:0][6:0]                    box_sizes;       // compared apart, see the miter
+  logic [PEAK_OUTPUTS-1:0]            outputs;
 
   assign inputs = {clk, rst_n, track_valid, track_x, track_y, track_data, start, have_previous, exponent,
-                   perf_box_width, perf_box_height, pic_box_width, pic_box_height, peak_threshold, tile_a_rdata};
+                   peak_threshold, tile_a_rdata};
+  assign box_sizes = {perf_box_width, perf_box_height, pic_box_width, pic_box_height};
   assign {done, estimate_valid, estimate_x, estimate_y, no_estimate, height_perf, height_pic, tile_a_ren,
           tile_a_addr, tile_b_ren, tile_b_wen, tile_b_addr, tile_b_wdata, tile_b_mask} = outputs;
 

@@ -8,13 +8,21 @@ mkdir -p "$build/broken"
 # bank 7 keeps the transform as its owner through the peak step
 sed 's/bank_owner\[bank\] <= owner_next;/bank_owner[bank] <= (bank == 7 \&\& owner_next == OWNER_PEAK) ? OWNER_TRANSFORM : owner_next;/' \
   ../../../rtl/crossbeam_stab.sv >"$build/broken/crossbeam_stab.sv"
-if cmp -s ../../../rtl/crossbeam_stab.sv "$build/broken/crossbeam_stab.sv"; then
-  echo "broken copy is unchanged"
-  exit 1
-fi
+
+# the peak gets the raw box fields again
+mkdir -p "$build/raw_box"
+sed 's/<= box_size(\([a-z_]*\));/<= \1;/' ../../../rtl/crossbeam_stab.sv >"$build/raw_box/crossbeam_stab.sv"
+
+for task in broken raw_box; do
+  if cmp -s ../../../rtl/crossbeam_stab.sv "$build/$task/crossbeam_stab.sv"; then
+    echo "$task copy is unchanged"
+    exit 1
+  fi
+done
 
 sby -f -d "$build/equal" control_equivalence.sby equal >"$build/equal.log" 2>&1 &
 sby -f -d "$build/broken_run" control_equivalence.sby broken >"$build/broken.log" 2>&1 &
+sby -f -d "$build/raw_box_run" control_equivalence.sby raw_box >"$build/raw_box.log" 2>&1 &
 wait
 
 failures=0
@@ -25,12 +33,14 @@ else
   echo "equal: FAIL (see $build/equal.log)"
   failures=$((failures + 1))
 fi
-if grep -q "DONE (FAIL" "$build/broken.log"; then
-  echo "broken: fails as it must"
-  grep -m 2 -E "Assert failed|failed assertion" "$build/broken.log"
-else
-  echo "broken: did not fail (see $build/broken.log)"
-  failures=$((failures + 1))
-fi
+for task in broken raw_box; do
+  if grep -q "DONE (FAIL" "$build/$task.log"; then
+    echo "$task: fails as it must"
+    grep -m 2 -E "Assert failed|failed assertion" "$build/$task.log"
+  else
+    echo "$task: did not fail (see $build/$task.log)"
+    failures=$((failures + 1))
+  fi
+done
 
 [ "$failures" -eq 0 ]
