@@ -290,8 +290,33 @@ A frame start is accepted when ``CTRL.ENABLE`` is 1 and the engine is idle
 (``STATUS.BUSY`` is 0). The engine is then busy until its correction has been
 taken on ``m_corr``. A frame start that arrives while ``CTRL.ENABLE`` is 1 and
 the engine is busy is skipped. It sets ``IRQ_STATUS.OVERRUN`` and counts in
-``FRAME_COUNT.SKIPPED``. A frame start while ``CTRL.ENABLE`` is 0 is ignored
-and counted nowhere.
+``FRAME_COUNT.SKIPPED``. A frame start while ``CTRL.ENABLE`` is 0 is never
+accepted and counted nowhere.
+
+The engine is idle again from the ``clk`` edge after the one at which the
+``m_corr`` beat transfers. With T the edge at which ``m_corr_tvalid`` and
+``m_corr_tready`` are both high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame start sampled at the ``s_ana`` pins
+     - With ``CTRL.ENABLE`` at 1
+   * - edge T or earlier
+     - skipped
+   * - edge T + 1 or later
+     - accepted
+
+A frame start that arrives while the engine is still summing the accepted
+frame, that is before the last analysis pixel of its regions, ends that frame.
+Regions that have not finished stop, their unfinished box rows are zero in the
+tile, and the engine goes on with that tile to a correction as usual. The
+frame start is itself not accepted. It is counted as skipped when
+``CTRL.ENABLE`` is 1, and counted nowhere when ``CTRL.ENABLE`` is 0, but it
+ends the frame in both cases. A frame that is shorter than its regions
+therefore keeps the engine busy until the next frame start. A frame start
+that arrives after the last analysis pixel, while the engine is busy, is only
+skipped as above.
 
 Correction output (``m_corr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

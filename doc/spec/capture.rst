@@ -235,7 +235,7 @@ A region stops before it finishes in three cases.
   goes on.
 - A frame start arrives while the region has not finished. Both regions that
   have not finished stop. The frame start itself is not accepted, and the
-  sequencer counts it as skipped.
+  sequencer counts it as skipped only while ``CTRL.ENABLE`` is 1.
 
 A stopped region keeps the box rows that it finished, windowed as usual. Its
 half of every other tile row is zero. Once both regions have finished or

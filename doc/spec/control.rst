@@ -202,6 +202,16 @@ the sizes that the capture uses, ((field - 1) mod 64) + 1, so the peak scales
 each offset by the same box as the capture summed. A field of 0 therefore
 gives 64 in both units, not 0 in the peak.
 
+A frame start on the port register while the step is not idle is an overrun
+when the registered enable is 1, whatever the step. The capture ends its frame
+on such a frame start up to its ``last_pixel`` without looking at ``arm``, so
+clearing ``CTRL.ENABLE`` during a capture still lets the next frame start end
+the frame, and that frame start is then not counted. After the ``m_corr`` beat
+transfers at edge T, ``m_corr_tvalid`` is low from T, and the step returns to
+idle and ``arm`` rises at T + 1. The first frame start accepted is therefore
+the one that the pins sampled at edge T + 1, which sits in the port register
+while ``arm`` is high.
+
 Tile bank ownership
 ~~~~~~~~~~~~~~~~~~~
 
@@ -295,11 +305,22 @@ and that run must fail.
      - step order, start gaps, owner and clock enable during each step and
        the enable tail, overrun, busy while a correction waits, the latency
        count and the previous-frame flag
-   * - ``tb_top``
-     - two frames through every unit, with ``LATENCY`` checked against the
-       port timing, the estimate of a known shift, an overrun, the warp
-       clock stopping when idle, warp output line counts, and the first
-       ``s_ana`` beat that counts after ``rst_n``
+   * - ``tb_top``, ``frames``
+     - two frames through every unit with box fields of 65, with ``LATENCY``
+       checked against the port timing, the box sizes at the peak, the
+       estimate of a known shift, an overrun, the warp clock stopping when
+       idle, warp output line counts, and the first ``s_ana`` beat that counts
+       after ``rst_n``
+   * - ``tb_top``, ``boxes``
+     - box fields 0, 1, 2, 63, 64, 65 and 127 and a reserved bit, as read back
+       and as latched for the peak
+   * - ``tb_top``, ``frame_stop``
+     - a frame shorter than its regions, busy until the next frame start,
+       which ends it with the unfinished rows zero in the tile, counted as
+       skipped with ``CTRL.ENABLE`` at 1 and not counted at 0
+   * - ``tb_top``, ``restart_edge``
+     - a frame start sampled at each edge from T - 2 to T + 2 around the
+       ``m_corr`` transfer at T, skipped up to T and accepted from T + 1
 
 ``tests/formal/control/run.sh`` checks the top's own logic against a reference
 copy of the control RTL (``snapshot.py`` makes it from a commit, with the

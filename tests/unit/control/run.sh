@@ -84,11 +84,32 @@ build tb_top "$rtl/cbs_pkg.sv" $(ls $rtl/*.sv | grep -v cbs_pkg) \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   tests/unit/control/tb_top.sv || { echo "build of tb_top failed"; exit 1; }
-run tb_top pass
-for broken in first_no_estimate latency estimate_x estimate_y frame_count overrun warp_gated warp_output \
-              first_beat; do
-  run tb_top fail +break=$broken
+for test in frames boxes frame_stop restart_edge; do
+  run tb_top pass +test=$test
 done
+while read -r test broken; do
+  run tb_top fail +test=$test +break=$broken
+done <<'LIST'
+frames first_no_estimate
+frames latency
+frames estimate_x
+frames estimate_y
+frames frame_count
+frames overrun
+frames warp_gated
+frames warp_output
+frames first_beat
+frames box_size
+boxes box_zero
+boxes box_read
+frame_stop short_busy
+frame_stop stop_zero
+frame_stop stop_kept
+frame_stop stop_skipped
+frame_stop disabled_not_skipped
+restart_edge restart_edge
+restart_edge restart_transfer
+LIST
 
 echo "$failures wrong"
 [ "$failures" -eq 0 ]

@@ -211,6 +211,108 @@ module tb_top;
     s_ana_tvalid = 1'b0;
   endtask
 
+  // A frame cut short: full lines, then part of the next line, and no tlast on it.
+  task automatic send_short_frame(input int lines, input int pixels);
+    for (int y = 0; y <= lines; y++) begin
+      for (int x = 0; x < (y < lines ? LINE_PIXELS : pixels); x++) begin
+        @(posedge clk);
+        #1ns;
+        s_ana_tvalid = 1'b1;
+        s_ana_tdata = texture(x + 1000, y + 1000);
+        s_ana_tlast = (x == LINE_PIXELS - 1);
+        s_ana_tuser = (x == 0 && y == 0) ? 2'b01 : 2'b00;
+      end
+      @(posedge clk);
+      #1ns;
+      s_ana_tvalid = 1'b0;
+      s_ana_tlast = 1'b0;
+      repeat (4) @(posedge clk);
+    end
+    #1ns;
+    s_ana_tvalid = 1'b0;
+  endtask
+
+  // One pixel with the frame start bit and nothing after it.
+  task automatic send_frame_start();
+    @(posedge clk);
+    #1ns;
+    s_ana_tvalid = 1'b1;
+    s_ana_tuser = 2'b01;
+    @(posedge clk);
+    #1ns;
+    s_ana_tvalid = 1'b0;
+    s_ana_tuser = 2'b00;
+  endtask
+
+  // TILE CONTENTS
+  // Word of tile position (x, y), read from the macro models.
+  function automatic logic [31:0] tile_word(input int x, input int y);
+    int bank;
+    int address;
+    bank = (x & 7) ^ (x >> 3) ^ (y & 7) ^ (y >> 3);
+    address = (y << 3) | (x >> 3);
+    case (bank)
+      0: return u_dut.u_tile_bank_0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      1: return u_dut.u_tile_bank_1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      2: return u_dut.u_tile_bank_2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      3: return u_dut.u_tile_bank_3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      4: return u_dut.u_tile_bank_4.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      5: return u_dut.u_tile_bank_5.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      6: return u_dut.u_tile_bank_6.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      default: return u_dut.u_tile_bank_7.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+    endcase
+  endfunction
+
+  // Waits for the capture's done and for its last writes to reach the macros.
+  task automatic wait_capture_done(input int limit);
+    int start;
+    start = clk_edges;
+    do begin
+      @(posedge clk);
+      #1ns;
+    end while (!u_dut.capture_done && clk_edges - start < limit);
+    check("capture_done", u_dut.capture_done === 1'b1, "the capture did not finish");
+    repeat (3) @(posedge clk);
+    #1ns;
+  endtask
+
+  // The perforation band fills bits 31:16 and the picture window bits 15:0.
+  // Rows from the first unfinished one on must be zero, and the finished
+  // middle rows must hold data.
+  task automatic check_stopped_tile(input int perf_rows, input int pic_rows);
+    int perf_nonzero_unfinished = 0;
+    int pic_nonzero_unfinished = 0;
+    int perf_nonzero_finished = 0;
+    int pic_nonzero_finished = 0;
+    logic [31:0] word;
+    int x;
+    int y;
+    // one loop over all 4,096 positions, which Verilator does not unroll
+    for (int position = 0; position < 4096; position++) begin
+      x = position % 64;
+      y = position / 64;
+      word = tile_word(x, y);
+      if (y >= perf_rows && word[31:16] != 16'd0) begin
+        perf_nonzero_unfinished++;
+      end
+      if (y >= pic_rows && word[15:0] != 16'd0) begin
+        pic_nonzero_unfinished++;
+      end
+      if (y >= 8 && y < perf_rows - 8 && x >= 8 && x < 56 && word[31:16] != 16'd0) begin
+        perf_nonzero_finished++;
+      end
+      if (y >= 8 && y < pic_rows - 8 && x >= 8 && x < 56 && word[15:0] != 16'd0) begin
+        pic_nonzero_finished++;
+      end
+    end
+    check("stop_zero", perf_nonzero_unfinished == 0 && pic_nonzero_unfinished == 0,
+          $sformatf("%0d perforation and %0d picture words not zero in unfinished rows",
+                    perf_nonzero_unfinished, pic_nonzero_unfinished));
+    check("stop_kept", perf_nonzero_finished > 400 && pic_nonzero_finished > 400,
+          $sformatf("only %0d perforation and %0d picture words hold data in finished rows",
+                    perf_nonzero_finished, pic_nonzero_finished));
+  endtask
+
   // CORRECTION MONITOR
   int          corrections = 0;
   int          corr_rise_edge = 0;
@@ -237,6 +339,16 @@ module tb_top;
       @(posedge clk);
     end
     check("correction", corrections == count, $sformatf("%0d corrections, expected %0d", corrections, count));
+  endtask
+
+  task automatic wait_correction_valid(input int limit);
+    int start;
+    start = clk_edges;
+    while (!m_corr_tvalid && clk_edges - start < limit) begin
+      @(posedge clk);
+      #1ns;
+    end
+    check("correction", m_corr_tvalid === 1'b1, "no correction waiting");
   endtask
 
   // WARP TRAFFIC
@@ -277,7 +389,7 @@ module tb_top;
 
   // WATCHDOG
   initial begin
-    #6ms;
+    #12ms;
     $display("FAIL watchdog");
     $finish;
   end
@@ -286,25 +398,34 @@ module tb_top;
   int          shift_x;
   int          shift_y;
 
-  initial begin
-    if (!$value$plusargs("break=%s", broken)) begin
-      broken = "";
-    end
-
-    repeat (4) @(posedge axil_clk);
-    #1ns;
-    rst_n = 1'b1;
-    axil_rst_n = 1'b1;
-
-    // SETTINGS
+  task automatic settings();
     write(REG_PERF_ORIGIN, {16'(PERF_Y), 16'(PERF_X)});
     write(REG_PIC_ORIGIN, {16'(PIC_Y), 16'(PIC_X)});
     write(REG_IRQ_ENABLE, 32'h3);
     write(REG_WARP_WIDTH, 32'd600);
     write(REG_CTRL, 32'h1);
+  endtask
+
+  // FRAMES
+  task automatic test_frames();
+    // Box fields of 65 give 1-pixel boxes in the capture, and the peak must
+    // scale its offsets by the same size.
+    write(REG_PERF_BOX, 32'h0000_4141);
+    write(REG_PIC_BOX, 32'h0000_4141);
 
     // FIRST FRAME: NO ESTIMATE
-    send_frame(0, 0, 1'b1);
+    fork
+      send_frame(0, 0, 1'b1);
+      begin
+        wait (u_dut.busy === 1'b1);
+        repeat (2) @(posedge clk);
+        #1ns;
+        check("box_size", u_dut.u_peak.perf_box_width == 7'd1 && u_dut.u_peak.perf_box_height == 7'd1 &&
+              u_dut.u_peak.pic_box_width == 7'd1 && u_dut.u_peak.pic_box_height == 7'd1,
+              $sformatf("peak box sizes %0d %0d %0d %0d for fields of 65", u_dut.u_peak.perf_box_width,
+                        u_dut.u_peak.perf_box_height, u_dut.u_peak.pic_box_width, u_dut.u_peak.pic_box_height));
+      end
+    join
     wait_correction(1, 80000);
     check("first_no_estimate", corr_user == 2'b11, $sformatf("first correction tuser %b", corr_user));
     read(REG_LATENCY, value);
@@ -381,12 +502,188 @@ module tb_top;
     repeat (2) @(posedge clk);
     #1ns;
     rst_n = 1'b1;
+  endtask
+
+  // BOX SIZES FOR THE PEAK
+  // Each field is taken as ((field - 1) mod 64) + 1, as the capture takes it.
+  task automatic test_boxes();
+    logic [31:0] perf_fields[3] = '{32'h0000_0000, 32'h0000_7F40, 32'h0000_0101};
+    logic [31:0] pic_fields[3] = '{32'h0000_4141, 32'h0000_3F02, 32'h0000_8080};
+    logic [6:0]  expected[3][4] = '{'{7'd64, 7'd64, 7'd1, 7'd1}, '{7'd64, 7'd63, 7'd2, 7'd63},
+                                    '{7'd1, 7'd1, 7'd64, 7'd64}};
+    for (int i = 0; i < 3; i++) begin
+      write(REG_PERF_BOX, perf_fields[i]);
+      write(REG_PIC_BOX, pic_fields[i]);
+      read(REG_PERF_BOX, value);
+      check("box_read", value == (perf_fields[i] & 32'h0000_7F7F),
+            $sformatf("PERF_BOX reads 0x%08x after 0x%08x", value, perf_fields[i]));
+      send_frame_start();
+      repeat (2) @(posedge clk);
+      #1ns;
+      check("box_zero", u_dut.u_peak.perf_box_width == expected[i][0] &&
+            u_dut.u_peak.perf_box_height == expected[i][1] && u_dut.u_peak.pic_box_width == expected[i][2] &&
+            u_dut.u_peak.pic_box_height == expected[i][3],
+            $sformatf("fields 0x%04x 0x%04x give peak box sizes %0d %0d %0d %0d", perf_fields[i][15:0],
+                      pic_fields[i][15:0], u_dut.u_peak.perf_box_width, u_dut.u_peak.perf_box_height,
+                      u_dut.u_peak.pic_box_width, u_dut.u_peak.pic_box_height));
+
+      // rst_n alone returns the engine to idle and keeps the settings
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #1ns;
+      rst_n = 1'b1;
+      repeat (4) @(posedge clk);
+    end
+  endtask
+
+  // FRAME START DURING A CAPTURE
+  // The frame is cut in line 40, after 100 pixels. The perforation band
+  // (columns 2 to 65) has then finished box rows 0 to 37 (lines 3 to 40), and
+  // the picture window (columns 90 to 153) rows 0 to 35 (lines 4 to 39), with
+  // row 36 unfinished.
+  task automatic test_frame_stop();
+    logic [31:0] counts;
+
+    // a full frame first, so that the tile holds data from the inverse
+    send_frame(0, 0, 1'b0);
+    wait_correction(1, 80000);
+
+    // a frame shorter than its regions keeps the engine busy
+    send_short_frame(40, 100);
+    repeat (5000) @(posedge clk);
+    read(REG_STATUS, value);
+    check("short_busy", value[0] == 1'b1 && corrections == 1 && u_dut.capture_clock_enable === 1'b1,
+          $sformatf("STATUS 0x%08x and %0d corrections 5,000 cycles after a short frame", value, corrections));
+
+    // the next frame start ends it, and counts as skipped while enabled
+    write(REG_IRQ_STATUS, 32'h3);
+    read(REG_FRAME_COUNT, counts);
+    send_frame_start();
+    wait_capture_done(2000);
+    check_stopped_tile(38, 36);
+    wait_correction(2, 80000);
+    read(REG_FRAME_COUNT, value);
+    check("stop_skipped", value[31:16] == counts[31:16] + 16'd1, $sformatf("FRAME_COUNT 0x%08x before, 0x%08x after",
+                                                                           counts, value));
+    read(REG_IRQ_STATUS, value);
+    check("stop_skipped", value[1] == 1'b1, $sformatf("IRQ_STATUS 0x%08x after the frame start", value));
+
+    // with CTRL.ENABLE cleared after acceptance the frame start still ends the
+    // frame but counts nowhere
+    write(REG_IRQ_STATUS, 32'h3);
+    send_short_frame(40, 100);
+    write(REG_CTRL, 32'h0);
+    read(REG_FRAME_COUNT, counts);
+    send_frame_start();
+    wait_capture_done(2000);
+    check_stopped_tile(38, 36);
+    wait_correction(3, 80000);
+    read(REG_FRAME_COUNT, value);
+    check("disabled_not_skipped", value[31:16] == counts[31:16],
+          $sformatf("FRAME_COUNT 0x%08x before, 0x%08x after", counts, value));
+    read(REG_IRQ_STATUS, value);
+    check("disabled_not_skipped", value[1] == 1'b0, $sformatf("IRQ_STATUS 0x%08x after the frame start", value));
+  endtask
+
+  // FRAME START AROUND THE M_CORR HANDSHAKE
+  // With a correction waiting and m_corr_tready low, tready is raised for the
+  // one edge T at which the beat transfers, and a frame start is sampled at the
+  // pins at edge T + offset.
+  int accept_events = 0;
+  int overrun_events = 0;
+
+  always @(negedge clk) begin
+    if (u_dut.accept_event) begin
+      accept_events++;
+    end
+    if (u_dut.overrun_event) begin
+      overrun_events++;
+    end
+  end
+
+  // Leaves a correction waiting: a frame start that is accepted, and a second
+  // one that ends its capture.
+  task automatic make_waiting_correction();
+    send_frame_start();
+    repeat (20) @(posedge clk);
+    send_frame_start();
+    wait_correction_valid(80000);
+  endtask
+
+  task automatic test_restart_edge();
+    int transfer_edge;
+    int accepts_before;
+    int overruns_before;
+    int corrections_before;
+    logic accepted;
+
+    m_corr_tready = 1'b0;
+    make_waiting_correction();
+    for (int offset = -2; offset <= 2; offset++) begin
+      repeat (10) @(posedge clk);
+      #1ns;
+      accepts_before = accept_events;
+      overruns_before = overrun_events;
+      corrections_before = corrections;
+      transfer_edge = clk_edges + 4;
+      // what is set here is sampled at edge number clk_edges + 1
+      for (int edge_number = clk_edges + 1; edge_number <= transfer_edge + 4; edge_number++) begin
+        m_corr_tready = (edge_number == transfer_edge);
+        s_ana_tvalid = (edge_number == transfer_edge + offset);
+        s_ana_tuser = (edge_number == transfer_edge + offset) ? 2'b01 : 2'b00;
+        @(posedge clk);
+        #1ns;
+        if (edge_number == transfer_edge) begin
+          check("restart_transfer", corrections == corrections_before + 1 && m_corr_tvalid === 1'b0,
+                $sformatf("beat not taken at edge %0d", transfer_edge));
+        end
+      end
+      accepted = (accept_events == accepts_before + 1) && (overrun_events == overruns_before);
+      $display("frame start at transfer edge T%s: %s", offset < 0 ? $sformatf("%0d", offset)
+               : $sformatf("+%0d", offset), accepted ? "accepted" : "skipped");
+      check("restart_edge", accepted == (offset >= 1) && (accepted || overrun_events == overruns_before + 1),
+            $sformatf("frame start at transfer edge %0d: %0d accepted, %0d skipped", offset,
+                      accept_events - accepts_before, overrun_events - overruns_before));
+      if (accepted) begin
+        repeat (20) @(posedge clk);
+        send_frame_start();
+        wait_correction_valid(80000);
+      end else begin
+        make_waiting_correction();
+      end
+    end
+    m_corr_tready = 1'b1;
+  endtask
+
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "frames";
+    end
+    if (!$value$plusargs("break=%s", broken)) begin
+      broken = "";
+    end
+
+    repeat (4) @(posedge axil_clk);
+    #1ns;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    settings();
+
+    case (test_name)
+      "frames": test_frames();
+      "boxes": test_boxes();
+      "frame_stop": test_frame_stop();
+      "restart_edge": test_restart_edge();
+      default: check("test_name", 1'b0, $sformatf("no test %s", test_name));
+    endcase
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
-      $display("PASS top");
+      $display("PASS %s", test_name);
     end else begin
-      $display("FAIL top");
+      $display("FAIL %s", test_name);
     end
     $finish;
   end
