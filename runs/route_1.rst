@@ -280,9 +280,10 @@ threads). Its violations by pass:
 The first route took 32 minutes and ended clean. ``check_antennas`` then found
 25 violations. The first round of antenna repair added 30 diodes and routed
 again to 290, 27, 19 and 0 violations in about 10 minutes, and left one
-antenna, which the second round took with one more diode. The session ended
-during the second round's route, so there is no routed database, GDS or
-sign-off run from this pass.
+antenna, which the second round took with one more diode. That round's route
+was stopped at its second pass (46 violations after the first) when the session
+ran out of time, so there is no routed database, GDS or sign-off run from this
+pass.
 Supply drop budget
 ------------------
 
