@@ -105,8 +105,10 @@ Resets and test
 
 ``rst_n`` and ``axil_rst_n`` are active low and may assert at any time. Their
 release is synchronised inside the block, in two stages on each clock. From the
-pin, each reset must reach the block's registers within 8.51 ns, which the block
-meets with its own buffering. Hold is not checked on the reset pins.
+pin, each reset must reach the block's registers within 8.51 ns. The block does
+not meet that yet: after the clock tree of the first full pass its reset
+buffering missed the bound by 0.97 ns in the test modes and recovery by 2.07 ns
+in func (``runs/route_1.rst``). Hold is not checked on the reset pins.
 
 The block has full scan in eight chains of equal length. ``test_mode`` bypasses
 the reset synchronisers so that the reset pins control every register, and
