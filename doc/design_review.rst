@@ -193,8 +193,11 @@ line, frame starts on both sides of the last pixel).
        the top latched the raw field for the peak unit, which multiplies the
        perforation offset by 0.
      - low
-     - Open. The top is to latch the mapped size ((field - 1) mod 64) + 1.
-     - to come: control unit test and a bench frame with box fields 0 and 65
+     - The top latches the mapped size ((field - 1) mod 64) + 1 for the
+       peak unit, as the capture does.
+     - control unit test ``boxes`` and box fields of 65 in ``frames`` (both
+       fail on the old top); a top-level bench frame with fields 0 and 65 is
+       still to come
    * - I3
      - A single estimate of -11/64 pixel and then still frames. The smoother
        settles with a residue of -0.0247 pixel, so the output stays at -1
