@@ -11,30 +11,39 @@ AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
 ![Placed block](runs/place_1_layout.png)
 
-The block is **not signed off**. The design is at its trial netlist: every unit
-and macro is in at full size and the testbench passes against the model, and
-the placed design does not yet meet the clock.
+The block is **not signed off**. Every unit and macro is in at full size, the
+testbench passes against the model, the trial netlist has been through clock
+trees, global route and a clean first detailed route, and setup timing is not
+met yet. No GDS has been streamed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, placed | 8.51 ns, WNS >= -0.43 ns at placement | WNS -6.56 ns | `runs/place_1.rst`, b3e7e5f |
-| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, ef7d09e |
-| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, ef7d09e |
+| Core clock, slow corner, placed | 8.51 ns, WNS at least -0.43 ns at placement | WNS -3.33 ns | `runs/place_2.rst`, 4699edc |
+| Core clock, slow corner, after the clock tree | 8.51 ns | WNS -2.62 ns, hold +0.09 ns (RTL of 150ad83) | `runs/route_1.rst` |
+| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, 4699edc |
+| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, 4699edc |
 | Size | 32,000 cells planned | 69,988 logic cells (`BUTTERFLIES` = 1) | `runs/first_synthesis.rst` |
 | Starting utilisation over the L | 53% | 53.0% (2,990 x 2,300 um box) | `runs/place_1.rst`, b3e7e5f |
-| Static IR drop | 3% per rail | not measured | |
+| Global route overflow | none | none | `runs/route_1.rst` |
+| Detailed route | no violation | 0 after 7 passes, second antenna round not finished | `runs/route_1.rst` |
+| Static IR drop | 3% per rail | not measured by sign-off | |
 | DRC, LVS | clean | not run | |
 
 ## Closed and open
 
 - Closed: specification and interface documents, bit-true Python model,
-  every RTL unit, top-level testbench with six runs passing on the RTL, the
-  L floorplan, macro placement, pins, grid, scan stitching and placement.
-- Open: setup timing at placement, the clock tree, routing, GDS and the full
-  sign-off. Every miss stands in `signoff/pending` with its
-  figure and cause.
+  every RTL unit with its unit testbench, the top-level testbench with six
+  runs passing on the RTL, the L floorplan, macro placement, pins, grid, scan
+  stitching, placement, clock trees and global route.
+- Restructured for timing, cycle for cycle: capture, cross-power, smoother,
+  peak and the tile bank multiplexers. Each is proved equal to its previous
+  version (`tests/formal/`) and gives identical port traces on every
+  testbench run (`tests/trace/compare_ports.sh`).
+- Open: setup timing (high-fanout control registers and reset buffering), the
+  warp's own paths, detailed route on the new RTL, GDS and the full sign-off.
+  Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Tests
 
@@ -43,8 +52,10 @@ The test command, which CI runs:
     bash tests/ci.sh
 
 It runs `signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants`,
-the flow through global placement (`make place`), the floorplan check
-(`make check-floorplan`) and `signoff run --early` on the placed database.
+every unit testbench (`tests/unit/run_all.sh`), the flow through placement
+(`make place`), the floorplan check (`make check-floorplan`) and
+`signoff run --early` on the placed database, and ends with a line of passed
+and failed steps.
 
 Unit testbenches live under `tests/unit/`, the bounded equivalence checks
 under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
