@@ -541,7 +541,8 @@ resets).
      - ``ESTIMATE_X``
      - RO
      - 0x00000000
-     - signed frame-to-frame shift in 1/64 pixel
+     - signed frame-to-frame shift in 1/64 pixel, 24 bits sign-extended to
+       32
    * - 0x07C
      - ``ESTIMATE_Y``
      - RO
