@@ -50,145 +50,190 @@ module cbs_warp
     return (bank == 3'd4) ? 3'd0 : bank + 3'd1;
   endfunction
 
-  // INPUT QUALIFIER
-  // The port register samples tvalid on every edge, so a beat counts only if
-  // tready was high at that edge.
-  logic ready;
-  logic ready_seen;
-  logic arrival;
+  // INPUT CONTROL COPIES
+  // The acceptance of a beat enables about 300 flops. Every group of them
+  // has its own copy of the state that decides it, so that the decision is
+  // made next to its loads and no wide buffer tree sits behind a compare.
+  localparam int CONTROL = 0;      // skid count, ready, writer and job state
+  localparam int QUEUE = 1;        // pending job
+  localparam int DATA_LOW = 2;     // write data, bits 15 to 0
+  localparam int DATA_HIGH = 3;
+  localparam int SETTINGS = 4;     // frame width, fractions and strip width
+  localparam int SKID_HEAD = 5;
+  localparam int SKID_TAIL = 6;
+  localparam int BANK_LOW = 7;     // requests of banks 0 to 2
+  localparam int BANK_HIGH = 8;    // requests of banks 3 and 4
+  localparam int COPIES = 9;
 
-  assign s_warp_tready = ready;
-  assign arrival = s_warp_tvalid & ready_seen;
+  logic [COPIES-1:0][1:0] skid_count_copy;
+  logic [COPIES-1:0]      ready_seen_copy;
+  logic [COPIES-1:0]      frame_seen_copy;
+  logic [COPIES-1:0][7:0] word_copy;
+  logic [COPIES-1:0]      job_pending_copy;
+  logic [COPIES-1:0]      job_active_copy;
+  logic [COPIES-1:0]      last_line_job_copy;
 
-  // SKID BUFFER
-  logic [1:0]  skid_count;
+  logic [COPIES-1:0] skid_empty_copy;
+  logic [COPIES-1:0] arrival_copy;
+  logic [COPIES-1:0] starts_frame_copy;
+  logic [COPIES-1:0] starts_strip_copy;
+  logic [COPIES-1:0] head_last_copy;
+  logic [COPIES-1:0] take_copy;
+  logic [COPIES-1:0] write_copy;
+
   logic [31:0] skid_data [2];
   logic        skid_last [2];
   logic [1:0]  skid_user [2];
 
-  logic [31:0] head_data;
-  logic        head_last;
-  logic [1:0]  head_user;
-  logic        head_valid;
-  logic        take;
+  // A new line may start only when no job still reads the bank that it is
+  // about to overwrite, which is the bank of the line before last. The port
+  // register samples tvalid on every edge, so a beat counts only if tready
+  // was high at that edge.
+  always_comb begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      skid_empty_copy[copy] = skid_count_copy[copy] == 2'd0;
+      arrival_copy[copy] = s_warp_tvalid & ready_seen_copy[copy];
+      starts_frame_copy[copy] = skid_empty_copy[copy] ? s_warp_tuser[0] : skid_user[0][0];
+      starts_strip_copy[copy] = skid_empty_copy[copy] ? (s_warp_tuser[0] | s_warp_tuser[1]) : (skid_user[0][0] | skid_user[0][1]);
+      head_last_copy[copy] = skid_empty_copy[copy] ? s_warp_tlast : skid_last[0];
+      take_copy[copy] = (!skid_empty_copy[copy] | arrival_copy[copy])
+                        & ((!frame_seen_copy[copy] & !starts_frame_copy[copy]) | (word_copy[copy] != 8'd0)
+                           | (!job_pending_copy[copy] & (!job_active_copy[copy] | last_line_job_copy[copy])));
+      write_copy[copy] = take_copy[copy] & (frame_seen_copy[copy] | starts_frame_copy[copy]);
+    end
+  end
 
-  assign head_valid = (skid_count != 2'd0) | arrival;
-  assign head_data = (skid_count != 2'd0) ? skid_data[0] : s_warp_tdata;
-  assign head_last = (skid_count != 2'd0) ? skid_last[0] : s_warp_tlast;
-  assign head_user = (skid_count != 2'd0) ? skid_user[0] : s_warp_tuser;
+  logic [1:0] skid_count;
+  logic [7:0] word;
+  logic       frame_seen;
+  logic       job_active;
+  logic       job_pending;
+  logic       last_line_job;
+  logic       arrival;
+  logic       skid_empty;
+  logic       take;
+  logic       write;
+  logic       starts_frame;
+  logic       starts_strip;
+  logic       head_last;
 
+  assign skid_count = skid_count_copy[CONTROL];
+  assign word = word_copy[CONTROL];
+  assign frame_seen = frame_seen_copy[CONTROL];
+  assign job_active = job_active_copy[CONTROL];
+  assign job_pending = job_pending_copy[CONTROL];
+  assign last_line_job = last_line_job_copy[CONTROL];
+  assign arrival = arrival_copy[CONTROL];
+  assign skid_empty = skid_empty_copy[CONTROL];
+  assign take = take_copy[CONTROL];
+  assign write = write_copy[CONTROL];
+  assign starts_frame = starts_frame_copy[CONTROL];
+  assign starts_strip = starts_strip_copy[CONTROL];
+  assign head_last = head_last_copy[CONTROL];
+
+  // SKID BUFFER
   logic [1:0] kept;
   logic [1:0] skid_count_next;
 
-  assign kept = skid_count - {1'b0, take & (skid_count != 2'd0)};
-  assign skid_count_next = kept + {1'b0, arrival & ((skid_count != 2'd0) | !take)};
+  assign kept = skid_count - {1'b0, take & !skid_empty};
+  assign skid_count_next = kept + {1'b0, arrival & (!skid_empty | !take)};
+
+  logic head_shift;
+  logic head_insert;
+  logic tail_insert;
+
+  assign head_shift = take_copy[SKID_HEAD] & !skid_empty_copy[SKID_HEAD];
+  assign head_insert = arrival_copy[SKID_HEAD] & (!skid_empty_copy[SKID_HEAD] | !take_copy[SKID_HEAD])
+                       & (skid_count_copy[SKID_HEAD][0] == head_shift);
+  assign tail_insert = arrival_copy[SKID_TAIL] & (!skid_empty_copy[SKID_TAIL] | !take_copy[SKID_TAIL])
+                       & (skid_count_copy[SKID_TAIL][0] != (take_copy[SKID_TAIL] & !skid_empty_copy[SKID_TAIL]));
 
   always_ff @(posedge clk) begin
-    if (take && skid_count != 2'd0) begin
+    if (head_insert) begin
+      skid_data[0] <= s_warp_tdata;
+      skid_last[0] <= s_warp_tlast;
+      skid_user[0] <= s_warp_tuser;
+    end else if (head_shift) begin
       skid_data[0] <= skid_data[1];
       skid_last[0] <= skid_last[1];
       skid_user[0] <= skid_user[1];
     end
-    if (arrival && ((skid_count != 2'd0) || !take)) begin
-      skid_data[kept[0]] <= s_warp_tdata;
-      skid_last[kept[0]] <= s_warp_tlast;
-      skid_user[kept[0]] <= s_warp_tuser;
+    if (tail_insert) begin
+      skid_data[1] <= s_warp_tdata;
+      skid_last[1] <= s_warp_tlast;
+      skid_user[1] <= s_warp_tuser;
     end
   end
 
   // READY
   // While a job reads the banks, ready rises on every other cycle at most,
-  // which holds the input to the rate of the output.
-  logic job_active;
-  logic job_pending;
+  // which holds the input to the rate of the output. The port register has
+  // a twin for the internal loads.
+  logic ready;
+  logic ready_twin;
+  logic ready_next;
+
+  assign s_warp_tready = ready;
+  assign ready_next = (skid_count_next == 2'd0) & !((job_active | job_pending) & ready_twin);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
       ready <= 1'b0;
-      ready_seen <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
-      ready <= (skid_count_next == 2'd0) & !((job_active | job_pending) & ready);
-      ready_seen <= ready;
+      ready <= ready_next;
     end
   end
 
   // LINE WRITER STATE
-  logic        frame_seen;
-  logic [7:0]  word;
   logic [2:0]  write_bank;
   logic [2:0]  strip_row;          // saturates at 4
   logic [12:0] strip_remaining;    // output columns from this strip to the line end
   logic [12:0] frame_width;
   logic        frame_pending;
-  logic        last_line_job;
   logic [5:0]  frame_fraction_x;
   logic [5:0]  frame_fraction_y;
 
-  // ACCEPTANCE
-  // A new line may start only when no job still reads the bank that it is
-  // about to overwrite, which is the bank of the line before last.
-  logic line_free;
-  logic discard;
-  logic write;
-  logic starts_frame;
-  logic starts_strip;
-
-  assign line_free = !job_pending & (!job_active | last_line_job);
-  assign starts_frame = head_user[0];
-  assign starts_strip = head_user[0] | head_user[1];
-  assign discard = !frame_seen & !starts_frame;
-  assign take = head_valid & (discard | (word != 8'd0) | line_free);
-  assign write = take & !discard;
-
-  // LINE END
   logic [2:0] row_now;
   logic       creates_job;
-  logic [8:0] remaining_limited;
+  logic [7:0] word_next;
+  logic       last_line_job_next;
+  logic       frame_seen_next;
 
   assign row_now = starts_strip ? 3'd0 : strip_row;
   assign creates_job = write & head_last & (row_now >= 3'd3);
-  assign remaining_limited = (strip_remaining > 13'd511) ? 9'd511 : strip_remaining[8:0];
+  assign word_next = !write ? word : (head_last ? 8'd0 : word + 8'd1);
+  assign last_line_job_next = (write & head_last) ? creates_job : last_line_job;
+  assign frame_seen_next = frame_seen | (write & starts_frame);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_seen <= 1'b0;
-      word <= 8'd0;
       write_bank <= 3'd0;
       strip_row <= 3'd0;
       frame_pending <= 1'b0;
-      last_line_job <= 1'b0;
     end else if (write) begin
       if (starts_frame) begin
-        frame_seen <= 1'b1;
         frame_pending <= 1'b1;
       end
       if (head_last) begin
-        word <= 8'd0;
         write_bank <= next_bank(write_bank);
         strip_row <= (row_now == 3'd4) ? 3'd4 : row_now + 3'd1;
-        last_line_job <= creates_job;
         if (creates_job) begin
           frame_pending <= 1'b0;
         end
-      end else begin
-        word <= word + 8'd1;
-        if (starts_strip) begin
-          strip_row <= 3'd0;
-        end
+      end else if (starts_strip) begin
+        strip_row <= 3'd0;
       end
     end
   end
 
   // FRAME AND STRIP SETTINGS
   always_ff @(posedge clk) begin
-    if (write && starts_frame) begin
+    if (write_copy[SETTINGS] && starts_frame_copy[SETTINGS]) begin
       frame_width <= warp_width;
       strip_remaining <= warp_width;
       frame_fraction_x <= frac_x;
       frame_fraction_y <= frac_y;
-    end else if (write && starts_strip) begin
+    end else if (write_copy[SETTINGS] && starts_strip_copy[SETTINGS]) begin
       strip_remaining <= (strip_remaining <= STRIP_STEP) ? frame_width : strip_remaining - STRIP_STEP;
     end
   end
@@ -207,34 +252,38 @@ module cbs_warp
 
   logic [8:0] column;
   logic       job_done;
+  logic       job_active_next;
+  logic       job_pending_next;
 
   assign job_done = job_active & (column == {job_last_word, 1'b1});
+  assign job_active_next = (!job_active || job_done) ? job_pending : job_active;
+  assign job_pending_next = (!job_active || job_done) ? creates_job : (job_pending | creates_job);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_active <= 1'b0;
-      job_pending <= 1'b0;
       column <= 9'd0;
     end else begin
-      if (!job_active || job_done) begin
-        job_active <= job_pending;
-        job_pending <= creates_job;
-      end else if (creates_job) begin
-        job_pending <= 1'b1;
-      end
       column <= job_done ? 9'd0 : column + {8'd0, job_active};
     end
   end
 
+  logic       queue_job;
+  logic       queue_load;
+  logic [8:0] remaining_limited;
+
+  assign queue_job = write_copy[QUEUE] & head_last_copy[QUEUE] & !starts_strip_copy[QUEUE] & (strip_row >= 3'd3);
+  assign queue_load = !job_active_copy[QUEUE] | job_done;
+  assign remaining_limited = (strip_remaining > 13'd511) ? 9'd511 : strip_remaining[8:0];
+
   always_ff @(posedge clk) begin
-    if (creates_job) begin
+    if (queue_job) begin
       pending_bank <= write_bank;
-      pending_last_word <= word;
+      pending_last_word <= word_copy[QUEUE];
       pending_remaining <= remaining_limited;
-      pending_strip_first <= row_now == 3'd3;
+      pending_strip_first <= strip_row == 3'd3;
       pending_frame_first <= frame_pending;
     end
-    if (!job_active || job_done) begin
+    if (queue_load) begin
       job_bank <= pending_bank;
       job_last_word <= pending_last_word;
       job_remaining <= pending_remaining;
@@ -243,15 +292,48 @@ module cbs_warp
     end
   end
 
+  // STATE COPIES
+  // Each copy has an always block of its own, because synthesis merges
+  // equal bits of one register even where it keeps the register.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_state
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_count_copy[copy] <= 2'd0;
+        ready_seen_copy[copy] <= 1'b0;
+        frame_seen_copy[copy] <= 1'b0;
+        word_copy[copy] <= 8'd0;
+        job_pending_copy[copy] <= 1'b0;
+        job_active_copy[copy] <= 1'b0;
+        last_line_job_copy[copy] <= 1'b0;
+      end else begin
+        skid_count_copy[copy] <= skid_count_next;
+        ready_seen_copy[copy] <= ready_twin;
+        frame_seen_copy[copy] <= frame_seen_next;
+        word_copy[copy] <= word_next;
+        job_pending_copy[copy] <= job_pending_next;
+        job_active_copy[copy] <= job_active_next;
+        last_line_job_copy[copy] <= last_line_job_next;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_twin <= 1'b0;
+    end else begin
+      ready_twin <= ready_next;
+    end
+  end
+
   // COLUMN CONTROL
   // Output j of a line comes with column j + 3. It is dropped from the
   // column where the strip passes WARP_WIDTH, which also drops the padded
   // pixel of an odd last strip.
   column_t    issue;
-  logic       read;
   logic [8:0] output_column;
 
-  assign read = job_active & !column[0];
   assign output_column = column - 9'd3;
 
   always_comb begin
@@ -261,7 +343,7 @@ module cbs_warp
       issue.odd = column[0];
       issue.load = job_frame_first & (column == 9'd0);
       issue.out = (column >= 9'd3) & (output_column < job_remaining);
-      issue.last = (column == {job_last_word, 1'b1}) | (output_column + 9'd1 == job_remaining);
+      issue.last = job_done | (output_column + 9'd1 == job_remaining);
       issue.frame_first = job_frame_first & (column == 9'd3);
       issue.strip_first = job_strip_first & (column == 9'd3);
       issue.bank = next_bank(next_bank(job_bank));
@@ -281,11 +363,11 @@ module cbs_warp
       line_addr <= '0;
     end else begin
       for (int bank = 0; bank < LINE_BANKS; bank++) begin
-        if (write && write_bank == 3'(bank)) begin
+        if (write_copy[bank < 3 ? BANK_LOW : BANK_HIGH] && write_bank == 3'(bank)) begin
           line_en[bank] <= 1'b1;
           line_wen[bank] <= 1'b1;
           line_addr[bank] <= word;
-        end else if (read && skipped_bank != 3'(bank)) begin
+        end else if (job_active_copy[bank < 3 ? BANK_LOW : BANK_HIGH] && !column[0] && skipped_bank != 3'(bank)) begin
           line_en[bank] <= 1'b1;
           line_wen[bank] <= 1'b0;
           line_addr[bank] <= column[8:1];
@@ -298,8 +380,11 @@ module cbs_warp
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      write_data <= head_data;
+    if (write_copy[DATA_LOW]) begin
+      write_data[15:0] <= skid_empty_copy[DATA_LOW] ? s_warp_tdata[15:0] : skid_data[0][15:0];
+    end
+    if (write_copy[DATA_HIGH]) begin
+      write_data[31:16] <= skid_empty_copy[DATA_HIGH] ? s_warp_tdata[31:16] : skid_data[0][31:16];
     end
   end
 
@@ -332,25 +417,53 @@ module cbs_warp
 
   // PIXEL SELECTION
   // The right pixels of a word are kept for the next cycle, because the bank
-  // output holds its data for one cycle only.
+  // output holds its data for one cycle only. Every bank and every tap has
+  // its own copy of the data column fields that steer it.
+  logic [LINE_BANKS-1:0]       valid_copy;
+  logic [LINE_BANKS-1:0]       odd_copy;
+  logic [3:0][2:0]             bank_copy;
   logic [LINE_BANKS-1:0][15:0] right_pixels;
   logic [LINE_BANKS-1:0][15:0] source;
   logic [3:0][16:0]            vertical_samples;
   column_t                     sample_column;
 
+  for (genvar bank = 0; bank < LINE_BANKS; bank++) begin : g_bank_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy[bank] <= 1'b0;
+        odd_copy[bank] <= 1'b0;
+      end else begin
+        valid_copy[bank] <= macro_column.valid;
+        odd_copy[bank] <= macro_column.odd;
+      end
+    end
+  end
+
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tap_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_copy[tap] <= 3'd0;
+      end else begin
+        bank_copy[tap] <= macro_column.bank;
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < LINE_BANKS; bank++) begin : g_pixels
     always_ff @(posedge clk) begin
-      if (data_column.valid && !data_column.odd) begin
+      if (valid_copy[bank] && !odd_copy[bank]) begin
         right_pixels[bank] <= line_rdata[bank][31:16];
       end
     end
 
-    assign source[bank] = data_column.odd ? right_pixels[bank] : line_rdata[bank][15:0];
+    assign source[bank] = odd_copy[bank] ? right_pixels[bank] : line_rdata[bank][15:0];
   end
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < 4; tap++) begin
-      vertical_samples[tap] <= {1'b0, source[(32'(data_column.bank) + tap) % LINE_BANKS]};
+      vertical_samples[tap] <= {1'b0, source[(32'(bank_copy[tap]) + tap) % LINE_BANKS]};
     end
   end
 
@@ -396,12 +509,27 @@ module cbs_warp
   assign vertical_column = vertical_delay[FILTER_LATENCY - 1];
 
   // COLUMN WINDOW
+  // window_shift holds a copy of vertical_column.valid for every entry.
   logic [3:0][17:0] window;
+  logic [3:0]       window_shift;
   column_t          window_column;
 
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_shift[entry] <= 1'b0;
+      end else begin
+        window_shift[entry] <= vertical_delay[FILTER_LATENCY - 2].valid;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (vertical_column.valid) begin
-      window <= {vertical_value, window[3:1]};
+    for (int entry = 0; entry < 4; entry++) begin
+      if (window_shift[entry]) begin
+        window[entry] <= (entry == 3) ? vertical_value : window[(entry + 1) % 4];
+      end
     end
   end
 
