@@ -285,13 +285,14 @@ stage-major schedule never needs, or widen the smoother's accumulate window
 past its last product. No run shows them at a port, and ``signoff/pending`` lists
 them.
 
-After the timing restructure (commit 4699edc) the draw moved with the new
-expressions. The check catches 24 of 30 over all modules and 17 of 20 in
+After the timing restructure (commit 73386af) the draw moved with the new
+expressions. The check catches 23 of 30 over all modules and 17 of 20 in
 control logic. Three survivors are of the old kinds (bank read enables held
 at 1, the hazard compare disabled). Three are new and lie in the peak unit's
 restructured mean division: a stage flag held at 1, a bit of a divider
-difference held at 0 and a bit of a weight held at 0. They have no bench case
-yet, and ``signoff/pending`` lists them.
+difference held at 0 and a bit of a weight held at 0. One holds a copy of the
+warp's job-pending flag at 0. These four have no bench case yet, and
+``signoff/pending`` lists them.
 
 Not covered
 -----------
