@@ -38,9 +38,12 @@ met yet. No GDS has been streamed.
   runs passing on the RTL, the L floorplan, macro placement, pins, grid, scan
   stitching, placement, clock trees and global route.
 - Restructured for timing, cycle for cycle: capture, cross-power, smoother,
-  peak and the tile bank multiplexers. Each is proved equal to its previous
-  version (`tests/formal/`) and gives identical port traces on every
-  testbench run (`tests/trace/compare_ports.sh`).
+  peak, warp and the tile bank multiplexers. Each is checked against its
+  previous version in `tests/formal/` (bounded or inductive, with the limits
+  each `.sby` states) and gives identical port traces on every testbench run
+  (`tests/trace/compare_ports.sh`). The warp's restructure came after
+  placement 2 and has not been placed. The trace script has not yet been seen
+  to fail on a bad input.
 - Open: setup timing (high-fanout control registers and reset buffering), the
   warp's own paths, detailed route on the new RTL, GDS and the full sign-off.
   Every miss stands in `signoff/pending` with its figure and cause.
