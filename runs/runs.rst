@@ -98,5 +98,13 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 0
      - 0 router markers before the last diode
      - 
+   * - Placement 2, restructured RTL of 4699edc
+     - detailed placement
+     - -3.332
+     - -3,346.1
+     - -0.290
+     - not routed
+     - not routed
+     - 3.736 mm2 of synthesised cells and macros, 58.8%
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
