@@ -74,8 +74,9 @@ set_timing_derate -late 1.05 -net_delay
 # Budgets count from the mean clock arrival at the registers, which at_mean_arrival
 # takes from the built tree once ::clock_tree_built is set. In shift and capture every
 # port has 10 ns. In func the scan ports keep the shift budget scaled to clk (2.13 ns)
-# so that they stay constrained. The flow times scan_en the same way and gives
-# test_mode no delay, because it holds still in every mode and times nothing.
+# so that they stay constrained. test_mode holds still in every mode and times nothing,
+# so it has no delay. scan_en changes only between shift and capture, where the tester
+# gives it 30 ns, so the flow times it from the clock edge itself at the clk period.
 if {$mode in {func flow}} {
   array set budget {tap 3.4 stream 3.0 warp 4.3 axil 8.5}
   set budget(test) [expr {$clk_period * 10.0 / 40.0}]
@@ -119,7 +120,7 @@ set_input_delay {*}$core -min 0.0 [ports scan_in*]
 set_output_delay {*}$core -max $budget(test) [ports scan_out*]
 set_output_delay {*}$core -min 0.0 [ports scan_out*]
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max $budget(test) [ports scan_en]
+  set_input_delay {*}$core -max 0.0 [ports scan_en]
   set_input_delay {*}$core -min 0.0 [ports scan_en]
 }
 

@@ -40,12 +40,13 @@ utl::info FLW 966 "$removed dummy loads removed from splice-area leaves"
 
 # SRAM CLOCK PINS
 # Each bank gets its own buffer at its clock pins. The buffer joins the branch of the
-# bank's own tree within 300 um whose arrival, plus 0.12 ns for the buffer, is closest
+# bank's own tree within reach whose arrival, plus 0.12 ns for the buffer, is closest
 # to 0.4 ns before the tree's mean register arrival. Only nets with fewer than 7 sinks
-# qualify, so that no net goes over the leaves' limit.
+# qualify, so that no net goes over the leaves' limit. Within 300 um, six banks of the
+# first full pass found no branch early enough, so the reach is 500 um.
 set sram_lead 0.4e-9
 set buffer_delay 0.12e-9
-set reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set reach [expr {500 * [$block getDbUnitsPerMicron]}]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   dict lappend by_root $root_name [list $inst_name $pin_name]
@@ -158,11 +159,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-# Setup cannot close on this RTL, so only the worst path gets a short pass. Hold is
-# repaired with a margin for the global-route estimate.
+# Setup is repaired on the worst path and the worst third of the failing endpoints,
+# because repair at global route is slow. Hold is repaired with a margin for the
+# global-route estimate.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
-repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 30 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,16 @@ if {[llength $problems]} {
   utl::error FLW 951 "constraints incomplete: [join $problems {; }]"
 }
 
+# REPAIR
+# Setup is repaired here with ideal clocks, so that high-fanout nets get proper buffer
+# trees instead of the chains of small buffers that repair_design leaves. The clock tree
+# stage repairs again against the built tree.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 20 -verbose
+detailed_placement
+check_placement -verbose
+
 # SUPPLIES
 # Cells added by repair join the grid here, and every supply pin must then be on it.
 global_connect
