@@ -1,4 +1,4 @@
-// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cordic.sv of commit a8a0b46.
+// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cordic.sv of commit 99f261f.
 // Unit phase of a complex vector by CORDIC vectoring with a shadow rotation.
 module cbs_cordic_reference (
   input  logic               clk,
@@ -16,8 +16,9 @@ module cbs_cordic_reference (
   // SHADOW START
   // The shadow vector (c, s) turns opposite to (x, y) at every step and so
   // ends at the input's angle with unit length. Its first steps depend only
-  // on the first turn directions, a function of six bits that synthesis
-  // folds into a table.
+  // on the first turn directions, so they come from a table of 64 entries
+  // that is filled at elaboration. Written as the six steps, the table was
+  // mapped as adders on the turn bits, 40 cells deep.
   function automatic logic [31:0] shadow_start(input logic [TABLE_STEPS-1:0] turns);
     logic signed [15:0] c;
     logic signed [15:0] s;
@@ -36,6 +37,14 @@ module cbs_cordic_reference (
     end
     shadow_start = {c, s};
   endfunction
+
+  function automatic logic [32*2**TABLE_STEPS-1:0] shadow_table();
+    for (int turns = 0; turns < 2**TABLE_STEPS; turns++) begin
+      shadow_table[32*turns +: 32] = shadow_start(TABLE_STEPS'(turns));
+    end
+  endfunction
+
+  localparam logic [32*2**TABLE_STEPS-1:0] SHADOW_TABLE = shadow_table();
 
   logic signed [18:0]     x [ITERATIONS+1];
   logic signed [18:0]     y [ITERATIONS+1];
@@ -99,7 +108,7 @@ module cbs_cordic_reference (
       end
     end else if (i == TABLE_STEPS - 1) begin : g_lookup
       always_ff @(posedge clk) begin
-        {c[i+1], s[i+1]} <= shadow_start({turn, turns[i]});
+        {c[i+1], s[i+1]} <= SHADOW_TABLE[32*{turn, turns[i]} +: 32];
       end
     end else begin : g_shadow
       always_ff @(posedge clk) begin

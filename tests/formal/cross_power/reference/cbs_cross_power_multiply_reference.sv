@@ -1,4 +1,4 @@
-// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cross_power_multiply.sv of commit a8a0b46.
+// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cross_power_multiply.sv of commit 99f261f.
 // Product of a unit phase with the conjugate of the previous one, in two stages.
 module cbs_cross_power_multiply_reference (
   input  logic               clk,

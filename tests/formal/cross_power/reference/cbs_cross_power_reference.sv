@@ -1,4 +1,4 @@
-// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cross_power.sv of commit a8a0b46.
+// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cross_power.sv of commit 99f261f.
 // Cross-power pass: spectrum separation, unit phases and packed write-back.
 module cbs_cross_power_reference
   import cbs_pkg::*;
@@ -44,35 +44,6 @@ module cbs_cross_power_reference
   localparam int MULTIPLY_CYCLE = 22;
   localparam int LAST_WRITE_CYCLE = SLOTS - 1 + WRITE_DELAY;
 
-  // PASS CONTROL
-  logic        active;
-  logic [11:0] count;
-  logic        previous_valid;             // have_previous of this pass
-  logic        hold_valid;
-  logic        finished;
-
-  assign finished = active && count > 12'(LAST_WRITE_CYCLE) && !hold_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      count <= '0;
-      previous_valid <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      done <= finished;
-      if (start && !active) begin
-        active <= 1'b1;
-        count <= '0;
-        previous_valid <= have_previous;
-      end else if (finished) begin
-        active <= 1'b0;
-      end else if (active) begin
-        count <= count + 12'd1;
-      end
-    end
-  end
-
   // SLOT TO BANK AND ADDRESS
   // Slot s covers bin k = (s[5:0], s[10:6]) and its mirror -k. Slot row 0
   // instead covers bin rows 0 and 32, and its two self-conjugate slots pair
@@ -110,54 +81,171 @@ module cbs_cross_power_reference
     slot_location = {bank, y, x[5:3]};
   endfunction
 
-  // READ ISSUE
-  logic        reading;
-  logic [2:0]  read_bank_k;
-  logic [8:0]  read_addr_k;
-  logic [2:0]  read_bank_mirror;
-  logic [8:0]  read_addr_mirror;
-  logic        read_shared;
-  logic        read_self;
+  // SCHEDULE
+  // Everything that follows from the pass counter alone, with the banks
+  // decoded. It is registered from the count of the next cycle, so no
+  // request, select or enable waits for the counter's own decoding.
+  typedef struct packed {
+    logic                  read_window;
+    logic                  read_self;
+    logic                  read_shared;
+    logic [2:0]            read_bank_k;
+    logic [2:0]            read_bank_mirror;
+    logic [8:0]            read_addr_k;
+    logic [8:0]            read_addr_mirror;
+    logic [TILE_BANKS-1:0] read_k_banks;        // bank of Z(k)
+    logic [TILE_BANKS-1:0] read_a_banks;        // port A reads
+    logic [TILE_BANKS-1:0] read_b_banks;        // port B read of a shared pair
+    logic                  write_window;
+    logic                  write_split;         // P(k) and P(-k) in different banks
+    logic                  read_meets_k;        // the port B read takes the bank of P(k)
+    logic                  read_meets_mirror;
+    logic [TILE_BANKS-1:0] write_k_banks;
+    logic [TILE_BANKS-1:0] write_mirror_banks;
+    logic [8:0]            write_addr_k;
+    logic [8:0]            write_addr_mirror;
+    logic                  past_last_write;
+    logic                  phase_read_slot;
+    logic                  phase_write_slot;
+    logic                  previous_load_slot;
+    logic [3:0]            collect_lanes;       // zero outside the collect window
+    logic [3:0]            multiply_lanes;
+    logic [8:0]            phase_read_addr;
+    logic [8:0]            phase_write_addr;
+  } schedule_t;
 
-  assign reading = active && count < 12'(SLOTS);
-  assign {read_bank_k, read_addr_k} = slot_location(count[10:0], 1'b0);
-  assign {read_bank_mirror, read_addr_mirror} = slot_location(count[10:0], 1'b1);
-  assign read_shared = read_bank_k == read_bank_mirror;
-  assign read_self = count[10:6] == 5'd0 && count[4:0] == 5'd0;
+  function automatic schedule_t schedule_of(input logic [11:0] cycle);
+    logic [2:0]  bank_k;
+    logic [2:0]  bank_mirror;
+    logic [8:0]  addr_k;
+    logic [8:0]  addr_mirror;
+    logic [10:0] write_slot;
+    schedule_t   result;
+
+    {bank_k, addr_k} = slot_location(cycle[10:0], 1'b0);
+    {bank_mirror, addr_mirror} = slot_location(cycle[10:0], 1'b1);
+    result.read_window = cycle < 12'(SLOTS);
+    result.read_self = cycle[10:6] == 5'd0 && cycle[4:0] == 5'd0;
+    result.read_shared = bank_k == bank_mirror;
+    result.read_bank_k = bank_k;
+    result.read_bank_mirror = bank_mirror;
+    result.read_addr_k = addr_k;
+    result.read_addr_mirror = addr_mirror;
+    result.read_k_banks = TILE_BANKS'(1) << bank_k;
+    result.read_a_banks = (TILE_BANKS'(1) << bank_k) | (TILE_BANKS'(1) << bank_mirror);
+    result.read_b_banks = result.read_shared ? TILE_BANKS'(1) << bank_k : '0;
+
+    write_slot = 11'(cycle - 12'(WRITE_DELAY));
+    {bank_k, addr_k} = slot_location(write_slot, 1'b0);
+    {bank_mirror, addr_mirror} = slot_location(write_slot, 1'b1);
+    result.write_window = cycle >= 12'(WRITE_DELAY) && cycle <= 12'(LAST_WRITE_CYCLE);
+    result.write_split = bank_k != bank_mirror;
+    result.write_k_banks = TILE_BANKS'(1) << bank_k;
+    result.write_mirror_banks = TILE_BANKS'(1) << bank_mirror;
+    result.read_meets_k = (result.read_b_banks & result.write_k_banks) != '0;
+    result.read_meets_mirror = (result.read_b_banks & result.write_mirror_banks) != '0;
+    result.write_addr_k = addr_k;
+    result.write_addr_mirror = addr_mirror;
+    result.past_last_write = cycle > 12'(LAST_WRITE_CYCLE);
+
+    // Address a is read at cycle 4a + 17 and written at 4a + 23, so reads
+    // fall on cycle[1:0] = 1 and writes on cycle[1:0] = 3.
+    result.phase_read_slot = cycle >= 12'(PHASE_READ_CYCLE) && cycle < 12'(PHASE_READ_CYCLE + SLOTS) && cycle[1:0] == 2'(PHASE_READ_CYCLE);
+    result.phase_write_slot = cycle >= 12'(PHASE_WRITE_CYCLE) && cycle < 12'(PHASE_WRITE_CYCLE + SLOTS) && cycle[1:0] == 2'(PHASE_WRITE_CYCLE);
+    result.previous_load_slot = cycle >= 12'(PREVIOUS_LOAD_CYCLE) && cycle < 12'(PREVIOUS_LOAD_CYCLE + SLOTS) && cycle[1:0] == 2'(PREVIOUS_LOAD_CYCLE);
+    if (cycle >= 12'(COLLECT_CYCLE) && cycle < 12'(COLLECT_CYCLE + SLOTS)) begin
+      result.collect_lanes = 4'b0001 << cycle[1:0];
+    end else begin
+      result.collect_lanes = 4'b0000;
+    end
+    result.multiply_lanes = 4'b0001 << 2'(cycle[1:0] - 2'(MULTIPLY_CYCLE));
+    result.phase_read_addr = 9'((cycle - 12'(PHASE_READ_CYCLE)) >> 2);
+    result.phase_write_addr = 9'((cycle - 12'(PHASE_WRITE_CYCLE)) >> 2);
+    return result;
+  endfunction
+
+  localparam schedule_t FIRST_CYCLE = schedule_of(12'd0);
+
+  // PASS CONTROL
+  logic        active;
+  logic [11:0] count;
+  logic        previous_valid;             // have_previous of this pass
+  logic        product_clear;              // !previous_valid, for the product registers
+  logic        hold_valid;
+  logic        taking_start;
+  logic        finished;
+  logic        advancing;
+  schedule_t   now;
+
+  assign taking_start = start && !active;
+  assign finished = active && now.past_last_write && !hold_valid;
+  assign advancing = active && !finished;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      count <= '0;
+      previous_valid <= 1'b0;
+      product_clear <= 1'b1;
+      done <= 1'b0;
+      now <= FIRST_CYCLE;
+    end else begin
+      done <= finished;
+      if (taking_start) begin
+        active <= 1'b1;
+        count <= '0;
+        previous_valid <= have_previous;
+        product_clear <= !have_previous;
+        now <= FIRST_CYCLE;
+      end else if (finished) begin
+        active <= 1'b0;
+      end else if (active) begin
+        count <= count + 12'd1;
+        now <= schedule_of(count + 12'd1);
+      end
+    end
+  end
+
+  // READ ISSUE
+  logic reading;
+
+  assign reading = active && now.read_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_a_ren <= '0;
     end else begin
-      for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_a_ren[b] <= reading && (read_bank_k == 3'(b) || read_bank_mirror == 3'(b));
-      end
+      tile_a_ren <= reading ? now.read_a_banks : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < TILE_BANKS; b++) begin
-      if (read_bank_k == 3'(b)) begin
-        tile_a_addr[b] <= read_addr_k;
+      if (now.read_k_banks[b]) begin
+        tile_a_addr[b] <= now.read_addr_k;
       end else begin
-        tile_a_addr[b] <= read_addr_mirror;
+        tile_a_addr[b] <= now.read_addr_mirror;
       end
     end
   end
 
   // READ RETURN
   // Bank selects travel with the request and meet the data three cycles on.
-  logic [2:0] select_bank_k [TILE_READ_LATENCY+1];
-  logic [2:0] select_bank_mirror [TILE_READ_LATENCY+1];
-  logic       select_shared [TILE_READ_LATENCY+1];
-  logic       select_self [TILE_READ_LATENCY+3];
+  // The last stage holds them decoded, one bit for each bank and port.
+  logic [2:0]            select_bank_k [TILE_READ_LATENCY];
+  logic [2:0]            select_bank_mirror [TILE_READ_LATENCY];
+  logic                  select_shared [TILE_READ_LATENCY];
+  logic                  select_self [TILE_READ_LATENCY+3];
+  logic [TILE_BANKS-1:0] return_k_banks;
+  logic [TILE_BANKS-1:0] return_mirror_a_banks;
+  logic [TILE_BANKS-1:0] return_mirror_b_banks;
 
   always_ff @(posedge clk) begin
-    select_bank_k[0] <= read_bank_k;
-    select_bank_mirror[0] <= read_bank_mirror;
-    select_shared[0] <= read_shared;
-    select_self[0] <= read_self;
-    for (int i = 1; i <= TILE_READ_LATENCY; i++) begin
+    select_bank_k[0] <= now.read_bank_k;
+    select_bank_mirror[0] <= now.read_bank_mirror;
+    select_shared[0] <= now.read_shared;
+    select_self[0] <= now.read_self;
+    for (int i = 1; i < TILE_READ_LATENCY; i++) begin
       select_bank_k[i] <= select_bank_k[i-1];
       select_bank_mirror[i] <= select_bank_mirror[i-1];
       select_shared[i] <= select_shared[i-1];
@@ -165,23 +253,34 @@ module cbs_cross_power_reference
     for (int i = 1; i < TILE_READ_LATENCY + 3; i++) begin
       select_self[i] <= select_self[i-1];
     end
+    return_k_banks <= TILE_BANKS'(1) << select_bank_k[TILE_READ_LATENCY-1];
+    if (select_shared[TILE_READ_LATENCY-1]) begin
+      return_mirror_a_banks <= '0;
+      return_mirror_b_banks <= TILE_BANKS'(1) << select_bank_k[TILE_READ_LATENCY-1];
+    end else begin
+      return_mirror_a_banks <= TILE_BANKS'(1) << select_bank_mirror[TILE_READ_LATENCY-1];
+      return_mirror_b_banks <= '0;
+    end
   end
 
-  logic [2:0]  return_bank_k;
-  logic [2:0]  return_bank_mirror;
+  logic [31:0] selected_k;
+  logic [31:0] selected_mirror;
   logic [31:0] word_k;
   logic [31:0] word_mirror;
 
-  assign return_bank_k = select_bank_k[TILE_READ_LATENCY];
-  assign return_bank_mirror = select_bank_mirror[TILE_READ_LATENCY];
+  always_comb begin
+    selected_k = '0;
+    selected_mirror = '0;
+    for (int b = 0; b < TILE_BANKS; b++) begin
+      selected_k |= tile_a_rdata[b] & {32{return_k_banks[b]}};
+      selected_mirror |= tile_a_rdata[b] & {32{return_mirror_a_banks[b]}};
+      selected_mirror |= tile_b_rdata[b] & {32{return_mirror_b_banks[b]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    word_k <= tile_a_rdata[return_bank_k];
-    if (select_shared[TILE_READ_LATENCY]) begin
-      word_mirror <= tile_b_rdata[return_bank_k];
-    end else begin
-      word_mirror <= tile_a_rdata[return_bank_mirror];
-    end
+    word_k <= selected_k;
+    word_mirror <= selected_mirror;
   end
 
   // SEPARATION
@@ -235,24 +334,14 @@ module cbs_cross_power_reference
     .phase_im   (picture_phase_im)
   );
 
-  // PHASE BANK SCHEDULE
-  // Address a is read at cycle 4a + 17 and written at 4a + 23 of the pass
-  // counter, so reads fall on count[1:0] = 1 and writes on count[1:0] = 3.
-  logic       phase_reading;
-  logic       phase_writing;
-  logic       previous_loading;
-  logic       collecting;
-  logic [8:0] phase_read_addr;
-  logic [8:0] phase_write_addr;
-  logic [1:0] multiply_lane;
+  // PHASE BANK REQUESTS
+  logic phase_reading;
+  logic phase_writing;
+  logic previous_loading;
 
-  assign phase_reading = active && previous_valid && count >= 12'(PHASE_READ_CYCLE) && count < 12'(PHASE_READ_CYCLE + SLOTS) && count[1:0] == 2'(PHASE_READ_CYCLE);
-  assign phase_writing = active && count >= 12'(PHASE_WRITE_CYCLE) && count < 12'(PHASE_WRITE_CYCLE + SLOTS) && count[1:0] == 2'(PHASE_WRITE_CYCLE);
-  assign previous_loading = active && previous_valid && count >= 12'(PREVIOUS_LOAD_CYCLE) && count < 12'(PREVIOUS_LOAD_CYCLE + SLOTS) && count[1:0] == 2'(PREVIOUS_LOAD_CYCLE);
-  assign collecting = active && count >= 12'(COLLECT_CYCLE) && count < 12'(COLLECT_CYCLE + SLOTS);
-  assign phase_read_addr = 9'((count - 12'(PHASE_READ_CYCLE)) >> 2);
-  assign phase_write_addr = 9'((count - 12'(PHASE_WRITE_CYCLE)) >> 2);
-  assign multiply_lane = count[1:0] - 2'(MULTIPLY_CYCLE);
+  assign phase_reading = active && previous_valid && now.phase_read_slot;
+  assign phase_writing = active && now.phase_write_slot;
+  assign previous_loading = active && previous_valid && now.previous_load_slot;
 
   logic       phase_en_q;
   logic       phase_we_q;
@@ -270,24 +359,26 @@ module cbs_cross_power_reference
 
   always_ff @(posedge clk) begin
     if (phase_writing) begin
-      phase_addr_q <= phase_write_addr;
+      phase_addr_q <= now.phase_write_addr;
     end else begin
-      phase_addr_q <= phase_read_addr;
+      phase_addr_q <= now.phase_read_addr;
     end
   end
 
   // NEW PHASES
   // Lane j of the collect register holds slot 4a + j from cycle 4a + j + 21
-  // to 4a + j + 24. It feeds the multiplier at 4a + j + 22 and the whole
-  // register is the phase write data at 4a + 24.
+  // to 4a + j + 24, and the whole register is the phase write data at
+  // 4a + 24.
   logic [3:0][47:0] collect;
   logic [191:0]     collect_word;
 
   assign collect_word = collect;
 
   always_ff @(posedge clk) begin
-    if (collecting) begin
-      collect[count[1:0]] <= {picture_phase_im, picture_phase_re, perforation_phase_im, perforation_phase_re};
+    for (int j = 0; j < 4; j++) begin
+      if (active && now.collect_lanes[j]) begin
+        collect[j] <= {picture_phase_im, picture_phase_re, perforation_phase_im, perforation_phase_re};
+      end
     end
   end
 
@@ -308,16 +399,52 @@ module cbs_cross_power_reference
     assign phase_mask[p] = '1;
   end
 
+  // MULTIPLIER OPERANDS
+  // The lanes for the next cycle are chosen from the lane pointer as it will
+  // be, so the multipliers start from registers. The collect lane read next
+  // is never the one being loaded. A previous word arrives exactly in the
+  // cycle before its lane 0 is needed, so that lane comes from the read data.
+  // A reset moves the pointer within the cycle, which the lane registers
+  // miss for that cycle. The products are cleared from then until a pass
+  // with have_previous, so the stale lanes never reach a port.
+  logic [3:0]  next_lanes;
+  logic [47:0] current_next;
+  logic [47:0] previous_next;
+  logic [47:0] current_lane;
+  logic [47:0] previous_lane;
+
+  always_comb begin
+    if (taking_start) begin
+      next_lanes = FIRST_CYCLE.multiply_lanes;
+    end else if (advancing) begin
+      next_lanes = {now.multiply_lanes[2:0], now.multiply_lanes[3]};
+    end else begin
+      next_lanes = now.multiply_lanes;
+    end
+  end
+
+  always_comb begin
+    current_next = '0;
+    previous_next = '0;
+    for (int j = 0; j < 4; j++) begin
+      current_next |= collect[j] & {48{next_lanes[j]}};
+      previous_next |= previous[j] & {48{next_lanes[j]}};
+    end
+    if (previous_loading) begin
+      previous_next = phase_rdata[0][47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_lane <= current_next;
+    previous_lane <= previous_next;
+  end
+
   // CROSS-POWER PRODUCTS
-  logic [47:0]        current_lane;
-  logic [47:0]        previous_lane;
   logic signed [14:0] c1_re;
   logic signed [14:0] c1_im;
   logic signed [14:0] c2_re;
   logic signed [14:0] c2_im;
-
-  assign current_lane = collect[multiply_lane];
-  assign previous_lane = previous[multiply_lane];
 
   cbs_cross_power_multiply_reference u_perforation_product (
     .clk         (clk),
@@ -325,7 +452,7 @@ module cbs_cross_power_reference
     .current_im  (current_lane[23:12]),
     .previous_re (previous_lane[11:0]),
     .previous_im (previous_lane[23:12]),
-    .clear       (!previous_valid),
+    .clear       (product_clear),
     .product_re  (c1_re),
     .product_im  (c1_im)
   );
@@ -338,7 +465,7 @@ module cbs_cross_power_reference
     .current_im  (current_lane[47:36]),
     .previous_re (previous_lane[35:24]),
     .previous_im (previous_lane[47:36]),
-    .clear       (!previous_valid),
+    .clear       (product_clear),
     .product_re  (c2_re),
     .product_im  (c2_im)
   );
@@ -364,29 +491,23 @@ module cbs_cross_power_reference
   // hold register. The bank sequence is fixed, and its replay shows that at
   // most one write waits and that a held write never meets a port B read,
   // so the held write always goes in the next cycle. Both are asserted.
-  logic        writing;
-  logic [10:0] write_slot;
-  logic [2:0]  write_bank_k;
-  logic [8:0]  write_addr_k;
-  logic [2:0]  write_bank_mirror;
-  logic [8:0]  write_addr_mirror;
-  logic        read_busy;
-  logic [2:0]  hold_bank;
-  logic [8:0]  hold_addr;
-  logic [31:0] hold_data;
-  logic        k_go;
-  logic        mirror_go;
-  logic        k_waits;
-  logic        mirror_waits;
+  logic                  writing;
+  logic [TILE_BANKS-1:0] hold_banks;
+  logic [8:0]            hold_addr;
+  logic [31:0]           hold_data;
+  logic                  hold_meets_k;
+  logic                  hold_meets_mirror;
+  logic                  k_go;
+  logic                  mirror_go;
+  logic                  k_waits;
+  logic                  mirror_waits;
 
-  assign writing = active && count >= 12'(WRITE_DELAY) && count <= 12'(LAST_WRITE_CYCLE);
-  assign write_slot = 11'(count - 12'(WRITE_DELAY));
-  assign {write_bank_k, write_addr_k} = slot_location(write_slot, 1'b0);
-  assign {write_bank_mirror, write_addr_mirror} = slot_location(write_slot, 1'b1);
-  assign read_busy = reading && read_shared;
+  assign writing = active && now.write_window;
+  assign hold_meets_k = hold_valid && (hold_banks & now.write_k_banks) != '0;
+  assign hold_meets_mirror = hold_valid && (hold_banks & now.write_mirror_banks) != '0;
 
-  assign k_go = writing && !(read_busy && read_bank_k == write_bank_k) && !(hold_valid && hold_bank == write_bank_k);
-  assign mirror_go = writing && !(read_busy && read_bank_k == write_bank_mirror) && !(hold_valid && hold_bank == write_bank_mirror) && write_bank_mirror != write_bank_k;
+  assign k_go = writing && !(reading && now.read_meets_k) && !hold_meets_k;
+  assign mirror_go = writing && !(reading && now.read_meets_mirror) && !hold_meets_mirror && now.write_split;
   assign k_waits = writing && !k_go;
   assign mirror_waits = writing && !mirror_go;
 
@@ -400,12 +521,12 @@ module cbs_cross_power_reference
 
   always_ff @(posedge clk) begin
     if (k_waits) begin
-      hold_bank <= write_bank_k;
-      hold_addr <= write_addr_k;
+      hold_banks <= now.write_k_banks;
+      hold_addr <= now.write_addr_k;
       hold_data <= write_word_k;
     end else if (mirror_waits) begin
-      hold_bank <= write_bank_mirror;
-      hold_addr <= write_addr_mirror;
+      hold_banks <= now.write_mirror_banks;
+      hold_addr <= now.write_addr_mirror;
       hold_data <= write_word_mirror;
     end
   end
@@ -413,7 +534,7 @@ module cbs_cross_power_reference
   always_ff @(posedge clk) begin
     if (active) begin
       assert (!(k_waits && mirror_waits));
-      assert (!(hold_valid && read_busy && read_bank_k == hold_bank));
+      assert (!(hold_valid && reading && (hold_banks & now.read_b_banks) != '0));
     end
   end
 
@@ -423,14 +544,10 @@ module cbs_cross_power_reference
   logic [TILE_BANKS-1:0] port_b_k;
   logic [TILE_BANKS-1:0] port_b_mirror;
 
-  always_comb begin
-    for (int b = 0; b < TILE_BANKS; b++) begin
-      port_b_read[b] = read_busy && read_bank_k == 3'(b);
-      port_b_hold[b] = hold_valid && hold_bank == 3'(b);
-      port_b_k[b] = k_go && write_bank_k == 3'(b);
-      port_b_mirror[b] = mirror_go && write_bank_mirror == 3'(b);
-    end
-  end
+  assign port_b_read = reading ? now.read_b_banks : '0;
+  assign port_b_hold = hold_valid ? hold_banks : '0;
+  assign port_b_k = k_go ? now.write_k_banks : '0;
+  assign port_b_mirror = mirror_go ? now.write_mirror_banks : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,13 +562,13 @@ module cbs_cross_power_reference
   always_ff @(posedge clk) begin
     for (int b = 0; b < TILE_BANKS; b++) begin
       if (port_b_read[b]) begin
-        tile_b_addr[b] <= read_addr_mirror;
+        tile_b_addr[b] <= now.read_addr_mirror;
       end else if (port_b_hold[b]) begin
         tile_b_addr[b] <= hold_addr;
       end else if (port_b_k[b]) begin
-        tile_b_addr[b] <= write_addr_k;
+        tile_b_addr[b] <= now.write_addr_k;
       end else begin
-        tile_b_addr[b] <= write_addr_mirror;
+        tile_b_addr[b] <= now.write_addr_mirror;
       end
       if (port_b_hold[b]) begin
         tile_b_wdata[b] <= hold_data;

@@ -1,4 +1,4 @@
-// Made by tests/formal/transform/snapshot.py from rtl/cbs_butterfly.sv of commit af7fdc3.
+// Made by tests/formal/transform/snapshot.py from rtl/cbs_butterfly.sv of commit 99f261f.
 // Radix-2 butterfly datapath with the block floating point input shift.
 module cbs_butterfly_reference (
   input  logic        clk,

@@ -1,4 +1,4 @@
-// Made by tests/formal/transform/snapshot.py from rtl/cbs_transform_hazard.sv of commit af7fdc3.
+// Made by tests/formal/transform/snapshot.py from rtl/cbs_transform_hazard.sv of commit 99f261f.
 // Read-after-write check of the transform issue loop, one cycle ahead.
 module cbs_transform_hazard_reference #(
   parameter int LANES = 2,

@@ -1,4 +1,4 @@
-// Made by tests/formal/transform/snapshot.py from rtl/cbs_transform.sv of commit af7fdc3.
+// Made by tests/formal/transform/snapshot.py from rtl/cbs_transform.sv of commit 99f261f.
 // In-place 2-D radix-2 transform engine on the eight tile banks.
 module cbs_transform_reference
   import cbs_pkg::*;

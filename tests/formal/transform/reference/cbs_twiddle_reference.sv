@@ -1,4 +1,4 @@
-// Made by tests/formal/transform/snapshot.py from rtl/cbs_twiddle.sv of commit af7fdc3.
+// Made by tests/formal/transform/snapshot.py from rtl/cbs_twiddle.sv of commit 99f261f.
 // Twiddle table of the 64-point transform, negated cosine and sine in Q1.15.
 module cbs_twiddle_reference (
   input  logic [4:0]  index,
