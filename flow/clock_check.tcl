@@ -28,9 +28,15 @@ set file [open $::env(REPORT) w]
 puts $file "mode $::env(MODE), corner $corner"
 set over [report_clock_trees $file]
 puts $file ""
-report_sram_clocks $file
+set late [report_sram_clocks $file]
 puts $file ""
 report_clock_slew $file
+
+# AXIL_CLK BALANCE
+# The balance is built in steps of one sg13g2_buf_4 (about 0.12 ns), so a mean register
+# arrival within 0.15 ns of clk's counts as balanced.
+set lag [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axil_clk $corner]}]
+puts $file [format "axil_clk mean register arrival %.3f ns before clk's" $lag]
 close $file
 
 # WORST PATHS
@@ -39,8 +45,12 @@ report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $::env(REPOR
 report_worst_slack -max -digits 3 >> $::env(REPORT).setup
 report_worst_slack -min -digits 3 >> $::env(REPORT).hold
 
-if {$over} {
-  puts "CLOCK CHECK FAIL: $over leaves over their fanout limit"
+set problems {}
+if {$over} { lappend problems "$over leaves over their fanout limit" }
+if {$late} { lappend problems "$late SRAM clock pins later than their tree's registers" }
+if {abs($lag) > 0.15} { lappend problems [format "axil_clk %.3f ns off the mean arrival of clk" $lag] }
+if {[llength $problems]} {
+  puts "CLOCK CHECK FAIL: [join $problems {, }]"
   exit 1
 }
 puts "CLOCK CHECK PASS"

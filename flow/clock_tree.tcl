@@ -148,8 +148,10 @@ proc report_clock_trees {file} {
   return $over
 }
 
-# SRAM clock pins against the mean register arrival of their own tree.
+# SRAM clock pins against the mean register arrival of their own tree. Returns the number
+# of pins that arrive after it at some corner.
 proc report_sram_clocks {file} {
+  set late 0
   set block [ord::get_db_block]
   puts $file [format "%-28s %-6s %-6s %8s %8s" macro pin corner pin_ns early_ns]
   foreach root [clock_roots] {
@@ -167,11 +169,14 @@ proc report_sram_clocks {file} {
     }
     foreach sink $macros {
       dict for {corner time} [rise_arrival $sink] {
-        puts $file [format "%-28s %-6s %-6s %8.3f %8.3f" [[$sink getInst] getName] [[$sink getMTerm] getName] $corner \
-          [expr {$time * 1e9}] [expr {([mean [dict get $times $corner]] - $time) * 1e9}]]
+        set early [expr {([mean [dict get $times $corner]] - $time) * 1e9}]
+        puts $file [format "%-28s %-6s %-6s %8.3f %8.3f%s" [[$sink getInst] getName] [[$sink getMTerm] getName] $corner \
+          [expr {$time * 1e9}] $early [expr {$early < 0 ? "  LATE" : ""}]]
+        if {$early < 0} { incr late }
       }
     }
   }
+  return $late
 }
 
 # Clock-pin slew of registers and macros, worst over the loaded corners.

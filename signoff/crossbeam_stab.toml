@@ -3,6 +3,12 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
+# SIZE
+# The locked limits plan 64,000 cells, twice the "about 32,000 standard cells" of the
+# requirements, so the size bar is held here to 1.5 times 32,000.
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/6_final.odb"
