@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -39,10 +39,55 @@ final:
 gds:
 	$(ORFS) do-gds
 
+# Every stage from the RTL to the GDS, in order.
+layout:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) gds
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.
+VIEWS := $(WORK_HOME)/views/$(VARIANT)
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef CORNER=$$corner VIEW_DIR=$(VIEWS) \
+	  openroad -threads 2 -no_splash -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/crossbeam_stab.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/crossbeam_stab.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/crossbeam_stab.spef
+	cp constraints/crossbeam_stab.sdc $(VIEWS)/crossbeam_stab.sdc
+	cp constraints/func.sdc $(VIEWS)/crossbeam_stab_func.sdc
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# make signoff builds the layout from the RTL and then runs every check. signoff-checks
+# runs the checks alone on the layout in build/.
+signoff:
+	$(MAKE) layout
+	$(MAKE) signoff-checks
+
+SIGNOFF_THREADS ?= 8
+signoff-checks:
+	status=0; \
+	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) clock-check CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # CHECKS
 check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py \
 	  $(RESULTS)/3_place.odb flow/config.mk
+
+check-floorplan-final:
+	openroad -python -no_splash -exit flow/check_floorplan.py \
+	  $(RESULTS)/6_final.odb flow/config.mk
 
 # Tree figures of a stage's database at every mode and corner, one session each. The
 # routed layout is read with its extracted parasitics.

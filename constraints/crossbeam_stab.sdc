@@ -61,7 +61,10 @@ switch $mode {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for integration leave the driver out, see flow/views.tcl.
+if {![info exists ::view_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # DERATES
