@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/warp
 PYTHON ?= python3
-CASES := workload narrow odd fractions gaps reset
+CASES := workload narrow odd fractions gaps reset back_to_back frame_cut
 RTL := $(ROOT)/rtl/cbs_pkg.sv $(ROOT)/rtl/cbs_warp_filter.sv $(ROOT)/rtl/cbs_warp.sv
 BENCH := line_bank_model.sv warp_tb.sv
 SIM := $(BUILD)/obj/Vwarp_tb
@@ -33,7 +33,7 @@ sim: $(SIM)
 # random gaps in tvalid.
 runs: $(SIM) cases
 	@status=0; \
-	for run in "workload" "narrow" "odd" "fractions" "gaps +gaps=40 +seed=3" "narrow +gaps=25 +seed=9" "reset"; do \
+	for run in "workload" "narrow" "odd" "fractions" "gaps +gaps=40 +seed=3" "narrow +gaps=25 +seed=9" "reset" "back_to_back" "back_to_back +gaps=30 +seed=5" "frame_cut" "frame_cut +gaps=30 +seed=5"; do \
 	  set -- $$run; name=$$1; shift; \
 	  log=$(BUILD)/run_$$(echo "$$run" | tr ' +=' '_').log; \
 	  (cd $(ROOT) && timeout 120 $(SIM) +case=$$name $$@) >$$log 2>&1; \

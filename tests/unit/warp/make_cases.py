@@ -62,6 +62,14 @@ def frame(generator, width, lines, frac_x, frac_y, style="random"):
     return (width, frac_x, frac_y, beats, expected)
 
 
+def cut_frame(generator, width, kept_lines, frac_x, frac_y):
+    """A frame whose next frame start follows its first kept_lines strip lines."""
+    beats, _ = make_frame(generator, width, 2, frac_x, frac_y, "extreme")
+    ends = [index for index, beat in enumerate(beats) if beat[1]]
+    beats = beats[:ends[kept_lines - 1] + 1]
+    return (width, frac_x, frac_y, beats, warp.warp_frame(beats, frac_x, frac_y, width))
+
+
 def main(directory, names):
     os.makedirs(directory, exist_ok=True)
     generator = random.Random(2024)
@@ -100,6 +108,34 @@ def main(directory, names):
         frame(generator, 701, 4, 45, 19),
         frame(generator, 30, 2, 7, 58),
         frame(generator, 1019, 2, 26, 38),
+    ])
+
+    # BACK-TO-BACK FRAMES WITH NEW SETTINGS
+    # Every frame has fractions that differ in every bit from those of the
+    # frame before, so a pixel that takes any fraction bit of the wrong frame
+    # in any Horner step changes. The strip 8 line of width 4,096 is followed
+    # by a frame of width 4,000, which has no strip 8.
+    cases["back_to_back"] = lambda: write_case(directory, "back_to_back", [
+        frame(generator, 4096, 2, 5, 58, "extreme"),
+        frame(generator, 4000, 2, 58, 5, "extreme"),
+        frame(generator, 4096, 1, 5, 58, "extreme"),
+        frame(generator, 1, 1, 58, 5),
+        frame(generator, 4096, 1, 5, 58, "extreme"),
+        frame(generator, 511, 2, 58, 5, "extreme"),
+    ])
+
+    # FRAMES CUT SHORT BY THE NEXT FRAME START
+    # The next frame start follows the line that creates the first job of a
+    # frame, or one or two lines later, while that job has not yet reached
+    # the filter.
+    cases["frame_cut"] = lambda: write_case(directory, "frame_cut", [
+        cut_frame(generator, 1, 4, 5, 58),
+        cut_frame(generator, 4000, 4, 58, 5),
+        cut_frame(generator, 2, 5, 5, 58),
+        cut_frame(generator, 600, 6, 58, 5),
+        cut_frame(generator, 100, 3, 5, 58),
+        cut_frame(generator, 4096, 4, 58, 5),
+        frame(generator, 509, 1, 5, 58),
     ])
 
     # RESET IN MID-FRAME
