@@ -1,4 +1,4 @@
-// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_multiplier.sv of commit 2e4913c.
+// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_multiplier.sv of commit 99f261f.
 // Unsigned product of a value and a fraction in two stages, rounded to the value's width.
 module cbs_capture_multiplier_reference #(
   parameter int VALUE_WIDTH = 15,

@@ -1,4 +1,4 @@
-// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture.sv of commit 2e4913c.
+// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture.sv of commit 99f261f.
 // Capture unit: box sums of the perforation band and the picture window, windowed in the tile banks.
 module cbs_capture_reference
   import cbs_pkg::*;
@@ -100,7 +100,7 @@ module cbs_capture_reference
   logic        perf_settling;
   logic        perf_stop;
   logic        perf_drop;
-  logic [3:0]  perf_shift;
+  logic [3:0]  perf_pre_shift;
   logic        perf_complete;
   logic [21:0] perf_sum;
   logic [5:0]  perf_column;
@@ -114,7 +114,7 @@ module cbs_capture_reference
   logic        pic_settling;
   logic        pic_stop;
   logic        pic_drop;
-  logic [3:0]  pic_shift;
+  logic [3:0]  pic_pre_shift;
   logic        pic_complete;
   logic [21:0] pic_sum;
   logic [5:0]  pic_column;
@@ -164,7 +164,7 @@ module cbs_capture_reference
     .settled         (perf_settled),
     .settling        (perf_settling),
     .stop            (perf_stop),
-    .shift           (perf_shift),
+    .pre_shift       (perf_pre_shift),
     .complete        (perf_complete),
     .run_sum         (perf_sum),
     .box_column      (perf_column),
@@ -193,7 +193,7 @@ module cbs_capture_reference
     .settled         (pic_settled),
     .settling        (pic_settling),
     .stop            (pic_stop),
-    .shift           (pic_shift),
+    .pre_shift       (pic_pre_shift),
     .complete        (pic_complete),
     .run_sum         (pic_sum),
     .box_column      (pic_column),
@@ -218,6 +218,14 @@ module cbs_capture_reference
   logic [5:0]  run_row;
   logic [5:0]  run_column;
   logic [21:0] run_sum;
+  logic [TILE_BANKS-1:0] run_read;         // bank of a run that reads, decoded
+  logic        run_next;
+  logic        first_next;
+  logic [2:0]  bank_next;
+
+  assign run_next = (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
+  assign first_next = pic_complete ? pic_first : perf_first;
+  assign bank_next = pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,16 +238,20 @@ module cbs_capture_reference
       run_row <= '0;
       run_column <= '0;
       run_sum <= '0;
+      run_read <= '0;
     end else begin
-      run_valid <= (perf_complete && !perf_stop) || (pic_complete && !pic_stop);
+      run_valid <= run_next;
       run_half <= pic_complete;
-      run_first <= pic_complete ? pic_first : perf_first;
+      run_first <= first_next;
       run_last <= pic_complete ? pic_last : perf_last;
       run_row_end <= pic_complete ? pic_row_end : perf_row_end;
-      run_bank <= pic_complete ? bank_of(pic_row, pic_column) : bank_of(perf_row, perf_column);
+      run_bank <= bank_next;
       run_row <= pic_complete ? pic_row : perf_row;
       run_column <= pic_complete ? pic_column : perf_column;
       run_sum <= pic_complete ? pic_sum : perf_sum;
+      for (int b = 0; b < TILE_BANKS; b++) begin
+        run_read[b] <= run_next && !first_next && bank_next == 3'(b);
+      end
     end
   end
 
@@ -330,34 +342,39 @@ module cbs_capture_reference
       read_address <= '0;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_a_ren[b] <= issue && !run_first && run_bank == 3'(b);
+        tile_a_ren[b] <= run_read[b] && !dropped(run_half, run_row);
       end
       read_address <= {run_row, run_column[5:3]};
     end
   end
 
   // RUN CONTRIBUTION
-  // Shift right by s with rounding, as ((sum >> (s - 1)) + 1) >> 1.
+  // Shift right by s with rounding, as ((sum >> (s - 1)) + 1) >> 1. The shift
+  // and the rounding add take one slot each.
   logic [21:0] slot_sum;
   logic [3:0]  slot_shift;
   logic [21:0] shifted;
+  logic [16:0] shifted_q;                  // slot 1
   logic [16:0] rounded;
-  logic [15:0] contribution [1:4];
+  logic [15:0] contribution [2:4];
 
-  assign slot_shift = slot_half[0] ? pic_shift : perf_shift;
-  assign shifted = slot_sum >> (slot_shift - 4'd1);
-  assign rounded = shifted[16:0] + 17'd1;
+  assign shifted = slot_sum >> slot_shift;
+  assign rounded = shifted_q + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_sum <= '0;
-      for (int i = 1; i <= 4; i++) begin
+      slot_shift <= '0;
+      shifted_q <= '0;
+      for (int i = 2; i <= 4; i++) begin
         contribution[i] <= '0;
       end
     end else begin
       slot_sum <= run_sum;
-      contribution[1] <= rounded[16:1];
-      for (int i = 2; i <= 4; i++) begin
+      slot_shift <= run_half ? pic_pre_shift : perf_pre_shift;
+      shifted_q <= shifted[16:0];
+      contribution[2] <= rounded[16:1];
+      for (int i = 3; i <= 4; i++) begin
         contribution[i] <= contribution[i - 1];
       end
     end

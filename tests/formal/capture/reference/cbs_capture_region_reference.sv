@@ -1,4 +1,4 @@
-// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_region.sv of commit 2e4913c.
+// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_region.sv of commit 99f261f.
 // One capture region: where the pixel lies in the box grid, and the run sum of its box.
 module cbs_capture_region_reference (
   input  logic        clk,
@@ -24,7 +24,7 @@ module cbs_capture_region_reference (
   output logic        settled,
   output logic        settling,
   output logic        stop,
-  output logic [3:0]  shift,
+  output logic [3:0]  pre_shift,
 
   // BOX RUN
   output logic        complete,
@@ -45,8 +45,8 @@ module cbs_capture_region_reference (
   } state_t;
 
   state_t      state;
-  logic [12:0] first_column;
-  logic [12:0] first_line_position;
+  logic [12:0] column_before_first;        // origin minus one, so the compare needs no incrementer
+  logic [12:0] line_before_first;
   logic [5:0]  width_less_one;
   logic [5:0]  height_less_one;
   logic        line_entered;
@@ -56,42 +56,55 @@ module cbs_capture_region_reference (
   logic [21:0] accumulator;
   logic [11:0] area_less_one;
 
+  // Flags of the counters above, each computed a cycle ahead from the counter's
+  // next value. Their reset values are those of the compares they stand for.
+  logic        first_column_match;         // column_position == X
+  logic        first_line_match;           // line_position == Y
+  logic        box_start;                  // pixel_in_box == 0
+  logic        box_end;                    // pixel_in_box == W - 1
+  logic        last_box;                   // box_column == 63
+  logic        last_row;                   // box_row == 63
+
   logic column_active;
   logic counting;
-  logic box_end;
+  logic box_complete;
+  logic line_step;
+  logic row_step;
   logic final_run;
   logic short_line;
 
   // POSITION
-  assign row_active = state == ACTIVE || (state == WAITING && line_position == first_line_position);
-  assign column_active = line_entered ? !line_complete : column_position == first_column;
+  assign row_active = state == ACTIVE || (state == WAITING && first_line_match);
+  assign column_active = line_entered ? !line_complete : first_column_match;
   assign counting = pixel_valid && row_active && column_active && !stop_request;
-  assign box_end = pixel_in_box == width_less_one;
+  assign line_step = pixel_valid && pixel_last;
 
   // RUN
-  assign run_sum = (pixel_in_box == 6'd0 ? 22'd0 : accumulator) + 22'(pixel_data);
+  assign run_sum = (box_start ? 22'd0 : accumulator) + 22'(pixel_data);
   assign complete = counting && box_end;
-  assign first_line = line_in_box == 6'd0;
-  assign last_line = line_in_box == height_less_one;
-  assign row_end = last_line && box_column == 6'd63;
-  assign final_run = complete && row_end && box_row == 6'd63;
+  assign row_end = last_line && last_box;
+  assign final_run = complete && row_end && last_row;
 
   // STOP AND FINISH
+  // The short line test ignores stop_request. A stop request stops the region
+  // anyway, so stop is unchanged, and the test stays off the request's path.
+  assign box_complete = pixel_valid && row_active && column_active && box_end;
   assign settled = state == FINISHED || state == STOPPED;
-  assign short_line = pixel_valid && pixel_last && row_active && !line_complete
-                      && !(complete && box_column == 6'd63);
+  assign short_line = line_step && row_active && !line_complete && !(box_complete && last_box);
   assign stop = !settled && (stop_request || short_line);
   assign settling = final_run || stop;
+  assign row_step = line_step && row_active && !settling;
 
   // Runs of the box row that the stop leaves unfinished are dropped. A row
   // whose last run has already ended on this line is finished and kept.
   assign drop = stop && !(line_complete && last_line);
 
+  // BOX COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAITING;
-      first_column <= '0;
-      first_line_position <= '0;
+      column_before_first <= '1;
+      line_before_first <= '1;
       width_less_one <= '0;
       height_less_one <= '0;
       line_entered <= 1'b0;
@@ -103,8 +116,8 @@ module cbs_capture_region_reference (
       accumulator <= '0;
     end else if (load) begin
       state <= WAITING;
-      first_column <= origin_x;
-      first_line_position <= origin_y;
+      column_before_first <= origin_x - 13'd1;
+      line_before_first <= origin_y - 13'd1;
       width_less_one <= box_width[5:0] - 6'd1;
       height_less_one <= box_height[5:0] - 6'd1;
       line_entered <= 1'b0;
@@ -128,33 +141,89 @@ module cbs_capture_region_reference (
         if (box_end) begin
           pixel_in_box <= '0;
           box_column <= box_column + 6'd1;
-          line_complete <= box_column == 6'd63;
+          line_complete <= last_box;
         end else begin
           pixel_in_box <= pixel_in_box + 6'd1;
         end
       end
 
-      // Line end
-      if (pixel_valid && pixel_last) begin
+      if (line_step) begin
         line_entered <= 1'b0;
         line_complete <= 1'b0;
         pixel_in_box <= '0;
         box_column <= '0;
-        if (row_active && !settling) begin
-          if (line_in_box == height_less_one) begin
-            line_in_box <= '0;
-            box_row <= box_row + 6'd1;
-          end else begin
-            line_in_box <= line_in_box + 6'd1;
-          end
+      end
+
+      if (row_step) begin
+        if (last_line) begin
+          line_in_box <= '0;
+          box_row <= box_row + 6'd1;
+        end else begin
+          line_in_box <= line_in_box + 6'd1;
         end
       end
     end
   end
 
+  // LOOK-AHEAD FLAGS
+  // Each flag takes the compare of the value its counter is given at the same
+  // edge, chosen arm by arm so that the late enables only steer a mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_column_match <= 1'b1;
+      first_line_match <= 1'b1;
+      box_start <= 1'b1;
+      box_end <= 1'b1;
+      last_box <= 1'b0;
+      first_line <= 1'b1;
+      last_line <= 1'b1;
+      last_row <= 1'b0;
+    end else if (load) begin
+      first_column_match <= origin_x == 13'd0;
+      first_line_match <= origin_y == 13'd0;
+      box_start <= 1'b1;
+      box_end <= box_width[5:0] == 6'd1;
+      last_box <= 1'b0;
+      first_line <= 1'b1;
+      last_line <= box_height[5:0] == 6'd1;
+      last_row <= 1'b0;
+    end else begin
+      if (line_step) begin
+        first_column_match <= column_before_first == '1;
+        first_line_match <= line_position == line_before_first;
+      end else if (pixel_valid) begin
+        first_column_match <= column_position == column_before_first;
+      end
+
+      if (line_step || (counting && box_end)) begin
+        box_start <= 1'b1;
+        box_end <= width_less_one == 6'd0;
+      end else if (counting) begin
+        box_start <= pixel_in_box == 6'd63;
+        box_end <= pixel_in_box + 6'd1 == width_less_one;
+      end
+
+      if (line_step) begin
+        last_box <= 1'b0;
+      end else if (counting && box_end) begin
+        last_box <= box_column == 6'd62;
+      end
+
+      if (row_step && last_line) begin
+        first_line <= 1'b1;
+        last_line <= height_less_one == 6'd0;
+        last_row <= box_row == 6'd62;
+      end else if (row_step) begin
+        first_line <= line_in_box == 6'd63;
+        last_line <= line_in_box + 6'd1 == height_less_one;
+      end
+    end
+  end
+
   // SHIFT
-  // Two registers after the latch, so the shift is ready when the first run
-  // of a frame reaches the tile bank request stage.
+  // pre_shift is s - 1, the shift ahead of the rounding bit. The capture
+  // registers it into slot 0, two cycles after the latch, so it is ready
+  // when the first run of a frame is scaled.
   function automatic logic [3:0] bit_length(input logic [11:0] value);
     logic [3:0] length;
     length = 4'd0;
@@ -169,12 +238,12 @@ module cbs_capture_region_reference (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       area_less_one <= '0;
-      shift <= 4'd1;
     end else begin
       area_less_one <= {6'd0, width_less_one} * {6'd0, height_less_one} + {6'd0, width_less_one}
                        + {6'd0, height_less_one};
-      shift <= bit_length(area_less_one) + 4'd1;
     end
   end
+
+  assign pre_shift = bit_length(area_less_one);
 
 endmodule

@@ -1,4 +1,4 @@
-// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_window_table.sv of commit 2e4913c.
+// Made by tests/formal/capture/snapshot.py from rtl/cbs_capture_window_table.sv of commit 99f261f.
 // Raised-cosine window weight of one tile row or column, unsigned Q0.10.
 module cbs_capture_window_table_reference (
   input  logic [5:0] index,
