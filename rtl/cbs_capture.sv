@@ -10,6 +10,10 @@ module cbs_capture
   input  logic        ana_tvalid,
   input  logic        ana_tlast,
   input  logic [1:0]  ana_tuser,
+  input  logic        perf_tvalid,         // copies of ana_tvalid and ana_tuser[0] for the perforation band
+  input  logic        perf_tuser,
+  input  logic        pic_tvalid,          // and for the picture window
+  input  logic        pic_tuser,
 
   // REGION SETTINGS
   input  logic [12:0] perf_x,
@@ -48,37 +52,46 @@ module cbs_capture
   endfunction
 
   // FRAME CONTROL
+  // Each region takes its frame start decision from its own copies of the
+  // port registers and of busy, so that no accept net spans the unit.
   logic busy;
+  logic perf_busy;
+  logic pic_busy;
   logic settled;
   logic settled_next;
   logic frame_start;
+  logic perf_frame_start;
+  logic pic_frame_start;
   logic accept;
-  logic end_frame;
+  logic perf_accept;
+  logic pic_accept;
+  logic zero_pass_end;
 
   assign frame_start = ana_tvalid && ana_tuser[0];
+  assign perf_frame_start = perf_tvalid && perf_tuser;
+  assign pic_frame_start = pic_tvalid && pic_tuser;
   assign accept = frame_start && arm && !busy;
-  assign end_frame = frame_start && busy && !settled;
+  assign perf_accept = perf_frame_start && arm && !perf_busy;
+  assign pic_accept = pic_frame_start && arm && !pic_busy;
 
   // INPUT REGISTER
   logic        in_valid;
   logic        in_last;
-  logic        in_end;                     // frame start that ends an incomplete frame
   logic [15:0] in_data;
   logic [12:0] column_position;
   logic [12:0] line_position;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_last <= 1'b0;
-      in_end <= 1'b0;
       in_data <= '0;
       column_position <= '0;
       line_position <= '0;
     end else begin
       in_valid <= ana_tvalid && (accept || (busy && !settled && !frame_start));
       in_last <= ana_tlast;
-      in_end <= end_frame;
       in_data <= ana_tdata;
 
       if (accept) begin
@@ -89,6 +102,54 @@ module cbs_capture
         line_position <= line_position + 13'd1;
       end else if (in_valid) begin
         column_position <= column_position + 13'd1;
+      end
+    end
+  end
+
+  // REGION INPUT COPIES
+  // keep on these and on the input register stops synthesis from merging the
+  // copies back into one register.
+  logic perf_pixel_valid;
+  logic perf_pixel_last;
+  logic perf_end;                          // frame start that ends an incomplete frame
+  logic pic_pixel_valid;
+  logic pic_pixel_last;
+  logic pic_end;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_pixel_valid <= 1'b0;
+      perf_pixel_last <= 1'b0;
+      perf_end <= 1'b0;
+      perf_busy <= 1'b0;
+    end else begin
+      perf_pixel_valid <= perf_tvalid && (perf_accept || (perf_busy && !settled && !perf_frame_start));
+      perf_pixel_last <= ana_tlast;
+      perf_end <= perf_frame_start && perf_busy && !settled;
+      if (perf_accept) begin
+        perf_busy <= 1'b1;
+      end else if (zero_pass_end) begin
+        perf_busy <= 1'b0;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_pixel_valid <= 1'b0;
+      pic_pixel_last <= 1'b0;
+      pic_end <= 1'b0;
+      pic_busy <= 1'b0;
+    end else begin
+      pic_pixel_valid <= pic_tvalid && (pic_accept || (pic_busy && !settled && !pic_frame_start));
+      pic_pixel_last <= ana_tlast;
+      pic_end <= pic_frame_start && pic_busy && !settled;
+      if (pic_accept) begin
+        pic_busy <= 1'b1;
+      end else if (zero_pass_end) begin
+        pic_busy <= 1'b0;
       end
     end
   end
@@ -143,22 +204,22 @@ module cbs_capture
     end
   end
 
-  assign shared_line = in_valid && perf_row_active && pic_row_active && columns_overlap;
+  assign shared_line = pic_pixel_valid && perf_row_active && pic_row_active && columns_overlap;
 
   cbs_capture_region u_perf (
     .clk             (clk),
     .rst_n           (rst_n),
-    .load            (accept),
+    .load            (perf_accept),
     .origin_x        (perf_x),
     .origin_y        (perf_y),
     .box_width       (perf_width),
     .box_height      (perf_height),
-    .pixel_valid     (in_valid),
-    .pixel_last      (in_last),
+    .pixel_valid     (perf_pixel_valid),
+    .pixel_last      (perf_pixel_last),
     .pixel_data      (in_data),
     .column_position (column_position),
     .line_position   (line_position),
-    .stop_request    (in_end),
+    .stop_request    (perf_end),
     .row_active      (perf_row_active),
     .settled         (perf_settled),
     .settling        (perf_settling),
@@ -177,17 +238,17 @@ module cbs_capture
   cbs_capture_region u_pic (
     .clk             (clk),
     .rst_n           (rst_n),
-    .load            (accept),
+    .load            (pic_accept),
     .origin_x        (pic_x),
     .origin_y        (pic_y),
     .box_width       (pic_width),
     .box_height      (pic_height),
-    .pixel_valid     (in_valid),
-    .pixel_last      (in_last),
+    .pixel_valid     (pic_pixel_valid),
+    .pixel_last      (pic_pixel_last),
     .pixel_data      (in_data),
     .column_position (column_position),
     .line_position   (line_position),
-    .stop_request    (in_end || shared_line),
+    .stop_request    (pic_end || shared_line),
     .row_active      (pic_row_active),
     .settled         (pic_settled),
     .settling        (pic_settling),
@@ -522,6 +583,8 @@ module cbs_capture
   end
 
   // HAND-OFF
+  assign zero_pass_end = zeroing && zero_row == ROWS;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -535,10 +598,10 @@ module cbs_capture
         frame_splice <= ana_tuser[1];
       end
       last_pixel <= busy && !settled && settled_next;
-      done <= zeroing && zero_row == ROWS;
+      done <= zero_pass_end;
       if (accept) begin
         busy <= 1'b1;
-      end else if (zeroing && zero_row == ROWS) begin
+      end else if (zero_pass_end) begin
         busy <= 1'b0;
       end
     end

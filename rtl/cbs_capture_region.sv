@@ -65,8 +65,12 @@ module cbs_capture_region (
   logic        last_row;                   // box_row == 63
 
   logic column_active;
+  logic in_grid;                           // a valid pixel here would be counted
+  logic box_ready;                         // and would end its box run
+  logic last_run;                          // and would end box (63, 63)
+  logic line_short;                        // a line end here would stop the region
+  logic row_ready;                         // a line end here would step the box row
   logic counting;
-  logic box_complete;
   logic line_step;
   logic row_step;
   logic final_run;
@@ -75,24 +79,35 @@ module cbs_capture_region (
   // POSITION
   assign row_active = state == ACTIVE || (state == WAITING && first_line_match);
   assign column_active = line_entered ? !line_complete : first_column_match;
-  assign counting = pixel_valid && row_active && column_active && !stop_request;
+  assign counting = pixel_valid && in_grid && !stop_request;
   assign line_step = pixel_valid && pixel_last;
+
+  // REGISTER-ONLY TERMS
+  // These take no pixel input, so they settle while pixel_valid, pixel_last
+  // and stop_request are still being buffered out to the region.
+  assign in_grid = row_active && column_active;
+  assign box_ready = in_grid && box_end;
+  assign last_run = box_ready && last_line && last_box && last_row;
+  assign line_short = row_active && !line_complete && !(box_ready && last_box);
+  assign row_ready = row_active && !line_short && !last_run;
 
   // RUN
   assign run_sum = (box_start ? 22'd0 : accumulator) + 22'(pixel_data);
-  assign complete = counting && box_end;
+  assign complete = pixel_valid && box_ready && !stop_request;
   assign row_end = last_line && last_box;
-  assign final_run = complete && row_end && last_row;
+  assign final_run = pixel_valid && last_run && !stop_request;
 
   // STOP AND FINISH
   // The short line test ignores stop_request. A stop request stops the region
   // anyway, so stop is unchanged, and the test stays off the request's path.
-  assign box_complete = pixel_valid && row_active && column_active && box_end;
+  // row_step stands for line_step && row_active && !settling. A region with
+  // row_active is not settled, and on a line end its settling reduces to
+  // stop_request, line_short or last_run.
   assign settled = state == FINISHED || state == STOPPED;
-  assign short_line = line_step && row_active && !line_complete && !(box_complete && last_box);
+  assign short_line = line_step && line_short;
   assign stop = !settled && (stop_request || short_line);
   assign settling = final_run || stop;
-  assign row_step = line_step && row_active && !settling;
+  assign row_step = line_step && !stop_request && row_ready;
 
   // Runs of the box row that the stop leaves unfinished are dropped. A row
   // whose last run has already ended on this line is finished and kept.

@@ -99,10 +99,8 @@ module crossbeam_stab
 
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
-      ana_tvalid <= 1'b0;
       warp_in_tvalid <= 1'b0;
     end else begin
-      ana_tvalid <= s_ana_tvalid;
       warp_in_tvalid <= s_warp_tvalid;
     end
   end
@@ -110,10 +108,35 @@ module crossbeam_stab
   always_ff @(posedge clk) begin
     ana_tdata <= s_ana_tdata;
     ana_tlast <= s_ana_tlast;
-    ana_tuser <= s_ana_tuser;
     warp_in_tdata <= s_warp_tdata;
     warp_in_tlast <= s_warp_tlast;
     warp_in_tuser <= s_warp_tuser;
+  end
+
+  // FRAME START COPIES
+  // The capture decides a frame start in three places, its frame control and
+  // each of its two regions. Each has its own copy of the valid and frame
+  // start bits, fed from the same ports, so that the accept nets stay local.
+  // keep stops synthesis from merging the copies with each other or with the
+  // sequencer's ana_tvalid and ana_tuser[0].
+  logic [2:0] capture_tvalid;              // frame control, perforation band, picture window
+  logic [2:0] capture_tuser;               // ana_tuser[0] alike
+
+  (* keep *)
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      ana_tvalid <= 1'b0;
+      capture_tvalid <= '0;
+    end else begin
+      ana_tvalid <= s_ana_tvalid;
+      capture_tvalid <= {3{s_ana_tvalid}};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ana_tuser <= s_ana_tuser;
+    capture_tuser <= {3{s_ana_tuser[0]}};
   end
 
   // REGISTER FILE
@@ -545,9 +568,13 @@ module crossbeam_stab
     .clk            (capture_clk),
     .rst_n          (clk_reset_n),
     .ana_tdata      (ana_tdata),
-    .ana_tvalid     (ana_tvalid),
+    .ana_tvalid     (capture_tvalid[0]),
     .ana_tlast      (ana_tlast),
-    .ana_tuser      (ana_tuser),
+    .ana_tuser      ({ana_tuser[1], capture_tuser[0]}),
+    .perf_tvalid    (capture_tvalid[1]),
+    .perf_tuser     (capture_tuser[1]),
+    .pic_tvalid     (capture_tvalid[2]),
+    .pic_tuser      (capture_tuser[2]),
     .perf_x         (perf_origin_x),
     .perf_y         (perf_origin_y),
     .perf_width     (perf_box_width),

@@ -42,6 +42,10 @@ module capture_miter
     .ana_tvalid    (ana_tvalid),
     .ana_tlast     (ana_tlast),
     .ana_tuser     (ana_tuser),
+    .perf_tvalid   (ana_tvalid),
+    .perf_tuser    (ana_tuser[0]),
+    .pic_tvalid    (ana_tvalid),
+    .pic_tuser     (ana_tuser[0]),
     .perf_x        (perf_x),
     .perf_y        (perf_y),
     .perf_width    (perf_width),
@@ -104,16 +108,21 @@ module capture_miter
   end
 
   // REGISTER CORRESPONDENCE
-  // Every register of the current copy is tied to the reference state that it
-  // stands for. The set is inductive, so k-induction proves the ports equal
+  // Every register of the current copy is tied to the reference register that
+  // it stands for. The set is inductive, so k-induction proves the ports equal
   // for every depth, and BMC gets each step from the one before.
   if (LEMMAS) begin : g_lemmas
     always_comb begin
       if (!first_cycle) begin
-        // input, run and slot registers
+        // input copies, run and slot registers
         assert (u_current.in_valid == u_reference.in_valid);
+        assert (u_current.perf_pixel_valid == u_reference.in_valid);
+        assert (u_current.pic_pixel_valid == u_reference.in_valid);
         assert (u_current.in_last == u_reference.in_last);
-        assert (u_current.in_end == u_reference.in_end);
+        assert (u_current.perf_pixel_last == u_reference.in_last);
+        assert (u_current.pic_pixel_last == u_reference.in_last);
+        assert (u_current.perf_end == u_reference.in_end);
+        assert (u_current.pic_end == u_reference.in_end);
         assert (u_current.in_data == u_reference.in_data);
         assert (u_current.column_position == u_reference.column_position);
         assert (u_current.line_position == u_reference.line_position);
@@ -127,8 +136,9 @@ module capture_miter
         assert (u_current.run_row == u_reference.run_row);
         assert (u_current.run_column == u_reference.run_column);
         assert (u_current.run_sum == u_reference.run_sum);
+        assert (u_current.run_read == u_reference.run_read);
         for (int b = 0; b < TILE_BANKS; b++) begin
-          assert (u_current.run_read[b]
+          assert (u_reference.run_read[b]
                   == (u_reference.run_valid && !u_reference.run_first && u_reference.run_bank == 3'(b)));
         end
         assert (u_current.slot_valid == u_reference.slot_valid);
@@ -145,8 +155,8 @@ module capture_miter
 
         // contribution and box sum
         assert (u_current.slot_sum == u_reference.slot_sum);
-        assert (u_current.slot_shift == u_reference.slot_shift - 4'd1);
-        assert (u_current.rounded[16:1] == u_reference.contribution[1]);
+        assert (u_current.slot_shift == u_reference.slot_shift);
+        assert (u_current.shifted_q == u_reference.shifted_q);
         for (int i = 2; i <= 4; i++) begin
           assert (u_current.contribution[i] == u_reference.contribution[i]);
         end
@@ -173,62 +183,85 @@ module capture_miter
         assert (u_current.write_real == u_reference.write_real);
         assert (u_current.write_imag == u_reference.write_imag);
         assert (u_current.busy == u_reference.busy);
+        assert (u_current.perf_busy == u_reference.busy);
+        assert (u_current.pic_busy == u_reference.busy);
         assert (u_current.frame_accepted == u_reference.frame_accepted);
         assert (u_current.frame_splice == u_reference.frame_splice);
         assert (u_current.last_pixel == u_reference.last_pixel);
         assert (u_current.done == u_reference.done);
+      end
+    end
 
-        // perforation band region
-        assert (u_current.u_perf.state == u_reference.u_perf.state);
-        assert (u_current.u_perf.column_before_first == u_reference.u_perf.first_column - 13'd1);
-        assert (u_current.u_perf.line_before_first == u_reference.u_perf.first_line_position - 13'd1);
-        assert (u_current.u_perf.width_less_one == u_reference.u_perf.width_less_one);
-        assert (u_current.u_perf.height_less_one == u_reference.u_perf.height_less_one);
-        assert (u_current.u_perf.line_entered == u_reference.u_perf.line_entered);
-        assert (u_current.u_perf.line_complete == u_reference.u_perf.line_complete);
-        assert (u_current.u_perf.pixel_in_box == u_reference.u_perf.pixel_in_box);
-        assert (u_current.u_perf.box_column == u_reference.u_perf.box_column);
-        assert (u_current.u_perf.line_in_box == u_reference.u_perf.line_in_box);
-        assert (u_current.u_perf.box_row == u_reference.u_perf.box_row);
-        assert (u_current.u_perf.accumulator == u_reference.u_perf.accumulator);
-        assert (u_current.u_perf.area_less_one == u_reference.u_perf.area_less_one);
-        assert (u_current.u_perf.first_column_match
-                == (u_reference.column_position == u_reference.u_perf.first_column));
-        assert (u_current.u_perf.first_line_match
-                == (u_reference.line_position == u_reference.u_perf.first_line_position));
-        assert (u_current.u_perf.box_start == (u_reference.u_perf.pixel_in_box == 6'd0));
-        assert (u_current.u_perf.box_end
-                == (u_reference.u_perf.pixel_in_box == u_reference.u_perf.width_less_one));
-        assert (u_current.u_perf.last_box == (u_reference.u_perf.box_column == 6'd63));
-        assert (u_current.u_perf.first_line == u_reference.u_perf.first_line);
-        assert (u_current.u_perf.last_line == u_reference.u_perf.last_line);
-        assert (u_current.u_perf.last_row == (u_reference.u_perf.box_row == 6'd63));
-
-        // picture window region
-        assert (u_current.u_pic.state == u_reference.u_pic.state);
-        assert (u_current.u_pic.column_before_first == u_reference.u_pic.first_column - 13'd1);
-        assert (u_current.u_pic.line_before_first == u_reference.u_pic.first_line_position - 13'd1);
-        assert (u_current.u_pic.width_less_one == u_reference.u_pic.width_less_one);
-        assert (u_current.u_pic.height_less_one == u_reference.u_pic.height_less_one);
-        assert (u_current.u_pic.line_entered == u_reference.u_pic.line_entered);
-        assert (u_current.u_pic.line_complete == u_reference.u_pic.line_complete);
-        assert (u_current.u_pic.pixel_in_box == u_reference.u_pic.pixel_in_box);
-        assert (u_current.u_pic.box_column == u_reference.u_pic.box_column);
-        assert (u_current.u_pic.line_in_box == u_reference.u_pic.line_in_box);
-        assert (u_current.u_pic.box_row == u_reference.u_pic.box_row);
-        assert (u_current.u_pic.accumulator == u_reference.u_pic.accumulator);
-        assert (u_current.u_pic.area_less_one == u_reference.u_pic.area_less_one);
-        assert (u_current.u_pic.first_column_match
-                == (u_reference.column_position == u_reference.u_pic.first_column));
-        assert (u_current.u_pic.first_line_match
-                == (u_reference.line_position == u_reference.u_pic.first_line_position));
-        assert (u_current.u_pic.box_start == (u_reference.u_pic.pixel_in_box == 6'd0));
-        assert (u_current.u_pic.box_end
-                == (u_reference.u_pic.pixel_in_box == u_reference.u_pic.width_less_one));
-        assert (u_current.u_pic.last_box == (u_reference.u_pic.box_column == 6'd63));
-        assert (u_current.u_pic.first_line == u_reference.u_pic.first_line);
-        assert (u_current.u_pic.last_line == u_reference.u_pic.last_line);
-        assert (u_current.u_pic.last_row == (u_reference.u_pic.box_row == 6'd63));
+    for (genvar r = 0; r < 2; r++) begin : g_region
+      // The reference's flags stand for compares of its counters. The
+      // induction needs those compares as well, or it starts from flags that
+      // no run can reach.
+      always_comb begin
+        if (!first_cycle) begin
+          if (r == 0) begin
+            assert (u_current.u_perf.state == u_reference.u_perf.state);
+            assert (u_current.u_perf.column_before_first == u_reference.u_perf.column_before_first);
+            assert (u_current.u_perf.line_before_first == u_reference.u_perf.line_before_first);
+            assert (u_current.u_perf.width_less_one == u_reference.u_perf.width_less_one);
+            assert (u_current.u_perf.height_less_one == u_reference.u_perf.height_less_one);
+            assert (u_current.u_perf.line_entered == u_reference.u_perf.line_entered);
+            assert (u_current.u_perf.line_complete == u_reference.u_perf.line_complete);
+            assert (u_current.u_perf.pixel_in_box == u_reference.u_perf.pixel_in_box);
+            assert (u_current.u_perf.box_column == u_reference.u_perf.box_column);
+            assert (u_current.u_perf.line_in_box == u_reference.u_perf.line_in_box);
+            assert (u_current.u_perf.box_row == u_reference.u_perf.box_row);
+            assert (u_current.u_perf.accumulator == u_reference.u_perf.accumulator);
+            assert (u_current.u_perf.area_less_one == u_reference.u_perf.area_less_one);
+            assert (u_current.u_perf.first_column_match == u_reference.u_perf.first_column_match);
+            assert (u_current.u_perf.first_line_match == u_reference.u_perf.first_line_match);
+            assert (u_current.u_perf.box_start == u_reference.u_perf.box_start);
+            assert (u_current.u_perf.box_end == u_reference.u_perf.box_end);
+            assert (u_current.u_perf.last_box == u_reference.u_perf.last_box);
+            assert (u_current.u_perf.first_line == u_reference.u_perf.first_line);
+            assert (u_current.u_perf.last_line == u_reference.u_perf.last_line);
+            assert (u_current.u_perf.last_row == u_reference.u_perf.last_row);
+            assert (u_reference.u_perf.first_column_match
+                    == (u_reference.column_position == u_reference.u_perf.column_before_first + 13'd1));
+            assert (u_reference.u_perf.first_line_match
+                    == (u_reference.line_position == u_reference.u_perf.line_before_first + 13'd1));
+            assert (u_reference.u_perf.box_start == (u_reference.u_perf.pixel_in_box == 6'd0));
+            assert (u_reference.u_perf.box_end
+                    == (u_reference.u_perf.pixel_in_box == u_reference.u_perf.width_less_one));
+            assert (u_reference.u_perf.last_box == (u_reference.u_perf.box_column == 6'd63));
+            assert (u_reference.u_perf.last_row == (u_reference.u_perf.box_row == 6'd63));
+          end else begin
+            assert (u_current.u_pic.state == u_reference.u_pic.state);
+            assert (u_current.u_pic.column_before_first == u_reference.u_pic.column_before_first);
+            assert (u_current.u_pic.line_before_first == u_reference.u_pic.line_before_first);
+            assert (u_current.u_pic.width_less_one == u_reference.u_pic.width_less_one);
+            assert (u_current.u_pic.height_less_one == u_reference.u_pic.height_less_one);
+            assert (u_current.u_pic.line_entered == u_reference.u_pic.line_entered);
+            assert (u_current.u_pic.line_complete == u_reference.u_pic.line_complete);
+            assert (u_current.u_pic.pixel_in_box == u_reference.u_pic.pixel_in_box);
+            assert (u_current.u_pic.box_column == u_reference.u_pic.box_column);
+            assert (u_current.u_pic.line_in_box == u_reference.u_pic.line_in_box);
+            assert (u_current.u_pic.box_row == u_reference.u_pic.box_row);
+            assert (u_current.u_pic.accumulator == u_reference.u_pic.accumulator);
+            assert (u_current.u_pic.area_less_one == u_reference.u_pic.area_less_one);
+            assert (u_current.u_pic.first_column_match == u_reference.u_pic.first_column_match);
+            assert (u_current.u_pic.first_line_match == u_reference.u_pic.first_line_match);
+            assert (u_current.u_pic.box_start == u_reference.u_pic.box_start);
+            assert (u_current.u_pic.box_end == u_reference.u_pic.box_end);
+            assert (u_current.u_pic.last_box == u_reference.u_pic.last_box);
+            assert (u_current.u_pic.first_line == u_reference.u_pic.first_line);
+            assert (u_current.u_pic.last_line == u_reference.u_pic.last_line);
+            assert (u_current.u_pic.last_row == u_reference.u_pic.last_row);
+            assert (u_reference.u_pic.first_column_match
+                    == (u_reference.column_position == u_reference.u_pic.column_before_first + 13'd1));
+            assert (u_reference.u_pic.first_line_match
+                    == (u_reference.line_position == u_reference.u_pic.line_before_first + 13'd1));
+            assert (u_reference.u_pic.box_start == (u_reference.u_pic.pixel_in_box == 6'd0));
+            assert (u_reference.u_pic.box_end
+                    == (u_reference.u_pic.pixel_in_box == u_reference.u_pic.width_less_one));
+            assert (u_reference.u_pic.last_box == (u_reference.u_pic.box_column == 6'd63));
+            assert (u_reference.u_pic.last_row == (u_reference.u_pic.box_row == 6'd63));
+          end
+        end
       end
     end
   end

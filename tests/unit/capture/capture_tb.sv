@@ -33,6 +33,10 @@ module capture_tb;
   logic [6:0]  pic_width = 7'd1;
   logic [6:0]  pic_height = 7'd1;
   logic        arm = 1'b0;
+  logic        perf_tvalid;
+  logic        perf_tuser;
+  logic        pic_tvalid;
+  logic        pic_tuser;
   logic        frame_accepted;
   logic        frame_splice;
   logic        last_pixel;
@@ -47,6 +51,12 @@ module capture_tb;
   logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_wdata;
   logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_mask;
   logic [TILE_BANKS-1:0][TILE_DATA_WIDTH-1:0] tile_b_rdata;
+
+  // The top feeds these from copies of the port registers.
+  assign perf_tvalid = ana_tvalid;
+  assign perf_tuser = ana_tuser[0];
+  assign pic_tvalid = ana_tvalid;
+  assign pic_tuser = ana_tuser[0];
 
   cbs_capture dut (.*);
 
