@@ -38,7 +38,6 @@ module cbs_warp
   typedef struct packed {
     logic       valid;
     logic       odd;           // right pixel of the word
-    logic       load;          // first column of the first job of a frame
     logic       out;
     logic       last;
     logic       frame_first;
@@ -56,8 +55,8 @@ module cbs_warp
   // made next to its loads and no wide buffer tree sits behind a compare.
   localparam int CONTROL = 0;      // skid count, ready, writer and job state
   localparam int QUEUE = 1;        // pending job
-  localparam int DATA_LOW = 2;     // write data, bits 15 to 0
-  localparam int DATA_HIGH = 3;
+  localparam int DATA_LOW = 2;     // write data, bits 15 to 0, and queued frac_x
+  localparam int DATA_HIGH = 3;    // write data, bits 31 to 16, and queued frac_y
   localparam int SETTINGS = 4;     // frame width, fractions and strip width
   localparam int SKID_HEAD = 5;
   localparam int SKID_TAIL = 6;
@@ -249,6 +248,8 @@ module cbs_warp
   logic [8:0] pending_remaining;
   logic       pending_strip_first;
   logic       pending_frame_first;
+  logic [5:0] pending_fraction_x;
+  logic [5:0] pending_fraction_y;
 
   logic [8:0] column;
   logic       job_done;
@@ -270,11 +271,21 @@ module cbs_warp
   logic       queue_job;
   logic       queue_load;
   logic [8:0] remaining_limited;
+  logic       queue_fraction_x;
+  logic       queue_fraction_y;
 
   assign queue_job = write_copy[QUEUE] & head_last_copy[QUEUE] & !starts_strip_copy[QUEUE] & (strip_row >= 3'd3);
+  assign queue_fraction_x = write_copy[DATA_LOW] & head_last_copy[DATA_LOW] & !starts_strip_copy[DATA_LOW] & (strip_row >= 3'd3);
+  assign queue_fraction_y = write_copy[DATA_HIGH] & head_last_copy[DATA_HIGH] & !starts_strip_copy[DATA_HIGH] & (strip_row >= 3'd3);
   assign queue_load = !job_active_copy[QUEUE] | job_done;
   assign remaining_limited = (strip_remaining > 13'd511) ? 9'd511 : strip_remaining[8:0];
 
+  // Every queued job keeps the fractions of its own frame, because the next
+  // frame start can overwrite the frame settings before the first job of a
+  // short frame reaches the filter. The running job reads them from the queue
+  // entry, since the first job of a frame is never queued while a job of the
+  // previous frame still issues columns (checked below). Their queue enables
+  // come from the write data copies, so that no existing enable gains loads.
   always_ff @(posedge clk) begin
     if (queue_job) begin
       pending_bank <= write_bank;
@@ -282,6 +293,12 @@ module cbs_warp
       pending_remaining <= remaining_limited;
       pending_strip_first <= strip_row == 3'd3;
       pending_frame_first <= frame_pending;
+    end
+    if (queue_fraction_x) begin
+      pending_fraction_x <= frame_fraction_x;
+    end
+    if (queue_fraction_y) begin
+      pending_fraction_y <= frame_fraction_y;
     end
     if (queue_load) begin
       job_bank <= pending_bank;
@@ -341,7 +358,6 @@ module cbs_warp
     if (job_active) begin
       issue.valid = 1'b1;
       issue.odd = column[0];
-      issue.load = job_frame_first & (column == 9'd0);
       issue.out = (column >= 9'd3) & (output_column < job_remaining);
       issue.last = job_done | (output_column + 9'd1 == job_remaining);
       issue.frame_first = job_frame_first & (column == 9'd3);
@@ -396,10 +412,27 @@ module cbs_warp
   end
 
   // READ LATENCY
+  // The fractions of the job travel with every column, beside the flags.
   column_t request_column;
   column_t bank_column;
   column_t macro_column;
   column_t data_column;
+
+  logic [2:0][5:0] read_fraction_x;   // request, bank and macro stage
+  logic [2:0][5:0] read_fraction_y;
+  logic [5:0]      data_fraction_x;
+  logic [5:0]      data_fraction_y;
+
+  always_ff @(posedge clk) begin
+    read_fraction_x[0] <= pending_fraction_x;
+    read_fraction_y[0] <= pending_fraction_y;
+    for (int stage = 1; stage < 3; stage++) begin
+      read_fraction_x[stage] <= read_fraction_x[stage - 1];
+      read_fraction_y[stage] <= read_fraction_y[stage - 1];
+    end
+    data_fraction_x <= read_fraction_x[2];
+    data_fraction_y <= read_fraction_y[2];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -468,17 +501,19 @@ module cbs_warp
   end
 
   // VERTICAL PASS
-  // The fraction of a new frame takes over with the first column of its
-  // first job, while columns of the previous frame may still be in the
-  // pipeline behind it.
   logic [5:0]         fraction_y;
   logic signed [17:0] vertical_value;
   column_t            vertical_delay [FILTER_LATENCY];
   column_t            vertical_column;
+  logic [5:0]         sample_fraction_x;
+  logic [5:0]         vertical_fraction_x [FILTER_LATENCY];
 
   always_ff @(posedge clk) begin
-    if (data_column.load) begin
-      fraction_y <= frame_fraction_y;
+    fraction_y <= data_fraction_y;
+    sample_fraction_x <= data_fraction_x;
+    vertical_fraction_x[0] <= sample_fraction_x;
+    for (int stage = 1; stage < FILTER_LATENCY; stage++) begin
+      vertical_fraction_x[stage] <= vertical_fraction_x[stage - 1];
     end
   end
 
@@ -540,9 +575,7 @@ module cbs_warp
   column_t            horizontal_column;
 
   always_ff @(posedge clk) begin
-    if (vertical_column.load) begin
-      fraction_x <= frame_fraction_x;
-    end
+    fraction_x <= vertical_fraction_x[FILTER_LATENCY - 1];
   end
 
   cbs_warp_filter #(
@@ -601,6 +634,8 @@ module cbs_warp
         else $error("s_warp beat arrived with the skid buffer full");
       assert (!(creates_job && job_pending && !(!job_active || job_done)))
         else $error("warp job queue overflow");
+      assert (!(queue_job && frame_pending && job_active && !job_done))
+        else $error("first job of a frame queued while the previous frame still issues");
     end
   end
 
