@@ -220,7 +220,26 @@ ignored.
    * - ``done``, when Z box rows are zeroed
      - ``last_pixel`` + 2 + 8Z to ``last_pixel`` + 11 + 8Z
 
-The top's port register adds one cycle ahead of the unit's inputs.
+The top's port register adds one cycle ahead of the unit's inputs. It keeps
+three registered copies of ``ana_tvalid`` and ``ana_tuser[0]`` for the unit, so
+that the frame start is decided beside its loads. The copies arrive on these
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Copy of
+     - Used by
+   * - ``ana_tvalid``, ``ana_tuser[0]``
+     - ``ana_tvalid``, ``ana_tuser[0]``
+     - frame control
+   * - ``perf_tvalid``, ``perf_tuser``
+     - ``ana_tvalid``, ``ana_tuser[0]``
+     - perforation band
+   * - ``pic_tvalid``, ``pic_tuser``
+     - ``ana_tvalid``, ``ana_tuser[0]``
+     - picture window
 
 Regions that stop
 ~~~~~~~~~~~~~~~~~
