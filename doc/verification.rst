@@ -311,3 +311,177 @@ Not covered
   yet, and a local build with the kit's Verilog cell models printed nothing in
   20 minutes of the axil run, which says nothing about the sign-off command's
   own cell models.
+
+Netlist and layout checks
+-------------------------
+
+Three checks of our own look at what the flow builds: the scan chains of the
+placed or routed database, the synthesised netlist in four-state simulation
+and the TopMetal2 spacing of the GDS. Each is a Python script that prints one
+line per chain, output or rule, and a last line ``CHECK PASS`` or
+``CHECK FAIL`` with the reason. It exits non-zero on failure. A missing
+input, a line that the script cannot read, a tool that crashes and a time-out
+all fail. Scratch output goes to ``build/netlist_checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Command, from the project's root
+   * - scan shift
+     - ``python3 tests/scan/scan_shift.py RESULTS/6_final.odb REPORTS/scan_chains.rpt``
+   * - four-state
+     - ``python3 tests/fourstate/fourstate.py RESULTS/1_2_yosys.v``
+   * - TopMetal2
+     - ``python3 tests/layout/topmetal2.py RESULTS/6_final.gds``
+
+``RESULTS`` is ``build/flow/results/ihp-sg13g2/crossbeam_stab/base`` and
+``REPORTS`` the matching folder under ``build/flow/reports``. The scan script
+also takes a ``.v`` netlist in place of the database, and the four-state
+script any netlist of the flow.
+
+Scan shift
+~~~~~~~~~~
+
+The script writes the database's netlist with OpenROAD and builds it in
+Verilator with cells that Yosys reads from the kit's Liberty and with the
+kit's SRAM models. Liberty gives ``sg13g2_slgcp_1`` as a state table, which
+Yosys does not turn into logic, so ``tests/scan/sg13g2_slgcp_1.v`` stands in
+for it. The bench holds ``test_mode`` and ``scan_en`` at 1 and both resets
+high.
+
+- Both clocks run at the shift period of 40 ns with their edges aligned, as
+  the shift constraints give them. Chain 0 starts with ``axil_clk`` flops and
+  goes on with ``clk`` flops behind a lockup latch, which needs both clocks at
+  every shift.
+- Each ``scan_in`` bit gets its own 32-bit LFSR sequence for 2 L + 100
+  cycles, L being the longest chain. From a random start, every ``scan_out``
+  bit must equal its ``scan_in`` bit delayed by exactly the chain length of
+  the report, in every cycle from that length on.
+- On a mismatch the script searches for the delay after which the pattern
+  does return, and prints it.
+
+Four-state
+~~~~~~~~~~
+
+Icarus runs the netlist with the kit's cell and SRAM models. In a small test
+with those models, a flop behind a clock gate and three buffers took the new
+value of a flop on the ungated clock at the same edge. The script therefore
+gives every flip-flop output a 10 ps delay in a copy of the cell models that it
+writes for each run.
+
+- ``test_mode``, ``scan_en`` and every data, valid and ready input are held at
+  0.
+- Both resets fall a quarter cycle after a ``clk`` edge. ``rst_n`` stays low
+  for 2 ``clk`` cycles and ``axil_rst_n`` for 2 ``axil_clk`` cycles, the
+  minimum lengths of the interface.
+- ``s_warp_tready``, ``m_warp_tvalid``, ``m_warp_tlast``, ``m_corr_tvalid``,
+  ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+  ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are sampled at every
+  falling ``clk`` edge. Sampling starts after the first ``axil_clk`` edge in
+  reset, by which every synchronous reset has acted, and goes on for 400
+  cycles. One X or Z fails.
+- An idle slave raises its three readies in alternate ``axil_clk`` cycles. The
+  check fails if they never rise, since the netlist would then not have left
+  reset.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 lines must be at least 5 um apart where one of them is wider than
+5 um and the two run side by side for more than 50 um (the kit's TM2.bR,
+not checked inside IND regions). The kit's deck measures this as a separation
+between TopMetal2 and its parts wider than 5 um. With KLayout 0.30.8 a line
+that is wide itself is shielded there by its own copy among the wide parts,
+so the check finds a wide line only beside a narrow one. Two 6 um lines 3 um
+apart over 100 um give no marker, while a 6 um line beside a 4 um line gives
+one. We run the same separation in transparent mode
+(``tests/layout/topmetal2_bR.drc``), and that result decides. The kit's
+``topmetal2`` table (TM2.a, TM2.b, TM2.bR) runs beside it, and a marker there
+fails too. The script also counts the TopMetal2 shapes through the whole
+hierarchy.
+
+``tests/layout/make_topmetal2_cases.py`` writes the test layouts. The clean
+one has four pairs of lines at the edges of the rule: wide lines at 5 um,
+lines of exactly 5 um at 3 um, 4 um lines at 3 um and wide lines at 3 um over
+exactly 50 um. Each broken layout adds one pair at 3 um over 100 um, of two
+wide lines or of a wide and a narrow line.
+
+Results
+~~~~~~~
+
+The block has no routed database or GDS yet. We ran the scan and four-state
+checks on the placed database of a trial run at commit 73386af and on its
+synthesised netlist, and the TopMetal2 check on the test layouts and on the
+GDS of the three SRAM macros from the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift
+     - placed database, seeds 1 and 2
+     - pass, 8 chains of 1,266 or 1,267 flops, 10,132 in all
+   * - scan shift
+     - same, chain 3 cut at its first flop (``--break-chain 3``)
+     - fail, chain 3 returns after 1,265 cycles
+   * - four-state
+     - synthesised netlist
+     - pass, 10 outputs known in all 400 cycles
+   * - four-state
+     - same, ``m_corr_tvalid`` register without reset
+       (``--drop-reset m_corr_tvalid``)
+     - fail, ``m_corr_tvalid`` unknown in all 400 cycles
+   * - four-state
+     - netlist of the placed database
+     - pass
+   * - TopMetal2
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+       ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - pass, no TopMetal2 shape
+   * - TopMetal2
+     - clean test layout
+     - pass, 8 shapes
+   * - TopMetal2
+     - two wide lines
+     - fail, 2 own markers, none from the kit
+   * - TopMetal2
+     - wide and narrow line
+     - fail, 1 own marker and 1 kit TM2.bR marker
+
+The failing runs ended as follows.
+
+::
+
+   broken copy: SCD of u_transform.tile_b_wdata[133]$_DFF_PN0_ moved from cross_power_b_wdata[166] to scan_in[3], so u_cross_power.tile_b_wdata[166]$_DFF_P_ leaves chain 3
+   chain 3: FAIL, report gives length 1266, pattern returns after 1265 cycles
+   CHECK FAIL chain 3 returns after 1265 cycles instead of 1266
+
+   broken copy: sg13g2_dfrbpq_1 \m_corr_tvalid$_DFF_PN0_ drives m_corr_tvalid, its RESET_B (clk_reset_n) is tied high
+   m_corr_tvalid: FAIL, X or Z in 400 cycles from cycle 0, high in 0
+   CHECK FAIL m_corr_tvalid unknown in 400 cycles
+
+   topmetal2_broken_wide.gds, top cell topmetal2_case: 10 TopMetal2 shapes drawn
+   own TM2.bR: 2 markers, 6 wide parts
+   kit TM2.a: 0 markers, TM2.b: 0 markers, TM2.bR: 0 markers
+   CHECK FAIL topmetal2_broken_wide.gds: own TM2.bR finds 2
+
+The scan check takes about 3 minutes, nearly all of it the Verilator build on
+4 threads. The four-state check takes 30 s and the TopMetal2 check 6 s on a
+test layout and 14 to 18 s on an SRAM macro.
+
+Not checked
+~~~~~~~~~~~
+
+- The routed database and the block's GDS. The scan check has seen no clock
+  tree yet, and TopMetal2 has not been measured on the block.
+- Capture. The scan check shows that every chain shifts, not that its flops
+  capture.
+- X in the chains, since Verilator has two states. The start state is random.
+- Outputs of a running engine. The four-state run holds every input still, so
+  it sees the outputs only while the block is idle after reset, and it does
+  not watch data outputs.
