@@ -134,6 +134,13 @@ planes of that frame. That can be some cycles after the beat transfers, so a
 setting that changes in between is taken either old or new. The top must
 therefore change ``frac_x`` and ``frac_y`` in the same cycle.
 
+Each output line job takes its own copy of the fractions and of its pixel
+count when the last beat of its input line is written, and the fractions
+travel with every column through both passes. The next frame start can
+therefore arrive while jobs of the previous frame are still in the filter,
+even right after the line that creates the first job of a frame cut short, and
+every pixel still uses the settings of its own frame.
+
 The weights are those of cubic convolution with a = -0.5. For a fraction f
 (0 to 63) and g = 64 - f, the four weights are exact integers in units of
 2^-19 and add up to 2^19.
@@ -345,5 +352,12 @@ exits non-zero if any run fails.
    * - ``reset``
      - ``rst_n`` in mid-frame, then junk lines without a frame start, then a
        new frame
+   * - ``back_to_back``
+     - six whole frames back to back (W = 4,096, 4,000, 4,096, 1, 4,096 and
+       511), fractions inverted in every bit from one frame to the next (also
+       with 30% gaps)
+   * - ``frame_cut``
+     - frames cut short by the next frame start after three to six lines,
+       with the same fraction pattern (also with 30% gaps)
    * - broken expectation
      - one expected bit inverted, which must fail
