@@ -85,6 +85,17 @@ check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py \
 	  $(RESULTS)/3_place.odb flow/config.mk
 
+# The project's own netlist and layout checks on the final layout: a shift through every
+# scan chain, a four-state simulation after reset of both netlists, and TopMetal2.
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)
+own-checks:
+	status=0; \
+	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
+	python3 tests/fourstate/fourstate.py $(RESULTS)/1_2_yosys.v || status=1; \
+	python3 tests/fourstate/fourstate.py $(RESULTS)/6_final.v || status=1; \
+	python3 tests/layout/topmetal2.py $(RESULTS)/6_final.gds || status=1; \
+	exit $$status
+
 check-floorplan-final:
 	openroad -python -no_splash -exit flow/check_floorplan.py \
 	  $(RESULTS)/6_final.odb flow/config.mk
