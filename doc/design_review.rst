@@ -184,10 +184,13 @@ line, frame starts on both sides of the last pixel).
        count. A fraction that changes between the Horner stages can mix two
        fractions in one pixel and overflow the 18-bit vertical sum.
      - medium
-     - Open. Each output line job is to take its own copy of the fraction
-       and width when it starts, piped with the data.
-     - to come: a warp unit test with back-to-back frames of different
-       fractions and widths
+     - Fixed. Each output line job keeps the fractions of its frame, and they
+       travel with every column through both passes. The pixel count was
+       already kept per job. On the old RTL whole frames back to back were
+       right, but a frame cut short by the next frame start right after its
+       first job gave that job the next frame's fractions.
+     - warp unit tests ``back_to_back`` (passes on the old RTL) and
+       ``frame_cut`` (fails on the old RTL from output 0, passes now)
    * - I2
      - ``PERF_BOX`` WIDTH written as 0. The capture uses 64-pixel boxes, but
        the top latched the raw field for the peak unit, which multiplies the
