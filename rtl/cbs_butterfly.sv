@@ -3,7 +3,8 @@ module cbs_butterfly (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        inverse,            // held for the run
+  input  logic        load_direction,     // start of a run
+  input  logic        run_inverse,        // taken at load_direction
   input  logic [31:0] first,              // operand words, cycle 0
   input  logic [31:0] second,
   input  logic [1:0]  shift,              // cycle 1
@@ -71,11 +72,44 @@ module cbs_butterfly (
     end
   end
 
+  // DIRECTION COPIES
+  // Every 16 loads of the direction have a copy, loaded at the start of a run
+  // just as the direction register of the transform is. A single register
+  // reached the pre-add only through six buffers.
+  localparam int Q_RE = 0;
+  localparam int Q_IM = 1;
+  localparam int N_RE = 2;
+  localparam int N_IM = 3;
+  localparam int A_TERM = 4;
+  localparam int B_TERM = 5;
+  localparam int FIRST_RE = 6;
+  localparam int FIRST_IM = 7;
+  localparam int SECOND_RE = 8;
+  localparam int SECOND_IM = 9;
+  localparam int COPIES = 10;
+
+  logic [COPIES-1:0] direction;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_direction
+    logic inverse;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        inverse <= 1'b0;
+      end else if (load_direction) begin
+        inverse <= run_inverse;
+      end
+    end
+
+    assign direction[copy] = inverse;
+  end
+
   // PRE-ADD
   // The products are m_re = n_re * cos_neg + a * sin_neg and
   // m_im = n_im * cos_neg + b * sin_neg. The signs that the direction and the
   // negated table call for are taken here, in a and b, so that the product
-  // sum needs no subtraction.
+  // sum needs no subtraction. The direction selects behind the adders.
   logic signed [15:0] q_re;
   logic signed [15:0] q_im;
   logic signed [15:0] n_re;
@@ -84,7 +118,17 @@ module cbs_butterfly (
   logic signed [15:0] b_term;
   logic signed [15:0] cos_q;
   logic signed [15:0] sin_q;
+  logic signed [15:0] n_re_next;
+  logic signed [15:0] n_im_next;
+  logic signed [15:0] a_term_next;
+  logic signed [15:0] b_term_next;
 
+  assign n_re_next = direction[N_RE] ? sv_re : sv_re - su_re;
+  assign n_im_next = direction[N_IM] ? sv_im : sv_im - su_im;
+  assign a_term_next = direction[A_TERM] ? -sv_im : sv_im - su_im;
+  assign b_term_next = direction[B_TERM] ? sv_re : su_re - sv_re;
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_re <= '0;
@@ -96,14 +140,43 @@ module cbs_butterfly (
       cos_q <= '0;
       sin_q <= '0;
     end else begin
-      q_re <= su_re + (inverse ? 16'sd0 : sv_re);
-      q_im <= su_im + (inverse ? 16'sd0 : sv_im);
-      n_re <= sv_re - (inverse ? 16'sd0 : su_re);
-      n_im <= sv_im - (inverse ? 16'sd0 : su_im);
-      a_term <= (inverse ? 16'sd0 : sv_im) - (inverse ? sv_im : su_im);
-      b_term <= (inverse ? sv_re : su_re) - (inverse ? 16'sd0 : sv_re);
+      q_re <= direction[Q_RE] ? su_re : su_re + sv_re;
+      q_im <= direction[Q_IM] ? su_im : su_im + sv_im;
+      n_re <= n_re_next;
+      n_im <= n_im_next;
+      a_term <= a_term_next;
+      b_term <= b_term_next;
       cos_q <= cos_neg;
       sin_q <= sin_neg;
+    end
+  end
+
+  // OPERAND COPIES
+  // The high partial products and the imaginary twiddle products take their
+  // operands from copies, so that no operand bit drives two multiplier arrays.
+  logic signed [15:0] n_re_high;
+  logic signed [15:0] n_im_high;
+  logic signed [15:0] a_term_high;
+  logic signed [15:0] b_term_high;
+  logic signed [15:0] cos_im;
+  logic signed [15:0] sin_im;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n_re_high <= '0;
+      n_im_high <= '0;
+      a_term_high <= '0;
+      b_term_high <= '0;
+      cos_im <= '0;
+      sin_im <= '0;
+    end else begin
+      n_re_high <= n_re_next;
+      n_im_high <= n_im_next;
+      a_term_high <= a_term_next;
+      b_term_high <= b_term_next;
+      cos_im <= cos_neg;
+      sin_im <= sin_neg;
     end
   end
 
@@ -114,11 +187,19 @@ module cbs_butterfly (
   logic signed [7:0] cos_high;
   logic signed [8:0] sin_low;
   logic signed [7:0] sin_high;
+  logic signed [8:0] cos_im_low;
+  logic signed [7:0] cos_im_high;
+  logic signed [8:0] sin_im_low;
+  logic signed [7:0] sin_im_high;
 
   assign cos_low = {1'b0, cos_q[7:0]};
   assign cos_high = cos_q[15:8];
   assign sin_low = {1'b0, sin_q[7:0]};
   assign sin_high = sin_q[15:8];
+  assign cos_im_low = {1'b0, cos_im[7:0]};
+  assign cos_im_high = cos_im[15:8];
+  assign sin_im_low = {1'b0, sin_im[7:0]};
+  assign sin_im_high = sin_im[15:8];
 
   logic signed [23:0] rc_low;
   logic signed [23:0] rc_high;
@@ -145,13 +226,13 @@ module cbs_butterfly (
       q1_im <= '0;
     end else begin
       rc_low <= 24'(n_re) * 24'(cos_low);
-      rc_high <= 24'(n_re) * 24'(cos_high);
+      rc_high <= 24'(n_re_high) * 24'(cos_high);
       as_low <= 24'(a_term) * 24'(sin_low);
-      as_high <= 24'(a_term) * 24'(sin_high);
-      ic_low <= 24'(n_im) * 24'(cos_low);
-      ic_high <= 24'(n_im) * 24'(cos_high);
-      bs_low <= 24'(b_term) * 24'(sin_low);
-      bs_high <= 24'(b_term) * 24'(sin_high);
+      as_high <= 24'(a_term_high) * 24'(sin_high);
+      ic_low <= 24'(n_im) * 24'(cos_im_low);
+      ic_high <= 24'(n_im_high) * 24'(cos_im_high);
+      bs_low <= 24'(b_term) * 24'(sin_im_low);
+      bs_high <= 24'(b_term_high) * 24'(sin_im_high);
       q1_re <= q_re;
       q1_im <= q_im;
     end
@@ -191,12 +272,11 @@ module cbs_butterfly (
     if (!rst_n) begin
       first_result <= '0;
       second_result <= '0;
-    end else if (inverse) begin
-      first_result <= {q2_re - t_re, q2_im - t_im};
-      second_result <= {q2_re + t_re, q2_im + t_im};
     end else begin
-      first_result <= {q2_re, q2_im};
-      second_result <= {t_re, t_im};
+      first_result[31:16] <= direction[FIRST_RE] ? q2_re - t_re : q2_re;
+      first_result[15:0] <= direction[FIRST_IM] ? q2_im - t_im : q2_im;
+      second_result[31:16] <= direction[SECOND_RE] ? q2_re + t_re : t_re;
+      second_result[15:0] <= direction[SECOND_IM] ? q2_im + t_im : t_im;
     end
   end
 

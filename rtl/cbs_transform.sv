@@ -79,7 +79,9 @@ module cbs_transform
   logic                   last_bit;
   logic                   last_pass;
   logic                   run_end;
+  logic                   run_start;
 
+  assign run_start = start && !busy;
   assign advance = !stall;
   assign last_group = &index;
   assign last_bit = stage_bit == (direction ? 3'd5 : 3'd0);
@@ -94,7 +96,7 @@ module cbs_transform
       stage_bit <= '0;
       index <= '0;
       gap <= '0;
-    end else if (start && !busy) begin
+    end else if (run_start) begin
       busy <= 1'b1;
       active <= 1'b1;
       direction <= inverse;
@@ -337,16 +339,17 @@ module cbs_transform
     );
 
     cbs_butterfly u_butterfly (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .inverse      (direction),
-      .first        (operand[2*butterfly]),
-      .second       (operand[2*butterfly+1]),
-      .shift        (shift),
-      .cos_neg      (cos_neg),
-      .sin_neg      (sin_neg),
-      .first_result (result[2*butterfly]),
-      .second_result(result[2*butterfly+1])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .load_direction(run_start),
+      .run_inverse   (inverse),
+      .first         (operand[2*butterfly]),
+      .second        (operand[2*butterfly+1]),
+      .shift         (shift),
+      .cos_neg       (cos_neg),
+      .sin_neg       (sin_neg),
+      .first_result  (result[2*butterfly]),
+      .second_result (result[2*butterfly+1])
     );
   end
 
@@ -387,7 +390,7 @@ module cbs_transform
       seen_quarter <= 1'b0;
       shift <= 2'd2;
       exponent <= '0;
-    end else if (start && !busy) begin
+    end else if (run_start) begin
       seen_half <= 1'b0;
       seen_quarter <= 1'b0;
       shift <= 2'd2;
