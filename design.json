@@ -73,7 +73,8 @@
       "+test=resets +seed=2",
       "+test=axil",
       "+test=frames",
-      "+test=frames +case=full_scale"
+      "+test=frames +case=full_scale",
+      "+test=frames +case=boxes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,8 @@ SPLICE = 0x1
 FULL_SCALE = 0x2
 OVERRUN = 0x4
 GAPS = 0x8
+BOX_TEXTURE = 0x10            # regions show a texture of whole boxes, see box_texture()
+MIRROR = 0x20                 # the picture window shows the perforation band's texture and offset
 
 # events that the bench applies in or before a frame
 EVENT_NONE = 0
@@ -63,6 +65,19 @@ def texture(seed, x, y):
     return mix(mix(seed) ^ ((y & 0x1FFF) << 13 | (x & 0x1FFF))) >> 16
 
 
+def box_texture(seed, column, row, blend):
+    """Pixel of box (column, row) of a region in box-texture frames.
+
+    Every pixel of a box has the value of a blend of two neighbouring rows of
+    a coarse texture, blend / 4 of row and the rest of row - 1, so a blend
+    below 4 moves the content by a fraction of a box. The values are
+    multiples of 4, which makes box heights of 1 and 2 give the same tile.
+    """
+    upper = texture(seed, column, row) & 0xFFF0
+    lower = texture(seed, column, row - 1) & 0xFFF0
+    return (blend * upper + (4 - blend) * lower) >> 2
+
+
 def warp_pixel(seed, plane, x, y):
     value = mix(mix(seed + plane) ^ ((y & 0x1FFF) << 13 | (x & 0x1FFF)))
     if value & 0xF == 0:
@@ -89,19 +104,23 @@ def box(width, height):
     return height << 8 | width
 
 
+def box_sizes(box_word):
+    """Box width and height that a PERF_BOX or PIC_BOX value gives."""
+    return capture.box_size(box_word & 0x7F), capture.box_size(box_word >> 8 & 0x7F)
+
+
 def inside(origin_word, box_word, x, y):
     left = origin_word & 0x1FFF
     top = origin_word >> 16 & 0x1FFF
-    width = 64 * (box_word & 0x7F)
-    height = 64 * (box_word >> 8 & 0x7F)
-    return left <= x < left + width and top <= y < top + height
+    width, height = box_sizes(box_word)
+    return left <= x < left + 64 * width and top <= y < top + 64 * height
 
 
 class Frame:
     """One analysis frame: geometry, regions, textures and their offsets."""
 
     def __init__(self, width, lines, perf_origin, perf_box, pic_origin, pic_box, perf_seed, perf_offset,
-                 pic_seed, pic_offset, background_seed, flags=0, event=EVENT_NONE):
+                 pic_seed, pic_offset, background_seed, flags=0, event=EVENT_NONE, blend=4, short_line=None):
         self.width = width
         self.lines = lines
         self.perf_origin = perf_origin
@@ -115,18 +134,35 @@ class Frame:
         self.background_seed = background_seed
         self.flags = flags
         self.event = event
+        self.blend = blend
+        self.short_line = short_line          # (line, width) of one line shorter than the rest
+
+    def region_pixel(self, origin_word, box_word, seed, offset, x, y):
+        if not self.flags & BOX_TEXTURE:
+            return texture(seed, x - offset[0], y - offset[1])
+        width, height = box_sizes(box_word)
+        column = (x - (origin_word & 0x1FFF)) // width - offset[0]
+        row = (y - (origin_word >> 16 & 0x1FFF)) // height - offset[1]
+        return box_texture(seed, column, row, self.blend)
 
     def pixel(self, x, y):
         if self.flags & FULL_SCALE:
             return 0xFFFF
         if inside(self.perf_origin, self.perf_box, x, y):
-            return texture(self.perf_seed, x - self.perf_offset[0], y - self.perf_offset[1])
+            return self.region_pixel(self.perf_origin, self.perf_box, self.perf_seed, self.perf_offset, x, y)
         if inside(self.pic_origin, self.pic_box, x, y):
-            return texture(self.pic_seed, x - self.pic_offset[0], y - self.pic_offset[1])
+            if self.flags & MIRROR:
+                return self.region_pixel(self.pic_origin, self.pic_box, self.perf_seed, self.perf_offset, x, y)
+            return self.region_pixel(self.pic_origin, self.pic_box, self.pic_seed, self.pic_offset, x, y)
         return texture(self.background_seed, x, y)
 
+    def line_width(self, y):
+        if self.short_line is not None and y == self.short_line[0]:
+            return self.short_line[1]
+        return self.width
+
     def pixel_lines(self):
-        return [[self.pixel(x, y) for x in range(self.width)] for y in range(self.lines)]
+        return [[self.pixel(x, y) for x in range(self.line_width(y))] for y in range(self.lines)]
 
     def words(self, result):
         def offset_word(offset):
@@ -146,6 +182,10 @@ class Frame:
         words[10] = self.pic_origin
         words[11] = self.pic_box
         words[21] = self.event
+        if self.flags & BOX_TEXTURE:
+            words[22] = self.blend
+        if self.short_line is not None:
+            words[23] = self.short_line[1] << 16 | self.short_line[0]
         if result is not None:
             words[12] = result["last_index"]
             words[13] = result["corr_data"]
@@ -164,8 +204,9 @@ class Frame:
         """Raster index of the last pixel inside either region."""
         last = 0
         for origin_word, box_word in ((self.perf_origin, self.perf_box), (self.pic_origin, self.pic_box)):
-            right = (origin_word & 0x1FFF) + 64 * (box_word & 0x7F) - 1
-            bottom = (origin_word >> 16 & 0x1FFF) + 64 * (box_word >> 8 & 0x7F) - 1
+            width, height = box_sizes(box_word)
+            right = (origin_word & 0x1FFF) + 64 * width - 1
+            bottom = (origin_word >> 16 & 0x1FFF) + 64 * height - 1
             last = max(last, bottom * self.width + right)
         return last
 
@@ -199,6 +240,7 @@ class Case:
         self.warp_frames = []
         self.settings = []
         self.every_fraction_bit = False
+        self.requirements = []            # (frame, what, test of the model's result) that the case must meet
 
     def seed(self):
         return self.random.randrange(1, 1 << 32)
@@ -242,6 +284,9 @@ class Case:
                                          " no estimate" if result["corr_user"] & 1 else ""))
         self.results = results
         self.fractions = fractions
+        for number, what, test in self.requirements:
+            if not test(results[number]):
+                raise ValueError("case %s frame %d does not give %s" % (self.name, number, what))
 
     def restore(self, engine):
         for name, value in self.settings:
@@ -446,8 +491,50 @@ def case_resets():
     return case
 
 
+def case_boxes():
+    """Box fields 0 and 65, and estimates that need every part of the mean division.
+
+    Frames 0 and 1 have perforation boxes of 1 x 1 (fields 65 and 65) above a
+    picture window of 1 x 64 (fields 65 and 0), which a short line stops after
+    six box rows. Frames 2 and 3 show one texture in both regions, perforation
+    boxes 1 x 1 and picture boxes 1 x 2, so the two surfaces are the same and
+    the y mean of frame 3 falls exactly halfway between two steps of 1/64
+    pixel. The seeds and offsets were found by a search over the model.
+    """
+    case = Case("boxes", 606)
+    seed = 0x7DDF743F
+    for perf_offset, pic_offset, blend in (((0, 0), (0, 0), 4), ((0, 3), (-1, 1), 3)):
+        case.frames.append(Frame(
+            width=64, lines=64 * 6 + 65, perf_origin=origin(0, 0), perf_box=box(65, 65), pic_origin=origin(0, 64),
+            pic_box=box(65, 0), perf_seed=seed, perf_offset=perf_offset, pic_seed=seed ^ 0x1234567,
+            pic_offset=pic_offset, background_seed=seed ^ 0x5555, flags=BOX_TEXTURE, blend=blend,
+            short_line=(64 * 6 + 64, 32)))
+    seed = 0x8A8043AE
+    for offset, blend in (((0, 0), 4), ((-4, -9), 2)):
+        case.frames.append(Frame(
+            width=136, lines=130, perf_origin=origin(2, 1), perf_box=box(65, 65), pic_origin=origin(70, 1),
+            pic_box=box(65, 2), perf_seed=seed, perf_offset=offset, pic_seed=seed, pic_offset=offset,
+            background_seed=seed ^ 0x5555, flags=BOX_TEXTURE | MIRROR, blend=blend))
+    case.requirements = [(1, "picture y offset scaled by 64", lambda result: result["estimate"]["offsets"][1][1] != 0
+                          and result["estimate"]["weights"][1] > 0),
+                         (1, "y estimate of 16 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 1024),
+                         (3, "y mean exactly halfway with an odd perforation weight", halfway_y_mean),
+                         (3, "y estimate of 12 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 768)]
+    return case
+
+
+def halfway_y_mean(result):
+    """The y mean lies exactly between two steps and the perforation weight is odd."""
+    estimate = result["estimate"]
+    weights = estimate["weights"]
+    total = weights[0] * estimate["shifts"][0][1] + weights[1] * estimate["shifts"][1][1]
+    weight = sum(weights)
+    return weights[0] % 2 == 1 and weight > 0 and (2 * abs(total) + weight) % (2 * weight) == 0
+
+
 CASES = {
     "workload": case_workload,
+    "boxes": case_boxes,
     "axil": case_axil,
     "frames": case_frames,
     "full_scale": case_full_scale,

@@ -280,7 +280,6 @@ module crossbeam_stab_tb;
   // One block at the falling clk edge runs every monitor, the axil_clk ones
   // in the odd cycle, and the watchdog.
   always @(negedge clk) begin
-    if (clk_edge >= 30 && clk_edge < 34) $display("DEBUG module sees tvalid %b tuser %b tdata %h at %0t", s_warp_tvalid, s_warp_tuser, s_warp_tdata, $realtime);
     testbench::corr_monitor_tick();
     testbench::warp_monitor_tick();
     if (!axil_clk) begin

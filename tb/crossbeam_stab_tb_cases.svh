@@ -32,11 +32,15 @@
     localparam int F_PEAK_HEIGHT = 19;
     localparam int F_STATUS = 20;
     localparam int F_EVENT = 21;
+    localparam int F_BLEND = 22;
+    localparam int F_SHORT_LINE = 23;                    // [15:0] line, [31:16] its width, 0 for none
 
     localparam logic [31:0] FLAG_SPLICE = 32'h1;
     localparam logic [31:0] FLAG_FULL_SCALE = 32'h2;
     localparam logic [31:0] FLAG_OVERRUN = 32'h4;         // starts skipped while the correction waits
     localparam logic [31:0] FLAG_GAPS = 32'h8;            // idle cycles between the pixels
+    localparam logic [31:0] FLAG_BOX_TEXTURE = 32'h10;    // every pixel of a box has one value
+    localparam logic [31:0] FLAG_MIRROR = 32'h20;         // picture window shows the perforation texture
 
     // events that the model applied before a frame
     localparam int EVENT_NONE = 0;
@@ -133,6 +137,13 @@
       return hash[31:16];
     endfunction
 
+    // A box field of 1 to 64 is the size itself, 0 is 64 and 65 is 1.
+    static function int box_size(input logic [6:0] field);
+      logic [5:0] less_one;
+      less_one = field[5:0] - 6'd1;
+      return int'(less_one) + 1;
+    endfunction
+
     static function bit inside_region(input logic [31:0] origin, input logic [31:0] box, input int x, input int y);
       int left;
       int top;
@@ -140,24 +151,60 @@
       int height;
       left = int'(origin[12:0]);
       top = int'(origin[28:16]);
-      width = 64 * int'(box[6:0]);
-      height = 64 * int'(box[14:8]);
+      width = 64 * box_size(box[6:0]);
+      height = 64 * box_size(box[14:8]);
       return x >= left && x < left + width && y >= top && y < top + height;
+    endfunction
+
+    // Box textures blend two rows of a coarse texture, so a blend below 4
+    // moves the content by a fraction of a box. Their values are multiples
+    // of 4, so boxes 1 and 2 pixels high sum to the same tile.
+    static function logic [15:0] box_texture(input logic [31:0] texture_seed, input int column, input int row,
+                                             input int blend);
+      int upper;
+      int lower;
+      upper = int'(texture(texture_seed, column, row) & 16'hFFF0);
+      lower = int'(texture(texture_seed, column, row - 1) & 16'hFFF0);
+      return 16'((blend * upper + (4 - blend) * lower) >> 2);
+    endfunction
+
+    static function logic [15:0] region_pixel(input int frame, input logic [31:0] origin, input logic [31:0] box,
+                                              input logic [31:0] texture_seed, input logic [31:0] shift, input int x,
+                                              input int y);
+      int column;
+      int row;
+      if ((frame_word(frame, F_FLAGS) & FLAG_BOX_TEXTURE) == 0) begin
+        return texture(texture_seed, x - int'($signed(shift[15:0])), y - int'($signed(shift[31:16])));
+      end
+      column = (x - int'(origin[12:0])) / box_size(box[6:0]) - int'($signed(shift[15:0]));
+      row = (y - int'(origin[28:16])) / box_size(box[14:8]) - int'($signed(shift[31:16]));
+      return box_texture(texture_seed, column, row, int'(frame_word(frame, F_BLEND)));
     endfunction
 
     // The perforation band takes precedence where the two regions overlap.
     static function logic [15:0] analysis_pixel(input int frame, input int x, input int y);
-      logic [31:0] shift;
+      logic [31:0] perf_origin;
+      logic [31:0] perf_box;
+      logic [31:0] pic_origin;
+      logic [31:0] pic_box;
+      perf_origin = frame_word(frame, F_PERF_ORIGIN);
+      perf_box = frame_word(frame, F_PERF_BOX);
+      pic_origin = frame_word(frame, F_PIC_ORIGIN);
+      pic_box = frame_word(frame, F_PIC_BOX);
       if ((frame_word(frame, F_FLAGS) & FLAG_FULL_SCALE) != 0) begin
         return 16'hFFFF;
       end
-      if (inside_region(frame_word(frame, F_PERF_ORIGIN), frame_word(frame, F_PERF_BOX), x, y)) begin
-        shift = frame_word(frame, F_PERF_SHIFT);
-        return texture(frame_word(frame, F_PERF_SEED), x - int'($signed(shift[15:0])), y - int'($signed(shift[31:16])));
+      if (inside_region(perf_origin, perf_box, x, y)) begin
+        return region_pixel(frame, perf_origin, perf_box, frame_word(frame, F_PERF_SEED),
+                            frame_word(frame, F_PERF_SHIFT), x, y);
       end
-      if (inside_region(frame_word(frame, F_PIC_ORIGIN), frame_word(frame, F_PIC_BOX), x, y)) begin
-        shift = frame_word(frame, F_PIC_SHIFT);
-        return texture(frame_word(frame, F_PIC_SEED), x - int'($signed(shift[15:0])), y - int'($signed(shift[31:16])));
+      if (inside_region(pic_origin, pic_box, x, y)) begin
+        if ((frame_word(frame, F_FLAGS) & FLAG_MIRROR) != 0) begin
+          return region_pixel(frame, pic_origin, pic_box, frame_word(frame, F_PERF_SEED),
+                              frame_word(frame, F_PERF_SHIFT), x, y);
+        end
+        return region_pixel(frame, pic_origin, pic_box, frame_word(frame, F_PIC_SEED),
+                            frame_word(frame, F_PIC_SHIFT), x, y);
       end
       return texture(frame_word(frame, F_BACKGROUND_SEED), x, y);
     endfunction

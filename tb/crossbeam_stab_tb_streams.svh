@@ -49,12 +49,17 @@
       int lines;
       int last_index;
       int index;
+      logic [31:0] short_line;
       logic [1:0] user;
-      width = int'(frame_word(frame, F_WIDTH));
       lines = int'(frame_word(frame, F_LINES));
       last_index = int'(frame_word(frame, F_LAST_INDEX));
+      short_line = frame_word(frame, F_SHORT_LINE);
       index = 0;
       for (int y = 0; y < lines; y++) begin
+        width = int'(frame_word(frame, F_WIDTH));
+        if (short_line != 0 && y == int'(short_line[15:0])) begin
+          width = int'(short_line[31:16]);
+        end
         for (int x = 0; x < width; x++) begin
           user = 2'b00;
           if (index == 0) begin
