@@ -3,10 +3,17 @@
 # change is made here.
 set_global_routing_layer_adjustment Metal5 0.05
 
+# The mouth of the channel between T2 and T3 carries both banks' ports east in 80 um.
+# With Metal3 at 0.5 it overflowed by 167 there (Metal5 108, Metal4 31, Metal3 23), so
+# the router keeps more of Metal3 than the placer's estimate does.
+set_global_routing_layer_adjustment Metal3 0.4
+
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's own check cannot see a long
 # net into an SRAM input, or from an SRAM output into a gate. A diode goes beside each
-# SRAM input and beside each gate input that an SRAM drives.
+# SRAM input and beside each gate input that an SRAM drives, on nets whose pins span
+# 50 um or more. A shorter net, even routed at twice its span, holds less metal than
+# 200 times the smallest gate of the library (0.0975 um2, about 97 um of 0.2 um wire).
 source $::env(FLOW_DIR)/lookup.tcl
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -20,11 +27,25 @@ proc add_diode {net x y} {
   $diode setPlacementStatus PLACED
   incr diodes
 }
+set shortest [expr {50 * [$block getDbUnitsPerMicron]}]
+proc span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 foreach bank [concat [tile_banks] [phase_banks] [line_banks]] {
   set macro_box [$bank getBBox]
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[span $net] < $shortest} continue
     set io [[$iterm getMTerm] getIoType]
     if {$io eq "INPUT"} {
       set pin_box [$iterm getBBox]
