@@ -171,6 +171,7 @@ module cbs_cross_power
   logic        previous_valid;             // have_previous of this pass
   logic        product_clear;              // !previous_valid, for the product registers
   logic        hold_valid;
+  logic        hold_valid_next;
   logic        taking_start;
   logic        finished;
   logic        advancing;
@@ -406,31 +407,87 @@ module cbs_cross_power
   // A reset moves the pointer within the cycle, which the lane registers
   // miss for that cycle. The products are cleared from then until a pass
   // with have_previous, so the stale lanes never reach a port.
-  logic [3:0]  next_lanes;
   logic [47:0] current_next;
   logic [47:0] previous_next;
   logic [47:0] current_lane;
   logic [47:0] previous_lane;
 
+  // LANE SELECT COPIES
+  // Every 12 bits of the two lane registers decide their select from copies
+  // of the pass state of their own, because the single active register
+  // reached the 96 selects through three buffer trees in series.
+  localparam int LANE_GROUPS = 8;          // groups 0 to 3 current, 4 to 7 previous
+  localparam int GROUP_WIDTH = 12;
+
+  logic                        active_next;
+  logic                        past_last_write_next;
+  logic [3:0]                  lanes_next;
+  logic [LANE_GROUPS-1:0]      active_copy;
+  logic [LANE_GROUPS-1:0]      past_last_write_copy;
+  logic [LANE_GROUPS-1:0]      hold_valid_copy;
+  logic [LANE_GROUPS-1:0][3:0] lanes_copy;
+
   always_comb begin
     if (taking_start) begin
-      next_lanes = FIRST_CYCLE.multiply_lanes;
+      active_next = 1'b1;
+      past_last_write_next = FIRST_CYCLE.past_last_write;
+      lanes_next = FIRST_CYCLE.multiply_lanes;
     end else if (advancing) begin
-      next_lanes = {now.multiply_lanes[2:0], now.multiply_lanes[3]};
+      active_next = 1'b1;
+      past_last_write_next = schedule_of(count + 12'd1).past_last_write;
+      lanes_next = {now.multiply_lanes[2:0], now.multiply_lanes[3]};
     end else begin
-      next_lanes = now.multiply_lanes;
+      active_next = active && !finished;
+      past_last_write_next = now.past_last_write;
+      lanes_next = now.multiply_lanes;
+    end
+  end
+
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_lane_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_copy[group] <= 1'b0;
+        past_last_write_copy[group] <= FIRST_CYCLE.past_last_write;
+        hold_valid_copy[group] <= 1'b0;
+        lanes_copy[group] <= FIRST_CYCLE.multiply_lanes;
+      end else begin
+        active_copy[group] <= active_next;
+        past_last_write_copy[group] <= past_last_write_next;
+        hold_valid_copy[group] <= hold_valid_next;
+        lanes_copy[group] <= lanes_next;
+      end
+    end
+  end
+
+  // LANE SELECT
+  logic [LANE_GROUPS-1:0][3:0] group_lanes;
+  logic [LANE_GROUPS-1:0]      group_loading;
+
+  always_comb begin
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      if (start && !active_copy[group]) begin
+        group_lanes[group] = FIRST_CYCLE.multiply_lanes;
+      end else if (active_copy[group] && !(past_last_write_copy[group] && !hold_valid_copy[group])) begin
+        group_lanes[group] = {lanes_copy[group][2:0], lanes_copy[group][3]};
+      end else begin
+        group_lanes[group] = lanes_copy[group];
+      end
+      group_loading[group] = active_copy[group] && previous_valid && now.previous_load_slot;
     end
   end
 
   always_comb begin
     current_next = '0;
     previous_next = '0;
-    for (int j = 0; j < 4; j++) begin
-      current_next |= collect[j] & {48{next_lanes[j]}};
-      previous_next |= previous[j] & {48{next_lanes[j]}};
-    end
-    if (previous_loading) begin
-      previous_next = phase_rdata[0][47:0];
+    for (int group = 0; group < LANE_GROUPS / 2; group++) begin
+      for (int j = 0; j < 4; j++) begin
+        current_next[GROUP_WIDTH*group +: GROUP_WIDTH] |= collect[j][GROUP_WIDTH*group +: GROUP_WIDTH] & {GROUP_WIDTH{group_lanes[group][j]}};
+        previous_next[GROUP_WIDTH*group +: GROUP_WIDTH] |= previous[j][GROUP_WIDTH*group +: GROUP_WIDTH] & {GROUP_WIDTH{group_lanes[group+4][j]}};
+      end
+      if (group_loading[group+4]) begin
+        previous_next[GROUP_WIDTH*group +: GROUP_WIDTH] = phase_rdata[0][GROUP_WIDTH*group +: GROUP_WIDTH];
+      end
     end
   end
 
@@ -509,12 +566,13 @@ module cbs_cross_power
   assign mirror_go = writing && !(reading && now.read_meets_mirror) && !hold_meets_mirror && now.write_split;
   assign k_waits = writing && !k_go;
   assign mirror_waits = writing && !mirror_go;
+  assign hold_valid_next = k_waits || mirror_waits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= k_waits || mirror_waits;
+      hold_valid <= hold_valid_next;
     end
   end
 

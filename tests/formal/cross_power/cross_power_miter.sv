@@ -133,33 +133,19 @@ module cross_power_miter
     matched = 1'b1;
     matched &= u_current.active == u_reference.active;
     matched &= u_current.count == u_reference.count;
+    matched &= u_current.now == u_reference.now;
     matched &= u_current.previous_valid == u_reference.previous_valid;
-    matched &= u_current.product_clear == !u_reference.previous_valid;
+    matched &= u_current.product_clear == u_reference.product_clear;
     matched &= u_current.hold_valid == u_reference.hold_valid;
-    matched &= !u_reference.hold_valid || u_current.hold_banks == 8'(1) << u_reference.hold_bank;
+    matched &= !u_reference.hold_valid || u_current.hold_banks == u_reference.hold_banks;
     matched &= !u_reference.hold_valid || u_current.hold_addr == u_reference.hold_addr;
     matched &= !u_reference.hold_valid || u_current.hold_data == u_reference.hold_data;
-    matched &= u_current.now.read_window == (u_reference.count < 12'd2048);
-    matched &= u_current.now.read_bank_k == u_reference.read_bank_k;
-    matched &= u_current.now.read_bank_mirror == u_reference.read_bank_mirror;
-    matched &= u_current.now.read_addr_k == u_reference.read_addr_k;
-    matched &= u_current.now.read_addr_mirror == u_reference.read_addr_mirror;
-    matched &= u_current.now.read_shared == u_reference.read_shared;
-    matched &= u_current.now.read_self == u_reference.read_self;
-    matched &= u_current.writing == u_reference.writing;
-    matched &= u_current.now.write_k_banks == 8'(1) << u_reference.write_bank_k;
-    matched &= u_current.now.write_mirror_banks == 8'(1) << u_reference.write_bank_mirror;
-    matched &= u_current.now.write_addr_k == u_reference.write_addr_k;
-    matched &= u_current.now.write_addr_mirror == u_reference.write_addr_mirror;
-    matched &= u_current.finished == u_reference.finished;
-    matched &= u_current.phase_reading == u_reference.phase_reading;
-    matched &= u_current.phase_writing == u_reference.phase_writing;
-    matched &= u_current.previous_loading == u_reference.previous_loading;
-    matched &= u_current.now.phase_read_addr == u_reference.phase_read_addr;
-    matched &= u_current.now.phase_write_addr == u_reference.phase_write_addr;
-    matched &= u_current.now.multiply_lanes == 4'(1) << u_reference.multiply_lane;
-    matched &= (u_current.now.collect_lanes != '0) == u_reference.collecting;
-    matched &= !u_reference.collecting || u_current.now.collect_lanes == 4'(1) << u_reference.count[1:0];
+    for (int group = 0; group < 8; group++) begin
+      matched &= u_current.active_copy[group] == u_reference.active;
+      matched &= u_current.past_last_write_copy[group] == u_reference.now.past_last_write;
+      matched &= u_current.hold_valid_copy[group] == u_reference.hold_valid;
+      matched &= u_current.lanes_copy[group] == u_reference.now.multiply_lanes;
+    end
     matched &= u_current.collect == u_reference.collect;
     matched &= u_current.previous == u_reference.previous;
     for (int i = 0; i < TILE_READ_LATENCY; i++) begin
@@ -170,14 +156,9 @@ module cross_power_miter
     for (int i = 0; i < TILE_READ_LATENCY + 3; i++) begin
       matched &= u_current.select_self[i] == u_reference.select_self[i];
     end
-    matched &= u_current.return_k_banks == 8'(1) << u_reference.select_bank_k[TILE_READ_LATENCY];
-    if (u_reference.select_shared[TILE_READ_LATENCY]) begin
-      matched &= u_current.return_mirror_a_banks == '0;
-      matched &= u_current.return_mirror_b_banks == 8'(1) << u_reference.select_bank_k[TILE_READ_LATENCY];
-    end else begin
-      matched &= u_current.return_mirror_a_banks == 8'(1) << u_reference.select_bank_mirror[TILE_READ_LATENCY];
-      matched &= u_current.return_mirror_b_banks == '0;
-    end
+    matched &= u_current.return_k_banks == u_reference.return_k_banks;
+    matched &= u_current.return_mirror_a_banks == u_reference.return_mirror_a_banks;
+    matched &= u_current.return_mirror_b_banks == u_reference.return_mirror_b_banks;
     matched &= u_current.word_k == u_reference.word_k;
     matched &= u_current.word_mirror == u_reference.word_mirror;
     matched &= u_current.perforation_re == u_reference.perforation_re;
