@@ -350,6 +350,11 @@ of the specification. The warp latches the fraction of the latest correction
 (``FRAC_LAST``) and ``WARP_WIDTH`` when it accepts a beat with
 ``s_warp_tuser[0]``, and uses them for all three planes of that frame.
 
+A ``WARP_WIDTH`` of 0 gives no ``m_warp`` output for the frame that latches
+it. The warp still takes every ``s_warp`` beat of that frame with the flow
+control above, and the next frame start with a width of 1 or more is warped
+as usual.
+
 AXI4-Lite protocol
 ------------------
 
@@ -650,15 +655,25 @@ pin rises, which is edge 1.
      - the beat sampled at ``clk`` edge 3. Earlier beats are ignored, and a
        frame start among them is neither accepted nor skipped.
    * - ``rst_n`` rises
-     - ``s_warp_tready``
-     - low up to ``clk`` edge 3 at least
+     - ``s_warp_tready`` rises
+     - at ``clk`` edge 3, whatever ``s_warp_tvalid`` does, so a beat held
+       valid since the release transfers at ``clk`` edge 4
    * - ``rst_n`` rises
-     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` may rise
-     - at the first ``axil_clk`` edge after ``clk`` edge 3
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` rise
+     - at the first ``axil_clk`` edge after ``clk`` edge 3, so a beat held
+       valid since the release transfers at the next ``axil_clk`` edge
    * - ``axil_rst_n`` rises
-     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` may rise
-     - at ``axil_clk`` edge 3, so a beat held valid since the first cycle
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` rise
+     - at ``axil_clk`` edge 3, so a beat held valid since the release
        transfers at ``axil_clk`` edge 4
+
+``s_warp_tready`` comes from the warp's own register, which leaves reset
+with the synchronised ``rst_n`` after ``clk`` edge 2 and is loaded at edge
+3. That is the edge that the warp section of the specification calls the
+first edge after ``rst_n`` is released. An AXI4-Lite ready whose channel
+still holds an accepted beat (an address that waits for its data, say) stays
+low until that access is performed. From the edges above the AXI4-Lite
+readies keep their rhythm of every other ``axil_clk`` cycle.
 
 An access in the first cycle after either reset ends is therefore held until
 the ready rises, and then completes normally with the values given below.

@@ -135,4 +135,15 @@ class Engine:
 
     def warp(self, beats):
         """m_warp beats for the s_warp beats of one frame, with the latest fraction."""
-        return warp.warp_frame(beats, self.frac[0], self.frac[1], self.registers["WARP_WIDTH"] & 0x1FFF)
+        return warp_frame(beats, self.frac[0], self.frac[1], self.registers["WARP_WIDTH"] & 0x1FFF)
+
+
+def warp_frame(beats, frac_x, frac_y, width):
+    """m_warp beats of one warp frame at a WARP_WIDTH value.
+
+    A width of 0 gives no output at all, as the interface document states;
+    the unit model covers widths of 1 and more.
+    """
+    if width == 0:
+        return []
+    return warp.warp_frame(beats, frac_x, frac_y, width)

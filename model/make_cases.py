@@ -14,7 +14,7 @@ import random
 import sys
 
 from . import capture, peak, smoother, warp
-from .crossbeam_stab import Engine, REGISTER_RESET
+from .crossbeam_stab import Engine, REGISTER_RESET, warp_frame
 
 MASK32 = 0xFFFFFFFF
 FRAME_WORDS = 24
@@ -212,22 +212,30 @@ class Frame:
 
 
 class WarpFrame:
-    """One warp frame: width, output lines, planes, pixel seed and the analysis
-    frame whose correction must be the latest when it starts (-1: none)."""
+    """One warp frame: WARP_WIDTH, output lines, planes, pixel seed and the
+    analysis frame whose correction must be the latest when it starts (-1:
+    none). The reader cuts the strips for sent_width, which is WARP_WIDTH
+    unless given."""
 
-    def __init__(self, width, lines, planes, seed, after):
+    def __init__(self, width, lines, planes, seed, after, sent_width=None):
         self.width = width
         self.lines = lines
         self.planes = planes
         self.seed = seed
         self.after = after
+        self.sent_width = width if sent_width is None else sent_width
 
     def beats(self):
         planes = []
         for plane in range(self.planes):
-            planes.append([[warp_pixel(self.seed, plane, x, y) for x in range(self.width + 3)]
+            planes.append([[warp_pixel(self.seed, plane, x, y) for x in range(self.sent_width + 3)]
                            for y in range(self.lines + 3)])
-        return warp.frame_beats(planes, self.width)
+        return warp.frame_beats(planes, self.sent_width)
+
+    def width_word(self):
+        if self.sent_width == self.width:
+            return self.width
+        return self.sent_width << 16 | self.width
 
 
 # CASE
@@ -318,11 +326,11 @@ class Case:
         lines = []
         for number, frame in enumerate(self.warp_frames):
             frac_x, frac_y = self.fractions[frame.after]
-            outputs = warp.warp_frame(frame.beats(), frac_x, frac_y, frame.width)
+            outputs = warp_frame(frame.beats(), frac_x, frac_y, frame.width)
             first = len(lines)
             lines += line_records(outputs)
             descriptions[number * WARP_WORDS:(number + 1) * WARP_WORDS] = [
-                frame.width, frame.lines, frame.planes, frame.seed, frac_y << 8 | frac_x,
+                frame.width_word(), frame.lines, frame.planes, frame.seed, frac_y << 8 | frac_x,
                 frame.after & MASK32, first, len(lines) - first]
             print("%s warp frame %d: width %d, %d lines, %d planes, fraction (%d, %d), %d output pixels" % (
                 self.name, number, frame.width, frame.lines, frame.planes, frac_x, frac_y, len(outputs)))
@@ -502,6 +510,11 @@ def case_boxes():
     pixel. The seeds and offsets were found by a search over the model.
     """
     case = Case("boxes", 606)
+
+    # a warp frame at WARP_WIDTH 0 gives no output, and the next one is warped as usual
+    case.warp_frames.append(WarpFrame(0, 3, 2, case.seed(), -1, sent_width=40))
+    case.warp_frames.append(WarpFrame(40, 3, 2, case.seed(), 1))
+
     seed = 0x7DDF743F
     for perf_offset, pic_offset, blend in (((0, 0), (0, 0), 4), ((0, 3), (-1, 1), 3)):
         case.frames.append(Frame(

@@ -195,9 +195,12 @@
       check(!irq, $sformatf("irq high after %s", kind.name()));
     endtask
 
+    static int first_access_alone [4] = '{default: 0};     // exactly timed first accesses by reset kind
+
     // An access presented in the first axil_clk cycle after a reset ends is
-    // held until the readies rise and then completes normally. After
-    // axil_rst_n alone its beats transfer at axil_clk edge 4.
+    // held until the readies rise and then completes normally. Its beats
+    // transfer at the first edge that the release timing allows, unless
+    // another access of the bench was still queued or in flight.
     static task first_access_after_reset(input reset_kind_t kind);
       bit write_done;
       bit read_done;
@@ -208,7 +211,10 @@
       longint read_edge;
       longint earliest;
       longint core_point;
+      bit alone;
       axil_drive();
+      alone = write_queue.size() == 0 && read_queue.size() == 0 && writes_completed == write_tickets
+              && reads_completed == read_tickets;
       earliest = 0;
       if (kind[1]) begin
         earliest = register_release_edge + 3;
@@ -233,9 +239,12 @@
       check(write_edge >= earliest && read_edge >= earliest,
             $sformatf("first access after %s taken at axil_clk edges %0d and %0d, before edge %0d", kind.name(),
                       write_edge, read_edge, earliest));
-      if (kind == RESET_REGISTERS) begin
-        check_value("axil_clk edge of the first write after axil_rst_n", 32'(write_edge), 32'(earliest));
-        check_value("axil_clk edge of the first read after axil_rst_n", 32'(read_edge), 32'(earliest));
+      if (alone) begin
+        check_value($sformatf("axil_clk edge of the first write after %s", kind.name()), 32'(write_edge),
+                    32'(earliest));
+        check_value($sformatf("axil_clk edge of the first read after %s", kind.name()), 32'(read_edge),
+                    32'(earliest));
+        first_access_alone[kind]++;
       end
     endtask
 
@@ -337,7 +346,7 @@
         while (latest_correction < needed_correction) begin
           clk_drive();
         end
-        write_if_changed(REG_WARP_WIDTH, warp_word(warp_frame, W_WIDTH));
+        write_if_changed(REG_WARP_WIDTH, {19'h0, warp_word(warp_frame, W_WIDTH)[12:0]});
         core_resets_earlier = core_resets;
         start_edge = warp_first_edge;
         expect_warp_frame(warp_frame);
@@ -349,7 +358,7 @@
               clk_drive();
             end
             if (warp_frame + 1 < warp_frame_count && core_resets == core_resets_earlier) begin
-              write_if_changed(REG_WARP_WIDTH, warp_word(warp_frame + 1, W_WIDTH));
+              write_if_changed(REG_WARP_WIDTH, {19'h0, warp_word(warp_frame + 1, W_WIDTH)[12:0]});
             end
           end
         join
@@ -917,4 +926,8 @@
       join
       drain_warp(200000);
       check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
+      $display("first accesses timed exactly after rst_n %0d, axil_rst_n %0d, both %0d", first_access_alone[RESET_CORE],
+               first_access_alone[RESET_REGISTERS], first_access_alone[RESET_BOTH]);
+      check(first_access_alone[RESET_CORE] > 0 && first_access_alone[RESET_REGISTERS] > 0
+            && first_access_alone[RESET_BOTH] > 0, "no first access after some kind of reset was timed exactly");
     endtask

@@ -223,7 +223,11 @@
       logic [15:0] first;
       logic [15:0] second;
       logic [1:0] user;
-      width = int'(warp_word(warp_frame, W_WIDTH));
+      // A frame sent at another width than WARP_WIDTH gives it in bits 28:16.
+      width = int'(warp_word(warp_frame, W_WIDTH)[12:0]);
+      if (warp_word(warp_frame, W_WIDTH)[28:16] != 0) begin
+        width = int'(warp_word(warp_frame, W_WIDTH)[28:16]);
+      end
       lines = int'(warp_word(warp_frame, W_LINES));
       planes = int'(warp_word(warp_frame, W_PLANES));
       warp_seed = warp_word(warp_frame, W_SEED);
@@ -283,6 +287,9 @@
       logic [1:0] flags;
       if (core_resets > 0 && clk_edge >= core_release_edge - 1 && clk_edge <= core_release_edge + 1) begin
         check(!s_warp_tready, $sformatf("s_warp_tready high before clk edge 3 after rst_n, at edge %0d", clk_edge + 1));
+      end
+      if (core_resets > 0 && clk_edge == core_release_edge + 2) begin
+        check(s_warp_tready, "s_warp_tready low after clk edge 3 after rst_n");
       end
       if (!m_warp_tvalid) begin
         check(warp_pixel_in_line == 0, "m_warp_tvalid fell inside an output line");
