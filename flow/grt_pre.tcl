@@ -3,10 +3,11 @@
 # change is made here.
 set_global_routing_layer_adjustment Metal5 0.05
 
-# The mouth of the channel between T2 and T3 carries both banks' ports east in 80 um.
-# With Metal3 at 0.5 it overflowed by 167 there (Metal5 108, Metal4 31, Metal3 23), so
-# the router keeps more of Metal3 than the placer's estimate does.
-set_global_routing_layer_adjustment Metal3 0.4
+# The mouth of the channel between T2 and T3 carries both banks' ports east in 80 um,
+# beside the SRAM grid's Metal5 straps. With Metal3 at 0.5 it overflowed by 167 there
+# (Metal5 108, Metal4 31, Metal3 23) and at 0.4 by 99, so the router keeps more of
+# Metal3 than the placer's estimate does.
+set_global_routing_layer_adjustment Metal3 0.3
 
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's own check cannot see a long

@@ -21,9 +21,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supply pins (VDD!, VDDARRAY!, VSS!) run upright on Metal4. Metal5 straps
-# every 15 um cross them, so that the periphery's VDD! band gets at least two of each.
+# every 15 um cross them, so that the periphery's VDD! band (47 um high) gets at least
+# two of each. Metal5 is the only routing layer over a macro, and 3 um straps left the
+# mouth of the T2 to T3 channel overflowing there, so the straps are 1.6 um wide.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 4.5 -pitch 15.12 -offset 3.0
+add_pdn_stripe -grid sram -layer Metal5 -width 1.6 -spacing 4.5 -pitch 15.12 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
