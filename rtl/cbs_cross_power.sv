@@ -168,6 +168,7 @@ module cbs_cross_power
   // PASS CONTROL
   logic        active;
   logic [11:0] count;
+  logic [11:0] count_ahead;                // count + 1, so that the schedule decode starts from a register
   logic        previous_valid;             // have_previous of this pass
   logic        product_clear;              // !previous_valid, for the product registers
   logic        hold_valid;
@@ -185,6 +186,7 @@ module cbs_cross_power
     if (!rst_n) begin
       active <= 1'b0;
       count <= '0;
+      count_ahead <= 12'd1;
       previous_valid <= 1'b0;
       product_clear <= 1'b1;
       done <= 1'b0;
@@ -194,14 +196,16 @@ module cbs_cross_power
       if (taking_start) begin
         active <= 1'b1;
         count <= '0;
+        count_ahead <= 12'd1;
         previous_valid <= have_previous;
         product_clear <= !have_previous;
         now <= FIRST_CYCLE;
       end else if (finished) begin
         active <= 1'b0;
       end else if (active) begin
-        count <= count + 12'd1;
-        now <= schedule_of(count + 12'd1);
+        count <= count_ahead;
+        count_ahead <= count_ahead + 12'd1;
+        now <= schedule_of(count_ahead);
       end
     end
   end
@@ -434,7 +438,7 @@ module cbs_cross_power
       lanes_next = FIRST_CYCLE.multiply_lanes;
     end else if (advancing) begin
       active_next = 1'b1;
-      past_last_write_next = schedule_of(count + 12'd1).past_last_write;
+      past_last_write_next = schedule_of(count_ahead).past_last_write;
       lanes_next = {now.multiply_lanes[2:0], now.multiply_lanes[3]};
     end else begin
       active_next = active && !finished;
