@@ -319,16 +319,18 @@ Restructuring check
 A restructured engine must give the same port trace as the version it replaces.
 ``tests/formal/transform/reference/`` holds the replaced version, copied from a
 commit by ``tests/formal/transform/snapshot.py`` with the suffix ``_reference``
-on every module name. ``make -C tests/formal/transform`` runs EQY on the
-reference (gold) and ``rtl/`` (gate) for both values of ``BUTTERFLIES``. EQY
-pairs the registers by name and proves each partition between them with SBY
-(k-induction of depth 10 on smtbmc with Yices), so a register that is moved or
-split needs its partition to close within that depth. A reference copy with the
-product rounding constant changed from 16,384 to 16,383 must fail, and it fails
-on the two partitions of the product registers. On the first version against
-itself, EQY proved 986 partitions with one butterfly and 1,597 with two, and
-the whole target took about 35 minutes with two jobs.
+on every module name. ``make -C tests/formal/transform`` runs a bounded SBY
+check of a miter that drives both copies from reset with free inputs and
+compares every output port in every cycle, to a depth of 32 (eight cycles of
+reset, the 14 cycles from a start to the first write request and ten more), for
+both values of ``BUTTERFLIES``. The engine is smtbmc with Yices. The first
+multiplier stage of the reference copy is cut out, and the miter assumes its
+partial products equal to those of the current copy while it asserts that their
+operands match, so the multiply expressions themselves (the same text in both
+copies) are not compared. A reference copy with the product rounding constant
+changed from 16,384 to 16,383 must fail, and it fails at step 9.
 
-EQY's ``sat`` strategy proved that changed copy equal, so the check uses the
-``sby`` strategy alone.
+Registers with several copies cannot be paired one to one with the reference,
+which is why the check compares ports rather than registers as an earlier EQY
+setup did.
 
