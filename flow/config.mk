@@ -42,12 +42,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# The L: a 2,990 x 2,300 um box with the northeast 1,196 x 1,035 um cut out, and a 10 um
+# The L: a 3,024 x 2,326 um box with the northeast 1,210 x 1,047 um cut out, and a 10 um
 # margin inside it. The outline is a rectilinear die, so no row, cell or strap can
-# enter the notch. Macros and synthesised cells (1.903 and 1.026 mm2) fill 53% of the
-# L's core.
-export DIE_AREA = 0 0 2990 0 2990 1265 1794 1265 1794 2300 0 2300
-export CORE_AREA = 10 10 2980 10 2980 1255 1784 1255 1784 2290 10 2290
+# enter the notch. Macros and synthesised cells of the frozen RTL (1.903 and 1.093 mm2)
+# fill 53% of the L's core.
+export DIE_AREA = 0 0 3024 0 3024 1279 1814 1279 1814 2326 0 2326
+export CORE_AREA = 10 10 3014 10 3014 1269 1804 1269 1804 2316 10 2316
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
