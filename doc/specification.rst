@@ -229,16 +229,19 @@ to 1.03 ns on ``DIN`` and ``BM`` (0.40 ns at the fast corner).
 Floorplan
 ---------
 
-The outline follows from the first synthesis (``runs/first_synthesis.rst``):
-1.903 mm2 of macros and 1.026 mm2 of cells at the starting utilisation of 53%
-need 5.53 mm2 of core. The L is a 2,990 x 2,300 um box (1.30:1) with the
-northeast 1,196 x 1,035 um (40% x 45%) notched out for the frame-store
-controller. The die is drawn as the L itself, so no row, cell, wire or strap
+The outline follows from the synthesis of the frozen RTL (commit f068e39,
+``runs/route_3.rst``): 1.903 mm2 of macros and 1.093 mm2 of cells at the
+starting utilisation of 53% need 5.65 mm2 of core. The L is a 3,024 x 2,326 um
+box (1.30:1) with the northeast 1,210 x 1,047 um (40% x 45%) notched out for the
+frame-store controller. The first synthesis (``runs/first_synthesis.rst``) had
+1.026 mm2 of cells and gave a 2,990 x 2,300 um box, and the timing copies added
+since then took that outline to 54.2%. The die is drawn as the L itself, so no row, cell, wire or strap
 lies in the notch, and the pins of the notch's two inner edges sit on the
 die's own boundary.
 
-The three regions meet at the notch's inner corner (1,794, 1,265). Their
-densities after the first placement (``runs/place_1.rst``) are:
+The three regions meet at the notch's inner corner (1,814, 1,279). Their
+densities after the first placement, on the first outline (``runs/place_1.rst``),
+were:
 
 .. list-table::
    :header-rows: 1
