@@ -58,3 +58,35 @@ failed as above, and the real outline still passes.
 An unconstrained output was also not caught at first. OpenSTA counts an output
 without ``set_output_delay`` as missing a delay rather than as an unconstrained
 endpoint, so the flow now stops on both.
+
+Clock check
+-----------
+
+``flow/clock_check.tcl`` (``make clock-check``) fails on a leaf over its fanout
+limit, on an SRAM clock pin that arrives after its tree's mean register arrival,
+and on ``axil_clk`` more than 0.15 ns off ``clk``'s mean. On the tree of route 1
+(``4_cts.odb`` of 150ad83, func mode, slow corner) it exited with 1:
+
+::
+
+   u_tile_bank_4.u_macro        A_CLK  default    3.471   -0.257  LATE
+   CLOCK CHECK FAIL: 11 SRAM clock pins later than their tree's registers
+
+The leaf fanout part failed on the first tree of route 1 (``OVER
+clknet_leaf_17_axil_clk drives 8 sinks, splice area``).
+
+Port trace comparison
+---------------------
+
+``tests/trace/compare_ports.sh`` was run against a scratch copy of the warp that
+drives ``m_warp_tdata`` to zero between valid beats, a change that no bench run
+checks. Every run passed and the script exited with 1:
+
+::
+
+   PORT TRACES DIFFER
+   < .test_workload PORT_TRACE cycle 20000 digest d8073ecb540fa09a
+   > .test_workload PORT_TRACE cycle 20000 digest af54f6cbf193ca3c
+
+A copy with bit 0 of ``m_warp_tdata`` inverted made four runs fail, and the
+script exited with 1 on ``A RUN DID NOT PASS``.
