@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -39,6 +39,25 @@ final:
 gds:
 	$(ORFS) do-gds
 
+# ECO
+# The last timing misses are repaired on the routed layout of the base variant, and the
+# result is the eco variant: only new, resized and moved cells are routed again. ORFS's
+# run target does not pass the script's exit status on, so the output is checked.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_start.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
+
 # Every stage from the RTL to the GDS, in order.
 layout:
 	$(MAKE) place
@@ -47,6 +66,7 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) gds
+	$(MAKE) eco
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.

@@ -9,10 +9,14 @@ related_clocks = [["clk", "axil_clk"]]
 [limits]
 size_ratio = 0.75
 
+# The signed-off layout is the routed ECO (make eco) of the base variant's layout.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/crossbeam_stab/$layout/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/crossbeam_stab/$layout/6_final.gds"
 
 # MODES
 [[mode]]
