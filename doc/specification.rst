@@ -392,6 +392,16 @@ unit's module exposes plain functions on integer lists, and
    * - ``warp``
      - ``warp_frame(strips, frac_x, frac_y, line_width) -> beats``
 
+RTL freeze
+----------
+
+The RTL of the base revision is frozen at commit f068e39. Every later change
+to ``rtl/`` must name the report, the review finding or the failing test that
+asks for it. The last changes before the freeze were cycle-for-cycle timing
+restructures of the capture, transform and cross-power units, each with
+identical port traces on every bench run and a bounded equivalence proof
+against the version it replaced, and the fix of review finding I1 in the warp.
+
 Unit sections
 -------------
 
