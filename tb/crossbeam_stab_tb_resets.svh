@@ -30,8 +30,12 @@
     endtask
 
     // Waits until a fraction of the period after clk edge number edge, which
-    // may be the latest edge already.
+    // may be the latest edge already. A long wait first sleeps for whole
+    // periods, which keeps the phase within the cycle.
     static task wait_edge_phase(input longint edge_number, input real fraction);
+      if (edge_number - clk_edge > 4) begin
+        #((edge_number - clk_edge - 2) * period_ns);
+      end
       while (clk_edge < edge_number) begin
         @(posedge clk);
       end

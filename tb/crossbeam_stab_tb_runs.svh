@@ -343,9 +343,7 @@
       longint start_edge;
       for (int warp_frame = 0; warp_frame < warp_frame_count; warp_frame++) begin
         needed_correction = int'($signed(warp_word(warp_frame, W_AFTER)));
-        while (latest_correction < needed_correction) begin
-          clk_drive();
-        end
+        wait_correction_of(needed_correction);
         write_if_changed(REG_WARP_WIDTH, {19'h0, warp_word(warp_frame, W_WIDTH)[12:0]});
         core_resets_earlier = core_resets;
         start_edge = warp_first_edge;

@@ -111,6 +111,7 @@
     static longint corr_latency_max = 0;
     static bit     corr_rise_parity_seen [2];
     static bit     corr_monitor_on = 1'b0;
+    static event   corr_seen;                    // a beat counted or a correction risen, at a sample point
     static logic   corr_last_valid = 1'b0;
     static logic   corr_last_ready = 1'b0;
     static logic [31:0] corr_last_data;
@@ -147,9 +148,11 @@
         if (corr_latency > corr_latency_max) begin
           corr_latency_max = corr_latency;
         end
+        ->corr_seen;
       end
       if (m_corr_tvalid && m_corr_tready) begin
         corr_beats++;
+        ->corr_seen;
         if (corr_expected.size() == 0) begin
           fail($sformatf("unexpected m_corr beat 0x%08h user %0d", m_corr_tdata, m_corr_tuser));
         end else begin
@@ -165,14 +168,35 @@
     endfunction
 
     // Waits until m_corr has given count beats in all; returns at the drive
-    // point after the last of them.
+    // point after the last of them. The wait sleeps on the monitor's event
+    // instead of stepping every cycle, which keeps the long frame steps cheap.
     static task wait_corrections(input int count, input longint limit, output bit taken);
-      longint start;
-      start = clk_edge;
-      while (corr_beats < count && clk_edge - start < limit) begin
-        clk_drive();
+      if (corr_beats < count) begin
+        fork
+          begin
+            while (corr_beats < count) begin
+              @(corr_seen);
+            end
+          end
+          #(limit * period_ns);
+        join_any
+        disable fork;
+        if (corr_beats >= count) begin
+          clk_drive();
+        end
       end
       taken = corr_beats >= count;
+    endtask
+
+    // Waits until the correction of the given frame or a later one has risen,
+    // and returns at the next drive point, as a loop over clk_drive would.
+    static task wait_correction_of(input int frame);
+      if (latest_correction < frame) begin
+        while (latest_correction < frame) begin
+          @(corr_seen);
+        end
+        clk_drive();
+      end
     endtask
 
     // WARP SOURCE
