@@ -47,6 +47,26 @@ utl::info FLW 966 "$removed dummy loads removed from splice-area leaves"
 set sram_lead 0.4e-9
 set buffer_delay 0.12e-9
 set reach [expr {500 * [$block getDbUnitsPerMicron]}]
+
+# The branch within reach whose arrival is closest to the target, among nets that can
+# take one more sink.
+proc nearest_branch {candidates target pin_x pin_y reach} {
+  set best ""
+  set best_error 1.0
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    if {[llength [sinks_of $net]] >= 7} continue
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $arrival]
+    }
+  }
+  return $best
+}
+
+set placed_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   dict lappend by_root $root_name [list $inst_name $pin_name]
@@ -86,21 +106,12 @@ dict for {root_name pins} $by_root {
     } else {
       set pin_y [expr {[$macro_box yMax] + 10 * [$block getDbUnitsPerMicron]}]
     }
-    set best ""
-    set best_error 1.0
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      if {[llength [sinks_of $net]] >= 7} continue
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $net
-      }
-    }
-    if {$best eq ""} {
+    set choice [nearest_branch $candidates $target $pin_x $pin_y $reach]
+    if {$choice eq ""} {
       utl::error FLW 967 "no branch of $root_name within reach of $inst_name"
     }
+    lassign $choice best best_arrival
+    set best_error [expr {abs($best_arrival - $target)}]
     set buffer_name [string map {.u_macro {}} $inst_name]_clock_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
     set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
@@ -113,11 +124,42 @@ dict for {root_name pins} $by_root {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [$best getName], [format %.3f [expr {$best_error * 1e9}]] ns from the target"
+    lappend placed_buffers [list $inst [lindex $pin_names 0] $buffer $best_arrival $target [mean $times] $candidates $pin_x $pin_y]
   }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The buffer's wire and load are not in the estimate above, and on the first layout of
+# the resized outline they made T4 and T7 late. A bank that leads by less than 0.3 ns
+# moves its buffer to the branch that meets the target with its own measured excess.
+set moved 0
+foreach entry $placed_buffers {
+  lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
+  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+  if {$register_mean - $arrival >= 0.3e-9} continue
+  set excess [expr {$arrival - $branch_arrival - $buffer_delay}]
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $reach]
+  if {$choice eq ""} {
+    $input connect $old_net
+    continue
+  }
+  $input connect [lindex $choice 0]
+  incr moved
+  utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName]"
+}
+if {$moved} {
+  estimate_parasitics -placement
+}
+foreach entry $placed_buffers {
+  lassign $entry inst pin_name buffer branch_arrival target register_mean
+  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+  utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns at slow"
+}
 
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
