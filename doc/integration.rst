@@ -2,14 +2,14 @@ Crossbeam-STAB integration notes
 ================================
 
 Crossbeam-STAB is a flat block on IHP SG13G2. Its outline is an L: a bounding box
-of 2,990 x 2,300 um with the northeast 1,196 x 1,035 um cut out for the
+of 3,024 x 2,326 um with the northeast 1,210 x 1,047 um cut out for the
 frame-store controller, which abuts the two inner edges of the notch. The die is
 drawn as that rectilinear outline, so the block has no rows, cells, wires or
 supply straps in the notch, and it leaves TopMetal2 free everywhere for the
 chip.
 
 Coordinates below are in um from the block's lower-left corner. The inner corner
-of the notch is at (1794, 1265).
+of the notch is at (1814, 1279).
 
 Pins
 ----
@@ -25,23 +25,23 @@ Metal2, pins on the west and notch west edges on Metal3.
    * - Edge
      - Span
      - Ports
-   * - north (y = 2300)
+   * - north (y = 2326)
      - x 780 to 853, between T0 and T2
      - ``s_ana_*``
-   * - notch south (y = 1265)
-     - x 1816 to 1954, from the inner corner east
+   * - notch south (y = 1279)
+     - x 1836 to 1974, from the inner corner east
      - ``s_warp_*``
-   * - notch west (x = 1794)
-     - y 1287 to 1421, from the inner corner north
+   * - notch west (x = 1814)
+     - y 1301 to 1435, from the inner corner north
      - ``m_corr_*``
    * - south (y = 0)
-     - x 1787 to 1860, between P1 and L0
+     - x 1803 to 1876, between P1 and L0
      - ``m_warp_*``
    * - west (x = 0)
-     - y 1309 to 1724, beside the AXI4-Lite slave
+     - y 1329 to 1744, beside the AXI4-Lite slave
      - ``s_axil_*``, ``irq``, ``axil_clk``, ``axil_rst_n``
    * - west (x = 0)
-     - y 833 to 906, at the elbow
+     - y 840 to 913, at the elbow
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``, ``test_mode``
 
