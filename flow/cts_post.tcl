@@ -131,9 +131,11 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The buffer's wire and load are not in the estimate above, and on the first layout of
-# the resized outline they made T4 and T7 late. A bank that leads by less than 0.3 ns
-# moves its buffer to the branch that meets the target with its own measured excess.
+# The buffer's wire and load are not in the estimate above. A bank that leads by less
+# than 0.3 ns moves its buffer to the branch that meets the target with its own measured
+# excess. On the resized outline no branch within 500 um of T4 and T7 was early enough,
+# so this second choice reaches 1,200 um and puts the buffer halfway to the branch.
+set far_reach [expr {1200 * [$block getDbUnitsPerMicron]}]
 set moved 0
 foreach entry $placed_buffers {
   lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
@@ -143,16 +145,19 @@ foreach entry $placed_buffers {
   set input [$buffer findITerm A]
   set old_net [$input getNet]
   $input disconnect
-  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $reach]
+  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
   if {$choice eq ""} {
     $input connect $old_net
     continue
   }
   $input connect [lindex $choice 0]
+  lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
+  $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
   incr moved
   utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName]"
 }
 if {$moved} {
+  detailed_placement
   estimate_parasitics -placement
 }
 foreach entry $placed_buffers {
