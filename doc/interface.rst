@@ -656,8 +656,8 @@ pin rises, which is edge 1.
        frame start among them is neither accepted nor skipped.
    * - ``rst_n`` rises
      - ``s_warp_tready`` rises
-     - at ``clk`` edge 3, whatever ``s_warp_tvalid`` does, so a beat held
-       valid since the release transfers at ``clk`` edge 4
+     - at ``clk`` edge 3, whether ``s_warp_tvalid`` is high or not, so a
+       beat held valid since the release transfers at ``clk`` edge 4
    * - ``rst_n`` rises
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` rise
      - at the first ``axil_clk`` edge after ``clk`` edge 3, so a beat held

@@ -54,15 +54,16 @@ Checks
      - every output strip line: its length, ``tlast`` on its last pixel,
        ``tuser`` on its first pixel and a 32-bit FNV-1a checksum of its pixels
        equal to the model's, pixels of a line on consecutive cycles, no pixel
-       that the model does not expect
+       that the model does not expect (none at ``WARP_WIDTH`` 0)
    * - ``s_warp``
      - beats held until taken, ``tready`` low during ``rst_n`` and up to
-       ``clk`` edge 3 after it
+       ``clk`` edge 3 after it, and high from edge 3
    * - AXI4-Lite
      - responses against the register map, readies only in alternate cycles
        of one rhythm, B and R held until taken, ``BVALID`` from edge P and
        ``RVALID`` from edge Q, one response per access, no ready or valid
-       during ``axil_rst_n``, no ready in the stall window of ``rst_n``
+       during ``axil_rst_n``, no ready in the stall window of ``rst_n``, and
+       the first beats after a reset at the edge of the release timing
    * - registers
      - reset values, read-write bits and strobes, read-only and reserved bits,
        ``SLVERR`` and 0 for unmapped addresses, every result register of every
@@ -94,7 +95,7 @@ models in the order that the sequencer runs them and applies resets and
    * - Case
      - Content
    * - ``workload``
-     - 4 frames of 296 x 130 pixels, perforation boxes 1 x 2, picture boxes
+     - 4 frames of 344 x 130 pixels, perforation boxes 1 x 2, picture boxes
        3 x 2. Warp frames of one plane: 2 lines at ``WARP_WIDTH`` 4,096 from
        the start, then 36 lines after the correction of frame 1
    * - ``axil``
@@ -119,11 +120,36 @@ models in the order that the sequencer runs them and applies resets and
        stay at their reset values, because a frame in flight reads them after
        a register reset. Three warp frames at 4,096 pixels, the second cut by
        the reset of frame 2
+   * - ``boxes``
+     - 4 frames with box fields of 0 and 65 and textures made of whole boxes.
+       Frames 0 and 1 have perforation boxes 1 x 1 (fields 65, 65) above a
+       picture window of 1 x 64 (fields 65, 0) that a short line stops after
+       six box rows, so the zero pass runs. Frames 2 and 3 show one texture in
+       both regions, with perforation boxes 1 x 1 and picture boxes 1 x 2, so
+       the two surfaces come out alike. Two warp frames of two planes, the
+       first at ``WARP_WIDTH`` 0 and the second at 40 after the correction of
+       frame 1
 
 The generator prints each frame's texture offsets next to the model's
 estimate. For example frame 4 of ``frames`` moves the perforations by (1, 3)
 pixels, the picture is noise with zero weight, and the estimate is (64, 192)
 in 1/64 pixel.
+
+A box texture gives every pixel of a box the value of a blend of two rows of
+a coarse texture, so a blend weight below 4 moves the content by a fraction
+of a box. Its values are multiples of 4, which makes a box of 1 x 1 and one
+of 1 x 2 sum to the same tile half. The ``boxes`` case relies on the model
+for three facts, and the generator stops if one fails:
+
+- frame 1 scales the picture window's y offset by 64 and its x offset by 1,
+  and its y estimate is 1,354/64 pixel;
+- frame 3 has equal odd weights (8,273), so its y mean of -811.5/64 pixel
+  lies exactly halfway and rounds away from zero to -812/64;
+- both y estimates are large enough to need the upper quotient bits of the
+  mean division.
+
+We found the seeds, offsets and blends of these frames by a search over the
+model, since equal weights need the rounding of both surfaces to agree.
 
 Runs
 ----
@@ -150,7 +176,10 @@ Runs
        cycle after every reset; frame starts at ``clk`` edges 1 or 2 and 3
        after ``rst_n``; register values after each kind of reset. After
        ``rst_n`` the bench goes on sending the cut warp frame, and the warp
-       must drop it
+       must drop it. ``s_warp_tready`` must rise at ``clk`` edge 3, and a
+       first access that no other access of the bench delays must transfer
+       at the edge of the release timing, which the run needs at least once
+       after each kind of reset
      - R4, R6
    * - ``+test=axil``
      - every register's reset value, read-write values and strobes, writes to
@@ -173,6 +202,12 @@ Runs
      - saturation of the box sums at 32,767 and the widest box run, against
        the model
      - R3
+   * - ``+test=frames +case=boxes``
+     - the ``boxes`` case as the ``frames`` run plays it. Box fields of 0 and
+       65 in the capture and in the peak's scaling, a region stopped by a
+       short line, a y mean exactly halfway, large y estimates, and no
+       ``m_warp`` output at ``WARP_WIDTH`` 0
+     - box field encodings, mean division, warp width 0
 
 Workload figures
 ~~~~~~~~~~~~~~~~
@@ -218,8 +253,12 @@ three offsets were reached and corrections rose on both phases.
 Results
 -------
 
-All runs pass on the RTL of the main branch at the time of writing. Times are
-Verilator 5.046 on one core, as the sign-off command builds the bench.
+All runs pass on the RTL of the main branch at commit ea291b2. Times are
+the sign-off command's own, Verilator 5.046 with one thread per run and four
+runs at a time on a shared machine. The six runs before the ``boxes`` run
+took 22.7 s on a quiet machine. With it the command measured 31.4 s and 42.4
+s on earlier runs of the day while other work loaded the machine, so the
+figure moves by a third with the load.
 
 .. list-table::
    :header-rows: 1
@@ -231,35 +270,63 @@ Verilator 5.046 on one core, as the sign-off command builds the bench.
    * - ``+test=workload``
      - pass
      - 384,321
-     - 3.1
+     - 5.9
    * - ``+test=resets +seed=1``
      - pass
      - 706,717
-     - 5.3
+     - 6.2
    * - ``+test=resets +seed=2``
      - pass
-     - 712,199
-     - 4.3
+     - 723,007
+     - 6.4
    * - ``+test=axil``
      - pass
      - 305,627
-     - 1.9
+     - 1.4
    * - ``+test=frames``
      - pass
-     - 577,026
-     - 3.3
+     - 577,012
+     - 3.4
    * - ``+test=frames +case=full_scale``
      - pass
      - 635,981
-     - 4.8
+     - 3.1
+   * - ``+test=frames +case=boxes``
+     - pass
+     - 300,329
+     - 1.4
 
-The six runs take 22.7 s together.
+The seven runs take 27.9 s together, against the sign-off command's limit
+of 40 s.
 
 Every check was seen to fail once. We ran the axil and frames runs on copies of
 their cases with one expected value changed (a correction, a fraction, a
 coefficient reset value, a warp line checksum, the splice bit of
 ``m_corr_tuser``) and each run failed at that value. The fraction was not
-read back in the AXI4-Lite run until then, which that test found.
+read back in the AXI4-Lite run until then, which that test found. The checks
+added with the ``boxes`` run failed the same way: a copy that expects
+``s_warp_tready`` one edge earlier, one that expects the first access after
+each reset one edge earlier, and a copy of the ``boxes`` case whose first warp
+frame is written at width 40 while no output line is expected. The generator
+stops on a ``boxes`` case whose last frame moves by one more row.
+
+Coverage
+~~~~~~~~
+
+The sign-off command's coverage check over all runs reaches 99.3% of the
+RTL's lines and 98.4% of its branches, against 90% each. No code is
+excluded. What stays uncovered cannot be reached with the stimulus that the
+specification allows in the run time:
+
+- the saturation of the smoother's state and correction, which needs some
+  thousands of pixels of accumulated error;
+- the peak's half-pixel limit, which acts only when the banks change after
+  the last inverse pass;
+- the hazard stall of the transform, which the stage-major schedule never
+  needs, and the pass shift of 2, which needs results at half of full scale;
+- the second entry of the warp's skid buffer, the reset bypass of
+  ``test_mode``, and the zero pass of a perforation band that stops with
+  fewer rows than the picture window.
 
 Mutants
 ~~~~~~~
@@ -278,29 +345,58 @@ show with better tests:
 - the warp's frame flag not reset, since the bench stopped sending the cut
   warp frame at ``rst_n``. It now goes on, and the warp must drop it.
 
-The check then catches 25 of 30 over all modules, one short of its bar, and
-passes in control logic. The five survivors only hold a bank read enable at 1
-for reads that nothing uses, disable the issue-loop hazard compare that the
-stage-major schedule never needs, or widen the smoother's accumulate window
-past its last product. No run shows them at a port, and ``signoff/pending`` lists
-them.
-
 After the timing restructure (commit 73386af) the draw moved with the new
-expressions. The check catches 23 of 30 over all modules and 17 of 20 in
-control logic. Three survivors are of the old kinds (bank read enables held
-at 1, the hazard compare disabled). Three are new and lie in the peak unit's
-restructured mean division: a stage flag held at 1, a bit of a divider
-difference held at 0 and a bit of a weight held at 0. One holds a copy of the
-warp's job-pending flag at 0. These four have no bench case yet, and
-``signoff/pending`` lists them.
+expressions, and the check caught 23 of 30 over all modules. The ``boxes``
+run answers the two survivors of the peak's mean division that a port can
+show. A bit of the y divider's difference held at 0 only matters when the
+quotient needs its upper bits, so the run has y estimates of 1,354/64 and
+-812/64 pixel. A bit of the perforation weight held at 0 in the y numerator only
+matters when the mean lies exactly halfway between two steps, which frame 3
+of the case gives.
+
+On commit ea291b2 the check catches 25 of 30 over all modules, one short of
+its bar of 26, and 18 of 20 in control logic, above its bar of 14. No
+test can answer the survivors, because no port shows them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mutant
+     - Why no port shows it
+   * - 4, 90
+     - The load flag of the mean division's low numerator held at 1 loads
+       that register in every cycle of the step. Each divider takes the
+       numerator only in the cycle after its proper load, and that load is
+       unchanged.
+   * - 7
+     - A copy of the warp's job-pending flag held at 0 lets banks 0 to 2
+       take a write request while a line start waits for the pending job.
+       With equal lines in a strip, as the warp section requires, that wait
+       lasts one cycle and falls on an odd column of the running job, which
+       reads no bank. The stray write goes to address 0 of the bank that the
+       next line overwrites before any job reads it. A scratch probe found no
+       longer wait in any run, nor with 3 to 50% gaps in ``s_warp``.
+   * - 18, 19
+     - A line or tile bank read enable held at 1 adds reads that no output
+       uses, since every client takes its data exactly three cycles after its
+       own request.
+   * - 20
+     - The hazard compare disabled changes nothing, since the stage-major
+       schedule never stalls.
+   * - 106
+     - The smoother's multiply valid held at 1 accumulates the products of
+       cycles without an operand, which are zero modulo 2^47, so every sum
+       is unchanged.
 
 Not covered
 -----------
 
 - Boxes of 64 x 64 make a region of 4,096 x 4,096 pixels, 16.7 million cycles
   a frame, which the run time cannot hold. The full-scale case takes the
-  widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes. Runs of
-  64 lines per box are left to the capture unit's bench.
+  widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes, and the
+  ``boxes`` case six rows of boxes 64 lines high. Full regions of such boxes
+  are left to the capture unit's bench.
 - A warp line checksum locates a fault to the output line, not to the pixel.
 - The offsets of ``axil_rst_n`` from a correction differ by seed, so one run
   reaches two of the four.
