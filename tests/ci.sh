@@ -23,7 +23,7 @@ step() {
 }
 
 # FUNCTION CHECKS, BESIDE THE FLOW
-signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function \
+signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
   >"$log_dir/function.log" 2>&1 &
 function_pid=$!
 

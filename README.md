@@ -54,7 +54,7 @@ The test command, which CI runs:
 
     bash tests/ci.sh
 
-It runs `signoff run signoff/crossbeam_stab.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants`,
 every unit testbench (`tests/unit/run_all.sh`), the flow through placement
 (`make place`), the floorplan check (`make check-floorplan`) and
 `signoff run --early` on the placed database, and ends with a line of passed
