@@ -106,5 +106,53 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - not routed
      - 3.736 mm2 of synthesised cells and macros, 58.8%
+   * - Route 2, RTL of 73386af, placement with setup repair
+     - detailed placement
+     - -0.708
+     - -12.4
+     - -0.285
+     - not routed
+     - not routed
+     - 54.0% starting, 59.1% placed
+   * - Route 2, clock trees
+     - clock tree, hold repair
+     - -0.28
+     - -10.0
+     - +0.10
+     - not routed
+     - not routed
+     -
+   * - Route 2, global route (three attempts)
+     - global route, stopped
+     -
+     -
+     -
+     - 167, 99, 33
+     - not routed
+     -
+   * - Route 3, frozen RTL of f068e39 on the old outline
+     - detailed placement, stopped
+     - -0.390
+     - -9.1
+     - -0.284
+     - not routed
+     - not routed
+     - 54.2% starting, floorplan check failed
+   * - Route 3, resized L (3,024 x 2,326 um)
+     - detailed placement
+     - -0.338
+     - -10.1
+     - -0.290
+     - not routed
+     - not routed
+     - 53.0% starting, 58.1% placed
+   * - Route 3, clock trees
+     - clock tree, hold repair
+     - -0.21
+     - -2.0
+     - +0.10
+     - not routed
+     - not routed
+     -
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
