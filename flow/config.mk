@@ -83,6 +83,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # rules are repaired after the tree, with a margin for the global-route estimate.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# The last overflows sit at the T2 to T3 channel mouth and go in the late rip-up passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # Each round of antenna repair after detailed routing reruns the router's first passes,
 # so two rounds at most. A router that has not converged by its 30th pass leaves its
 # violations for the routed ECO.
