@@ -92,3 +92,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 30
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
