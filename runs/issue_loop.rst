@@ -30,6 +30,14 @@ exists.
      - +2.27 ns, ``after_points[2]`` to ``u_hazard.stall_copy[0]``
      - +2.82 ns, ``u_hazard.stall`` to ``index[10]``
      - +6.71 ns, ``u_hazard.stall_copy[0]`` to ``tile_a_ren[0]``
+   * - Route 2, after the clock tree, estimated wires
+     - +2.86 ns, ``after_points[17]`` to ``u_hazard.stall_copy[1]``
+     - +3.79 ns, ``u_hazard.stall`` to ``index[9]``
+     - +7.18 ns, ``u_hazard.stall_copy[0]`` to ``tile_a_ren[1]``
+   * - Route 3, routed and extracted
+     - +2.55 ns, ``after_points[18]`` to ``u_hazard.stall_copy[2]``
+     - +4.17 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.29 ns, ``u_hazard.stall_copy[1]`` to ``tile_a_ren[5]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).
