@@ -86,3 +86,116 @@ root and arrives 0.142 ns after ``clk``'s mean at the slow corner. After the
 tree, repair left setup at -0.21 ns (TNS -2.0 ns) and hold at +0.10 ns with
 2,067 hold buffers. The worst clock-pin slew with estimated wires is 0.628 ns,
 at ``u_tile_bank_4.b_mask_q[15]``.
+
+Global and detailed routing
+---------------------------
+
+The narrower SRAM straps (1.6 um, from 3.0) left one overflow below T2's east
+corner (Metal5, capacity 25, usage 26) with Metal5 at 0.05 and 30 rip-up
+passes. With Metal5 fully available to the router and 50 passes the global
+route had no overflow. 1,248 SRAM antenna diodes went in before it, and the
+router's antenna repair found 180 violations after global routing.
+
+Detailed routing reached 0 violations in its sixth pass (28,325 after the
+first, 8,638 after the second). The first antenna round found 51 violations
+and the second 4, each followed by a detailed route back to 0. The final report
+then stopped on ``[ERROR ODB-1111] You cannot delete a system created
+obstruction``: it clears every obstruction before writing the DEF, and the
+notch's obstructions belong to the rectilinear die. ``flow/final_pre.tcl``
+keeps those, and the final report, the extraction and the GDS (113.5 MB) then
+ran. The flow's own drop estimate on the extracted layout was 6.6 mV (0.55%).
+
+.. image:: route_3_layout.png
+
+The global router's overflow after its fifth rip-up pass, before the late
+passes cleared it:
+
+.. image:: route_3_grt_pass5.png
+
+Timing after routing
+--------------------
+
+The flow skips repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``),
+and the routed layout shows what that costs. Setup at the slow corner fell from
+-0.21 ns after the tree to -8.07 ns, on nets that the tree's estimate took to be
+short:
+
+::
+
+   ^ u_cross_power.active$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)     0.377    3.612
+   ^ fanout14441/X (sg13g2_buf_1)                              0.333    3.945
+   v _260834_/Y (sg13g2_nand2_1)                               1.552    5.497
+   v fanout11641/X (sg13g2_buf_1)                              1.776    7.273
+   ^ fanout10383/X (sg13g2_buf_1)                              2.435   10.965
+   v _273277_/Y (sg13g2_nand2_1)                               3.404   16.223
+   ^ u_cross_power.previous[84]$_DFFE_PP_/D                            17.449
+
+The second cause is the tile banks' read registers. T4 faces down, with its
+pins on its south edge, but placement put the buffer that ``A_DOUT[4]`` drives
+at (1,046, 512), above the macro's north edge at 502. The net is 2,623 um long
+for a 30 um gap, because it has to go round the macro, and the pin carries
+587 fF against Liberty's 64 fF. The placer measures that net by its bounding
+box and cannot see the detour. The read and write registers of every bank have
+to be held on the pin side of their macro before global placement, and repair
+has to run after global routing. Both are for the next pass.
+
+The ECO stage (``make eco``) did not repair anything. It stopped in its first
+``repair_timing`` with ``[ERROR RSZ-0074] Failed to build tree from global
+routes for pin '_203603_/Y' and net '_121596_'``: ``global_route
+-start_incremental`` on the routed database left the resizer with partial
+global routes. It has not yet run to the end on any layout.
+
+Clock trees on the extracted layout
+-----------------------------------
+
+``make clock-check CLOCK_STAGE=6_final`` read the layout with its extraction in
+each mode at each corner. The three modes gave the same figures, because the
+clock gates pass the clock in every mode. Mean register arrival and spread, in
+ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, ungated registers
+     - 3.329, 0.756
+     - 2.175, 0.632
+     - 1.547, 0.555
+   * - ``cross_power_clk``
+     - 3.118, 0.494
+     - 2.050, 0.390
+     - 1.452, 0.324
+   * - ``transform_clk``
+     - 3.138, 0.193
+     - 2.053, 0.131
+     - 1.445, 0.096
+   * - ``axil_clk``
+     - 3.433, 0.317
+     - 2.172, 0.244
+     - 1.499, 0.203
+
+The check failed on two counts. ``axil_clk`` arrives 0.235 ns after ``clk``'s
+mean at the slow corner (0.076 ns at typical, 0.017 ns at fast), against the
+0.15 ns that the tree stage left when it arrived 0.142 ns late on estimated
+wires. T4's clock pins arrive 0.033 ns after its tree's registers at the fast
+corner. The worst clock-pin slew is 1.155 ns at the slow corner, at
+``u_tile_bank_4.b_wdata_q[11]``, on a leaf that routing took round T4 as it did
+the read data. Every leaf still drives at most 7 sinks.
+
+Own checks on the final layout
+------------------------------
+
+``make own-checks`` on the base variant's layout:
+
+::
+
+   CHECK PASS 8 chains, 10390 flops, 2698 shift cycles
+   CHECK PASS 10 control outputs known in every cycle after reset      (1_2_yosys.v)
+   CHECK PASS 10 control outputs known in every cycle after reset      (6_final.v)
+   CHECK PASS 6_final.gds: 0 TopMetal2 shapes, no TM2.bR marker
+
+The floorplan check on ``6_final.odb`` passed, with 61.6% of the L's core
+occupied after the tree, hold buffers, diodes and repair (58.1% at placement).

@@ -70,3 +70,24 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronisers, so the reset ports reach every register directly and the tester holds them steady"
+
+# FINAL NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where chain 0 passes from axil_clk flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register has a field above bit 28; the wider registers are read-only"

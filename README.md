@@ -9,43 +9,53 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Placed block](runs/place_1_layout.png)
+![Routed block](runs/route_3_layout.png)
 
 The block is **not signed off**. Every unit and macro is in at full size, the
-testbench passes against the model, the trial netlist has been through clock
-trees, global route and a clean first detailed route, and setup timing is not
-met yet. No GDS has been streamed.
+testbench passes against the model with 99.3% of lines and 98.4% of branches
+covered, and the RTL is frozen at f068e39. The frozen RTL has been placed on
+the 3,024 x 2,326 um L that its 53% starting utilisation gives, with placed
+timing inside the target, and taken through clock trees, routing and GDS to a
+full sign-off run. That run fails on setup after routing, on electrical limits
+and on hold by tens of picoseconds, because the flow does not yet repair after
+global routing and the tile banks' read registers are not held beside their
+pins. The ECO stage does not run to the end yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, placed | 8.51 ns, WNS at least -0.43 ns at placement | WNS -3.33 ns | `runs/place_2.rst`, 4699edc |
-| Core clock, slow corner, after the clock tree | 8.51 ns | WNS -2.62 ns, hold +0.09 ns (RTL of 150ad83) | `runs/route_1.rst` |
-| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, 4699edc |
-| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, 4699edc |
-| Size | 32,000 cells planned | 69,988 logic cells (`BUTTERFLIES` = 1) | `runs/first_synthesis.rst` |
-| Starting utilisation over the L | 53% | 53.0% (2,990 x 2,300 um box) | `runs/place_1.rst`, b3e7e5f |
-| Global route overflow | none | none | `runs/route_1.rst` |
-| Detailed route | no violation | 0 after 7 passes, second antenna round not finished | `runs/route_1.rst` |
-| Static IR drop | 3% per rail | not measured by sign-off | |
-| DRC, LVS | clean | not run | |
+| Placed setup, slow corner | 8.51 ns, WNS at least -0.43 ns | -0.338 ns | `runs/route_3.rst`, f068e39 |
+| Setup after the clock tree, slow corner | 8.51 ns | -0.21 ns, hold +0.10 ns | `runs/route_3.rst`, 3e5eddc |
+| Setup, routed and extracted, slow corner | no negative slack | -8.07 ns, 436 endpoints (func) | sign-off of route 3 |
+| Hold, routed and extracted | no negative slack | -0.163 ns, 76 endpoints (fast corner) | sign-off of route 3 |
+| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, ea291b2 |
+| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, ea291b2 |
+| Size | about 32,000 cells (at most 48,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | sign-off of route 3 |
+| Starting utilisation over the L | 53% | 53.0% (3,024 x 2,326 um box) | `runs/route_3.rst`, 5784b9a |
+| Line and branch coverage | 90% each | 99.3%, 98.4% | sign-off `coverage`, ea291b2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off `mutants`, ea291b2 |
+| Global route overflow | none | none | `runs/route_3.rst` |
+| Detailed route | no violation | 0 after two antenna rounds | `runs/route_3.rst` |
+| Antenna | no violation | 1 net at ratio 206.6 (limit 200) | sign-off of route 3 |
+| Static IR drop | 3% per rail | see `runs/route_3.rst` | sign-off of route 3 |
+| DRC, LVS | clean | see `runs/route_3.rst` | sign-off of route 3 |
 
 ## Closed and open
 
-- Closed: specification and interface documents, bit-true Python model,
-  every RTL unit with its unit testbench, the top-level testbench with six
-  runs passing on the RTL, the L floorplan, macro placement, pins, grid, scan
-  stitching, placement, clock trees and global route.
-- Restructured for timing, cycle for cycle: capture, cross-power, smoother,
-  peak, warp and the tile bank multiplexers. Each is checked against its
-  previous version in `tests/formal/` (bounded or inductive, with the limits
-  each `.sby` states) and gives identical port traces on every testbench run
-  (`tests/trace/compare_ports.sh`). The warp's restructure came after
-  placement 2 and has not been placed. The trace script has not yet been seen
-  to fail on a bad input.
-- Open: setup timing (high-fanout control registers and reset buffering), the
-  warp's own paths, detailed route on the new RTL, GDS and the full sign-off.
+- Closed: specification, interface and integration documents, bit-true Python
+  model, every RTL unit with its unit testbench, the top-level testbench with
+  seven runs, the L floorplan, macro placement, pins, grid, scan stitching,
+  placement, clock trees with every SRAM clock ahead of its registers, global
+  and detailed routing, GDS.
+- Restructured for timing, cycle for cycle, before the freeze: capture,
+  cross-power, transform, smoother, peak, warp and the tile bank multiplexers.
+  Each is checked against its previous version in `tests/formal/` (bounded, with
+  the limits each `.sby` states) and gives identical port traces on every
+  testbench run (`tests/trace/compare_ports.sh`, which has been seen to fail).
+  Review finding I1 (warp frames cut short by the next frame start) is fixed.
+- Open: timing and electrical limits after routing, one antenna ratio, the
+  ECO stage, the size against the requirements, one mutant short of its bar.
   Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Tests
@@ -63,6 +73,19 @@ and failed steps.
 Unit testbenches live under `tests/unit/`, the bounded equivalence checks
 under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
 traces of two RTL versions on every testbench run.
+
+## Building and signing off
+
+Each stage of the flow has a make target (`synth`, `floorplan`, `place`, `cts`,
+`grt`, `route`, `final`, `gds`, `eco`), and `make layout` runs them in order.
+`make signoff` builds the layout from a clean checkout and then runs
+`make signoff-checks`: the `signoff` command on the ECO layout, the floorplan
+check on the final database, the clock check in every mode and corner, and the
+project's own checks (`make own-checks`: a shift through every scan chain, a
+four-state simulation after reset of the synthesised and final netlists, and
+the TopMetal2 rule). `make views` writes the hand-off views (GDS, LEF, Liberty
+for each corner, netlist, SPEF and SDC). The first full sign-off ran on the
+base variant's layout (`-D layout=base`), because the ECO stage stops early.
 
 ## Tools
 
