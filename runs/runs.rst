@@ -154,5 +154,13 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - not routed
      -
+   * - Route 3, routed, extracted, first full sign-off
+     - GDS; ECO stage stopped
+     - -8.07
+     - -857.8
+     - -0.163
+     - 0
+     - 0 router violations; deck in the sign-off record
+     - 61.6% of the L's core
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
