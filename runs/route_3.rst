@@ -199,3 +199,66 @@ Own checks on the final layout
 
 The floorplan check on ``6_final.odb`` passed, with 61.6% of the L's core
 occupied after the tree, hold buffers, diodes and repair (58.1% at placement).
+
+First full sign-off
+-------------------
+
+``signoff run signoff/crossbeam_stab.toml -D layout=base -j 8 --record`` ran on
+the base variant's layout, because the ECO layout does not exist. The lock was
+not compared in this worktree (CI compares it). Results, each mode at each
+corner where the check is timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, bench, coverage, sdc, constrained, exceptions
+     - pass (coverage 99.3% of lines, 98.4% of branches)
+   * - equiv, rtl, crossings
+     - pass, with ``scan_en`` and ``test_mode`` at 0
+   * - structure
+     - pass once the lockup latch, the constant response bits and the unread
+       address and data bits were listed with their reasons
+   * - placement, macros, grid, routing, corners, parasitics
+     - pass
+   * - ir
+     - pass, 0.05% on each rail, fed over its 60 TopMetal1 pin shapes as ideal
+       supplies (no package or bump model)
+   * - size
+     - open, 73,773 logic cells against 48,000
+   * - mutants
+     - open, 25 of 30 (bar 26), 18 of 20 in control logic
+   * - slack
+     - open, setup -8.07 ns (func, slow, 436 endpoints) and -0.94 ns (typical),
+       recovery -0.82 ns (slow), hold -0.150 ns (slow, every mode) and
+       -0.163 ns (fast, every mode, 76 endpoints)
+   * - electrical
+     - open, 1,070 slew and 501 capacitance misses at the slow corner
+   * - clocks
+     - open, 7 register clock pins over 150 ps at typical (worst 1,103 ps)
+   * - antenna
+     - open, one net at a ratio of 206.6 (limit 200)
+
+The worst paths of each mode and corner are in the sign-off's
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The worst of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+   * - func, slow
+     - -8.07 ns, ``u_cross_power.active`` to ``previous[84]``
+     - -0.150 ns, ``u_phase_bank_1.wdata_q[39]`` to the macro's ``A_DIN[39]``
+   * - func, typical
+     - -0.94 ns, ``u_cross_power.active_copy[6]`` to ``previous_lane[28]``
+     - -0.104 ns, the same path
+   * - func, fast
+     - met
+     - -0.163 ns, ``u_perforation_product.product_im[7]`` to
+       ``u_tile_bank_4.b_rdata[7]`` (its scan input)
+   * - shift and capture, each corner
+     - met (40 ns)
+     - as func at the same corner
