@@ -239,6 +239,9 @@ corner where the check is timed:
      - open, 7 register clock pins over 150 ps at typical (worst 1,103 ps)
    * - antenna
      - open, one net at a ratio of 206.6 (limit 200)
+   * - gatesim, power, drc, lvs, goals, faults, levels, record
+     - not finished when this record was written (the run had been going for
+       70 minutes and was in the GDS decks)
 
 The worst paths of each mode and corner are in the sign-off's
 ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The worst of each:

@@ -38,8 +38,8 @@ pins. The ECO stage does not run to the end yet.
 | Global route overflow | none | none | `runs/route_3.rst` |
 | Detailed route | no violation | 0 after two antenna rounds | `runs/route_3.rst` |
 | Antenna | no violation | 1 net at ratio 206.6 (limit 200) | sign-off of route 3 |
-| Static IR drop | 3% per rail | see `runs/route_3.rst` | sign-off of route 3 |
-| DRC, LVS | clean | see `runs/route_3.rst` | sign-off of route 3 |
+| Static IR drop | 3% per rail | 0.05% per rail, supplies ideal at the TopMetal1 pins | sign-off of route 3 |
+| DRC, LVS | clean | not finished when these records were written | sign-off of route 3 |
 
 ## Closed and open
 
