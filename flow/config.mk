@@ -63,7 +63,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Bank registers are held in front of their SRAM pins and the channels between macros
+# are closed while the global placer runs (flow/bank_bands.tcl); afterwards both are
+# released and the scan chains are stitched by placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bank_bands.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # CLOCK TREE
@@ -79,9 +83,13 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
-# Repair at global route is slow while setup misses by several ns. Hold and the design
-# rules are repaired after the tree, with a margin for the global-route estimate.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The design rules, setup and hold are repaired again on the global routes: route 3,
+# which skipped this, lost 7.9 ns of setup between the tree and the extracted layout on
+# nets that the placement estimate took to be short. Setup repair stops at half of the
+# failing endpoints and without the last-gasp pass, which the routed ECO takes up.
+export SKIP_INCREMENTAL_REPAIR = 0
+export TNS_END_PERCENT = 50
+export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # The last overflows sit at the T2 to T3 channel mouth and go in the late rip-up passes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
