@@ -10,11 +10,15 @@
 #    data, mask, enables, read data) and the gates between them and the pins are put
 #    in rows in front of the pin edge, in the order of their pins, and held FIRM while
 #    the placer runs. The rest of the logic is then placed against them.
-# 2. CHANNELS: the gaps between macros, and between a macro and the core's edge, that
-#    are at most 100 um wide get hard placement blockages, so that the placer puts no
-#    logic into them that would split a net across a macro. Both are undone after
-#    global placement (flow/global_place_post.tcl): the detailed placer and the repairs
-#    may use the channels, and the registers are legalised with everything else.
+# 2. CHANNELS, only with BANK_CHANNEL_BLOCKAGES = 1: the gaps between macros, and
+#    between a macro and the core's edge, that are at most 100 um wide get hard
+#    placement blockages, so that the placer puts no logic into them that would split a
+#    net across a macro. Route 4's first try closed them, and its global route ended
+#    50 passes with about 1,000 overflowing cells, nearly all at the exits of the elbow
+#    channel that the pins of P0, P1, P2 and T4 face (phase_wdata and phase_rdata): with
+#    no logic inside, every bank net has to leave the channel. They stay open.
+# Both are undone after global placement (flow/global_place_post.tcl): the detailed placer
+# and the repairs may use the channels, and the registers are legalised with the rest.
 source $::env(FLOW_DIR)/lookup.tcl
 global bank_band_insts bank_channel_blockages
 set block [ord::get_db_block]
@@ -208,8 +212,9 @@ proc overlaps {low_a high_a low_b high_b} {
 }
 set bank_channel_blockages {}
 set blocked_area 0.0
+set close_channels [expr {[info exists ::env(BANK_CHANNEL_BLOCKAGES)] && $::env(BANK_CHANNEL_BLOCKAGES)}]
 set limit [to_dbu $channel_limit]
-foreach macro $banks {
+foreach macro [expr {$close_channels ? $banks : {}}] {
   set m [$macro getBBox]
   foreach side {south north west east} {
     switch $side {

@@ -63,9 +63,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# Bank registers are held in front of their SRAM pins and the channels between macros
-# are closed while the global placer runs (flow/bank_bands.tcl); afterwards both are
-# released and the scan chains are stitched by placement.
+# Bank registers are held in front of their SRAM pins while the global placer runs
+# (flow/bank_bands.tcl); afterwards they are released and the scan chains are stitched
+# by placement.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bank_bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
