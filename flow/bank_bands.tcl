@@ -6,10 +6,15 @@
 # costs a detour round the macro (route 3: T4's A_DOUT[4] ran 2,623 um for a 30 um gap),
 # and the placer, which counts bounding boxes, cannot see that.
 #
-# 1. BANK REGISTERS: the registers that drive or take a bank's pins (address, write
-#    data, mask, enables, read data) and the gates between them and the pins are put
-#    in rows in front of the pin edge, in the order of their pins, and held FIRM while
-#    the placer runs. The rest of the logic is then placed against them.
+# 1. BANK REGISTERS: the read data registers that take a bank's output pins are put in
+#    rows in front of the pin edge, in the order of their pins, and held FIRM while the
+#    placer runs. The rest of the logic is then placed against them. With
+#    BANK_BAND_INPUTS = 1 the registers and gates that drive the bank's input pins
+#    (address, write data, mask, enables) and its tie cells go there too; route 4b did
+#    that, and its global route still overflowed by about 1,200 after 20 passes (route 3,
+#    with no bands, by 6 after 20): the placer then puts each write multiplexer beside its
+#    register in the channel, so that every source bus enters the channel instead of one
+#    registered bus. A read register adds no net at the channel's exits.
 # 2. CHANNELS, only with BANK_CHANNEL_BLOCKAGES = 1: the gaps between macros, and
 #    between a macro and the core's edge, that are at most 100 um wide get hard
 #    placement blockages, so that the placer puts no logic into them that would split a
@@ -57,8 +62,10 @@ proc is_tie {inst} {
 proc band_cells {macro} {
   set cells [dict create]
   set macro_name [$macro getName]
+  set inputs_too [expr {[info exists ::env(BANK_BAND_INPUTS)] && $::env(BANK_BAND_INPUTS)}]
   foreach iterm [$macro getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {!$inputs_too && ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set pin [$iterm getBBox]
