@@ -168,9 +168,14 @@ foreach entry $placed_buffers {
 
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
-# One buffer measures the step, the rest follow at once, because each measurement times
-# the whole block.
+# One buffer measures the step; all but two of the rest follow at once, because each
+# measurement times the whole block, and the last ones go in one at a time. The chain
+# aims 0.05 ns early: on route 3's extracted layout axil_clk came out 0.09 ns later
+# against clk than on the tree's estimated wires (0.235 ns late for 0.142 ns).
+# The hook is sourced inside a procedure, so what add_axil_buffer shares is global.
+global added port_x port_y balance_cell
 set balance_cell sg13g2_buf_4
+set axil_target 0.05
 set port_box [[lindex [[$block findBTerm axil_clk] getBPins] 0] getBBox]
 set port_x [microns [$port_box xMax]]
 set port_y [microns [$port_box yMin]]
@@ -180,22 +185,29 @@ proc axil_lag {} {
   utl::info FLW 963 "mean arrival at slow: clk [format %.3f $clk_mean] ns, axil_clk [format %.3f $axil_mean] ns"
   return [expr {$clk_mean - $axil_mean}]
 }
+proc add_axil_buffer {} {
+  global added port_x port_y balance_cell
+  insert_buffer -net axil_clk -buffer_cell $balance_cell -buffer_name axil_clk_balance_$added \
+    -location [list [expr {$port_x + 20.0 + 5.0 * $added}] $port_y]
+  incr added
+}
 set lag [axil_lag]
 set added 0
-if {$lag > 0.06} {
-  insert_buffer -net axil_clk -buffer_cell $balance_cell -buffer_name axil_clk_balance_0 \
-    -location [list [expr {$port_x + 20.0}] $port_y]
-  incr added
+if {$lag > $axil_target + 0.06} {
+  add_axil_buffer
   estimate_parasitics -placement
   set step [expr {$lag - [set lag [axil_lag]]}]
-  set more [expr {int(round($lag / $step))}]
+  set more [expr {int(floor(($lag - $axil_target) / $step)) - 2}]
   for {set i 0} {$i < $more} {incr i} {
-    insert_buffer -net axil_clk -buffer_cell $balance_cell -buffer_name axil_clk_balance_$added \
-      -location [list [expr {$port_x + 20.0 + 5.0 * $added}] $port_y]
-    incr added
+    add_axil_buffer
   }
   estimate_parasitics -placement
   set lag [axil_lag]
+  while {$lag - $axil_target > $step / 2 && $added < 40} {
+    add_axil_buffer
+    estimate_parasitics -placement
+    set lag [axil_lag]
+  }
 }
 utl::info FLW 965 "$added buffers at the axil_clk root, clk later by [format %.3f $lag] ns at slow"
 
