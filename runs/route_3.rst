@@ -240,8 +240,8 @@ corner where the check is timed:
    * - antenna
      - open, one net at a ratio of 206.6 (limit 200)
    * - gatesim, power, drc, lvs, goals, faults, levels, record
-     - not finished when this record was written (the run had been going for
-       70 minutes and was in the GDS decks)
+     - not finished when this record was first written (the run had been going
+       for 70 minutes and was in the GDS decks); see the second run below
 
 The worst paths of each mode and corner are in the sign-off's
 ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The worst of each:
@@ -265,3 +265,53 @@ The worst paths of each mode and corner are in the sign-off's
    * - shift and capture, each corner
      - met (40 ns)
      - as func at the same corner
+
+Full sign-off to the end
+------------------------
+
+The first run was stopped with the session before it ended. The same command,
+on six cores (``-j 6 --record --out build/signoff/base_full2``, from a worktree
+at 1520389 with the layout unchanged), ran to the end in 1 h 47 min and wrote
+``runs/signoff.csv``. Its verdict line:
+
+::
+
+   SIGNOFF FAIL crossbeam_stab (not signed off): 18 passed; failed: gatesim, power, lvs,
+   record; open: mutants, size, antenna, drc, slack, clocks, electrical; not applicable:
+   lock, frozen, rebuilt, levels, faults
+
+gatesim, power, lvs and record failed only because their open rows (written
+while the first run had not reached them) had nothing left to cover; the rows
+were removed. The checks that the first run had not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim
+     - pass, 14 items; the gate-level bench runs on the final netlist
+   * - power
+     - pass, 66.35 mW; activity from a run without cell delays, so glitch power
+       is left out
+   * - lvs
+     - pass, 12 items; the three SRAM masters are black boxes (the kit's)
+   * - drc
+     - open, 3 of 4 items: 2,413 M5.b (Metal5 space or notch, 0.21 um), all in
+       the supply grid (below); density was not checked
+   * - goals
+     - pass
+   * - levels, faults
+     - not applicable (no hardened block, no ``[[fault]]``)
+   * - record
+     - pass; 15 figures written to ``runs/signoff.csv``
+
+Each M5.b marker is a 0.18 um gap under a TopMetal1 strap, between a core
+Metal5 strap and the Metal5 pad of the TopVia1 array that stacks up from a
+Metal1 rail of the same net, for example at (17.68 to 22.48, 1160.77 to
+1160.95). The grid's straps were meant to lie midway between two rails, but
+their offset counts from the core's edge at 10 um, which is not on the rows'
+3.78 um grid, so some straps come within 0.18 um of a rail's pad.
+``flow/m5_notch.tcl`` fills each such gap with a Metal5 rectangle of the same
+net; on this layout's database it found exactly 2,413.
+
