@@ -1,3 +1,6 @@
+# The grid's Metal5 notches are filled first (flow/m5_notch.tcl).
+source $::env(FLOW_DIR)/m5_notch.tcl
+
 # Every supply pin of every instance is on its net, and each net passes the grid check.
 set block [ord::get_db_block]
 set floating {}
