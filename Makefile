@@ -86,7 +86,8 @@ views:
 
 # SIGN-OFF
 # make signoff builds the layout from the RTL and then runs every check. signoff-checks
-# runs the checks alone on the layout in build/.
+# runs the checks alone on the layout in build/: the ECO variant, which is the one handed
+# off (signoff/crossbeam_stab.toml reads it by default too).
 signoff:
 	$(MAKE) layout
 	$(MAKE) signoff-checks
@@ -95,9 +96,9 @@ SIGNOFF_THREADS ?= 8
 signoff-checks:
 	status=0; \
 	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) check-floorplan-final || status=1; \
-	$(MAKE) clock-check CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan-final VARIANT=eco || status=1; \
+	$(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=eco || status=1; \
+	$(MAKE) own-checks VARIANT=eco || status=1; \
 	exit $$status
 
 # CHECKS
@@ -107,11 +108,15 @@ check-floorplan: place
 
 # The project's own netlist and layout checks on the final layout: a shift through every
 # scan chain, a four-state simulation after reset of both netlists, and TopMetal2.
+# Synthesis and the scan chains belong to the base variant; VARIANT=eco checks the
+# ECO's layout against them.
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)
+BASE_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base
+BASE_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/base
 own-checks:
 	status=0; \
-	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
-	python3 tests/fourstate/fourstate.py $(RESULTS)/1_2_yosys.v || status=1; \
+	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb $(BASE_REPORTS)/scan_chains.rpt || status=1; \
+	python3 tests/fourstate/fourstate.py $(BASE_RESULTS)/1_2_yosys.v || status=1; \
 	python3 tests/fourstate/fourstate.py $(RESULTS)/6_final.v || status=1; \
 	python3 tests/layout/topmetal2.py $(RESULTS)/6_final.gds || status=1; \
 	exit $$status

@@ -10,7 +10,8 @@ set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed layout's own extraction, at both corners.
+# The routed layout's own extraction, at both corners. The resizer estimates the nets
+# that it changes from their global routes (RSZ-0074 on route 3 without them).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
@@ -31,9 +32,15 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Resizing and new buffers only: pin swaps, cloning and buffer removal would rewire cells
 # whose placement does not change, and those nets would keep wires to the old pins.
+# The global router skips every net that has wires, so on the routed database it routes
+# nothing here; once it has run, the resizer estimates the nets that it changes without
+# global routes (EST-0027) instead of stopping on them. The guides of route 3's global
+# route, read back instead, missed the antenna diodes that detailed routing added
+# (RSZ-0074, 'found route to 3 pins, expected 4').
 remove_fillers
-global_route -start_incremental
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -70,7 +77,10 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 980 "$changed cells new, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental
+# Only the nets without wires get guides. The router's incremental mode spent over an hour
+# in rip-up passes on route 3's 1,572 touched nets, against the wires of all the others;
+# here a few passes serve, and detailed routing settles what overflow is left.
+global_route -congestion_iterations 5 -allow_congestion -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $reports/eco_antennas.log
@@ -79,6 +89,11 @@ check_antennas -report_file $reports/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# SUPPLY GRID
+# Layouts whose grid was built before flow/m5_notch.tcl joined the floorplan (routes 3
+# and 4) get their Metal5 notches filled here; on a later grid it finds none.
+source $::env(FLOW_DIR)/m5_notch.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
