@@ -80,16 +80,21 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Repair runs in POST_CTS_TCL, after the SDC has been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# The tree stage repairs hold with a margin for the global-route estimate.
+export CTS_HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 # The design rules, setup and hold are repaired again on the global routes: route 3,
 # which skipped this, lost 7.9 ns of setup between the tree and the extracted layout on
 # nets that the placement estimate took to be short. Setup repair stops at half of the
 # failing endpoints and without the last-gasp pass, which the routed ECO takes up.
+# Hold is repaired there only where it fails: with the tree's margin of 0.1 ns, route 4c's
+# hold repair on the global routes took about 20 s a buffer for 406 endpoints whose slack
+# lay between 0 and 0.1 ns (TNS against the margin -0.034 ns), and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 0
 export TNS_END_PERCENT = 50
 export SKIP_LAST_GASP = 1
+export HOLD_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # The last overflows sit at the T2 to T3 channel mouth and go in the late rip-up passes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose

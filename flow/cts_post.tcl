@@ -224,7 +224,7 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -repair_tns 30 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
