@@ -162,5 +162,29 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 0
      - 0 router violations; deck in the sign-off record
      - 61.6% of the L's core
+   * - Route 4a, bank registers in bands, channels closed (``runs/route_4.rst``)
+     - global route, failed
+     - -0.073 placed, -0.18 after the tree
+     - -1.4, -0.28
+     - +0.10
+     - 1,666 after 50 passes
+     - not routed
+     - 58.0% placed
+   * - Route 4b, the same bands, channels open
+     - global route, stopped
+     - -0.162 placed, -0.32 after the tree
+     - -2.8, -2.08
+     - +0.10
+     - 1,222 after 20 passes
+     - not routed
+     - 58.0% placed
+   * - Route 4c, read registers in bands
+     - global route
+     - -0.464 placed, -0.25 after the tree
+     - -8.6, -7.24
+     - +0.08
+     - 0 after 12 passes
+     - 
+     - 58.0% placed
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
