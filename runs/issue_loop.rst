@@ -38,6 +38,10 @@ exists.
      - +2.55 ns, ``after_points[18]`` to ``u_hazard.stall_copy[2]``
      - +4.17 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.29 ns, ``u_hazard.stall_copy[1]`` to ``tile_a_ren[5]``
+   * - Route 4c, routed and extracted (``make issue-loop``)
+     - +2.89 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
+     - +4.47 ns, ``u_hazard.stall`` to ``index[10]``
+     - +6.98 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

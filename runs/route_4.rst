@@ -85,3 +85,128 @@ the tree's 0.1 ns margin, then took about 20 s for each buffer on 406 endpoints
 whose slack lay between 0 and 0.1 ns (TNS against the margin -0.034 ns), and was
 stopped after 160 passes. The flow now repairs hold on the global routes only
 where it fails; the global route stage was run again from the same tree.
+
+The global route stage was then run again from the same tree with hold repaired
+only where it failed (``HOLD_SLACK_MARGIN = 0``; the tree keeps 0.1 ns). The
+global route and the design-rule and setup repair came out as before (the runs
+repeat at a fixed thread count): 419 buffers, setup -0.128 ns. Hold repair found
+107 failing endpoints and inserted 66 buffers.
+
+Detailed routing, antennas, GDS
+-------------------------------
+Detailed routing reached 0 violations (27,306 after the first pass, 7,677 after
+the second). The first antenna round left 6 violations, and the second round
+routed back to 0 with none left; the final report and the GDS followed (route
+started 15:39, GDS 16:59, on eight threads).
+
+Timing after extraction
+-----------------------
+``signoff run signoff/crossbeam_stab.toml -D layout=base -j 6 --only
+placement,routing,antenna,parasitics,corners,slack,clocks,electrical`` on the
+base variant's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 4c
+     - Route 3 (full sign-off)
+   * - setup, func, slow
+     - -3.818 ns, 73 of 21,924 endpoints, -84.6 ns in all
+     - -8.07 ns, 436 endpoints
+   * - setup at typical and fast, every mode; recovery, removal
+     - pass
+     - -0.94 ns at typical; recovery -0.82 ns
+   * - hold, every mode
+     - -0.095 ns (slow), -0.062 ns (typical), -0.047 ns (fast), 4 endpoints,
+       all into T7's ``B_DIN`` from ``b_wdata_q``
+     - -0.163 ns (fast), 76 endpoints
+   * - electrical, slow
+     - 743 slew and 288 capacitance misses (worst 7.38 ns at
+       ``u_tile_bank_2.b_wdata_q[2]/D``, 686 fF)
+     - 1,070 and 501
+   * - antenna
+     - pass
+     - one net at 206.6
+   * - placement, routing, parasitics, corners
+     - pass
+     - pass
+
+The worst setup paths end in the cross-power lane registers:
+
+::
+
+   u_cross_power.now[26]$_DFFE_PN0P_/Q   sg13g2_sdfrbpq_1             0.441   3.639
+   _203128_/Y                            sg13g2_nand2_1   124.7 fF    1.012   4.651
+   _203829_/Y                            sg13g2_nor2_1    318.7 fF    3.563   8.213
+   fanout11392/X                         sg13g2_buf_1                 1.093   9.307
+   fanout11389/X                         sg13g2_buf_1                 0.357   9.664
+   _204018_/Y                            sg13g2_a21oi_1               0.111   9.775
+   _204027_/Y                            sg13g2_a22oi_1   419.6 fF    3.933  13.708
+   u_cross_power.previous_lane[38]$_DFF_P_/D                          0.368  14.076
+
+``_204027_`` sits at (681, 238) in the elbow channel, below P2, and its flop at
+(680, 529), above P2: 291 um apart, but no upright layer crosses P2, so the
+wire goes round the macro. The global router goes round it too: a global route
+of the tree stage's database (4 minutes on three threads, no repair) gives the
+net 193 fF of wire, and ``_203829_``'s and ``_203131_``'s nets 152 and 158 fF;
+the extraction at the slow corner gives 420, 319 and 325 fF, about 2.1 times as
+much. So the repair on the global routes worked with the right detours but with
+half the capacitance of these long wires: the platform's per-layer RC for
+estimates (``setRC.tcl``, correlated on small designs) does not hold for this
+block's long nets in the channels. The flow's own extraction of the same layout
+sits between the two (-2.74 ns at slow in the ECO's first report). Correlating
+the estimate with the extraction of this layout, and scaling the layer RC that
+the repairs use, is the next change; it has not been made or tried.
+
+A first guess was that the router counted capacity over the SRAMs in the gaps
+of their Metal2 and Metal4 obstructions (2,864 and 201 rectangles for the 512x64
+macro rather than one blanket). A scratch global route with Metal2 and Metal4
+capacity taken away over every macro gave the same routes, the same demand
+(848,398) and the same routing-resource table as the run without it, so it is
+not known whether the adjustment took effect in that run. Since the plain run
+already shows the detours, the change was not kept.
+
+Clock trees on the extracted layout
+-----------------------------------
+``make clock-check CLOCK_STAGE=6_final`` passed in every mode at every corner
+(route 3 failed on ``axil_clk`` and T4). Mean register arrival and spread in
+func, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 3.265, 0.583
+     - 2.136, 0.466
+     - 1.520, 0.389
+   * - ``cross_power_clk``
+     - 3.024, 0.518
+     - 1.993, 0.419
+     - 1.415, 0.359
+   * - ``transform_clk``
+     - 3.041, 0.219
+     - 1.994, 0.161
+     - 1.406, 0.128
+   * - ``axil_clk``
+     - 3.191, 0.283
+     - 2.021, 0.208
+     - 1.396, 0.166
+
+``axil_clk`` arrives 0.074, 0.115 and 0.124 ns before ``clk``'s mean at slow,
+typical and fast. Every SRAM clock pin leads its tree's registers (T4 least, by
+0.189 ns at slow). Every leaf drives at most 7 sinks.
+
+Own checks on the final layout
+------------------------------
+On route 4c's base layout: the floorplan check passed (8 chains of 1,298 and
+1,299 flops, 4 synchroniser flops in them), ``make own-checks`` passed the scan
+shift (8 chains, 10,390 flops, 2,698 shift cycles) and the four-state
+simulation of both netlists, and the TopMetal2 check found 0 shapes and 0
+markers of its own deck. The issue loop's slack is in ``runs/issue_loop.rst``.
+Sign-off's ``clocks`` check found 7 register clock pins over 150 ps at typical
+in every mode, worst 324.5 ps at ``ana_tlast``'s register (route 3: 1,103 ps).

@@ -9,37 +9,44 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block](runs/route_3_layout.png)
+![Routed block, route 3](runs/route_3_layout.png)
 
 The block is **not signed off**. Every unit and macro is in at full size, the
 testbench passes against the model with 99.3% of lines and 98.4% of branches
-covered, and the RTL is frozen at f068e39. The frozen RTL has been placed on
-the 3,024 x 2,326 um L that its 53% starting utilisation gives, with placed
-timing inside the target, and taken through clock trees, routing and GDS to a
-full sign-off run. That run fails on setup after routing, on electrical limits
-and on hold by tens of picoseconds, because the flow does not yet repair after
-global routing and the tile banks' read registers are not held beside their
-pins. The ECO stage does not run to the end yet.
+covered, and the RTL is frozen at f068e39. The frozen RTL has been taken to GDS
+twice on the 3,024 x 2,326 um L that its 53% starting utilisation gives. Route
+3 ran the full sign-off to the end: LVS, gate-level simulation, power and IR
+drop pass; it fails on setup (-8.07 ns), hold, electrical limits and 2,413
+Metal5 notches in the supply grid. Route 4 holds the banks' read registers at
+their pins and repairs on the global routes, and reached -3.82 ns of setup after
+extraction; its remaining misses are nets that the placer split across an SRAM,
+which the global router took straight over the macro (see `runs/route_4.rst`).
+The ECO stage (`make eco`) repairs on the extracted layout and routes the nets
+it changes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup, slow corner | 8.51 ns, WNS at least -0.43 ns | -0.338 ns | `runs/route_3.rst`, f068e39 |
-| Setup after the clock tree, slow corner | 8.51 ns | -0.21 ns, hold +0.10 ns | `runs/route_3.rst`, 3e5eddc |
-| Setup, routed and extracted, slow corner | no negative slack | -8.07 ns, 436 endpoints (func) | sign-off of route 3 |
-| Hold, routed and extracted | no negative slack | -0.163 ns, 76 endpoints (fast corner) | sign-off of route 3 |
+| Placed setup, slow corner | 8.51 ns, WNS at least -0.43 ns | -0.464 ns (route 3: -0.338 ns) | `runs/route_4.rst` (route 4c), 8e926e0 |
+| Setup after the clock tree, slow corner | 8.51 ns | -0.25 ns, hold +0.08 ns | route 4c, 7ece964 |
+| Setup on the global routes after repair, slow corner | 8.51 ns | -0.128 ns, 6 endpoints | route 4c, 22033bd |
+| Setup, routed and extracted, slow corner | no negative slack | -3.82 ns, 73 endpoints (func); route 3: -8.07 ns, 436 | sign-off `--only` of route 4c; full sign-off of route 3 |
+| Hold, routed and extracted | no negative slack | -0.095 ns (slow), -0.047 ns (fast), 4 endpoints at T7's write data | sign-off `--only` of route 4c |
+| Electrical limits, slow corner | none over | 743 slew and 288 capacitance misses (route 3: 1,070 and 501) | sign-off `--only` of route 4c |
 | Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, ea291b2 |
 | Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, ea291b2 |
 | Size | about 32,000 cells (at most 48,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | sign-off of route 3 |
 | Starting utilisation over the L | 53% | 53.0% (3,024 x 2,326 um box) | `runs/route_3.rst`, 5784b9a |
 | Line and branch coverage | 90% each | 99.3%, 98.4% | sign-off `coverage`, ea291b2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off `mutants`, ea291b2 |
-| Global route overflow | none | none | `runs/route_3.rst` |
-| Detailed route | no violation | 0 after two antenna rounds | `runs/route_3.rst` |
-| Antenna | no violation | 1 net at ratio 206.6 (limit 200) | sign-off of route 3 |
-| Static IR drop | 3% per rail | 0.05% per rail, supplies ideal at the TopMetal1 pins | sign-off of route 3 |
-| DRC, LVS | clean | not finished when these records were written | sign-off of route 3 |
+| Global route overflow | none | none (route 4c, 12 rip-up passes) | `runs/route_4.rst` |
+| Detailed route | no violation | 0 after two antenna rounds | route 4c |
+| Antenna | no violation | none (route 3: one net at 206.6, limit 200) | sign-off `--only` of route 4c |
+| Static IR drop | 3% per rail | 0.05% per rail, supplies ideal at the TopMetal1 pins | full sign-off of route 3 |
+| Power | none set | 66.35 mW | full sign-off of route 3 |
+| LVS | clean | clean, SRAMs as the kit's black boxes | full sign-off of route 3 |
+| DRC | clean | 2,413 M5.b, all Metal5 notches in the supply grid; `flow/m5_notch.tcl` now fills them (not yet signed off) | full sign-off of route 3, `runs/route_3.rst` |
 
 ## Closed and open
 
@@ -54,9 +61,10 @@ pins. The ECO stage does not run to the end yet.
   the limits each `.sby` states) and gives identical port traces on every
   testbench run (`tests/trace/compare_ports.sh`, which has been seen to fail).
   Review finding I1 (warp frames cut short by the next frame start) is fixed.
-- Open: timing and electrical limits after routing, one antenna ratio, the
-  ECO stage, the size against the requirements, one mutant short of its bar.
-  Every miss stands in `signoff/pending` with its figure and cause.
+- Open: setup, hold and electrical limits after routing, the supply grid's
+  Metal5 notches in a signed-off layout, the size against the requirements,
+  one mutant short of its bar. Every miss stands in `signoff/pending` with its
+  figure and cause.
 
 ## Tests
 
@@ -84,8 +92,9 @@ check on the final database, the clock check in every mode and corner, and the
 project's own checks (`make own-checks`: a shift through every scan chain, a
 four-state simulation after reset of the synthesised and final netlists, and
 the TopMetal2 rule). `make views` writes the hand-off views (GDS, LEF, Liberty
-for each corner, netlist, SPEF and SDC). The first full sign-off ran on the
-base variant's layout (`-D layout=base`), because the ECO stage stops early.
+for each corner, netlist, SPEF and SDC). The full sign-off of route 3 ran on the
+base variant's layout (`-D layout=base`), because the ECO stage did not run then;
+`signoff/crossbeam_stab.toml` reads the ECO variant by default.
 
 ## Tools
 
