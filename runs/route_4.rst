@@ -210,3 +210,39 @@ simulation of both netlists, and the TopMetal2 check found 0 shapes and 0
 markers of its own deck. The issue loop's slack is in ``runs/issue_loop.rst``.
 Sign-off's ``clocks`` check found 7 register clock pins over 150 ps at typical
 in every mode, worst 324.5 ps at ``ana_tlast``'s register (route 3: 1,103 ps).
+
+ECO stage
+---------
+Route 3's ECO stopped in ``repair_timing`` on RSZ-0074 (``Failed to build tree
+from global routes``) after ``global_route -start_incremental`` on the routed
+database. Reading back the guides of route 3's global route (``read_guides``)
+let the repair start but stopped it again on a net that detailed routing had
+given an antenna diode (``found route to 3 pins, expected 4``). The global
+router skips every net that has wires, so a plain ``global_route`` on the
+routed database routes nothing; after it the resizer estimates the nets that it
+changes without global routes (EST-0027) instead of stopping. On route 3 the
+incremental mode's ``-end_incremental`` then spent over an hour in rip-up passes
+on 1,572 touched nets (stopped), so ``flow/eco.tcl`` now destroys the touched
+nets' wires and routes them with ``global_route -congestion_iterations 5
+-allow_congestion`` before ``detailed_route``. A test of that version on route
+3 repaired (setup -6.60 to -6.13 ns on the flow's extraction by resizing, 166
+hold buffers), rerouted 1,572 nets globally and reached the 21st detailed-route
+pass with about 940 violations; it was stopped to free the cores for route 4c.
+
+On route 4c (``make eco``, eight threads, started 16:59), on the flow's own
+extraction of the layout with both corners:
+
+::
+
+   before: setup -2.74 ns, TNS -42.73 ns; hold -0.13 ns
+   repair_design: 136 slew, 32 fanout and 161 capacitance misses; 71 cells resized,
+     140 buffers in 310 nets
+   repair_timing -setup: 25 endpoints, -0.678 ns left (TNS -3.7 ns, 12 endpoints)
+   repair_timing -hold (0.03 ns margin): 19 endpoints, 19 buffers
+   265 cells new, resized or moved; 662 nets routed again
+   global route of those nets: 147 overflowing tracks, allowed
+
+Detailed routing of the 662 nets went from 8,870 violations after its first
+pass to 187 after its 15th, then rose again (422 at the 18th, 471 at the 26th);
+it had not reached its 30-pass limit when this record was written, so no ECO
+layout, GDS or sign-off of it exists yet.

@@ -21,8 +21,10 @@ Metal5 notches in the supply grid. Route 4 holds the banks' read registers at
 their pins and repairs on the global routes, and reached -3.82 ns of setup after
 extraction; its remaining misses are nets that the placer split across an SRAM,
 which the global router took straight over the macro (see `runs/route_4.rst`).
-The ECO stage (`make eco`) repairs on the extracted layout and routes the nets
-it changes.
+The ECO stage (`make eco`) now repairs on the extracted layout and routes the
+nets that it changes; on route 4c it repaired setup from -2.74 to -0.68 ns on
+the flow's extraction and was still in detailed routing (about 470 violations)
+when these records were written, so no ECO layout has been signed off.
 
 ## Targets and results
 
