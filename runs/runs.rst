@@ -179,12 +179,12 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - 58.0% placed
    * - Route 4c, read registers in bands
-     - global route
-     - -0.464 placed, -0.25 after the tree
-     - -8.6, -7.24
-     - +0.08
+     - GDS; ECO stage in detailed routing
+     - -0.464 placed, -0.25 after the tree, -3.82 extracted (sign-off)
+     - -8.6, -7.24, -84.6
+     - -0.095 extracted (slow)
      - 0 after 12 passes
-     - 
-     - 58.0% placed
+     - 0 router violations after two antenna rounds
+     - 58.0% placed, 61.5% final
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
