@@ -269,7 +269,7 @@ The worst paths of each mode and corner are in the sign-off's
 Full sign-off to the end
 ------------------------
 
-The first run was stopped with the session before it ended. The same command,
+The first run was stopped before it ended. The same command,
 on six cores (``-j 6 --record --out build/signoff/base_full2``, from a worktree
 at 1520389 with the layout unchanged), ran to the end in 1 h 47 min and wrote
 ``runs/signoff.csv``. Its verdict line:
