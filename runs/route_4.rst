@@ -44,7 +44,8 @@ and at the east ends of the elbow channel and of the T1 to T3 channel; the nets
 in it are mostly ``phase_wdata`` and ``phase_rdata``. With no logic allowed in
 the channels, every net of the registers there has to leave the channel, and the
 only ways north out of the elbow channel are its west end and the 80 um gap
-between P2 and T4:
+between P2 and T4 (overflowing gcells of the final congestion report, drawn by
+``flow/congestion_map.tcl`` on ``5_1_grt-failed.odb``):
 
 .. image:: route_4a_grt_overflow.png
 
