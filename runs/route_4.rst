@@ -57,7 +57,7 @@ Route 4b: the same bands, channels open
    clock tree: setup -0.32 ns, TNS -2.08 ns, hold +0.10 ns, 1,340 hold buffers
    axil_clk: 16 buffers, 0.058 ns early at slow
 
-Global routing was stopped after 25 passes: 3,552 overflowing gcells after the
+Global routing was stopped in its 22nd rip-up pass: 3,552 overflowing gcells after the
 5th pass, 1,222 after the 20th (route 3: 5,275 and 6). The placer put each
 bank's write multiplexer beside its register in the channel, so that every
 source bus entered the channel where one registered bus had before. The bands
