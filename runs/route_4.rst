@@ -37,10 +37,10 @@ the placer (763,661 um2) while it ran.
    clock tree: setup -0.18 ns, TNS -0.28 ns, hold +0.10 ns, 858 hold buffers
    axil_clk: 9 buffers, 0.079 ns early at slow
 
-Global routing did not converge. After its 50 rip-up passes (36 minutes) it
+Global routing did not converge. After its 50 rip-up passes (the stage ran 36 minutes) it
 stopped on GRT-0116 with 1,666 overflowing tracks (Metal2 191, Metal3 355,
 Metal4 683, Metal5 437), against none for route 3. The overflow stands over P2
-and at the east ends of the elbow channel and of the T1 to T3 channel; the nets
+and at the east ends of the elbow channel and of the north arm's channel between T2 and T3; the nets
 in it are mostly ``phase_wdata`` and ``phase_rdata``. With no logic allowed in
 the channels, every net of the registers there has to leave the channel, and the
 only ways north out of the elbow channel are its west end and the 80 um gap
