@@ -244,6 +244,13 @@ extraction of the layout with both corners:
    global route of those nets: 147 overflowing tracks, allowed
 
 Detailed routing of the 662 nets went from 8,870 violations after its first
-pass to 187 after its 15th, then rose again (422 at the 18th, 471 at the 26th);
-it had not reached its 30-pass limit when this record was written, so no ECO
-layout, GDS or sign-off of it exists yet.
+pass to 187 after its 15th, then rose again (422 at the 18th, 471 at the 26th)
+and ended its 30 passes with 432. Its report file lists 122 markers, all
+shorts on Metal5 between signal nets and the SRAM grid's straps, for example
+``_121414_`` against VDD at x = 507.5 um over P2 at every strap from y = 321 um
+upwards: the router took upright Metal5 jogs across the macro's straps and
+could not take them back. The check after routing found 57 nets and 60 pins
+over the antenna ratio, since the stage does not repair antennas. The stage then
+placed fill, filled the 2,413 grid notches, and the final report and the GDS
+(114.4 MB) followed: ``make eco`` ran from 16:59 to 18:05 and produced the eco
+variant's layout, which therefore still has routing shorts.

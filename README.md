@@ -22,9 +22,10 @@ their pins and repairs on the global routes, and reached -3.82 ns of setup after
 extraction; its remaining misses are nets that the placer split across an SRAM,
 which the global router took straight over the macro (see `runs/route_4.rst`).
 The ECO stage (`make eco`) now repairs on the extracted layout and routes the
-nets that it changes; on route 4c it repaired setup from -2.74 to -0.68 ns on
-the flow's extraction and was still in detailed routing (about 470 violations)
-when these records were written, so no ECO layout has been signed off.
+nets that it changes. On route 4c it ran end to end (repair from -2.74 to
+-0.68 ns of setup on the flow's extraction, 662 nets rerouted, GDS), but its
+detailed routing ended with 432 violations, Metal5 shorts against the SRAM
+grid's straps, and 57 nets over the antenna ratio.
 
 ## Targets and results
 
