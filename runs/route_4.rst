@@ -254,3 +254,38 @@ over the antenna ratio, since the stage does not repair antennas. The stage then
 placed fill, filled the 2,413 grid notches, and the final report and the GDS
 (114.4 MB) followed: ``make eco`` ran from 16:59 to 18:05 and produced the eco
 variant's layout, which therefore still has routing shorts.
+
+The same ``signoff run --only`` (eight cores) on the eco variant's layout,
+against route 4c's base layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO layout
+     - Base layout
+   * - setup, func, slow
+     - -1.349 ns, 34 endpoints, -21.0 ns in all (``u_smoother.corr_valid`` to
+       ``bank_owner[12]``)
+     - -3.818 ns, 73 endpoints
+   * - recovery, func, slow
+     - -0.421 ns, 37 endpoints (reset release into the warp's line address)
+     - pass
+   * - hold
+     - -0.018 ns at fast in every mode, 2 endpoints (``u_phase_bank_2.addr_q[1]``
+       into P1's ``A_ADDR[1]``); slow and typical pass
+     - -0.095 ns at slow, 4 endpoints
+   * - electrical, slow
+     - 267 slew and 153 capacitance misses
+     - 743 and 288
+   * - clocks
+     - 7 register clock pins over 150 ps at typical
+     - the same
+   * - antenna
+     - 57 nets over the ratio (worst 350.7)
+     - pass
+
+The repair gained on timing and the electrical limits; the reset tree lost
+recovery slack and the rerouted nets broke antenna rules and left shorts. The
+ECO needs antenna repair and a router that does not cross the SRAM straps on
+Metal5 before its layout can stand.
