@@ -35,6 +35,7 @@ grid's straps, and 57 nets over the antenna ratio.
 | Setup after the clock tree, slow corner | 8.51 ns | -0.25 ns, hold +0.08 ns | route 4c, 7ece964 |
 | Setup on the global routes after repair, slow corner | 8.51 ns | -0.128 ns, 6 endpoints | route 4c, 22033bd |
 | Setup, routed and extracted, slow corner | no negative slack | -3.82 ns, 73 endpoints (func); route 3: -8.07 ns, 436 | sign-off `--only` of route 4c; full sign-off of route 3 |
+| Setup, ECO layout of route 4c, slow corner | no negative slack | -1.349 ns, 34 endpoints; recovery -0.421 ns; hold -0.018 ns (fast); 57 antenna nets | sign-off `--only` of route 4c's ECO layout, `runs/route_4.rst` |
 | Hold, routed and extracted | no negative slack | -0.095 ns (slow), -0.047 ns (fast), 4 endpoints at T7's write data | sign-off `--only` of route 4c |
 | Electrical limits, slow corner | none over | 743 slew and 288 capacitance misses (route 3: 1,070 and 501) | sign-off `--only` of route 4c |
 | Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, ea291b2 |
