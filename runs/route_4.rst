@@ -285,7 +285,7 @@ against route 4c's base layout:
      - 57 nets over the ratio (worst 350.7)
      - pass
    * - routing
-     - 122 shorts with the SRAM grid's VDD straps (107 on Metal5, 15 on Metal4)
+     - 122 shorts with the SRAM grid's straps (107 on Metal5, 15 on Metal4), 9 on Via4
      - pass
 
 The repair gained on timing and the electrical limits; the reset tree lost
