@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds eco layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -57,6 +57,17 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
+
+# WIRE RC
+# flow/set_rc.tcl is generated: the layer figures fitted to a routed layout's detailed
+# lengths and extraction, which the repairs before extraction then use. Run it on a
+# routed base layout and name the run, e.g. make rc-fit RC_RUN="route 4c".
+RC_RUN ?= $(error name the routed layout's run in RC_RUN)
+rc-fit:
+	RC_ODB=$(RESULTS)/6_final.odb RC_CSV=$(RESULTS)/6_rc_lengths.csv \
+	  openroad -threads 2 -no_splash -exit flow/rc_lengths.tcl
+	python3 flow/rc_fit.py $(RESULTS)/6_rc_lengths.csv $(RESULTS)/6_final.spef "$(RC_RUN)" > flow/set_rc.tcl.new
+	mv flow/set_rc.tcl.new flow/set_rc.tcl
 
 # Every stage from the RTL to the GDS, in order.
 layout:

@@ -1,3 +1,10 @@
+# WIRE RC
+# The repair after global routing estimates each net from its global route with the
+# layer figures fitted to this layout's extraction (flow/set_rc.tcl, from route 4c): the
+# kit flow's figures take Metal5 at 0.086 fF/um where the extraction gives 0.193, and
+# route 4c's long Metal5 nets round P2 came out at half their extracted capacitance.
+source $::env(FLOW_DIR)/set_rc.tcl
+
 # Metal5 at 0.15 left one overflow at the east end of the T2 to T3 channel, at 23% usage
 # over the block, and at 0.05 one again on the resized L, at 16%. The adjustments from
 # the floorplan are kept in the database, so the change is made here.
