@@ -41,8 +41,9 @@ gds:
 
 # ECO
 # The last timing misses are repaired on the routed layout of the base variant, and the
-# result is the eco variant: only new, resized and moved cells are routed again. ORFS's
-# run target does not pass the script's exit status on, so the output is checked.
+# result is the eco variant: only new, resized and moved cells are routed again. The
+# extraction's capacitance is scaled for the slow and fast corners as the sign-off scales
+# it. ORFS's run target does not pass the script's exit status on, so the output is checked.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/eco
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -52,7 +53,10 @@ eco:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_start.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/5_eco_start_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/5_eco_start_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO_RESULTS)/5_eco_start_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO_RESULTS)/5_eco_start_fast.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds

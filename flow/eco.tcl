@@ -1,19 +1,23 @@
-# Run as: make eco (ORFS's run target with FLOW_VARIANT=eco). Reads 5_eco_start.odb, .sdc
-# and .spef, copies of the routed layout of the base variant, and writes 6_1_fill.odb and
-# .sdc for the final report and the GDS of the eco variant.
+# Run as: make eco (ORFS's run target with FLOW_VARIANT=eco). Reads 5_eco_start.odb and
+# .sdc, copies of the routed layout of the base variant, and its extraction scaled for
+# each corner (5_eco_start_slow.spef, _fast.spef), and writes 6_1_fill.odb and .sdc for
+# the final report and the GDS of the eco variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# New and changed nets are estimated with the layer figures fitted to the extraction.
+source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/lookup.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed layout's own extraction, at both corners. The resizer estimates the nets
-# that it changes from their global routes (RSZ-0074 on route 3 without them).
+# The routed layout's own extraction, with the capacitance at 1.12 times typical at the
+# slow corner and 0.88 times at the fast one, as the sign-off extracts them: route 4c's
+# ECO repaired setup to -0.68 ns on the typical extraction, and the sign-off found -1.35.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start_$corner.spef
 }
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -digits 3 > $reports/eco_setup_before_$corner.rpt
@@ -28,6 +32,84 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# CLOCK PINS AND PORTS
+# Buffers that the tree and the port buffering left out. Each goes beside the pins that it
+# takes over and is legalised with the repair's cells; its nets are routed again below.
+proc eco_buffer {net loads bterm master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new [odb::dbNet_create $block ${name}_net]
+  $new setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  if {$bterm ne ""} {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $new
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The tree left registers and SRAM clock pins on trunk nets hundreds of microns long:
+# route 4c had 8 clock pins over the sign-off's 150 ps at typical (ana_tlast 325 ps,
+# u_phase_bank_1's A_CLK 278 ps, 790 um from its buffer). Each clock pin whose slew at the
+# slow corner is over 0.16 ns (route 4c's typical-to-slow ratio is 1.2 to 1.3) gets a
+# buffer of its own beside it. Leaf buffers' inputs are not clock pins and keep theirs.
+set clock_buffers 0
+foreach root [clock_roots] {
+  foreach net [tree_nets $root] {
+    foreach sink [leaf_sinks $net] {
+      set slew [get_property [pin_of $sink] slew_max]
+      if {$slew <= 0.16} continue
+      lassign [$sink getAvgXY] found x y
+      if {!$found} {
+        set box [[$sink getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set name eco_clock_pin_$clock_buffers
+      eco_buffer $net [list $sink] "" sg13g2_buf_4 $name $x $y
+      utl::info FLW 983 "[[$sink getInst] getName]/[[$sink getMTerm] getName]: [format %.3f $slew] ns on [$net getName], buffered by $name"
+      incr clock_buffers
+    }
+  }
+}
+utl::info FLW 984 "$clock_buffers clock pins buffered"
+
+# Ports that meet logic with no buffer between (the scan ports, stitched after the
+# placement's port buffering) get one beside the port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [sinks_of $net]
+    set bare 0
+    foreach iterm $loads {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set driven $loads
+    set moved ""
+  } else {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set driven [sinks_of $net]
+    set moved $bterm
+  }
+  set box [$bterm getBBox]
+  set name eco_port_$port_buffers
+  eco_buffer $net $driven $moved sg13g2_buf_4 $name [$box xMin] [$box yMin]
+  utl::info FLW 985 "port [$bterm getName] buffered by $name"
+  incr port_buffers
+}
+utl::info FLW 986 "$port_buffers ports buffered"
 
 # REPAIR
 # Resizing and new buffers only: pin swaps, cloning and buffer removal would rewire cells
@@ -77,12 +159,31 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 980 "$changed cells new, resized or moved, [dict size $touched] nets to route again"
-# Only the nets without wires get guides. The router's incremental mode spent over an hour
-# in rip-up passes on route 3's 1,572 touched nets, against the wires of all the others;
-# here a few passes serve, and detailed routing settles what overflow is left.
-global_route -congestion_iterations 5 -allow_congestion -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Guides for every net from a global route of the whole block (flow/eco_guides.tcl, in a
+# session of its own on a copy without wires), so that the changed nets' guides see the
+# other nets' demand; then the detailed router routes the nets without wires.
+set guides_odb $::env(RESULTS_DIR)/5_eco_guides.odb
+set guides $::env(RESULTS_DIR)/5_eco.guide
+orfs_write_db $guides_odb
+set ::env(ECO_GUIDES_ODB) $guides_odb
+set ::env(ECO_GUIDES) $guides
+file delete -force $guides
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(FLOW_DIR)/eco_guides.tcl >@ stdout 2>@ stderr
+if {![file exists $guides]} {
+  utl::error FLW 987 "the global route of the whole block wrote no guides"
+}
+read_guides $guides
+set drt_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$drt_args
+# Antenna repair as in the detailed route stage: diodes, then the router again.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$drt_args
+  incr rounds
+}
 check_antennas -report_file $reports/eco_antennas.log
 
 # FILL

@@ -5,16 +5,8 @@
 # route 4c's long Metal5 nets round P2 came out at half their extracted capacitance.
 source $::env(FLOW_DIR)/set_rc.tcl
 
-# Metal5 at 0.15 left one overflow at the east end of the T2 to T3 channel, at 23% usage
-# over the block, and at 0.05 one again on the resized L, at 16%. The adjustments from
-# the floorplan are kept in the database, so the change is made here.
-set_global_routing_layer_adjustment Metal5 0.0
-
-# The mouth of the channel between T2 and T3 carries both banks' ports east in 80 um,
-# beside the SRAM grid's Metal5 straps. With Metal3 at 0.5 it overflowed by 167 there
-# (Metal5 108, Metal4 31, Metal3 23) and at 0.4 by 99, so the router keeps more of
-# Metal3 than the placer's estimate does.
-set_global_routing_layer_adjustment Metal3 0.3
+# Layer adjustments of the global route (also read by the ECO's global route).
+source $::env(FLOW_DIR)/grt_layers.tcl
 
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's own check cannot see a long
