@@ -60,11 +60,12 @@ proc eco_buffer {net loads bterm master name x y} {
 # route 4c had 8 clock pins over the sign-off's 150 ps at typical (ana_tlast 325 ps,
 # u_phase_bank_1's A_CLK 278 ps, 790 um from its buffer). Each clock pin whose slew at the
 # slow corner is over 0.16 ns (route 4c's typical-to-slow ratio is 1.2 to 1.3) gets a
-# buffer of its own beside it. Leaf buffers' inputs are not clock pins and keep theirs.
+# buffer of its own beside it. Leaf buffers' inputs and antenna diodes keep theirs.
 set clock_buffers 0
 foreach root [clock_roots] {
   foreach net [tree_nets $root] {
     foreach sink [leaf_sinks $net] {
+      if {[string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]]} continue
       set slew [get_property [pin_of $sink] slew_max]
       if {$slew <= 0.16} continue
       lassign [$sink getAvgXY] found x y
@@ -82,31 +83,51 @@ foreach root [clock_roots] {
 }
 utl::info FLW 984 "$clock_buffers clock pins buffered"
 
-# Ports that meet logic with no buffer between (the scan ports, stitched after the
-# placement's port buffering) get one beside the port.
+# Ports that meet logic with no buffer between (the scan ports, which the chains join
+# after the placement's port buffering) get one 20 um inside the port, towards the cell
+# that they meet. Hold buffers count as buffers, antenna diodes are left aside, and an
+# output held by a tie cell does not switch.
+proc is_buffer_pin {iterm} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
+}
+proc is_diode_pin {iterm} {
+  return [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+}
 set port_buffers 0
+set inside [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set bare {}
   if {[$bterm getIoType] eq "INPUT"} {
-    set loads [sinks_of $net]
-    set bare 0
-    foreach iterm $loads {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    foreach iterm [sinks_of $net] {
+      if {![is_diode_pin $iterm] && ![is_buffer_pin $iterm]} { lappend bare $iterm }
     }
-    if {!$bare} continue
-    set driven $loads
+    set driven [sinks_of $net]
     set moved ""
   } else {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set driven [sinks_of $net]
+    if {$driver ne "NULL" && ![is_buffer_pin $driver]
+        && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend bare $driver
+    }
+    set driven {}
     set moved $bterm
   }
+  if {![llength $bare]} continue
   set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cell [[lindex $bare 0] getInst]
+  lassign [[lindex $bare 0] getAvgXY] found cx cy
+  if {!$found} { lassign [$cell getLocation] cx cy }
+  set distance [expr {hypot($cx - $px, $cy - $py)}]
+  set step [expr {$distance > $inside ? $inside / $distance : 1.0}]
+  set x [expr {round($px + ($cx - $px) * $step)}]
+  set y [expr {round($py + ($cy - $py) * $step)}]
   set name eco_port_$port_buffers
-  eco_buffer $net $driven $moved sg13g2_buf_4 $name [$box xMin] [$box yMin]
-  utl::info FLW 985 "port [$bterm getName] buffered by $name"
+  eco_buffer $net $driven $moved sg13g2_buf_4 $name $x $y
+  utl::info FLW 985 "port [$bterm getName] ([[$cell getMaster] getName] [$cell getName]) buffered by $name"
   incr port_buffers
 }
 utl::info FLW 986 "$port_buffers ports buffered"
