@@ -1,10 +1,5 @@
-# Run as: make eco (ORFS's run target with FLOW_VARIANT=eco). Reads 5_eco_start.odb and
-# .sdc, copies of the routed layout of the base variant, and its extraction scaled for
-# each corner (5_eco_start_slow.spef, _fast.spef), and writes 6_1_fill.odb and .sdc for
-# the final report and the GDS of the eco variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
-# New and changed nets are estimated with the layer figures fitted to the extraction.
 source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/lookup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
@@ -13,9 +8,8 @@ set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed layout's own extraction, with the capacitance at 1.12 times typical at the
-# slow corner and 0.88 times at the fast one, as the sign-off extracts them: route 4c's
-# ECO repaired setup to -0.68 ns on the typical extraction, and the sign-off found -1.35.
+# Capacitance is scaled per corner as the sign-off scales it. On the typical extraction
+# route 4c's ECO reached -0.68 ns, where the sign-off found -1.35 ns.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start_$corner.spef
 }
@@ -27,15 +21,13 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Placement and masters before the repair, so that only changed cells lose their wires.
+# CELLS BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# CLOCK PINS AND PORTS
-# Buffers that the tree and the port buffering left out. Each goes beside the pins that it
-# takes over and is legalised with the repair's cells; its nets are routed again below.
+# MISSING BUFFERS
 proc eco_buffer {net loads bterm master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -56,11 +48,9 @@ proc eco_buffer {net loads bterm master name x y} {
   return $inst
 }
 
-# The tree left registers and SRAM clock pins on trunk nets hundreds of microns long:
-# route 4c had 8 clock pins over the sign-off's 150 ps at typical (ana_tlast 325 ps,
-# u_phase_bank_1's A_CLK 278 ps, 790 um from its buffer). Each clock pin whose slew at the
-# slow corner is over 0.16 ns (route 4c's typical-to-slow ratio is 1.2 to 1.3) gets a
-# buffer of its own beside it. Leaf buffers' inputs and antenna diodes keep theirs.
+# The tree left a few registers and one SRAM clock pin on trunk nets several hundred
+# microns long (route 4c: ana_tlast at 325 ps against 150 ps at typical). Each such pin
+# over 0.16 ns at slow gets its own buffer, since slow runs 1.2 to 1.3 times typical.
 set clock_buffers 0
 foreach root [clock_roots] {
   foreach net [tree_nets $root] {
@@ -83,10 +73,8 @@ foreach root [clock_roots] {
 }
 utl::info FLW 984 "$clock_buffers clock pins buffered"
 
-# Ports that meet logic with no buffer between (the scan ports, which the chains join
-# after the placement's port buffering) get one 20 um inside the port, towards the cell
-# that they meet. Hold buffers count as buffers, antenna diodes are left aside, and an
-# output held by a tie cell does not switch.
+# The scan chains join their ports after the placement's port buffering, so those ports
+# get a buffer 20 um inside, towards the cell they meet. Tie-held outputs do not switch.
 proc is_buffer_pin {iterm} {
   return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
@@ -133,13 +121,10 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 986 "$port_buffers ports buffered"
 
 # REPAIR
-# Resizing and new buffers only: pin swaps, cloning and buffer removal would rewire cells
-# whose placement does not change, and those nets would keep wires to the old pins.
-# The global router skips every net that has wires, so on the routed database it routes
-# nothing here; once it has run, the resizer estimates the nets that it changes without
-# global routes (EST-0027) instead of stopping on them. The guides of route 3's global
-# route, read back instead, missed the antenna diodes that detailed routing added
-# (RSZ-0074, 'found route to 3 pins, expected 4').
+# Pin swaps, cloning and buffer removal would rewire cells that keep their place, and
+# their wires with them, so only resizing and new buffers are allowed. The global route
+# here finds only the new nets. Once it has run, the resizer estimates the nets that it
+# changes (EST-0027) instead of stopping on stale guides (RSZ-0074 on route 3).
 remove_fillers
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -147,7 +132,7 @@ repair_design -verbose
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
-# Old cells keep their sites while the new and resized ones are legalised.
+# LEGALISE NEW CELLS
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -180,9 +165,10 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 980 "$changed cells new, resized or moved, [dict size $touched] nets to route again"
-# Guides for every net from a global route of the whole block (flow/eco_guides.tcl, in a
-# session of its own on a copy without wires), so that the changed nets' guides see the
-# other nets' demand; then the detailed router routes the nets without wires.
+
+# GUIDES
+# The whole block is routed globally in a copy without wires (flow/eco_guides.tcl), so
+# that the changed nets' guides see every other net's demand.
 set guides_odb $::env(RESULTS_DIR)/5_eco_guides.odb
 set guides $::env(RESULTS_DIR)/5_eco.guide
 orfs_write_db $guides_odb
@@ -195,10 +181,13 @@ if {![file exists $guides]} {
   utl::error FLW 987 "the global route of the whole block wrote no guides"
 }
 read_guides $guides
+
+# DETAILED ROUTE
 set drt_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$drt_args
-# Antenna repair as in the detailed route stage: diodes, then the router again.
+
+# ANTENNAS
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
@@ -213,8 +202,8 @@ global_connect
 check_placement -verbose
 
 # SUPPLY GRID
-# Layouts whose grid was built before flow/m5_notch.tcl joined the floorplan (routes 3
-# and 4) get their Metal5 notches filled here; on a later grid it finds none.
+# Grids built before flow/m5_notch.tcl joined the floorplan (routes 3 and 4) still have
+# their Metal5 notches. On a later grid it finds none.
 source $::env(FLOW_DIR)/m5_notch.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,11 +1,10 @@
 # WIRE RC
-# The repair after global routing estimates each net from its global route with the
-# layer figures fitted to this layout's extraction (flow/set_rc.tcl, from route 4c): the
-# kit flow's figures take Metal5 at 0.086 fF/um where the extraction gives 0.193, and
-# route 4c's long Metal5 nets round P2 came out at half their extracted capacitance.
+# The kit flow's figures take Metal5 at 0.086 fF/um where route 4c's extraction gives
+# 0.193, and its long Metal5 nets round P2 were repaired at half their capacitance, so
+# the repair after global routing uses the figures fitted to the extraction.
 source $::env(FLOW_DIR)/set_rc.tcl
 
-# Layer adjustments of the global route (also read by the ECO's global route).
+# LAYERS
 source $::env(FLOW_DIR)/grt_layers.tcl
 
 # SRAM ANTENNAS

@@ -1,25 +1,14 @@
 #!/usr/bin/env python3
-"""Fits per-layer wire capacitance and resistance of this layout's extraction.
-
-Usage: rc_fit.py LENGTHS.csv LAYOUT.spef RUN_NAME > flow/set_rc.tcl
-
-LENGTHS.csv comes from flow/rc_lengths.tcl on a routed layout (detailed-route length per
-routing layer, via count per cut layer); LAYOUT.spef is the same layout's extraction at
-typical. A least-squares fit over every routed signal net gives the capacitance and
-resistance per micron of each routing layer and the resistance of each via, which the
-estimates before detailed routing then use (set_layer_rc). The slow and fast corners
-take the typical capacitance times 1.12 and 0.88, as the sign-off's extraction does.
-The fit fails, rather than writing a file, when a layer's figure comes out negative or
-the fit explains too little of the extraction.
-"""
+"""Usage: rc_fit.py LENGTHS.csv LAYOUT.spef RUN_NAME > flow/set_rc.tcl"""
 import csv
 import re
 import sys
 
 import numpy as np
 
+# The sign-off extracts the slow and fast corners at these multiples of typical.
 CORNER_CAP = {"slow": 1.12, "fast": 0.88}
-MIN_LENGTH_UM = 20000.0   # a layer with less routed length keeps the kit flow's figure
+MIN_LENGTH_UM = 20000.0  # less routed length keeps the kit flow's figure
 MIN_R2 = 0.9
 
 

@@ -1,6 +1,3 @@
-# Run as: openroad -exit flow/rc_lengths.tcl, with RC_ODB (a routed layout) and RC_CSV set.
-# Writes each routed signal and clock net's detailed-route length on every routing layer
-# (um) and its via count on every cut layer, for flow/rc_fit.py.
 read_db $::env(RC_ODB)
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
