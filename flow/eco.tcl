@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# MISSING BUFFERS
+# PORT BUFFERS
 proc eco_buffer {net loads bterm master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -47,31 +47,6 @@ proc eco_buffer {net loads bterm master name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
-
-# The tree left a few registers and one SRAM clock pin on trunk nets several hundred
-# microns long (route 4c: ana_tlast at 325 ps against 150 ps at typical). Each such pin
-# over 0.16 ns at slow gets its own buffer, since slow runs 1.2 to 1.3 times typical.
-set clock_buffers 0
-foreach root [clock_roots] {
-  foreach net [tree_nets $root] {
-    foreach sink [leaf_sinks $net] {
-      if {[string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]]} continue
-      set slew [get_property [pin_of $sink] slew_max]
-      if {$slew <= 0.16} continue
-      lassign [$sink getAvgXY] found x y
-      if {!$found} {
-        set box [[$sink getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-      }
-      set name eco_clock_pin_$clock_buffers
-      eco_buffer $net [list $sink] "" sg13g2_buf_4 $name $x $y
-      utl::info FLW 983 "[[$sink getInst] getName]/[[$sink getMTerm] getName]: [format %.3f $slew] ns on [$net getName], buffered by $name"
-      incr clock_buffers
-    }
-  }
-}
-utl::info FLW 984 "$clock_buffers clock pins buffered"
 
 # The scan chains join their ports after the placement's port buffering, so those ports
 # get a buffer 20 um inside, towards the cell they meet. Tie-held outputs do not switch.
@@ -123,8 +98,10 @@ utl::info FLW 986 "$port_buffers ports buffered"
 # REPAIR
 # Pin swaps, cloning and buffer removal would rewire cells that keep their place, and
 # their wires with them, so only resizing and new buffers are allowed. The global route
-# here finds only the new nets. Once it has run, the resizer estimates the nets that it
-# changes (EST-0027) instead of stopping on stale guides (RSZ-0074 on route 3).
+# here finds only the new nets. Once it has run, the resizer times the nets that it
+# changes by wire load (EST-0027) instead of stopping on stale guides (RSZ-0074 on route
+# 3), so its figures for long new nets are optimistic and the sign-off's extraction
+# decides. Setup repair only resizes here: rebuffering finds no buffered net (RSZ-0075).
 remove_fillers
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
