@@ -292,3 +292,176 @@ The repair gained on timing and the electrical limits; the reset tree lost
 recovery slack and the rerouted nets broke antenna rules and left shorts. The
 ECO needs antenna repair and a router that does not cross the SRAM straps on
 Metal5 before its layout can stand.
+
+Layer RC fitted to the extraction
+---------------------------------
+``make rc-fit RC_RUN="route 4c"`` reads route 4c's routed base layout. It takes
+each routed signal net's detailed length on every layer and its via count
+(``flow/rc_lengths.tcl``) together with the net's capacitance and resistance in
+the flow's extraction, and fits both by least squares over 93,971 nets
+(``flow/rc_fit.py``, which writes ``flow/set_rc.tcl``). The flow's extraction
+of this layout equals the sign-off's typical extraction net for net (19,404
+nets over 10 fF, ratio 1.000 in capacitance and resistance). The sign-off
+extracts the slow corner at 1.12 times the typical capacitance and the fast
+corner at 0.88 times, so the fitted file sets both corners that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed length
+     - Fitted capacitance
+     - Kit flow's figure
+     - Fitted resistance
+     - Kit flow's figure
+   * - Metal2
+     - 1,151 mm
+     - 0.145 fF/um
+     - 0.169
+     - 0.44 ohm/um
+     - 2.54
+   * - Metal3
+     - 2,195 mm
+     - 0.177 fF/um
+     - 0.183
+     - 0.44 ohm/um
+     - 1.54
+   * - Metal4
+     - 1,320 mm
+     - 0.169 fF/um
+     - 0.166
+     - 0.44 ohm/um
+     - 0.63
+   * - Metal5
+     - 1,195 mm
+     - 0.193 fF/um
+     - 0.086
+     - 0.44 ohm/um
+     - 0.68
+   * - Via1 to Via4
+     - 617,705 vias
+     - 
+     - 
+     - 20.0 to 20.2 ohm
+     - 2.0
+
+The capacitance fit explains R2 = 0.977 of the extraction, the resistance fit
+1.000. Metal5 carries the long channel nets, and the kit flow's figure takes it
+at 45% of its extracted capacitance. ``rc_fit.py`` refuses a fit with a
+negative figure or an R2 under 0.9. It was seen to fail on route 4c's lengths
+with the net names shuffled (capacitance R2 -0.083, exit status 1).
+
+Route 4d: repair on the global routes with the fitted RC
+--------------------------------------------------------
+Route 4d starts from route 4c's tree (the same synthesis, floorplan, placement
+and clock trees) and reruns the flow from global routing, with
+``flow/grt_pre.tcl`` reading ``flow/set_rc.tcl``. Eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Route 4d
+     - Route 4c
+   * - global route
+     - no overflow
+     - no overflow
+   * - repair_design on the global routes
+     - 526 slew, 308 capacitance misses; 903 buffers in 721 nets, 211 resized
+     - 255 and 107; 419 buffers, 26 resized
+   * - setup before and after repair (estimate, slow)
+     - -2.219 ns (963 endpoints) to -0.410 ns (35)
+     - -1.608 ns (377) to -0.128 ns (6)
+   * - hold repair
+     - 34 buffers
+     - 66 buffers
+   * - detailed route
+     - 0 violations after 8 passes (28,063 after the first); 38 antenna nets,
+       52 diodes, routed again to 0; 1 antenna net, 1 diode, routed again to 0;
+       no antenna net left
+     - 0 after two antenna rounds
+   * - setup after extraction, slow (the ECO stage's first report)
+     - -0.39 ns, TNS -0.47 ns
+     - -3.82 ns, TNS -84.6 ns
+
+The estimate now sees the setup misses that the extraction later finds: route
+4d's repair started from more endpoints and ended 0.28 ns worse on the
+estimate, but the extracted layout is 3.4 ns better than route 4c's (global
+route stage 33 minutes, detailed routing 63 minutes, started 18:42, GDS 20:27).
+
+ECO stage, second version
+-------------------------
+The first version left shorts and antenna nets because its global route saw
+only the 662 changed nets, at 2% usage of an otherwise empty block, and sent
+guides over P2, where only Metal5 is free, into the SRAM grid's straps. The
+sign-off then found 0.67 ns more setup loss than the stage had seen, in part
+because the stage read the typical extraction at the slow corner. The stage now:
+
+- reads the extraction with its capacitance scaled to 1.12 (slow) and 0.88
+  (fast), as the sign-off does, and estimates changed nets with the fitted RC;
+- buffers the ports that meet logic without a buffer (the scan ports, which
+  the chains join after the placement's port buffering);
+- routes the whole block globally in a copy without wires
+  (``flow/eco_guides.tcl``, 52 s, no overflow) and reads those guides, so the
+  changed nets' guides see every other net's demand;
+- repairs antennas after its detailed route, two rounds at most, as the
+  detailed route stage does.
+
+A first try also gave each clock pin over 0.16 ns of slew at slow its own
+buffer (11 pins on route 4c, ana_tlast's register and P1's ``A_CLK`` among
+them). Run on route 4c (``make eco``, six threads, 18:59 to 20:11):
+
+::
+
+   before:          setup -3.82 ns, TNS -84.62 ns, hold -0.09 ns (scaled extraction)
+   repair_design:   228 slew, 186 capacitance misses; 132 buffers in 412 nets, 127 resized
+   repair_timing:   86 endpoints; -1.472 ns left, resizing only (rebuffering gives RSZ-0075)
+   hold:            23 endpoints, 24 buffers
+   reroute:         369 cells new, resized or moved; 1,001 nets
+   detailed route:  14,683 after the first pass, 0 after the seventh
+   antennas:        43 nets, 74 diodes, routed to 0; 4 nets, 4 diodes, routed to 0; none left
+
+``signoff run --only placement,routing,antenna,parasitics,corners,slack,clocks,electrical``
+(six threads) on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second version with clock-pin buffers
+     - First version
+   * - routing
+     - pass
+     - 122 shorts with the SRAM straps, 9 on Via4
+   * - antenna
+     - pass
+     - 57 nets
+   * - setup, func, slow
+     - -1.679 ns, 34 endpoints
+     - -1.349 ns, 34 endpoints
+   * - recovery, func, slow
+     - -0.453 ns, 45 endpoints
+     - -0.421 ns, 37 endpoints
+   * - hold
+     - -0.179 ns (slow, P1's ``A_DIN[40]``), -0.129 ns (fast,
+       ``ana_tlast``'s scan input), in every mode
+     - -0.018 ns (fast)
+   * - electrical, slow
+     - 219 slew and 152 capacitance misses
+     - 267 and 153
+   * - clocks
+     - clock-pin slew passes; ``m_warp_tvalid``'s register 0.539 ns from the
+       port registers' mean (at most 0.5)
+     - 7 clock pins over 150 ps
+
+The routing and antenna rules now hold. The clock-pin buffers cured the slew
+but moved two clocks later than the stage believed: it times a changed clock
+net on its old extraction, which still ends at the pin that the buffer took
+over, so the buffer's input looked 0.09 ns early (ana_tlast's clock arrived at
+1.49 ns in place of 1.58 ns at fast), and the hold repair passed paths that the
+sign-off then failed. Estimating the changed net instead
+(``est::estimate_parasitic_net``) crashed OpenROAD in
+``computeAverageCutResistance``. The clock-pin buffers were taken out again,
+and the 7 slow clock pins stay open. The recovery loss comes from a ``buf_1``
+repeater that the design-rule repair put on the reset tree; the setup repair
+does not win it back because it times new nets by wire load (EST-0027).
