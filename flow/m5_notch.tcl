@@ -21,7 +21,9 @@ foreach net_name {VDD VSS} {
   if {$net eq "NULL"} {
     utl::error FLW 930 "supply net $net_name is missing"
   }
-  # Metal5 rectangles of the net: plain straps, and the Metal5 boxes of its vias.
+  # Metal5 rectangles of the net. The grid draws a plain Metal5 rectangle, 0.41 um
+  # wider on each side, under the via stack at each rail, so plain rectangles count as
+  # pads too: filling only the vias' boxes left two notches in place of each one.
   set straps {}
   set pads {}
   set wire ""
@@ -39,6 +41,7 @@ foreach net_name {VDD VSS} {
         }
       } elseif {[$sbox getTechLayer] eq $metal5} {
         lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        lappend pads [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
   }
