@@ -465,3 +465,72 @@ sign-off then failed. Estimating the changed net instead
 and the 7 slow clock pins stay open. The recovery loss comes from a ``buf_1``
 repeater that the design-rule repair put on the reset tree; the setup repair
 does not win it back because it times new nets by wire load (EST-0027).
+
+Route 4d's ECO
+--------------
+The stage without clock-pin buffers ran on route 4d's layout (``make eco``,
+eight threads, 20:30 to 21:24):
+
+::
+
+   before:          setup -0.39 ns, TNS -0.47 ns, hold -0.09 ns (scaled extraction)
+   port buffers:    7 (scan_in[3], [4], [6], [7], scan_out[0], [1], [4])
+   repair_design:   25 slew, 34 capacitance misses; 29 buffers in 75 nets, 6 resized
+   repair_timing:   1 endpoint left after it, +0.052 ns by one resize
+   hold:            44 endpoints, 43 buffers, +0.030 ns
+   reroute:         86 cells new, resized or moved; 181 nets
+   detailed route:  1,518 after the first pass, 0 after the seventh
+   antennas:        6 nets, 20 diodes, routed to 0; 1 net, 2 diodes, routed to 0; none left
+
+Its fill step closed only the middle of each Metal5 notch. Route 4c's ECO
+layout, filled the same way, went through the sign-off's DRC with 4,826 M5.b
+markers, two for each of the 2,413 notches: the grid draws a plain Metal5
+rectangle under each rail's via stack that is 0.41 um wider on each side than
+the via's own Metal5 box, and ``flow/m5_notch.tcl`` filled only against the
+via's box. The script now counts plain rectangles as pads too. Route 4d's ECO
+database was passed through the corrected script once more (4,826 patches
+added, each spanning the rail pad's full width) and its final report and GDS
+were made again (``do-6_report do-gds`` of the eco variant, 21:46 to 21:57).
+A rebuild with ``make eco`` runs the corrected script in the stage itself and
+gives the same Metal5 union. A KLayout space check of merged Metal5 below
+0.21 um over the band y = 1,100 to 1,300 um found 690 edge pairs before and 0
+after; it is a quick look and not the kit's deck, which runs in the sign-off.
+
+``signoff run --only placement,routing,antenna,parasitics,corners,slack,clocks,electrical``
+on route 4d's ECO layout, before the second notch fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 4d, ECO layout
+     - Route 4c, base layout
+   * - routing, antenna, placement, parasitics, corners
+     - pass
+     - pass
+   * - setup, func, slow
+     - -0.218 ns, 2 endpoints (``u_transform`` butterfly ``second_result[25]``
+       into ``exponent[4]``)
+     - -3.818 ns, 73 endpoints
+   * - recovery, removal
+     - pass
+     - pass
+   * - hold
+     - -0.073 ns at fast in every mode, 3 endpoints
+       (``u_transform.tile_b_wdata[177]`` into ``u_tile_bank_5.b_wdata_q[17]``);
+       slow and typical pass
+     - -0.095 ns at slow, 4 endpoints
+   * - electrical, slow
+     - 21 slew and 31 capacitance misses (worst 392 fF at the T2 and T3 read
+       registers' outputs)
+     - 743 and 288
+   * - clocks
+     - 8 clock pins over 150 ps at typical, worst 361.4 ps at
+       ``scan_lockup_0``'s ``GATE_N``
+     - 7, worst 324.5 ps
+   * - port buffers
+     - pass
+     - 9 ports without a buffer
+
+The stage's own figures passed setup and hold before routing; the misses that
+the extraction shows are on nets that it changed and timed by wire load.

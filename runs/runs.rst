@@ -179,12 +179,21 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - not routed
      - 58.0% placed
    * - Route 4c, read registers in bands
-     - GDS; ECO stage in detailed routing
+     - GDS, ECO layout
      - -0.464 placed, -0.25 after the tree, -3.82 extracted (sign-off)
      - -8.6, -7.24, -84.6
      - -0.095 extracted (slow)
      - 0 after 12 passes
      - 0 router violations after two antenna rounds
      - 58.0% placed, 61.5% final
+   * - Route 4c, ECO stage, second version with clock-pin buffers
+       (``runs/route_4.rst``)
+     - GDS
+     - -1.679 extracted (sign-off), recovery -0.453
+     - -25.0
+     - -0.179 (slow), -0.129 (fast)
+     - 
+     - 0 router violations, no antenna net
+     - 
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
