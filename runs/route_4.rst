@@ -532,5 +532,6 @@ on route 4d's ECO layout, before the second notch fill:
      - pass
      - 9 ports without a buffer
 
-The stage's own figures passed setup and hold before routing; the misses that
-the extraction shows are on nets that it changed and timed by wire load.
+The stage's own figures passed setup and hold before routing, so the misses
+that the extraction shows were not seen by it. Whether they sit on nets that it
+changed and timed by wire load has not been checked.
