@@ -119,7 +119,7 @@ signoff-checks:
 # CHECKS
 check-floorplan: place
 	openroad -python -no_splash -exit flow/check_floorplan.py \
-	  $(RESULTS)/3_place.odb flow/config.mk
+	  $(RESULTS)/3_place.odb flow/config.mk $(BASE_RESULTS)/1_synth.odb
 
 # The project's own netlist and layout checks on the final layout: a shift through every
 # scan chain, a four-state simulation after reset of both netlists, and TopMetal2.
@@ -138,7 +138,7 @@ own-checks:
 
 check-floorplan-final:
 	openroad -python -no_splash -exit flow/check_floorplan.py \
-	  $(RESULTS)/6_final.odb flow/config.mk
+	  $(RESULTS)/6_final.odb flow/config.mk $(BASE_RESULTS)/1_synth.odb
 
 # Tree figures of a stage's database at every mode and corner, one session each. The
 # routed layout is read with its extracted parasitics.

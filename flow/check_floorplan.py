@@ -126,7 +126,7 @@ def main():
     # core. ABC's buffers are left out, because the floorplan step removes them.
     core_area = polygon_area(core) / unit**2
     synthesised = odb.dbDatabase.create()
-    odb.read_db(synthesised, str(placed.parent / "1_synth.odb"))
+    odb.read_db(synthesised, sys.argv[3])
     start_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                      for inst in synthesised.getChip().getBlock().getInsts()
                      if not inst.getMaster().getName().startswith("sg13g2_buf_")) / unit**2
