@@ -195,5 +195,21 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations, no antenna net
      - 
+   * - Route 4d, route 4c's tree, repair on the global routes with the fitted RC
+     - GDS
+     - -0.410 on the global routes, -0.39 extracted (the ECO's first report)
+     - -88.4 (start points), -0.47
+     - -0.09
+     - 0
+     - 0 router violations after two antenna rounds
+     - 
+   * - Route 4d, ECO layout (``runs/route_4.rst``)
+     - GDS
+     - -0.218 extracted (sign-off)
+     - -0.35
+     - -0.073 (fast)
+     - 
+     - 0 router violations, no antenna net
+     - 61.7% final
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
