@@ -198,7 +198,7 @@ one session. Area is macros and cells, with utilisation over the L's core.
    * - Route 4d, route 4c's tree, repair on the global routes with the fitted RC
      - GDS
      - -0.410 on the global routes, -0.39 extracted (the ECO's first report)
-     - -88.4 (start points), -0.47
+     - -4.6 on the global routes, -0.47 extracted
      - -0.09
      - 0
      - 0 router violations after two antenna rounds
