@@ -466,12 +466,13 @@ and the slow clock pins stay open.
 
 Three scratch sessions on route 4c's ECO start tried to let the setup repair
 rebuffer and to time changed nets by placement estimate beside the extraction.
-With only the read extraction the resizer has no parasitics source, and
-``repair_timing`` crashed in the global router's callback (``addDirtyNet``)
-unless ``global_route`` had run first. With ``global_route`` and then
-``estimate_parasitics -placement`` or ``est::set_parasitics_src placement``
-before it, rebuffering still failed (RSZ-0075) and the repair stopped on
-RSZ-0074 after about 30 passes. None of these went into the stage. The recovery loss comes from a ``buf_1``
+With ``estimate_parasitics -placement`` before the extraction was read and no
+``global_route``, ``repair_timing`` crashed in the global router's callback
+(``addDirtyNet``) at its first resize. With ``global_route`` first and then
+either ``estimate_parasitics -placement`` before the extraction or
+``est::set_parasitics_src placement`` after it, rebuffering still failed
+(RSZ-0075) and the repair stopped on RSZ-0074 after about 30 passes. None of
+these went into the stage. The recovery loss comes from a ``buf_1``
 repeater that the design-rule repair put on the reset tree; the setup repair
 does not win it back because it times new nets by wire load (EST-0027).
 
