@@ -42,6 +42,10 @@ exists.
      - +2.89 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
      - +4.47 ns, ``u_hazard.stall`` to ``index[10]``
      - +6.98 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Route 4d, ECO layout, routed and extracted (``make issue-loop VARIANT=eco``)
+     - +2.83 ns, ``after_points[18]`` to ``u_hazard.stall_copy[2]``
+     - +4.45 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).
