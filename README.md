@@ -20,13 +20,17 @@ routes with layer RC fitted to this block's extraction (`make rc-fit`), and
 ends with the scripted ECO stage (`make eco`). That stage repairs on the
 extracted layout, routes the changed nets again inside guides from a global
 route of the whole block, repairs their antennas and closes the supply grid's
-Metal5 notches. Route 4d's ECO layout went through the full sign-off
-(`runs/signoff.csv`): routing, antenna, LVS, gate-level simulation, power and
-IR drop pass, DRC_RESULT. It leaves setup at -0.218 ns on 2 endpoints, hold at
--0.073 ns at the fast corner on 3 endpoints, 21 slew and 31 capacitance misses,
-8 clock pins over 150 ps of slew, the size and one mutant short of its bar.
-Each of these stands in `signoff/pending` with its figure and cause, and the
-runs that led here are in `runs/route_4.rst`.
+Metal5 notches.
+
+Route 4d's ECO layout went through the full sign-off (`runs/signoff.csv`).
+Routing, antenna, LVS, gate-level simulation, power and IR drop pass, and the
+kit's DRC deck (862 rules) found no violation. The run's verdict reads FAIL
+only because it had read the open DRC row that route 3's notches left, which
+has since been removed. The layout leaves setup at -0.218 ns on 2 endpoints,
+hold at -0.073 ns at the fast corner on 3 endpoints, 21 slew and 31
+capacitance misses, 8 clock pins over 150 ps of slew, the size and one mutant
+short of its bar. Each of these stands in `signoff/pending` with its figure
+and cause, and the runs that led here are in `runs/route_4.rst`.
 
 ## Targets and results
 
@@ -49,10 +53,10 @@ runs that led here are in `runs/route_4.rst`.
 | Global route overflow | none | none (route 4d) | `runs/route_4.rst` |
 | Detailed route | no violation | 0, base and ECO layouts of route 4d | `runs/route_4.rst` |
 | Antenna | no violation | none | full sign-off of route 4d's ECO layout |
-| Static IR drop | 3% per rail | IR_RESULT, supplies ideal at the TopMetal1 pins | full sign-off of route 4d's ECO layout |
-| Power | none set | POWER_RESULT | full sign-off of route 4d's ECO layout |
+| Static IR drop | 3% per rail | 0.062% (VSS), 0.053% (VDD), supplies ideal at the TopMetal1 pins | full sign-off of route 4d's ECO layout |
+| Power | none set | 66.13 mW, workload run at typical | full sign-off of route 4d's ECO layout |
 | LVS | clean | clean, SRAMs as the kit's black boxes | full sign-off of route 4d's ECO layout |
-| DRC | clean | DRC_ROW | full sign-off of route 4d's ECO layout |
+| DRC | clean | no violation of the 862 rules; the run's verdict reads FAIL only because it had read the open row that route 3's notches left, which is now removed | full sign-off of route 4d's ECO layout |
 
 ## Closed and open
 
