@@ -545,3 +545,67 @@ on route 4d's ECO layout, before the second notch fill:
 The stage's own figures passed setup and hold before routing, so the misses
 that the extraction shows were not seen by it. Whether they sit on nets that it
 changed and timed by wire load has not been checked.
+
+Full sign-off of route 4d's ECO layout
+--------------------------------------
+``signoff run signoff/crossbeam_stab.toml -j 8 --record`` in a worktree of
+20a1791's files, on route 4d's ECO layout after the second notch fill (21:58 to
+23:20). The verdict line reads ``SIGNOFF FAIL``: the run read the pending list
+before the open DRC row was removed, and its DRC check failed only on that row
+("nothing fails under the pending row"). The deck itself ran 862 KLayout rules
+with no marker, and the GDS matched the database in wires and cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings,
+       placement, macros, grid, routing, antenna, power (66.13 mW at typical on
+       the workload run), ir (0.062% on VSS, 0.053% on VDD), lvs (295,642
+       instances, 98,606 nets, 244 ports; SRAMs as the kit's black boxes),
+       corners, parasitics, sdc, constrained, exceptions, goals
+   * - open, listed in ``signoff/pending``
+     - slack, clocks, electrical, size, mutants
+   * - fail
+     - drc, on the stale open row only
+   * - not applicable
+     - frozen, rebuilt, levels, faults, record (15 figures written)
+
+Worst path of each mode and corner (``build/signoff/crossbeam_stab/timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -0.218 ns, butterfly ``second_result[25]`` to ``u_transform.exponent[4]``
+     - +0.041 ns, T2's ``b_wdata_q[30]`` to its ``B_DIN[30]``
+   * - func, typical
+     - +3.286 ns, ``u_transform.exponent[0]`` to ``u_peak.limit[22]``
+     - +0.037 ns, the same path
+   * - func, fast
+     - +3.956 ns, ``s_ana_tvalid`` to ``capture_tvalid[0]``
+     - -0.073 ns, ``u_transform.tile_b_wdata[177]`` to T5's ``b_wdata_q[17]``
+   * - shift and capture, slow
+     - +3.427 ns, ``axil_rst_n`` to an AXI4-Lite register
+     - +0.041 ns, T2's ``b_wdata_q[30]`` to its ``B_DIN[30]``
+   * - shift and capture, typical
+     - +5.514 ns, the same path
+     - +0.037 ns, the same path
+   * - shift and capture, fast
+     - +6.654 ns, the same path
+     - -0.073 ns, ``u_transform.tile_b_wdata[177]`` to T5's ``b_wdata_q[17]``
+
+The project's own checks on the same layout, run apart from the sign-off:
+the floorplan check passed (61.7% over the L after the ECO, 8 chains of 1,298
+and 1,299 flops), ``make own-checks VARIANT=eco`` passed (scan shift through
+every chain, four-state simulation of both netlists, no TopMetal2 shape), the
+clock check passed in every mode and corner (``clk`` 1,348 sinks, mean 3.273 ns
+and spread 0.568 ns at slow; 318 leaves of at most 7 sinks; ``axil_clk`` 0.082
+ns before ``clk``'s mean at slow), and the issue loop's slack is in
+``runs/issue_loop.rst``. Route 4d's global route had no overflow, so no
+congestion map was drawn for it; route 3's stands in ``route_3_grt_pass5.png``.
