@@ -605,7 +605,7 @@ the floorplan check passed (61.7% over the L after the ECO, 8 chains of 1,298
 and 1,299 flops), ``make own-checks VARIANT=eco`` passed (scan shift through
 every chain, four-state simulation of both netlists, no TopMetal2 shape), the
 clock check passed in every mode and corner (``clk`` 1,348 sinks, mean 3.273 ns
-and spread 0.568 ns at slow; 318 leaves of at most 7 sinks; ``axil_clk`` 0.082
-ns before ``clk``'s mean at slow), and the issue loop's slack is in
+and spread 0.568 ns at slow; 318 leaves of at most 7 sinks; ``axil_clk``'s mean register arrival 0.087 ns
+after ``clk``'s at slow, 0.014 and 0.043 ns before at typical and fast), and the issue loop's slack is in
 ``runs/issue_loop.rst``. Route 4d's global route had no overflow, so no
 congestion map was drawn for it; route 3's stands in ``route_3_grt_pass5.png``.
