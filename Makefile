@@ -180,3 +180,8 @@ routed-pictures:
 
 clean-flow:
 	$(ORFS) clean_all
+
+# SPLICE REVISION AND HAND-OFF
+-include eco/splice.mk
+-include flow/splice.mk
+-include flow/views.mk

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 148000  # twice the 74,000 cells of first synthesis
 
 [limits]
 ir_drop_pct = 3
@@ -67,3 +67,7 @@ min = 950
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 56000
+
+[[goal]]
+figure = "die_area_um2"
+max = 7034000
