@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds eco rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds repair rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -39,28 +39,28 @@ final:
 gds:
 	$(ORFS) do-gds
 
-# ECO
+# REPAIR
 # The last timing misses are repaired on the routed layout of the base variant, and the
-# result is the eco variant: only new, resized and moved cells are routed again. The
+# result is the repair variant: only new, resized and moved cells are routed again. The
 # extraction's capacitance is scaled for the slow and fast corners as the sign-off scales
 # it. ORFS's run target does not pass the script's exit status on, so the output is checked.
-ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/eco
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+REPAIR_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/repair
+ORFS_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
-eco:
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/5_eco_start_slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/5_eco_start_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO_RESULTS)/5_eco_start_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(ECO_RESULTS)/5_eco_start_fast.spef
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
-	test -f $(ECO_RESULTS)/6_final.gds
+  FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES)
+repair:
+	mkdir -p $(REPAIR_RESULTS)
+	rm -f $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.odb $(REPAIR_RESULTS)/5_repair_start.odb
+	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/5_repair_start.sdc
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(REPAIR_RESULTS)/5_repair_start_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(REPAIR_RESULTS)/5_repair_start_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(REPAIR_RESULTS)/5_repair_start_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(REPAIR_RESULTS)/5_repair_start_fast.spef
+	$(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair
+	test -f $(REPAIR_RESULTS)/6_1_fill.odb
+	$(ORFS_REPAIR) do-6_report do-gds
+	test -f $(REPAIR_RESULTS)/6_final.gds
 
 # WIRE RC
 # flow/set_rc.tcl is generated: the layer figures fitted to a routed layout's detailed
@@ -81,7 +81,7 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) gds
-	$(MAKE) eco
+	$(MAKE) repair
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.
@@ -101,8 +101,8 @@ views:
 
 # SIGN-OFF
 # make signoff builds the layout from the RTL and then runs every check. signoff-checks
-# runs the checks alone on the layout in build/: the ECO variant, which is the one handed
-# off (signoff/crossbeam_stab.toml reads it by default too).
+# runs the checks alone on the layout in build/: the repair variant, which is the one
+# handed off (signoff/crossbeam_stab.toml reads it by default too).
 signoff:
 	$(MAKE) layout
 	$(MAKE) signoff-checks
@@ -111,9 +111,9 @@ SIGNOFF_THREADS ?= 8
 signoff-checks:
 	status=0; \
 	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) check-floorplan-final VARIANT=eco || status=1; \
-	$(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=eco || status=1; \
-	$(MAKE) own-checks VARIANT=eco || status=1; \
+	$(MAKE) check-floorplan-final VARIANT=repair || status=1; \
+	$(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=repair || status=1; \
+	$(MAKE) own-checks VARIANT=repair || status=1; \
 	exit $$status
 
 # CHECKS
@@ -123,8 +123,8 @@ check-floorplan: place
 
 # The project's own netlist and layout checks on the final layout: a shift through every
 # scan chain, a four-state simulation after reset of both netlists, and TopMetal2.
-# Synthesis and the scan chains belong to the base variant; VARIANT=eco checks the
-# ECO's layout against them.
+# Synthesis and the scan chains belong to the base variant; VARIANT=repair checks the
+# repaired layout against them.
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)
 BASE_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base
 BASE_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/base

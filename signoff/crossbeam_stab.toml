@@ -9,9 +9,9 @@ related_clocks = [["clk", "axil_clk"]]
 [limits]
 size_ratio = 0.75
 
-# The signed-off layout is the routed ECO (make eco) of the base variant's layout.
+# The signed-off layout is the post-route repair (make repair) of the base variant's layout.
 [vars]
-layout = "eco"
+layout = "repair"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/1_2_yosys.v"

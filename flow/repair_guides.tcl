@@ -1,4 +1,4 @@
-read_db $::env(ECO_GUIDES_ODB)
+read_db $::env(REPAIR_GUIDES_ODB)
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/grt_layers.tcl
 
@@ -19,4 +19,4 @@ utl::info FLW 982 "wires of $cleared nets cleared in the copy for the global rou
 
 # GUIDES
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
-write_guides $::env(ECO_GUIDES)
+write_guides $::env(REPAIR_GUIDES)

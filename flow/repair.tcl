@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_start.odb 5_eco_start.sdc
+load_design 5_repair_start.odb 5_repair_start.sdc
 source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/lookup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
@@ -9,13 +9,13 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Capacitance is scaled per corner as the sign-off scales it. On the typical extraction
-# route 4c's ECO reached -0.68 ns, where the sign-off found -1.35 ns.
+# route 4c's routed repair reached -0.68 ns, where the sign-off found -1.35 ns.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_repair_start_$corner.spef
 }
 foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -scenes $corner -digits 3 > $reports/eco_setup_before_$corner.rpt
-  report_checks -path_delay min -scenes $corner -digits 3 > $reports/eco_hold_before_$corner.rpt
+  report_checks -path_delay max -scenes $corner -digits 3 > $reports/repair_setup_before_$corner.rpt
+  report_checks -path_delay min -scenes $corner -digits 3 > $reports/repair_hold_before_$corner.rpt
 }
 report_wns
 report_tns
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
-proc eco_buffer {net loads bterm master name x y} {
+proc port_buffer {net loads bterm master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set new [odb::dbNet_create $block ${name}_net]
@@ -88,8 +88,8 @@ foreach bterm [$block getBTerms] {
   set step [expr {$distance > $inside ? $inside / $distance : 1.0}]
   set x [expr {round($px + ($cx - $px) * $step)}]
   set y [expr {round($py + ($cy - $py) * $step)}]
-  set name eco_port_$port_buffers
-  eco_buffer $net $driven $moved sg13g2_buf_4 $name $x $y
+  set name repair_port_$port_buffers
+  port_buffer $net $driven $moved sg13g2_buf_4 $name $x $y
   utl::info FLW 985 "port [$bterm getName] ([[$cell getMaster] getName] [$cell getName]) buffered by $name"
   incr port_buffers
 }
@@ -144,23 +144,23 @@ dict for {name net} $touched {
 utl::info FLW 980 "$changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 # GUIDES
-# The whole block is routed globally in a copy without wires (flow/eco_guides.tcl), so
+# The whole block is routed globally in a copy without wires (flow/repair_guides.tcl), so
 # that the changed nets' guides see every other net's demand.
-set guides_odb $::env(RESULTS_DIR)/5_eco_guides.odb
-set guides $::env(RESULTS_DIR)/5_eco.guide
+set guides_odb $::env(RESULTS_DIR)/5_repair_guides.odb
+set guides $::env(RESULTS_DIR)/5_repair.guide
 orfs_write_db $guides_odb
-set ::env(ECO_GUIDES_ODB) $guides_odb
-set ::env(ECO_GUIDES) $guides
+set ::env(REPAIR_GUIDES_ODB) $guides_odb
+set ::env(REPAIR_GUIDES) $guides
 file delete -force $guides
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-  $::env(FLOW_DIR)/eco_guides.tcl >@ stdout 2>@ stderr
+  $::env(FLOW_DIR)/repair_guides.tcl >@ stdout 2>@ stderr
 if {![file exists $guides]} {
   utl::error FLW 987 "the global route of the whole block wrote no guides"
 }
 read_guides $guides
 
 # DETAILED ROUTE
-set drt_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+set drt_args [list -output_drc $reports/repair_drc.rpt -output_maze $::env(RESULTS_DIR)/repair_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$drt_args
 
@@ -171,7 +171,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$drt_args
   incr rounds
 }
-check_antennas -report_file $reports/eco_antennas.log
+check_antennas -report_file $reports/repair_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
