@@ -255,7 +255,7 @@ def main():
 
     # SCAN CHAINS
     # Each chain runs from scan_in[k] to scan_out[k] through SCD pins, crosses domains only
-    # through a lockup latch, and never ends on a synchroniser's first stage.
+    # through a lockup latch, and never touches a synchroniser's first stage.
     drivers = {}
 
     def driver(net):
@@ -293,10 +293,8 @@ def main():
 
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
     plain_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_df")]
-    if plain_flops:
-        fail(f"{len(plain_flops)} flops are not scan flops")
     synchronisers = set()
-    for inst in scan_flops:
+    for inst in scan_flops + plain_flops:
         reset = inst.findITerm("RESET_B")
         if reset is not None and reset.getNet() is not None:
             origin = behind_buffers(reset.getNet())
@@ -308,6 +306,14 @@ def main():
         source = driver(data) if data is not None else None
         if source is None or source.getInst().getName() not in synchronisers:
             first_stages.add(name)
+
+    # Only a synchroniser's first stage stays a plain flop, outside every chain.
+    for inst in plain_flops:
+        if inst.getName() not in first_stages:
+            fail(f"{inst.getName()} is not a scan flop")
+    for name in first_stages:
+        if block.findInst(name).getMaster().getName().startswith("sg13g2_sdf"):
+            fail(f"synchroniser first stage {name} is a scan flop")
 
     def passes(inst):
         return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
@@ -373,13 +379,11 @@ def main():
             if net is None:
                 fail(f"chain {chain} ends open at {inst.getName()}")
                 break
-        if members and members[-1] in first_stages:
-            fail(f"chain {chain} ends on the synchroniser first stage {members[-1]}")
-        for index, name in enumerate(members[:-1]):
-            if name in first_stages and members[index + 1] not in synchronisers:
-                fail(f"synchroniser first stage {name} feeds {members[index + 1]} in chain {chain}")
+        for name in sorted(first_stages.intersection(members)):
+            fail(f"chain {chain} passes through the synchroniser first stage {name}")
         lengths.append(len(members))
-    print(f"scan chains {lengths}, {len(scan_flops)} scan flops, {len(synchronisers)} synchroniser flops")
+    print(f"scan chains {lengths}, {len(scan_flops)} scan flops, {len(synchronisers)} synchroniser flops, "
+          f"first stages outside the chains: {', '.join(sorted(first_stages))}")
     if len(lengths) != CHAINS:
         fail(f"{len(lengths)} scan chains, not {CHAINS}")
     elif max(lengths) - min(lengths) > 2:

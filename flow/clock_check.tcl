@@ -30,7 +30,7 @@ set over [report_clock_trees $file]
 puts $file ""
 set late [report_sram_clocks $file]
 puts $file ""
-report_clock_slew $file
+set worst_slew [report_clock_slew $file]
 
 # AXIL_CLK BALANCE
 # The balance is built in steps of one sg13g2_buf_4 (about 0.12 ns), so a mean register
@@ -49,6 +49,9 @@ set problems {}
 if {$over} { lappend problems "$over leaves over their fanout limit" }
 if {$late} { lappend problems "$late SRAM clock pins later than their tree's registers" }
 if {abs($lag) > 0.15} { lappend problems [format "axil_clk %.3f ns off the mean arrival of clk" $lag] }
+
+# The specification's limit on clock-pin slew is 150 ps at the typical corner.
+if {$corner eq "typ" && $worst_slew > 0.150} { lappend problems [format "clock-pin slew %.3f ns over 0.150 ns" $worst_slew] }
 if {[llength $problems]} {
   puts "CLOCK CHECK FAIL: [join $problems {, }]"
   exit 1

@@ -197,4 +197,5 @@ proc report_clock_slew {file} {
     }
   }
   puts $file [format "clock pins %d, worst slew %.3f ns at %s" $count $worst $worst_pin]
+  return $worst
 }

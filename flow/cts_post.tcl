@@ -37,6 +37,7 @@ foreach root [clock_roots] {
   }
 }
 utl::info FLW 966 "$removed dummy loads removed from splice-area leaves"
+source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # SRAM CLOCK PINS
 # Each bank gets its own buffer at its clock pins. The buffer joins the branch of the

@@ -7,6 +7,14 @@ source $::env(FLOW_DIR)/set_rc.tcl
 # LAYERS
 source $::env(FLOW_DIR)/grt_layers.tcl
 
+# DESIGN RULE MARGINS
+# Route 4d's repair on the global routes passed every net, yet its extracted layout had
+# 31 nets over 300 fF and 21 pins over their slew limit at the slow corner, the worst
+# 31% over (392 fF at u_tile_bank_3.b_rdata[1]) after detours, hold buffers and antenna
+# diodes. The repair here aims 25% inside both limits.
+set ::env(CAP_MARGIN) 25
+set ::env(SLEW_MARGIN) 25
+
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's own check cannot see a long
 # net into an SRAM input, or from an SRAM output into a gate. A diode goes beside each

@@ -97,9 +97,9 @@ proc output_of {inst} {
 }
 
 # SCAN FLOPS
-# Flops whose reset comes straight from a reset pin are the synchronisers. Their stages
-# stay together in a chain, so that a first stage feeds only its second stage and never
-# ends a chain.
+# Flops whose reset comes straight from a reset pin are the synchronisers. A first stage
+# samples the asynchronous release, so it goes back to its plain flop and joins no chain.
+# The later stages stay together in one chain.
 set flops {}
 set synchroniser {}
 foreach inst [$block getInsts] {
@@ -134,11 +134,50 @@ dict for {name inst} $synchroniser {
   }
   lappend units $unit
 }
+proc make_plain {inst master} {
+  set name [$inst getName]
+  set connections {}
+  foreach pin {CLK D RESET_B Q} {
+    lappend connections $pin [pin_net $inst $pin]
+  }
+  foreach pin {SCD SCE} {
+    if {[pin_net $inst $pin] ne "NULL"} {
+      utl::error FLW 946 "$name is already stitched"
+    }
+  }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create [ord::get_db_block] $master $name]
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$plain findITerm $pin] connect $net
+    }
+  }
+  $plain setLocation {*}$location
+  $plain setPlacementStatus PLACED
+  return $plain
+}
+
+set others {}
 foreach inst $flops {
   if {![dict exists $synchroniser [$inst getName]]} {
-    lappend units [list $inst]
+    lappend others [list $inst]
   }
 }
+set plain_master [$db findMaster sg13g2_dfrbpq_1]
+set first_stages {}
+set chained_units {}
+foreach unit $units {
+  set first [lindex $unit 0]
+  lappend first_stages [$first getName]
+  make_plain $first $plain_master
+  if {[llength $unit] > 1} {
+    lappend chained_units [lrange $unit 1 end]
+  }
+}
+global_connect
+utl::info FLW 947 "synchroniser first stages outside the chains: [join $first_stages {, }]"
+set units [concat $chained_units $others]
 
 # ORDER BY DOMAIN AND PLACE
 # Units are sorted by clock domain, then along a serpentine of 60 um bands, so that
@@ -159,7 +198,10 @@ set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -index 0 $keyed]
 
 # CUT INTO CHAINS
-set total [llength $flops]
+set total 0
+foreach unit $units {
+  incr total [llength $unit]
+}
 set chains {}
 set current {}
 set placed_count 0
