@@ -383,7 +383,7 @@ def main():
             fail(f"chain {chain} passes through the synchroniser first stage {name}")
         lengths.append(len(members))
     print(f"scan chains {lengths}, {len(scan_flops)} scan flops, {len(synchronisers)} synchroniser flops, "
-          f"first stages outside the chains: {', '.join(sorted(first_stages))}")
+          f"synchroniser first stages {', '.join(sorted(first_stages))}")
     if len(lengths) != CHAINS:
         fail(f"{len(lengths)} scan chains, not {CHAINS}")
     elif max(lengths) - min(lengths) > 2:

@@ -75,6 +75,30 @@ and on ``axil_clk`` more than 0.15 ns off ``clk``'s mean. On the tree of route 1
 The leaf fanout part failed on the first tree of route 1 (``OVER
 clknet_leaf_17_axil_clk drives 8 sinks, splice area``).
 
+The clock-pin slew limit (150 ps at typical) was added later. On route 4d's ECO
+layout with its extraction (func mode, typical corner) the check exited with 1,
+on the pin and figure that sign-off's ``clocks`` reported for the same layout:
+
+::
+
+   clock pins 10423, worst slew 0.361 ns at scan_lockup_0/GATE_N
+   CLOCK CHECK FAIL: clock-pin slew 0.361 ns over 0.150 ns
+
+Scan chains and synchronisers
+-----------------------------
+
+The floorplan check also fails a synchroniser's first stage that is a scan flop
+or lies in a chain. On route 4d's placement (``3_place.odb``), stitched before
+the first stages were kept out, it exited with 1:
+
+::
+
+   FAIL synchroniser first stage u_clk_reset_sync.stage_1$_DFF_PN0_ is a scan flop
+   FAIL synchroniser first stage u_axil_reset_sync.stage_1$_DFF_PN0_ is a scan flop
+   FAIL chain 0 passes through the synchroniser first stage u_axil_reset_sync.stage_1$_DFF_PN0_
+   FAIL chain 3 passes through the synchroniser first stage u_clk_reset_sync.stage_1$_DFF_PN0_
+   FLOORPLAN CHECK FAIL (4)
+
 Port trace comparison
 ---------------------
 
