@@ -581,6 +581,8 @@ Field rules
   frames only. A frame already accepted runs to its correction. While it is 0,
   ``STATUS.HAVE_PREVIOUS`` is held at 0.
 - ``CTRL.SPLICE_ZERO`` reads as 0 and ignores writes in the base revision.
+  In the splice revision it reads back as written and acts as the section
+  "Splice revision" below gives.
 - ``STATUS.BUSY`` is 1 from the accepted frame start until the frame's
   correction is taken on ``m_corr``.
 - ``STATUS.HAVE_PREVIOUS`` is set when a frame's cross-power pass ends while
@@ -722,3 +724,55 @@ release points.
 
 In ``test_mode`` the synchronisers are bypassed, so the reset pins act
 directly on every register. This serves scan only.
+
+Splice revision
+---------------
+
+The splice revision differs from the base revision only in ``CTRL.SPLICE_ZERO``
+and in what follows from it. Everything else in this document holds for both.
+
+``CTRL.SPLICE_ZERO`` is a read-write bit with reset value 0. It is reset by
+``axil_rst_n`` and kept through ``rst_n`` alone. The engine samples it once for
+each accepted frame, together with the splice bit ``s_ana_tuser[1]`` of the
+frame start. With E the ``clk`` edge at which the ``s_ana`` pins sample the
+accepted frame start, a write performed at ``clk`` edge E or earlier applies
+to that frame, and a write performed at edge E + 1 or later applies from the
+next accepted frame start on. A write while a frame is processed therefore
+never changes that frame.
+
+A frame whose splice bit is 1 while the sampled ``CTRL.SPLICE_ZERO`` is 1 is a
+zeroed frame. Its picture spectrum is written as zero, so its estimate comes
+from the perforation band alone, and the path smoother restarts at rest on the
+measured position, so the frame's correction is 0. The picture surface then
+holds only the rounding residue of the inverse transform. That residue counts
+in the estimate like any surface that reaches ``PEAK_THRESHOLD``, which in the
+bench cases needs a threshold of 12,288 or less against the reset value of
+4,194,304. A zeroed frame takes as many cycles as any other frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - After a zeroed frame
+   * - ``m_corr_tdata``
+     - 0
+   * - ``m_corr_tuser[0]``, ``STATUS.NO_ESTIMATE``
+     - 1 when the frame has no previous frame or its perforation surface does
+       not reach ``PEAK_THRESHOLD``
+   * - ``m_corr_tuser[1]``, ``STATUS.SPLICE``
+     - 1
+   * - ``CORR_LAST``, ``FRAC_LAST``
+     - 0, and the warp frame that latches this fraction is warped with 0
+   * - ``ESTIMATE_X``, ``ESTIMATE_Y``
+     - the shift of the perforation band alone, 0 without an estimate
+   * - ``PEAK_HEIGHT``
+     - perforation height as in the base revision, picture height of the
+       residue (a few units)
+   * - every other register and port
+     - as in the base revision
+
+The next frame is measured against the zeroed frame's picture and
+perforations, and its correction comes from the smoother started at rest.
+Until a frame is zeroed the splice revision gives exactly the base revision's
+outputs. A splice frame while the bit is 0 and a frame without the splice bit
+while the bit is 1 are not zeroed.

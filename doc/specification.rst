@@ -417,6 +417,228 @@ restructures of the capture, transform and cross-power units, each with
 identical port traces on every bench run and a bounded equivalence proof
 against the version it replaced, and the fix of review finding I1 in the warp.
 
+Splice revision
+---------------
+
+The splice revision is the one functional change made after the netlist
+freeze. Both revisions are delivered, and they differ only in what this
+section describes. A splice joins two shots, so the picture before and after
+the cut has nothing in common, while the perforations of the film run on. On a
+frame that the scanner marks as a splice, and only when software has asked for
+it, the engine takes the frame's weave from the perforations alone and
+restarts the smoother at the measured position instead of filtering across the
+cut.
+
+The change is held as patches against the frozen sources in ``eco/``
+(``rtl.patch`` for ``rtl/``, ``tests.patch`` for ``tb/`` and ``model/``,
+``unit_tests.patch`` for ``tests/unit/``). ``make splice-sources`` applies them
+to a copy under ``build/splice`` and never to the frozen files.
+
+Control bit
+~~~~~~~~~~~
+
+``CTRL.SPLICE_ZERO`` is bit 1 of ``CTRL`` (0x004). It resets to 0 with the
+other read-write registers on ``axil_rst_n`` and keeps its value through a
+reset of ``rst_n`` alone. In the splice revision it reads back as written. In
+the base revision the bit is reserved, reads as 0 and ignores writes.
+
+Latching at the frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The splice bit is ``s_ana_tuser[1]`` on the beat that carries the frame start
+(``s_ana_tuser[0]``). When a frame start is accepted, the sequencer loads
+
+   ``frame_splice_zero`` = ``CTRL.SPLICE_ZERO`` AND ``s_ana_tuser[1]``
+
+at the same edge at which it latches the splice bit for ``m_corr_tuser[1]``
+and the frame's ``have_previous``. The register holds until the next accepted
+frame start and is cleared by ``rst_n``. A frame start that is skipped or
+ignored loads nothing. We call a frame with ``frame_splice_zero`` at 1 a
+zeroed frame.
+
+Let E be the ``clk`` edge at which the ``s_ana`` pins sample the accepted
+frame start. The register is loaded at edge E + 1 with the value that
+``CTRL.SPLICE_ZERO`` holds after edge E. A write that the AXI4-Lite slave
+performs at edge E or earlier (edge P of the interface document, counted on
+``clk``) applies to that frame. A write performed at edge E + 1 or later,
+including any write while the frame is processed, applies from the next
+accepted frame start on.
+
+The cross-power unit and the smoother read only this register, so every unit
+sees the same decision for a frame. That closes review finding R8. Software
+that writes the bit between the cross-power pass and the smoother step would
+otherwise zero the picture surface of a frame whose smoother then filters
+across the cut, or reload the smoother after a pass that used the picture.
+
+Zeroed frame
+~~~~~~~~~~~~
+
+A zeroed frame runs through the same steps and cycles as any other frame.
+Two things change.
+
+- The cross-power unit writes C2 = 0 in every slot of the pass, so the packed
+  words written to the tile banks are P(k) = C1(k) and P(-k) = C1*(k). The
+  product register of the picture surface (``u_picture_product``) has a
+  synchronous clear, which the base drives with ``!have_previous`` for the
+  whole pass. A new register ``picture_clear``, loaded at the pass start with
+  ``!have_previous`` OR ``frame_splice_zero``, drives it instead, so the change
+  sits on the write data into the tile banks. The phases of both surfaces are
+  stored in the phase banks as usual, so the next frame correlates its picture
+  against the picture after the cut.
+- The smoother's step ends with e = 0 and v = 0 on both axes, which is p = m at
+  rest, the state that a reset of ``rst_n`` leaves. The measured position m
+  includes the frame's own estimate, so the filter goes on from the new
+  position. The correction p - m of the frame is 0 with a fraction of 0. In
+  ``cbs_smoother`` the operand select of the multiplier (``operand_source``) is
+  held at zero for the whole step, so every product sum of the step is zero
+  and the solve writes e = 0 and v = 0. What the estimate subtraction and the
+  trapezoidal stage write earlier in the step is overwritten by the solve.
+  The step still takes 117 cycles. The smoother section foresaw the reload as
+  a condition on the write-back path of e and v. We hold the operand select
+  instead, because it gates six bits where the write-back path has 56.
+
+After the inverse transform the picture surface holds only the rounding
+residue of the transform. The peak unit leaves it out when its height,
+corrected for the block exponent, is below ``PEAK_THRESHOLD``, and the frame's
+estimate is then the perforation surface's shift exactly. In the bench cases
+the residue peaked at 5 or 6 at an inverse block exponent of 11, which is
+10,240 to 12,288 in the units of ``PEAK_THRESHOLD`` against its reset value of
+4,194,304. A threshold of 12,288 or less can let the residue count, with a
+weight of a few units against 13,000 or more for the perforations. The
+estimate then moves by a small fraction of a pixel.
+
+The reload happens on every zeroed frame, also when the frame has no estimate
+(the first frame after a reset or after ``CTRL.ENABLE`` was cleared, or a
+perforation surface below the threshold). After a reset of ``rst_n`` the state
+is already zero, so a zeroed first frame gives the same outputs as in the base
+revision. After ``CTRL.ENABLE`` was cleared the state is kept, and a zeroed
+first frame then drops it where the base revision would step from it.
+
+.. list-table:: Ports and registers after a zeroed frame
+   :header-rows: 1
+
+   * - Port or register
+     - Value
+   * - ``m_corr_tdata``
+     - 0 (dx = 0, dy = 0)
+   * - ``m_corr_tuser[0]``, ``STATUS.NO_ESTIMATE``
+     - 1 when the frame has no previous frame or its perforation surface does
+       not count
+   * - ``m_corr_tuser[1]``, ``STATUS.SPLICE``
+     - 1
+   * - ``STATUS.BUSY``, ``STATUS.HAVE_PREVIOUS``
+     - as in the base revision
+   * - ``CORR_LAST``, ``FRAC_LAST``
+     - 0, so the warp applies a fraction of 0 to that frame's planes
+   * - ``ESTIMATE_X``, ``ESTIMATE_Y``
+     - the perforation surface's shift, 0 without an estimate
+   * - ``PEAK_HEIGHT``
+     - perforation height as in the base revision, picture half the residue
+   * - ``EXPONENT``, ``LATENCY``, ``FRAME_COUNT``, ``IRQ_STATUS``, ``irq``
+     - as in the base revision
+
+No status bit marks a zeroed frame. A receiver sees the splice bit with a
+correction of 0. The frame after a zeroed frame is corrected by the filter
+started from rest at the position after the cut.
+
+With ``frame_splice_zero`` at 0 the picture product is cleared by
+``!have_previous`` as in the base and the smoother's operand select is the
+base's, so the splice revision behaves as the base revision. That covers
+``CTRL.SPLICE_ZERO`` at 0, a splice frame with the bit at 0, and a frame
+without the splice bit while the bit is 1. The only difference at the ports is
+the read-back of ``CTRL`` bit 1.
+
+Registers and size
+~~~~~~~~~~~~~~~~~~
+
+Existing registers keep their names. The new ones are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Clock
+     - Reset
+     - Content
+   * - ``ctrl_splice_zero``
+     - ``cbs_axil``
+     - ``axil_clk``
+     - synchronous, 0
+     - ``CTRL.SPLICE_ZERO``
+   * - ``frame_splice_zero``
+     - ``cbs_sequencer``
+     - ``clk``
+     - asynchronous, 0
+     - ``CTRL.SPLICE_ZERO`` AND splice, latched at acceptance
+   * - ``picture_clear``
+     - ``cbs_cross_power``
+     - ``cross_power_clk``
+     - asynchronous, 1
+     - clear of ``u_picture_product`` for the pass
+
+The fan-in of these existing registers changes: the product registers of
+``u_picture_product`` (their clear), ``operand_source`` in ``cbs_smoother``
+(six bits) and bit 1 of the read data register ``s_axil_rdata`` in
+``cbs_axil``. ``ctrl_splice_zero`` reaches the ``clk`` domain as a level and is
+timed as synchronous, as ``CTRL.ENABLE`` is. ``frame_splice_zero`` must sit on
+an ungated ``clk`` leaf, because it is loaded while only the capture's clock
+gate may be open. ``picture_clear`` is loaded at the cross-power start, while
+that unit's gate is open. The requirements allow the whole change to add or
+move at most 300 cells. The synthesis figures are in ``runs/splice_bench.rst``.
+
+Verification
+~~~~~~~~~~~~
+
+``model/`` takes the same change. ``Engine.frame()`` forms the splice zero from
+``CTRL`` and the frame's splice bit, ``cross_power()`` takes it as
+``splice_zero`` and ``Smoother.step()`` takes it as ``reload``, which resets the
+state and skips the step. ``python3 -m model.splice_cases`` writes the splice
+cases, and every base case written by the patched model must equal the
+committed one, which ``make splice-sources`` checks.
+
+``make splice-bench`` runs the seven base runs and five splice runs of the
+patched testbench on the splice revision, as the sign-off runs the base bench.
+Each splice run checks every ``m_corr`` beat, ``STATUS``, ``CORR_LAST``,
+``FRAC_LAST``, ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT`` and
+``PEAK_HEIGHT`` against the model, ``LATENCY`` against the port timing, and
+``CTRL`` against what was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (case)
+     - Frames
+     - Covers
+   * - ``splice_set``
+     - 5
+     - the bit set from the first frame, a splice at frame 2 whose picture
+       would count, and frames without the splice bit
+   * - ``splice_clear``
+     - 5
+     - the frames of ``splice_set`` with the bit clear, which the model gives
+       as the base revision does
+   * - ``splice_mid``
+     - 8
+     - the bit set and cleared after the cross-power pass of a splice frame,
+       and written one edge after, and at, the edge that samples the frame
+       start
+   * - ``splice_reset``
+     - 6
+     - a splice as the first frame after the power-on reset and after
+       ``rst_n`` alone, which keeps the bit
+   * - ``splice_back_to_back``
+     - 6
+     - three splice frames in a row, each a new scene
+
+``make splice-unit`` runs the unit benches of the changed units on the patched
+copy. The cross-power bench adds a case of five passes with ``splice_zero``,
+which it also turns over in mid-pass, where it must change nothing. The
+smoother bench adds reloads in a pan, on the first step, without an estimate
+and after saturation. The control benches check the ``CTRL`` read-back and the
+new output, and the latch and its hold through a frame, each with a run that
+inverts the check and must fail.
+
 Unit sections
 -------------
 
