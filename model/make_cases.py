@@ -508,12 +508,18 @@ def case_boxes():
     boxes 1 x 1 and picture boxes 1 x 2, so the two surfaces are the same and
     the y mean of frame 3 falls exactly halfway between two steps of 1/64
     pixel. The seeds and offsets were found by a search over the model.
+    Frame 4 has perforation boxes of 64 x 1 (fields 0 and 65) and moves both
+    regions by (3, -2) boxes from frame 3.
     """
     case = Case("boxes", 606)
 
     # a warp frame at WARP_WIDTH 0 gives no output, and the next one is warped as usual
     case.warp_frames.append(WarpFrame(0, 3, 2, case.seed(), -1, sent_width=40))
     case.warp_frames.append(WarpFrame(40, 3, 2, case.seed(), 1))
+
+    # and the same in strips cut for 1,529 pixels, whose last strip is odd
+    case.warp_frames.append(WarpFrame(0, 3, 2, case.seed(), 3, sent_width=1529))
+    case.warp_frames.append(WarpFrame(700, 2, 1, case.seed(), 4))
 
     seed = 0x7DDF743F
     for perf_offset, pic_offset, blend in (((0, 0), (0, 0), 4), ((0, 3), (-1, 1), 3)):
@@ -528,12 +534,37 @@ def case_boxes():
             width=136, lines=130, perf_origin=origin(2, 1), perf_box=box(65, 65), pic_origin=origin(70, 1),
             pic_box=box(65, 2), perf_seed=seed, perf_offset=offset, pic_seed=seed, pic_offset=offset,
             background_seed=seed ^ 0x5555, flags=BOX_TEXTURE | MIRROR, blend=blend))
+
+    # PERF_BOX fields of 0 and 65 (boxes of 64 x 1) against frame 3, the same
+    # texture moved by (3, -2) boxes. A short line stops both regions after
+    # 16 box rows, which keeps the frame short.
+    case.frames.append(Frame(
+        width=4096 + 64, lines=17, perf_origin=origin(0, 0), perf_box=box(0, 65), pic_origin=origin(4096, 0),
+        pic_box=box(1, 1), perf_seed=seed, perf_offset=(-1, -11), pic_seed=seed, pic_offset=(-1, -11),
+        background_seed=seed ^ 0x5555, flags=BOX_TEXTURE | MIRROR, blend=2, short_line=(16, 32)))
     case.requirements = [(1, "picture y offset scaled by 64", lambda result: result["estimate"]["offsets"][1][1] != 0
                           and result["estimate"]["weights"][1] > 0),
                          (1, "y estimate of 16 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 1024),
                          (3, "y mean exactly halfway with an odd perforation weight", halfway_y_mean),
-                         (3, "y estimate of 12 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 768)]
+                         (3, "y estimate of 12 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 768),
+                         (4, "an estimate that raw box fields of 0 and 65 would change", raw_fields_differ)]
     return case
+
+
+def raw_fields_differ(result):
+    """Both surfaces count, the perforation moves on both axes, and a peak step
+    that scaled its offsets by the raw PERF_BOX fields (0 and 65) would give
+    another estimate on each axis."""
+    estimate = result["estimate"]
+    weights = estimate["weights"]
+    offsets = estimate["offsets"]
+    if 0 in weights or 0 in offsets[0]:
+        return False
+    for axis, (field, name) in enumerate(((0, "estimate_x"), (65, "estimate_y"))):
+        raw = peak.weighted_mean(weights, [offsets[0][axis] * field, estimate["shifts"][1][axis]])
+        if raw == estimate[name]:
+            return False
+    return True
 
 
 def halfway_y_mean(result):
