@@ -6,7 +6,9 @@ and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second set of cases
 came later from a reading of the plan and the requirements. Every finding
 below changed the plan or the specification, and each has the test or run
-that covers it. No requirement was eased.
+that covers it. No requirement was eased. The splice revision's rows E1 to
+E8 came from a review that read only the requirements and the revision's
+changed sections, and they are not yet taken up in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +221,98 @@ line, frame starts on both sides of the last pixel).
        pass takes the same rule as the others. It is listed as a weakness,
        since film perforations are bright by construction.
      - none
+   * - E1
+     - A splice frame start that is skipped, because the engine is still
+       busy or because it arrives before the last analysis pixel and ends the
+       frame before it. It loads nothing, so the first accepted frame after
+       the cut has the splice bit at 0 and the smoother filters across the
+       cut. ``m_corr_tuser[1]`` and ``STATUS.SPLICE`` never show the splice,
+       and software sees only ``IRQ_STATUS.OVERRUN``.
+     - medium
+     - A skipped frame start with ``s_ana_tuser[1]`` at 1 sets a pending
+       flag, which is cleared at the next accepted frame start and by
+       ``rst_n``. ``frame_splice_zero`` then takes ``CTRL.SPLICE_ZERO`` AND
+       (splice OR pending). If the design keeps the current rule, the
+       specification must state that a skipped splice is lost.
+     - open: needs a bench run
+   * - E2
+     - The picture residue of a zeroed frame counts when ``PEAK_THRESHOLD``
+       is 12,288 or less. With a threshold of 10,000, a residue of 5 (10,240)
+       and a perforation surface below the threshold (a dark or taped
+       perforation band), the frame gets an estimate from the residue alone
+       at a random offset. ``m_corr_tuser[0]``, ``STATUS.NO_ESTIMATE`` and
+       ``ESTIMATE_X`` then disagree with both tables. With the perforations
+       counting, a residue of weight 6 against 13,000 at 32 boxes of 64
+       pixels moves the estimate by about 0.9 pixel, not a small fraction.
+       In both cases the estimate does not rest on the perforations alone.
+     - medium
+     - The peak unit leaves the picture surface out of a zeroed frame at any
+       height, with its threshold compare gated by ``frame_splice_zero``.
+       Both tables then hold at every threshold, and no rule depends on the
+       residue seen in the bench cases.
+     - open: needs a bench run
+   * - E3
+     - A splice frame whose picture half sets the inverse's block exponent
+       (the picture of ``splice_set`` frame 2, or a dark perforation band).
+       Zeroing C2 can halve the largest packed value, so the inverse can
+       take one shift less. ``EXPONENT`` and the raw perforation half of
+       ``PEAK_HEIGHT`` then differ from the base revision's values for the
+       same frame, while both tables give them as in the base revision.
+     - low
+     - The tables say that ``EXPONENT`` and ``PEAK_HEIGHT`` follow the base
+       revision's rules on the zeroed spectrum and can differ from its values
+       for the same frame.
+     - bench run ``splice_set`` (both registers against the patched model)
+   * - E4
+     - Software cannot tell whether the frame of the last correction was
+       zeroed. A write that clears ``CTRL.SPLICE_ZERO`` near the start of a
+       splice frame on still film gives the same ``m_corr`` beat (splice bit,
+       correction 0) and the same registers whether it falls at edge E or at
+       E + 2. ``STATUS.SPLICE`` can already show the next frame when the
+       ``CORRECTION`` interrupt is served, because a frame start at T + 1 is
+       accepted.
+     - low
+     - A ``STATUS`` bit (``ZEROED``) takes ``frame_splice_zero`` in the cycle
+       in which ``m_corr_tvalid`` rises, as ``NO_ESTIMATE`` does. It costs one
+       flop and one read-data bit.
+     - open: needs a bench run
+   * - E5
+     - The interface document says that until a frame is zeroed the splice
+       revision gives exactly the base revision's outputs. With ``CTRL``
+       written as 0x3 and no splice frame, a read of ``CTRL`` returns 0x3 on
+       the splice revision and 0x1 on the base.
+     - low
+     - The sentence excepts the read-back of ``CTRL`` bit 1, as the
+       specification does.
+     - every splice run (``CTRL`` against what was written)
+   * - E6
+     - Writes are performed only on ``axil_clk`` edges, which fall on every
+       second ``clk`` edge. For a frame start sampled at an ``axil_clk`` edge
+       E the first later write is at E + 2, so the E + 1 side of the rule
+       needs a frame start between ``axil_clk`` edges. ``splice_mid`` gives
+       neither the phase of its frame starts nor whether "one edge after"
+       counts ``clk`` edges.
+     - low
+     - ``splice_mid`` writes at E with a frame start on an ``axil_clk`` edge
+       and at E + 1 with a frame start between two of them, and its row says
+       so.
+     - open: needs a bench run
+   * - E7
+     - ``CTRL.ENABLE`` cleared during a pan, with e and v not zero, then set
+       again, and the first accepted frame a splice with the bit set. The
+       text gives a correction of 0 where the base revision steps from the
+       kept state, but ``splice_reset`` covers only resets, and none of the
+       five splice runs has this frame.
+     - low
+     - ``splice_reset`` adds this frame and checks it against the model.
+     - open: needs a bench run
+   * - E8
+     - ``axil_rst_n`` alone while a zeroed frame is processed.
+       ``CTRL.SPLICE_ZERO`` reads 0 at once, but ``frame_splice_zero`` holds,
+       so the frame still ends with a correction of 0. The section gives this
+       only through the reset of each register, and no splice run resets
+       ``axil_rst_n`` alone.
+     - low
+     - The specification states the outcome, and ``splice_reset`` adds
+       ``axil_rst_n`` alone in mid-frame.
+     - open: needs a bench run
