@@ -79,6 +79,9 @@ proc cluster_sinks {sinks} {
   return $groups
 }
 
+# Cells removed since the last estimate leave the resizer's parasitics behind the
+# netlist (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
 global leaf_count
 set leaf_count 0
 set moved_sinks 0
