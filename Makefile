@@ -83,22 +83,6 @@ layout:
 	$(MAKE) gds
 	$(MAKE) repair
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.
-VIEWS := $(WORK_HOME)/views/$(VARIANT)
-views:
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef CORNER=$$corner VIEW_DIR=$(VIEWS) \
-	  openroad -threads 2 -no_splash -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/crossbeam_stab.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/crossbeam_stab.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/crossbeam_stab.spef
-	cp constraints/crossbeam_stab.sdc $(VIEWS)/crossbeam_stab.sdc
-	cp constraints/func.sdc $(VIEWS)/crossbeam_stab_func.sdc
-	ls -l $(VIEWS)
-
 # SIGN-OFF
 # make signoff builds the layout from the RTL and then runs every check. signoff-checks
 # runs the checks alone on the layout in build/: the repair variant, which is the one

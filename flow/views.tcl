@@ -1,30 +1,63 @@
-# Run as: openroad -exit flow/views.tcl, with VIEW_ODB, VIEW_SPEF, CORNER and VIEW_DIR set.
-# One corner a session: with several loaded, a timing model takes the slow corner's
-# clock-to-output at the fast one.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner $::env(CORNER)
-array set stdcell_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-
 read_db $::env(VIEW_ODB)
-read_liberty $platform/lib/sg13g2_stdcell_$stdcell_lib($corner).lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $sram_dir/${sram}_$sram_lib($corner).lib
+set block [ord::get_db_block]
+set view_dir $::env(VIEW_DIR)
+
+# NETLIST
+# Fillers are left out. Antenna diodes stay, because the extraction has their pins on the
+# nets that they protect.
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fillers $view_dir/crossbeam_stab.v
+
+# DIE OUTLINE
+source [file join [file dirname [info script]] views_outline.tcl]
+set outline [die_outline $block]
+set slabs [outline_slabs $outline]
+
+# ABSTRACT
+# write_abstract_lef gives the bounding box as SIZE and writes the die's notch obstruction
+# on every layer, TopMetal2 and the notch included, which would keep the chip out of both.
+# Its obstructions are therefore replaced: the L on the overlap layer, and the L on every
+# layer that holds the block's own shapes.
+set raw_lef $view_dir/crossbeam_stab.abstract.lef
+write_abstract_lef $raw_lef
+set channel [open $raw_lef]
+set lines [split [read $channel] \n]
+close $channel
+
+set start [lsearch -exact $lines "  OBS"]
+set finish [lsearch -exact -start $start $lines "  END"]
+if {$start < 0 || $finish < 0} {
+  error "no obstruction section in $raw_lef"
+}
+set occupied {}
+foreach line [lrange $lines [expr {$start + 1}] [expr {$finish - 1}]] {
+  if {[regexp {^\s*LAYER (\S+) ;$} $line -> layer]} {
+    continue
+  }
+  if {![regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+    error "unparsed obstruction line in $raw_lef: $line"
+  }
+  if {$layer ni $occupied && [area_inside [list $x0 $y0 $x1 $y1] $slabs] > 0} {
+    lappend occupied $layer
+  }
 }
 
-# The integrating level drives the ports with its own cells, so the model leaves the
-# SDC's driving cell out of its arcs.
-set ::clock_tree_built 1
-set ::view_without_drivers 1
-source [file join [file dirname [info script]] .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-read_spef $::env(VIEW_SPEF)
-
-# The model carries the tree's insertion delay, measured from the clock ports.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name crossbeam_stab_$corner $::env(VIEW_DIR)/crossbeam_stab_$corner.lib
-if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/crossbeam_stab.lef
+set obstructions [list "  OBS" "    LAYER OVERLAP ;" "      POLYGON $outline ;"]
+foreach layer $occupied {
+  lappend obstructions "    LAYER $layer ;"
+  foreach slab $slabs {
+    lappend obstructions "      RECT $slab ;"
+  }
 }
+set channel [open $view_dir/crossbeam_stab.lef w]
+puts $channel [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstructions [lrange $lines $finish end]] \n]
+close $channel
+file delete $raw_lef
+utl::info FLW 1010 "abstract: outline $outline, obstructions on [join $occupied {, }]"
