@@ -350,10 +350,10 @@ of the specification. The warp latches the fraction of the latest correction
 (``FRAC_LAST``) and ``WARP_WIDTH`` when it accepts a beat with
 ``s_warp_tuser[0]``, and uses them for all three planes of that frame.
 
-A ``WARP_WIDTH`` of 0 gives no ``m_warp`` output for the frame that latches
-it. The warp still takes every ``s_warp`` beat of that frame with the flow
-control above, and the next frame start with a width of 1 or more is warped
-as usual.
+A ``WARP_WIDTH`` of 0 gives no ``m_warp`` pixel for the frame that latches it,
+whose beats the reader may cut into strips as for any width from 1 to 8,191
+and the warp takes all of them with the flow control above. The next frame
+start with a width of 1 or more is warped as usual.
 
 AXI4-Lite protocol
 ------------------
@@ -669,13 +669,15 @@ pin rises, which is edge 1.
      - at ``axil_clk`` edge 3, so a beat held valid since the release
        transfers at ``axil_clk`` edge 4
 
-``s_warp_tready`` comes from the warp's own register, which leaves reset
-with the synchronised ``rst_n`` after ``clk`` edge 2 and is loaded at edge
-3. That is the edge that the warp section of the specification calls the
-first edge after ``rst_n`` is released. An AXI4-Lite ready whose channel
+The warp section of the specification counts its first edge after ``rst_n``
+from the synchronised reset at the warp's own port, which is released after
+``clk`` edge 2, so that edge is ``clk`` edge 3 of the table and
+``s_warp_tready`` is never high before it. An AXI4-Lite ready whose channel
 still holds an accepted beat (an address that waits for its data, say) stays
-low until that access is performed. From the edges above the AXI4-Lite
-readies keep their rhythm of every other ``axil_clk`` cycle.
+low until that access is performed. After ``axil_rst_n`` all three readies
+are high together after their edge in the table, whatever the valids are, and
+after either reset each of them is high only after every second ``axil_clk``
+edge from that one (edges 3, 5, 7 and so on after ``axil_rst_n`` alone).
 
 An access in the first cycle after either reset ends is therefore held until
 the ready rises, and then completes normally with the values given below.

@@ -286,6 +286,7 @@ module crossbeam_stab_tb;
       testbench::axil_monitor_tick();
       testbench::irq_tick();
       testbench::core_reset_watch_tick();
+      testbench::release_rhythm_tick();
     end
     testbench::watchdog_tick();
   end

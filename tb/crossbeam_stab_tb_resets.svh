@@ -67,6 +67,7 @@
         axil_rst_n = 1'b0;
         register_reset_first_edge = axil_edge + 1;
       end
+      registers_reset_latest = kind[1];
       fork
         if (kind[0]) begin
           #(core_ns);
@@ -91,6 +92,7 @@
       axil_rst_n = 1'b1;
       core_release_edge = clk_edge + 1;
       register_release_edge = axil_edge + 1;
+      registers_reset_latest = 1'b1;
       shadow_reset();
       clk_cycles(8);
     endtask
@@ -147,5 +149,43 @@
           check(!s_axil_awready && !s_axil_wready && !s_axil_arready,
                 $sformatf("AXI4-Lite ready high at axil_clk edge %0d during the core reset", axil_edge));
         end
+      end
+    endfunction
+
+    // AXI4-LITE READIES AFTER A RELEASE
+    // The readies restart at the later of the two release points of the
+    // latest reset and are high only after every second axil_clk edge from
+    // there. After axil_rst_n no beat can be held, so all three rise at once.
+    static bit registers_reset_latest = 1'b1;      // the latest pulse included axil_rst_n
+    static int readies_rose_together = 0;          // releases at which all three readies rose at their edge
+
+    static function longint core_ready_axil_edge();
+      if (even_cycle(core_release_edge + 2)) begin
+        return (core_release_edge + 3) / 2 + 1;
+      end
+      return (core_release_edge + 4) / 2;
+    endfunction
+
+    static function void release_rhythm_tick();
+      longint first;
+      bit any_ready;
+      if (!axil_monitor_on || !rst_n || !axil_rst_n) begin
+        return;
+      end
+      first = register_release_edge + 2;
+      if (core_ready_axil_edge() > first) begin
+        first = core_ready_axil_edge();
+      end
+      any_ready = s_axil_awready || s_axil_wready || s_axil_arready;
+      if (axil_edge < first) begin
+        check(!any_ready, $sformatf("AXI4-Lite ready high after axil_clk edge %0d, before edge %0d of the release",
+                                   axil_edge, first));
+      end else if ((axil_edge - first) % 2 != 0) begin
+        check(!any_ready, $sformatf("AXI4-Lite ready high after axil_clk edge %0d, off the rhythm from edge %0d",
+                                   axil_edge, first));
+      end else if (axil_edge == first && registers_reset_latest) begin
+        check(s_axil_awready && s_axil_wready && s_axil_arready,
+              $sformatf("AXI4-Lite readies not all high after axil_clk edge %0d of the release", first));
+        readies_rose_together++;
       end
     endfunction

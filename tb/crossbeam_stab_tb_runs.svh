@@ -928,4 +928,9 @@
                first_access_alone[RESET_REGISTERS], first_access_alone[RESET_BOTH]);
       check(first_access_alone[RESET_CORE] > 0 && first_access_alone[RESET_REGISTERS] > 0
             && first_access_alone[RESET_BOTH] > 0, "no first access after some kind of reset was timed exactly");
+      $display("releases with the AXI4-Lite readies rising together %0d, with s_warp_tready rising alone %0d and under a held beat %0d",
+               readies_rose_together, warp_release_valid[0], warp_release_valid[1]);
+      check(readies_rose_together > 0, "the AXI4-Lite readies were never seen at the edge where they rise together");
+      check(warp_release_valid[0] > 0 && warp_release_valid[1] > 0,
+            "s_warp_tready was not seen rising both with and without a beat held valid since the release");
     endtask

@@ -288,6 +288,9 @@
     static longint warp_pixels = 0;
     static longint warp_last_edge = 0;           // edge at which the latest m_warp pixel was taken
     static bit     warp_monitor_on = 1'b0;
+    static int     warp_release_valid [2];       // releases of rst_n without and with a beat held valid since the release
+    static bit     warp_valid_held;
+    static longint warp_held_release = 0;        // release that warp_valid_held belongs to
 
     static function void warp_monitor_clear();
       warp_pixel_in_line = 0;
@@ -312,8 +315,13 @@
       if (core_resets > 0 && clk_edge >= core_release_edge - 1 && clk_edge <= core_release_edge + 1) begin
         check(!s_warp_tready, $sformatf("s_warp_tready high before clk edge 3 after rst_n, at edge %0d", clk_edge + 1));
       end
+      if (core_resets > 0 && clk_edge >= core_release_edge - 1 && clk_edge <= core_release_edge + 2) begin
+        warp_valid_held = (warp_valid_held || warp_held_release != core_release_edge) && s_warp_tvalid;
+        warp_held_release = core_release_edge;
+      end
       if (core_resets > 0 && clk_edge == core_release_edge + 2) begin
         check(s_warp_tready, "s_warp_tready low after clk edge 3 after rst_n");
+        warp_release_valid[warp_valid_held]++;
       end
       if (!m_warp_tvalid) begin
         check(warp_pixel_in_line == 0, "m_warp_tvalid fell inside an output line");
