@@ -93,6 +93,26 @@
      .product_re  (c2_re),
      .product_im  (c2_im)
    );
+--- a/rtl/cbs_peak.sv
++++ b/rtl/cbs_peak.sv
+@@ -16,6 +16,7 @@
+   // STEP CONTROL AND SETTINGS
+   input  logic start,
+   input  logic have_previous,
++  input  logic splice_zero,               // zeroed splice frame: the picture never counts
+   input  logic [4:0] exponent,
+   input  logic [6:0] perf_box_width,
+   input  logic [6:0] perf_box_height,
+@@ -299,7 +300,8 @@
+       weight_sum <= 16'(weight[0]) + 16'(weight[1]);
+       if (at_read_start) begin
+         for (int surface = 0; surface < 2; surface++) begin
+-          counts[surface] <= best_value[surface] > 0 && 24'(best_value[surface][14:0]) >= limit;
++          counts[surface] <= (surface == 0 || !splice_zero) && best_value[surface] > 0
++                             && 24'(best_value[surface][14:0]) >= limit;
+         end
+       end
+     end
 --- a/rtl/cbs_sequencer.sv
 +++ b/rtl/cbs_sequencer.sv
 @@ -9,6 +9,7 @@
@@ -111,19 +131,32 @@
    output logic        peak_start,
    input  logic        peak_done,
  
-@@ -263,6 +265,7 @@
+@@ -258,11 +260,17 @@
+   end
+ 
+   // FRAME FLAGS
++  // A splice frame start that is skipped leaves its cut between the last
++  // accepted frame and the next one, so the next accepted frame is zeroed.
++  logic splice_skipped;
++
+   always_ff @(posedge clk or negedge reset_n) begin
+     if (!reset_n) begin
        have_previous <= 1'b0;
        frame_have_previous <= 1'b0;
        frame_is_splice <= 1'b0;
 +      frame_splice_zero <= 1'b0;
++      splice_skipped <= 1'b0;
      end else begin
        if (!enable_seen) begin
          have_previous <= 1'b0;
-@@ -272,6 +275,7 @@
+@@ -272,6 +280,10 @@
        if (accept) begin
          frame_have_previous <= have_previous;
          frame_is_splice <= frame_splice;
-+        frame_splice_zero <= frame_splice & ctrl_splice_zero;
++        frame_splice_zero <= (frame_splice | splice_skipped) & ctrl_splice_zero;
++        splice_skipped <= 1'b0;
++      end else if (overrun_event && frame_splice) begin
++        splice_skipped <= 1'b1;
        end
      end
    end
@@ -156,6 +189,49 @@
        operand_shift <= slice_select;
        operand_valid <= issue;
        operand_first <= issue && step[2:0] == 3'd0;
+--- a/rtl/cbs_status.sv
++++ b/rtl/cbs_status.sv
+@@ -18,6 +18,7 @@
+   // UNIT RESULTS
+   input  logic                      correction_event,
+   input  logic                      correction_no_estimate,
++  input  logic                      correction_zeroed,
+   input  logic [15:0]               corr_x,
+   input  logic [15:0]               corr_y,
+   input  logic [5:0]                frac_x,
+@@ -50,6 +51,7 @@
+   logic                      status_no_estimate;
+   logic                      status_splice;
+   logic                      status_have_previous;
++  logic                      status_zeroed;
+   logic [1:0]                irq_clear_seen;
+   logic [1:0]                irq_clear_pulse;
+   logic [1:0]                irq_event;
+@@ -97,6 +99,7 @@
+       status_have_previous <= 1'b0;
+       status_splice <= 1'b0;
+       status_no_estimate <= 1'b0;
++      status_zeroed <= 1'b0;
+     end else begin
+       status_busy <= busy;
+       status_have_previous <= have_previous;
+@@ -105,6 +108,7 @@
+       end
+       if (correction_event) begin
+         status_no_estimate <= correction_no_estimate;
++        status_zeroed <= correction_zeroed;
+       end
+     end
+   end
+@@ -162,7 +166,7 @@
+   end
+ 
+   // WORDS
+-  assign status_word = {28'd0, status_have_previous, status_splice, status_no_estimate, status_busy};
++  assign status_word = {27'd0, status_zeroed, status_have_previous, status_splice, status_no_estimate, status_busy};
+   assign corr_last_word = {corr_last_y, corr_last_x};
+   assign frac_last_word = {18'd0, frac_last_y, 2'd0, frac_last_x};
+   assign estimate_x_word = 32'(signed'(estimate_last_x));
 --- a/rtl/crossbeam_stab.sv
 +++ b/rtl/crossbeam_stab.sv
 @@ -141,6 +141,7 @@
@@ -206,7 +282,15 @@
      .done          (cross_power_done),
      .tile_a_ren    (cross_power_a_ren),
      .tile_a_addr   (cross_power_a_addr),
-@@ -749,6 +755,7 @@
+@@ -712,6 +718,7 @@
+     .track_data      (track_data),
+     .start           (peak_start),
+     .have_previous   (frame_have_previous),
++    .splice_zero     (frame_splice_zero),
+     .exponent        (transform_exponent),
+     .perf_box_width  (frame_perf_box_width),
+     .perf_box_height (frame_perf_box_height),
+@@ -749,6 +756,7 @@
      .estimate_x       (estimate_x),
      .estimate_y       (estimate_y),
      .no_estimate      (no_estimate),
@@ -214,3 +298,11 @@
      .coefficient      (smooth_coef),
      .done             (),
      .corr_valid       (corr_valid),
+@@ -790,6 +798,7 @@
+     .latency                (latency),
+     .correction_event       (corr_valid),
+     .correction_no_estimate (corr_no_estimate),
++    .correction_zeroed      (frame_splice_zero),
+     .corr_x                 (corr_x),
+     .corr_y                 (corr_y),
+     .frac_x                 (frac_x),

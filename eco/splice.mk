@@ -5,7 +5,7 @@ SPLICE := build/splice
 SPLICE_THREADS ?= 2
 SPLICE_PATCH = patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(SPLICE)
 
-.PHONY: splice-sources splice-bench splice-bench-base-rtl splice-unit
+.PHONY: splice-sources splice-bench splice-bench-base-rtl splice-unit splice-size
 
 splice-sources:
 	rm -rf $(SPLICE)/rtl $(SPLICE)/tb $(SPLICE)/model $(SPLICE)/tests $(SPLICE)/design.json
@@ -40,6 +40,19 @@ splice-bench-base-rtl: splice-sources
 splice-unit: splice-sources
 	status=0; \
 	make -C $(SPLICE)/tests/unit/cross_power all || status=1; \
+	bash $(SPLICE)/tests/unit/peak/run.sh || status=1; \
 	bash $(SPLICE)/tests/unit/smoother/run.sh || status=1; \
 	bash $(SPLICE)/tests/unit/control/run.sh || status=1; \
 	exit $$status
+
+# Size of the change: both revisions with their hierarchy, as Yosys gates before ABC and
+# as the kit's cells mapped for area. ABC's result moves by a few tens of cells in
+# modules whose RTL is the same, so the gate count is the one that shows the change.
+SPLICE_SIZE := $(SPLICE)/size
+splice-size: splice-sources
+	mkdir -p $(SPLICE_SIZE)
+	for mode in gates cells; do \
+	  yosys -q -c eco/splice_size.tcl -- . $(SPLICE_SIZE)/base_$$mode.txt $$mode > $(SPLICE_SIZE)/base_$$mode.log || exit 1; \
+	  yosys -q -c eco/splice_size.tcl -- $(SPLICE) $(SPLICE_SIZE)/splice_$$mode.txt $$mode > $(SPLICE_SIZE)/splice_$$mode.log || exit 1; \
+	  echo "$$mode:"; python3 eco/splice_size.py $(SPLICE_SIZE)/base_$$mode.txt $(SPLICE_SIZE)/splice_$$mode.txt || exit 1; \
+	done

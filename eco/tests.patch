@@ -67,7 +67,7 @@
        // aimed writes later
 --- /dev/null
 +++ b/tb/crossbeam_stab_tb_splice.svh
-@@ -0,0 +1,125 @@
+@@ -0,0 +1,157 @@
 +    // SPLICE RUNS
 +    // model/splice_cases.py writes these cases. Its frame flags give the value
 +    // of CTRL.SPLICE_ZERO written for each frame and when the write is
@@ -78,9 +78,12 @@
 +    localparam logic [31:0] FLAG_WRITE_AT_START = 32'h100;
 +    localparam logic [31:0] FLAG_WRITE_LATE = 32'h200;
 +    localparam logic [31:0] FLAG_CORE_RESET = 32'h400;
++    localparam logic [31:0] FLAG_SKIPPED_SPLICE = 32'h800;
++    localparam logic [31:0] FLAG_DISABLE = 32'h1000;
 +
 +    static int splice_writes_in_frame = 0;
 +    static int splice_writes_timed = 0;
++    static int splice_starts_skipped = 0;
 +
 +    // The write is performed after the frame's last region pixel, at three
 +    // quarters of the previous frame's latency. The cross-power pass ends at
@@ -103,6 +106,24 @@
 +      $display("CTRL written with 0x%08h %0d clk edges after the last region pixel", value,
 +               clk_edge - last_region_edge);
 +      splice_writes_in_frame++;
++    endtask
++
++    // A lone splice frame start 1,000 cycles after the frame's last region
++    // pixel, when the frame has been sent and the engine is busy with it
++    static task splice_skipped_start(input longint start_before);
++      while (frame_start_edge == start_before) begin
++        clk_drive();
++      end
++      while (last_region_edge < frame_start_edge) begin
++        clk_drive();
++      end
++      clk_cycles(1000);
++      send_frame_start(1'b1);
++      skipped_expected++;
++      irq_pending |= IRQ_OVERRUN;
++      check(corr_rise_edge < frame_start_edge, "the lone splice frame start came after the correction");
++      $display("splice frame start skipped at clk edge %0d", clk_edge);
++      splice_starts_skipped++;
 +    endtask
 +
 +    // The write's beats go alone, so that it is performed at clk edge 2t + 1,
@@ -160,11 +181,22 @@
 +        reg_check_shadow(REG_CTRL);
 +      end
 +
++      // CTRL.ENABLE cleared and set again, which keeps the smoother's state
++      if ((flags & FLAG_DISABLE) != 0) begin
++        reg_write(REG_CTRL, 32'h0);
++        reg_write(REG_CTRL, value);
++      end
++
 +      write_regions(frame);
-+      if ((flags & (FLAG_WRITE_AT_START | FLAG_WRITE_LATE)) != 0) begin
++      start_before = frame_start_edge;
++      if ((flags & FLAG_SKIPPED_SPLICE) != 0) begin
++        fork
++          play_frame(frame);
++          splice_skipped_start(start_before);
++        join
++      end else if ((flags & (FLAG_WRITE_AT_START | FLAG_WRITE_LATE)) != 0) begin
 +        splice_write_timed(frame, value, (flags & FLAG_WRITE_LATE) != 0);
 +      end else if ((flags & FLAG_WRITE_IN_FRAME) != 0) begin
-+        start_before = frame_start_edge;
 +        fork
 +          play_frame(frame);
 +          splice_write_in_frame(value, start_before);
@@ -190,24 +222,56 @@
 +        clk_cycles(frame_gap_cycles);
 +      end
 +      check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
-+      $display("CTRL writes in mid-frame %0d, timed against a frame start %0d", splice_writes_in_frame,
-+               splice_writes_timed);
++      $display("CTRL writes in mid-frame %0d, timed against a frame start %0d, splice frame starts skipped %0d",
++               splice_writes_in_frame, splice_writes_timed, splice_starts_skipped);
 +    endtask
 --- a/model/crossbeam_stab.py
 +++ b/model/crossbeam_stab.py
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,8 @@
  STATUS_NO_ESTIMATE = 0x2
  STATUS_SPLICE = 0x4
  STATUS_HAVE_PREVIOUS = 0x8
++STATUS_ZEROED = 0x10
 +CTRL_SPLICE_ZERO = 0x2
  
  
  def signed(value, width):
-@@ -82,10 +83,12 @@
+@@ -51,12 +53,14 @@
+         self.have_previous = False
+         self.smoother = smoother.Smoother()
+         self.frac = (0, 0)
++        self.splice_skipped = False
+ 
+     # RESETS AND ENABLE
+ 
+     def core_reset(self):
+         """rst_n: the engine forgets every frame."""
+         self.have_previous = False
++        self.splice_skipped = False
+         self.smoother.reset()
+         self.frac = (0, 0)
+ 
+@@ -70,6 +74,14 @@
+         if name == "CTRL" and not value & 1:
+             self.have_previous = False
+ 
++    def skipped_start(self, splice):
++        """A frame start skipped while the engine is busy with CTRL.ENABLE at 1.
++
++        In the splice revision a skipped splice zeroes the next accepted frame.
++        """
++        if splice:
++            self.splice_skipped = True
++
+     # ONE FRAME
+ 
+     def frame(self, lines, splice=False, settings_reset=False):
+@@ -82,10 +94,13 @@
          """
          config = region_config(self.registers)
          have_previous = self.have_previous
-+        splice_zero = splice and bool(self.registers["CTRL"] & CTRL_SPLICE_ZERO)
++        splice_zero = (splice or self.splice_skipped) and bool(self.registers["CTRL"] & CTRL_SPLICE_ZERO)
++        self.splice_skipped = False
          captured = capture.capture(lines, config)
  
          forward_tile, forward_exponent = transform.forward(captured["tile"])
@@ -217,7 +281,14 @@
          self.phases = phases
          inverse_tile, inverse_exponent = transform.inverse(product)
  
-@@ -103,7 +106,7 @@
+@@ -97,13 +112,14 @@
+             "pic_box_height": capture.box_size(config["pic_height"]),
+             "peak_threshold": later["PEAK_THRESHOLD"],
+             "have_previous": have_previous,
++            "splice_zero": splice_zero,
+         }
+         estimate = peak.estimate(inverse_tile, inverse_exponent, peak_config)
+         self.smoother.coefficients = [
              signed(later["SMOOTH_COEF%d" % index], smoother.COEFFICIENT_WIDTH)
              for index in range(len(smoother.RESET_COEFFICIENTS))
          ]
@@ -226,6 +297,35 @@
  
          enabled = not settings_reset and self.registers["CTRL"] & 1
          self.have_previous = bool(enabled)
+@@ -114,6 +130,8 @@
+             status |= STATUS_NO_ESTIMATE
+         if splice:
+             status |= STATUS_SPLICE
++        if splice_zero:
++            status |= STATUS_ZEROED
+ 
+         line, pixel = captured["final_pixel"]
+         heights = [height & 0xFFFF for height in estimate["heights"]]
+--- a/model/peak.py
++++ b/model/peak.py
+@@ -11,6 +11,7 @@
+     "pic_box_height": 1,
+     "peak_threshold": THRESHOLD_RESET,
+     "have_previous": True,
++    "splice_zero": False,           # splice revision: the picture surface never counts
+ }
+ 
+ 
+@@ -85,7 +86,8 @@
+         height, position = find_peak(tile, surface)
+         heights.append(height)
+         positions.append(position)
+-        weights.append(height if counts(height, exponent, config["peak_threshold"]) else 0)
++        picture_off = surface == 1 and config.get("splice_zero", False)
++        weights.append(height if counts(height, exponent, config["peak_threshold"]) and not picture_off else 0)
+         surface_shift = []
+         surface_offset = []
+         for axis in range(2):
 --- a/model/smoother.py
 +++ b/model/smoother.py
 @@ -105,12 +105,17 @@
@@ -250,7 +350,7 @@
              result["frac_" + name] = fraction
 --- /dev/null
 +++ b/model/splice_cases.py
-@@ -0,0 +1,208 @@
+@@ -0,0 +1,241 @@
 +"""Write the splice revision's bench cases into tests/cases/.
 +
 +Run from the root of a tree that carries the splice revision as
@@ -262,8 +362,8 @@
 +import os
 +import sys
 +
-+from .crossbeam_stab import Engine
-+from .make_cases import SPLICE, Case, origin, box, Frame, signed32
++from .crossbeam_stab import STATUS_ZEROED, Engine
++from .make_cases import EVENT_REGISTER_RESET, SPLICE, Case, Frame, box, origin, signed32
 +
 +# frame flags of the splice revision
 +SPLICE_ZERO = 0x40            # value of CTRL.SPLICE_ZERO written for this frame
@@ -271,6 +371,8 @@
 +WRITE_AT_START = 0x100        # performed at the clk edge that samples the frame start, so it acts on this frame
 +WRITE_LATE = 0x200            # performed one clk edge after that, so it acts from the next frame
 +CORE_RESET = 0x400            # rst_n alone between the frame before and this one
++SKIPPED_SPLICE = 0x800        # a lone splice frame start, skipped while this frame is processed
++DISABLE = 0x1000              # CTRL.ENABLE cleared and set again before this frame
 +
 +CTRL_ENABLE = 0x1
 +CTRL_SPLICE_ZERO = 0x2
@@ -292,12 +394,21 @@
 +            if frame.flags & CORE_RESET:
 +                engine.core_reset()
 +            written = CTRL_ENABLE | (CTRL_SPLICE_ZERO if frame.flags & SPLICE_ZERO else 0)
++            if frame.flags & DISABLE:
++                engine.write("CTRL", 0)
 +            if not frame.flags & (WRITE_IN_FRAME | WRITE_LATE):
 +                engine.write("CTRL", written)
 +            splice = bool(frame.flags & SPLICE)
-+            self.zeroed.append(splice and bool(engine.registers["CTRL"] & CTRL_SPLICE_ZERO))
-+            result = engine.frame(frame.pixel_lines(), splice)
-+            engine.write("CTRL", written)
++            register_reset = frame.event == EVENT_REGISTER_RESET
++            result = engine.frame(frame.pixel_lines(), splice, settings_reset=register_reset)
++            self.zeroed.append(bool(result["status"] & STATUS_ZEROED))
++            if register_reset:
++                engine.register_reset()
++                self.restore(engine)
++            else:
++                engine.write("CTRL", written)
++            if frame.flags & SKIPPED_SPLICE:
++                engine.skipped_start(True)
 +            results.append(result)
 +            print("%s frame %d: perf at %s, pic at %s, estimate (%d, %d)/64, weights %s, correction 0x%08x, "
 +                  "fraction 0x%04x, user %d%s" % (
@@ -313,14 +424,15 @@
 +
 +# FRAMES
 +
-+def splice_frames(case, count, splices, new_scene):
++def splice_frames(case, count, splices, new_scene, cuts=()):
 +    """Frames with 1 x 1 boxes and two 64 x 64 regions side by side.
 +
-+    At each splice the perforations jump by a few pixels. With new_scene the
-+    picture window shows an unrelated texture from the splice on, as at a
-+    real cut. Without it the picture keeps its texture and moves against the
-+    perforations, so that its surface would count in the base revision and
-+    zeroing it shows in the estimate.
++    At each splice, and at each other cut (a frame after a skipped splice),
++    the perforations jump by a few pixels. With new_scene the picture window
++    shows an unrelated texture from the cut on, as at a real splice. Without
++    it the picture keeps its texture and moves against the perforations, so
++    that its surface would count in the base revision and zeroing it shows in
++    the estimate.
 +    """
 +    perf_seed = case.seed()
 +    pic_seed = case.seed()
@@ -329,9 +441,8 @@
 +    for number in range(count):
 +        perf = (perf[0] + case.random.randint(-3, 3), perf[1] + case.random.randint(-3, 3))
 +        pic = (pic[0] + case.random.randint(-2, 2), pic[1] + case.random.randint(-2, 2))
-+        flags = 0
-+        if number in splices:
-+            flags = SPLICE
++        flags = SPLICE if number in splices else 0
++        if number in splices or number in cuts:
 +            perf = (perf[0] + 5, perf[1] - 4)
 +            if new_scene:
 +                pic_seed = case.seed()
@@ -349,9 +460,18 @@
 +
 +
 +def zero_result(result):
-+    """A zeroed splice frame: no correction, the picture left out of the estimate."""
++    """A zeroed frame: no correction, the picture left out of the estimate, STATUS.ZEROED set."""
 +    return (result["corr_data"] == 0 and result["frac"] == 0 and result["estimate"]["weights"][1] == 0
-+            and result["corr_user"] & 2 != 0)
++            and result["status"] & STATUS_ZEROED != 0)
++
++
++def residue_reaches(threshold):
++    """The picture residue of a zeroed frame is high enough to count but is left out."""
++    def test(result):
++        height = result["estimate"]["heights"][1]
++        exponent = result["exponent"] >> 8 & 0x1F
++        return zero_result(result) and height > 0 and height << exponent >= threshold
++    return test
 +
 +
 +def filtered_result(result):
@@ -365,18 +485,24 @@
 +
 +# CASES
 +
++# A threshold that the picture residue of a zeroed frame reaches
++LOW_THRESHOLD = 0x1000
++
++
 +def case_splice_set():
-+    """A splice frame with the bit set from the first frame on."""
++    """A splice frame with the bit set from the first frame on, at a threshold that the residue reaches."""
 +    case = SpliceCase("splice_set", 707)
++    case.settings.append(("PEAK_THRESHOLD", LOW_THRESHOLD))
 +    splice_frames(case, 5, {2}, new_scene=False)
 +    set_flags(case, {number: SPLICE_ZERO for number in range(5)})
-+    case.requirements = [(2, "a zeroed splice frame", zero_result)]
++    case.requirements = [(2, "a zeroed splice frame whose residue reaches the threshold", residue_reaches(LOW_THRESHOLD))]
 +    return case
 +
 +
 +def case_splice_clear():
 +    """The frames of splice_set with the bit clear, which the base revision gives."""
 +    case = SpliceCase("splice_clear", 707)
++    case.settings.append(("PEAK_THRESHOLD", LOW_THRESHOLD))
 +    splice_frames(case, 5, {2}, new_scene=False)
 +    case.requirements = [(2, "the picture counted", picture_counts), (2, "a filtered correction", filtered_result)]
 +    return case
@@ -401,23 +527,30 @@
 +
 +
 +def case_splice_reset():
-+    """A splice as the first frame after the power-on reset and after rst_n alone."""
++    """A splice as the first frame after the power-on reset, after rst_n alone and after
++    CTRL.ENABLE was cleared, and axil_rst_n alone during a zeroed frame."""
 +    case = SpliceCase("splice_reset", 909)
-+    splice_frames(case, 6, {0, 3, 4}, new_scene=True)
-+    set_flags(case, {number: SPLICE_ZERO for number in range(6)})
-+    set_flags(case, {3: CORE_RESET})
-+    case.requirements = [(number, "no estimate", lambda result: result["corr_user"] == 3) for number in (0, 3)]
-+    case.requirements += [(4, "a zeroed splice frame", zero_result), (5, "a filtered correction", filtered_result)]
++    splice_frames(case, 9, {0, 3, 4, 6, 7}, new_scene=True)
++    set_flags(case, {number: SPLICE_ZERO for number in range(9)})
++    set_flags(case, {3: CORE_RESET, 6: DISABLE})
++    case.frames[7].event = EVENT_REGISTER_RESET
++    case.requirements = [(number, "no estimate", lambda result: result["corr_user"] == 3) for number in (0, 3, 6)]
++    case.requirements += [(number, "a zeroed splice frame", zero_result) for number in (0, 3, 4, 6, 7)]
++    case.requirements += [(5, "a filtered correction", filtered_result)]
 +    return case
 +
 +
 +def case_splice_back_to_back():
-+    """Three splice frames in a row, each a new scene."""
++    """Three splice frames in a row, each a new scene, then a splice frame start that is skipped."""
 +    case = SpliceCase("splice_back_to_back", 1010)
-+    splice_frames(case, 6, {2, 3, 4}, new_scene=True)
-+    set_flags(case, {number: SPLICE_ZERO for number in range(6)})
++    splice_frames(case, 8, {2, 3, 4}, new_scene=True, cuts={6})
++    set_flags(case, {number: SPLICE_ZERO for number in range(8)})
++    set_flags(case, {5: SKIPPED_SPLICE})
 +    case.requirements = [(number, "a zeroed splice frame", zero_result) for number in (2, 3, 4)]
 +    case.requirements += [(5, "a filtered correction", filtered_result)]
++    case.requirements += [(6, "a zeroed frame after a skipped splice",
++                           lambda result: zero_result(result) and result["corr_user"] & 2 == 0)]
++    case.requirements += [(7, "a filtered correction", filtered_result)]
 +    return case
 +
 +

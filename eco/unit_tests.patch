@@ -28,7 +28,15 @@
    logic [12:0]      perf_origin_x;
    logic [12:0]      perf_origin_y;
    logic [6:0]       perf_box_width;
-@@ -138,6 +139,7 @@
+@@ -77,6 +78,7 @@
+   logic [19:0] latency = '0;
+   logic        correction_event = 1'b0;
+   logic        correction_no_estimate = 1'b0;
++  logic        correction_zeroed = 1'b0;
+   logic [15:0] corr_x = '0;
+   logic [15:0] corr_y = '0;
+   logic [5:0]  frac_x = '0;
+@@ -138,6 +140,7 @@
      .s_axil_rready   (rready),
      .irq             (irq),
      .ctrl_enable     (ctrl_enable),
@@ -36,7 +44,15 @@
      .perf_origin_x   (perf_origin_x),
      .perf_origin_y   (perf_origin_y),
      .perf_box_width  (perf_box_width),
-@@ -419,7 +421,7 @@
+@@ -175,6 +178,7 @@
+     .latency                (latency),
+     .correction_event       (correction_event),
+     .correction_no_estimate (correction_no_estimate),
++    .correction_zeroed      (correction_zeroed),
+     .corr_x                 (corr_x),
+     .corr_y                 (corr_y),
+     .frac_x                 (frac_x),
+@@ -419,7 +423,7 @@
    register_t rw_registers[$];
  
    function automatic void build_table();
@@ -45,7 +61,7 @@
      rw_registers.push_back('{REG_IRQ_ENABLE, 32'h0000_0000, 32'h0000_0003});
      rw_registers.push_back('{REG_PERF_ORIGIN, 32'h0000_0000, 32'h1FFF_1FFF});
      rw_registers.push_back('{REG_PERF_BOX, 32'h0000_0101, 32'h0000_7F7F});
-@@ -465,6 +467,12 @@
+@@ -465,6 +469,12 @@
        read_expect("write_pattern", rw_registers[i].address, pattern & rw_registers[i].writable);
      end
  
@@ -58,6 +74,23 @@
      // partial strobes
      foreach (rw_registers[i]) begin
        write_ok("strobe", rw_registers[i].address, 32'h0000_0000, 4'hF);
+@@ -517,6 +527,7 @@
+     frac_y = 6'd63;
+     latency = 20'd52134;
+     correction_no_estimate = 1'b1;
++    correction_zeroed = 1'b1;
+     estimate_x = 24'hFFFF80;
+     estimate_y = 24'h000041;
+     peak_height_perf = 16'h1234;
+@@ -551,7 +562,7 @@
+     read_expect("status", REG_PEAK_HEIGHT, 32'h8765_1234);
+     read_expect("status", REG_EXPONENT, 32'h0000_1509);
+     read_expect("status", REG_FRAME_COUNT, 32'h0002_0001);
+-    read_expect("status", REG_STATUS, 32'h0000_000F);
++    read_expect("status", REG_STATUS, 32'h0000_001F);
+     read_expect("status", REG_IRQ_STATUS, 32'h0000_0003);
+   endtask
+ 
 --- a/tests/unit/control/tb_sequencer.sv
 +++ b/tests/unit/control/tb_sequencer.sv
 @@ -18,6 +18,7 @@
@@ -219,6 +252,75 @@
          stored = phases
          expected = bank_image(out)
          if case == "broken" and index == len(passes) - 1:
+--- a/tests/unit/peak/cbs_peak_tb.sv
++++ b/tests/unit/peak/cbs_peak_tb.sv
+@@ -24,6 +24,7 @@
+   logic [LANES-1:0][TILE_DATA_WIDTH-1:0] track_data;
+   logic start;
+   logic have_previous;
++  logic splice_zero;
+   logic [4:0] exponent;
+   logic [6:0] perf_box_width;
+   logic [6:0] perf_box_height;
+@@ -57,6 +58,7 @@
+     .track_data,
+     .start,
+     .have_previous,
++    .splice_zero,
+     .exponent,
+     .perf_box_width,
+     .perf_box_height,
+@@ -195,6 +197,7 @@
+     pic_box_height = 7'(settings[base + 4]);
+     peak_threshold = 24'(settings[base + 5]);
+     have_previous = settings[base + 6][0];
++    splice_zero = settings[base + 6][1];
+     delay = int'(settings[base + 7]);
+ 
+     if (delay < 0) begin
+@@ -260,6 +263,7 @@
+     track_data = '0;
+     start = 1'b0;
+     have_previous = 1'b1;
++    splice_zero = 1'b0;
+     exponent = '0;
+     perf_box_width = 7'd1;
+     perf_box_height = 7'd1;
+--- a/tests/unit/peak/make_cases.py
++++ b/tests/unit/peak/make_cases.py
+@@ -83,7 +83,7 @@
+                     orders.write(words(position, 12) + "\n")
+                 row = [exponent, config["perf_box_width"], config["perf_box_height"],
+                        config["pic_box_width"], config["pic_box_height"], config["peak_threshold"],
+-                       int(config["have_previous"]), delay]
++                       int(config["have_previous"]) | int(config["splice_zero"]) << 1, delay]
+                 for value in row:
+                     settings.write(words(value, 32) + "\n")
+                 estimate_x = expected["estimate_x"] + (1 if broken and number == 0 else 0)
+@@ -174,6 +174,23 @@
+     cases.add("no previous frame", tile_of(perforation, perforation), 10,
+               dict(strong, have_previous=False))
+ 
++    # ZEROED SPLICE FRAME
++    # The picture surface never counts: a strong picture beside the
++    # perforations, a strong picture with the perforations below the
++    # threshold, and a residue of a few units at a threshold of 0
++    perforation = paraboloid((20.25, 44.5), 30000, 800, 0, generator, 400)
++    picture = paraboloid((40.5, 10.75), 30000, 800, 0, generator, 400)
++    result = cases.add("zeroed frame, picture left out", tile_of(perforation, picture), exponent,
++                       dict(strong, splice_zero=True))
++    assert result["weights"] == [result["heights"][0], 0]
++    result = cases.add("zeroed frame, perforations below the threshold", tile_of(noise_surface(generator, 3700), picture),
++                       exponent, dict(strong, splice_zero=True))
++    assert result["no_estimate"]
++    residue = [generator.randint(-6, 6) for _ in range(POINTS)]
++    result = cases.add("zeroed frame, residue at a threshold of 0", tile_of(noise_surface(generator, 3700), residue),
++                       11, dict(strong, splice_zero=True, peak_threshold=0))
++    assert result["weights"][1] == 0 and result["weights"][0] > 0
++
+     # FLAT TOPS AND ONE-SIDED TOPS
+     # The tie rule picks the leftmost of equal values, so a top that is flat
+     # on both sides needs the wrap from x = 63 to x = 0.
 --- a/tests/unit/smoother/cbs_smoother_tb.sv
 +++ b/tests/unit/smoother/cbs_smoother_tb.sv
 @@ -18,6 +18,7 @@
