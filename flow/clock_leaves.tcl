@@ -5,6 +5,8 @@
 # beside it: a sink whose net also drives a branch of the tree, or that lies farther from
 # its driver than a leaf spans. Sinks of one net within a cluster's reach share a buffer.
 # A clock gate heads a subtree of its own, so it moves only when it lies far away.
+# The hook is sourced inside a procedure, so what the procedures below share is global.
+global cluster_reach leaf_count
 set block [ord::get_db_block]
 set leaf_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 set cluster_reach [expr {30 * [$block getDbUnitsPerMicron]}]
@@ -51,7 +53,11 @@ proc add_leaf {net sinks} {
   }
   set x [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]]
   set y [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
+  set net_option {}
+  if {[llength $pins] > 1} {
+    set net_option [list -net [$net getName]]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 {*}$net_option -load_pins $pins -location [list $x $y] \
     -buffer_name clkleaf_$leaf_count -net_name clkleaf_${leaf_count}_net
   incr leaf_count
 }
@@ -82,7 +88,6 @@ proc cluster_sinks {sinks} {
 # Cells removed since the last estimate leave the resizer's parasitics behind the
 # netlist (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
-global leaf_count
 set leaf_count 0
 set moved_sinks 0
 foreach root [clock_roots] {
