@@ -730,26 +730,26 @@ directly on every register. This serves scan only.
 Splice revision
 ---------------
 
-The splice revision differs from the base revision only in ``CTRL.SPLICE_ZERO``
-and in what follows from it. Everything else in this document holds for both.
+The splice revision differs from the base revision only in ``CTRL.SPLICE_ZERO``,
+``STATUS.ZEROED`` and what follows from them. Everything else in this document
+holds for both.
 
 ``CTRL.SPLICE_ZERO`` is a read-write bit with reset value 0. It is reset by
 ``axil_rst_n`` and kept through ``rst_n`` alone. The engine samples it once for
-each accepted frame, together with the splice bit ``s_ana_tuser[1]`` of the
-frame start. With E the ``clk`` edge at which the ``s_ana`` pins sample the
-accepted frame start, a write performed at ``clk`` edge E or earlier applies
-to that frame, and a write performed at edge E + 1 or later applies from the
-next accepted frame start on. A write while a frame is processed therefore
-never changes that frame.
+each accepted frame. With E the ``clk`` edge at which the ``s_ana`` pins sample
+the accepted frame start, a write performed at ``clk`` edge E or earlier
+applies to that frame, and a write performed at edge E + 1 or later applies
+from the next accepted frame start on. A write while a frame is processed, and
+an ``axil_rst_n`` alone during it, therefore never change that frame.
 
-A frame whose splice bit is 1 while the sampled ``CTRL.SPLICE_ZERO`` is 1 is a
-zeroed frame. Its picture spectrum is written as zero, so its estimate comes
+An accepted frame is zeroed when the sampled ``CTRL.SPLICE_ZERO`` is 1 and
+either its own splice bit ``s_ana_tuser[1]`` is 1 or a frame start with the
+splice bit was skipped (counted in ``FRAME_COUNT.SKIPPED``) after both the
+previous accepted frame start and the last ``rst_n``. A zeroed frame's picture window is
+left out of the measurement at every ``PEAK_THRESHOLD``, so its estimate comes
 from the perforation band alone, and the path smoother restarts at rest on the
-measured position, so the frame's correction is 0. The picture surface then
-holds only the rounding residue of the inverse transform. That residue counts
-in the estimate like any surface that reaches ``PEAK_THRESHOLD``, which in the
-bench cases needs a threshold of 12,288 or less against the reset value of
-4,194,304. A zeroed frame takes as many cycles as any other frame.
+measured position, so the frame's correction is 0. A zeroed frame takes as
+many cycles as any other frame.
 
 .. list-table::
    :header-rows: 1
@@ -762,19 +762,26 @@ bench cases needs a threshold of 12,288 or less against the reset value of
      - 1 when the frame has no previous frame or its perforation surface does
        not reach ``PEAK_THRESHOLD``
    * - ``m_corr_tuser[1]``, ``STATUS.SPLICE``
-     - 1
+     - the frame's own splice bit, as in the base revision
+   * - ``STATUS.ZEROED`` (bit 4)
+     - 1, changing in the cycle in which ``m_corr_tvalid`` rises, as
+       ``STATUS.NO_ESTIMATE`` does
    * - ``CORR_LAST``, ``FRAC_LAST``
      - 0, and the warp frame that latches this fraction is warped with 0
    * - ``ESTIMATE_X``, ``ESTIMATE_Y``
      - the shift of the perforation band alone, 0 without an estimate
-   * - ``PEAK_HEIGHT``
-     - perforation height as in the base revision, picture height of the
-       residue (a few units)
+   * - ``EXPONENT``, ``PEAK_HEIGHT``
+     - as the base revision defines them, for the spectrum with the picture
+       zeroed, so they can differ from the base revision's values for the
+       same frame (the picture half of ``PEAK_HEIGHT`` is the rounding residue
+       of the inverse transform, a few units)
    * - every other register and port
      - as in the base revision
 
-The next frame is measured against the zeroed frame's picture and
-perforations, and its correction comes from the smoother started at rest.
-Until a frame is zeroed the splice revision gives exactly the base revision's
-outputs. A splice frame while the bit is 0 and a frame without the splice bit
-while the bit is 1 are not zeroed.
+``STATUS.ZEROED`` is 0 after every correction of a frame that was not zeroed,
+and bit 4 of ``STATUS`` is reserved in the base revision. The next frame is
+measured against the zeroed frame's picture and perforations, and its
+correction comes from the smoother started at rest. Until a frame is zeroed
+the splice revision gives exactly the base revision's outputs, except that
+``CTRL`` reads back bit 1 as written. A splice frame while the bit is 0 and a
+frame without the splice bit while the bit is 1 are not zeroed.

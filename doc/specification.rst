@@ -424,10 +424,9 @@ The splice revision is the one functional change made after the netlist
 freeze. Both revisions are delivered, and they differ only in what this
 section describes. A splice joins two shots, so the picture before and after
 the cut has nothing in common, while the perforations of the film run on. On a
-frame that the scanner marks as a splice, and only when software has asked for
-it, the engine takes the frame's weave from the perforations alone and
-restarts the smoother at the measured position instead of filtering across the
-cut.
+frame that follows a cut, and only when software has asked for it, the engine
+takes the frame's weave from the perforations alone and restarts the smoother
+at the measured position instead of filtering across the cut.
 
 The change is held as patches against the frozen sources in ``eco/``
 (``rtl.patch`` for ``rtl/``, ``tests.patch`` for ``tb/`` and ``model/``,
@@ -448,13 +447,26 @@ Latching at the frame start
 The splice bit is ``s_ana_tuser[1]`` on the beat that carries the frame start
 (``s_ana_tuser[0]``). When a frame start is accepted, the sequencer loads
 
-   ``frame_splice_zero`` = ``CTRL.SPLICE_ZERO`` AND ``s_ana_tuser[1]``
+   ``frame_splice_zero`` = ``CTRL.SPLICE_ZERO`` AND (``s_ana_tuser[1]`` OR
+   ``splice_skipped``)
 
 at the same edge at which it latches the splice bit for ``m_corr_tuser[1]``
 and the frame's ``have_previous``. The register holds until the next accepted
-frame start and is cleared by ``rst_n``. A frame start that is skipped or
-ignored loads nothing. We call a frame with ``frame_splice_zero`` at 1 a
-zeroed frame.
+frame start and is cleared by ``rst_n``. We call a frame with
+``frame_splice_zero`` at 1 a zeroed frame.
+
+``splice_skipped`` is set by a frame start with the splice bit that is skipped,
+that is one counted in ``FRAME_COUNT.SKIPPED`` with ``IRQ_STATUS.OVERRUN``
+(the engine busy and ``CTRL.ENABLE`` at 1, including a frame start that ends
+a frame before its last analysis pixel). It is cleared at the next accepted
+frame start and by ``rst_n``. The cut then lies between the last accepted frame
+and the next one, so the next one is zeroed whatever its own splice bit, while
+``m_corr_tuser[1]`` and ``STATUS.SPLICE`` still show its own bit. Frames are
+skipped in normal operation whenever the scanner delivers them faster than
+one per latency, and without this register the cuts at those frames would be
+missed. A frame
+start that is ignored (``CTRL.ENABLE`` at 0, or the first beats after
+``rst_n``) sets nothing.
 
 Let E be the ``clk`` edge at which the ``s_ana`` pins sample the accepted
 frame start. The register is loaded at edge E + 1 with the value that
@@ -462,19 +474,24 @@ frame start. The register is loaded at edge E + 1 with the value that
 performs at edge E or earlier (edge P of the interface document, counted on
 ``clk``) applies to that frame. A write performed at edge E + 1 or later,
 including any write while the frame is processed, applies from the next
-accepted frame start on.
+accepted frame start on. Writes are performed only at ``axil_clk`` edges, so a
+write at E + 1 needs a frame start sampled between two ``axil_clk`` edges, and
+a write at E a frame start sampled at one.
 
-The cross-power unit and the smoother read only this register, so every unit
-sees the same decision for a frame. That closes review finding R8. Software
-that writes the bit between the cross-power pass and the smoother step would
-otherwise zero the picture surface of a frame whose smoother then filters
-across the cut, or reload the smoother after a pass that used the picture.
+The cross-power unit, the peak unit, the smoother and the status register read
+only ``frame_splice_zero``, so every unit sees the same decision for a frame.
+That closes review finding R8. Software that writes the bit between the
+cross-power pass and the smoother step would otherwise zero the picture surface
+of a frame whose smoother then filters across the cut, or reload the smoother
+after a pass that used the picture. An ``axil_rst_n`` alone during a zeroed
+frame returns ``CTRL.SPLICE_ZERO`` to 0 at once, but the frame keeps its
+``frame_splice_zero`` and ends with a correction of 0.
 
 Zeroed frame
 ~~~~~~~~~~~~
 
 A zeroed frame runs through the same steps and cycles as any other frame.
-Two things change.
+Three things change.
 
 - The cross-power unit writes C2 = 0 in every slot of the pass, so the packed
   words written to the tile banks are P(k) = C1(k) and P(-k) = C1*(k). The
@@ -485,6 +502,15 @@ Two things change.
   sits on the write data into the tile banks. The phases of both surfaces are
   stored in the phase banks as usual, so the next frame correlates its picture
   against the picture after the cut.
+- The peak unit never counts the picture surface. After the inverse transform
+  that surface holds only the transform's rounding residue, which peaked at 5
+  or 6 at an inverse block exponent of 11 in the bench cases (10,240 to 12,288
+  in the units of ``PEAK_THRESHOLD``). Such a residue would count at a low
+  threshold, at a random position, and could even give an estimate when the
+  perforations do not count. The surface's count register (``counts[1]`` in
+  ``cbs_peak``) is therefore held at 0, and the frame's estimate is the
+  perforation surface's shift exactly, or none when that surface does not
+  count, at every threshold.
 - The smoother's step ends with e = 0 and v = 0 on both axes, which is p = m at
   rest, the state that a reset of ``rst_n`` leaves. The measured position m
   includes the frame's own estimate, so the filter goes on from the new
@@ -497,22 +523,16 @@ Two things change.
   a condition on the write-back path of e and v. We hold the operand select
   instead, because it gates six bits where the write-back path has 56.
 
-After the inverse transform the picture surface holds only the rounding
-residue of the transform. The peak unit leaves it out when its height,
-corrected for the block exponent, is below ``PEAK_THRESHOLD``, and the frame's
-estimate is then the perforation surface's shift exactly. In the bench cases
-the residue peaked at 5 or 6 at an inverse block exponent of 11, which is
-10,240 to 12,288 in the units of ``PEAK_THRESHOLD`` against its reset value of
-4,194,304. A threshold of 12,288 or less can let the residue count, with a
-weight of a few units against 13,000 or more for the perforations. The
-estimate then moves by a small fraction of a pixel.
-
 The reload happens on every zeroed frame, also when the frame has no estimate
 (the first frame after a reset or after ``CTRL.ENABLE`` was cleared, or a
 perforation surface below the threshold). After a reset of ``rst_n`` the state
 is already zero, so a zeroed first frame gives the same outputs as in the base
 revision. After ``CTRL.ENABLE`` was cleared the state is kept, and a zeroed
 first frame then drops it where the base revision would step from it.
+
+``EXPONENT`` and ``PEAK_HEIGHT`` follow the base revision's rules, but on the
+zeroed spectrum. Zeroing C2 can lower the inverse's block exponent, so both
+can differ from the values that the base revision gives for the same frame.
 
 .. list-table:: Ports and registers after a zeroed frame
    :header-rows: 1
@@ -525,7 +545,10 @@ first frame then drops it where the base revision would step from it.
      - 1 when the frame has no previous frame or its perforation surface does
        not count
    * - ``m_corr_tuser[1]``, ``STATUS.SPLICE``
-     - 1
+     - the frame's own splice bit, 1 unless the frame was zeroed by a skipped
+       splice
+   * - ``STATUS.ZEROED`` (bit 4, new)
+     - 1, loaded with ``STATUS.NO_ESTIMATE`` when ``m_corr_tvalid`` rises
    * - ``STATUS.BUSY``, ``STATUS.HAVE_PREVIOUS``
      - as in the base revision
    * - ``CORR_LAST``, ``FRAC_LAST``
@@ -533,20 +556,23 @@ first frame then drops it where the base revision would step from it.
    * - ``ESTIMATE_X``, ``ESTIMATE_Y``
      - the perforation surface's shift, 0 without an estimate
    * - ``PEAK_HEIGHT``
-     - perforation height as in the base revision, picture half the residue
-   * - ``EXPONENT``, ``LATENCY``, ``FRAME_COUNT``, ``IRQ_STATUS``, ``irq``
+     - the raw maxima of the zeroed spectrum's surfaces, the picture half
+       being the residue
+   * - ``EXPONENT``
+     - the block exponents of the zeroed spectrum's transforms
+   * - ``LATENCY``, ``FRAME_COUNT``, ``IRQ_STATUS``, ``irq``
      - as in the base revision
 
-No status bit marks a zeroed frame. A receiver sees the splice bit with a
-correction of 0. The frame after a zeroed frame is corrected by the filter
-started from rest at the position after the cut.
+``STATUS.ZEROED`` is 0 after every frame that is not zeroed and reads as 0 in
+the base revision, where bit 4 is reserved. The frame after a zeroed frame is
+corrected by the filter started from rest at the position after the cut.
 
 With ``frame_splice_zero`` at 0 the picture product is cleared by
-``!have_previous`` as in the base and the smoother's operand select is the
-base's, so the splice revision behaves as the base revision. That covers
-``CTRL.SPLICE_ZERO`` at 0, a splice frame with the bit at 0, and a frame
-without the splice bit while the bit is 1. The only difference at the ports is
-the read-back of ``CTRL`` bit 1.
+``!have_previous`` as in the base, the peak counts both surfaces, and the
+smoother's operand select is the base's, so the splice revision behaves as the
+base revision. That covers ``CTRL.SPLICE_ZERO`` at 0, a splice frame with the
+bit at 0, and a frame without the splice bit while the bit is 1. The only
+difference at the ports is the read-back of ``CTRL`` bit 1.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~
@@ -570,32 +596,46 @@ Existing registers keep their names. The new ones are below.
      - ``cbs_sequencer``
      - ``clk``
      - asynchronous, 0
-     - ``CTRL.SPLICE_ZERO`` AND splice, latched at acceptance
+     - the zeroed-frame decision, latched at acceptance
+   * - ``splice_skipped``
+     - ``cbs_sequencer``
+     - ``clk``
+     - asynchronous, 0
+     - a splice frame start skipped since the last acceptance
    * - ``picture_clear``
      - ``cbs_cross_power``
      - ``cross_power_clk``
      - asynchronous, 1
      - clear of ``u_picture_product`` for the pass
+   * - ``status_zeroed``
+     - ``cbs_status``
+     - ``clk``
+     - synchronous, 0
+     - ``STATUS.ZEROED``
 
 The fan-in of these existing registers changes: the product registers of
-``u_picture_product`` (their clear), ``operand_source`` in ``cbs_smoother``
-(six bits) and bit 1 of the read data register ``s_axil_rdata`` in
-``cbs_axil``. ``ctrl_splice_zero`` reaches the ``clk`` domain as a level and is
-timed as synchronous, as ``CTRL.ENABLE`` is. ``frame_splice_zero`` must sit on
-an ungated ``clk`` leaf, because it is loaded while only the capture's clock
-gate may be open. ``picture_clear`` is loaded at the cross-power start, while
-that unit's gate is open. The requirements allow the whole change to add or
-move at most 300 cells. The synthesis figures are in ``runs/splice_bench.rst``.
+``u_picture_product`` (their clear), ``counts`` in ``cbs_peak``,
+``operand_source`` in ``cbs_smoother`` (six bits) and bits 1 and 4 of the read
+data register ``s_axil_rdata`` in ``cbs_axil``. ``ctrl_splice_zero`` reaches
+the ``clk`` domain as a level and is timed as synchronous, as ``CTRL.ENABLE``
+is, and ``status_zeroed`` is read on ``axil_clk`` as the other status bits are.
+``frame_splice_zero`` and ``splice_skipped`` must sit on ungated ``clk``
+leaves, because they are loaded while only the capture's clock gate may be
+open. ``picture_clear`` is loaded at the cross-power start, while that unit's
+gate is open. The requirements allow the whole change to add or move at most
+300 cells. The synthesis figures are in ``runs/splice_bench.rst``.
 
 Verification
 ~~~~~~~~~~~~
 
-``model/`` takes the same change. ``Engine.frame()`` forms the splice zero from
-``CTRL`` and the frame's splice bit, ``cross_power()`` takes it as
-``splice_zero`` and ``Smoother.step()`` takes it as ``reload``, which resets the
-state and skips the step. ``python3 -m model.splice_cases`` writes the splice
-cases, and every base case written by the patched model must equal the
-committed one, which ``make splice-sources`` checks.
+``model/`` takes the same change. ``Engine.frame()`` forms the zeroed-frame
+decision from ``CTRL``, the frame's splice bit and a skipped splice, which
+``Engine.skipped_start()`` records. ``cross_power()`` takes the decision as
+``splice_zero``, ``peak.estimate()`` as the setting ``splice_zero`` and
+``Smoother.step()`` as ``reload``, which resets the state and skips the step.
+``python3 -m model.splice_cases`` writes the splice cases, and every base case
+written by the patched model must equal the committed one, which
+``make splice-sources`` checks.
 
 ``make splice-bench`` runs the seven base runs and five splice runs of the
 patched testbench on the splice revision, as the sign-off runs the base bench.
@@ -613,7 +653,8 @@ Each splice run checks every ``m_corr`` beat, ``STATUS``, ``CORR_LAST``,
    * - ``splice_set``
      - 5
      - the bit set from the first frame, a splice at frame 2 whose picture
-       would count, and frames without the splice bit
+       would count, frames without the splice bit, and a ``PEAK_THRESHOLD``
+       of 4,096, which the residue of frame 2 reaches
    * - ``splice_clear``
      - 5
      - the frames of ``splice_set`` with the bit clear, which the model gives
@@ -621,23 +662,31 @@ Each splice run checks every ``m_corr`` beat, ``STATUS``, ``CORR_LAST``,
    * - ``splice_mid``
      - 8
      - the bit set and cleared after the cross-power pass of a splice frame,
-       and written one edge after, and at, the edge that samples the frame
-       start
+       written one edge after a frame start sampled between two ``axil_clk``
+       edges, and written at the edge of a frame start sampled on one
    * - ``splice_reset``
-     - 6
-     - a splice as the first frame after the power-on reset and after
-       ``rst_n`` alone, which keeps the bit
+     - 9
+     - a zeroed frame first after the power-on reset, after ``rst_n`` alone
+       (which keeps the bit) and after ``CTRL.ENABLE`` was cleared in a pan,
+       and ``axil_rst_n`` alone during a zeroed frame
    * - ``splice_back_to_back``
-     - 6
-     - three splice frames in a row, each a new scene
+     - 8
+     - three splice frames in a row, each a new scene, then a splice frame
+       start skipped during frame 5, which zeroes frame 6
+
+With 1 x 1 boxes the residue of ``splice_set`` moves the estimate by less than
+1/64 pixel, so the top-level runs do not show the peak's hold of the picture
+count. The peak unit bench does.
 
 ``make splice-unit`` runs the unit benches of the changed units on the patched
 copy. The cross-power bench adds a case of five passes with ``splice_zero``,
-which it also turns over in mid-pass, where it must change nothing. The
-smoother bench adds reloads in a pan, on the first step, without an estimate
-and after saturation. The control benches check the ``CTRL`` read-back and the
-new output, and the latch and its hold through a frame, each with a run that
-inverts the check and must fail.
+which it also turns over in mid-pass, where it must change nothing. The peak
+bench adds a zeroed frame with a strong picture, one whose perforations do not
+count, and a residue at a threshold of 0. The smoother bench adds reloads in a
+pan, on the first step, without an estimate and after saturation. The control
+benches check the ``CTRL`` read-back and its new output, ``STATUS.ZEROED``, and
+the latch and its hold through a frame, each with a run that inverts the check
+and must fail.
 
 Unit sections
 -------------
