@@ -61,12 +61,12 @@ if {[info exists ::env(LIBERTY)] && [clean "Liberty $::env(LIBERTY)" [list read_
     set pins [lsort $pins]
     foreach port $ports {
       if {$port ni $pins} {
-        fail "Liberty: port [join $port { , }] is missing or has another direction"
+        fail "Liberty: port [lindex $port 0] ([lindex $port 1]) is missing or has another direction"
       }
     }
     foreach pin $pins {
       if {$pin ni $ports} {
-        fail "Liberty: pin [join $pin { , }] is not a port of the netlist"
+        fail "Liberty: pin [lindex $pin 0] ([lindex $pin 1]) is not a port of the netlist"
       }
     }
     puts "Liberty: [get_full_name $cells], [llength $pins] pins against [llength $ports] ports"
@@ -75,7 +75,8 @@ if {[info exists ::env(LIBERTY)] && [clean "Liberty $::env(LIBERTY)" [list read_
 
 # PARASITICS
 # Every driver with a load must be annotated in full. Drivers without a load (the clock
-# tree's dummy loads, unread inputs) have no wire to extract.
+# tree's dummy loads, unread inputs) have no wire to extract. The report lists each driver
+# one space in and, for a partial annotation, its loads without parasitics two spaces in.
 if {[info exists ::env(SPEF)] && [clean "SPEF $::env(SPEF)" [list read_spef $::env(SPEF)]]} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -86,8 +87,11 @@ if {[info exists ::env(SPEF)] && [clean "SPEF $::env(SPEF)" [list read_spef $::e
   foreach line [split $report \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
       dict set counts $section $count
-    } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partially unannotated"} {
+      fail "SPEF: load $name has no parasitics"
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
       # A port's net has the port's name.
+      set name [string map {\\ {}} $name]
       set driver [get_pins -quiet $name]
       if {$driver ne ""} {
         set net [get_nets -quiet -of_objects $driver]

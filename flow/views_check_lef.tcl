@@ -68,8 +68,10 @@ foreach bterm [$block getBTerms] {
   }
   set layout_shapes [shapes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]]
   set view_shapes [shapes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]]
-  if {$layout_shapes ne $view_shapes} {
-    fail "pin $name has [llength $view_shapes] shapes that differ from the layout's [llength $layout_shapes]"
+  set extra [lmap shape $view_shapes {expr {$shape in $layout_shapes ? [continue] : $shape}}]
+  set missing [lmap shape $layout_shapes {expr {$shape in $view_shapes ? [continue] : $shape}}]
+  if {[llength $extra] || [llength $missing]} {
+    fail "pin $name has [llength $extra] shapes that the layout lacks ([lindex $extra 0]) and lacks [llength $missing] of its shapes ([lindex $missing 0])"
   }
   incr checked
 }
