@@ -3,50 +3,83 @@ Crossbeam-STAB integration notes
 
 Crossbeam-STAB is a flat block on IHP SG13G2. Its outline is an L: a bounding box
 of 3,024 x 2,326 um with the northeast 1,210 x 1,047 um cut out for the
-frame-store controller, which abuts the two inner edges of the notch. The die is
-drawn as that rectilinear outline, so the block has no rows, cells, wires or
-supply straps in the notch, and it leaves TopMetal2 free everywhere for the
-chip.
+frame-store controller, which abuts the two inner edges of the notch. The L covers
+5.767 mm2. The die is drawn as that rectilinear outline, so the block has no rows,
+cells, wires or supply straps in the notch, and it leaves TopMetal2 free everywhere
+for the chip.
 
 Coordinates below are in um from the block's lower-left corner. The inner corner
-of the notch is at (1814, 1279).
+of the notch is at (1814, 1279). Unless a figure names another run, it comes from
+route 4d's repaired layout, from its full sign-off or from the views that
+``make views`` wrote of it.
 
 Pins
 ----
 
 Every signal pin is 0.2 um wide and 1 um deep, on the routing tracks, at a pitch of
 3.84 um within its group. Pins on the north, south and notch south edges are on
-Metal2, pins on the west and notch west edges on Metal3.
+Metal2, pins on the west and notch west edges on Metal3. The spans are the pin
+centres.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 18 10 26 8 38
 
    * - Edge
+     - Layer
      - Span
+     - Pins
      - Ports
    * - north (y = 2326)
+     - Metal2
      - x 780 to 853, between T0 and T2
+     - 20
      - ``s_ana_*``
    * - notch south (y = 1279)
+     - Metal2
      - x 1836 to 1974, from the inner corner east
+     - 37
      - ``s_warp_*``
    * - notch west (x = 1814)
+     - Metal3
      - y 1301 to 1435, from the inner corner north
+     - 36
      - ``m_corr_*``
    * - south (y = 0)
+     - Metal2
      - x 1803 to 1876, between P1 and L0
+     - 20
      - ``m_warp_*``
    * - west (x = 0)
+     - Metal3
      - y 1329 to 1744, beside the AXI4-Lite slave
+     - 109
      - ``s_axil_*``, ``irq``, ``axil_clk``, ``axil_rst_n``
    * - west (x = 0)
+     - Metal3
      - y 840 to 913, at the elbow
+     - 20
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``, ``test_mode``
 
 The pins on the two notch edges face the frame-store controller directly, so
 their budgets (3.0 ns in and out) assume a short abutting route.
+
+Supply
+------
+
+The supply pins are the block's vertical TopMetal1 straps, ``VDD`` and ``VSS``,
+5 um wide. Each net has 60 straps, one every 50 um, and the two nets alternate
+25 um apart across the whole L (the first ``VSS`` strap starts at x = 17.58, the
+first ``VDD`` strap at x = 42.58). The chip joins them from TopMetal2, which the
+block does not use. Inside, Metal5 straps run east to west and cross the SRAMs'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and Metal1 rails feed
+the cells.
+
+The static drop inside the block is held to 3% of the supply per rail. Sign-off
+measured 0.062% on ``VSS`` and 0.053% on ``VDD`` with every TopMetal1 strap held
+at the ideal supply. The chip's own drop down to those straps comes on top of
+that, so the chip must allow for both when it shares out its budget.
 
 Clocks
 ------
@@ -73,46 +106,83 @@ follows from how a chip builds the divided clock:
 
 The 0.2 ns is added to the specification's uncertainty (0.255 ns setup, 0.05 ns
 hold) on every transfer from ``clk`` to ``axil_clk`` and back, so a path that is
-repaired for hold still holds when ``axil_clk`` arrives 0.2 ns late. A chip that
-cannot meet 0.2 ns must not use the block's timing views as they stand.
-
-Port budgets count from the mean clock arrival at the block's registers. The
-timing views carry that latency, so the chip balances its tree against the views
-and not against the clock pins.
+repaired for hold still holds when ``axil_clk`` arrives 0.2 ns late. These
+transfers lie inside the block and are not in its Liberty views, so the chip must
+check the bound at the two pins. A chip that cannot meet 0.2 ns must not use the
+block's timing views as they stand.
 
 Clock trees
 -----------
 
 Every clock tree of the block starts at its pin, and the timing views carry its
-latency. At the slow corner the mean register arrival is 3.22 ns for ``clk`` and
-3.33 ns for ``axil_clk``, and at the fast corner 1.71 ns and 1.56 ns, measured
-after the tree with estimated wires.
+insertion delay. Sign-off gives the mean register arrival from the pins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``axil_clk``
+   * - slow (1.08 V, 125 C)
+     - 3.169 ns
+     - 3.224 ns
+   * - typical (1.2 V, 25 C)
+     - 2.035 ns
+     - 2.021 ns
+   * - fast (1.32 V, -40 C)
+     - 1.407 ns
+     - 1.381 ns
 
 - Leaves drive at most 7 sinks. Liberty's fanout limit is 8, and the free slot
   lets the splice revision add a register to any leaf beside the cross-power
-  write data, the smoother's state and the AXI4-Lite register file.
-- Each of the six clock gates is placed at the centre of its registers and
-  starts a subtree of its own.
+  write data, the smoother's state and the AXI4-Lite register file. The clock
+  check of route 4d's repaired layout found no leaf wider than 7.
+- Each of the six clock gates is moved to the centre of its registers before the
+  tree is built, and starts a subtree of its own.
 - Each SRAM has a clock buffer of its own beside its clock pins, fed from a
-  branch that arrives earlier than the leaves. The aim is 0.4 ns ahead of the
-  tree's mean register arrival, because the read takes most of the cycle.
+  branch that arrives earlier than the leaves, because the read takes most of the
+  cycle. The aim is 0.4 ns ahead of the tree's mean register arrival, and the
+  clock pins came 0.17 to 0.44 ns ahead at the slow corner.
 - ``axil_clk`` is held back by a chain of buffers at its root, so that its
   registers are clocked with those of ``clk``. The 0.2 ns pin skew that the chip
   guarantees then covers the whole transfer.
 
-Resets and test
----------------
+Resets
+------
 
-``rst_n`` and ``axil_rst_n`` are active low and may assert at any time. Their
-release is synchronised inside the block, in two stages on each clock. From the
-pin, each reset must reach the block's registers within 8.51 ns. The block does
-not meet that yet: after the clock tree of the first full pass its reset
-buffering missed the bound by 0.97 ns in the test modes and recovery by 2.07 ns
-in func (``runs/route_1.rst``). Hold is not checked on the reset pins.
+``rst_n`` and ``axil_rst_n`` are active low and may assert at any time, in either
+order. Their release is synchronised inside the block, in two stages on each
+clock, and the two may be released in either order. Both clocks must run
+whenever either reset is asserted. Each pulse must last at least its minimum
+length, which the interface document derives under "Resets".
 
-The block has full scan in eight chains of equal length. ``test_mode`` bypasses
-the reset synchronisers so that the reset pins control every register, and
-``scan_en`` selects the chains and opens every clock gate.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+   * - ``axil_rst_n``
+     - 2 ``axil_clk`` cycles (4 ``clk`` cycles)
+
+An AXI4-Lite master must be reset together with ``axil_rst_n``, because the slave
+drops any access in flight. After both resets the readies rise at the later of
+the two release points.
+
+From the pin, each reset must reach the block's registers within 8.51 ns. In func
+mode the pins reach only the synchronisers, with 8.09 ns to spare at the slow
+corner, and the synchronised reset meets recovery with 0.053 ns to spare. In
+``test_mode`` the pins reach every register directly, with 0.947 ns to spare at
+the slow corner. Hold is not checked on the reset pins.
+
+Test
+----
+
+The block has full scan in eight chains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. ``test_mode`` bypasses the reset synchronisers so that the reset
+pins control every register, and ``scan_en`` selects the chains and opens every
+clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -121,46 +191,184 @@ the reset synchronisers so that the reset pins control every register, and
      - ``test_mode``
      - ``scan_en``
      - Clocks
-     - Port budget
    * - func
      - 0
      - 0
      - 8.51 ns and 17.02 ns
-     - as the interface document gives per port
    * - shift
      - 1
      - 1
      - 40 ns, both clocks
-     - 10 ns in and out
    * - capture
      - 1
      - 0
      - 40 ns, both clocks
-     - 10 ns in and out
 
-A chain that holds registers of both clocks passes from one to the other through
-a lockup latch (sg13g2_dllrq_1), so both clocks may be pulsed together in shift.
+The chains hold the 10,390 registers of the base revision. Chains 0, 1, 3, 4, 5
+and 7 hold 1,299 registers each, chains 2 and 6 hold 1,298 (scan chain report of
+route 4d, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``).
+Chain 0 starts with the ``axil_clk`` registers and passes to ``clk`` through the
+lockup latch ``scan_lockup_0`` (sg13g2_dllrq_1), so both clocks may be pulsed
+together in shift. The splice revision adds its new registers to the shortest
+chains, so its lengths differ, and its own report gives them.
 
-Supply
-------
-
-The supply pins are the block's vertical TopMetal1 straps, ``VDD`` and ``VSS``,
-5 um wide. Each net has a strap every 50 um, and the two nets alternate 25 um
-apart across the whole L. The chip joins them from TopMetal2, which the block
-does not use. Inside, Metal5 straps run east to west and cross the SRAMs' Metal4
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and Metal1 rails feed the
-cells.
-
-The static drop inside the block is held to 3% of the supply per rail, measured
-from the TopMetal1 straps. The chip's own drop down to those straps comes on top
-of that, so the chip must allow for both when it shares out its budget.
-
-Timing views
+Port budgets
 ------------
 
-The hand-off holds the GDS, the LEF abstract, Liberty views at the slow, typical
-and fast corners, the netlist, its parasitics (SPEF) and the three SDC modes.
-Each Liberty view is written in a session that has only its own corner loaded,
-because a session with several corners gives the fast view the slow corner's
-clock-to-output delays. The views are written by ``make views`` from the routed
-block, so they follow the final layout and are not yet part of the checkout.
+Each budget is the part of the cycle that the chip uses outside the block, as an
+input or output delay on the port's clock. It counts from the mean clock arrival
+at the block's registers, which the SDC names as the clock pin of the register
+nearest that mean at every corner. The delays assume that every input is driven
+by sg13g2_buf_4 and every output loads 20 fF. The minimum delay is 0 on every
+port, so an input may change at the clock edge itself and an output may change
+right after it. The Liberty views give the exact hold and clock-to-output
+figures. The budgets are those of ``constraints/crossbeam_stab.sdc``, which sign-off
+holds against the locked limits of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Ports
+     - Clock
+     - func in
+     - func out
+     - shift, capture
+   * - ``s_ana_*``
+     - ``clk``
+     - 3.4 ns
+     -
+     - 10 ns
+   * - ``s_warp_*``, ``m_corr_*``
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns
+     - 10 ns
+   * - ``m_warp_*``
+     - ``clk``
+     -
+     - 4.3 ns
+     - 10 ns
+   * - ``s_axil_*``, ``irq``
+     - ``axil_clk``
+     - 8.5 ns
+     - 8.5 ns
+     - 10 ns
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 2.13 ns
+     - 2.13 ns
+     - 10 ns
+   * - ``rst_n``, ``axil_rst_n``
+     - none
+     - at most 8.51 ns to the registers
+     -
+     - at most 8.51 ns
+
+In func the scan ports keep the shift budget scaled to the ``clk`` period, so
+that they stay constrained. ``test_mode`` and ``scan_en`` hold still in each mode
+and have no budget.
+
+SRAM models
+-----------
+
+The 16 SRAMs are the kit's macros, and several figures rest on their models rather
+than on their layout:
+
+- DRC and LVS treat them as the kit's black boxes and check only their edges.
+- The extraction sees them as their LEF abstracts, so coupling from the Metal5
+  straps and wires over them to their inside is not in the SPEF.
+- Timing uses the kit's Liberty views at all three corners. The SRAMs' fast view
+  is at 1.32 V and -55 C, while the cells' is at 1.32 V and -40 C.
+- Power (66.13 mW, of which 3.48 mW in the SRAMs) and the IR drop were computed
+  at the typical corner only, from the typical views.
+
+Hand-off views
+--------------
+
+``make views VARIANT=repair`` writes the views of the base revision's final
+layout to ``build/views/repair``, and ``VARIANT=splice`` those of the splice
+revision to ``build/views/splice``. ``make handoff`` writes both. Each view is
+written in a session of its own, so ``make -j3`` runs them side by side, and the
+target ends by checking every view (logs in ``logs/``). None of the views is
+committed, because each follows from its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``crossbeam_stab.gds``
+     - final GDS with the SRAMs' own GDS merged in
+   * - ``crossbeam_stab.odb``
+     - routed OpenROAD database
+   * - ``crossbeam_stab.lef``
+     - abstract with the L outline, the supply straps and every pin
+   * - ``crossbeam_stab.v``
+     - final netlist
+   * - ``crossbeam_stab_CORNER.lib``
+     - timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``crossbeam_stab_CORNER.spef``
+     - parasitics of the netlist at each corner
+   * - ``crossbeam_stab_MODE.sdc``
+     - constraints of ``func``, ``shift`` and ``capture``
+
+The abstract gives the bounding box as its ``SIZE`` and the L as a polygon on the
+overlap layer. Its obstructions cover the L on Metal1 to TopMetal1 and leave the
+notch and TopMetal2 free. A tool that ignores the overlap layer sees the whole
+box, and the notch must then be freed for the frame-store controller by other
+means. We have not placed the abstract in a chip.
+
+Each Liberty view is of func mode, with ``test_mode`` and ``scan_en`` held at 0,
+so neither has an arc. It is written in an OpenSTA session that has only its own
+corner loaded, because a session with several corners gives the fast view the
+slow corner's clock-to-output delays. Note the following when the chip uses it:
+
+- The clock pins carry the trees' insertion delay as minimum and maximum clock
+  tree paths, and every arc counts from the clock pins. The chip balances its
+  tree against these views and not against the pins.
+- The ports' driving cell is left out, so the chip's own drivers count once. The
+  model has no on-chip variation and no clock uncertainty, which the chip applies
+  as it does to its own cells.
+- The supply pins are in the abstract only. The area (3.488 mm2) is that of the
+  cells and macros, not of the outline.
+
+The netlist keeps the 1,739 antenna diodes and leaves out the fillers. The
+extraction connects the diodes, so this netlist and the SPEF agree net for net.
+The flow's own ``6_final.v`` drops the diodes, and with it the SPEF leaves 92
+drivers partly without parasitics.
+
+The flow extracts the layout once with the kit's nominal rules. As sign-off does,
+the slow SPEF scales that capacitance by 1.12 and the fast one by 0.88, and
+resistance stays as extracted. On route 4d's repaired layout these files equal
+sign-off's own parasitics apart from the date line.
+
+Each SDC is plain SDC in ns and pF, with every value resolved and nothing sourced,
+so it stands without this project's scripts. It keeps the driving cell and load
+of the sign-off constraints and names its reference registers by their clock pins.
+The netlist, the SPEF and the SDC of route 4d's repaired layout give sign-off's
+slack in OpenSTA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode
+     - Views
+     - Sign-off
+   * - setup, slow
+     - -0.2178 ns
+     - -0.2178 ns
+   * - hold, fast
+     - -0.0728 ns
+     - -0.0728 ns
+   * - setup, typical
+     - 3.1037 ns
+     - 3.1024 ns
+   * - setup, fast
+     - 3.4008 ns
+     - 3.4018 ns
+
+At the typical and fast corners sign-off chooses its reference register at that
+corner alone, which moves the slack by about 1 ps.
