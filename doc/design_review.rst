@@ -8,7 +8,8 @@ came later from a reading of the plan and the requirements. Every finding
 below changed the plan or the specification, and each has the test or run
 that covers it. No requirement was eased. The splice revision's rows E1 to
 E8 came from a review that read only the requirements and the revision's
-changed sections, and they are not yet taken up in the specification.
+changed sections. The revision's second version takes up all eight in its
+patches and in the specification. Parts of rows E1 and E3 still have no run.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +230,18 @@ line, frame starts on both sides of the last pixel).
        cut. ``m_corr_tuser[1]`` and ``STATUS.SPLICE`` never show the splice,
        and software sees only ``IRQ_STATUS.OVERRUN``.
      - medium
-     - A skipped frame start with ``s_ana_tuser[1]`` at 1 sets a pending
-       flag, which is cleared at the next accepted frame start and by
-       ``rst_n``. ``frame_splice_zero`` then takes ``CTRL.SPLICE_ZERO`` AND
-       (splice OR pending). If the design keeps the current rule, the
-       specification must state that a skipped splice is lost.
-     - open: needs a bench run
+     - A skipped frame start with the splice bit sets ``splice_skipped``,
+       which the next accepted frame start and ``rst_n`` clear, and
+       ``frame_splice_zero`` takes ``CTRL.SPLICE_ZERO`` AND (splice bit OR
+       ``splice_skipped``). The next accepted frame is zeroed, while
+       ``m_corr_tuser[1]`` and ``STATUS.SPLICE`` show its own bit and
+       ``STATUS.ZEROED`` shows the zeroing.
+     - bench run of the splice revision ``+test=splice
+       +case=splice_back_to_back`` (a lone splice frame start while frame 5
+       is processed, checked in ``FRAME_COUNT`` and ``IRQ_STATUS``, and frame
+       6 zeroed with its own splice bit at 0). Open: no run yet of a splice
+       frame start that ends a frame before its last analysis pixel, or of
+       ``rst_n`` clearing ``splice_skipped``.
    * - E2
      - The picture residue of a zeroed frame counts when ``PEAK_THRESHOLD``
        is 12,288 or less. With a threshold of 10,000, a residue of 5 (10,240)
@@ -246,11 +253,17 @@ line, frame starts on both sides of the last pixel).
        pixels moves the estimate by about 0.9 pixel, not a small fraction.
        In both cases the estimate does not rest on the perforations alone.
      - medium
-     - The peak unit leaves the picture surface out of a zeroed frame at any
-       height, with its threshold compare gated by ``frame_splice_zero``.
-       Both tables then hold at every threshold, and no rule depends on the
-       residue seen in the bench cases.
-     - open: needs a bench run
+     - The peak unit holds the picture surface's count (``counts[1]``) at 0
+       in a zeroed frame, so the estimate is the perforation surface's shift,
+       or none when that surface does not count, at every
+       ``PEAK_THRESHOLD``.
+     - peak unit bench, cases ``zeroed frame, picture left out``, ``zeroed
+       frame, perforations below the threshold`` and ``zeroed frame, residue
+       at a threshold of 0`` (all three fail with the hold taken out of
+       ``cbs_peak``). In the bench run of the splice revision ``+test=splice
+       +case=splice_set`` the residue reaches the threshold of 4,096 but
+       moves the estimate by less than 1/64 pixel, so no top-level run shows
+       the hold.
    * - E3
      - A splice frame whose picture half sets the inverse's block exponent
        (the picture of ``splice_set`` frame 2, or a dark perforation band).
@@ -259,10 +272,17 @@ line, frame starts on both sides of the last pixel).
        ``PEAK_HEIGHT`` then differ from the base revision's values for the
        same frame, while both tables give them as in the base revision.
      - low
-     - The tables say that ``EXPONENT`` and ``PEAK_HEIGHT`` follow the base
-       revision's rules on the zeroed spectrum and can differ from its values
-       for the same frame.
-     - bench run ``splice_set`` (both registers against the patched model)
+     - The specification and the interface document give ``EXPONENT`` and
+       ``PEAK_HEIGHT`` by the base revision's rules on the zeroed spectrum,
+       and both say that they can differ from the base revision's values for
+       the same frame.
+     - every splice run of the splice revision's bench (both registers
+       against the patched model after each correction). On the 13 zeroed
+       frames the picture half of ``PEAK_HEIGHT`` is the residue, and in six
+       of them the perforation half differs by 1 or 2 from the base
+       revision's value (the patched model with ``CTRL.SPLICE_ZERO`` clear).
+       Open: no run yet of a zeroed frame whose ``EXPONENT`` differs from the
+       base revision's. All 13 keep the same exponents with the bit clear.
    * - E4
      - Software cannot tell whether the frame of the last correction was
        zeroed. A write that clears ``CTRL.SPLICE_ZERO`` near the start of a
@@ -272,19 +292,27 @@ line, frame starts on both sides of the last pixel).
        ``CORRECTION`` interrupt is served, because a frame start at T + 1 is
        accepted.
      - low
-     - A ``STATUS`` bit (``ZEROED``) takes ``frame_splice_zero`` in the cycle
-       in which ``m_corr_tvalid`` rises, as ``NO_ESTIMATE`` does. It costs one
-       flop and one read-data bit.
-     - open: needs a bench run
+     - ``STATUS.ZEROED`` (bit 4) takes ``frame_splice_zero`` in the cycle in
+       which ``m_corr_tvalid`` rises, as ``STATUS.NO_ESTIMATE`` does, and is
+       0 after every frame that is not zeroed.
+     - every splice run of the splice revision's bench (``STATUS`` after
+       each correction against the patched model, with ``ZEROED`` set on the
+       13 zeroed frames of the five cases and clear on the others), and the
+       control unit bench ``tb_registers``, case ``status``. The cycle in
+       which the bit changes is not checked.
    * - E5
      - The interface document says that until a frame is zeroed the splice
        revision gives exactly the base revision's outputs. With ``CTRL``
        written as 0x3 and no splice frame, a read of ``CTRL`` returns 0x3 on
        the splice revision and 0x1 on the base.
      - low
-     - The sentence excepts the read-back of ``CTRL`` bit 1, as the
-       specification does.
-     - every splice run (``CTRL`` against what was written)
+     - The interface document now says that until a frame is zeroed the
+       splice revision gives exactly the base revision's outputs, except that
+       ``CTRL`` reads back bit 1 as written.
+     - every splice run of the splice revision's bench (``CTRL`` after
+       each frame against what was written), and the bench run of the splice
+       revision ``+test=axil`` (``CTRL`` reads 0x2 after 0xFFFFFFFE is
+       written, which fails on the base RTL)
    * - E6
      - Writes are performed only on ``axil_clk`` edges, which fall on every
        second ``clk`` edge. For a frame start sampled at an ``axil_clk`` edge
@@ -293,10 +321,15 @@ line, frame starts on both sides of the last pixel).
        neither the phase of its frame starts nor whether "one edge after"
        counts ``clk`` edges.
      - low
-     - ``splice_mid`` writes at E with a frame start on an ``axil_clk`` edge
-       and at E + 1 with a frame start between two of them, and its row says
-       so.
-     - open: needs a bench run
+     - The specification counts E on ``clk`` edges and states that a write
+       at E needs a frame start sampled on an ``axil_clk`` edge and a write
+       at E + 1 one sampled between two of them. Its ``splice_mid`` row names
+       both writes.
+     - bench run of the splice revision ``+test=splice +case=splice_mid``,
+       frame 5 (start at ``clk`` edge 302,896, write at 302,897, acting from
+       frame 6) and frames 6 and 7 (start and write at the same ``axil_clk``
+       edge, acting on the frame). The bench checks the write's ``axil_clk``
+       edge and the start's ``clk`` edge.
    * - E7
      - ``CTRL.ENABLE`` cleared during a pan, with e and v not zero, then set
        again, and the first accepted frame a splice with the bit set. The
@@ -304,8 +337,14 @@ line, frame starts on both sides of the last pixel).
        kept state, but ``splice_reset`` covers only resets, and none of the
        five splice runs has this frame.
      - low
-     - ``splice_reset`` adds this frame and checks it against the model.
-     - open: needs a bench run
+     - The specification states that the smoother keeps its state while
+       ``CTRL.ENABLE`` is 0 and that a zeroed first frame then drops it,
+       where the base revision steps from it. ``splice_reset`` adds this
+       frame.
+     - bench run of the splice revision ``+test=splice +case=splice_reset``,
+       frame 6 (``CTRL.ENABLE`` cleared and set again after frame 5, which
+       leaves e and v not zero in the model, then a splice frame with the bit
+       set, checked against the model for no estimate and a correction of 0)
    * - E8
      - ``axil_rst_n`` alone while a zeroed frame is processed.
        ``CTRL.SPLICE_ZERO`` reads 0 at once, but ``frame_splice_zero`` holds,
@@ -313,6 +352,11 @@ line, frame starts on both sides of the last pixel).
        only through the reset of each register, and no splice run resets
        ``axil_rst_n`` alone.
      - low
-     - The specification states the outcome, and ``splice_reset`` adds
-       ``axil_rst_n`` alone in mid-frame.
-     - open: needs a bench run
+     - The specification states that ``axil_rst_n`` alone during a zeroed
+       frame returns ``CTRL.SPLICE_ZERO`` to 0 at once, while the frame keeps
+       ``frame_splice_zero`` and ends with a correction of 0.
+       ``splice_reset`` adds the case.
+     - bench run of the splice revision ``+test=splice +case=splice_reset``,
+       frame 7 (``axil_rst_n`` alone during its capture, at ``clk`` edge
+       424,202 with seed 1, ``CTRL`` read as 0 right after, and the
+       correction of 0 with ``STATUS.ZEROED`` checked against the model)

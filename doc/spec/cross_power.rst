@@ -301,10 +301,12 @@ The datapath registers have no reset. A reset in the middle of a pass leaves
 the tile and the phase banks partly rewritten, so the pass after it must run
 with ``have_previous`` at 0, which the sequencer does after every reset.
 
-The splice revision will zero C2. Its place is the product register of the
-picture surface (``u_picture_product``), which feeds the packed write data
-through one adder and the port B multiplexer. That register already has a
-synchronous clear, driven by ``have_previous`` today. The model's
+In the splice revision (section "Splice revision" of the specification) a
+zeroed frame clears the product register of the picture surface
+(``u_picture_product``) for the whole pass, so C2 = 0 in every slot.
+The register's synchronous clear then takes ``!have_previous`` OR
+``frame_splice_zero``, latched at the pass start, where the base revision
+drives it with ``!have_previous`` alone. The patched model's
 ``cross_power(tile, previous, splice_zero=True)`` gives the expected tile.
 
 Verification

@@ -211,11 +211,10 @@ Reset
 ``rst_n`` clears e, v and every other register asynchronously, so the first
 step after reset starts from p = m at rest.
 
-The splice revision will reload the state on a splice frame instead of
-filtering across the cut. The reload is p = m at rest, that is e = 0 and v = 0.
-All writes to e and v already pass through one write-back path (the
-subtraction and saturation of step 1), so the reload is one more condition on
-that path.
+In the splice revision (section "Splice revision" of the specification) a
+zeroed frame holds the multiplier's operand select at zero for the whole step,
+so every product is zero and the step ends at rest with e = 0 and v = 0, that
+is p = m.
 
 Ports
 ~~~~~
