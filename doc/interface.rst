@@ -455,7 +455,8 @@ resets).
      - RO
      - 0x00000000
      - [0] ``BUSY``, [1] ``NO_ESTIMATE`` (last correction), [2] ``SPLICE``
-       (last accepted frame), [3] ``HAVE_PREVIOUS``
+       (last accepted frame), [3] ``HAVE_PREVIOUS``, [4] ``ZEROED`` (splice
+       revision only, reads 0 in the base)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C

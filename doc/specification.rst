@@ -519,9 +519,9 @@ Three things change.
   held at zero for the whole step, so every product sum of the step is zero
   and the solve writes e = 0 and v = 0. What the estimate subtraction and the
   trapezoidal stage write earlier in the step is overwritten by the solve.
-  The step still takes 117 cycles. The smoother section foresaw the reload as
-  a condition on the write-back path of e and v. We hold the operand select
-  instead, because it gates six bits where the write-back path has 56.
+  The step still takes 117 cycles. We hold the operand select rather than
+  condition the write-back path of e and v, because it gates six bits where
+  the write-back path has 56.
 
 The reload happens on every zeroed frame, also when the frame has no estimate
 (the first frame after a reset or after ``CTRL.ENABLE`` was cleared, or a
