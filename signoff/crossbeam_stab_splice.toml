@@ -1,0 +1,129 @@
+include = "signoff/crossbeam_stab.limits.toml"
+name = "crossbeam_stab_splice"
+design = "$sources/design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+# SIZE
+# The locked limits plan 64,000 cells, twice the "about 32,000 standard cells" of the
+# requirements, so the size bar is held here to 1.5 times 32,000, as for the base.
+[limits]
+size_ratio = 0.75
+
+# The splice revision is the functional ECO (make splice) of the base's final layout, the
+# repair variant. Its sources are the patched copy that make splice-sources writes.
+[vars]
+results = "build/flow/results/ihp-sg13g2/crossbeam_stab"
+start = "repair"
+sources = "build/splice"
+
+[files]
+synth = "$results/splice_synth/1_2_yosys.v"
+odb = "$results/splice/6_final.odb"
+gds = "$results/splice/6_final.gds"
+
+# FROZEN
+# Floorplan, macros, pins and clock tree are those of the base's final layout. The three
+# new registers each join an existing clock leaf, and the gates that fed only the old
+# next-state logic of the rewired registers are swept. The names come from the ECO's
+# reports/splice_changes.rpt on route 4d's ECO layout, and must be taken again from that
+# report whenever the start database changes, because the swept gates follow its netlist.
+[frozen]
+start = "$results/$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_285893_", "u_cross_power.picture_clear$_DFFE_PN1P_",
+  "u_sequencer.frame_splice_zero$_DFFE_PN0P_", "_191211_", "_191213_", "_191228_",
+  "_191245_", "_191249_", "_191251_", "_191252_", "_191254_", "_191256_", "_252724_",
+  "_252726_", "_258464_", "_258466_", "_259045_", "_259047_", "_267797_", "_267801_",
+  "_267805_", "_267808_", "_267810_", "_267814_", "_267816_", "_267819_", "_267823_",
+  "_267825_", "_267828_", "_267832_", "_267834_", "_267843_", "_267844_", "_267846_",
+  "_267848_", "_271129_", "_271131_", "_271135_", "_271137_", "_271141_", "_271143_",
+  "_271145_", "_271147_", "_271151_", "_271153_", "_271155_", "_271157_", "_271162_",
+  "_271166_", "_271168_", "_271170_", "_271174_", "_271176_", "_271178_", "_271180_",
+  "_271184_", "_271186_", "_271190_", "_271195_", "_271233_", "_271235_", "_271237_",
+  "_271239_", "_271241_", "_271243_", "_271245_", "_271247_", "_271250_", "_271252_",
+  "_271254_", "_271256_", "_271260_", "_271263_", "_271265_", "_271269_", "_271272_",
+  "_271274_", "_271277_", "_271279_", "_271285_", "_271294_", "_271299_", "fanout13914"
+]
+reason = "the new registers join existing clock leaves with a free slot, and the swept gates fed only the replaced next-state logic"
+
+# GOALS
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SCAN PORTS IN FUNC
+# The locked budgets name the scan ports only in the test modes. In func mode
+# scan_out still carries the last flop of each chain, so it gets a quarter of
+# the clk period, the shift budget's share of its 40 ns period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-stage synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronisers, so the reset ports reach every register directly and the tester holds them steady"
+
+# FINAL NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where chain 0 passes from axil_clk flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register has a field above bit 28; the wider registers are read-only"
