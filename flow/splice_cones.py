@@ -414,11 +414,47 @@ def main():
             name, master = line.rsplit(" ", 1)
             layout[name] = master.strip()
 
-    cones = Cones(cells)
-    base_signature = cones.signatures(base)
-    splice_signature = cones.signatures(splice)
-    base_endpoints = endpoints(base, base_signature)
-    splice_endpoints = endpoints(splice, splice_signature)
+    # MERGED REGISTERS
+    # Synthesis merges equal registers, and may keep a different one of them in each run
+    # (u_warp.u_vertical.cubic[18] for [19]). A register that only the splice netlist has
+    # takes the name of one that only the base has when every input of the two is proved
+    # equal, and the cones are compared again until no more pairs are found.
+    renamed = {}
+    while True:
+        cones = Cones(cells)
+        base_signature = cones.signatures(base)
+        splice_signature = cones.signatures(splice)
+        base_endpoints = endpoints(base, base_signature)
+        splice_endpoints = endpoints(splice, splice_signature)
+
+        def register_values(netlist, found, stem):
+            master = drive_free(netlist.cells[netlist.stems[stem]]["type"])
+            return (master, tuple((pin, cones.values[found[(stem, pin)]].tobytes())
+                                  for pin, _ in netlist.inputs(netlist.stems[stem])))
+
+        gone = {}
+        for stem in base.stems:
+            if stem not in splice.stems:
+                gone.setdefault(register_values(base, base_endpoints, stem), []).append(stem)
+        pairs = {}
+        for stem in splice.stems:
+            if stem not in base.stems:
+                matches = gone.get(register_values(splice, splice_endpoints, stem), [])
+                if matches:
+                    pairs[stem] = matches[0]
+        pin_pairs = {(splice_endpoints[(new, pin)], base_endpoints[(old, pin)])
+                     for new, old in pairs.items() for pin, _ in splice.inputs(splice.stems[new])}
+        proved = cones.prove(sorted(pin_pairs), scratch)
+        matched = {new: old for new, old in pairs.items()
+                   if all((splice_endpoints[(new, pin)], base_endpoints[(old, pin)]) in proved
+                          for pin, _ in splice.inputs(splice.stems[new]))}
+        if not matched:
+            break
+        for new, old in matched.items():
+            name = splice.stems.pop(new)
+            splice.stems[old] = name
+            splice.names[name] = old
+            renamed[name] = old
 
     # CHANGED REGISTERS
     # An input whose cone differs in structure but not in value on the random patterns is
@@ -587,6 +623,9 @@ def main():
         report.write(f"new registers                        {len(new_registers)}\n")
         for stem in new_registers:
             report.write(f"  new {splice.stems[stem]} ({splice.cells[splice.stems[stem]]['type']})\n")
+        report.write(f"registers merged otherwise           {len(renamed)}\n")
+        for name, stem in sorted(renamed.items()):
+            report.write(f"  {name} of the splice netlist is {base.stems[stem]} of the base\n")
         report.write(f"registers gone                       {len(gone_registers)}\n")
         for stem in gone_registers:
             report.write(f"  gone {base.stems[stem]}\n")
