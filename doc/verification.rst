@@ -57,13 +57,17 @@ Checks
        that the model does not expect (none at ``WARP_WIDTH`` 0)
    * - ``s_warp``
      - beats held until taken, ``tready`` low during ``rst_n`` and up to
-       ``clk`` edge 3 after it, and high from edge 3
+       ``clk`` edge 3 after it, and high from edge 3, also under a beat held
+       valid since the release
    * - AXI4-Lite
      - responses against the register map, readies only in alternate cycles
        of one rhythm, B and R held until taken, ``BVALID`` from edge P and
        ``RVALID`` from edge Q, one response per access, no ready or valid
        during ``axil_rst_n``, no ready in the stall window of ``rst_n``, and
-       the first beats after a reset at the edge of the release timing
+       the first beats after a reset at the edge of the release timing. After
+       every release the readies are low up to their edge, all three high at
+       it after ``axil_rst_n``, and high only at every second ``axil_clk``
+       edge from it
    * - registers
      - reset values, read-write bits and strobes, read-only and reserved bits,
        ``SLVERR`` and 0 for unmapped addresses, every result register of every
@@ -121,14 +125,18 @@ models in the order that the sequencer runs them and applies resets and
        a register reset. Three warp frames at 4,096 pixels, the second cut by
        the reset of frame 2
    * - ``boxes``
-     - 4 frames with box fields of 0 and 65 and textures made of whole boxes.
+     - 5 frames with box fields of 0 and 65 and textures made of whole boxes.
        Frames 0 and 1 have perforation boxes 1 x 1 (fields 65, 65) above a
        picture window of 1 x 64 (fields 65, 0) that a short line stops after
        six box rows, so the zero pass runs. Frames 2 and 3 show one texture in
        both regions, with perforation boxes 1 x 1 and picture boxes 1 x 2, so
-       the two surfaces come out alike. Two warp frames of two planes, the
-       first at ``WARP_WIDTH`` 0 and the second at 40 after the correction of
-       frame 1
+       the two surfaces come out alike. Frame 4 has ``PERF_BOX`` fields of 0
+       and 65 (boxes of 64 x 1) beside a picture window of 1 x 1, both moved
+       by (3, -2) boxes from frame 3 and stopped by a short line after 16 box
+       rows. Four warp frames: two planes at ``WARP_WIDTH`` 0 in strips cut
+       for 40 pixels, two planes at 40 after the correction of frame 1, two
+       planes at ``WARP_WIDTH`` 0 in strips cut for 1,529 pixels after frame 3,
+       and one plane at 700 after frame 4
 
 The generator prints each frame's texture offsets next to the model's
 estimate. For example frame 4 of ``frames`` moves the perforations by (1, 3)
@@ -138,15 +146,19 @@ in 1/64 pixel.
 A box texture gives every pixel of a box the value of a blend of two rows of
 a coarse texture, so a blend weight below 4 moves the content by a fraction
 of a box. Its values are multiples of 4, which makes a box of 1 x 1 and one
-of 1 x 2 sum to the same tile half. The ``boxes`` case relies on the model
-for three facts, and the generator stops if one fails:
+of 1 x 2 sum to the same tile half, and so does one of 64 x 1. The ``boxes``
+case relies on the model for four facts, and the generator stops if one
+fails:
 
 - frame 1 scales the picture window's y offset by 64 and its x offset by 1,
   and its y estimate is 1,354/64 pixel;
 - frame 3 has equal odd weights (8,273), so its y mean of -811.5/64 pixel
   lies exactly halfway and rounds away from zero to -812/64;
 - both y estimates are large enough to need the upper quotient bits of the
-  mean division.
+  mean division;
+- in frame 4 both surfaces count and the perforation moves on both axes, so a
+  peak step that scaled its offsets by the raw fields 0 and 65 would give
+  another estimate on each axis (the model gives (6,283, -128)/64 pixel).
 
 We found the seeds, offsets and blends of these frames by a search over the
 model, since equal weights need the rounding of both surfaces to agree.
@@ -176,10 +188,12 @@ Runs
        cycle after every reset; frame starts at ``clk`` edges 1 or 2 and 3
        after ``rst_n``; register values after each kind of reset. After
        ``rst_n`` the bench goes on sending the cut warp frame, and the warp
-       must drop it. ``s_warp_tready`` must rise at ``clk`` edge 3, and a
-       first access that no other access of the bench delays must transfer
-       at the edge of the release timing, which the run needs at least once
-       after each kind of reset
+       must drop it. ``s_warp_tready`` must rise at ``clk`` edge 3, which the
+       run needs at least once with and once without a beat held valid since
+       the release. A first access that no other access of the bench delays
+       must transfer at the edge of the release timing, which the run needs
+       at least once after each kind of reset, and the AXI4-Lite readies must
+       be seen rising together at their edge at least once
      - R4, R6
    * - ``+test=axil``
      - every register's reset value, read-write values and strobes, writes to
@@ -205,9 +219,12 @@ Runs
    * - ``+test=frames +case=boxes``
      - the ``boxes`` case as the ``frames`` run plays it. Box fields of 0 and
        65 in the capture and in the peak's scaling, a region stopped by a
-       short line, a y mean exactly halfway, large y estimates, and no
-       ``m_warp`` output at ``WARP_WIDTH`` 0
-     - box field encodings, mean division, warp width 0
+       short line, a y mean exactly halfway, large y estimates, a
+       ``PERF_BOX`` of 0 and 65 in the peak's scaling against the model, and
+       no ``m_warp`` output at ``WARP_WIDTH`` 0 in strips of one or four
+       widths
+     - box field encodings (design review item I2), mean division, warp
+       width 0
 
 Workload figures
 ~~~~~~~~~~~~~~~~
@@ -253,12 +270,13 @@ three offsets were reached and corrections rose on both phases.
 Results
 -------
 
-All runs pass on the RTL of the main branch at commit ea291b2. Times are
-the sign-off command's own, Verilator 5.046 with one thread per run and four
-runs at a time on a shared machine. The six runs before the ``boxes`` run
-took 22.7 s on a quiet machine. With it the command measured 31.4 s and 42.4
-s on earlier runs of the day while other work loaded the machine, so the
-figure moves by a third with the load.
+All runs pass on the RTL of the frozen commit f068e39 with the bench of
+commit 898083c. Times are the sign-off command's own (``signoff run ... --only
+bench,coverage,mutants -j 4``), Verilator 5.046 with one thread per run and
+four runs at a time. The machine ran at a load of about 16 on 15 cores, and
+the times move with the load. In our own build of the bench, one run at a
+time at a load of about 7, the ``boxes`` run took 2.4 s with the case of
+commit 953d68a and 3.1 s with frame 4 and the two new warp frames.
 
 .. list-table::
    :header-rows: 1
@@ -270,34 +288,36 @@ figure moves by a third with the load.
    * - ``+test=workload``
      - pass
      - 384,321
-     - 5.9
+     - 10.8
    * - ``+test=resets +seed=1``
      - pass
      - 706,717
-     - 6.2
+     - 8.2
    * - ``+test=resets +seed=2``
      - pass
      - 723,007
-     - 6.4
+     - 8.3
    * - ``+test=axil``
      - pass
      - 305,627
-     - 1.4
+     - 2.5
    * - ``+test=frames``
      - pass
      - 577,012
-     - 3.4
+     - 4.6
    * - ``+test=frames +case=full_scale``
      - pass
      - 635,981
-     - 3.1
+     - 4.3
    * - ``+test=frames +case=boxes``
      - pass
-     - 300,329
-     - 1.4
+     - 421,805
+     - 4.7
 
-The seven runs take 27.9 s together, against the sign-off command's limit
-of 40 s.
+The seven runs took 43.3 s together by their own clocks on that machine,
+above the 40 s that the sign-off command asks of all runs together, and the
+command's own figure ``rtl_simulation_s`` is 34.3 s. No run comes near the
+30 s that ``design.json`` allows a run.
 
 Every check was seen to fail once. We ran the axil and frames runs on copies of
 their cases with one expected value changed (a correction, a fraction, a
@@ -308,7 +328,21 @@ added with the ``boxes`` run failed the same way: a copy that expects
 ``s_warp_tready`` one edge earlier, one that expects the first access after
 each reset one edge earlier, and a copy of the ``boxes`` case whose first warp
 frame is written at width 40 while no output line is expected. The generator
-stops on a ``boxes`` case whose last frame moves by one more row.
+stops on a ``boxes`` case whose frame 3 moves by one more row.
+
+The checks added for the release timing, ``PERF_BOX`` and ``WARP_WIDTH`` 0
+were seen to fail in the same way, each on a copy in a scratch folder:
+
+- a slave whose ready slot resets to 1, so the readies first rise at
+  ``axil_clk`` edge 4, fails the ``resets`` run at the first release (readies
+  not all high after their edge, then off the rhythm);
+- a bench that needs two ``rst_n`` releases under a held ``s_warp`` beat fails
+  the ``resets`` run at its end, since each seed has one;
+- a top that latches the raw ``PERF_BOX`` width for the peak, as before the
+  fix of design review item I2, fails the ``boxes`` run at frame 4 (estimate
+  97/64 pixel against 6,283/64) and passes the case of commit 953d68a;
+- a copy of the ``boxes`` case whose third warp frame is written at width
+  1,529 while no output line is expected fails at its first pixel.
 
 Coverage
 ~~~~~~~~
@@ -354,37 +388,59 @@ quotient needs its upper bits, so the run has y estimates of 1,354/64 and
 matters when the mean lies exactly halfway between two steps, which frame 3
 of the case gives.
 
-On commit ea291b2 the check catches 25 of 30 over all modules, one short of
-its bar of 26, and 18 of 20 in control logic, above its bar of 14. No
-test can answer the survivors, because no port shows them:
+On the frozen RTL with the bench of commit 898083c the check still catches 25
+of 30 over all modules, one short of its bar of 26, and 18 of 20 in control
+logic, above its bar of 14. The draw is that of commit ea291b2, since neither
+the RTL nor the seed changed. The checks added since then (release timing,
+``PERF_BOX`` 0 and 65, ``WARP_WIDTH`` 0 in four strips) reach none of the
+survivors. No legal input shows a survivor at a port, so no test can answer
+it. The table gives what each answer rests on, and ``runs/mutants.rst`` gives
+the runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 14 74
 
    * - Mutant
+     - Kind
      - Why no port shows it
    * - 4, 90
-     - The load flag of the mean division's low numerator held at 1 loads
-       that register in every cycle of the step. Each divider takes the
-       numerator only in the cycle after its proper load, and that load is
-       unchanged.
+     - proof
+     - Both make the load flag of the mean division's low numerator 1 in
+       every cycle of the step, so the register reloads in every cycle.
+       Each divider takes the numerator only in the cycle after a count at
+       which the RTL loads it, and that load is unchanged.
+       ``tests/formal/peak/numerator_load.sh`` proves by k-induction that a
+       copy of the unit with this flag gives the same ports as the RTL in
+       every cycle from reset under free inputs.
    * - 7
+     - simulation and reasoning
      - A copy of the warp's job-pending flag held at 0 lets banks 0 to 2
        take a write request while a line start waits for the pending job.
-       With equal lines in a strip, as the warp section requires, that wait
-       lasts one cycle and falls on an odd column of the running job, which
-       reads no bank. The stray write goes to address 0 of the bank that the
-       next line overwrites before any job reads it. A scratch probe found no
-       longer wait in any run, nor with 3 to 50% gaps in ``s_warp``.
+       The stray write goes to address 0 of the bank that the next line
+       overwrites, and it matters only when it displaces a read of the
+       running job, which needs that job at an even column while the next
+       line already waits. With equal lines in a strip, as the warp section
+       requires, the wait lasts one cycle and falls on an odd column. In 252
+       runs of the warp unit bench on a copy with this mutant (seven cases,
+       random, periodic and line-start gaps in ``s_warp``) no read was
+       displaced. Every output matched the model, except in three runs with
+       80% gaps whose time limit ran out in the same way on the RTL. One
+       strip line cut short, which the warp section does not allow,
+       displaces reads and changes 96 or 471 output pixels against the RTL.
    * - 18, 19
+     - reasoning
      - A line or tile bank read enable held at 1 adds reads that no output
        uses, since every client takes its data exactly three cycles after its
-       own request.
+       own request. The warp unit bench scrambles a line bank's output on
+       every cycle without a read and passes, so the warp does not use it.
    * - 20
+     - reasoning
      - The hazard compare disabled changes nothing, since the stage-major
-       schedule never stalls.
+       schedule never stalls. Coverage agrees, as the stall is never reached
+       in any run.
    * - 106
+     - reasoning
      - The smoother's multiply valid held at 1 accumulates the products of
        cycles without an operand, which are zero modulo 2^47, so every sum
        is unchanged.
