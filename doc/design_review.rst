@@ -202,8 +202,8 @@ line, frame starts on both sides of the last pixel).
      - The top latches the mapped size ((field - 1) mod 64) + 1 for the
        peak unit, as the capture does.
      - control unit test ``boxes`` and box fields of 65 in ``frames`` (both
-       fail on the old top); a top-level bench frame with fields 0 and 65 is
-       still to come
+       fail on the old top); bench run ``frames +case=boxes``, frame 4
+       (``PERF_BOX`` fields 0 and 65, checked against the model)
    * - I3
      - A single estimate of -11/64 pixel and then still frames. The smoother
        settles with a residue of -0.0247 pixel, so the output stays at -1
