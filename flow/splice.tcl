@@ -130,6 +130,7 @@ foreach line $plan {
 # REWIRED INPUTS
 # The old nets of rewired inputs are the starting points of the sweep.
 set lost {}
+set joined_pins {}
 set rewired 0
 foreach line $plan {
   set kind [lindex $line 0]
@@ -154,6 +155,7 @@ foreach line $plan {
     $iterm disconnect
   }
   join_pin [$iterm getInst] [[$iterm getMTerm] getName] $reference
+  lappend joined_pins $iterm
   incr rewired
 }
 
@@ -261,8 +263,9 @@ dict for {name inst} $added {
 }
 
 # NEAREST COPIES
-# A load on an existing net moves to the copy of that net, through buffers, whose driver
-# is nearest. Hold buffers (delay cells) and clock nets are not followed.
+# A load on an existing net moves to the nearest copy of that net, through buffers, that
+# has a free slot under the fanout limit of 8. Hold buffers (delay cells) and clock nets
+# are not followed.
 proc copies {net} {
   set found [list $net]
   for {set i 0} {$i < [llength $found]} {incr i} {
@@ -288,25 +291,37 @@ proc source_point {net} {
   return [center_of_box [[lindex [$net getBTerms] 0] getBBox]]
 }
 
-set moved_loads 0
-foreach iterm $existing_loads {
+# Antenna diodes are not counted, as Liberty's fanout does not count them.
+proc fanout {net} {
+  set count 0
+  foreach sink [sinks_of $net] {
+    if {![string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+proc join_nearest_copy {iterm} {
   set net [$iterm getNet]
   set here [position [$iterm getInst]]
-  set best $net
-  set best_distance [distance [source_point $net] $here]
-  foreach copy [lrange [copies $net] 1 end] {
+  set best ""
+  foreach copy [copies $net] {
+    if {[fanout $copy] - ($copy eq $net) >= 8} continue
     set copy_distance [distance [source_point $copy] $here]
-    if {$copy_distance < $best_distance} {
+    if {$best eq "" || $copy_distance < $best_distance} {
       set best $copy
       set best_distance $copy_distance
     }
   }
-  if {$best ne $net} {
-    $iterm disconnect
-    $iterm connect $best
-    touch $best
-    incr moved_loads
-  }
+  if {$best eq "" || $best eq $net} { return 0 }
+  $iterm disconnect
+  $iterm connect $best
+  touch $best
+  return 1
+}
+
+set moved_loads 0
+foreach iterm $existing_loads {
+  incr moved_loads [join_nearest_copy $iterm]
 }
 utl::info FLW 1006 "$moved_loads new loads moved to a nearer copy of their net"
 
@@ -515,8 +530,10 @@ foreach entry $pending {
   $after_input disconnect
   $after_input connect $output
   [$inst findITerm SCD] connect $shifted
-  [$inst findITerm SCE] connect [[$after_inst findITerm SCE] getNet]
-  foreach net [list $shifted $output [[$after_inst findITerm SCE] getNet]] { touch $net }
+  [$inst findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+  join_nearest_copy [$inst findITerm SCE]
+  lappend joined_pins $after_input
+  foreach net [list $shifted $output [[$inst findITerm SCE] getNet]] { touch $net }
   lset chains $chain [linsert [lindex $chains $chain] $index [list $inst $domain]]
   lappend scan_report [format "%s in chain %d between %s and %s, %.1f um longer" [$inst getName] $chain \
     [$before_inst getName] [$after_inst getName] [ord::dbu_to_microns $detour]]
@@ -539,6 +556,71 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts $file "chain $chain length [llength $members] first [[lindex $members 0 0] getName] last [[lindex $members end 0] getName]"
 }
 close $file
+
+# FANOUT
+# A net over the fanout limit moves loads of the patch behind buffers, in groups of at most
+# 8 along x, the farthest from the driver first. Loads that the base had stay on the net
+# where there is room.
+proc is_joined {iterm} {
+  global added joined_pins
+  return [expr {[dict exists $added [[$iterm getInst] getName]] || [lsearch -exact $joined_pins $iterm] >= 0}]
+}
+
+set buffer_count 0
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK" || [fanout $net] <= 8} continue
+  set driver [driver_of $net]
+  set from_patch [expr {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]}]
+  set source [source_point $net]
+  set movable {}
+  set staying 0
+  foreach sink [sinks_of $net] {
+    if {[string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]]} continue
+    if {$from_patch || [is_joined $sink]} {
+      lappend movable [list [distance $source [position [$sink getInst]]] $sink]
+    } else {
+      incr staying
+    }
+  }
+  # A net that the base already filled to the limit has no slot for a buffer, so its
+  # farthest loads of either kind go behind one.
+  if {$staying >= 8} {
+    foreach sink [sinks_of $net] {
+      if {![string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]] && !$from_patch && ![is_joined $sink]} {
+        lappend movable [list [distance $source [position [$sink getInst]]] $sink]
+      }
+    }
+    set staying 0
+  }
+  set groups 1
+  while {$staying + $groups + max(0, [llength $movable] - 8 * $groups) > 8 && $groups < 8} { incr groups }
+  set direct [expr {max(0, 8 - $staying - $groups)}]
+  set buffered [lrange [lsort -integer -index 0 $movable] $direct end]
+  if {$staying + $groups + $direct > 8 || [llength $buffered] > 8 * $groups} {
+    utl::warn FLW 1020 "$name stays over the fanout limit: $staying loads of the base, [llength $movable] of the patch"
+  }
+  set buffered [lsort -integer -index 0 [lmap entry $buffered {list [lindex [position [[lindex $entry 1] getInst]] 0] [lindex $entry 1]}]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $buffered [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    if {![llength $members]} continue
+    incr buffer_count
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] splice_fanout_$buffer_count]
+    set output [odb::dbNet_create $block splice_fanout_${buffer_count}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set points {}
+    foreach member $members {
+      set sink [lindex $member 1]
+      lappend points [position [$sink getInst]]
+      $sink disconnect
+      $sink connect $output
+    }
+    dict set added [$buffer getName] $buffer
+    dict set places [$buffer getName] [mean_point $points]
+    touch $output
+  }
+}
+utl::info FLW 1021 "$buffer_count buffers for the fanout limit"
 
 # LEGALISE
 # Only new cells move: the others are LOCKED around the placer and PLACED again after it.
