@@ -23,7 +23,7 @@ odb = "$results/splice/6_final.odb"
 gds = "$results/splice/6_final.gds"
 
 # FROZEN
-# Floorplan, macros, pins and clock tree are those of the base's final layout. The three
+# Floorplan, macros, pins and clock tree are those of the base's final layout. The five
 # new registers each join an existing clock leaf, and the gates that fed only the old
 # next-state logic of the rewired registers are swept. The names come from the ECO's
 # reports/splice_changes.rpt on route 4d's ECO layout, and must be taken again from that
@@ -32,19 +32,26 @@ gds = "$results/splice/6_final.gds"
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_285893_", "u_cross_power.picture_clear$_DFFE_PN1P_",
-  "u_sequencer.frame_splice_zero$_DFFE_PN0P_", "_191211_", "_191213_", "_191228_",
-  "_191245_", "_191249_", "_191251_", "_191252_", "_191254_", "_191256_", "_252724_",
-  "_252726_", "_258464_", "_258466_", "_259045_", "_259047_", "_267797_", "_267801_",
-  "_267805_", "_267808_", "_267810_", "_267814_", "_267816_", "_267819_", "_267823_",
-  "_267825_", "_267828_", "_267832_", "_267834_", "_267843_", "_267844_", "_267846_",
-  "_267848_", "_271129_", "_271131_", "_271135_", "_271137_", "_271141_", "_271143_",
-  "_271145_", "_271147_", "_271151_", "_271153_", "_271155_", "_271157_", "_271162_",
-  "_271166_", "_271168_", "_271170_", "_271174_", "_271176_", "_271178_", "_271180_",
-  "_271184_", "_271186_", "_271190_", "_271195_", "_271233_", "_271235_", "_271237_",
-  "_271239_", "_271241_", "_271243_", "_271245_", "_271247_", "_271250_", "_271252_",
-  "_271254_", "_271256_", "_271260_", "_271263_", "_271265_", "_271269_", "_271272_",
-  "_271274_", "_271277_", "_271279_", "_271285_", "_271294_", "_271299_", "fanout13914"
+  "splice_284790_", "u_cross_power.picture_clear$_DFFE_PN1P_",
+  "u_sequencer.frame_splice_zero$_DFFE_PN0P_", "u_sequencer.splice_skipped$_DFFE_PN0P_",
+  "u_status.status_zeroed$_SDFFE_PN0P_", "_191211_", "_191213_", "_191228_", "_191245_",
+  "_191249_", "_191251_", "_191252_", "_191254_", "_191256_", "_252724_", "_252726_",
+  "_258466_", "_259016_", "_259018_", "_259020_", "_259022_", "_259041_", "_259045_",
+  "_259047_", "_263949_", "_263954_", "_264009_", "_264011_", "_264019_", "_264021_",
+  "_264023_", "_264024_", "_264026_", "_264041_", "_264047_", "_264072_", "_264074_",
+  "_264075_", "_264077_", "_264079_", "_264081_", "_267630_", "_267633_", "_267636_",
+  "_267638_", "_267640_", "_267644_", "_267645_", "_267664_", "_267667_", "_267669_",
+  "_267671_", "_267673_", "_267797_", "_267801_", "_267805_", "_267808_", "_267810_",
+  "_267814_", "_267816_", "_267823_", "_267825_", "_267828_", "_267832_", "_267834_",
+  "_267837_", "_267841_", "_267843_", "_267844_", "_267846_", "_267848_", "_271129_",
+  "_271131_", "_271135_", "_271137_", "_271141_", "_271143_", "_271145_", "_271147_",
+  "_271151_", "_271153_", "_271157_", "_271160_", "_271162_", "_271164_", "_271166_",
+  "_271168_", "_271170_", "_271174_", "_271176_", "_271180_", "_271184_", "_271186_",
+  "_271190_", "_271195_", "_271197_", "_271233_", "_271235_", "_271237_", "_271239_",
+  "_271241_", "_271243_", "_271245_", "_271247_", "_271250_", "_271252_", "_271254_",
+  "_271256_", "_271258_", "_271260_", "_271263_", "_271265_", "_271269_", "_271272_",
+  "_271274_", "_271277_", "_271279_", "_271285_", "_271290_", "_271292_", "_271294_",
+  "_271296_", "_271299_", "fanout13914"
 ]
 reason = "the new registers join existing clock leaves with a free slot, and the swept gates fed only the replaced next-state logic"
 
