@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds repair rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds repair repair-check rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # FLOW
 synth:
@@ -40,27 +40,45 @@ gds:
 	$(ORFS) do-gds
 
 # REPAIR
-# The last timing misses are repaired on the routed layout of the base variant, and the
-# result is the repair variant: only new, resized and moved cells are routed again. The
-# extraction's capacitance is scaled for the slow and fast corners as the sign-off scales
-# it. ORFS's run target does not pass the script's exit status on, so the output is checked.
+# The last timing and electrical misses are repaired on the routed layout of the base
+# variant, in rounds, and the result is the repair variant. Each round times its input on
+# the sign-off's own extraction of it, repairs, and routes again only the nets whose pins
+# changed or moved. The extraction of the result is timed once more after the last round
+# (repair-check). ORFS's run target does not pass the script's exit status on, so its
+# output is checked.
+REPAIR_ROUNDS ?= 2
 REPAIR_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/repair
+REPAIR_LOGS := $(WORK_HOME)/logs/ihp-sg13g2/crossbeam_stab/repair
+REPAIR_EXTRACTION := $(WORK_HOME)/repair_extraction
 ORFS_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES)
+EXTRACT_REPAIR = signoff run signoff/crossbeam_stab.toml --only parasitics -j $(SIGNOFF_THREADS) \
+  -D results=$(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab -D layout=repair
 repair:
 	mkdir -p $(REPAIR_RESULTS)
-	rm -f $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
-	cp $(RESULTS)/6_final.odb $(REPAIR_RESULTS)/5_repair_start.odb
-	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/5_repair_start.sdc
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(REPAIR_RESULTS)/5_repair_start_slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(REPAIR_RESULTS)/5_repair_start_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(REPAIR_RESULTS)/5_repair_start_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(REPAIR_RESULTS)/5_repair_start_fast.spef
-	$(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair
-	test -f $(REPAIR_RESULTS)/6_1_fill.odb
+	rm -f $(REPAIR_RESULTS)/5_repair_*.odb $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.odb $(REPAIR_RESULTS)/5_repair_0.odb
+	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/5_repair_0.sdc
+	for round in $$(seq $(REPAIR_ROUNDS)); do \
+	  input=5_repair_$$((round - 1)); \
+	  $(EXTRACT_REPAIR) -D database=$$input --out $(REPAIR_EXTRACTION)/$$input || exit 1; \
+	  REPAIR_ROUND=$$round REPAIR_INPUT=$$input REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/$$input/parasitics \
+	    $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair_$$round; \
+	  test -f $(REPAIR_RESULTS)/5_repair_$$round.odb || exit 1; \
+	done
+	cp $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).odb $(REPAIR_RESULTS)/6_1_fill.odb
+	cp $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).sdc $(REPAIR_RESULTS)/6_1_fill.sdc
 	$(ORFS_REPAIR) do-6_report do-gds
+	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	test -f $(REPAIR_RESULTS)/6_final.gds
+	$(MAKE) repair-check
+
+repair-check:
+	$(EXTRACT_REPAIR) -D database=6_final --out $(REPAIR_EXTRACTION)/6_final
+	REPAIR_INPUT=6_final REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/6_final/parasitics \
+	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair_check.tcl RUN_LOG_NAME_STEM=6_repair_check
+	test $$(grep -c 'FLW-0974' $(REPAIR_LOGS)/6_repair_check.log) -eq 2
 
 # WIRE RC
 # flow/set_rc.tcl is generated: the layer figures fitted to a routed layout's detailed

@@ -1,31 +1,40 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_repair_start.odb 5_repair_start.sdc
-source $::env(FLOW_DIR)/set_rc.tcl
-source $::env(FLOW_DIR)/lookup.tcl
+source $::env(FLOW_DIR)/repair_check.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 set block [ord::get_db_block]
-set reports $::env(REPORTS_DIR)
-set_propagated_clock [all_clocks]
+set round $::env(REPAIR_ROUND)
+set output 5_repair_$round
 
-# PARASITICS
-# Capacitance is scaled per corner as the sign-off scales it. On the typical extraction
-# route 4c's routed repair reached -0.68 ns, where the sign-off found -1.35 ns.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_repair_start_$corner.spef
+# CELLS AND PINS BEFORE
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -scenes $corner -digits 3 > $reports/repair_setup_before_$corner.rpt
-  report_checks -path_delay min -scenes $corner -digits 3 > $reports/repair_hold_before_$corner.rpt
-}
-report_wns
-report_tns
-report_worst_slack -min
-
-# CELLS BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+
+# ESTIMATES
+# A net that the repair changes loses its extracted parasitics and is estimated on its
+# Steiner tree, with the layer RC fitted to this block and scaled per corner as the
+# sign-off scales it. Without a source the resizer times such nets by wire load
+# (EST-0027), and after a global route of the routed database it rebuffers on stale
+# routes (RSZ-0074, RSZ-0075). Naming the layers also gives the estimate via resistance;
+# without them it crashed in computeAverageCutResistance.
+foreach corner {slow fast} {
+  set_wire_rc -signal -corner $corner -layers {Metal2 Metal3 Metal4 Metal5}
+}
+est::set_parasitics_src placement
 
 # PORT BUFFERS
 proc port_buffer {net loads bterm master name x y} {
@@ -95,19 +104,63 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 986 "$port_buffers ports buffered"
 
-# REPAIR
-# Pin swaps, cloning and buffer removal would rewire cells that keep their place, and
-# their wires with them, so only resizing and new buffers are allowed. The global route
-# here finds only the new nets. Once it has run, the resizer times the nets that it
-# changes by wire load (EST-0027) instead of stopping on stale guides (RSZ-0074 on route
-# 3), so its figures for long new nets are optimistic and the sign-off's extraction
-# decides. Setup repair only resizes here: rebuffering finds no buffered net (RSZ-0075).
+# DESIGN RULES
 remove_fillers
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
-repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+# The resizer finds a miss on the extraction but sizes its repair on the Steiner tree,
+# which knows nothing of the detours round the SRAMs (on route 4d, 282 fF over a 290 um
+# span into T4's B_ADDR[2]), so it leaves most of them. Those nets are repaired again
+# against tighter limits, and a pin that still misses then gets a buffer of its own:
+# beside a slow load pin, or after an overloaded driver.
+foreach margin {20 40} {
+  set nets [dict create]
+  foreach miss [electrical_misses] {
+    set net [get_nets -of_objects [sta::find_pin [lindex $miss 0]]]
+    dict set nets [get_full_name $net] $net
+  }
+  utl::info FLW 975 "[dict size $nets] nets repaired again with a margin of $margin%"
+  dict for {name net} $nets {
+    rsz::repair_net_cmd $net 0 $margin $margin
+  }
+}
+set buffered [dict create]
+foreach miss [electrical_misses] {
+  set pin [sta::find_pin [lindex $miss 0]]
+  set net [get_nets -of_objects $pin]
+  if {[get_property $pin direction] eq "input"} {
+    set key [get_full_name $pin]
+    set load $pin
+  } else {
+    set key [get_full_name $net]
+    set load ""
+  }
+  if {[dict exists $buffered $key]} continue
+  set name repair_${round}_limit_[dict size $buffered]
+  if {$load ne ""} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $name -net_name $name
+  }
+  dict set buffered $key 1
+  utl::info FLW 976 "[lindex $miss 1] at [lindex $miss 2] on $key: buffer $name"
+}
+
+# SETUP
+# Buffer removal would take the port buffers out again.
+repair_timing -setup -skip_buffer_removal -verbose
+
+# HOLD
+# With scan_en free the shift paths are timed too, so hold is repaired on the flow's own
+# constraints. The margin covers the estimate of the nets that the repair changes.
+unset_case_analysis [get_ports {test_mode scan_en}]
+source $::env(FLOW_SDC_FILE)
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+
+source $::env(CONSTRAINTS_DIR)/func.sdc
+report_figures ${output}_estimate
 
 # LEGALISE NEW CELLS
 set locked {}
@@ -126,28 +179,41 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
+# A net is routed again when a pin joined or left it, or when one of its cells is new,
+# resized or moved.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 980 "$changed cells new, resized or moved, [dict size $touched] nets to route again"
+utl::info FLW 980 "round $round: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 # GUIDES
 # The whole block is routed globally in a copy without wires (flow/repair_guides.tcl), so
-# that the changed nets' guides see every other net's demand.
-set guides_odb $::env(RESULTS_DIR)/5_repair_guides.odb
-set guides $::env(RESULTS_DIR)/5_repair.guide
+# that the changed nets' guides see every other net's demand. An incremental global route
+# of the routed database sees no route of the nets that keep their wires (RSZ-0074 on
+# route 3), and there its -end_incremental spent over an hour in rip-up passes on 1,572
+# changed nets before it was stopped.
+set guides_odb $::env(RESULTS_DIR)/${output}_guides.odb
+set guides $::env(RESULTS_DIR)/$output.guide
 orfs_write_db $guides_odb
 set ::env(REPAIR_GUIDES_ODB) $guides_odb
 set ::env(REPAIR_GUIDES) $guides
@@ -160,7 +226,7 @@ if {![file exists $guides]} {
 read_guides $guides
 
 # DETAILED ROUTE
-set drt_args [list -output_drc $reports/repair_drc.rpt -output_maze $::env(RESULTS_DIR)/repair_maze.log \
+set drt_args [list -output_drc $reports/${output}_drc.rpt -output_maze $::env(RESULTS_DIR)/${output}_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$drt_args
 
@@ -171,7 +237,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$drt_args
   incr rounds
 }
-check_antennas -report_file $reports/repair_antennas.log
+check_antennas -report_file $reports/${output}_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -180,8 +246,24 @@ check_placement -verbose
 
 # SUPPLY GRID
 # Grids built before flow/m5_notch.tcl joined the floorplan (routes 3 and 4) still have
-# their Metal5 notches. On a later grid it finds none.
-source $::env(FLOW_DIR)/m5_notch.tcl
+# their Metal5 notches. The script does not see its own patches and fills every notch
+# again on a patched grid (4,826 times on route 4d's repaired layout), so it runs only
+# where no patch is found. A patch is the only Metal5 shape of the grid under 0.21 um.
+set patches 0
+set limit [expr {int(0.21 * [$block getDbUnitsPerMicron])}]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal5" && [$sbox getDY] < $limit} {
+        incr patches
+      }
+    }
+  }
+}
+if {$patches} {
+  utl::info FLW 977 "$patches Metal5 notch patches already in the grid, none added"
+} else {
+  source $::env(FLOW_DIR)/m5_notch.tcl
+}
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb

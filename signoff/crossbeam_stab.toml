@@ -11,13 +11,17 @@ related_clocks = [["clk", "axil_clk"]]
 size_ratio = 0.75
 
 # The signed-off layout is the post-route repair (make repair) of the base variant's layout.
+# The repair stage points database at each round's input to have it extracted, and results
+# at its own build tree.
 [vars]
 layout = "repair"
+database = "6_final"
+results = "build/flow/results/ihp-sg13g2/crossbeam_stab"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/crossbeam_stab/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/crossbeam_stab/$layout/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/crossbeam_stab/$layout/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb = "$results/$layout/$database.odb"
+gds = "$results/$layout/6_final.gds"
 
 # MODES
 [[mode]]

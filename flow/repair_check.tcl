@@ -1,0 +1,64 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_INPUT).odb $::env(REPAIR_INPUT).sdc
+source $::env(FLOW_DIR)/set_rc.tcl
+set reports $::env(REPORTS_DIR)
+
+# PARASITICS
+# The sign-off's own extraction of this database, already scaled per corner.
+read_spef -corner slow $::env(REPAIR_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(REPAIR_PARASITICS)/fast_1p32V_m40C.spef
+
+# CONSTRAINTS
+# Timed in func mode, as the sign-off times setup. The flow's own SDC leaves scan_en free
+# at the clk period, which puts a setup miss on the scan enable tree that no sign-off mode
+# has (-0.84 ns on route 4d's repaired layout). The port budgets count from this layout's
+# clock arrivals.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+
+# FIGURES
+proc endpoint_misses {corner side} {
+  return [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+# Pins over a slew or capacitance limit at either corner, as {pin check} pairs.
+proc electrical_misses {{file ""}} {
+  set found {}
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      set report [expr {$file eq "" ? "$::env(REPORTS_DIR)/electrical.rpt" : "${file}_${check}_$corner.rpt"}]
+      report_check_types -scenes $corner -$check -violators -no_line_splits > $report
+      set stream [open $report]
+      foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+          lappend found [list $pin $check $corner]
+        }
+      }
+      close $stream
+    }
+  }
+  return $found
+}
+
+proc report_figures {label} {
+  set prefix $::env(REPORTS_DIR)/$label
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -digits 3 -fields {capacitance slew} > ${prefix}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -digits 3 -fields {capacitance slew} > ${prefix}_hold_$corner.rpt
+    set setup [format %.3f [sta::worst_slack -scene $corner -max]]
+    set hold [format %.3f [sta::worst_slack -scene $corner -min]]
+    set total [format %.3f [sta::total_negative_slack -scene $corner -max]]
+    utl::info FLW 973 "$label, $corner: setup $setup ns on [endpoint_misses $corner max] endpoints\
+      (TNS $total ns), hold $hold ns on [endpoint_misses $corner min] endpoints"
+  }
+  set misses [electrical_misses $prefix]
+  foreach corner {slow fast} {
+    set slew [llength [lsearch -all -inline -index 2 [lsearch -all -inline -index 1 $misses max_slew] $corner]]
+    set load [llength [lsearch -all -inline -index 2 [lsearch -all -inline -index 1 $misses max_capacitance] $corner]]
+    utl::info FLW 974 "$label, $corner: $slew pins over the slew limit, $load over the capacitance limit"
+  }
+}
+
+report_figures $::env(REPAIR_INPUT)
