@@ -449,10 +449,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set inst [$next getInst]
     set net [[$inst findITerm Q] getNet]
     if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
-      lappend lockups [list $chain [$inst getName]]
+      lappend lockups [list $chain [$inst getName] [lindex $members end 1]]
       continue
     }
-    lappend members [list $inst [clock_source [[$inst findITerm CLK] getNet]]]
+    set domain [clock_source [[$inst findITerm CLK] getNet]]
+    if {[llength $lockups] && [llength [lindex $lockups end]] == 3} {
+      lset lockups end [concat [lindex $lockups end] [list $domain]]
+    }
+    lappend members [list $inst $domain]
   }
   lappend chains $members
 }
@@ -548,8 +552,8 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 
 set file [open $reports/scan_chains.rpt w]
 foreach lockup $lockups {
-  lassign $lockup chain name
-  puts $file "chain $chain lockup $name"
+  lassign $lockup chain name from to
+  puts $file "chain $chain lockup $name from $from to $to"
 }
 for {set chain 0} {$chain < 8} {incr chain} {
   set members [lindex $chains $chain]
