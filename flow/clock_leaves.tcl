@@ -88,7 +88,9 @@ proc cluster_sinks {sinks} {
 # Cells removed since the last estimate leave the resizer's parasitics behind the
 # netlist (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
-set leaf_count 0
+if {![info exists leaf_count]} {
+  set leaf_count 0
+}
 set moved_sinks 0
 foreach root [clock_roots] {
   foreach net [tree_nets $root] {

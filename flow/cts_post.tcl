@@ -167,6 +167,17 @@ foreach entry $placed_buffers {
   utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns at slow"
 }
 
+# A bank whose buffer went halfway to a far branch has a long net to its clock pins,
+# and route 5's phase bank 1 had 0.301 ns of slew at A_CLK at typical, so the sinks
+# left far from their driver get leaf buffers as above.
+source $::env(FLOW_DIR)/clock_leaves.tcl
+estimate_parasitics -placement
+foreach entry $placed_buffers {
+  lassign $entry inst pin_name
+  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+  utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after its leaf"
+}
+
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
 # One buffer measures the step; all but two of the rest follow at once, because each
