@@ -211,5 +211,25 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations, no antenna net
      - 61.7% final
+   * - Route 5, leaf buffers for stranded clock sinks, chains clear of the
+       synchronisers, 25% design-rule margins on the global routes
+       (``runs/route_5.rst``)
+     - GDS
+     - -0.505 placed, -0.21 after the tree, -0.243 on the global routes after
+       repair, +0.014 extracted (sign-off's extraction, the repair stage's
+       first report)
+     - -2.49 after the tree, -0.9 on the global routes
+     - +0.10 after the tree, -0.075 extracted (fast)
+     - 0 after 13 extra passes
+     - 0 router violations after two antenna rounds
+     - 53.0% starting, 58.0% placed
+   * - Route 5, one round of ``make repair`` (``runs/route_5.rst``)
+     - GDS
+     - -0.105 extracted (sign-off ``--only``, 2 endpoints)
+     - -0.136
+     - +0.007
+     - 
+     - 0 router violations, no antenna net
+     - 62.0% final
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.

@@ -9,73 +9,83 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block, route 4d after its post-route repair](runs/route_4d_eco_layout.png)
+![Routed block, route 5 after one round of its post-route repair](runs/route_5_repair_layout.png)
 
-The block is **not signed off**. Every unit and macro is in at full size, the
-testbench passes against the model with 99.3% of lines and 98.4% of branches
-covered, and the RTL is frozen at f068e39. The frozen RTL is routed on the
-3,024 x 2,326 um L that its 53% starting utilisation gives. The current layout,
-route 4d, holds the banks' read registers at their pins, repairs on the global
-routes with layer RC fitted to this block's extraction (`make rc-fit`), and
-ends with the post-route repair stage (`make repair`). That stage repairs on the
-extracted layout, routes the changed nets again inside guides from a global
-route of the whole block, repairs their antennas and closes the supply grid's
-Metal5 notches.
+The block is **not signed off**, and release 1.0 has not been made. The RTL is
+frozen at f068e39, the testbench passes against the model with 99.3% of lines
+and 98.4% of branches covered, and the frozen RTL is routed on the
+3,024 x 2,326 um L that its 53% starting utilisation gives.
 
-Route 4d's repaired layout went through the full sign-off (`runs/signoff.csv`).
-Routing, antenna, LVS, gate-level simulation, power and IR drop pass, and the
-kit's DRC deck (862 rules) found no violation. The run's verdict reads FAIL
-only because it had read the open DRC row that route 3's notches left, which
-has since been removed. The layout leaves setup at -0.218 ns on 2 endpoints,
-hold at -0.073 ns at the fast corner on 3 endpoints, 21 slew and 31
-capacitance misses, 8 clock pins over 150 ps of slew, the size and one mutant
-short of its bar. Each of these stands in `signoff/pending` with its figure
-and cause, and the runs that led here are in `runs/route_4.rst`.
+The current base layout is route 5 (`runs/route_5.rst`, flow hooks of 2797b83,
+repair stage of 3672eee). Its tree stage gives every clock sink that the tree
+builder left on a trunk net a leaf buffer of its own, its scan chains keep
+clear of the reset synchronisers' first stages, the repair on the global routes
+aims 25% inside the slew and capacitance limits, and one round of the
+post-route repair (`make repair`) timed on the sign-off's own extraction
+followed. A sign-off run of the timing, layout and logic-structure checks on
+that layout (`signoff run ... --only timing,placement,macros,grid,routing,antenna,structure,crossings,size`)
+passed everything but setup, which misses by 0.105 ns on 2 endpoints in the
+warp, and one slew and one capacitance pin at the slow corner. Hold, clock-pin
+slew, routing, antenna and crossings pass. The bench, gate-level simulation,
+equivalence, power, IR drop, DRC and LVS were not run on route 5; the last full
+sign-off is route 4d's (`runs/signoff.csv`, `runs/route_4.rst`). Each miss
+stands in `signoff/pending` with its figure and cause.
+
+The splice revision (the one functional change after the freeze) is specified
+(`doc/specification.rst`, "Splice revision"), its RTL and test changes are
+patches in `eco/` that make applies to a copy, and its testbench passes every
+run (`runs/splice_bench.rst`). Its layout ECO (`make splice`,
+`runs/splice_layout.rst`) has so far run only on route 4d's layout, not on
+route 5's final database, and has not been through the sign-off as a whole.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures of the base revision come from route 5 unless the row names another
+run. "Sign-off `--only`" is the run of 04:39 on route 5's repaired layout
+described above.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed setup, slow corner | 8.51 ns, WNS at least -0.43 ns | -0.464 ns (route 3: -0.338 ns) | `runs/route_4.rst` (routes 4c and 4d share it), 8e926e0 |
-| Setup after the clock tree, slow corner | 8.51 ns | -0.25 ns, hold +0.08 ns | route 4c, 7ece964 |
-| Setup on the global routes after repair, slow corner | 8.51 ns | -0.410 ns, 35 endpoints, with the fitted layer RC (route 4c: -0.128 ns on the kit flow's RC) | route 4d, 6b681cb |
-| Setup, routed and extracted, before the repair stage | no negative slack | -0.39 ns, TNS -0.47 ns (route 4c: -3.82 ns, 73 endpoints) | route 4d, the repair stage's first report; route 4c, sign-off `--only` |
-| Setup after the repair stage, slow corner | no negative slack | -0.218 ns, 2 endpoints (func); recovery passes | full sign-off of route 4d's repaired layout (repair stage of 9c15812, notch fill of f03f271) |
-| Hold after the repair stage | no negative slack | -0.073 ns at fast, 3 endpoints; slow and typical pass | full sign-off of route 4d's repaired layout |
-| Electrical limits, slow corner | none over | 21 slew and 31 capacitance misses (route 4c: 743 and 288) | full sign-off of route 4d's repaired layout |
-| Clock-pin slew, typical | at most 150 ps | 8 pins over, worst 361.4 ps (`scan_lockup_0`) | full sign-off of route 4d's repaired layout |
-| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, ea291b2 |
-| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, ea291b2 |
-| Size | about 32,000 cells (at most 48,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | full sign-off of route 4d's repaired layout |
-| Starting utilisation over the L | 53% | 53.0% (3,024 x 2,326 um box), 61.7% after the repair stage | `runs/route_3.rst`, 5784b9a; floorplan check of route 4d's repaired layout |
-| Line and branch coverage | 90% each | 99.3%, 98.4% | sign-off `coverage`, ea291b2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off `mutants`, ea291b2 |
-| Global route overflow | none | none (route 4d) | `runs/route_4.rst` |
-| Detailed route | no violation | 0, base and repaired layouts of route 4d | `runs/route_4.rst` |
-| Antenna | no violation | none | full sign-off of route 4d's repaired layout |
-| Static IR drop | 3% per rail | 0.062% (VSS), 0.053% (VDD), supplies ideal at the TopMetal1 pins | full sign-off of route 4d's repaired layout |
-| Power | none set | 66.13 mW, workload run at typical | full sign-off of route 4d's repaired layout |
-| LVS | clean | clean, SRAMs as the kit's black boxes | full sign-off of route 4d's repaired layout |
-| DRC | clean | no violation of the 862 rules; the run's verdict reads FAIL only because it had read the open row that route 3's notches left, which is now removed | full sign-off of route 4d's repaired layout |
+| Placed setup, slow corner | 8.51 ns, WNS at least -0.43 ns | -0.505 ns (route 4c: -0.464 ns) | route 5 |
+| Setup after the clock tree, slow corner | 8.51 ns | -0.21 ns, hold +0.10 ns | route 5 |
+| Setup on the global routes after repair | 8.51 ns | -0.243 ns on 10 endpoints (route 4d: -0.410 ns on 35) | route 5 |
+| Setup, routed and extracted, before the repair stage | no negative slack | +0.014 ns; hold -0.075 ns at fast | route 5, the repair stage's first report on the sign-off's extraction |
+| Setup after the repair stage, slow corner | no negative slack | -0.105 ns, 2 endpoints (func) | sign-off `--only` |
+| Hold after the repair stage | no negative slack | +0.007 ns | sign-off `--only` |
+| Electrical limits, slow corner | none over | 1 slew and 1 capacitance pin (route 4d: 21 and 31) | sign-off `--only` |
+| Clock-pin slew, typical | at most 150 ps | 46.3 ps over 10,391 register pins; the project's own check, which counts SRAM clock pins too, fails at 0.301 ns on `u_phase_bank_1` | sign-off `--only`; `runs/route_5.rst` |
+| Correction latency | at most 56,000 cycles | 51,592 cycles | bench `workload`, 898083c |
+| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | bench `workload`, 898083c |
+| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | sign-off `--only` |
+| Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | sign-off `--only` |
+| Starting utilisation over the L | 53% | 53.0%, 62.0% after the repair stage | floorplan check of route 5 |
+| Line and branch coverage | 90% each | 99.3%, 98.4% | sign-off `coverage`, 898083c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off `mutants`, 898083c |
+| Global route overflow | none | none | route 5 |
+| Detailed route | no violation | 0, routed and repaired layouts | route 5 |
+| Antenna | no violation | none | sign-off `--only` |
+| Static IR drop | 3% per rail | 0.062% (VSS), 0.053% (VDD), supplies ideal at the TopMetal1 pins | full sign-off of route 4d |
+| Power | none set | 66.13 mW, workload run at typical | full sign-off of route 4d |
+| LVS | clean | clean, SRAMs as the kit's black boxes | full sign-off of route 4d |
+| DRC | clean | no violation of the 862 rules | full sign-off of route 4d |
+| Splice revision: cells added or moved | at most 300 | see `runs/splice_layout.rst` (route 4d's layout only) | not on route 5 |
 
 ## Closed and open
 
 - Closed: specification, interface and integration documents, bit-true Python
   model, every RTL unit with its unit testbench, the top-level testbench with
   seven runs, the L floorplan, macro placement, pins, grid, scan stitching,
-  placement, clock trees with every SRAM clock ahead of its registers, global
-  and detailed routing, the post-route repair stage, GDS, routing and antenna
-  rules, LVS.
-- Restructured for timing, cycle for cycle, before the freeze: capture,
-  cross-power, transform, smoother, peak, warp and the tile bank multiplexers.
-  Each is checked against its previous version in `tests/formal/` (bounded, with
-  the limits each `.sby` states) and gives identical port traces on every
-  testbench run (`tests/trace/compare_ports.sh`, which has been seen to fail).
-  Review finding I1 (warp frames cut short by the next frame start) is fixed.
-- Open: setup on 2 endpoints and hold on 3 after the repair stage, 52 pins over the
-  electrical limits, 8 clock pins over 150 ps of slew, the size against the
-  requirements, one mutant short of its bar. Every miss stands in
-  `signoff/pending` with its figure and cause.
+  clock trees, global and detailed routing, the post-route repair stage, GDS,
+  routing and antenna rules, crossings, clock-pin slew (sign-off), the size
+  against the corrected plan. The splice revision's specification, patches and
+  testbench (12 runs pass), and the hand-off views (`make views`,
+  `runs/views.rst`).
+- Open: setup on 2 endpoints and one slew and one capacitance pin on route 5's
+  repaired layout (a second repair round is the next step), the project's clock
+  check on one SRAM clock pin (fixed in the tree stage by 47159d8, not yet
+  built), one mutant short of its bar (every survivor analysed in
+  `runs/mutants.rst`), the full sign-off of route 5, the splice revision's
+  layout on route 5's database and its sign-off, and release 1.0.
 
 ## Tests
 
@@ -102,20 +112,37 @@ Each stage of the flow has a make target (`synth`, `floorplan`, `place`, `cts`,
 check on the final database, the clock check in every mode and corner, and the
 project's own checks (`make own-checks`: a shift through every scan chain, a
 four-state simulation after reset of the synthesised and final netlists, and
-the TopMetal2 rule). `make views` writes the hand-off views (GDS, LEF, Liberty
-for each corner, netlist, SPEF and SDC). `signoff/crossbeam_stab.toml` reads the
+the TopMetal2 rule). `make views VARIANT=repair` (or `VARIANT=splice`) writes
+and checks the hand-off views (GDS, abstract LEF, Liberty for each corner,
+netlist, SPEF per corner, SDC per mode and the database), and `make handoff`
+does so for both revisions. The splice revision is built by `make
+splice-sources` (the patches of `eco/` applied to a copy under
+`build/splice`), `make splice-bench` (its testbench) and `make splice` (the
+layout ECO on the base's final database), and is judged by
+`signoff/crossbeam_stab_splice.toml`. `make signoff` does not yet build or
+check the splice revision. `signoff/crossbeam_stab.toml` reads the
 repair variant by default (`-D layout=base` reads the layout before the repair stage).
 `make rc-fit RC_RUN=...` fits the layer RC of `flow/set_rc.tcl` to a routed
 layout's extraction; the committed file comes from route 4c.
 
-The repair stage has known limits. It times the nets that it changes by wire load,
-because scratch tries to have OpenROAD estimate them beside the read extraction
-stopped on RSZ-0074 or crashed, and its setup repair can only resize
-(rebuffering fails with RSZ-0075). Its clock-pin
-buffers were taken out after they gave hold misses on route 4c, so slow clock
-pins stay open. Route 4d's delivered repaired database had its Metal5 notches filled
-a second time by the corrected `flow/m5_notch.tcl` outside the stage, with the
-final report and GDS made again; `make repair` now runs the corrected script itself.
+`make repair` runs the post-route repair on the base variant's routed layout in
+`REPAIR_ROUNDS` rounds (two by default). Each round has the sign-off extract its
+input (`signoff run --only parasitics` with `database` set to the round's
+database), times and repairs on that extraction in func mode, repairs hold with
+scan_en free, and routes again only the nets whose pins changed or moved. After
+the last round the final report and GDS are written, and `make repair-check` times
+the sign-off's extraction of the result in the same way. The sign-off's parasitics
+and timing reports of each round's input stay in `build/flow/repair_extraction/`.
+
+The repair stage has known limits. A net that it changes is timed on a Steiner
+estimate with the fitted layer RC until the next round's extraction, and the
+estimate does not see the detours round the SRAMs, so a round can leave misses
+that only the next round finds. Its design-rule repair sizes its buffers on the
+same estimate: nets that the extraction still shows over a limit are repaired
+again against tighter limits, and a pin that still misses gets a buffer of its
+own. The stage adds no clock buffers, so slow clock pins are left to the tree
+stage. The figures of its rounds on route 4d's repaired layout are in
+`runs/repair_stage.rst`.
 
 ## Tools
 
