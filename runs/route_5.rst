@@ -156,6 +156,40 @@ and three antenna rounds on a loaded machine):
    [INFO FLW-0980] round 1: 80 cells new, resized or moved, 174 nets to route again
    [INFO ANT-0002] Found 0 net violations.
 
+After the GDS, ``make repair-check`` timed the sign-off's extraction of the
+result in the stage's own session:
+
+::
+
+   [INFO FLW-0973] 6_final, slow: setup -0.105 ns on 2 endpoints (TNS -0.136 ns), hold 0.046 ns on 0 endpoints
+   [INFO FLW-0973] 6_final, fast: setup 3.450 ns on 0 endpoints (TNS 0.000 ns), hold 0.007 ns on 0 endpoints
+   [INFO FLW-0974] 6_final, slow: 1 pins over the slew limit, 1 over the capacitance limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - The stage, after its round (estimate for changed nets)
+     - The stage on the sign-off's extraction (``repair-check``)
+     - Sign-off ``--only``
+   * - Setup, slow
+     - +0.014 ns
+     - -0.105 ns
+     - -0.105 ns (TNS -0.136 ns)
+   * - Hold, all corners
+     - +0.030 ns (fast)
+     - +0.007 ns (fast)
+     - +0.007 ns
+   * - Slew and capacitance pins over, slow
+     - 0 and 0
+     - 1 and 1
+     - 1 and 1
+
+On the same extraction the stage and sign-off agree to the picosecond. The
+stage's figure after its own round is 119 ps off for setup, because the nets
+that it reroutes are timed on an estimate until the next round extracts them,
+so a round's last figures are its next round's first.
+
 Sign-off on the repaired layout
 -------------------------------
 
