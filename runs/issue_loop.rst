@@ -46,6 +46,11 @@ exists.
      - +2.83 ns, ``after_points[18]`` to ``u_hazard.stall_copy[2]``
      - +4.45 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Route 5, after one round of the repair stage, routed and extracted
+       (``make issue-loop VARIANT=repair``)
+     - +2.83 ns, ``head_points[17]`` to ``u_hazard.stall_copy[1]``
+     - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
+     - +6.99 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

@@ -248,3 +248,37 @@ on the same extraction, so the round's own rerouting or moves opened it while
 the stage timed those nets on its estimate. The next round times them on the
 extraction, which is what the stage's second round is for. It did not fit in
 this session.
+
+Own checks on the repaired layout
+---------------------------------
+
+::
+
+   scan chains [1299, 1298, 1299, 1298, 1299, 1298, 1299, 1298], 10388 scan flops, 4 synchroniser flops,
+       synchroniser first stages u_axil_reset_sync.stage_1$_DFF_PN0_, u_clk_reset_sync.stage_1$_DFF_PN0_
+   FLOORPLAN CHECK PASS                  (placed 62.0% over the L)
+   CHECK PASS 8 chains, 10388 flops, 2698 shift cycles
+   CHECK PASS 10 control outputs known in every cycle after reset      (synthesised and final netlists)
+   CHECK PASS 6_final.gds: 0 TopMetal2 shapes, no TM2.bR marker
+   clock check, func, shift and capture: slow and fast pass, typical fails
+   CLOCK CHECK FAIL: clock-pin slew 0.301 ns over 0.150 ns
+   clock pins 10421, worst slew 0.301 ns at u_phase_bank_1.u_macro/A_CLK   (typical)
+   axil_clk mean register arrival 0.014 ns before clk's                   (typical)
+
+The clock check reads the flow's own extraction and counts the SRAMs' clock
+pins, which sign-off's clock-pin item leaves out. Its only miss is the phase
+bank pin named above, whose cause and fix (47159d8, not in this layout) are
+described under "Extracted, before the repair stage". No SRAM clock pin
+arrives after its tree's registers, and no leaf is over its fanout limit.
+
+The issue loop (``make issue-loop VARIANT=repair``): compare +2.832 ns,
+counter +4.294 ns, read enables +6.988 ns (``runs/issue_loop.rst``).
+
+Not run on route 5
+------------------
+
+The bench and gate-level simulation on the final netlist, coverage and
+mutants (unchanged RTL and bench since 898083c), equivalence of the final
+netlist with the synthesis and the RTL, power, IR drop, DRC and LVS, and the
+``record`` check. A second round of the repair stage and the full sign-off with
+``--record`` are the next runs.
