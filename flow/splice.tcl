@@ -204,8 +204,6 @@ utl::info FLW 1004 "[dict size $added] cells added, $rewired inputs rewired, [ll
 # PLACES
 # A new cell starts at the mean of the cells that it meets. On a net with many pins only
 # the driver counts, so that a reset or enable tree does not pull the cell to its middle.
-# The last gate of a cone starts at the register that it feeds, because a far input, such
-# as the clear of the picture product, would pull it away.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -219,9 +217,7 @@ proc position {inst} {
 }
 
 proc neighbours {inst} {
-  global joined_pins
   set points {}
-  set registers {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -230,15 +226,12 @@ proc neighbours {inst} {
     foreach other $others {
       if {$other eq "NULL" || [$other getInst] eq $inst} continue
       set point [position [$other getInst]]
-      if {![llength $point]} continue
-      lappend points $point
-      if {[lsearch -exact $joined_pins $other] >= 0} { lappend registers $point }
+      if {[llength $point]} { lappend points $point }
     }
     foreach bterm [$net getBTerms] {
       lappend points [center_of_box [$bterm getBBox]]
     }
   }
-  if {[llength $registers]} { return $registers }
   return $points
 }
 
