@@ -1,0 +1,254 @@
+Splice layout: functional ECO on route 4d's ECO layout
+======================================================
+The splice revision is built as a functional ECO on the base's final routed database
+(``make splice``). The base's own final database, from route 5, was not available yet, so
+both runs below start from route 4d's ECO layout, which stands in for it, with the base
+synthesis and scan chain report of the same build. Floorplan, macros, grid and clock tree
+are not touched.
+
+How the ECO works
+-----------------
+- ``make splice-synth`` synthesises the patched RTL with the flow's own ``config.mk`` in
+  the variant ``splice_synth``. Only ``VERILOG_FILES`` differs, taken from the design file
+  that ``make splice-sources`` writes.
+- ``flow/splice_cones.py`` compares every register, macro input and output port of the
+  base's and the patched synthesised netlists. Cones are hashed by structure and
+  simulated on 4,096 random patterns, with registers and ports as the inputs. A cone that
+  differs in structure but not in value is taken as unchanged only if ABC proves it
+  (``&fraig`` on a miter). Registers that synthesis leaves unnamed go by their output net,
+  and a register that synthesis kept in place of an equal one is matched by proof.
+- The changed cones are copied into the database from the patched netlist. Every net of
+  the cone that the base netlist has, by structure or by a proved equal value, is taken
+  from the layout (the output of the same gate, register or port) instead of being copied.
+  Gates, buffers and ties left without a load are swept.
+- New cells start at the mean of the cells they meet and are legalised with every other
+  cell LOCKED. Loads on existing nets take the nearest buffered copy of the net with a free
+  slot, and nets over the fanout limit of 8 get buffers for their new loads.
+- A new register joins the nearest leaf of its own tree with fewer than 8 sinks and moves
+  halfway to that leaf. It goes into a scan chain between two neighbours of its own clock
+  and edge, in a chain of the shortest length, so no lockup latch is added. The chains are
+  traced through the database and checked against the base's chain report first.
+- The touched nets lose their wires and are routed again inside guides from a global
+  route of the whole block (``flow/repair_guides.tcl``, as in the repair stage), with up to
+  two rounds of antenna repair. Fill, ``global_connect``, the Metal5 notch fill, the final
+  report and the GDS follow. The script stops before routing if more than 300 cells are
+  added or moved.
+
+Runs
+----
+Run 1 used the first splice patch (50048a8). Runs 2 and 3 used the second (19749ef),
+which also zeroes the frame after a skipped splice, leaves the picture out of the peak and
+adds ``STATUS.ZEROED``. The script changed between the runs after what each sign-off
+found: run 2 was the first with fanout buffers and nearest copies with a free slot, and
+run 3 the first that starts the last gate of a cone at its register. All ran on four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+     - Run 3
+   * - New registers
+     - 3
+     - 5
+     - 5
+   * - Registers with a changed next state
+     - 37
+     - 39
+     - 39
+   * - Register inputs restructured by synthesis, proved unchanged
+     - 5,553 of 5,554
+     - 5,412 of 5,414
+     - 5,412 of 5,414
+   * - Gates copied
+     - 140
+     - 232
+     - 232
+   * - Cells added, of them fanout buffers
+     - 144, none
+     - 244, 5
+     - 244, 5
+   * - Cells moved
+     - 0
+     - 0
+     - 0
+   * - Cells swept
+     - 80
+     - 119
+     - 119
+   * - Nets routed again (script), rerouted (sign-off)
+     - 390, 624
+     - 634, 948
+     - 634, 987
+   * - Antenna diodes added by repair
+     - 3
+     - none
+     - 4
+   * - Detailed route violations at the end
+     - 0
+     - 0
+     - 0
+   * - Run time of ``make splice-layout``
+     - 71 min, 25 of them for the antenna round
+     - 50 min
+     - 64 min, with one antenna round
+
+The restructured inputs that were not proved unchanged are real changes that the random
+patterns missed. In run 1 that is ``u_axil.s_axil_rdata[1]``, which differs only when
+``CTRL`` is read with ``SPLICE_ZERO`` set, and in runs 2 and 3 also ``u_peak.counts[1]``.
+With the second patch, synthesis kept ``u_warp.u_vertical.cubic[18]`` where the base has
+the equal ``cubic[19]``. Before the script matched such pairs, the warp's cones that read
+the register were taken as changed, and 472 gates were to be copied.
+
+Clock leaves and scan chains in run 2, from the script's log::
+
+   [INFO FLW-1008] splice_284790_ on clknet_leaf_48_axil_clk, 6 sinks, 29.5 um from its sinks
+   [INFO FLW-1008] u_cross_power.picture_clear$_DFFE_PN1P_ on clknet_leaf_129_cross_power_clk, 4 sinks, 228.5 um from its sinks
+   [INFO FLW-1008] u_sequencer.frame_splice_zero$_DFFE_PN0P_ on clknet_leaf_31_clk_regs, 5 sinks, 51.6 um from its sinks
+   [INFO FLW-1008] u_sequencer.splice_skipped$_DFFE_PN0P_ on clknet_leaf_35_clk_regs, 5 sinks, 171.2 um from its sinks
+   [INFO FLW-1008] u_status.status_zeroed$_SDFFE_PN0P_ on clknet_leaf_23_clk_regs, 5 sinks, 21.2 um from its sinks
+   [INFO FLW-1013] u_cross_power.picture_clear$_DFFE_PN1P_ in chain 2 between ... and u_sequencer.cross_power_start$_DFF_PN0_, 346.0 um longer
+   [INFO FLW-1013] u_sequencer.frame_splice_zero$_DFFE_PN0P_ in chain 6 between u_peak.mean_y\[18\]$_DFFE_PN0P_ and u_peak.mean_x\[15\]$_DFFE_PN0P_, 431.3 um longer
+
+The chains go from 1,299, 1,299, 1,298, 1,299, 1,299, 1,299, 1,298 and 1,299 flops to
+1,300, 1,299, 1,299, 1,299, 1,299, 1,300, 1,300 and 1,299. The unnamed
+``CTRL.SPLICE_ZERO`` register (``_284790_`` in the patched netlist) takes the prefix
+``splice`` because the layout already has a cell of that name. The two clk registers with
+long scan detours are the ones that had to go into chains 2 and 6, the shortest, whose
+nearest same-domain pairs are far from them. ``picture_clear`` found no leaf of the gated
+cross-power tree with a free slot within 228 um.
+
+Sign-off
+--------
+Each run was checked with
+``signoff run signoff/crossbeam_stab_splice.toml --only frozen,equiv,placement,routing,antenna,parasitics,slack,clocks,electrical -j 4``
+(runs 2 and 3 with ``goals`` too), with ``results``, ``start`` (route 4d's ECO layout) and
+``sources`` set to the scratch build by ``-D``. The start layout's own misses are those of
+its full sign-off: setup -0.218 ns on 2 endpoints, hold -0.073 ns on 3, 21 slew and 31
+capacitance misses and 8 clock pins over 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 1 (28 min)
+     - Run 2 (21 min)
+     - Run 3 (32 min, with bench and gatesim)
+   * - frozen
+     - pass
+     - pass
+     - pass
+   * - equiv
+     - pass, 10,395 registers
+     - pass, 10,397 registers, 4,118 macro inputs, 98 outputs
+     - pass, as run 2
+   * - placement, routing, antenna, parasitics
+     - pass
+     - pass
+     - pass
+   * - slack
+     - the start layout's misses only: setup -0.220 ns on 2 endpoints
+       (``u_transform.exponent[4]`` and ``[3]``), hold -0.072 ns on 3
+     - setup -0.218 ns on 3 endpoints: the start layout's 2 and
+       ``u_picture_product.product_re[14]`` at -0.213 ns; hold as the start
+     - setup -1.293 ns on 6 endpoints, worst ``product_re[14]``; hold -0.070 ns on the
+       start layout's 3
+   * - clocks
+     - 7 clock pins over 150 ps at typical, worst ``scan_lockup_0/GATE_N`` at 361.4 ps
+     - the same
+     - 8 clock pins over 150 ps, worst ``scan_lockup_0/GATE_N`` at 361.4 ps
+   * - electrical
+     - the start layout's 21 slew and 31 capacitance misses, and 14 pins over the fanout
+       limit (``splice_42/Y`` 17, ``picture_clear/Q`` 16)
+     - the start layout's misses only, no pin over the fanout limit
+     - the start layout's 21 slew misses and 32 capacitance misses (one more), no pin
+       over the fanout limit
+   * - bench, gatesim
+     - not run
+     - not run
+     - pass: the 12 runs of the splice revision's bench on the RTL, and on the patched
+       synthesised and final netlists from three random starts and from all ones
+   * - goals (cells added or moved, at most 300)
+     - not run
+     - 244
+     - 244; the bench figures 951 pixels per 1,000 cycles and 51,592 cycles pass
+
+Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs are
+not compared. The fanout misses of run 1 came from copying cones whose buffers synthesis
+had left to the flow. In run 2 the new miss at ``product_re[14]`` ends in the copied
+``splice_162`` (sg13g2_nor2_1), which the clear of the picture product had pulled 150 um
+from the register. Its output wire took 0.78 ns::
+
+   1   33.5596    0.3568    0.3722   10.3393 v _258464_/Y (sg13g2_xnor2_1)
+   1   58.7847    0.7699    0.7779   11.1172 ^ splice_162/Y (sg13g2_nor2_1)
+                  0.7701    0.0110   11.1282 ^ u_cross_power.u_picture_product.product_re[14]$_SDFF_PP0_/D
+
+Run 3 started the last gate of each cone at its register. A placement-only pass put every
+such gate within 12.5 um of its register (157 um on average before), but the sign-off found
+the timing worse: the wires had moved onto the inputs of those gates, which are nets of the
+picture product's carry chain, so every stage of the chain drove more load. The worst path
+now reads (slow corner)::
+
+   2   41.6211    0.5587    0.5627    7.5768 ^ _258234_/Y (sg13g2_a21oi_1)
+   2   46.9731    0.6264    0.6270    8.5666 ^ _258271_/Y (sg13g2_a21oi_1)
+   3   55.4118    0.7331    0.6536    9.4898 ^ _258313_/Y (sg13g2_a21oi_1)
+   2   50.2579    0.6671    0.6090   10.3119 ^ _258395_/Y (sg13g2_a21oi_1)
+   1   57.7112    0.7713    0.6443   12.1373 ^ _258464_/Y (sg13g2_xnor2_1)
+   1    4.6652    0.1509    0.2077   12.3449 v splice_162/Y (sg13g2_nor2_1)
+
+where run 2 had 14 to 31 fF on the same nets. The change was taken out again, so the
+committed script places as in run 2. Apart from that, it differs from run 2's only in the
+text of the lockup lines of its chain report. Neither placement pulls a cone's new gates
+to both the carry chain and the register, and the ECO resizes nothing, so the miss at
+``product_re[14]`` (0.005 ns short of the start layout's worst) is open.
+
+The project's own checks were run on the layouts of runs 2 and 3. ``tests/scan/scan_shift.py``
+shifted every chain of both (``CHECK PASS 8 chains, 10395 flops, 2700 shift cycles``). For
+run 2 its chain report had the lockup line rewritten in the base's format, which the script
+writes since run 3. ``tests/fourstate/fourstate.py`` on run 3's final netlist found every
+control output known after reset (``CHECK PASS 10 control outputs``). The equivalence and
+gate-level simulation of run 3 hold for run 2's logic too only as far as the two netlists
+are the same, which was not compared.
+
+Checks on bad input
+-------------------
+- The chain check was run with a chain report whose chain 3 reads 1,300 flops. The script
+  stopped with ``[ERROR FLW-1011] chain 3 has 1299 flops, its report 1300``.
+- ``flow/splice_cones.py`` comparing the base netlist with itself finds no change and
+  writes an empty plan.
+- The proof is what catches a change that random patterns miss: ``s_axil_rdata[1]`` and
+  ``u_peak.counts[1]`` had equal values on all 4,096 patterns and were not proved equal.
+
+Not checked, and open
+---------------------
+- No run started from the base's final database (route 5), which does not exist yet. The
+  swept gates follow the start database's netlist, so ``[frozen] except`` in
+  ``signoff/crossbeam_stab_splice.toml`` holds the names of runs 2 and 3 and must be taken
+  again from ``reports/splice_changes.rpt`` of the run on route 5.
+- ``make splice`` as a whole was not run, because it writes ``build/splice``, which the
+  splice bench uses too. Synthesis and layout took the patched RTL from a copy made by the
+  same ``patch -p1``, and the sign-off of run 3 took the design and bench from
+  ``make splice-sources SPLICE=...`` in a scratch folder, with its paths rewritten there.
+- DRC, LVS, crossings, structure, power and IR were not run on any of the layouts.
+- The ECO repairs no timing. New gates keep the drive strength of synthesis, and new
+  registers get no hold buffers. The setup miss at ``product_re[14]`` in run 2 comes from
+  that.
+- ``flow/m5_notch.tcl`` filled 4,826 notches again on the start layout, whose notches the
+  repair stage had already filled. It does not see its own patches, so the same rectangles
+  are drawn twice. They are of the same net and cover the same area.
+
+Commands
+--------
+The full ECO on the base's final layout in ``build/``::
+
+   make splice
+
+The runs here, from a scratch build ``W``, with ``R`` and ``B`` the results and reports
+folders of route 4d's build and the patched copy made by ``patch -p1 < eco/rtl.patch``::
+
+   make splice-synth WORK_HOME=$W/flow SPLICE_DESIGN=$W/sources/design.json
+   make splice-layout WORK_HOME=$W/flow SPLICE_DESIGN=$W/sources/design.json \
+     SPLICE_START_ODB=$R/eco/6_final.odb SPLICE_START_SDC=$R/eco/6_1_fill.sdc \
+     SPLICE_BASE_NETLIST=$R/base/1_2_yosys.v SPLICE_CHAINS=$B/base/scan_chains.rpt
