@@ -2,7 +2,7 @@ Splice layout: functional ECO on route 4d's ECO layout
 ======================================================
 The splice revision is built as a functional ECO on the base's final routed database
 (``make splice``). The base's own final database, from route 5, was not available yet, so
-both runs below start from route 4d's ECO layout, which stands in for it, with the base
+the runs below start from route 4d's ECO layout, which stands in for it, with the base
 synthesis and scan chain report of the same build. Floorplan, macros, grid and clock tree
 are not touched.
 
@@ -94,6 +94,34 @@ threads.
      - 71 min, 25 of them for the antenna round
      - 50 min
      - 64 min, with one antenna round
+
+The registers that the second patch changes, as the script found them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Change
+   * - ``splice_284790_`` (``CTRL.SPLICE_ZERO``)
+     - axil_clk
+     - new
+   * - ``u_sequencer.frame_splice_zero``, ``u_sequencer.splice_skipped``,
+       ``u_cross_power.picture_clear``, ``u_status.status_zeroed``
+     - clk
+     - new
+   * - ``u_cross_power.u_picture_product.product_re[0:14]`` and ``product_im[0:14]``
+     - clk
+     - next state
+   * - ``u_smoother.operand_source[0:5]``
+     - clk
+     - next state
+   * - ``u_axil.s_axil_rdata[1]`` and ``[4]``
+     - axil_clk
+     - next state
+   * - ``u_peak.counts[1]``
+     - clk
+     - next state
 
 The restructured inputs that were not proved unchanged are real changes that the random
 patterns missed. In run 1 that is ``u_axil.s_axil_rdata[1]``, which differs only when
