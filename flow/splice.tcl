@@ -718,7 +718,26 @@ check_antennas -report_file $reports/splice_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-source $::env(FLOW_DIR)/m5_notch.tcl
+
+# SUPPLY GRID
+# flow/m5_notch.tcl does not see its own patches, and the start layout's grid is patched
+# already, so it runs only where the grid has no Metal5 shape under 0.21 um high.
+set patches 0
+set limit [expr {int(0.21 * [$block getDbUnitsPerMicron])}]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal5" && [$sbox getDY] < $limit} {
+        incr patches
+      }
+    }
+  }
+}
+if {$patches} {
+  utl::info FLW 1022 "$patches Metal5 notch patches already in the grid, none added"
+} else {
+  source $::env(FLOW_DIR)/m5_notch.tcl
+}
 
 orfs_write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc

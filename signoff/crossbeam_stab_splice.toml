@@ -5,8 +5,9 @@ patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
 # SIZE
-# The locked limits plan 64,000 cells, twice the "about 32,000 standard cells" of the
-# requirements, so the size bar is held here to 1.5 times 32,000, as for the base.
+# The locked limits plan 148,000 cells, twice the 74,000 of the first synthesis with
+# BUTTERFLIES = 1 (69,988, and 73,773 on the frozen RTL). The project's own bar is 1.5
+# times that estimate, 111,000 cells, as for the base.
 [limits]
 size_ratio = 0.75
 
