@@ -263,9 +263,11 @@ Not checked, and open
 - The ECO repairs no timing. New gates keep the drive strength of synthesis, and new
   registers get no hold buffers. The setup miss at ``product_re[14]`` in run 2 comes from
   that.
-- ``flow/m5_notch.tcl`` filled 4,826 notches again on the start layout, whose notches the
-  repair stage had already filled. It does not see its own patches, so the same rectangles
-  are drawn twice. They are of the same net and cover the same area.
+- ``flow/m5_notch.tcl`` filled 4,826 notches again in every run, on a start layout whose
+  grid already holds 7,239 patches. It does not see its own patches, so the same
+  rectangles were drawn twice, of the same net and over the same area. The script now
+  skips the fill on a patched grid, as the repair stage does. That step was checked on the
+  start layout alone (it finds the 7,239 patches), not in a whole run.
 
 Commands
 --------
