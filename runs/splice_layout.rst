@@ -30,17 +30,18 @@ How the ECO works
   traced through the database and checked against the base's chain report first.
 - The touched nets lose their wires and are routed again inside guides from a global
   route of the whole block (``flow/repair_guides.tcl``, as in the repair stage), with up to
-  two rounds of antenna repair. Fill, ``global_connect``, the Metal5 notch fill, the final
-  report and the GDS follow. The script stops before routing if more than 300 cells are
+  two rounds of antenna repair. Fill, ``global_connect``, the Metal5 notch fill on a grid
+  that has no patches yet, the final report and the GDS follow. The script stops before routing if more than 300 cells are
   added or moved.
 
 Runs
 ----
-Run 1 used the first splice patch (50048a8). Runs 2 and 3 used the second (19749ef),
+Run 1 used the first splice patch (50048a8). Runs 2 to 4 used the second (19749ef),
 which also zeroes the frame after a skipped splice, leaves the picture out of the peak and
 adds ``STATUS.ZEROED``. The script changed between the runs after what each sign-off
 found: run 2 was the first with fanout buffers and nearest copies with a free slot, and
-run 3 the first that starts the last gate of a cone at its register. All ran on four
+run 3 the first that starts the last gate of a cone at its register. Run 4 repeated run 2
+with the script as committed, apart from the notch fill step below. All ran on four
 threads.
 
 .. list-table::
@@ -50,27 +51,34 @@ threads.
      - Run 1
      - Run 2
      - Run 3
+     - Run 4
    * - New registers
      - 3
+     - 5
      - 5
      - 5
    * - Registers with a changed next state
      - 37
      - 39
      - 39
+     - 39
    * - Register inputs restructured by synthesis, proved unchanged
      - 5,553 of 5,554
+     - 5,412 of 5,414
      - 5,412 of 5,414
      - 5,412 of 5,414
    * - Gates copied
      - 140
      - 232
      - 232
+     - 232
    * - Cells added, of them fanout buffers
      - 144, none
      - 244, 5
      - 244, 5
+     - 244, 5
    * - Cells moved
+     - 0
      - 0
      - 0
      - 0
@@ -78,15 +86,19 @@ threads.
      - 80
      - 119
      - 119
+     - 119
    * - Nets routed again (script), rerouted (sign-off)
      - 390, 624
      - 634, 948
      - 634, 987
+     - 634, 948
    * - Antenna diodes added by repair
      - 3
      - none
      - 4
+     - none
    * - Detailed route violations at the end
+     - 0
      - 0
      - 0
      - 0
@@ -94,6 +106,7 @@ threads.
      - 71 min, 25 of them for the antenna round
      - 50 min
      - 64 min, with one antenna round
+     - 32 min for the script, 10 min for the report and GDS
 
 The registers that the second patch changes, as the script found them:
 
@@ -164,7 +177,9 @@ capacitance misses and 8 clock pins over 150 ps.
      - Run 1 (28 min)
      - Run 2 (21 min)
      - Run 3 (32 min, with bench and gatesim)
+     - Run 4
    * - frozen
+     - pass
      - pass
      - pass
      - pass
@@ -172,36 +187,43 @@ capacitance misses and 8 clock pins over 150 ps.
      - pass, 10,395 registers
      - pass, 10,397 registers, 4,118 macro inputs, 98 outputs
      - pass, as run 2
+     - pass, as run 2
    * - placement, routing, antenna, parasitics
      - pass
      - pass
      - pass
+     - pass
    * - slack
-     - the start layout's misses only: setup -0.220 ns on 2 endpoints
-       (``u_transform.exponent[4]`` and ``[3]``), hold -0.072 ns on 3
+     - the start layout's misses only: setup -0.220 ns on 2 endpoints, the worst at
+       ``u_transform.exponent[4]``, hold -0.072 ns on 3
      - setup -0.218 ns on 3 endpoints: the start layout's 2 and
        ``u_picture_product.product_re[14]`` at -0.213 ns; hold as the start
      - setup -1.293 ns on 6 endpoints, worst ``product_re[14]``; hold -0.070 ns on the
        start layout's 3
+     - as run 2, to the picosecond
    * - clocks
      - 7 clock pins over 150 ps at typical, worst ``scan_lockup_0/GATE_N`` at 361.4 ps
      - the same
      - 8 clock pins over 150 ps, worst ``scan_lockup_0/GATE_N`` at 361.4 ps
+     - as run 2
    * - electrical
      - the start layout's 21 slew and 31 capacitance misses, and 14 pins over the fanout
        limit (``splice_42/Y`` 17, ``picture_clear/Q`` 16)
      - the start layout's misses only, no pin over the fanout limit
      - the start layout's 21 slew misses and 32 capacitance misses (one more), no pin
        over the fanout limit
+     - as run 2
    * - bench, gatesim
      - not run
      - not run
      - pass: the 12 runs of the splice revision's bench on the RTL, and on the patched
        synthesised and final netlists from three random starts and from all ones
+     - not run
    * - goals (cells added or moved, at most 300)
      - not run
-     - 244
+     - 244; the bench figures stand as errors, as the bench was not run
      - 244; the bench figures 951 pixels per 1,000 cycles and 51,592 cycles pass
+     - as run 2
 
 Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs are
 not compared. The fanout misses of run 1 came from copying cones whose buffers synthesis
@@ -227,8 +249,15 @@ now reads (slow corner)::
    1    4.6652    0.1509    0.2077   12.3449 v splice_162/Y (sg13g2_nor2_1)
 
 where run 2 had 14 to 31 fF on the same nets. The change was taken out again, so the
-committed script places as in run 2. Apart from that, it differs from run 2's only in the
-text of the lockup lines of its chain report. Neither placement pulls a cone's new gates
+committed script places as in run 2. Run 4 confirms it: its change report and its clock
+leaf and scan chain lines are those of run 2, and so are its sign-off figures. Its make
+stopped after the script had written ``6_1_fill.odb`` and ``6_1_fill.sdc``, because the
+script file was edited while it ran, and the report and GDS were made by hand with the
+same ORFS targets (``do-6_report do-gds``) on the variant. Run 3's netlist differs from
+run 4's only at 16 inputs of new gates, which take another buffered copy of the same
+signal (a fanout buffer of two new nets, or a copy of an existing net chosen by place).
+The bench and gate-level simulation of run 3 therefore cover run 4's function, though they
+were not run on it. Neither placement pulls a cone's new gates
 to both the carry chain and the register, and the ECO resizes nothing, so the miss at
 ``product_re[14]`` (0.005 ns short of the start layout's worst) is open.
 
@@ -236,9 +265,7 @@ The project's own checks were run on the layouts of runs 2 and 3. ``tests/scan/s
 shifted every chain of both (``CHECK PASS 8 chains, 10395 flops, 2700 shift cycles``). For
 run 2 its chain report had the lockup line rewritten in the base's format, which the script
 writes since run 3. ``tests/fourstate/fourstate.py`` on run 3's final netlist found every
-control output known after reset (``CHECK PASS 10 control outputs``). The equivalence and
-gate-level simulation of run 3 hold for run 2's logic too only as far as the two netlists
-are the same, which was not compared.
+control output known after reset (``CHECK PASS 10 control outputs``).
 
 Checks on bad input
 -------------------
