@@ -23,20 +23,32 @@ proc endpoint_misses {corner side} {
     -group_path_count 100000 -endpoint_path_count 1]]
 }
 
-# Pins over a slew or capacitance limit at either corner, as {pin check} pairs.
+# Pins over a slew or capacitance limit at either corner, as {pin check corner} lists.
+# The worst pins are listed in full: -violators leaves out a pin that is over its limit by
+# less than the report's rounding (300.9 fF against 300 fF on route 4d's repaired layout,
+# which the sign-off counts).
 proc electrical_misses {{file ""}} {
   set found {}
+  set count 10000
   foreach corner {slow fast} {
     foreach check {max_slew max_capacitance} {
       set report [expr {$file eq "" ? "$::env(REPORTS_DIR)/electrical.rpt" : "${file}_${check}_$corner.rpt"}]
-      report_check_types -scenes $corner -$check -violators -no_line_splits > $report
+      report_check_types -scenes $corner -$check -max_count $count -digits 6 -no_line_splits > $report
       set stream [open $report]
+      set listed 0
+      set last ""
       foreach line [split [read $stream] \n] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
-          lappend found [list $pin $check $corner]
-        }
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \((VIOLATED|MET)\)} $line -> pin last]} continue
+        incr listed
+        if {$last eq "VIOLATED"} { lappend found [list $pin $check $corner] }
       }
       close $stream
+      if {!$listed} {
+        utl::error FLW 978 "no pin read from $report"
+      }
+      if {$last eq "VIOLATED"} {
+        utl::error FLW 979 "$check at $corner: all $listed pins listed miss, so the count is incomplete"
+      }
     }
   }
   return $found
