@@ -257,9 +257,11 @@ same ORFS targets (``do-6_report do-gds``) on the variant. Run 3's netlist diffe
 run 4's only at 16 inputs of new gates, which take another buffered copy of the same
 signal (a fanout buffer of two new nets, or a copy of an existing net chosen by place).
 The bench and gate-level simulation of run 3 therefore cover run 4's function, though they
-were not run on it. Neither placement pulls a cone's new gates
-to both the carry chain and the register, and the ECO resizes nothing, so the miss at
-``product_re[14]`` (0.005 ns short of the start layout's worst) is open.
+were not run on it.
+
+Neither placement keeps a cone's new gates near both the carry chain and the register,
+and the ECO resizes nothing, so the miss at ``product_re[14]`` (-0.213 ns, within 0.005 ns
+of the start layout's worst) is open.
 
 The project's own checks were run on the layouts of runs 2 and 3. ``tests/scan/scan_shift.py``
 shifted every chain of both (``CHECK PASS 8 chains, 10395 flops, 2700 shift cycles``). For
@@ -280,7 +282,7 @@ Not checked, and open
 ---------------------
 - No run started from the base's final database (route 5), which does not exist yet. The
   swept gates follow the start database's netlist, so ``[frozen] except`` in
-  ``signoff/crossbeam_stab_splice.toml`` holds the names of runs 2 and 3 and must be taken
+  ``signoff/crossbeam_stab_splice.toml`` holds the names of runs 2 to 4 and must be taken
   again from ``reports/splice_changes.rpt`` of the run on route 5.
 - ``make splice`` as a whole was not run, because it writes ``build/splice``, which the
   splice bench uses too. Synthesis and layout took the patched RTL from a copy made by the
@@ -288,8 +290,8 @@ Not checked, and open
   ``make splice-sources SPLICE=...`` in a scratch folder, with its paths rewritten there.
 - DRC, LVS, crossings, structure, power and IR were not run on any of the layouts.
 - The ECO repairs no timing. New gates keep the drive strength of synthesis, and new
-  registers get no hold buffers. The setup miss at ``product_re[14]`` in run 2 comes from
-  that.
+  registers get no hold buffers. The setup miss at ``product_re[14]`` in runs 2 and 4 comes
+  from that.
 - ``flow/m5_notch.tcl`` filled 4,826 notches again in every run, on a start layout whose
   grid already holds 7,239 patches. It does not see its own patches, so the same
   rectangles were drawn twice, of the same net and over the same area. The script now
