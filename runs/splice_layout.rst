@@ -269,6 +269,24 @@ run 2 its chain report had the lockup line rewritten in the base's format, which
 writes since run 3. ``tests/fourstate/fourstate.py`` on run 3's final netlist found every
 control output known after reset (``CHECK PASS 10 control outputs``).
 
+Route 5's repaired layout
+-------------------------
+Route 5's repaired layout (one round of the repair stage) appeared while this record was
+written. The script ran on it unchanged as far as legalisation, with route 5's own base
+netlist and chain report, and stopped there by hand. It found the same 39 changed
+registers, added 244 cells, moved none and swept 119. The swept cells are those of runs 2
+to 4 but for one repair buffer (``fanout13915`` in place of ``fanout13914``), which
+``[frozen] except`` must follow for a run on route 5. The chains there have other
+lengths, and the shortest ones hold same-domain pairs only far from two of the new
+registers::
+
+   [INFO FLW-1013] u_sequencer.splice_skipped$_DFFE_PN0P_ in chain 7 between u_capture.u_pic.column_before_first\[6\]$_DFFE_PN1P_ and u_capture.u_pic.column_before_first\[5\]$_DFFE_PN1P_, 874.9 um longer
+   [INFO FLW-1013] u_status.status_zeroed$_SDFFE_PN0P_ in chain 1 between u_cross_power.u_perforation_product.re_im_high\[12\]$_DFF_P_ and u_cross_power.u_perforation_product.re_im_low\[17\]$_DFF_P_, 1537.1 um longer
+
+Scan wires of 0.9 and 1.5 mm from a flop's Q pin may break the capacitance limit, and the
+script buffers no scan connection. Routing, sign-off and the scan shift were not run on
+route 5.
+
 Checks on bad input
 -------------------
 - The chain check was run with a chain report whose chain 3 reads 1,300 flops. The script
@@ -280,8 +298,8 @@ Checks on bad input
 
 Not checked, and open
 ---------------------
-- No run started from the base's final database (route 5), which does not exist yet. The
-  swept gates follow the start database's netlist, so ``[frozen] except`` in
+- No whole run started from the base's final database (route 5). The swept gates follow
+  the start database's netlist, so ``[frozen] except`` in
   ``signoff/crossbeam_stab_splice.toml`` holds the names of runs 2 to 4 and must be taken
   again from ``reports/splice_changes.rpt`` of the run on route 5.
 - ``make splice`` as a whole was not run, because it writes ``build/splice``, which the
