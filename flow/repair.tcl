@@ -105,9 +105,16 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 986 "$port_buffers ports buffered"
 
 # DESIGN RULES
+# The estimate of a long changed net can be well under its routed capacitance: on route
+# 4d, extraction over estimate has a median of 1.2 and a 90th percentile of 2.4 for nets
+# over 100 fF, and a buf_1 that the estimate passed drove 340 fF at the sign-off. The
+# design-rule and setup repairs therefore buffer with buf_4 and up. The 5% margin keeps a
+# net near its limit from going over when a neighbour is routed again: two rounds left
+# three pins 0.3 to 0.9 fF over 300 fF on route 4d's repaired layout without it.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # The resizer finds a miss on the extraction but sizes its repair on the Steiner tree,
 # which knows nothing of the detours round the SRAMs (on route 4d, 282 fF over a 290 um
@@ -156,6 +163,7 @@ repair_timing -setup -skip_buffer_removal -verbose
 # constraints. The margin covers the estimate of the nets that the repair changes.
 unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(FLOW_SDC_FILE)
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
 
