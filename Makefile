@@ -9,72 +9,128 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds repair repair-check rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds repair repair-rounds repair-round repair-final repair-check repair-check-run rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+
+# STAGES
+# Each stage runs through flow/stage.py, which keeps its results while the content of its
+# inputs (project files, the stage before, tool versions and thread count) is what it
+# last ran on. A checkout laid anew over the same build folder therefore goes on from the
+# first stage whose inputs changed, whatever the files' dates.
+STAMPS := $(WORK_HOME)/stamps
+STAGE = python3 flow/stage.py --stamps $(STAMPS) --setting NUM_CORES=$(NUM_CORES) \
+  --setting BUTTERFLIES=$(BUTTERFLIES)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)
+FLOW_COMMON := flow/config.mk constraints flow/lookup.tcl
+PLACE_HOOKS := flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl \
+  flow/supply_check.tcl flow/m5_notch.tcl flow/make_tracks.tcl flow/bank_bands.tcl \
+  flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl
+CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/clock_leaves.tcl
+GRT_HOOKS := flow/grt_pre.tcl flow/set_rc.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/make_tracks.tcl
 
 # FLOW
 synth:
-	$(ORFS) synth
+	$(STAGE) $(VARIANT)_synth --inputs design.json rtl $(FLOW_COMMON) \
+	  --outputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(RESULTS)/1_2_yosys.v \
+	  -- sh -c 'rm -f $(RESULTS)/1_* && $(ORFS) synth'
 
-floorplan:
-	$(ORFS) floorplan
+floorplan: synth
+	$(ORFS) do-floorplan
 
-place:
-	$(ORFS) place
+place: synth
+	$(STAGE) $(VARIANT)_place --inputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_COMMON) $(PLACE_HOOKS) \
+	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(REPORTS)/scan_chains.rpt \
+	  -- $(ORFS) do-floorplan do-place
 
-# From the clock tree on, each stage starts from the saved database of the one before
-# through ORFS's do- targets, which do not look back at the RTL. Other work edits the RTL
-# in the same checkout, and make would otherwise synthesise that again.
-cts:
-	$(ORFS) do-cts
+cts: place
+	$(STAGE) $(VARIANT)_cts --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_COMMON) $(CTS_HOOKS) \
+	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc -- $(ORFS) do-cts
 
-grt:
-	$(ORFS) do-grt
+grt: cts
+	$(STAGE) $(VARIANT)_grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_COMMON) $(GRT_HOOKS) \
+	  --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide -- $(ORFS) do-grt
 
-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route: grt
+	$(STAGE) $(VARIANT)_route --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide \
+	  $(FLOW_COMMON) flow/fastroute.tcl --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final:
-	$(ORFS) do-finish
+final: route
+	$(STAGE) $(VARIANT)_final --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_COMMON) \
+	  flow/final_pre.tcl flow/set_rc.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	  $(RESULTS)/6_final.def \
+	  -- $(ORFS) do-finish
 
-gds:
-	$(ORFS) do-gds
+gds: final
+	$(STAGE) $(VARIANT)_gds --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(FLOW_COMMON) \
+	  --outputs $(RESULTS)/6_final.gds \
+	  -- $(ORFS) do-gds
 
 # REPAIR
-# The last timing and electrical misses are repaired on the routed layout of the base
-# variant, in rounds, and the result is the repair variant. Each round times its input on
-# the sign-off's own extraction of it, repairs, and routes again only the nets whose pins
-# changed or moved. The extraction of the result is timed once more after the last round
-# (repair-check). ORFS's run target does not pass the script's exit status on, so its
-# output is checked.
+# The last timing and electrical misses are repaired on a routed layout in rounds: the
+# base's, whose result is the repair variant, and the splice revision's after its ECO.
+# Each round times its input on the sign-off's own extraction of it, repairs, and routes
+# again only the nets whose pins changed or moved. The extraction of the result is timed
+# once more after the last round (repair-check). ORFS's run target does not pass the
+# script's exit status on, so its output is checked.
+REPAIR_VARIANT ?= repair
+REPAIR_TOML ?= signoff/crossbeam_stab.toml
 REPAIR_ROUNDS ?= 2
-REPAIR_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/repair
-REPAIR_LOGS := $(WORK_HOME)/logs/ihp-sg13g2/crossbeam_stab/repair
-REPAIR_EXTRACTION := $(WORK_HOME)/repair_extraction
+REPAIR_START ?= $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base/6_final
+REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)
+REPAIR_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)
+REPAIR_EXTRACTION = $(WORK_HOME)/repair_extraction/$(REPAIR_VARIANT)
+REPAIR_INPUTS := flow/repair.tcl flow/repair_check.tcl flow/repair_guides.tcl flow/clock_tree.tcl \
+  flow/set_rc.tcl flow/m5_notch.tcl flow/fastroute.tcl flow/grt_layers.tcl $(FLOW_COMMON) \
+  signoff/crossbeam_stab.limits.toml
 ORFS_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES)
-EXTRACT_REPAIR = signoff run signoff/crossbeam_stab.toml --only parasitics -j $(SIGNOFF_THREADS) \
-  -D results=$(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab -D layout=repair
-repair:
+  FLOW_VARIANT=$(REPAIR_VARIANT) NUM_CORES=$(NUM_CORES)
+EXTRACT_REPAIR = signoff run $(REPAIR_TOML) --only parasitics -j $(SIGNOFF_THREADS) \
+  -D results=$(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab -D layout=$(REPAIR_VARIANT)
+
+repair: gds
+	$(MAKE) repair-rounds
+	$(MAKE) repair-check
+
+repair-rounds:
 	mkdir -p $(REPAIR_RESULTS)
-	rm -f $(REPAIR_RESULTS)/5_repair_*.odb $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
-	cp $(RESULTS)/6_final.odb $(REPAIR_RESULTS)/5_repair_0.odb
-	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/5_repair_0.sdc
+	$(STAGE) $(REPAIR_VARIANT)_round_0 --inputs $(REPAIR_START).odb $(REPAIR_START).sdc \
+	  --outputs $(REPAIR_RESULTS)/5_repair_0.odb $(REPAIR_RESULTS)/5_repair_0.sdc \
+	  -- sh -c 'cp $(REPAIR_START).odb $(REPAIR_RESULTS)/5_repair_0.odb && cp $(REPAIR_START).sdc $(REPAIR_RESULTS)/5_repair_0.sdc'
 	for round in $$(seq $(REPAIR_ROUNDS)); do \
-	  input=5_repair_$$((round - 1)); \
-	  $(EXTRACT_REPAIR) -D database=$$input --out $(REPAIR_EXTRACTION)/$$input || exit 1; \
-	  REPAIR_ROUND=$$round REPAIR_INPUT=$$input REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/$$input/parasitics \
-	    $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair_$$round; \
-	  test -f $(REPAIR_RESULTS)/5_repair_$$round.odb || exit 1; \
+	  input=$(REPAIR_RESULTS)/5_repair_$$((round - 1)); \
+	  $(STAGE) $(REPAIR_VARIANT)_round_$$round --inputs $$input.odb $$input.sdc $(REPAIR_INPUTS) \
+	    --outputs $(REPAIR_RESULTS)/5_repair_$$round.odb $(REPAIR_RESULTS)/5_repair_$$round.sdc \
+	    -- $(MAKE) repair-round REPAIR_ROUND=$$round || exit 1; \
 	done
+	$(STAGE) $(REPAIR_VARIANT)_final --inputs $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).odb \
+	  $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).sdc $(FLOW_COMMON) flow/final_pre.tcl flow/set_rc.tcl \
+	  --outputs $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_final.v \
+	  $(REPAIR_RESULTS)/6_final.spef $(REPAIR_RESULTS)/6_final.gds -- $(MAKE) repair-final
+
+repair-round:
+	rm -f $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUND).odb
+	$(EXTRACT_REPAIR) -D database=5_repair_$$(($(REPAIR_ROUND) - 1)) --out $(REPAIR_EXTRACTION)/5_repair_$$(($(REPAIR_ROUND) - 1))
+	REPAIR_ROUND=$(REPAIR_ROUND) REPAIR_INPUT=5_repair_$$(($(REPAIR_ROUND) - 1)) \
+	  REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/5_repair_$$(($(REPAIR_ROUND) - 1))/parasitics \
+	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair_$(REPAIR_ROUND)
+	test -f $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUND).odb
+
+repair-final:
+	rm -f $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
 	cp $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).odb $(REPAIR_RESULTS)/6_1_fill.odb
 	cp $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).sdc $(REPAIR_RESULTS)/6_1_fill.sdc
 	$(ORFS_REPAIR) do-6_report do-gds
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	test -f $(REPAIR_RESULTS)/6_final.gds
-	$(MAKE) repair-check
 
 repair-check:
+	$(STAGE) $(REPAIR_VARIANT)_check --inputs $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.sdc $(REPAIR_INPUTS) \
+	  --outputs $(REPAIR_LOGS)/6_repair_check.log -- $(MAKE) repair-check-run
+
+repair-check-run:
+	rm -f $(REPAIR_LOGS)/6_repair_check.log
 	$(EXTRACT_REPAIR) -D database=6_final --out $(REPAIR_EXTRACTION)/6_final
 	REPAIR_INPUT=6_final REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/6_final/parasitics \
 	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair_check.tcl RUN_LOG_NAME_STEM=6_repair_check
@@ -102,20 +158,31 @@ layout:
 	$(MAKE) repair
 
 # SIGN-OFF
-# make signoff builds the layout from the RTL and then runs every check. signoff-checks
-# runs the checks alone on the layout in build/: the repair variant, which is the one
-# handed off (signoff/crossbeam_stab.toml reads it by default too).
+# make signoff builds both revisions' layouts from the RTL, the base and then the splice
+# revision on the base's final layout, and runs every check on both: the signoff command
+# on each level, beside each other, and the project's own checks on each final layout.
+# SIGNOFF_ARGS passes options such as --record to both signoff runs.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(CURDIR)/build/signoff_logs
 signoff:
 	$(MAKE) layout
+	$(MAKE) splice
 	$(MAKE) signoff-checks
 
-SIGNOFF_THREADS ?= 8
 signoff-checks:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) check-floorplan-final VARIANT=repair || status=1; \
-	$(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=repair || status=1; \
-	$(MAKE) own-checks VARIANT=repair || status=1; \
+	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab.log 2>&1 & base=$$!; \
+	signoff run signoff/crossbeam_stab_splice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab_splice.log 2>&1 & splice=$$!; \
+	wait $$base || status=1; \
+	wait $$splice || status=1; \
+	cat $(SIGNOFF_LOGS)/crossbeam_stab.log $(SIGNOFF_LOGS)/crossbeam_stab_splice.log; \
+	for variant in repair splice; do \
+	  $(MAKE) check-floorplan-final VARIANT=$$variant || status=1; \
+	  $(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=$$variant || status=1; \
+	  $(MAKE) own-checks VARIANT=$$variant || status=1; \
+	done; \
 	exit $$status
 
 # CHECKS
@@ -125,15 +192,16 @@ check-floorplan: place
 
 # The project's own netlist and layout checks on the final layout: a shift through every
 # scan chain, a four-state simulation after reset of both netlists, and TopMetal2.
-# Synthesis and the scan chains belong to the base variant; VARIANT=repair checks the
-# repaired layout against them.
-REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)
+# Synthesis and the scan chains of the repair variant are the base variant's. The splice
+# revision has its own synthesis, and its ECO writes the chains with the new registers.
 BASE_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base
 BASE_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/base
+OWN_SYNTH = $(if $(filter splice,$(VARIANT)),$(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/splice_synth,$(BASE_RESULTS))/1_2_yosys.v
+OWN_CHAINS = $(if $(filter splice,$(VARIANT)),$(REPORTS),$(BASE_REPORTS))/scan_chains.rpt
 own-checks:
 	status=0; \
-	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb $(BASE_REPORTS)/scan_chains.rpt || status=1; \
-	python3 tests/fourstate/fourstate.py $(BASE_RESULTS)/1_2_yosys.v || status=1; \
+	python3 tests/scan/scan_shift.py $(RESULTS)/6_final.odb $(OWN_CHAINS) || status=1; \
+	python3 tests/fourstate/fourstate.py $(OWN_SYNTH) || status=1; \
 	python3 tests/fourstate/fourstate.py $(RESULTS)/6_final.v || status=1; \
 	python3 tests/layout/topmetal2.py $(RESULTS)/6_final.gds || status=1; \
 	exit $$status

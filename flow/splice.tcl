@@ -739,5 +739,5 @@ if {$patches} {
   source $::env(FLOW_DIR)/m5_notch.tcl
 }
 
-orfs_write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+orfs_write_db $results/5_splice.odb
+write_sdc -no_timestamp $results/5_splice.sdc

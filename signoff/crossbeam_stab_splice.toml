@@ -12,16 +12,20 @@ related_clocks = [["clk", "axil_clk"]]
 size_ratio = 0.75
 
 # The splice revision is the functional ECO (make splice) of the base's final layout, the
-# repair variant. Its sources are the patched copy that make splice-sources writes.
+# repair variant, followed by the post-route repair's rounds. Its sources are the patched
+# copy that make splice-sources writes. The repair rounds point database at each round's
+# input to have it extracted.
 [vars]
 results = "build/flow/results/ihp-sg13g2/crossbeam_stab"
 start = "repair"
 sources = "build/splice"
+layout = "splice"
+database = "6_final"
 
 [files]
 synth = "$results/splice_synth/1_2_yosys.v"
-odb = "$results/splice/6_final.odb"
-gds = "$results/splice/6_final.gds"
+odb = "$results/$layout/$database.odb"
+gds = "$results/$layout/6_final.gds"
 
 # FROZEN
 # Floorplan, macros, pins and clock tree are those of the base's final layout. The five
