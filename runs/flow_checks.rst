@@ -114,3 +114,22 @@ checks. Every run passed and the script exited with 1:
 
 A copy with bit 0 of ``m_warp_tdata`` inverted made four runs fail, and the
 script exited with 1 on ``A RUN DID NOT PASS``.
+
+Stage keys
+----------
+
+``tests/flow/stage_test.sh`` runs ``flow/stage.py`` on a one-line stage and
+passes nine cases: a stage is kept when only its input's date changes, and runs
+again when its input's content or its recorded output changes, after a failed
+run, and never stamps a run that left its output missing. We ran it against a
+scratch copy of ``flow/stage.py`` whose file hash always returned the same
+value. It exited with 1:
+
+::
+
+   FAIL new content: wanted '^ran$', got:
+   stage copy: inputs and outputs unchanged since 2026-12-26 08:58:10 UTC, kept
+   FAIL changed output: wanted '^ran$', got:
+   FAIL failed command: wanted 'failed with status 1', got:
+   FAIL no stamp after a failure: wanted '^ran$', got:
+   stage keys: 4 cases fail

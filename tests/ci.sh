@@ -32,6 +32,7 @@ bash tests/unit/run_all.sh >"$log_dir/unit.log" 2>&1 &
 unit_pid=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
+step stage_keys bash tests/flow/stage_test.sh
 step place make place
 step floorplan_check make check-floorplan
 step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_place.odb
