@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds repair repair-rounds repair-round repair-final repair-check repair-check-run rc-fit layout views signoff signoff-checks check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds repair repair-rounds repair-round repair-final repair-check repair-check-run rc-fit layout views signoff signoff-checks signoff-base signoff-splice own-checks-both check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # STAGES
 # Each stage runs through flow/stage.py, which keeps its results while the content of its
@@ -160,24 +160,41 @@ layout:
 # SIGN-OFF
 # make signoff builds both revisions' layouts from the RTL, the base and then the splice
 # revision on the base's final layout, and runs every check on both: the signoff command
-# on each level, beside each other, and the project's own checks on each final layout.
-# SIGNOFF_ARGS passes options such as --record to both signoff runs.
+# on each level and the project's own checks on each final layout. The base's sign-off
+# runs while the splice revision is built. signoff-checks runs the checks alone on the
+# layouts in build/. SIGNOFF_ARGS passes options such as --record to both signoff runs.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(CURDIR)/build/signoff_logs
 signoff:
 	$(MAKE) layout
-	$(MAKE) splice
-	$(MAKE) signoff-checks
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) signoff-base & base=$$!; \
+	$(MAKE) splice && $(MAKE) signoff-splice || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) own-checks-both || status=1; \
+	exit $$status
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab.log 2>&1 & base=$$!; \
-	signoff run signoff/crossbeam_stab_splice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab_splice.log 2>&1 & splice=$$!; \
+	$(MAKE) signoff-base & base=$$!; \
+	$(MAKE) signoff-splice || status=1; \
 	wait $$base || status=1; \
-	wait $$splice || status=1; \
-	cat $(SIGNOFF_LOGS)/crossbeam_stab.log $(SIGNOFF_LOGS)/crossbeam_stab_splice.log; \
+	$(MAKE) own-checks-both || status=1; \
+	exit $$status
+
+signoff-base:
+	signoff run signoff/crossbeam_stab.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab.log 2>&1; \
+	status=$$?; grep -E '^(SIGNOFF|FAIL|OPEN)' $(SIGNOFF_LOGS)/crossbeam_stab.log; exit $$status
+
+signoff-splice:
+	signoff run signoff/crossbeam_stab_splice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/crossbeam_stab_splice.log 2>&1; \
+	status=$$?; grep -E '^(SIGNOFF|FAIL|OPEN)' $(SIGNOFF_LOGS)/crossbeam_stab_splice.log; exit $$status
+
+own-checks-both:
+	status=0; \
 	for variant in repair splice; do \
 	  $(MAKE) check-floorplan-final VARIANT=$$variant || status=1; \
 	  $(MAKE) clock-check CLOCK_STAGE=6_final VARIANT=$$variant || status=1; \
