@@ -67,7 +67,7 @@
        // aimed writes later
 --- /dev/null
 +++ b/tb/crossbeam_stab_tb_splice.svh
-@@ -0,0 +1,157 @@
+@@ -0,0 +1,188 @@
 +    // SPLICE RUNS
 +    // model/splice_cases.py writes these cases. Its frame flags give the value
 +    // of CTRL.SPLICE_ZERO written for each frame and when the write is
@@ -80,10 +80,12 @@
 +    localparam logic [31:0] FLAG_CORE_RESET = 32'h400;
 +    localparam logic [31:0] FLAG_SKIPPED_SPLICE = 32'h800;
 +    localparam logic [31:0] FLAG_DISABLE = 32'h1000;
++    localparam logic [31:0] FLAG_ENDED_BY_SPLICE = 32'h2000;
 +
 +    static int splice_writes_in_frame = 0;
 +    static int splice_writes_timed = 0;
 +    static int splice_starts_skipped = 0;
++    static int splice_starts_ending = 0;
 +
 +    // The write is performed after the frame's last region pixel, at three
 +    // quarters of the previous frame's latency. The cross-power pass ends at
@@ -124,6 +126,32 @@
 +      check(corr_rise_edge < frame_start_edge, "the lone splice frame start came after the correction");
 +      $display("splice frame start skipped at clk edge %0d", clk_edge);
 +      splice_starts_skipped++;
++    endtask
++
++    // The frame's lines stop inside its regions, and a lone splice frame start
++    // on the next beat ends it. That start is skipped. No region pixel is the
++    // last one, so LATENCY counts from the edge that samples the start.
++    static task play_ended_frame(input int frame);
++      int beats;
++      bit taken;
++      beats = corr_beats + 1;
++      corr_expected.push_back(frame);
++      send_analysis_frame(frame, 1'b1);
++      last_region_edge = clk_edge + 1;
++      send_frame_start(1'b1);
++      skipped_expected++;
++      irq_pending |= IRQ_OVERRUN;
++      $display("frame %0d ended by a splice frame start at clk edge %0d", frame, last_region_edge);
++      splice_starts_ending++;
++      if (frame + 1 < frame_count) begin
++        write_regions(frame + 1);
++      end
++      wait_corrections(beats, 400000, taken);
++      if (!taken) begin
++        fail($sformatf("no correction for frame %0d", frame));
++        return;
++      end
++      check_frame_results(frame, 1'b0);
 +    endtask
 +
 +    // The write's beats go alone, so that it is performed at clk edge 2t + 1,
@@ -189,7 +217,9 @@
 +
 +      write_regions(frame);
 +      start_before = frame_start_edge;
-+      if ((flags & FLAG_SKIPPED_SPLICE) != 0) begin
++      if ((flags & FLAG_ENDED_BY_SPLICE) != 0) begin
++        play_ended_frame(frame);
++      end else if ((flags & FLAG_SKIPPED_SPLICE) != 0) begin
 +        fork
 +          play_frame(frame);
 +          splice_skipped_start(start_before);
@@ -224,6 +254,7 @@
 +      check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
 +      $display("CTRL writes in mid-frame %0d, timed against a frame start %0d, splice frame starts skipped %0d",
 +               splice_writes_in_frame, splice_writes_timed, splice_starts_skipped);
++      $display("frames ended by a splice frame start %0d", splice_starts_ending);
 +    endtask
 --- a/model/crossbeam_stab.py
 +++ b/model/crossbeam_stab.py
@@ -350,7 +381,7 @@
              result["frac_" + name] = fraction
 --- /dev/null
 +++ b/model/splice_cases.py
-@@ -0,0 +1,241 @@
+@@ -0,0 +1,306 @@
 +"""Write the splice revision's bench cases into tests/cases/.
 +
 +Run from the root of a tree that carries the splice revision as
@@ -373,6 +404,7 @@
 +CORE_RESET = 0x400            # rst_n alone between the frame before and this one
 +SKIPPED_SPLICE = 0x800        # a lone splice frame start, skipped while this frame is processed
 +DISABLE = 0x1000              # CTRL.ENABLE cleared and set again before this frame
++ENDED_BY_SPLICE = 0x2000      # the lines stop inside the regions, and a lone splice frame start ends the frame
 +
 +CTRL_ENABLE = 0x1
 +CTRL_SPLICE_ZERO = 0x2
@@ -400,14 +432,19 @@
 +                engine.write("CTRL", written)
 +            splice = bool(frame.flags & SPLICE)
 +            register_reset = frame.event == EVENT_REGISTER_RESET
-+            result = engine.frame(frame.pixel_lines(), splice, settings_reset=register_reset)
++            lines = frame.pixel_lines()
++            if frame.flags & ENDED_BY_SPLICE:
++                # The capture model stops a region at a line shorter than the
++                # region, so an empty line stops both where the frame start does.
++                lines.append([])
++            result = engine.frame(lines, splice, settings_reset=register_reset)
 +            self.zeroed.append(bool(result["status"] & STATUS_ZEROED))
 +            if register_reset:
 +                engine.register_reset()
 +                self.restore(engine)
 +            else:
 +                engine.write("CTRL", written)
-+            if frame.flags & SKIPPED_SPLICE:
++            if frame.flags & (SKIPPED_SPLICE | ENDED_BY_SPLICE):
 +                engine.skipped_start(True)
 +            results.append(result)
 +            print("%s frame %d: perf at %s, pic at %s, estimate (%d, %d)/64, weights %s, correction 0x%08x, "
@@ -424,7 +461,7 @@
 +
 +# FRAMES
 +
-+def splice_frames(case, count, splices, new_scene, cuts=()):
++def splice_frames(case, count, splices, new_scene, cuts=(), jumps=None, taped=()):
 +    """Frames with 1 x 1 boxes and two 64 x 64 regions side by side.
 +
 +    At each splice, and at each other cut (a frame after a skipped splice),
@@ -432,13 +469,20 @@
 +    shows an unrelated texture from the cut on, as at a real splice. Without
 +    it the picture keeps its texture and moves against the perforations, so
 +    that its surface would count in the base revision and zeroing it shows in
-+    the estimate.
++    the estimate. jumps adds a further jump of the perforations at a frame,
++    and a taped frame shows an unrelated texture in its perforation band.
++    Frame numbers count from the case's first frame, and a second call goes
++    on with the textures and offsets where the first one left them.
 +    """
-+    perf_seed = case.seed()
-+    pic_seed = case.seed()
-+    perf = (0, 0)
-+    pic = (0, 0)
-+    for number in range(count):
++    if case.frames:
++        perf_seed, pic_seed, perf, pic = case.scene
++    else:
++        perf_seed = case.seed()
++        pic_seed = case.seed()
++        perf = (0, 0)
++        pic = (0, 0)
++    first = len(case.frames)
++    for number in range(first, first + count):
 +        perf = (perf[0] + case.random.randint(-3, 3), perf[1] + case.random.randint(-3, 3))
 +        pic = (pic[0] + case.random.randint(-2, 2), pic[1] + case.random.randint(-2, 2))
 +        flags = SPLICE if number in splices else 0
@@ -448,10 +492,13 @@
 +                pic_seed = case.seed()
 +            else:
 +                pic = (pic[0] - 6, pic[1] + 5)
++        if jumps and number in jumps:
++            perf = (perf[0] + jumps[number][0], perf[1] + jumps[number][1])
 +        case.frames.append(Frame(
 +            width=136, lines=66, perf_origin=origin(2, 1), perf_box=box(1, 1), pic_origin=origin(70, 1),
-+            pic_box=box(1, 1), perf_seed=perf_seed, perf_offset=perf, pic_seed=pic_seed, pic_offset=pic,
-+            background_seed=case.seed(), flags=flags))
++            pic_box=box(1, 1), perf_seed=case.seed() if number in taped else perf_seed, perf_offset=perf,
++            pic_seed=pic_seed, pic_offset=pic, background_seed=case.seed(), flags=flags))
++    case.scene = (perf_seed, pic_seed, perf, pic)
 +
 +
 +def set_flags(case, flags):
@@ -483,28 +530,57 @@
 +    return result["estimate"]["weights"][1] > 0
 +
 +
++def zeroed_after_cut(result):
++    """A frame zeroed by a skipped splice frame start, with its own splice bit at 0."""
++    return zero_result(result) and result["corr_user"] & 2 == 0
++
++
++def perforation_estimate(result):
++    """A zeroed frame whose estimate comes from its perforation surface."""
++    return zero_result(result) and result["corr_user"] & 1 == 0 and result["estimate"]["weights"][0] > 0
++
++
++def inverse_exponent(result):
++    return result["exponent"] >> 8 & 0x1F
++
++
 +# CASES
 +
 +# A threshold that the picture residue of a zeroed frame reaches
 +LOW_THRESHOLD = 0x1000
 +
 +
-+def case_splice_set():
-+    """A splice frame with the bit set from the first frame on, at a threshold that the residue reaches."""
-+    case = SpliceCase("splice_set", 707)
++def set_and_clear_frames(case):
++    """Frames of splice_set and splice_clear.
++
++    The picture keeps its texture at every splice. At frames 7 and 9 its
++    surface gives the largest peak of the packed spectrum, so zeroing it
++    lowers the inverse block exponent. At frame 7 the perforations jump by a
++    further (16, -12) pixels, which lowers their peak but leaves it counting.
++    At frame 9 the perforation band shows an unrelated texture, as under tape.
++    """
 +    case.settings.append(("PEAK_THRESHOLD", LOW_THRESHOLD))
 +    splice_frames(case, 5, {2}, new_scene=False)
-+    set_flags(case, {number: SPLICE_ZERO for number in range(5)})
-+    case.requirements = [(2, "a zeroed splice frame whose residue reaches the threshold", residue_reaches(LOW_THRESHOLD))]
++    splice_frames(case, 5, {7, 9}, new_scene=False, jumps={7: (16, -12)}, taped={9})
++
++
++def case_splice_set():
++    """Splice frames with the bit set from the first frame on, at a threshold that the residue reaches."""
++    case = SpliceCase("splice_set", 707)
++    set_and_clear_frames(case)
++    set_flags(case, {number: SPLICE_ZERO for number in range(10)})
++    case.requirements = [(2, "a zeroed splice frame whose residue reaches the threshold", residue_reaches(LOW_THRESHOLD)),
++                         (7, "a zeroed frame with an estimate from its perforations", perforation_estimate),
++                         (9, "a zeroed splice frame", zero_result)]
 +    return case
 +
 +
 +def case_splice_clear():
 +    """The frames of splice_set with the bit clear, which the base revision gives."""
 +    case = SpliceCase("splice_clear", 707)
-+    case.settings.append(("PEAK_THRESHOLD", LOW_THRESHOLD))
-+    splice_frames(case, 5, {2}, new_scene=False)
-+    case.requirements = [(2, "the picture counted", picture_counts), (2, "a filtered correction", filtered_result)]
++    set_and_clear_frames(case)
++    case.requirements = [(number, "the picture counted", picture_counts) for number in (2, 7, 9)]
++    case.requirements += [(number, "a filtered correction", filtered_result) for number in (2, 7, 9)]
 +    return case
 +
 +
@@ -528,29 +604,46 @@
 +
 +def case_splice_reset():
 +    """A splice as the first frame after the power-on reset, after rst_n alone and after
-+    CTRL.ENABLE was cleared, and axil_rst_n alone during a zeroed frame."""
++    CTRL.ENABLE was cleared, and axil_rst_n alone during a zeroed frame.
++
++    A splice frame start skipped during frame 9 is then cleared by rst_n alone
++    before frame 10, which is not zeroed. Only STATUS.ZEROED shows this,
++    because the first frame after rst_n has no estimate and the smoother is
++    already at rest.
++    """
 +    case = SpliceCase("splice_reset", 909)
 +    splice_frames(case, 9, {0, 3, 4, 6, 7}, new_scene=True)
-+    set_flags(case, {number: SPLICE_ZERO for number in range(9)})
-+    set_flags(case, {3: CORE_RESET, 6: DISABLE})
++    splice_frames(case, 3, set(), new_scene=True, cuts={10})
++    set_flags(case, {number: SPLICE_ZERO for number in range(12)})
++    set_flags(case, {3: CORE_RESET, 6: DISABLE, 9: SKIPPED_SPLICE, 10: CORE_RESET})
 +    case.frames[7].event = EVENT_REGISTER_RESET
 +    case.requirements = [(number, "no estimate", lambda result: result["corr_user"] == 3) for number in (0, 3, 6)]
 +    case.requirements += [(number, "a zeroed splice frame", zero_result) for number in (0, 3, 4, 6, 7)]
-+    case.requirements += [(5, "a filtered correction", filtered_result)]
++    case.requirements += [(number, "a filtered correction", filtered_result) for number in (5, 9, 11)]
++    case.requirements += [(10, "a frame after rst_n that is not zeroed",
++                           lambda result: result["corr_user"] == 1 and result["status"] & STATUS_ZEROED == 0)]
 +    return case
 +
 +
 +def case_splice_back_to_back():
-+    """Three splice frames in a row, each a new scene, then a splice frame start that is skipped."""
++    """Three splice frames in a row, each a new scene, then a splice frame start that is skipped.
++
++    Frame 8 stops after 40 of its 66 lines, inside both regions, and a lone
++    splice frame start ends it. Frame 9 is the first accepted frame after
++    that cut.
++    """
 +    case = SpliceCase("splice_back_to_back", 1010)
 +    splice_frames(case, 8, {2, 3, 4}, new_scene=True, cuts={6})
-+    set_flags(case, {number: SPLICE_ZERO for number in range(8)})
-+    set_flags(case, {5: SKIPPED_SPLICE})
++    splice_frames(case, 3, set(), new_scene=True, cuts={9})
++    set_flags(case, {number: SPLICE_ZERO for number in range(11)})
++    set_flags(case, {5: SKIPPED_SPLICE, 8: ENDED_BY_SPLICE})
++    ended = case.frames[8]
++    ended.lines = 40
 +    case.requirements = [(number, "a zeroed splice frame", zero_result) for number in (2, 3, 4)]
-+    case.requirements += [(5, "a filtered correction", filtered_result)]
-+    case.requirements += [(6, "a zeroed frame after a skipped splice",
-+                           lambda result: zero_result(result) and result["corr_user"] & 2 == 0)]
-+    case.requirements += [(7, "a filtered correction", filtered_result)]
++    case.requirements += [(number, "a filtered correction", filtered_result) for number in (5, 7, 8, 10)]
++    case.requirements += [(number, "a zeroed frame after a skipped splice", zeroed_after_cut) for number in (6, 9)]
++    case.requirements += [(8, "a frame ended before its last analysis pixel",
++                           lambda result: result["last_index"] < ended.last_index())]
 +    return case
 +
 +
@@ -576,6 +669,9 @@
 +        if set_results[2]["corr_data"] == clear_results[2]["corr_data"] and \
 +                set_results[2]["frac"] == clear_results[2]["frac"]:
 +            raise ValueError("the splice frame gives the same correction with the bit set and clear")
++        for number in (7, 9):
++            if inverse_exponent(set_results[number]) == inverse_exponent(clear_results[number]):
++                raise ValueError("splice frame %d keeps its inverse exponent with the bit set" % number)
 +
 +
 +def main(names):
