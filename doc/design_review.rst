@@ -239,9 +239,14 @@ line, frame starts on both sides of the last pixel).
      - bench run of the splice revision ``+test=splice
        +case=splice_back_to_back`` (a lone splice frame start while frame 5
        is processed, checked in ``FRAME_COUNT`` and ``IRQ_STATUS``, and frame
-       6 zeroed with its own splice bit at 0). Open: no run yet of a splice
-       frame start that ends a frame before its last analysis pixel, or of
-       ``rst_n`` clearing ``splice_skipped``.
+       6 zeroed with its own splice bit at 0; frame 8 ended in line 40 of 66
+       by a lone splice frame start, counted as skipped, and frame 9 zeroed
+       with its own splice bit at 0), and bench run ``+test=splice
+       +case=splice_reset``, frames 9 and 10 (a splice frame start skipped
+       during frame 9, then ``rst_n`` alone, and frame 10 with
+       ``STATUS.ZEROED`` at 0). Frame 9 fails when a splice frame start
+       during the capture sets nothing, and frame 10 when ``rst_n`` leaves
+       ``splice_skipped`` set.
    * - E2
      - The picture residue of a zeroed frame counts when ``PEAK_THRESHOLD``
        is 12,288 or less. With a threshold of 10,000, a residue of 5 (10,240)
@@ -277,12 +282,18 @@ line, frame starts on both sides of the last pixel).
        and both say that they can differ from the base revision's values for
        the same frame.
      - every splice run of the splice revision's bench (both registers
-       against the patched model after each correction). On the 13 zeroed
-       frames the picture half of ``PEAK_HEIGHT`` is the residue, and in six
-       of them the perforation half differs by 1 or 2 from the base
-       revision's value (the patched model with ``CTRL.SPLICE_ZERO`` clear).
-       Open: no run yet of a zeroed frame whose ``EXPONENT`` differs from the
-       base revision's. All 13 keep the same exponents with the bit clear.
+       against the patched model after each correction). On the 16 zeroed
+       frames the picture half of ``PEAK_HEIGHT`` is the residue. Fourteen
+       keep the base revision's exponents (the patched model with
+       ``CTRL.SPLICE_ZERO`` clear), and in seven of them the perforation half
+       differs by 1 or 2. Bench run of the splice revision ``+test=splice
+       +case=splice_set``, frames 7 and 9, whose picture surfaces give the
+       largest peaks of their packed spectra (perforations moved by a further
+       (16, -12) pixels, and a perforation band with an unrelated texture):
+       ``EXPONENT`` is 0x00000A0B and 0x0000080B, where ``+case=splice_clear``
+       gives 0x00000B0B for the same frames with the bit clear, as does the
+       base RTL. Both frames fail on ``EXPONENT`` when the picture product is
+       cleared as in the base revision.
    * - E4
      - Software cannot tell whether the frame of the last correction was
        zeroed. A write that clears ``CTRL.SPLICE_ZERO`` near the start of a

@@ -16,7 +16,15 @@ frame start was lost and that the picture residue of a zeroed frame could
 count at a low ``PEAK_THRESHOLD``. The second version carries a skipped splice
 to the next accepted frame, holds the picture count of a zeroed frame at 0 in
 the peak unit and adds ``STATUS.ZEROED``. The figures below are those of the
-second version unless a row names the first.
+second version of the RTL patch unless a row names the first.
+
+The third version of the test patch (commit 1d5d29d) adds frames for the parts
+of rows E1 and E3 that had no run. The sign-off allows a bench twelve runs,
+and the seven base runs and the five splice runs take all of them, so the new
+frames extend four of the splice cases instead of adding runs. The RTL patch
+and the unit-test patch did not change. The bench and the base-RTL run below
+are those of the third version. The unit benches, the port traces and the
+size were not run again.
 
 Bench
 -----
@@ -25,13 +33,13 @@ Bench
 design,bench``. The configuration reads ``build/splice/design.json``, which
 ``eco/splice_design.py`` writes from ``design.json`` with the splice copy's
 paths and the five splice runs added to the seven base runs. We ran it with
-``-j 2``.
+``-j 3`` on an export of main at 1d5d29d (``git archive``).
 
 ::
 
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        16 of 16 items passed, 88 s
-           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 50 s
+           note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
    figures: bench_warp_pixels_per_kcycle=951 bench_correction_latency_cycles=51592
 
 .. list-table::
@@ -44,44 +52,49 @@ paths and the five splice runs added to the seven base runs. We ran it with
    * - ``workload``
      - 4
      - pass
-     - 10.6
+     - 6.8
    * - ``resets``, seeds 1 and 2
      - 13
      - pass
-     - 10.1, 7.9
+     - 6.8, 7.1
    * - ``axil``
      - 5
      - pass
-     - 2.2
+     - 1.8
    * - ``frames``, cases ``frames``, ``full_scale``, ``boxes``
      - 8, 2, 4
      - pass
-     - 4.5, 4.6, 3.1
+     - 4.9, 3.7, 2.7
    * - ``splice``, case ``splice_set``
-     - 5
+     - 10
      - pass
-     - 1.8
+     - 3.3
    * - ``splice``, case ``splice_clear``
-     - 5
+     - 10
      - pass
-     - 2.2
+     - 3.4
    * - ``splice``, case ``splice_mid``
      - 8
      - pass
-     - 3.1
+     - 3.0
    * - ``splice``, case ``splice_reset``
-     - 9
+     - 12
      - pass
-     - 3.6
+     - 3.8
    * - ``splice``, case ``splice_back_to_back``
-     - 8
+     - 11
      - pass
-     - 2.9
+     - 3.5
 
 Every correction of the splice runs came 51,592 cycles after its frame's last
-region pixel, zeroed or not. ``splice_mid`` performed its two writes in
-mid-frame 38,702 cycles after the last region pixel, and its timed writes as
-planned:
+region pixel, zeroed or not, except that of ``splice_back_to_back`` frame 8,
+which no region pixel ends. The bench counts its latency from the edge that
+samples the splice frame start ending it (``clk`` edge 489,984), and
+``LATENCY`` read the same 51,789 cycles. The 197 cycles over the usual figure
+are close to the 200 cycles in which the capture clears the 25 box rows left
+unfinished, eight cycles a row. The remaining 3 cycles were not traced.
+``splice_mid`` performed its two writes in mid-frame 38,702 cycles after the
+last region pixel, and its timed writes as planned:
 
 ::
 
@@ -110,6 +123,86 @@ document's rule. The splice run now starts its pulse in a cycle that begins on
 an ``axil_clk`` edge. The base ``resets`` run draws the same phases at random
 and passes with seeds 1 and 2, so the monitor's limit stays in the base bench.
 
+Frames for rows E1 and E3
+-------------------------
+
+Every added frame is checked as the earlier ones are, on ``m_corr`` and on
+the result registers against the patched model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, frames
+     - Stimulus
+     - Result
+   * - ``splice_back_to_back``, 8 to 10
+     - Frame 8 stops after 40 of its 66 lines, inside both regions, and a
+       lone splice frame start on the next beat ends it. Frame 9 has the
+       splice bit at 0.
+     - Frame 8 gives its correction with ``FRAME_COUNT.SKIPPED`` one higher
+       and ``IRQ_STATUS.OVERRUN`` set. Frame 9 is zeroed (``STATUS``
+       0x00000018, ``m_corr_tuser`` 0).
+   * - ``splice_reset``, 9 to 11
+     - A lone splice frame start is skipped during frame 9, then ``rst_n``
+       alone is pulsed before frame 10 (``clk`` edge 605,747). Frame 10 has
+       the splice bit at 0.
+     - Frame 10 is not zeroed (``STATUS`` 0x0000000a, no estimate) and frame
+       11 is filtered.
+   * - ``splice_set`` and ``splice_clear``, 5 to 9
+     - Splices at frames 7 and 9 whose picture keeps its texture. At frame 7
+       the perforations jump by a further (16, -12) pixels, and at frame 9
+       the perforation band shows an unrelated texture, as under tape.
+     - ``EXPONENT`` and ``PEAK_HEIGHT`` as in the table below, with the bit
+       set and clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``EXPONENT``, ``splice_set``
+     - ``EXPONENT``, ``splice_clear``
+     - ``PEAK_HEIGHT``, ``splice_set``
+     - ``PEAK_HEIGHT``, ``splice_clear``
+   * - 7
+     - 0x00000a0b
+     - 0x00000b0b
+     - 0x0008225d
+     - 0x393b112f
+   * - 9
+     - 0x0000080b
+     - 0x00000b0b
+     - 0x001825eb
+     - 0x33f904bf
+
+Only ``STATUS.ZEROED`` can show the outcome of frame 10 of ``splice_reset``. A
+first frame after ``rst_n`` has no estimate and starts the smoother from
+rest, so a zeroed one gives the same correction.
+
+We found the stimulus for row E3 with the model. In the earlier cases both
+surfaces peak at about the same height, so zeroing the picture leaves the
+largest value of each inverse pass where it was, and the 13 zeroed frames
+that the cases held before kept their exponents. A zeroed frame takes a lower
+exponent only when its picture surface peaks clearly above its perforations.
+We took the first three frames of ``splice_set`` at the reset threshold and moved the picture
+of frame 2 by one pixel only. A further perforation jump at frame 2 of
+(8, -6) pixels then kept the inverse exponent at 11, (12, -9) gave 10 and
+(16, -12) gave 9 with the perforations still counting, and from (20, -15) on
+the perforations no longer counted. A perforation band with an unrelated
+texture gave 8 against 11 with the bit clear. At the case's threshold of
+4,096 the noise of that band still counts, so frame 9 of ``splice_set`` has
+an estimate of (327, -505)/64 from the perforations alone and a correction
+of 0.
+
+``model/splice_cases.py`` stops unless its requirements hold. Frame 8 of
+``splice_back_to_back`` must end before its last analysis pixel, frame 10 of ``splice_reset`` must not be
+zeroed, and frames 7 and 9 must take another inverse exponent in
+``splice_set`` than in ``splice_clear``. Each of these stopped the generator
+once in a scratch copy. With all 66 lines in frame 8, the first reported
+"frame 8 does not give a frame ended before its last analysis pixel". A
+model whose ``rst_n`` kept ``splice_skipped`` gave "frame 10 does not give a
+frame after rst_n that is not zeroed". Without the jump and the taped band
+the third gave "splice frame 7 keeps its inverse exponent with the bit set".
+
 The bench fails on a bad input
 ------------------------------
 
@@ -118,7 +211,7 @@ succeeds only if the sign-off fails. It did:
 
 ::
 
-   FAIL  bench        11 of 16 items passed, 156 s
+   FAIL  bench        11 of 16 items passed, 54 s
    SIGNOFF FAIL crossbeam_stab_splice_bench (not signed off)
 
 .. list-table::
@@ -131,7 +224,7 @@ succeeds only if the sign-off fails. It did:
      - 2
      - none (``CTRL`` reads 0x0, expected 0x2)
    * - ``splice_set``
-     - 18
+     - 46
      - ``m_corr_tdata`` of frame 2 is 0xfffffffe, expected 0x00000000
    * - ``splice_clear``
      - 0
@@ -140,14 +233,60 @@ succeeds only if the sign-off fails. It did:
      - 29
      - ``m_corr_tdata`` of frame 3 is 0x0001ffff, expected 0x00000000
    * - ``splice_reset``
-     - 31
+     - 38
      - ``STATUS`` is 0x0000000e, expected 0x0000001e (frame 0)
    * - ``splice_back_to_back``
-     - 34
+     - 48
      - ``m_corr_tdata`` of frame 2 is 0x0001fffb, expected 0x00000000
    * - the seven base runs but ``axil``
      - 0
      - pass
+
+On the base RTL, ``splice_set`` reads ``EXPONENT`` 0x00000b0b at frame 7
+where 0x00000a0b is expected, and ``splice_clear`` passes, so the base RTL
+gives 0x00000b0b at frames 7 and 9. Frame 10 of ``splice_reset`` passes there,
+since the base zeroes no frame.
+
+Four changes to the patched RTL, each in a scratch copy that is not
+committed, show the added frames failing. Each was run with all twelve runs
+of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the patched RTL
+     - Runs that fail
+     - First error
+   * - ``rst_n`` leaves ``splice_skipped`` set (its line in the reset branch
+       of ``cbs_sequencer`` removed)
+     - ``splice_reset``, 1 error
+     - ``STATUS`` is 0x0000001a, expected 0x0000000a (frame 10)
+   * - a splice frame start sets ``splice_skipped`` only outside the capture
+       (``phase != PHASE_CAPTURE`` added to its condition)
+     - ``splice_back_to_back``, 8 errors, all at frames 9 and 10
+     - ``m_corr_tdata`` of frame 9 is 0x0004fffd, expected 0x00000000
+   * - ``u_picture_product`` cleared by ``product_clear`` as in the base,
+       with the peak unit's hold and the smoother's reload kept
+     - ``splice_set``, ``splice_mid``, ``splice_reset``,
+       ``splice_back_to_back``, 15 errors
+     - ``PEAK_HEIGHT`` on each of the 13 zeroed frames that have a previous
+       frame, and ``EXPONENT`` on frames 7 and 9 of ``splice_set``. Nothing
+       else fails.
+   * - the picture surface of a zeroed frame counts in ``cbs_peak`` (the
+       hold of row E2 taken out)
+     - ``splice_set``, 4 errors
+     - ``ESTIMATE_X`` is 0x000004ff, expected 0x00000500 (frame 7). Both
+       estimates of frames 7 and 9 are 1/64 pixel off.
+
+::
+
+   ERROR at clk edge 484475: register 0x088 is 0x00000b0b, expected 0x00000a0b
+   ERROR at clk edge 605591: register 0x088 is 0x00000b0b, expected 0x0000080b
+
+The picture residues of frames 7 and 9 of ``splice_set`` (8 at an inverse
+exponent of 10 and 24 at 8) reach the threshold of 4,096 and are large enough
+to move the estimate, so these frames show the peak unit's hold at the top
+level, which frame 2 did not.
 
 Two changed RTL versions were also run in scratch builds, which are not
 committed. The first version's RTL under the second version's bench fails
@@ -267,8 +406,10 @@ Not checked
 - Timing of the new paths, scan stitching of the new flip-flops and the ECO on
   the routed database, which the ECO script and the revision's own sign-off
   configuration cover.
-- A frame start with the splice bit that ends a frame before its last
-  analysis pixel. It sets the same register as any skipped splice, but no run
-  sends one.
-- The runs take 57 s together, over the 40 s that the sign-off asks for to
+- The interface document gives ``LATENCY`` from the last pixel of a region
+  only. For a frame that a frame start ends, the bench counts from that start,
+  which the RTL matches, but the document does not state it.
+- A frame start with the splice bit that ends a frame while ``CTRL.ENABLE``
+  is 0, which counts nowhere and must set nothing. No splice run sends one.
+- The runs take 51 s together, over the 40 s that the sign-off asks for to
   keep gate-level simulation and mutants short.
