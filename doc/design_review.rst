@@ -9,7 +9,7 @@ below changed the plan or the specification, and each has the test or run
 that covers it. No requirement was eased. The splice revision's rows E1 to
 E8 came from a review that read only the requirements and the revision's
 changed sections. The revision's second version takes up all eight in its
-patches and in the specification. Parts of rows E1 and E3 still have no run.
+patches and in the specification, and each has a run.
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +266,10 @@ line, frame starts on both sides of the last pixel).
        frame, perforations below the threshold`` and ``zeroed frame, residue
        at a threshold of 0`` (all three fail with the hold taken out of
        ``cbs_peak``). In the bench run of the splice revision ``+test=splice
-       +case=splice_set`` the residue reaches the threshold of 4,096 but
-       moves the estimate by less than 1/64 pixel, so no top-level run shows
-       the hold.
+       +case=splice_set`` the residue of frames 2 to 4 reaches the threshold
+       of 4,096 but moves the estimate by less than 1/64 pixel. Frames 7 and
+       9 of that run show the hold: with it taken out of the patched RTL,
+       both estimates are 1/64 pixel off.
    * - E3
      - A splice frame whose picture half sets the inverse's block exponent
        (the picture of ``splice_set`` frame 2, or a dark perforation band).
@@ -308,7 +309,7 @@ line, frame starts on both sides of the last pixel).
        0 after every frame that is not zeroed.
      - every splice run of the splice revision's bench (``STATUS`` after
        each correction against the patched model, with ``ZEROED`` set on the
-       13 zeroed frames of the five cases and clear on the others), and the
+       16 zeroed frames of the five cases and clear on the others), and the
        control unit bench ``tb_registers``, case ``status``. The cycle in
        which the bit changes is not checked.
    * - E5
