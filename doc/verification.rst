@@ -459,6 +459,11 @@ Not covered
 - ``BUTTERFLIES`` = 2 is not run, since the bench may not override
   parameters. Only latency would change at the ports.
 - ``CTRL.SPLICE_ZERO`` belongs to the splice revision, whose bench is its own.
+  No run of that bench ends a frame by a splice frame start while
+  ``CTRL.ENABLE`` is 0, and the interface document gives ``LATENCY`` only from
+  a region's last pixel, so the bench's count for a frame ended early (51,789
+  cycles from the ending frame start, equal to the register) follows a reading
+  that the document does not state.
 - Gate-level runs are not recorded here. The routed netlist does not exist
   yet, and a local build with the kit's Verilog cell models printed nothing in
   20 minutes of the axil run, which says nothing about the sign-off command's
