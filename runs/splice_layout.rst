@@ -287,6 +287,46 @@ Scan wires of 0.9 and 1.5 mm from a flop's Q pin may break the capacitance limit
 script buffers no scan connection. Routing, sign-off and the scan shift were not run on
 route 5.
 
+make splice on route 5's repaired layout
+----------------------------------------
+``make splice`` then ran as a whole on route 5's repaired layout (one round of
+the base's repair stage) with the committed flow of 52317f2, in a worktree of
+its own on four threads: the patched sources, synthesis, the ECO, and one round
+of the post-route repair on the splice variant, timed on the sign-off's
+extraction of the ECO's layout, followed by the repair stage's check of the
+result. It took 2 h 42 min (ECO 91 min, repair round 44 min, final report and
+GDS 11 min, check 11 min).
+
+The ECO did what it did in the partial run above: 244 cells added, none moved,
+119 swept, 634 nets routed, and detailed routing, three antenna rounds (4 nets,
+then 1, then none) and the fill left 0 violations. The eight chains came out at
+1,300 and seven times 1,299 flops.
+
+Timed on the sign-off's extraction, the ECO's layout missed setup at the new
+gate ahead of ``product_re[14]``, as in runs 2 and 4, and kept route 5's miss in
+the warp::
+
+   [INFO FLW-0973] 5_repair_0, slow: setup -0.315 ns on 3 endpoints (TNS -0.450 ns), hold 0.042 ns on 0 endpoints
+   [INFO FLW-0974] 5_repair_0, slow: 1 pins over the slew limit, 1 over the capacitance limit
+
+   0.033    0.371    0.372   10.483 v _258464_/Y (sg13g2_xnor2_1)
+   0.064    0.835    0.833   11.317 ^ splice_162/Y (sg13g2_nor2_1)
+            0.835    0.011   11.328 ^ u_cross_power.u_picture_product.product_re[14]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)
+
+The repair round resized two gates (``splice_162`` among them), swapped the pins
+of one and buffered T4's ``B_DIN[30]`` and one overloaded net, 4 cells in all,
+and routed 11 nets again. The repair stage's check of the result, on the
+sign-off's extraction::
+
+   [INFO FLW-0973] 6_final, slow: setup 0.010 ns on 0 endpoints (TNS 0.000 ns), hold 0.048 ns on 0 endpoints
+   [INFO FLW-0973] 6_final, fast: setup 3.447 ns on 0 endpoints (TNS 0.000 ns), hold 0.007 ns on 0 endpoints
+   [INFO FLW-0974] 6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+   [INFO FLW-0974] 6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+The sign-off of that layout is below. Its ``[frozen] except`` names route 5's
+swept repair buffer (``fanout13915``), which the committed configuration now
+holds.
+
 Checks on bad input
 -------------------
 - The chain check was run with a chain report whose chain 3 reads 1,300 flops. The script

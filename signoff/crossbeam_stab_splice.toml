@@ -31,8 +31,9 @@ gds = "$results/$layout/6_final.gds"
 # Floorplan, macros, pins and clock tree are those of the base's final layout. The five
 # new registers each join an existing clock leaf, and the gates that fed only the old
 # next-state logic of the rewired registers are swept. The names come from the ECO's
-# reports/splice_changes.rpt on route 4d's ECO layout, and must be taken again from that
-# report whenever the start database changes, because the swept gates follow its netlist.
+# reports/splice_changes.rpt on route 5's repaired layout, and must be taken again from
+# that report whenever the start database changes, because the swept gates follow its
+# netlist (route 4d's ECO layout swept fanout13914 in place of fanout13915).
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -56,7 +57,7 @@ except = [
   "_271241_", "_271243_", "_271245_", "_271247_", "_271250_", "_271252_", "_271254_",
   "_271256_", "_271258_", "_271260_", "_271263_", "_271265_", "_271269_", "_271272_",
   "_271274_", "_271277_", "_271279_", "_271285_", "_271290_", "_271292_", "_271294_",
-  "_271296_", "_271299_", "fanout13914"
+  "_271296_", "_271299_", "fanout13915"
 ]
 reason = "the new registers join existing clock leaves with a free slot, and the swept gates fed only the replaced next-state logic"
 
