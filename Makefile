@@ -242,6 +242,7 @@ clock-check:
 	done; done; exit $$status
 
 issue-loop:
+	mkdir -p $(CLOCK_REPORTS)
 	LOOP_ODB=$(RESULTS)/$(CLOCK_STAGE).odb REPORT=$(CLOCK_REPORTS)/$(CLOCK_STAGE)_issue_loop.rpt \
 	  $(if $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef),LOOP_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef) \
 	  openroad -threads 2 -no_splash -exit flow/issue_loop.tcl
