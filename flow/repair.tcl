@@ -111,9 +111,13 @@ utl::info FLW 986 "$port_buffers ports buffered"
 # design-rule and setup repairs therefore buffer with buf_4 and up. The 5% margin keeps a
 # net near its limit from going over when a neighbour is routed again: two rounds left
 # three pins 0.3 to 0.9 fF over 300 fF on route 4d's repaired layout without it.
+# With buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 as its fanout
+# buffer (20 of them on route 6), one of which drove 330 fF of the clk reset tree with
+# 1.98 ns of delay, so the delay cells are barred until hold repair as well.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set barred_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set_dont_use $barred_buffers
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # The resizer finds a miss on the extraction but sizes its repair on the Steiner tree,
@@ -163,7 +167,7 @@ repair_timing -setup -skip_buffer_removal -verbose
 # constraints. The margin covers the estimate of the nets that the repair changes.
 unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(FLOW_SDC_FILE)
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $barred_buffers
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
 
