@@ -51,6 +51,16 @@ exists.
      - +2.83 ns, ``head_points[17]`` to ``u_hazard.stall_copy[1]``
      - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
      - +6.99 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Splice revision on route 5's repaired layout, after its ECO and one
+       repair round, routed and extracted (``make issue-loop VARIANT=splice``)
+     - +2.83 ns, ``head_points[17]`` to ``u_hazard.stall_copy[1]``
+     - +4.31 ns, ``u_hazard.stall`` to ``index[10]``
+     - +6.99 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Route 6, first attempt of the repair stage (two rounds), routed and
+       extracted (``make issue-loop VARIANT=repair``)
+     - +2.91 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
+     - +4.38 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.10 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

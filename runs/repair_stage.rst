@@ -277,3 +277,15 @@ buffers. One pin stayed over its limit at slow:
 ``u_cross_power.u_perforation_phase.phase_im[7]``'s output at 300.9 fF, a net
 from that register to ``_273882_`` 290 um south and to a scan input beside it.
 The stage had not seen it (see the count above).
+
+Delay cells as fanout buffers
+-----------------------------
+With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, ``repair_design`` took
+``sg13g2_dlygate4sd3_1`` as its fanout buffer. On route 6 two rounds inserted
+20 of them (``fanout*`` cells; the base netlist has none), and one on the clk
+reset tree drove 330 fF with 1.98 ns of delay. The round's estimate passed it
+(+0.044 ns), and the check of the result on the sign-off's extraction read a
+recovery miss of -0.934 ns on 207 endpoints and one capacitance pin
+(``runs/route_6.rst``). Route 4d's two rounds of the same stage may have used
+the cell too, which was not looked for. Since 673a221 the delay cells are
+barred with the two small buffers until hold repair.

@@ -68,3 +68,70 @@ The worst hold path at slow ends at T6's write data pins
 clock leads. The worst slew pins are ``_201433_/B2`` (3.73 ns against 2.51 ns at slow)
 and the output of T2's read-data register ``b_rdata[4]`` with the scan input
 that it feeds (3.62 ns).
+
+Post-route repair, first attempt
+--------------------------------
+Two rounds of ``make repair`` with the stage of 52317f2 (11:20 to 13:20):
+
+::
+
+   round 1: 8 ports buffered, 18 buffers in 19 nets and 7 resized (design rules), 20 hold buffers
+   [INFO FLW-0980] round 1: 62 cells new, resized or moved, 145 nets to route again
+   [INFO FLW-0973] 5_repair_1, slow: setup -0.002 ns on 1 endpoints (TNS -0.002 ns), hold 0.067 ns on 0 endpoints
+   [INFO FLW-0973] 5_repair_1, fast: setup 3.460 ns on 0 endpoints (TNS 0.000 ns), hold -0.010 ns on 1 endpoints
+   [INFO FLW-0974] 5_repair_1, slow: 0 pins over the slew limit, 0 over the capacitance limit
+   round 2: 3 buffers in 4 nets (fanout), 3 cells resized up
+   [INFO FLW-0973] 5_repair_2_estimate, slow: setup 0.044 ns on 0 endpoints (TNS 0.000 ns), hold 0.067 ns on 0 endpoints
+   [INFO FLW-0980] round 2: 3 cells new, resized or moved, 6 nets to route again
+
+The stage's check of the result on the sign-off's extraction then read::
+
+   [INFO FLW-0973] 6_final, slow: setup -0.934 ns on 207 endpoints (TNS -97.113 ns), hold 0.064 ns on 0 endpoints
+   [INFO FLW-0973] 6_final, fast: setup 3.460 ns on 0 endpoints (TNS 0.000 ns), hold -0.010 ns on 1 endpoints
+   [INFO FLW-0974] 6_final, slow: 0 pins over the slew limit, 1 over the capacitance limit
+
+Every failing endpoint is a recovery check of the ``clk`` reset tree. The
+worst path passes a cell that the design-rule repair had inserted as a fanout
+buffer, an ``sg13g2_dlygate4sd3_1``::
+
+   0.003    0.054    0.314    7.148 ^ fanout11006/X (sg13g2_buf_4)
+   0.330    2.085    1.979    9.128 ^ fanout20298/X (sg13g2_dlygate4sd3_1)
+   0.307    0.494    0.917   10.045 ^ fanout20345/X (sg13g2_buf_4)
+   ...
+            0.339    0.006   11.999 ^ u_transform.g_butterfly[0].u_butterfly.u_re[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+   -0.934   slack (VIOLATED)
+
+The same cell is the one capacitance miss (330.4 fF against 300). The stage
+bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from design-rule and setup repair,
+and ``repair_design`` then took the delay cell, which is a buffer by function,
+as its fanout buffer: the repaired netlist holds 20 ``fanout*`` delay cells and
+the base netlist none. On the round's Steiner estimate the net was short and
+the path passed (+0.044 ns), so only the extraction showed it. The clk-group
+paths pass (+0.044 ns at ``u_cross_power.previous[52]``).
+
+673a221 bars the delay cells too until hold repair. The run was stopped in the
+splice ECO and in the base's sign-off, and ``make signoff`` was started again
+from a clone of 673a221 over the same build folder. Every base stage up to the
+GDS was kept by its key, and the repair rounds run again from the routed
+layout.
+
+Own checks on the first attempt's layout
+-----------------------------------------
+``make clock-check`` fails at typical and fast in every mode on one pin, and
+passes at slow::
+
+   u_phase_bank_1.u_macro       A_CLK  default    2.084   -0.019  LATE     (typical)
+   u_phase_bank_1.u_macro       A_CLK  default    1.507   -0.040  LATE     (fast)
+   u_phase_bank_1.u_macro       A_CLK  default    3.103    0.030           (slow)
+   clock pins 10421, worst slew 0.043 ns at u_tile_bank_4.b_rdata\[2\]$_DFF_P_/CLK   (typical)
+
+The leaf buffer that the second leaf step put beside phase bank 1's clock pin
+mended its slew (0.301 ns on route 5, 0.043 ns worst over every clock pin
+here), and added the delay that makes the pin 19 ps late against the mean of
+its tree's registers at typical and 40 ps at fast. The tree stage aims each
+bank 0.4 ns early at slow, estimated, and judged this bank after its far move
+and before its leaf (0.345 ns, then 0.199 ns after the leaf). The rule that an
+SRAM clock pin may not be later than its tree's registers is the project's
+own, and the sign-off judges the paths through the banks themselves. Mending it means timing the bank's buffer after the leaf step
+in the tree stage, which reruns every stage from the tree. The scan shift,
+four-state and TopMetal2 checks were stopped with the run and did not finish.

@@ -231,5 +231,35 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations, no antenna net
      - 62.0% final
+   * - Route 6, clean ``make signoff`` of 52317f2, second leaf step for the
+       SRAM clock pins (``runs/route_6.rst``)
+     - GDS
+     - -0.505 placed, -0.164 on the global routes after repair, +0.065
+       extracted (sign-off's extraction, the repair stage's first report)
+     - 
+     - -0.047 extracted (fast), -0.090 at slow
+     - 0
+     - 0 router violations after one antenna round
+     - 
+   * - Route 6, first attempt of the repair stage, two rounds
+       (``runs/route_6.rst``)
+     - GDS
+     - -0.934 extracted (recovery, the clk reset tree through a delay cell
+       used as a fanout buffer; clk group +0.044)
+     - -97.1
+     - -0.010
+     - 
+     - 
+     - 
+   * - Splice revision on route 5's repaired layout, ``make splice`` with one
+       repair round (``runs/splice_layout.rst``)
+     - GDS
+     - -0.315 after the ECO, +0.010 after the round (repair check on the
+       sign-off's extraction)
+     - 
+     - +0.007
+     - 
+     - 0 router violations, no antenna net
+     - 244 cells added, none moved, 119 swept
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
