@@ -323,9 +323,46 @@ sign-off's extraction::
    [INFO FLW-0974] 6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
    [INFO FLW-0974] 6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
 
-The sign-off of that layout is below. Its ``[frozen] except`` names route 5's
-swept repair buffer (``fanout13915``), which the committed configuration now
-holds.
+The full sign-off of that layout (``signoff run
+signoff/crossbeam_stab_splice.toml -j 4``, 11:46 to 13:56, with the frozen
+exceptions that f0e994e commits) ended::
+
+   SIGNOFF FAIL crossbeam_stab_splice (not signed off): 29 passed; failed: mutants, record; not applicable: rebuilt, levels, faults
+   figures: ... synth_cells=1.533e+05 die_area_um2=7.0338e+06 cell_area_um2=1.6031e+06 power_mw=68.489 period_ns=8.51
+            setup_slack_ns=0.010038 hold_slack_ns=0.007327 cells_added_or_moved=246
+
+Every check of the layout passed: slack (57 items), electrical, clocks,
+corners, parasitics, frozen (7 items), equiv and rtl (with ``scan_en`` and
+``test_mode`` at 0), gatesim (24 items), placement, macros, grid, routing,
+antenna, crossings, structure, size, power, IR (static, supplies ideal at the
+TopMetal1 pins), DRC (the SRAMs as the kit's black boxes, density not checked),
+LVS (the same black boxes), and the goal of at most 300 cells added or moved
+(246: the ECO's 244 and the round's two buffers, resized cells not counted).
+Two items failed:
+
+- ``mutants``: 25 of 30 caught on the patched RTL, against 26. The survivors
+  are those of the base (4, 7, 18, 19 and 20, at the same RTL lines), and
+  their analysis in ``runs/mutants.rst`` holds for the splice revision, whose
+  patch does not touch those units. The control draw caught 17 of 20
+  (survivors 90, 95 and 106). The splice configuration has an open row for it
+  since this run.
+- ``record``: ``runs/signoff.csv`` has no row for ``crossbeam_stab_splice``,
+  which a run with ``--record`` writes.
+
+The project's own checks on the same layout (``make check-floorplan-final``,
+``clock-check`` and ``own-checks`` with ``VARIANT=splice``):
+
+::
+
+   FLOORPLAN CHECK PASS
+   CHECK PASS 8 chains, 10393 flops, 2700 shift cycles
+   CHECK PASS 10 control outputs known in every cycle after reset     (synthesised and final netlists)
+   CHECK PASS 6_final.gds: 0 TopMetal2 shapes, no TM2.bR marker
+   CLOCK CHECK FAIL: clock-pin slew 0.301 ns over 0.150 ns             (typical, every mode; slow and fast pass)
+
+The clock check fails on route 5's tree, at phase bank 1's clock pin, as it
+does on route 5's base layout. The issue loop on the splice layout reads
++2.83, +4.31 and +6.99 ns (``runs/issue_loop.rst``).
 
 Checks on bad input
 -------------------
@@ -338,23 +375,24 @@ Checks on bad input
 
 Not checked, and open
 ---------------------
-- No whole run started from the base's final database (route 5). The swept gates follow
-  the start database's netlist, so ``[frozen] except`` in
-  ``signoff/crossbeam_stab_splice.toml`` holds the names of runs 2 to 4 and must be taken
-  again from ``reports/splice_changes.rpt`` of the run on route 5.
-- ``make splice`` as a whole was not run, because it writes ``build/splice``, which the
-  splice bench uses too. Synthesis and layout took the patched RTL from a copy made by the
-  same ``patch -p1``, and the sign-off of run 3 took the design and bench from
-  ``make splice-sources SPLICE=...`` in a scratch folder, with its paths rewritten there.
-- DRC, LVS, crossings, structure, power and IR were not run on any of the layouts.
-- The ECO repairs no timing. New gates keep the drive strength of synthesis, and new
-  registers get no hold buffers. The setup miss at ``product_re[14]`` in runs 2 and 4 comes
-  from that.
+- The base's final database is not settled yet (route 6 is repeating its repair rounds).
+  The swept gates follow the start database's netlist, so ``[frozen] except`` in
+  ``signoff/crossbeam_stab_splice.toml`` holds route 5's names and must be taken again
+  from ``reports/splice_changes.rpt`` of the run on the final base.
+- Runs 1 to 4 did not run ``make splice`` as a whole, because it writes ``build/splice``,
+  which the splice bench uses too. The run on route 5's repaired layout did, in a worktree
+  of its own.
+- The ECO itself repairs no timing. New gates keep the drive strength of synthesis, and
+  new registers get no hold buffers. The repair round that ``make splice`` runs after it
+  takes that up.
+- The scan detours of up to 1.5 mm stay, since the chains must stay within one flop of
+  each other and the shortest chains hold same-domain pairs only far from two of the new
+  registers. Shift mode passes the sign-off's timing and electrical checks with them.
 - ``flow/m5_notch.tcl`` filled 4,826 notches again in every run, on a start layout whose
   grid already holds 7,239 patches. It does not see its own patches, so the same
   rectangles were drawn twice, of the same net and over the same area. The script now
-  skips the fill on a patched grid, as the repair stage does. That step was checked on the
-  start layout alone (it finds the 7,239 patches), not in a whole run.
+  skips the fill on a patched grid, as the repair stage does. In the run on route 5's
+  repaired layout it found that grid's 4,826 patches and added none (``FLW-1022``).
 
 Commands
 --------
