@@ -204,13 +204,15 @@ clock gate.
      - 0
      - 40 ns, both clocks
 
-The chains hold the 10,390 registers of the base revision. Chains 0, 1, 3, 4, 5
-and 7 hold 1,299 registers each, chains 2 and 6 hold 1,298 (scan chain report of
-route 4d, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``).
-Chain 0 starts with the ``axil_clk`` registers and passes to ``clk`` through the
-lockup latch ``scan_lockup_0`` (sg13g2_dllrq_1), so both clocks may be pulsed
-together in shift. The splice revision adds its new registers to the shortest
-chains, so its lengths differ, and its own report gives them.
+The chains hold 10,388 registers of the base revision. Chains 0, 2, 4 and 6
+hold 1,299 registers each, chains 1, 3, 5 and 7 hold 1,298 (scan chain report of
+routes 5 and 6, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``).
+The first stages of the two reset synchronisers are plain flops outside the
+chains. Chain 0 starts with the ``axil_clk`` registers and passes to ``clk``
+through the lockup latch ``scan_lockup_0`` (sg13g2_dllrq_1), so both clocks may be
+pulsed together in shift. The splice revision adds its five new registers to the
+shortest chains: on route 5's layout chain 0 then holds 1,300 registers and the
+others 1,299 each (``build/flow/reports/ihp-sg13g2/crossbeam_stab/splice/scan_chains.rpt``).
 
 Port budgets
 ------------

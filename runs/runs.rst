@@ -254,8 +254,8 @@ one session. Area is macros and cells, with utilisation over the L's core.
    * - Splice revision on route 5's repaired layout, ``make splice`` with one
        repair round (``runs/splice_layout.rst``)
      - GDS
-     - -0.315 after the ECO, +0.010 after the round (repair check on the
-       sign-off's extraction)
+     - -0.315 after the ECO, +0.010 after the round (full sign-off; it failed
+       only on mutants, 25 of 30, and on the missing recorded row)
      - 
      - +0.007
      - 
