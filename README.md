@@ -48,8 +48,8 @@ to 1 ps on route 5.
 
 | Target | Specification | Base revision | Splice revision | Runs |
 |---|---|---|---|---|
-| Setup, slow corner, every mode | no negative slack | -0.105 ns on 2 endpoints (route 5, one repair round, sign-off `--only`); route 6's first repair attempt -0.934 ns (recovery) | passes | route 5; route 6; splice on route 5 (full sign-off) |
-| Hold, every corner | no negative slack | +0.007 ns (route 5); route 6's first attempt -0.010 ns | passes | as above |
+| Setup, slow corner, every mode | no negative slack | -0.105 ns on 2 endpoints (route 5, one repair round, sign-off `--only`); route 6's first repair attempt -0.934 ns (recovery) | +0.010 ns | route 5; route 6; splice on route 5 (full sign-off) |
+| Hold, every corner | no negative slack | +0.007 ns (route 5); route 6's first attempt -0.010 ns | +0.007 ns | as above |
 | Electrical limits | none over | 1 slew and 1 capacitance pin (route 5); 1 capacitance pin (route 6's first attempt) | none over | as above |
 | Clock-pin slew, typical | at most 150 ps | 46.3 ps (route 5, sign-off); 43 ps over every clock pin with the SRAMs (route 6, own clock check) | passes (sign-off `clocks`) | route 5; route 6; splice on route 5 |
 | Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | fails on phase bank 1: 19 ps late at typical, 40 ps at fast (route 6) | fails on route 5's tree: phase bank 1's pin at 0.301 ns at typical | route 6; splice on route 5 |
