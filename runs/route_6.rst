@@ -141,8 +141,9 @@ Post-route repair, second attempt
 With 673a221 the run went on at 13:33. Its base stages were kept by their keys
 (``stage base_route: inputs and outputs unchanged since 2026-12-26 11:11:14
 UTC, kept``), and round 1 started again from the same routed layout and the
-same extraction. Its design-rule repair again inserted 18 buffers in 19 nets,
-now without delay cells, and 20 hold buffers, and its first antenna check after
+same extraction. Its design-rule repair, with the delay cells barred, again
+inserted 18 buffers in 19 nets (their cells were not yet looked at), and 20
+hold buffers, and its first antenna check after
 detailed routing found 7 nets (the first attempt's found 1). The round was in
 its antenna rounds when this record was written, so no extracted figure of the
 second attempt exists yet. The run goes on from its last stamped stage in the
