@@ -36,6 +36,13 @@ foreach corner {slow fast} {
 }
 est::set_parasitics_src placement
 
+# GLOBAL ROUTER STATE
+# On route 6's splice layout the first sizing move of the setup repair stopped OpenROAD
+# with signal 11 in the global router's database callback (grt::GlobalRouter::addDirtyNet
+# from dbInst::swapMaster), in the round and again in a session of its own. In that
+# session, with grt::have_routes asked first, the same repair ran and resized the gate.
+utl::info FLW 989 "global routes in the database: [grt::have_routes]"
+
 # PORT BUFFERS
 proc port_buffer {net loads bterm master name x y} {
   set block [ord::get_db_block]
@@ -103,6 +110,51 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 utl::info FLW 986 "$port_buffers ports buffered"
+
+# PORT BUFFER DIODES
+# An output port's buffer sits 20 um inside the port, and the wire from the cell that
+# drives it can reach its input on Metal2 before a higher metal joins the driver. On
+# route 6 the sign-off found repair_port_7's input at an antenna ratio of 259.6 on Metal2
+# (at most 200), where the router's own check found none. Every such buffer's input gets
+# a diode of its own beside it, as the SRAM pins do (flow/grt_pre.tcl), in the round
+# that adds the buffer or in the next. A diode elsewhere on the net, such as one beside
+# an SRAM pin, does not guard the buffer's input.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set port_diodes 0
+foreach inst [$block getInsts] {
+  if {![string match repair_port_* [$inst getName]] || [string match *_diode [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || ![llength [$output getBTerms]]} continue
+  if {[$block findInst [$inst getName]_diode] ne "NULL"} continue
+  set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
+  [$diode findITerm A] connect $input
+  lassign [$inst getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr port_diodes
+}
+utl::info FLW 988 "$port_diodes diodes beside output port buffers"
+
+# HOLD ON THE EXTRACTION
+# The hold repair below judges its endpoints on other parasitics than the extraction's:
+# on route 6 it started on phase bank 1's A_DIN[3] at -0.021 ns (fast) and ended without
+# a cell, reading +0.031 ns, and the next extraction found the miss again. An endpoint
+# that misses hold on this round's extraction therefore gets a delay cell in front of it
+# here, before any other repair. Setup repair follows and sees the cell.
+set hold_cells [dict create]
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0 || [dict exists $hold_cells $pin_name]} continue
+    set name repair_${round}_hold_[dict size $hold_cells]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name $name
+    dict set hold_cells $pin_name $name
+    utl::info FLW 992 "$pin_name misses hold at $corner by [format %.3f [get_property $path_end slack]] ns: $name"
+  }
+}
 
 # DESIGN RULES
 # The estimate of a long changed net can be well under its routed capacitance: on route

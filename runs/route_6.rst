@@ -141,10 +141,103 @@ Post-route repair, second attempt
 With 673a221 the run went on at 13:33. Its base stages were kept by their keys
 (``stage base_route: inputs and outputs unchanged since 2026-12-26 11:11:14
 UTC, kept``), and round 1 started again from the same routed layout and the
-same extraction. Its design-rule repair, with the delay cells barred, again
-inserted 18 buffers in 19 nets (their cells were not yet looked at), and 20
-hold buffers, and its first antenna check after
-detailed routing found 7 nets (the first attempt's found 1). The round was in
-its antenna rounds when this record was written, so no extracted figure of the
-second attempt exists yet. The run goes on from its last stamped stage in the
-next session over the same build folder.
+same extraction. The session ended in round 1's antenna rounds. In the next
+session (from 14:59) the same clone, brought to 976a7bf (records only, no
+stage input changed), went on over the same build folder: every base stage
+and round 0 were kept, and round 1 ran again from its start, as its stamp had
+not been written.
+
+Round 1 buffered the same 8 scan ports, inserted 18 ``sg13g2_buf_4`` in 19
+nets and resized 6 cells for the design rules, and inserted 20 hold buffers
+(29 ``sg13g2_dlygate4sd3_1`` cells). No delay cell stands as a fanout buffer:
+the 20 ``fanout*`` cells that the two rounds added are all ``sg13g2_buf_4``.
+Three antenna rounds (7 nets, then 2, then none) each routed to 0 violations.
+Round 2 inserted 2 fanout buffers in one net and routed 3 nets again::
+
+   [INFO FLW-0973] 5_repair_1, slow: setup 0.060 ns on 0 endpoints (TNS 0.000 ns), hold 0.067 ns on 0 endpoints
+   [INFO FLW-0973] 5_repair_1, fast: setup 3.460 ns on 0 endpoints (TNS 0.000 ns), hold -0.021 ns on 1 endpoints
+   [INFO FLW-0974] 5_repair_1, slow: 0 pins over the slew limit, 0 over the capacitance limit
+   [INFO FLW-0974] 5_repair_1, fast: 0 pins over the slew limit, 0 over the capacitance limit
+   [INFO FLW-0980] round 2: 2 cells new, resized or moved, 3 nets to route again
+
+The repair stage's check of the result, on the sign-off's extraction::
+
+   [INFO FLW-0973] 6_final, slow: setup 0.060 ns on 0 endpoints (TNS 0.000 ns), hold 0.068 ns on 0 endpoints
+   [INFO FLW-0973] 6_final, fast: setup 3.460 ns on 0 endpoints (TNS 0.000 ns), hold -0.021 ns on 1 endpoints
+   [INFO FLW-0974] 6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+   [INFO FLW-0974] 6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+The barred delay cells mended the recovery miss of the first attempt, and
+every slew and capacitance limit is met at both corners. One hold endpoint
+misses at fast, in every mode: phase bank 1's write data (the sign-off
+extraction of round 1's output, ``func``, fast)::
+
+   1.4295 ^ clkbuf_leaf_627_cross_power_clk/X (sg13g2_buf_16)
+   1.4315 ^ u_phase_bank_1.wdata_q[3]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   1.6941 ^ u_phase_bank_1.wdata_q[3]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   1.8187 ^ u_phase_bank_1.u_macro/A_DIN[3] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+   ...
+   1.2016 ^ clkbuf_3_3_1_cross_power_clk/X (sg13g2_buf_16)
+   1.3204 ^ u_phase_bank_1_clock_buffer/X (sg13g2_buf_8)          243 fF
+   1.5257 ^ clkleaf_14917068/X (sg13g2_buf_16)
+   1.5258 ^ u_phase_bank_1.u_macro/A_CLK
+   0.3507    library hold time
+   -0.0211   slack (VIOLATED)
+
+It is the pin that the project's clock check finds late (below): the bank's
+clock arrives 94 ps after the register that writes it, through the 243 fF
+net from the bank's buffer, halfway to a far branch, to the leaf beside the
+pin, and the SRAM asks 0.351 ns of hold. Round 2's hold repair started on this
+endpoint and ended without adding a cell, its own figures then reading
++0.031 ns::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% |  -0.021 |  -0.021 | u_phase_bank_1.u_macro/A_DIN[3]
+       final |       0 |       0 |            0 |    +0.0% |   0.031 |   0.000 | u_tile_bank_0.a_ren_q$_DFF_PN0_/SCD
+
+The repair's timing changed with no change to the netlist, so the stage's
+hold repair judged the endpoint on other parasitics than the extraction's. A
+session of its own on round 1's output with the fast extraction (one corner)
+read -0.0211 ns there after ``est::set_parasitics_src placement`` and after the
+flow's SDC, and +0.0592 ns after ``repair_timing -hold`` with the worst hold
+then at -0.151 ns, again with no cell added and with the resizer's own
+legalisation in between. Which nets the resizer estimated again was not
+traced; what the run shows is that its figures after a hold repair on a
+routed, extracted layout are not the extraction's. The stage's round check on the
+next extraction is what found it, as the stage is built to. The cure at the
+cause is the bank's clock (next section); the stage's own remedy for a
+leftover endpoint, a delay cell put on the pin by ``insert_buffer
+-load_pins`` and timed on the extraction, was not written in this run.
+
+Tree stage, a second move of the SRAM buffers after their leaf
+-------------------------------------------------------------
+Phase bank 1's late clock is the cause of both the clock check's miss and the
+hold miss above, and of the estimate's error: at the tree stage, with the
+fitted layer RC, the bank led its registers by 0.226 ns at slow, 0.122 ns at
+typical and 0.072 ns at fast, and routed it led by 0.030 ns, -0.019 ns and
+-0.040 ns. Over the 24 SRAM clock pins the routed lead differed from the tree
+stage's estimate by -0.070 to +0.210 ns at slow, the largest for the banks
+whose buffer sits far from its branch (tile bank 4 +0.210, phase bank 1
++0.196).
+
+The tree stage aims each bank 0.4 ns early at slow and judged phase bank 1
+before its leaf buffer was added. A second move after the leaf step now takes
+each bank that leads by less than 0.3 ns with its leaf to the branch that
+meets the target with the excess measured with the leaf in place, as the first
+move does (``flow/cts_post.tcl``). It was run from route 6's placed database
+(kept by its key) through the tree, global and detailed routing and the final
+report, on eight threads in a worktree of its own beside the release run::
+
+   [INFO FLW-0968] u_phase_bank_1.u_macro led by 0.199 ns with its leaf, 0.272 ns over the estimate, buffer moved to clknet_3_1_0_cross_power_clk
+   [INFO FLW-0968] u_line_bank_0.u_macro led by 0.294 ns with its leaf, 0.203 ns over the estimate, buffer moved to clknet_2_1_0_u_line_bank_0.clk
+   [INFO FLW-0968] u_line_bank_1.u_macro led by 0.295 ns with its leaf, 0.214 ns over the estimate, buffer moved to clknet_2_1_0_u_line_bank_0.clk
+   [INFO FLW-0969] u_phase_bank_1.u_macro clock leads the registers by 0.328 ns at slow, after the second move
+
+Global routing ended without overflow (setup -0.269 ns after its repair, route
+6 -0.164 ns; 55 hold buffers), and detailed routing at 0 violations with no
+antenna net. ``make clock-check VARIANT=base`` on the routed layout (its final
+report's own extraction, as for the repaired layouts) passed in every mode and
+corner. Phase bank 1 now leads by 0.403, 0.258 and 0.182 ns at slow, typical
+and fast; the least lead of any SRAM is tile bank 4's 0.055 ns at fast; the
+worst clock-pin slew is 0.041 ns at typical. The repair rounds and the
+sign-off of that layout had not run when this record was written.
