@@ -178,6 +178,42 @@ foreach entry $placed_buffers {
   utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after its leaf"
 }
 
+# The leaf adds its own delay. On route 6 phase bank 1 led by 0.199 ns here, estimated,
+# and its routed pin came 0.030 ns early at slow, 0.019 ns late at typical and 0.040 ns
+# late at fast, against the rule that an SRAM clock is not later than its registers.
+# A bank that now leads by less than 0.3 ns moves its buffer once more, as above, by its
+# excess measured with the leaf in place; the leaf stays beside the pins.
+set moved 0
+foreach entry $placed_buffers {
+  lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
+  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+  if {$register_mean - $arrival >= 0.3e-9} continue
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  set old_arrival [dict get [rise_arrival [driver_of $old_net]] slow]
+  set excess [expr {$arrival - $old_arrival - $buffer_delay}]
+  $input disconnect
+  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
+  if {$choice eq "" || [lindex $choice 0] eq $old_net} {
+    $input connect $old_net
+    continue
+  }
+  $input connect [lindex $choice 0]
+  lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
+  $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+  incr moved
+  utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns with its leaf, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName]"
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $placed_buffers {
+    lassign $entry inst pin_name
+    set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+    utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after the second move"
+  }
+}
+
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
 # One buffer measures the step; all but two of the rest follow at once, because each
