@@ -123,12 +123,12 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set port_diodes 0
 foreach inst [$block getInsts] {
   if {![string match repair_port_* [$inst getName]] || [string match *_diode [$inst getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || ![llength [$output getBTerms]]} continue
+  set buffer_in [[$inst findITerm A] getNet]
+  set buffer_out [[$inst findITerm X] getNet]
+  if {$buffer_in eq "NULL" || $buffer_out eq "NULL" || ![llength [$buffer_out getBTerms]]} continue
   if {[$block findInst [$inst getName]_diode] ne "NULL"} continue
   set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
-  [$diode findITerm A] connect $input
+  [$diode findITerm A] connect $buffer_in
   lassign [$inst getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
