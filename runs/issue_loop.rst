@@ -61,6 +61,12 @@ exists.
      - +2.91 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
      - +4.38 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.10 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Route 6, second attempt of the repair stage (two rounds), the layout
+       that the base's sign-off read (``make issue-loop VARIANT=repair``, its
+       final report's extraction)
+     - +2.91 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
+     - +4.38 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.10 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

@@ -184,7 +184,8 @@ extraction of round 1's output, ``func``, fast)::
    0.3507    library hold time
    -0.0211   slack (VIOLATED)
 
-It is the pin that the project's clock check finds late (below): the bank's
+It is the pin that the project's clock check finds late (above, and below on
+this layout): the bank's
 clock arrives 94 ps after the register that writes it, through the 243 fF
 net from the bank's buffer, halfway to a far branch, to the leaf beside the
 pin, and the SRAM asks 0.351 ns of hold. Round 2's hold repair started on this
@@ -208,6 +209,91 @@ next extraction is what found it, as the stage is built to. The cure at the
 cause is the bank's clock (next section); the stage's own remedy for a
 leftover endpoint, a delay cell put on the pin by ``insert_buffer
 -load_pins`` and timed on the extraction, was not written in this run.
+
+Sign-off of the base
+--------------------
+``make signoff`` then ran ``signoff run signoff/crossbeam_stab.toml -j 8
+--record`` on the repaired layout (17:28 to 19:01, with the checkout at
+976a7bf; the stage inputs equal 673a221's)::
+
+   SIGNOFF FAIL crossbeam_stab (not signed off): 25 passed; failed: antenna, electrical; open: mutants, slack; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_warp_pixels_per_kcycle=951 bench_correction_latency_cycles=51592 synth_cells=1.533e+05 die_area_um2=7.0338e+06 core_area_um2=6.9149e+06 cell_area_um2=1.601e+06 wire_length_um=6.1725e+06 power_mw=68.356 period_ns=8.51 setup_slack_ns=0.059917 hold_slack_ns=-0.021137 timed_endpoints=79517 exceptions=10 excepted_endpoints=19620 max_delays_ns=8.51
+
+``runs/signoff.csv`` holds these figures. The checks' own lines:
+
+- slack, open: hold at fast -0.021 ns in func, shift and capture, 1 of about
+  21,920 endpoints, ``u_phase_bank_1.wdata_q[3]$_DFF_P_/Q`` to
+  ``u_phase_bank_1.u_macro/A_DIN[3]``; 54 of 57 items pass, setup +0.060 ns.
+- antenna, failed: ``cross_power_b_wdata[77] on Metal2 at repair_port_7/A
+  (ratio 259.58, at most 200.00)``. ``repair_port_7`` is round 1's buffer 20 um
+  inside ``scan_out[5]``, and the round's own ``check_antennas`` found no net.
+- electrical, failed only on its open row: ``nothing fails under the pending
+  row crossbeam_stab:electrical: remove the row``. No pin is over a limit; the
+  worst slew is T1's ``B_DIN[13]`` at 0.542 ns (at most 0.595) at slow. The row
+  is removed.
+- mutants, open: 25 of 30 (bar 26), control 18 of 20, as before.
+- passed: lock, design, size (73,773 cells), bench, structure, placement,
+  crossings, coverage (99.33% lines, 98.38% branches), equiv, grid,
+  parasitics, corners, power (68.36 mW, typical, workload), exceptions,
+  constrained, clocks (clock-pin slew 43.2 ps at typical), sdc, routing (0
+  violations, 0 opens of 98,062 nets), macros, gatesim, IR (0.075% VSS,
+  0.083% VDD, static with ideal supplies at the TopMetal1 pins), LVS (SRAMs as
+  the kit's black boxes), rtl, DRC (862 rules, no marker; SRAMs as black
+  boxes; density not checked) and goals.
+
+The repair stage's check and the sign-off agree to the picosecond on setup
+(+0.060) and hold at fast (-0.021).
+
+Own checks on the second attempt's layout
+-----------------------------------------
+``make own-checks-both`` after the base's sign-off, on the repaired layout:
+the floorplan check passed (chains of 1,298 and 1,299 flops, 10,388 scan flops,
+the synchronisers' first stages outside them). The clock check passed at slow
+and failed at typical and fast in every mode on phase bank 1, as on the first
+attempt (-0.019 ns at typical, -0.040 ns at fast; +0.030 ns at slow; worst
+clock-pin slew 0.043 ns at typical; ``axil_clk`` within 0.09 ns of ``clk``).
+The scan shift passed (``CHECK PASS 8 chains, 10388 flops, 2698 shift
+cycles``), the four-state simulation after reset passed on the synthesised and
+the final netlists (10 control outputs known in every cycle), and the
+TopMetal2 check passed (no TopMetal2 shape, no TM2.bR marker). ``make
+signoff`` ended with status 2 at 19:19: the splice revision's own checks found
+no splice layout, since its repair round had stopped (next section).
+
+Splice revision on route 6
+--------------------------
+The splice revision's synthesis was kept by its key, and its ECO ran on the
+repaired layout (17:29 to 18:03)::
+
+   [INFO FLW-1004] 239 cells added, 39 inputs rewired, 119 cells swept
+   [INFO FLW-1015] 244 cells added, 0 moved, 119 removed, 634 nets to route
+
+Its repair round timed the sign-off's extraction of the ECO's layout::
+
+   [INFO FLW-0973] 5_repair_0, slow: setup -0.065 ns on 1 endpoints (TNS -0.065 ns), hold 0.067 ns on 0 endpoints
+   [INFO FLW-0973] 5_repair_0, fast: setup 3.460 ns on 0 endpoints (TNS 0.000 ns), hold -0.030 ns on 1 endpoints
+
+The setup miss is the ECO's gate ahead of ``product_re[14]`` (``splice_162``,
+an ``sg13g2_nor2_1`` driving 52 fF, 0.715 ns), as on route 5; the hold miss is
+phase bank 1's ``A_DIN[3]`` again. The setup repair's first move stopped
+OpenROAD::
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.065 |      -87.6 |       -0.1 |      1 | u_cross_power.u_picture_product.product_re\[14\]$_SDFF_PP0_/D
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+A second run of the round stopped at the same place. A session of its own
+(the ECO's database, the slow extraction, ``func``, ``repair_timing -setup``)
+stopped the same way with and without ``est::set_parasitics_src placement``,
+and with every net's guides cleared (98,180 nets had them); with
+``grt::have_routes`` asked first it resized one gate and ended at +0.056 ns.
+In a session without timing libraries, swapping ``splice_162``'s master did not
+stop either. Route 5's splice round
+had resized the same gate without stopping. 130c466 asks the global router for
+its routes at the start of every round, and the splice's round ran again with
+it.
+SPLICE_PLACEHOLDER
 
 Tree stage, a second move of the SRAM buffers after their leaf
 -------------------------------------------------------------

@@ -251,6 +251,16 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 
      - 
+   * - Route 6, second attempt of the repair stage, two rounds, and the base's
+       sign-off with ``--record`` (``runs/route_6.rst``)
+     - GDS
+     - +0.060 extracted (sign-off)
+     - 0
+     - -0.021 (fast, 1 endpoint at phase bank 1's ``A_DIN[3]``), +0.068 at
+       slow
+     - 
+     - 0 router violations; sign-off antenna 1 net (``repair_port_7/A``)
+     - 1.601 mm2 of cells (sign-off)
    * - Splice revision on route 5's repaired layout, ``make splice`` with one
        repair round (``runs/splice_layout.rst``)
      - GDS

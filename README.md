@@ -9,79 +9,89 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block, route 5 after one round of its post-route repair](runs/route_5_repair_layout.png)
+![Routed block, route 6 after two rounds of its post-route repair](runs/route_6_repair_layout.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL is
 frozen at f068e39, the testbench passes against the model with 99.3% of lines
 and 98.4% of branches covered, and the frozen RTL is routed on the
 3,024 x 2,326 um L that its 53% starting utilisation gives.
 
-`make signoff` now builds both revisions from the RTL and checks both, and
-every stage keeps its result while the content of its inputs is unchanged, so a
-run can go on over the same build folder in a later session. Route 6
-(`runs/route_6.rst`) is that run from a clean clone of 52317f2. It reached the
-base's repaired layout, whose check on the sign-off's extraction found a
-recovery miss of -0.934 ns that the repair stage's own rounds had made (a delay
-cell used as a fanout buffer). The stage was mended in 673a221, and the run went
-on from a clone of that commit over the same build folder, keeping every stage
-up to the routed GDS and repeating the repair rounds. It had not finished when
-this README was written, so no figure below comes from a whole `make signoff`.
+Route 6 (`runs/route_6.rst`) is the first `make signoff` from a clean clone. It
+began at 52317f2 and went on over the same build folder from 673a221 and
+976a7bf, whose stage inputs differ only in the repair stage, so every base
+stage up to the routed GDS ran once and the repair rounds ran again after
+673a221. The base's sign-off (`signoff run --record`, the figures in
+`runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed, DRC, LVS, IR drop,
+routing, clocks and setup among them; antenna failed on one net at a port
+buffer that the repair stage added; electrical failed only because its open
+row had nothing left under it (no pin over a limit); slack stayed open on one
+hold endpoint at fast (-0.021 ns, phase bank 1's write data) and mutants on
+25 of 30. The project's clock check fails on the same bank's clock pin, which
+arrives after its registers at typical and fast.
+
+Each of those misses has a fix committed after the run and not yet through a
+sign-off: the tree stage of 759b3b0 moves a late bank's clock buffer again
+after its leaf (its routed layout from route 6's placement passed the clock
+check in every mode and corner), and the repair stage of 130c466 puts a delay
+cell ahead of an endpoint that misses hold on its extraction and a diode
+beside each output port buffer.
 
 The splice revision (the one functional change after the freeze) is
 specified (`doc/specification.rst`, "Splice revision"), its RTL and test
 changes are patches in `eco/`, and its testbench passes all 16 of its bench
-items (`runs/splice_bench.rst`). `make splice` ran as a whole on route 5's
-repaired layout: the ECO added 244 cells, moved none and swept 119, and one
-repair round on the splice layout's own extraction mended the new setup miss
-(`runs/splice_layout.rst`). Its full sign-off there passed every check of the
-layout, timing, equivalence, gate-level simulation, DRC and LVS among them, and
-failed on the mutant bar (25 of 30, the base's survivors) and on the missing
-recorded row that only a run with `--record` writes. The project's clock check
-fails there on route 5's tree (0.301 ns at phase bank 1's clock pin).
+items (`runs/splice_bench.rst`). On route 6's repaired layout its ECO added 244
+cells, moved none and swept 119, and its repair round then stopped OpenROAD
+with signal 11 at the first sizing move, twice; the repair stage of 130c466
+avoids that, and the round was run again with it (`runs/route_6.rst`). Its
+full sign-off was made on route 5's repaired layout
+(`runs/splice_layout.rst`): every check of the layout passed, timing,
+equivalence, gate-level simulation, DRC and LVS among them, and it failed on
+the mutant bar (25 of 30, the base's survivors) and on the missing recorded row.
 
 ## Targets and results
 
-Each figure names the run that made it. Route 5's and the splice revision's
-sign-off figures come from the signoff command; route 6's come from the repair
-stage's own timing of the sign-off's extraction, which equalled the sign-off's
-to 1 ps on route 5.
+Each figure names the run that made it. The base's figures are route 6's
+sign-off unless named otherwise; the splice revision's come from its full
+sign-off on route 5's repaired layout.
 
 | Target | Specification | Base revision | Splice revision | Runs |
 |---|---|---|---|---|
-| Setup, slow corner, every mode | no negative slack | -0.105 ns on 2 endpoints (route 5, one repair round, sign-off `--only`); route 6's first repair attempt -0.934 ns (recovery) | +0.010 ns | route 5; route 6; splice on route 5 (full sign-off) |
-| Hold, every corner | no negative slack | +0.007 ns (route 5); route 6's first attempt -0.010 ns | +0.007 ns | as above |
-| Electrical limits | none over | 1 slew and 1 capacitance pin (route 5); 1 capacitance pin (route 6's first attempt) | none over | as above |
-| Clock-pin slew, typical | at most 150 ps | 46.3 ps (route 5, sign-off); 43 ps over every clock pin with the SRAMs (route 6, own clock check) | passes (sign-off `clocks`) | route 5; route 6; splice on route 5 |
-| Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | fails on phase bank 1: 19 ps late at typical, 40 ps at fast (route 6) | fails on route 5's tree: phase bank 1's pin at 0.301 ns at typical | route 6; splice on route 5 |
-| Correction latency | at most 56,000 cycles | 51,592 cycles | as the base | bench `workload`, 898083c |
-| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | as the base | bench `workload`, 898083c |
-| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | passes | sign-off `--only` of route 5; splice on route 5 |
+| Setup, slow corner, every mode | no negative slack | +0.060 ns | +0.010 ns | route 6 sign-off; splice on route 5 |
+| Hold, every corner | no negative slack | -0.021 ns at fast on 1 endpoint (phase bank 1, `A_DIN[3]`); +0.068 ns at slow | +0.007 ns | as above |
+| Electrical limits | none over | none over (worst slew `u_tile_bank_1.u_macro/B_DIN[13]` 0.542 of 0.595 ns at slow) | none over | as above |
+| Antenna | no violation | 1 net, ratio 259.6 against 200 at `repair_port_7/A` | passes | as above |
+| Clock-pin slew, typical | at most 150 ps | 43.2 ps (sign-off `clocks`) | passes | route 6 sign-off; splice on route 5 |
+| Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | fails on phase bank 1 at typical and fast (route 6); passes on the routed layout of 759b3b0's tree stage, before repair | fails on route 5's tree | route 6; splice on route 5 |
+| Correction latency | at most 56,000 cycles | 51,592 cycles | as the base | route 6 sign-off (`bench`) |
+| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | as the base | route 6 sign-off (`bench`) |
+| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | passes | route 6 sign-off; splice on route 5 |
 | Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | the same outline (`frozen`) | as above |
-| Splice ECO | at most 300 cells added or moved | | 244 added, none moved, 119 swept; 4 more in the repair round | splice on route 5 |
-| Line and branch coverage | 90% each | 99.3%, 98.4% | passes | sign-off `coverage`, 898083c; splice on route 5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 25 of 30, 17 of 20 | sign-off `mutants`, 898083c; splice on route 5 |
+| Power, typical, workload | reported | 68.4 mW | 68.5 mW | as above |
+| Splice ECO | at most 300 cells added or moved | | 246 added or moved (sign-off `goals`): the ECO's 244 (119 swept) and 2 buffers of its repair round | splice on route 5 |
+| Line and branch coverage | 90% each | 99.3%, 98.4% | passes | route 6 sign-off; splice on route 5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 25 of 30, 17 of 20 | as above |
 | Global route overflow | none | none | | route 6 |
-| Detailed route, antenna | no violation | 0 and none | passes | route 6; splice on route 5 |
-| Static IR drop | 3% per rail | 0.062% (VSS), 0.053% (VDD) | passes | full sign-off of route 4d; splice on route 5 |
-| LVS | clean | clean, SRAMs as the kit's black boxes | passes, the same | full sign-off of route 4d; splice on route 5 |
-| DRC | clean | no violation of the 862 rules | passes (density not checked) | full sign-off of route 4d; splice on route 5 |
+| Detailed route | no violation | 0 (sign-off `routing`) | passes | route 6 sign-off; splice on route 5 |
+| Static IR drop | 3% per rail | 0.075% (VSS), 0.083% (VDD) | passes | as above |
+| LVS | clean | clean, SRAMs as the kit's black boxes | passes, the same | as above |
+| DRC | clean | no violation of the 862 rules (density not checked) | passes (density not checked) | as above |
 
 ## Closed and open
 
 - Closed: specification, interface and integration documents, bit-true Python
   model, every RTL unit with its unit testbench, the top-level testbench, the L
   floorplan, macro placement, pins, grid, scan stitching, clock trees, global
-  and detailed routing, the post-route repair stage, GDS, routing and antenna
-  rules, crossings, clock-pin slew, the size against the corrected plan, the
-  splice revision's specification, patches, testbench and layout ECO, the
-  hand-off views (`make views`, `runs/views.rst`), and content-keyed flow
-  stages.
-- Open: the base's timing and electrical limits after the mended repair stage
-  (route 6 is repeating its rounds), the project's clock check on phase bank
-  1's clock pin, one mutant short of its bar (every survivor analysed in
-  `runs/mutants.rst`), a whole `make signoff` of both revisions, the splice
-  revision on the base's final layout, and release 1.0. Each stands in
-  `signoff/pending` with its figure and cause.
+  and detailed routing, the post-route repair stage, GDS, routing rules,
+  crossings, clock-pin slew, setup, electrical limits, IR drop, DRC and LVS of
+  the base (route 6), the size against the corrected plan, the splice
+  revision's specification, patches, testbench and layout ECO, the hand-off
+  views (`make views`, `runs/views.rst`), and content-keyed flow stages.
+- Open, each in `signoff/pending` with its figure, cause and attempts: one hold
+  endpoint and one antenna net of the base, the project's clock check on phase
+  bank 1's clock pin, one mutant short of its bar in both revisions (every
+  survivor analysed in `runs/mutants.rst`), the splice revision's sign-off on
+  the base's final layout, and release 1.0. The fixes of 759b3b0 and 130c466
+  need a new `make signoff`, which rebuilds from the tree stage on.
 
 ## Tests
 
@@ -145,11 +155,14 @@ The repair stage has known limits. A net that it changes is timed on a Steiner
 estimate with the fitted layer RC until the next round's extraction, and the
 estimate does not see the detours round the SRAMs, so a round can leave misses
 that only the next round or the check finds (route 6's first attempt). Its
-design-rule repair sizes its buffers on the same estimate: nets that the
-extraction still shows over a limit are repaired again against tighter limits,
-and a pin that still misses gets a buffer of its own. The stage adds no clock
-buffers, so slow clock pins are left to the tree stage. The figures of its
-rounds are in `runs/repair_stage.rst` and `runs/route_6.rst`.
+hold repair judges endpoints on other parasitics than the extraction's: on
+route 6 it read a miss of the extraction as mended without adding a cell. Since
+130c466 each round therefore puts a delay cell ahead of every endpoint that
+misses hold on its extraction before any other repair, and a diode beside
+every output port buffer, whose input the router's antenna check can pass while
+the sign-off's fails; neither has been through a sign-off yet. The stage adds
+no clock buffers, so slow or late clock pins are left to the tree stage. The
+figures of its rounds are in `runs/repair_stage.rst` and `runs/route_6.rst`.
 
 ## Tools
 
