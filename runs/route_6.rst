@@ -293,7 +293,13 @@ stop either. Route 5's splice round
 had resized the same gate without stopping. 130c466 asks the global router for
 its routes at the start of every round, and the splice's round ran again with
 it.
-SPLICE_PLACEHOLDER
+
+The first run with 130c466 put diodes beside the four output port buffers and
+a delay cell ahead of phase bank 1's ``A_DIN[3]`` (``[INFO FLW-0992]
+u_phase_bank_1.u_macro/A_DIN[3] misses hold at fast by -0.030 ns``), and its
+setup repair resized one gate without stopping; its diode step had overwritten
+the round's output name, so it was stopped before routing and run again with
+3d219af. That run had not finished when this record was written.
 
 Tree stage, a second move of the SRAM buffers after their leaf
 -------------------------------------------------------------
