@@ -289,3 +289,30 @@ recovery miss of -0.934 ns on 207 endpoints and one capacitance pin
 (``runs/route_6.rst``). Route 4d's two rounds of the same stage may have used
 the cell too, which was not looked for. Since 673a221 the delay cells are
 barred with the two small buffers until hold repair.
+
+With the delay cells barred, route 6's second attempt inserted only
+``sg13g2_buf_4`` as fanout buffers (20 of them over two rounds), and its check
+read no recovery miss (``runs/route_6.rst``).
+
+Hold on the extraction, port-buffer diodes and the global router
+-----------------------------------------------------------------
+Route 6's second attempt left one hold miss at fast (-0.021 ns at phase bank 1's
+``A_DIN[3]``), which round 2's hold repair started on and then read as mended
+(+0.031 ns) without adding a cell; its next extraction found it again. It also
+left one antenna net for the sign-off, at the input of a port buffer that round
+1 had put 20 um inside ``scan_out[5]``, which the router's ``check_antennas``
+passed. The splice revision's round on that layout stopped OpenROAD with signal
+11 at its first setup move, in the global router's database callback. Since
+130c466 (with 3d219af) a round:
+
+- asks ``grt::have_routes`` before any resizer move; in a session of its own on
+  the same database the setup repair then ran (``FLW-0989``);
+- puts a diode (``sg13g2_antennanp``, named after the buffer) beside every
+  output port buffer that has none (``FLW-0988``);
+- puts an ``sg13g2_dlygate4sd1_1`` ahead of every endpoint pin that misses hold
+  on the round's extraction at slow or fast, before any other repair
+  (``FLW-0992``), so that setup repair and the hold repair's margin see it.
+
+On the splice layout of route 6 the first round with these steps added 4 diodes
+and one delay cell, and its setup repair resized one gate. None of the three has
+been through a sign-off.
