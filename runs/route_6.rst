@@ -299,7 +299,49 @@ a delay cell ahead of phase bank 1's ``A_DIN[3]`` (``[INFO FLW-0992]
 u_phase_bank_1.u_macro/A_DIN[3] misses hold at fast by -0.030 ns``), and its
 setup repair resized one gate without stopping; its diode step had overwritten
 the round's output name, so it was stopped before routing and run again with
-3d219af. That run had not finished when this record was written.
+3d219af. That run (19:26 to 20:20) repeated those steps, resized one gate in
+setup repair and routed 13 nets again, and the antenna check after detailed
+routing found no net::
+
+   [INFO FLW-0988] 4 diodes beside output port buffers
+   [INFO FLW-0992] u_phase_bank_1.u_macro/A_DIN[3] misses hold at fast by -0.030 ns: repair_1_hold_0
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0980] round 1: 8 cells new, resized or moved, 13 nets to route again
+
+The repair stage's check of the splice layout on the sign-off's extraction::
+
+   [INFO FLW-0973] 6_final, slow: setup 0.057 ns on 0 endpoints (TNS 0.000 ns), hold 0.067 ns on 0 endpoints
+   [INFO FLW-0973] 6_final, fast: setup 3.459 ns on 0 endpoints (TNS 0.000 ns), hold 0.009 ns on 0 endpoints
+   [INFO FLW-0974] 6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+   [INFO FLW-0974] 6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+A sign-off of the splice layout limited to the layout's timing and rules
+(``signoff run signoff/crossbeam_stab_splice.toml --only
+parasitics,slack,electrical,antenna,frozen,goals,clocks,routing -j 8``, its own
+``--out``, 20:08 to 20:21) ended::
+
+   PASS  antenna      1 of 1 items passed, 129 s
+   PASS  frozen       7 of 7 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 371 s
+   PASS  electrical   28 of 28 items passed, 371 s
+   PASS  slack        57 of 57 items passed, 373 s
+   PASS  clocks       24 of 24 items passed, 591 s
+   figures: wire_length_um=6.2071e+06 period_ns=8.51 setup_slack_ns=0.056839 hold_slack_ns=0.009332 cells_added_or_moved=247
+   SIGNOFF FAIL crossbeam_stab_splice (not signed off): 7 passed; failed: goals; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, corners, sdc, constrained, exceptions, rebuilt, levels, faults, record
+
+Routing passed too (0 violations, 0 opens of 98,190 nets). Goals failed on the
+three figures that only the checks left out measure (the bench's two and the
+die area); its own goal passed, 247 cells added or moved against 300 (the
+ECO's 244 and 3 from the round; which of the round's 4 diodes, delay cell and
+resized gate the sign-off counts was not broken down). The [frozen] exceptions of
+``signoff/crossbeam_stab_splice.toml`` match this ECO's 119 removed cells and
+5 new flops exactly, so they were not renewed. The splice layout's slack,
+antenna and electrical limits pass where the base's layout, which it inherits,
+missed hold and antenna: the round's delay cell and diodes mended both. The
+whole sign-off of the splice revision (bench, mutants, equivalence, gate-level
+simulation, DRC, LVS and the rest) was not run on route 6; its last whole run
+is route 5's (``runs/splice_layout.rst``).
+
 
 Tree stage, a second move of the SRAM buffers after their leaf
 -------------------------------------------------------------
@@ -331,5 +373,19 @@ antenna net. ``make clock-check VARIANT=base`` on the routed layout (its final
 report's own extraction, as for the repaired layouts) passed in every mode and
 corner. Phase bank 1 now leads by 0.403, 0.258 and 0.182 ns at slow, typical
 and fast; the least lead of any SRAM is tile bank 4's 0.055 ns at fast; the
-worst clock-pin slew is 0.041 ns at typical. The repair rounds and the
-sign-off of that layout had not run when this record was written.
+worst clock-pin slew is 0.041 ns at typical.
+
+The repair stage of 976a7bf then started on that layout, and its first round
+timed the sign-off's extraction of it::
+
+   [INFO FLW-0973] 5_repair_0, slow: setup 0.103 ns on 0 endpoints (TNS 0.000 ns), hold -0.124 ns on 4 endpoints
+   [INFO FLW-0973] 5_repair_0, fast: setup 3.477 ns on 0 endpoints (TNS 0.000 ns), hold -0.164 ns on 12 endpoints
+   [INFO FLW-0974] 5_repair_0, slow: 12 pins over the slew limit, 5 over the capacitance limit
+
+Setup is 38 ps better than route 6's at the same point (+0.065 ns). The hold
+misses at fast are the ``s_ana_tlast`` input register (-0.164 ns, a port
+budget) and write pins of phase bank 0 and tiles 4 and 6 (-0.078 to -0.030 ns),
+the kind of miss that route 6's rounds mended; phase bank 1 is not among them.
+The rounds had not finished when this record was written, and that layout
+has had no sign-off; the next ``make signoff`` rebuilds from the tree stage
+with the repair stage of 3d219af.

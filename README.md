@@ -42,7 +42,11 @@ changes are patches in `eco/`, and its testbench passes all 16 of its bench
 items (`runs/splice_bench.rst`). On route 6's repaired layout its ECO added 244
 cells, moved none and swept 119, and its repair round then stopped OpenROAD
 with signal 11 at the first sizing move, twice; the repair stage of 130c466
-avoids that, and the round was run again with it (`runs/route_6.rst`). Its
+avoids that. Run again with it, the round put a delay cell ahead of the
+inherited hold endpoint and diodes beside the output port buffers, and a
+sign-off limited to the layout's timing and rules passed slack (+0.057 ns
+setup, +0.009 ns hold), electrical, antenna, frozen, clocks and routing
+(`runs/route_6.rst`); its whole sign-off was not run on route 6. Its last
 full sign-off was made on route 5's repaired layout
 (`runs/splice_layout.rst`): every check of the layout passed, timing,
 equivalence, gate-level simulation, DRC and LVS among them, and it failed on
@@ -51,15 +55,17 @@ the mutant bar (25 of 30, the base's survivors) and on the missing recorded row.
 ## Targets and results
 
 Each figure names the run that made it. The base's figures are route 6's
-sign-off unless named otherwise; the splice revision's come from its full
-sign-off on route 5's repaired layout.
+sign-off unless named otherwise. The splice revision's come from its full
+sign-off on route 5's repaired layout and, where named, from a sign-off of its
+layout on route 6 limited to parasitics, slack, electrical, antenna, frozen,
+clocks, routing and goals (`runs/route_6.rst`).
 
 | Target | Specification | Base revision | Splice revision | Runs |
 |---|---|---|---|---|
-| Setup, slow corner, every mode | no negative slack | +0.060 ns | +0.010 ns | route 6 sign-off; splice on route 5 |
-| Hold, every corner | no negative slack | -0.021 ns at fast on 1 endpoint (phase bank 1, `A_DIN[3]`); +0.068 ns at slow | +0.007 ns | as above |
-| Electrical limits | none over | none over (worst slew `u_tile_bank_1.u_macro/B_DIN[13]` 0.542 of 0.595 ns at slow) | none over | as above |
-| Antenna | no violation | 1 net, ratio 259.6 against 200 at `repair_port_7/A` | passes | as above |
+| Setup, slow corner, every mode | no negative slack | +0.060 ns | +0.057 ns (route 6, partial sign-off); +0.010 ns (route 5) | route 6 sign-off; splice on routes 6 and 5 |
+| Hold, every corner | no negative slack | -0.021 ns at fast on 1 endpoint (phase bank 1, `A_DIN[3]`); +0.068 ns at slow | +0.009 ns (route 6, partial); +0.007 ns (route 5) | as above |
+| Electrical limits | none over | none over (worst slew `u_tile_bank_1.u_macro/B_DIN[13]` 0.542 of 0.595 ns at slow) | none over (routes 6 and 5) | as above |
+| Antenna | no violation | 1 net, ratio 259.6 against 200 at `repair_port_7/A` | passes (routes 6 and 5) | as above |
 | Clock-pin slew, typical | at most 150 ps | 43.2 ps (sign-off `clocks`) | passes | route 6 sign-off; splice on route 5 |
 | Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | fails on phase bank 1 at typical and fast (route 6); passes on the routed layout of 759b3b0's tree stage, before repair | fails on route 5's tree | route 6; splice on route 5 |
 | Correction latency | at most 56,000 cycles | 51,592 cycles | as the base | route 6 sign-off (`bench`) |
@@ -67,7 +73,7 @@ sign-off on route 5's repaired layout.
 | Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | passes | route 6 sign-off; splice on route 5 |
 | Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | the same outline (`frozen`) | as above |
 | Power, typical, workload | reported | 68.4 mW | 68.5 mW | as above |
-| Splice ECO | at most 300 cells added or moved | | 246 added or moved (sign-off `goals`): the ECO's 244 (119 swept) and 2 buffers of its repair round | splice on route 5 |
+| Splice ECO | at most 300 cells added or moved | | 247 added or moved on route 6 (the ECO's 244, 119 swept, and its repair round's); 246 on route 5 | splice on routes 6 and 5 |
 | Line and branch coverage | 90% each | 99.3%, 98.4% | passes | route 6 sign-off; splice on route 5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 25 of 30, 17 of 20 | as above |
 | Global route overflow | none | none | | route 6 |
