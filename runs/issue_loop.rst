@@ -67,6 +67,11 @@ exists.
      - +2.91 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
      - +4.38 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.10 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Splice revision on route 6's repaired layout, after its repair round
+       with the stage of 3d219af (``make issue-loop VARIANT=splice``)
+     - +2.91 ns, ``after_points[2]`` to ``u_hazard.stall_copy[2]``
+     - +4.39 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.10 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

@@ -342,9 +342,19 @@ whole sign-off of the splice revision (bench, mutants, equivalence, gate-level
 simulation, DRC, LVS and the rest) was not run on route 6; its last whole run
 is route 5's (``runs/splice_layout.rst``).
 
+The project's own checks on the splice layout (``make check-floorplan-final``,
+``make clock-check`` and ``make own-checks`` with ``VARIANT=splice``, 20:22 to
+20:41): the floorplan check, the scan shift (``CHECK PASS 8 chains, 10393
+flops, 2700 shift cycles``), the four-state simulation of the patched
+synthesised and final netlists and the TopMetal2 check passed. The clock check
+failed at typical and fast in every mode on phase bank 1's clock pin (-0.028 ns
+at typical, -0.048 ns at fast in func; +0.021 ns at slow), as on the
+base, whose tree the splice revision keeps. The issue loop on the splice layout
+is in ``runs/issue_loop.rst``.
+
 
 Tree stage, a second move of the SRAM buffers after their leaf
--------------------------------------------------------------
+--------------------------------------------------------------
 Phase bank 1's late clock is the cause of both the clock check's miss and the
 hold miss above, and of the estimate's error: at the tree stage, with the
 fitted layer RC, the bank led its registers by 0.226 ns at slow, 0.122 ns at
