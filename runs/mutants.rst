@@ -189,6 +189,22 @@ the warp sees no valid before edge 3. The held-beat check therefore needs a
 fault after edge 3 to show, and we showed it by the altered expectation
 above.
 
+Sign-off's analysis of the survivors at a higher patience
+---------------------------------------------------------
+
+The sign-off command would replace mutant 4 as proved and 18 and 19 as set
+aside if its analysis of them finished. To see whether the design's size or
+the time allowed stops it, ``signoff run signoff/crossbeam_stab.toml --only
+mutants -j 4`` ran on route 7's checkout (ac2b883) with ``patience`` raised
+from 4 to 30 in a scratch copy of the configuration, which was not committed.
+The verdicts were those of patience 4: 25 of 30 caught, survivors 4, 7, 18,
+19 and 20, one mutant proved equivalent (27). Each survivor's proof is an ABC
+run under ``prlimit --cpu=20`` (``mutants/proofs/proof4.log.cmd``, and the
+same for 7, 18, 19 and 20), whose log stays empty. Route 7's sign-off at
+patience 4 ran the same command with the same limit: the 20 s of CPU time is
+not scaled by ``patience``, and no key that ``signoff help settings`` lists
+sets it. The committed configuration keeps patience 4.
+
 Not checked
 -----------
 
