@@ -314,5 +314,12 @@ passed. The splice revision's round on that layout stopped OpenROAD with signal
   (``FLW-0992``), so that setup repair and the hold repair's margin see it.
 
 On the splice layout of route 6 the first round with these steps added 4 diodes
-and one delay cell, and its setup repair resized one gate. None of the three has
-been through a sign-off.
+and one delay cell, and its setup repair resized one gate.
+
+On route 7 (``runs/route_7.rst``) round 1 put a delay cell ahead of each of the
+12 endpoints that missed hold on its extraction (-0.164 to -0.001 ns) and a
+diode beside the one output port buffer (``scan_out[5]``); the next
+extraction read hold at +0.063 ns (slow) and +0.029 ns (fast) with no pin over
+a slew or capacitance limit, and round 2 changed nothing. The stage's check
+and the base's sign-off then agreed on setup (+0.100 ns) and hold (+0.029 ns)
+to the picosecond, and the sign-off's antenna check found no net.

@@ -1,16 +1,32 @@
 name,figure,value
 crossbeam_stab,bench_correction_latency_cycles,51592
 crossbeam_stab,bench_warp_pixels_per_kcycle,951
-crossbeam_stab,cell_area_um2,1.60101e+06
+crossbeam_stab,cell_area_um2,1.60107e+06
 crossbeam_stab,core_area_um2,6.9149e+06
 crossbeam_stab,die_area_um2,7.03382e+06
-crossbeam_stab,excepted_endpoints,19620
+crossbeam_stab,excepted_endpoints,19596
 crossbeam_stab,exceptions,10
-crossbeam_stab,hold_slack_ns,-0.021137
+crossbeam_stab,hold_slack_ns,0.029368
 crossbeam_stab,max_delays_ns,8.51
 crossbeam_stab,period_ns,8.51
-crossbeam_stab,power_mw,68.3563
-crossbeam_stab,setup_slack_ns,0.059917
+crossbeam_stab,power_mw,68.435
+crossbeam_stab,setup_slack_ns,0.099718
 crossbeam_stab,synth_cells,153305
-crossbeam_stab,timed_endpoints,79517
-crossbeam_stab,wire_length_um,6.17247e+06
+crossbeam_stab,timed_endpoints,79505
+crossbeam_stab,wire_length_um,6.1766e+06
+crossbeam_stab_splice,bench_correction_latency_cycles,51592
+crossbeam_stab_splice,bench_warp_pixels_per_kcycle,951
+crossbeam_stab_splice,cell_area_um2,1.60252e+06
+crossbeam_stab_splice,cells_added_or_moved,244
+crossbeam_stab_splice,core_area_um2,6.9149e+06
+crossbeam_stab_splice,die_area_um2,7.03382e+06
+crossbeam_stab_splice,excepted_endpoints,19616
+crossbeam_stab_splice,exceptions,10
+crossbeam_stab_splice,hold_slack_ns,0.030445
+crossbeam_stab_splice,max_delays_ns,8.51
+crossbeam_stab_splice,period_ns,8.51
+crossbeam_stab_splice,power_mw,68.4737
+crossbeam_stab_splice,setup_slack_ns,0.101184
+crossbeam_stab_splice,synth_cells,153299
+crossbeam_stab_splice,timed_endpoints,79544
+crossbeam_stab_splice,wire_length_um,6.21107e+06

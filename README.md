@@ -9,95 +9,86 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block, route 6 after two rounds of its post-route repair](runs/route_6_repair_layout.png)
+![Routed block, route 7 after its post-route repair](runs/route_7_repair_layout.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL is
-frozen at f068e39, the testbench passes against the model with 99.3% of lines
-and 98.4% of branches covered, and the frozen RTL is routed on the
-3,024 x 2,326 um L that its 53% starting utilisation gives.
+The block is **not signed off**: the sign-off of both revisions ends `SIGNOFF
+OPEN` on one check, the mutant bar, and release 1.0, whose bar allows nothing
+open, has not been made. The RTL is frozen at f068e39, the testbench passes
+against the model with 99.3% of lines and 98.4% of branches covered, and the
+frozen RTL is routed on the 3,024 x 2,326 um L that its 53% starting
+utilisation gives.
 
-Route 6 (`runs/route_6.rst`) is the first `make signoff` from a clean clone. It
-began at 52317f2 and went on over the same build folder from 673a221 and
-976a7bf, whose stage inputs differ only in the repair stage, so every base
-stage up to the routed GDS ran once and the repair rounds ran again after
-673a221. The base's sign-off (`signoff run --record`, the figures in
-`runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed, DRC, LVS, IR drop,
-routing, clocks and setup among them; antenna failed on one net at a port
-buffer that the repair stage added; electrical failed only because its open
-row had nothing left under it (no pin over a limit); slack stayed open on one
-hold endpoint at fast (-0.021 ns, phase bank 1's write data) and mutants on
-25 of 30. The project's clock check fails on the same bank's clock pin, which
-arrives after its registers at typical and fast.
-
-Each of those misses has a fix committed after the run and not yet through a
-sign-off: the tree stage of 759b3b0 moves a late bank's clock buffer again
-after its leaf (its routed layout from route 6's placement passed the clock
-check in every mode and corner), and the repair stage of 130c466 puts a delay
-cell ahead of an endpoint that misses hold on its extraction and a diode
-beside each output port buffer.
+Route 7 (`runs/route_7.rst`) is `make signoff NUM_CORES=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record` from a clone of 57337cb. Its build folder began as a
+copy of the tree-stage experiment's, whose stages ran at the same thread count
+on inputs equal in content to this commit's, so synthesis, placement, the
+tree, routing and the GDS were kept by their keys and the run began at the
+post-route repair. The base's sign-off ran again from ac2b883, once two open
+rows had nothing left under them (the first run's process was stopped by the
+out-of-memory killer in DRC). It ended `SIGNOFF OPEN`: 28 checks pass, setup
+(+0.100 ns), hold (+0.029 ns), electrical, antenna, clocks, DRC, LVS, IR drop,
+routing and the goals among them; mutants stay open at 25 of 30 against a bar
+of 26. The splice revision's sign-off in the same run (from 57337cb) ended
+`SIGNOFF OPEN` the same way: 29 checks pass, `frozen` (ports, pins and their
+order, outline, placement and clock tree unchanged against the base),
+equivalence with its resynthesised patched RTL, its 16 bench items and the
+ECO's 244 cells against the bar of 300 among them, and mutants stay open at 25
+of 30. The project's own checks pass on both layouts: the floorplan, the clock
+check in every mode and corner (SRAM clocks included), a shift through all 8
+scan chains, four-state simulation and TopMetal2.
 
 The splice revision (the one functional change after the freeze) is
 specified (`doc/specification.rst`, "Splice revision"), its RTL and test
 changes are patches in `eco/`, and its testbench passes all 16 of its bench
-items (`runs/splice_bench.rst`). On route 6's repaired layout its ECO added 244
-cells, moved none and swept 119, and its repair round then stopped OpenROAD
-with signal 11 at the first sizing move, twice; the repair stage of 130c466
-avoids that. Run again with it, the round put a delay cell ahead of the
-inherited hold endpoint and diodes beside the output port buffers, and a
-sign-off limited to the layout's timing and rules passed slack (+0.057 ns
-setup, +0.009 ns hold), electrical, antenna, frozen, clocks and routing
-(`runs/route_6.rst`); its whole sign-off was not run on route 6. Its last
-full sign-off was made on route 5's repaired layout
-(`runs/splice_layout.rst`): every check of the layout passed, timing,
-equivalence, gate-level simulation, DRC and LVS among them, and it failed on
-the mutant bar (25 of 30, the base's survivors) and on the missing recorded row.
+items. On route 7's repaired layout its ECO added 244 cells, moved none and
+swept 119; one repair round sized up one cell.
 
 ## Targets and results
 
-Each figure names the run that made it. The base's figures are route 6's
-sign-off unless named otherwise. The splice revision's come from its full
-sign-off on route 5's repaired layout and, where named, from a sign-off of its
-layout on route 6 limited to parasitics, slack, electrical, antenna, frozen,
-clocks, routing and goals (`runs/route_6.rst`).
+Each figure names the run that made it: the base's come from route 7's
+sign-off (`signoff run --record` from ac2b883, `runs/signoff.csv`), the splice
+revision's from its sign-off in the same run (from 57337cb), and the own
+checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
 
-| Target | Specification | Base revision | Splice revision | Runs |
-|---|---|---|---|---|
-| Setup, slow corner, every mode | no negative slack | +0.060 ns | +0.057 ns (route 6, partial sign-off); +0.010 ns (route 5) | route 6 sign-off; splice on routes 6 and 5 |
-| Hold, every corner | no negative slack | -0.021 ns at fast on 1 endpoint (phase bank 1, `A_DIN[3]`); +0.068 ns at slow | +0.009 ns (route 6, partial); +0.007 ns (route 5) | as above |
-| Electrical limits | none over | none over (worst slew `u_tile_bank_1.u_macro/B_DIN[13]` 0.542 of 0.595 ns at slow) | none over (routes 6 and 5) | as above |
-| Antenna | no violation | 1 net, ratio 259.6 against 200 at `repair_port_7/A` | passes (routes 6 and 5) | as above |
-| Clock-pin slew, typical | at most 150 ps | 43.2 ps (sign-off `clocks`) | passes | route 6 sign-off; splice on route 5 |
-| Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | fails on phase bank 1 at typical and fast (route 6); passes on the routed layout of 759b3b0's tree stage, before repair | fails on route 5's tree | route 6; splice on route 5 |
-| Correction latency | at most 56,000 cycles | 51,592 cycles | as the base | route 6 sign-off (`bench`) |
-| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | as the base | route 6 sign-off (`bench`) |
-| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | passes | route 6 sign-off; splice on route 5 |
-| Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | the same outline (`frozen`) | as above |
-| Power, typical, workload | reported | 68.4 mW | 68.5 mW | as above |
-| Splice ECO | at most 300 cells added or moved | | 247 added or moved on route 6 (the ECO's 244, 119 swept, and its repair round's); 246 on route 5 | splice on routes 6 and 5 |
-| Line and branch coverage | 90% each | 99.3%, 98.4% | passes | route 6 sign-off; splice on route 5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 25 of 30, 17 of 20 | as above |
-| Global route overflow | none | none | | route 6 |
-| Detailed route | no violation | 0 (sign-off `routing`) | passes | route 6 sign-off; splice on route 5 |
-| Static IR drop | 3% per rail | 0.075% (VSS), 0.083% (VDD) | passes | as above |
-| LVS | clean | clean, SRAMs as the kit's black boxes | passes, the same | as above |
-| DRC | clean | no violation of the 862 rules (density not checked) | passes (density not checked) | as above |
+| Target | Specification | Base revision | Splice revision |
+|---|---|---|---|
+| Setup, slow corner, every mode | no negative slack | +0.100 ns | +0.101 ns |
+| Hold, every corner | no negative slack | +0.029 ns (fast), +0.063 ns (slow) | +0.030 ns (fast), +0.063 ns (slow) |
+| Electrical limits | none over | none over (worst slew phase bank 2 `A_DIN[34]` 0.553 of 0.595 ns at slow) | none over |
+| Antenna | no violation | none | none |
+| Clock-pin slew, typical | at most 150 ps | 41.4 ps (sign-off `clocks`) | 41.4 ps |
+| Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | passes in every mode and corner; least SRAM lead 0.054 ns (tile bank 4, fast) | passes; the same tree |
+| Correction latency | at most 56,000 cycles | 51,592 cycles | 51,592 cycles |
+| Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | 951 |
+| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | 73,775 logic cells |
+| Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | the same outline (`frozen`) |
+| Power, typical, workload | reported | 68.4 mW | 68.5 mW |
+| Splice ECO | at most 300 cells added or moved | | 244 added or moved (the ECO's 244 cells, none moved, 119 swept; its repair round resized one) |
+| Line and branch coverage | 90% each | 99.3%, 98.4% | 99.3%, 98.4% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | 25 of 30, 17 of 20 (open) |
+| Detailed route | no violation | 0 (sign-off `routing`) | 0 |
+| Static IR drop | 3% per rail | 0.072% (VSS), 0.082% (VDD) | 0.072% (VSS), 0.082% (VDD) |
+| LVS | clean | clean, SRAMs as the kit's black boxes | clean, the same |
+| DRC | clean | no violation of the 862 rules (density not checked) | no violation of the 862 rules (density not checked) |
+| Scan shift, own check | every chain shifts | 8 chains, 10,388 flops | 8 chains, 10,393 flops |
 
 ## Closed and open
 
 - Closed: specification, interface and integration documents, bit-true Python
   model, every RTL unit with its unit testbench, the top-level testbench, the L
-  floorplan, macro placement, pins, grid, scan stitching, clock trees, global
-  and detailed routing, the post-route repair stage, GDS, routing rules,
-  crossings, clock-pin slew, setup, electrical limits, IR drop, DRC and LVS of
-  the base (route 6), the size against the corrected plan, the splice
-  revision's specification, patches, testbench and layout ECO, the hand-off
-  views (`make views`, `runs/views.rst`), and content-keyed flow stages.
-- Open, each in `signoff/pending` with its figure, cause and attempts: one hold
-  endpoint and one antenna net of the base, the project's clock check on phase
-  bank 1's clock pin, one mutant short of its bar in both revisions (every
-  survivor analysed in `runs/mutants.rst`), the splice revision's sign-off on
-  the base's final layout, and release 1.0. The fixes of 759b3b0 and 130c466
-  need a new `make signoff`, which rebuilds from the tree stage on.
+  floorplan, macro placement, pins, grid, scan stitching, clock trees (the SRAM
+  clocks ahead of their registers), global and detailed routing, the
+  post-route repair stage, GDS, setup, hold, electrical limits, antenna,
+  clock-pin slew, IR drop, DRC and LVS of both revisions (route 7), the size
+  against the corrected plan, the splice revision's specification, patches,
+  testbench and layout ECO, the hand-off views (`make views`,
+  `runs/views.rst`), and content-keyed flow stages.
+- Open, each in `signoff/pending` with its figure and analysis: the mutant bar
+  in both revisions, one mutant short (25 of 30 against 26; every survivor
+  analysed in `runs/mutants.rst`, none told apart by a legal stimulus that
+  the specification allows, and the sign-off's own proofs of them capped at
+  20 s of CPU time). Release 1.0 waits on that row, since `signoff run
+  --release` allows nothing open.
 
 ## Tests
 
@@ -162,13 +153,16 @@ estimate with the fitted layer RC until the next round's extraction, and the
 estimate does not see the detours round the SRAMs, so a round can leave misses
 that only the next round or the check finds (route 6's first attempt). Its
 hold repair judges endpoints on other parasitics than the extraction's: on
-route 6 it read a miss of the extraction as mended without adding a cell. Since
-130c466 each round therefore puts a delay cell ahead of every endpoint that
-misses hold on its extraction before any other repair, and a diode beside
-every output port buffer, whose input the router's antenna check can pass while
-the sign-off's fails; neither has been through a sign-off yet. The stage adds
-no clock buffers, so slow or late clock pins are left to the tree stage. The
-figures of its rounds are in `runs/repair_stage.rst` and `runs/route_6.rst`.
+route 6 it read a miss of the extraction as mended without adding a cell, and
+on route 7 its own figures fell from +0.027 to -0.139 ns with no cell changed.
+Each round therefore first puts a delay cell ahead of every endpoint that
+misses hold on its extraction, and a diode beside every output port buffer,
+whose input the router's antenna check can pass while the sign-off's fails;
+on route 7 those two steps mended all 12 hold endpoints and the port net, and
+the stage's check then agreed with the sign-off to the picosecond. The stage
+adds no clock buffers, so slow or late clock pins are left to the tree stage.
+The figures of its rounds are in `runs/repair_stage.rst`, `runs/route_6.rst`
+and `runs/route_7.rst`.
 
 ## Tools
 
