@@ -158,13 +158,23 @@ interpreter that knows only SDC commands and object queries, and fails on any
 absolute path among the arguments. It does not judge whether the constraints are
 complete, which sign-off does on the committed SDC.
 
+Route 7's layouts
+-----------------
+
+``make -j3 views VARIANT=repair`` and ``make -j3 views VARIANT=splice`` (the two
+steps of ``make handoff``) ran in route 7's clone on the layouts that its two
+sign-offs read, from an empty views folder, in 12 min 35 s together, beside the
+project's own checks and a CI trial. Every check passed for both revisions (``VIEW CHECK PASS`` for the
+three SPEF and Liberty corners, the three SDC modes, the corners' agreement
+and the LEF), and each ``crossbeam_stab.gds`` has the SHA-256 of the
+``6_final.gds`` that its sign-off read. The views stay in that clone's
+``build/views/`` and are not committed.
+
 Not checked
 -----------
 
-- The splice revision has no layout yet, so ``make views VARIANT=splice`` and
-  ``make handoff`` were not run.
-- ``make views`` was not run after a full ``make layout`` in ``build/``. The run
-  above reads route 4d's results through a scratch work area.
+- Route 4d's views were read through a scratch work area; route 7's were made
+  in the run's own build folder.
 - The abstract was not placed in a chip, and we did not try whether the chip's
   tools honour the outline on the overlap layer.
 - The Liberty arcs were checked for their ports and their order across corners,
