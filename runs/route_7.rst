@@ -261,10 +261,13 @@ splice layout::
 
 ``make signoff``'s end
 ----------------------
-After the splice revision's sign-off, ``make signoff`` runs ``make
-own-checks-both`` on both layouts (the same targets as the hand runs above).
-It was under way when this record was written; the hand runs of the same
-targets on the same layouts passed, as recorded above.
+After the splice revision's sign-off, ``make signoff`` ran ``make
+own-checks-both`` on both layouts (02:16 to 02:50): for each revision the
+floorplan check, the clock check in all nine sessions (18 ``CLOCK CHECK
+PASS``), the scan shift (10,388 and 10,393 flops in 8 chains), the four-state
+simulations and the TopMetal2 check passed. ``make signoff`` then ended with
+status 2 at 02:50, because its base sign-off had been killed
+(``signoff-base] Error 137``); the base's verdict is the second run's, above.
 
 Not checked, and left as it was
 -------------------------------
