@@ -197,6 +197,21 @@ reach its SRAM before the engine's first read. The check sees only the
 engine's own writes, so the plan's allowance for hazard stalls after a start
 (64 cycles) is not needed.
 
+The pass order and the gap keep the two accesses of a point far apart.
+Between two passes on one axis, the butterfly that reads a point again is
+issued at least 2,037 cycles after the one that wrote it (1,021 with two
+butterflies). The closest pair is at the switch to columns. Point (0, 63) is
+written by the first butterfly of row 63 in the last row pass and read by
+butterfly 31 of column 0 in the first column pass, 32 + 5 + 31 = 68 issue
+cycles later (36 with two butterflies). The check fires only for two
+butterflies issued at most D cycles apart, so the engine never stalls. For
+one butterfly this is proved from reset with ``start``, ``inverse`` and
+``rst_n`` free in every cycle. The check in ``tests/formal/transform/``
+(``make -f tests/formal/transform/hazard.mk``) shows by 1-induction that no
+bit of the hazard unit's compare vector ever rises and that the stall
+register never sets. A copy whose stage bit 4 pass runs backwards fails the
+compare assertion, with a read issued 6 cycles after the write.
+
 Cycle count and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
