@@ -54,11 +54,14 @@ Checks
      - every output strip line: its length, ``tlast`` on its last pixel,
        ``tuser`` on its first pixel and a 32-bit FNV-1a checksum of its pixels
        equal to the model's, pixels of a line on consecutive cycles, no pixel
-       that the model does not expect (none at ``WARP_WIDTH`` 0)
+       that the model does not expect (none at ``WARP_WIDTH`` 0). The lines
+       of a broken frame only for their form: consecutive pixels, ``tlast``
+       within 509 pixels, ``tuser`` on first pixels only, ``tuser[0]`` once at
+       most and only with ``tuser[1]``
    * - ``s_warp``
-     - beats held until taken, ``tready`` low during ``rst_n`` and up to
-       ``clk`` edge 3 after it, and high from edge 3, also under a beat held
-       valid since the release
+     - beats held until taken, every beat taken within 2,048 cycles,
+       ``tready`` low during ``rst_n`` and up to ``clk`` edge 3 after it, and
+       high from edge 3, also under a beat held valid since the release
    * - AXI4-Lite
      - responses against the register map, readies only in alternate cycles
        of one rhythm, B and R held until taken, ``BVALID`` from edge P and
@@ -113,7 +116,9 @@ models in the order that the sequencer runs them and applies resets and
        ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` for a natural frequency of 1/4
        radian per frame and ``PEAK_THRESHOLD`` 0x300000. Six warp frames at
        widths of 40, 700, 1,020 and 1,529 pixels, after six different
-       corrections, so that every bit of both fractions is seen at 0 and at 1
+       corrections, so that every bit of both fractions is seen at 0 and at 1.
+       Before the frame at 1,020 pixels after frame 5 comes a broken frame
+       (below)
    * - ``full_scale``
      - 2 frames of 4,160 x 64 pixels, all 65,535, with perforation boxes of
        64 x 1 and picture boxes of 1 x 1
@@ -163,6 +168,31 @@ fails:
 We found the seeds, offsets and blends of these frames by a search over the
 model, since equal weights need the rounding of both surfaces to agree.
 
+The broken warp frame of ``frames`` breaks the strip rules of the warp
+section in the ways that its broken-strips subsection lists. It has two
+planes at 1,529 pixels, whose strips have 256, 256, 256 and 3 beats a line,
+and five rows a strip before the edits:
+
+- strip 0 has a priming row of 100 beats, a fourth row of 2 beats that makes
+  the frame's first job, and a fifth of 300 beats, past the wrap of the word
+  address;
+- strip 1 is one row of one beat, strip 2 has three rows, and strip 3 has a
+  fourth row of 40 beats and a fifth of one beat;
+- strip 4 is left out and strip 5 has two rows. The last row is 200 beats
+  long, so the next frame starts while its job runs.
+
+The case gives the edits as records in place of the frame's output lines,
+and the generator stops unless a whole frame after the same correction
+follows. That frame (1,020 pixels) starts as soon as the last broken beat is
+taken, and its output must match the model, which warps every frame as after
+reset. Up to the fourth row of that frame the bench takes every ``m_warp``
+line as the broken frame's and checks only its form. The frame's second row
+waits until the broken frame's last job has issued its last read, and its
+first pixel leaves 20 cycles after its fourth row, so no line is judged as
+the other frame's.
+On the RTL the broken frame gives 7 lines of 1,506 pixels in all, one of them
+with ``tuser[0]``, and no beat of the run waits more than 508 cycles.
+
 Runs
 ----
 
@@ -209,9 +239,10 @@ Runs
        ``IRQ_ENABLE.OVERRUN`` set, a whole frame and a lone start while the
        engine is busy and its beat waits. Each frame's regions and each warp
        frame's width are written while the frame before still runs. Every
-       beat, line and register against the model
+       beat, line and register against the model, except the lines of a
+       broken warp frame, which are checked for their form
      - R1, R5, splice, overrun, noise, first frame, settings latched at frame
-       start
+       start, broken strips
    * - ``+test=frames +case=full_scale``
      - saturation of the box sums at 32,767 and the widest box run, against
        the model
@@ -319,6 +350,13 @@ above the 40 s that the sign-off command asks of all runs together, and the
 command's own figure ``rtl_simulation_s`` is 34.3 s. No run comes near the
 30 s that ``design.json`` allows a run.
 
+The broken warp frame added 2 cycles to the ``frames`` run (577,014), since it
+runs while the engine computes a correction. The coverage stayed at 2,362 of
+2,378 lines and 852 of 866 branches. On this machine at a load of 1 to 10,
+the sign-off command's ``rtl_simulation_s`` was 37.6 s before the change and
+36.2 and 39.5 s in two runs after it, and eight ``frames`` runs took 3.7 to
+6.0 s before and 3.8 to 6.1 s after, which is the spread of the load.
+
 Every check was seen to fail once. We ran the axil and frames runs on copies of
 their cases with one expected value changed (a correction, a fraction, a
 coefficient reset value, a warp line checksum, the splice bit of
@@ -343,6 +381,24 @@ were seen to fail in the same way, each on a copy in a scratch folder:
   97/64 pixel against 6,283/64) and passes the case of commit 953d68a;
 - a copy of the ``boxes`` case whose third warp frame is written at width
   1,529 while no output line is expected fails at its first pixel.
+
+The broken warp frame's checks failed on scratch copies as follows, and each
+copy passed the frames before it:
+
+- a warp whose job ends only after its third column never ends the job of a
+  line of one beat, and the ``frames`` run stops at the broken frame with
+  ``s_warp beat not taken in 2048 cycles``;
+- a warp that sets ``tlast`` where the strip's output width ends gives the
+  short lines of the broken frame no ``tlast``, and the run fails with
+  ``m_warp_tvalid fell inside an output line``;
+- a copy of the case with bit 0 of the checksum of the next frame's first
+  line changed fails at that line;
+- a bench that forbids ``tuser`` 3, allows no ``tuser[0]``, ends lines at 85
+  pixels and takes an odd pixel inside a line for a mark fails each of these
+  four checks on the broken frame;
+- a bench that ends the broken frame's free lines 60 cycles after the next
+  frame's first beat fails with ``a broken frame's m_warp line still runs``,
+  and then on the next frame's first line.
 
 Coverage
 ~~~~~~~~
@@ -393,9 +449,11 @@ of 30 over all modules, one short of its bar of 26, and 18 of 20 in control
 logic, above its bar of 14. The draw is that of commit ea291b2, since neither
 the RTL nor the seed changed. The checks added since then (release timing,
 ``PERF_BOX`` 0 and 65, ``WARP_WIDTH`` 0 in four strips) reach none of the
-survivors. No legal input shows a survivor at a port, so no test can answer
-it. The table gives what each answer rests on, and ``runs/mutants.rst`` gives
-the runs.
+survivors. The broken warp frame of ``frames``, added later, leaves the
+figures and the survivors as they were in both revisions. None of the checks
+below found a legal input that shows a survivor at a port, so no test from
+the specification answers them. The table gives what each answer rests on,
+and ``runs/mutants.rst`` gives the runs.
 
 .. list-table::
    :header-rows: 1
@@ -414,20 +472,22 @@ the runs.
        copy of the unit with this flag gives the same ports as the RTL in
        every cycle from reset under free inputs.
    * - 7
-     - simulation and reasoning
+     - bounded proof and simulation
      - A copy of the warp's job-pending flag held at 0 lets banks 0 to 2
        take a write request while a line start waits for the pending job.
        The stray write goes to address 0 of the bank that the next line
        overwrites, and it matters only when it displaces a read of the
-       running job, which needs that job at an even column while the next
-       line already waits. With equal lines in a strip, as the warp section
-       requires, the wait lasts one cycle and falls on an odd column. In 252
-       runs of the warp unit bench on a copy with this mutant (seven cases,
-       random, periodic and line-start gaps in ``s_warp``) no read was
-       displaced. Every output matched the model, except in three runs with
-       80% gaps whose time limit ran out in the same way on the RTL. One
-       strip line cut short, which the warp section does not allow,
-       displaces reads and changes 96 or 471 output pixels against the RTL.
+       running job or is read before that line overwrites it. With equal
+       lines in a strip, as the warp section requires, neither happens.
+       ``tests/formal/warp/mutant_search`` proves by PDR, for
+       ``WARP_WIDTH`` 1 to 13 and streams of any length that the warp
+       section allows, that both copies send the same read requests and
+       that no read returns a word that one copy wrote alone. Its port miter
+       finds no difference at ``m_warp`` or ``s_warp_tready`` in 40 cycles
+       from power-on, with the filters cut. In 252 runs of the warp unit
+       bench on a copy with this mutant no read was displaced. A strip line
+       cut short, which the warp section does not allow, changes the output
+       in both the miter and the bench.
    * - 18, 19
      - reasoning
      - A line or tile bank read enable held at 1 adds reads that no output
@@ -435,10 +495,12 @@ the runs.
        own request. The warp unit bench scrambles a line bank's output on
        every cycle without a read and passes, so the warp does not use it.
    * - 20
-     - reasoning
+     - proof
      - The hazard compare disabled changes nothing, since the stage-major
-       schedule never stalls. Coverage agrees, as the stall is never reached
-       in any run.
+       schedule never stalls. ``tests/formal/transform/hazard.mk`` proves by
+       induction, from reset with ``start``, ``inverse`` and ``rst_n`` free,
+       that no bit of the compare rises with one butterfly, so the stall
+       register never sets.
    * - 106
      - reasoning
      - The smoother's multiply valid held at 1 accumulates the products of
@@ -454,6 +516,13 @@ Not covered
   ``boxes`` case six rows of boxes 64 lines high. Full regions of such boxes
   are left to the capture unit's bench.
 - A warp line checksum locates a fault to the output line, not to the pixel.
+- The pixels of the broken warp frame, which the warp section leaves
+  undefined, and its line lengths, which the bench bounds by 509 but does not
+  compare with that section's table.
+- The rule that ``s_warp_tready`` is high at most every other cycle while a
+  line is computed, which the ports do not show. We watched it with the
+  unit's job flags in 46 runs of a scratch copy of the warp unit bench with
+  broken frames, and it held.
 - The offsets of ``axil_rst_n`` from a correction differ by seed, so one run
   reaches two of the four.
 - ``BUTTERFLIES`` = 2 is not run, since the bench may not override

@@ -62,6 +62,12 @@
     localparam int W_LINE_COUNT = 7;
     localparam logic [31:0] WARP_AT_ONCE = 32'hFFFF_FFFF;
 
+    // A broken warp frame has this bit set in W_WIDTH. Its W_FIRST_LINE and
+    // W_LINE_COUNT then give row edits in place of output lines, each the
+    // strip (counted over the frame) and input row in word 0 and the row's
+    // beats in word 1, where 0 leaves the row out.
+    localparam logic [31:0] WARP_BROKEN = 32'h8000_0000;
+
     static logic [31:0] case_words [CASE_WORDS];
     static logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
     static logic [31:0] warp_words [MAX_WARP_FRAMES * WARP_WORDS + 2 * MAX_WARP_LINES];

@@ -337,17 +337,35 @@
     // next frame's WARP_WIDTH is written while a frame runs, which must not
     // change that frame. After rst_n the reader goes on sending the cut
     // frame, which the warp must drop.
+    //
+    // A broken frame's output is free until the fourth row of the next frame
+    // has been taken. The next frame's second row waits until the broken
+    // frame's last job has issued its last read, and the next frame's first
+    // pixel leaves 20 cycles after its fourth row. Every pixel before that
+    // point is therefore the broken frame's and every later one the next
+    // frame's, which the model warps as after reset.
     static task play_warp_frames();
       int needed_correction;
       int core_resets_earlier;
+      int lines_before;
+      bit after_broken;
       longint start_edge;
+      after_broken = 1'b0;
       for (int warp_frame = 0; warp_frame < warp_frame_count; warp_frame++) begin
         needed_correction = int'($signed(warp_word(warp_frame, W_AFTER)));
         wait_correction_of(needed_correction);
         write_if_changed(REG_WARP_WIDTH, {19'h0, warp_word(warp_frame, W_WIDTH)[12:0]});
         core_resets_earlier = core_resets;
         start_edge = warp_first_edge;
-        expect_warp_frame(warp_frame);
+        lines_before = warp_lines_taken;
+        if ((warp_word(warp_frame, W_WIDTH) & WARP_BROKEN) != 0) begin
+          warp_free = 1'b1;
+          warp_free_lines = 0;
+          warp_free_pixels = 0;
+          warp_free_starts = 0;
+        end else if (!after_broken) begin
+          expect_warp_frame(warp_frame);
+        end
         $display("warp frame %0d starts at clk edge %0d", warp_frame, clk_edge);
         fork
           send_warp_frame(warp_frame);
@@ -359,7 +377,18 @@
               write_if_changed(REG_WARP_WIDTH, {19'h0, warp_word(warp_frame + 1, W_WIDTH)[12:0]});
             end
           end
+          if (after_broken) begin
+            while (warp_lines_taken < lines_before + 4 && core_resets == core_resets_earlier) begin
+              clk_drive();
+            end
+            check(warp_pixel_in_line == 0, "a broken frame's m_warp line still runs at the fourth row of the next frame");
+            warp_free = 1'b0;
+            $display("broken warp frame %0d: %0d m_warp lines, %0d pixels, %0d with tuser[0], longest wait for s_warp_tready %0d cycles",
+                     warp_frame - 1, warp_free_lines, warp_free_pixels, warp_free_starts, warp_wait_max);
+            expect_warp_frame(warp_frame);
+          end
         join
+        after_broken = (warp_word(warp_frame, W_WIDTH) & WARP_BROKEN) != 0;
         if (core_resets == core_resets_earlier && warp_start_correction != needed_correction) begin
           fail($sformatf("warp frame %0d started after the correction of frame %0d, not %0d", warp_frame,
                          warp_start_correction, needed_correction));

@@ -200,14 +200,22 @@
     endtask
 
     // WARP SOURCE
+    // A line start waits at most for the running job, and a job of 256 words
+    // takes 512 cycles. A beat that waits four times as long ends the run,
+    // as the warp then hangs.
+    localparam int WARP_WAIT_LIMIT = 2048;
+
     static int     warp_gap_percent = 0;
     static longint warp_first_edge = 0;          // edge of the first beat of the latest warp frame
     static longint warp_pixels_at_start = 0;     // m_warp pixels before the latest warp frame
     static int     warp_start_correction;        // latest correction when the warp frame started
     static bit     warp_sending = 1'b0;
+    static int     warp_lines_taken = 0;         // s_warp beats with tlast taken so far
+    static int     warp_wait_max = 0;            // longest wait of a beat for s_warp_tready
 
     static task warp_beat(input logic [31:0] data, input bit last, input logic [1:0] user);
       bit taken;
+      int waited;
       while (warp_gap_percent > 0 && int'($urandom % 100) < warp_gap_percent) begin
         s_warp_tvalid = 1'b0;
         s_warp_tdata = $urandom;
@@ -220,6 +228,7 @@
       s_warp_tuser = user;
       s_warp_tvalid = 1'b1;
       taken = 1'b0;
+      waited = 0;
       while (!taken) begin
         clk_sample();
         taken = s_warp_tready && rst_n;
@@ -228,13 +237,44 @@
           warp_pixels_at_start = warp_pixels;
           warp_start_correction = latest_correction;
         end
+        if (taken && last) begin
+          warp_lines_taken++;
+        end
+        if (!taken) begin
+          waited++;
+        end
+        if (waited == WARP_WAIT_LIMIT) begin
+          fail($sformatf("s_warp beat not taken in %0d cycles", WARP_WAIT_LIMIT));
+          finish_run();
+        end
         clk_drive();
+      end
+      if (waited > warp_wait_max) begin
+        warp_wait_max = waited;
       end
       s_warp_tvalid = 1'b0;
       s_warp_tlast = 1'b0;
       s_warp_tuser = 2'b00;
     endtask
 
+    // Beats of one input row, the strip's own unless a broken frame edits the
+    // row
+    static function int warp_row_beats(input int warp_frame, input int strip, input int row, input int beats);
+      int first;
+      if ((warp_word(warp_frame, W_WIDTH) & WARP_BROKEN) == 0) begin
+        return beats;
+      end
+      first = int'(warp_word(warp_frame, W_FIRST_LINE));
+      for (int edit = 0; edit < int'(warp_word(warp_frame, W_LINE_COUNT)); edit++) begin
+        if (warp_line_word(first + edit, 0) == {16'(strip), 16'(row)}) begin
+          return int'(warp_line_word(first + edit, 1));
+        end
+      end
+      return beats;
+    endfunction
+
+    // The marks go on the first row sent of a strip and of the frame, which
+    // is row 0 unless a broken frame leaves it out.
     static task send_warp_frame(input int warp_frame);
       int width;
       int lines;
@@ -243,6 +283,9 @@
       int left;
       int strip_width;
       int beats;
+      int row_beats;
+      bit frame_first;
+      bit strip_first;
       logic [31:0] warp_seed;
       logic [15:0] first;
       logic [15:0] second;
@@ -257,21 +300,28 @@
       warp_seed = warp_word(warp_frame, W_SEED);
       strips = (width + 508) / 509;
       warp_sending = 1'b1;
+      frame_first = 1'b1;
       for (int plane = 0; plane < planes; plane++) begin
         for (int strip = 0; strip < strips; strip++) begin
           left = 509 * strip;
           strip_width = (width + 3 - left < 512) ? width + 3 - left : 512;
           beats = (strip_width + 1) / 2;
+          strip_first = 1'b1;
           for (int row = 0; row < lines + 3; row++) begin
-            for (int beat = 0; beat < beats; beat++) begin
+            row_beats = warp_row_beats(warp_frame, plane * strips + strip, row, beats);
+            for (int beat = 0; beat < row_beats; beat++) begin
               first = warp_pixel(warp_seed, plane, left + 2 * beat, row);
               // the pad pixel of an odd strip is any value
               second = warp_pixel(warp_seed, plane, left + 2 * beat + 1, row);
               user = 2'b00;
-              if (row == 0 && beat == 0) begin
-                user = {1'b1, plane == 0 && strip == 0};
+              if (beat == 0 && strip_first) begin
+                user = {1'b1, frame_first};
               end
-              warp_beat({second, first}, beat == beats - 1, user);
+              warp_beat({second, first}, beat == row_beats - 1, user);
+            end
+            if (row_beats > 0) begin
+              strip_first = 1'b0;
+              frame_first = 1'b0;
             end
           end
         end
@@ -282,6 +332,12 @@
     // WARP MONITOR
     // Every output strip line is checked for its length, marks and checksum
     // against the model, and its pixels must leave on consecutive cycles.
+    // While a broken frame's output is free, a line that the model does not
+    // expect is checked for its form only.
+    static bit     warp_free = 1'b0;
+    static int     warp_free_lines = 0;
+    static longint warp_free_pixels = 0;
+    static int     warp_free_starts = 0;         // free lines with tuser[0]
     static int     warp_expected_lines[$];
     static int     warp_pixel_in_line = 0;
     static logic [31:0] warp_sum;
@@ -329,6 +385,10 @@
       end
       warp_pixels++;
       warp_last_edge = clk_edge + 1;
+      if (warp_expected_lines.size() == 0 && warp_free) begin
+        warp_free_step();
+        return;
+      end
       if (warp_expected_lines.size() == 0) begin
         fail($sformatf("unexpected m_warp pixel 0x%04h", m_warp_tdata));
         return;
@@ -345,6 +405,31 @@
       if (warp_pixel_in_line == count || m_warp_tlast) begin
         check_value($sformatf("checksum of output line %0d", line), warp_sum, warp_line_word(line, 1));
         void'(warp_expected_lines.pop_front());
+        warp_monitor_clear();
+      end
+    endfunction
+
+    // A line of a broken frame has its marks on its first pixel only, never
+    // tuser[0] without tuser[1], and ends with tlast within 509 pixels. One
+    // line of the frame at most has tuser[0].
+    static function void warp_free_step();
+      if (warp_pixel_in_line == 0) begin
+        check(m_warp_tuser != 2'b01, "m_warp_tuser[0] without tuser[1] in a broken frame");
+        if (m_warp_tuser[0]) begin
+          warp_free_starts++;
+          check(warp_free_starts == 1, "a second m_warp_tuser[0] in a broken frame");
+        end
+      end else begin
+        check(m_warp_tuser == 2'b00, $sformatf("m_warp_tuser %0d on pixel %0d of a broken frame's line", m_warp_tuser,
+                                               warp_pixel_in_line));
+      end
+      warp_free_pixels++;
+      warp_pixel_in_line++;
+      if (warp_pixel_in_line == 510) begin
+        fail("a broken frame's m_warp line has no tlast within 509 pixels");
+      end
+      if (m_warp_tlast) begin
+        warp_free_lines++;
         warp_monitor_clear();
       end
     endfunction

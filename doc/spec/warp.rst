@@ -87,6 +87,56 @@ arrive after the decision, and a two-entry skid buffer takes them. ``tready``
 rises again only when the skid buffer is empty. No beat transfers while
 ``tready`` is low.
 
+Broken strips
+~~~~~~~~~~~~~
+
+The warp does not check the strip rules of the input stream. It finds a line
+by ``tlast``, a strip by ``tuser[1]`` and a frame by ``tuser[0]``, and it
+counts strips as above. When the reader sends a line shorter or longer than
+w(s), or a strip of fewer than four lines, the pixels of that frame are
+undefined, but the following still holds:
+
+- ``s_warp_tready`` keeps the rules of the flow control above. A line start
+  waits at most for the running job, which takes at most 512 cycles, so the
+  warp never stops taking beats.
+- Every output line leaves on consecutive cycles, ends with ``tlast`` and has
+  at most 509 pixels. ``tuser`` is set on the first pixel of a line only,
+  ``tuser[0]`` on one line of the frame at most and never without
+  ``tuser[1]``.
+- The next frame start is warped exactly as after reset. The warp latches
+  its settings and restarts the strip and row counts there, and the second
+  line of the new frame waits until every job of the broken frame has issued
+  its last read.
+
+Within a broken frame every strip line from the fourth of its strip on makes
+one job, and the job reads as many words as its own line wrote. A line of the
+first three only fills a bank. The output depends on the input as follows,
+with n the beats of a line and s the strip number that the warp counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Output
+   * - line of n beats from the fourth, shorter than w(s)
+     - min(2 n - 3, W - 509 s) pixels, none for a line of one beat
+   * - line of n beats from the fourth, longer than w(s)
+     - the same, with n reduced modulo 256 to 1 to 256, because the word
+       address wraps and the later beats overwrite the start of the line
+   * - strip of 1 to 3 lines
+     - no output line and no ``tuser[1]`` for that strip
+   * - strip left out
+     - the count of strips runs one behind the reader up to the next frame
+       start, so every later strip of the frame gets the output width of the
+       strip before it
+
+The rows above the newest line are read at the same word addresses,
+whatever those banks hold. A line of one beat from the fourth row on makes a
+job without pixels, and that job still takes the marks, so its strip has no
+``tuser[1]`` and, if it is the first job of the frame, the frame has no
+``tuser[0]``. A frame whose strips all have fewer than four lines gives no
+output.
+
 Output stream
 ~~~~~~~~~~~~~
 
