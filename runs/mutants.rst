@@ -144,8 +144,9 @@ request. The sign-off command would set such a mutant aside, but its
 analysis did not finish on this design. Mutant 20 disables the hazard compare,
 whose stall the stage-major schedule never needs, and coverage shows the
 stall unreached in every run. Mutant 106 feeds the smoother's accumulator
-products of cycles without an operand, which are zero modulo 2^47. These four
-rest on reasoning alone.
+products of cycles without an operand, which are zero modulo 2^47. Mutants
+18, 19 and 106 rest on reasoning alone. Mutant 20 was later proved, and
+mutant 7 searched formally (see "Formal search of survivors 20 and 7").
 
 Release checks and the PERF_BOX frame
 -------------------------------------
@@ -205,12 +206,230 @@ patience 4 ran the same command with the same limit: the 20 s of CPU time is
 not scaled by ``patience``, and no key that ``signoff help settings`` lists
 sets it. The committed configuration keeps patience 4.
 
+Formal search of survivors 20 and 7
+-----------------------------------
+
+The third attempt at the bar asked a prover about the two survivors that
+rested on simulation or reasoning, under the inputs that the specification
+allows, and added a broken-strip frame to the bench. No RTL changed.
+
+Survivor 20
+~~~~~~~~~~~
+
+Mutant 20 holds the hazard compare's ``|match`` at 0 in the stall register's
+next value. We proved that no bit of ``match`` ever rises and that the stall
+register never sets in the engine with one butterfly, so the mutant changes
+no register. ``tests/formal/transform/hazard_check.sv`` drives
+``cbs_transform`` from reset with ``start``, ``inverse`` and ``rst_n`` free in
+every cycle, which includes every order that the sequencer may use, since a
+start is ignored while the engine is busy. It numbers the butterflies of a
+run beside the after, head and tag registers. Its 136 assertions bound the
+counters, keep the pipeline of an idle engine empty and state that the
+pipeline holds consecutive issues of the specified order, newest first, and
+together they are inductive. The closest write and later read of one point in
+a run are 68 issue cycles apart, at the switch to columns, against the 10
+that the compare spans. ``make -f tests/formal/transform/hazard.mk`` runs the
+proof, a copy whose stage bit 4 pass runs backwards, which must fail, a
+cover of a full pipeline, and one forward and one inverse run to their end
+with every assertion holding on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Depth
+     - Result
+     - Time
+   * - ``proof``
+     - smtbmc z3, induction
+     - 1
+     - pass, 136 assertions
+     - 534 s
+   * - ``reversed``
+     - abc bmc3
+     - 2,100
+     - fails as it must at step 2,056, match bit 5
+     - 16 s
+   * - ``cover``
+     - smtbmc z3, cover
+     - 20
+     - full pipeline reached at step 13
+     - 2 s
+   * - ``reach_forward``
+     - abc bmc3
+     - 24,700
+     - run end at step 24,645, no other assertion fails
+     - 101 s
+   * - ``reach_inverse``
+     - abc bmc3
+     - 24,700
+     - run end at step 24,645, no other assertion fails
+     - 108 s
+
+The two long runs use a scripted start without reset, because bmc3 with free
+inputs reached only frames 48 and 181 in two minutes. ``BUTTERFLIES`` = 2 is
+not proved. The transform section of the specification now states why the
+schedule never stalls. The check stays in the design, and its loop slack in
+``runs/issue_loop.rst``. The sign-off command still lists mutant 20 as a
+survivor, since its own proof runs under the same 20 s limit.
+
+Survivor 7
+~~~~~~~~~~
+
+We searched for a stream that the warp section allows and that tells the
+warp from its copy with mutant 7 apart, and found none.
+``tests/formal/warp/mutant_search`` holds a miter of ``rtl/cbs_warp.sv``
+against a copy that ``make_mutant.py`` writes with
+``job_pending_copy[BANK_LOW]`` held at 0. Each copy has the top's port
+registers and five line banks of its own. A bank returns its word three
+cycles after the request register, and a free value, separate for each copy,
+in every cycle without a read. The reader rules (``warp_stream_rules.sv``)
+allow what the warp section and the interface document allow for
+``WARP_WIDTH`` 1 to 13: gaps anywhere, beats held until taken, lines of
+W + 3 pixels in whole beats, at least four lines a strip, three planes, a
+frame start at any line boundary, W as the warp latches it, free fractions
+and pixels, and ``rst_n`` in any cycle. Both copies start with every flop and
+bank word at 0.
+
+The port miter compares ``m_warp`` and ``s_warp_tready`` in every cycle. It
+cuts the four filters: each result is free, and the copies' results are
+assumed equal where their samples and fraction four cycles earlier were
+equal. The RTL meets that, so a pass holds for it. Without the cut, bmc3 did
+not finish cycle 30, the first in which a pixel can leave, within ten
+minutes in three runs. Depth 40 was the deepest that fitted the hour (cycle
+38 finished at 2,374 s).
+
+The request miter has no banks or filters. It asserts that both copies send
+the same reads to every bank, that no read hits a word that one copy wrote
+alone, and that ``tready``, ``tvalid``, ``tlast`` and ``tuser`` are equal.
+After ABC's signal correspondence has merged the logic that the copies
+share, PDR proves all of it with no bound on the stream length. The stray
+writes of the mutant therefore never displace a read and are always
+overwritten before they are read, so both copies get equal data from every
+read. The proof does not show that the pixel path ignores a bank output in a
+cycle without a read. The port miter checks that for 40 cycles, and the unit
+bench's scrambled banks check it in simulation.
+
+A strip line cut short, which the specification forbids, shows the mutant
+in both miters. At ``WARP_WIDTH`` 4 with lines of 2, 1, 1, 2 and 1 beats, the
+mutant writes bank 0 while the first job reads word 1 of line 0, and the
+first pixel of the frame is 0x68f6 instead of 0x698e at cycle 28.
+``make -C tests/formal/warp/mutant_search -j 3`` runs the tasks and fails on
+a wrong outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Bound
+     - Result
+     - Wall time
+   * - ``ports``
+     - abc bmc3, filters cut
+     - 40 cycles, W 1 to 13
+     - pass (bounded)
+     - 3,234 s
+   * - ``requests``
+     - abc pdr after ABC scorr
+     - unbounded, W 1 to 13
+     - proved
+     - 111 s
+   * - ``reach``
+     - smtbmc z3, cover
+     - 36 cycles
+     - all 10 covers reached, at cycles 4 to 30
+     - 211 s
+   * - ``reach_shallow``
+     - smtbmc z3, cover
+     - 20 cycles
+     - fails as it must, no output line
+     - 91 s
+   * - ``short_line``
+     - abc bmc3, filters cut, short lines allowed
+     - 40 cycles
+     - fails as it must, ``tdata`` at cycle 28
+     - 696 s
+   * - ``short_line_full``
+     - abc bmc3, short lines allowed
+     - 40 cycles
+     - fails as it must, ``tdata`` at cycle 28
+     - 495 s
+   * - ``requests_short``
+     - abc bmc3 after ABC scorr, short lines allowed
+     - 30 cycles
+     - fails as it must, read address of bank 0 at cycle 13
+     - 14 s
+
+The times were taken with up to three tasks at once beside a layout run.
+A request proof at W up to 40 proved 24 of its 30 assertions and still had
+the reads of banks 0 to 2 open when it was stopped after 47 minutes, so
+W from 14 on is not proved. The search is a bounded check of the ports and a
+proof of the requests for narrow frames, not a proof that no legal input
+shows the mutant.
+
+Broken strips
+~~~~~~~~~~~~~
+
+The warp section now states what the block does when the reader breaks the
+strip rules, and the ``frames`` run plays a broken frame followed at once by
+a good one (``doc/verification.rst``, Cases). Nothing hangs, and the next
+frame is warped exactly as after reset. The bench checks only the form of the
+broken frame's output, since its pixels are undefined, so the frame does not
+catch mutant 7, whose effect it would show in those pixels.
+
+Runs
+~~~~
+
+``signoff run ... --only bench,coverage,mutants -j 4`` ran for both
+configurations on a clone of c18584e with the broken-strip change applied,
+whose bench, model and cases are this record's. The splice configuration ran
+on the sources of ``make splice-sources``, whose test patch applied
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Splice revision
+   * - bench
+     - 11 of 11 items, 145 s
+     - 16 of 16 items, 194 s
+   * - ``rtl_simulation_s``
+     - 37.4 s
+     - 63.5 s
+   * - line coverage
+     - 99.33%, 2,362 of 2,378
+     - 99.33%, 2,375 of 2,391
+   * - branch coverage
+     - 98.38%, 852 of 866
+     - 98.39%, 853 of 867
+   * - mutants over all modules
+     - 25 of 30 (bar 26), 978 s
+     - 25 of 30 (bar 26), 1,138 s
+   * - mutants in control logic
+     - 18 of 20 (bar 14)
+     - 17 of 20 (bar 14)
+
+The survivors are 4, 7, 18, 19 and 20 over all modules in both
+configurations, as before, and 90 and 106 in control logic (with 95 in the
+splice revision, whose draw sets aside only 104). The bar is therefore
+missed after three attempts: the bench checks and simulation sweep of commit
+898083c, the sign-off run at patience 30 with the proof of mutant 4, and
+this formal search. The open rows in ``signoff/pending`` name all three.
+
 Not checked
 -----------
 
-- No proof covers mutants 7, 18, 19, 20 and 106.
-- Gate-level runs of the new bench were not made.
+- No proof covers mutants 18, 19 and 106. Mutant 7 is proved only for the
+  read requests of frames up to ``WARP_WIDTH`` 13, and its ports only to
+  40 cycles. Mutant 20 is proved with one butterfly, not with two.
+- Gate-level runs of the bench with the broken-strip frame have not been
+  made. The release sign-off's gate-level check will run them.
 - The run times were taken at a load of about 16 on 15 cores. The seven runs
   took 43.3 s together by their own clocks, above the 40 s that the sign-off
-  command asks for, and its ``rtl_simulation_s`` is 34.3 s.
+  command asks for, and its ``rtl_simulation_s`` is 34.3 s (37.4 s with the
+  broken-strip frame, at a load of about 10).
 - The design review's I2 row still calls the top-level frame to come.

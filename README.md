@@ -60,7 +60,7 @@ checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
 | Own clock check (SRAM clock pins too) | slew at most 150 ps, SRAM clock no later than its registers | passes in every mode and corner; least SRAM lead 0.054 ns (tile bank 4, fast) | passes; the same tree |
 | Correction latency | at most 56,000 cycles | 51,592 cycles | 51,592 cycles |
 | Warp throughput, 4,096-pixel lines | at least 950 pixels per 1,000 cycles | 951 | 951 |
-| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 | 73,775 logic cells |
+| Size | about 74,000 cells (at most 111,000 logic cells) | 73,773 logic cells, `BUTTERFLIES` = 1 (buffers and ties aside; the recorded `synth_cells`, 153,305, counts every cell of the synthesized netlist, ABC's buffers among them, which the floorplan step removes) | 73,775 logic cells (`synth_cells` 153,299) |
 | Die area | bounding box at most 7,034,000 um2 | 7,033,824 um2 (3,024 x 2,326 um) | the same outline (`frozen`) |
 | Power, typical, workload | reported | 68.4 mW | 68.5 mW |
 | Splice ECO | at most 300 cells added or moved | | 244 added or moved (the ECO's 244 cells, none moved, 119 swept; its repair round resized one) |
@@ -84,11 +84,16 @@ checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
   testbench and layout ECO, the hand-off views (`make views`,
   `runs/views.rst`), and content-keyed flow stages.
 - Open, each in `signoff/pending` with its figure and analysis: the mutant bar
-  in both revisions, one mutant short (25 of 30 against 26; every survivor
-  analysed in `runs/mutants.rst`, none told apart by a legal stimulus that
-  the specification allows, and the sign-off's own proofs of them capped at
-  20 s of CPU time). Release 1.0 waits on that row, since `signoff run
-  --release` allows nothing open.
+  in both revisions, one mutant short (25 of 30 against 26) after three
+  attempts (`runs/mutants.rst`): bench checks with a simulation sweep, the
+  sign-off at a higher patience beside a k-induction proof of survivor 4, and
+  a formal search under the inputs that the specification allows. That search
+  proves that survivor 20's hazard compare never fires
+  (`tests/formal/transform/hazard.mk`) and that survivor 7 changes no bank
+  read for frames up to 13 pixels wide, with its ports bounded to 40 cycles
+  (`tests/formal/warp/mutant_search`). The sign-off's own proofs of the
+  survivors are capped at 20 s of CPU time. Release 1.0 waits on that row,
+  since `signoff run --release` allows nothing open.
 
 ## Tests
 
@@ -103,7 +108,7 @@ the stage-key test (`tests/flow/stage_test.sh`), every unit testbench (`tests/un
 and failed steps.
 
 Unit testbenches live under `tests/unit/`, the bounded equivalence checks
-under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
+and the proofs about mutant survivors under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
 traces of two RTL versions on every testbench run.
 
 ## Building and signing off
