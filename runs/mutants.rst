@@ -74,7 +74,10 @@ writes the changed copy and one that loads a count late, and
 and every register except the low numerator equal, and the low numerator
 equal whenever a divider starts. The product multipliers are cut and their
 products assumed equal, as in the unit's own equivalence proof, since both
-copies form them from operands that are asserted equal.
+copies form them from operands that are asserted equal. The proof first ran
+on Yices. Since the installed Yices can pass a false property on wide sums,
+the ``running`` task now runs on z3, which proves it as well. The other two
+tasks only need a trace and stay on Yices.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +87,7 @@ copies form them from operands that are asserted equal.
      - Result
    * - ``running``
      - k-induction, depth 4
-     - pass, 8 s
+     - pass, 8 s with Yices, 53 s with z3
    * - ``reach``
      - cover, depth 80
      - both covers reached (numerators differ at step 7, an estimate from
