@@ -188,7 +188,7 @@ moving any port event by a cycle. Every stage flag is decoded from the next
 count and registered. The bank of each take is picked a cycle early, for the
 best position and for the tracker's candidate, and the best's update decides
 between them. The weighted sum is added in two halves of 18 bits, the upper
-one a cycle later. The upper part of the numerator 2 |S| + W is prepared for
+one a cycle later. The upper part of the numerator ``2 |S| + W`` is prepared for
 both carries of its lower 17 bits, so the divider start only selects. A
 synthesis of the unit alone (slow corner, no wires) puts the worst path, the
 multiplier, at +1.84 ns against -3.34 ns before, with 5,513 cells against
