@@ -149,9 +149,9 @@ Changes to the plan made during implementation
 ----------------------------------------------
 
 These changed the architecture after the review. Each is stated in the unit's
-section of the specification and covered by its tests. They were reviewed in
-the same way as the plan, by a reviewer who read only the requirements, the
-plan and the changed sections of the specification (not the RTL or the
+section of the specification and covered by its tests. Their review worked
+cases in the same way as the plan's and read only the requirements, the plan
+and the changed sections of the specification (not the RTL or the
 testbench). The findings are the rows I1 to I4 below. The capture change held
 under every case tried (1 x 1, 4 x 16 and 64 x 64 boxes at full scale, boxes
 one line high, regions side by side at width 1, a region stopping on a short

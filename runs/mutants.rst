@@ -435,4 +435,5 @@ Not checked
   took 43.3 s together by their own clocks, above the 40 s that the sign-off
   command asks for, and its ``rtl_simulation_s`` is 34.3 s (37.4 s with the
   broken-strip frame, at a load of about 10).
-- The design review's I2 row still calls the top-level frame to come.
+- The design review's I2 row still called the top-level frame to come when
+  this run was made; 2cc573f names frame 4 of the ``boxes`` run there.
