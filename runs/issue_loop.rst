@@ -82,6 +82,16 @@ exists.
      - +2.90 ns, ``after_points[17]`` to ``u_hazard.stall_copy[2]``
      - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Release 1.0, the base's repaired layout that its sign-off read
+       (``make issue-loop VARIANT=repair``, the final report's extraction)
+     - +2.90 ns, ``after_points[17]`` to ``u_hazard.stall_copy[2]``
+     - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
+   * - Release 1.0, splice revision after its repair round
+       (``make issue-loop VARIANT=splice``)
+     - +2.90 ns, ``after_points[17]`` to ``u_hazard.stall_copy[2]``
+     - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
+     - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
 The loop is not the limit at this stage. The long paths of the placed block are
 in the cross-power unit and the smoother (placement 1).

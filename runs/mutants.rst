@@ -429,8 +429,9 @@ Not checked
 - No proof covers mutants 18, 19 and 106. Mutant 7 is proved only for the
   read requests of frames up to ``WARP_WIDTH`` 13, and its ports only to
   40 cycles. Mutant 20 is proved with one butterfly, not with two.
-- Gate-level runs of the bench with the broken-strip frame have not been
-  made. The release sign-off's gate-level check will run them.
+- Gate-level runs of the bench with the broken-strip frame had not been
+  made when this record was written. Release 1.0's gate-level checks ran them
+  on both revisions and passed (``runs/release_1_0.rst``).
 - The run times were taken at a load of about 16 on 15 cores. The seven runs
   took 43.3 s together by their own clocks, above the 40 s that the sign-off
   command asks for, and its ``rtl_simulation_s`` is 34.3 s (37.4 s with the

@@ -170,6 +170,15 @@ and the LEF), and each ``crossbeam_stab.gds`` has the SHA-256 of the
 ``6_final.gds`` that its sign-off read. The views stay in that clone's
 ``build/views/`` and are not committed.
 
+Release 1.0's layouts
+---------------------
+
+``make -j3 views VARIANT=repair`` and ``make -j3 views VARIANT=splice`` ran in
+release 1.0's clone on the layouts that its sign-offs read, from an empty
+views folder, in 5 min 49 s together. Every check passed for both revisions,
+and each ``crossbeam_stab.gds`` has the SHA-256 of the ``6_final.gds`` that
+its sign-off read (``runs/release_1_0.rst``, "Hand-off views").
+
 Not checked
 -----------
 

@@ -9,46 +9,55 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block, route 7 after its post-route repair](runs/route_7_repair_layout.png)
+![Routed block, release 1.0: the base after its post-route repair](runs/release_1_0_layout.png)
 
-The block is **not signed off**: the sign-off of both revisions ends `SIGNOFF
-OPEN` on one check, the mutant bar, and release 1.0, whose bar allows nothing
-open, has not been made. The RTL is frozen at f068e39, the testbench passes
-against the model with 99.3% of lines and 98.4% of branches covered, and the
-frozen RTL is routed on the 3,024 x 2,326 um L that its 53% starting
-utilisation gives.
+Release 1.0 is `make signoff NUM_CORES=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record` of commit a983339, from a fresh clone into an empty
+build folder, followed by `signoff run --release` of each revision on the same
+build (`runs/release_1_0.rst`). It is **not signed off**: both revisions'
+sign-offs end `SIGNOFF OPEN` on one check, the mutant bar (25 of 30 caught
+against 26), and the release runs, whose bars allow nothing open, end
+`SIGNOFF FAIL` on that check alone. Every other check passes on both
+revisions, and the project's own checks pass on both layouts.
 
-Route 7 (`runs/route_7.rst`) is `make signoff NUM_CORES=8 SIGNOFF_THREADS=8
-SIGNOFF_ARGS=--record` from a clone of 57337cb. Its build folder began as a
-copy of the tree-stage experiment's, whose stages ran at the same thread count
-on inputs equal in content to this commit's, so synthesis, placement, the
-tree, routing and the GDS were kept by their keys and the run began at the
-post-route repair. The base's sign-off ran again from ac2b883, once two open
-rows had nothing left under them (the first run's process was stopped by the
-out-of-memory killer in DRC). It ended `SIGNOFF OPEN`: 28 checks pass, setup
-(+0.100 ns), hold (+0.029 ns), electrical, antenna, clocks, DRC, LVS, IR drop,
-routing and the goals among them; mutants stay open at 25 of 30 against a bar
-of 26. The splice revision's sign-off in the same run (from 57337cb) ended
-`SIGNOFF OPEN` the same way: 29 checks pass, `frozen` (ports, pins and their
-order, outline, placement and clock tree unchanged against the base),
-equivalence with its resynthesised patched RTL, its 16 bench items and the
-ECO's 244 cells against the bar of 300 among them, and mutants stay open at 25
-of 30. The project's own checks pass on both layouts: the floorplan, the clock
-check in every mode and corner (SRAM clocks included), a shift through all 8
-scan chains, four-state simulation and TopMetal2.
+- Base: `SIGNOFF OPEN crossbeam_stab (not signed off): 28 passed; open:
+  mutants`; setup +0.100 ns, hold +0.029 ns, electrical, antenna, clocks, DRC,
+  LVS, IR drop, routing and the goals among the passes.
+- Splice revision: `SIGNOFF OPEN crossbeam_stab_splice (not signed off): 29
+  passed; open: mutants`; `frozen` (ports, pins and their order, outline,
+  placement and clock tree unchanged against the base), equivalence with its
+  resynthesised patched RTL, its 16 bench items and the ECO's 244 cells
+  against the bar of 300 among them.
+- `signoff run --release`: `SIGNOFF FAIL crossbeam_stab (not signed off): 29
+  passed; failed: mutants` for the base and `SIGNOFF FAIL crossbeam_stab_splice
+  (not signed off): 30 passed; failed: mutants` for the splice revision.
+- Own checks (`make own-checks-both`, at the end of `make signoff`): the
+  floorplan, the clock check in every mode and corner (SRAM clocks
+  included), a shift through all 8 scan chains, four-state simulation and
+  TopMetal2 pass on both layouts.
 
-The splice revision (the one functional change after the freeze) is
-specified (`doc/specification.rst`, "Splice revision"), its RTL and test
-changes are patches in `eco/`, and its testbench passes all 16 of its bench
-items. On route 7's repaired layout its ECO added 244 cells, moved none and
-swept 119; one repair round sized up one cell.
+A clean `make signoff` at eight threads took 4 h 30 min on this machine (15
+cores, 47 GB; 09:33 to 14:03 UTC), with two to four single-thread z3 runs
+beside it: the base's layout 2 h 21 min, the splice revision's 54 min beside
+the base's sign-off (59 min), the splice revision's sign-off 54 min and the
+own checks of both layouts 21 min. Every layout figure of release 1.0 equals route 7's
+(`runs/route_7.rst`), which ran the same stage inputs.
+
+The RTL is frozen at f068e39, the testbench passes against the model with
+99.3% of lines and 98.4% of branches covered, and the frozen RTL is routed on
+the 3,024 x 2,326 um L that its 53% starting utilisation gives. The splice
+revision (the one functional change after the freeze) is specified
+(`doc/specification.rst`, "Splice revision"), its RTL and test changes are
+patches in `eco/`, and its testbench passes all 16 of its bench items. On the
+base's repaired layout its ECO added 244 cells, moved none and swept 119; one
+repair round sized up one cell.
 
 ## Targets and results
 
-Each figure names the run that made it: the base's come from route 7's
-sign-off (`signoff run --record` from ac2b883, `runs/signoff.csv`), the splice
-revision's from its sign-off in the same run (from 57337cb), and the own
-checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
+Each figure names the run that made it: all come from release 1.0
+(`runs/release_1_0.rst`), the base's and the splice revision's from their
+sign-offs in that run (`signoff run --record`, `runs/signoff.csv`) and the own
+checks from `make own-checks-both` at its end.
 
 | Target | Specification | Base revision | Splice revision |
 |---|---|---|---|
@@ -79,7 +88,7 @@ checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
   floorplan, macro placement, pins, grid, scan stitching, clock trees (the SRAM
   clocks ahead of their registers), global and detailed routing, the
   post-route repair stage, GDS, setup, hold, electrical limits, antenna,
-  clock-pin slew, IR drop, DRC and LVS of both revisions (route 7), the size
+  clock-pin slew, IR drop, DRC and LVS of both revisions (release 1.0), the size
   against the corrected plan, the splice revision's specification, patches,
   testbench and layout ECO, the hand-off views (`make views`,
   `runs/views.rst`), and content-keyed flow stages.
@@ -92,8 +101,8 @@ checks from the project's targets on route 7's layouts (`runs/route_7.rst`).
   (`tests/formal/transform/hazard.mk`) and that survivor 7 changes no bank
   read for frames up to 13 pixels wide, with its ports bounded to 40 cycles
   (`tests/formal/warp/mutant_search`). The sign-off's own proofs of the
-  survivors are capped at 20 s of CPU time. Release 1.0 waits on that row,
-  since `signoff run --release` allows nothing open.
+  survivors are capped at 20 s of CPU time. Release 1.0 was made with that
+  row open, and its `signoff run --release` runs fail on it alone.
 
 ## Tests
 
