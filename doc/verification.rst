@@ -511,14 +511,17 @@ Not covered
 -----------
 
 - The bounded and inductive equivalence checks of the restructured units
-  under ``tests/formal/`` ran on smtbmc with Yices, which can pass a false
-  property on wide sums. We ran their passing Yices tasks again on z3 in a
-  scratch copy, all but the transform's ``b2``, at one thread each and a 50-minute limit beside a layout run. The
-  cross-power ``multiply`` task (at once), the smoother's ``prove`` (29
-  minutes) and the capture's ``bmc`` (33 minutes) pass on z3. The peak's
-  ``lanes2`` and ``lanes4`` (base case at step 23 of 30, induction at step
-  10) and the transform's ``b1`` (step 24 of 32) did not finish, so for
-  these three and ``b2`` the Yices result stands alone.
+  under ``tests/formal/`` first ran on smtbmc with Yices, which can pass a
+  false property on wide sums. On z3, at one thread each beside a layout run
+  on 2026-12-27, the peak's ``lanes2`` and ``lanes4`` (k-induction, 45 and 48
+  minutes), the smoother's ``prove`` (9 minutes), the capture's ``bmc`` (12
+  minutes) and the cross-power ``multiply`` task (at once) pass, and their
+  ``.sby`` files now name z3 for these tasks. The transform's ``b1``
+  (bounded, depth 32) passes on z3 too, in 3 hours 28 minutes, in a copy
+  with the engine changed; its file keeps Yices, which takes about 2
+  minutes. The transform's ``b2`` was stopped at the five-hour limit while
+  z3 checked step 27 of 32, so for two butterflies beyond step 26 the Yices
+  result stands alone.
 - Boxes of 64 x 64 make a region of 4,096 x 4,096 pixels, 16.7 million cycles
   a frame, which the run time cannot hold. The full-scale case takes the
   widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes, and the

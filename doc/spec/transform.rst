@@ -338,7 +338,9 @@ on every module name. ``make -C tests/formal/transform`` runs a bounded SBY
 check of a miter that drives both copies from reset with free inputs and
 compares every output port in every cycle, to a depth of 32 (eight cycles of
 reset, the 14 cycles from a start to the first write request and ten more), for
-both values of ``BUTTERFLIES``. The engine is smtbmc with Yices. The first
+both values of ``BUTTERFLIES``. The engine is smtbmc with Yices; on z3 the
+one-butterfly check passes too, and the two-butterfly check reached step 27
+in five hours (Crossbeam-STAB verification, "Not covered"). The first
 multiplier stage of the reference copy is cut out, and the miter assumes its
 partial products equal to those of the current copy while it asserts that their
 operands match, so the multiply expressions themselves (the same text in both
