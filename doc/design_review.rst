@@ -44,8 +44,8 @@ patches and in the specification, and each has a run.
      - high
      - The run along one line is summed in a register and shifted right by
        ceil(log2(area)) + 1 with rounding before it is added in place.
-     - bench run ``frames`` (full-scale pixels, 64 x 64 boxes); capture unit
-       test
+     - bench run ``frames +case=full_scale`` (full-scale pixels, boxes of
+       64 x 1 and 1 x 1); capture unit test ``full_scale`` (64 x 64 boxes)
    * - R4
      - ``axil_rst_n`` clears flops read by the ``clk`` domain at any point of
        a ``clk`` cycle. During ``rst_n`` alone the AXI4-Lite slave keeps
@@ -74,7 +74,8 @@ patches and in the specification, and each has a run.
        176 nets.
      - medium
      - Pin-facing channels at least 80 um wide, open at both ends.
-     - trial placement and global route, congestion map in ``runs/``
+     - trial placement and global route, congestion map in ``runs/``;
+       release 1.0's global route with no overflow
    * - R8
      - Leaves of 8 sinks meet the fanout limit, so the splice revision's new
        flops cannot join them. A control bit written between the cross-power
@@ -144,6 +145,24 @@ patches and in the specification, and each has a run.
        derived from the measured area (2,990 x 2,300 um). No function was
        cut.
      - ``runs/first_synthesis.rst``; placement record ``runs/place_1.rst``
+   * - S7
+     - Found after release 1.0, from the datasheet of
+       ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (Introduction: both ports work
+       independently, with no conflict handling). A port A read of a tile
+       bank word at the edge at which port B writes that word returns
+       undefined data. The kit's behavioural model returns the old word, so
+       no run could show it, and the specification did not say whether a
+       client may do it. A bank input register whose read enable sticks at 1
+       reads the owner's idle address at every edge and passed every bench
+       run.
+     - medium
+     - The tile bank interface section states the rule and the distance that
+       each owner keeps. The design already kept it, so the RTL is unchanged.
+       The bench's model of the macro, ``tb/tile_macro_model.sv``, stops a run
+       on a read and a write of one word at one edge.
+     - tile bank unit test (cases ``same`` and ``stuck`` stopped by the
+       model); every bench run of both revisions on the model, with port
+       traces equal to the kit model's; the sign-off's mutant run (mutant 19)
 
 Changes to the plan made during implementation
 ----------------------------------------------

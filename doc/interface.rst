@@ -398,6 +398,18 @@ holds for every register, including ``IRQ_STATUS``, whose clear reaches the
 ``clk`` domain one ``clk`` cycle after edge P. The slave does not hold a read
 back for a write to the same address.
 
+Internal memories
+~~~~~~~~~~~~~~~~~
+
+No two requests meet on one word of an internal memory, so no port shows the
+outcome of such a meeting. The tile banks' two-port macro would return
+undefined data for a read of a word at the edge at which its other port writes
+that word, and no unit ever requests that pair. The single-port phase and line
+banks make one access an edge, and their units never ask for a read and a
+write in the same cycle. The specification's tile bank interface section
+gives each unit's distance between the two accesses, and the bench's model of
+the tile macro stops a run on such a pair.
+
 Strobes, errors and unmapped addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

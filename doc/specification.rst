@@ -121,6 +121,90 @@ edge, and ``DOUT`` is registered beside the macro, so ``TILE_READ_LATENCY`` is
 word holds the real part in bits 31:16 and the imaginary part in bits 15:0,
 both two's complement.
 
+One address on both ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two ports of the macro work independently, and the macro has no conflict
+handling (datasheet of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, Introduction). A
+read of a word on port A at the edge at which port B writes that word therefore
+returns undefined data. The kit's behavioural model returns the old word there,
+so a simulation with it cannot show the fault. The rule is:
+
+   No client reads an address on port A at the edge at which port B writes the
+   same address of the same bank.
+
+Both ports' requests pass the same two registers, so a request reaches the
+macro two edges after it leaves the client, and the rule holds when no read
+request and write request of one word leave in the same cycle. Port A never
+writes (``A_WEN`` is tied to 0) and port B never reads and writes in one cycle,
+so no other pair of accesses can meet on one word. A port A request with
+``a_ren`` at 0 is no access, whatever its address. Each owner keeps the rule
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Owner
+     - Why no port A read meets a port B write of its word
+   * - capture
+     - A run's write request leaves 7 cycles after its read request (cycles
+       n + 3 and n + 10). A region reads the same half again only on a later
+       line of the box row, and the two regions share a word only at the same
+       box column and box row, in both cases at least 64 cycles after the
+       write. A region that stops drops the runs whose write could meet the
+       other region's first read on the next line (capture section, Tile bank
+       access). Port B never reads.
+   * - forward and inverse transform
+     - A butterfly's write request leaves D = 10 cycles after its read
+       request, and no two butterflies of one pass share a point. Across a
+       pass boundary the butterfly that reads a point again is issued at
+       least 68 issue cycles after the one that wrote it (36 with two
+       butterflies), so its read request leaves at least 58 cycles (26) after
+       that write request. The hazard check would hold back any read issued
+       in the cycle of a write request to one of its points, and the proof
+       ``tests/formal/transform/hazard.mk`` shows that it never fires with one
+       butterfly (transform section, Issue loop). Port A requests carry
+       address 0 when ``a_ren`` is 0.
+   * - cross-power
+     - Each word is read once, by its own slot s in cycle s (Z(k) on port A,
+       and Z(-k) on port B for a slot whose pair shares a bank), and written
+       only by the same slot, no earlier than cycle s + 24. Port B takes the
+       read first, so it never reads and writes in one cycle (cross-power
+       section, Shared banks and the hold register).
+   * - peak
+     - Reads on port A only, and holds every port B request at 0.
+
+Across a hand-over, the next phase starts at least four cycles after the
+previous unit's ``done``, which comes after its last write request has left the
+unit (Frame sequence), so every write of one owner reaches the macro before the
+first read of the next.
+
+The phase banks and the line banks have a single port, which makes one access
+at each edge, so a read and a write cannot meet inside those macros. Their
+owners decide which access goes in each cycle instead. The cross-power unit
+requests phase bank reads only in counter cycles n mod 4 = 1 and writes only in
+cycles n mod 4 = 3, and writes address a 6 cycles after reading it (design
+review R5). The warp never reads and writes one line bank in the same cycle
+(warp section, Line banks). Their wrappers set ``REN`` only when not writing,
+so the macro's write-through read is never used.
+
+The bench and the sign-off simulate the tile banks with ``tb/tile_macro_model.sv``,
+which behaves as the kit's functional model and in addition stops the run with
+``$error`` when one port reads or writes a word at the edge at which the other
+port writes it. It checks only once the testbench has set the switch in
+``tb/tile_macro_check.sv``, which the top-level bench does at the first ``clk``
+edge with ``rst_n`` low. Before that the registers hold their start values,
+random or all ones in gate-level runs, and the ``resets`` runs send traffic
+before the first reset, so such a pair can appear without a fault. A run whose
+clocks ran while the switch stayed clear fails at its end.
+``tests/unit/tile_bank`` shows the check firing on a read and a write of one
+address at one edge, also with port A's read enable held at 1 from the start,
+not firing before the reset from an all-ones start, and failing a run that
+never arms it, and
+``tests/trace/compare_models.sh`` shows that every bench run of both revisions
+gives the same port traces with this model as with the kit's.
+
 Tile bank map
 -------------
 

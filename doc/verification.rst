@@ -81,6 +81,38 @@ Checks
        ``axil_clk`` edge after the event and fall at the edge after the
        clearing write
 
+Bank model
+~~~~~~~~~~
+
+The ports cannot show a read of a tile bank word at the edge at which the
+other port writes it, since the kit's behavioural model returns the old word
+where the macro returns undefined data. Every bench run therefore uses
+``tb/tile_macro_model.sv`` for the tile banks, named as the macro's ``model``
+in both sign-off configurations, so the bench, gatesim and mutant runs of the
+sign-off all use it. It behaves as the kit's functional model and stops the
+run with ``$error`` when one port writes a word that the other port reads or
+writes at the same edge (specification, "One address on both ports"). The
+bench arms the check at the first ``clk`` edge with ``rst_n`` low, through the
+switch in ``tb/tile_macro_check.sv``, because gate-level runs start from random
+or all-ones registers and the ``resets`` runs send traffic before the first
+reset. A run whose clocks ran with the check unarmed fails at its end.
+
+- ``tests/unit/tile_bank/run.sh`` runs ``cbs_tile_bank`` on the model. The
+  ``apart`` case makes every access that the rule allows and compares the
+  read data, ``ones`` starts every register at 1 so that the first edge
+  presents a read and a write of address 511 before the reset, and both must
+  pass. In ``same`` port A reads and port B writes address 5 at one edge, and
+  ``stuck`` holds port A's read enable at 1 from the start and writes the
+  address that port A reads. The model must stop both. ``unarmed`` never
+  sets the switch and must fail at its end. On a copy of the model armed
+  from the start, ``ones`` failed.
+- ``tests/trace/compare_models.sh`` runs every bench run of both revisions
+  with the kit's model and with this one. All runs must pass with both, the
+  model must report nothing, and the output-port digests must be equal edge
+  by edge. Both revisions passed (7 and 12 runs). Given a copy of the model
+  that inverts bit 0 of every port A read (``OWN_MODEL=...``), it failed all
+  7 base runs, found the traces different and exited non-zero.
+
 Cases
 -----
 
@@ -450,10 +482,16 @@ logic, above its bar of 14. The draw is that of commit ea291b2, since neither
 the RTL nor the seed changed. The checks added since then (release timing,
 ``PERF_BOX`` 0 and 65, ``WARP_WIDTH`` 0 in four strips) reach none of the
 survivors. The broken warp frame of ``frames``, added later, leaves the
-figures and the survivors as they were in both revisions. None of the checks
-below found a legal input that shows a survivor at a port, so no test from
-the specification answers them. The table gives what each answer rests on,
-and ``runs/mutants.rst`` gives the runs.
+figures and the survivors as they were in both revisions.
+
+The bank model (above) then caught mutant 19, which holds tile bank 0's port A
+read enable at 1. Port A reads the owner's idle address at every edge, and in
+the ``axil`` run one of those reads meets a port B write of the same word. The
+check now catches 26 of 30 over all modules in both revisions, which meets its
+bar, and 18 of 20 (base) and 17 of 20 (splice revision) in control logic. None
+of the checks below found a legal input that shows a remaining survivor at a
+port, so no test from the specification answers them. The table gives what
+each answer rests on, and ``runs/mutants.rst`` gives the runs.
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +526,14 @@ and ``runs/mutants.rst`` gives the runs.
        bench on a copy with this mutant no read was displaced. A strip line
        cut short, which the warp section does not allow, changes the output
        in both the miter and the bench.
-   * - 18, 19
+   * - 18
      - reasoning
-     - A line or tile bank read enable held at 1 adds reads that no output
-       uses, since every client takes its data exactly three cycles after its
-       own request. The warp unit bench scrambles a line bank's output on
-       every cycle without a read and passes, so the warp does not use it.
+     - A line bank's enable held at 1 adds reads that no output uses, since
+       the warp takes its data exactly three cycles after its own request,
+       and the wrapper sets ``REN`` only when not writing. The warp unit
+       bench scrambles a line bank's output on every cycle without a read
+       and passes, so the warp does not use it. A single-port macro has no
+       second port for such a read to meet.
    * - 20
      - proof
      - The hazard compare disabled changes nothing, since the stage-major
@@ -545,17 +585,20 @@ Not covered
   a region's last pixel, so the bench's count for a frame ended early (51,789
   cycles from the ending frame start, equal to the register) follows a reading
   that the document does not state.
-- Gate-level runs are not recorded here. The routed netlist does not exist
-  yet, and a local build with the kit's Verilog cell models printed nothing in
-  20 minutes of the axil run, which says nothing about the sign-off command's
-  own cell models.
+- Gate-level runs have no delays. The sign-off's gatesim runs every bench run
+  on the synthesised and on the final netlist, from three random starts and
+  from all ones, with cells from Liberty and no delay; in release 1.0 it passed
+  on both revisions (``runs/release_1_0.rst``). No run simulates the netlist
+  with the extracted delays, and a local build with the kit's Verilog cell
+  models printed nothing in 20 minutes of the axil run, so none uses those
+  models.
 
 Netlist and layout checks
 -------------------------
 
 Three checks of our own look at what the flow builds: the scan chains of the
-placed or routed database, the synthesised netlist in four-state simulation
-and the TopMetal2 spacing of the GDS. Each is a Python script that prints one
+placed or routed database, the synthesised and final netlists in four-state
+simulation and the TopMetal2 spacing of the GDS. Each is a Python script that prints one
 line per chain, output or rule, and a last line ``CHECK PASS`` or
 ``CHECK FAIL`` with the reason. It exits non-zero on failure. A missing
 input, a line that the script cannot read, a tool that crashes and a time-out
@@ -574,8 +617,12 @@ all fail. Scratch output goes to ``build/netlist_checks/``.
    * - TopMetal2
      - ``python3 tests/layout/topmetal2.py RESULTS/6_final.gds``
 
-``RESULTS`` is ``build/flow/results/ihp-sg13g2/crossbeam_stab/base`` and
-``REPORTS`` the matching folder under ``build/flow/reports``. The scan script
+``RESULTS`` is the variant's folder under
+``build/flow/results/ihp-sg13g2/crossbeam_stab`` (``repair`` for the base's
+final layout, ``splice`` for the splice revision) and ``REPORTS`` the matching
+folder under ``build/flow/reports``. ``make own-checks VARIANT=...`` runs all
+three on a variant's final layout, the four-state check on both its
+synthesised and its final netlist. The scan script
 also takes a ``.v`` netlist in place of the database, and the four-state
 script any netlist of the flow.
 
@@ -649,10 +696,12 @@ wide lines or of a wide and a narrow line.
 Results
 ~~~~~~~
 
-The block has no routed database or GDS yet. We ran the scan and four-state
-checks on the placed database of a trial run at commit 73386af and on its
-synthesised netlist, and the TopMetal2 check on the test layouts and on the
-GDS of the three SRAM macros from the kit.
+The runs below were made before the block was routed. We ran the scan and
+four-state checks on the placed database of a trial run at commit 73386af and
+on its synthesised netlist, and the TopMetal2 check on the test layouts and on
+the GDS of the three SRAM macros from the kit. Release 1.0 later ran all three
+checks on the final layout of both revisions, and each passed
+(``runs/release_1_0.rst``, "Own checks of both layouts").
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +764,6 @@ test layout and 14 to 18 s on an SRAM macro.
 Not checked
 ~~~~~~~~~~~
 
-- The routed database and the block's GDS. The scan check has seen no clock
-  tree yet, and TopMetal2 has not been measured on the block.
 - Capture. The scan check shows that every chain shifts, not that its flops
   capture.
 - X in the chains, since Verilator has two states. The start state is random.

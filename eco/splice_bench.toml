@@ -8,6 +8,7 @@ design = "build/splice/design.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/tile_macro_check.sv", "tb/tile_macro_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

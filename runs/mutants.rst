@@ -2,7 +2,9 @@ Mutants and release checks of the base bench
 ============================================
 
 The sign-off command's mutant check catches 25 of 30 mutants over all modules
-on the frozen RTL, one short of its bar of 26. We ran it to see the survivors
+on the frozen RTL, one short of its bar of 26. A fourth attempt, the tile
+banks' same-address check at the end of this record, catches mutant 19 and
+meets the bar in both configurations. We ran it to see the survivors
 and what each one changes, looked for a legal input that shows each at a port,
 and added the bench checks that the interface document now states for the
 release timing, ``PERF_BOX`` fields of 0 and 65 and ``WARP_WIDTH`` 0. The RTL
@@ -423,10 +425,98 @@ missed after three attempts: the bench checks and simulation sweep of commit
 898083c, the sign-off run at patience 30 with the proof of mutant 4, and
 this formal search. The open rows in ``signoff/pending`` name all three.
 
+Tile bank same-address check
+----------------------------
+
+The datasheet of the tile banks' macro, ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+says in its Introduction that both ports work independently with no conflict
+handling, so a port A read at the edge of a port B write of the same word
+returns undefined data. The kit's behavioural model returns the old word, and
+no test looked for the case. Mutant 19 holds ``u_tile_bank_0.a_ren_q`` at 1,
+so port A reads the owner's idle address at every edge, and some of those
+reads meet a port B write of the same word. We specified the rule
+(specification, "One address on both ports") and named
+``tb/tile_macro_model.sv`` as the ``model`` of that macro in both sign-off
+configurations. It behaves as the kit's functional model and stops a run with
+``$error`` on such a pair. The RTL was not touched.
+
+We made three versions of the model's arming, each with ``signoff run ...
+--only bench,coverage,mutants`` for both configurations side by side, on the
+working tree of commit 12b55d0 with the model, the splice configuration on the
+sources of ``make splice-sources``.
+
+- The first version armed the check at the first edge at which both ports
+  were idle, to stay silent before the reset (``-j 6``). With mutant 19 port A
+  is never idle, so the check never armed, and the figures stayed at 25 of
+  30 with the same survivors (base 458 s, splice 499 s). The tile bank unit
+  test's ``stuck`` case, which holds the read enable at 1 from the start,
+  fails on that version.
+- The second armed at the first edge at which either port was idle (``-j
+  6``). Both configurations caught mutant 19 and met the bar. The sign-off's
+  gatesim on the base's synthesised netlist (``--only gatesim``, with no
+  routed database yet, so its final-netlist item could not run) then failed
+  the two ``resets`` runs from the all-ones start: those runs send traffic
+  before the first reset, and an unreset tile bank 6 presented a read and a
+  write of address 511 at 13 ns. Nothing in the macro's pins tells when the
+  reset has acted, so this version was dropped.
+- The third, kept, leaves arming to the testbench. The switch is the package
+  ``tb/tile_macro_check.sv``, which the top-level bench sets at the first
+  ``clk`` edge with ``rst_n`` low, and a run whose clocks ran with the switch
+  clear fails at its end. It was run at ``-j 5`` for each configuration, with
+  ``--only gatesim -j 4`` of the base beside them. That gatesim passed all
+  seven runs on the synthesised netlist from three random starts and from all
+  ones; its final-netlist item stopped with ``files.odb: there is no file``,
+  since no routed layout existed in this build folder.
+
+With the third version both configurations catch mutant 19 in the ``axil``
+run, at the same edge:
+
+::
+
+   [27143000] %Error: tile_macro_model.sv:108: Assertion failed in crossbeam_stab_tb.dut.u_tile_bank_0.u_macro.compare_ports.unnamedblk1: same-address access at 27143000: port A reads and port B writes address 0 at one edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Splice revision
+   * - bench
+     - 11 of 11 items, 34 s
+     - 16 of 16 items, 51 s
+   * - ``rtl_simulation_s``
+     - 21.4 s
+     - 32.9 s
+   * - line coverage
+     - 99.33%, 2,362 of 2,378
+     - 99.33%, 2,375 of 2,391
+   * - branch coverage
+     - 98.38%, 852 of 866
+     - 98.39%, 853 of 867
+   * - mutants over all modules
+     - 26 of 30 (bar 26), one proved equivalent, 410 s
+     - 26 of 30 (bar 26), one proved equivalent, 476 s
+   * - mutants in control logic
+     - 18 of 20 (bar 14)
+     - 17 of 20 (bar 14)
+
+Over all modules the survivors are now 4, 7, 18 and 20 in both
+configurations, and 90 and 106 in control logic (with 95 in the splice
+revision, as before). Mutant 11 (``u_clk_reset_sync.stage_1`` stuck at 0)
+hangs in the base and fails in the splice revision, both in the ``axil`` run.
+The second version's runs printed ``nothing fails under the pending row ...:
+remove the row`` for both configurations, so both mutant rows were removed
+from ``signoff/pending``, and with the third version the mutant check passes
+in both. The unmutated design never broke the rule: every bench run of both
+configurations passed on the model, and ``tests/trace/compare_models.sh``
+finds their port traces equal to those with the kit's model
+(``doc/verification.rst``, Bank model).
+
 Not checked
 -----------
 
-- No proof covers mutants 18, 19 and 106. Mutant 7 is proved only for the
+- No proof covers mutants 18 and 106. Mutant 19 is caught by the model's
+  check, not by a port. Mutant 7 is proved only for the
   read requests of frames up to ``WARP_WIDTH`` 13, and its ports only to
   40 cycles. Mutant 20 is proved with one butterfly, not with two.
 - Gate-level runs of the bench with the broken-strip frame had not been

@@ -47,8 +47,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # MEMORIES
+# The tile banks' macro takes the kit's functional behaviour from tb/tile_macro_model.sv,
+# which also fails a run on a read and a write of one address at one edge once the bench
+# has set the switch in tb/tile_macro_check.sv after reset (specification, "One address
+# on both ports"). The single-port macros use the kit's models.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/tile_macro_check.sv", "tb/tile_macro_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

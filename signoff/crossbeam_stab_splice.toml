@@ -31,9 +31,9 @@ gds = "$results/$layout/6_final.gds"
 # Floorplan, macros, pins and clock tree are those of the base's final layout. The five
 # new registers each join an existing clock leaf, and the gates that fed only the old
 # next-state logic of the rewired registers are swept. The names come from the ECO's
-# reports/splice_changes.rpt on route 5's repaired layout, and must be taken again from
-# that report whenever the start database changes, because the swept gates follow its
-# netlist (route 4d's ECO layout swept fanout13914 in place of fanout13915).
+# reports/splice_changes.rpt on route 5's repaired layout and matched the changes on release
+# 1.0's base as well. They must be taken again from that report whenever the start database
+# changes, because the swept gates follow its netlist (route 4d's ECO layout swept fanout13914 in place of fanout13915).
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -91,8 +91,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # MEMORIES
+# The tile banks' macro takes the kit's functional behaviour from tb/tile_macro_model.sv,
+# which also fails a run on a read and a write of one address at one edge once the bench
+# has set the switch in tb/tile_macro_check.sv after reset (specification, "One address
+# on both ports"). The single-port macros use the kit's models.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/tile_macro_check.sv", "tb/tile_macro_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

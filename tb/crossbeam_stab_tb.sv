@@ -137,6 +137,15 @@ module crossbeam_stab_tb;
     .irq            (irq)
   );
 
+  // SRAM MODEL CHECK
+  // The tile macro model checks one address on both ports only after the core reset has
+  // been low at a clk edge, since the registers hold their start values until then.
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      tile_macro_check::armed = 1'b1;
+    end
+  end
+
   // Every task of the bench is a static method of this class. A method is
   // compiled once, where a module task would be copied into each caller and
   // the bench would take minutes to build.

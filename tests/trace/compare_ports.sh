@@ -21,6 +21,7 @@ git archive "$revision" rtl | tar -C "$old_tree" -xf - || exit 1
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 models=(
+  "$root/tb/tile_macro_check.sv"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"

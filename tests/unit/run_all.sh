@@ -27,5 +27,6 @@ unit cross_power make -C tests/unit/cross_power all
 unit peak bash tests/unit/peak/run.sh
 unit smoother bash tests/unit/smoother/run.sh
 unit warp make -C tests/unit/warp all
+unit tile_bank bash tests/unit/tile_bank/run.sh
 
 [ "$failed" -eq 0 ]

@@ -36,6 +36,17 @@ revisions, and the project's own checks pass on both layouts.
   included), a shift through all 8 scan chains, four-state simulation and
   TopMetal2 pass on both layouts.
 
+After release 1.0 the specification gained the tile banks' same-address rule
+("One address on both ports"): no port A read of a word at the edge at which
+port B writes it, since the macro has no conflict handling. The RTL already
+kept it and is unchanged. The bench's model of that macro,
+`tb/tile_macro_model.sv`, stops a run on such a pair, and with it the mutant
+check catches 26 of 30 in both revisions (`signoff run --only
+bench,coverage,mutants`, `runs/mutants.rst`), which meets the bar. The
+mutant rows have left `signoff/pending`. Release 1.1, a full `make signoff`
+with this change, has not been run yet, so no release of this commit is signed
+off.
+
 A clean `make signoff` at eight threads took 4 h 30 min on this machine (15
 cores, 47 GB; 09:33 to 14:03 UTC), with two to four single-thread z3 runs
 beside it: the base's layout 2 h 21 min, the splice revision's 54 min beside
@@ -74,7 +85,7 @@ checks from `make own-checks-both` at its end.
 | Power, typical, workload | reported | 68.4 mW | 68.5 mW |
 | Splice ECO | at most 300 cells added or moved | | 244 added or moved (the ECO's 244 cells, none moved, 119 swept; its repair round resized one) |
 | Line and branch coverage | 90% each | 99.3%, 98.4% | 99.3%, 98.4% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | 25 of 30, 17 of 20 (open) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open); 26 of 30 with the bank model after release 1.0 (`runs/mutants.rst`) | 25 of 30, 17 of 20 (open); 26 of 30 with the bank model |
 | Detailed route | no violation | 0 (sign-off `routing`) | 0 |
 | Static IR drop | 3% per rail | 0.072% (VSS), 0.082% (VDD) | 0.072% (VSS), 0.082% (VDD) |
 | LVS | clean | clean, SRAMs as the kit's black boxes | clean, the same |
@@ -92,17 +103,11 @@ checks from `make own-checks-both` at its end.
   against the corrected plan, the splice revision's specification, patches,
   testbench and layout ECO, the hand-off views (`make views`,
   `runs/views.rst`), and content-keyed flow stages.
-- Open, each in `signoff/pending` with its figure and analysis: the mutant bar
-  in both revisions, one mutant short (25 of 30 against 26) after three
-  attempts (`runs/mutants.rst`): bench checks with a simulation sweep, the
-  sign-off at a higher patience beside a k-induction proof of survivor 4, and
-  a formal search under the inputs that the specification allows. That search
-  proves that survivor 20's hazard compare never fires
-  (`tests/formal/transform/hazard.mk`) and that survivor 7 changes no bank
-  read for frames up to 13 pixels wide, with its ports bounded to 40 cycles
-  (`tests/formal/warp/mutant_search`). The sign-off's own proofs of the
-  survivors are capped at 20 s of CPU time. Release 1.0 was made with that
-  row open, and its `signoff run --release` runs fail on it alone.
+- Open: release 1.1. The mutant bar, the one check that release 1.0 left
+  open in both revisions (25 of 30 against 26, after three attempts), is met
+  in `--only` runs of both configurations since the tile banks' model catches
+  mutant 19 (`runs/mutants.rst`), and `signoff/pending` is empty. No full
+  sign-off or `signoff run --release` has run with the model yet.
 
 ## Tests
 
@@ -118,7 +123,10 @@ and failed steps.
 
 Unit testbenches live under `tests/unit/`, the bounded equivalence checks
 and the proofs about mutant survivors under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
-traces of two RTL versions on every testbench run.
+traces of two RTL versions on every testbench run. `tests/trace/compare_models.sh`
+compares them with the kit's model of the tile banks' SRAM and with the bench's
+own model (`tb/tile_macro_model.sv`) on every run of both revisions, after
+`make splice-sources`.
 
 ## Building and signing off
 
