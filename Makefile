@@ -256,15 +256,22 @@ pictures:
 	  openroad -gui -no_splash -exit flow/picture.tcl
 	for picture in $(PICTURES)/placed_*.png; do convert $$picture -colors 64 $$picture; done
 
-# The routed layout, and the global router's overflow after its fifth rip-up pass.
+# The routed layout, and the global router's overflow after its fifth rip-up pass. A
+# variant that starts from a routed layout, as the repair variant does, runs no global
+# route of the whole block and has no 5_1_grt.odb, so for it the target writes the layout
+# picture alone and says that the congestion picture is left out.
 routed-pictures:
 	mkdir -p $(PICTURES)
 	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PREFIX=$(PICTURES)/routed QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/picture_routed.tcl
 	convert $(PICTURES)/routed_layout.png -colors 64 $(PICTURES)/routed_layout.png
-	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb PICTURE=$(PICTURES)/grt_overflow_pass5.png \
-	  CONGESTION_REPORT=$(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)/congestion-5.rpt \
-	  openroad -no_splash -exit flow/congestion_map.tcl
+	if [ -f $(RESULTS)/5_1_grt.odb ]; then \
+	  CONGESTION_ODB=$(RESULTS)/5_1_grt.odb PICTURE=$(PICTURES)/grt_overflow_pass5.png \
+	    CONGESTION_REPORT=$(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/$(VARIANT)/congestion-5.rpt \
+	    openroad -no_splash -exit flow/congestion_map.tcl; \
+	else \
+	  echo "routed-pictures: variant $(VARIANT) has no global-route database ($(RESULTS)/5_1_grt.odb), so only routed_layout.png is written; the congestion picture is left out"; \
+	fi
 
 clean-flow:
 	$(ORFS) clean_all

@@ -9,9 +9,10 @@ cells, wires or supply straps in the notch, and it leaves TopMetal2 free everywh
 for the chip.
 
 Coordinates below are in um from the block's lower-left corner. The inner corner
-of the notch is at (1814, 1279). Unless a figure names another run, it comes from
-route 4d's repaired layout, from its full sign-off or from the views that
-``make views`` wrote of it.
+of the notch is at (1814, 1279). Figures that name release 1.0 come from its
+sign-off and own checks (``runs/release_1_0.rst``). The others come from route
+4d's repaired layout, from its full sign-off or from the views that
+``make views`` wrote of it, since release 1.0 did not record them.
 
 Pins
 ----
@@ -76,9 +77,9 @@ block does not use. Inside, Metal5 straps run east to west and cross the SRAMs'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and Metal1 rails feed
 the cells.
 
-The static drop inside the block is held to 3% of the supply per rail. Sign-off
-measured 0.062% on ``VSS`` and 0.053% on ``VDD`` with every TopMetal1 strap held
-at the ideal supply. The chip's own drop down to those straps comes on top of
+The static drop inside the block is held to 3% of the supply per rail. Release
+1.0's sign-off measured 0.072% on ``VSS`` and 0.082% on ``VDD`` with every
+TopMetal1 strap held at the ideal supply. The chip's own drop down to those straps comes on top of
 that, so the chip must allow for both when it shares out its budget.
 
 Clocks
@@ -141,8 +142,9 @@ insertion delay. Sign-off gives the mean register arrival from the pins below.
   tree is built, and starts a subtree of its own.
 - Each SRAM has a clock buffer of its own beside its clock pins, fed from a
   branch that arrives earlier than the leaves, because the read takes most of the
-  cycle. The aim is 0.4 ns ahead of the tree's mean register arrival, and the
-  clock pins came 0.17 to 0.44 ns ahead at the slow corner.
+  cycle. The aim is 0.4 ns ahead of the tree's mean register arrival. On
+  release 1.0's layouts the least lead of an SRAM clock pin over its own
+  registers is 0.207 ns at the slow corner (tile bank 4).
 - ``axil_clk`` is held back by a chain of buffers at its root, so that its
   registers are clocked with those of ``clk``. The 0.2 ns pin skew that the chip
   guarantees then covers the whole transfer.
@@ -172,7 +174,8 @@ the two release points.
 
 From the pin, each reset must reach the block's registers within 8.51 ns. In func
 mode the pins reach only the synchronisers, with 8.09 ns to spare at the slow
-corner, and the synchronised reset meets recovery with 0.053 ns to spare. In
+corner (route 4d), and the synchronised reset meets recovery with 0.720 ns to
+spare (release 1.0). In
 ``test_mode`` the pins reach every register directly, with 0.947 ns to spare at
 the slow corner. Hold is not checked on the reset pins.
 
@@ -206,7 +209,8 @@ clock gate.
 
 The chains hold 10,388 registers of the base revision. Chains 0, 2, 4 and 6
 hold 1,299 registers each, chains 1, 3, 5 and 7 hold 1,298 (scan chain report of
-routes 5 and 6, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``).
+routes 5 and 6, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``;
+release 1.0's scan check shifted the same 10,388 registers through eight chains).
 The first stages of the two reset synchronisers are plain flops outside the
 chains. Chain 0 starts with the ``axil_clk`` registers and passes to ``clk``
 through the lockup latch ``scan_lockup_0`` (sg13g2_dllrq_1), so both clocks may be
@@ -282,8 +286,9 @@ than on their layout:
   straps and wires over them to their inside is not in the SPEF.
 - Timing uses the kit's Liberty views at all three corners. The SRAMs' fast view
   is at 1.32 V and -55 C, while the cells' is at 1.32 V and -40 C.
-- Power (66.13 mW, of which 3.48 mW in the SRAMs) and the IR drop were computed
-  at the typical corner only, from the typical views.
+- Power (68.43 mW in release 1.0; 3.48 mW of route 4d's 66.13 mW were in the
+  SRAMs) and the IR drop were computed at the typical corner only, from the
+  typical views.
 
 Hand-off views
 --------------

@@ -87,7 +87,7 @@ export CTS_HOLD_SLACK_MARGIN = 0.1
 # The design rules, setup and hold are repaired again on the global routes: route 3,
 # which skipped this, lost 7.9 ns of setup between the tree and the extracted layout on
 # nets that the placement estimate took to be short. Setup repair stops at half of the
-# failing endpoints and without the last-gasp pass, which the routed ECO takes up.
+# failing endpoints and without the last-gasp pass, which the post-route repair takes up.
 # Hold is repaired there only where it fails: with the tree's margin of 0.1 ns, route 4c's
 # hold repair on the global routes took about 20 s a buffer for 406 endpoints whose slack
 # lay between 0 and 0.1 ns (TNS against the margin -0.034 ns), and was stopped.
@@ -100,7 +100,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # Each round of antenna repair after detailed routing reruns the router's first passes,
 # so two rounds at most. A router that has not converged by its 30th pass leaves its
-# violations for the routed ECO.
+# violations for the post-route repair's detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 30
 # Decap cells break M1.b on this kit.

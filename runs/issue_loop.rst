@@ -93,8 +93,11 @@ exists.
      - +4.29 ns, ``u_hazard.stall`` to ``index[10]``
      - +7.09 ns, ``u_hazard.stall_copy[2]`` to ``tile_a_ren[6]``
 
-The loop is not the limit at this stage. The long paths of the placed block are
-in the cross-power unit and the smoother (placement 1).
+The loop was not the limit in any round. At placement 1 the long paths were in
+the cross-power unit and the smoother. On release 1.0's layouts the loop keeps
+2.90 ns, while the block's worst setup path (+0.100 ns at slow) runs from the
+sequencer into the cross-power unit (``runs/release_1_0.rst``, "Worst paths by
+mode and corner").
 
 Unit synthesis
 --------------

@@ -399,8 +399,11 @@ multiplexer, which costs the flat design a gate or two more.
 Not checked
 -----------
 
-- Coverage, mutants and gate-level simulation of the splice revision. Only
-  ``design`` and ``bench`` of the sign-off were run on it.
+- Coverage, mutants and gate-level simulation of the splice revision were not
+  run for this record, which ran only ``design`` and ``bench``.
+  ``runs/mutants.rst`` later ran coverage and mutants on the splice
+  configuration, and release 1.0's sign-off passed its gatesim
+  (``runs/release_1_0.rst``, "Splice revision").
 - A formal check that the splice revision equals the base while no frame is
   zeroed. The port traces above are the evidence.
 - Timing of the new paths, scan stitching of the new flip-flops and the ECO on

@@ -375,10 +375,11 @@ Checks on bad input
 
 Not checked, and open
 ---------------------
-- The base's final database is not settled yet (route 6 is repeating its repair rounds).
-  The swept gates follow the start database's netlist, so ``[frozen] except`` in
-  ``signoff/crossbeam_stab_splice.toml`` holds route 5's names and must be taken again
-  from ``reports/splice_changes.rpt`` of the run on the final base.
+- These runs started from route 4d's and route 5's layouts, not from the final base.
+  The ``[frozen] except`` names in ``signoff/crossbeam_stab_splice.toml`` were taken from
+  ``reports/splice_changes.rpt`` of the run on route 5 (this record was written while
+  route 6 repeated its repair rounds), and they matched the ECO's changes on release
+  1.0's base as well (``runs/release_1_0.rst``, "Splice revision").
 - Runs 1 to 4 did not run ``make splice`` as a whole, because it writes ``build/splice``,
   which the splice bench uses too. The run on route 5's repaired layout did, in a worktree
   of its own.

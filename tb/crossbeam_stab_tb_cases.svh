@@ -60,7 +60,6 @@
     localparam int W_AFTER = 5;
     localparam int W_FIRST_LINE = 6;
     localparam int W_LINE_COUNT = 7;
-    localparam logic [31:0] WARP_AT_ONCE = 32'hFFFF_FFFF;
 
     // A broken warp frame has this bit set in W_WIDTH. Its W_FIRST_LINE and
     // W_LINE_COUNT then give row edits in place of output lines, each the

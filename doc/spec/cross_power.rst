@@ -368,7 +368,7 @@ at 8.51 ns before wires.
      - 20,854
      - 2,654
 
-The cell area is about 0.33 mm2, far more than this unit's share of the
-block's estimate of 32,000 cells, so the elbow of the floorplan must make room
-for it. Most of it is the two twelve-step CORDIC pipelines and the two complex
+The cell area is about 0.33 mm2, far more than this unit's share of the first
+plan's 32,000 cells, and the elbow of the floorplan was sized to hold it
+(specification, "Planned size" and "Floorplan"). Most of it is the two twelve-step CORDIC pipelines and the two complex
 products (four 12 x 12 multipliers each) that one slot per cycle needs.
