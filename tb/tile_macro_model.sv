@@ -95,7 +95,6 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   reg        a_read, a_write, b_read, b_write;
   reg [8:0]  a_seen_addr, b_seen_addr;
   longint    compared = 0;
-  longint    conflicts = 0;
 
   task automatic compare_ports;
     compared = compared + 1;
@@ -104,7 +103,6 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       string a_kind, b_kind;
       a_kind = a_write ? "writes" : "reads";
       b_kind = b_write ? "writes" : "reads";
-      conflicts = conflicts + 1;
       $error("same-address access at %0t: port A %s and port B %s address %0d at one edge",
              $time, a_kind, b_kind, a_seen_addr);
     end
