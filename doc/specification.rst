@@ -133,8 +133,9 @@ so a simulation with it cannot show the fault. The rule is:
    No client reads an address on port A at the edge at which port B writes the
    same address of the same bank.
 
-Both ports' requests pass the same two registers, so a request reaches the
-macro two edges after it leaves the client, and the rule holds when no read
+Each port's requests pass two register stages, the client's request register
+and the wrapper's bank input register, so a request reaches the macro two edges
+after it leaves the client, and the rule holds when no read
 request and write request of one word leave in the same cycle. Port A never
 writes (``A_WEN`` is tied to 0) and port B never reads and writes in one cycle,
 so no other pair of accesses can meet on one word. A port A request with
@@ -152,7 +153,8 @@ as follows.
        n + 3 and n + 10). A region reads the same half again only on a later
        line of the box row, and the two regions share a word only at the same
        box column and box row, in both cases at least 64 cycles after the
-       write. A region that stops drops the runs whose write could meet the
+       earlier run's read request, so at least 57 cycles after its write
+       request. A region that stops drops the runs whose write could meet the
        other region's first read on the next line (capture section, Tile bank
        access). Port B never reads.
    * - forward and inverse transform
@@ -163,15 +165,19 @@ as follows.
        butterflies), so its read request leaves at least 58 cycles (26) after
        that write request. The hazard check would hold back any read issued
        in the cycle of a write request to one of its points, and the proof
-       ``tests/formal/transform/hazard.mk`` shows that it never fires with one
-       butterfly (transform section, Issue loop). Port A requests carry
-       address 0 when ``a_ren`` is 0.
+       that ``make -f tests/formal/transform/hazard.mk`` runs shows that it
+       never fires with one butterfly (transform section, Issue loop). Port A
+       requests carry address 0 on every bank that the next butterfly does
+       not read. During a hazard stall a held-back bank keeps that
+       butterfly's address with ``a_ren`` at 0.
    * - cross-power
      - Each word is read once, by its own slot s in cycle s (Z(k) on port A,
        and Z(-k) on port B for a slot whose pair shares a bank), and written
-       only by the same slot, no earlier than cycle s + 24. Port B takes the
-       read first, so it never reads and writes in one cycle (cross-power
-       section, Shared banks and the hold register).
+       only by the same slot, no earlier than cycle s + 24. Port B gives the
+       slot's read priority over the new writes, and the fixed schedule never
+       lets the held write meet a port B read (asserted in the RTL), so port B
+       never reads and writes in one cycle (cross-power section, Shared banks
+       and the hold register).
    * - peak
      - Reads on port A only, and holds every port B request at 0.
 
