@@ -468,6 +468,17 @@ sources of ``make splice-sources``.
   ones; its final-netlist item stopped with ``files.odb: there is no file``,
   since no routed layout existed in this build folder.
 
+To see the third version on a final netlist before a release, we built the
+base's layout from the working tree of commit 8135a76 in the same build folder
+(``make layout NUM_CORES=8``, 23:17 to 01:38 UTC) and ran ``signoff run
+signoff/crossbeam_stab.toml --only gatesim -j 6`` on it: ``PASS gatesim 14 of
+14 items passed, 591 s``, every run on the synthesised and on the final netlist
+from three random starts and from all ones, with the model in both builds.
+``make splice NUM_CORES=8`` then built the splice revision on that layout (01:38
+to 02:33), and ``signoff run signoff/crossbeam_stab_splice.toml --only gatesim
+-j 8`` printed ``PASS gatesim 24 of 24 items passed, 709 s``. Neither layout is
+a release: they were built in a working folder, and no other check ran on them.
+
 With the third version both configurations catch mutant 19 in the ``axil``
 run, at the same edge:
 
