@@ -13,13 +13,13 @@ VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/crossbeam_stab_%.lib)
 VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS)/crossbeam_stab_%.sdc)
 VIEW_FILES = $(addprefix $(VIEWS)/crossbeam_stab,.gds .odb .v .lef) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
-ifneq ($(filter views views-check,$(MAKECMDGOALS)),)
+ifneq ($(filter views views-check views-timing,$(MAKECMDGOALS)),)
   ifeq ($(filter $(VARIANT),$(HANDOFF_VARIANTS)),)
     $(error make views takes VARIANT=repair or VARIANT=splice, not $(VARIANT))
   endif
 endif
 
-.PHONY: views views-check handoff
+.PHONY: views views-check views-timing handoff
 
 views: views-check
 	ls -l $(VIEWS)
@@ -96,3 +96,20 @@ views-check: $(VIEW_FILES)
 	  openroad -threads 1 -no_splash -exit flow/views_check_lef.tcl > $(VIEWS)/logs/check_lef.log 2>&1 || status=1; \
 	echo "LEF: `tail -1 $(VIEWS)/logs/check_lef.log`"; \
 	exit $$status
+
+# TIMING THROUGH THE VIEWS
+# make views-timing VARIANT=... times the view netlist with each corner's SPEF and each
+# mode's SDC in OpenSTA, one session per pair, and prints the worst setup and hold slack
+# of each. A log is kept only when its session read every view cleanly.
+VIEW_TIMINGS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/logs/timing_$(mode)_%.log))
+
+views-timing: $(VIEW_TIMINGS)
+	grep -h '^VIEW TIMING [a-z]' $^
+
+$(VIEWS)/logs/timing_%.log: $(VIEWS)/crossbeam_stab.v $(VIEW_SPEFS) $(VIEW_SDCS) flow/views_slack.tcl
+	mkdir -p $(@D)
+	stem=$*; MODE=$${stem%%_*} CORNER=$${stem#*_} VIEW_DIR=$(VIEWS) \
+	  sta -no_splash -threads 1 -exit flow/views_slack.tcl > $@.part 2>&1 \
+	  || { cat $@.part; exit 1; }
+	tail -1 $@.part | grep -qx 'VIEW TIMING DONE' || { cat $@.part; exit 1; }
+	mv $@.part $@
