@@ -9,10 +9,10 @@ cells, wires or supply straps in the notch, and it leaves TopMetal2 free everywh
 for the chip.
 
 Coordinates below are in um from the block's lower-left corner. The inner corner
-of the notch is at (1814, 1279). Figures that name release 1.0 come from its
-sign-off and own checks (``runs/release_1_0.rst``). The others come from route
-4d's repaired layout, from its full sign-off or from the views that
-``make views`` wrote of it, since release 1.0 did not record them.
+of the notch is at (1814, 1279). Figures that name release 1.1 come from its
+sign-offs, own checks and hand-off views (``runs/release_1_1.rst``). The few
+others name the run that made them: route 4d's repaired layout, its full
+sign-off or the views that ``make views`` wrote of it.
 
 Pins
 ----
@@ -116,7 +116,8 @@ Clock trees
 -----------
 
 Every clock tree of the block starts at its pin, and the timing views carry its
-insertion delay. Sign-off gives the mean register arrival from the pins below.
+insertion delay. The base's sign-off in release 1.1 (``clocks``) gives the mean
+register arrival from the pins below; the splice revision keeps the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +126,14 @@ insertion delay. Sign-off gives the mean register arrival from the pins below.
      - ``clk``
      - ``axil_clk``
    * - slow (1.08 V, 125 C)
-     - 3.169 ns
-     - 3.224 ns
+     - 3.279 ns
+     - 3.334 ns
    * - typical (1.2 V, 25 C)
-     - 2.035 ns
-     - 2.021 ns
+     - 2.103 ns
+     - 2.088 ns
    * - fast (1.32 V, -40 C)
-     - 1.407 ns
-     - 1.381 ns
+     - 1.453 ns
+     - 1.427 ns
 
 - Leaves drive at most 7 sinks. Liberty's fanout limit is 8, and the free slot
   lets the splice revision add a register to any leaf beside the cross-power
@@ -143,7 +144,7 @@ insertion delay. Sign-off gives the mean register arrival from the pins below.
 - Each SRAM has a clock buffer of its own beside its clock pins, fed from a
   branch that arrives earlier than the leaves, because the read takes most of the
   cycle. The aim is 0.4 ns ahead of the tree's mean register arrival. On
-  release 1.0's layouts the least lead of an SRAM clock pin over its own
+  release 1.1's layouts the least lead of an SRAM clock pin over its own
   registers is 0.207 ns at the slow corner (tile bank 4).
 - ``axil_clk`` is held back by a chain of buffers at its root, so that its
   registers are clocked with those of ``clk``. The 0.2 ns pin skew that the chip
@@ -175,9 +176,9 @@ the two release points.
 From the pin, each reset must reach the block's registers within 8.51 ns. In func
 mode the pins reach only the synchronisers, with 8.09 ns to spare at the slow
 corner (route 4d), and the synchronised reset meets recovery with 0.720 ns to
-spare (release 1.0). In
-``test_mode`` the pins reach every register directly, with 0.947 ns to spare at
-the slow corner. Hold is not checked on the reset pins.
+spare (release 1.1). In ``test_mode`` the pins reach every register directly,
+with 1.538 ns to spare at the slow corner (release 1.1, recovery in shift and
+capture). Hold is not checked on the reset pins.
 
 Test
 ----
@@ -210,7 +211,7 @@ clock gate.
 The chains hold 10,388 registers of the base revision. Chains 0, 2, 4 and 6
 hold 1,299 registers each, chains 1, 3, 5 and 7 hold 1,298 (scan chain report of
 routes 5 and 6, ``build/flow/reports/ihp-sg13g2/crossbeam_stab/base/scan_chains.rpt``;
-release 1.0's scan check shifted the same 10,388 registers through eight chains).
+release 1.1's scan check shifted the same 10,388 registers through eight chains).
 The first stages of the two reset synchronisers are plain flops outside the
 chains. Chain 0 starts with the ``axil_clk`` registers and passes to ``clk``
 through the lockup latch ``scan_lockup_0`` (sg13g2_dllrq_1), so both clocks may be
@@ -286,9 +287,8 @@ than on their layout:
   straps and wires over them to their inside is not in the SPEF.
 - Timing uses the kit's Liberty views at all three corners. The SRAMs' fast view
   is at 1.32 V and -55 C, while the cells' is at 1.32 V and -40 C.
-- Power (68.43 mW in release 1.0; 3.48 mW of route 4d's 66.13 mW were in the
-  SRAMs) and the IR drop were computed at the typical corner only, from the
-  typical views.
+- Power (68.43 mW in release 1.1, 3.48 mW of it in the SRAMs) and the IR drop
+  were computed at the typical corner only, from the typical views.
 
 Hand-off views
 --------------
@@ -349,14 +349,16 @@ drivers partly without parasitics.
 
 The flow extracts the layout once with the kit's nominal rules. As sign-off does,
 the slow SPEF scales that capacitance by 1.12 and the fast one by 0.88, and
-resistance stays as extracted. On route 4d's repaired layout these files equal
-sign-off's own parasitics apart from the date line.
+resistance stays as extracted. On release 1.1's layouts of both revisions
+these files equal sign-off's own parasitics apart from the date line.
 
 Each SDC is plain SDC in ns and pF, with every value resolved and nothing sourced,
 so it stands without this project's scripts. It keeps the driving cell and load
 of the sign-off constraints and names its reference registers by their clock pins.
-The netlist, the SPEF and the SDC of route 4d's repaired layout give sign-off's
-slack in OpenSTA:
+``make views-timing`` times the netlist with each corner's SPEF and each mode's
+SDC in OpenSTA, one session per pair, as a chip team would read them. On
+release 1.1's base layout it gives sign-off's slack (``runs/release_1_1.rst``,
+"Hand-off views"):
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +367,26 @@ slack in OpenSTA:
      - Views
      - Sign-off
    * - setup, slow
-     - -0.2178 ns
-     - -0.2178 ns
-   * - hold, fast
-     - -0.0728 ns
-     - -0.0728 ns
+     - 0.0997 ns
+     - 0.0997 ns
+   * - hold, slow
+     - 0.0626 ns
+     - 0.0626 ns
    * - setup, typical
-     - 3.1037 ns
-     - 3.1024 ns
+     - 3.2116 ns
+     - 3.2111 ns
+   * - hold, typical
+     - 0.0537 ns
+     - 0.0537 ns
    * - setup, fast
-     - 3.4008 ns
-     - 3.4018 ns
+     - 3.4759 ns
+     - 3.4768 ns
+   * - hold, fast
+     - 0.0294 ns
+     - 0.0294 ns
 
-At the typical and fast corners sign-off chooses its reference register at that
-corner alone, which moves the slack by about 1 ps.
+Shift and capture agree as closely, and so do the splice revision's views.
+The worst typical and fast setup path ends at ``m_warp_tlast``, a port, so it
+counts from ``clk``'s reference register. Sign-off chooses that register at
+each corner alone, while the SDC names one register for all three, which
+moves the slack by up to about 1 ps.

@@ -539,3 +539,13 @@ Not checked
   broken-strip frame, at a load of about 10).
 - The design review's I2 row still called the top-level frame to come when
   this run was made; 2cc573f names frame 4 of the ``boxes`` run there.
+
+Release 1.1
+-----------
+
+Release 1.1 (``runs/release_1_1.rst``) ran the mutant check in both sign-offs
+of ``make signoff`` and in both release runs, with the kept model of the tile
+banks. All four passed with the figures above: 26 of 30 (86.667%, at least 85)
+in both revisions, 18 of 20 in control in the base and 17 of 20 in the splice
+revision, with survivors 4, 7, 18 and 20, and 90 and 106 (and 95 in the splice
+revision) of the control mutants.

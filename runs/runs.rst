@@ -308,5 +308,24 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations, sign-off DRC and antenna clean
      - 244 cells added, none moved, 119 swept
+   * - Release 1.1, ``make signoff`` of d522ba1 into an empty build folder,
+       two repair rounds (``runs/release_1_1.rst``); both sign-offs and both
+       release runs print ``SIGNOFF PASS``
+     - GDS
+     - +0.103 extracted before repair, +0.100 after (sign-off)
+     - 0
+     - -0.164 before repair (fast, 12 endpoints), +0.029 after (fast; sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and antenna clean
+     - 1.601 mm2 of cells (sign-off)
+   * - Splice revision on release 1.1's repaired layout, ``make splice`` with
+       one repair round (``runs/release_1_1.rst``)
+     - GDS
+     - -0.046 after the ECO, +0.101 after the round (sign-off)
+     - 0
+     - +0.030 (fast; sign-off)
+     - 
+     - 0 router violations, sign-off DRC and antenna clean
+     - 244 cells added, none moved, 119 swept
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.

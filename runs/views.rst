@@ -101,7 +101,8 @@ The worst typical setup path ends at ``m_warp_tlast``, a port, so it counts from
 the reference register of ``clk``. Sign-off picks that register at each corner
 alone (``u_warp.u_horizontal.constant[0][53]$_DFF_P_`` at typical), while the views use one
 register for all corners (``u_warp.right_pixels[58]$_DFFE_PP_``), which accounts for the
-1 ps. We did not time the shift and capture SDCs this way.
+1 ps. We did not time the shift and capture SDCs this way then (release 1.1's views
+were, below).
 
 We also wrote a fast view in one session with all three corners loaded. Its
 clock-to-output at ``m_corr_tvalid`` was 5.259 ns at the smallest load, against
@@ -178,6 +179,26 @@ release 1.0's clone on the layouts that its sign-offs read, from an empty
 views folder, in 5 min 49 s together. Every check passed for both revisions,
 and each ``crossbeam_stab.gds`` has the SHA-256 of the ``6_final.gds`` that
 its sign-off read (``runs/release_1_0.rst``, "Hand-off views").
+
+Release 1.1's layouts
+---------------------
+
+``make -j3 views`` of both revisions ran in release 1.1's clone on the
+layouts that its sign-offs read, from an empty views folder, in 8 min 1 s
+together, and every check passed for both. Each view GDS has the SHA-256 of
+the ``6_final.gds`` that its sign-off read, and each view SPEF equals the
+sign-off's parasitics of its corner apart from the date line. ``make
+views-timing`` (``flow/views_slack.tcl``), written after that release's
+commit, then timed the views of both revisions in all three modes at all
+three corners, one OpenSTA session per pair, and gave the sign-off's slack
+within 0.05 ps except where the reference register differs (up to 1.1 ps,
+at ``m_warp_tlast``); the table is in ``runs/release_1_1.rst``, "Hand-off
+views". The shift and capture SDCs are now timed this way as well.
+
+Before its use, ``views-timing`` was run once on a copy of the working
+folder's base views whose func SDC named a reference register that does not exist
+(``u_axil.w_data_held[99]``); the session printed ``FAIL SDC: Error 130 ...
+pin not found`` and ``VIEW TIMING FAIL (2)`` and exited with 1.
 
 Not checked
 -----------

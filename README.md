@@ -9,50 +9,53 @@ the fraction with a separable bicubic warp as the frame store reads the three
 planes back. The block is flat, on IHP SG13G2, with a 117.5 MHz core clock, an
 AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 
-![Routed block, release 1.0: the base after its post-route repair](runs/release_1_0_layout.png)
+![Routed block, release 1.1: the base after its post-route repair](runs/release_1_1_layout.png)
 
-Release 1.0 is `make signoff NUM_CORES=8 SIGNOFF_THREADS=8
-SIGNOFF_ARGS=--record` of commit a983339, from a fresh clone into an empty
+Release 1.1 is `make signoff NUM_CORES=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record` of commit d522ba1, from a fresh clone into an empty
 build folder, followed by `signoff run --release` of each revision on the same
-build (`runs/release_1_0.rst`). It is **not signed off**: both revisions'
-sign-offs end `SIGNOFF OPEN` on one check, the mutant bar (25 of 30 caught
-against 26), and the release runs, whose bars allow nothing open, end
-`SIGNOFF FAIL` on that check alone. Every other check passes on both
-revisions, and the project's own checks pass on both layouts.
+build (`runs/release_1_1.rst`). **Both revisions are signed off**: each
+sign-off ends `SIGNOFF PASS`, and so does each release run, whose bars allow
+nothing open. The project's own checks pass on both layouts.
 
-- Base: `SIGNOFF OPEN crossbeam_stab (not signed off): 28 passed; open:
-  mutants`; setup +0.100 ns, hold +0.029 ns, electrical, antenna, clocks, DRC,
-  LVS, IR drop, routing and the goals among the passes.
-- Splice revision: `SIGNOFF OPEN crossbeam_stab_splice (not signed off): 29
-  passed; open: mutants`; `frozen` (ports, pins and their order, outline,
-  placement and clock tree unchanged against the base), equivalence with its
-  resynthesised patched RTL, its 16 bench items and the ECO's 244 cells
-  against the bar of 300 among them.
-- `signoff run --release`: `SIGNOFF FAIL crossbeam_stab (not signed off): 29
-  passed; failed: mutants` for the base and `SIGNOFF FAIL crossbeam_stab_splice
-  (not signed off): 30 passed; failed: mutants` for the splice revision.
+- Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
+  electrical, antenna, clocks, DRC, LVS, IR drop, routing, gate-level
+  simulation, mutants (26 of 30) and the goals among the passes.
+- Splice revision: `SIGNOFF PASS crossbeam_stab_splice: 29 passed; not
+  applicable: lock, rebuilt, levels, faults, record`; `frozen` (ports, pins
+  and their order, outline, placement and clock tree unchanged against the
+  base), equivalence with its resynthesised patched RTL, its 16 bench items,
+  mutants (26 of 30) and the ECO's 244 cells against the bar of 300 among
+  them.
+- `signoff run --release`: `SIGNOFF PASS crossbeam_stab: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults` for the base and `SIGNOFF PASS
+  crossbeam_stab_splice: 31 passed; not applicable: rebuilt, levels, faults`
+  for the splice revision, both with status 0. Both compared the specification's lock and
+  passed it; the two sign-offs of `make signoff` printed `N/A lock` because
+  the clone had no lock beside it.
 - Own checks (`make own-checks-both`, at the end of `make signoff`): the
   floorplan, the clock check in every mode and corner (SRAM clocks
   included), a shift through all 8 scan chains, four-state simulation and
   TopMetal2 pass on both layouts.
 
-After release 1.0 the specification gained the tile banks' same-address rule
-("One address on both ports"): no port A read of a word at the edge at which
-port B writes it, since the macro has no conflict handling. The RTL already
-kept it and is unchanged. The bench's model of that macro,
-`tb/tile_macro_model.sv`, stops a run on such a pair, and with it the mutant
-check catches 26 of 30 in both revisions (`signoff run --only
-bench,coverage,mutants`, `runs/mutants.rst`), which meets the bar. The
-mutant rows have left `signoff/pending`. Release 1.1, a full `make signoff`
-with this change, has not been run yet, so no release of this commit is signed
-off.
+Release 1.1 differs from release 1.0 (`runs/release_1_0.rst`, commit a983339)
+in the bench's model of the tile banks' SRAM and no design input. The
+specification gained the tile banks' same-address rule ("One address on both
+ports"): no port A read of a word at the edge at which port B writes it, since
+the macro has no conflict handling. The RTL already kept it and is unchanged.
+`tb/tile_macro_model.sv` stops a run on such a pair, and with it the mutant
+check catches 26 of 30 in both revisions, where release 1.0 caught 25 and
+stayed open on that check alone. Every layout figure of release 1.1 equals
+release 1.0's, and `signoff/pending` is empty.
 
-A clean `make signoff` at eight threads took 4 h 30 min on this machine (15
-cores, 47 GB; 09:33 to 14:03 UTC), with two to four single-thread z3 runs
-beside it: the base's layout 2 h 21 min, the splice revision's 54 min beside
-the base's sign-off (59 min), the splice revision's sign-off 54 min and the
-own checks of both layouts 21 min. Every layout figure of release 1.0 equals route 7's
-(`runs/route_7.rst`), which ran the same stage inputs.
+The clean `make signoff` at eight threads took 5 h 4 min on this machine (15
+cores, 47 GB; 03:05 to 08:10 UTC on 2026-12-28): the base's layout 2 h 31
+min, the splice revision's 54 min beside the base's sign-off (58 min), the
+splice revision's sign-off 73 min beside the base's release run (32 min),
+and the own checks of both layouts 27 min beside the splice revision's
+release run (36 min) and the hand-off views of both revisions (8 min, timed
+in OpenSTA in 3 min more).
 
 The RTL is frozen at f068e39, the testbench passes against the model with
 99.3% of lines and 98.4% of branches covered, and the frozen RTL is routed on
@@ -65,8 +68,8 @@ repair round sized up one cell.
 
 ## Targets and results
 
-Each figure names the run that made it: all come from release 1.0
-(`runs/release_1_0.rst`), the base's and the splice revision's from their
+Each figure names the run that made it: all come from release 1.1
+(`runs/release_1_1.rst`), the base's and the splice revision's from their
 sign-offs in that run (`signoff run --record`, `runs/signoff.csv`) and the own
 checks from `make own-checks-both` at its end.
 
@@ -85,7 +88,7 @@ checks from `make own-checks-both` at its end.
 | Power, typical, workload | reported | 68.4 mW | 68.5 mW |
 | Splice ECO | at most 300 cells added or moved | | 244 added or moved (the ECO's 244 cells, none moved, 119 swept; its repair round resized one) |
 | Line and branch coverage | 90% each | 99.3%, 98.4% | 99.3%, 98.4% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open); 26 of 30 with the bank model after release 1.0 (`runs/mutants.rst`) | 25 of 30, 17 of 20 (open); 26 of 30 with the bank model |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | 26 of 30, 17 of 20 |
 | Detailed route | no violation | 0 (sign-off `routing`) | 0 |
 | Static IR drop | 3% per rail | 0.072% (VSS), 0.082% (VDD) | 0.072% (VSS), 0.082% (VDD) |
 | LVS | clean | clean, SRAMs as the kit's black boxes | clean, the same |
@@ -98,16 +101,16 @@ checks from `make own-checks-both` at its end.
   model, every RTL unit with its unit testbench, the top-level testbench, the L
   floorplan, macro placement, pins, grid, scan stitching, clock trees (the SRAM
   clocks ahead of their registers), global and detailed routing, the
-  post-route repair stage, GDS, setup, hold, electrical limits, antenna,
-  clock-pin slew, IR drop, DRC and LVS of both revisions (release 1.0), the size
-  against the corrected plan, the splice revision's specification, patches,
-  testbench and layout ECO, the hand-off views (`make views`,
-  `runs/views.rst`), and content-keyed flow stages.
-- Open: release 1.1. The mutant bar, the one check that release 1.0 left
-  open in both revisions (25 of 30 against 26, after three attempts), is met
-  in `--only` runs of both configurations since the tile banks' model catches
-  mutant 19 (`runs/mutants.rst`), and `signoff/pending` is empty. No full
-  sign-off or `signoff run --release` has run with the model yet.
+  post-route repair stage, GDS, the size against the corrected plan, the
+  splice revision's specification, patches, testbench and layout ECO, the
+  hand-off views and their timing (`make views`, `make views-timing`,
+  `runs/views.rst`), content-keyed flow stages, and every check of the
+  sign-off on both revisions (release 1.1).
+- Open in the sign-off: nothing; `signoff/pending` is empty.
+- Known limits, written down and not mended: the mutant survivors 4, 7, 18 and
+  20 (no proof covers 18), DRC without density, the SRAMs as the kit's black
+  boxes in DRC and LVS, the repair stage's hold estimate (below), and the
+  splice revision's two long scan detours (874.9 and 1,537 um).
 
 ## Tests
 
@@ -166,7 +169,10 @@ on the base's final layout, then `SPLICE_REPAIR_ROUNDS` (one) rounds of the
 repair stage on the splice variant and its check. `make views VARIANT=repair`
 (or `VARIANT=splice`) writes and checks the hand-off views (GDS, abstract LEF,
 Liberty for each corner, netlist, SPEF per corner, SDC per mode and the
-database), and `make handoff` does so for both revisions. `make rc-fit
+database), and `make handoff` does so for both revisions. `make views-timing
+VARIANT=...` then times the views in OpenSTA, each corner's SPEF with each
+mode's SDC in a session of its own, and prints the worst late and early check
+of each. `make rc-fit
 RC_RUN=...` fits the layer RC of `flow/set_rc.tcl` to a routed layout's
 extraction; the committed file comes from route 4c.
 
