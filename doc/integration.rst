@@ -14,6 +14,17 @@ sign-offs, own checks and hand-off views (``runs/release_1_1.rst``). The few
 others name the run that made them: route 4d's repaired layout, its full
 sign-off or the views that ``make views`` wrote of it.
 
+Frame-store reader
+------------------
+
+The reader applies each ``m_corr`` beat as it comes, with no change of sign.
+The beat carries the integer part (dx, dy) of the correction m - p, the
+measured path minus the smoothed one. For the next frame it sends to the warp,
+the reader starts every plane at frame column dx - 1 and row dy - 1, and the
+warp adds the fraction that ``FRAC_LAST`` shows, so output (x, y) shows frame
+position (x + dx + fx / 64, y + dy + fy / 64). The picture then follows the
+smoothed path (interface, "Correction output"; warp section, "Filter").
+
 Pins
 ----
 

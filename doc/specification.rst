@@ -604,7 +604,7 @@ Three things change.
 - The smoother's step ends with e = 0 and v = 0 on both axes, which is p = m at
   rest, the state that a reset of ``rst_n`` leaves. The measured position m
   includes the frame's own estimate, so the filter goes on from the new
-  position. The correction p - m of the frame is 0 with a fraction of 0. In
+  position. The correction m - p of the frame is 0 with a fraction of 0. In
   ``cbs_smoother`` the operand select of the multiplier (``operand_source``) is
   held at zero for the whole step, so every product sum of the step is zero
   and the solve writes e = 0 and v = 0. What the estimate subtraction and the

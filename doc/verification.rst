@@ -118,7 +118,7 @@ Cases
 
 ``python3 -m model.make_cases`` writes the cases into ``tests/cases/`` from
 fixed seeds. Each case has three files for ``$readmemh``: the counts, reset
-values and settings (``.case.hex``), one description of 24 words per analysis
+values and settings (``.case.hex``), one description of 27 words per analysis
 frame with the model's results (``.frames.hex``), and the warp frame
 descriptions with one record per output strip line (``.warp.hex``). Pixels are
 not stored. The bench and the generator compute them with the same 32-bit hash
@@ -138,7 +138,14 @@ models in the order that the sequencer runs them and applies resets and
        3 x 2. Warp frames of one plane: 2 lines at ``WARP_WIDTH`` 4,096 from
        the start, then 36 lines after the correction of frame 1
    * - ``axil``
-     - 5 frames of 136 x 66 pixels with 1 x 1 boxes
+     - 11 frames of 136 x 66 pixels with 1 x 1 boxes. During the smoother
+       steps of frames 5 to 8, ``SMOOTH_COEF5``, ``SMOOTH_COEF0``,
+       ``SMOOTH_COEF1`` and ``SMOOTH_COEF2`` are written with their values for
+       1/4 radian per frame, at 33 and 18 ``clk`` edges before the correction
+       rises, at the last edge that reaches the step (X - 118) and at the
+       first that does not (X - 117). ``axil_rst_n`` falls in the smoother
+       step of frame 9. The model applies each write to its own frame or to
+       the next by the interface's rule
    * - ``frames``
      - 8 frames: the first after reset, two consecutive with estimates, a
        splice with new picture content, two with noise in the picture window,
@@ -153,7 +160,14 @@ models in the order that the sequencer runs them and applies resets and
        (below)
    * - ``full_scale``
      - 2 frames of 4,160 x 64 pixels, all 65,535, with perforation boxes of
-       64 x 1 and picture boxes of 1 x 1
+       64 x 1 and picture boxes of 1 x 1. Then ``CTRL.ENABLE`` is cleared and
+       set, and 26 frames of 128 x 64 pixels follow, the perforation band at
+       (0, 0) and the picture window at (64, 0) with 1 x 1 boxes. Both move
+       together by a slow pan with weave, 0.3 k + 2 sin(2 pi k / 4 + phi)
+       pixels in x and -0.2 k + 1.5 sin(2 pi k / 3 + phi) in y for weave frame
+       k, rounded to whole pixels. The generator stops unless the model's
+       corrections leave less than half of the weave in the shown position
+       (weave check below)
    * - ``resets``
      - 13 frames with ``rst_n`` alone in frame 2, ``axil_rst_n`` alone in
        frame 5, both in frame 7, ``rst_n`` just before frames 9 and 11 and
@@ -263,8 +277,12 @@ Runs
        40 writes and 40 reads at once, 24 reads during a write to one register
        (before, at and after its edge), overrun starts on both ``clk`` phases,
        ``IRQ_STATUS`` clears with and without a read at the same edge, clears
-       aimed at -1, 0 and +1 ``clk`` edges from a correction, ``irq`` edges
-     - R1, R6
+       aimed at -1, 0 and +1 ``clk`` edges from a correction, ``irq`` edges.
+       Coefficient writes aimed into the smoother step and at both sides of
+       its last edge, each checked to land at its edge, and ``axil_rst_n``
+       in the step, with every correction and result register against the
+       model
+     - R1, R6, coefficient timing
    * - ``+test=frames``
      - the ``frames`` case with ``m_corr_tready`` random at 30%, idle cycles
        in ``s_warp`` at 10%, random AXI4-Lite delays, only
@@ -277,8 +295,13 @@ Runs
        start, broken strips
    * - ``+test=frames +case=full_scale``
      - saturation of the box sums at 32,767 and the widest box run, against
-       the model
-     - R3
+       the model. The weave check: the bench reads ``CORR_LAST`` and
+       ``FRAC_LAST`` after each weave frame and takes the shown position as
+       d - a, with d the content's offset and a the correction with its
+       fraction, as the reader and warp apply it. Fitted to a line from weave
+       frame 8, its RMS residue must be under half of that of d, in each axis
+     - R3, correction sign against the reader rule, the smoother's weave
+       rejection
    * - ``+test=frames +case=boxes``
      - the ``boxes`` case as the ``frames`` run plays it. Box fields of 0 and
        65 in the capture and in the peak's scaling, a region stopped by a
@@ -431,6 +454,21 @@ copy passed the frames before it:
 - a bench that ends the broken frame's free lines 60 cycles after the next
   frame's first beat fails with ``a broken frame's m_warp line still runs``,
   and then on the next frame's first line.
+
+The correction's sign and the smoother's coefficient timing have checks of
+their own, each seen to fail on a scratch copy:
+
+- On the RTL the weave check leaves 0.257 pixel RMS in x and 0.169 pixel in
+  y of the shown position, against 1.410 and 1.069 pixel in the input. The
+  RTL of commit 24f1d8b, whose correction was p - m, leaves 2.630 and 2.002
+  pixel. With cases from a model of that sign, so that every beat matched,
+  only the weave check failed on it.
+- The ``axil`` run on a copy with the new sign and no coefficient hold fails
+  at frame 6, whose ``SMOOTH_COEF0`` write 18 edges before the correction was
+  used in part (``FRAC_LAST`` 0x1522 against 0x1B22), and at every frame
+  after it.
+- The smoother's unit bench writes new coefficients in every cycle of a step
+  after ``start``. The same copy fails it at step 2.
 
 Coverage
 ~~~~~~~~

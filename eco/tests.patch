@@ -1,6 +1,6 @@
 --- a/tb/crossbeam_stab_tb.sv
 +++ b/tb/crossbeam_stab_tb.sv
-@@ -227,6 +227,7 @@
+@@ -236,6 +236,7 @@
      `include "crossbeam_stab_tb_streams.svh"
      `include "crossbeam_stab_tb_resets.svh"
      `include "crossbeam_stab_tb_runs.svh"
@@ -8,7 +8,7 @@
  
      static task run();
        rst_n = 1'b0;
-@@ -253,6 +254,7 @@
+@@ -262,6 +263,7 @@
          "resets": run_resets();
          "axil": run_axil();
          "frames": run_frames();
@@ -18,7 +18,7 @@
        finish_run();
 --- a/tb/crossbeam_stab_tb_cases.svh
 +++ b/tb/crossbeam_stab_tb_cases.svh
-@@ -72,7 +72,7 @@
+@@ -83,7 +83,7 @@
        for (int index = 0; index < CASE_WORDS; index++) begin
          case_words[index] = 32'h0;
        end
@@ -26,8 +26,8 @@
 +      $readmemh({"build/splice/tests/cases/", name, ".case.hex"}, case_words);
        frame_count = int'(case_words[0]);
        warp_frame_count = int'(case_words[1]);
-       peak_threshold_reset = case_words[4];
-@@ -86,10 +86,10 @@
+       weave_first_frame = int'(case_words[2]);
+@@ -98,10 +98,10 @@
          finish_run();
        end
        if (frame_count > 0) begin
@@ -53,7 +53,7 @@
          REG_PERF_ORIGIN, REG_PIC_ORIGIN: return 32'h1FFF_1FFF;
 --- a/tb/crossbeam_stab_tb_runs.svh
 +++ b/tb/crossbeam_stab_tb_runs.svh
-@@ -488,9 +488,9 @@
+@@ -517,9 +517,9 @@
          end
        end
  
@@ -296,8 +296,8 @@
 +
      # ONE FRAME
  
-     def frame(self, lines, splice=False, settings_reset=False):
-@@ -82,10 +94,13 @@
+     def frame(self, lines, splice=False, settings_reset=False, reset_after_steps=False):
+@@ -84,10 +96,13 @@
          """
          config = region_config(self.registers)
          have_previous = self.have_previous
@@ -312,7 +312,7 @@
          self.phases = phases
          inverse_tile, inverse_exponent = transform.inverse(product)
  
-@@ -97,13 +112,14 @@
+@@ -99,13 +114,14 @@
              "pic_box_height": capture.box_size(config["pic_height"]),
              "peak_threshold": later["PEAK_THRESHOLD"],
              "have_previous": have_previous,
@@ -328,7 +328,7 @@
  
          enabled = not settings_reset and self.registers["CTRL"] & 1
          self.have_previous = bool(enabled)
-@@ -114,6 +130,8 @@
+@@ -116,6 +132,8 @@
              status |= STATUS_NO_ESTIMATE
          if splice:
              status |= STATUS_SPLICE
@@ -359,7 +359,7 @@
          for axis in range(2):
 --- a/model/smoother.py
 +++ b/model/smoother.py
-@@ -105,12 +105,17 @@
+@@ -106,12 +106,17 @@
          self.error[axis] = saturate(product_sum(m00, e_right, m01, v_right), width)
          self.velocity[axis] = saturate(product_sum(m10, e_right, m11, v_right), width)
  

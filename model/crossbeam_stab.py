@@ -72,13 +72,15 @@ class Engine:
 
     # ONE FRAME
 
-    def frame(self, lines, splice=False, settings_reset=False):
+    def frame(self, lines, splice=False, settings_reset=False, reset_after_steps=False):
         """Run one accepted frame and return what the ports and registers show.
 
         settings_reset models a register reset in the middle of the frame:
         the regions were latched at the frame start, the units after it see
         the reset settings and CTRL.ENABLE is 0 when the cross-power pass
-        ends.
+        ends. With reset_after_steps the reset comes after the smoother step
+        took its coefficients, so the peak and smoother steps still use the
+        settings from before it.
         """
         config = region_config(self.registers)
         have_previous = self.have_previous
@@ -89,7 +91,7 @@ class Engine:
         self.phases = phases
         inverse_tile, inverse_exponent = transform.inverse(product)
 
-        later = REGISTER_RESET if settings_reset else self.registers
+        later = REGISTER_RESET if settings_reset and not reset_after_steps else self.registers
         peak_config = {
             "perf_box_width": capture.box_size(config["perf_width"]),
             "perf_box_height": capture.box_size(config["perf_height"]),

@@ -2,13 +2,14 @@
 
 Run from the repository root as ``python3 -m model.make_cases`` (all cases) or
 with case names. Every case has three hex files for $readmemh: NAME.case.hex
-(counts, reset values, settings), NAME.frames.hex (one description of 24
+(counts, reset values, settings), NAME.frames.hex (one description of 27
 words per analysis frame with the model's results) and NAME.warp.hex (warp
 frame descriptions and a length, marks and checksum for every output strip
 line, or the row edits of a broken frame). Pixels are not stored: the bench computes them with the same hash as
 texture() and warp_pixel() here.
 """
 
+import math
 import os
 import random
 import sys
@@ -17,7 +18,7 @@ from . import capture, peak, smoother, warp
 from .crossbeam_stab import Engine, REGISTER_RESET, warp_frame
 
 MASK32 = 0xFFFFFFFF
-FRAME_WORDS = 24
+FRAME_WORDS = 27
 MAX_FRAMES = 48
 WARP_WORDS = 8
 MAX_WARP_FRAMES = 8
@@ -41,6 +42,8 @@ EVENT_BOTH_RESETS = 3         # both during the frame, which is dropped
 EVENT_DISABLE = 4             # CTRL.ENABLE cleared and set before the frame
 EVENT_CORE_RESET_BEFORE = 5   # rst_n just before the frame, whose start is the first beat that counts
 EVENT_REGISTER_RESET_AT_CORRECTION = 6
+EVENT_COEFFICIENT_WRITE = 7   # a smoother coefficient written at an edge aimed from the correction's rise
+EVENT_REGISTER_RESET_IN_STEP = 8   # axil_rst_n aimed into the smoother step
 
 REGISTER_ADDRESS = {
     "CTRL": 0x004, "IRQ_ENABLE": 0x010, "PERF_ORIGIN": 0x020, "PERF_BOX": 0x024,
@@ -121,7 +124,8 @@ class Frame:
     """One analysis frame: geometry, regions, textures and their offsets."""
 
     def __init__(self, width, lines, perf_origin, perf_box, pic_origin, pic_box, perf_seed, perf_offset,
-                 pic_seed, pic_offset, background_seed, flags=0, event=EVENT_NONE, blend=4, short_line=None):
+                 pic_seed, pic_offset, background_seed, flags=0, event=EVENT_NONE, blend=4, short_line=None,
+                 aim=None):
         self.width = width
         self.lines = lines
         self.perf_origin = perf_origin
@@ -137,6 +141,7 @@ class Frame:
         self.event = event
         self.blend = blend
         self.short_line = short_line          # (line, width) of one line shorter than the rest
+        self.aim = aim                        # (edges from the correction's rise, register, value) of an event
 
     def region_pixel(self, origin_word, box_word, seed, offset, x, y):
         if not self.flags & BOX_TEXTURE:
@@ -187,6 +192,11 @@ class Frame:
             words[22] = self.blend
         if self.short_line is not None:
             words[23] = self.short_line[1] << 16 | self.short_line[0]
+        if self.aim is not None:
+            offset, name, value = self.aim
+            words[24] = offset & MASK32
+            words[25] = REGISTER_ADDRESS[name] if name else 0
+            words[26] = value
         if result is not None:
             words[12] = result["last_index"]
             words[13] = result["corr_data"]
@@ -258,6 +268,8 @@ class Case:
         self.settings = []
         self.every_fraction_bit = False
         self.requirements = []            # (frame, what, test of the model's result) that the case must meet
+        self.checks = []                  # (what, test of all results) that the case must meet
+        self.weave_first = 0              # first frame of the bench's weave check, 0 for none
 
     def seed(self):
         return self.random.randrange(1, 1 << 32)
@@ -287,11 +299,25 @@ class Case:
                 results.append(None)
                 fractions[number] = engine.frac
                 continue
-            register_reset = frame.event in (EVENT_REGISTER_RESET, EVENT_REGISTER_RESET_AT_CORRECTION)
-            result = engine.frame(frame.pixel_lines(), bool(frame.flags & SPLICE), settings_reset=register_reset)
+            # A coefficient write reaches the frame's own step only if it is
+            # performed before the step takes the coefficients.
+            late_write = None
+            if frame.event == EVENT_COEFFICIENT_WRITE:
+                offset, name, value = frame.aim
+                if offset <= -smoother.COEFFICIENT_LEAD:
+                    engine.write(name, value)
+                else:
+                    late_write = (name, value)
+            register_reset = frame.event in (EVENT_REGISTER_RESET, EVENT_REGISTER_RESET_AT_CORRECTION,
+                                             EVENT_REGISTER_RESET_IN_STEP)
+            after_steps = frame.event in (EVENT_REGISTER_RESET_AT_CORRECTION, EVENT_REGISTER_RESET_IN_STEP)
+            result = engine.frame(frame.pixel_lines(), bool(frame.flags & SPLICE), settings_reset=register_reset,
+                                  reset_after_steps=after_steps)
             if register_reset:
                 engine.register_reset()
                 self.restore(engine)
+            if late_write is not None:
+                engine.write(*late_write)
             results.append(result)
             fractions[number] = engine.frac
             print("%s frame %d: perf at %s, pic at %s, estimate (%d, %d)/64, weights %s, correction 0x%08x, "
@@ -304,6 +330,9 @@ class Case:
         for number, what, test in self.requirements:
             if not test(results[number]):
                 raise ValueError("case %s frame %d does not give %s" % (self.name, number, what))
+        for what, test in self.checks:
+            if not test(results):
+                raise ValueError("case %s does not give %s" % (self.name, what))
 
     def restore(self, engine):
         for name, value in self.settings:
@@ -316,6 +345,7 @@ class Case:
         header = [0] * 128
         header[0] = len(self.frames)
         header[1] = len(self.warp_frames)
+        header[2] = self.weave_first
         header[4] = REGISTER_RESET["PEAK_THRESHOLD"]
         for index in range(8):
             header[8 + index] = REGISTER_RESET.get("SMOOTH_COEF%d" % index, 0)
@@ -441,8 +471,80 @@ def case_workload():
 
 def case_axil():
     case = Case("axil", 202)
-    small_frames(case, 5)
+    small_frames(case, 11, events={5: EVENT_COEFFICIENT_WRITE, 6: EVENT_COEFFICIENT_WRITE,
+                                   7: EVENT_COEFFICIENT_WRITE, 8: EVENT_COEFFICIENT_WRITE,
+                                   9: EVENT_REGISTER_RESET_IN_STEP})
+
+    # Coefficients written while the smoother step runs, at the edges from
+    # the correction's rise given here: in the middle of the step, late in
+    # it, at the last edge that still reaches the frame and at the first
+    # that does not. Then axil_rst_n in the middle of a step.
+    written = [value & ((1 << smoother.COEFFICIENT_WIDTH) - 1) for value in smoother.coefficients(0.25)]
+    lead = smoother.COEFFICIENT_LEAD
+    for number, (offset, index) in zip(range(5, 9), ((-33, 5), (-18, 0), (-lead, 1), (1 - lead, 2))):
+        case.frames[number].aim = (offset, "SMOOTH_COEF%d" % index, written[index])
+    case.frames[9].aim = (-33, None, 0)
     return case
+
+
+def weave_offsets(count, phase):
+    """A slow pan with a weave of period 4 in x and 3 in y, to whole pixels."""
+    for number in range(count):
+        x = 0.3 * number + 2 * math.sin(2 * math.pi * number / 4 + phase)
+        y = -0.2 * number + 1.5 * math.sin(2 * math.pi * number / 3 + phase)
+        yield (round(x), round(y))
+
+
+def weave_left(results, frames, first):
+    """RMS about a fitted line of the measured position and of the position
+    that the reader and warp show with each correction, per axis."""
+    def residual(values):
+        numbers = range(first, len(values))
+        count = len(numbers)
+        mean_n = sum(numbers) / count
+        mean_v = sum(values[n] for n in numbers) / count
+        slope = (sum((n - mean_n) * (values[n] - mean_v) for n in numbers)
+                 / sum((n - mean_n) ** 2 for n in numbers))
+        return math.sqrt(sum((values[n] - mean_v - slope * (n - mean_n)) ** 2 for n in numbers) / count)
+
+    figures = []
+    for axis in range(2):
+        measured = [frame.perf_offset[axis] for frame in frames]
+        shown = []
+        for frame, result in zip(frames, results):
+            corr = result["corr_data"] >> (16 * axis) & 0xFFFF
+            corr -= (corr >> 15) << 16
+            frac = result["frac"] >> (8 * axis) & 0x3F
+            shown.append(frame.perf_offset[axis] - (corr + frac / 64))
+        figures.append((residual(measured), residual(shown)))
+    return figures
+
+
+def weave_frames(case, count):
+    """Frames of 128 x 64 pixels whose regions move together with a pan and a
+    weave, from a generator of their own. The first clears CTRL.ENABLE, so it
+    has no estimate, and the bench checks the weave left from the eighth on."""
+    generator = random.Random(606)
+    perf_seed = generator.randrange(1, 1 << 32)
+    pic_seed = generator.randrange(1, 1 << 32)
+    phase = generator.uniform(0, 2 * math.pi)
+    first = len(case.frames)
+    for offset in weave_offsets(count, phase):
+        case.frames.append(Frame(
+            width=128, lines=64, perf_origin=origin(0, 0), perf_box=box(1, 1), pic_origin=origin(64, 0),
+            pic_box=box(1, 1), perf_seed=perf_seed, perf_offset=offset, pic_seed=pic_seed, pic_offset=offset,
+            background_seed=generator.randrange(1, 1 << 32)))
+    case.frames[first].event = EVENT_DISABLE
+    case.weave_first = first + 8
+
+    def weave_removed(results):
+        for axis, (measured, shown) in enumerate(weave_left(results, case.frames, case.weave_first)):
+            print("%s weave %s: %.3f px RMS measured, %.3f px shown" % (case.name, "xy"[axis], measured, shown))
+            if measured < 1.0 or shown > 0.5 * measured:
+                return False
+        return True
+
+    case.checks.append(("less than half the weave in the shown position", weave_removed))
 
 
 def case_frames():
@@ -512,6 +614,7 @@ def case_full_scale():
             width=4096 + 64, lines=64, perf_origin=origin(0, 0), perf_box=box(64, 1), pic_origin=origin(4096, 0),
             pic_box=box(1, 1), perf_seed=case.seed(), perf_offset=(0, 0), pic_seed=case.seed(), pic_offset=(0, 0),
             background_seed=case.seed(), flags=FULL_SCALE))
+    weave_frames(case, 26)
     return case
 
 

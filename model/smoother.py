@@ -17,6 +17,7 @@ COEFFICIENT_FRACTION = 16
 CORRECTION_WIDTH = 16
 FRACTION_BITS = 6
 DEFAULT_OMEGA = 1 / 8               # radians per frame, time constant 8 frames
+COEFFICIENT_LEAD = 118              # a coefficient write at X - 118 or earlier reaches the step ending at X
 
 GAMMA = 2 - math.sqrt(2)
 
@@ -74,8 +75,8 @@ def product_sum(c1, x1, c2, x2):
 
 
 def correction_fields(error):
-    """Round the state to 1/64 pixel and split it with floor."""
-    rounded = (error + (1 << (STATE_FRACTION - 1))) >> STATE_FRACTION
+    """The correction m - p = -e, rounded half up to 1/64 pixel and split with floor."""
+    rounded = (-error + (1 << (STATE_FRACTION - 1))) >> STATE_FRACTION
     rounded = min(rounded, (1 << (CORRECTION_WIDTH + FRACTION_BITS - 1)) - 1)
     return rounded >> FRACTION_BITS, rounded & ((1 << FRACTION_BITS) - 1)
 

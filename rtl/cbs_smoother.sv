@@ -62,11 +62,12 @@ module cbs_smoother (
     end
   endfunction
 
-  // Round to 1/64 pixel and split with floor into pixels and fraction
+  // The correction is m - p = -e, rounded half up to 1/64 pixel and split
+  // with floor into pixels and fraction. -e + 1/128 is ~e + 1 + 1/128.
   function automatic logic [21:0] correction_fields(state_t state);
     logic signed [STATE_WIDTH:0] biased;
     logic signed [22:0] nearest;
-    biased = (STATE_WIDTH + 1)'(state) + (STATE_WIDTH + 1)'(2 ** (STATE_FRACTION - 1));
+    biased = ~(STATE_WIDTH + 1)'(state) + (STATE_WIDTH + 1)'(2 ** (STATE_FRACTION - 1) + 1);
     nearest = 23'(biased >>> STATE_FRACTION);
     if (nearest > 23'sd2097151) begin
       nearest = 23'sd2097151;
@@ -119,6 +120,20 @@ module cbs_smoother (
     end
   end
 
+  // SETTINGS
+  // The six coefficients are taken at start and held for the whole step, as
+  // the step reads each of them in slices over most of its cycles. A write or
+  // a reset of the register file during the step reaches the next step.
+  logic [5:0][17:0] held_coefficient;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_coefficient <= '0;
+    end else if (start && !running) begin
+      held_coefficient <= coefficient;
+    end
+  end
+
   // Decoded one cycle ahead from the next count, so that the coefficient
   // slice is picked in the issue cycle itself, as the inputs are sampled there.
   logic load;
@@ -159,7 +174,7 @@ module cbs_smoother (
   // STATE
   // The BDF2 right-hand side goes to the stage registers, not to e and v,
   // because the solve reads all of it after its first result is written.
-  state_t error [2];                // e = p - m, 1/4096 pixel
+  state_t error [2];                // e = p - m, 1/4096 pixel; the correction is -e
   state_t velocity [2];             // v, 1/4096 pixel per frame
   state_t stage_value [2];          // value at gamma h, then the BDF2 right-hand side
 
@@ -203,7 +218,7 @@ module cbs_smoother (
   always_comb begin
     picked = '0;
     for (int index = 0; index < 6; index++) begin
-      picked = picked | (coefficient_select[index] ? coefficient[index] : 18'd0);
+      picked = picked | (coefficient_select[index] ? held_coefficient[index] : 18'd0);
     end
   end
 

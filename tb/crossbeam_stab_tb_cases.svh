@@ -3,7 +3,7 @@
     // results. The pixels are not stored, because both sides compute them
     // from the same hash.
     localparam int CASE_WORDS = 128;
-    localparam int FRAME_WORDS = 24;
+    localparam int FRAME_WORDS = 27;
     localparam int MAX_FRAMES = 48;
     localparam int WARP_WORDS = 8;
     localparam int MAX_WARP_FRAMES = 8;
@@ -34,6 +34,9 @@
     localparam int F_EVENT = 21;
     localparam int F_BLEND = 22;
     localparam int F_SHORT_LINE = 23;                    // [15:0] line, [31:16] its width, 0 for none
+    localparam int F_AIM_OFFSET = 24;                    // clk edges from the correction's rise, signed
+    localparam int F_AIM_ADDRESS = 25;
+    localparam int F_AIM_VALUE = 26;
 
     localparam logic [31:0] FLAG_SPLICE = 32'h1;
     localparam logic [31:0] FLAG_FULL_SCALE = 32'h2;
@@ -50,6 +53,8 @@
     localparam int EVENT_DISABLE = 4;
     localparam int EVENT_CORE_RESET_BEFORE = 5;
     localparam int EVENT_REGISTER_RESET_AT_CORRECTION = 6;
+    localparam int EVENT_COEFFICIENT_WRITE = 7;
+    localparam int EVENT_REGISTER_RESET_IN_STEP = 8;
 
     // warp frame description words
     localparam int W_WIDTH = 0;
@@ -72,6 +77,7 @@
     static logic [31:0] warp_words [MAX_WARP_FRAMES * WARP_WORDS + 2 * MAX_WARP_LINES];
     static int frame_count;
     static int warp_frame_count;
+    static int weave_first_frame;                        // first frame of the weave check, 0 for none
 
     static task load_case(input string name);
       for (int index = 0; index < CASE_WORDS; index++) begin
@@ -80,6 +86,7 @@
       $readmemh({"tests/cases/", name, ".case.hex"}, case_words);
       frame_count = int'(case_words[0]);
       warp_frame_count = int'(case_words[1]);
+      weave_first_frame = int'(case_words[2]);
       peak_threshold_reset = case_words[4];
       for (int index = 0; index < 8; index++) begin
         smooth_coef_reset[index] = case_words[8 + index];

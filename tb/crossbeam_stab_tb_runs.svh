@@ -851,6 +851,135 @@
       check(clear_offset_seen[0] && clear_offset_seen[1] && clear_offset_seen[2],
             "the aimed clears did not meet the corrections at -1, 0 and +1 clk edges");
       check(corr_rise_parity_seen[0] && corr_rise_parity_seen[1], "corrections did not rise on both clk phases");
+
+      // smoother coefficients written and axil_rst_n during the smoother step
+      for (int frame = 5; frame < frame_count; frame++) begin
+        case (int'(frame_word(frame, F_EVENT)))
+          EVENT_COEFFICIENT_WRITE: aimed_coefficient_frame(frame);
+          EVENT_REGISTER_RESET_IN_STEP: register_reset_in_step(frame);
+          default: begin
+            prepare_frame(frame);
+            corr_expected.push_back(frame);
+            send_analysis_frame(frame, 1'b1);
+            wait_corrections(corr_beats + 1, 400000, taken);
+            check(taken, $sformatf("no correction for frame %0d", frame));
+            check_frame_registers(frame);
+          end
+        endcase
+      end
+    endtask
+
+    // AIMED SETTINGS
+    localparam int COEFFICIENT_LEAD = 118;        // a coefficient write at X - 118 or earlier reaches the step
+
+    // A coefficient write aimed at an edge counted from the correction's
+    // rise. The model applies it to the frame when that edge is at or before
+    // the last one that the interface document lets reach the step, else to
+    // the next frame, and the bench checks that the write landed there.
+    static task aimed_coefficient_frame(input int frame);
+      longint predicted;
+      longint target_edge;
+      longint target_axil;
+      longint write_edge;
+      longint performed;
+      bit done;
+      bit taken;
+      logic [1:0] response;
+      logic [11:0] address;
+      logic [31:0] value;
+      int offset;
+      int last_index;
+      int beats;
+
+      offset = int'($signed(frame_word(frame, F_AIM_OFFSET)));
+      address = frame_word(frame, F_AIM_ADDRESS)[11:0];
+      value = frame_word(frame, F_AIM_VALUE);
+      prepare_frame(frame);
+      corr_expected.push_back(frame);
+      beats = corr_beats + 1;
+
+      // A write is performed at the axil_clk edge after its later beat, and
+      // axil_clk edge n is clk edge 2n - 1 here. The frame start is delayed
+      // until the aimed edge is one of those.
+      last_index = int'(frame_word(frame, F_LAST_INDEX));
+      clk_drive();
+      target_axil = -1;
+      for (int delay = 0; delay < 8 && target_axil < 0; delay++) begin
+        predicted = clk_edge + 1 + delay + last_index + corr_latency;
+        target_edge = predicted + offset;
+        for (longint presented = (target_edge - 1) / 2 - 4; presented < (target_edge - 1) / 2; presented++) begin
+          if (target_edge % 2 == 1 && presented + write_latency[presented % 2] + 1 == (target_edge + 1) / 2) begin
+            target_axil = presented;
+          end
+        end
+        if (target_axil >= 0) begin
+          clk_cycles(delay);
+        end
+      end
+      fork
+        send_analysis_frame(frame, 1'b1);
+        begin
+          while (axil_edge < target_axil) begin
+            axil_drive();
+          end
+          axil_write_timed(address, value, 4'hF, 0, 0, done, response, write_edge);
+        end
+      join
+      check(done && response == RESP_OKAY, $sformatf("aimed write to 0x%03h did not complete", address));
+      shadow_write(address, value, 4'hF);
+      wait_corrections(beats, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      performed = 2 * (write_edge + 1) - 1;
+      $display("frame %0d: 0x%05h written to 0x%03h at clk edge %0d, correction rose after clk edge %0d", frame,
+               value, address, performed, corr_rise_edge);
+      check_value($sformatf("edge of the aimed write to 0x%03h from the correction", address),
+                  32'(performed - corr_rise_edge), 32'(offset));
+      check_frame_registers(frame);
+    endtask
+
+    // axil_rst_n aimed into the smoother step. The step goes on with the
+    // coefficients that it took at its start, the registers read their reset
+    // values afterwards, and irq stays low after the correction.
+    static task register_reset_in_step(input int frame);
+      longint predicted;
+      longint reset_edge;
+      bit taken;
+      int offset;
+      int beats;
+      offset = int'($signed(frame_word(frame, F_AIM_OFFSET)));
+      prepare_frame(frame);
+      corr_expected.push_back(frame);
+      beats = corr_beats + 1;
+      fork
+        send_analysis_frame(frame, 1'b1);
+        begin
+          clk_drive();
+          while (last_region_edge < frame_start_edge) begin
+            clk_drive();
+          end
+          predicted = last_region_edge + corr_latency;
+          wait_edge_phase(predicted + offset - 1, 0.375);
+          reset_pulse(RESET_REGISTERS, 1'b0);
+          after_reset(RESET_REGISTERS);
+        end
+      join
+      wait_corrections(beats, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      reset_edge = 2 * register_reset_first_edge - 1;
+      $display("frame %0d: axil_rst_n sampled low at clk edge %0d, correction rose after clk edge %0d", frame,
+               reset_edge, corr_rise_edge);
+      check(reset_edge - corr_rise_edge > -COEFFICIENT_LEAD && reset_edge < corr_rise_edge,
+            $sformatf("axil_rst_n at clk edge %0d missed the smoother step before edge %0d", reset_edge,
+                      corr_rise_edge));
+      irq_pending = 32'h0;
+      check_frame_results(frame, 1'b1);
+      enable_engine();
     endtask
 
     // FRAMES RUN
@@ -889,7 +1018,7 @@
     endtask
 
     static task run_frames();
-      watchdog_cycles = 2500000;
+      watchdog_cycles = 3000000;
       load_case(case_name);
       power_on_reset();
       monitors_on();
@@ -907,13 +1036,90 @@
           end else begin
             play_frame(frame);
           end
+          if (weave_first_frame > 0) begin
+            weave_record(frame);
+          end
           clk_cycles(frame_gap_cycles);
         end
         play_warp_frames();
       join
       drain_warp(200000);
       check(corr_expected.size() == 0, $sformatf("%0d corrections never came", corr_expected.size()));
+      if (weave_first_frame > 0) begin
+        weave_check();
+      end
     endtask
+
+    // WEAVE CHECK
+    // The reader shows frame position x + a at output x, where a is the
+    // correction with its fraction, so content displaced by d in the frame is
+    // shown at d - a. Fitted to a line over the later frames of a weave case,
+    // the weave left in the shown position must be under half of that in the
+    // input.
+    static real weave_measured [2][$];
+    static real weave_shown [2][$];
+
+    static function real weave_left(input real values[$]);
+      real count;
+      real mean_frame;
+      real mean_value;
+      real covariance;
+      real variance;
+      real slope;
+      real error;
+      real sum;
+      count = values.size() - weave_first_frame;
+      mean_frame = 0.0;
+      mean_value = 0.0;
+      for (int frame = weave_first_frame; frame < values.size(); frame++) begin
+        mean_frame += frame / count;
+        mean_value += values[frame] / count;
+      end
+      covariance = 0.0;
+      variance = 0.0;
+      for (int frame = weave_first_frame; frame < values.size(); frame++) begin
+        covariance += (frame - mean_frame) * (values[frame] - mean_value);
+        variance += (frame - mean_frame) * (frame - mean_frame);
+      end
+      slope = covariance / variance;
+      sum = 0.0;
+      for (int frame = weave_first_frame; frame < values.size(); frame++) begin
+        error = values[frame] - mean_value - slope * (frame - mean_frame);
+        sum += error * error;
+      end
+      return $sqrt(sum / count);
+    endfunction
+
+    static task weave_record(input int frame);
+      logic [31:0] corr_value;
+      logic [31:0] frac_value;
+      logic [31:0] offset;
+      real correction;
+      reg_read(REG_CORR_LAST, corr_value);
+      reg_read(REG_FRAC_LAST, frac_value);
+      offset = frame_word(frame, F_PERF_SHIFT);
+      for (int axis = 0; axis < 2; axis++) begin
+        correction = $itor($signed(corr_value[16 * axis +: 16])) + $itor(frac_value[8 * axis +: 6]) / 64.0;
+        weave_measured[axis].push_back($itor($signed(offset[16 * axis +: 16])));
+        weave_shown[axis].push_back($itor($signed(offset[16 * axis +: 16])) - correction);
+      end
+    endtask
+
+    static function void weave_check();
+      real measured_left;
+      real shown_left;
+      check(weave_measured[0].size() > weave_first_frame + 2, "the weave case has too few frames");
+      for (int axis = 0; axis < 2; axis++) begin
+        measured_left = weave_left(weave_measured[axis]);
+        shown_left = weave_left(weave_shown[axis]);
+        $display("weave %s: %0.3f px RMS in the input, %0.3f px in the shown position", axis ? "y" : "x",
+                 measured_left, shown_left);
+        check(measured_left >= 1.0, "the weave case has too little weave");
+        check(shown_left < 0.5 * measured_left,
+              $sformatf("weave %s: %0.3f px RMS left in the shown position against %0.3f px in the input",
+                        axis ? "y" : "x", shown_left, measured_left));
+      end
+    endfunction
 
     // RESETS RUN
     static task run_resets();

@@ -5,8 +5,10 @@ The smoother separates the weave of the film from intended camera moves. Per
 axis it keeps the state of a critically damped second-order filter that
 follows the measured position m, the running sum of the frame-to-frame
 estimates. Once per frame it advances the filter by one TR-BDF2 step, and the
-correction is the smoothed position p minus m. The integer part of the
-correction goes to ``m_corr`` and the fraction to the warp.
+correction is m minus the smoothed position p. The integer part of the
+correction goes to ``m_corr`` and the fraction to the warp. The reader and the
+warp show frame position x + (m - p) at output x, so content that the
+estimates place at m is shown at p and the weave is taken out.
 
 Filter
 ~~~~~~
@@ -167,7 +169,7 @@ from a search in the model over steps of up to 3,000/64 pixel and pans of up
 to 40 frames, and a single estimate of -11/64 pixel followed by still frames
 reaches it.
 
-The correction is e rounded half up to 1/64 pixel and saturated at
+The correction is -e = m - p, rounded half up to 1/64 pixel and saturated at
 2^21 - 1 (32,767 + 63/64 pixels). It is split with floor, so ``corr_x`` is the
 integer part rounded towards minus infinity and ``frac_x`` (0 to 63) is what
 remains. A correction of -0.25 pixel is ``corr_x`` = -1 and ``frac_x`` = 48.
@@ -195,9 +197,12 @@ all of q after its first result is written.
 ``corr_valid`` rises 117 cycles after ``start``. It is a one-cycle pulse, and
 ``done`` is the same signal. ``corr_x``, ``corr_y``, ``frac_x``, ``frac_y``
 and ``corr_no_estimate`` change only with it. ``start`` is ignored while a step
-runs. ``estimate_x``, ``estimate_y``, ``no_estimate`` and the coefficients are
-read during the step and must be stable from ``start`` to ``corr_valid``. The
-peak unit's outputs hold between its pulses, which covers that.
+runs. The six coefficients are taken at the edge that samples ``start`` and
+held for the step, which reads them in slices over most of its cycles. A
+register write or reset during the step therefore reaches the next step only.
+``estimate_x``, ``estimate_y`` and ``no_estimate`` are read during the step
+and must be stable from ``start`` to ``corr_valid``. The peak unit's outputs
+hold between its pulses, which covers that.
 
 In a trial run of the unit alone through clock-tree synthesis (slow corner,
 8.51 ns, 2.0 ns budgets at the ports) the unit took 4,355 cells, 338 of them
@@ -245,7 +250,7 @@ Ports
    * - ``coefficient``
      - in
      - 6 x 18
-     - element n is bits 17:0 of ``SMOOTH_COEFn``
+     - element n is bits 17:0 of ``SMOOTH_COEFn``, taken at ``start``
    * - ``done``, ``corr_valid``
      - out
      - 1, 1

@@ -176,7 +176,9 @@ the input at (x + 1 + fx / 64, y + 1 + fy / 64), where fx and fy are
 and up. A fraction of 0 passes input pixel (x + 1, y + 1) through unchanged. To
 show frame position (x + a, y + b) at output (x, y), where a has the integer
 part ia and the fraction fx / 64, the reader starts every plane at frame column
-ia - 1 and row ib - 1.
+ia - 1 and row ib - 1. The engine's correction is such an (a, b): the reader
+takes ia and ib from ``m_corr`` and the warp applies the correction's own
+fraction, which it latches from the smoother.
 
 The warp latches ``frac_x``, ``frac_y`` and ``WARP_WIDTH`` when it takes the
 beat with ``tuser[0]`` from its skid buffer, and the values hold for all three

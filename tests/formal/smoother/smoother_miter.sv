@@ -18,8 +18,9 @@ module smoother_miter (
     first_cycle <= 1'b0;
   end
 
-  // The specification has the estimates, no_estimate and the coefficients
-  // stable from start to corr_valid, so they hold while a step runs.
+  // The specification has the estimates and no_estimate stable from start
+  // to corr_valid. The reference reads the coefficients all through the
+  // step, where the current copy takes them at start, so they hold too.
   logic signed [23:0] last_estimate_x;
   logic signed [23:0] last_estimate_y;
   logic last_no_estimate;

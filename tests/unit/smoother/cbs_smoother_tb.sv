@@ -101,7 +101,13 @@ module cbs_smoother_tb;
     started = cycle;
     @(negedge clk);
     start = 1'b0;
+
+    // The coefficients are taken at start, so new ones in every later cycle
+    // of the step must not change its result.
     while (!corr_valid) begin
+      for (int index = 0; index < 6; index++) begin
+        coefficient[index] = 18'($urandom);
+      end
       if (cycle - started > 4 * STEP_LIMIT) begin
         $display("ERROR step %0d: no corr_valid", number);
         errors++;

@@ -1,4 +1,4 @@
-// Made by tests/formal/smoother/snapshot.py from rtl/cbs_smoother.sv of commit 2d662a6.
+// Made by tests/formal/smoother/snapshot.py from rtl/cbs_smoother.sv of commit 2d662a6, with the correction negated.
 // Path smoother: one TR-BDF2 step per frame and axis, and the correction split.
 module cbs_smoother_reference (
   input  logic clk,
@@ -56,7 +56,7 @@ module cbs_smoother_reference (
   function automatic logic [21:0] correction_fields(state_t state);
     logic signed [STATE_WIDTH:0] biased;
     logic signed [22:0] nearest;
-    biased = (STATE_WIDTH + 1)'(state) + (STATE_WIDTH + 1)'(2 ** (STATE_FRACTION - 1));
+    biased = ~(STATE_WIDTH + 1)'(state) + (STATE_WIDTH + 1)'(2 ** (STATE_FRACTION - 1) + 1);
     nearest = 23'(biased >>> STATE_FRACTION);
     if (nearest > 23'sd2097151) begin
       nearest = 23'sd2097151;
