@@ -327,6 +327,14 @@ integer correction, dx in bits 15:0 and dy in bits 31:16, two's complement.
 frame after reset or after ``CTRL.ENABLE`` was 0, and the cases that the peak
 section lists. ``m_corr_tuser[1]`` repeats the splice bit of the frame start.
 
+The correction is the measured path minus the smoothed one, m - p in the
+smoother section. The frame-store reader applies it as it is: to show frame
+position (x + dx + fx / 64, y + dy + fy / 64) at output (x, y), with fx and fy
+in ``FRAC_LAST``, it starts every plane of the next frame it sends to the warp
+at frame column dx - 1 and row dy - 1, and the warp adds the fraction (warp
+section, "Filter"). Content that the estimates place at m is then shown on
+the smoothed path p.
+
 ``m_corr_tvalid`` rises when the smoother's step ends and stays high with data
 and user bits unchanged until the edge at which ``m_corr_tready`` is high. A receiver that holds ``m_corr_tready`` high takes the beat at the first
 edge, and ``m_corr_tvalid`` is low in the next cycle.
@@ -386,6 +394,12 @@ response follows.
    * - ready held high
      - one B or R beat per response, and ``s_axil_bvalid`` or
        ``s_axil_rvalid`` low in the cycle after the beat
+
+When a write is performed at P = t + 1, ``s_axil_awready`` and
+``s_axil_wready`` are low until ``axil_clk`` edge P + 2, at which they rise
+again. When a read is taken at Q = t + 1, the same holds for
+``s_axil_arready`` and edge Q + 2. A channel therefore takes at most one beat
+in four ``axil_clk`` cycles.
 
 Read and write to one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,36 +604,64 @@ resets).
 Field rules
 ~~~~~~~~~~~
 
+The rules below give times as ``clk`` edges. E is the edge at which the
+``s_ana`` pins sample a frame start, T the edge at which the ``m_corr`` beat
+transfers and X the edge at which ``m_corr_tvalid`` rises. P and Q are the
+edges at which a write is performed and a read is taken, which are ``clk``
+edges as well, and offsets from them here count ``clk`` edges. A field changes
+at edge k when a read with Q > k returns the new value and one with Q <= k the
+old value.
+
 - ``CTRL.ENABLE`` lets the engine accept frame starts. Clearing it stops new
   frames only. A frame already accepted runs to its correction. While it is 0,
-  ``STATUS.HAVE_PREVIOUS`` is held at 0.
+  ``STATUS.HAVE_PREVIOUS`` is held at 0. A write performed at edge P decides
+  whether frame starts sampled at edge P + 1 or later are accepted, set
+  ``IRQ_STATUS.OVERRUN`` and count in ``FRAME_COUNT.SKIPPED``. For
+  ``STATUS.HAVE_PREVIOUS`` it applies to cross-power passes that end at edge
+  P + 2 or later.
 - ``CTRL.SPLICE_ZERO`` reads as 0 and ignores writes in the base revision.
   In the splice revision it reads back as written and acts as the section
   "Splice revision" below gives.
 - ``STATUS.BUSY`` is 1 from the accepted frame start until the frame's
-  correction is taken on ``m_corr``.
+  correction is taken on ``m_corr``. It rises at edge E + 2 and falls at edge
+  T + 2. A read at Q = T + 2 therefore still returns 1, although the engine is
+  idle from edge T + 1.
 - ``STATUS.HAVE_PREVIOUS`` is set when a frame's cross-power pass ends while
-  ``CTRL.ENABLE`` is 1. The flag is latched for each frame at its start, so a
-  frame accepted while it is 0 gives no estimate.
-- ``STATUS.NO_ESTIMATE``, ``CORR_LAST`` and ``FRAC_LAST`` change in the cycle
-  in which ``m_corr_tvalid`` rises, and ``STATUS.SPLICE`` when a frame start is
-  accepted.
+  ``CTRL.ENABLE`` is 1. The pass ends at edge X - 24,848 (X - 12,560 with
+  ``BUTTERFLIES`` = 2), and the flag is set at the next edge. The flag is
+  latched for each frame at its start, so a frame accepted while it is 0 gives
+  no estimate.
+- ``STATUS.NO_ESTIMATE``, ``CORR_LAST`` and ``FRAC_LAST`` change at edge X, and
+  ``STATUS.SPLICE`` at edge E + 1 of the accepted frame start.
 - ``IRQ_STATUS.CORRECTION`` is set when ``m_corr_tvalid`` rises, and
-  ``IRQ_STATUS.OVERRUN`` when a frame start is skipped.
+  ``IRQ_STATUS.OVERRUN`` when a frame start is skipped. ``IRQ_STATUS.OVERRUN``
+  and ``FRAME_COUNT.SKIPPED`` change at edge E + 1 of the skipped frame start.
 - A ``PERF_BOX`` or ``PIC_BOX`` field gives a box of ((field - 1) mod 64) + 1
   pixels. Only bits 5:0 count, so 1 to 64 are taken as they are, 0 gives 64
   and 65 gives 1. The capture and the peak step use the same size, and the
   fields read back as written. Both regions and both box sizes are latched at
   each accepted frame start, for the capture and for the peak step, so a
-  write during a frame takes effect from the next one.
-- ``PEAK_THRESHOLD`` and ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` are read when
-  the peak and smoother steps run. The smoother coefficients are those of the
-  smoother section for its default natural frequency.
-- ``LATENCY`` counts ``clk`` cycles from the edge that samples the last pixel
-  of either region at the ``s_ana`` pins to the edge after which
-  ``m_corr_tvalid`` is 1. It saturates at 0xFFFFF.
+  write during a frame takes effect from the next one. A write performed at
+  edge E or earlier applies to the frame start sampled at edge E, as for
+  ``CTRL.SPLICE_ZERO``.
+- ``PEAK_THRESHOLD`` is read when the peak step runs. A write performed at
+  edge X - 193 or earlier applies to the frame whose ``m_corr_tvalid`` rises
+  at edge X, and a later write to the next frame.
+- ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` are taken together when the smoother
+  step starts and held for the step. A write performed at edge X - 118 or
+  earlier applies to the frame whose ``m_corr_tvalid`` rises at edge X, and a
+  later write to the next frame. The same edge decides whether an
+  ``axil_rst_n`` during the frame gives that step the reset values or the
+  values written before it. The reset values are those of the smoother
+  section for its default natural frequency.
+- ``LATENCY`` counts ``clk`` cycles to edge X from the edge at which the
+  ``s_ana`` pins sample the pixel that finishes the later of the two regions,
+  or the beat that stops it (the last beat of a short line, the first beat of
+  a line that the picture window shares with the perforation band, or the
+  frame start that ends the frame). It saturates at 0xFFFFF.
 - ``FRAME_COUNT.PROCESSED`` counts corrections and ``FRAME_COUNT.SKIPPED``
-  skipped frame starts. Both wrap at 16 bits.
+  skipped frame starts. Both wrap at 16 bits. ``PROCESSED`` steps at edge X,
+  when ``CORR_LAST`` changes.
 - ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT`` and ``PEAK_HEIGHT`` hold the
   values of the last frame that reached that step.
 
@@ -749,9 +791,8 @@ holds for both.
 
 ``CTRL.SPLICE_ZERO`` is a read-write bit with reset value 0. It is reset by
 ``axil_rst_n`` and kept through ``rst_n`` alone. The engine samples it once for
-each accepted frame. With E the ``clk`` edge at which the ``s_ana`` pins sample
-the accepted frame start, a write performed at ``clk`` edge E or earlier
-applies to that frame, and a write performed at edge E + 1 or later applies
+each accepted frame. With E the edge of the field rules for the accepted frame
+start, a write performed at ``clk`` edge E or earlier applies to that frame, and a write performed at edge E + 1 or later applies
 from the next accepted frame start on. A write while a frame is processed, and
 an ``axil_rst_n`` alone during it, therefore never change that frame.
 
@@ -777,8 +818,7 @@ many cycles as any other frame.
    * - ``m_corr_tuser[1]``, ``STATUS.SPLICE``
      - the frame's own splice bit, as in the base revision
    * - ``STATUS.ZEROED`` (bit 4)
-     - 1, changing in the cycle in which ``m_corr_tvalid`` rises, as
-       ``STATUS.NO_ESTIMATE`` does
+     - 1, changing at edge X, as ``STATUS.NO_ESTIMATE`` does
    * - ``CORR_LAST``, ``FRAC_LAST``
      - 0, and the warp frame that latches this fraction is warped with 0
    * - ``ESTIMATE_X``, ``ESTIMATE_Y``

@@ -249,9 +249,9 @@ A region stops before it finishes in three cases.
 - A line that the region covers ends before the region's 64th box on that line
   is complete. This includes a region that starts beyond the end of the line.
 - The region is the picture window, its columns overlap those of the
-  perforation band, and a line begins that both regions cover. The picture
-  window stops before it counts a pixel of that line, and the perforation band
-  goes on.
+  perforation band, and a line begins that both regions cover while the
+  perforation band has not stopped. The picture window stops before it counts
+  a pixel of that line, and the perforation band goes on.
 - A frame start arrives while the region has not finished. Both regions that
   have not finished stop. The frame start itself is not accepted, and the
   sequencer counts it as skipped only while ``CTRL.ENABLE`` is 1.
