@@ -163,6 +163,32 @@ patches and in the specification, and each has a run.
      - tile bank unit test (cases ``same`` and ``stuck`` stopped by the
        model); every bench run of both revisions on the model, with port
        traces equal to the kit model's; the sign-off's mutant run (mutant 19)
+   * - S8
+     - Found after release 1.1, by a test at the ports. The correction was
+       p - m, while the warp's fraction and the reader rule show frame
+       position x + a at output x. Applied as the documents said, content
+       that sat D pixels from its smoothed path was shown 2D from it. Over
+       frames 8 to 25 of a pan with a weave of period 4, 2.6 pixels RMS of
+       weave were left against 1.4 in the input.
+     - high
+     - The correction is m - p. The smoother rounds and splits -e, and the
+       smoother, warp and interface sections and the integration notes give
+       that one convention and the reader rule.
+     - weave check of the ``full_scale`` run (0.257 pixel RMS left in x
+       against 1.410 in the input); every bench run against the model
+   * - S9
+     - Found after release 1.1, by a test at the ports. The smoother read
+       each coefficient in four slices over most of its step, straight from
+       the register file. A ``SMOOTH_COEF5`` write 33 edges before
+       ``m_corr_tvalid`` rose was used with bits 17:10 new and 9:0 old, and
+       an ``axil_rst_n`` during the step mixed reset and written values.
+     - medium
+     - The smoother takes all six coefficients into a register at ``start``.
+       A write performed at edge X - 118 or earlier reaches the step that
+       ends at X, and a later one the next step.
+     - ``axil`` run (writes aimed at X - 33, X - 18, X - 118 and X - 117,
+       ``axil_rst_n`` in the step); the smoother unit bench, whose
+       coefficients change in every cycle of a step
 
 Changes to the plan made during implementation
 ----------------------------------------------
