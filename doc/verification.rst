@@ -356,13 +356,11 @@ three offsets were reached and corrections rose on both phases.
 Results
 -------
 
-All runs pass on the RTL of the frozen commit f068e39 with the bench of
-commit 898083c. Times are the sign-off command's own (``signoff run ... --only
-bench,coverage,mutants -j 4``), Verilator 5.046 with one thread per run and
-four runs at a time. The machine ran at a load of about 16 on 15 cores, and
-the times move with the load. In our own build of the bench, one run at a
-time at a load of about 7, the ``boxes`` run took 2.4 s with the case of
-commit 953d68a and 3.1 s with frame 4 and the two new warp frames.
+All runs pass on the RTL and bench of commit b151ae2 in the sign-off
+command's bench check (``signoff run ... --only design,bench -j 4``), with
+Verilator 5.046, one thread per run and four runs at a time, beside a layout
+run at a load of about 8 on 15 cores. The seconds are the CPU time that each
+run prints, which moves with the load.
 
 .. list-table::
    :header-rows: 1
@@ -374,36 +372,36 @@ commit 953d68a and 3.1 s with frame 4 and the two new warp frames.
    * - ``+test=workload``
      - pass
      - 384,321
-     - 10.8
+     - 7.4
    * - ``+test=resets +seed=1``
      - pass
      - 706,717
-     - 8.2
+     - 5.4
    * - ``+test=resets +seed=2``
      - pass
      - 723,007
-     - 8.3
+     - 7.8
    * - ``+test=axil``
      - pass
-     - 305,627
-     - 2.5
+     - 668,691
+     - 4.1
    * - ``+test=frames``
      - pass
-     - 577,012
-     - 4.6
+     - 577,014
+     - 3.9
    * - ``+test=frames +case=full_scale``
      - pass
-     - 635,981
-     - 4.3
+     - 2,194,087
+     - 7.0
    * - ``+test=frames +case=boxes``
      - pass
      - 421,805
-     - 4.7
+     - 2.4
 
-The seven runs took 43.3 s together by their own clocks on that machine,
-above the 40 s that the sign-off command asks of all runs together, and the
-command's own figure ``rtl_simulation_s`` is 34.3 s. No run comes near the
-30 s that ``design.json`` allows a run.
+The command's own figure ``rtl_simulation_s`` is 37.9 s, under the 40 s that
+it asks of all runs together. No run comes near the 30 s that
+``design.json`` allows a run. The splice revision's bench, with its five
+runs more, took 48 s.
 
 The broken warp frame added 2 cycles to the ``frames`` run (577,014), since it
 runs while the engine computes a correction. The coverage stayed at 2,362 of
