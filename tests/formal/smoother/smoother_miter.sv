@@ -138,6 +138,7 @@ module smoother_miter (
   always_comb begin
     if (!first_cycle) begin
       assert (u_current.running == u_reference.running);
+      assert (!u_current.running || u_current.held_coefficient == coefficient);
       assert (u_current.axis == u_reference.axis);
       assert (u_current.pair == u_reference.pair);
       assert (u_current.step == u_reference.step);
