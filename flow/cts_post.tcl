@@ -122,7 +122,18 @@ dict for {root_name pins} $by_root {
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $buffer_net
     }
-    $buffer setLocation $pin_x $pin_y
+    # A branch more than 300 um away would leave one long wire from a tree buffer to the
+    # new buffer. Release 1.2's phase bank 2 took a branch 506 um away: estimated here it
+    # led by 0.308 ns at slow, routed it led by 0.069 ns at slow and came 0.016 ns late at
+    # typical and 0.055 ns late at fast, since the wire's delay does not shrink with the
+    # corner as the gates' does. Such a buffer goes halfway, so that two wires of half the
+    # length share the distance.
+    lassign [[[driver_of $best] getInst] getLocation] branch_x branch_y
+    if {abs($branch_x - $pin_x) + abs($branch_y - $pin_y) > 300 * [$block getDbUnitsPerMicron]} {
+      $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+    } else {
+      $buffer setLocation $pin_x $pin_y
+    }
     $buffer setPlacementStatus PLACED
     utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [$best getName], [format %.3f [expr {$best_error * 1e9}]] ns from the target"
     lappend placed_buffers [list $inst [lindex $pin_names 0] $buffer $best_arrival $target [mean $times] $candidates $pin_x $pin_y]
