@@ -9,7 +9,7 @@ PRODUCT_SHIFT = 7
 PRODUCT_WIDTH = 15
 WRITE_DELAY = 24                    # tile read request to write request, in cycles
 HOLD_ENTRIES = 1
-SPECTRUM_FLOOR = 4                  # a vector with both parts below this in magnitude has phase 0
+SPECTRUM_FLOOR = 6                  # a vector with both parts below this in magnitude has phase 0
 
 
 def rev6(value):

@@ -28,10 +28,10 @@ def random_tile(rng):
 
 
 def floor_pair(rng):
-    """Two parts of one parity from -5 to 5, so that X' and Y' can be built
+    """Two parts of one parity from -8 to 8, so that X' and Y' can be built
     from whole tile words, mostly within the spectrum floor's reach."""
-    first = rng.randint(-5, 5)
-    second = rng.choice([value for value in range(-5, 6) if (value - first) % 2 == 0])
+    first = rng.randint(-8, 8)
+    second = rng.choice([value for value in range(-8, 9) if (value - first) % 2 == 0])
     return first, second
 
 
