@@ -33,6 +33,10 @@ OVERRUN = 0x4
 GAPS = 0x8
 BOX_TEXTURE = 0x10            # regions show a texture of whole boxes, see box_texture()
 MIRROR = 0x20                 # the picture window shows the perforation band's texture and offset
+# Bits 6 to 15 are the splice revision's
+FLAT_GRAIN = 0x10000          # the picture window shows 50,000 plus grain, see flat_grain()
+SMOOTH_SCENE = 0x20000        # the picture window shows a smooth scene, see smooth_scene()
+BAND_CHECK = 0x40000          # the bench checks that the estimate is the band's move, picture left out
 
 # events that the bench applies in or before a frame
 EVENT_NONE = 0
@@ -80,6 +84,29 @@ def box_texture(seed, column, row, blend):
     upper = texture(seed, column, row) & 0xFFF0
     lower = texture(seed, column, row - 1) & 0xFFF0
     return (blend * upper + (4 - blend) * lower) >> 2
+
+
+def grain(seed, x, y):
+    """Film grain, uniform from -300 to 300 and new for every seed."""
+    return texture(seed ^ 0x9E3779B9, x, y) % 601 - 300
+
+
+def flat_grain(seed, x, y):
+    """A flat picture at 50,000 with grain: no content that two frames share."""
+    return 50000 + grain(seed, x, y)
+
+
+def smooth_scene(seed, phase, x, y):
+    """A smooth scene from 4,000 to 60,000 with grain: the texture on a grid of
+    8 pixels, bilinear between the grid points, the grid moved by phase
+    (0 to 7 on each axis) so that no grid position repeats between frames."""
+    u = x + phase[0]
+    v = y + phase[1]
+    fx, fy = u & 7, v & 7
+    a, b = texture(seed, u >> 3, v >> 3), texture(seed, (u >> 3) + 1, v >> 3)
+    c, d = texture(seed, u >> 3, (v >> 3) + 1), texture(seed, (u >> 3) + 1, (v >> 3) + 1)
+    level = ((a * (8 - fx) + b * fx) * (8 - fy) + (c * (8 - fx) + d * fx) * fy) >> 6
+    return 4000 + (level * 56000 >> 16) + grain(seed, x, y)
 
 
 def warp_pixel(seed, plane, x, y):
@@ -157,6 +184,10 @@ class Frame:
         if inside(self.perf_origin, self.perf_box, x, y):
             return self.region_pixel(self.perf_origin, self.perf_box, self.perf_seed, self.perf_offset, x, y)
         if inside(self.pic_origin, self.pic_box, x, y):
+            if self.flags & FLAT_GRAIN:
+                return flat_grain(self.pic_seed, x, y)
+            if self.flags & SMOOTH_SCENE:
+                return smooth_scene(self.pic_seed, self.pic_offset, x, y)
             if self.flags & MIRROR:
                 return self.region_pixel(self.pic_origin, self.pic_box, self.perf_seed, self.perf_offset, x, y)
             return self.region_pixel(self.pic_origin, self.pic_box, self.pic_seed, self.pic_offset, x, y)
@@ -547,6 +578,66 @@ def weave_frames(case, count):
     case.checks.append(("less than half the weave in the shown position", weave_removed))
 
 
+# The estimate of a frame whose picture is left out may be this far from the
+# band's whole-pixel move, in 1/64 pixel: the parabolic fit's error.
+BAND_TOLERANCE = 8
+
+# Moves of the perforation band between the frames of a picture that two
+# frames do not share: the first frame clears CTRL.ENABLE and has no estimate.
+UNCORRELATED_MOVES = ((0, 0), (3, 0), (0, 2), (-2, -1), (1, 3), (4, -2), (-3, 1))
+
+
+# The smooth scenes' own generator. Its seed was found by a search over the
+# model with the unit phase of the previous design (no spectrum floor), so that
+# the picture counts in at least one of the three checked frames there.
+SMOOTH_SCENE_SEED = 17
+
+
+def uncorrelated_frames(case):
+    """A picture that no two frames share, beside a band that moves.
+
+    Seven frames of 128 x 64 pixels with the band and a flat, grainy picture
+    window side by side in boxes of 1 x 1, then four frames of 320 x 256 with
+    a new smooth scene in a picture window of 256 x 256 in boxes of 4 x 4. The
+    band shows the texture at whole-pixel moves. In every frame after the
+    first of each group the picture must be left out at the reset
+    PEAK_THRESHOLD and the estimate must be the band's move: the bench checks
+    both from the registers, and the model's results must meet them too.
+    """
+    band_seed = case.seed()
+    groups = (
+        (UNCORRELATED_MOVES, 128, 64, box(1, 1), FLAT_GRAIN, case.random),
+        (UNCORRELATED_MOVES[:4], 320, 256, box(4, 4), SMOOTH_SCENE, random.Random(SMOOTH_SCENE_SEED)),
+    )
+    checked = []
+    for moves, width, lines, pic_box, kind, generator in groups:
+        first = len(case.frames)
+        for number, move in enumerate(moves):
+            case.frames.append(Frame(
+                width=width, lines=lines, perf_origin=origin(0, 0), perf_box=box(1, 1), pic_origin=origin(64, 0),
+                pic_box=pic_box, perf_seed=band_seed, perf_offset=move, pic_seed=generator.randrange(1, 1 << 32),
+                pic_offset=(generator.randrange(8), generator.randrange(8)),
+                background_seed=generator.randrange(1, 1 << 32), flags=kind | (BAND_CHECK if number else 0),
+                event=EVENT_DISABLE if number == 0 else EVENT_NONE))
+            if number:
+                checked.append(first + number)
+
+    def band_shift(results):
+        met = True
+        for number in checked:
+            estimate = results[number]["estimate"]
+            frame, previous = case.frames[number], case.frames[number - 1]
+            for axis, name in enumerate(("estimate_x", "estimate_y")):
+                move = 64 * (frame.perf_offset[axis] - previous.perf_offset[axis])
+                print("%s frame %d: %s %d against the band's %d, picture weight %d" % (
+                    case.name, number, name, estimate[name], move, estimate["weights"][1]))
+                if estimate["weights"][1] != 0 or abs(estimate[name] - move) > BAND_TOLERANCE:
+                    met = False
+        return met
+
+    case.checks.append(("the band's move with the picture left out", band_shift))
+
+
 def case_frames():
     case = Case("frames", 305)
     small_frames(case, 8, events={6: EVENT_DISABLE}, flags={5: OVERRUN, 7: GAPS})
@@ -645,7 +736,8 @@ def case_boxes():
     the y mean of frame 3 falls exactly halfway between two steps of 1/64
     pixel. The seeds and offsets were found by a search over the model.
     Frame 4 has perforation boxes of 64 x 1 (fields 0 and 65) and moves both
-    regions by (3, -2) boxes from frame 3.
+    regions by (3, -2) boxes from frame 3. Frames 5 to 15 are those of
+    uncorrelated_frames().
     """
     case = Case("boxes", 606)
 
@@ -657,14 +749,14 @@ def case_boxes():
     case.warp_frames.append(WarpFrame(0, 3, 2, case.seed(), 3, sent_width=1529))
     case.warp_frames.append(WarpFrame(700, 2, 1, case.seed(), 4))
 
-    seed = 0x7DDF743F
+    seed = 0x1E2FEB8A
     for perf_offset, pic_offset, blend in (((0, 0), (0, 0), 4), ((0, 3), (-1, 1), 3)):
         case.frames.append(Frame(
             width=64, lines=64 * 6 + 65, perf_origin=origin(0, 0), perf_box=box(65, 65), pic_origin=origin(0, 64),
             pic_box=box(65, 0), perf_seed=seed, perf_offset=perf_offset, pic_seed=seed ^ 0x1234567,
             pic_offset=pic_offset, background_seed=seed ^ 0x5555, flags=BOX_TEXTURE, blend=blend,
             short_line=(64 * 6 + 64, 32)))
-    seed = 0x8A8043AE
+    seed = 0x7DD58A40
     for offset, blend in (((0, 0), 4), ((-4, -9), 2)):
         case.frames.append(Frame(
             width=136, lines=130, perf_origin=origin(2, 1), perf_box=box(65, 65), pic_origin=origin(70, 1),
@@ -684,6 +776,7 @@ def case_boxes():
                          (3, "y mean exactly halfway with an odd perforation weight", halfway_y_mean),
                          (3, "y estimate of 12 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 768),
                          (4, "an estimate that raw box fields of 0 and 65 would change", raw_fields_differ)]
+    uncorrelated_frames(case)
     return case
 
 

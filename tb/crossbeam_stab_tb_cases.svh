@@ -44,6 +44,10 @@
     localparam logic [31:0] FLAG_GAPS = 32'h8;            // idle cycles between the pixels
     localparam logic [31:0] FLAG_BOX_TEXTURE = 32'h10;    // every pixel of a box has one value
     localparam logic [31:0] FLAG_MIRROR = 32'h20;         // picture window shows the perforation texture
+    // bits 6 to 15 are the splice revision's
+    localparam logic [31:0] FLAG_FLAT_GRAIN = 32'h1_0000;    // picture window shows 50,000 plus grain
+    localparam logic [31:0] FLAG_SMOOTH_SCENE = 32'h2_0000;  // picture window shows a smooth scene
+    localparam logic [31:0] FLAG_BAND_CHECK = 32'h4_0000;    // estimate is the band's move, picture left out
 
     // events that the model applied before a frame
     localparam int EVENT_NONE = 0;
@@ -149,6 +153,38 @@
       return hash[31:16];
     endfunction
 
+    // Film grain, uniform from -300 to 300 and new for every seed.
+    static function int grain(input logic [31:0] texture_seed, input int x, input int y);
+      return int'(texture(texture_seed ^ 32'h9E37_79B9, x, y)) % 601 - 300;
+    endfunction
+
+    // A smooth scene from 4,000 to 60,000 with grain: the texture on a grid of
+    // 8 pixels, bilinear between the grid points, the grid moved by the
+    // phase word (0 to 7 on each axis) so that no grid position repeats
+    // between frames.
+    static function logic [15:0] smooth_scene(input logic [31:0] texture_seed, input logic [31:0] phase, input int x,
+                                              input int y);
+      int u;
+      int v;
+      longint fx;
+      longint fy;
+      longint a;
+      longint b;
+      longint c;
+      longint d;
+      longint level;
+      u = x + int'(phase[15:0]);
+      v = y + int'(phase[31:16]);
+      fx = longint'(u & 7);
+      fy = longint'(v & 7);
+      a = longint'(texture(texture_seed, u >> 3, v >> 3));
+      b = longint'(texture(texture_seed, (u >> 3) + 1, v >> 3));
+      c = longint'(texture(texture_seed, u >> 3, (v >> 3) + 1));
+      d = longint'(texture(texture_seed, (u >> 3) + 1, (v >> 3) + 1));
+      level = ((a * (8 - fx) + b * fx) * (8 - fy) + (c * (8 - fx) + d * fx) * fy) >> 6;
+      return 16'(4000 + int'((level * 56000) >> 16) + grain(texture_seed, x, y));
+    endfunction
+
     // A box field of 1 to 64 is the size itself, 0 is 64 and 65 is 1.
     static function int box_size(input logic [6:0] field);
       logic [5:0] less_one;
@@ -211,6 +247,12 @@
                             frame_word(frame, F_PERF_SHIFT), x, y);
       end
       if (inside_region(pic_origin, pic_box, x, y)) begin
+        if ((frame_word(frame, F_FLAGS) & FLAG_FLAT_GRAIN) != 0) begin
+          return 16'(50000 + grain(frame_word(frame, F_PIC_SEED), x, y));
+        end
+        if ((frame_word(frame, F_FLAGS) & FLAG_SMOOTH_SCENE) != 0) begin
+          return smooth_scene(frame_word(frame, F_PIC_SEED), frame_word(frame, F_PIC_SHIFT), x, y);
+        end
         if ((frame_word(frame, F_FLAGS) & FLAG_MIRROR) != 0) begin
           return region_pixel(frame, pic_origin, pic_box, frame_word(frame, F_PERF_SEED),
                               frame_word(frame, F_PERF_SHIFT), x, y);

@@ -1039,6 +1039,9 @@
           if (weave_first_frame > 0) begin
             weave_record(frame);
           end
+          if ((frame_word(frame, F_FLAGS) & FLAG_BAND_CHECK) != 0) begin
+            band_check(frame);
+          end
           clk_cycles(frame_gap_cycles);
         end
         play_warp_frames();
@@ -1120,6 +1123,47 @@
                         axis ? "y" : "x", shown_left, measured_left));
       end
     endfunction
+
+    // BAND CHECK
+    // In a frame whose picture no two frames share, the picture surface must
+    // be left out at PEAK_THRESHOLD and the estimate must be the perforation
+    // band's move from the previous frame, within BAND_TOLERANCE of 1/64
+    // pixel. Read from the registers, independent of the model's values.
+    localparam int BAND_TOLERANCE = 8;
+
+    static task band_check(input int frame);
+      logic [31:0] estimate [2];
+      logic [31:0] exponent;
+      logic [31:0] heights;
+      logic [31:0] threshold;
+      logic [31:0] shift;
+      logic [31:0] previous_shift;
+      longint picture_height;
+      int move;
+      int box_sizes [2];
+      reg_read(REG_ESTIMATE_X, estimate[0]);
+      reg_read(REG_ESTIMATE_Y, estimate[1]);
+      reg_read(REG_EXPONENT, exponent);
+      reg_read(REG_PEAK_HEIGHT, heights);
+      reg_read(REG_PEAK_THRESHOLD, threshold);
+      shift = frame_word(frame, F_PERF_SHIFT);
+      previous_shift = frame_word(frame - 1, F_PERF_SHIFT);
+      box_sizes[0] = box_size(frame_word(frame, F_PERF_BOX) & 32'h7F);
+      box_sizes[1] = box_size((frame_word(frame, F_PERF_BOX) >> 8) & 32'h7F);
+      picture_height = longint'($signed(heights[31:16])) <<< exponent[12:8];
+      $display("frame %0d: picture peak %0d against PEAK_THRESHOLD %0d, estimate (%0d, %0d)/64", frame,
+               picture_height, threshold, $signed(estimate[0]), $signed(estimate[1]));
+      check(picture_height < longint'(threshold),
+            $sformatf("frame %0d: the picture counts with a peak of %0d against PEAK_THRESHOLD %0d", frame,
+                      picture_height, threshold));
+      for (int axis = 0; axis < 2; axis++) begin
+        move = 64 * box_sizes[axis] * (int'($signed(shift[16 * axis +: 16])) -
+                                       int'($signed(previous_shift[16 * axis +: 16])));
+        check($signed(estimate[axis]) - move <= BAND_TOLERANCE && move - $signed(estimate[axis]) <= BAND_TOLERANCE,
+              $sformatf("frame %0d: estimate %s %0d/64 against the band's move of %0d/64", frame, axis ? "y" : "x",
+                        $signed(estimate[axis]), move));
+      end
+    endtask
 
     // RESETS RUN
     static task run_resets();
