@@ -109,9 +109,19 @@ patches and in the specification, and each has a run.
      - high
      - A surface whose peak, corrected for the block exponent, is below
        ``PEAK_THRESHOLD`` is left out of the mean. With both below it the
-       frame has no estimate.
+       frame has no estimate. That alone did not hold for a flat, grainy
+       picture or a new smooth scene: their weak bins sit at the forward
+       transform's rounding step, keep their phase from frame to frame and
+       added up at zero shift above the threshold. The cross-power unit now
+       gives a spectrum whose parts both lie within +-5 the phase 0
+       (cross-power section, "Spectrum floor"), and the peak section's
+       threshold figures are measured on such content (``runs/noise_peaks.rst``).
+       Full-range noise still reaches the threshold in about 1 frame of 300,
+       which is written down there.
      - peak unit test (noise surface below the threshold); bench case
-       ``frames`` (two frames with noise in the picture window)
+       ``frames`` (two frames with noise in the picture window); bench case
+       ``boxes`` frames 5 to 15 (flat grainy picture and new smooth scenes,
+       picture left out and the band's move, checked from the registers)
    * - S3
      - ``axil_clk`` is divided outside the block and arrives on its own pin.
        If it arrives 200 ps after ``clk``, a ``clk`` to ``axil_clk`` transfer

@@ -176,7 +176,7 @@ models in the order that the sequencer runs them and applies resets and
        a register reset. Three warp frames at 4,096 pixels, the second cut by
        the reset of frame 2
    * - ``boxes``
-     - 5 frames with box fields of 0 and 65 and textures made of whole boxes.
+     - 16 frames. Frames 0 to 4 have box fields of 0 and 65 and textures made of whole boxes.
        Frames 0 and 1 have perforation boxes 1 x 1 (fields 65, 65) above a
        picture window of 1 x 64 (fields 65, 0) that a short line stops after
        six box rows, so the zero pass runs. Frames 2 and 3 show one texture in
@@ -187,7 +187,13 @@ models in the order that the sequencer runs them and applies resets and
        rows. Four warp frames: two planes at ``WARP_WIDTH`` 0 in strips cut
        for 40 pixels, two planes at 40 after the correction of frame 1, two
        planes at ``WARP_WIDTH`` 0 in strips cut for 1,529 pixels after frame 3,
-       and one plane at 700 after frame 4
+       and one plane at 700 after frame 4. Frames 5 to 15 show a picture that
+       no two frames share beside a perforation band in boxes of 1 x 1 that
+       moves by whole pixels (uncorrelated-picture check below): frames 5 to
+       11 are 128 x 64 pixels with a flat picture at 50,000 and grain of
+       +-300 in boxes of 1 x 1, frames 12 to 15 are 320 x 256 pixels with a
+       new smooth scene in a window of 256 x 256 in boxes of 4 x 4. Frames 5
+       and 12 clear ``CTRL.ENABLE`` first
 
 The generator prints each frame's texture offsets next to the model's
 estimate. For example frame 4 of ``frames`` moves the perforations by (1, 3)
@@ -202,17 +208,32 @@ case relies on the model for four facts, and the generator stops if one
 fails:
 
 - frame 1 scales the picture window's y offset by 64 and its x offset by 1,
-  and its y estimate is 1,354/64 pixel;
-- frame 3 has equal odd weights (8,273), so its y mean of -811.5/64 pixel
+  and its y estimate is 1,103/64 pixel;
+- frame 3 has equal odd weights (8,381), so its y mean of -811.5/64 pixel
   lies exactly halfway and rounds away from zero to -812/64;
 - both y estimates are large enough to need the upper quotient bits of the
   mean division;
 - in frame 4 both surfaces count and the perforation moves on both axes, so a
   peak step that scaled its offsets by the raw fields 0 and 65 would give
-  another estimate on each axis (the model gives (6,283, -128)/64 pixel).
+  another estimate on each axis (the model gives (6,304, -131)/64 pixel).
 
 We found the seeds, offsets and blends of these frames by a search over the
-model, since equal weights need the rounding of both surfaces to agree.
+model, since equal weights need the rounding of both surfaces to agree. The
+spectrum floor of the cross-power unit moved the heights, so both seeds were
+searched again when it came in.
+
+Uncorrelated-picture check. The smooth scene is the bench's texture on a
+grid of 8 pixels, bilinear between the grid points and scaled to 4,000 to
+60,000, with the grid moved by a random phase in every frame and grain of
++-300; the flat picture is 50,000 with that grain. Both are computed by the
+generator and the bench from the same hash. In every frame after the first
+of each group the bench reads ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT``,
+``PEAK_HEIGHT`` and ``PEAK_THRESHOLD`` and fails the frame if the picture's
+peak height times 2^exponent reaches the threshold, or if an estimate lies
+more than 8/64 pixel from the band's move times its box size. The generator
+stops if the model does not meet the same. The smooth scenes come from a
+generator of their own, whose seed was searched on the model without the
+spectrum floor for a frame whose picture counts there.
 
 The broken warp frame of ``frames`` breaks the strip rules of the warp
 section in the ways that its broken-strips subsection lists. It has two
@@ -306,11 +327,12 @@ Runs
      - the ``boxes`` case as the ``frames`` run plays it. Box fields of 0 and
        65 in the capture and in the peak's scaling, a region stopped by a
        short line, a y mean exactly halfway, large y estimates, a
-       ``PERF_BOX`` of 0 and 65 in the peak's scaling against the model, and
-       no ``m_warp`` output at ``WARP_WIDTH`` 0 in strips of one or four
-       widths
+       ``PERF_BOX`` of 0 and 65 in the peak's scaling against the model, no
+       ``m_warp`` output at ``WARP_WIDTH`` 0 in strips of one or four
+       widths, and the uncorrelated-picture check on ten frames
      - box field encodings (design review item I2), mean division, warp
-       width 0
+       width 0, a flat, grainy or new picture left out (design review item
+       S2)
 
 Workload figures
 ~~~~~~~~~~~~~~~~
@@ -356,11 +378,11 @@ three offsets were reached and corrections rose on both phases.
 Results
 -------
 
-All runs pass on the RTL and bench of commit b151ae2 in the sign-off
-command's bench check (``signoff run ... --only design,bench -j 4``), with
-Verilator 5.046, one thread per run and four runs at a time, beside a layout
-run at a load of about 8 on 15 cores. The seconds are the CPU time that each
-run prints, which moves with the load.
+All runs pass on the RTL and bench of commit 0412cbd in the sign-off
+command's bench check (``signoff run ... --only bench``), with Verilator
+5.046, one thread per run, beside a layout run at a load of about 5 on 15
+cores. The seconds are the CPU time that each run prints, which moves with
+the load.
 
 .. list-table::
    :header-rows: 1
@@ -372,36 +394,37 @@ run prints, which moves with the load.
    * - ``+test=workload``
      - pass
      - 384,321
-     - 7.4
+     - 5.6
    * - ``+test=resets +seed=1``
      - pass
      - 706,717
-     - 5.4
+     - 5.2
    * - ``+test=resets +seed=2``
      - pass
      - 723,007
-     - 7.8
+     - 6.2
    * - ``+test=axil``
      - pass
      - 668,691
-     - 4.1
+     - 2.3
    * - ``+test=frames``
      - pass
      - 577,014
-     - 3.9
+     - 3.6
    * - ``+test=frames +case=full_scale``
      - pass
      - 2,194,087
-     - 7.0
+     - 6.5
    * - ``+test=frames +case=boxes``
      - pass
-     - 421,805
-     - 2.4
+     - 1,373,315
+     - 6.1
 
-The command's own figure ``rtl_simulation_s`` is 37.9 s, under the 40 s that
+The command's own figure ``rtl_simulation_s`` is 38.7 s, under the 40 s that
 it asks of all runs together. No run comes near the 30 s that
-``design.json`` allows a run. The splice revision's bench, with its five
-runs more, took 48 s.
+``design.json`` allows a run. The uncorrelated-picture frames took the
+``boxes`` run from 421,805 cycles to 1,373,315. The splice revision's bench,
+with its five runs more, took 43 s.
 
 The broken warp frame added 2 cycles to the ``frames`` run (577,014), since it
 runs while the engine computes a correction. The coverage stayed at 2,362 of
@@ -452,6 +475,16 @@ copy passed the frames before it:
 - a bench that ends the broken frame's free lines 60 cycles after the next
   frame's first beat fails with ``a broken frame's m_warp line still runs``,
   and then on the next frame's first line.
+
+The uncorrelated-picture check was seen to fail on the CORDIC of commit
+2fcb672, which had no spectrum floor. With cases written by the model without
+the floor, so that every beat and register matched, only the ``boxes`` run
+failed, and on this check alone: the picture counted in frames 6 to 11 at
+6.90 to 8.61 million and in frame 14 at 6.06 million, against the threshold
+of 4.19 million, and pulled the estimates to 76 to 88% of the band's move
+(frame 6: 158/64 pixel in x against 192/64). On the RTL the picture peaks of
+these frames are 0.41 to 0.54 million (frames 6 to 11) and 2.37 to 3.67
+million (frames 13 to 15), and every estimate is the band's move exactly.
 
 The correction's sign and the smoother's coefficient timing have checks of
 their own, each seen to fail on a scratch copy:

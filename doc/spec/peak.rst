@@ -123,16 +123,75 @@ Peak threshold
 The cross-power unit writes unit-phase products with 1.0 = 8,192. For a frame
 that matches the previous one up to a shift, all 4,092 bins that are not
 self-conjugate add up in phase at the shift, and the peak height is
-4,092 x 8,192 = 33,521,664. For an uncorrelated frame (new picture content, or
-grain only) the surface is noise, and its largest value is about 230 x 8,192,
-about 1.9 million. Such a noise peak lies at a random position and can move
-an unweighted estimate by tens of pixels.
+4,092 x 8,192 = 33,521,664. Bins at the cross-power unit's spectrum floor are
+written as zero and do not add.
 
-We set the reset value of ``PEAK_THRESHOLD`` to 512 x 8,192 = 4,194,304
-(0x400000). That is about twice the noise peak and an eighth of a perfect
-peak, so a real correlation that has lost most of its energy to grain or
-change still counts. The 24-bit register cannot hold a perfect peak, which
-does not matter for a threshold.
+For a picture that two frames do not share (new picture content, or a flat
+picture with grain only) the surface is noise. With independent random
+phases in every bin its values would spread with a standard deviation of
+64 x 8,192 at every shift, and the largest of a surface would be about
+230 x 8,192 = 1.9 million at a random place. The surfaces of the design come
+out higher than that near zero shift, because both frames pass the same
+window: neighbouring bins of a windowed tile are correlated, and the
+products of two such tiles add more strongly at small shifts, where the
+windowed regions overlap most.
+
+The figures below are the frame model's, from ``python3 -m model.noise_peaks
+300 6`` at commit 470b21b (``runs/noise_peaks.rst``): 300 frames of each
+kind after the first of a run, with the band in boxes of 1 x 1 moving by
+whole pixels, the picture window's content new in every frame, and heights
+given as the raw maximum times 2^exponent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture content
+     - Median
+     - 99th percentile
+     - Largest
+     - Frames at the reset threshold
+   * - flat at 50,000 with grain of +-300, boxes 1 x 1
+     - 0.46 million
+     - 0.53 million
+     - 0.54 million
+     - 0 of 300
+   * - new smooth scene, boxes 1 x 1
+     - 2.16 million
+     - 3.73 million
+     - 3.79 million
+     - 0 of 300
+   * - new smooth scene, boxes 4 x 4
+     - 2.45 million
+     - 3.50 million
+     - 3.87 million
+     - 0 of 300
+   * - full-range noise, boxes 1 x 1
+     - 2.54 million
+     - 3.78 million
+     - 4.49 million
+     - 1 of 300
+   * - a smooth scene that two frames share, boxes 1 x 1
+     - 6.45 million
+     - 9.14 million
+     - 13.8 million
+     - 300 of 300 (smallest 4.44 million)
+
+The reset value of ``PEAK_THRESHOLD`` is 512 x 8,192 = 4,194,304 (0x400000).
+It lies above the 99th percentile of every uncorrelated kind measured and
+below the smallest peak of the shared smooth scene, a real correlation of
+weak content, and it is an eighth of a perfect peak. The two ranges touch: one
+frame of full-range noise in 300 reached 4.49 million and counted, which
+moved its estimate by 50/64 pixel, and a weaker real correlation than the
+shared scene's would be left out. No 24-bit threshold separates them fully
+on this tile. An integrator whose pictures are mostly weak can lower the
+register, one whose pictures are often replaced can raise it; the 24-bit
+register cannot hold a perfect peak, which does not matter for a threshold.
+
+Without the spectrum floor the same run gave 300 of 300 flat frames, 69 of
+300 new smooth scenes in boxes of 1 x 1 and 13 of 300 in boxes of 4 x 4 at
+the threshold, with maxima up to 9.2 million at or next to zero shift; the
+full-range noise was the same (1 of 300, 4.50 million), since its bins lie
+far above the floor.
 
 Formats
 ~~~~~~~
