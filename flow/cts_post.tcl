@@ -122,18 +122,7 @@ dict for {root_name pins} $by_root {
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $buffer_net
     }
-    # A branch more than 300 um away would leave one long wire from a tree buffer to the
-    # new buffer. Release 1.2's phase bank 2 took a branch 506 um away: estimated here it
-    # led by 0.308 ns at slow, routed it led by 0.069 ns at slow and came 0.016 ns late at
-    # typical and 0.055 ns late at fast, since the wire's delay does not shrink with the
-    # corner as the gates' does. Such a buffer goes halfway, so that two wires of half the
-    # length share the distance.
-    lassign [[[driver_of $best] getInst] getLocation] branch_x branch_y
-    if {abs($branch_x - $pin_x) + abs($branch_y - $pin_y) > 300 * [$block getDbUnitsPerMicron]} {
-      $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
-    } else {
-      $buffer setLocation $pin_x $pin_y
-    }
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [$best getName], [format %.3f [expr {$best_error * 1e9}]] ns from the target"
     lappend placed_buffers [list $inst [lindex $pin_names 0] $buffer $best_arrival $target [mean $times] $candidates $pin_x $pin_y]
@@ -192,36 +181,41 @@ foreach entry $placed_buffers {
 # The leaf adds its own delay. On route 6 phase bank 1 led by 0.199 ns here, estimated,
 # and its routed pin came 0.030 ns early at slow, 0.019 ns late at typical and 0.040 ns
 # late at fast, against the rule that an SRAM clock is not later than its registers.
-# A bank that now leads by less than 0.3 ns moves its buffer once more, as above, by its
-# excess measured with the leaf in place; the leaf stays beside the pins.
-set moved 0
-foreach entry $placed_buffers {
-  lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
-  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-  if {$register_mean - $arrival >= 0.3e-9} continue
-  set input [$buffer findITerm A]
-  set old_net [$input getNet]
-  set old_arrival [dict get [rise_arrival [driver_of $old_net]] slow]
-  set excess [expr {$arrival - $old_arrival - $buffer_delay}]
-  $input disconnect
-  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
-  if {$choice eq "" || [lindex $choice 0] eq $old_net} {
-    $input connect $old_net
-    continue
+# Release 1.2's phase bank 2 led by 0.308 ns here and its routed pin came 0.016 ns late
+# at typical and 0.055 ns late at fast; release 1.1's tile bank 4 led by 0.371 ns here
+# and kept 0.054 ns at fast. The routed lead at fast is thus up to about 0.36 ns below
+# this estimate, so a bank that leads by less than 0.38 ns moves its buffer again, by its
+# excess measured with the leaf in place; the leaf stays beside the pins. A move is
+# estimated once more and repeated, three passes at most, for a bank still short.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach entry $placed_buffers {
+    lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
+    set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
+    if {$register_mean - $arrival >= 0.38e-9} continue
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    set old_arrival [dict get [rise_arrival [driver_of $old_net]] slow]
+    set excess [expr {$arrival - $old_arrival - $buffer_delay}]
+    $input disconnect
+    set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
+    if {$choice eq "" || [lindex $choice 0] eq $old_net} {
+      $input connect $old_net
+      continue
+    }
+    $input connect [lindex $choice 0]
+    lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
+    $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+    incr moved
+    utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns with its leaf, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName] (pass $pass)"
   }
-  $input connect [lindex $choice 0]
-  lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
-  $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
-  incr moved
-  utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns with its leaf, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName]"
-}
-if {$moved} {
+  if {!$moved} break
   detailed_placement
   estimate_parasitics -placement
   foreach entry $placed_buffers {
     lassign $entry inst pin_name
     set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-    utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after the second move"
+    utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after move pass $pass"
   }
 }
 
