@@ -329,3 +329,23 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 244 cells added, none moved, 119 swept
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
+   * - Route 8, ``make signoff`` of 2fcb672 (the smoother mend) over the
+       working folder's layout, two repair rounds (``runs/route_8.rst``); the
+       base printed ``SIGNOFF PASS``, the splice revision failed ``frozen``
+       and the own clock check failed on phase bank 2
+     - GDS
+     - -0.925 extracted before repair, +0.079 after (sign-off)
+     - 0
+     - -0.074 before repair (slow), +0.012 after (fast; sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and antenna clean
+     - 1.616 mm2 of cells (sign-off)
+   * - Splice revision on route 8's repaired layout, ``make splice`` with one
+       repair round (``runs/route_8.rst``)
+     - GDS
+     - -0.468 after the ECO, +0.079 after the round (sign-off)
+     - 0
+     - +0.012 (fast; sign-off)
+     - 
+     - 0 router violations, sign-off DRC and antenna clean
+     - 220 cells added or moved (217 added in the ECO's report, 125 swept)
