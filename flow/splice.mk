@@ -22,7 +22,7 @@ SPLICE_INPUTS := flow/splice.tcl flow/splice_cones.py flow/repair_guides.tcl flo
 SPLICE_ROUNDS = REPAIR_VARIANT=splice REPAIR_TOML=signoff/crossbeam_stab_splice.toml \
   REPAIR_ROUNDS=$(SPLICE_REPAIR_ROUNDS) REPAIR_START=$(SPLICE_RESULTS)/5_splice
 
-.PHONY: splice splice-synth splice-synth-run splice-layout splice-layout-run splice-repair
+.PHONY: splice splice-synth splice-synth-run splice-layout splice-layout-run splice-repair frozen-except
 
 # The ECO adds no timing repair of its own. The post-route repair's rounds follow it on
 # the splice variant, timed on the sign-off's extraction of the splice layout.
@@ -62,3 +62,11 @@ splice-layout-run:
 splice-repair:
 	$(MAKE) repair-rounds $(SPLICE_ROUNDS)
 	$(MAKE) repair-check $(SPLICE_ROUNDS)
+
+# The splice configuration's frozen exceptions name the cells that the ECO removed and
+# the registers that it added, which follow the base's netlist. After make splice on a
+# new base layout this writes them into signoff/crossbeam_stab_splice.toml from the
+# ECO's change report, to be committed with the layout's record.
+frozen-except:
+	python3 flow/frozen_except.py $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/splice/splice_changes.rpt
+

@@ -28,12 +28,12 @@ odb = "$results/$layout/$database.odb"
 gds = "$results/$layout/6_final.gds"
 
 # FROZEN
-# Floorplan, macros, pins and clock tree are those of the base's final layout. The five
-# new registers each join an existing clock leaf, and the gates that fed only the old
-# next-state logic of the rewired registers are swept. The names come from the ECO's
-# reports/splice_changes.rpt on route 5's repaired layout and matched the changes on release
-# 1.0's base as well. They must be taken again from that report whenever the start database
-# changes, because the swept gates follow its netlist (route 4d's ECO layout swept fanout13914 in place of fanout13915).
+# Floorplan, macros, pins and clock tree are those of the base's final layout. The new
+# registers each join an existing clock leaf, and the gates that fed only the old
+# next-state logic of the rewired registers are swept. The names follow the base's
+# netlist: make frozen-except (flow/frozen_except.py) writes them from the ECO's
+# reports/splice_changes.rpt after make splice, and they are taken again whenever the
+# base layout changes.
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
