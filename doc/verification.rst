@@ -631,6 +631,22 @@ Not covered
   minutes. The transform's ``b2`` was stopped at the five-hour limit while
   z3 checked step 27 of 32, so for two butterflies beyond step 26 the Yices
   result stands alone.
+- The cross-power unit's CORDIC changed with the spectrum floor, and its
+  restructure check (``tests/formal/cross_power``, task ``cordic``) was run
+  again with the floor in the reference copy: it passes (abc bmc3, 7 s), and
+  fails at step 14 against the copy without the floor. The unit task
+  ``data``, which cuts the CORDICs out and compares their inputs, was not run
+  again.
+- The uncorrelated-picture check covers the picture contents of its frames.
+  Full-range noise in the picture window reached the reset
+  ``PEAK_THRESHOLD`` in 1 frame of 300 in the model (peak section, "Peak
+  threshold"), with and without the floor, since the window makes
+  uncorrelated surfaces higher near zero shift; no bench frame has such a
+  picture counting, and none is mended.
+- ``BUTTERFLIES`` = 2 is not run by the bench, so the spectrum floor's effect
+  there rests on the model: the floor sits in the cross-power unit, and the
+  transform's unit bench compares both butterfly counts bit for bit with the
+  same model (transform section, "Verification").
 - Boxes of 64 x 64 make a region of 4,096 x 4,096 pixels, 16.7 million cycles
   a frame, which the run time cannot hold. The full-scale case takes the
   widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes, and the
