@@ -36,6 +36,7 @@ def window_coefficient(x, y):
 
 
 def windowed(value, coefficient):
+    """Signed value times the coefficient, rounded half up (towards +infinity)."""
     return _round_product(value, coefficient)
 
 
@@ -72,10 +73,18 @@ class _Region:
             if self.rows_done == SIZE:
                 self.settled = (number, self.end - 1)
 
-    def half(self, x, y):
-        if y >= self.rows_done:
-            return 0
-        return windowed(self.sums[y][x], window_coefficient(x, y))
+    def value(self, x, y):
+        """Saturated box sum as stored before the mean pass, 0 in a zeroed row."""
+        return self.sums[y][x] if y < self.rows_done else 0
+
+    def mean(self):
+        """Mean of the region's 4,096 stored halves, rounded half up."""
+        total = sum(self.value(x, y) for y in range(SIZE) for x in range(SIZE))
+        return (total + (1 << 11)) >> 12
+
+    def half(self, x, y, mean):
+        """Tile half after the mean pass: (v - mean) k(x, y), rounded."""
+        return windowed(self.value(x, y) - mean, window_coefficient(x, y))
 
 
 def capture(lines, config):
@@ -106,7 +115,8 @@ def capture(lines, config):
         if perf.settled is not None and pic.settled is not None:
             break
 
-    tile = [(perf.half(x, y), pic.half(x, y)) for y in range(SIZE) for x in range(SIZE)]
+    means = (perf.mean(), pic.mean())
+    tile = [(perf.half(x, y, means[0]), pic.half(x, y, means[1])) for y in range(SIZE) for x in range(SIZE)]
 
     final_pixel = None
     if perf.settled is not None and pic.settled is not None:

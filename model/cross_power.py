@@ -9,7 +9,6 @@ PRODUCT_SHIFT = 7
 PRODUCT_WIDTH = 15
 WRITE_DELAY = 24                    # tile read request to write request, in cycles
 HOLD_ENTRIES = 1
-SPECTRUM_FLOOR = 6                  # a vector with both parts below this in magnitude has phase 0
 
 
 def rev6(value):
@@ -66,12 +65,8 @@ def _wrap(value, bits):
 # UNIT PHASE
 
 def unit_phase(re, im, force_zero=False):
-    """Unit phase of a 17-bit vector as 12-bit (re, im), 1.0 = 1024.
-
-    A vector whose two parts both lie within +-(SPECTRUM_FLOOR - 1) is at the
-    rounding step of the forward transform and gets the phase 0.
-    """
-    zero = force_zero or (abs(re) < SPECTRUM_FLOOR and abs(im) < SPECTRUM_FLOOR)
+    """Unit phase of a 17-bit vector as 12-bit (re, im), 1.0 = 1024."""
+    zero = force_zero or (re == 0 and im == 0)
     negate = re < 0
     x = -re if negate else re
     y = -im if negate else im

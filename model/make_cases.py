@@ -37,6 +37,7 @@ MIRROR = 0x20                 # the picture window shows the perforation band's 
 FLAT_GRAIN = 0x10000          # the picture window shows 50,000 plus grain, see flat_grain()
 SMOOTH_SCENE = 0x20000        # the picture window shows a smooth scene, see smooth_scene()
 BAND_CHECK = 0x40000          # the bench checks that the estimate is the band's move, picture left out
+SHARED_CHECK = 0x80000        # the bench checks that the move is measured with the picture counted
 
 # events that the bench applies in or before a frame
 EVENT_NONE = 0
@@ -96,17 +97,25 @@ def flat_grain(seed, x, y):
     return 50000 + grain(seed, x, y)
 
 
+# Smoothstep 3t^2 - 2t^3 at t = f / 6, f = 0 to 5, in Q0.16
+SMOOTHSTEP = tuple(round(65536 * (3 * (f / 6) ** 2 - 2 * (f / 6) ** 3)) for f in range(6))
+
+
 def smooth_scene(seed, phase, x, y):
-    """A smooth scene from 4,000 to 60,000 with grain: the texture on a grid of
-    8 pixels, bilinear between the grid points, the grid moved by phase
-    (0 to 7 on each axis) so that no grid position repeats between frames."""
+    """A smooth scene from 4,000 to 60,000 with grain: uniform values on a grid
+    of 6 pixels, smoothstep-interpolated between the grid points, plus grain
+    that moves with the content. The content at (x, y) is the scene's point
+    (x + phase[0], y + phase[1]), so a phase lower by d displaces it by d."""
     u = x + phase[0]
     v = y + phase[1]
-    fx, fy = u & 7, v & 7
-    a, b = texture(seed, u >> 3, v >> 3), texture(seed, (u >> 3) + 1, v >> 3)
-    c, d = texture(seed, u >> 3, (v >> 3) + 1), texture(seed, (u >> 3) + 1, (v >> 3) + 1)
-    level = ((a * (8 - fx) + b * fx) * (8 - fy) + (c * (8 - fx) + d * fx) * fy) >> 6
-    return 4000 + (level * 56000 >> 16) + grain(seed, x, y)
+    column, fx = divmod(u, 6)
+    row, fy = divmod(v, 6)
+    a, b = texture(seed, column, row), texture(seed, column + 1, row)
+    c, d = texture(seed, column, row + 1), texture(seed, column + 1, row + 1)
+    top = a + ((b - a) * SMOOTHSTEP[fx] >> 16)
+    bottom = c + ((d - c) * SMOOTHSTEP[fx] >> 16)
+    level = top + ((bottom - top) * SMOOTHSTEP[fy] >> 16)
+    return 4000 + (level * 56000 >> 16) + grain(seed, u, v)
 
 
 def warp_pixel(seed, plane, x, y):
@@ -582,60 +591,80 @@ def weave_frames(case, count):
 # band's whole-pixel move, in 1/64 pixel: the parabolic fit's error.
 BAND_TOLERANCE = 8
 
-# Moves of the perforation band between the frames of a picture that two
-# frames do not share: the first frame clears CTRL.ENABLE and has no estimate.
+# Positions of the perforation band in frames whose picture no two frames
+# share; the moves between frames are the differences. The first frame of
+# each group clears CTRL.ENABLE and has no estimate.
 UNCORRELATED_MOVES = ((0, 0), (3, 0), (0, 2), (-2, -1), (1, 3), (4, -2), (-3, 1))
+NEW_SCENE_MOVES = ((0, 0), (2, -1), (-3, 4), (1, 1), (5, -2))
 
+# Positions of a smooth scene that two frames share, moving with the band,
+# for moves of up to 13 pixels.
+SHARED_SCENE_MOVES = ((0, 0), (3, -2), (-5, 7), (0, 0), (12, 1), (-1, -1))
 
-# The smooth scenes' own generator. Its seed was found by a search over the
-# model with the unit phase of the previous design (no spectrum floor), so that
-# the picture counts in at least one of the three checked frames there.
-SMOOTH_SCENE_SEED = 17
+# A smooth scene's phase is SCENE_PHASE less its position, so that it stays
+# 0 or more.
+SCENE_PHASE = 16
+
+# The seed of the new smooth scenes' generator. It was found by a search over
+# the model of the design before the mean pass (a spectrum floor of +-5 and
+# PEAK_THRESHOLD at 4,194,304), so that the picture counts in at least one
+# of the checked frames there (runs/noise_peaks.rst).
+NEW_SCENE_SEED = 60
 
 
 def uncorrelated_frames(case):
-    """A picture that no two frames share, beside a band that moves.
+    """Pictures that no two frames share and a smooth scene that they do.
 
     Seven frames of 128 x 64 pixels with the band and a flat, grainy picture
-    window side by side in boxes of 1 x 1, then four frames of 320 x 256 with
-    a new smooth scene in a picture window of 256 x 256 in boxes of 4 x 4. The
-    band shows the texture at whole-pixel moves. In every frame after the
-    first of each group the picture must be left out at the reset
-    PEAK_THRESHOLD and the estimate must be the band's move: the bench checks
-    both from the registers, and the model's results must meet them too.
+    window side by side in boxes of 1 x 1; five frames of 320 x 256 with a new
+    smooth scene in every frame in a picture window of 256 x 256 in boxes of
+    4 x 4, its grid displaced with the band; six frames of 128 x 64 with one
+    smooth scene in boxes of 1 x 1 that moves with the band by up to 13
+    pixels. The band shows the texture at whole-pixel moves. In every frame
+    after the first of each group the estimate must be the band's move; the
+    picture must be left out at the reset PEAK_THRESHOLD where no two frames
+    share it and must count where they do. The bench checks both from the
+    registers, and the model's results must meet them too.
     """
     band_seed = case.seed()
+    scene_seed = case.seed()
     groups = (
-        (UNCORRELATED_MOVES, 128, 64, box(1, 1), FLAT_GRAIN, case.random),
-        (UNCORRELATED_MOVES[:4], 320, 256, box(4, 4), SMOOTH_SCENE, random.Random(SMOOTH_SCENE_SEED)),
+        (UNCORRELATED_MOVES, 128, 64, box(1, 1), FLAT_GRAIN, case.random, False),
+        (NEW_SCENE_MOVES, 320, 256, box(4, 4), SMOOTH_SCENE, random.Random(NEW_SCENE_SEED), False),
+        (SHARED_SCENE_MOVES, 128, 64, box(1, 1), SMOOTH_SCENE, case.random, True),
     )
     checked = []
-    for moves, width, lines, pic_box, kind, generator in groups:
+    for moves, width, lines, pic_box, kind, generator, shared in groups:
         first = len(case.frames)
         for number, move in enumerate(moves):
+            if kind == FLAT_GRAIN:
+                pic_seed, phase = generator.randrange(1, 1 << 32), (generator.randrange(8), generator.randrange(8))
+            else:
+                pic_seed = scene_seed if shared else generator.randrange(1, 1 << 32)
+                phase = (SCENE_PHASE - move[0], SCENE_PHASE - move[1])
+            check = (SHARED_CHECK if shared else BAND_CHECK) if number else 0
             case.frames.append(Frame(
                 width=width, lines=lines, perf_origin=origin(0, 0), perf_box=box(1, 1), pic_origin=origin(64, 0),
-                pic_box=pic_box, perf_seed=band_seed, perf_offset=move, pic_seed=generator.randrange(1, 1 << 32),
-                pic_offset=(generator.randrange(8), generator.randrange(8)),
-                background_seed=generator.randrange(1, 1 << 32), flags=kind | (BAND_CHECK if number else 0),
+                pic_box=pic_box, perf_seed=band_seed, perf_offset=move, pic_seed=pic_seed, pic_offset=phase,
+                background_seed=generator.randrange(1, 1 << 32), flags=kind | check,
                 event=EVENT_DISABLE if number == 0 else EVENT_NONE))
             if number:
-                checked.append(first + number)
+                checked.append((first + number, shared))
 
     def band_shift(results):
         met = True
-        for number in checked:
+        for number, shared in checked:
             estimate = results[number]["estimate"]
             frame, previous = case.frames[number], case.frames[number - 1]
             for axis, name in enumerate(("estimate_x", "estimate_y")):
                 move = 64 * (frame.perf_offset[axis] - previous.perf_offset[axis])
                 print("%s frame %d: %s %d against the band's %d, picture weight %d" % (
                     case.name, number, name, estimate[name], move, estimate["weights"][1]))
-                if estimate["weights"][1] != 0 or abs(estimate[name] - move) > BAND_TOLERANCE:
+                if (estimate["weights"][1] != 0) == (not shared) or abs(estimate[name] - move) > BAND_TOLERANCE:
                     met = False
         return met
 
-    case.checks.append(("the band's move with the picture left out", band_shift))
+    case.checks.append(("the band's move, the picture left out unless shared", band_shift))
 
 
 def case_frames():
@@ -756,7 +785,7 @@ def case_boxes():
             pic_box=box(65, 0), perf_seed=seed, perf_offset=perf_offset, pic_seed=seed ^ 0x1234567,
             pic_offset=pic_offset, background_seed=seed ^ 0x5555, flags=BOX_TEXTURE, blend=blend,
             short_line=(64 * 6 + 64, 32)))
-    seed = 0x7DD58A40
+    seed = 0x6513270F
     for offset, blend in (((0, 0), 4), ((-4, -9), 2)):
         case.frames.append(Frame(
             width=136, lines=130, perf_origin=origin(2, 1), perf_box=box(65, 65), pic_origin=origin(70, 1),
@@ -765,11 +794,12 @@ def case_boxes():
 
     # PERF_BOX fields of 0 and 65 (boxes of 64 x 1) against frame 3, the same
     # texture moved by (3, -2) boxes. A short line stops both regions after
-    # 16 box rows, which keeps the frame short.
+    # 24 box rows, which keeps the frame short and the peaks above the reset
+    # PEAK_THRESHOLD.
     case.frames.append(Frame(
-        width=4096 + 64, lines=17, perf_origin=origin(0, 0), perf_box=box(0, 65), pic_origin=origin(4096, 0),
+        width=4096 + 64, lines=25, perf_origin=origin(0, 0), perf_box=box(0, 65), pic_origin=origin(4096, 0),
         pic_box=box(1, 1), perf_seed=seed, perf_offset=(-1, -11), pic_seed=seed, pic_offset=(-1, -11),
-        background_seed=seed ^ 0x5555, flags=BOX_TEXTURE | MIRROR, blend=2, short_line=(16, 32)))
+        background_seed=seed ^ 0x5555, flags=BOX_TEXTURE | MIRROR, blend=2, short_line=(24, 32)))
     case.requirements = [(1, "picture y offset scaled by 64", lambda result: result["estimate"]["offsets"][1][1] != 0
                           and result["estimate"]["weights"][1] > 0),
                          (1, "y estimate of 16 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 1024),

@@ -2,7 +2,7 @@
 
 SIZE = 64
 OFFSET_LIMIT = 32                   # 1/64 pixel, half a pixel
-THRESHOLD_RESET = 0x400000          # 512 x 8,192, see the peak section
+THRESHOLD_RESET = 0x800000          # 1,024 x 8,192, see the peak section
 
 DEFAULT_CONFIG = {
     "perf_box_width": 1,

@@ -1,4 +1,5 @@
-// Capture unit: box sums of the perforation band and the picture window, windowed in the tile banks.
+// Capture unit: box sums of the perforation band and the picture window in the tile banks, then a pass that
+// subtracts each region's mean and applies the window.
 module cbs_capture
   import cbs_pkg::*;
 (
@@ -66,6 +67,7 @@ module cbs_capture
   logic perf_accept;
   logic pic_accept;
   logic zero_pass_end;
+  logic mean_pass_end;
 
   assign frame_start = ana_tvalid && ana_tuser[0];
   assign perf_frame_start = perf_tvalid && perf_tuser;
@@ -129,7 +131,7 @@ module cbs_capture
       perf_end <= perf_frame_start && perf_busy && !settled;
       if (perf_accept) begin
         perf_busy <= 1'b1;
-      end else if (zero_pass_end) begin
+      end else if (mean_pass_end) begin
         perf_busy <= 1'b0;
       end
     end
@@ -148,7 +150,7 @@ module cbs_capture
       pic_end <= pic_frame_start && pic_busy && !settled;
       if (pic_accept) begin
         pic_busy <= 1'b1;
-      end else if (zero_pass_end) begin
+      end else if (mean_pass_end) begin
         pic_busy <= 1'b0;
       end
     end
@@ -272,7 +274,7 @@ module cbs_capture
   logic        run_valid;
   logic        run_half;                   // 0 perforation band (real), 1 picture window (imaginary)
   logic        run_first;                  // first line of its box row, written without a read
-  logic        run_last;                   // last line of its box row, windowed before the write
+  logic        run_last;                   // last line of its box row, adds to the region's total
   logic        run_row_end;                // last run of its box row
   logic [2:0]  run_bank;
   logic [5:0]  run_row;
@@ -328,12 +330,15 @@ module cbs_capture
 
   // SLOT PIPELINE
   // Slot 0 holds the read request, slot 6 the last step before the write
-  // request and slot 7 the write request itself.
+  // request and slot 7 the write request itself. Runs and the mean pass's
+  // words share it; a pass word is never dropped.
   localparam int LAST_DROP = 4;
   logic [STAGES-1:0] slot_valid;
+  logic [STAGES-1:0] slot_pass;
   logic [STAGES-1:0] slot_half;
   logic [STAGES-1:0] slot_first;
   logic [STAGES-1:0] slot_last;
+  logic [STAGES-1:0] slot_row_end;
   logic [2:0]        slot_bank [STAGES];
   logic [5:0]        slot_row [STAGES];
   logic [5:0]        slot_column [STAGES];
@@ -345,31 +350,70 @@ module cbs_capture
   assign issue = run_valid && !dropped(run_half, run_row);
   assign drained = !run_valid && slot_valid == '0;
 
+  // MEAN PASS ISSUE
+  // After the zero pass, words 0 to 4,095 of the tile are read one a cycle in
+  // row-major order, both halves at once, and written back with each region's
+  // mean subtracted and the window applied. No run is in flight then.
+  logic        passing;
+  logic [12:0] pass_index;                 // word being issued, 4,096 once all are
+  logic        pass_issue;
+  logic [5:0]  pass_row;
+  logic [5:0]  pass_column;
+  logic        zero_pass_done;
+
+  assign pass_issue = passing && !pass_index[12];
+  assign pass_row = pass_index[11:6];
+  assign pass_column = pass_index[5:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passing <= 1'b0;
+      pass_index <= '0;
+      zero_pass_done <= 1'b0;
+    end else begin
+      zero_pass_done <= zero_pass_end;
+      if (zero_pass_done) begin
+        passing <= 1'b1;
+        pass_index <= '0;
+      end else if (pass_issue) begin
+        pass_index <= pass_index + 13'd1;
+      end else if (mean_pass_end) begin
+        passing <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      slot_pass <= '0;
       slot_half <= '0;
       slot_first <= '0;
       slot_last <= '0;
+      slot_row_end <= '0;
       for (int i = 0; i < STAGES; i++) begin
         slot_bank[i] <= '0;
         slot_row[i] <= '0;
         slot_column[i] <= '0;
       end
     end else begin
-      slot_valid[0] <= issue;
+      slot_valid[0] <= issue || pass_issue;
+      slot_pass[0] <= pass_issue;
       slot_half[0] <= run_half;
       slot_first[0] <= run_first;
       slot_last[0] <= run_last;
-      slot_bank[0] <= run_bank;
-      slot_row[0] <= run_row;
-      slot_column[0] <= run_column;
+      slot_row_end[0] <= run_row_end;
+      slot_bank[0] <= pass_issue ? bank_of(pass_row, pass_column) : run_bank;
+      slot_row[0] <= pass_issue ? pass_row : run_row;
+      slot_column[0] <= pass_issue ? pass_column : run_column;
       for (int i = 1; i < STAGES; i++) begin
         slot_valid[i] <= slot_valid[i - 1]
-                         && !(i - 1 <= LAST_DROP && dropped(slot_half[i - 1], slot_row[i - 1]));
+                         && (slot_pass[i - 1] || !(i - 1 <= LAST_DROP && dropped(slot_half[i - 1], slot_row[i - 1])));
+        slot_pass[i] <= slot_pass[i - 1];
         slot_half[i] <= slot_half[i - 1];
         slot_first[i] <= slot_first[i - 1];
         slot_last[i] <= slot_last[i - 1];
+        slot_row_end[i] <= slot_row_end[i - 1];
         slot_bank[i] <= slot_bank[i - 1];
         slot_row[i] <= slot_row[i - 1];
         slot_column[i] <= slot_column[i - 1];
@@ -402,9 +446,10 @@ module cbs_capture
       read_address <= '0;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
-        tile_a_ren[b] <= run_read[b] && !dropped(run_half, run_row);
+        tile_a_ren[b] <= (run_read[b] && !dropped(run_half, run_row))
+                         || (pass_issue && bank_of(pass_row, pass_column) == 3'(b));
       end
-      read_address <= {run_row, run_column[5:3]};
+      read_address <= pass_issue ? {pass_row, pass_column[5:3]} : {run_row, run_column[5:3]};
     end
   end
 
@@ -482,7 +527,7 @@ module cbs_capture
   end
 
   // BOX SUM
-  // Tile halves hold 0 to 32,767 while the capture runs, so bit 15 is not read.
+  // Tile halves hold 0 to 32,767 until the mean pass, so bit 15 is not read.
   logic [31:0] read_word;
   logic [14:0] read_half;
   logic [14:0] previous_sum;
@@ -506,22 +551,107 @@ module cbs_capture
     end
   end
 
-  // WINDOW
-  logic [14:0] windowed_sum;
-  logic [14:0] write_value;
+  // REGION TOTALS
+  // The box sums of a box row are added up as its last line is written, and
+  // the row's sum joins the region's total with the row's last run. A row that
+  // a stopped region leaves unfinished is zeroed and never joins it. The mean
+  // is the total over the 4,096 halves, rounded half up.
+  logic [20:0] perf_row_total;
+  logic [20:0] pic_row_total;
+  logic [26:0] perf_total;
+  logic [26:0] pic_total;
+  logic [14:0] perf_mean;
+  logic [14:0] pic_mean;
+  logic        total_write;
+  logic [26:0] row_with_last;
+
+  assign total_write = slot_valid[6] && !slot_pass[6] && slot_last[6];
+  assign row_with_last = 27'(slot_half[6] ? pic_row_total : perf_row_total) + 27'(box_sum_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_row_total <= '0;
+      pic_row_total <= '0;
+      perf_total <= '0;
+      pic_total <= '0;
+    end else if (accept) begin
+      perf_row_total <= '0;
+      pic_row_total <= '0;
+      perf_total <= '0;
+      pic_total <= '0;
+    end else if (total_write) begin
+      if (slot_half[6]) begin
+        pic_row_total <= slot_row_end[6] ? 21'd0 : row_with_last[20:0];
+        if (slot_row_end[6]) begin
+          pic_total <= pic_total + row_with_last;
+        end
+      end else begin
+        perf_row_total <= slot_row_end[6] ? 21'd0 : row_with_last[20:0];
+        if (slot_row_end[6]) begin
+          perf_total <= perf_total + row_with_last;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_mean <= '0;
+      pic_mean <= '0;
+    end else if (zero_pass_end) begin
+      perf_mean <= 15'((perf_total + 27'd2048) >> 12);
+      pic_mean <= 15'((pic_total + 27'd2048) >> 12);
+    end
+  end
+
+  // MEAN AND WINDOW
+  // A pass word's halves less their region's means, (v - mean) k(x, y)
+  // rounded half up. Both differences lie within +-32,767, and so do the
+  // products, since k is at most 1,022.
+  logic signed [15:0] perf_difference;
+  logic signed [15:0] pic_difference;
+  logic signed [15:0] perf_windowed;
+  logic signed [15:0] pic_windowed;
+  logic [14:0]        pass_real;
+  logic [14:0]        pass_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_real <= '0;
+      pass_imag <= '0;
+      perf_difference <= '0;
+      pic_difference <= '0;
+    end else begin
+      pass_real <= read_word[30:16];
+      pass_imag <= read_word[14:0];
+      perf_difference <= $signed({1'b0, pass_real}) - $signed({1'b0, perf_mean});
+      pic_difference <= $signed({1'b0, pass_imag}) - $signed({1'b0, pic_mean});
+    end
+  end
 
   cbs_capture_multiplier #(
-    .VALUE_WIDTH    (15),
-    .FRACTION_WIDTH (10)
-  ) u_window (
+    .VALUE_WIDTH    (16),
+    .FRACTION_WIDTH (10),
+    .SIGNED_VALUE   (1'b1)
+  ) u_perf_window (
     .clk      (clk),
     .rst_n    (rst_n),
-    .value    (box_sum),
+    .value    (perf_difference),
     .fraction (coefficient),
-    .product  (windowed_sum)
+    .product  (perf_windowed)
   );
 
-  assign write_value = slot_last[6] ? windowed_sum : box_sum_q;
+  cbs_capture_multiplier #(
+    .VALUE_WIDTH    (16),
+    .FRACTION_WIDTH (10),
+    .SIGNED_VALUE   (1'b1)
+  ) u_pic_window (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .value    (pic_difference),
+    .fraction (coefficient),
+    .product  (pic_windowed)
+  );
 
   // ZERO PASS
   // Once both regions have settled and the pipeline is empty, the box rows
@@ -533,12 +663,25 @@ module cbs_capture
 
   assign zero_write = zeroing && zero_row != ROWS;
 
+  // zeroed: the zero pass of this frame has run, so it starts once
+  logic       zeroed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeroed <= 1'b0;
+    end else if (accept) begin
+      zeroed <= 1'b0;
+    end else if (zero_pass_end) begin
+      zeroed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zeroing <= 1'b0;
       zero_row <= '0;
       zero_group <= '0;
-    end else if (busy && settled && drained && !zeroing) begin
+    end else if (busy && settled && drained && !zeroing && !zeroed) begin
       zeroing <= 1'b1;
       zero_row <= perf_rows < pic_rows ? perf_rows : pic_rows;
       zero_group <= '0;
@@ -576,14 +719,20 @@ module cbs_capture
         tile_b_wen[b] <= slot_valid[6] && slot_bank[6] == 3'(b);
       end
       write_address <= {slot_row[6], slot_column[6][5:3]};
-      write_data <= {1'b0, write_value, 1'b0, write_value};
-      write_real <= !slot_half[6];
-      write_imag <= slot_half[6];
+      if (slot_pass[6]) begin
+        write_data <= {perf_windowed, pic_windowed};
+      end else begin
+        write_data <= {1'b0, box_sum_q, 1'b0, box_sum_q};
+      end
+      write_real <= slot_pass[6] || !slot_half[6];
+      write_imag <= slot_pass[6] || slot_half[6];
     end
   end
 
   // HAND-OFF
+  // The mean pass ends as the write request of its last word is registered.
   assign zero_pass_end = zeroing && zero_row == ROWS;
+  assign mean_pass_end = slot_valid[6] && slot_pass[6] && slot_row[6] == 6'd63 && slot_column[6] == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -598,10 +747,10 @@ module cbs_capture
         frame_splice <= ana_tuser[1];
       end
       last_pixel <= busy && !settled && settled_next;
-      done <= zero_pass_end;
+      done <= mean_pass_end;
       if (accept) begin
         busy <= 1'b1;
-      end else if (zero_pass_end) begin
+      end else if (mean_pass_end) begin
         busy <= 1'b0;
       end
     end

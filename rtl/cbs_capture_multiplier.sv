@@ -1,7 +1,9 @@
-// Unsigned product of a value and a fraction in two stages, rounded to the value's width.
+// Product of a value and an unsigned fraction in two stages, rounded half up to the value's width. The value is
+// unsigned, or two's complement with SIGNED_VALUE; a signed product rounds towards plus infinity on a tie.
 module cbs_capture_multiplier #(
   parameter int VALUE_WIDTH = 15,
-  parameter int FRACTION_WIDTH = 10
+  parameter int FRACTION_WIDTH = 10,
+  parameter bit SIGNED_VALUE = 1'b0
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -12,11 +14,14 @@ module cbs_capture_multiplier #(
 
   localparam int LOW_WIDTH = FRACTION_WIDTH / 2;
   localparam int HIGH_WIDTH = FRACTION_WIDTH - LOW_WIDTH;
-  localparam int SUM_WIDTH = VALUE_WIDTH + FRACTION_WIDTH;
+  localparam int SUM_WIDTH = VALUE_WIDTH + FRACTION_WIDTH + 1;
 
-  logic [VALUE_WIDTH+LOW_WIDTH-1:0]  low_partial;
-  logic [VALUE_WIDTH+HIGH_WIDTH-1:0] high_partial;
-  logic [SUM_WIDTH-1:0]              sum;
+  logic signed [VALUE_WIDTH:0]              value_extended;
+  logic signed [VALUE_WIDTH+LOW_WIDTH:0]    low_partial;
+  logic signed [VALUE_WIDTH+HIGH_WIDTH:0]   high_partial;
+  logic signed [SUM_WIDTH-1:0]              sum;
+
+  assign value_extended = $signed({SIGNED_VALUE && value[VALUE_WIDTH-1], value});
 
   // PARTIAL PRODUCTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,15 +29,14 @@ module cbs_capture_multiplier #(
       low_partial <= '0;
       high_partial <= '0;
     end else begin
-      low_partial <= (VALUE_WIDTH + LOW_WIDTH)'(value) * (VALUE_WIDTH + LOW_WIDTH)'(fraction[LOW_WIDTH-1:0]);
-      high_partial <= (VALUE_WIDTH + HIGH_WIDTH)'(value)
-                      * (VALUE_WIDTH + HIGH_WIDTH)'(fraction[FRACTION_WIDTH-1:LOW_WIDTH]);
+      low_partial <= value_extended * $signed({1'b0, fraction[LOW_WIDTH-1:0]});
+      high_partial <= value_extended * $signed({1'b0, fraction[FRACTION_WIDTH-1:LOW_WIDTH]});
     end
   end
 
   // SUM AND ROUND
-  assign sum = SUM_WIDTH'(low_partial) + (SUM_WIDTH'(high_partial) << LOW_WIDTH)
-               + (SUM_WIDTH'(1) << (FRACTION_WIDTH - 1));
-  assign product = sum[SUM_WIDTH-1:FRACTION_WIDTH];
+  assign sum = SUM_WIDTH'(low_partial) + (SUM_WIDTH'(high_partial) <<< LOW_WIDTH)
+               + $signed(SUM_WIDTH'(1) << (FRACTION_WIDTH - 1));
+  assign product = sum[FRACTION_WIDTH+VALUE_WIDTH-1:FRACTION_WIDTH];
 
 endmodule

@@ -63,16 +63,6 @@ module cbs_cordic (
   assign wide_re = 19'(vector_re);
   assign wide_im = 19'(vector_im);
 
-  // SPECTRUM FLOOR
-  // A vector whose two parts both lie within +-5 is near the rounding step of
-  // the forward transform. Its phase repeats from frame to frame whatever the
-  // content does, so it is given the phase 0 like a zero vector.
-  logic small_re;
-  logic small_im;
-
-  assign small_re = vector_re >= -17'sd5 && vector_re <= 17'sd5;
-  assign small_im = vector_im >= -17'sd5 && vector_im <= 17'sd5;
-
   always_ff @(posedge clk) begin
     if (vector_re < 0) begin
       x[0] <= -wide_re;
@@ -82,7 +72,7 @@ module cbs_cordic (
       y[0] <= wide_im;
     end
     negate[0] <= vector_re < 0;
-    zero[0] <= force_zero || (small_re && small_im);
+    zero[0] <= force_zero || (vector_re == 0 && vector_im == 0);
   end
 
   // ITERATIONS

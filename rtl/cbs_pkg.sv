@@ -49,7 +49,7 @@ package cbs_pkg;
   localparam logic [31:0] ID_VALUE = 32'h43425301;
 
   // REGISTER RESET VALUES
-  localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h400000;
+  localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h800000;
   localparam int SMOOTH_COEFS = 6;
   localparam int SMOOTH_COEF_WIDTH = 18;
   localparam logic [SMOOTH_COEFS*SMOOTH_COEF_WIDTH-1:0] SMOOTH_COEF_RESET = {

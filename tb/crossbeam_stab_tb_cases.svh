@@ -48,6 +48,7 @@
     localparam logic [31:0] FLAG_FLAT_GRAIN = 32'h1_0000;    // picture window shows 50,000 plus grain
     localparam logic [31:0] FLAG_SMOOTH_SCENE = 32'h2_0000;  // picture window shows a smooth scene
     localparam logic [31:0] FLAG_BAND_CHECK = 32'h4_0000;    // estimate is the band's move, picture left out
+    localparam logic [31:0] FLAG_SHARED_CHECK = 32'h8_0000;  // the move is measured, picture counted
 
     // events that the model applied before a frame
     localparam int EVENT_NONE = 0;
@@ -158,31 +159,47 @@
       return int'(texture(texture_seed ^ 32'h9E37_79B9, x, y)) % 601 - 300;
     endfunction
 
-    // A smooth scene from 4,000 to 60,000 with grain: the texture on a grid of
-    // 8 pixels, bilinear between the grid points, the grid moved by the
-    // phase word (0 to 7 on each axis) so that no grid position repeats
-    // between frames.
+    // Smoothstep 3t^2 - 2t^3 at t = f / 6 in Q0.16.
+    static function longint smoothstep(input int f);
+      case (f)
+        0: return 64'sd0;
+        1: return 64'sd4855;
+        2: return 64'sd16991;
+        3: return 64'sd32768;
+        4: return 64'sd48545;
+        default: return 64'sd60681;
+      endcase
+    endfunction
+
+    // A smooth scene from 4,000 to 60,000 with grain: uniform values on a grid
+    // of 6 pixels, smoothstep-interpolated between the grid points, plus grain
+    // that moves with the content. The content at (x, y) is the scene's point
+    // (x + phase x, y + phase y); both phases are 0 or more.
     static function logic [15:0] smooth_scene(input logic [31:0] texture_seed, input logic [31:0] phase, input int x,
                                               input int y);
       int u;
       int v;
-      longint fx;
-      longint fy;
+      longint sx;
+      longint sy;
       longint a;
       longint b;
       longint c;
       longint d;
+      longint top;
+      longint bottom;
       longint level;
       u = x + int'(phase[15:0]);
       v = y + int'(phase[31:16]);
-      fx = longint'(u & 7);
-      fy = longint'(v & 7);
-      a = longint'(texture(texture_seed, u >> 3, v >> 3));
-      b = longint'(texture(texture_seed, (u >> 3) + 1, v >> 3));
-      c = longint'(texture(texture_seed, u >> 3, (v >> 3) + 1));
-      d = longint'(texture(texture_seed, (u >> 3) + 1, (v >> 3) + 1));
-      level = ((a * (8 - fx) + b * fx) * (8 - fy) + (c * (8 - fx) + d * fx) * fy) >> 6;
-      return 16'(4000 + int'((level * 56000) >> 16) + grain(texture_seed, x, y));
+      sx = smoothstep(u % 6);
+      sy = smoothstep(v % 6);
+      a = longint'(texture(texture_seed, u / 6, v / 6));
+      b = longint'(texture(texture_seed, u / 6 + 1, v / 6));
+      c = longint'(texture(texture_seed, u / 6, v / 6 + 1));
+      d = longint'(texture(texture_seed, u / 6 + 1, v / 6 + 1));
+      top = a + (((b - a) * sx) >>> 16);
+      bottom = c + (((d - c) * sx) >>> 16);
+      level = top + (((bottom - top) * sy) >>> 16);
+      return 16'(4000 + int'((level * 56000) >>> 16) + grain(texture_seed, u, v));
     endfunction
 
     // A box field of 1 to 64 is the size itself, 0 is 64 and 65 is 1.

@@ -42,7 +42,7 @@
 
     // Reset values and widths of the registers that the peak and smoother
     // sections define. load_case() takes them from the case header.
-    static logic [31:0] peak_threshold_reset = 32'h0040_0000;
+    static logic [31:0] peak_threshold_reset = 32'h0080_0000;
     static logic [31:0] smooth_coef_reset [8] = '{default: 32'h0};
     static logic [31:0] smooth_coef_mask [8] = '{default: 32'hFFFF_FFFF};
 

@@ -1039,8 +1039,8 @@
           if (weave_first_frame > 0) begin
             weave_record(frame);
           end
-          if ((frame_word(frame, F_FLAGS) & FLAG_BAND_CHECK) != 0) begin
-            band_check(frame);
+          if ((frame_word(frame, F_FLAGS) & (FLAG_BAND_CHECK | FLAG_SHARED_CHECK)) != 0) begin
+            band_check(frame, (frame_word(frame, F_FLAGS) & FLAG_SHARED_CHECK) != 0);
           end
           clk_cycles(frame_gap_cycles);
         end
@@ -1126,12 +1126,15 @@
 
     // BAND CHECK
     // In a frame whose picture no two frames share, the picture surface must
-    // be left out at PEAK_THRESHOLD and the estimate must be the perforation
-    // band's move from the previous frame, within BAND_TOLERANCE of 1/64
-    // pixel. Read from the registers, independent of the model's values.
+    // be left out at PEAK_THRESHOLD; in a frame whose picture moves with the
+    // band (shared), the picture must count and the frame must have an
+    // estimate. In both the estimate must be the perforation band's move from
+    // the previous frame, within BAND_TOLERANCE of 1/64 pixel. Read from the
+    // registers, independent of the model's values.
     localparam int BAND_TOLERANCE = 8;
 
-    static task band_check(input int frame);
+    static task band_check(input int frame, input bit shared);
+      logic [31:0] status;
       logic [31:0] estimate [2];
       logic [31:0] exponent;
       logic [31:0] heights;
@@ -1146,6 +1149,7 @@
       reg_read(REG_EXPONENT, exponent);
       reg_read(REG_PEAK_HEIGHT, heights);
       reg_read(REG_PEAK_THRESHOLD, threshold);
+      reg_read(REG_STATUS, status);
       shift = frame_word(frame, F_PERF_SHIFT);
       previous_shift = frame_word(frame - 1, F_PERF_SHIFT);
       box_sizes[0] = box_size(frame_word(frame, F_PERF_BOX) & 32'h7F);
@@ -1153,9 +1157,15 @@
       picture_height = longint'($signed(heights[31:16])) <<< exponent[12:8];
       $display("frame %0d: picture peak %0d against PEAK_THRESHOLD %0d, estimate (%0d, %0d)/64", frame,
                picture_height, threshold, $signed(estimate[0]), $signed(estimate[1]));
-      check(picture_height < longint'(threshold),
-            $sformatf("frame %0d: the picture counts with a peak of %0d against PEAK_THRESHOLD %0d", frame,
-                      picture_height, threshold));
+      if (shared) begin
+        check(picture_height >= longint'(threshold) && (status & STATUS_NO_ESTIMATE) == 0,
+              $sformatf("frame %0d: the shared picture is left out with a peak of %0d against PEAK_THRESHOLD %0d, STATUS 0x%02x",
+                        frame, picture_height, threshold, status));
+      end else begin
+        check(picture_height < longint'(threshold),
+              $sformatf("frame %0d: the picture counts with a peak of %0d against PEAK_THRESHOLD %0d", frame,
+                        picture_height, threshold));
+      end
       for (int axis = 0; axis < 2; axis++) begin
         move = 64 * box_sizes[axis] * (int'($signed(shift[16 * axis +: 16])) -
                                        int'($signed(previous_shift[16 * axis +: 16])));

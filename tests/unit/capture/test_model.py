@@ -37,14 +37,32 @@ config = dict(perf_x=0, perf_y=0, perf_width=64, perf_height=64,
 row = [65535] * (4096 + 256)
 result = capture.capture([row] * 4096, config)
 check(result["rows"] == (64, 64), "full-scale rows")
-centre = capture.window_coefficient(31, 31)
-check(result["tile"][31 * 64 + 31] == (capture.windowed(32767, centre),) * 2, "full-scale saturates at 32,767")
-check(all(0 <= re <= 32767 and 0 <= im <= 32767 for re, im in result["tile"]), "tile halves stay positive")
+check(all(word == (0, 0) for word in result["tile"]), "full-scale tile equals its mean and becomes zero")
 
-# A frame that ends early keeps only the finished box rows
+# The mean pass: a tile whose halves are v(x, y) = 100 x + y has the mean
+# (4,096 x 3,150 + 4,096 x 31.5 + 2,048) >> 12 = 3,182 (rounded half up), and
+# each half becomes (v - 3,182) k(x, y) rounded half up
+check(capture.windowed(-3, 512) == -1 and capture.windowed(-1, 512) == 0 and capture.windowed(3, 512) == 2,
+      "signed products round half up")
+ramp = dict(perf_x=0, perf_y=0, perf_width=1, perf_height=1, pic_x=64, pic_y=0, pic_width=1, pic_height=1)
+# Pixels are twice the half (box sum s = 1 shifts right by one with rounding)
+ramp_lines = [[2 * (100 * (x % 64) + y) for x in range(128)] for y in range(64)]
+ramp_result = capture.capture(ramp_lines, ramp)
+for x, y in ((0, 0), (31, 31), (63, 17), (5, 60)):
+    expected = capture.windowed(100 * x + y - 3182, capture.window_coefficient(x, y))
+    check(ramp_result["tile"][y * 64 + x] == (expected, expected), f"mean pass at ({x}, {y})")
+check(all(-32767 <= re <= 32767 and -32767 <= im <= 32767 for re, im in ramp_result["tile"]),
+      "tile halves within +-32,767")
+
+# A frame that ends early keeps only the finished box rows; the rows that are
+# zeroed count as 0 in the mean and become (0 - mean) k(x, y)
 short = capture.capture([row] * 100, config)
 check(short["rows"] == (1, 6) and short["final_pixel"] is None, "frame ended early")
-check(all(short["tile"][y * 64 + x][0] == 0 for y in range(1, 64) for x in range(64)), "unfinished rows are zero")
+short_mean = (64 * 32767 + 2048) >> 12
+check(all(short["tile"][y * 64 + x][0] == capture.windowed(-short_mean, capture.window_coefficient(x, y))
+          for y in range(1, 64) for x in range(64)), "unfinished rows hold minus the mean, windowed")
+check(short["tile"][0][0] == capture.windowed(32767 - short_mean, capture.window_coefficient(0, 0)),
+      "finished row less the mean, windowed")
 
 if failures:
     for message in failures:

@@ -279,24 +279,53 @@ module tb_top;
   // The perforation band fills bits 31:16 and the picture window bits 15:0.
   // Rows from the first unfinished one on must be zero, and the finished
   // middle rows must hold data.
+  // Window coefficient k(x, y) of the capture section, from its formula.
+  function automatic int window_weight(input int i);
+    return int'($floor(1024.0 * (0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * (i + 0.5) / 64.0)) + 0.5));
+  endfunction
+
+  function automatic int window_coefficient(input int x, input int y);
+    return (window_weight(x) * window_weight(y) + 512) >> 10;
+  endfunction
+
+  // (0 - mean) k(x, y) rounded half up: an unfinished row after the mean pass.
+  function automatic logic [15:0] unfinished_half(input int mean, input int x, input int y);
+    return 16'((-mean * window_coefficient(x, y) + 512) >>> 10);
+  endfunction
+
+  // A stopped region's unfinished rows are zeroed before the mean pass, so
+  // after it every such half is (0 - mean) k(x, y) with the region's mean. The
+  // mean is taken from point (31, 40), where k is 855, to within one step, and
+  // one candidate must then give every unfinished half of the region.
   task automatic check_stopped_tile(input int perf_rows, input int pic_rows);
-    int perf_nonzero_unfinished = 0;
-    int pic_nonzero_unfinished = 0;
+    int perf_wrong_unfinished [3];
+    int pic_wrong_unfinished [3];
+    int perf_mean;
+    int pic_mean;
     int perf_nonzero_finished = 0;
     int pic_nonzero_finished = 0;
     logic [31:0] word;
     int x;
     int y;
+    word = tile_word(31, 40);
+    perf_mean = -(int'($signed(word[31:16])) * 1024) / 855;
+    pic_mean = -(int'($signed(word[15:0])) * 1024) / 855;
+    for (int c = 0; c < 3; c++) begin
+      perf_wrong_unfinished[c] = 0;
+      pic_wrong_unfinished[c] = 0;
+    end
     // one loop over all 4,096 positions, which Verilator does not unroll
     for (int position = 0; position < 4096; position++) begin
       x = position % 64;
       y = position / 64;
       word = tile_word(x, y);
-      if (y >= perf_rows && word[31:16] != 16'd0) begin
-        perf_nonzero_unfinished++;
-      end
-      if (y >= pic_rows && word[15:0] != 16'd0) begin
-        pic_nonzero_unfinished++;
+      for (int c = 0; c < 3; c++) begin
+        if (y >= perf_rows && word[31:16] != unfinished_half(perf_mean + c - 1, x, y)) begin
+          perf_wrong_unfinished[c]++;
+        end
+        if (y >= pic_rows && word[15:0] != unfinished_half(pic_mean + c - 1, x, y)) begin
+          pic_wrong_unfinished[c]++;
+        end
       end
       if (y >= 8 && y < perf_rows - 8 && x >= 8 && x < 56 && word[31:16] != 16'd0) begin
         perf_nonzero_finished++;
@@ -305,9 +334,12 @@ module tb_top;
         pic_nonzero_finished++;
       end
     end
-    check("stop_zero", perf_nonzero_unfinished == 0 && pic_nonzero_unfinished == 0,
-          $sformatf("%0d perforation and %0d picture words not zero in unfinished rows",
-                    perf_nonzero_unfinished, pic_nonzero_unfinished));
+    check("stop_zero", (perf_wrong_unfinished[0] == 0 || perf_wrong_unfinished[1] == 0 || perf_wrong_unfinished[2] == 0)
+                       && (pic_wrong_unfinished[0] == 0 || pic_wrong_unfinished[1] == 0 || pic_wrong_unfinished[2] == 0)
+                       && perf_mean > 100 && pic_mean > 100,
+          $sformatf("unfinished rows: means about %0d and %0d, %0d/%0d/%0d perforation and %0d/%0d/%0d picture halves are not (0 - mean) k",
+                    perf_mean, pic_mean, perf_wrong_unfinished[0], perf_wrong_unfinished[1], perf_wrong_unfinished[2],
+                    pic_wrong_unfinished[0], pic_wrong_unfinished[1], pic_wrong_unfinished[2]));
     check("stop_kept", perf_nonzero_finished > 400 && pic_nonzero_finished > 400,
           $sformatf("only %0d perforation and %0d picture words hold data in finished rows",
                     perf_nonzero_finished, pic_nonzero_finished));
@@ -559,7 +591,7 @@ module tb_top;
     write(REG_IRQ_STATUS, 32'h3);
     read(REG_FRAME_COUNT, counts);
     send_frame_start();
-    wait_capture_done(2000);
+    wait_capture_done(6500);
     check_stopped_tile(38, 36);
     wait_correction(2, 80000);
     read(REG_FRAME_COUNT, value);
@@ -575,7 +607,7 @@ module tb_top;
     write(REG_CTRL, 32'h0);
     read(REG_FRAME_COUNT, counts);
     send_frame_start();
-    wait_capture_done(2000);
+    wait_capture_done(6500);
     check_stopped_tile(38, 36);
     wait_correction(3, 80000);
     read(REG_FRAME_COUNT, value);

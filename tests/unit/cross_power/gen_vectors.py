@@ -27,14 +27,6 @@ def random_tile(rng):
     return tile
 
 
-def floor_pair(rng):
-    """Two parts of one parity from -8 to 8, so that X' and Y' can be built
-    from whole tile words, mostly within the spectrum floor's reach."""
-    first = rng.randint(-8, 8)
-    second = rng.choice([value for value in range(-8, 9) if (value - first) % 2 == 0])
-    return first, second
-
-
 def edge_tile(rng):
     tile = random_tile(rng)
     extremes = [-32768, 32767, 0, 1, -1]
@@ -51,11 +43,6 @@ def edge_tile(rng):
         elif kind == 3:
             zk = (rng.choice(extremes), rng.choice(extremes))
             zm = (rng.choice(extremes), rng.choice(extremes))
-        elif kind == 4:
-            # X' = (p, q) and Y' = (r, t) with parts around the spectrum floor
-            p, t = floor_pair(rng)
-            q, r = floor_pair(rng)
-            zk, zm = ((p - t) // 2, (q + r) // 2), ((p + t) // 2, (r - q) // 2)
         else:
             continue
         tile[ky * SIZE + kx] = zk

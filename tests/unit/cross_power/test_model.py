@@ -54,16 +54,6 @@ class UnitPhase(unittest.TestCase):
         self.assertEqual(cp.unit_phase(0, 0), (0, 0))
         self.assertEqual(cp.unit_phase(1000, -5, force_zero=True), (0, 0))
 
-    def test_spectrum_floor(self):
-        # both parts within +-5: phase 0; one part at +-6 or beyond: a unit phase
-        for re in range(-8, 9):
-            for im in range(-8, 9):
-                phase = cp.unit_phase(re, im)
-                if abs(re) <= 5 and abs(im) <= 5:
-                    self.assertEqual(phase, (0, 0), (re, im))
-                else:
-                    self.assertLess(abs(abs(complex(*phase)) - 1024), 3, (re, im))
-
     def test_angle_and_length(self):
         rng = random.Random(3)
         for _ in range(20000):

@@ -1,4 +1,4 @@
-// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cordic.sv of commit 99f261f, with the spectrum floor.
+// Made by tests/formal/cross_power/snapshot.py from rtl/cbs_cordic.sv of commit 99f261f.
 // Unit phase of a complex vector by CORDIC vectoring with a shadow rotation.
 module cbs_cordic_reference (
   input  logic               clk,
@@ -73,7 +73,7 @@ module cbs_cordic_reference (
       y[0] <= wide_im;
     end
     negate[0] <= vector_re < 0;
-    zero[0] <= force_zero || (vector_re >= -17'sd5 && vector_re <= 17'sd5 && vector_im >= -17'sd5 && vector_im <= 17'sd5);
+    zero[0] <= force_zero || (vector_re == 0 && vector_im == 0);
   end
 
   // ITERATIONS
