@@ -110,18 +110,22 @@ patches and in the specification, and each has a run.
      - A surface whose peak, corrected for the block exponent, is below
        ``PEAK_THRESHOLD`` is left out of the mean. With both below it the
        frame has no estimate. That alone did not hold for a flat, grainy
-       picture or a new smooth scene: their weak bins sit at the forward
-       transform's rounding step, keep their phase from frame to frame and
-       added up at zero shift above the threshold. The cross-power unit now
-       gives a spectrum whose parts both lie within +-5 the phase 0
-       (cross-power section, "Spectrum floor"), and the peak section's
-       threshold figures are measured on such content (``runs/noise_peaks.rst``).
-       Full-range noise still reaches the threshold in about 1 frame of 300,
-       which is written down there.
+       picture or a new smooth scene: the block exponent followed the
+       windowed mean, their detail sat at the forward transform's rounding
+       step, kept its phase from frame to frame and added up at zero shift.
+       The capture takes each region's mean out of the tile before the window
+       (capture section, "Mean and window"), and the reset threshold is
+       measured on uncorrelated and shared content (peak section, "Peak
+       threshold"; ``runs/noise_peaks.rst``): 8,388,608 lies between the
+       largest uncorrelated peak (5.48 million in 300 frames of each kind) and
+       the smallest peak of a shared smooth scene moved by up to 16 pixels on
+       both axes (10.1 million).
      - peak unit test (noise surface below the threshold); bench case
        ``frames`` (two frames with noise in the picture window); bench case
-       ``boxes`` frames 5 to 15 (flat grainy picture and new smooth scenes,
-       picture left out and the band's move, checked from the registers)
+       ``boxes`` frames 5 to 22 (a flat grainy picture and new smooth scenes
+       in boxes of 4 x 4, picture left out and the band's move; a shared
+       smooth scene moved by up to 13 pixels, picture counted and the move
+       measured; all checked from the registers)
    * - S3
      - ``axil_clk`` is divided outside the block and arrives on its own pin.
        If it arrives 200 ps after ``clk``, a ``clk`` to ``axil_clk`` transfer

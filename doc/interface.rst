@@ -517,7 +517,7 @@ resets).
    * - 0x030
      - ``PEAK_THRESHOLD``
      - RW
-     - 0x00400000
+     - 0x00800000
      - [23:0] least peak height that a surface needs to count
    * - 0x040
      - ``SMOOTH_COEF0``

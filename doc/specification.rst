@@ -260,9 +260,9 @@ count.
    * - Step
      - Planned cycles
      - Built
-   * - window of the last tile row (capture ``done`` after the last pixel)
-     - 128
-     - 13
+   * - mean pass and window (capture ``done`` after the last pixel)
+     - 128 (window of the last tile row)
+     - 4,117
    * - forward transform, 12 passes of 2,048 butterflies
      - 24,576
      - 24,645 (with the pass gaps)
@@ -289,11 +289,15 @@ count.
      - about 20
    * - total
      - 52,134
-     - about 51,600
+     - about 55,700
 
-The testbench measures 51,592 cycles at the ports in its workload run
-(``FIGURE correction_latency_cycles``), a margin of 4,408 cycles (7.9%). Two
-butterflies halve both transforms, and the total falls to about 27,000 cycles.
+The plan windowed the last tile row only. The built capture takes each
+region's mean out of the whole tile before the window (capture section,
+"Mean and window"), which needs a pass over all 4,096 words once the last row
+is summed. The testbench measures 55,696 cycles at the ports in its workload
+run (``FIGURE correction_latency_cycles``, bench of commit 413ee77), a margin
+of 304 cycles (0.5%). Two butterflies halve both transforms, and the total
+falls to about 31,000 cycles.
 Stage-major order keeps every read of a pass far from the writes of the pass
 before it, so the hazard check never stalls a run (see the transform
 section).

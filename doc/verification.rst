@@ -208,32 +208,41 @@ case relies on the model for four facts, and the generator stops if one
 fails:
 
 - frame 1 scales the picture window's y offset by 64 and its x offset by 1,
-  and its y estimate is 1,103/64 pixel;
-- frame 3 has equal odd weights (8,381), so its y mean of -811.5/64 pixel
-  lies exactly halfway and rounds away from zero to -812/64;
+  and its y estimate is 1,660/64 pixel;
+- frame 3 has equal odd weights (8,623), so its y mean of -808.5/64 pixel
+  lies exactly halfway and rounds away from zero to -809/64;
 - both y estimates are large enough to need the upper quotient bits of the
   mean division;
 - in frame 4 both surfaces count and the perforation moves on both axes, so a
   peak step that scaled its offsets by the raw fields 0 and 65 would give
-  another estimate on each axis (the model gives (6,304, -131)/64 pixel).
+  another estimate on each axis (the model gives (6,272, -129)/64 pixel).
 
 We found the seeds, offsets and blends of these frames by a search over the
-model, since equal weights need the rounding of both surfaces to agree. The
-spectrum floor of the cross-power unit moved the heights, so both seeds were
-searched again when it came in.
+model, since equal weights need the rounding of both surfaces to agree. Frame
+4 stops after 24 box rows, so that both peaks (11,397 and 11,400 at an
+inverse exponent of 10, 11.7 million) lie above the reset ``PEAK_THRESHOLD``
+of 8,388,608.
 
-Uncorrelated-picture check. The smooth scene is the bench's texture on a
-grid of 8 pixels, bilinear between the grid points and scaled to 4,000 to
-60,000, with the grid moved by a random phase in every frame and grain of
-+-300; the flat picture is 50,000 with that grain. Both are computed by the
-generator and the bench from the same hash. In every frame after the first
-of each group the bench reads ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT``,
-``PEAK_HEIGHT`` and ``PEAK_THRESHOLD`` and fails the frame if the picture's
-peak height times 2^exponent reaches the threshold, or if an estimate lies
-more than 8/64 pixel from the band's move times its box size. The generator
-stops if the model does not meet the same. The smooth scenes come from a
-generator of their own, whose seed was searched on the model without the
-spectrum floor for a frame whose picture counts there.
+Picture checks. Frames 5 to 22 of ``boxes`` come in three groups, each
+starting with a frame that clears ``CTRL.ENABLE``: seven frames of 128 x 64
+with a flat picture (50,000 with grain of +-300, new in every frame), five
+frames of 320 x 256 with a new smooth scene in every frame in boxes of 4 x 4,
+and six frames of 128 x 64 with one smooth scene that moves with the band by
+(3, -2), (-8, 9), (5, -7), (12, 1) and (-13, -2) pixels. The smooth scene has
+uniform values on a grid of 6 pixels, smoothstep-interpolated between the
+grid points and scaled to 4,000 to 60,000, plus grain of +-300 that moves
+with the content; the new scenes' grid is displaced with the band. The
+generator and the bench compute every pixel from the same hash. In every
+frame after the first of each group the bench reads ``STATUS``,
+``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT``, ``PEAK_HEIGHT`` and
+``PEAK_THRESHOLD``. It fails a frame whose picture no two frames share if the
+picture's peak height times 2^exponent reaches the threshold, a frame of the
+shared scene if it does not or if ``STATUS.NO_ESTIMATE`` is set, and any of
+them if an estimate lies more than 8/64 pixel from the band's move times its
+box size. The generator stops if the model does not meet the same. The new
+scenes come from a generator of their own, whose seed was searched on the
+model of the design before the mean pass (the spectrum floor and a reset
+threshold of 4,194,304) for frames whose picture counts there.
 
 The broken warp frame of ``frames`` breaks the strip rules of the warp
 section in the ways that its broken-strips subsection lists. It has two
@@ -359,7 +368,7 @@ margin.
      - 951
    * - ``correction_latency_cycles``
      - at most 56,000
-     - 51,592
+     - 55,696
 
 Events on both clock phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,15 +485,20 @@ copy passed the frames before it:
   frame's first beat fails with ``a broken frame's m_warp line still runs``,
   and then on the next frame's first line.
 
-The uncorrelated-picture check was seen to fail on the CORDIC of commit
-2fcb672, which had no spectrum floor. With cases written by the model without
-the floor, so that every beat and register matched, only the ``boxes`` run
-failed, and on this check alone: the picture counted in frames 6 to 11 at
-6.90 to 8.61 million and in frame 14 at 6.06 million, against the threshold
-of 4.19 million, and pulled the estimates to 76 to 88% of the band's move
-(frame 6: 158/64 pixel in x against 192/64). On the RTL the picture peaks of
-these frames are 0.41 to 0.54 million (frames 6 to 11) and 2.37 to 3.67
-million (frames 13 to 15), and every estimate is the band's move exactly.
+The picture checks were seen to fail on the RTL of commit 922dd2e, which had
+the cross-power unit's spectrum floor (both parts within +-5 give the phase
+0), no mean pass and a reset threshold of 4,194,304. With cases written by
+that design's model, so that every beat and register matched, the ``boxes``
+run failed on these checks alone: the new scene counted in frames 13 and 16
+at 4.29 and 4.62 million and pulled the estimates off the band's move (frame
+16: (156, -397)/64 pixel against (256, -192)/64), and the shared scene was
+left out in frames 19 to 22 at 3.00 to 4.18 million. The flat-picture frames
+had failed in the same way on the design of commit 2fcb672, before the
+floor: the picture counted in frames 6 to 11 at 6.90 to 8.61 million. On the
+RTL the picture peaks are 2.20 to 2.68 million (flat, frames 6 to 11), 3.13
+to 4.54 million (new scenes, frames 13 to 16) and 19.9 to 30.8 million
+(shared scene, frames 18 to 22), and every estimate is within 1/64 pixel of
+the band's move.
 
 The correction's sign and the smoother's coefficient timing have checks of
 their own, each seen to fail on a scratch copy:
@@ -631,22 +645,20 @@ Not covered
   minutes. The transform's ``b2`` was stopped at the five-hour limit while
   z3 checked step 27 of 32, so for two butterflies beyond step 26 the Yices
   result stands alone.
-- The cross-power unit's CORDIC changed with the spectrum floor, and its
-  restructure check (``tests/formal/cross_power``, task ``cordic``) was run
-  again with the floor in the reference copy: it passes (abc bmc3, 7 s), and
-  fails at step 14 against the copy without the floor. The unit task
-  ``data``, which cuts the CORDICs out and compares their inputs, was not run
-  again.
-- The uncorrelated-picture check covers the picture contents of its frames.
-  Full-range noise in the picture window reached the reset
-  ``PEAK_THRESHOLD`` in 1 frame of 300 in the model (peak section, "Peak
-  threshold"), with and without the floor, since the window makes
-  uncorrelated surfaces higher near zero shift; no bench frame has such a
-  picture counting, and none is mended.
-- ``BUTTERFLIES`` = 2 is not run by the bench, so the spectrum floor's effect
-  there rests on the model: the floor sits in the cross-power unit, and the
-  transform's unit bench compares both butterfly counts bit for bit with the
-  same model (transform section, "Verification").
+- The capture's restructure check (``tests/formal/capture``) compares the
+  unit with a copy of an earlier capture. The mean pass changed what the
+  unit writes, so that check no longer applies and was not run on it; the
+  capture is covered by its unit bench, which compares every tile word with
+  the model, and by the bench.
+- The picture checks cover the picture contents of their frames. The
+  threshold's margins rest on the model's 300 frames of each kind (peak
+  section, "Peak threshold"): 1.5 times above the largest uncorrelated peak
+  and 1.2 times below the smallest shared peak at a diagonal move of 16
+  pixels. Content outside the measured kinds can fall between.
+- ``BUTTERFLIES`` = 2 is not run by the bench, so the mean pass's effect
+  there rests on the model: the mean pass sits in the capture, ahead of the
+  transform, and the transform's unit bench compares both butterfly counts
+  bit for bit with the same model (transform section, "Verification").
 - Boxes of 64 x 64 make a region of 4,096 x 4,096 pixels, 16.7 million cycles
   a frame, which the run time cannot hold. The full-scale case takes the
   widest run (64 pixels, the sum of which saturates) and 1 x 1 boxes, and the

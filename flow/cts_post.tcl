@@ -218,6 +218,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after move pass $pass"
   }
 }
+# A pass that found no better branch reconnects the buffer to its old net, which still
+# edits the netlist behind the resizer's parasitics (EST-0104 at the next buffer
+# insertion on the layout of 413ee77), so they are estimated again.
+estimate_parasitics -placement
 
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.

@@ -9,10 +9,11 @@ region is stored at tile position (x, y).
 
 There is no accumulator array. The run of a box along one line is summed in a
 register, scaled down, and added in place to its half of the tile word (port A
-reads, port B writes under the bit mask). On the last line of a box row the new
-sum is also multiplied by the raised-cosine window before it is written. The
-tile is therefore complete when the write of the last run has left the unit,
-11 cycles after ``last_pixel``.
+reads, port B writes under the bit mask). Once both regions have finished or
+stopped, a mean pass reads every word of the tile once, subtracts each
+region's mean from its half and multiplies the difference by the
+raised-cosine window. The tile is complete when the write of the pass's last
+word has left the unit, 4,115 cycles after ``last_pixel``.
 
 Regions
 ~~~~~~~
@@ -93,14 +94,24 @@ most 32,768.
 The first line of a box row writes min(c, 32767) into its half without reading
 it, so the tile needs no clearing pass. Every later line reads the half back
 and writes min(v + c, 32767), where v is the value read. The half therefore
-holds the box mean divided by two, in 0 to 32,767, and never wraps. Rounding
+holds the box mean divided by two, in 0 to 32,767, and never wraps until the
+mean pass. Rounding
 can carry a full-scale box just past 32,767, which saturates. A 64 x 64 box of
 pixels at 65,535 gives 512 on each line and 32,768 over its 64 lines, so its
 half is 32,767. A 4 x 16 box at full scale gives 2,048 on each of its 16 lines
 and saturates in the same way.
 
-Window
-~~~~~~
+Mean and window
+~~~~~~~~~~~~~~~
+
+The sums of a box row's halves are added up as its last line is written, and
+the row's sum joins its region's total T with the row's last run. A row that
+a stopped region leaves unfinished never joins it; the zero pass clears it,
+so it counts as 0. The region's mean is
+
+   m = (T + 2,048) >> 12
+
+the mean of its 4,096 halves rounded half up, in 0 to 32,767.
 
 The window weight of row or column i is
 
@@ -122,21 +133,33 @@ in unsigned Q0.10, with w(63 - i) = w(i).
    * - 24
      - 891, 923, 951, 975, 994, 1009, 1018, 1023
 
-The coefficient of point (x, y) and the windowed half are
+The coefficient of point (x, y) and the half after the mean pass are
 
    k(x, y) = (w(x) w(y) + 512) >> 10
 
-   v' = (v k(x, y) + 512) >> 10
+   v' = ((v - m) k(x, y) + 512) >> 10
 
-where v is the saturated sum of the last line. Both products round half up.
-Since k is at most 1,022, v' is at most v and never negative.
+where v is the half before the pass and >> on the signed product shifts
+arithmetically, so both products round half up. Since k is at most 1,022,
+v' lies within +-32,703 and is written as a 16-bit two's complement half.
 
-We apply the window in the write of each box row's last line rather than in a
-second read-modify-write pass over the tile row. The arithmetic is the same as
-that of a pass that reads the saturated sums back, but no slots are spent on a
-pass, the tile row is final as soon as its last run is written, and one
-multiplier fewer is needed. The latency budget's 128 cycles for windowing the
-last tile row are therefore an upper bound, and the unit takes 11.
+Without the mean, the block exponent of the forward transform is set by the
+windowed mean level of each region, and the window's transform, scaled by the
+mean, fills the bins next to zero frequency. The bins that carry a flat or
+smooth picture's detail are then scaled down to a few steps of the
+transform's rounding, and their rounding follows the mean and the band, which
+hardly change between frames. Their phases repeat, and the unit-phase
+reduction gives each of them full weight, so a picture that two frames do not
+share still formed a peak at zero shift. With the mean taken out, the
+exponent follows the content's own variation and those bins lie far above
+the rounding (peak section, "Peak threshold").
+
+The pass runs after the zero pass, one word a cycle in row-major order, both
+halves at once, so its two products (one per region) are computed side by
+side. It takes 4,104 cycles from the end of the zero pass to ``done``: one
+start cycle, 4,096 words and the 7 slots from read request to write request.
+A pass that windowed only the last box row could not take the mean out,
+which is known only once the last row is summed.
 
 Tile bank access
 ~~~~~~~~~~~~~~~~
@@ -161,10 +184,14 @@ these cycles.
      - n + 6
    * - sum and saturation
      - n + 7
-   * - window product, two stages, last line only
-     - n + 8, n + 9
    * - port B write request
      - n + 10
+
+A word of the mean pass issued in cycle p takes the same slots: read request
+p + 1, read data p + 4, both halves registered p + 5, both differences p + 6,
+both partial products p + 7 (k comes from the row and column tables and a
+third product, as for a run), and the write request p + 8, with the mask
+0xFFFFFFFF.
 
 A word's bank and address follow the tile bank map. Writes carry the mask
 0xFFFF0000 for the perforation band and 0x0000FFFF for the picture window, and
@@ -188,7 +215,10 @@ not arbitrate. The reasons are these.
   word in the cycle that the other region reads it on the next line. The
   earliest such read is requested three cycles after the stop, so the writes
   of later runs reach the macro before it.
-- The zero pass (below) starts only when no run is in flight.
+- The zero pass (below) starts only when no run is in flight, and the mean
+  pass one cycle after the zero pass's last write request. The pass reads
+  and writes each word once, a read seven cycles ahead of its own write, and
+  no run is in flight while it runs.
 
 Frame control
 ~~~~~~~~~~~~~
@@ -216,9 +246,9 @@ ignored.
    * - ``last_pixel``, for the pixel that finishes or stops the second region
      - n + 2
    * - ``done``, when every box row of both regions is finished
-     - ``last_pixel`` + 11
+     - ``last_pixel`` + 4,115
    * - ``done``, when Z box rows are zeroed
-     - ``last_pixel`` + 2 + 8Z to ``last_pixel`` + 11 + 8Z
+     - ``last_pixel`` + 4,106 + 8Z to ``last_pixel`` + 4,115 + 8Z
 
 The top's port register adds one cycle ahead of the unit's inputs. It keeps
 three registered copies of ``ana_tvalid`` and ``ana_tuser[0]`` for the unit, so
@@ -256,8 +286,9 @@ A region stops before it finishes in three cases.
   have not finished stop. The frame start itself is not accepted, and the
   sequencer counts it as skipped only while ``CTRL.ENABLE`` is 1.
 
-A stopped region keeps the box rows that it finished, windowed as usual. Its
-half of every other tile row is zero. Once both regions have finished or
+A stopped region keeps the box rows that it finished. Its half of every other
+tile row is zero before the mean pass, which then treats it like any other
+half, so such a row holds (0 - m) k(x, y) in the finished tile. Once both regions have finished or
 stopped and no run is in flight, a zero pass clears those halves, eight words a
 cycle with all eight banks written at one address, so Z zeroed box rows take
 8Z cycles. A capture whose frame is shorter than its regions therefore ends at

@@ -138,10 +138,8 @@ imaginary part the picture surface.
 
 Special cases:
 
-- A spectrum at the floor, whose real and imaginary parts both lie within
-  +-5 (section "Spectrum floor"), has the phase 0 + j0, and so has a zero
-  spectrum. Its C is then zero in this frame and, since the zero phase is
-  stored, in the next frame too.
+- A zero spectrum (X' = 0 or Y' = 0) has the phase 0 + j0. Its C is then zero
+  in this frame and, since the zero phase is stored, in the next frame too.
 - The two self-conjugate slots (0 and 32) store the phase 0 for both
   surfaces and write zero to all four self-conjugate bins.
 - With ``have_previous`` at 0 the C registers are cleared, so every tile word
@@ -157,8 +155,7 @@ ends at the input's angle with unit length, and no angle accumulator or
 second rotation is needed.
 
 #. Pre-rotation. If Re < 0 the vector is negated and a negate flag is kept.
-   An input whose two parts both lie within +-5 (the spectrum floor, which
-   includes the zero input), or a self-conjugate slot, sets a zero flag.
+   A zero input, or a self-conjugate slot, sets a zero flag.
 #. Twelve steps, i = 0 to 11. If y >= 0 then x += y >> i, y -= x >> i,
    c -= s >> i and s += c >> i. Otherwise every sign is reversed. Shifts are
    arithmetic (rounding down), and all four updates use the values from
@@ -180,41 +177,6 @@ below 8,208 and P below 16,416.
 The model's tests find an angle error below 3.5 mrad where the magnitude of
 X' is 1,000 or more, growing as about 3 rad divided by the magnitude below
 that, and a length of 1,024 +- 3.
-
-Spectrum floor
-~~~~~~~~~~~~~~
-
-The unit-phase reduction gives every bin the same weight, however weak. A
-bin whose X' or Y' is within a few steps of the forward transform's rounding
-holds little of the picture and much of the rounding, and the rounding
-follows what hardly changes between frames: the picture's mean level under
-the window and the perforation band. Such bins keep their phase from frame
-to frame whatever the content does, and they add up at or next to zero
-shift. Without the floor, a flat, grainy picture (50,000 with grain of
-+-300, boxes of 1 x 1) gave picture surfaces whose maxima of 6.9 to 8.6
-million reached the reset ``PEAK_THRESHOLD`` in every frame of the bench's
-``boxes`` run, and the estimates came out at 76 to 88% of the band's move
-(verification document, "Results").
-
-So a vector whose real and imaginary parts both lie within +-5 counts as a
-zero spectrum and gets the phase 0. The bound is a compare of each 17-bit
-part against two constants, in the pre-rotation stage, and the zero flag
-that the self-conjugate slots already use carries it to the output. Its
-value was chosen over the frame model (``model/noise_peaks.py``, 300 frames
-of each kind, ``runs/noise_peaks.rst``; section "Peak threshold" of the peak
-unit):
-
-- at +-3, bins of 4 and 5 still carried part of the repeat: a smooth scene
-  that two frames share was estimated up to 86/64 pixel off, and new smooth
-  scenes in boxes of 1 x 1 counted in 6 frames;
-- at +-5, no frame of flat, grainy or new smooth content counts, and the
-  shared smooth scene counts in every frame and is estimated to 4/64 pixel;
-- at +-7, the shared scene fell below the reset threshold in 6 frames.
-
-The floor acts on X' and Y', which are twice the spectrum, so it removes bins
-whose spectrum has both parts within +-2.5 steps of the transform output.
-Content that fills the 16-bit range is far above it: the floor only takes
-bins that the block exponent has scaled down to the rounding step.
 
 Schedule
 ~~~~~~~~
@@ -372,8 +334,7 @@ reset or after ``done``.
      - two consecutive frames against the model (R5), shared-bank pairs
    * - ``edges``
      - 0, 1, 0
-     - zero spectra (X' = 0, Y' = 0, both), vectors with parts from -8 to 8
-       around the spectrum floor, full-scale and one-bit words,
+     - zero spectra (X' = 0, Y' = 0, both), full-scale and one-bit words,
        ``have_previous`` 0 after a frame
    * - ``reset``
      - 0, reset 700 cycles into the second, 0 started right after the

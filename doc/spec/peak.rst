@@ -123,8 +123,7 @@ Peak threshold
 The cross-power unit writes unit-phase products with 1.0 = 8,192. For a frame
 that matches the previous one up to a shift, all 4,092 bins that are not
 self-conjugate add up in phase at the shift, and the peak height is
-4,092 x 8,192 = 33,521,664. Bins at the cross-power unit's spectrum floor are
-written as zero and do not add.
+4,092 x 8,192 = 33,521,664.
 
 For a picture that two frames do not share (new picture content, or a flat
 picture with grain only) the surface is noise. With independent random
@@ -134,13 +133,17 @@ phases in every bin its values would spread with a standard deviation of
 out higher than that near zero shift, because both frames pass the same
 window: neighbouring bins of a windowed tile are correlated, and the
 products of two such tiles add more strongly at small shifts, where the
-windowed regions overlap most.
+windowed regions overlap most. Smooth content, whose detail lies in few bins,
+shows it most. The capture's mean pass keeps the bins of flat and smooth
+pictures far above the forward transform's rounding (capture section, "Mean
+and window"), so their phases do not repeat between frames.
 
 The figures below are the frame model's, from ``python3 -m model.noise_peaks
-300 6`` at commit 470b21b (``runs/noise_peaks.rst``): 300 frames of each
-kind after the first of a run, with the band in boxes of 1 x 1 moving by
-whole pixels, the picture window's content new in every frame, and heights
-given as the raw maximum times 2^exponent.
+300 6 40`` at commit 413ee77 (``runs/noise_peaks.rst``), which is bit-true to
+the RTL. The uncorrelated and shared kinds take 300 frames each after the
+first of a run, with the band in boxes of 1 x 1 moving by whole pixels and
+the smooth scene on a grid of 6 pixels from 4,000 to 60,000 with grain.
+Heights are the raw maximum times 2^exponent.
 
 .. list-table::
    :header-rows: 1
@@ -151,47 +154,67 @@ given as the raw maximum times 2^exponent.
      - Largest
      - Frames at the reset threshold
    * - flat at 50,000 with grain of +-300, boxes 1 x 1
-     - 0.46 million
-     - 0.53 million
-     - 0.54 million
+     - 2.49 million
+     - 3.36 million
+     - 3.70 million
      - 0 of 300
-   * - new smooth scene, boxes 1 x 1
-     - 2.16 million
-     - 3.73 million
-     - 3.79 million
+   * - flat at 30,000 with grain of +-300, boxes 1 x 1
+     - 2.49 million
+     - 3.33 million
+     - 3.47 million
      - 0 of 300
-   * - new smooth scene, boxes 4 x 4
-     - 2.45 million
-     - 3.50 million
-     - 3.87 million
+   * - flat at 50,000 with grain of +-1,000, boxes 1 x 1
+     - 2.53 million
+     - 3.64 million
+     - 4.04 million
      - 0 of 300
    * - full-range noise, boxes 1 x 1
-     - 2.54 million
-     - 3.78 million
-     - 4.49 million
-     - 1 of 300
-   * - a smooth scene that two frames share, boxes 1 x 1
-     - 6.45 million
-     - 9.14 million
-     - 13.8 million
-     - 300 of 300 (smallest 4.44 million)
+     - 2.51 million
+     - 3.69 million
+     - 4.47 million
+     - 0 of 300
+   * - new smooth scene, boxes 1 x 1
+     - 2.85 million
+     - 4.74 million
+     - 5.48 million
+     - 0 of 300
+   * - new smooth scene, boxes 4 x 4
+     - 3.12 million
+     - 4.87 million
+     - 5.15 million
+     - 0 of 300
+   * - new smooth scene, grid moved with the band, boxes 4 x 4
+     - 3.08 million
+     - 4.55 million
+     - 5.40 million
+     - 0 of 300
+   * - a smooth scene that two frames share, moves up to 8 pixels
+     - 30.6 million
+     - 32.9 million
+     - 33.5 million
+     - 300 of 300 (smallest 24.0 million)
+   * - a smooth scene that two frames share, moves up to 16 pixels
+     - 25.8 million
+     - 32.8 million
+     - 33.5 million
+     - 300 of 300 (smallest 12.4 million)
 
-The reset value of ``PEAK_THRESHOLD`` is 512 x 8,192 = 4,194,304 (0x400000).
-It lies above the 99th percentile of every uncorrelated kind measured and
-below the smallest peak of the shared smooth scene, a real correlation of
-weak content, and it is an eighth of a perfect peak. The two ranges touch: one
-frame of full-range noise in 300 reached 4.49 million and counted, which
-moved its estimate by 50/64 pixel, and a weaker real correlation than the
-shared scene's would be left out. No 24-bit threshold separates them fully
-on this tile. An integrator whose pictures are mostly weak can lower the
-register, one whose pictures are often replaced can raise it; the 24-bit
-register cannot hold a perfect peak, which does not matter for a threshold.
+The same run takes 40 pairs of frames at each of nine fixed moves, the band
+and a shared smooth scene moving together. The smallest picture peak is
+29.5 million at (4, 3), 21.6 million at (-8, 9), 20.1 million at (-13, -2),
+16.8 million at (16, 0), 14.5 million at (13, 13), 12.4 million at (20, 0) and
+10.1 million at (16, 16); the band's smallest peaks are within 1 million of
+those, and every estimate is within 2/64 pixel of the move.
 
-Without the spectrum floor the same run gave 300 of 300 flat frames, 69 of
-300 new smooth scenes in boxes of 1 x 1 and 13 of 300 in boxes of 4 x 4 at
-the threshold, with maxima up to 9.2 million at or next to zero shift; the
-full-range noise was the same (1 of 300, 4.50 million), since its bins lie
-far above the floor.
+The reset value of ``PEAK_THRESHOLD`` is 1,024 x 8,192 = 8,388,608
+(0x800000), a quarter of a perfect peak. It lies 1.5 times above the largest
+uncorrelated peak measured (5.48 million) and 1.2 times below the smallest
+shared peak (10.1 million, a diagonal move of 16 pixels, a quarter of the
+window on each axis). A real correlation weaker than these, a larger move or
+content shared over less of the window, is left out. An integrator whose
+pictures are mostly weak can lower the register, one whose pictures are
+often replaced can raise it; the 24-bit register cannot hold a perfect peak,
+which does not matter for a threshold.
 
 Formats
 ~~~~~~~
