@@ -402,38 +402,40 @@ the load.
      - Seconds
    * - ``+test=workload``
      - pass
-     - 384,321
-     - 5.6
+     - 400,737
+     - 5.7
    * - ``+test=resets +seed=1``
      - pass
-     - 706,717
-     - 5.2
+     - 762,141
+     - 5.6
    * - ``+test=resets +seed=2``
      - pass
-     - 723,007
-     - 6.2
+     - 730,839
+     - 6.4
    * - ``+test=axil``
      - pass
-     - 668,691
-     - 2.3
+     - 713,835
+     - 2.8
    * - ``+test=frames``
      - pass
-     - 577,014
-     - 3.6
+     - 609,933
+     - 3.3
    * - ``+test=frames +case=full_scale``
      - pass
-     - 2,194,087
-     - 6.5
+     - 2,309,019
+     - 8.8
    * - ``+test=frames +case=boxes``
      - pass
-     - 1,373,315
-     - 6.1
+     - 1,994,491
+     - 8.2
 
-The command's own figure ``rtl_simulation_s`` is 38.7 s, under the 40 s that
-it asks of all runs together. No run comes near the 30 s that
-``design.json`` allows a run. The uncorrelated-picture frames took the
-``boxes`` run from 421,805 cycles to 1,373,315. The splice revision's bench,
-with its five runs more, took 43 s.
+The command's own figure ``rtl_simulation_s`` is 40.7 s, just above the
+40 s at which it notes that gatesim and mutants slow down (a note, not a
+failure); these figures come from ``signoff run --only
+lock,design,bench,coverage,mutants`` of commit 413ee77 beside a layout run.
+No run comes near the 30 s that ``design.json`` allows a run. The mean pass
+adds 4,104 cycles to every frame, and the picture checks took the ``boxes``
+run to 1,994,491 cycles.
 
 The broken warp frame added 2 cycles to the ``frames`` run (577,014), since it
 runs while the engine computes a correction. The coverage stayed at 2,362 of
@@ -576,6 +578,13 @@ of the checks below found a legal input that shows a remaining survivor at a
 port, so no test from the specification answers them. The table gives what
 each answer rests on, and ``runs/mutants.rst`` gives the runs.
 
+The capture's mean pass (commit 413ee77) changed the draw. On that RTL the
+check catches 26 of 30 over all modules and 17 of 20 in control logic
+(base). The survivors over all modules are the same four faults as before,
+now numbered 5, 8, 19 and 21; in control logic 90 and 108 (106 before) are
+the same faults as before and 97 is new. The table names the numbers of the
+current draw.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 74
@@ -583,7 +592,7 @@ each answer rests on, and ``runs/mutants.rst`` gives the runs.
    * - Mutant
      - Kind
      - Why no port shows it
-   * - 4, 90
+   * - 5, 90
      - proof
      - Both make the load flag of the mean division's low numerator 1 in
        every cycle of the step, so the register reloads in every cycle.
@@ -592,7 +601,7 @@ each answer rests on, and ``runs/mutants.rst`` gives the runs.
        ``tests/formal/peak/numerator_load.sh`` proves by k-induction that a
        copy of the unit with this flag gives the same ports as the RTL in
        every cycle from reset under free inputs.
-   * - 7
+   * - 8
      - bounded proof and simulation
      - A copy of the warp's job-pending flag held at 0 lets banks 0 to 2
        take a write request while a line start waits for the pending job.
@@ -609,7 +618,7 @@ each answer rests on, and ``runs/mutants.rst`` gives the runs.
        bench on a copy with this mutant no read was displaced. A strip line
        cut short, which the warp section does not allow, changes the output
        in both the miter and the bench.
-   * - 18
+   * - 19
      - reasoning
      - A line bank's enable held at 1 adds reads that no output uses, since
        the warp takes its data exactly three cycles after its own request,
@@ -617,14 +626,21 @@ each answer rests on, and ``runs/mutants.rst`` gives the runs.
        bench scrambles a line bank's output on every cycle without a read
        and passes, so the warp does not use it. A single-port macro has no
        second port for such a read to meet.
-   * - 20
+   * - 21
      - proof
      - The hazard compare disabled changes nothing, since the stage-major
        schedule never stalls. ``tests/formal/transform/hazard.mk`` proves by
        induction, from reset with ``start``, ``inverse`` and ``rst_n`` free,
        that no bit of the compare rises with one butterfly, so the stall
        register never sets.
-   * - 106
+   * - 97
+     - reasoning
+     - The picture window's ``last_box`` flag not reset. The region loads it
+       when it accepts a frame start, and every use (``row_end``,
+       ``last_run``, ``line_short``) reaches the unit's outputs only through
+       a pixel of an accepted frame or ``row_active``, which reset to 0, so
+       its value before the first load is never read.
+   * - 108
      - reasoning
      - The smoother's multiply valid held at 1 accumulates the products of
        cycles without an operand, which are zero modulo 2^47, so every sum

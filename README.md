@@ -18,6 +18,33 @@ build (`runs/release_1_1.rst`). **Both revisions are signed off**: each
 sign-off ends `SIGNOFF PASS`, and so does each release run, whose bars allow
 nothing open. The project's own checks pass on both layouts.
 
+**The RTL has changed since release 1.1, and no layout of the current RTL is
+signed off yet.** Three faults found by tests at the ports were mended in the
+RTL after d522ba1, each with bench checks that fail on the RTL before it
+(`doc/verification.rst`, "Results"):
+
+- The smoother (commit b151ae2): the correction is m - p, where it was p - m,
+  so the picture follows the smoothed path; and the six coefficients are held
+  from the step's start, where a write during the step was used in part.
+- The capture (commit 413ee77): each region's mean is taken out of the tile
+  before the window (capture section, "Mean and window"), so that a flat,
+  grainy or new picture no longer forms a peak at zero shift, and the reset
+  `PEAK_THRESHOLD` is 8,388,608, measured on content that two frames share and
+  content that they do not (peak section, "Peak threshold";
+  `runs/noise_peaks.rst`). The cross-power unit's spectrum floor of commits
+  fef0e26 and cf5579b, an earlier mend that removed most bins of real smooth
+  content, is gone again. The capture's pass adds 4,104 cycles: the
+  correction comes 55,696 cycles after the last analysis pixel (limit 56,000).
+
+Release 1.2's `make signoff` of 2fcb672 (the smoother change alone) did not
+sign off: the base passed, the splice revision's `frozen` check failed on an
+exception list from an earlier layout, and the own clock check found phase
+bank 2's clock late (`runs/route_8.rst`). `make frozen-except` and the clock
+tree's move passes (commit 5907545) answer those two. The layout of the
+current RTL, of both revisions from one `make signoff`, is the next release;
+until it is signed off, the figures below are release 1.1's for d522ba1, and
+the last table gives what the current RTL has been checked on.
+
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
   frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
   electrical, antenna, clocks, DRC, LVS, IR drop, routing, gate-level
@@ -57,8 +84,8 @@ and the own checks of both layouts 27 min beside the splice revision's
 release run (36 min) and the hand-off views of both revisions (8 min, timed
 in OpenSTA in 3 min more).
 
-The RTL is frozen at f068e39, the testbench passes against the model with
-99.3% of lines and 98.4% of branches covered, and the frozen RTL is routed on
+Release 1.1's RTL is the freeze at f068e39; its testbench passed against the
+model with 99.3% of lines and 98.4% of branches covered, and that RTL is routed on
 the 3,024 x 2,326 um L that its 53% starting utilisation gives. The splice
 revision (the one functional change after the freeze) is specified
 (`doc/specification.rst`, "Splice revision"), its RTL and test changes are
@@ -95,6 +122,17 @@ checks from `make own-checks-both` at its end.
 | DRC | clean | no violation of the 862 rules (density not checked) | no violation of the 862 rules (density not checked) |
 | Scan shift, own check | every chain shifts | 8 chains, 10,388 flops | 8 chains, 10,393 flops |
 
+Checks of the current RTL (commit 413ee77 and its documents), before layout:
+
+| Target | Specification | Base revision | Run |
+|---|---|---|---|
+| Bench | every item passes | 11 of 11 | `signoff run --only lock,design,bench,coverage,mutants` |
+| Correction latency | at most 56,000 cycles | 55,696 cycles | the same run |
+| Warp throughput | at least 950 pixels per 1,000 cycles | 951 | the same run |
+| Line and branch coverage | 90% each | 99.35%, 98.45% | the same run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | the same run |
+| Size | at most 111,000 logic cells | 77,006 logic cells (buffers and ties aside; 159,729 cells in the synthesized netlist) | `make synth` |
+
 ## Closed and open
 
 - Closed: specification, interface and integration documents, bit-true Python
@@ -105,10 +143,13 @@ checks from `make own-checks-both` at its end.
   splice revision's specification, patches, testbench and layout ECO, the
   hand-off views and their timing (`make views`, `make views-timing`,
   `runs/views.rst`), content-keyed flow stages, and every check of the
-  sign-off on both revisions (release 1.1).
-- Open in the sign-off: nothing; `signoff/pending` is empty.
-- Known limits, written down and not mended: the mutant survivors 4, 7, 18 and
-  20 (no proof covers 18), DRC without density, the SRAMs as the kit's black
+  sign-off on both revisions (release 1.1, for the RTL of d522ba1).
+- Open: the layout and sign-off of the current RTL in both revisions, from
+  one `make signoff`. `signoff/pending` is empty.
+- Known limits, written down and not mended: the mutant survivors (5, 8, 19
+  and 21 on the current RTL, the faults that release 1.1 numbered 4, 7, 18
+  and 20; no proof covers 19), the bench's run time of 40.7 s, above the 40 s
+  at which the sign-off notes that gatesim and mutants slow down, DRC without density, the SRAMs as the kit's black
   boxes in DRC and LVS, the repair stage's hold estimate (below), and the
   splice revision's two long scan detours (874.9 and 1,537 um).
 
