@@ -598,8 +598,8 @@ Three things change.
   against the picture after the cut.
 - The peak unit never counts the picture surface. After the inverse transform
   that surface holds only the transform's rounding residue, which peaked at 5
-  or 6 at an inverse block exponent of 11 in the bench cases (10,240 to 12,288
-  in the units of ``PEAK_THRESHOLD``). Such a residue would count at a low
+  to 24 at inverse block exponents of 8 to 11 in the splice bench cases of
+  commit 413ee77 (6,144 to 12,288 in the units of ``PEAK_THRESHOLD``). Such a residue would count at a low
   threshold, at a random position, and could even give an estimate when the
   perforations do not count. The surface's count register (``counts[1]`` in
   ``cbs_peak``) is therefore held at 0, and the frame's estimate is the

@@ -436,6 +436,10 @@ lock,design,bench,coverage,mutants`` of commit 413ee77 beside a layout run.
 No run comes near the 30 s that ``design.json`` allows a run. The mean pass
 adds 4,104 cycles to every frame, and the picture checks took the ``boxes``
 run to 1,994,491 cycles.
+The splice revision's bench (``make splice-bench`` of commit 413ee77) passes
+its 16 items; its runs took 54 s together, and on the base RTL
+(``make splice-bench-base-rtl``) the five runs that zero a frame or read
+``CTRL.SPLICE_ZERO`` fail, as they must.
 
 The broken warp frame added 2 cycles to the ``frames`` run (577,014), since it
 runs while the engine computes a correction. The coverage stayed at 2,362 of

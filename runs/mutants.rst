@@ -549,3 +549,34 @@ banks. All four passed with the figures above: 26 of 30 (86.667%, at least 85)
 in both revisions, 18 of 20 in control in the base and 17 of 20 in the splice
 revision, with survivors 4, 7, 18 and 20, and 90 and 106 (and 95 in the splice
 revision) of the control mutants.
+
+Mean pass (commit 413ee77)
+--------------------------
+
+``signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants
+-j 6`` of commit 413ee77, in the working folder beside a layout run of eight
+threads, on 2026-12-29. The capture's mean pass changed the RTL, so the draw
+moved: the four survivors over all modules are the faults that release 1.1
+numbered 4, 7, 18 and 20, now 5, 8, 19 and 21, and in control logic 90 and
+108 are release 1.1's 90 and 106. Control mutant 97 is new; the verification
+document's survivor table gives the reasoning for it (its value before the
+first load is never read). The lines below are copied from the run's output.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 491 s
+            note: survivor 5 (all): rtl/cbs_peak.sv:264: 'count_next == 7'(MEAN_LOAD_X)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+            note: survivor 8 (all): rtl/cbs_warp.sv:317: u_warp.job_pending_copy[7] stuck at 0
+            note: survivor 19 (all): rtl/cbs_line_bank.sv:23: u_line_bank_2.en_q stuck at 1
+            note: survivor 21 (all): rtl/cbs_transform_hazard.sv:58: '|match' stuck at 0 in 'stall ? |hits : |match', in the logic of u_transform.u_hazard.hit_next
+            note: control: set aside by rule, without proof, and redrawn: 106. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 90 (control): rtl/cbs_peak.sv:264: 'count_next == 7'(MEAN_LOAD_Y - 1)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+            note: survivor 97 (control): rtl/cbs_capture_region.sv:185: u_capture.u_pic.last_box is never reset
+            note: survivor 108 (control): rtl/cbs_smoother.sv:271: u_smoother.multiply_valid stuck at 1
+    figures: bench_warp_pixels_per_kcycle=951 bench_correction_latency_cycles=55696
+
+The report's figures: ``mutants_percent`` 86.667 (26 of 30), ``control_mutants_percent``
+85.0 (17 of 20), ``lines_percent`` 99.347, ``branches_percent`` 98.455,
+``rtl_simulation_s`` 40.66. The splice revision's mutant check was not run on
+this RTL; it runs in the next release's sign-off. No proof covers 19, 97 or
+108.
