@@ -216,9 +216,10 @@ under every case tried (1 x 1, 4 x 16 and 64 x 64 boxes at full scale, boxes
 one line high, regions side by side at width 1, a region stopping on a short
 line, frame starts on both sides of the last pixel).
 
-- The capture applies the window in the write of each box row's last line
-  instead of a second read-modify-write pass, and writes the first line of a
-  box row instead of clearing the tile.
+- The capture writes the first line of a box row instead of clearing the
+  tile. At that review it also applied the window in the write of each box
+  row's last line; the window now sits in the mean pass over the finished
+  tile (capture section, "Mean and window"), which this review did not read.
 - The sequencer decides frame acceptance from the port register itself, so the
   capture's acceptance outputs are not used.
 - The warp computes the cubic-convolution weights in Horner form per pass

@@ -65,8 +65,9 @@ The sequencer owns the tile banks and hands them to one unit at a time.
 
 #. Capture. When ``CTRL.ENABLE`` is set and the engine is idle, a frame start
    on ``s_ana`` is accepted. The capture writes the first line of each box row
-   and adds the later lines in place, so no clearing pass is needed, and it
-   applies the window in the write of each box row's last line.
+   and adds the later lines in place, so no clearing pass is needed. A pass
+   over the finished tile then subtracts each region's mean and applies the
+   window.
 #. Forward transform, 12 radix-2 passes, stage-major.
 #. Cross-power, 2,048 bin slots.
 #. Inverse transform, 12 passes. The peak unit watches the write stream of
