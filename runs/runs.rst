@@ -349,3 +349,12 @@ The record "Flow checks seen to fail" has each of the flow's checks failing once
      - 
      - 0 router violations, sign-off DRC and antenna clean
      - 220 cells added or moved (217 added in the ECO's report, 125 swept)
+   * - Route 9, ``make layout`` of 413ee77 with ca763bd (the mean pass), two
+       repair rounds (``runs/route_9.rst``); not signed off
+     - GDS
+     - -0.471 after two rounds (the repair check, slow)
+     - -0.487
+     - +0.030 (fast)
+     - 0
+     - 0 router violations
+     - 77,006 logic cells, 47% utilisation at placement

@@ -43,7 +43,11 @@ bank 2's clock late (`runs/route_8.rst`). `make frozen-except` and the clock
 tree's move passes (commit 5907545) answer those two. The layout of the
 current RTL, of both revisions from one `make signoff`, is the next release;
 until it is signed off, the figures below are release 1.1's for d522ba1, and
-the last table gives what the current RTL has been checked on.
+the last table gives what the current RTL has been checked on. The base's
+layout of the current RTL has been built once in the working folder (route 9,
+`runs/route_9.rst`): no overflow, no router violation, hold met, and setup
+missed by 0.471 ns at two endpoints of the cross-power unit's lane select
+after two repair rounds.
 
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
   frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
