@@ -74,7 +74,8 @@
       "+test=axil",
       "+test=frames",
       "+test=frames +case=full_scale",
-      "+test=frames +case=boxes"
+      "+test=frames +case=boxes",
+      "+test=frames +case=shared"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,10 @@ FLAT_GRAIN = 0x10000          # the picture window shows 50,000 plus grain, see 
 SMOOTH_SCENE = 0x20000        # the picture window shows a smooth scene, see smooth_scene()
 BAND_CHECK = 0x40000          # the bench checks that the estimate is the band's move, picture left out
 SHARED_CHECK = 0x80000        # the bench checks that the move is measured with the picture counted
+FINE_SCENE = 0x100000         # both regions show fine scenes displaced by quarter pixels, see fine_scene()
+SENSOR_NOISE = 0x200000       # every pixel of the frame gets sensor noise, see sensor_noise()
+FINE_CHECK = 0x400000         # the bench checks that the frame has an estimate within half a pixel of the move
+LATENCY_CHECK = 0x800000      # the bench checks that the correction comes within 56,000 cycles
 
 # events that the bench applies in or before a frame
 EVENT_NONE = 0
@@ -118,6 +122,34 @@ def smooth_scene(seed, phase, x, y):
     return 4000 + (level * 56000 >> 16) + grain(seed, u, v)
 
 
+# Smoothstep 3t^2 - 2t^3 at t = f / 24, f = 0 to 23, in Q0.16: the same curve
+# at quarter-pixel steps
+FINE_SMOOTHSTEP = tuple(round(65536 * (3 * (f / 24) ** 2 - 2 * (f / 24) ** 3)) for f in range(24))
+
+
+def fine_scene(seed, phase, x, y):
+    """The smooth scene of smooth_scene() at quarter-pixel resolution: the
+    content at (x, y) is the scene's point (x + phase[0] / 4, y + phase[1] / 4),
+    with the grain of the quarter-pixel cell that holds it. A phase lower by
+    d quarter pixels displaces the content by d / 4 pixels; phases are 0 or
+    more."""
+    u = 4 * x + phase[0]
+    v = 4 * y + phase[1]
+    column, fx = divmod(u, 24)
+    row, fy = divmod(v, 24)
+    a, b = texture(seed, column, row), texture(seed, column + 1, row)
+    c, d = texture(seed, column, row + 1), texture(seed, column + 1, row + 1)
+    top = a + ((b - a) * FINE_SMOOTHSTEP[fx] >> 16)
+    bottom = c + ((d - c) * FINE_SMOOTHSTEP[fx] >> 16)
+    level = top + ((bottom - top) * FINE_SMOOTHSTEP[fy] >> 16)
+    return 4000 + (level * 56000 >> 16) + grain(seed, u, v)
+
+
+def sensor_noise(seed, x, y):
+    """Sensor noise, uniform from -1,000 to 1,000 and new for every seed."""
+    return texture(seed ^ 0x5BD1E995, x, y) % 2001 - 1000
+
+
 def warp_pixel(seed, plane, x, y):
     value = mix(mix(seed + plane) ^ ((y & 0x1FFF) << 13 | (x & 0x1FFF)))
     if value & 0xF == 0:
@@ -190,6 +222,8 @@ class Frame:
     def pixel(self, x, y):
         if self.flags & FULL_SCALE:
             return 0xFFFF
+        if self.flags & FINE_SCENE:
+            return self.fine_pixel(x, y)
         if inside(self.perf_origin, self.perf_box, x, y):
             return self.region_pixel(self.perf_origin, self.perf_box, self.perf_seed, self.perf_offset, x, y)
         if inside(self.pic_origin, self.pic_box, x, y):
@@ -201,6 +235,26 @@ class Frame:
                 return self.region_pixel(self.pic_origin, self.pic_box, self.perf_seed, self.perf_offset, x, y)
             return self.region_pixel(self.pic_origin, self.pic_box, self.pic_seed, self.pic_offset, x, y)
         return texture(self.background_seed, x, y)
+
+    def fine_pixel(self, x, y):
+        """Fine scenes in both regions, the perforation band first, and the
+        background's texture elsewhere; sensor noise on every pixel."""
+        if inside(self.perf_origin, self.perf_box, x, y):
+            value = fine_scene(self.perf_seed, self.perf_offset, x, y)
+        elif inside(self.pic_origin, self.pic_box, x, y):
+            value = fine_scene(self.pic_seed, self.pic_offset, x, y)
+        else:
+            value = texture(self.background_seed, x, y)
+        if self.flags & SENSOR_NOISE:
+            value += sensor_noise(self.background_seed, x, y)
+        assert 0 <= value <= 0xFFFF
+        return value
+
+    def position(self, axis):
+        """Displacement of the band's content in pixels."""
+        if self.flags & FINE_SCENE:
+            return -self.perf_offset[axis] / 4
+        return self.perf_offset[axis]
 
     def line_width(self, y):
         if self.short_line is not None and y == self.short_line[0]:
@@ -527,12 +581,13 @@ def case_axil():
     return case
 
 
-def weave_offsets(count, phase):
-    """A slow pan with a weave of period 4 in x and 3 in y, to whole pixels."""
+def weave_offsets(count, phase, step=1):
+    """A slow pan with a weave of period 4 in x and 3 in y, in steps of
+    1 / step pixel."""
     for number in range(count):
         x = 0.3 * number + 2 * math.sin(2 * math.pi * number / 4 + phase)
         y = -0.2 * number + 1.5 * math.sin(2 * math.pi * number / 3 + phase)
-        yield (round(x), round(y))
+        yield (round(step * x), round(step * y))
 
 
 def weave_left(results, frames, first):
@@ -549,13 +604,13 @@ def weave_left(results, frames, first):
 
     figures = []
     for axis in range(2):
-        measured = [frame.perf_offset[axis] for frame in frames]
+        measured = [frame.position(axis) for frame in frames]
         shown = []
         for frame, result in zip(frames, results):
             corr = result["corr_data"] >> (16 * axis) & 0xFFFF
             corr -= (corr >> 15) << 16
             frac = result["frac"] >> (8 * axis) & 0x3F
-            shown.append(frame.perf_offset[axis] - (corr + frac / 64))
+            shown.append(frame.position(axis) - (corr + frac / 64))
         figures.append((residual(measured), residual(shown)))
     return figures
 
@@ -576,7 +631,11 @@ def weave_frames(case, count):
             background_seed=generator.randrange(1, 1 << 32)))
     case.frames[first].event = EVENT_DISABLE
     case.weave_first = first + 8
+    weave_check(case)
 
+
+def weave_check(case):
+    """The bench's weave check over the frames from case.weave_first on."""
     def weave_removed(results):
         for axis, (measured, shown) in enumerate(weave_left(results, case.frames, case.weave_first)):
             print("%s weave %s: %.3f px RMS measured, %.3f px shown" % (case.name, "xy"[axis], measured, shown))
@@ -667,6 +726,86 @@ def uncorrelated_frames(case):
     case.checks.append(("the band's move, the picture left out unless shared", band_shift))
 
 
+# SHARED FINE SCENES
+# Frames of 128 x 64 pixels whose two regions, boxes of 1 x 1 side by side,
+# show fine scenes of their own that move together by fractions of a pixel.
+# The positions are in pixels; a fine scene's phase is FINE_PHASE quarter
+# pixels less its position, so that it stays 0 or more.
+FINE_PHASE = 64
+FRACTIONAL_POSITIONS = ((0, 0), (0.5, 0.5), (3, 3), (0.5, 0.5), (4, -2.5), (1.5, 1), (-1, -1.5), (2.5, 1),
+                        (0, -1.5))
+
+# A frame's estimate must lie within this many 1/64 pixel of its move
+FINE_TOLERANCE = 32
+
+
+def fine_frames(case, positions, flags=0):
+    """Frames at the given positions in quarter pixels. The first clears
+    CTRL.ENABLE, so it has no estimate; every later one must be measured
+    within FINE_TOLERANCE of its move, which the bench checks from the
+    registers and the model's results must meet too."""
+    perf_seed = case.seed()
+    pic_seed = case.seed()
+    first = len(case.frames)
+    for number, position in enumerate(positions):
+        phase = (FINE_PHASE - position[0], FINE_PHASE - position[1])
+        assert min(phase) >= 0
+        case.frames.append(Frame(
+            width=128, lines=64, perf_origin=origin(0, 0), perf_box=box(1, 1), pic_origin=origin(64, 0),
+            pic_box=box(1, 1), perf_seed=perf_seed, perf_offset=phase, pic_seed=pic_seed, pic_offset=phase,
+            background_seed=case.seed(), flags=FINE_SCENE | flags | (FINE_CHECK if number else 0),
+            event=EVENT_DISABLE if number == 0 else EVENT_NONE))
+    checked = range(first + 1, len(case.frames))
+
+    def measured(results):
+        met = True
+        for number in checked:
+            estimate = results[number]["estimate"]
+            frame, previous = case.frames[number], case.frames[number - 1]
+            for axis, name in enumerate(("estimate_x", "estimate_y")):
+                move = 16 * (previous.perf_offset[axis] - frame.perf_offset[axis])
+                print("%s frame %d: %s %d against the move of %d, weights %s" % (
+                    case.name, number, name, estimate[name], move, estimate["weights"]))
+                if estimate["no_estimate"] or abs(estimate[name] - move) > FINE_TOLERANCE:
+                    met = False
+        return met
+
+    case.checks.append(("every move of frames %d to %d measured within half a pixel" % (first + 1, len(case.frames) - 1),
+                        measured))
+
+
+def case_shared():
+    """A scene that two frames share, at fractional moves, with noise and with weave.
+
+    Nine frames move both fine scenes by the fractions of FRACTIONAL_POSITIONS;
+    thirteen move them to whole-pixel positions drawn within +-4 pixels, with
+    sensor noise of +-1,000 new in every frame; twenty-six follow a pan and a
+    weave in quarter pixels, whose weave left in the shown position the bench
+    checks from the eighth of them on. All at the reset PEAK_THRESHOLD.
+    """
+    case = Case("shared", 707)
+    fine_frames(case, [(round(4 * x), round(4 * y)) for x, y in FRACTIONAL_POSITIONS])
+    fine_frames(case, [(4 * case.random.randint(-4, 4), 4 * case.random.randint(-4, 4)) for _ in range(13)],
+                SENSOR_NOISE)
+    first = len(case.frames)
+    fine_frames(case, list(weave_offsets(26, case.random.uniform(0, 2 * math.pi), step=4)))
+    case.weave_first = first + 8
+    weave_check(case)
+    return case
+
+
+def stopping_frames(case):
+    """Frames whose picture window stops at once: beyond the line, and at the
+    reset PIC_ORIGIN and PIC_BOX, where it shares every line with the band.
+    Each must get its correction within 56,000 cycles of the band's last
+    pixel."""
+    for pic_origin in (origin(200, 0), origin(200, 0), origin(0, 0)):
+        case.frames.append(Frame(
+            width=128, lines=64, perf_origin=origin(0, 0), perf_box=box(1, 1), pic_origin=pic_origin,
+            pic_box=box(1, 1), perf_seed=case.seed(), perf_offset=(0, 0), pic_seed=case.seed(),
+            pic_offset=(0, 0), background_seed=case.seed(), flags=LATENCY_CHECK))
+
+
 def case_frames():
     case = Case("frames", 305)
     small_frames(case, 8, events={6: EVENT_DISABLE}, flags={5: OVERRUN, 7: GAPS})
@@ -724,6 +863,9 @@ def case_frames():
         for row in range(first_row, 5):
             edits[(strip, row)] = 0
     case.warp_frames.insert(4, WarpFrame(1529, 2, 2, case.seed(), 5, edits=edits))
+
+    # Frames 8 to 10: the picture window stops at once
+    stopping_frames(case)
     return case
 
 
@@ -842,6 +984,7 @@ CASES = {
     "frames": case_frames,
     "full_scale": case_full_scale,
     "resets": case_resets,
+    "shared": case_shared,
 }
 
 

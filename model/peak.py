@@ -3,6 +3,9 @@
 SIZE = 64
 OFFSET_LIMIT = 32                   # 1/64 pixel, half a pixel
 THRESHOLD_RESET = 0x800000          # 1,024 x 8,192, see the peak section
+VOLUME_FACTOR = 3                   # a surface's volume counts from 3 x PEAK_THRESHOLD
+JOINT_FACTOR = 4                    # two agreeing surfaces count from 4 x PEAK_THRESHOLD together
+VOLUME_RADIUS = 2                   # the volume is the sum of 5 x 5 words
 
 DEFAULT_CONFIG = {
     "perf_box_width": 1,
@@ -26,8 +29,41 @@ def find_peak(tile, surface):
     return tile[best][surface], (best % SIZE, best // SIZE)
 
 
-def counts(height, exponent, threshold):
-    return height > 0 and (height << exponent) >= threshold
+def reaches(value, exponent, threshold):
+    """value x 2^exponent >= threshold, as the unit compares it."""
+    return value >= -(-threshold >> exponent)
+
+
+def volume(tile, surface, position):
+    """Sum of the 5 x 5 words centred on a maximum, wrapped at the edges."""
+    x, y = position
+    return sum(tile[((y + dy) % SIZE) * SIZE + (x + dx) % SIZE][surface]
+               for dy in range(-VOLUME_RADIUS, VOLUME_RADIUS + 1)
+               for dx in range(-VOLUME_RADIUS, VOLUME_RADIUS + 1))
+
+
+def agree(positions, boxes):
+    """The two maxima lie within one box of the coarser region on both axes,
+    in frame pixels."""
+    for axis in range(2):
+        perf = signed6(positions[0][axis]) * boxes[0][axis]
+        pic = signed6(positions[1][axis]) * boxes[1][axis]
+        if abs(perf - pic) > max(boxes[0][axis], boxes[1][axis]):
+            return False
+    return True
+
+
+def counts(heights, volumes, positions, boxes, exponent, threshold):
+    """Which surfaces count: alone by height or by volume, or together when
+    neither does alone, their maxima agree and their volumes add up."""
+    alone = [heights[s] > 0 and (reaches(heights[s], exponent, threshold)
+                                 or reaches(volumes[s], exponent, VOLUME_FACTOR * threshold))
+             for s in range(2)]
+    if any(alone):
+        return alone
+    joint = (heights[0] > 0 and heights[1] > 0 and agree(positions, boxes)
+             and reaches(volumes[0] + volumes[1], exponent, JOINT_FACTOR * threshold))
+    return [joint, joint]
 
 
 # PARABOLIC FIT
@@ -78,14 +114,18 @@ def estimate(tile, exponent, config, bank_tile=None):
 
     heights = []
     positions = []
-    weights = []
+    volumes = []
     shifts = []
     offsets = []
     for surface in range(2):
         height, position = find_peak(tile, surface)
         heights.append(height)
         positions.append(position)
-        weights.append(height if counts(height, exponent, config["peak_threshold"]) else 0)
+        volumes.append(volume(bank_tile, surface, position))
+    counted = counts(heights, volumes, positions, boxes, exponent, config["peak_threshold"])
+    weights = [height if count else 0 for height, count in zip(heights, counted)]
+
+    for surface, (height, position) in enumerate(zip(heights, positions)):
         surface_shift = []
         surface_offset = []
         for axis in range(2):
@@ -109,6 +149,7 @@ def estimate(tile, exponent, config, bank_tile=None):
         "estimate_y": estimate_y,
         "no_estimate": no_estimate,
         "heights": heights,
+        "volumes": volumes,
         "positions": positions,
         "offsets": offsets,
         "shifts": shifts,

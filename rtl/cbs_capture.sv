@@ -46,7 +46,6 @@ module cbs_capture
 );
 
   localparam int STAGES = 8;
-  localparam logic [6:0] ROWS = 7'd64;
 
   function automatic logic [2:0] bank_of(input logic [5:0] row, input logic [5:0] column);
     return column[2:0] ^ column[5:3] ^ row[2:0] ^ row[5:3];
@@ -66,7 +65,7 @@ module cbs_capture
   logic accept;
   logic perf_accept;
   logic pic_accept;
-  logic zero_pass_end;
+  logic mean_load;
   logic mean_pass_end;
 
   assign frame_start = ana_tvalid && ana_tuser[0];
@@ -318,12 +317,12 @@ module cbs_capture
   end
 
   // DROPPED RUNS
-  // A stopped region's unfinished box row is zeroed later. Its runs that are
-  // three or more cycles from their write request are dropped, because after
-  // a short line their writes could meet the other region's reads of the same
-  // words on the next line. Later runs write before any such read. The last
-  // run of a box row finishes it and is never dropped, so the row counts below
-  // need not wait for the drop.
+  // The mean pass reads a stopped region's unfinished box row as 0. Its runs
+  // that are three or more cycles from their write request are dropped,
+  // because after a short line their writes could meet the other region's
+  // reads of the same words on the next line. Later runs write before any such
+  // read. The last run of a box row finishes it and is never dropped, so the
+  // row counts below need not wait for the drop.
   function automatic logic dropped(input logic half, input logic [5:0] row);
     return half ? pic_drop && row == pic_row : perf_drop && row == perf_row;
   endfunction
@@ -351,15 +350,15 @@ module cbs_capture
   assign drained = !run_valid && slot_valid == '0;
 
   // MEAN PASS ISSUE
-  // After the zero pass, words 0 to 4,095 of the tile are read one a cycle in
-  // row-major order, both halves at once, and written back with each region's
-  // mean subtracted and the window applied. No run is in flight then.
+  // Once the means are loaded, words 0 to 4,095 of the tile are read one a
+  // cycle in row-major order, both halves at once, and written back with each
+  // region's mean subtracted and the window applied. No run is in flight then.
   logic        passing;
   logic [12:0] pass_index;                 // word being issued, 4,096 once all are
   logic        pass_issue;
   logic [5:0]  pass_row;
   logic [5:0]  pass_column;
-  logic        zero_pass_done;
+  logic        mean_loaded;
 
   assign pass_issue = passing && !pass_index[12];
   assign pass_row = pass_index[11:6];
@@ -369,10 +368,10 @@ module cbs_capture
     if (!rst_n) begin
       passing <= 1'b0;
       pass_index <= '0;
-      zero_pass_done <= 1'b0;
+      mean_loaded <= 1'b0;
     end else begin
-      zero_pass_done <= zero_pass_end;
-      if (zero_pass_done) begin
+      mean_loaded <= mean_load;
+      if (mean_loaded) begin
         passing <= 1'b1;
         pass_index <= '0;
       end else if (pass_issue) begin
@@ -554,7 +553,7 @@ module cbs_capture
   // REGION TOTALS
   // The box sums of a box row are added up as its last line is written, and
   // the row's sum joins the region's total with the row's last run. A row that
-  // a stopped region leaves unfinished is zeroed and never joins it. The mean
+  // a stopped region leaves unfinished never joins it. The mean
   // is the total over the 4,096 halves, rounded half up.
   logic [20:0] perf_row_total;
   logic [20:0] pic_row_total;
@@ -598,7 +597,7 @@ module cbs_capture
     if (!rst_n) begin
       perf_mean <= '0;
       pic_mean <= '0;
-    end else if (zero_pass_end) begin
+    end else if (mean_load) begin
       perf_mean <= 15'((perf_total + 27'd2048) >> 12);
       pic_mean <= 15'((pic_total + 27'd2048) >> 12);
     end
@@ -607,7 +606,8 @@ module cbs_capture
   // MEAN AND WINDOW
   // A pass word's halves less their region's means, (v - mean) k(x, y)
   // rounded half up. Both differences lie within +-32,767, and so do the
-  // products, since k is at most 1,022.
+  // products, since k is at most 1,022. A box row that a stopped region left
+  // unfinished is read as 0, whatever its runs wrote before the stop.
   logic signed [15:0] perf_difference;
   logic signed [15:0] pic_difference;
   logic signed [15:0] perf_windowed;
@@ -622,8 +622,8 @@ module cbs_capture
       perf_difference <= '0;
       pic_difference <= '0;
     end else begin
-      pass_real <= read_word[30:16];
-      pass_imag <= read_word[14:0];
+      pass_real <= {1'b0, slot_row[3]} < perf_rows ? read_word[30:16] : 15'd0;
+      pass_imag <= {1'b0, slot_row[3]} < pic_rows ? read_word[14:0] : 15'd0;
       perf_difference <= $signed({1'b0, pass_real}) - $signed({1'b0, perf_mean});
       pic_difference <= $signed({1'b0, pass_imag}) - $signed({1'b0, pic_mean});
     end
@@ -653,45 +653,26 @@ module cbs_capture
     .product  (pic_windowed)
   );
 
-  // ZERO PASS
-  // Once both regions have settled and the pipeline is empty, the box rows
-  // that a stopped region left unfinished are cleared, eight words a cycle.
-  logic       zeroing;
-  logic       zero_write;
-  logic [6:0] zero_row;
-  logic [2:0] zero_group;
-
-  assign zero_write = zeroing && zero_row != ROWS;
-
-  // zeroed: the zero pass of this frame has run, so it starts once
-  logic       zeroed;
+  // MEAN LOAD
+  // Once both regions have settled and no run is in flight, the means are
+  // loaded for the pass. mean_taken keeps it to once a frame.
+  logic mean_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zeroed <= 1'b0;
+      mean_taken <= 1'b0;
     end else if (accept) begin
-      zeroed <= 1'b0;
-    end else if (zero_pass_end) begin
-      zeroed <= 1'b1;
+      mean_taken <= 1'b0;
+    end else if (mean_load) begin
+      mean_taken <= 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zeroing <= 1'b0;
-      zero_row <= '0;
-      zero_group <= '0;
-    end else if (busy && settled && drained && !zeroing && !zeroed) begin
-      zeroing <= 1'b1;
-      zero_row <= perf_rows < pic_rows ? perf_rows : pic_rows;
-      zero_group <= '0;
-    end else if (zero_write) begin
-      zero_group <= zero_group + 3'd1;
-      if (zero_group == 3'd7) begin
-        zero_row <= zero_row + 7'd1;
-      end
+      mean_load <= 1'b0;
     end else begin
-      zeroing <= 1'b0;
+      mean_load <= busy && settled && drained && !mean_load && !mean_taken;
     end
   end
 
@@ -708,12 +689,6 @@ module cbs_capture
       write_data <= '0;
       write_real <= 1'b0;
       write_imag <= 1'b0;
-    end else if (zero_write) begin
-      tile_b_wen <= '1;
-      write_address <= {zero_row[5:0], zero_group};
-      write_data <= '0;
-      write_real <= zero_row >= perf_rows;
-      write_imag <= zero_row >= pic_rows;
     end else begin
       for (int b = 0; b < TILE_BANKS; b++) begin
         tile_b_wen[b] <= slot_valid[6] && slot_bank[6] == 3'(b);
@@ -731,7 +706,6 @@ module cbs_capture
 
   // HAND-OFF
   // The mean pass ends as the write request of its last word is registered.
-  assign zero_pass_end = zeroing && zero_row == ROWS;
   assign mean_pass_end = slot_valid[6] && slot_pass[6] && slot_row[6] == 6'd63 && slot_column[6] == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -49,6 +49,10 @@
     localparam logic [31:0] FLAG_SMOOTH_SCENE = 32'h2_0000;  // picture window shows a smooth scene
     localparam logic [31:0] FLAG_BAND_CHECK = 32'h4_0000;    // estimate is the band's move, picture left out
     localparam logic [31:0] FLAG_SHARED_CHECK = 32'h8_0000;  // the move is measured, picture counted
+    localparam logic [31:0] FLAG_FINE_SCENE = 32'h10_0000;   // both regions show fine scenes, in quarter pixels
+    localparam logic [31:0] FLAG_SENSOR_NOISE = 32'h20_0000; // every pixel gets sensor noise
+    localparam logic [31:0] FLAG_FINE_CHECK = 32'h40_0000;   // an estimate within half a pixel of the move
+    localparam logic [31:0] FLAG_LATENCY_CHECK = 32'h80_0000;  // the correction within 56,000 cycles
 
     // events that the model applied before a frame
     localparam int EVENT_NONE = 0;
@@ -202,6 +206,77 @@
       return 16'(4000 + int'((level * 56000) >>> 16) + grain(texture_seed, u, v));
     endfunction
 
+    // Smoothstep 3t^2 - 2t^3 at t = f / 24 in Q0.16, the same curve at
+    // quarter-pixel steps.
+    static function longint fine_smoothstep(input int f);
+      real t;
+      t = f / 24.0;
+      return longint'($rtoi(65536.0 * (3.0 * t * t - 2.0 * t * t * t) + 0.5));
+    endfunction
+
+    // The smooth scene at quarter-pixel resolution: the content at (x, y) is
+    // the scene's point (x + phase x / 4, y + phase y / 4), with the grain of
+    // the quarter-pixel cell that holds it; both phases are 0 or more.
+    static function int fine_scene(input logic [31:0] texture_seed, input logic [31:0] phase, input int x,
+                                   input int y);
+      int u;
+      int v;
+      longint sx;
+      longint sy;
+      longint a;
+      longint b;
+      longint c;
+      longint d;
+      longint top;
+      longint bottom;
+      longint level;
+      u = 4 * x + int'(phase[15:0]);
+      v = 4 * y + int'(phase[31:16]);
+      sx = fine_smoothstep(u % 24);
+      sy = fine_smoothstep(v % 24);
+      a = longint'(texture(texture_seed, u / 24, v / 24));
+      b = longint'(texture(texture_seed, u / 24 + 1, v / 24));
+      c = longint'(texture(texture_seed, u / 24, v / 24 + 1));
+      d = longint'(texture(texture_seed, u / 24 + 1, v / 24 + 1));
+      top = a + (((b - a) * sx) >>> 16);
+      bottom = c + (((d - c) * sx) >>> 16);
+      level = top + (((bottom - top) * sy) >>> 16);
+      return 4000 + int'((level * 56000) >>> 16) + grain(texture_seed, u, v);
+    endfunction
+
+    // Sensor noise, uniform from -1,000 to 1,000 and new for every seed.
+    static function int sensor_noise(input logic [31:0] noise_seed, input int x, input int y);
+      return int'(texture(noise_seed ^ 32'h5BD1_E995, x, y)) % 2001 - 1000;
+    endfunction
+
+    // Fine scenes in both regions, the perforation band first, the
+    // background's texture elsewhere, and sensor noise on every pixel when
+    // the frame has it.
+    static function logic [15:0] fine_pixel(input int frame, input int x, input int y);
+      int value;
+      if (inside_region(frame_word(frame, F_PERF_ORIGIN), frame_word(frame, F_PERF_BOX), x, y)) begin
+        value = fine_scene(frame_word(frame, F_PERF_SEED), frame_word(frame, F_PERF_SHIFT), x, y);
+      end else if (inside_region(frame_word(frame, F_PIC_ORIGIN), frame_word(frame, F_PIC_BOX), x, y)) begin
+        value = fine_scene(frame_word(frame, F_PIC_SEED), frame_word(frame, F_PIC_SHIFT), x, y);
+      end else begin
+        value = int'(texture(frame_word(frame, F_BACKGROUND_SEED), x, y));
+      end
+      if ((frame_word(frame, F_FLAGS) & FLAG_SENSOR_NOISE) != 0) begin
+        value += sensor_noise(frame_word(frame, F_BACKGROUND_SEED), x, y);
+      end
+      return 16'(value);
+    endfunction
+
+    // Displacement of the band's content in pixels
+    static function real band_position(input int frame, input int axis);
+      logic [31:0] shift;
+      shift = frame_word(frame, F_PERF_SHIFT);
+      if ((frame_word(frame, F_FLAGS) & FLAG_FINE_SCENE) != 0) begin
+        return -$itor($signed(shift[16 * axis +: 16])) / 4.0;
+      end
+      return $itor($signed(shift[16 * axis +: 16]));
+    endfunction
+
     // A box field of 1 to 64 is the size itself, 0 is 64 and 65 is 1.
     static function int box_size(input logic [6:0] field);
       logic [5:0] less_one;
@@ -258,6 +333,9 @@
       pic_box = frame_word(frame, F_PIC_BOX);
       if ((frame_word(frame, F_FLAGS) & FLAG_FULL_SCALE) != 0) begin
         return 16'hFFFF;
+      end
+      if ((frame_word(frame, F_FLAGS) & FLAG_FINE_SCENE) != 0) begin
+        return fine_pixel(frame, x, y);
       end
       if (inside_region(perf_origin, perf_box, x, y)) begin
         return region_pixel(frame, perf_origin, perf_box, frame_word(frame, F_PERF_SEED),

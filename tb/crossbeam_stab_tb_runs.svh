@@ -1018,8 +1018,8 @@
     endtask
 
     static task run_frames();
-      watchdog_cycles = 3000000;
       load_case(case_name);
+      watchdog_cycles = 1000000 + 70000 * longint'(frame_count);
       power_on_reset();
       monitors_on();
       irq_enable_value = IRQ_OVERRUN;
@@ -1041,6 +1041,14 @@
           end
           if ((frame_word(frame, F_FLAGS) & (FLAG_BAND_CHECK | FLAG_SHARED_CHECK)) != 0) begin
             band_check(frame, (frame_word(frame, F_FLAGS) & FLAG_SHARED_CHECK) != 0);
+          end
+          if ((frame_word(frame, F_FLAGS) & FLAG_FINE_CHECK) != 0) begin
+            fine_check(frame);
+          end
+          if ((frame_word(frame, F_FLAGS) & FLAG_LATENCY_CHECK) != 0) begin
+            $display("frame %0d: correction %0d cycles after the last region pixel", frame, corr_latency);
+            check(corr_latency <= 56000, $sformatf("frame %0d: correction %0d cycles after the last region pixel, above 56,000",
+                                                   frame, corr_latency));
           end
           clk_cycles(frame_gap_cycles);
         end
@@ -1096,15 +1104,13 @@
     static task weave_record(input int frame);
       logic [31:0] corr_value;
       logic [31:0] frac_value;
-      logic [31:0] offset;
       real correction;
       reg_read(REG_CORR_LAST, corr_value);
       reg_read(REG_FRAC_LAST, frac_value);
-      offset = frame_word(frame, F_PERF_SHIFT);
       for (int axis = 0; axis < 2; axis++) begin
         correction = $itor($signed(corr_value[16 * axis +: 16])) + $itor(frac_value[8 * axis +: 6]) / 64.0;
-        weave_measured[axis].push_back($itor($signed(offset[16 * axis +: 16])));
-        weave_shown[axis].push_back($itor($signed(offset[16 * axis +: 16])) - correction);
+        weave_measured[axis].push_back(band_position(frame, axis));
+        weave_shown[axis].push_back(band_position(frame, axis) - correction);
       end
     endtask
 
@@ -1171,6 +1177,37 @@
                                        int'($signed(previous_shift[16 * axis +: 16])));
         check($signed(estimate[axis]) - move <= BAND_TOLERANCE && move - $signed(estimate[axis]) <= BAND_TOLERANCE,
               $sformatf("frame %0d: estimate %s %0d/64 against the band's move of %0d/64", frame, axis ? "y" : "x",
+                        $signed(estimate[axis]), move));
+      end
+    endtask
+
+    // FINE CHECK
+    // A frame whose content two frames share, moved by a fraction of a pixel
+    // or with sensor noise, must have an estimate within FINE_TOLERANCE of
+    // its move, read from the registers, independent of the model's values.
+    localparam int FINE_TOLERANCE = 32;
+
+    static task fine_check(input int frame);
+      logic [31:0] status;
+      logic [31:0] estimate [2];
+      logic [31:0] heights;
+      logic [31:0] exponent;
+      int move;
+      reg_read(REG_ESTIMATE_X, estimate[0]);
+      reg_read(REG_ESTIMATE_Y, estimate[1]);
+      reg_read(REG_PEAK_HEIGHT, heights);
+      reg_read(REG_EXPONENT, exponent);
+      reg_read(REG_STATUS, status);
+      $display("frame %0d: estimate (%0d, %0d)/64 against (%0.2f, %0.2f) px, peaks %0d and %0d at inverse exponent %0d",
+               frame, $signed(estimate[0]), $signed(estimate[1]), band_position(frame, 0) - band_position(frame - 1, 0),
+               band_position(frame, 1) - band_position(frame - 1, 1), $signed(heights[15:0]), $signed(heights[31:16]),
+               exponent[12:8]);
+      check((status & STATUS_NO_ESTIMATE) == 0, $sformatf("frame %0d: no estimate of a shared scene, STATUS 0x%02x",
+                                                          frame, status));
+      for (int axis = 0; axis < 2; axis++) begin
+        move = $rtoi(64.0 * (band_position(frame, axis) - band_position(frame - 1, axis)));
+        check($signed(estimate[axis]) - move <= FINE_TOLERANCE && move - $signed(estimate[axis]) <= FINE_TOLERANCE,
+              $sformatf("frame %0d: estimate %s %0d/64 against the move of %0d/64", frame, axis ? "y" : "x",
                         $signed(estimate[axis]), move));
       end
     endtask

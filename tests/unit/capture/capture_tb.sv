@@ -5,9 +5,8 @@ module capture_tb;
 
   localparam real PERIOD = 8.51;
   localparam longint WRITE_LATENCY = 7;        // read request to write request of one run
-  localparam longint PASS_CYCLES = 4104;      // zero pass end to done: start cycle, 4,096 words, 7 pipeline slots
+  localparam longint PASS_CYCLES = 4104;      // mean load to done: start cycle, 4,096 words, 7 pipeline slots
   localparam longint DONE_DELAY = 11 + PASS_CYCLES;   // last_pixel to done when no box row is zeroed
-  localparam longint ZERO_CYCLES = 8;         // per zeroed box row
   localparam int WORDS = 512;
   localparam longint WATCHDOG = 64'd30_000_000;
 
@@ -259,7 +258,7 @@ module capture_tb;
           if (owned_zero == 0 && delay != DONE_DELAY) begin
             fail($sformatf("done %0d cycles after last_pixel, expected %0d", delay, DONE_DELAY));
           end
-          if (delay > DONE_DELAY + ZERO_CYCLES * owned_zero || delay < 2 + PASS_CYCLES + ZERO_CYCLES * owned_zero) begin
+          if (delay > DONE_DELAY || delay < 2 + PASS_CYCLES) begin
             fail($sformatf("done %0d cycles after last_pixel with %0d rows zeroed", delay, owned_zero));
           end
           begin

@@ -197,12 +197,14 @@ def build(generator):
     assert result["offsets"][0] == [25 * 64 + 32, 25 * 64]
 
     # THRESHOLD EDGES
-    perforation = paraboloid((8, 8), 1000, 100, 0)
-    picture = paraboloid((9, 9), 999, 100, 0)
+    # Single-word peaks, so that the volumes stay below their limits and the
+    # heights alone decide.
+    perforation = paraboloid((8, 8), 1000, 2000, 0)
+    picture = paraboloid((9, 9), 999, 2000, 0)
     edge = dict(strong, peak_threshold=1000 << 12)
     result = cases.add("threshold met exactly", tile_of(perforation, picture), 12, edge)
     assert result["weights"] == [1000, 0]
-    odd = paraboloid((40, 4), 1001, 100, 0)
+    odd = paraboloid((40, 4), 1001, 2000, 0)
     result = cases.add("threshold met exactly, odd height", tile_of(odd, perforation), 5,
                        dict(strong, peak_threshold=1001 << 5))
     assert result["weights"] == [1001, 0]
@@ -216,6 +218,69 @@ def build(generator):
     result = cases.add("threshold with a remainder below the shift", tile_of(perforation, picture), 3,
                        dict(strong, peak_threshold=999 * 8 + 1))
     assert result["weights"] == [1000, 0]
+
+    # VOLUMES
+    # A broad peak below the height's limit counts by its volume, the sum of
+    # the 5 x 5 words around its maximum, against 3 x PEAK_THRESHOLD.
+    broad = paraboloid((30, 12), 900, 10, 0)
+    spike = paraboloid((50, 50), 900, 2000, 0)
+    edge = dict(strong, peak_threshold=1000 << 12)
+    result = cases.add("broad peak counts by its volume", tile_of(broad, spike), 12, edge)
+    assert result["weights"] == [900, 0] and result["volumes"][0] >= 3000
+
+    def ringed(centre, height, inner_total, outer):
+        """A peak at centre whose 24 neighbours add up to inner_total, with
+        words of value outer at distance 3 that a wrong window would take."""
+        surface = constant(-3)
+        cx, cy = centre
+        for dy in range(-3, 4):
+            for dx in range(-3, 4):
+                index = ((cy + dy) % SIZE) * SIZE + (cx + dx) % SIZE
+                if max(abs(dx), abs(dy)) == 3:
+                    surface[index] = outer
+        neighbours = [(dx, dy) for dy in range(-2, 3) for dx in range(-2, 3) if (dx, dy) != (0, 0)]
+        share, extra = divmod(inner_total, len(neighbours))
+        for number, (dx, dy) in enumerate(neighbours):
+            index = ((cy + dy) % SIZE) * SIZE + (cx + dx) % SIZE
+            surface[index] = share + (1 if number < extra else 0)
+        surface[cy * SIZE + cx] = height
+        return surface
+
+    # ceil(3 x 1,001 / 8) = 376: a volume of 375 stays out, 376 counts. The
+    # peaks sit at the tile's corners, so the reads wrap on both axes.
+    low = constant(-5)
+    for total, counted in ((375, False), (376, True)):
+        for centre in ((0, 63), (63, 1)):
+            surface = ringed(centre, 100, total - 100, 60)
+            result = cases.add("volume %d at (%d, %d), limit 376" % (total, centre[0], centre[1]),
+                               tile_of(surface, low) if centre[0] == 0 else tile_of(low, surface), 3,
+                               dict(strong, peak_threshold=1001))
+            assert result["no_estimate"] == (not counted), result["volumes"]
+
+    # Two surfaces that do not count alone count together when their maxima
+    # agree within one box of the coarser region and their volumes add up to
+    # 4 x PEAK_THRESHOLD: here ceil(4 x 1,001 / 8) = 501, alone 376.
+    boxes = dict(perf_box_width=4, perf_box_height=1, pic_box_width=1, pic_box_height=3,
+                 peak_threshold=1001)
+    for name, perf_centre, pic_centre, totals, counted in (
+            ("joint volumes agree, x apart by the coarser box", (2, 62), (12, 63), (250, 251), True),
+            ("joint volumes just short", (2, 62), (12, 63), (250, 250), False),
+            ("joint maxima apart in x", (2, 62), (13, 63), (300, 300), False),
+            ("joint maxima apart in y", (62, 5), (57, 0), (300, 300), False),
+            ("joint maxima agree at negative shifts", (62, 5), (57, 2), (300, 300), True)):
+        perforation = ringed(perf_centre, 90, totals[0] - 90, 40)
+        picture = ringed(pic_centre, 90, totals[1] - 90, 40)
+        result = cases.add(name, tile_of(perforation, picture), 3, dict(strong, **boxes))
+        assert result["no_estimate"] == (not counted), (name, result["volumes"])
+        if counted:
+            assert result["weights"] == [90, 90]
+
+    # One surface that counts alone keeps the other out even when the two
+    # would count together.
+    perforation = ringed((2, 62), 130, 380, 40)
+    picture = ringed((12, 63), 90, 250, 40)
+    result = cases.add("alone before joint", tile_of(perforation, picture), 3, dict(strong, **boxes))
+    assert result["weights"] == [130, 0]
 
     # EXTREMES
     lowest = constant(-32768)
