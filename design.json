@@ -74,8 +74,7 @@
       "+test=axil",
       "+test=frames",
       "+test=frames +case=full_scale",
-      "+test=frames +case=boxes",
-      "+test=frames +case=shared"
+      "+test=frames +case=boxes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -518,7 +518,9 @@ resets).
      - ``PEAK_THRESHOLD``
      - RW
      - 0x00800000
-     - [23:0] least peak height that a surface needs to count
+     - [23:0] peak threshold T: a surface counts when its peak height reaches
+       T or its peak volume 3 T, and two agreeing surfaces count together from
+       4 T (peak section, "Estimate")
    * - 0x040
      - ``SMOOTH_COEF0``
      - RW
@@ -644,8 +646,8 @@ old value.
   write during a frame takes effect from the next one. A write performed at
   edge E or earlier applies to the frame start sampled at edge E, as for
   ``CTRL.SPLICE_ZERO``.
-- ``PEAK_THRESHOLD`` is read when the peak step runs. A write performed at
-  edge X - 193 or earlier applies to the frame whose ``m_corr_tvalid`` rises
+- ``PEAK_THRESHOLD`` is taken once in the peak step. A write performed at
+  edge X - 240 or earlier applies to the frame whose ``m_corr_tvalid`` rises
   at edge X, and a later write to the next frame.
 - ``SMOOTH_COEF0`` to ``SMOOTH_COEF5`` are taken together when the smoother
   step starts and held for the step. A write performed at edge X - 118 or

@@ -279,9 +279,9 @@ count.
    * - inverse transform
      - 24,576
      - 24,645
-   * - peak neighbour reads and divisions
+   * - peak volume and neighbour reads, divisions
      - 128
-     - 73
+     - 121
    * - smoother step and output register
      - 128
      - 117
@@ -290,15 +290,17 @@ count.
      - about 20
    * - total
      - 52,134
-     - about 55,700
+     - about 55,750
 
 The plan windowed the last tile row only. The built capture takes each
 region's mean out of the whole tile before the window (capture section,
 "Mean and window"), which needs a pass over all 4,096 words once the last row
-is summed. The testbench measures 55,696 cycles at the ports in its workload
-run (``FIGURE correction_latency_cycles``, bench of commit 413ee77), a margin
-of 304 cycles (0.5%). Two butterflies halve both transforms, and the total
-falls to about 31,000 cycles.
+is summed, and the peak step reads the 5 x 5 words around each maximum
+before its fits (peak section, "Peak volume"). The testbench measures 55,744
+cycles at the ports in every frame of its workload run and in the frames
+whose picture window stops at once (``FIGURE correction_latency_cycles``,
+bench of commit b1447ae), a margin of 256 cycles (0.5%). Two butterflies
+halve both transforms, and the total falls to about 31,000 cycles.
 Stage-major order keeps every read of a pass far from the writes of the pass
 before it, so the hazard check never stalls a run (see the transform
 section).

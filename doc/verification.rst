@@ -147,7 +147,7 @@ models in the order that the sequencer runs them and applies resets and
        step of frame 9. The model applies each write to its own frame or to
        the next by the interface's rule
    * - ``frames``
-     - 8 frames: the first after reset, two consecutive with estimates, a
+     - 11 frames: the first after reset, two consecutive with estimates, a
        splice with new picture content, two with noise in the picture window,
        one after ``CTRL.ENABLE`` was cleared and one with idle cycles between
        pixels. The picture window moves and widens from frame 3 and both
@@ -157,7 +157,12 @@ models in the order that the sequencer runs them and applies resets and
        widths of 40, 700, 1,020 and 1,529 pixels, after six different
        corrections, so that every bit of both fractions is seen at 0 and at 1.
        Before the frame at 1,020 pixels after frame 5 comes a broken frame
-       (below)
+       (below). Frames 8 to 10 are 128 x 64 pixels with boxes of 1 x 1 and a
+       picture window that stops at once: at (200, 0), beyond the line, in
+       frames 8 and 9, and at the reset ``PIC_ORIGIN`` (0, 0) in frame 10,
+       where it shares every line with the band. The bench checks that each
+       of their corrections comes within 56,000 cycles of the band's last
+       pixel
    * - ``full_scale``
      - 2 frames of 4,160 x 64 pixels, all 65,535, with perforation boxes of
        64 x 1 and picture boxes of 1 x 1. Then ``CTRL.ENABLE`` is cleared and
@@ -176,10 +181,10 @@ models in the order that the sequencer runs them and applies resets and
        a register reset. Three warp frames at 4,096 pixels, the second cut by
        the reset of frame 2
    * - ``boxes``
-     - 16 frames. Frames 0 to 4 have box fields of 0 and 65 and textures made of whole boxes.
+     - 71 frames. Frames 0 to 4 have box fields of 0 and 65 and textures made of whole boxes.
        Frames 0 and 1 have perforation boxes 1 x 1 (fields 65, 65) above a
        picture window of 1 x 64 (fields 65, 0) that a short line stops after
-       six box rows, so the zero pass runs. Frames 2 and 3 show one texture in
+       six box rows, so the mean pass reads the unfinished rows as 0. Frames 2 and 3 show one texture in
        both regions, with perforation boxes 1 x 1 and picture boxes 1 x 2, so
        the two surfaces come out alike. Frame 4 has ``PERF_BOX`` fields of 0
        and 65 (boxes of 64 x 1) beside a picture window of 1 x 1, both moved
@@ -193,7 +198,17 @@ models in the order that the sequencer runs them and applies resets and
        11 are 128 x 64 pixels with a flat picture at 50,000 and grain of
        +-300 in boxes of 1 x 1, frames 12 to 15 are 320 x 256 pixels with a
        new smooth scene in a window of 256 x 256 in boxes of 4 x 4. Frames 5
-       and 12 clear ``CTRL.ENABLE`` first
+       and 12 clear ``CTRL.ENABLE`` first. Frames 23 to 70 are 128 x 64
+       pixels, the perforation band at (0, 0) and the picture window at
+       (64, 0) in boxes of 1 x 1, each showing a fine scene of its own
+       (shared-scene checks below), both displaced together. They come in
+       three groups, each starting with a frame that clears ``CTRL.ENABLE``:
+       9 frames at (0, 0), (0.5, 0.5), (3, 3), (0.5, 0.5), (4, -2.5),
+       (1.5, 1), (-1, -1.5), (2.5, 1) and (0, -1.5) pixels, 13 frames at
+       whole-pixel positions drawn within +-4 pixels with sensor noise of
+       +-1,000 new in every frame, and 26 frames of the pan and weave of
+       ``full_scale`` in quarter pixels, whose weave the bench checks from the
+       eighth on. The case keeps every setting at its reset value
 
 The generator prints each frame's texture offsets next to the model's
 estimate. For example frame 4 of ``frames`` moves the perforations by (1, 3)
@@ -223,6 +238,17 @@ model, since equal weights need the rounding of both surfaces to agree. Frame
 inverse exponent of 10, 11.7 million) lie above the reset ``PEAK_THRESHOLD``
 of 8,388,608.
 
+Shared-scene checks. A fine scene is the smooth scene below at a quarter of
+a pixel: the content at (x, y) is the scene's point (x + d_x / 4,
+y + d_y / 4) with the smoothstep taken at 24 steps between grid points, plus
+the grain of the quarter-pixel cell that holds that point. Sensor noise is a
+second hash of the frame's own seed and the pixel position, uniform from
+-1,000 to 1,000. In every frame of frames 23 to 70 of ``boxes`` after the first of each group
+the bench reads ``STATUS``, ``ESTIMATE_X``, ``ESTIMATE_Y``, ``PEAK_HEIGHT``
+and ``EXPONENT``, and fails the frame if ``STATUS.NO_ESTIMATE`` is set or an
+estimate lies more than 32/64 pixel (half a pixel) from the move. The
+generator stops if the model does not meet the same.
+
 Picture checks. Frames 5 to 22 of ``boxes`` come in three groups, each
 starting with a frame that clears ``CTRL.ENABLE``: seven frames of 128 x 64
 with a flat picture (50,000 with grain of +-300, new in every frame), five
@@ -242,7 +268,12 @@ them if an estimate lies more than 8/64 pixel from the band's move times its
 box size. The generator stops if the model does not meet the same. The new
 scenes come from a generator of their own, whose seed was searched on the
 model of the design before the mean pass (the spectrum floor and a reset
-threshold of 4,194,304) for frames whose picture counts there.
+threshold of 4,194,304) for frames whose picture counts there. A picture
+whose height stays below the threshold could still count by its volume or
+together with the band, which the registers do not show. The generator
+stops unless the model gives such a picture the weight 0, and the bench's
+comparison of every result register with the model catches a picture that
+counts in the RTL alone, unless its shift equals the band's exactly.
 
 The broken warp frame of ``frames`` breaks the strip rules of the warp
 section in the ways that its broken-strips subsection lists. It has two
@@ -320,9 +351,10 @@ Runs
        engine is busy and its beat waits. Each frame's regions and each warp
        frame's width are written while the frame before still runs. Every
        beat, line and register against the model, except the lines of a
-       broken warp frame, which are checked for their form
+       broken warp frame, which are checked for their form. The latency of
+       frames 8 to 10 against 56,000 cycles
      - R1, R5, splice, overrun, noise, first frame, settings latched at frame
-       start, broken strips
+       start, broken strips, latency of a frame whose regions stop
    * - ``+test=frames +case=full_scale``
      - saturation of the box sums at 32,767 and the widest box run, against
        the model. The weave check: the bench reads ``CORR_LAST`` and
@@ -338,10 +370,14 @@ Runs
        short line, a y mean exactly halfway, large y estimates, a
        ``PERF_BOX`` of 0 and 65 in the peak's scaling against the model, no
        ``m_warp`` output at ``WARP_WIDTH`` 0 in strips of one or four
-       widths, and the uncorrelated-picture check on ten frames
+       widths, the picture checks on fifteen frames, the
+       shared-scene check on 45 frames and the weave check of
+       ``full_scale`` on the last 18
      - box field encodings (design review item I2), mean division, warp
        width 0, a flat, grainy or new picture left out (design review item
-       S2)
+       S2), a scene that two frames share measured at fractional moves, with
+       noise new in every frame and under weave, at the reset
+       ``PEAK_THRESHOLD``
 
 Workload figures
 ~~~~~~~~~~~~~~~~
@@ -368,7 +404,7 @@ margin.
      - 951
    * - ``correction_latency_cycles``
      - at most 56,000
-     - 55,696
+     - 55,744
 
 Events on both clock phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,9 +571,8 @@ specification allows in the run time:
   the last inverse pass;
 - the hazard stall of the transform, which the stage-major schedule never
   needs, and the pass shift of 2, which needs results at half of full scale;
-- the second entry of the warp's skid buffer, the reset bypass of
-  ``test_mode``, and the zero pass of a perforation band that stops with
-  fewer rows than the picture window.
+- the second entry of the warp's skid buffer and the reset bypass of
+  ``test_mode``.
 
 Mutants
 ~~~~~~~

@@ -95,7 +95,7 @@
    );
 --- a/rtl/cbs_peak.sv
 +++ b/rtl/cbs_peak.sv
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
    // STEP CONTROL AND SETTINGS
    input  logic start,
    input  logic have_previous,
@@ -103,16 +103,15 @@
    input  logic [4:0] exponent,
    input  logic [6:0] perf_box_width,
    input  logic [6:0] perf_box_height,
-@@ -299,7 +300,8 @@
-       weight_sum <= 16'(weight[0]) + 16'(weight[1]);
-       if (at_read_start) begin
-         for (int surface = 0; surface < 2; surface++) begin
--          counts[surface] <= best_value[surface] > 0 && 24'(best_value[surface][14:0]) >= limit;
-+          counts[surface] <= (surface == 0 || !splice_zero) && best_value[surface] > 0
-+                             && 24'(best_value[surface][14:0]) >= limit;
-         end
-       end
-     end
+@@ -560,7 +561,7 @@
+   end
+ 
+   for (genvar surface = 0; surface < 2; surface++) begin : gen_candidate
+-    assign candidate[surface] = best_value[surface] > 0;
++    assign candidate[surface] = (surface == 0 || !splice_zero) && best_value[surface] > 0;
+     assign alone[surface] = candidate[surface] && (height_reaches[surface] || volume_reaches[surface]);
+   end
+ 
 --- a/rtl/cbs_sequencer.sv
 +++ b/rtl/cbs_sequencer.sv
 @@ -9,6 +9,7 @@
@@ -170,7 +169,7 @@
    input  logic [5:0][17:0] coefficient,     // SMOOTH_COEF0 to SMOOTH_COEF5
  
    // CORRECTION
-@@ -230,6 +231,9 @@
+@@ -245,6 +246,9 @@
    logic multiply_valid;
    logic multiply_first;
  
@@ -180,7 +179,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        operand_source <= '0;
-@@ -237,7 +241,7 @@
+@@ -252,7 +256,7 @@
        operand_valid <= 1'b0;
        operand_first <= 1'b0;
      end else begin

@@ -18,7 +18,7 @@
        finish_run();
 --- a/tb/crossbeam_stab_tb_cases.svh
 +++ b/tb/crossbeam_stab_tb_cases.svh
-@@ -83,7 +83,7 @@
+@@ -92,7 +92,7 @@
        for (int index = 0; index < CASE_WORDS; index++) begin
          case_words[index] = 32'h0;
        end
@@ -27,7 +27,7 @@
        frame_count = int'(case_words[0]);
        warp_frame_count = int'(case_words[1]);
        weave_first_frame = int'(case_words[2]);
-@@ -98,10 +98,10 @@
+@@ -107,10 +107,10 @@
          finish_run();
        end
        if (frame_count > 0) begin
@@ -339,7 +339,7 @@
          heights = [height & 0xFFFF for height in estimate["heights"]]
 --- a/model/peak.py
 +++ b/model/peak.py
-@@ -11,6 +11,7 @@
+@@ -14,6 +14,7 @@
      "pic_box_height": 1,
      "peak_threshold": THRESHOLD_RESET,
      "have_previous": True,
@@ -347,16 +347,17 @@
  }
  
  
-@@ -85,7 +86,8 @@
-         height, position = find_peak(tile, surface)
+@@ -122,7 +123,9 @@
          heights.append(height)
          positions.append(position)
--        weights.append(height if counts(height, exponent, config["peak_threshold"]) else 0)
-+        picture_off = surface == 1 and config.get("splice_zero", False)
-+        weights.append(height if counts(height, exponent, config["peak_threshold"]) and not picture_off else 0)
-         surface_shift = []
-         surface_offset = []
-         for axis in range(2):
+         volumes.append(volume(bank_tile, surface, position))
+-    counted = counts(heights, volumes, positions, boxes, exponent, config["peak_threshold"])
++    picture_off = config.get("splice_zero", False)
++    counted = counts([heights[0], 0 if picture_off else heights[1]], volumes, positions, boxes, exponent,
++                     config["peak_threshold"])
+     weights = [height if count else 0 for height, count in zip(heights, counted)]
+ 
+     for surface, (height, position) in enumerate(zip(heights, positions)):
 --- a/model/smoother.py
 +++ b/model/smoother.py
 @@ -106,12 +106,17 @@

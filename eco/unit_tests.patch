@@ -297,7 +297,7 @@
                  for value in row:
                      settings.write(words(value, 32) + "\n")
                  estimate_x = expected["estimate_x"] + (1 if broken and number == 0 else 0)
-@@ -174,6 +174,23 @@
+@@ -174,6 +174,31 @@
      cases.add("no previous frame", tile_of(perforation, perforation), 10,
                dict(strong, have_previous=False))
  
@@ -317,6 +317,14 @@
 +    result = cases.add("zeroed frame, residue at a threshold of 0", tile_of(noise_surface(generator, 3700), residue),
 +                       11, dict(strong, splice_zero=True, peak_threshold=0))
 +    assert result["weights"][1] == 0 and result["weights"][0] > 0
++    broad = paraboloid((30, 12), 900, 10, 0)
++    result = cases.add("zeroed frame, picture volume left out", tile_of(broad, paraboloid((9, 40), 900, 10, 0)), 12,
++                       dict(strong, splice_zero=True, peak_threshold=1000 << 12))
++    assert result["weights"] == [900, 0]
++    spike = paraboloid((30, 12), 800, 2000, 0)
++    result = cases.add("zeroed frame, no joint count", tile_of(spike, paraboloid((30, 12), 900, 10, 0)), 12,
++                       dict(strong, splice_zero=True, peak_threshold=1000 << 12, pic_box_width=4, pic_box_height=4))
++    assert result["no_estimate"]
 +
      # FLAT TOPS AND ONE-SIDED TOPS
      # The tie rule picks the leftmost of equal values, so a top that is flat
@@ -347,7 +355,7 @@
  
      start = 1'b1;
      started = cycle;
-@@ -118,6 +121,7 @@
+@@ -124,6 +127,7 @@
      estimate_x = 24'($urandom);
      estimate_y = 24'($urandom);
      no_estimate = 1'($urandom);
@@ -355,7 +363,7 @@
      @(negedge clk);
      if (corr_valid) begin
        $display("ERROR step %0d: corr_valid longer than one cycle", number);
-@@ -148,6 +152,7 @@
+@@ -154,6 +158,7 @@
      estimate_x = '0;
      estimate_y = '0;
      no_estimate = 1'b0;

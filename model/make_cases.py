@@ -19,7 +19,7 @@ from .crossbeam_stab import Engine, REGISTER_RESET, warp_frame
 
 MASK32 = 0xFFFFFFFF
 FRAME_WORDS = 27
-MAX_FRAMES = 48
+MAX_FRAMES = 72
 WARP_WORDS = 8
 MAX_WARP_FRAMES = 8
 MAX_WARP_LINES = 8192
@@ -774,24 +774,24 @@ def fine_frames(case, positions, flags=0):
                         measured))
 
 
-def case_shared():
+def shared_frames(case):
     """A scene that two frames share, at fractional moves, with noise and with weave.
 
     Nine frames move both fine scenes by the fractions of FRACTIONAL_POSITIONS;
     thirteen move them to whole-pixel positions drawn within +-4 pixels, with
     sensor noise of +-1,000 new in every frame; twenty-six follow a pan and a
     weave in quarter pixels, whose weave left in the shown position the bench
-    checks from the eighth of them on. All at the reset PEAK_THRESHOLD.
+    checks from the eighth of them on. The case's settings must be the reset
+    values, and these frames must come last.
     """
-    case = Case("shared", 707)
+    generator = random.Random(707)
     fine_frames(case, [(round(4 * x), round(4 * y)) for x, y in FRACTIONAL_POSITIONS])
-    fine_frames(case, [(4 * case.random.randint(-4, 4), 4 * case.random.randint(-4, 4)) for _ in range(13)],
+    fine_frames(case, [(4 * generator.randint(-4, 4), 4 * generator.randint(-4, 4)) for _ in range(13)],
                 SENSOR_NOISE)
     first = len(case.frames)
-    fine_frames(case, list(weave_offsets(26, case.random.uniform(0, 2 * math.pi), step=4)))
+    fine_frames(case, list(weave_offsets(26, generator.uniform(0, 2 * math.pi), step=4)))
     case.weave_first = first + 8
     weave_check(case)
-    return case
 
 
 def stopping_frames(case):
@@ -907,8 +907,8 @@ def case_boxes():
     the y mean of frame 3 falls exactly halfway between two steps of 1/64
     pixel. The seeds and offsets were found by a search over the model.
     Frame 4 has perforation boxes of 64 x 1 (fields 0 and 65) and moves both
-    regions by (3, -2) boxes from frame 3. Frames 5 to 15 are those of
-    uncorrelated_frames().
+    regions by (3, -2) boxes from frame 3. Frames 5 to 22 are those of
+    uncorrelated_frames() and frames 23 to 70 those of shared_frames().
     """
     case = Case("boxes", 606)
 
@@ -949,6 +949,7 @@ def case_boxes():
                          (3, "y estimate of 12 pixels or more", lambda result: abs(result["estimate"]["estimate_y"]) >= 768),
                          (4, "an estimate that raw box fields of 0 and 65 would change", raw_fields_differ)]
     uncorrelated_frames(case)
+    shared_frames(case)
     return case
 
 
@@ -984,7 +985,6 @@ CASES = {
     "frames": case_frames,
     "full_scale": case_full_scale,
     "resets": case_resets,
-    "shared": case_shared,
 }
 
 

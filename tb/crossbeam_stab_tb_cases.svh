@@ -4,7 +4,7 @@
     // from the same hash.
     localparam int CASE_WORDS = 128;
     localparam int FRAME_WORDS = 27;
-    localparam int MAX_FRAMES = 48;
+    localparam int MAX_FRAMES = 72;
     localparam int WARP_WORDS = 8;
     localparam int MAX_WARP_FRAMES = 8;
     localparam int MAX_WARP_LINES = 8192;

@@ -106,8 +106,8 @@ Mean and window
 
 The sums of a box row's halves are added up as its last line is written, and
 the row's sum joins its region's total T with the row's last run. A row that
-a stopped region leaves unfinished never joins it; the zero pass clears it,
-so it counts as 0. The region's mean is
+a stopped region leaves unfinished never joins it, so it counts as 0. The
+region's mean is
 
    m = (T + 2,048) >> 12
 
@@ -154,10 +154,12 @@ share still formed a peak at zero shift. With the mean taken out, the
 exponent follows the content's own variation and those bins lie far above
 the rounding (peak section, "Peak threshold").
 
-The pass runs after the zero pass, one word a cycle in row-major order, both
-halves at once, so its two products (one per region) are computed side by
-side. It takes 4,104 cycles from the end of the zero pass to ``done``: one
-start cycle, 4,096 words and the 7 slots from read request to write request.
+The pass runs once both regions have finished or stopped and no run is in
+flight, one word a cycle in row-major order, both halves at once, so its two
+products (one per region) are computed side by side. A half of a box row that
+its region left unfinished is read as 0, whatever the bank holds there. The
+pass takes 4,104 cycles from the cycle that loads the means to ``done``: that
+cycle, 4,096 words and the 7 slots from read request to write request.
 A pass that windowed only the last box row could not take the mean out,
 which is known only once the last row is summed.
 
@@ -215,10 +217,9 @@ not arbitrate. The reasons are these.
   word in the cycle that the other region reads it on the next line. The
   earliest such read is requested three cycles after the stop, so the writes
   of later runs reach the macro before it.
-- The zero pass (below) starts only when no run is in flight, and the mean
-  pass one cycle after the zero pass's last write request. The pass reads
-  and writes each word once, a read seven cycles ahead of its own write, and
-  no run is in flight while it runs.
+- The mean pass starts only when no run is in flight. It reads and writes
+  each word once, a read seven cycles ahead of its own write, and no run is
+  in flight while it runs.
 
 Frame control
 ~~~~~~~~~~~~~
@@ -247,8 +248,8 @@ ignored.
      - n + 2
    * - ``done``, when every box row of both regions is finished
      - ``last_pixel`` + 4,115
-   * - ``done``, when Z box rows are zeroed
-     - ``last_pixel`` + 4,106 + 8Z to ``last_pixel`` + 4,115 + 8Z
+   * - ``done``, when a region has stopped
+     - ``last_pixel`` + 4,106 to ``last_pixel`` + 4,115
 
 The top's port register adds one cycle ahead of the unit's inputs. It keeps
 three registered copies of ``ana_tvalid`` and ``ana_tuser[0]`` for the unit, so
@@ -286,13 +287,12 @@ A region stops before it finishes in three cases.
   have not finished stop. The frame start itself is not accepted, and the
   sequencer counts it as skipped only while ``CTRL.ENABLE`` is 1.
 
-A stopped region keeps the box rows that it finished. Its half of every other
-tile row is zero before the mean pass, which then treats it like any other
-half, so such a row holds (0 - m) k(x, y) in the finished tile. Once both regions have finished or
-stopped and no run is in flight, a zero pass clears those halves, eight words a
-cycle with all eight banks written at one address, so Z zeroed box rows take
-8Z cycles. A capture whose frame is shorter than its regions therefore ends at
-the next frame start, and until that arrives the unit stays busy.
+A stopped region keeps the box rows that it finished. The mean pass reads its
+half of every other tile row as 0 and otherwise treats it like any other
+half, so such a row holds (0 - m) k(x, y) in the finished tile, and the frame
+takes as many cycles as one whose regions finish. A capture whose frame has
+fewer lines than its regions ends at the next frame start, and until
+that arrives the unit stays busy.
 
 Reset
 ~~~~~

@@ -3,10 +3,11 @@ Peak
 
 The peak unit turns the two correlation surfaces of the inverse transform into
 one frame-to-frame shift. It finds each surface's maximum while the last
-inverse pass writes the tile, reads the four neighbours of both maxima back
-from the tile banks, fits a parabola through each maximum and its neighbours
-in x and in y, and averages the two surfaces' shifts weighted by their peak
-heights. A surface whose peak is too low to be a real correlation is left out.
+inverse pass writes the tile, reads the 5 x 5 words around both maxima back
+from the tile banks to form each peak's volume, fits a parabola through each
+maximum and its four neighbours in x and in y, and averages the two surfaces'
+shifts weighted by their peak heights. A surface whose peak is too low and
+too small in volume to be a real correlation is left out.
 
 Surfaces
 ~~~~~~~~
@@ -40,6 +41,23 @@ best value is reset to -32,768 at (0, 0). That stands for a word of position
 
 ``start`` may come as early as the cycle of the last track word. The step
 waits until the tree holds no valid candidate before it uses the maxima.
+
+Peak volume
+~~~~~~~~~~~
+
+The volume V of a surface is the sum of the 25 words from (x - 2, y - 2) to
+(x + 2, y + 2) around its maximum (x, y), with both coordinates taken modulo
+64. The unit starts from the maximum and reads the other 24 words, the
+perforation surface first, in rows from the top left and skipping the centre.
+The reads use port A as the neighbour reads below do, one per cycle, and each
+word is added to its surface's volume as it arrives. V is at most
+25 x 32,768 in magnitude and is kept in 21 bits.
+
+A fractional move spreads a real peak over its neighbours, and grain or noise
+that the previous frame does not repeat lowers the peak, so the height of a
+real peak falls further than its volume. The peak of a picture that two
+frames do not share is a spike of noise, whose neighbours add up less (see
+"Peak threshold").
 
 Neighbour reads
 ~~~~~~~~~~~~~~~
@@ -104,15 +122,28 @@ with the sign of S. The weight w of a surface is its height when the surface
 counts and 0 when it does not. With one surface left out, the estimate is the
 other surface's shift exactly.
 
-A surface counts when its height is positive and
+With T = ``PEAK_THRESHOLD`` and ``exponent`` the block exponent of the inverse
+run, a surface counts alone when its height is positive and
 
-   h x 2^exponent >= ``PEAK_THRESHOLD``
+   h x 2^exponent >= T, or V x 2^exponent >= 3 T
 
-where ``exponent`` is the block exponent of the inverse run. The inverse's
-output is its exact sum divided by 2^exponent, so the left side is the peak
-height in the units of the cross-power output. The unit compares h with
-ceil(``PEAK_THRESHOLD`` / 2^exponent), which is the same test without a wide
-shifter.
+The inverse's output is its exact sum divided by 2^exponent, so h x 2^exponent
+and V x 2^exponent are in the units of the cross-power output. When neither
+surface counts alone, both count when both heights are positive, the two
+maxima agree and
+
+   (V_perf + V_pic) x 2^exponent >= 4 T
+
+The maxima agree when, on each axis, the two shifts in pixels, p_perf x
+box_perf and p_pic x box_pic with p the signed peak coordinate, differ by at
+most the larger of the two box sizes. Two surfaces that measure the same
+motion agree, while the maxima of two noise surfaces fall at random places.
+When one surface counts alone, the other counts only if it counts alone too.
+
+Each test compares the value with ceil(L / 2^exponent) for its limit L (T,
+3 T or 4 T, up to 26 bits), which is the same test without a wide shifter.
+The unit takes ``PEAK_THRESHOLD`` once, in the first cycle of the volume
+reads.
 
 ``no_estimate`` is 1 when ``have_previous`` is 0 or when neither surface
 counts. ``estimate_x`` and ``estimate_y`` are then 0.
@@ -226,6 +257,10 @@ Formats
      - Format
    * - surface values, heights
      - 16-bit two's complement, raw tile halves
+   * - volume V
+     - 21-bit signed, sum of 25 raw values
+   * - limits ceil(L / 2^exponent)
+     - 24 bits for T, 26 bits for 3 T and 4 T
    * - offset
      - 13-bit signed, 1/64 pixel
    * - shift of one surface
@@ -238,8 +273,12 @@ Formats
 Sequence
 ~~~~~~~~
 
-The four fits run in the order perforation x, picture x, perforation y,
-picture y, one every 7 cycles. A fit issues its two reads, takes the data,
+The 48 volume reads come first, one per cycle from the first cycle after
+``start`` (or after the tracker has emptied), and the unit decides which
+surfaces count 8 cycles after the last of them, once both volumes, their sum
+and the agreement of the maxima are registered. The fits' reads follow the
+volume reads on port A. The four fits run in the order perforation x,
+picture x, perforation y, picture y, one every 7 cycles. A fit issues its two reads, takes the data,
 forms N and D, runs the divider and forms the offset. One multiplier then
 takes the offset times the box size and that shift times the weight in two
 8-bit slices, and an accumulator adds the two surfaces of an axis. Each axis
@@ -248,7 +287,7 @@ bits) for the mean. The x sum is complete after the picture x fit and divides
 while the y fits run. The y sum divides on the other divider, which finishes
 in the cycle before ``estimate_valid``.
 
-``estimate_valid`` rises 71 cycles after ``start`` when the tracker is empty
+``estimate_valid`` rises 119 cycles after ``start`` when the tracker is empty
 at ``start``, and at most two cycles later when ``start`` comes with the last
 track word. It is a one-cycle pulse, and ``done`` is the same signal. The
 outputs change only with that pulse and hold until the next one. The schedule
@@ -258,7 +297,10 @@ is fixed, so the step length does not depend on the data.
 reset on ``rst_n``. The clock must run during the inverse transform, while the
 tracker watches the lanes, and during the step.
 
-In a trial run of the unit alone through clock-tree synthesis (slow corner,
+The figures of this paragraph and the next are of the unit before the volume
+phase, which added the volume reads, two volume accumulators, the three
+limits and four 6 x 8-bit products for the agreement test. In a trial run of
+the unit alone through clock-tree synthesis (slow corner,
 8.51 ns, 2.0 ns budgets at the ports) the unit took 7,007 cells, 538 of them
 flip-flops, and the worst setup slack was +0.93 ns. About 1,060 of the cells
 are buffers on the constant port-B outputs and the eight copies of the read
@@ -322,7 +364,7 @@ Ports
    * - ``peak_threshold``
      - in
      - 24
-     - ``PEAK_THRESHOLD``
+     - ``PEAK_THRESHOLD``, taken in the first cycle of the volume reads
    * - ``done``, ``estimate_valid``
      - out
      - 1, 1
@@ -393,8 +435,19 @@ the script exits non-zero otherwise.
    * - changed banks
      - a neighbour above the centre (limit of 32, and D < 0)
    * - threshold
-     - met exactly with even and odd heights, remainder below the shift,
-       exponent 30, zero threshold on a negative surface
+     - met exactly with even and odd heights (single-word peaks, so the
+       volume stays below its limit), remainder below the shift, exponent 30,
+       zero threshold on a negative surface
+   * - volume
+     - a broad peak below the height's limit that counts by its volume, and
+       volumes one below and at ceil(3 T / 2^exponent) around peaks at the
+       tile's corners, with words at distance 3 that a wrong window would
+       add
+   * - joint count
+     - volumes one below and at ceil(4 T / 2^exponent), maxima apart by
+       exactly the larger box and by one more on x and on y, agreement at
+       negative shifts, and one surface counting alone while the pair would
+       count together
    * - extremes
      - surfaces at -32,768 and 32,767, box size 127
    * - random
