@@ -116,16 +116,23 @@ patches and in the specification, and each has a run.
        The capture takes each region's mean out of the tile before the window
        (capture section, "Mean and window"), and the reset threshold is
        measured on uncorrelated and shared content (peak section, "Peak
-       threshold"; ``runs/noise_peaks.rst``): 8,388,608 lies between the
-       largest uncorrelated peak (5.48 million in 300 frames of each kind) and
-       the smallest peak of a shared smooth scene moved by up to 16 pixels on
-       both axes (10.1 million).
-     - peak unit test (noise surface below the threshold); bench case
-       ``frames`` (two frames with noise in the picture window); bench case
-       ``boxes`` frames 5 to 22 (a flat grainy picture and new smooth scenes
-       in boxes of 4 x 4, picture left out and the band's move; a shared
-       smooth scene moved by up to 13 pixels, picture counted and the move
-       measured; all checked from the registers)
+       threshold"; ``runs/noise_peaks.rst``). A threshold on the height alone
+       then lost real correlations: at fractional moves and with grain or
+       noise that the previous frame does not repeat, shared peaks fell to 4
+       to 9 million, among the uncorrelated ones. A surface now also counts
+       by its peak volume (the 5 x 5 words around the maximum) against 3 x
+       ``PEAK_THRESHOLD``, and two surfaces whose maxima agree count together
+       when their volumes reach 4 x ``PEAK_THRESHOLD`` (peak section,
+       "Estimate").
+     - peak unit test (noise surface below the threshold, volume and joint
+       limits); bench case ``frames`` (two frames with noise in the picture
+       window); bench case ``boxes`` frames 5 to 22 (a flat grainy picture
+       and new smooth scenes in boxes of 4 x 4, picture left out and the
+       band's move; a shared smooth scene moved by up to 13 pixels, picture
+       counted and the move measured) and frames 23 to 70 (fine scenes in
+       both regions at fractional moves, with sensor noise and under weave,
+       every move measured within half a pixel), all checked from the
+       registers
    * - S3
      - ``axil_clk`` is divided outside the block and arrives on its own pin.
        If it arrives 200 ps after ``clk``, a ``clk`` to ``axil_clk`` transfer
@@ -318,14 +325,15 @@ line, frame starts on both sides of the last pixel).
        pixels moves the estimate by about 0.9 pixel, not a small fraction.
        In both cases the estimate does not rest on the perforations alone.
      - medium
-     - The peak unit holds the picture surface's count (``counts[1]``) at 0
-       in a zeroed frame, so the estimate is the perforation surface's shift,
-       or none when that surface does not count, at every
+     - The peak unit takes the picture surface out of the count in a zeroed
+       frame, alone and jointly, so the estimate is the perforation surface's
+       shift, or none when that surface does not count, at every
        ``PEAK_THRESHOLD``.
      - peak unit bench, cases ``zeroed frame, picture left out``, ``zeroed
        frame, perforations below the threshold`` and ``zeroed frame, residue
        at a threshold of 0`` (all three fail with the hold taken out of
-       ``cbs_peak``). In the bench run of the splice revision ``+test=splice
+       ``cbs_peak``), ``zeroed frame, picture volume left out`` and ``zeroed
+       frame, no joint count``. In the bench run of the splice revision ``+test=splice
        +case=splice_set`` the residue of frames 2 to 4 reaches the threshold
        of 4,096 but moves the estimate by less than 1/64 pixel. Frames 7 and
        9 of that run show the hold: with it taken out of the patched RTL,

@@ -542,6 +542,24 @@ to 4.54 million (new scenes, frames 13 to 16) and 19.9 to 30.8 million
 (shared scene, frames 18 to 22), and every estimate is within 1/64 pixel of
 the band's move.
 
+The release-rhythm monitor of the AXI4-Lite readies had a fault of its own.
+A ``rst_n`` pulse of the minimum length that starts early in the ``clk``
+cycle before an ``axil_clk`` edge has risen again by the sample point after
+its first ``clk`` edge. The readies set at that edge still follow the old
+rhythm, which the interface document allows ("A beat can still transfer at
+that edge"), but the monitor checked them against the release and took its
+rhythm from them, so every later ready was reported off the rhythm. About
+one core pulse in eight lands so. On the RTL of commit b237d46 seeds 3, 4
+and 5 of the ``resets`` run failed in this way and seeds 1 and 2 passed; the
+48 cycles that the peak step's volume reads add to every frame moved a pulse
+of seed 1 onto such an edge. The monitor now skips that one sample point and
+takes the rhythm from the release edge on. With it, seeds 1 to 12 pass on the
+RTL of commit b1447ae, and two scratch copies of the slave fail seeds 1 to 6:
+one whose readies ignore a low ``core_ready`` for one ``axil_clk`` cycle
+(readies high during the core reset and before the release edge), and one
+that sees ``core_ready`` one ``axil_clk`` cycle late (readies not all high at
+the release edge, then off the rhythm).
+
 The correction's sign and the smoother's coefficient timing have checks of
 their own, each seen to fail on a scratch copy:
 
@@ -705,6 +723,12 @@ Not covered
   unit writes, so that check no longer applies and was not run on it; the
   capture is covered by its unit bench, which compares every tile word with
   the model, and by the bench.
+- The peak's restructure check (``tests/formal/peak``, ``peak_equivalence``)
+  compares the unit with a copy of an earlier peak unit. The volume reads
+  moved every later stage by 48 cycles and the counting rule changed, so
+  that check no longer applies and was not run on the unit of commit
+  b1447ae. The peak unit is covered by its unit bench, which compares every
+  result with ``model/peak.py``, and by the bench.
 - The picture checks cover the picture contents of their frames. The
   threshold's margins rest on the model's 300 frames of each kind (peak
   section, "Peak threshold"): 1.5 times above the largest uncorrelated peak

@@ -130,14 +130,18 @@
     // no address or data beat.
     static bit core_reset_watch = 1'b0;
 
+    static function longint core_stall_axil_edge();
+      if (even_cycle(core_reset_first_edge)) begin
+        return (core_reset_first_edge + 1) / 2 + 1;
+      end
+      return (core_reset_first_edge + 2) / 2;
+    endfunction
+
     static function void core_reset_watch_tick();
       longint stall_from;
       longint stall_to;
       if (core_reset_watch && axil_rst_n && core_resets > 0) begin
-        stall_from = (core_reset_first_edge + 2) / 2;
-        if (even_cycle(core_reset_first_edge)) begin
-          stall_from = (core_reset_first_edge + 1) / 2 + 1;
-        end
+        stall_from = core_stall_axil_edge();
         stall_to = 0;
         if (rst_n && core_release_edge > core_reset_first_edge) begin
           stall_to = (core_release_edge + 2 + 2) / 2;
@@ -176,6 +180,18 @@
       if (core_ready_axil_edge() > first) begin
         first = core_ready_axil_edge();
       end
+
+      // Readies set at an axil_clk edge on the first clk edge of a core reset
+      // still follow the old rhythm, and a pulse at the minimum length can
+      // rise again before that sample point. Skip it, and take the new rhythm
+      // from edge first on.
+      if (axil_edge < first) begin
+        ready_parity = -1;
+      end
+      if (core_resets > 0 && axil_edge < core_stall_axil_edge()) begin
+        return;
+      end
+
       any_ready = s_axil_awready || s_axil_wready || s_axil_arready;
       if (axil_edge < first) begin
         check(!any_ready, $sformatf("AXI4-Lite ready high after axil_clk edge %0d, before edge %0d of the release",
