@@ -330,10 +330,10 @@ line, frame starts on both sides of the last pixel).
        shift, or none when that surface does not count, at every
        ``PEAK_THRESHOLD``.
      - peak unit bench, cases ``zeroed frame, picture left out``, ``zeroed
-       frame, perforations below the threshold`` and ``zeroed frame, residue
-       at a threshold of 0`` (all three fail with the hold taken out of
-       ``cbs_peak``), ``zeroed frame, picture volume left out`` and ``zeroed
-       frame, no joint count``. In the bench run of the splice revision ``+test=splice
+       frame, perforations below the threshold``, ``zeroed frame, residue
+       at a threshold of 0``, ``zeroed frame, picture volume left out`` and
+       ``zeroed frame, no joint count`` (all five fail with the hold taken
+       out of ``cbs_peak``). In the bench run of the splice revision ``+test=splice
        +case=splice_set`` the residue of frames 2 to 4 reaches the threshold
        of 4,096 but moves the estimate by less than 1/64 pixel. Frames 7 and
        9 of that run show the hold: with it taken out of the patched RTL,
