@@ -660,7 +660,11 @@ old value.
   ``s_ana`` pins sample the pixel that finishes the later of the two regions,
   or the beat that stops it (the last beat of a short line, the first beat of
   a line that the picture window shares with the perforation band, or the
-  frame start that ends the frame). It saturates at 0xFFFFF.
+  frame start that ends the frame). It saturates at 0xFFFFF. With
+  ``BUTTERFLIES`` = 1 and the previous correction taken, it is 55,744 for a
+  frame whose two regions finish and 55,735 to 55,744 for a frame in which a
+  region stops, since the capture's last write comes 0 to 9 cycles earlier
+  (capture section, "Frame control").
 - ``FRAME_COUNT.PROCESSED`` counts corrections and ``FRAME_COUNT.SKIPPED``
   skipped frame starts. Both wrap at 16 bits. ``PROCESSED`` steps at edge X,
   when ``CORR_LAST`` changes.

@@ -109,6 +109,8 @@
     static longint corr_rise_edge = 0;           // edge after which m_corr_tvalid rose, latest beat
     static longint corr_latency = 0;
     static longint corr_latency_max = 0;
+    localparam longint LATENCY_FINISHED = 55744;   // both regions finish
+    localparam longint LATENCY_STOPPED = 55735;    // least, a region stops
     static bit     corr_rise_parity_seen [2];
     static bit     corr_monitor_on = 1'b0;
     static event   corr_seen;                    // a beat counted or a correction risen, at a sample point
@@ -148,6 +150,9 @@
         if (corr_latency > corr_latency_max) begin
           corr_latency_max = corr_latency;
         end
+        check(corr_latency >= LATENCY_STOPPED && corr_latency <= LATENCY_FINISHED,
+              $sformatf("correction %0d cycles after the last region pixel, outside %0d to %0d", corr_latency,
+                        LATENCY_STOPPED, LATENCY_FINISHED));
         ->corr_seen;
       end
       if (m_corr_tvalid && m_corr_tready) begin

@@ -169,83 +169,103 @@ shows it most. The capture's mean pass keeps the bins of flat and smooth
 pictures far above the forward transform's rounding (capture section, "Mean
 and window"), so their phases do not repeat between frames.
 
+A real correlation falls below a perfect peak in two ways. Content that moves
+by a fraction of a pixel spreads its peak over the neighbouring shifts, and
+grain or sensor noise that the previous frame does not repeat adds a random
+phase to every bin that carries little of the scene, which lowers the peak
+evenly. Both lower the height more than the volume of the 5 x 5 words around
+it, while the maximum stays at the right shift. The surface of content that
+no two frames share has no such structure, and its volume stays well below
+a real peak's. So the unit counts a surface by its height or by its volume,
+and counts two weaker surfaces together when their maxima agree.
+
 The figures below are the frame model's, from ``python3 -m model.noise_peaks
-300 6 40`` at commit 413ee77 (``runs/noise_peaks.rst``), which is bit-true to
-the RTL. The uncorrelated and shared kinds take 300 frames each after the
-first of a run, with the band in boxes of 1 x 1 moving by whole pixels and
-the smooth scene on a grid of 6 pixels from 4,000 to 60,000 with grain.
-Heights are the raw maximum times 2^exponent.
+300 4 40`` at commit 35e36d4 (``runs/noise_peaks.rst``), which is bit-true to
+the RTL. Each kind takes 300 frames. In the uncorrelated kinds the band
+shows a texture that moves by whole pixels beside a picture that is new in
+every frame, or both regions show new content. In the shared kinds both
+regions show fine scenes of their own (the smooth scene on a grid of 6
+pixels from 4,000 to 60,000, at quarter-pixel resolution, with grain that
+moves with the content), moved together. Heights and volumes are the raw
+values times 2^exponent.
 
 .. list-table::
    :header-rows: 1
 
-   * - Picture content
-     - Median
-     - 99th percentile
-     - Largest
-     - Frames at the reset threshold
-   * - flat at 50,000 with grain of +-300, boxes 1 x 1
-     - 2.49 million
-     - 3.36 million
-     - 3.70 million
-     - 0 of 300
-   * - flat at 30,000 with grain of +-300, boxes 1 x 1
-     - 2.49 million
-     - 3.33 million
-     - 3.47 million
-     - 0 of 300
-   * - flat at 50,000 with grain of +-1,000, boxes 1 x 1
-     - 2.53 million
-     - 3.64 million
-     - 4.04 million
-     - 0 of 300
-   * - full-range noise, boxes 1 x 1
-     - 2.51 million
-     - 3.69 million
+   * - Content that no two frames share
+     - Largest height
+     - Largest volume
+     - Frames with the picture counted
+   * - flat at 50,000 or 30,000 with grain of +-300 or +-1,000, full-range
+       noise, boxes 1 x 1
      - 4.47 million
-     - 0 of 300
-   * - new smooth scene, boxes 1 x 1
-     - 2.85 million
-     - 4.74 million
+     - 14.7 million
+     - 0 of 1,200
+   * - new smooth scene, boxes 1 x 1 and 4 x 4
      - 5.48 million
-     - 0 of 300
-   * - new smooth scene, boxes 4 x 4
-     - 3.12 million
-     - 4.87 million
-     - 5.15 million
-     - 0 of 300
-   * - new smooth scene, grid moved with the band, boxes 4 x 4
-     - 3.08 million
-     - 4.55 million
-     - 5.40 million
-     - 0 of 300
-   * - a smooth scene that two frames share, moves up to 8 pixels
-     - 30.6 million
-     - 32.9 million
-     - 33.5 million
-     - 300 of 300 (smallest 24.0 million)
-   * - a smooth scene that two frames share, moves up to 16 pixels
-     - 25.8 million
-     - 32.8 million
-     - 33.5 million
-     - 300 of 300 (smallest 12.4 million)
+     - 16.7 million
+     - 0 of 900
+   * - new content in both regions (smooth scenes, or flat with grain)
+     - 6.07 million
+     - 17.0 million
+     - no estimate in 600 frames
 
-The same run takes 40 pairs of frames at each of nine fixed moves, the band
-and a shared smooth scene moving together. The smallest picture peak is
-29.5 million at (4, 3), 21.6 million at (-8, 9), 20.1 million at (-13, -2),
-16.8 million at (16, 0), 14.5 million at (13, 13), 12.4 million at (20, 0) and
-10.1 million at (16, 16); the band's smallest peaks are within 1 million of
-those, and every estimate is within 2/64 pixel of the move.
+.. list-table::
+   :header-rows: 1
+
+   * - Content that two frames share
+     - Smallest height
+     - Smallest volume
+     - Frames counted by height, volume, jointly
+   * - quarter-pixel positions within +-3 pixels
+     - 6.01 million
+     - 24.0 million
+     - 232, 68, 0 of 300
+   * - the same with the scene's grain at +-1,000
+     - 4.08 million
+     - 27.3 million
+     - 23, 277, 0 of 300
+   * - whole-pixel positions within +-4 pixels, sensor noise of +-1,000
+     - 4.00 million
+     - 24.8 million
+     - 43, 257, 0 of 300
+   * - quarter-pixel positions, sensor noise of +-1,000
+     - 4.17 million
+     - 29.9 million
+     - 3, 297, 0 of 300
+   * - a smooth scene beside the band's texture, whole-pixel moves up to 16
+     - 12.4 million
+     - 7.0 million
+     - 300, 0, 0 of 300
+
+Every shared frame gets an estimate. Among 40 pairs at each of ten fixed
+moves of fine scenes, the smallest heights are 3.44 million at (-7.5, 6.5)
+with sensor noise and 6.35 million at (3.5, -1.5) without, and the smallest
+volume is 21.5 million at (8, -8) with sensor noise. That pair's frames
+count because the other surface's volume reaches the limit, and one of them
+only by the joint rule. The band and a smooth scene moved together by up to
+(16, 16) keep heights of 10.1 million or more.
 
 The reset value of ``PEAK_THRESHOLD`` is 1,024 x 8,192 = 8,388,608
-(0x800000), a quarter of a perfect peak. It lies 1.5 times above the largest
-uncorrelated peak measured (5.48 million) and 1.2 times below the smallest
-shared peak (10.1 million, a diagonal move of 16 pixels, a quarter of the
-window on each axis). A real correlation weaker than these, a larger move or
-content shared over less of the window, is left out. An integrator whose
-pictures are mostly weak can lower the register, one whose pictures are
-often replaced can raise it; the 24-bit register cannot hold a perfect peak,
-which does not matter for a threshold.
+(0x800000), a quarter of a perfect peak. It lies 1.38 times above the
+largest uncorrelated height measured, and 3 T = 25.2 million lies 1.48 times
+above the largest uncorrelated volume. Two surfaces count together only when
+their maxima agree, which 5 of 600 pairs of new content did, with a largest
+sum of 21.9 million against 4 T = 33.6 million. Twice the largest single
+uncorrelated volume (34.0 million) would exceed 4 T, so the joint rule rests
+on that agreement. A single shared surface can fall below both of its
+limits (down to 0.41 T in height and 0.86 x 3 T in volume at moves of about
+11 pixels with sensor noise), and such a frame is measured when the other
+surface or the pair counts. An integrator whose pictures are mostly weak can
+lower the register, one whose pictures are often replaced can raise it; the
+24-bit register cannot hold a perfect peak, which does not matter for a
+threshold.
+
+The estimate of a frame whose surfaces count by volume rests on a parabolic
+fit to a spread, noisy peak. In the run above, frames at quarter-pixel
+positions were measured within 23/64 pixel, but with grain of +-1,000 or
+sensor noise the worst estimates lay 43/64 and 41/64 pixel from the move,
+and the fixed move (-7.5, 6.5) with sensor noise 33/64.
 
 Formats
 ~~~~~~~

@@ -19,7 +19,7 @@ sign-off ends `SIGNOFF PASS`, and so does each release run, whose bars allow
 nothing open. The project's own checks pass on both layouts.
 
 **The RTL has changed since release 1.1, and no layout of the current RTL is
-signed off yet.** Three faults found by tests at the ports were mended in the
+signed off yet.** Five faults found by tests at the ports were mended in the
 RTL after d522ba1, each with bench checks that fail on the RTL before it
 (`doc/verification.rst`, "Results"):
 
@@ -33,8 +33,22 @@ RTL after d522ba1, each with bench checks that fail on the RTL before it
   content that they do not (peak section, "Peak threshold";
   `runs/noise_peaks.rst`). The cross-power unit's spectrum floor of commits
   fef0e26 and cf5579b, an earlier mend that removed most bins of real smooth
-  content, is gone again. The capture's pass adds 4,104 cycles: the
-  correction comes 55,696 cycles after the last analysis pixel (limit 56,000).
+  content, is gone again. The capture's pass adds 4,104 cycles.
+- The peak unit (commit b1447ae): a scene that two frames share lost its
+  estimate at fractional moves and with grain or noise that the previous
+  frame does not repeat, since its height fell among the uncorrelated peaks.
+  A surface now also counts by its peak volume, the sum of the 5 x 5 words
+  around its maximum, against 3 x `PEAK_THRESHOLD`, and two surfaces whose
+  maxima agree count together from 4 x `PEAK_THRESHOLD` (peak section,
+  "Estimate"). The bench's `boxes` case measures 45 frames of fine scenes at
+  fractional moves, with sensor noise and under weave, each within half a
+  pixel; on the RTL of b237d46 most of them had no estimate.
+- The capture (commit b1447ae): a frame whose regions stop ran a zero pass
+  of 8 cycles per unfinished box row before the mean pass, 56,208 cycles in
+  all when a picture window beyond the line leaves 64 rows. The mean pass
+  now reads those rows as 0. Every frame takes 55,744 cycles from the last
+  analysis pixel to the correction (limit 56,000), the peak's volume reads
+  included.
 
 Release 1.2's `make signoff` of 2fcb672 (the smoother change alone) did not
 sign off: the base passed, the splice revision's `frozen` check failed on an
