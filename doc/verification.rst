@@ -639,8 +639,23 @@ The capture's mean pass (commit 413ee77) changed the draw. On that RTL the
 check catches 26 of 30 over all modules and 17 of 20 in control logic
 (base). The survivors over all modules are the same four faults as before,
 now numbered 5, 8, 19 and 21; in control logic 90 and 108 (106 before) are
-the same faults as before and 97 is new. The table names the numbers of the
-current draw.
+the same faults as before and 97 is new.
+
+The peak unit's volume reads and the capture without its zero pass (commit
+b1447ae) changed the draw again. Its first run (``signoff run --only
+lock,design,bench,coverage,mutants`` of commit b6fea34) caught 26 of 30 over
+all modules and 17 of 20 in control logic. The new survivor, 108, inverts
+the capture's ``mean_taken`` flag, which keeps the mean load to once a
+frame. Its results matched the model, but every correction came 2 cycles
+late. No check pinned the
+latency, so the interface now gives it (``LATENCY``, 55,744 cycles when both
+regions finish and 55,735 to 55,744 when one stops) and the correction
+monitor checks it in every frame. The run of commit dcf521f catches 108 in
+the ``workload`` run and gives 26 of 30 over all modules and 18 of 20 in
+control logic. The survivors are the four faults over all modules (5, 8, 19
+and 21) and 90 and 111 in control logic, which are the faults of 90 and 108
+before; the last-box fault (97 before) is no longer drawn. The table names
+the numbers of the current draw.
 
 .. list-table::
    :header-rows: 1
@@ -690,14 +705,7 @@ current draw.
        induction, from reset with ``start``, ``inverse`` and ``rst_n`` free,
        that no bit of the compare rises with one butterfly, so the stall
        register never sets.
-   * - 97
-     - reasoning
-     - The picture window's ``last_box`` flag not reset. The region loads it
-       when it accepts a frame start, and every use (``row_end``,
-       ``last_run``, ``line_short``) reaches the unit's outputs only through
-       a pixel of an accepted frame or ``row_active``, which reset to 0, so
-       its value before the first load is never read.
-   * - 108
+   * - 111
      - reasoning
      - The smoother's multiply valid held at 1 accumulates the products of
        cycles without an operand, which are zero modulo 2^47, so every sum

@@ -580,3 +580,48 @@ The report's figures: ``mutants_percent`` 86.667 (26 of 30), ``control_mutants_p
 ``rtl_simulation_s`` 40.66. The splice revision's mutant check was not run on
 this RTL; it runs in the next release's sign-off. No proof covers 19, 97 or
 108.
+
+Peak volume and capture without the zero pass (commit b1447ae)
+--------------------------------------------------------------
+
+``signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants
+-j 6`` in the working folder beside a layout run of eight threads, on
+2026-12-30. The first run, of commit b6fea34, caught 26 of 30 over all
+modules and 17 of 20 in control logic. Its survivors were those of the run
+above in new places (5, 8, 19 and 21; 90, and 111 for the smoother's fault
+that was 108) and a new control survivor, 108:
+
+::
+
+    note: survivor 5 (all): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_X)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 8 (all): rtl/cbs_warp.sv:317: u_warp.job_pending_copy[7] stuck at 0
+    note: survivor 19 (all): rtl/cbs_line_bank.sv:23: u_line_bank_2.en_q stuck at 1
+    note: survivor 21 (all): rtl/cbs_transform_hazard.sv:58: '|match' stuck at 0 in 'stall ? |hits : |match', in the logic of u_transform.u_hazard.hit_next
+    note: control: set aside by rule, without proof, and redrawn: 98, 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: survivor 90 (control): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_Y - 1)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 108 (control): rtl/cbs_capture.sv:661: u_capture.mean_taken inverted
+    note: survivor 111 (control): rtl/cbs_smoother.sv:271: u_smoother.multiply_valid stuck at 1
+
+Mutant 108 inverts the capture's ``mean_taken`` flag, which keeps the mean
+load to once a frame. In its runs every result matched the model and every
+correction came 2 cycles later than on the RTL (55,746 against 55,744 in the
+``workload`` run, 55,738 and 55,740 against 55,735 and 55,737 for the
+stopped frames of ``boxes``), which no check held to a value. The interface now gives ``LATENCY`` for ``BUTTERFLIES`` = 1, and the
+correction monitor checks every frame against it (commit dcf521f). The run
+of that commit:
+
+::
+
+    note: survivor 5 (all): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_X)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 8 (all): rtl/cbs_warp.sv:317: u_warp.job_pending_copy[7] stuck at 0
+    note: survivor 19 (all): rtl/cbs_line_bank.sv:23: u_line_bank_2.en_q stuck at 1
+    note: survivor 21 (all): rtl/cbs_transform_hazard.sv:58: '|match' stuck at 0 in 'stall ? |hits : |match', in the logic of u_transform.u_hazard.hit_next
+    note: control: set aside by rule, without proof, and redrawn: 98, 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: survivor 90 (control): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_Y - 1)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 111 (control): rtl/cbs_smoother.sv:271: u_smoother.multiply_valid stuck at 1
+
+Mutant 108 is caught in the ``workload`` run. The report's figures:
+``mutants_percent`` 86.667 (26 of 30), ``control_mutants_percent`` 90.0 (18 of
+20), ``lines_percent`` 99.365, ``branches_percent`` 98.617, ``rtl_simulation_s``
+97.2. The splice revision's mutant check was not run on this RTL. No proof
+covers 19 or 111.

@@ -1,5 +1,6 @@
-// Made by tests/formal/peak/numerator_load.py from rtl/cbs_peak.sv of commit 1f9ae3e.
-// Peak unit: surface maxima, neighbour reads, parabolic fit and weighted estimate.
+// Made by tests/formal/peak/numerator_load.py from rtl/cbs_peak.sv of commit b1447ae.
+// Peak unit: surface maxima, peak volumes, neighbour reads, parabolic fit and
+// weighted estimate.
 module cbs_peak_load_late
   import cbs_pkg::*;
 #(
@@ -52,13 +53,23 @@ module cbs_peak_load_late
   localparam int LOW_NUMERATOR = 17;
 
   // SCHEDULE
+  // The volume phase reads the 24 words around each surface's maximum, the
+  // perforation first, one a cycle from VOLUME_START on. Each word lands
+  // VOLUME_LAND counts after its issue and is added to its surface's volume.
+  // The surfaces that count are decided at DECIDE, from the heights, the
+  // volumes and the agreement of the two maxima, all registered by then.
   // Fit k is perforation x, picture x, perforation y and picture y for k = 0
   // to 3, so bit 0 names the surface and bit 1 the axis. Each fit runs its
-  // stages at count READ_START + FIT_PERIOD * k + offset. The reads, the
-  // sampled settings and the weights keep their counts. The weighted sums
-  // are added in halves a cycle apart, and each axis has its own mean
-  // divider. The x division starts a cycle after MEAN_LOAD_X.
-  localparam int READ_START = 1;
+  // stages at count READ_START + FIT_PERIOD * k + offset, and its reads
+  // follow the volume reads on port A. The weighted sums are added in halves
+  // a cycle apart, and each axis has its own mean divider. The x division
+  // starts a cycle after MEAN_LOAD_X.
+  localparam int VOLUME_START = 1;
+  localparam int VOLUME_READS = 24;                 // per surface, the 5 x 5 words but the centre
+  localparam int VOLUME_LAND = TILE_READ_LATENCY + 2;
+  localparam int VOLUME_END = VOLUME_START + 2 * VOLUME_READS;
+  localparam int DECIDE = VOLUME_END + VOLUME_LAND + 2;
+  localparam int READ_START = VOLUME_END;
   localparam int FIT_PERIOD = 7;
   localparam int ISSUE_LEFT = 0;
   localparam int ISSUE_RIGHT = 1;
@@ -76,6 +87,11 @@ module cbs_peak_load_late
   localparam int MEAN_LOAD_X = MAGNITUDE_X + 1;
   localparam int MEAN_LOAD_Y = MEAN_LOAD_X + MEAN_WIDTH + 1;
   localparam int FINISH = MEAN_LOAD_Y + MEAN_WIDTH + 1;
+
+  // The first weight is formed at READ_START + WEIGHT_LOW, after the decision.
+  if (DECIDE >= READ_START + WEIGHT_LOW || FINISH > 127) begin : gen_schedule_error
+    $error("cbs_peak: the decision must precede the first weight and the step must fit the count");
+  end
 
   // A candidate travels as its rank: valid, the value with its sign bit
   // inverted and the inverted index, so one unsigned compare ranks valid
@@ -196,7 +212,11 @@ module cbs_peak_load_late
   logic at_add;
   logic at_add_high;
   logic at_add_keep;
-  logic at_read_start;
+  logic at_volume_first;
+  logic at_volume_issue;
+  logic at_volume_add;
+  logic at_volume_add_pic;
+  logic at_decide;
   logic at_increment_y;
   logic at_increment;
   logic at_mean_load_x;
@@ -233,7 +253,11 @@ module cbs_peak_load_late
       at_add <= 1'b0;
       at_add_high <= 1'b0;
       at_add_keep <= 1'b0;
-      at_read_start <= 1'b0;
+      at_volume_first <= 1'b0;
+      at_volume_issue <= 1'b0;
+      at_volume_add <= 1'b0;
+      at_volume_add_pic <= 1'b0;
+      at_decide <= 1'b0;
       at_increment_y <= 1'b0;
       at_increment <= 1'b0;
       at_mean_load_x <= 1'b0;
@@ -256,7 +280,12 @@ module cbs_peak_load_late
       at_add_high <= stage(running_next, count_next, ADD_HIGH) != 3'b000;
       at_add_keep <= stage(running_next, count_next, ADD_HIGH) != 3'b000 || stage(running_next, count_next, ADD_LOW) == 3'b101
           || stage(running_next, count_next, ADD_LOW) == 3'b111;
-      at_read_start <= running_next && count_next == 7'(READ_START);
+      at_volume_first <= running_next && count_next == 7'(VOLUME_START);
+      at_volume_issue <= running_next && count_next >= 7'(VOLUME_START) && count_next < 7'(VOLUME_END);
+      at_volume_add <= running_next && count_next >= 7'(VOLUME_START + VOLUME_LAND)
+          && count_next < 7'(VOLUME_END + VOLUME_LAND);
+      at_volume_add_pic <= count_next >= 7'(VOLUME_START + VOLUME_LAND + VOLUME_READS);
+      at_decide <= running_next && count_next == 7'(DECIDE);
       at_increment_y <= running_next && count_next == 7'(MAGNITUDE_Y + 1);
       at_increment <= running_next && (count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MAGNITUDE_Y + 1));
       at_mean_load_x <= running_next && count_next == 7'(MEAN_LOAD_X);
@@ -267,22 +296,37 @@ module cbs_peak_load_late
     end
   end
 
-  // THRESHOLD
-  // A surface counts when height x 2^exponent >= PEAK_THRESHOLD, compared
-  // as height >= ceil(threshold / 2^exponent) to avoid a wide shifter.
-  logic [23:0] below_shift;
-  logic [23:0] threshold_limit;
+  // THRESHOLD AND LIMITS
+  // PEAK_THRESHOLD is taken once, at the volume phase's first count. A value
+  // reaches a limit L when value x 2^exponent >= L, compared as
+  // value >= ceil(L / 2^exponent) to avoid a wide shifter. The height's limit
+  // is PEAK_THRESHOLD, a volume's is VOLUME_FACTOR times it and the two
+  // volumes' sum JOINT_FACTOR times it.
+  localparam int LIMIT_WIDTH = 26;
+
+  logic [23:0] threshold;
+  logic [LIMIT_WIDTH-1:0] below_shift;
+  logic [LIMIT_WIDTH-1:0] triple;
+  logic [LIMIT_WIDTH-1:0] quadruple;
   logic [23:0] limit;
+  logic [LIMIT_WIDTH-1:0] volume_limit;
+  logic [LIMIT_WIDTH-1:0] joint_limit;
   logic [1:0] counts;
   logic [14:0] weight [2];
   logic [15:0] weight_sum;
 
+  function automatic logic [LIMIT_WIDTH-1:0] ceiling_shift(logic [LIMIT_WIDTH-1:0] value,
+                                                          logic [LIMIT_WIDTH-1:0] below, logic [4:0] shift);
+    ceiling_shift = (value >> shift) + LIMIT_WIDTH'(|(value & below));
+  endfunction
+
   always_comb begin
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+    for (int bit_index = 0; bit_index < LIMIT_WIDTH; bit_index++) begin
       below_shift[bit_index] = exponent > 5'(bit_index);
     end
-    threshold_limit = (peak_threshold >> exponent) + 24'(|(peak_threshold & below_shift));
   end
+
+  assign quadruple = {threshold, 2'b00};
 
   always_comb begin
     for (int surface = 0; surface < 2; surface++) begin
@@ -292,30 +336,80 @@ module cbs_peak_load_late
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      threshold <= '0;
+      triple <= '0;
       limit <= '0;
-      counts <= '0;
+      volume_limit <= '0;
+      joint_limit <= '0;
       weight_sum <= '0;
     end else begin
-      limit <= threshold_limit;
+      if (at_volume_first) begin
+        threshold <= peak_threshold;
+      end
+      triple <= LIMIT_WIDTH'(threshold) + LIMIT_WIDTH'({threshold, 1'b0});
+      limit <= 24'(ceiling_shift(LIMIT_WIDTH'(threshold), below_shift, exponent));
+      volume_limit <= ceiling_shift(triple, below_shift, exponent);
+      joint_limit <= ceiling_shift(quadruple, below_shift, exponent);
       weight_sum <= 16'(weight[0]) + 16'(weight[1]);
-      if (at_read_start) begin
-        for (int surface = 0; surface < 2; surface++) begin
-          counts[surface] <= best_value[surface] > 0 && 24'(best_value[surface][14:0]) >= limit;
-        end
+    end
+  end
+
+  // VOLUME READ POSITIONS
+  // The volume reads step through the 5 x 5 words around the maximum in
+  // rows, wrapped at the tile's edges, skipping the centre, first for the
+  // perforation and then for the picture. After the 48th read the column,
+  // row and surface are back at zero.
+  logic [2:0] volume_column;
+  logic [2:0] volume_row;
+  logic volume_surface;
+  logic [2:0] column_next;
+  logic [2:0] row_next;
+  logic [11:0] volume_centre;
+  logic [11:0] volume_position;
+
+  always_comb begin
+    column_next = volume_column == 3'd4 ? 3'd0 : volume_column + 3'd1;
+    row_next = volume_column != 3'd4 ? volume_row : volume_row == 3'd4 ? 3'd0 : volume_row + 3'd1;
+    if (column_next == 3'd2 && row_next == 3'd2) begin
+      column_next = 3'd3;
+    end
+  end
+
+  assign volume_centre = best_index[volume_surface];
+  assign volume_position = {volume_centre[11:6] + 6'(volume_row) - 6'd2, volume_centre[5:0] + 6'(volume_column) - 6'd2};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      volume_column <= '0;
+      volume_row <= '0;
+      volume_surface <= 1'b0;
+    end else if (finish) begin
+      volume_column <= '0;
+      volume_row <= '0;
+      volume_surface <= 1'b0;
+    end else if (at_volume_issue) begin
+      volume_column <= column_next;
+      volume_row <= row_next;
+      if (volume_column == 3'd4 && volume_row == 3'd4) begin
+        volume_surface <= !volume_surface;
       end
     end
   end
 
   // NEIGHBOUR READS
-  // A read is taken TILE_READ_LATENCY + 1 cycles after its issue, from the
-  // bank of the neighbour of the best position in the take cycle. The bank
-  // is picked a cycle early for both the current best and the tracker's
-  // candidate, and the best's update decides between them.
+  // A read is taken TILE_READ_LATENCY + 1 cycles after its issue. A fit's
+  // read is taken from the bank of the neighbour of the best position in the
+  // take cycle: the bank is picked a cycle early for both the current best
+  // and the tracker's candidate, and the best's update decides between them.
+  // A volume read carries its bank, and its word lands in right
+  // VOLUME_LAND counts after the issue.
   logic issue;
   logic [1:0] issue_fit;
   logic issue_side;
   logic [11:0] issue_position;
-  logic [TILE_READ_LATENCY-1:0][3:0] issued;   // valid, surface, vertical, side
+  logic issue_surface;
+  logic [TILE_READ_LATENCY-1:0][3:0] issued;   // fit read, surface, vertical, side
+  logic [TILE_READ_LATENCY-1:0][3:0] volume_issued;   // volume read, bank
   logic [3:0] take_next;
   logic [TILE_BANKS-1:0] take_bank;
   logic take_half;
@@ -330,6 +424,7 @@ module cbs_peak_load_late
   assign issue_fit = at_issue_left[2] ? at_issue_left[1:0] : at_issue_right[1:0];
   assign issue_side = at_issue_right[2];
   assign issue_position = neighbour(best_index[issue_fit[0]], issue_fit[1], issue_side);
+  assign issue_surface = issue ? issue_fit[0] : volume_surface;
 
   assign take_next = issued[TILE_READ_LATENCY-1];
   assign bank_kept = bank_of(neighbour(best_index[take_next[2]], take_next[1], take_next[0]));
@@ -349,17 +444,27 @@ module cbs_peak_load_late
       tile_a_ren <= '0;
       read_address <= '0;
       issued <= '0;
+      volume_issued <= '0;
       take_bank <= '0;
       take_half <= 1'b0;
       left <= '0;
       right <= '0;
     end else begin
-      tile_a_ren <= issue ? TILE_BANKS'(1) << bank_of(issue_position) : '0;
-      read_address <= {issue_position[11:6], issue_position[5:3]};
-      issued <= {issued[TILE_READ_LATENCY-2:0], issue, issue_fit[0], issue_fit[1], issue_side};
+      tile_a_ren <= '0;
+      if (issue) begin
+        tile_a_ren <= TILE_BANKS'(1) << bank_of(issue_position);
+      end else if (at_volume_issue) begin
+        tile_a_ren <= TILE_BANKS'(1) << bank_of(volume_position);
+      end
+      read_address <= issue ? {issue_position[11:6], issue_position[5:3]}
+                            : {volume_position[11:6], volume_position[5:3]};
+      issued <= {issued[TILE_READ_LATENCY-2:0], issue, issue_surface, issue_fit[1], issue_side};
+      volume_issued <= {volume_issued[TILE_READ_LATENCY-2:0], at_volume_issue && !issue, bank_of(volume_position)};
       take_bank <= '0;
       if (take_next[3]) begin
         take_bank <= TILE_BANKS'(1) << (best_update[take_next[2]] && !finish ? bank_moved : bank_kept);
+      end else if (volume_issued[TILE_READ_LATENCY-1][3]) begin
+        take_bank <= TILE_BANKS'(1) << volume_issued[TILE_READ_LATENCY-1][2:0];
       end
       take_half <= take_next[2];
       left <= right;
@@ -376,6 +481,91 @@ module cbs_peak_load_late
   assign tile_b_addr = '0;
   assign tile_b_wdata = '0;
   assign tile_b_mask = '0;
+
+  // VOLUMES AND DECISION
+  // Each volume starts from the height and adds the 24 words read around it.
+  // A surface counts alone when its height is positive and its height or
+  // its volume reaches its limit. When neither counts alone, both count
+  // when both heights are positive, their maxima agree and the two volumes
+  // together reach the joint limit. The maxima agree when, on each axis,
+  // their shifts in frame pixels, position times box size, differ by at
+  // most the larger of the two box sizes.
+  localparam int VOLUME_WIDTH = 21;                 // 25 words of 16 bits
+
+  logic signed [VOLUME_WIDTH-1:0] volume [2];
+  logic signed [VOLUME_WIDTH:0] volume_sum;
+  logic [1:0] height_reaches;
+  logic [1:0] volume_reaches;
+  logic joint_reaches;
+  logic signed [13:0] scaled [2][2];                // [surface][axis]
+  logic [1:0] axis_agrees;
+  logic [1:0] candidate;
+  logic [1:0] alone;
+  logic joint;
+  logic [6:0] larger_box [2];
+
+  assign larger_box[0] = perf_box_width > pic_box_width ? perf_box_width : pic_box_width;
+  assign larger_box[1] = perf_box_height > pic_box_height ? perf_box_height : pic_box_height;
+
+  function automatic logic [6:0] box_of(logic surface, logic axis, logic [6:0] perf_width, logic [6:0] perf_height,
+                                        logic [6:0] pic_width, logic [6:0] pic_height);
+    case ({axis, surface})
+      2'b00: box_of = perf_width;
+      2'b01: box_of = pic_width;
+      2'b10: box_of = perf_height;
+      default: box_of = pic_height;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      volume[0] <= '0;
+      volume[1] <= '0;
+      volume_sum <= '0;
+      height_reaches <= '0;
+      volume_reaches <= '0;
+      joint_reaches <= 1'b0;
+      for (int surface = 0; surface < 2; surface++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          scaled[surface][axis] <= '0;
+        end
+      end
+      axis_agrees <= '0;
+      counts <= '0;
+    end else begin
+      if (at_volume_first) begin
+        volume[0] <= VOLUME_WIDTH'(best_value[0]);
+        volume[1] <= VOLUME_WIDTH'(best_value[1]);
+      end else if (at_volume_add) begin
+        volume[at_volume_add_pic] <= volume[at_volume_add_pic] + VOLUME_WIDTH'(right);
+      end
+      volume_sum <= (VOLUME_WIDTH + 1)'(volume[0]) + (VOLUME_WIDTH + 1)'(volume[1]);
+      for (int surface = 0; surface < 2; surface++) begin
+        height_reaches[surface] <= 24'(best_value[surface][14:0]) >= limit;
+        volume_reaches[surface] <= !volume[surface][VOLUME_WIDTH-1]
+            && LIMIT_WIDTH'(volume[surface][VOLUME_WIDTH-2:0]) >= volume_limit;
+        for (int axis = 0; axis < 2; axis++) begin
+          scaled[surface][axis] <= $signed(axis != 0 ? best_index[surface][11:6] : best_index[surface][5:0])
+              * $signed({1'b0, box_of(surface[0], axis[0], perf_box_width, perf_box_height, pic_box_width, pic_box_height)});
+        end
+      end
+      joint_reaches <= !volume_sum[VOLUME_WIDTH] && LIMIT_WIDTH'(volume_sum[VOLUME_WIDTH-1:0]) >= joint_limit;
+      for (int axis = 0; axis < 2; axis++) begin
+        axis_agrees[axis] <= scaled[0][axis] - scaled[1][axis] <= $signed({7'd0, larger_box[axis]})
+            && scaled[1][axis] - scaled[0][axis] <= $signed({7'd0, larger_box[axis]});
+      end
+      if (at_decide) begin
+        counts <= alone != 2'b00 ? alone : {joint, joint};
+      end
+    end
+  end
+
+  for (genvar surface = 0; surface < 2; surface++) begin : gen_candidate
+    assign candidate[surface] = best_value[surface] > 0;
+    assign alone[surface] = candidate[surface] && (height_reaches[surface] || volume_reaches[surface]);
+  end
+
+  assign joint = candidate[0] && candidate[1] && axis_agrees == 2'b11 && joint_reaches;
 
   // PARABOLIC FIT
   logic signed [15:0] centre;
