@@ -542,6 +542,19 @@ to 4.54 million (new scenes, frames 13 to 16) and 19.9 to 30.8 million
 (shared scene, frames 18 to 22), and every estimate is within 1/64 pixel of
 the band's move.
 
+The shared-scene and stopping-frame checks were seen to fail on the RTL of
+commit b237d46, whose peak unit counted a surface by its height alone and
+whose capture ran a zero pass. With the cases and bench of commit 35e36d4
+(``signoff run --only bench`` in a scratch tree with that RTL), the
+``frames`` run failed at frame 8 (``correction 56208 cycles after the last
+region pixel, above 56,000``), and in the ``boxes`` run 25 of the 45 checked
+frames of fine scenes read an estimate of (0, 0), 6 of the 8 fractional
+moves among them, none of them a move of (0, 0), and the weave check left
+0.875 pixel RMS in x and 1.252 in y against 1.394 and 1.067 in the input. The results also differ from the model of the new rule
+from frame 3 of ``workload`` on, which those runs report too. On the RTL of
+commit b1447ae every one of the 45 frames is measured within half a pixel,
+and the weave left is 0.273 and 0.165 pixel against 1.394 and 1.067.
+
 The release-rhythm monitor of the AXI4-Lite readies had a fault of its own.
 A ``rst_n`` pulse of the minimum length that starts early in the ``clk``
 cycle before an ``axil_clk`` edge has risen again by the sample point after

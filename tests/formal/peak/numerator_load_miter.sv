@@ -142,14 +142,38 @@ module numerator_load_miter
       assert (u_rtl.at_add == u_variant.at_add);
       assert (u_rtl.at_add_high == u_variant.at_add_high);
       assert (u_rtl.at_add_keep == u_variant.at_add_keep);
-      assert (u_rtl.at_read_start == u_variant.at_read_start);
+      assert (u_rtl.at_volume_first == u_variant.at_volume_first);
+      assert (u_rtl.at_volume_issue == u_variant.at_volume_issue);
+      assert (u_rtl.at_volume_add == u_variant.at_volume_add);
+      assert (u_rtl.at_volume_add_pic == u_variant.at_volume_add_pic);
+      assert (u_rtl.at_decide == u_variant.at_decide);
       assert (u_rtl.at_increment_y == u_variant.at_increment_y);
       assert (u_rtl.at_increment == u_variant.at_increment);
       assert (u_rtl.at_mean_load_x == u_variant.at_mean_load_x);
       assert (u_rtl.at_mean_start_x == u_variant.at_mean_start_x);
       assert (u_rtl.at_mean_start_y == u_variant.at_mean_start_y);
       assert (u_rtl.at_low_numerator_y == u_variant.at_low_numerator_y);
+      assert (u_rtl.threshold == u_variant.threshold);
+      assert (u_rtl.triple == u_variant.triple);
       assert (u_rtl.limit == u_variant.limit);
+      assert (u_rtl.volume_limit == u_variant.volume_limit);
+      assert (u_rtl.joint_limit == u_variant.joint_limit);
+      assert (u_rtl.volume_column == u_variant.volume_column);
+      assert (u_rtl.volume_row == u_variant.volume_row);
+      assert (u_rtl.volume_surface == u_variant.volume_surface);
+      assert (u_rtl.volume_issued == u_variant.volume_issued);
+      assert (u_rtl.volume[0] == u_variant.volume[0]);
+      assert (u_rtl.volume[1] == u_variant.volume[1]);
+      assert (u_rtl.volume_sum == u_variant.volume_sum);
+      assert (u_rtl.height_reaches == u_variant.height_reaches);
+      assert (u_rtl.volume_reaches == u_variant.volume_reaches);
+      assert (u_rtl.joint_reaches == u_variant.joint_reaches);
+      for (int surface = 0; surface < 2; surface++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          assert (u_rtl.scaled[surface][axis] == u_variant.scaled[surface][axis]);
+        end
+      end
+      assert (u_rtl.axis_agrees == u_variant.axis_agrees);
       assert (u_rtl.counts == u_variant.counts);
       assert (u_rtl.weight_sum == u_variant.weight_sum);
       assert (u_rtl.issued == u_variant.issued);

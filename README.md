@@ -140,16 +140,19 @@ checks from `make own-checks-both` at its end.
 | DRC | clean | no violation of the 862 rules (density not checked) | no violation of the 862 rules (density not checked) |
 | Scan shift, own check | every chain shifts | 8 chains, 10,388 flops | 8 chains, 10,393 flops |
 
-Checks of the current RTL (commit 413ee77 and its documents), before layout:
+Checks of the current RTL, before layout (`signoff run --only
+lock,design,bench,coverage,mutants -j 6` of commit dcf521f, and `make
+splice-bench` and `make splice-unit` of the same tree):
 
-| Target | Specification | Base revision | Run |
+| Target | Specification | Base revision | Splice revision |
 |---|---|---|---|
-| Bench | every item passes | 11 of 11 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Correction latency | at most 56,000 cycles | 55,696 cycles | the same run |
-| Warp throughput | at least 950 pixels per 1,000 cycles | 951 | the same run |
-| Line and branch coverage | 90% each | 99.35%, 98.45% | the same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | the same run |
-| Size | at most 111,000 logic cells | 77,006 logic cells (buffers and ties aside; 159,729 cells in the synthesized netlist) | `make synth` |
+| Bench | every item passes | 11 of 11 | 16 of 16 |
+| Correction latency | at most 56,000 cycles | 55,744 cycles in every frame whose regions finish, 55,735 and 55,737 in frames where one stops | 55,744 |
+| Warp throughput | at least 950 pixels per 1,000 cycles | 951 | 951 |
+| Line and branch coverage | 90% each | 99.36%, 98.62% | not run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | not run |
+| Size | at most 111,000 logic cells | 79,764 logic cells (buffers and ties aside; 165,327 cells in the synthesized netlist), synthesis of the RTL of b1447ae in `make layout` | not run |
+| Unit benches | every unit passes | `tests/unit/run_all.sh` | peak, smoother, cross-power and control on the patched copy |
 
 ## Closed and open
 
@@ -166,8 +169,13 @@ Checks of the current RTL (commit 413ee77 and its documents), before layout:
   one `make signoff`. `signoff/pending` is empty.
 - Known limits, written down and not mended: the mutant survivors (5, 8, 19
   and 21 on the current RTL, the faults that release 1.1 numbered 4, 7, 18
-  and 20; no proof covers 19), the bench's run time of 40.7 s, above the 40 s
-  at which the sign-off notes that gatesim and mutants slow down, DRC without density, the SRAMs as the kit's black
+  and 20; no proof covers 19), the bench's run time of 97 s (the 45 frames of
+  fine scenes in `boxes` added about 45 s), above the 40 s at which the
+  sign-off notes that gatesim and mutants slow down, the peak fit's error at
+  fractional moves with grain or noise of +-1,000 (up to 43/64 pixel in the
+  model's 300 frames, peak section, "Peak threshold"), the joint count's
+  reliance on the rare agreement of two noise maxima rather than on the size
+  of 4 x `PEAK_THRESHOLD`, DRC without density, the SRAMs as the kit's black
   boxes in DRC and LVS, the repair stage's hold estimate (below), and the
   splice revision's two long scan detours (874.9 and 1,537 um).
 
