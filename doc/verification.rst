@@ -685,7 +685,12 @@ the numbers of the current draw.
        which the RTL loads it, and that load is unchanged.
        ``tests/formal/peak/numerator_load.sh`` proves by k-induction that a
        copy of the unit with this flag gives the same ports as the RTL in
-       every cycle from reset under free inputs.
+       every cycle from reset under free inputs. On the unit of commit
+       b1447ae the proof (``running``, z3) and the cover (``reach``) pass.
+       Its ``late`` task, a copy that loads one count late and must fail,
+       was stopped at step 71 of the bounded check after 4 hours 10
+       minutes, before count 78 where the copies first differ, so the
+       miter's failure was not seen on this unit.
    * - 8
      - bounded proof and simulation
      - A copy of the warp's job-pending flag held at 0 lets banks 0 to 2

@@ -21,9 +21,9 @@ module numerator_load_miter
   localparam int ESTIMATE = 1 + 1 + 24 + 24 + 1 + 16 + 16;
   localparam int REQUESTS = TILE_BANKS * (1 + TILE_ADDR_WIDTH + 1 + 1 + TILE_ADDR_WIDTH + 2 * TILE_DATA_WIDTH);
   localparam int WIDTH = ESTIMATE + REQUESTS;
-  localparam int MEAN_LOAD_X = 29;
-  localparam int MEAN_LOAD_Y = 49;
-  localparam int FINISH = 69;
+  localparam int MEAN_LOAD_X = 77;
+  localparam int MEAN_LOAD_Y = 97;
+  localparam int FINISH = 117;
 
   // Reset is held for the first cycle only, so both copies start from their
   // reset state and then see the same free inputs.

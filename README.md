@@ -58,10 +58,14 @@ tree's move passes (commit 5907545) answer those two. The layout of the
 current RTL, of both revisions from one `make signoff`, is the next release;
 until it is signed off, the figures below are release 1.1's for d522ba1, and
 the last table gives what the current RTL has been checked on. The base's
-layout of the current RTL has been built once in the working folder (route 9,
-`runs/route_9.rst`): no overflow, no router violation, hold met, and setup
-missed by 0.471 ns at two endpoints of the cross-power unit's lane select
-after two repair rounds.
+layout of the RTL of b1447ae has been built once in the working folder (route
+10, `runs/route_10.rst`): no overflow, no router violation, and after two
+repair rounds setup met by +0.005 ns and hold by +0.031 ns on the sign-off
+command's extraction, as the repair stage's own check reads it. The splice
+revision, `make signoff` of both revisions and the own checks have not run
+on it, so the last layout that finished a sign-off is still release 1.1's
+(commit d522ba1). Route 9 (`runs/route_9.rst`), the layout of 413ee77, missed
+setup by 0.471 ns and is superseded.
 
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
   frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
@@ -165,8 +169,9 @@ splice-bench` and `make splice-unit` of the same tree):
   hand-off views and their timing (`make views`, `make views-timing`,
   `runs/views.rst`), content-keyed flow stages, and every check of the
   sign-off on both revisions (release 1.1, for the RTL of d522ba1).
-- Open: the layout and sign-off of the current RTL in both revisions, from
-  one `make signoff`. `signoff/pending` is empty.
+- Open: the splice revision's layout and the sign-off of the current RTL in
+  both revisions, from one `make signoff`. The base's layout of it exists in
+  the working folder only (route 10). `signoff/pending` is empty.
 - Known limits, written down and not mended: the mutant survivors (5, 8, 19
   and 21 on the current RTL, the faults that release 1.1 numbered 4, 7, 18
   and 20; no proof covers 19), the bench's run time of 97 s (the 45 frames of
