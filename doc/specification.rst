@@ -336,6 +336,15 @@ since then took that outline to 54.2%. The die is drawn as the L itself, so no r
 lies in the notch, and the pins of the notch's two inner edges sit on the
 die's own boundary.
 
+The mends after the freeze added logic: the smoother's held coefficients, the
+capture's mean pass and the peak unit's volume rule (commits b151ae2, 413ee77
+and b1447ae). Synthesised with the flow's settings, the RTL of b1447ae has
+1.172 mm2 of cells, which start at 54.4% on this outline (route 10's
+placement, ``runs/flow_checks.rst``, "Listed misses"). The die-area limit of
+the freeze (below) keeps the box, so the 53% target is missed by 1.4 points.
+The floorplan check lists it as a miss; meeting it again needs about 23,000
+um2 less logic for the check's tolerance of one point, or 79,000 um2 for 53.0%.
+
 The three regions meet at the notch's inner corner (1,814, 1,279). Their
 densities after the first placement, on the first outline (``runs/place_1.rst``),
 were:

@@ -29,6 +29,30 @@ On the placement of the development netlist, whose pins still sat half outside
 the die, it failed every pin for its edge and for lying in the notch, and the
 utilisation for being 49.5%.
 
+Listed misses
+-------------
+
+The RTL of b1447ae starts at 54.4% on the L (``make check-floorplan`` on route
+10's placement, 31 December 2026), over the 53% target, and the specification's
+die-area limit keeps the L at its 3,024 x 2,326 um box, so the check names the
+utilisation as a listed miss (``--listed utilisation``, set in the Makefile).
+All three runs read route 10's ``3_place.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``--listed utilisation``, the synthesised database of b1447ae
+     - ``MISS (listed: utilisation) starting utilisation 54.4% is not 53%``,
+       ``FLOORPLAN CHECK PASS WITH LISTED MISSES (utilisation)``, exit 0
+   * - no miss listed (``FLOORPLAN_LISTED=``), the same database
+     - ``FAIL starting utilisation 54.4% is not 53%``, exit 1
+   * - ``--listed utilisation``, a copy of the synthesised database with
+       80,001 um2 of ``sg13g2_nand2_1`` removed (``tests/flow/shrink_synth.py``)
+     - ``starting utilisation 53.0%``, then ``FAIL utilisation is listed as a
+       miss but is met: take it off the list``, exit 1
+
 Flow
 ----
 

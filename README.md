@@ -172,7 +172,13 @@ splice-bench` and `make splice-unit` of the same tree):
 - Open: the splice revision's layout and the sign-off of the current RTL in
   both revisions, from one `make signoff`. The base's layout of it exists in
   the working folder only (route 10). `signoff/pending` is empty.
-- Known limits, written down and not mended: the mutant survivors (5, 8, 19
+- Known limits, written down and not mended: the starting utilisation of
+  the current RTL, 54.4% on the L where the requirements ask for 53% (the
+  peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
+  cells, and the specification's die-area limit keeps the L at its box); the
+  floorplan check prints it as a listed miss (`MISS (listed: utilisation)`)
+  and fails if it is met or if any other target is missed
+  (`runs/flow_checks.rst`, "Listed misses"). Also the mutant survivors (5, 8, 19
   and 21 on the current RTL, the faults that release 1.1 numbered 4, 7, 18
   and 20; no proof covers 19), the bench's run time of 97 s (the 45 frames of
   fine scenes in `boxes` added about 45 s), above the 40 s at which the
