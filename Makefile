@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route final gds repair repair-rounds repair-round repair-final repair-check repair-check-run rc-fit layout views signoff signoff-checks signoff-base signoff-splice own-checks-both check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
+.PHONY: synth floorplan place cts grt route final gds repair repair-rounds repair-round repair-eco repair-final repair-check repair-check-run rc-fit layout views signoff signoff-checks signoff-base signoff-splice own-checks-both check-floorplan check-floorplan-final own-checks clock-check issue-loop pictures routed-pictures clean-flow
 
 # STAGES
 # Each stage runs through flow/stage.py, which keeps its results while the content of its
@@ -75,7 +75,7 @@ gds: final
 # script's exit status on, so its output is checked.
 REPAIR_VARIANT ?= repair
 REPAIR_TOML ?= signoff/crossbeam_stab.toml
-REPAIR_ROUNDS ?= 2
+REPAIR_ROUNDS ?= $(if $(ROUND_ECO),3,2)
 REPAIR_START ?= $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base/6_final
 REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)
 REPAIR_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)
@@ -83,6 +83,23 @@ REPAIR_EXTRACTION = $(WORK_HOME)/repair_extraction/$(REPAIR_VARIANT)
 REPAIR_INPUTS := flow/repair.tcl flow/repair_check.tcl flow/repair_guides.tcl flow/clock_tree.tcl \
   flow/set_rc.tcl flow/m5_notch.tcl flow/fastroute.tcl flow/grt_layers.tcl $(FLOW_COMMON) \
   signoff/crossbeam_stab.limits.toml
+# ECO BETWEEN ROUNDS
+# After round ROUND_ECO_ROUND a scripted ECO of the variant's own runs on the routed
+# database, and one more round follows it on its result.
+# - Base (repair variant), clock leaves (flow/clock_leaf_eco.tcl): a leaf buffer beside
+#   the clock pins of each SRAM clock net in CLOCK_LEAF_NETS, the banks whose pins the
+#   own clock check read over the specification's 150 ps at typical on route 10. The
+#   leaves make those banks' clocks later, which on route 10 broke hold at their data
+#   inputs (the SRAM's hold is 0.374 ns at fast); the round after them mends that.
+# - Splice revision, long nets (flow/splice_buffers.tcl): a buffer beside each cell of
+#   the ECO that drives loads over SPLICE_BUFFER_SPAN um away.
+CLOCK_LEAF_NETS ?= u_tile_bank_4_clock_buffer_net u_phase_bank_0_clock_buffer_net \
+  u_phase_bank_2_clock_buffer_net
+SPLICE_BUFFER_SPAN ?= 200
+ROUND_ECO_ROUND ?= 2
+ROUND_ECO = $(if $(filter repair,$(REPAIR_VARIANT)),leaves,$(if $(filter splice,$(REPAIR_VARIANT)),buffers))
+ROUND_ECO_SCRIPT = flow/$(if $(filter leaves,$(ROUND_ECO)),clock_leaf_eco.tcl,splice_buffers.tcl)
+ROUND_ECO_SETTING = $(if $(filter leaves,$(ROUND_ECO)),CLOCK_LEAF_NETS=$(strip $(CLOCK_LEAF_NETS)),SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN))
 ORFS_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(REPAIR_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -98,24 +115,44 @@ repair-rounds:
 	$(STAGE) $(REPAIR_VARIANT)_round_0 --inputs $(REPAIR_START).odb $(REPAIR_START).sdc \
 	  --outputs $(REPAIR_RESULTS)/5_repair_0.odb $(REPAIR_RESULTS)/5_repair_0.sdc \
 	  -- sh -c 'cp $(REPAIR_START).odb $(REPAIR_RESULTS)/5_repair_0.odb && cp $(REPAIR_START).sdc $(REPAIR_RESULTS)/5_repair_0.sdc'
+	test -z "$(ROUND_ECO)" || [ $(ROUND_ECO_ROUND) -lt $(REPAIR_ROUNDS) ]
 	for round in $$(seq $(REPAIR_ROUNDS)); do \
-	  input=$(REPAIR_RESULTS)/5_repair_$$((round - 1)); \
-	  $(STAGE) $(REPAIR_VARIANT)_round_$$round --inputs $$input.odb $$input.sdc $(REPAIR_INPUTS) \
+	  input=5_repair_$$((round - 1)); \
+	  if [ -n "$(ROUND_ECO)" ] && [ $$((round - 1)) -eq $(ROUND_ECO_ROUND) ]; then \
+	    $(STAGE) $(REPAIR_VARIANT)_$(ROUND_ECO) \
+	      --inputs $(REPAIR_RESULTS)/$$input.odb $(REPAIR_RESULTS)/$$input.sdc \
+	      $(REPAIR_INPUTS) $(ROUND_ECO_SCRIPT) flow/eco_route.tcl --setting "$(ROUND_ECO_SETTING)" \
+	      --outputs $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).odb $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).sdc \
+	      -- $(MAKE) repair-eco ECO_INPUT=$$input || exit 1; \
+	    input=5_repair_$(ROUND_ECO); \
+	  fi; \
+	  $(STAGE) $(REPAIR_VARIANT)_round_$$round --inputs $(REPAIR_RESULTS)/$$input.odb $(REPAIR_RESULTS)/$$input.sdc $(REPAIR_INPUTS) \
 	    --outputs $(REPAIR_RESULTS)/5_repair_$$round.odb $(REPAIR_RESULTS)/5_repair_$$round.sdc \
-	    -- $(MAKE) repair-round REPAIR_ROUND=$$round || exit 1; \
+	    -- $(MAKE) repair-round REPAIR_ROUND=$$round ROUND_INPUT=$$input || exit 1; \
 	done
 	$(STAGE) $(REPAIR_VARIANT)_final --inputs $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).odb \
 	  $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUNDS).sdc $(FLOW_COMMON) flow/final_pre.tcl flow/set_rc.tcl \
 	  --outputs $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_final.v \
 	  $(REPAIR_RESULTS)/6_final.spef $(REPAIR_RESULTS)/6_final.gds -- $(MAKE) repair-final
 
+ROUND_INPUT ?= 5_repair_$(shell echo $$(($(REPAIR_ROUND) - 1)))
 repair-round:
 	rm -f $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUND).odb
-	$(EXTRACT_REPAIR) -D database=5_repair_$$(($(REPAIR_ROUND) - 1)) --out $(REPAIR_EXTRACTION)/5_repair_$$(($(REPAIR_ROUND) - 1))
-	REPAIR_ROUND=$(REPAIR_ROUND) REPAIR_INPUT=5_repair_$$(($(REPAIR_ROUND) - 1)) \
-	  REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/5_repair_$$(($(REPAIR_ROUND) - 1))/parasitics \
+	$(EXTRACT_REPAIR) -D database=$(ROUND_INPUT) --out $(REPAIR_EXTRACTION)/$(ROUND_INPUT)
+	REPAIR_ROUND=$(REPAIR_ROUND) REPAIR_INPUT=$(ROUND_INPUT) \
+	  REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/$(ROUND_INPUT)/parasitics \
 	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_repair_$(REPAIR_ROUND)
 	test -f $(REPAIR_RESULTS)/5_repair_$(REPAIR_ROUND).odb
+
+repair-eco:
+	test -n "$(ECO_INPUT)" -a -n "$(ROUND_ECO)"
+	rm -f $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).odb
+	$(EXTRACT_REPAIR) -D database=$(ECO_INPUT) --out $(REPAIR_EXTRACTION)/$(ECO_INPUT)
+	ROUND_ECO_OUTPUT=5_repair_$(ROUND_ECO) LEAF_OUTPUT=5_repair_$(ROUND_ECO) \
+	  CLOCK_LEAF_NETS="$(strip $(CLOCK_LEAF_NETS))" SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN) REPAIR_INPUT=$(ECO_INPUT) \
+	  REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/$(ECO_INPUT)/parasitics \
+	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/$(ROUND_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_repair_$(ROUND_ECO)
+	test -f $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).odb
 
 repair-final:
 	rm -f $(REPAIR_RESULTS)/6_1_fill.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds

@@ -16,7 +16,12 @@ SPLICE_VERILOG = $(shell python3 -c 'import json, os, sys; print(" ".join(os.pat
 ORFS_SPLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(SPLICE_CORES)
 
-SPLICE_REPAIR_ROUNDS ?= 1
+# Three rounds, with the long-net stage (flow/splice_buffers.tcl) after the second: on
+# route 10's base the ECO left setup at -0.957 ns (9 endpoints), and plain rounds took it
+# to -0.381, -0.088 and -0.084 ns. The last miss is the ECO's own gate splice_126, placed
+# by its inputs 430 um from the product register that it feeds, whose routed wire each
+# round's estimate read short.
+SPLICE_REPAIR_ROUNDS ?= 3
 SPLICE_INPUTS := flow/splice.tcl flow/splice_cones.py flow/repair_guides.tcl flow/clock_tree.tcl \
   flow/m5_notch.tcl flow/fastroute.tcl flow/grt_layers.tcl $(FLOW_COMMON)
 SPLICE_ROUNDS = REPAIR_VARIANT=splice REPAIR_TOML=signoff/crossbeam_stab_splice.toml \

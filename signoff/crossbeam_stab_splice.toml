@@ -38,26 +38,24 @@ gds = "$results/$layout/6_final.gds"
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "splice_284790_", "u_cross_power.picture_clear$_DFFE_PN1P_",
+  "_308990_", "u_cross_power.picture_clear$_DFFE_PN1P_",
   "u_sequencer.frame_splice_zero$_DFFE_PN0P_", "u_sequencer.splice_skipped$_DFFE_PN0P_",
-  "u_status.status_zeroed$_SDFFE_PN0P_", "_191211_", "_191213_", "_191228_", "_191245_",
-  "_191249_", "_191251_", "_191252_", "_191254_", "_191256_", "_252724_", "_252726_",
-  "_258466_", "_259016_", "_259018_", "_259020_", "_259022_", "_259041_", "_259045_",
-  "_259047_", "_263949_", "_263954_", "_264009_", "_264011_", "_264019_", "_264021_",
-  "_264023_", "_264024_", "_264026_", "_264041_", "_264047_", "_264072_", "_264074_",
-  "_264075_", "_264077_", "_264079_", "_264081_", "_267630_", "_267633_", "_267636_",
-  "_267638_", "_267640_", "_267644_", "_267645_", "_267664_", "_267667_", "_267669_",
-  "_267671_", "_267673_", "_267797_", "_267801_", "_267805_", "_267808_", "_267810_",
-  "_267814_", "_267816_", "_267823_", "_267825_", "_267828_", "_267832_", "_267834_",
-  "_267837_", "_267841_", "_267843_", "_267844_", "_267846_", "_267848_", "_271129_",
-  "_271131_", "_271135_", "_271137_", "_271141_", "_271143_", "_271145_", "_271147_",
-  "_271151_", "_271153_", "_271157_", "_271160_", "_271162_", "_271164_", "_271166_",
-  "_271168_", "_271170_", "_271174_", "_271176_", "_271180_", "_271184_", "_271186_",
-  "_271190_", "_271195_", "_271197_", "_271233_", "_271235_", "_271237_", "_271239_",
-  "_271241_", "_271243_", "_271245_", "_271247_", "_271250_", "_271252_", "_271254_",
-  "_271256_", "_271258_", "_271260_", "_271263_", "_271265_", "_271269_", "_271272_",
-  "_271274_", "_271277_", "_271279_", "_271285_", "_271290_", "_271292_", "_271294_",
-  "_271296_", "_271299_", "fanout13915"
+  "u_status.status_zeroed$_SDFFE_PN0P_", "_209323_", "_209325_", "_209339_", "_209366_",
+  "_209368_", "_209370_", "_209371_", "_209373_", "_209375_", "_271570_", "_271572_",
+  "_279457_", "_280034_", "_285242_", "_285245_", "_285246_", "_285248_", "_285250_",
+  "_288814_", "_288818_", "_288820_", "_288824_", "_288826_", "_288829_", "_288832_",
+  "_288835_", "_288838_", "_288840_", "_288844_", "_288847_", "_288850_", "_288852_",
+  "_288853_", "_288855_", "_288857_", "_288990_", "_288994_", "_288996_", "_289002_",
+  "_289006_", "_289009_", "_289011_", "_289013_", "_289015_", "_289018_", "_289021_",
+  "_289023_", "_289027_", "_289031_", "_289035_", "_289037_", "_289039_", "_289041_",
+  "_293131_", "_293174_", "_293176_", "_293178_", "_293182_", "_293184_", "_293187_",
+  "_293189_", "_293192_", "_293194_", "_293200_", "_293202_", "_293208_", "_293213_",
+  "_293216_", "_293218_", "_293220_", "_293222_", "_293225_", "_293227_", "_293229_",
+  "_293231_", "_293235_", "_293237_", "_293239_", "_293244_", "_293293_", "_293295_",
+  "_293297_", "_293300_", "_293302_", "_293305_", "_293307_", "_293309_", "_293311_",
+  "_293313_", "_293315_", "_293319_", "_293321_", "_293324_", "_293326_", "_293328_",
+  "_293330_", "_293332_", "_293334_", "_293336_", "_293338_", "_293342_", "_293346_",
+  "_293352_", "_300166_", "_300167_", "_300169_", "_300171_", "fanout14344"
 ]
 reason = "the new registers join existing clock leaves with a free slot, and the swept gates fed only the replaced next-state logic"
 

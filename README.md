@@ -58,13 +58,21 @@ tree's move passes (commit 5907545) answer those two. The layout of the
 current RTL, of both revisions from one `make signoff`, is the next release;
 until it is signed off, the figures below are release 1.1's for d522ba1, and
 the last table gives what the current RTL has been checked on. The base's
-layout of the RTL of b1447ae has been built once in the working folder (route
-10, `runs/route_10.rst`): no overflow, no router violation, and after two
-repair rounds setup met by +0.005 ns and hold by +0.031 ns on the sign-off
-command's extraction, as the repair stage's own check reads it. The splice
-revision, `make signoff` of both revisions and the own checks have not run
-on it, so the last layout that finished a sign-off is still release 1.1's
-(commit d522ba1). Route 9 (`runs/route_9.rst`), the layout of 413ee77, missed
+layout of the RTL of b1447ae has been built in the working folder (route 10,
+`runs/route_10.rst`). Its first form, after two repair rounds, printed
+`SIGNOFF PASS crossbeam_stab: 29 passed` (setup +0.005 ns, hold +0.031 ns),
+but the own clock check then failed on three SRAM clock pins over the
+specification's 150 ps at typical (tile bank 4's at 0.359 ns), left at the
+end of long wires by the tree stage's move passes. A scripted ECO between
+the repair rounds now puts a leaf buffer beside those pins, and a third round
+repairs the hold misses that the later clocks caused; the repair check then
+reads setup +0.146 ns and hold +0.022 ns on the sign-off's extraction. The
+splice revision's ECO on the first form left setup missed by 0.084 ns after
+three plain rounds at a gate that it placed 430 um from its register, so its
+flow gains a stage that buffers the ECO's long nets. Neither revision of the
+current flow has finished a sign-off: `make signoff` of both revisions and
+the own checks are open, and the last layout that finished a sign-off is
+still release 1.1's (commit d522ba1). Route 9 (`runs/route_9.rst`), the layout of 413ee77, missed
 setup by 0.471 ns and is superseded.
 
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
@@ -169,9 +177,12 @@ splice-bench` and `make splice-unit` of the same tree):
   hand-off views and their timing (`make views`, `make views-timing`,
   `runs/views.rst`), content-keyed flow stages, and every check of the
   sign-off on both revisions (release 1.1, for the RTL of d522ba1).
-- Open: the splice revision's layout and the sign-off of the current RTL in
-  both revisions, from one `make signoff`. The base's layout of it exists in
-  the working folder only (route 10). `signoff/pending` is empty.
+- Open: the sign-off of the current RTL in both revisions, from one `make
+  signoff` with the clock-leaf and long-net stages; the base's layout with
+  its clock leaves exists in the working folder only (route 10). The tree
+  stage's move passes, which leave a bank's clock pins at the end of a long
+  wire, are mended only by the ECO after them, not at their cause.
+  `signoff/pending` is empty.
 - Known limits, written down and not mended: the starting utilisation of
   the current RTL, 54.4% on the L where the requirements ask for 53% (the
   peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
@@ -231,7 +242,11 @@ both signoff runs. `signoff/crossbeam_stab.toml` reads the repair variant and
 `signoff/crossbeam_stab_splice.toml` the splice variant.
 
 `make repair` runs the post-route repair on the base's routed layout in
-`REPAIR_ROUNDS` rounds (two by default). Each round has the sign-off extract its
+`REPAIR_ROUNDS` rounds (three for the base and the splice revision, with a
+scripted ECO of the variant's own after round 2: clock leaves beside the SRAM
+clock pins that the own clock check found over 150 ps, `flow/clock_leaf_eco.tcl`,
+or a buffer beside each splice ECO cell that drives loads over 200 um away,
+`flow/splice_buffers.tcl`; both route through `flow/eco_route.tcl`). Each round has the sign-off extract its
 input (`signoff run --only parasitics` with `database` set to the round's
 database), times and repairs on that extraction in func mode, repairs hold with
 scan_en free, and routes again only the nets whose pins changed or moved. After
@@ -243,7 +258,7 @@ parasitics and timing reports of each round's input stay in
 The splice revision is built by `make splice-sources` (the patches of `eco/`
 applied to a copy under `build/splice`), `make splice-bench` (its testbench)
 and `make splice`: synthesis of the patched RTL, the ECO (`flow/splice.tcl`)
-on the base's final layout, then `SPLICE_REPAIR_ROUNDS` (one) rounds of the
+on the base's final layout, then `SPLICE_REPAIR_ROUNDS` (three) rounds of the
 repair stage on the splice variant and its check. `make views VARIANT=repair`
 (or `VARIANT=splice`) writes and checks the hand-off views (GDS, abstract LEF,
 Liberty for each corner, netlist, SPEF per corner, SDC per mode and the
