@@ -327,8 +327,6 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations, sign-off DRC and antenna clean
      - 244 cells added, none moved, 119 swept
-
-The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.
    * - Route 8, ``make signoff`` of 2fcb672 (the smoother mend) over the
        working folder's layout, two repair rounds (``runs/route_8.rst``); the
        base printed ``SIGNOFF PASS``, the splice revision failed ``frozen``
@@ -358,3 +356,31 @@ The record "Flow checks seen to fail" has each of the flow's checks failing once
      - 0
      - 0 router violations
      - 77,006 logic cells, 47% utilisation at placement
+   * - Route 10, ``make layout`` of 35e36d4 (the RTL of b1447ae: the volume
+       rule, the capture without its zero pass), two repair rounds, then the
+       clock-leaf ECO and a third round (``runs/route_10.rst``); the base
+       printed ``SIGNOFF PASS`` before the leaves, and with them the own
+       clock check fails the SRAM lead at fast
+     - GDS
+     - -0.246 at global route (estimated), -0.087 extracted before repair,
+       +0.005 after two rounds (sign-off); +0.146 with the leaves and round 3
+       (repair check)
+     - 0
+     - -0.041 before repair (fast, 16 endpoints), +0.031 after two rounds
+       (fast; sign-off); +0.022 with the leaves (fast; repair check)
+     - 0
+     - 0 router violations; sign-off DRC and antenna clean before the leaves
+     - 79,764 logic cells, 54.4% starting utilisation; 1.703 mm2 of cells
+       (sign-off, before the leaves)
+   * - Splice revision on route 10's two-round layout, ``make splice`` with
+       one to three plain rounds (``runs/route_10.rst``); not signed off
+     - GDS
+     - -0.957 after the ECO, -0.381, -0.088 and -0.084 after rounds 1 to 3
+       (repair check)
+     - -0.084 after round 3
+     - +0.030 (fast; repair check)
+     - 
+     - 0 router violations
+     - 195 cells added, none moved, 108 removed; 9 more in the rounds
+
+The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.

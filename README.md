@@ -66,7 +66,13 @@ specification's 150 ps at typical (tile bank 4's at 0.359 ns), left at the
 end of long wires by the tree stage's move passes. A scripted ECO between
 the repair rounds now puts a leaf buffer beside those pins, and a third round
 repairs the hold misses that the later clocks caused; the repair check then
-reads setup +0.146 ns and hold +0.022 ns on the sign-off's extraction. The
+reads setup +0.146 ns and hold +0.022 ns on the sign-off's extraction, and
+the sign-off's timing and layout groups pass on it (a partial run). But the
+own clock check now fails at the fast corner: with the leaf at the end of the
+unchanged long wire, tile bank 4's and phase bank 2's clocks come 0.009 and
+0.028 ns after their registers, against the specification's rule that an
+SRAM clock is not later. That layout is therefore not signed off, and a leaf
+that splits the wire is the next step. The
 splice revision's ECO on the first form left setup missed by 0.084 ns after
 three plain rounds at a gate that it placed 430 um from its register, so its
 flow gains a stage that buffers the ECO's long nets. Neither revision of the
@@ -179,7 +185,8 @@ splice-bench` and `make splice-unit` of the same tree):
   sign-off on both revisions (release 1.1, for the RTL of d522ba1).
 - Open: the sign-off of the current RTL in both revisions, from one `make
   signoff` with the clock-leaf and long-net stages; the base's layout with
-  its clock leaves exists in the working folder only (route 10). The tree
+  its clock leaves exists in the working folder only (route 10), and fails
+  the own clock check's SRAM lead at the fast corner by up to 0.028 ns. The tree
   stage's move passes, which leave a bank's clock pins at the end of a long
   wire, are mended only by the ECO after them, not at their cause.
   `signoff/pending` is empty.
