@@ -196,10 +196,39 @@ At fast the pins come 0.144 to 0.163 ns later, far more than the leaf's own
 delay with a sharp input. The leaf sits at the far end of the unchanged long
 wire, so its input still sees that wire's slow edge, and its delay grows with
 it. The specification asks an SRAM clock to come no later than its tree's
-registers, so this layout is not handed to the sign-off as it stands. The next
-step, not yet run, is a leaf that splits the long wire: the bank's own buffer
-sized up and the leaf placed midway, so that neither half carries the whole
-wire, checked at global route figures of the three nets before the round.
+registers, so this layout is not handed to the sign-off as it stands. A leaf that splits the long wire was then tried by hand on round 2's
+database, outside the flow (the bank's own buffer swapped to
+``sg13g2_buf_16`` and the leaf placed midway between it and the pins), and
+the own clock check was run at the fast corner on the sign-off's fast
+extraction of each database (``flow/clock_check.tcl``, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Lead at fast: tile bank 4, phase bank 0, phase bank 2 (ns)
+     - Worst clock-pin slew at fast
+     - Check
+   * - round 2, no leaves
+     - 0.143, 0.158, 0.145
+     - 0.284 ns, tile bank 4 ``B_CLK``
+     - pass (the 150 ps limit applies at typical)
+   * - leaves beside the pins (the flow's stage), before round 3
+     - 0.008, 0.056, -0.008
+     - 0.065 ns, line bank 2
+     - fail, 1 pin late
+   * - split leaves, buf_16 at the bank
+     - 0.016, 0.041, 0.089
+     - 0.241 ns, phase bank 2 ``A_CLK``
+     - pass at fast; the slew at typical is higher than at fast
+
+So neither form of the ECO meets both rules: a leaf at the pins meets the
+slew and loses the lead, and a split leaf keeps the lead and leaves phase
+bank 2's pin over 150 ps. The cause is the tree stage, which moves a bank's
+buffer towards an earlier branch and lets the long wire end on the pins. The
+mend there is to add the leaf after the last move pass and judge the lead
+with it in place, which changes the clock tree and so rebuilds the layout
+from the tree stage on. That has not run.
 
 Before the clock check had finished, the sign-off's timing and layout groups
 ran on this layout with ``--only
@@ -283,7 +312,8 @@ Open
   flow.
 - The tree stage's move passes (``flow/cts_post.tcl``) still leave a bank
   without a leaf at the end of a long wire. A fix there, adding the leaf
-  after the last move, changes the clock tree and so waits for the next
-  layout from the tree stage on.
+  after the last move and judging the lead with it, changes the clock tree
+  and so waits for the next layout from the tree stage on. The clock-leaf
+  stage in the flow meets the slew limit and misses the SRAM lead at fast.
 - The long-net rule buffers 44 of the ECO's 190 nets, most of which had
   setup to spare; a rule that also reads the slack would add fewer cells.

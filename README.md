@@ -71,11 +71,14 @@ the sign-off's timing and layout groups pass on it (a partial run). But the
 own clock check now fails at the fast corner: with the leaf at the end of the
 unchanged long wire, tile bank 4's and phase bank 2's clocks come 0.009 and
 0.028 ns after their registers, against the specification's rule that an
-SRAM clock is not later. That layout is therefore not signed off, and a leaf
-that splits the wire is the next step. The
+SRAM clock is not later. That layout is therefore not signed off. A leaf
+that splits the wire, tried by hand, kept the lead but left phase bank 2's
+pin over the slew limit, so the mend belongs in the tree stage, which means
+a new layout from the clock tree on. The
 splice revision's ECO on the first form left setup missed by 0.084 ns after
 three plain rounds at a gate that it placed 430 um from its register, so its
-flow gains a stage that buffers the ECO's long nets. Neither revision of the
+flow gains a stage that buffers the ECO's long nets (tried once by hand on
+round 2's database: setup +0.113 ns on the extraction). Neither revision of the
 current flow has finished a sign-off: `make signoff` of both revisions and
 the own checks are open, and the last layout that finished a sign-off is
 still release 1.1's (commit d522ba1). Route 9 (`runs/route_9.rst`), the layout of 413ee77, missed
