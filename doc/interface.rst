@@ -633,8 +633,9 @@ old value.
   ``BUTTERFLIES`` = 2), and the flag is set at the next edge. The flag is
   latched for each frame at its start, so a frame accepted while it is 0 gives
   no estimate.
-- ``STATUS.NO_ESTIMATE``, ``CORR_LAST`` and ``FRAC_LAST`` change at edge X, and
-  ``STATUS.SPLICE`` at edge E + 1 of the accepted frame start.
+- ``STATUS.NO_ESTIMATE``, ``CORR_LAST``, ``FRAC_LAST`` and ``LATENCY`` change
+  at edge X and hold until the next frame's edge X, and ``STATUS.SPLICE``
+  changes at edge E + 1 of the accepted frame start.
 - ``IRQ_STATUS.CORRECTION`` is set when ``m_corr_tvalid`` rises, and
   ``IRQ_STATUS.OVERRUN`` when a frame start is skipped. ``IRQ_STATUS.OVERRUN``
   and ``FRAME_COUNT.SKIPPED`` change at edge E + 1 of the skipped frame start.

@@ -53,10 +53,12 @@ EVENT_CORE_RESET_BEFORE = 5   # rst_n just before the frame, whose start is the 
 EVENT_REGISTER_RESET_AT_CORRECTION = 6
 EVENT_COEFFICIENT_WRITE = 7   # a smoother coefficient written at an edge aimed from the correction's rise
 EVENT_REGISTER_RESET_IN_STEP = 8   # axil_rst_n aimed into the smoother step
+EVENT_AIMED_READ = 9          # a result register read at an edge aimed from the correction's rise
 
 REGISTER_ADDRESS = {
     "CTRL": 0x004, "IRQ_ENABLE": 0x010, "PERF_ORIGIN": 0x020, "PERF_BOX": 0x024,
     "PIC_ORIGIN": 0x028, "PIC_BOX": 0x02C, "PEAK_THRESHOLD": 0x030, "WARP_WIDTH": 0x060,
+    "CORR_LAST": 0x070, "FRAC_LAST": 0x074, "LATENCY": 0x080, "FRAME_COUNT": 0x084,
 }
 for _index in range(8):
     REGISTER_ADDRESS["SMOOTH_COEF%d" % _index] = 0x040 + 4 * _index
@@ -565,9 +567,10 @@ def case_workload():
 
 def case_axil():
     case = Case("axil", 202)
-    small_frames(case, 11, events={5: EVENT_COEFFICIENT_WRITE, 6: EVENT_COEFFICIENT_WRITE,
+    small_frames(case, 15, events={5: EVENT_COEFFICIENT_WRITE, 6: EVENT_COEFFICIENT_WRITE,
                                    7: EVENT_COEFFICIENT_WRITE, 8: EVENT_COEFFICIENT_WRITE,
-                                   9: EVENT_REGISTER_RESET_IN_STEP})
+                                   9: EVENT_REGISTER_RESET_IN_STEP, 11: EVENT_AIMED_READ,
+                                   12: EVENT_AIMED_READ, 13: EVENT_AIMED_READ, 14: EVENT_AIMED_READ})
 
     # Coefficients written while the smoother step runs, at the edges from
     # the correction's rise given here: in the middle of the step, late in
@@ -578,6 +581,13 @@ def case_axil():
     for number, (offset, index) in zip(range(5, 9), ((-33, 5), (-18, 0), (-lead, 1), (1 - lead, 2))):
         case.frames[number].aim = (offset, "SMOOTH_COEF%d" % index, written[index])
     case.frames[9].aim = (-33, None, 0)
+
+    # Result registers read at the first edge that shows the frame's value
+    # (X + 1) or at the last that shows the frame before's (X), after reads
+    # of all of them while the frame is computed.
+    for number, (offset, name) in zip(range(11, 15), ((1, "CORR_LAST"), (1, "LATENCY"), (1, "FRAC_LAST"),
+                                                       (0, "FRAME_COUNT"))):
+        case.frames[number].aim = (offset, name, 0)
     return case
 
 

@@ -64,6 +64,7 @@
     localparam int EVENT_REGISTER_RESET_AT_CORRECTION = 6;
     localparam int EVENT_COEFFICIENT_WRITE = 7;
     localparam int EVENT_REGISTER_RESET_IN_STEP = 8;
+    localparam int EVENT_AIMED_READ = 9;
 
     // warp frame description words
     localparam int W_WIDTH = 0;

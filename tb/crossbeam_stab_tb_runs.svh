@@ -464,6 +464,7 @@
 
     // AXI4-LITE RUN
     static int write_latency [2] = '{1, 1};       // edges from a write's presentation to its beats, by edge parity
+    static int read_latency [2] = '{1, 1};        // edges from a read's presentation to its address beat, by edge parity
 
     static task restore_reset_values();
       logic [11:0] registers[$];
@@ -530,6 +531,17 @@
         shadow_write(REG_PEAK_THRESHOLD, 32'(round), 4'hF);
         write_latency[presented % 2] = int'(beat_edge - presented);
         $display("a write presented after axil_clk edge %0d transfers at edge %0d", presented, beat_edge);
+      end
+
+      // the same for a read, for aimed reads later
+      for (int round = 0; round < 4; round++) begin
+        logic [31:0] value;
+        axil_cycles(1 + round % 2);
+        presented = axil_edge;
+        axil_read_timed(REG_PEAK_THRESHOLD, 0, done, value, response, beat_edge);
+        check(done && response == RESP_OKAY, "a read of PEAK_THRESHOLD did not complete");
+        read_latency[presented % 2] = int'(beat_edge - presented);
+        $display("a read presented after axil_clk edge %0d transfers its address at edge %0d", presented, beat_edge);
       end
 
       // byte strobes, including none
@@ -857,6 +869,7 @@
         case (int'(frame_word(frame, F_EVENT)))
           EVENT_COEFFICIENT_WRITE: aimed_coefficient_frame(frame);
           EVENT_REGISTER_RESET_IN_STEP: register_reset_in_step(frame);
+          EVENT_AIMED_READ: aimed_read_frame(frame);
           default: begin
             prepare_frame(frame);
             corr_expected.push_back(frame);
@@ -937,6 +950,113 @@
                value, address, performed, corr_rise_edge);
       check_value($sformatf("edge of the aimed write to 0x%03h from the correction", address),
                   32'(performed - corr_rise_edge), 32'(offset));
+      check_frame_registers(frame);
+    endtask
+
+    // AIMED READS
+    // CORR_LAST, FRAC_LAST, LATENCY and FRAME_COUNT.PROCESSED change at edge
+    // X, where m_corr_tvalid rises (interface document, "Field rules"): a
+    // read taken at Q > X returns the frame's value and one at Q <= X the
+    // value of the frame before. Each aimed-read frame first reads them once
+    // while it is computed, after its last region pixel, where they still
+    // hold the frame before's values, and then reads the case's register
+    // at the case's offset from X.
+    static function logic [31:0] result_value(input logic [11:0] address, input int frame, input longint latency,
+                                              input int processed);
+      case (address)
+        REG_CORR_LAST: return frame_word(frame, F_CORR_DATA);
+        REG_FRAC_LAST: return frame_word(frame, F_FRAC);
+        REG_LATENCY: return 32'(latency);
+        REG_FRAME_COUNT: return {16'(skipped_expected), 16'(processed)};
+        default: begin
+          fail($sformatf("0x%03h is not a register that changes at the correction", address));
+          return 32'h0;
+        end
+      endcase
+    endfunction
+
+    static task aimed_read_frame(input int frame);
+      localparam logic [11:0] CHANGING [4] = '{REG_CORR_LAST, REG_FRAC_LAST, REG_LATENCY, REG_FRAME_COUNT};
+      longint predicted;
+      longint target_edge;
+      longint target_axil;
+      longint read_edge;
+      longint taken_edge;
+      longint latency_before;
+      bit done;
+      bit taken;
+      bit after;
+      logic [1:0] response;
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] status;
+      int offset;
+      int last_index;
+      int beats;
+
+      offset = int'($signed(frame_word(frame, F_AIM_OFFSET)));
+      address = frame_word(frame, F_AIM_ADDRESS)[11:0];
+      check(frame > 0 && latest_correction == frame - 1, $sformatf("aimed read in frame %0d without the frame before's correction", frame));
+      latency_before = corr_latency;
+      prepare_frame(frame);
+      corr_expected.push_back(frame);
+      beats = corr_beats + 1;
+
+      // A read is taken at the axil_clk edge after its address beat, and
+      // axil_clk edge n is clk edge 2n - 1. The frame start is delayed until
+      // the aimed edge is one of those.
+      last_index = int'(frame_word(frame, F_LAST_INDEX));
+      clk_drive();
+      target_axil = -1;
+      for (int delay = 0; delay < 8 && target_axil < 0; delay++) begin
+        predicted = clk_edge + 1 + delay + last_index + corr_latency;
+        target_edge = predicted + offset;
+        for (longint presented = (target_edge - 1) / 2 - 4; presented < (target_edge - 1) / 2; presented++) begin
+          if (target_edge % 2 == 1 && presented + read_latency[presented % 2] + 1 == (target_edge + 1) / 2) begin
+            target_axil = presented;
+          end
+        end
+        if (target_axil >= 0) begin
+          clk_cycles(delay);
+        end
+      end
+      check(target_axil >= 0, $sformatf("no read of frame %0d can be aimed at its correction", frame));
+      fork
+        send_analysis_frame(frame, 1'b1);
+        begin
+          clk_drive();
+          while (last_region_edge < frame_start_edge) begin
+            clk_drive();
+          end
+          foreach (CHANGING[index]) begin
+            reg_check(CHANGING[index], result_value(CHANGING[index], frame - 1, latency_before, processed_expected));
+          end
+          reg_read(REG_STATUS, status);
+          check_value($sformatf("STATUS.NO_ESTIMATE while frame %0d is computed", frame), status & STATUS_NO_ESTIMATE,
+                      frame_word(frame - 1, F_STATUS) & STATUS_NO_ESTIMATE);
+          check(corr_rise_edge < last_region_edge, $sformatf("the reads within frame %0d came after its correction", frame));
+          check(axil_edge < target_axil, $sformatf("the reads within frame %0d ran into the aimed read", frame));
+          while (axil_edge < target_axil) begin
+            axil_drive();
+          end
+          axil_read_timed(address, 0, done, value, response, read_edge);
+        end
+      join
+      check(done && response == RESP_OKAY, $sformatf("aimed read of 0x%03h did not complete", address));
+      wait_corrections(beats, 400000, taken);
+      if (!taken) begin
+        fail($sformatf("no correction for frame %0d", frame));
+        return;
+      end
+      taken_edge = 2 * (read_edge + 1) - 1;
+      after = taken_edge > corr_rise_edge;
+      $display("frame %0d: 0x%03h read at clk edge %0d, correction rose after clk edge %0d", frame, address,
+               taken_edge, corr_rise_edge);
+      check_value($sformatf("edge of the aimed read of 0x%03h from the correction", address),
+                  32'(taken_edge - corr_rise_edge), 32'(offset));
+      check_value($sformatf("0x%03h read at clk edge %0d from the correction", address, taken_edge - corr_rise_edge),
+                  value, after ? result_value(address, frame, corr_latency, processed_expected + 1)
+                               : result_value(address, frame - 1, latency_before, processed_expected));
       check_frame_registers(frame);
     endtask
 
