@@ -51,6 +51,7 @@ proc eco_route {output} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  report_changes $eco_before $output
 
   # REROUTE
   set touched [dict create]

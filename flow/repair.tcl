@@ -241,6 +241,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_changes $before $output
 
 # REROUTE
 # A net is routed again when a pin joined or left it, or when one of its cells is new,

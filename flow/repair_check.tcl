@@ -73,4 +73,44 @@ proc report_figures {label} {
   }
 }
 
+# CELL CHANGES
+# Written after legalisation, before fill comes back. The splice revision's frozen
+# exceptions take the cells that existed before a stage and were moved or removed by it.
+proc report_changes {before label} {
+  set file [open $::env(REPORTS_DIR)/${label}_changes.rpt w]
+  set counts [dict create added 0 moved 0 resized 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      puts $file "added $name $master"
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $before $name] old_master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      puts $file "moved $name"
+      dict incr counts moved
+    }
+    if {$old_master ne $master} {
+      puts $file "resized $name $old_master $master"
+      dict incr counts resized
+    }
+  }
+  dict set counts removed 0
+  dict for {name record} $before {
+    if {[lsearch -exact $::env(FILL_CELLS) [lindex $record 0]] < 0
+        && [[ord::get_db_block] findInst $name] eq "NULL"} {
+      puts $file "removed $name"
+      dict incr counts removed
+    }
+  }
+  dict for {kind count} $counts {
+    puts $file "cells $kind $count"
+  }
+  close $file
+  utl::info FLW 1023 "$label: [dict get $counts added] cells added, [dict get $counts moved] moved,\
+    [dict get $counts resized] resized, [dict get $counts removed] removed"
+}
+
 report_figures $::env(REPAIR_INPUT)

@@ -68,10 +68,14 @@ splice-repair:
 	$(MAKE) repair-rounds $(SPLICE_ROUNDS)
 	$(MAKE) repair-check $(SPLICE_ROUNDS)
 
-# The splice configuration's frozen exceptions name the cells that the ECO removed and
-# the registers that it added, which follow the base's netlist. After make splice on a
-# new base layout this writes them into signoff/crossbeam_stab_splice.toml from the
-# ECO's change report, to be committed with the layout's record.
+# The splice configuration's frozen exceptions name the registers that the ECO added and
+# the base cells that the ECO or a later stage removed or moved, which follow the base's
+# netlist. After make splice on a new base layout this writes them into
+# signoff/crossbeam_stab_splice.toml from the change reports of the ECO and of each
+# later stage in the order they ran, to be committed with the layout's record.
+SPLICE_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/splice
+SPLICE_STAGE_REPORTS = $(foreach round,$(shell seq $(SPLICE_REPAIR_ROUNDS)),$(SPLICE_REPORTS)/5_repair_$(round)_changes.rpt \
+  $(if $(filter $(round),$(ROUND_ECO_ROUND)),$(SPLICE_REPORTS)/5_repair_buffers_changes.rpt))
 frozen-except:
-	python3 flow/frozen_except.py $(WORK_HOME)/reports/ihp-sg13g2/crossbeam_stab/splice/splice_changes.rpt
+	python3 flow/frozen_except.py $(SPLICE_REPORTS)/splice_changes.rpt $(SPLICE_STAGE_REPORTS)
 

@@ -29,11 +29,13 @@ gds = "$results/$layout/6_final.gds"
 
 # FROZEN
 # Floorplan, macros, pins and clock tree are those of the base's final layout. The new
-# registers each join an existing clock leaf, and the gates that fed only the old
-# next-state logic of the rewired registers are swept. The names follow the base's
-# netlist: make frozen-except (flow/frozen_except.py) writes them from the ECO's
-# reports/splice_changes.rpt after make splice, and they are taken again whenever the
-# base layout changes.
+# registers each join an existing clock leaf, the gates that fed only the old next-state
+# logic of the rewired registers are swept, and a repair round may move a base cell that
+# it sizes up. The names follow the base's netlist: make frozen-except
+# (flow/frozen_except.py) writes them after make splice from the change reports of the
+# ECO and of each stage after it, and they are taken again whenever the base layout
+# changes. The list below was written from the ECO's report alone, on route 10's base
+# before its clock leaves.
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
