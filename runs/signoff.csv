@@ -14,7 +14,7 @@ crossbeam_stab,setup_slack_ns,0.005453
 crossbeam_stab,synth_cells,165311
 crossbeam_stab,timed_endpoints,85191
 crossbeam_stab,wire_length_um,6.46644e+06
-crossbeam_stab_splice,bench_correction_latency_cycles,51592
+crossbeam_stab_splice,bench_correction_latency_cycles,55744
 crossbeam_stab_splice,bench_warp_pixels_per_kcycle,951
 crossbeam_stab_splice,cell_area_um2,1.60252e+06
 crossbeam_stab_splice,cells_added_or_moved,244

@@ -23,9 +23,17 @@ step() {
 }
 
 # FUNCTION CHECKS, BESIDE THE FLOW
-signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
+# record compares the bench's figures with runs/signoff.csv.
+signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants,record -j 6 --out build/signoff/ci_function \
   >"$log_dir/function.log" 2>&1 &
 function_pid=$!
+
+# SPLICE REVISION'S BENCH, BESIDE THE FLOW
+# Without record: a partial run fails the pending record rows of the splice layout's
+# figures, which it does not compute.
+(make splice-sources && signoff run signoff/crossbeam_stab_splice.toml --only bench -j 3 \
+  --out build/signoff/ci_splice_function) >"$log_dir/splice_function.log" 2>&1 &
+splice_pid=$!
 
 # UNIT BENCHES, BESIDE THE FLOW
 bash tests/unit/run_all.sh >"$log_dir/unit.log" 2>&1 &
@@ -33,6 +41,7 @@ unit_pid=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step stage_keys bash tests/flow/stage_test.sh
+step frozen_except bash tests/flow/frozen_except_test.sh
 step place make place
 step floorplan_check make check-floorplan
 step early signoff run signoff/crossbeam_stab.toml --early build/flow/results/ihp-sg13g2/crossbeam_stab/base/3_place.odb
@@ -58,6 +67,17 @@ else
   failed=$((failed + 1))
 fi
 grep -E "^SIGNOFF|FIGURE|FAIL|OPEN" "$log_dir/function.log" | tail -n 40 || true
+
+echo "=== splice_function"
+if wait $splice_pid; then
+  echo "PASS splice_function"
+  passed=$((passed + 1))
+else
+  echo "FAIL splice_function"
+  tail -n 60 "$log_dir/splice_function.log"
+  failed=$((failed + 1))
+fi
+grep -E "^SIGNOFF|FIGURE|FAIL|OPEN" "$log_dir/splice_function.log" | tail -n 40 || true
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

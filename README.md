@@ -113,7 +113,7 @@ the macro has no conflict handling. The RTL already kept it and is unchanged.
 `tb/tile_macro_model.sv` stops a run on such a pair, and with it the mutant
 check catches 26 of 30 in both revisions, where release 1.0 caught 25 and
 stayed open on that check alone. Every layout figure of release 1.1 equals
-release 1.0's, and `signoff/pending` is empty.
+release 1.0's, and `signoff/pending` was empty at release 1.1.
 
 The clean `make signoff` at eight threads took 5 h 4 min on this machine (15
 cores, 47 GB; 03:05 to 08:10 UTC on 2026-12-28): the base's layout 2 h 31
@@ -192,7 +192,16 @@ splice-bench` and `make splice-unit` of the same tree):
   the own clock check's SRAM lead at the fast corner by up to 0.028 ns. The tree
   stage's move passes, which leave a bank's clock pins at the end of a long
   wire, are mended only by the ECO after them, not at their cause.
-  `signoff/pending` is empty.
+  `signoff/pending` holds three items of the splice revision on which `make
+  signoff` of commit a8d965b failed. In the `frozen` check one base cell had
+  moved by 0.96 um, which the exception list did not name, since the list
+  was written from the ECO's own report and a stage after the ECO moved the
+  cell. The record's cell area and excepted endpoints still hold release
+  1.1's splice layout. The splice revision's bench figures in
+  `runs/signoff.csv` were renewed with `signoff run --only bench --record`
+  on the patched sources (correction latency 55,744 cycles). The exception
+  list and the record are written again from the next `make splice` and its
+  sign-off.
 - Known limits, written down and not mended: the starting utilisation of
   the current RTL, 54.4% on the L where the requirements ask for 53% (the
   peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
@@ -217,11 +226,17 @@ The test command, which CI runs:
 
     bash tests/ci.sh
 
-It runs `signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutants`,
-the stage-key test (`tests/flow/stage_test.sh`), every unit testbench (`tests/unit/run_all.sh`), the flow through placement
-(`make place`), the floorplan check (`make check-floorplan`) and
-`signoff run --early` on the placed database, and ends with a line of passed
-and failed steps.
+It runs `signoff run signoff/crossbeam_stab.toml --only
+lock,design,bench,coverage,mutants,record` (record compares the bench's
+figures with `runs/signoff.csv`), the splice revision's bench (`make
+splice-sources`, then `signoff run signoff/crossbeam_stab_splice.toml --only
+bench`), the stage-key test (`tests/flow/stage_test.sh`), the test of the
+frozen exceptions' writer (`tests/flow/frozen_except_test.sh`), every unit
+testbench (`tests/unit/run_all.sh`), the flow through placement (`make
+place`), the floorplan check (`make check-floorplan`) and `signoff run
+--early` on the placed database, and ends with a line of passed and failed
+steps. The splice step leaves record out, since a partial run fails the
+pending record rows of figures that it does not compute.
 
 Unit testbenches live under `tests/unit/`, the bounded equivalence checks
 and the proofs about mutant survivors under `tests/formal/`, and `tests/trace/compare_ports.sh` compares the port
@@ -269,7 +284,12 @@ The splice revision is built by `make splice-sources` (the patches of `eco/`
 applied to a copy under `build/splice`), `make splice-bench` (its testbench)
 and `make splice`: synthesis of the patched RTL, the ECO (`flow/splice.tcl`)
 on the base's final layout, then `SPLICE_REPAIR_ROUNDS` (three) rounds of the
-repair stage on the splice variant and its check. `make views VARIANT=repair`
+repair stage on the splice variant and its check. The ECO and each stage
+after it write a report of the cells that they added, moved, resized or
+removed (`splice_changes.rpt` and `5_repair_*_changes.rpt` under
+`build/flow/reports/`), and after `make splice` on a new base layout `make
+frozen-except` writes the splice configuration's frozen exceptions from them
+(`flow/frozen_except.py`), to be committed with the layout's record. `make views VARIANT=repair`
 (or `VARIANT=splice`) writes and checks the hand-off views (GDS, abstract LEF,
 Liberty for each corner, netlist, SPEF per corner, SDC per mode and the
 database), and `make handoff` does so for both revisions. `make views-timing
