@@ -188,15 +188,16 @@ splice-bench` and `make splice-unit` of the same tree):
   sign-off on both revisions (release 1.1, for the RTL of d522ba1).
 - Open: the sign-off of the current RTL in both revisions, from one `make
   signoff` with the clock-leaf and long-net stages; the base's layout with
-  its clock leaves exists in the working folder only (route 10), and fails
+  its clock leaves was built in the working folder (route 10), and fails
   the own clock check's SRAM lead at the fast corner by up to 0.028 ns. The tree
   stage's move passes, which leave a bank's clock pins at the end of a long
   wire, are mended only by the ECO after them, not at their cause.
-  `signoff/pending` holds three items of the splice revision on which `make
+  `signoff/pending` lists that miss under the own check's key
+  (`clock_check`), and three items of the splice revision on which `make
   signoff` of commit a8d965b failed. In the `frozen` check one base cell had
   moved by 0.96 um, which the exception list did not name, since the list
-  was written from the ECO's own report and a stage after the ECO moved the
-  cell. The record's cell area and excepted endpoints still hold release
+  took only the ECO's new registers and removed cells from its report, and
+  no move by the ECO or by the repair stages after it. The record's cell area and excepted endpoints still hold release
   1.1's splice layout. The splice revision's bench figures in
   `runs/signoff.csv` were renewed with `signoff run --only bench --record`
   on the patched sources (correction latency 55,744 cycles). The exception
