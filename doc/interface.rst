@@ -670,7 +670,10 @@ old value.
   skipped frame starts. Both wrap at 16 bits. ``PROCESSED`` steps at edge X,
   when ``CORR_LAST`` changes.
 - ``ESTIMATE_X``, ``ESTIMATE_Y``, ``EXPONENT`` and ``PEAK_HEIGHT`` hold the
-  values of the last frame that reached that step.
+  values of the last frame that reached that step. With ``BUTTERFLIES`` = 1,
+  ``ESTIMATE_X``, ``ESTIMATE_Y`` and ``PEAK_HEIGHT`` change at edge X - 122,
+  the inverse field of ``EXPONENT`` at edge X - 246 and its forward field at
+  edge X - 26,976.
 
 Resets
 ------

@@ -138,17 +138,19 @@ models in the order that the sequencer runs them and applies resets and
        3 x 2. Warp frames of one plane: 2 lines at ``WARP_WIDTH`` 4,096 from
        the start, then 36 lines after the correction of frame 1
    * - ``axil``
-     - 15 frames of 136 x 66 pixels with 1 x 1 boxes. During the smoother
+     - 18 frames of 136 x 66 pixels with 1 x 1 boxes. During the smoother
        steps of frames 5 to 8, ``SMOOTH_COEF5``, ``SMOOTH_COEF0``,
        ``SMOOTH_COEF1`` and ``SMOOTH_COEF2`` are written with their values for
        1/4 radian per frame, at 33 and 18 ``clk`` edges before the correction
        rises, at the last edge that reaches the step (X - 118) and at the
        first that does not (X - 117). ``axil_rst_n`` falls in the smoother
        step of frame 9. The model applies each write to its own frame or to
-       the next by the interface's rule. In frames 11 to 14 ``CORR_LAST``,
-       ``LATENCY`` and ``FRAC_LAST`` are read at X + 1, the first edge that
-       returns the frame's value, and ``FRAME_COUNT`` at X, the last that
-       returns the value before it
+       the next by the interface's rule. In frames 11 to 17 one result
+       register is read at the first edge that returns the frame's value or
+       at the last that returns the value before it: ``STATUS`` (frame 10 has
+       no estimate and frame 11 has one), ``CORR_LAST``, ``LATENCY`` and
+       ``FRAC_LAST`` at X + 1, ``FRAME_COUNT`` at X, ``ESTIMATE_X`` at
+       X - 121 and ``PEAK_HEIGHT`` at X - 122
    * - ``frames``
      - 11 frames: the first after reset, two consecutive with estimates, a
        splice with new picture content, two with noise in the picture window,
@@ -345,9 +347,10 @@ Runs
        Coefficient writes aimed into the smoother step and at both sides of
        its last edge, each checked to land at its edge, and ``axil_rst_n``
        in the step, with every correction and result register against the
-       model. Result registers read while a frame is computed, which must
-       hold the frame before's values, and reads aimed at X and X + 1, each
-       checked to be taken at its edge
+       model. The result registers read twice while a frame is computed,
+       after its last region pixel and at about X - 20,000, between the
+       forward and the inverse transform's exponents, and one read aimed at
+       the edge where a register changes, checked to be taken at that edge
      - R1, R6, coefficient timing
    * - ``+test=frames``
      - the ``frames`` case with ``m_corr_tready`` random at 30%, idle cycles
@@ -578,15 +581,22 @@ one whose readies ignore a low ``core_ready`` for one ``axil_clk`` cycle
 that sees ``core_ready`` one ``axil_clk`` cycle late (readies not all high at
 the release edge, then off the rhythm).
 
-The reads of the result registers within a frame and at its correction were
-seen to fail on a scratch copy of ``cbs_status`` that loads ``CORR_LAST``,
-``FRAC_LAST`` and ``LATENCY`` in every cycle but the one of the correction.
-Such a copy shows the new values one edge late and the running count in
-``LATENCY`` during a frame, and passes every other run. The ``axil`` run
-failed on it in each of frames 11 to 14: ``LATENCY`` read 0x14 against
-0xD9C0 while each frame was computed, and at X + 1 ``CORR_LAST`` read
-0xFFFFFFFF against 0xFFFEFFFE, ``LATENCY`` 0xD9BF against 0xD9C0 and
-``FRAC_LAST`` 0x3338 against 0x0023.
+The reads of the result registers within a frame and at their edges were
+seen to fail on scratch copies of ``cbs_status`` in which one load condition
+is negated, so that the register loads in every cycle but the one of its
+event. Such a copy shows the new value one edge late, and for ``LATENCY``
+and ``EXPONENT`` the running value during a frame. Four such copies passed
+every run of the bench before these reads. With them the ``axil`` run
+failed on each copy and the other runs passed:
+
+- ``CORR_LAST``, ``FRAC_LAST`` and ``LATENCY`` (one condition):
+  ``LATENCY`` read 0x1C against 0xD9C0 after frame 11's last region pixel;
+- ``STATUS.NO_ESTIMATE``: ``STATUS`` 0x2 against 0x0 in NO_ESTIMATE at
+  X + 1 of frame 11;
+- ``ESTIMATE_X``, ``ESTIMATE_Y`` and ``PEAK_HEIGHT``: ``ESTIMATE_X``
+  0xFFFFFFA0 against 0x80 at X - 121 of frame 16;
+- the inverse field of ``EXPONENT``: 0x307 against 0x207 between the
+  transforms of frame 11.
 
 The correction's sign and the smoother's coefficient timing have checks of
 their own, each seen to fail on a scratch copy:

@@ -58,8 +58,10 @@ EVENT_AIMED_READ = 9          # a result register read at an edge aimed from the
 REGISTER_ADDRESS = {
     "CTRL": 0x004, "IRQ_ENABLE": 0x010, "PERF_ORIGIN": 0x020, "PERF_BOX": 0x024,
     "PIC_ORIGIN": 0x028, "PIC_BOX": 0x02C, "PEAK_THRESHOLD": 0x030, "WARP_WIDTH": 0x060,
-    "CORR_LAST": 0x070, "FRAC_LAST": 0x074, "LATENCY": 0x080, "FRAME_COUNT": 0x084,
+    "STATUS": 0x008, "CORR_LAST": 0x070, "FRAC_LAST": 0x074, "ESTIMATE_X": 0x078, "LATENCY": 0x080,
+    "FRAME_COUNT": 0x084, "PEAK_HEIGHT": 0x08C,
 }
+ESTIMATE_LEAD = 122            # ESTIMATE_X, ESTIMATE_Y and PEAK_HEIGHT change at edge X - 122
 for _index in range(8):
     REGISTER_ADDRESS["SMOOTH_COEF%d" % _index] = 0x040 + 4 * _index
 
@@ -567,10 +569,10 @@ def case_workload():
 
 def case_axil():
     case = Case("axil", 202)
-    small_frames(case, 15, events={5: EVENT_COEFFICIENT_WRITE, 6: EVENT_COEFFICIENT_WRITE,
-                                   7: EVENT_COEFFICIENT_WRITE, 8: EVENT_COEFFICIENT_WRITE,
-                                   9: EVENT_REGISTER_RESET_IN_STEP, 11: EVENT_AIMED_READ,
-                                   12: EVENT_AIMED_READ, 13: EVENT_AIMED_READ, 14: EVENT_AIMED_READ})
+    events = {5: EVENT_COEFFICIENT_WRITE, 6: EVENT_COEFFICIENT_WRITE, 7: EVENT_COEFFICIENT_WRITE,
+              8: EVENT_COEFFICIENT_WRITE, 9: EVENT_REGISTER_RESET_IN_STEP}
+    events.update({number: EVENT_AIMED_READ for number in range(11, 18)})
+    small_frames(case, 18, events=events)
 
     # Coefficients written while the smoother step runs, at the edges from
     # the correction's rise given here: in the middle of the step, late in
@@ -583,10 +585,12 @@ def case_axil():
     case.frames[9].aim = (-33, None, 0)
 
     # Result registers read at the first edge that shows the frame's value
-    # (X + 1) or at the last that shows the frame before's (X), after reads
-    # of all of them while the frame is computed.
-    for number, (offset, name) in zip(range(11, 15), ((1, "CORR_LAST"), (1, "LATENCY"), (1, "FRAC_LAST"),
-                                                       (0, "FRAME_COUNT"))):
+    # or at the last that shows the frame before's, after reads of all of
+    # them while the frame is computed. Frame 10 has no estimate, so
+    # STATUS.NO_ESTIMATE changes at frame 11's correction.
+    aims = ((1, "STATUS"), (1, "CORR_LAST"), (1, "LATENCY"), (1, "FRAC_LAST"), (0, "FRAME_COUNT"),
+            (1 - ESTIMATE_LEAD, "ESTIMATE_X"), (-ESTIMATE_LEAD, "PEAK_HEIGHT"))
+    for number, (offset, name) in zip(range(11, 18), aims):
         case.frames[number].aim = (offset, name, 0)
     return case
 

@@ -954,29 +954,72 @@
     endtask
 
     // AIMED READS
-    // CORR_LAST, FRAC_LAST, LATENCY and FRAME_COUNT.PROCESSED change at edge
-    // X, where m_corr_tvalid rises (interface document, "Field rules"): a
-    // read taken at Q > X returns the frame's value and one at Q <= X the
-    // value of the frame before. Each aimed-read frame first reads them once
-    // while it is computed, after its last region pixel, where they still
-    // hold the frame before's values, and then reads the case's register
-    // at the case's offset from X.
+    // STATUS.NO_ESTIMATE, CORR_LAST, FRAC_LAST, LATENCY and
+    // FRAME_COUNT.PROCESSED change at edge X, where m_corr_tvalid rises, and
+    // ESTIMATE_X, ESTIMATE_Y and PEAK_HEIGHT at edge X - 122 (interface
+    // document, "Field rules"): a read taken after that edge returns the
+    // frame's value and one taken at it or before the frame before's. The
+    // fields of EXPONENT change at X - 26,976 (forward) and X - 246
+    // (inverse). Each aimed-read frame reads all of them after its last
+    // region pixel and again at about X - 20,000, and then reads the case's
+    // register at the case's offset from X.
+    localparam int ESTIMATE_LEAD = 122;
+    localparam int FORWARD_EXPONENT_LEAD = 26976;
+    localparam int INVERSE_EXPONENT_LEAD = 246;
+    localparam int BETWEEN_TRANSFORMS = 20000;      // after the forward exponent, before the inverse's
+    localparam logic [11:0] RESULT_REGISTERS [9] = '{REG_STATUS, REG_CORR_LAST, REG_FRAC_LAST, REG_LATENCY,
+                                                     REG_FRAME_COUNT, REG_ESTIMATE_X, REG_ESTIMATE_Y,
+                                                     REG_PEAK_HEIGHT, REG_EXPONENT};
+
     static function logic [31:0] result_value(input logic [11:0] address, input int frame, input longint latency,
                                               input int processed);
       case (address)
+        REG_STATUS: return frame_word(frame, F_STATUS) & STATUS_NO_ESTIMATE;
         REG_CORR_LAST: return frame_word(frame, F_CORR_DATA);
         REG_FRAC_LAST: return frame_word(frame, F_FRAC);
         REG_LATENCY: return 32'(latency);
         REG_FRAME_COUNT: return {16'(skipped_expected), 16'(processed)};
+        REG_ESTIMATE_X: return frame_word(frame, F_ESTIMATE_X);
+        REG_ESTIMATE_Y: return frame_word(frame, F_ESTIMATE_Y);
+        REG_PEAK_HEIGHT: return frame_word(frame, F_PEAK_HEIGHT);
+        REG_EXPONENT: return frame_word(frame, F_EXPONENT);
         default: begin
-          fail($sformatf("0x%03h is not a register that changes at the correction", address));
+          fail($sformatf("0x%03h is not a result register", address));
           return 32'h0;
         end
       endcase
     endfunction
 
+    // STATUS is compared in NO_ESTIMATE alone, since BUSY is 1 until T + 2.
+    static function logic [31:0] result_mask(input logic [11:0] address);
+      return address == REG_STATUS ? STATUS_NO_ESTIMATE : 32'hFFFF_FFFF;
+    endfunction
+
+    static function int change_lead(input logic [11:0] address);
+      case (address)
+        REG_ESTIMATE_X, REG_ESTIMATE_Y, REG_PEAK_HEIGHT: return ESTIMATE_LEAD;
+        default: return 0;
+      endcase
+    endfunction
+
+    // Every result register against the frame before's values, EXPONENT's
+    // forward field against the frame's own once the forward transform is
+    // done.
+    static task check_results_within(input int frame, input longint latency, input bit forward_done, input string when);
+      logic [31:0] value;
+      logic [31:0] expected;
+      foreach (RESULT_REGISTERS[index]) begin
+        reg_read(RESULT_REGISTERS[index], value);
+        expected = result_value(RESULT_REGISTERS[index], frame - 1, latency, processed_expected);
+        if (RESULT_REGISTERS[index] == REG_EXPONENT && forward_done) begin
+          expected = {expected[31:8], frame_word(frame, F_EXPONENT)[7:0]};
+        end
+        check_value($sformatf("0x%03h %s of frame %0d", RESULT_REGISTERS[index], when, frame),
+                    value & result_mask(RESULT_REGISTERS[index]), expected);
+      end
+    endtask
+
     static task aimed_read_frame(input int frame);
-      localparam logic [11:0] CHANGING [4] = '{REG_CORR_LAST, REG_FRAC_LAST, REG_LATENCY, REG_FRAME_COUNT};
       longint predicted;
       longint target_edge;
       longint target_axil;
@@ -989,7 +1032,6 @@
       logic [1:0] response;
       logic [11:0] address;
       logic [31:0] value;
-      logic [31:0] status;
       int offset;
       int last_index;
       int beats;
@@ -1028,12 +1070,11 @@
           while (last_region_edge < frame_start_edge) begin
             clk_drive();
           end
-          foreach (CHANGING[index]) begin
-            reg_check(CHANGING[index], result_value(CHANGING[index], frame - 1, latency_before, processed_expected));
+          check_results_within(frame, latency_before, 1'b0, "after the last region pixel");
+          while (clk_edge < predicted - BETWEEN_TRANSFORMS) begin
+            clk_drive();
           end
-          reg_read(REG_STATUS, status);
-          check_value($sformatf("STATUS.NO_ESTIMATE while frame %0d is computed", frame), status & STATUS_NO_ESTIMATE,
-                      frame_word(frame - 1, F_STATUS) & STATUS_NO_ESTIMATE);
+          check_results_within(frame, latency_before, 1'b1, "between the transforms");
           check(corr_rise_edge < last_region_edge, $sformatf("the reads within frame %0d came after its correction", frame));
           check(axil_edge < target_axil, $sformatf("the reads within frame %0d ran into the aimed read", frame));
           while (axil_edge < target_axil) begin
@@ -1049,14 +1090,15 @@
         return;
       end
       taken_edge = 2 * (read_edge + 1) - 1;
-      after = taken_edge > corr_rise_edge;
+      after = taken_edge > corr_rise_edge - change_lead(address);
       $display("frame %0d: 0x%03h read at clk edge %0d, correction rose after clk edge %0d", frame, address,
                taken_edge, corr_rise_edge);
       check_value($sformatf("edge of the aimed read of 0x%03h from the correction", address),
                   32'(taken_edge - corr_rise_edge), 32'(offset));
       check_value($sformatf("0x%03h read at clk edge %0d from the correction", address, taken_edge - corr_rise_edge),
-                  value, after ? result_value(address, frame, corr_latency, processed_expected + 1)
-                               : result_value(address, frame - 1, latency_before, processed_expected));
+                  value & result_mask(address),
+                  after ? result_value(address, frame, corr_latency, processed_expected + 1)
+                        : result_value(address, frame - 1, latency_before, processed_expected));
       check_frame_registers(frame);
     endtask
 
