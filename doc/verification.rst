@@ -692,8 +692,13 @@ monitor checks it in every frame. The run of commit dcf521f catches 108 in
 the ``workload`` run and gives 26 of 30 over all modules and 18 of 20 in
 control logic. The survivors are the four faults over all modules (5, 8, 19
 and 21) and 90 and 111 in control logic, which are the faults of 90 and 108
-before; the last-box fault (97 before) is no longer drawn. The table names
-the numbers of the current draw.
+before. The last-box fault (97 before, now 98) is drawn, and the sign-off's
+analysis sets it aside as a change of unused reads. In one run under load,
+a CI trial of commit dc2e517, that analysis ended without a result and 98
+stayed a survivor, so control logic read 17 of 20 there
+(``runs/mutants.rst``). The reads of the result registers added to the
+``axil`` run move no other mutant. The table names the numbers of the current
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -748,6 +753,16 @@ the numbers of the current draw.
        induction, from reset with ``start``, ``inverse`` and ``rst_n`` free,
        that no bit of the compare rises with one butterfly, so the stall
        register never sets.
+   * - 98
+     - reasoning and port traces
+     - The picture window's ``last_box`` flag not reset. The region loads it
+       at each accepted frame start. Its uses reach the capture only with a
+       pixel of the region (``pixel_valid`` is 0 from reset until the cycle
+       after that load) or as ``row_end``, which the capture takes only with
+       ``pic_complete``, so its value before the first load is never read.
+       The port traces of a scratch copy equal the RTL's in all seven runs
+       of the bench (``tests/trace/compare_ports.sh``, bench of commit
+       01db9e2).
    * - 111
      - reasoning
      - The smoother's multiply valid held at 1 accumulates the products of

@@ -625,3 +625,46 @@ Mutant 108 is caught in the ``workload`` run. The report's figures:
 20), ``lines_percent`` 99.365, ``branches_percent`` 98.617, ``rtl_simulation_s``
 97.2. The splice revision's mutant check was not run on this RTL. No proof
 covers 19 or 111.
+
+Reads of the result registers (commit 9b367fa)
+----------------------------------------------
+
+``signoff run signoff/crossbeam_stab.toml --only
+lock,design,bench,coverage,mutants,record -j 5`` of commit 9b367fa in the
+working folder beside a layout run of eight threads, on 2027-01-01. The
+``axil`` run now reads every result register within each frame and at the
+edge where it changes (verification document, "Results"). The check caught 26
+of 30 over all modules and 18 of 20 in control logic, with the survivors of
+commit dcf521f, and set 98 and 109 aside as that run did:
+
+::
+
+    note: survivor 5 (all): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_X)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 8 (all): rtl/cbs_warp.sv:317: u_warp.job_pending_copy[7] stuck at 0
+    note: survivor 19 (all): rtl/cbs_line_bank.sv:23: u_line_bank_2.en_q stuck at 1
+    note: survivor 21 (all): rtl/cbs_transform_hazard.sv:58: '|match' stuck at 0 in 'stall ? |hits : |match', in the logic of u_transform.u_hazard.hit_next
+    note: control: set aside by rule, without proof, and redrawn: 98, 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: survivor 90 (control): rtl/cbs_peak.sv:293: 'count_next == 7'(MEAN_LOAD_Y - 1)' stuck at 1 in 'count_next == 7'(MEAN_LOAD_X) || count_next == 7'(MEAN_LOAD_Y - 1)', in the logic of u_peak.at_low_numerator
+    note: survivor 111 (control): rtl/cbs_smoother.sv:271: u_smoother.multiply_valid stuck at 1
+
+The report's figures: ``mutants_percent`` 86.667 (26 of 30),
+``control_mutants_percent`` 90.0 (18 of 20), ``lines_percent`` 99.365,
+``branches_percent`` 98.617, ``rtl_simulation_s`` 100.9.
+
+The check of commit dc2e517, whose bench had the first of these reads, gave
+two verdicts for mutant 98 on one tree. In a CI trial (a clean clone with an
+empty HOME, beside the layout run and the trial's own placement, unit benches
+and splice bench) it stayed a survivor, and control logic read 17 of 20:
+
+::
+
+    note: control: set aside by rule, without proof, and redrawn: 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: survivor 98 (control): rtl/cbs_capture_region.sv:185: u_capture.u_pic.last_box is never reset
+
+The sign-off's analysis for setting it aside (``mutants/proofs/spread98.log``)
+ran on another model in that run and ended without a result after 5.8 s,
+where the checks of the same bench in the working folder (commit 01db9e2)
+and of commit a8d965b in a clone proved it in 14.9 and 16.3 s and set it
+aside. Its port traces
+equal the RTL's in every run of the bench, and the verification document's
+survivor table gives the reasoning. The control bar of 14 holds either way.
