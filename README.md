@@ -195,11 +195,12 @@ benches are the same):
   wire, are mended only by the ECO after them, not at their cause.
   `signoff/pending` lists that miss under the own check's key
   (`clock_check`), and three items of the splice revision on which `make
-  signoff` of commit a8d965b failed. In the `frozen` check one base cell had
-  moved by 0.96 um, which the exception list did not name, since the list
-  took only the ECO's new registers and removed cells from its report, and
-  no move by the ECO or by the repair stages after it. The record's cell area and excepted endpoints still hold release
-  1.1's splice layout. The splice revision's bench figures in
+  signoff` of commit a8d965b failed. The committed frozen exception list
+  holds only the ECO's new registers and removed cells, written on route
+  10's base before its clock leaves, and no cell moved by the ECO or by the
+  repair stages after it, so the `frozen` check found one base cell moved by
+  0.96 um that the list does not name. The record's cell area and excepted
+  endpoints still hold release 1.1's splice layout. The splice revision's bench figures in
   `runs/signoff.csv` were renewed with `signoff run --only bench --record`
   on the patched sources (correction latency 55,744 cycles). The exception
   list and the record are written again from the next `make splice` and its
