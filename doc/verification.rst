@@ -585,9 +585,8 @@ The reads of the result registers within a frame and at their edges were
 seen to fail on scratch copies of ``cbs_status`` in which one load condition
 is negated, so that the register loads in every cycle but the one of its
 event. Such a copy shows the new value one edge late, and for ``LATENCY``
-and ``EXPONENT`` the running value during a frame. Four such copies passed
-every run of the bench before these reads. With them the ``axil`` run
-failed on each copy and the other runs passed:
+and ``EXPONENT`` the running value during a frame. The ``axil`` run fails on
+each of the four copies below and the other runs pass on them:
 
 - ``CORR_LAST``, ``FRAC_LAST`` and ``LATENCY`` (one condition):
   ``LATENCY`` read 0x1C against 0xD9C0 after frame 11's last region pixel;
