@@ -964,8 +964,6 @@
     // region pixel and again at about X - 20,000, and then reads the case's
     // register at the case's offset from X.
     localparam int ESTIMATE_LEAD = 122;
-    localparam int FORWARD_EXPONENT_LEAD = 26976;
-    localparam int INVERSE_EXPONENT_LEAD = 246;
     localparam int BETWEEN_TRANSFORMS = 20000;      // after the forward exponent, before the inverse's
     localparam logic [11:0] RESULT_REGISTERS [9] = '{REG_STATUS, REG_CORR_LAST, REG_FRAC_LAST, REG_LATENCY,
                                                      REG_FRAME_COUNT, REG_ESTIMATE_X, REG_ESTIMATE_Y,
@@ -1038,7 +1036,8 @@
 
       offset = int'($signed(frame_word(frame, F_AIM_OFFSET)));
       address = frame_word(frame, F_AIM_ADDRESS)[11:0];
-      check(frame > 0 && latest_correction == frame - 1, $sformatf("aimed read in frame %0d without the frame before's correction", frame));
+      check(frame > 0 && latest_correction == frame - 1,
+            $sformatf("aimed read in frame %0d without the frame before's correction", frame));
       latency_before = corr_latency;
       prepare_frame(frame);
       corr_expected.push_back(frame);
