@@ -692,9 +692,9 @@ the ``workload`` run and gives 26 of 30 over all modules and 18 of 20 in
 control logic. The survivors are the four faults over all modules (5, 8, 19
 and 21) and 90 and 111 in control logic, which are the faults of 90 and 108
 before. The last-box fault (97 before, now 98) is drawn, and the sign-off's
-analysis sets it aside as a change of unused reads. In one run under load,
-a CI trial of commit dc2e517, that analysis ended without a result and 98
-stayed a survivor, so control logic read 17 of 20 there
+analysis sets it aside as a change of unused reads. In two of three CI
+trials (commits dc2e517 and 12a681f) that analysis ended without a result
+and 98 stayed a survivor, so control logic read 17 of 20 there
 (``runs/mutants.rst``). The reads of the result registers added to the
 ``axil`` run move no other mutant. The table names the numbers of the current
 draw.

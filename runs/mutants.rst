@@ -651,20 +651,22 @@ The report's figures: ``mutants_percent`` 86.667 (26 of 30),
 ``control_mutants_percent`` 90.0 (18 of 20), ``lines_percent`` 99.365,
 ``branches_percent`` 98.617, ``rtl_simulation_s`` 100.9.
 
-The check of commit dc2e517, whose bench had the first of these reads, gave
-two verdicts for mutant 98 on one tree. In a CI trial (a clean clone with an
-empty HOME, beside the layout run and the trial's own placement, unit benches
-and splice bench) it stayed a survivor, and control logic read 17 of 20:
+Mutant 98 does not get the same verdict in every run of one tree. In CI
+trials (a clean clone with an empty HOME, beside the layout run and the
+trial's own placement, unit benches and splice bench) of commits dc2e517 and
+12a681f it stayed a survivor, and control logic read 17 of 20; the trial of
+commit a915a0d set it aside. The lines of the trial of dc2e517:
 
 ::
 
     note: control: set aside by rule, without proof, and redrawn: 109. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
     note: survivor 98 (control): rtl/cbs_capture_region.sv:185: u_capture.u_pic.last_box is never reset
 
-The sign-off's analysis for setting it aside (``mutants/proofs/spread98.log``)
-ran on another model in that run and ended without a result after 5.8 s,
-where the checks of the same bench in the working folder (commit 01db9e2)
-and of commit a8d965b in a clone proved it in 14.9 and 16.3 s and set it
-aside. Its port traces
+In both of those trials the sign-off's analysis for setting it aside
+(``mutants/proofs/spread98.log``) ran on another model than in the other runs
+and ended without a result after 5.8 and 4.3 s, at the same frame of its
+proof, where the checks of the same bench in the working folder (commit
+01db9e2) and of commit a8d965b in a clone proved it in 14.9 and 16.3 s and
+set it aside. We did not find what selects the model. Its port traces
 equal the RTL's in every run of the bench, and the verification document's
 survivor table gives the reasoning. The control bar of 14 holds either way.

@@ -172,7 +172,7 @@ benches are the same):
 | Correction latency | at most 56,000 cycles | 55,744 cycles in every frame whose regions finish, 55,735 and 55,737 in frames where one stops | 55,744 |
 | Warp throughput | at least 950 pixels per 1,000 cycles | 951 | 951 |
 | Line and branch coverage | 90% each | 99.36%, 98.62% | not run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (17 of 20 in one run under load, `runs/mutants.rst`) | not run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (17 of 20 in two of three CI trials, `runs/mutants.rst`) | not run |
 | Size | at most 111,000 logic cells | 79,764 logic cells (buffers and ties aside; 165,327 cells in the synthesized netlist), synthesis of the RTL of b1447ae in `make layout` | not run |
 | Unit benches | every unit passes | `tests/unit/run_all.sh` | peak, smoother, cross-power and control on the patched copy |
 
