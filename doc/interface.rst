@@ -629,7 +629,7 @@ old value.
   T + 2. A read at Q = T + 2 therefore still returns 1, although the engine is
   idle from edge T + 1.
 - ``STATUS.HAVE_PREVIOUS`` is set when a frame's cross-power pass ends while
-  ``CTRL.ENABLE`` is 1. The pass ends at edge X - 24,848 (X - 12,560 with
+  ``CTRL.ENABLE`` is 1. The pass ends at edge X - 24,896 (X - 12,608 with
   ``BUTTERFLIES`` = 2), and the flag is set at the next edge. The flag is
   latched for each frame at its start, so a frame accepted while it is 0 gives
   no estimate.
