@@ -84,22 +84,15 @@ REPAIR_INPUTS := flow/repair.tcl flow/repair_check.tcl flow/repair_guides.tcl fl
   flow/set_rc.tcl flow/m5_notch.tcl flow/fastroute.tcl flow/grt_layers.tcl $(FLOW_COMMON) \
   signoff/crossbeam_stab.limits.toml
 # ECO BETWEEN ROUNDS
-# After round ROUND_ECO_ROUND a scripted ECO of the variant's own runs on the routed
-# database, and one more round follows it on its result.
-# - Base (repair variant), clock leaves (flow/clock_leaf_eco.tcl): a leaf buffer beside
-#   the clock pins of each SRAM clock net in CLOCK_LEAF_NETS, the banks whose pins the
-#   own clock check read over the specification's 150 ps at typical on route 10. The
-#   leaves make those banks' clocks later, which on route 10 broke hold at their data
-#   inputs (the SRAM's hold is 0.374 ns at fast); the round after them mends that.
-# - Splice revision, long nets (flow/splice_buffers.tcl): a buffer beside each cell of
-#   the ECO that drives loads over SPLICE_BUFFER_SPAN um away.
-CLOCK_LEAF_NETS ?= u_tile_bank_4_clock_buffer_net u_phase_bank_0_clock_buffer_net \
-  u_phase_bank_2_clock_buffer_net
+# In the splice revision a scripted ECO runs on the routed database after round
+# ROUND_ECO_ROUND, and one more round follows it on its result: a buffer beside each
+# cell of the ECO that drives loads over SPLICE_BUFFER_SPAN um away
+# (flow/splice_buffers.tcl). The base has none.
 SPLICE_BUFFER_SPAN ?= 200
 ROUND_ECO_ROUND ?= 2
-ROUND_ECO = $(if $(filter repair,$(REPAIR_VARIANT)),leaves,$(if $(filter splice,$(REPAIR_VARIANT)),buffers))
-ROUND_ECO_SCRIPT = flow/$(if $(filter leaves,$(ROUND_ECO)),clock_leaf_eco.tcl,splice_buffers.tcl)
-ROUND_ECO_SETTING = $(if $(filter leaves,$(ROUND_ECO)),CLOCK_LEAF_NETS=$(strip $(CLOCK_LEAF_NETS)),SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN))
+ROUND_ECO = $(if $(filter splice,$(REPAIR_VARIANT)),buffers)
+ROUND_ECO_SCRIPT = flow/splice_buffers.tcl
+ROUND_ECO_SETTING = SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN)
 ORFS_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(REPAIR_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -148,8 +141,7 @@ repair-eco:
 	test -n "$(ECO_INPUT)" -a -n "$(ROUND_ECO)"
 	rm -f $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).odb
 	$(EXTRACT_REPAIR) -D database=$(ECO_INPUT) --out $(REPAIR_EXTRACTION)/$(ECO_INPUT)
-	ROUND_ECO_OUTPUT=5_repair_$(ROUND_ECO) LEAF_OUTPUT=5_repair_$(ROUND_ECO) \
-	  CLOCK_LEAF_NETS="$(strip $(CLOCK_LEAF_NETS))" SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN) REPAIR_INPUT=$(ECO_INPUT) \
+	ROUND_ECO_OUTPUT=5_repair_$(ROUND_ECO) SPLICE_BUFFER_SPAN=$(SPLICE_BUFFER_SPAN) REPAIR_INPUT=$(ECO_INPUT) \
 	  REPAIR_PARASITICS=$(REPAIR_EXTRACTION)/$(ECO_INPUT)/parasitics \
 	  $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/$(ROUND_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_repair_$(ROUND_ECO)
 	test -f $(REPAIR_RESULTS)/5_repair_$(ROUND_ECO).odb

@@ -1,16 +1,17 @@
-# CLOCK LEAVES ON THE ROUTED LAYOUT
-# A scripted ECO after the repair rounds: each SRAM clock net named in CLOCK_LEAF_NETS
-# gets an sg13g2_buf_8 beside its macro's clock pins, which then hang on that buffer
-# alone, and the two nets are routed again.
+# CLOCK LEAVES ON THE ROUTED LAYOUT (not part of the build)
+# A scripted ECO that ran after the base's second repair round in `make repair` of
+# commit 81323c5, with CLOCK_LEAF_NETS and LEAF_OUTPUT set by that commit's Makefile
+# (runs/route_10.rst, "Clock-leaf ECO and a third repair round"). The flow no longer
+# runs it: the tree stage (flow/cts_post.tcl) now puts a leaf beside a bank's clock pins
+# whenever it takes the bank's buffer away from them, and judges the lead with the leaf
+# in place. It is kept to rebuild route 10's layout at that commit.
 #
-# Why: the tree stage (flow/cts_post.tcl) gives each bank a buffer at its clock pins, and
-# its move passes may then take that buffer halfway to an earlier branch, up to 600 um
-# away. A bank that had a leaf buffer beside its pins keeps it; one that had none is left
-# with the long wire on its pins. On route 10 the own clock check read 0.359 ns at tile
-# bank 4's B_CLK at typical (buffer 505 to 521 um from the pins), 0.291 ns at phase bank
-# 2's A_CLK and 0.239 ns at phase bank 0's, against the specification's 150 ps; every
-# other register and macro clock pin was within it. The banks led their registers by
-# 0.135 to 0.157 ns at the fast corner, which a leaf buffer's delay leaves positive.
+# Each SRAM clock net named in CLOCK_LEAF_NETS gets an sg13g2_buf_8 beside its macro's
+# clock pins, which then hang on that buffer alone, and the two nets are routed again.
+# On route 10 the own clock check read 0.359 ns at tile bank 4's B_CLK at typical
+# (buffer 505 to 521 um from the pins), 0.291 ns at phase bank 2's A_CLK and 0.239 ns at
+# phase bank 0's, against the specification's 150 ps. With these leaves the slew was
+# met, but the three banks' clocks came up to 0.028 ns after their registers at fast.
 source $::env(FLOW_DIR)/repair_check.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/eco_route.tcl

@@ -40,59 +40,304 @@ utl::info FLW 966 "$removed dummy loads removed from splice-area leaves"
 source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # SRAM CLOCK PINS
-# Each bank gets its own buffer at its clock pins. The buffer joins the branch of the
-# bank's own tree within reach whose arrival, plus 0.12 ns for the buffer, is closest
-# to 0.4 ns before the tree's mean register arrival. Only nets with fewer than 7 sinks
-# qualify, so that no net goes over the leaves' limit. Within 300 um, six banks of the
-# first full pass found no branch early enough, so the reach is 500 um.
-set sram_lead 0.4e-9
-set buffer_delay 0.12e-9
-set reach [expr {500 * [$block getDbUnitsPerMicron]}]
+# The specification hangs each bank's clock pins on an earlier branch of its own tree
+# than its registers, about 0.4 ns earlier, and no later at any corner.
+#
+# The placement estimate takes the straight Steiner wire, and the router goes round a
+# macro. On route 10 the tree stage then in use took some banks' buffers halfway to a
+# far branch, and they landed on the other side of their own or a neighbouring macro:
+# tile bank 4's net ran 1,500 um where the estimate had 500 (0.253 pF of wire), and its
+# clock pins, with no driver nearby, read 0.359 ns of slew at typical against the
+# estimate's 0.178 ns at slow. Tile bank 5's branch crossed its macro the other way, and
+# its lead at fast fell from 0.193 ns estimated to 0.071 ns routed. A leaf added after
+# routing at the end of such a wire met the slew and lost the lead (0.028 ns late at
+# fast). So every wire of these clocks follows a route that crosses no macro: an L of
+# two straight wires, on which the estimate's wire is the router's, or, for a far
+# branch, two such Ls that turn at a point off a macro's corner.
+#
+# Near form: the bank's sg13g2_buf_16 stands 10 um outside the pins' edge, on the branch
+# within 500 um (by an L) whose arrival, plus 0.12 ns for the buffer, is closest to
+# 0.4 ns before the tree's mean register arrival at slow. Only nets with fewer than 7
+# sinks qualify, so that no net goes over the leaves' limit.
+#
+# Far form, for a bank that then leads by less than 0.38 ns at slow or 0.15 ns at fast:
+# the buffer stands beside the driver of a branch up to 1,600 um of route away, so that
+# the branch carries one more input and no long wire, and drives the route to an
+# sg13g2_buf_8 leaf 10 um outside the pins, which drives them alone. Its delay from the
+# branch to the pins is D = a + b * L for a route of L um, at each corner. Long wires
+# add nearly the same delay at every corner while the registers' tree is about twice as
+# fast at fast as at slow, so the lead at fast binds: in route 11's fifth try, which
+# judged a far form at slow alone, seven banks led by 0.24 to 0.39 ns at slow and by
+# only 0.01 to 0.13 ns at fast. A bank therefore takes the branch whose predicted lead
+# at fast is closest to 0.25 ns, with a penalty where its lead at slow would fall under
+# 0.40 ns. Each pass fits a and b at each corner to the banks in far form, and a bank
+# already in far form adds its own measured residual. Every lead is judged with the
+# leaf in place.
+#
+# The hook is sourced inside a procedure, so what the procedures below share is global.
+global far_fit
+set unit [$block getDbUnitsPerMicron]
+set near_reach [expr {500 * $unit}]
+set far_reach [expr {1600 * $unit}]
+# Starting fits, {a b} in s and s per um: at slow from route 11's fifth try, fitted to
+# its 16 banks in far form; at fast a guess, which the first pass replaces.
+set far_fit [dict create slow {0.145e-9 0.288e-12} fast {0.07e-9 0.2e-12}]
 
-# The branch within reach whose arrival is closest to the target, among nets that can
-# take one more sink.
-proc nearest_branch {candidates target pin_x pin_y reach} {
-  set best ""
-  set best_error 1.0
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    if {[llength [sinks_of $net]] >= 7} continue
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list $net $arrival]
+# Macro outlines, 2 um wider all round, which no wire of the SRAM clocks may cross.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - 2 * $unit}] [expr {[$box yMin] - 2 * $unit}] \
+    [expr {[$box xMax] + 2 * $unit}] [expr {[$box yMax] + 2 * $unit}]]
+}
+set die_box [$block getDieArea]
+set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+
+# Whether a horizontal or vertical wire from (x1, y1) to (x2, y2) stays out of every box.
+proc wire_free {x1 y1 x2 y2 boxes} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$y1 == $y2} {
+      if {$y1 > $bottom && $y1 < $top && max($x1, $x2) > $left && min($x1, $x2) < $right} { return 0 }
+    } elseif {$x1 > $left && $x1 < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      return 0
     }
+  }
+  return 1
+}
+
+# The corner of an L from (x1, y1) to (x2, y2) that crosses no box, horizontal leg first
+# where both do; empty where neither does.
+proc free_corner {x1 y1 x2 y2 boxes} {
+  if {[wire_free $x1 $y1 $x2 $y1 $boxes] && [wire_free $x2 $y1 $x2 $y2 $boxes]} {
+    return [list $x2 $y1]
+  }
+  if {[wire_free $x1 $y1 $x1 $y2 $boxes] && [wire_free $x1 $y2 $x2 $y2 $boxes]} {
+    return [list $x1 $y2]
+  }
+  return {}
+}
+
+# Points 8 um off each corner of each macro, outside every macro, where a route round
+# a macro can turn.
+proc corner_points {boxes die} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set offset [expr {8 * $unit}]
+  lassign $die die_left die_bottom die_right die_top
+  set points {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - $offset}] [expr {$right + $offset}]] {
+      foreach y [list [expr {$bottom - $offset}] [expr {$top + $offset}]] {
+        if {$x <= $die_left || $x >= $die_right || $y <= $die_bottom || $y >= $die_top} continue
+        set inside 0
+        foreach other $boxes {
+          lassign $other other_left other_bottom other_right other_top
+          if {$x > $other_left && $x < $other_right && $y > $other_bottom && $y < $other_top} { set inside 1; break }
+        }
+        if {!$inside} { lappend points [list $x $y] }
+      }
+    }
+  }
+  return $points
+}
+
+# The shortest route from (x, y) to the pins that crosses no macro: an L of two straight
+# wires, or, with turns, an L to one of the corner points and an L from it. Returns
+# {length corner} or {length corner via via_corner}, or empty where there is none.
+proc free_route {x y pin_x pin_y boxes points with_turns} {
+  set corner [free_corner $x $y $pin_x $pin_y $boxes]
+  if {[llength $corner]} {
+    return [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $corner]
+  }
+  if {!$with_turns} { return {} }
+  set best {}
+  foreach point $points {
+    lassign $point via_x via_y
+    set length [expr {abs($x - $via_x) + abs($y - $via_y) + abs($via_x - $pin_x) + abs($via_y - $pin_y)}]
+    if {[llength $best] && $length >= [lindex $best 0]} continue
+    set first [free_corner $x $y $via_x $via_y $boxes]
+    if {![llength $first]} continue
+    set second [free_corner $via_x $via_y $pin_x $pin_y $boxes]
+    if {![llength $second]} continue
+    set best [list $length $first $point $second]
   }
   return $best
 }
 
-set placed_buffers {}
+# Every branch that a route crossing no macro joins to the pins within reach, among
+# nets driven by a buffer, as {net arrivals x y route_um direct}, with the arrivals by
+# corner and direct 1 for a route of one L.
+proc bank_routes {candidates pin_x pin_y reach boxes points} {
+  set routes {}
+  foreach candidate $candidates {
+    lassign $candidate net arrivals x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+    set route [free_route $x $y $pin_x $pin_y $boxes $points 1]
+    if {![llength $route] || [lindex $route 0] > $reach} continue
+    lappend routes [list $net $arrivals $x $y [microns [lindex $route 0]] [expr {[llength $route] == 2}]]
+  }
+  return $routes
+}
+
+# Predicted delay of the far form from the branch to the pins at a corner.
+proc far_delay {corner length} {
+  global far_fit
+  lassign [dict get $far_fit $corner] a b
+  return [expr {$a + $b * $length}]
+}
+
+# The far branch for a bank: predicted lead at fast closest to 0.25 ns, with a penalty
+# for a lead at slow under 0.40 ns. Returns a route entry or empty.
+proc choose_far {bank} {
+  set best ""
+  set best_score 1.0
+  foreach route [dict get $bank routes] {
+    lassign $route net arrivals x y length
+    set score 0.0
+    foreach corner {slow fast} {
+      set lead [expr {[dict get $bank means $corner] - [dict get $arrivals $corner] - [far_delay $corner $length] \
+        - [dict get $bank residual $corner]}]
+      if {$corner eq "fast"} {
+        set score [expr {$score + abs($lead - 0.25e-9)}]
+      } elseif {$lead < 0.40e-9} {
+        set score [expr {$score + 0.40e-9 - $lead}]
+      }
+    }
+    if {$score >= $best_score} continue
+    if {[llength [sinks_of $net]] >= 7} continue
+    set best_score $score
+    set best $route
+  }
+  return $best
+}
+
+# Least-squares fit of D = a + b * L; b is kept at zero or more, and the fit is kept as
+# it was with fewer than three samples.
+proc fit_line {fit samples} {
+  if {[llength $samples] < 3} { return $fit }
+  set n [llength $samples]
+  set sum_l 0.0; set sum_d 0.0; set sum_ll 0.0; set sum_ld 0.0
+  foreach sample $samples {
+    lassign $sample length delay
+    set sum_l [expr {$sum_l + $length}]
+    set sum_d [expr {$sum_d + $delay}]
+    set sum_ll [expr {$sum_ll + $length * $length}]
+    set sum_ld [expr {$sum_ld + $length * $delay}]
+  }
+  set spread [expr {$n * $sum_ll - $sum_l * $sum_l}]
+  if {$spread <= 0} { return [list [expr {$sum_d / $n}] 0.0] }
+  set b [expr {max(0.0, ($n * $sum_ld - $sum_l * $sum_d) / $spread)}]
+  return [list [expr {($sum_d - $b * $sum_l) / $n}] $b]
+}
+
+# Lead of a bank's clock pin over its tree's mean register arrival, by corner.
+proc bank_leads {bank} {
+  set arrival [rise_arrival [[dict get $bank inst] findITerm [dict get $bank pin_name]]]
+  set leads {}
+  dict for {corner mean} [dict get $bank means] {
+    if {[dict exists $arrival $corner]} {
+      dict set leads $corner [expr {$mean - [dict get $arrival $corner]}]
+    }
+  }
+  return $leads
+}
+
+proc lead_text {leads} {
+  set parts {}
+  dict for {corner lead} $leads {
+    lappend parts [format "%.3f ns at %s" [expr {$lead * 1e9}] $corner]
+  }
+  return [join $parts {, }]
+}
+
+set turn_points [corner_points $macro_boxes $die]
+proc lead_text {leads} {
+  set parts {}
+  dict for {corner lead} $leads {
+    lappend parts [format "%.3f ns at %s" [expr {$lead * 1e9}] $corner]
+  }
+  return [join $parts {, }]
+}
+
+# A leaf buffer beside a bank's clock pins, on the net of the bank's buffer.
+proc add_pin_leaf {bank} {
+  set inst [dict get $bank inst]
+  set buffer [dict get $bank buffer]
+  set load_pins {}
+  foreach pin_name [dict get $bank pin_names] {
+    lappend load_pins [pin_of [$inst findITerm $pin_name]]
+  }
+  set leaf_name [string map {.u_macro {}} [$inst getName]]_clock_leaf
+  # As in flow/clock_leaves.tcl, insert_buffer takes -net only with several load pins.
+  set net_option {}
+  if {[llength $load_pins] > 1} {
+    set net_option [list -net [[[$buffer findITerm X] getNet] getName]]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 {*}$net_option -load_pins $load_pins \
+    -location [list [microns [dict get $bank pin_x]] [microns [dict get $bank pin_y]]] \
+    -buffer_name $leaf_name -net_name ${leaf_name}_net
+  # insert_buffer may append a number to the names given, so the leaf is read back
+  # from the macro's pin.
+  set leaf_net [[$inst findITerm [dict get $bank pin_name]] getNet]
+  set leaf [[driver_of $leaf_net] getInst]
+  if {[[$leaf findITerm A] getNet] ne [[$buffer findITerm X] getNet]} {
+    utl::error FLW 1025 "[$inst getName]'s clock pins are not behind a leaf on its buffer's net"
+  }
+  $leaf_net setSigType CLOCK
+  lassign [$buffer getLocation] buffer_x buffer_y
+  utl::info FLW 1026 "[$inst getName]: [llength $load_pins] clock pins behind leaf [$leaf getName], [format %.0f [microns [expr {abs($buffer_x - [dict get $bank pin_x]) + abs($buffer_y - [dict get $bank pin_y])}]]] um from the bank's buffer"
+  return $leaf
+}
+
+# Adds the leaves asked for. The parasitics are estimated first, since insert_buffer
+# stops with EST-0104 behind netlist edits.
+proc add_pending_leaves {banks} {
+  estimate_parasitics -placement
+  set next {}
+  foreach bank $banks {
+    if {[dict get $bank leaf] eq "pending"} {
+      dict set bank leaf [add_pin_leaf $bank]
+    }
+    lappend next $bank
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $next
+}
+
+set turn_points [corner_points $macro_boxes $die]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   dict lappend by_root $root_name [list $inst_name $pin_name]
 }
+set placed_banks {}
 dict for {root_name pins} $by_root {
   set nets [tree_nets [$block findNet $root_name]]
   set times {}
   foreach net $nets {
     foreach sink [leaf_sinks $net] {
       if {[$sink isClocked] && ![is_clock_gate [$sink getInst]] && ![[[$sink getInst] getMaster] isBlock]} {
-        set arrival [rise_arrival $sink]
-        if {[dict exists $arrival slow]} { lappend times [dict get $arrival slow] }
+        dict for {corner time} [rise_arrival $sink] { dict lappend times $corner $time }
       }
     }
   }
-  set target [expr {[mean $times] - $sram_lead - $buffer_delay}]
+  if {![dict exists $times slow] || ![dict exists $times fast]} {
+    utl::error FLW 1024 "no register arrivals at slow and fast on $root_name"
+  }
+  set means {}
+  dict for {corner values} $times { dict set means $corner [mean $values] }
   set candidates {}
   foreach net $nets {
     set driver [driver_of $net]
-    if {$driver eq "NULL"} continue
-    set arrival [rise_arrival $driver]
-    if {![dict exists $arrival slow]} continue
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set arrivals [rise_arrival $driver]
+    if {![dict exists $arrivals slow] || ![dict exists $arrivals fast]} continue
     lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net [dict get $arrival slow] $x $y]
+    lappend candidates [list $net $arrivals $x $y]
   }
+  set target [expr {[dict get $means slow] - 0.4e-9 - 0.12e-9}]
   set banks {}
   foreach pin $pins {
     dict lappend banks [lindex $pin 0] [lindex $pin 1]
@@ -103,125 +348,131 @@ dict for {root_name pins} $by_root {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set macro_box [$inst getBBox]
     if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-      set pin_y [expr {[$macro_box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+      set pin_y [expr {[$macro_box yMin] - 10 * $unit}]
     } else {
-      set pin_y [expr {[$macro_box yMax] + 10 * [$block getDbUnitsPerMicron]}]
+      set pin_y [expr {[$macro_box yMax] + 10 * $unit}]
     }
-    set choice [nearest_branch $candidates $target $pin_x $pin_y $reach]
-    if {$choice eq ""} {
-      utl::error FLW 967 "no branch of $root_name within reach of $inst_name"
+    set routes [bank_routes $candidates $pin_x $pin_y $far_reach $macro_boxes $turn_points]
+    # Near form: the branch by one L within 500 um closest to the target.
+    set best ""
+    set best_error 1.0
+    foreach route $routes {
+      lassign $route net arrivals x y length direct
+      if {!$direct || $length > [microns $near_reach] || [llength [sinks_of $net]] >= 7} continue
+      set error [expr {abs([dict get $arrivals slow] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $route
+      }
     }
-    lassign $choice best best_arrival
-    set best_error [expr {abs($best_arrival - $target)}]
+    if {$best eq ""} {
+      utl::error FLW 967 "no branch of $root_name within 500 um of $inst_name by a route that crosses no macro"
+    }
     set buffer_name [string map {.u_macro {}} $inst_name]_clock_buffer
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $buffer_name]
     set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
     $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect [lindex $best 0]
     [$buffer findITerm X] connect $buffer_net
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $buffer_net
     }
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [$best getName], [format %.3f [expr {$best_error * 1e9}]] ns from the target"
-    lappend placed_buffers [list $inst [lindex $pin_names 0] $buffer $best_arrival $target [mean $times] $candidates $pin_x $pin_y]
+    utl::info FLW 962 "$inst_name [join $pin_names { and }] behind $buffer_name on [[lindex $best 0] getName], [format %.0f [lindex $best 4]] um away, [format %.3f [expr {$best_error * 1e9}]] ns from the target"
+    lappend placed_banks [dict create inst $inst pin_name [lindex $pin_names 0] pin_names $pin_names buffer $buffer \
+      means $means routes $routes pin_x $pin_x pin_y $pin_y leaf "" form near branch [lindex $best 0] route [lindex $best 4] \
+      residual [dict create slow 0.0 fast 0.0]]
   }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The buffer's wire and load are not in the estimate above. A bank that leads by less
-# than 0.3 ns moves its buffer to the branch that meets the target with its own measured
-# excess. On the resized outline no branch within 500 um of T4 and T7 was early enough,
-# so this second choice reaches 1,200 um and puts the buffer halfway to the branch.
-set far_reach [expr {1200 * [$block getDbUnitsPerMicron]}]
-set moved 0
-foreach entry $placed_buffers {
-  lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
-  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-  if {$register_mean - $arrival >= 0.3e-9} continue
-  set excess [expr {$arrival - $branch_arrival - $buffer_delay}]
-  set input [$buffer findITerm A]
-  set old_net [$input getNet]
-  $input disconnect
-  set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
-  if {$choice eq ""} {
-    $input connect $old_net
-    continue
+# PASSES
+# Each pass measures every bank, fits the far form's delay at each corner, and moves
+# the banks that are short to the far form, or to another far branch.
+set pass_limit 4
+for {set pass 1} {$pass <= $pass_limit} {incr pass} {
+  set samples [dict create slow {} fast {}]
+  set measured {}
+  foreach bank $placed_banks {
+    set inst [dict get $bank inst]
+    set pin_arrivals [rise_arrival [$inst findITerm [dict get $bank pin_name]]]
+    set branch_arrivals [rise_arrival [driver_of [dict get $bank branch]]]
+    dict set bank leads [bank_leads $bank]
+    if {[dict get $bank form] eq "far"} {
+      foreach corner {slow fast} {
+        set delay [expr {[dict get $pin_arrivals $corner] - [dict get $branch_arrivals $corner]}]
+        dict set bank delay $corner $delay
+        dict lappend samples $corner [list [dict get $bank route] $delay]
+      }
+    }
+    lappend measured $bank
   }
-  $input connect [lindex $choice 0]
-  lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
-  $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
-  incr moved
-  utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName]"
-}
-if {$moved} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-foreach entry $placed_buffers {
-  lassign $entry inst pin_name buffer branch_arrival target register_mean
-  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-  utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns at slow"
-}
-
-# A bank whose buffer went halfway to a far branch has a long net to its clock pins,
-# and route 5's phase bank 1 had 0.301 ns of slew at A_CLK at typical, so the sinks
-# left far from their driver get leaf buffers as above.
-source $::env(FLOW_DIR)/clock_leaves.tcl
-estimate_parasitics -placement
-foreach entry $placed_buffers {
-  lassign $entry inst pin_name
-  set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-  utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after its leaf"
-}
-
-# The leaf adds its own delay. On route 6 phase bank 1 led by 0.199 ns here, estimated,
-# and its routed pin came 0.030 ns early at slow, 0.019 ns late at typical and 0.040 ns
-# late at fast, against the rule that an SRAM clock is not later than its registers.
-# Release 1.2's phase bank 2 led by 0.308 ns here and its routed pin came 0.016 ns late
-# at typical and 0.055 ns late at fast; release 1.1's tile bank 4 led by 0.371 ns here
-# and kept 0.054 ns at fast. The routed lead at fast is thus up to about 0.36 ns below
-# this estimate, so a bank that leads by less than 0.38 ns moves its buffer again, by its
-# excess measured with the leaf in place; the leaf stays beside the pins. A move is
-# estimated once more and repeated, three passes at most, for a bank still short.
-for {set pass 1} {$pass <= 3} {incr pass} {
+  foreach corner {slow fast} {
+    dict set far_fit $corner [fit_line [dict get $far_fit $corner] [dict get $samples $corner]]
+  }
+  utl::info FLW 968 [format "pass %d: far form %.3f ns + %.3f ns per mm at slow, %.3f ns + %.3f ns per mm at fast, fitted to %d banks" \
+    $pass [expr {[lindex [dict get $far_fit slow] 0] * 1e9}] [expr {[lindex [dict get $far_fit slow] 1] * 1e12}] \
+    [expr {[lindex [dict get $far_fit fast] 0] * 1e9}] [expr {[lindex [dict get $far_fit fast] 1] * 1e12}] \
+    [llength [dict get $samples slow]]]
   set moved 0
-  foreach entry $placed_buffers {
-    lassign $entry inst pin_name buffer branch_arrival target register_mean candidates pin_x pin_y
-    set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-    if {$register_mean - $arrival >= 0.38e-9} continue
-    set input [$buffer findITerm A]
-    set old_net [$input getNet]
-    set old_arrival [dict get [rise_arrival [driver_of $old_net]] slow]
-    set excess [expr {$arrival - $old_arrival - $buffer_delay}]
-    $input disconnect
-    set choice [nearest_branch $candidates [expr {$target - $excess}] $pin_x $pin_y $far_reach]
-    if {$choice eq "" || [lindex $choice 0] eq $old_net} {
-      $input connect $old_net
+  set placed_banks {}
+  foreach bank $measured {
+    set leads [dict get $bank leads]
+    if {[dict get $leads slow] >= 0.38e-9 && [dict get $leads fast] >= 0.15e-9} {
+      lappend placed_banks $bank
       continue
     }
-    $input connect [lindex $choice 0]
-    lassign [[[driver_of [lindex $choice 0]] getInst] getLocation] branch_x branch_y
-    $buffer setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+    set inst [dict get $bank inst]
+    if {[dict get $bank form] eq "far"} {
+      foreach corner {slow fast} {
+        dict set bank residual $corner [expr {[dict get $bank delay $corner] - [far_delay $corner [dict get $bank route]]}]
+      }
+    }
+    set buffer [dict get $bank buffer]
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    set choice [choose_far $bank]
+    if {$choice eq "" || ([lindex $choice 0] eq $old_net && [dict get $bank form] eq "far")} {
+      $input connect $old_net
+      lappend placed_banks $bank
+      continue
+    }
+    lassign $choice net arrivals x y length
+    $input connect $net
+    $buffer setLocation $x $y
+    dict set bank form far
+    dict set bank branch $net
+    dict set bank route $length
+    if {$length > 100.0 && [dict get $bank leaf] eq ""} {
+      dict set bank leaf pending
+    }
     incr moved
-    utl::info FLW 968 "[$inst getName] led by [format %.3f [expr {($register_mean - $arrival) * 1e9}]] ns with its leaf, [format %.3f [expr {$excess * 1e9}]] ns over the estimate, buffer moved to [[lindex $choice 0] getName] (pass $pass)"
+    utl::info FLW 968 "[$inst getName] led by [lead_text $leads]; buffer moved beside the driver of [$net getName], [format %.0f $length] um of route to the pins (pass $pass)"
+    lappend placed_banks $bank
+    # A move edits the netlist behind the resizer's parasitics, and the next arrival
+    # read then may stop with EST-0104, so they are estimated again.
+    estimate_parasitics -placement
   }
   if {!$moved} break
-  detailed_placement
-  estimate_parasitics -placement
-  foreach entry $placed_buffers {
-    lassign $entry inst pin_name
-    set arrival [dict get [rise_arrival [$inst findITerm $pin_name]] slow]
-    utl::info FLW 969 "[$inst getName] clock leads the registers by [format %.3f [expr {([lindex $entry 5] - $arrival) * 1e9}]] ns at slow, after move pass $pass"
-  }
+  set placed_banks [add_pending_leaves $placed_banks]
 }
-# A pass that found no better branch reconnects the buffer to its old net, which still
+# A choice that kept its branch reconnects the buffer to its old net, which still
 # edits the netlist behind the resizer's parasitics (EST-0104 at the next buffer
 # insertion on the layout of 413ee77), so they are estimated again.
 estimate_parasitics -placement
+set short 0
+foreach bank $placed_banks {
+  set leads [bank_leads $bank]
+  utl::info FLW 969 "[[dict get $bank inst] getName] clock leads the registers by [lead_text $leads], [dict get $bank form] form, [format %.0f [dict get $bank route]] um of route"
+  if {[dict get $leads slow] < 0.38e-9 || [dict get $leads fast] < 0.15e-9} { incr short }
+}
+if {$short} {
+  utl::warn FLW 1027 "$short SRAM banks lead their registers by less than 0.38 ns at slow or 0.15 ns at fast after the passes"
+}
 
 # AXIL_CLK BALANCE
 # axil_clk is a small tree and arrives early, so a chain of buffers goes in at its root.
