@@ -152,11 +152,16 @@ register arrival from the pins below; the splice revision keeps the same tree.
   check of route 4d's repaired layout found no leaf wider than 7.
 - Each of the six clock gates is moved to the centre of its registers before the
   tree is built, and starts a subtree of its own.
-- Each SRAM has a clock buffer of its own beside its clock pins, fed from a
-  branch that arrives earlier than the leaves, because the read takes most of the
-  cycle. The aim is 0.4 ns ahead of the tree's mean register arrival. On
-  release 1.1's layouts the least lead of an SRAM clock pin over its own
-  registers is 0.207 ns at the slow corner (tile bank 4).
+- Each SRAM has a clock buffer of its own, fed from a branch that arrives
+  earlier than the leaves, because the read takes most of the cycle. The aim is
+  0.4 ns ahead of the tree's mean register arrival at the slow corner, and at
+  least 0.15 ns at the fast corner, where the lead is smallest. The buffer
+  stands beside the clock pins when a branch within 500 um is early enough;
+  otherwise it stands beside the driver of an earlier branch and drives a route
+  to a leaf buffer beside the pins. Every wire of these clocks follows a route
+  that crosses no macro. On release 1.1's layouts, whose tree stage let the
+  buffer stand halfway to a far branch, the least lead of an SRAM clock pin over
+  its own registers is 0.207 ns at the slow corner (tile bank 4).
 - ``axil_clk`` is held back by a chain of buffers at its root, so that its
   registers are clocked with those of ``clk``. The 0.2 ns pin skew that the chip
   guarantees then covers the whole transfer.

@@ -270,11 +270,13 @@ both signoff runs. `signoff/crossbeam_stab.toml` reads the repair variant and
 `signoff/crossbeam_stab_splice.toml` the splice variant.
 
 `make repair` runs the post-route repair on the base's routed layout in
-`REPAIR_ROUNDS` rounds (three for the base and the splice revision, with a
-scripted ECO of the variant's own after round 2: clock leaves beside the SRAM
-clock pins that the own clock check found over 150 ps, `flow/clock_leaf_eco.tcl`,
-or a buffer beside each splice ECO cell that drives loads over 200 um away,
-`flow/splice_buffers.tcl`; both route through `flow/eco_route.tcl`). Each round has the sign-off extract its
+`REPAIR_ROUNDS` rounds (two for the base; three for the splice revision, with
+a scripted ECO after round 2 that puts a buffer beside each splice ECO cell
+that drives loads over 200 um away, `flow/splice_buffers.tcl`, routed through
+`flow/eco_route.tcl`). `flow/clock_leaf_eco.tcl`, the clock-leaf ECO that
+`make repair` of commit 81323c5 ran on route 10's base between its second and
+third rounds, stays in the tree outside the build; the tree stage now builds
+those leaves itself (`runs/route_11.rst`). Each round has the sign-off extract its
 input (`signoff run --only parasitics` with `database` set to the round's
 database), times and repairs on that extraction in func mode, repairs hold with
 scan_en free, and routes again only the nets whose pins changed or moved. After
