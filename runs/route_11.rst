@@ -119,3 +119,55 @@ routes in place of an extraction, func mode) read every SRAM pin ahead of its
 registers: by 0.151 to 0.434 ns at fast (least: tile banks 6 and 7) and 0.216
 to 0.613 ns at typical, with the worst clock-pin slew of the block 0.044 ns at
 typical.
+
+Detailed route
+--------------
+
+The router ended with 0 violations at 12:06 UTC, an hour after it started
+(route 10 took 1 h 37 min). The sign-off's extraction of the routed base
+(``5_repair_0``, timed by the first repair round):
+
+::
+
+    5_repair_0, slow: setup -0.245 ns on 3 endpoints (TNS -0.561 ns), hold -0.071 ns on 1 endpoints
+    5_repair_0, fast: setup 3.390 ns on 0 endpoints (TNS 0.000 ns), hold -0.043 ns on 12 endpoints
+    5_repair_0, slow: 4 pins over the slew limit, 1 over the capacitance limit
+    5_repair_0, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+The three setup misses are the cross-power unit's lane select
+(``u_cross_power.current_lane[19]`` from ``u_sequencer.cross_power_start``,
+-0.245 ns), the same family as route 9's worst endpoint: the path ends in a
+string of seven wire buffers (``wire19554`` to ``wire19560``) across the unit.
+
+Own clock check of the routed base, before repair
+-------------------------------------------------
+
+``flow/clock_check.tcl`` on ``base/6_final.odb`` with the flow's extraction
+(``6_final.spef``), func mode, one session per corner: ``CLOCK CHECK PASS`` at
+slow, typical and fast. Every SRAM clock pin leads its registers' mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Lead at slow (ns)
+     - Lead at typical (ns)
+     - Lead at fast (ns)
+   * - tile banks 0 to 7
+     - 0.369 to 0.889
+     - 0.241 to 0.594
+     - 0.171 to 0.433
+   * - phase banks 0 to 2
+     - 0.690 to 0.785
+     - 0.420 to 0.485
+     - 0.278 to 0.326
+   * - line banks 0 to 4
+     - 0.376 to 0.564
+     - 0.255 to 0.362
+     - 0.185 to 0.254
+
+The least lead at fast is tile banks 2 and 3's 0.171 ns (near form), against
+route 10's -0.028 ns with the leaves; at fast the tree stage's estimate was
+0.209 ns for them. The worst clock-pin slew of the block is 0.059 ns at slow
+and 0.044 ns at typical (a register of tile bank 4), where route 10 read
+0.359 ns at typical on tile bank 4's SRAM pins.
