@@ -72,10 +72,12 @@ gds: final
 # Each round times its input on the sign-off's own extraction of it, repairs, and routes
 # again only the nets whose pins changed or moved. The extraction of the result is timed
 # once more after the last round (repair-check). ORFS's run target does not pass the
-# script's exit status on, so its output is checked.
+# script's exit status on, so its output is checked. Three rounds: on route 11's base one
+# cross-power endpoint was 0.104 ns short after the second round, whose own estimate
+# had read it met.
 REPAIR_VARIANT ?= repair
 REPAIR_TOML ?= signoff/crossbeam_stab.toml
-REPAIR_ROUNDS ?= $(if $(ROUND_ECO),3,2)
+REPAIR_ROUNDS ?= 3
 REPAIR_START ?= $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/base/6_final
 REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)
 REPAIR_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crossbeam_stab/$(REPAIR_VARIANT)

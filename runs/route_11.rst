@@ -171,3 +171,39 @@ route 10's -0.028 ns with the leaves; at fast the tree stage's estimate was
 0.209 ns for them. The worst clock-pin slew of the block is 0.059 ns at slow
 and 0.044 ns at typical (a register of tile bank 4), where route 10 read
 0.359 ns at typical on tile bank 4's SRAM pins.
+
+Repair rounds
+-------------
+
+::
+
+    5_repair_1_estimate, slow: setup 0.069 ns on 0 endpoints (TNS 0.000 ns), hold 0.033 ns on 0 endpoints
+    5_repair_1_estimate, fast: setup 3.390 ns on 0 endpoints (TNS 0.000 ns), hold 0.030 ns on 0 endpoints
+    5_repair_1, slow: setup 0.064 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+    5_repair_1, fast: setup 3.391 ns on 0 endpoints (TNS 0.000 ns), hold 0.025 ns on 0 endpoints
+    5_repair_1, slow: 0 pins over the slew limit, 0 over the capacitance limit
+    5_repair_1, fast: 0 pins over the slew limit, 0 over the capacitance limit
+    5_repair_2_estimate, slow: setup 0.023 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+    5_repair_2_estimate, fast: setup 3.391 ns on 0 endpoints (TNS 0.000 ns), hold 0.031 ns on 0 endpoints
+
+Round 1 added 96 cells, moved 3 and resized 3 (its change report,
+``5_repair_1_changes.rpt``), and routed 178 nets again; round 2 added 4 cells
+(8 nets).
+
+The repair check on the sign-off's extraction after round 2:
+
+::
+
+    6_final, slow: setup -0.104 ns on 1 endpoints (TNS -0.104 ns), hold 0.034 ns on 0 endpoints
+    6_final, fast: setup 3.391 ns on 0 endpoints (TNS 0.000 ns), hold 0.024 ns on 0 endpoints
+    6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+    6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+The miss is ``u_cross_power.word_mirror[15]``'s D from
+``u_cross_power.return_mirror_a_banks[2]``: the path ends on an
+``sg13g2_nand4_1`` whose output reads 0.981 ns of slew, which costs 0.585 ns of
+library setup. On round 1's extraction, which round 2 timed, the worst slack
+was +0.064 ns, and round 2's own estimate after its 4 cells read +0.023 ns;
+what made the path slower in round 2 (its 4 cells, or the rerouting of its 8
+nets) was not looked into. The base's repair therefore runs three rounds
+(``REPAIR_ROUNDS``).

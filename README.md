@@ -50,39 +50,20 @@ RTL after d522ba1, each with bench checks that fail on the RTL before it
   analysis pixel to the correction (limit 56,000), the peak's volume reads
   included.
 
-Release 1.2's `make signoff` of 2fcb672 (the smoother change alone) did not
-sign off: the base passed, the splice revision's `frozen` check failed on an
-exception list from an earlier layout, and the own clock check found phase
-bank 2's clock late (`runs/route_8.rst`). `make frozen-except` and the clock
-tree's move passes (commit 5907545) answer those two. The layout of the
-current RTL, of both revisions from one `make signoff`, is the next release;
-until it is signed off, the figures below are release 1.1's for d522ba1, and
-the last table gives what the current RTL has been checked on. The base's
-layout of the RTL of b1447ae has been built in the working folder (route 10,
-`runs/route_10.rst`). Its first form, after two repair rounds, printed
-`SIGNOFF PASS crossbeam_stab: 29 passed` (setup +0.005 ns, hold +0.031 ns),
-but the own clock check then failed on three SRAM clock pins over the
-specification's 150 ps at typical (tile bank 4's at 0.359 ns), left at the
-end of long wires by the tree stage's move passes. A scripted ECO between
-the repair rounds now puts a leaf buffer beside those pins, and a third round
-repairs the hold misses that the later clocks caused; the repair check then
-reads setup +0.146 ns and hold +0.022 ns on the sign-off's extraction, and
-the sign-off's timing and layout groups pass on it (a partial run). But the
-own clock check now fails at the fast corner: with the leaf at the end of the
-unchanged long wire, tile bank 4's and phase bank 2's clocks come 0.009 and
-0.028 ns after their registers, against the specification's rule that an
-SRAM clock is not later. That layout is therefore not signed off. A leaf
-that splits the wire, tried by hand, kept the lead but left phase bank 2's
-pin over the slew limit, so the mend belongs in the tree stage, which means
-a new layout from the clock tree on. The
-splice revision's ECO on the first form left setup missed by 0.084 ns after
-three plain rounds at a gate that it placed 430 um from its register, so its
-flow gains a stage that buffers the ECO's long nets (tried once by hand on
-round 2's database: setup +0.113 ns on the extraction). Neither revision of the
-current flow has finished a sign-off: `make signoff` of both revisions and
-the own checks are open, and the last layout that finished a sign-off is
-still release 1.1's (commit d522ba1). Route 9 (`runs/route_9.rst`), the layout of 413ee77, missed
-setup by 0.471 ns and is superseded.
+No layout of the current RTL has finished a sign-off, so the figures below
+are release 1.1's for d522ba1 and the last layout that finished one is still
+release 1.1's; the last table gives what the current RTL has been checked on.
+Route 10 (`runs/route_10.rst`), the first layout of the RTL of b1447ae, passed
+the sign-off after two repair rounds but failed the own clock check: the tree
+stage had left three SRAM clock pins at the end of wires that went round the
+macros (0.359 ns of slew at typical), and a leaf buffer added after routing
+made two of them late at fast. The tree stage now routes every SRAM clock
+round the macros and puts a leaf beside the pins of a bank whose buffer stands
+far from them, judging each lead at slow and at fast (commit 2b3ca01,
+`flow/cts_post.tcl`). Route 11 (`runs/route_11.rst`) is the base's layout
+with that tree stage, built in the working folder: STATUS_ROUTE_11 The splice
+revision has not been built on route 11, and neither revision has been
+signed off on it; that is the next release, from one `make signoff`.
 
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
   frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
@@ -188,23 +169,16 @@ benches are the same):
   `runs/views.rst`), content-keyed flow stages, and every check of the
   sign-off on both revisions (release 1.1, for the RTL of d522ba1).
 - Open: the sign-off of the current RTL in both revisions, from one `make
-  signoff` with the clock-leaf and long-net stages; the base's layout with
-  its clock leaves was built in the working folder (route 10), and fails
-  the own clock check's SRAM lead at the fast corner by up to 0.028 ns. The tree
-  stage's move passes, which leave a bank's clock pins at the end of a long
-  wire, are mended only by the ECO after them, not at their cause.
-  `signoff/pending` lists that miss under the own check's key
-  (`clock_check`), and three items of the splice revision on which `make
-  signoff` of commit a8d965b failed. The committed frozen exception list
-  holds only the ECO's new registers and removed cells, written on route
-  10's base before its clock leaves, and no cell moved by the ECO or by the
-  repair stages after it, so the `frozen` check found one base cell moved by
-  0.96 um that the list does not name. The record's cell area and excepted
-  endpoints still hold release 1.1's splice layout. The splice revision's bench figures in
-  `runs/signoff.csv` were renewed with `signoff run --only bench --record`
-  on the patched sources (correction latency 55,744 cycles). The exception
-  list and the record are written again from the next `make splice` and its
-  sign-off.
+  signoff`. Route 11's base is built and repaired in the working folder
+  (`runs/route_11.rst`); the splice revision has not been built on it, and
+  neither revision's sign-off has run on it. `signoff/pending` lists three
+  items of the splice revision on which `make signoff` of commit a8d965b
+  failed (on route 10's base): `frozen:placement`, whose exception list held
+  no cell moved by the ECO or by the repair stages after it (`make
+  frozen-except` now takes those from the stages' change reports, and has not
+  yet run on a layout), and the record's cell area and excepted endpoints,
+  which still hold release 1.1's splice layout. Both are written again from
+  the next `make splice` and its sign-off. CLOCK_ROW_STATUS
 - Known limits, written down and not mended: the starting utilisation of
   the current RTL, 54.4% on the L where the requirements ask for 53% (the
   peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
@@ -270,10 +244,9 @@ both signoff runs. `signoff/crossbeam_stab.toml` reads the repair variant and
 `signoff/crossbeam_stab_splice.toml` the splice variant.
 
 `make repair` runs the post-route repair on the base's routed layout in
-`REPAIR_ROUNDS` rounds (two for the base; three for the splice revision, with
-a scripted ECO after round 2 that puts a buffer beside each splice ECO cell
-that drives loads over 200 um away, `flow/splice_buffers.tcl`, routed through
-`flow/eco_route.tcl`). `flow/clock_leaf_eco.tcl`, the clock-leaf ECO that
+`REPAIR_ROUNDS` rounds (three; in the splice revision a scripted ECO after
+round 2 puts a buffer beside each splice ECO cell that drives loads over 200
+um away, `flow/splice_buffers.tcl`, routed through `flow/eco_route.tcl`). `flow/clock_leaf_eco.tcl`, the clock-leaf ECO that
 `make repair` of commit 81323c5 ran on route 10's base between its second and
 third rounds, stays in the tree outside the build; the tree stage now builds
 those leaves itself (`runs/route_11.rst`). Each round has the sign-off extract its
