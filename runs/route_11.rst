@@ -207,3 +207,43 @@ was +0.064 ns, and round 2's own estimate after its 4 cells read +0.023 ns;
 what made the path slower in round 2 (its 4 cells, or the rerouting of its 8
 nets) was not looked into. The base's repair therefore runs three rounds
 (``REPAIR_ROUNDS``).
+
+Round 3 timed round 2's extraction (setup -0.104 ns on 1 endpoint), sized
+``fanout14295`` from ``sg13g2_buf_1`` to ``sg13g2_buf_4`` and moved it (its
+change report: 0 added, 1 moved, 1 resized, 0 removed; 2 nets routed again).
+Its own estimate read hold -0.042 ns at fast on ``u_axil.s_axil_rdata[2]``,
+which the extraction of its result does not show. The repair check on the
+sign-off's extraction of the result:
+
+::
+
+    6_final, slow: setup 0.067 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+    6_final, fast: setup 3.391 ns on 0 endpoints (TNS 0.000 ns), hold 0.031 ns on 0 endpoints
+    6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+    6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
+
+Own clock check of the repaired base
+------------------------------------
+
+``flow/clock_check.tcl`` on ``repair/6_final.odb`` with its extraction
+(``6_final.spef``), in func, shift and capture mode at slow, typical and fast,
+one session each (the commands of ``make clock-check CLOCK_STAGE=6_final
+VARIANT=repair``, three sessions side by side): ``CLOCK CHECK PASS`` in all
+nine. In func mode the least SRAM lead is tile bank 2's: 0.371 ns at slow,
+0.243 ns at typical and 0.173 ns at fast. The worst clock-pin slew of the
+block is 0.059 ns at slow and 0.044 ns at typical (the specification's limit is
+150 ps at typical), and in func mode ``axil_clk``'s mean register arrival is
+within 0.065 ns of ``clk``'s at every corner.
+
+Not run on route 11
+-------------------
+
+The splice revision (``make splice`` and ``make frozen-except``), both
+revisions' sign-off, and the own checks other than the clock check (the
+floorplan check of the final database, the scan shift, the four-state
+simulations and the TopMetal2 rule) have not run on this layout. Its stages
+are content-keyed, so a later ``make signoff`` on the same build folder goes on
+from them.
+
+The layout picture is ``runs/route_11_layout.png`` (``make routed-pictures
+VARIANT=repair``, the repaired base).

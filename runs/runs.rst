@@ -382,5 +382,17 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 
      - 0 router violations
      - 195 cells added, none moved, 108 removed; 9 more in the rounds
+   * - Route 11, ``make layout`` of 2b3ca01 and ``make repair`` of 2b38a96
+       (the RTL of b1447ae; SRAM clocks routed round the macros, with leaves),
+       three repair rounds (``runs/route_11.rst``); not signed off
+     - GDS
+     - -0.245 extracted before repair, -0.104 after two rounds, +0.067
+       after three (repair check)
+     - -0.561 before repair, 0 after three rounds
+     - -0.043 before repair (fast, 12 endpoints), +0.024 after two rounds,
+       +0.031 after three (fast; repair check)
+     - 0
+     - 0 router violations; own clock check passes in every mode and corner
+     - 79,764 logic cells, 54.4% starting utilisation
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.

@@ -61,9 +61,16 @@ made two of them late at fast. The tree stage now routes every SRAM clock
 round the macros and puts a leaf beside the pins of a bank whose buffer stands
 far from them, judging each lead at slow and at fast (commit 2b3ca01,
 `flow/cts_post.tcl`). Route 11 (`runs/route_11.rst`) is the base's layout
-with that tree stage, built in the working folder: STATUS_ROUTE_11 The splice
-revision has not been built on route 11, and neither revision has been
-signed off on it; that is the next release, from one `make signoff`.
+with that tree stage, built in the working folder: no router violation, every
+SRAM clock ahead of its registers at every corner (the own clock check passes
+in every mode and corner; least lead 0.173 ns at fast, worst clock-pin slew
+0.059 ns at slow), and after three repair rounds the repair check reads setup
++0.067 ns and hold +0.031 ns (fast) on the sign-off's extraction, with no pin
+over a slew or capacitance limit. The splice revision has not been built on
+route 11, and neither revision has been signed off on it; that is the next
+release, from one `make signoff`.
+
+Release 1.1's sign-off (commit d522ba1):
 
 - Base: `SIGNOFF PASS crossbeam_stab: 28 passed; not applicable: lock,
   frozen, rebuilt, levels, faults, record`; setup +0.100 ns, hold +0.029 ns,
@@ -178,7 +185,9 @@ benches are the same):
   frozen-except` now takes those from the stages' change reports, and has not
   yet run on a layout), and the record's cell area and excepted endpoints,
   which still hold release 1.1's splice layout. Both are written again from
-  the next `make splice` and its sign-off. CLOCK_ROW_STATUS
+  the next `make splice` and its sign-off. The own clock check, whose SRAM
+  lead failed on route 10, passes on route 11's base in every mode and corner;
+  its splice revision has not been checked.
 - Known limits, written down and not mended: the starting utilisation of
   the current RTL, 54.4% on the L where the requirements ask for 53% (the
   peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
@@ -246,10 +255,11 @@ both signoff runs. `signoff/crossbeam_stab.toml` reads the repair variant and
 `make repair` runs the post-route repair on the base's routed layout in
 `REPAIR_ROUNDS` rounds (three; in the splice revision a scripted ECO after
 round 2 puts a buffer beside each splice ECO cell that drives loads over 200
-um away, `flow/splice_buffers.tcl`, routed through `flow/eco_route.tcl`). `flow/clock_leaf_eco.tcl`, the clock-leaf ECO that
-`make repair` of commit 81323c5 ran on route 10's base between its second and
-third rounds, stays in the tree outside the build; the tree stage now builds
-those leaves itself (`runs/route_11.rst`). Each round has the sign-off extract its
+um away, `flow/splice_buffers.tcl`, routed through `flow/eco_route.tcl`).
+`flow/clock_leaf_eco.tcl`, the clock-leaf ECO that `make repair` of commit
+81323c5 ran on route 10's base between its second and third rounds, stays in
+the tree outside the build; the tree stage now builds those leaves itself
+(`runs/route_11.rst`). Each round has the sign-off extract its
 input (`signoff run --only parasitics` with `database` set to the round's
 database), times and repairs on that extraction in func mode, repairs hold with
 scan_en free, and routes again only the nets whose pins changed or moved. After
