@@ -1,19 +1,19 @@
 name,figure,value
 crossbeam_stab,bench_correction_latency_cycles,55744
 crossbeam_stab,bench_warp_pixels_per_kcycle,951
-crossbeam_stab,cell_area_um2,1.70304e+06
+crossbeam_stab,cell_area_um2,1.69947e+06
 crossbeam_stab,core_area_um2,6.9149e+06
 crossbeam_stab,die_area_um2,7.03382e+06
-crossbeam_stab,excepted_endpoints,22120
+crossbeam_stab,excepted_endpoints,22116
 crossbeam_stab,exceptions,10
-crossbeam_stab,hold_slack_ns,0.030905
+crossbeam_stab,hold_slack_ns,0.030918
 crossbeam_stab,max_delays_ns,8.51
 crossbeam_stab,period_ns,8.51
-crossbeam_stab,power_mw,69.5619
-crossbeam_stab,setup_slack_ns,0.005453
+crossbeam_stab,power_mw,69.6311
+crossbeam_stab,setup_slack_ns,0.067376
 crossbeam_stab,synth_cells,165311
-crossbeam_stab,timed_endpoints,85191
-crossbeam_stab,wire_length_um,6.46644e+06
+crossbeam_stab,timed_endpoints,85189
+crossbeam_stab,wire_length_um,6.46455e+06
 crossbeam_stab_splice,bench_correction_latency_cycles,55744
 crossbeam_stab_splice,bench_warp_pixels_per_kcycle,951
 crossbeam_stab_splice,cell_area_um2,1.60252e+06
