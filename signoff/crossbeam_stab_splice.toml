@@ -34,8 +34,8 @@ gds = "$results/$layout/6_final.gds"
 # it sizes up. The names follow the base's netlist: make frozen-except
 # (flow/frozen_except.py) writes them after make splice from the change reports of the
 # ECO and of each stage after it, and they are taken again whenever the base layout
-# changes. The list below was written from the ECO's report alone, on route 10's base
-# before its clock leaves.
+# changes. The list below was written so from make splice on route 11's base: the ECO's
+# new registers and swept cells, and the one base cell that repair round 1 moved.
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -57,9 +57,9 @@ except = [
   "_293297_", "_293300_", "_293302_", "_293305_", "_293307_", "_293309_", "_293311_",
   "_293313_", "_293315_", "_293319_", "_293321_", "_293324_", "_293326_", "_293328_",
   "_293330_", "_293332_", "_293334_", "_293336_", "_293338_", "_293342_", "_293346_",
-  "_293352_", "_300166_", "_300167_", "_300169_", "_300171_", "fanout14344"
+  "_293352_", "_300166_", "_300167_", "_300169_", "_300171_", "fanout14344", "_279689_"
 ]
-reason = "the new registers join existing clock leaves with a free slot, and the swept gates fed only the replaced next-state logic"
+reason = "the new registers join existing clock leaves with a free slot, the swept gates fed only the replaced next-state logic, and a repair round moved a base cell that it sized up"
 
 # GOALS
 [[goal]]
