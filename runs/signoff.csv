@@ -16,17 +16,17 @@ crossbeam_stab,timed_endpoints,85189
 crossbeam_stab,wire_length_um,6.46455e+06
 crossbeam_stab_splice,bench_correction_latency_cycles,55744
 crossbeam_stab_splice,bench_warp_pixels_per_kcycle,951
-crossbeam_stab_splice,cell_area_um2,1.60252e+06
-crossbeam_stab_splice,cells_added_or_moved,244
+crossbeam_stab_splice,cell_area_um2,1.70169e+06
+crossbeam_stab_splice,cells_added_or_moved,240
 crossbeam_stab_splice,core_area_um2,6.9149e+06
 crossbeam_stab_splice,die_area_um2,7.03382e+06
-crossbeam_stab_splice,excepted_endpoints,19616
+crossbeam_stab_splice,excepted_endpoints,22136
 crossbeam_stab_splice,exceptions,10
-crossbeam_stab_splice,hold_slack_ns,0.030445
+crossbeam_stab_splice,hold_slack_ns,0.030911
 crossbeam_stab_splice,max_delays_ns,8.51
 crossbeam_stab_splice,period_ns,8.51
-crossbeam_stab_splice,power_mw,68.4737
-crossbeam_stab_splice,setup_slack_ns,0.101184
-crossbeam_stab_splice,synth_cells,153299
-crossbeam_stab_splice,timed_endpoints,79544
-crossbeam_stab_splice,wire_length_um,6.21107e+06
+crossbeam_stab_splice,power_mw,69.6728
+crossbeam_stab_splice,setup_slack_ns,0.064596
+crossbeam_stab_splice,synth_cells,166022
+crossbeam_stab_splice,timed_endpoints,85228
+crossbeam_stab_splice,wire_length_um,6.49687e+06
