@@ -235,15 +235,195 @@ block is 0.059 ns at slow and 0.044 ns at typical (the specification's limit is
 150 ps at typical), and in func mode ``axil_clk``'s mean register arrival is
 within 0.065 ns of ``clk``'s at every corner.
 
+Sign-off of the base
+--------------------
+
+``make signoff-base SIGNOFF_THREADS=4 SIGNOFF_ARGS=--record`` at commit
+1ff4ebf, on the layouts of this record (``make layout NUM_CORES=8`` at that
+commit first kept every stage, its inputs unchanged), beside ``make splice``:
+``SIGNOFF PASS crossbeam_stab: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``, in 2 h 33 min. Its figures are the base's rows of
+``runs/signoff.csv`` (commit 687bbba). From its report:
+
+::
+
+    setup/func/slow_1p08V_125C   0.067376 ns  u_cross_power.active$_DFFE_PN0P_/Q to u_cross_power.previous[51]$_DFFE_PP_/D
+    hold/func/fast_1p32V_m40C    0.030918 ns  u_phase_bank_2.wdata_q[32]$_DFF_P_/Q to u_phase_bank_2.u_macro/A_DIN[32]
+    hold/func/slow_1p08V_125C    0.033807 ns  u_phase_bank_2.wdata_q[27]$_DFF_P_/Q to u_phase_bank_2.u_macro/A_DIN[27]
+    slew/func/slow_1p08V_125C    0 pins over; worst u_line_bank_1.u_macro/A_DIN[15] 0.5182 ns (at most 0.5952)
+    slew/func/typ_1p20V_25C      43.815 ps (at most 150), u_tile_bank_4.b_rdata[13]$_DFF_P_/CLK; 0 of 11023 pins over
+    port_skew/func/slow/clk      0.2494 ns (at most 0.5), u_phase_bank_2.rdata[42]$_DFF_P_/CLK
+    drop/VDD                     0.1145 % (at most 3);  drop/VSS 0.048917 %
+    total power                  69.63 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    routing                      0 violations, 0 shorts, 0 of 104817 signal nets open; 6,464,547 um of wire
+    drc                          ran 862 KLayout rules, 0 violations (density not checked)
+    lvs                          compared 297961 instances, 105912 nets and 244 ports (SRAMs as black boxes)
+    coverage                     lines 99.365 %, branches 98.617 %
+    mutants                      26 of 30 caught; control 18 of 20 (survivors 5, 8, 19, 21; control 90, 111)
+    size                         79715 cells (at most 1.11e+05), buffers and ties aside
+    placement                    1,699,472 um2 of cells; cells and macros 52.1 % of the core box
+
+Own checks of the repaired base
+-------------------------------
+
+``make check-floorplan-final VARIANT=repair`` and ``make own-checks
+VARIANT=repair`` at commit 1ff4ebf:
+
+::
+
+    MISS (listed: utilisation) starting utilisation 54.4% is not 53%
+    FLOORPLAN CHECK PASS WITH LISTED MISSES (utilisation)
+    CHECK PASS 8 chains, 11020 flops, 2856 shift cycles
+    CHECK PASS 10 control outputs known in every cycle after reset     (synthesised netlist)
+    CHECK PASS 10 control outputs known in every cycle after reset     (final netlist)
+    CHECK PASS 6_final.gds: 0 TopMetal2 shapes, no TM2.bR marker
+
+With the own clock check above, every own check passes on the repaired base,
+the utilisation its listed miss.
+
+The splice revision on route 11
+-------------------------------
+
+``make splice NUM_CORES=8`` at commit 1ff4ebf on the repaired base
+(``repair/6_final.odb``), 15:04 to 18:27 UTC; synthesis of the patched RTL was
+kept from an earlier run of the same inputs. The ECO (``flow/splice.tcl``,
+``FLW-1004``, ``FLW-1015``): 186 cells added, 40 inputs rewired and 108 cells
+swept; with 9 buffers for the fanout limit, 195 cells added, 0 moved and 108
+removed, 533 nets routed. The five new registers joined existing clock leaves
+(57 to 317 um from their sinks) and scan chains 0, 1, 3, 5 and 7; two of the
+chains grew by 762.3 um (``u_sequencer.splice_skipped``, chain 7) and 1,763.6
+um (``u_status.status_zeroed``, chain 1), the scan detours of the splice
+revision.
+
+The repair stage's rounds on the splice variant, each on the sign-off's
+extraction of its input (``FLW-0973``; no pin over a slew or capacitance
+limit in any of them):
+
+::
+
+    5_repair_0, slow: setup -0.752 ns on 5 endpoints (TNS -2.089 ns), hold 0.034 ns on 0 endpoints
+    5_repair_1, slow: setup -0.007 ns on 2 endpoints (TNS -0.012 ns), hold 0.034 ns on 0 endpoints
+    5_repair_2, slow: setup 0.022 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+    5_repair_buffers, slow: setup 0.065 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+
+Round 1 resized 6 cells and moved one of them (its change report: 0 added, 1
+moved, 6 resized, 0 removed): ``_279689_``, a base cell of the cross-power
+unit sized from ``sg13g2_nor2b_1`` to ``sg13g2_nor2b_2``, the cell on which
+route 10's splice sign-off failed ``frozen:placement``. Round 2 changed no cell
+and routed 4 nets again. The long-net stage after it
+(``flow/splice_buffers.tcl``) checked 190 nets of the ECO's cells and put a
+buffer beside the driver of 44 whose loads stand 200 to 948 um away; round 3
+then found nothing to change. At fast every extraction read setup +3.393 ns
+and hold +0.031 ns.
+
+``make frozen-except`` then wrote 114 frozen exceptions from the five change
+reports into ``signoff/crossbeam_stab_splice.toml`` (commit 4367830): the
+list of route 10 and ``_279689_``.
+
+Sign-off of the splice revision
+-------------------------------
+
+``make signoff-splice SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` at commit
+4367830 with ``signoff/pending`` removed (the commit after it), 18:32 to 20:21
+UTC beside the base's release run, the own checks and the hand-off views:
+``SIGNOFF PASS crossbeam_stab_splice: 30 passed; not applicable: rebuilt,
+levels, faults, record``. Its figures are the splice rows of
+``runs/signoff.csv`` (commit dcd1097). From its report:
+
+::
+
+    frozen                       ports, pins, pin_order, outline, placement, clock_tree: 0 changes each;
+                                 0 frozen.except names that match no change
+                                 cells_added 239, cells_moved 1, cells_resized 2, cells_removed 108, nets_rerouted 908
+    goals/cells_added_or_moved   240 (at most 300)
+    setup/func/slow_1p08V_125C   0.064596 ns  u_cross_power.active$_DFFE_PN0P_/Q to u_cross_power.previous[51]$_DFFE_PP_/D
+    hold/func/fast_1p32V_m40C    0.030911 ns  u_phase_bank_2.wdata_q[32]$_DFF_P_/Q to u_phase_bank_2.u_macro/A_DIN[32]
+    slew/func/typ_1p20V_25C      43.815 ps (at most 150); 0 of 11028 pins over
+    electrical                   0 pins over at every mode and corner (worst u_line_bank_1.u_macro/A_DIN[15] 0.5182 of 0.5952 ns at slow)
+    drop/VDD                     0.1145 % (at most 3);  drop/VSS 0.048917 %
+    total power                  69.67 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    routing                      0 violations, 0 shorts, 0 of 104948 signal nets open; 6,496,868 um of wire
+    drc                          ran 862 KLayout rules, 0 violations (density not checked)
+    lvs                          compared 298011 instances, 106043 nets and 244 ports (SRAMs as black boxes)
+    bench                        16 of 16 items (the five splice cases among them); 114 s of simulation
+    coverage                     lines 99.368 %, branches 98.618 %
+    mutants                      26 of 30 caught; control 17 of 20 (survivors 5, 8, 19, 21; control 90, 98, 111)
+    size                         80101 cells (at most 1.11e+05), buffers and ties aside
+
+The frozen check counts 2 resized base cells (``_279653_`` in place and
+``_279689_``, moved) where round 1's change report lists 6 resized cells: the
+other four are the ECO's own gates.
+
+Hand-off views of both revisions
+--------------------------------
+
+``make handoff`` and ``make views-timing`` for ``VARIANT=repair`` and
+``VARIANT=splice`` on these layouts (18:59 to 19:33 UTC): ``VIEW CHECK
+PASS`` for every corner, mode and the LEF in both, and the views timed in
+OpenSTA give, for the base, setup 0.0674 ns at slow and hold 0.0309 ns at
+fast in func mode, and for the splice revision 0.0646 and 0.0309 ns, each with
+0 endpoints below 0 in every mode and corner, as the sign-offs read.
+
+Own checks of the splice revision
+---------------------------------
+
+``make check-floorplan-final VARIANT=splice``, ``make own-checks
+VARIANT=splice`` and ``make clock-check CLOCK_STAGE=6_final VARIANT=splice``
+(nine sessions, one after another):
+
+::
+
+    FLOORPLAN CHECK PASS WITH LISTED MISSES (utilisation)
+    CHECK PASS 8 chains, 11025 flops, 2858 shift cycles
+    CHECK PASS 10 control outputs known in every cycle after reset     (synthesised netlist)
+    CHECK PASS 10 control outputs known in every cycle after reset     (final netlist)
+    CHECK PASS 6_final.gds: 0 TopMetal2 shapes, no TM2.bR marker
+    CLOCK CHECK PASS                                                   (each of the nine)
+
+The ECO added no clock buffer. In func mode the least SRAM lead is tile bank
+2's: 0.372 ns at slow (0.371 ns on the base), 0.243 ns at typical and
+0.173 ns at fast, as on the base. The worst clock-pin slew is 0.059 ns at slow and 0.044 ns at typical
+(tile bank 4's ``b_rdata[13]`` register), over 11,058 clock pins. The own
+checks of the splice layout took 19 minutes (18:43 to 19:02 UTC).
+
+Release run of the base
+-----------------------
+
+``signoff run signoff/crossbeam_stab.toml --release -j 6 --out
+build/signoff_release/crossbeam_stab`` on the same build, at commit 687bbba
+(the base's record written), 17:41 to 18:58 UTC beside the splice revision's
+stages and sign-off: ``SIGNOFF PASS crossbeam_stab: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with ``record`` (17 of 17
+figures equal to ``runs/signoff.csv``) and ``lock`` (2 of 2) among the
+passes.
+The splice revision's release run has not been run.
+
+Run times
+---------
+
+From the stage logs' elapsed times and the stamps in ``build/flow/stamps``, at
+eight threads for the flow: synthesis 3 min, floorplan 2 min, placement 9 min,
+clock tree 16 min, global route 44 min, detailed route 64 min, fill, report
+and GDS 7 min; repair rounds 1, 2 and 3 52, 32 and 33 min, each with the
+sign-off's extraction of its input (from the stamps and the extraction
+folders' times), the final report and GDS 6 min and the repair check 8 min:
+about 4 h 36 min for the base. The splice revision took 3 h
+23 min from the ECO to its final GDS (15:04 to 18:27 UTC; its synthesis, 4
+min, was kept) and its check 15 min. The base's sign-off at four threads took
+2 h 33 min beside it, the splice revision's 1 h 49 min at eight threads (beside the
+base's release run) and the own checks
+of one layout about 15 min. A ``make signoff`` from a clean checkout, which
+runs these one after another but for the base's sign-off beside the splice
+revision, therefore takes about 10 hours at eight threads; none has run on
+the present RTL.
+
 Not run on route 11
 -------------------
 
-The splice revision (``make splice`` and ``make frozen-except``), both
-revisions' sign-off, and the own checks other than the clock check (the
-floorplan check of the final database, the scan shift, the four-state
-simulations and the TopMetal2 rule) have not run on this layout. Its stages
-are content-keyed, so a later ``make signoff`` on the same build folder goes on
-from them.
+A ``make signoff`` from a clean checkout into an empty build folder; the
+splice revision's release run; and the layouts with
+``BUTTERFLIES`` = 2.
 
-The layout picture is ``runs/route_11_layout.png`` (``make routed-pictures
-VARIANT=repair``, the repaired base).
+The layout pictures are ``runs/route_11_layout.png`` (``make routed-pictures
+VARIANT=repair``, the repaired base) and ``runs/route_11_splice_layout.png``
+(``make routed-pictures VARIANT=splice``).

@@ -384,15 +384,28 @@ one session. Area is macros and cells, with utilisation over the L's core.
      - 195 cells added, none moved, 108 removed; 9 more in the rounds
    * - Route 11, ``make layout`` of 2b3ca01 and ``make repair`` of 2b38a96
        (the RTL of b1447ae; SRAM clocks routed round the macros, with leaves),
-       three repair rounds (``runs/route_11.rst``); not signed off
+       three repair rounds (``runs/route_11.rst``); signed off
      - GDS
      - -0.245 extracted before repair, -0.104 after two rounds, +0.067
-       after three (repair check)
+       after three (repair check and sign-off)
      - -0.561 before repair, 0 after three rounds
      - -0.043 before repair (fast, 12 endpoints), +0.024 after two rounds,
-       +0.031 after three (fast; repair check)
+       +0.031 after three (fast; repair check and sign-off)
      - 0
-     - 0 router violations; own clock check passes in every mode and corner
-     - 79,764 logic cells, 54.4% starting utilisation
+     - 0 router violations; ``SIGNOFF PASS`` (29 passed) and the release run
+       (30 passed); own checks pass
+     - 79,715 logic cells, 54.4% starting utilisation; 1.699 mm2 of cells
+       (sign-off)
+   * - Splice revision on route 11, ``make splice`` and ``make
+       frozen-except`` at 1ff4ebf (``runs/route_11.rst``); signed off
+     - GDS
+     - -0.752 after the ECO, -0.007, +0.022 and +0.065 after rounds 1 and 2
+       and the long-net stage; +0.065 at sign-off
+     - 0 after round 2
+     - +0.031 (fast; sign-off)
+     - 
+     - 0 router violations; ``SIGNOFF PASS`` (30 passed); own checks pass
+     - 195 cells added by the ECO, 44 long-net buffers, 1 base cell moved,
+       108 removed (240 of 300 added or moved)
 
 The record "Flow checks seen to fail" has each of the flow's checks failing once on a bad input.

@@ -29,9 +29,8 @@ signoff run signoff/crossbeam_stab.toml --only lock,design,bench,coverage,mutant
 function_pid=$!
 
 # SPLICE REVISION'S BENCH, BESIDE THE FLOW
-# Without record: a partial run fails the pending record rows of the splice layout's
-# figures, which it does not compute.
-(make splice-sources && signoff run signoff/crossbeam_stab_splice.toml --only bench -j 3 \
+# record compares the bench's figures with the splice revision's rows of runs/signoff.csv.
+(make splice-sources && signoff run signoff/crossbeam_stab_splice.toml --only bench,record -j 3 \
   --out build/signoff/ci_splice_function) >"$log_dir/splice_function.log" 2>&1 &
 splice_pid=$!
 
