@@ -14,12 +14,12 @@ AXI4-Lite clock at half that rate and 16 SRAM macros, in an L-shaped outline.
 **Both revisions of the present RTL are signed off on route 11**
 (`runs/route_11.rst`): the base's sign-off ends `SIGNOFF PASS crossbeam_stab:
 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, the
-splice revision's `SIGNOFF PASS crossbeam_stab_splice: 30 passed; not applicable: rebuilt,
-levels, faults, record`, and the project's own checks pass on both
-layouts, the starting utilisation their listed miss. The base's release run
+splice revision's `SIGNOFF PASS crossbeam_stab_splice: 30 passed; not
+applicable: rebuilt, levels, faults, record`, and the project's own checks
+pass on both layouts, the starting utilisation their listed miss. The base's release run
 (`signoff run --release`) ends `SIGNOFF PASS crossbeam_stab: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`; the splice
-revision's release run has not been run.
+applicable: frozen, rebuilt, levels, faults`; the splice revision's release
+run has not been run.
 
 The layouts were built in the working folder, one make target at a time,
 and signed off from the same build at commit 1ff4ebf and after: `make layout
@@ -31,8 +31,7 @@ splice revision's sign-off in the same way and the own checks (the steps of
 (`flow/stage.py`), and `make layout` at commit 1ff4ebf kept every stage of the
 base with its inputs unchanged. **No `make signoff` from a clean checkout of
 the present RTL has run**: from the stage times of route 11 it takes about
-10 hours at eight threads (`runs/route_11.rst`, "Run times"), more than a
-working session here. Release 1.1 (`runs/release_1_1.rst`, commit d522ba1)
+10 hours at eight threads (`runs/route_11.rst`, "Run times"). Release 1.1 (`runs/release_1_1.rst`, commit d522ba1)
 is the last layout signed off that way, on the RTL before the mends below.
 
 The RTL is that of commit b1447ae, unchanged since in both revisions. It holds
@@ -95,9 +94,9 @@ sign-offs on route 11 (`signoff run --record`, `runs/signoff.csv`,
   views-timing`, on route 11).
 - Open: a `make signoff` of the present RTL from a clean checkout into an
   empty build folder (about 10 hours at eight threads, from route 11's stage
-  times), and its release runs. On route 11 the base's release run passed and the splice revision's has not
-  been run. `signoff/pending` is empty and has
-  been removed.
+  times), and its release runs. On route 11 the base's release run passed
+  and the splice revision's has not been run. `signoff/pending` lists
+  nothing and has been removed.
 - Known limits, written down and not mended: the starting utilisation of
   the current RTL, 54.4% on the L where the requirements ask for 53% (the
   peak unit's volume rule and the capture's mean pass added about 79,000 um2 of
