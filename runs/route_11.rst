@@ -313,8 +313,16 @@ route 10's splice sign-off failed ``frozen:placement``. Round 2 changed no cell
 and routed 4 nets again. The long-net stage after it
 (``flow/splice_buffers.tcl``) checked 190 nets of the ECO's cells and put a
 buffer beside the driver of 44 whose loads stand 200 to 948 um away; round 3
-then found nothing to change. At fast every extraction read setup +3.393 ns
-and hold +0.031 ns.
+then found nothing to change. At fast every extraction read setup +3.393 or
++3.394 ns and hold +0.031 ns. The repair check on the sign-off's extraction of
+the final splice layout (18:27 to 18:42 UTC):
+
+::
+
+    6_final, slow: setup 0.065 ns on 0 endpoints (TNS 0.000 ns), hold 0.034 ns on 0 endpoints
+    6_final, fast: setup 3.393 ns on 0 endpoints (TNS 0.000 ns), hold 0.031 ns on 0 endpoints
+    6_final, slow: 0 pins over the slew limit, 0 over the capacitance limit
+    6_final, fast: 0 pins over the slew limit, 0 over the capacitance limit
 
 ``make frozen-except`` then wrote 114 frozen exceptions from the five change
 reports into ``signoff/crossbeam_stab_splice.toml`` (commit 4367830): the
