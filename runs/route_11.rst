@@ -315,7 +315,7 @@ and routed 4 nets again. The long-net stage after it
 buffer beside the driver of 44 whose loads stand 200 to 948 um away; round 3
 then found nothing to change. At fast every extraction read setup +3.393 or
 +3.394 ns and hold +0.031 ns. The repair check on the sign-off's extraction of
-the final splice layout (18:27 to 18:42 UTC):
+the final splice layout (ended 18:42 UTC):
 
 ::
 
